@@ -1,0 +1,24 @@
+// Synchronizer for one level from another clock domain
+module sync_cell #(
+  parameter int STAGES = 2,
+  parameter bit RESET_VALUE = 1'b0
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic d,
+  output logic q
+);
+
+  logic [STAGES-1:0] stage;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage <= {STAGES{RESET_VALUE}};
+    end else begin
+      stage <= {stage[STAGES-2:0], d};
+    end
+  end
+
+  assign q = stage[STAGES-1];
+
+endmodule
