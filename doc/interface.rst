@@ -200,8 +200,10 @@ Reset lengths
 ==============  ========  ====================================================
 reset           minimum   reason
 ==============  ========  ====================================================
-``core_rst_n``  40 ns     four ``reg_clk`` cycles, so the register side sees it
-``reg_rst_n``   40 ns     four ``reg_clk`` cycles through its synchronizer
+``core_rst_n``  21 ns     two ``reg_clk`` edges, so the register side sees it
+``reg_rst_n``   21 ns     two ``reg_clk`` edges at its synchronizer
 ==============  ========  ====================================================
+
+A shorter pulse may be missed by some clock domains.
 
 The specification derives both figures.

@@ -1,0 +1,192 @@
+=========================
+Pebble-ULFE design review
+=========================
+
+The plan was reviewed by reading it against the requirements and working
+concrete cases through it, twice. Each row gives a case that failed in the
+plan as it then stood, its severity, what the plan does about it now, and the
+testbench run or flow check that covers it. Rows R1 to R11 come from the first
+review and S1 to S5 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - The ratio was ``r = 1 + S f``. An approaching user is compressed in
+       time, so the input step per output instant is about ``1 - S f``. With
+       the wrong sign the timing error grows at twice the uncorrected drift,
+       about 0.2 samples per 10 ms frame at 350 km/h and 3.5 GHz.
+     - ``r = 1 - S f``, with ``f`` the frequency that the NCO removes,
+       positive for an approaching user.
+     - ``doppler``
+   * - R2
+     - serious
+     - The tracker bound was counted from the tracker and left out the
+       derotation, the hop from the NCO and the normalization of ``D`` ahead
+       of the CORDIC, which came to 25 cycles against 24.
+     - The count starts when the last pilot sample leaves the resampler. The
+       correlator sits beside the NCO, antennas 0 to 2 are multiplied early,
+       ``D`` is normalized by its leading one and ``r`` is formed beside ``f``,
+       for 21 cycles. An RTL assertion holds the bound.
+     - ``pilot_step`` (all four users' windows end in consecutive instants and
+       the pilot power steps by 40 dB), with the assertion
+   * - R3
+     - serious
+     - The aligner compared four cycle offsets only. A converter that starts
+       a word on a falling edge gives a training word rotated by one nibble at
+       every offset, so the lane never locks.
+     - Compare at all eight nibble offsets over 36 bits of history.
+     - ``align`` (training word at each of the eight offsets, lock within nine
+       words)
+   * - R4
+     - minor
+     - A carry of 2 (``mu`` near 1, ``r`` just above 1) needs eight buffer
+       reads in an instant that has four read slots.
+     - Such an instant takes eight slots, which the spare capacity covers.
+     - ``carry2``
+   * - R5
+     - serious
+     - The lane chains start with falling-edge scan flip-flops, which keep
+       their setup checks on D and SI. Lane data and lane scan inputs held to
+       half the 10 ns shift period from the rising edge arrive exactly at the
+       falling capture edge, which failed 24 endpoints per corner.
+     - The lanes keep their functional budget in shift mode, and the lane
+       chains' scan inputs are launched on the falling edge of the lane clock.
+     - ``signoff run --early`` on the placed database, then setup in both
+       modes at SS for the lane scan inputs and ``rx_data`` pins
+   * - R6
+     - serious
+     - The macros alone draw about 3 W/mm2 in the north row. With the chip's
+       feeds at discrete points, a grid sized for the logic drops about 5%
+       over the row against the 2.5% limit.
+     - The macro grid and the M8 and M9 straps over the row are sized for
+       that density from the first floorplan, the specification states the
+       feed model, and the drop is estimated before routing.
+     - the power grid estimate on the floorplan, then signoff's ir check
+   * - R7
+     - minor
+     - The filterbank was placed under the history macro at the west end,
+       which leaves about 1,100 um2 for a unit of about 3,000 um2.
+     - The history macro's pins face east, the lanes sit between about 0.08
+       and 0.35 of the width, and ``pfb`` sits above them against the macro's
+       pin side.
+     - the placement density map after global placement, and the history
+       read-modify-write path in the timing report
+   * - R8
+     - serious
+     - A lane clock that starts 50 us after reset, or stops in traffic, never
+       sees its synchronous reset. The lane keeps a random pointer and a stale
+       lock, the core reads 13 words from an 8-word FIFO, and a lane reset
+       written meanwhile never arrives.
+     - A clock monitor per lane in ``core_clk`` (word toggle, dead after 32
+       cycles). The lane reset request is a level held while core reset, the
+       register bit or a dead clock holds, and released only after the lane
+       has acknowledged it. A dead clock or a misplaced strobe clears lock.
+     - ``lane_clock`` (``rx_fclk2`` started 50 us after reset from a random
+       state, and stopped for 1 us in traffic and restarted at another word
+       phase)
+   * - R9
+     - serious
+     - A core reset during a read cleared the core's acknowledge after
+       ``reg_clk`` had caught it, so ``reg_ack`` rose while the core was in
+       reset. A short core reset with ``reg_req`` still high executed the
+       access again, and the extra acknowledge completed the next request
+       with stale data.
+     - The core acts only on a rising edge of its synchronized request, and
+       its edge detector resets to high. The core reset is synchronized into
+       ``reg_clk``, and a waiting request is completed there as aborted (see
+       S5).
+     - ``reg_reset`` (``core_rst_n`` at its minimum length in every core cycle
+       of a read and of a write)
+   * - R10
+     - serious
+     - With ``m_axis_tready`` low for 10 us the buffers overflow. A write
+       address taken from the sample count ran on through the dropped writes,
+       and after recovery about 400 beats per user carried samples 256
+       positions old.
+     - One write pointer per user, advanced only by accepted instants, with
+       the full decision at the antenna 0 block. A dropped instant is dropped
+       whole and leaves a gap mark, which clears the resampler history, sets
+       ``loss`` on the next beat and holds the tracker.
+     - ``backpressure`` (``m_axis_tready`` low for 10 us, every beat checked
+       against the model)
+   * - R11
+     - serious
+     - Every flip-flop resets synchronously and every unit has a clock gate. A
+       gate that is closed during reset (its enable powered up at 0, or the
+       unit idle) leaves that unit's state random after reset.
+     - The gate enable is the unit's functional enable or its synchronized
+       reset, and the minimum reset length gives two edges at every gated
+       flip-flop.
+     - a four-state simulation with every clock-gate enable forced to 0
+       before reset, in which no control output is unknown after it
+       (planned)
+   * - S1
+     - serious
+     - User 1 has windows every 2,000 instants, ``m_axis_tready`` stays low
+       and 40 instants are dropped between two windows. No window spans the
+       gap, so every later window of the frame opens 40 instants late, and the
+       NCO has missed 40 phase steps. The loop turns the wrong angle into new
+       ``f`` and ``r``.
+     - A drop leaves a pending gap, marked at the next stored instant, and a
+       frame start is never stored without its flag. An instant with ``loss``
+       sets the tracker's hold and clears its previous correlation. Windows
+       are ignored until a stored frame start, and the first window after it
+       only stores ``C``. Every window end is reported to the resampler, so it
+       never waits for an update that will not come.
+     - ``backpressure``
+   * - S2
+     - serious
+     - The host resets lane 2 in traffic, and the four lanes resume at the
+       next frame strobe. The new instants were stored right behind the old
+       ones without a mark, the filterbank history mixed the two times, the
+       tracker paired correlations across the break, and a stop in mid-block
+       could shift the branch order.
+     - Leaving ``run`` drains the FIFOs, and the next start marks
+       ``restart``. The filterbank then restarts ``m`` at 0, reads its history
+       as zero, discards every partial block and sends ``gap``, which puts a
+       gap mark in all four users' buffers. Rounds always complete, so no
+       partial user instant is stored.
+     - ``realign``
+   * - S3
+     - serious
+     - Lane 0 leads by three words, and the start comes after lane 0's strobe
+       word has been drained but before the strobes of lanes 1 to 3. Those
+       lanes wait at their strobe and their FIFOs overflow, and at lane 0's
+       next strobe the scheduler starts with beats that combine different
+       instants.
+     - Loss of lockstep also covers a FIFO that holds 6 or more words as seen
+       from the core (in ``search`` and ``run``), the strobes of a round that
+       differ, and a strobe at a sample index that is not a multiple of four.
+       The scheduler then drains all four FIFOs and searches again.
+     - ``align``
+   * - S4
+     - serious
+     - ``rx_fclk1`` starts 1 us after core reset, so the core calls it dead
+       and holds the lane reset. The synchronous reset then held the word
+       toggle still, so the clock stayed dead and the reset stayed on, and the
+       block was silent until the next core reset.
+     - The word-rate divider and its toggle are reset only by the lane start
+       reset from ``core_rst_n`` and run through the lane logic reset, so the
+       monitor sees the clock and not the reset. A divider that missed its
+       start reset counts from any state.
+     - ``lane_clock``
+   * - S5
+     - serious
+     - A core reset while a write to an indirect window's data register was
+       waiting cleared the window address, and the request, presented again
+       after the reset, wrote word 0 of a memory that has no reset. A core
+       reset while ``reg_ack`` was high dropped it in mid-handshake, and the
+       request was executed a second time.
+     - A request that is waiting when the core reset arrives is completed
+       with ``reg_ack`` and zero data, never presented again, and sets
+       ``BRIDGE_STATUS.aborted``. Once ``reg_ack`` has risen it stays high
+       until ``reg_req`` falls, through a core reset too.
+     - ``reg_reset``

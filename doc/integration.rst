@@ -1,0 +1,117 @@
+=============================
+Pebble-ULFE integration notes
+=============================
+
+Pebble-ULFE is delivered as one flat ASAP7 hard block, a strip of about 430 x
+80 um at the first estimate, with its macros in a row along the north edge.
+The lanes come in on the south edge from the converter front end, the stream
+leaves on the north edge towards the uplink L1 block, the clock, reset and
+register port are on the west edge and the scan pins on the east edge. The
+chip carries two of them, one per carrier. Ports, protocols and registers are
+in the interface document, and the derivations behind the figures below are
+in the specification.
+
+Clocks
+======
+
+All clocks are mutually asynchronous. The block has no divided or generated
+clock of its own.
+
+==============  ============  ==================  =====  ========================
+clock           function      edges used          edge   shift mode
+==============  ============  ==================  =====  ========================
+``core_clk``    1.125 GHz     rising              west   100 MHz
+``rx_fclkN``    491.52 MHz    rising and falling  south  100 MHz
+``reg_clk``     100 MHz       rising              west   100 MHz
+==============  ============  ==================  =====  ========================
+
+Each ``rx_fclkN`` is the converter's forwarded clock for lane N, and its data
+must be center-aligned at the block's pins, valid from 200 ps before to 200 ps
+after each edge. The four lanes' frame strobes may differ by up to three words
+at the pins. The block allows a setup uncertainty of 27 ps on ``core_clk`` and
+``reg_clk`` and of 41 ps on the lane clocks, and a hold uncertainty of 8 ps,
+which must cover the jitter of the clocks that the chip delivers.
+
+Resets
+======
+
+``core_rst_n`` and ``reg_rst_n`` are active low and asynchronous to every
+clock. Each must be held low for at least 21 ns, and a shorter pulse may be
+missed by some of the block's clock domains. ``core_rst_n`` resets the core
+and the four lanes and leaves the SRAM contents. ``reg_rst_n`` resets the
+register port alone while traffic continues. The core runs again within 2.7 ns
+of the release and the register port within 30 ns. The lanes need their clocks
+running to leave reset, and a lane whose clock starts late joins when it does.
+
+Register port
+=============
+
+The register port is a four-phase request and acknowledge handshake on
+``reg_clk``, with a 16-bit byte address and 32-bit data. At the pins the block
+takes inputs that settle up to 4.0 ns after the ``reg_clk`` edge, and its
+outputs are valid at least 4.5 ns before the next edge. ``reg_irq`` is a level in the
+``reg_clk`` domain. A transfer that a core reset interrupts completes with zero
+data and sets ``BRIDGE_STATUS.aborted``, so software that resets the core in
+traffic should read that bit after the reset.
+
+Stream port
+===========
+
+The stream port is AXI4-Stream on ``core_clk`` with 128-bit ``TDATA`` and
+8-bit ``TUSER``, and no ``TLAST`` or ``TKEEP``. Its outputs are valid at
+least 400 ps before the next edge, and ``m_axis_tready`` may settle up to 445 ps
+after the edge, both counted from the mean clock arrival in the block. The
+north neighbour must accept about 122.88 M beats/s on average at a resampling
+ratio of one. While it holds
+``m_axis_tready`` low each user's buffer holds 256 instants, and after that
+whole instants are dropped and counted.
+
+Power
+=====
+
+The block's supply pins are VDD and VSS on its M8 and M9 mesh, and the chip's
+grid feeds them at discrete points at its own pitch. The block meets a static
+IR drop of 2.5% per rail from those feed points, with each ``fakeram7_256x32``
+at 1.2 mW, each ``fakeram_256x64`` at 2.0 mW and the ``fakeram7_64x256`` at
+3.0 mW. The 2.5% is the block's own share. The chip's drop from its bumps to
+the feed points adds to it, so the chip budget must leave room for both.
+The block's signals stay on M1 to M7.
+
+Test
+====
+
+Scan is full, with 13 chains: 0 to 7 on ``core_clk``, 8 to 11 on
+``rx_fclk0`` to ``rx_fclk3`` and 12 on ``reg_clk``. ``scan_en`` is held at 0
+in function and at 1 in shift, where every clock runs at 100 MHz. The lane
+chains' scan inputs are launched on the falling edge of their lane clock.
+
+Hand-off
+========
+
+The views come from the routed database at the end of the flow, and the
+timing views are built for both modes. The fakeram views are typical only,
+so timing through the macros in the Liberty model is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - deliverable
+     - status
+   * - GDS
+     - not yet produced
+   * - LEF abstract
+     - not yet produced
+   * - Liberty timing model, at SS and FF
+     - not yet produced
+   * - netlist
+     - not yet produced
+   * - SPEF
+     - not yet produced
+   * - SDC for ``func`` and ``shift``
+     - not yet produced
+   * - per-lane data-to-clock offset report, at SS and FF
+     - not yet produced
+   * - MTBF calculation
+     - derived in the specification from assumed resolution times (block MTBF
+       9.9e6 years), routed figures not yet produced
