@@ -67,6 +67,10 @@ and its first nibble goes to bits 3:0::
 A word can start on either edge, so there are eight possible nibble offsets
 relative to the four-cycle word rate.
 
+The capture flip-flops (``capture_rise`` and ``capture_fall`` in ``lane_rx``)
+have no reset and no logic in front of them, because the constraints and the
+clock tree script find them by name and time them against the pins.
+
 Alignment
 ---------
 
@@ -81,19 +85,22 @@ Each offset has a match counter. It increments when that offset's window
 matches at its word time and clears when it does not. The lane locks at the
 offset whose counter reaches 8, so a lane that receives training words locks
 within nine words. Once locked, a word is formed at the locked offset every
-four cycles.
+four cycles. The counters are cleared at lock and stay at zero while the lane
+is locked. The training word that completes the lock is not written, and the
+first word written is the next one at the locked offset.
 
 The strobe is sampled with the data. The converter holds ``rx_strobeN`` high
 for the eight nibbles of the first word of a frame. A word's strobe bit is the
 strobe of its first nibble. If the eight strobe samples of a formed word are
 not all equal, the frame strobe has arrived at another word position and lock
-is lost: the counters clear and the aligner searches again.
+is lost: the counters clear and the aligner searches again. The word that
+fails the check is not written.
 
 Lane FIFO
 ---------
 
-A locked and enabled lane writes each word, with its strobe as bit 32, into
-an 8-entry FIFO of 33-bit words held in flip-flops. The write side, the
+A locked lane writes each word, with its strobe as bit 32, into an 8-entry
+FIFO of 33-bit words held in flip-flops. The write side, the
 storage and the Gray-coded write pointer are in the lane domain. The read side
 in ``input_sched`` reads the storage directly, qualified by the synchronized
 write pointer. A word that finds the FIFO full, as seen from the lane side, is
@@ -117,15 +124,24 @@ The word-rate divider keeps running through the lane logic reset, so the core
 always sees a running clock as a running clock. The lane toggles a bit once
 per word (every four lane cycles), and the core synchronizes it. The core
 calls the lane clock dead after 32 core cycles without a change of the
-synchronized toggle, and alive again at the first change.
+synchronized toggle, and alive again at the first change. Dead is taken at the
+end of the 32nd cycle in a row without a change, and ``clock_dead_event``
+pulses for one cycle when a live lane goes dead. Every lane counts as dead
+from core reset until its first change, so a lane that never ran raises no
+event.
 
 The core drives each lane's reset request as a level. It raises it while core
 reset, the lane's ``CONTROL.lane_reset`` bit or a dead clock holds. It lowers
 it only after two conditions: the cause has gone, and the lane has reported
 through a synchronizer that its logic reset has been applied. The lane's
 report follows its synchronized request, so the handshake is four-phase.
-Until the report has fallen again the core side of that FIFO stays empty and
-the lane counts as unlocked.
+Until the report has fallen again the lane counts as unlocked, so the
+scheduler stays in ``idle`` and drains that FIFO, and nothing the lane wrote
+around its reset reaches the filterbank. The lane raises its report one lane
+cycle after its logic reset, so the reset has acted on the lane once before
+the core can see the report. ``STATUS.lane_in_reset`` is set while the request or the
+synchronized report is high, and ``STATUS.locked`` shows the synchronized lock
+only outside that time.
 
 Input scheduler
 ===============
@@ -134,16 +150,24 @@ The scheduler reads the four lane FIFOs and hands one sample per slot to the
 filterbank, antennas 0 to 3 in consecutive slots. Four such slots are a round,
 and a round carries the words of equal index from the four lanes.
 
+``slot_even`` is 1 in the first cycle after reset and toggles in every cycle.
+A word is read in an odd cycle and presented in the even cycle that follows,
+with ``sample_valid`` high for that one cycle. The head strobes of the four
+FIFOs are sampled in the even cycle, when no read moves a pointer, and every
+decision is taken in the odd cycle. A lane entry is read only once the
+synchronized write pointer shows it written.
+
 States
 ------
 
 ``idle``
   ``CONTROL.run`` is 0, or some lane is unlocked, disabled or in reset. Every
-  lane FIFO is drained (read one word per cycle and discarded).
+  lane FIFO is drained (read one word per cycle and discarded). All four
+  lanes must be enabled for samples to flow.
 
 ``search``
-  Each lane whose head word has no strobe is drained. A lane whose head word
-  has its strobe is held. When all four heads show a strobe, the scheduler
+  Each lane whose head word has no strobe is drained, one word per slot. A
+  lane whose head word has its strobe is held. When all four heads show a strobe, the scheduler
   starts: it enters ``run`` and marks the first sample of the first round
   with ``restart``.
 
@@ -169,6 +193,16 @@ holds:
 Each return sets ``EVENTS.lockstep``. Leaving ``run`` drains the FIFOs, and
 the next start marks ``restart`` again, so the filterbank and the buffers
 see a clean break (see below).
+
+A condition found during a round takes effect when the round's last word has
+been read, so the filterbank always receives whole rounds. The strobe checks
+are made on the four head words before a round starts, and a round that fails
+them is not started. The 48 cycles are counted while in ``run``, and the
+condition is taken in the 48th empty cycle in a row. Clearing ``CONTROL.run``
+also returns to ``idle`` after the current round, but it is not a loss of
+lockstep and sets no event. A FIFO that is still at 6 words when ``search``
+is entered again causes another return, so one overflow can set the event
+more than once.
 
 Filterbank
 ==========
@@ -236,13 +270,25 @@ History memory
 
 The history of (antenna ``a``, branch ``b``) is one word of the
 ``fakeram7_64x256`` at address ``4a + b``: eight 32-bit samples, the newest in
-bits 31:0. In the even cycle of the slot the word is read; in the odd cycle
-the new rotated sample is shifted in at the bottom, the oldest drops out of
-the top, and the word is written back. The same (a, b) returns every 16 slots,
-so a read never meets the write of its own word. Taps beyond eight (T > 8)
-keep their samples in flip-flops. A valid bit per address, cleared at
-``restart``, makes a word read as zero until it is written, so the old
-history needs no clearing cycles.
+bits 31:0. When a sample arrives, its word holds taps 1 to 8 of the filter
+and the sample itself is tap 0. The new rotated sample is shifted in at the
+bottom, the oldest drops out of the top, and the word is written back. Taps 9
+and up (T > 9) keep their samples in flip-flops, fed by the sample that drops
+out of the word.
+
+The port sees registers only. The word is read in the even cycle two cycles
+after the sample arrives and captured in a register when it returns. It is
+written back from that register in the odd cycle of the next slot, five
+cycles after the sample arrived, so the late macro output never has to reach
+the macro input in the same cycle. Reads therefore always fall in even cycles
+and writes in odd ones. The same (a, b) returns every 16 slots, so a read
+never meets the write of its own word.
+
+A valid bit per address, cleared at ``restart``, makes a word read as zero
+until it is written, so the old history needs no clearing cycles. The bits
+are cleared in the cycle in which the read of the ``restart`` sample returns.
+The write of the sample before it falls in the same cycle, and the clear
+takes precedence, so no word from before the ``restart`` counts as written.
 
 One multiplier per tap computes the I products in one cycle and the Q
 products in the next, so T moves area and never throughput.
@@ -253,6 +299,23 @@ Restart
 At ``restart`` the branch count restarts at ``m = 0``, the history reads as
 zero, the partial block of every antenna is discarded, and the first block
 after it carries ``gap``, which places a gap mark in all four users' buffers.
+That block is the antenna 0 block, because ``restart`` always comes with the
+antenna 0 sample of a round. Blocks that were complete before the ``restart``
+still leave, without ``gap``.
+
+Timing and registers
+--------------------
+
+A block leaves with ``block_valid`` exactly 10 cycles after the
+``sample_valid`` of its branch 3 sample, so it is in an even cycle. A
+``sample_valid`` in an odd cycle is ignored. ``saturation_event`` is high for
+one cycle after each cycle in which a rotated sample, a branch output ``v_b``
+or a user output ``y_c`` was clipped.
+
+``COEFn`` holds ``h[n]`` for ``n = 0 .. 4T - 1``. The filterbank answers every
+address from ``0x0100`` to ``0x0100 + 16T - 4``, ignoring bits 1:0, and a write
+takes bits 15:0 of the data. A new value takes effect from the next sample that reaches
+the multipliers, so coefficients are written while ``CONTROL.run`` is 0.
 
 User buffers
 ============
@@ -283,6 +346,11 @@ advances after the antenna 3 write. An instant that needs an event pushes
 pending gap. ``gap`` from the filterbank makes the gap pending for all four
 users before the decision.
 
+The flags of an instant are those of its antenna 0 block, and the flags of the
+other three blocks are ignored. The decision is taken in the cycle of the
+antenna 0 block, so every kept block is written in the even cycle in which it
+arrives. The queue is tested for room before the pops of that cycle.
+
 Event queue
 -----------
 
@@ -299,7 +367,16 @@ cycle. The buffer reads address ``rp + offset`` of that macro, and the data,
 after the 16-way select, are registered at the end of the next cycle,
 together with the frame and gap flags of that position. After the instant the
 resampler advances ``rp`` by the carry, and events behind the new ``rp`` leave
-the queue.
+the queue. The advance comes with the last read request of the instant, and
+that read still uses the old ``rp``.
+
+Drop counters
+-------------
+
+``DROP_COUNTn`` reads without side effect and clears on any write. A write
+that meets a drop of the same user in the same cycle wins, so that drop is not
+counted. ``drop_event`` pulses once per dropped instant, one cycle after the
+decision.
 
 Farrow resampler
 ================
@@ -325,6 +402,9 @@ when the instant starts:
 The instant's flags: ``frame`` if a shifted-in position holds a frame start,
 ``loss`` if one holds a gap mark.
 
+A ratio of 2.0 or more can only come from a register write. The resampler
+takes it as ``2^31 - 1``, so the carry never exceeds 2.
+
 Interpolation
 -------------
 
@@ -343,6 +423,14 @@ Scaled by four so that the divisions by six become one constant multiply, with
 I and Q are computed alike. Three multipliers serve the three Horner steps,
 for I in one cycle and for Q in the next.
 
+The history of a user is kept as a ring of its four antennas in flip-flops,
+with the antenna in process at the head. The ring turns once per antenna, so
+it is back in order after every instant, and a user's history reads as zero
+until its first instant has been written back (a reset needs no clearing of
+the 2,048 history flops). Each ring and the register of the four taps in
+process have their own clock gate behind the unit's gate, so they need no
+enable mux.
+
 Schedule
 --------
 
@@ -350,8 +438,30 @@ The resampler works on one user instant at a time: four slots, one antenna
 per slot, with one buffer read per slot for a carry of 1. A carry of 2 needs
 two reads per antenna, so that instant takes eight slots, which the spare
 capacity covers. A user is ready when its fill covers its next carry (known
-from ``mu + r``), it is not waiting for the tracker, and the stream output has
-a free entry for its beat. Ready users are taken in round-robin order.
+from ``mu + r``) and is at least one, it is not waiting for the tracker, and
+the stream output has a free entry for its beat. Ready users are taken in
+round-robin order. The fill of at least one holds back an instant of carry 0
+until the user has input, so nothing is produced for a user before its first
+sample. It delays such an instant by at most one input instant and never
+changes the output sequence.
+
+We call the cycle in which the resampler picks a user the start of the
+instant. It is an even cycle, and ``user_ratio``, ``user_freq`` and
+``user_lock`` are sampled in it, so the tracker must present new words no
+later than its ``window_done`` pulse. A register write to ``MU`` in the start
+cycle of the same user wins over the step. The antenna samples leave in odd
+cycles, antennas 0 to 3 two cycles apart, and the instant's fields (frequency,
+flags, pilot index) are repeated on all four.
+
+==========================================  =======  =======
+``out_valid`` after the start, in cycles    carry 1  carry 2
+==========================================  =======  =======
+antenna 0                                   11       13
+antenna 3                                   17       25
+==========================================  =======  =======
+
+A carry of 0 has the timing of a carry of 1. Back-to-back instants start
+eight cycles apart at a carry of 0 or 1 and sixteen at a carry of 2.
 
 Pilot schedule
 --------------
@@ -362,7 +472,15 @@ undefined and no window is open. With the user's registers ``PILOT_OFFSET``
 (O), ``PILOT_LENGTH`` (L, 1 to 512) and ``PILOT_PERIOD`` (P, at least L + 32),
 instant ``n`` lies in a window when ``PILOT_CONTROL.enable`` is set, ``n >= O``
 and ``(n - O) mod P < L``. Its pilot index is ``(n - O) mod P``. The count has
-20 bits, which covers a 10 ms frame.
+20 bits, which covers a 10 ms frame, and wraps at ``2^20``. The window test
+uses the wrapped count. A length of 0 never opens a window.
+
+The resampler keeps ``(n - O) mod P`` as a counter that restarts when ``n``
+reaches O, so there is no divider. A new ``PILOT_OFFSET`` or ``PILOT_PERIOD``
+is therefore exact only from the next frame instant on, and the host writes
+them while the user's windows are disabled, as for the loop registers.
+``PILOT_CONTROL.enable`` gates only the window test, and the count runs
+regardless.
 
 After the last instant of a window (index L - 1) the resampler starts no
 further instant of that user until the tracker reports that the window is
@@ -398,7 +516,18 @@ and the derotated sample is::
     Q' = sat16(rnd15(Q cos - I sin))
 
 The table is read once per instant. The frequency word ``f`` is positive for
-an approaching user, whose carrier arrives high.
+an approaching user, whose carrier arrives high. ``C_k`` and ``S_k`` are read
+as unsigned 16-bit numbers, which is why cos and sin need 17 bits.
+
+The antenna 0 sample of an instant adds ``f`` to ``phi`` and registers the
+table address. The table word arrives two cycles later and is registered, and
+every sample of the instant then spends one cycle on I times cos and sin, one
+on Q, and one on the sums. The NCO output therefore follows its input by six
+cycles. Only antenna 0 needs that long, but a fixed delay keeps the bundle in
+order and one sample per slot. The two multipliers are shared between I and Q,
+so a sample must arrive at least two cycles after the previous one, which the
+slot structure guarantees. A ``PHASE`` write and the advance of the same
+user's ``phi`` in one cycle leave the written value.
 
 Tracker
 =======
@@ -416,7 +545,11 @@ pilot index ``i`` is correlated with the pilot ``p[i]``:
 
     C_a = sum over the window of ( rnd15(zI pI + zQ pQ), rnd15(zQ pI - zI pQ) )
 
-``C_a`` is exact in 26 bits per part. At the end of the window:
+The sum starts afresh at pilot index 0, so a window that a frame start cuts
+short never ends and is dropped. ``C_a`` is exact in 27 bits for the real part
+and 26 bits for the imaginary part. The real part needs the extra bit only in
+one corner: a 512-instant window whose samples and pilots are all
+(-32768, -32768) sums to exactly 2^25. At the end of the window:
 
 .. code-block:: text
 
@@ -442,6 +575,12 @@ a 17-bit angle ``z`` where ``pi`` is 32768:
   (``round(2^15 atan(2^-i) / pi)``);
 * ``theta`` is the low 16 bits of ``z``, read as signed.
 
+Iterations 14 and 15 only move ``z`` (their steps are 1 and 0), so the tracker
+runs ``x`` and ``y`` through iteration 13 and adds the step of iteration 14
+from the sign of the final ``y``. The angle is then ready seven cycles after
+the normalization, and it equals the sixteen-step result exactly. The seven
+cycles are separate pipeline stages, so every shift is fixed wiring.
+
 Loop filter and ratio
 ---------------------
 
@@ -463,6 +602,21 @@ so the input step per output instant is ``r = 1 - S f``. ``Rbase`` and ``SK``
 depend only on values from before the window end, so ``f`` and ``r`` each take
 one multiply-add after ``theta``.
 
+Two 25x18 multipliers do all the loop products of a window. While the CORDIC
+runs, they form ``SK`` and ``S * I`` from the user's registers of that moment.
+In the CORDIC's last cycle they multiply ``SK`` by the angle ``z6`` that is
+known before iterations 12 to 14, and with ``theta`` out they form
+``theta * Ki`` and ``theta * Ksum``. The missing steps and the wrap at pi are
+exact corrections:
+
+.. code-block:: text
+
+    theta * SK = z6 * SK + delta * SK - 65536 * w * SK
+
+where ``delta`` (odd, -5 to 5) is the sum of the last three steps and ``w`` is
++1 or -1 when ``z6 + delta`` leaves the 16-bit range, else 0. For ``u = 0``
+the angle stays 0 throughout, so ``delta = w = 0``.
+
 Window outcomes
 ---------------
 
@@ -473,15 +627,26 @@ count may be misaligned):
 * an instant with ``frame`` clears ``hold`` and ``prev_valid`` (windows are
   counted from it, and a window of the previous frame is no reference);
 * a window that ends while ``hold`` is set is ignored;
+* a window that did not start at pilot index 0 is ignored (it was entered
+  late, with ``PILOT_CONTROL.enable`` set inside it, so part of its sum and
+  its read-ahead pilots are missing);
 * a window that ends with ``prev_valid`` clear stores its ``C`` and sets
   ``prev_valid``;
 * otherwise ``theta`` is computed and stored in ``THETA``; if
   ``PILOT_CONTROL.update`` is set, ``I``, ``f`` and ``r`` take their new
   values, and ``lock`` becomes ``|theta| <= LOCK_LIMIT``.
 
+The rules apply in the order listed. An instant with both ``loss`` and
+``frame`` therefore leaves ``hold`` clear, which is the case for the first
+instant after every restart. A window that is not ignored keeps its ``C`` as
+the ``C[k-1]`` of the next window, whether or not it computed ``theta``.
+
 Every window end is reported to the resampler as done, whatever its outcome,
 so the resampler never waits for an update that will not come. ``loss`` also
-clears ``lock``.
+clears ``lock``, from the user's next instant on, so the beat of the instant
+with ``loss`` still shows the lock it started with. After a window that
+updates ``I``, ``f`` and ``r``, the user's next instant carries ``update``,
+even when the new words equal the old ones.
 
 Latency
 -------
@@ -494,19 +659,36 @@ them.
 ==========================================================  ===========
 step after the last pilot sample leaves the resampler        core cycles
 ==========================================================  ===========
-derotation in the NCO                                        2
-register hop to the correlator                               1
-final multiply-accumulate                                    2
-differential product of antenna 3 and the sum                2
+derotation in the NCO                                        6
+register hop to the correlator, with the pilot selected      1
+final multiply-accumulate, real part                         2
+differential product of antenna 3 and the sum                3
 normalization of D                                           1
-CORDIC, 16 iterations at two a cycle                         8
-f and r, side by side                                        3
+CORDIC, iterations 0 to 13 at two a cycle                    7
+f and r, side by side                                        2
 transfer to the NCO and resampler                            2
-total, against the bound of 24                               21
+total, against the bound of 24                               24
 ==========================================================  ===========
 
-The differential products of antennas 0 to 2 are formed while antenna 3 is
-still arriving. An RTL assertion in the tracker holds the bound of 24.
+``window_done`` rises 22 cycles after the last pilot sample leaves the
+resampler, for every window, and with ``user_ratio``, ``user_freq`` and
+``user_lock`` already updated. The differential products of antennas 0 to 2
+are formed while antenna 3 is still arriving. The product of antenna 3 takes
+three cycles because the real part of ``C`` is ready one cycle before the
+imaginary part, and it is multiplied first. An RTL assertion in the tracker
+holds that ``window_done`` comes at most 24 cycles after the resampler output,
+counting the NCO delay as six cycles.
+
+The pilot of an instant is selected when its antenna 0 sample reaches the
+tracker, which is why the hop is needed: the user is not known before. Each
+user has three pilot registers, filled from its pilot memory ahead of use:
+the pilot its next instant is expected to need, the other half of that word,
+and pilot 0. Inside a window this costs one read every two instants, and one
+read of word 0 after each window. A window restarted by a frame start at
+pilot index 0 takes pilot 0 from its own register, since the expected pilot
+was the next one of the cut window. A ``PILOT_DATA_HI`` write updates these
+registers when they hold the written word, and it waits until no read of the
+memories is in flight.
 
 Register writes and updates
 ---------------------------
@@ -514,9 +696,11 @@ Register writes and updates
 A register write to ``FREQ`` sets ``I`` and ``f``; one to ``RATIO`` sets
 ``r``; one to ``MU`` sets ``mu``; one to ``PHASE`` sets ``phi``. When a write
 and a tracker update reach the same word in the same cycle, the write wins
-for that word and the update still sets the others. ``Rbase`` and ``SK``
-follow ``I``, ``S``, ``Kp`` and ``Ki`` within eight cycles, so loop registers
-are written while the user's windows are disabled.
+for that word and the update still sets the others. ``Rbase`` and ``SK`` are
+formed from ``I``, ``S``, ``Kp`` and ``Ki`` about eight cycles before the
+update, so loop registers are written while the user's windows are disabled.
+The tracker takes ``frame`` and ``loss`` from the antenna 0 sample of an
+instant; the resampler repeats them on all four samples.
 
 Stream output
 =============
@@ -543,6 +727,31 @@ the four entries reserved (a credit), so a beat is never lost to
 backpressure. Beats of one user stay in order; the order across users is
 free and follows the round-robin of ready users.
 
+The beat's flags are those of its antenna 3 sample, which carries the same
+instant fields as the other three, and ``saturation`` is the OR over the four
+samples. ``beat_credit`` pulses in the cycle after the transfer. With
+``m_axis_tready`` high, a credit is back in time for a start 24 cycles after
+the start of its own instant:
+
+=============================================  =====
+step after the start of the instant            cycle
+=============================================  =====
+antenna 3 leaves the resampler                 17
+antenna 3 reaches the stream output (NCO)      19
+beat in the queue                              20
+beat on the pins, transfer                     21
+``beat_credit``                                22
+next start that can use the credit (even)      24
+=============================================  =====
+
+Four credits cover 32 cycles of instants at a carry of 1, so the pipeline
+never holds the resampler back while the stream is accepted.
+
+A beat is written antenna by antenna straight into the tail of the two-entry
+queue. When antenna 0 arrives at a full queue, at most three beats are
+stored, so the skid entry is free and the head leaves in that same cycle.
+Each antenna slice of a queue entry has its own clock gate.
+
 Register port
 =============
 
@@ -567,6 +776,28 @@ set. The core may or may not have executed it. Once ``reg_ack`` has risen it
 stays high until ``reg_req`` falls, through a core reset too. ``reg_rst_n``
 resets the ``reg_clk`` side alone; it leaves it waiting for the core's
 acknowledge to fall, so a request that was in flight is never answered twice.
+
+A few cases are settled as follows:
+
+* If the core's acknowledge and its reset reach the ``reg_clk`` side in the
+  same cycle, the reset wins and the request completes as aborted.
+* ``BRIDGE_STATUS`` never reaches the core, but it is taken, like every other
+  request, only while the core is out of reset.
+* ``reg_rdata`` is zero when a write is acknowledged.
+* The host is expected to lower ``reg_req`` while ``reg_rst_n`` is asserted. A
+  request that is still raised when the reset ends counts as a new transfer.
+
+On the core side a transfer that was withdrawn by ``reg_rst_n`` still runs to
+its end on the register bus, but it is not acknowledged. A new request that
+rises meanwhile is held until the bus is free and is then executed. We do this
+because the bus cannot abandon an access that a unit has already started.
+
+``csr`` takes the request fields in the cycle of ``req_valid`` and decodes
+them in the next cycle, so every address bit it decodes comes from its own
+flip-flops. The block registers and unmapped addresses are answered there,
+with ``req_done`` two cycles after ``req_valid``. A bit of ``EVENTS`` that is
+set by its event in the same cycle as a write clears it stays set, so no event
+is lost. ``irq`` is taken from a flip-flop, because it feeds a synchronizer.
 
 The sine table and the pilot memories are reached through indirect windows.
 Such an access waits for a cycle in which the datapath does not use that
@@ -596,12 +827,595 @@ stays low until the core side is out of reset.
   Resets lane N and empties its FIFO on both sides; the scheduler loses
   lockstep and the four lanes realign.
 
+Both reset pins are sampled like data by their synchronizers, so a pulse only
+counts if clock edges catch it. The slowest clock that samples either pin is
+``reg_clk`` (10 ns). A pulse of 21 ns, the minimum derived under Reset
+lengths, contains at least two rising edges of ``reg_clk`` clear of its two
+transitions, so it is captured even if the edges at either end go metastable.
+For ``core_rst_n`` this is what lets the ``reg_clk`` side see every core reset
+and withdraw a waiting request. Note that a shorter core reset can pass unseen
+there, and a request that was waiting for the core then gets no acknowledge
+until ``reg_rst_n``. For ``reg_rst_n`` it holds the request level low for at
+least two ``reg_clk`` cycles, far longer than the three core cycles the core
+needs to see it fall. The core and lane clocks are faster, so the same figure
+covers them.
+
 Clock gating
 ============
 
 Every core datapath unit has its own clock gate (ICG wrapper with its test
 enable on ``scan_en``). Its enable is the unit's functional enable or the
 unit's synchronized reset, so a gated unit is reset even when idle.
+
+Reset lengths
+=============
+
+Both reset pins are asynchronous, and each reset synchronizer samples its pin
+like data. A low pulse of length ``L`` is sampled cleanly at no fewer than
+``floor((L - w) / T)`` rising edges of a clock of period ``T``, where ``w`` is
+the sampling window of the first stage. We allow 0.1 ns for ``w``, which covers
+the setup and hold of the first stage (about 25 ps and 20 ps at SS), the clock
+uncertainty and the difference between the rise and fall delays from the pin.
+
+Every domain that must see a reset has to sample it at two edges, so that its
+synchronized reset is asserted for two cycles. A gated flip-flop takes every
+edge at which its unit's synchronized reset is asserted, because that reset is
+part of the gate's enable, so two cycles of reset give it the two edges it
+needs.
+
+==============  ==============================  ==========  ========  ============
+reset           seen by                         clock       period    pulse needed
+==============  ==============================  ==========  ========  ============
+``core_rst_n``  the core's own synchronizer     core_clk    0.889 ns  1.9 ns
+``core_rst_n``  the four lane start             rx_fclkN    2.035 ns  4.2 ns
+                synchronizers
+``core_rst_n``  the ``reg_clk`` side            reg_clk     10 ns     20.1 ns
+``reg_rst_n``   the ``reg_clk`` side            reg_clk     10 ns     20.1 ns
+==============  ==============================  ==========  ========  ============
+
+Nothing else lengthens the pulse. Every flip-flop resets at the first edge at
+which it samples its synchronized reset. The two handshakes that a core reset
+interrupts do not depend on the pulse either. The core holds each lane reset
+request until the lane has acknowledged it, and the register port completes a
+waiting request by its abort rule. Both resets must therefore be held low for
+at least 21 ns, which is two ``reg_clk`` periods and the window, rounded up to
+a whole nanosecond. A shorter pulse can reach some domains and miss others, and
+the block does not handle that. ``CONTROL.lane_reset`` needs no minimum,
+because the core holds the lane's request until the lane acknowledges it.
+
+After the pin rises, each synchronized reset releases at the second or third
+edge of its clock. The core is running again within 2.7 ns and the
+``reg_clk`` side 10 to 30 ns after the pin, so a register access that follows a
+core reset always finds the core out of reset. A lane whose clock is stopped
+during the pulse misses its start reset. That is harmless, because its divider
+counts from any state.
+
+The testbench's ``resets`` run applies each reset for exactly 21 ns, alone and
+together, from a random start state and in every cycle of a transfer between
+the clocks.
+
+Crossings and synchronizers
+===========================
+
+Every crossing is either a level through a two-stage synchronizer
+(``sync_cell``, or ``reset_sync`` for a reset pin) or data that are held still
+and read only after a synchronized qualifier says so. The FIFO pointers are
+Gray-coded and synchronized bit by bit, and one bit changes per word.
+``CONTROL.lane_enable`` acts in the scheduler alone and does not cross.
+
+The rate column gives an upper bound on the changes per second at the
+synchronizer input, which is what the failure rate below depends on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 30 8 18
+
+   * - crossing
+     - from
+     - to
+     - scheme
+     - stages
+     - rate at the input
+   * - lane FIFO write pointer, 4 bits
+     - rx_fclkN
+     - core_clk
+     - Gray code
+     - 2
+     - 122.88 M/s
+   * - lane FIFO storage, 8 x 33 bits
+     - rx_fclkN
+     - core_clk
+     - read as data, qualified by the synchronized write pointer
+     - none
+     - 122.88 M words/s
+   * - lane FIFO read pointer, 4 bits
+     - core_clk
+     - rx_fclkN
+     - Gray code
+     - 2
+     - 122.88 M/s on average
+   * - ``lane_locked``
+     - rx_fclkN
+     - core_clk
+     - level
+     - 2
+     - 13.7 M/s (one change per nine words)
+   * - ``word_toggle``
+     - rx_fclkN
+     - core_clk
+     - toggle, change detected after the synchronizer
+     - 2
+     - 122.88 M/s
+   * - ``lane_reset_req``
+     - core_clk
+     - rx_fclkN
+     - four-phase handshake
+     - 2
+     - 50 M/s
+   * - ``lane_reset_ack``
+     - rx_fclkN
+     - core_clk
+     - four-phase handshake
+     - 2
+     - 50 M/s
+   * - register request
+     - reg_clk
+     - core_clk
+     - four-phase handshake, rising edge acts
+     - 2
+     - 50 M/s
+   * - register address, direction and write data
+     - reg_clk
+     - core_clk
+     - held from the request until the acknowledge
+     - none
+     -
+   * - register acknowledge
+     - core_clk
+     - reg_clk
+     - four-phase handshake
+     - 2
+     - 50 M/s
+   * - register read data
+     - core_clk
+     - reg_clk
+     - held by the core, qualified by the synchronized acknowledge
+     - none
+     -
+   * - ``reg_irq``
+     - core_clk
+     - reg_clk
+     - level from a flip-flop
+     - 2
+     - 50 M/s
+   * - ``core_rst_n`` to the core
+     - pin
+     - core_clk
+     - reset synchronizer
+     - 2
+     - 50 M/s
+   * - ``core_rst_n`` to each lane (start reset)
+     - pin
+     - rx_fclkN
+     - reset synchronizer
+     - 2
+     - 50 M/s
+   * - ``core_rst_n`` to the ``reg_clk`` side
+     - pin
+     - reg_clk
+     - reset synchronizer
+     - 2
+     - 50 M/s
+   * - ``reg_rst_n``
+     - pin
+     - reg_clk
+     - reset synchronizer
+     - 2
+     - 50 M/s
+
+The 50 M/s of the control levels is far above their real use. A register
+transfer takes at least four ``reg_clk`` cycles and moves each handshake level
+twice, and ``reg_irq`` changes at most twice per transfer. The lane reset
+request changes only when a cause comes or goes (a register write, a core
+reset, or a clock called dead after 32 core cycles). We take the same figure
+for the reset pins.
+
+Every crossing path, held data included, is bounded by a maximum delay of one
+``core_clk`` period (0.889 ns) without clock latency. Held data are launched no
+later than the qualifier that releases them, and the qualifier takes at least
+one destination period to pass the second stage, so the data have settled when
+they are used. The bits of a Gray pointer arrive within one ``core_clk`` period
+of each other, far less than the four lane cycles between two changes.
+
+Failure rate
+------------
+
+The synchronizers are sized with the failure-rate model of "Performance
+Parameters Related to the Synchronization of Clocked Systems". A flip-flop is
+marginally triggered when a data edge falls inside its glitch window of width
+``w`` about the clock event (Section 2.2). For data edges that come at a rate
+``lambda``, independently of the clock, this happens at a clock event with
+probability ``P_M = lambda w``, and the flip-flop is then still unresolved after
+a time ``t`` with probability ``exp(-(t - k) / tau)``. Section 5.5 gives the
+failure probability of a system of fixed-period modules as the product of
+these terms and the number of clock events, summed over the modules. We count
+every synchronizer that is still unresolved when its second stage samples it
+as a failure. Per second, a synchronizer clocked at ``f_c`` therefore fails at
+the rate below, the rates of all synchronizers add, and the block's MTBF is the
+inverse of the sum.
+
+.. code-block:: text
+
+    rate = f_c * lambda * w * exp(-(t - k) / tau)
+    MTBF = 1 / (sum of the rates over every synchronizer of the block)
+
+We take ``tau = 15 ps`` and ``w = 20 ps`` at the slow corner. The first stage
+has one period to resolve before the second stage samples it, less its own
+clock-to-output and the setup of the second stage, so
+``t - k = T - t_cq - t_setup``. No resolution time is counted after the second stage. For
+``DFFHQNx1`` at SS (0.63 V, 100 C) the Liberty gives a clock-to-QN of 102.6 ps
+(40 ps clock transition, 2.88 fF load) and a setup of 24.5 ps (80 ps data and
+40 ps clock transition). We take 105 ps and 25 ps, 130 ps together.
+
+=============  ==========  ===========  =====================
+clock          period      ``t - k``    ``(t - k) / tau``
+=============  ==========  ===========  =====================
+core_clk       888.9 ps    758.9 ps     50.6
+rx_fclkN       2034.5 ps   1904.5 ps    127.0
+reg_clk        10,000 ps   9,870 ps     658.0
+=============  ==========  ===========  =====================
+
+For example, the write pointer of one lane changes 122.88 M times a second
+into the 1.125 GHz core clock. Its rate is 20 ps x 1.125 GHz x 122.88 M/s x
+exp(-50.6), which is 2.76e6/s x 1.07e-22, or 2.9e-16/s, so its MTBF is 3.4e15 s
+or 1.1e8 years.
+
+====================================  =====  ========  ==========  =============
+synchronizer                          count  into      rate        MTBF of each
+====================================  =====  ========  ==========  =============
+lane FIFO write pointer               4      core_clk  122.88 M/s  1.1e8 years
+``word_toggle``                       4      core_clk  122.88 M/s  1.1e8 years
+``lane_locked``                       4      core_clk  13.7 M/s    9.7e8 years
+``lane_reset_ack``                    4      core_clk  50 M/s      2.6e8 years
+register request                      1      core_clk  50 M/s      2.6e8 years
+core reset                            1      core_clk  50 M/s      2.6e8 years
+lane FIFO read pointer                4      rx_fclkN  122.88 M/s  3.6e41 years
+``lane_reset_req``                    4      rx_fclkN  50 M/s      8.9e41 years
+lane start reset                      4      rx_fclkN  50 M/s      8.9e41 years
+acknowledge, ``reg_irq``, two resets  4      reg_clk   50 M/s      1.9e273 years
+====================================  =====  ========  ==========  =============
+
+These are 58 synchronized bits in 34 synchronizers. The 18 synchronizers into
+``core_clk`` set the block's figure, with 1.34 G changes/s at their inputs
+together, and the block MTBF is 9.9e6 years against the specification's 1,000
+years. Two stages are therefore enough everywhere. The core synchronizers could
+lose 138 ps of resolution time (15 ps x ln 9,900) before the block fell to
+1,000 years. If the scan insertion swaps a synchronizer's flip-flops for
+``SDFHx1`` (106 ps clock-to-Q and up to 41 ps setup at SS), it loses 17 ps, a
+factor of three.
+
+These figures rest on assumed resolution times. At sign-off the routed timing
+at SS replaces them. Each synchronizer's ``t - k`` is then its period less the
+arrival of the first stage's output at the second stage and that stage's
+setup, and the MTBF calculation repeats the sum with those figures.
+
+Port budgets
+============
+
+Lanes
+-----
+
+Lane data are valid from 200 ps before to 200 ps after each edge of
+``rx_fclkN`` at the pins, and a bit lasts half the 2034.505 ps period, which is
+1017.25 ps. Counted from the edge before its capture edge, a bit settles at
+most 817.25 ps later (1017.25 - 200), and the bit before it holds until at
+least 200 ps later. These are the lane input delays, 817.25 ps maximum and 200
+ps minimum, on both edges and against the forwarded clock at its pin. Data and
+clock enter side by side, so the lane's insertion delay is common to both, and
+only the difference of their paths inside the block counts.
+
+With ``c`` the delay from the clock pin to a capture flip-flop and ``d`` the
+delay from the data pin to the same flip-flop:
+
+.. code-block:: text
+
+    setup slack = 200 ps - (d - c) - t_setup - 41 ps
+    hold slack  = 200 ps + (d - c) - t_hold  - 8 ps
+
+The capture flip-flops are scan flip-flops (``SDFHx1`` and ``SDFLx1``), with
+about 35 ps of setup and up to 35 ps of hold at SS. At the offset limit of 60
+ps the setup margin is 64 ps (``d - c = +60 ps``) and the hold margin is 97 ps
+(``d - c = -60 ps``). The offset is taken at each flip-flop against its own
+clock arrival, so the skew between capture flip-flops is part of it.
+
+Shift mode keeps the same figures. The D pins of the scan flip-flops keep their
+setup checks while ``scan_en`` is high, and half a 10 ns period counted from
+the rising edge would put the data exactly on the falling capture edge.
+
+Other ports
+-----------
+
+The other budgets are counted from the mean arrival of the port's clock at the
+flip-flops. The block may spend the period less the external delay and the
+setup uncertainty, and an input also spends the setup of the capturing
+flip-flop (about 35 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 14 16 10 18
+
+   * - ports
+     - mode
+     - period
+     - external delay
+     - uncertainty
+     - left in the block
+   * - ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tvalid`` (out)
+     - func
+     - 888.9 ps
+     - 400 ps
+     - 27 ps
+     - 462 ps
+   * - ``m_axis_tready`` (in)
+     - func
+     - 888.9 ps
+     - 445 ps
+     - 27 ps
+     - 382 ps
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` (in)
+     - func
+     - 10 ns
+     - 4.0 ns
+     - 27 ps
+     - 5.94 ns
+   * - ``reg_ack``, ``reg_rdata``, ``reg_irq`` (out)
+     - func
+     - 10 ns
+     - 4.5 ns
+     - 27 ps
+     - 5.47 ns
+   * - ``scan_in``, ``scan_out`` of chains 0 to 7 (core_clk)
+     - func
+     - 888.9 ps
+     - 444.4 ps
+     - 27 ps
+     - 382 ps in, 417 ps out
+   * - ``scan_in``, ``scan_out`` of chains 8 to 11 (lanes, inputs from the
+       falling edge)
+     - func
+     - 2034.5 ps
+     - 1017.3 ps
+     - 41 ps
+     - 941 ps in, 976 ps out
+   * - ``scan_in``, ``scan_out`` of chain 12 (reg_clk)
+     - func
+     - 10 ns
+     - 5 ns
+     - 27 ps
+     - 4.94 ns in, 4.97 ns out
+   * - every timed port except the lane data
+     - shift
+     - 10 ns
+     - 5 ns
+     - 27 or 41 ps
+     - at least 4.92 ns
+   * - ``rx_data*``, ``rx_strobe*``
+     - both
+     - 1017.25 ps bit
+     - 200 to 817.25 ps
+     - 41 ps setup, 8 ps hold
+     - 64 ps setup, 97 ps hold at a 60 ps offset
+
+The stream outputs come from flip-flops next to their pins in the window. A
+flip-flop and a buffer take about 150 ps at SS, so about 310 ps are left for
+the route and for a launching flip-flop that is late against the mean.
+``m_axis_tready`` goes straight into a flip-flop of the skid buffer by its pin,
+and a buffer and the route take about 50 ps of its 382 ps. The register port
+uses a few hundred picoseconds of its budgets, because ``reg_bridge`` sits at
+its pins. The scan pins are on the east edge, so the stitching starts and ends
+every core chain in the east part of the strip to keep the 382 ps and 417 ps
+paths short.
+
+Every minimum delay outside the lanes is 0. An input flip-flop whose clock
+arrives later than the mean then needs a path longer than that lateness plus
+its hold and the 8 ps uncertainty, and the flow's hold repair adds the
+buffers.
+
+Floorplan and clocking
+======================
+
+Outline
+-------
+
+The block is a strip between the converter front end to the south and the
+uplink L1 block to the north, and it must be at least five times as wide as it
+is tall. Its size follows from the standard-cell area, which the trial
+synthesis gives. Until then we use a first estimate.
+
+==========================================  ===============
+item                                        first estimate
+==========================================  ===============
+standard cells after scan, ``A_c``          8,000 um2
+macros, ``A_m``                             10,334 um2
+utilization, ``U``                          53%
+core area, ``(A_c + A_m) / U``              34,600 um2
+height, ``H``                               80 um
+width, core area / ``H``                    430 um
+aspect                                      5.4 : 1
+==========================================  ===============
+
+The height holds the macro row (46.8 um at the history macro) and a logic band
+of about 30 um under it. When the synthesized area replaces the 8,000 um2, the
+height stays at 80 um and the width follows, as long as it comes to 400 um or
+more. A smaller design keeps 5:1 by lowering the height to the square root of
+a fifth of the core area.
+
+======================  =====  ===============  ===========
+macro                   count  size (um)        area (um2)
+======================  =====  ===============  ===========
+``fakeram7_64x256``     1      33.25 x 46.8     1,556
+``fakeram7_256x32``     17     8.36 x 42.0      5,969
+``fakeram_256x64``      4      16.72 x 42.0     2,809
+total                   22                      10,334
+======================  =====  ===============  ===========
+
+Macro row
+---------
+
+The macros stand in one row along the north edge. From west to east:
+
+#. the filterbank history, with its pins facing east (``MY``)
+#. eight user buffers
+#. the window for the stream pins, in the middle of the edge
+#. the sine table
+#. eight user buffers
+#. the four pilot memories
+
+Every kit macro has its signal pins on M4 along one side edge (the west edge in
+``R0``), with the clock pin at the top corner. Apart from the history macro,
+neighbours stand back to back in pairs, one in ``R0`` and one in ``MY``, so
+that each channel between two pairs faces the pins of two macros. A channel of
+about 5 um brings them down to the band. Macros and channels take about 300 um
+of the row, which leaves about 130 um for the window at a width of 430 um.
+
+Logic band
+----------
+
+Under the row runs the logic band, and each unit sits by the pins and macros
+it talks to.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - unit
+     - place
+   * - ``reg_bridge``, ``csr``
+     - west end, under the history macro, by the register port pins
+   * - ``lane_rx`` 0 to 3
+     - south edge, between about 0.08 and 0.35 of the width, each at its own
+       pins
+   * - ``input_sched``, ``pfb``
+     - above the lanes, against the pin side of the history macro
+   * - ``ubuf``
+     - under its two groups of buffers, with the read select beside ``farrow``
+   * - ``farrow``, ``nco``, ``axis_out``
+     - under the window, ``axis_out`` at the stream pins
+   * - ``tracker``
+     - the correlator beside ``nco``, the rest to the east under the pilot
+       memories
+
+The filterbank reads a history word and writes it back in every slot, so it
+needs the macro's pins close. At about 10,000 cells it takes about 3,000 um2 at
+the local density, while the band under the history macro offers 33 x 33 um,
+about 1,100 um2. It therefore sits east of the macro, against its pins and
+above the lanes that feed it. The pilot memories are far from the correlator,
+which is acceptable because their words are read ahead of the samples that use
+them.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 75 15
+
+   * - edge
+     - pins
+     - count
+   * - west
+     - ``core_clk``, ``core_rst_n`` and the register port (``reg_clk``,
+       ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr[15:0]``,
+       ``reg_wdata[31:0]``, ``reg_ack``, ``reg_rdata[31:0]``, ``reg_irq``),
+       on the band below the history macro
+     - 88
+   * - north
+     - ``m_axis_tdata[127:0]``, ``m_axis_tuser[7:0]``, ``m_axis_tvalid``,
+       ``m_axis_tready``, in the window
+     - 138
+   * - south
+     - ``rx_fclkN``, ``rx_dataN[3:0]``, ``rx_strobeN`` for lanes 0 to 3, in
+       lane order from west to east, each lane's six pins together
+     - 24
+   * - east
+     - ``scan_en``, ``scan_in[12:0]``, ``scan_out[12:0]``
+     - 27
+
+Layers
+------
+
+Macros block M1 to M4 only, so signals on M5 to M7 cross the row. Signals are
+routed on M1 to M7, the specification's top routing layer. The power grid has
+M1 rails, straps on the middle layers, a macro grid on M5 over the macros' M4
+power stripes, and a top mesh on M8 and M9 that carries the block's supply
+pins.
+
+Core clock
+----------
+
+``core_clk`` enters on the west edge, and a trunk runs east along the band on
+M6 and M7, with local trees on the lower layers below it. The insertion delay
+must be at most 350 ps and the skew at most 80 ps over the whole strip.
+
+The east end of the trunk is about 430 um from the pin. On M6 (about 12 ohm and
+0.18 fF per um) a ``BUFx12f`` every 150 um takes about 75 ps per segment at SS,
+47 ps in the buffer and 27 ps in the wire, so the east end is reached after
+about 215 ps. Local trees of two buffer levels and their leaf wiring add about
+100 ps, which gives about 315 ps against 350 ps. Clock tree synthesis pads the
+local trees near the west end up to the latency of the east end, so the skew
+left is the mismatch between local trees.
+
+A macro's clock pin is at the top of its pin edge, about 40 um above the band.
+The macros' clock pins are hung on the register tree after it is built, each
+from the nearest branch through its pin channel, and the 10 to 20 ps of extra
+wire is part of the skew budget.
+
+Lane clocks
+-----------
+
+Each lane has its own small tree from its ``rx_fclkN`` pin. Its insertion
+delay must be under 150 ps, the skew between its capture flip-flops under 20
+ps, and every data and strobe path within 60 ps of the clock's insertion at
+its flip-flops.
+
+The ten capture flip-flops of a lane, a rising-edge and a falling-edge one for
+each of its five data and strobe pins, are placed in a cluster next to the
+pins, with nothing between a pin and its flip-flops. They are clocked straight
+from the clock pin's net, which also feeds the buffer for the rest of the lane.
+Their clock arrives about 25 ps after the pin and their data, over a few
+microns of wire, about 10 ps after theirs, so the offset is about -15 ps and
+the skew within the cluster a few picoseconds. The rest of the lane, about
+1,300 cells, hangs on one or two buffer levels, for an insertion delay of about
+100 ps. The project's offset report gives, for each lane at SS and FF,
+the offset of every data and strobe path, the insertion delay and the
+capture-flop skew.
+
+Power grid
+----------
+
+The macros alone draw 31.4 mW (17 x 1.2 mW, 4 x 2.0 mW and 3.0 mW), about
+3 W/mm2 over their 10,334 um2. The macro grid and the M8 and M9 straps over the
+row are sized for that density from the first floorplan. The power of the
+logic comes from the activity of the workload run.
+
+The static IR drop is computed with a feed model of the chip's grid. The chip
+feeds the block's M8 and M9 mesh at discrete points at the chip grid's pitch
+(taken as 50 um until the chip floorplan gives its own), not along the whole
+length of every strap, and the analysis places its sources at those points
+only. Each macro counts at its stated power (1.2 mW for ``fakeram7_256x32``,
+2.0 mW for ``fakeram_256x64`` and 3.0 mW for ``fakeram7_64x256``). The limit is
+2.5% of the supply on each rail, VDD and VSS, from the feed points to every
+cell and macro pin. The block is flat, so the whole 2.5% is its own share. In a
+hierarchy the limit is shared out between the levels, because their drops add,
+and the chip's grid from its bumps to the block's feed points needs a share of
+its own.
+
+===============================================  ==========  ==========
+worst static IR drop                             VDD         VSS
+===============================================  ==========  ==========
+estimate on the floorplan grid, before routing   not run     not run
+signoff's ir check on the routed block           not run     not run
+===============================================  ==========  ==========
 
 Unit interfaces
 ===============
@@ -640,7 +1454,7 @@ The units talk over simple valid-qualified buses, one per boundary, all in
   ``out_pilot_last``, ``out_lock``, ``out_update``.
 
 ``nco`` to ``tracker`` and ``axis_out``
-  The same bundle with the derotated sample, two cycles later.
+  The same bundle with the derotated sample, six cycles later.
 
 ``tracker`` to ``farrow`` and ``nco``
   ``user_ratio[4][31:0]``, ``user_freq[4][31:0]``, ``user_lock[3:0]``,
@@ -654,10 +1468,15 @@ Register bus
   ``csr`` drives ``bus_valid``, ``bus_write``, ``bus_addr[15:0]``,
   ``bus_wdata[31:0]`` to every unit and holds them until the owning unit
   answers with a one-cycle ``bus_ready`` and ``bus_rdata`` (zero otherwise).
-  ``csr`` answers unmapped addresses itself. A unit that owns an indirect
+  ``csr`` answers unmapped addresses itself and forwards only the addresses
+  of the register map, so every forwarded address must have exactly one
+  owner, because the bus has no timeout. An address with bits 1:0 not zero
+  is unmapped, as are the user offsets 0x38 and 0x3C. A unit that owns an indirect
   window holds ``bus_ready`` low until its macro port is free. Owners:
   ``csr`` (ID, CONTROL, STATUS, EVENTS, IRQ_ENABLE), ``ubuf`` (DROP_COUNT),
   ``pfb`` (COEF), ``farrow`` (PILOT_CONTROL, PILOT_OFFSET, PILOT_LENGTH,
   PILOT_PERIOD, MU), ``nco`` (PHASE, SINE_ADDR, SINE_DATA), ``tracker`` (the
-  other user registers and the PILOT window). The tracker also takes
-  writes of PILOT_CONTROL when the resampler completes them.
+  other user registers and the PILOT window). The tracker also copies
+  PILOT_CONTROL from a write while the write is presented, because it sees
+  no ``bus_ready`` of another unit; the copy settles before the resampler
+  answers.

@@ -14,6 +14,10 @@ package ulfe_pkg;
   };
   // end of generated block
 
+  // pipeline figures checked by assertions
+  localparam int NCO_LATENCY = 6;
+  localparam int UPDATE_LATENCY_LIMIT = 24;
+
   // register map
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_CONTROL = 16'h0004;
@@ -45,5 +49,8 @@ package ulfe_pkg;
   localparam logic [5:0] USER_LOCK_LIMIT = 6'h2C;
   localparam logic [5:0] USER_INTEGRATOR = 6'h30;
   localparam logic [5:0] USER_PHASE = 6'h34;
+
+  // stream output entries, one credit each
+  localparam int BEAT_CREDITS = 4;
 
 endpackage

@@ -1,0 +1,901 @@
+// Pebble-ULFE top-level testbench
+module pebble_ulfe_tb;
+
+  // block registers
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_CONTROL = 16'h0004;
+  localparam logic [15:0] REG_STATUS = 16'h0008;
+  localparam logic [15:0] REG_EVENTS = 16'h000C;
+  localparam logic [15:0] REG_IRQ_ENABLE = 16'h0010;
+  localparam logic [15:0] REG_DROP_COUNT = 16'h0014;
+  localparam logic [15:0] REG_COEF = 16'h0100;
+  localparam logic [15:0] REG_USER = 16'h0200;
+  localparam logic [15:0] REG_SINE_ADDR = 16'h0400;
+  localparam logic [15:0] REG_SINE_DATA = 16'h0404;
+  localparam logic [15:0] REG_BRIDGE_STATUS = 16'hFF00;
+
+  // user registers, as offsets
+  localparam logic [15:0] PILOT_CONTROL = 16'h00;
+  localparam logic [15:0] PILOT_OFFSET = 16'h04;
+  localparam logic [15:0] PILOT_LENGTH = 16'h08;
+  localparam logic [15:0] PILOT_PERIOD = 16'h0C;
+  localparam logic [15:0] LOOP_KP = 16'h10;
+  localparam logic [15:0] LOOP_KI = 16'h14;
+  localparam logic [15:0] SCALE = 16'h18;
+  localparam logic [15:0] FREQ = 16'h1C;
+  localparam logic [15:0] RATIO = 16'h20;
+  localparam logic [15:0] MU = 16'h24;
+  localparam logic [15:0] THETA = 16'h28;
+  localparam logic [15:0] LOCK_LIMIT = 16'h2C;
+  localparam logic [15:0] INTEGRATOR = 16'h30;
+  localparam logic [15:0] PHASE = 16'h34;
+
+  // fields
+  localparam logic [31:0] ID_VALUE = 32'h554C_4645;
+  localparam logic [31:0] RUN = 32'h0000_0001;
+  localparam logic [31:0] LOCKED = 32'h0000_000F;
+  localparam logic [31:0] CLOCK_ALIVE = 32'h0000_00F0;
+  localparam logic [31:0] LANE_IN_RESET = 32'h0000_0F00;
+  localparam logic [31:0] RUNNING = 32'h0000_1000;
+  localparam logic [31:0] LOCKSTEP = 32'h0000_0001;
+  localparam logic [31:0] DROPS = 32'h0000_001E;
+
+  localparam real LANE_PERIOD = 2.034505;
+  localparam real REG_PERIOD = 10.0;
+  localparam int MOST_SETTINGS = 4096;
+
+  // clocks and resets
+  real core_period = 0.888889;
+  logic core_clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+  realtime reg_rise = 0.0;
+
+  initial begin
+    realtime next_edge = 0.3;
+
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever begin
+      #(next_edge - $realtime) core_clk = ~core_clk;
+      next_edge += core_period / 2;
+    end
+  end
+
+  initial begin
+    realtime next_edge = 2.7;
+
+    forever begin
+      #(next_edge - $realtime) reg_clk = ~reg_clk;
+      next_edge += REG_PERIOD / 2;
+    end
+  end
+
+  always @(posedge reg_clk) reg_rise = $realtime;
+
+  // design and bench parts
+  wire [3:0] rx_fclk;
+  wire [3:0][3:0] rx_data;
+  wire [3:0] rx_strobe;
+  wire [127:0] m_axis_tdata;
+  wire [7:0] m_axis_tuser;
+  wire m_axis_tvalid;
+  wire m_axis_tready;
+  wire reg_req;
+  wire reg_we;
+  wire [15:0] reg_addr;
+  wire [31:0] reg_wdata;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+  wire reg_irq;
+  wire [12:0] scan_out;
+
+  pebble_ulfe dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .rx_fclk0      (rx_fclk[0]),
+    .rx_data0      (rx_data[0]),
+    .rx_strobe0    (rx_strobe[0]),
+    .rx_fclk1      (rx_fclk[1]),
+    .rx_data1      (rx_data[1]),
+    .rx_strobe1    (rx_strobe[1]),
+    .rx_fclk2      (rx_fclk[2]),
+    .rx_data2      (rx_data[2]),
+    .rx_strobe2    (rx_strobe[2]),
+    .rx_fclk3      (rx_fclk[3]),
+    .rx_data3      (rx_data[3]),
+    .rx_strobe3    (rx_strobe[3]),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .reg_clk       (reg_clk),
+    .reg_rst_n     (reg_rst_n),
+    .reg_req       (reg_req),
+    .reg_we        (reg_we),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .reg_irq       (reg_irq),
+    .scan_en       (1'b0),
+    .scan_in       (13'b0),
+    .scan_out      (scan_out)
+  );
+
+  tb_lanes lanes (
+    .clock  (rx_fclk),
+    .data   (rx_data),
+    .strobe (rx_strobe)
+  );
+
+  tb_register_host host (
+    .clock       (reg_clk),
+    .reset_n     (reg_rst_n),
+    .request     (reg_req),
+    .write       (reg_we),
+    .address     (reg_addr),
+    .write_data  (reg_wdata),
+    .acknowledge (reg_ack),
+    .read_data   (reg_rdata)
+  );
+
+  tb_stream_sink sink (
+    .clock   (core_clk),
+    .reset_n (core_rst_n),
+    .tdata   (m_axis_tdata),
+    .tuser   (m_axis_tuser),
+    .tvalid  (m_axis_tvalid),
+    .tready  (m_axis_tready)
+  );
+
+  // case data
+  string cases = "tests/cases";
+  logic [31:0] counts [0:5];
+  logic [51:0] settings [0:MOST_SETTINGS-1];
+  int setting_count = 0;
+  logic [31:0] control = '0;
+
+  task automatic load_case(string name, bit repeating);
+    string folder = {cases, "/", name};
+
+    for (int i = 0; i < 6; i++) counts[i] = '0;
+    $readmemh({folder, "/counts.hex"}, counts);
+    setting_count = int'(counts[1]);
+    if (setting_count > MOST_SETTINGS) tb_report::fatal($sformatf("%s holds %0d register writes", folder, setting_count));
+    $readmemh({folder, "/registers.hex"}, settings);
+
+    // The case starts the block with its last CONTROL write
+    for (int i = 0; i < setting_count; i++) begin
+      if (settings[i][47:32] == REG_CONTROL) control = settings[i][31:0];
+    end
+    if (!control[0]) tb_report::fatal($sformatf("%s never sets CONTROL.run", folder));
+
+    lanes.load(folder, int'(counts[0]), repeating);
+    sink.load(folder, int'(counts[2]), int'(counts[3]), int'(counts[4]), int'(counts[5]));
+    sink.surplus_allowed = !repeating;
+  endtask
+
+  task automatic configure();
+    for (int i = 0; i < setting_count; i++) host.write_register(settings[i][47:32], settings[i][31:0]);
+  endtask
+
+  function automatic logic [15:0] user_register(int user, logic [15:0] offset);
+    return REG_USER + 16'(user * 'h40) + offset;
+  endfunction
+
+  // The setting of a user register in the case, or the fallback
+  function automatic logic [31:0] case_setting(int user, logic [15:0] offset, logic [31:0] fallback);
+    logic [31:0] value = fallback;
+
+    for (int i = 0; i < setting_count; i++) begin
+      if (settings[i][47:32] == user_register(user, offset)) value = settings[i][31:0];
+    end
+    return value;
+  endfunction
+
+  // resets
+  task automatic pulse_resets(bit core, bit register, real length_ns);
+    if (core) core_rst_n = 1'b0;
+    if (register) reg_rst_n = 1'b0;
+    #(length_ns);
+    core_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+  endtask
+
+  // lanes
+  real lane_phase [4] = '{0.11, 0.62, 1.19, 1.73};
+  int lane_offset [4] = '{0, 3, 5, 6};
+
+  function automatic void start_lanes(logic [3:0] which);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (which[lane]) begin
+        lanes.offset[lane] = lane_offset[lane];
+        lanes.start_clock(lane, lane_phase[lane]);
+      end
+    end
+  endfunction
+
+  // Small frequency offsets, within tens of ppm
+  function automatic void offset_lane_clocks(int ppm0, int ppm1, int ppm2, int ppm3);
+    int ppm [4] = '{ppm0, ppm1, ppm2, ppm3};
+
+    for (int lane = 0; lane < 4; lane++) lanes.period[lane] = LANE_PERIOD * (1.0 + ppm[lane] * 1.0e-6);
+  endfunction
+
+  // common steps
+  task automatic wait_locked(real limit_ns = 20000.0);
+    logic [31:0] status;
+
+    host.poll_register(REG_STATUS, LOCKED, LOCKED, limit_ns, status);
+  endtask
+
+  // Reset, configure and lock with the lanes sending training words
+  task automatic prepare(string name, bit repeating);
+    load_case(name, repeating);
+    lanes.send_training(4'hF);
+    start_lanes(4'hF);
+    pulse_resets(1'b1, 1'b1, 100.0);
+    configure();
+    wait_locked();
+  endtask
+
+  task automatic bring_up(string name, bit repeating);
+    prepare(name, repeating);
+    lanes.begin_frames(4'hF, 0);
+  endtask
+
+  function automatic string progress();
+    string text = "";
+
+    for (int user = 0; user < 4; user++) begin
+      text = {text, $sformatf(" user %0d at beat %0d (restarts %0d, gaps %0d", user, sink.next[user],
+                              sink.restarts[user], sink.gaps[user])};
+      if (sink.restart_due[user]) text = {text, ", restart due"};
+      if (sink.restart_allowed[user]) text = {text, ", restart awaited"};
+      text = {text, ")"};
+    end
+    return text;
+  endfunction
+
+  // Every user restarted and delivered this many beats since
+  task automatic wait_restarted(int beats, real limit_us);
+    realtime deadline = $realtime + limit_us * 1000.0;
+
+    while (!sink.restarted(beats)) begin
+      #(100.0);
+      if ($realtime > deadline) begin
+        tb_report::fatal($sformatf("no restart with %0d beats of every user within %.1f us:%s", beats, limit_us, progress()));
+      end
+    end
+  endtask
+
+  task automatic wait_beats(int beats, real limit_us);
+    realtime deadline = $realtime + limit_us * 1000.0;
+    int target [4];
+    bit waiting = 1'b1;
+
+    for (int user = 0; user < 4; user++) target[user] = sink.taken[user] + beats;
+    while (waiting) begin
+      waiting = 1'b0;
+      for (int user = 0; user < 4; user++) begin
+        if (sink.taken[user] < target[user]) waiting = 1'b1;
+      end
+      if (waiting) #(100.0);
+      if ($realtime > deadline) begin
+        tb_report::fatal($sformatf("fewer than %0d more beats of every user within %.1f us:%s", beats, limit_us, progress()));
+      end
+    end
+  endtask
+
+  task automatic wait_complete(real limit_us);
+    realtime deadline = $realtime + limit_us * 1000.0;
+
+    while (!sink.complete) begin
+      #(200.0);
+      if ($realtime > deadline) begin
+        tb_report::fatal($sformatf("the expected streams were not complete within %.1f us:%s", limit_us, progress()));
+      end
+    end
+  endtask
+
+  // No lockstep loss or drop since the case started
+  task automatic check_no_loss(output bit lost);
+    logic [31:0] value;
+
+    lost = 1'b0;
+    host.read_register(REG_EVENTS, value);
+    if (value & (LOCKSTEP | DROPS)) begin
+      tb_report::error($sformatf("EVENTS reads 0x%08h: lockstep lost or instants dropped", value));
+      lost = 1'b1;
+    end
+    for (int user = 0; user < 4; user++) begin
+      host.read_register(REG_DROP_COUNT + 16'(4 * user), value);
+      if (value != 0) begin
+        tb_report::error($sformatf("DROP_COUNT%0d reads %0d", user, value));
+        lost = 1'b1;
+      end
+      if (sink.restarts[user] != 1 || sink.gaps[user] != 0) lost = 1'b1;
+    end
+  endtask
+
+  function automatic realtime next_reg_rise(real after_ns);
+    realtime rise = reg_rise;
+
+    while (rise < $realtime + after_ns) rise += REG_PERIOD;
+    return rise;
+  endfunction
+
+  // Workload: every beat, and the sustained input rate over a window of whole lane words
+  task automatic test_workload();
+    int first;
+    int last;
+    realtime span;
+    bit lost;
+    real msps;
+
+    sink.ready_always();
+    prepare("workload", 1'b0);
+    first = (int'(counts[0]) / 4) & ~3;
+    last = (int'(counts[0]) - int'(counts[0]) / 8) & ~3;
+    lanes.window_first = first;
+    lanes.window_last = last;
+    lanes.begin_frames(4'hF, 0);
+
+    wait_complete(200.0);
+    check_no_loss(lost);
+
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lanes.window_end[lane] <= lanes.window_start[lane]) tb_report::error($sformatf("lane %0d never passed the window", lane));
+    end
+    span = lanes.window_end[0] - lanes.window_start[0];
+    msps = lost ? 0.0 : 4.0 * (last - first) * 1000.0 / span;
+    tb_report::note($sformatf("window of %0d words a lane over %.3f ns; surplus beats %0d %0d %0d %0d", last - first, span,
+                              sink.surplus[0], sink.surplus[1], sink.surplus[2], sink.surplus[3]));
+    $display("FIGURE sustained_msps %.3f", msps);
+  endtask
+
+  // Tracked users end near the true compression, within a share of it
+  task automatic check_tracking(real beta, real tolerance);
+    localparam real ONE = 1073741824.0;
+    logic [31:0] ratio;
+    logic [31:0] frequency;
+    real compression;
+    real frequency_wanted;
+    int tracked = 0;
+
+    for (int user = 0; user < 4; user++) begin
+      if (case_setting(user, PILOT_CONTROL, 0) & 32'h2) begin
+        tracked++;
+        host.read_register(user_register(user, RATIO), ratio);
+        host.read_register(user_register(user, FREQ), frequency);
+
+        // RATIO is 1 - beta in Q2.30, and FREQ is beta over SCALE in units of 2^-54
+        compression = (ONE - real'(ratio)) / ONE;
+        frequency_wanted = beta * 18014398509481984.0 / real'(case_setting(user, SCALE, 1));
+        tb_report::note($sformatf("user %0d: RATIO 0x%08h gives %.4g, FREQ %0d against %.0f", user, ratio, compression,
+                                  $signed(frequency), frequency_wanted));
+        if (compression - beta > tolerance * beta || beta - compression > tolerance * beta) begin
+          tb_report::error($sformatf("user %0d: RATIO 0x%08h gives %.4g, not within %.0f%% of %g", user, ratio,
+                                     compression, 100 * tolerance, beta));
+        end
+        if (real'($signed(frequency)) - frequency_wanted > tolerance * frequency_wanted ||
+            frequency_wanted - real'($signed(frequency)) > tolerance * frequency_wanted) begin
+          tb_report::error($sformatf("user %0d: FREQ %0d is not within %.0f%% of %.0f", user, $signed(frequency),
+                                     100 * tolerance, frequency_wanted));
+        end
+      end
+    end
+    if (tracked == 0) tb_report::error("the case closes the loop of no user");
+  endtask
+
+  // A case sent once, every beat checked, with short backpressure
+  task automatic test_case(string name);
+    bit lost;
+    real beta = 1.0e-5;
+    real tolerance = 0.05;
+
+    sink.ready_random(20);
+    bring_up(name, 1'b0);
+    wait_complete(200.0);
+    check_no_loss(lost);
+    if (name == "doppler") begin
+      void'($value$plusargs("beta=%f", beta));
+      void'($value$plusargs("tolerance=%f", tolerance));
+      check_tracking(beta, tolerance);
+    end
+  endtask
+
+  // Nine training words and then frames. The first beat must follow the first frame strobe,
+  // which shows that every lane locked within the nine words.
+  task automatic start_after_training(string what);
+    int begun [4];
+    realtime strobe = 0.0;
+
+    for (int lane = 0; lane < 4; lane++) begun[lane] = lanes.frames_begun[lane];
+    lanes.begin_frames(4'hF, 9);
+    for (int lane = 0; lane < 4; lane++) begin
+      wait (lanes.frames_begun[lane] != begun[lane]);
+      if (lanes.frame_time[lane] > strobe) strobe = lanes.frame_time[lane];
+    end
+    wait_restarted(64, 30.0);
+    for (int user = 0; user < 4; user++) begin
+      if (sink.restart_time[user] - strobe > 2000.0) begin
+        tb_report::error($sformatf("%s: user %0d started %.0f ns after the first frame strobe, so that strobe was missed",
+                                   what, user, sink.restart_time[user] - strobe));
+      end
+    end
+  endtask
+
+  // Frames with one lane two to three words ahead of the others
+  task automatic lead_frames(int leader, realtime when);
+    int begun = lanes.frames_begun[leader];
+
+    #(when - $realtime);
+    lanes.begin_frames(4'b1 << leader, 0);
+    wait (lanes.frames_begun[leader] != begun);
+    #(2.0 * lanes.word_period(leader));
+    lanes.begin_frames(4'hF & ~(4'b1 << leader), 0);
+  endtask
+
+  // Word alignment at all eight nibble offsets, and a start between strobes with one lane leading
+  task automatic test_align();
+    logic [31:0] status;
+    realtime start;
+    int missed = 0;
+
+    sink.ready_random(20);
+    load_case("plain", 1'b1);
+
+    // offsets 0 to 3 after a core reset
+    lane_offset = '{0, 1, 2, 3};
+    lanes.send_quiet(4'hF);
+    start_lanes(4'hF);
+    pulse_resets(1'b1, 1'b1, 100.0);
+    lanes.restart_count(4'hF);
+    configure();
+    host.poll_register(REG_STATUS, LANE_IN_RESET | CLOCK_ALIVE, CLOCK_ALIVE, 5000.0, status);
+    if (status & LOCKED) tb_report::error($sformatf("STATUS 0x%08h: a lane locked on zero words", status));
+    start_after_training("offsets 0 to 3");
+
+    // offsets 4 to 7 after a lane reset. The lanes go quiet only once the reset holds, so no
+    // zero word enters the stream.
+    host.write_register(REG_CONTROL, control | LANE_IN_RESET);
+    lanes.send_quiet(4'hF);
+    for (int lane = 0; lane < 4; lane++) lanes.offset[lane] = lane + 4;
+    sink.allow_restart(4'hF);
+    #(100.0);
+    host.write_register(REG_CONTROL, control);
+    host.poll_register(REG_STATUS, LANE_IN_RESET, 0, 5000.0, status);
+    if (status & LOCKED) tb_report::error($sformatf("STATUS 0x%08h: a lane locked on zero words", status));
+    start_after_training("offsets 4 to 7");
+
+    // Lane 2 leads. CONTROL.run is set at moments around its strobe, which places some starts
+    // between its strobe and those of the others.
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      host.write_register(REG_CONTROL, control & ~RUN);
+      sink.allow_restart(4'hF);
+      start = next_reg_rise(60.0);
+      fork
+        begin
+          #(start - 1.0 - $realtime);
+          host.write_register(REG_CONTROL, control);
+        end
+        lead_frames(2, start - 40.0 + 10.0 * attempt);
+      join
+
+      // A start that missed the strobe waits for the next frame, which the converter sends at once
+      #(2000.0);
+      if (!sink.restarted(1)) begin
+        missed++;
+        lead_frames(2, $realtime);
+      end
+      wait_restarted(64, 30.0);
+    end
+    tb_report::note($sformatf("%0d of 8 starts with a leading lane waited for the next frame", missed));
+  endtask
+
+  // Lane clocks that start late, stop in traffic, and a long lane reset
+  task automatic test_lane_clock();
+    realtime released;
+
+    sink.ready_random(20);
+    load_case("plain", 1'b1);
+    lanes.send_training(4'hF);
+    start_lanes(4'b1011);
+    pulse_resets(1'b1, 1'b1, 100.0);
+    released = $realtime;
+    configure();
+
+    // rx_fclk2 starts 50 us after reset
+    #(released + 50000.0 - $realtime);
+    host.check_register(REG_STATUS, 32'h0000_00B0, CLOCK_ALIVE);
+    lanes.start_clock(2, 0.37);
+    wait_locked();
+    lanes.begin_frames(4'hF, 0);
+    wait_restarted(64, 30.0);
+
+    // rx_fclk2 stops for 1 us and comes back at another phase and nibble offset
+    #(1000.0 + $urandom_range(3000));
+    sink.allow_restart(4'hF);
+    lanes.stop_clock(2);
+    #(1000.0);
+    host.check_register(REG_STATUS, 32'h0000_00B0, CLOCK_ALIVE);
+    lanes.send_training(4'b0100);
+    lanes.offset[2] = (lanes.offset[2] + 3) % 8;
+    lanes.start_clock(2, 1.41);
+    host.check_register(REG_EVENTS, 32'h0000_0100, 32'h0000_0100);
+    wait_locked();
+    lanes.join_frames(4'b0100, 0);
+    wait_restarted(64, 30.0);
+
+    // A lane reset held well past 32 core cycles must not look like a dead clock
+    host.write_register(REG_EVENTS, '1);
+    sink.allow_restart(4'hF);
+    host.write_register(REG_CONTROL, control | 32'h0000_0200);
+    lanes.send_training(4'b0010);
+    #(200.0);
+    host.write_register(REG_CONTROL, control);
+    host.check_register(REG_EVENTS, 0, 32'h0000_03C0);
+    wait_locked();
+    lanes.begin_frames(4'hF, 0);
+    wait_restarted(64, 30.0);
+
+    // rx_fclk3 stops in traffic, stays stopped through a core reset and starts 1 us after it
+    lanes.stop_clock(3);
+    #(500.0);
+    host.check_register(REG_STATUS, 32'h0000_0070, CLOCK_ALIVE);
+    host.check_register(REG_EVENTS, 32'h0000_0200, 32'h0000_0200);
+    pulse_resets(1'b1, 1'b0, 100.0);
+    lanes.send_training(4'hF);
+    configure();
+    #(1000.0);
+    host.check_register(REG_STATUS, 32'h0000_0070, CLOCK_ALIVE);
+    lanes.start_clock(3, 0.83);
+    wait_locked();
+    lanes.begin_frames(4'hF, 0);
+    wait_restarted(64, 30.0);
+  endtask
+
+  // register values after a core reset
+  task automatic check_reset_values();
+    host.check_register(REG_ID, ID_VALUE);
+    host.check_register(REG_CONTROL, 0);
+    host.check_register(REG_IRQ_ENABLE, 0);
+    for (int user = 0; user < 4; user++) begin
+      host.check_register(REG_DROP_COUNT + 16'(4 * user), 0);
+      host.check_register(user_register(user, PILOT_CONTROL), 0);
+      host.check_register(user_register(user, PILOT_LENGTH), 1);
+      host.check_register(user_register(user, PILOT_PERIOD), 2048);
+      host.check_register(user_register(user, SCALE), 0);
+      host.check_register(user_register(user, FREQ), 0);
+      host.check_register(user_register(user, RATIO), 32'h4000_0000);
+      host.check_register(user_register(user, MU), 0);
+      host.check_register(user_register(user, PHASE), 0);
+    end
+  endtask
+
+  // write and read back, with unused bits reading zero
+  task automatic check_read_back();
+    logic [31:0] pattern [3] = '{32'hFFFF_FFFF, 32'h5A5A_A5A5, 32'h0000_0000};
+
+    for (int i = 0; i < 3; i++) begin
+      host.write_register(REG_IRQ_ENABLE, pattern[i]);
+      host.check_register(REG_IRQ_ENABLE, pattern[i] & 32'h3FF);
+      host.write_register(REG_COEF + 16'h1C, pattern[i]);
+      host.check_register(REG_COEF + 16'h1C, pattern[i] & 32'hFFFF);
+      host.write_register(user_register(i, PILOT_OFFSET), pattern[i]);
+      host.check_register(user_register(i, PILOT_OFFSET), pattern[i] & 32'hFFFF);
+      host.write_register(user_register(i + 1, SCALE), pattern[i]);
+      host.check_register(user_register(i + 1, SCALE), pattern[i] & 32'hFF_FFFF);
+      host.write_register(user_register(i, MU), pattern[i]);
+      host.check_register(user_register(i, MU), pattern[i] & 32'h3FFF_FFFF);
+      host.write_register(user_register(i + 1, LOOP_KP), pattern[i]);
+      host.check_register(user_register(i + 1, LOOP_KP), pattern[i] & 32'hFFFF);
+      host.write_register(user_register(i, LOCK_LIMIT), pattern[i]);
+      host.check_register(user_register(i, LOCK_LIMIT), pattern[i] & 32'hFFFF);
+      host.write_register(user_register(i + 1, RATIO), pattern[i]);
+      host.check_register(user_register(i + 1, RATIO), pattern[i]);
+    end
+
+    // unmapped
+    host.check_register(16'h0080, 0);
+  endtask
+
+  // A core reset of minimum length at every core cycle of a register read and of a register write
+  task automatic test_reg_reset();
+    localparam int WORDS = 16;
+    logic [31:0] sine [WORDS + 1];
+    logic [31:0] value;
+    logic [31:0] word;
+    logic [31:0] status;
+    int span;
+    int aborted [2] = '{0, 0};
+    bit done;
+
+    // The lanes stay stopped: the register port alone is under test
+    pulse_resets(1'b1, 1'b1, 100.0);
+    check_reset_values();
+    check_read_back();
+    pulse_resets(1'b1, 1'b0, 40.0);
+    check_reset_values();
+
+    // known sine words
+    host.write_register(REG_SINE_ADDR, 0);
+    for (int k = 0; k <= WORDS; k++) begin
+      sine[k] = k == 0 ? 32'h0000_7FFF : $urandom;
+      host.write_register(REG_SINE_DATA, sine[k]);
+    end
+
+    // transfer length, in core cycles, with a margin past the fall of reg_ack
+    host.write_register(REG_SINE_ADDR, 1);
+    host.write_register(REG_SINE_DATA, sine[1]);
+    span = int'((host.last_cycles + 4) * REG_PERIOD / core_period);
+    tb_report::note($sformatf("a transfer takes %0d register cycles; reset swept over %0d core cycles", host.last_cycles, span));
+
+    for (int write = 1; write >= 0; write--) begin
+      for (int delay = 0; delay < span; delay++) begin
+        int address = 1 + delay % (WORDS - 1);
+
+        value = $urandom;
+        host.write_register(REG_SINE_ADDR, 16'(address));
+        fork
+          host.transfer(write[0], REG_SINE_DATA, value, word, done);
+          begin
+            wait (reg_req);
+            repeat (delay) @(negedge core_clk);
+            pulse_resets(1'b1, 1'b0, 40.0);
+          end
+        join
+
+        // the next access in the first cycle allowed
+        host.read_register(REG_BRIDGE_STATUS, status);
+        if (status[0]) begin
+          aborted[write]++;
+          host.write_register(REG_BRIDGE_STATUS, 1);
+        end
+
+        if (!write && !status[0] && word !== sine[address]) begin
+          tb_report::error($sformatf("read of sine word %0d with a core reset %0d cycles in: 0x%08h, expected 0x%08h",
+                                     address, delay, word, sine[address]));
+        end
+        if (!write && status[0] && word !== 0) begin
+          tb_report::error($sformatf("aborted read of sine word %0d returned 0x%08h, not zero", address, word));
+        end
+
+        // where the write landed
+        host.write_register(REG_SINE_ADDR, 16'(address));
+        host.read_register(REG_SINE_DATA, word);
+        if (word !== sine[address] && !(write && word === value)) begin
+          tb_report::error($sformatf("sine word %0d reads 0x%08h after a %s with a core reset %0d cycles in", address, word,
+                                     host.kind(write[0]), delay));
+        end
+        if (write && !status[0] && word !== value) begin
+          tb_report::error($sformatf("write of sine word %0d completed without abort but did not land (delay %0d)",
+                                     address, delay));
+        end
+        sine[address] = word;
+        host.read_register(REG_SINE_DATA, word);
+        if (word !== sine[address + 1]) begin
+          tb_report::error($sformatf("sine word %0d changed to 0x%08h after a %s of word %0d (delay %0d)", address + 1,
+                                     word, host.kind(write[0]), address, delay));
+        end
+        if (write) begin
+          host.write_register(REG_SINE_ADDR, 0);
+          host.read_register(REG_SINE_DATA, word);
+          if (word !== sine[0]) begin
+            tb_report::error($sformatf("sine word 0 changed to 0x%08h after a write of word %0d (delay %0d)", word,
+                                       address, delay));
+          end
+        end
+      end
+    end
+
+    tb_report::note($sformatf("aborted: %0d of %0d writes, %0d of %0d reads", aborted[1], span, aborted[0], span));
+    if (aborted[1] == 0 || aborted[0] == 0) tb_report::error("no transfer was reported aborted over the sweep");
+    check_reset_values();
+  endtask
+
+  // Ten microseconds of m_axis_tready low in traffic
+  task automatic test_backpressure();
+    logic [31:0] value;
+    int dropped [4];
+
+    sink.ready_always();
+    for (int user = 0; user < 4; user++) sink.gap_allowed[user] = 1'b1;
+    bring_up("plain", 1'b1);
+    host.write_register(REG_IRQ_ENABLE, DROPS);
+    wait_restarted(96, 30.0);
+    if (reg_irq) tb_report::error("reg_irq high before any drop");
+
+    sink.hold_ready_low();
+    #(10000.0);
+    sink.ready_always();
+
+    // Drops end within a few instants once beats leave again. The count is cleared by a write.
+    #(500.0);
+    for (int user = 0; user < 4; user++) begin
+      host.read_register(REG_DROP_COUNT + 16'(4 * user), value);
+      host.write_register(REG_DROP_COUNT + 16'(4 * user), 0);
+      dropped[user] = int'(value[15:0]);
+      sink.gap_skip[user] = dropped[user];
+      if (dropped[user] == 0) tb_report::error($sformatf("user %0d dropped nothing in 10 us of backpressure", user));
+    end
+    tb_report::note($sformatf("dropped instants: %0d %0d %0d %0d", dropped[0], dropped[1], dropped[2], dropped[3]));
+
+    host.check_register(REG_EVENTS, DROPS, DROPS | LOCKSTEP);
+    repeat (4) @(posedge reg_clk);
+    if (!reg_irq) tb_report::error("reg_irq low with the drop events set and enabled");
+    host.write_register(REG_EVENTS, DROPS);
+    repeat (6) @(posedge reg_clk);
+    if (reg_irq) tb_report::error("reg_irq still high after the drop events were cleared");
+
+    // every user comes through its gap and runs on
+    while (!(sink.gaps[0] && sink.gaps[1] && sink.gaps[2] && sink.gaps[3])) begin
+      #(200.0);
+      if ($realtime > 100000.0) tb_report::fatal($sformatf("no loss beat after the drops:%s", progress()));
+    end
+    wait_beats(64, 20.0);
+    for (int user = 0; user < 4; user++) begin
+      if (sink.gaps[user] != 1) tb_report::error($sformatf("user %0d: %0d gaps", user, sink.gaps[user]));
+      host.check_register(REG_DROP_COUNT + 16'(4 * user), 0);
+    end
+    host.check_register(REG_EVENTS, 0, DROPS | LOCKSTEP);
+  endtask
+
+  // Each reset alone and together in traffic, from a random state and at random moments
+  task automatic test_resets();
+    logic [31:0] value;
+    logic [31:0] word;
+    logic [31:0] status;
+    logic [31:0] sine [3];
+    int lane;
+    bit done;
+
+    sink.ready_random(20);
+    offset_lane_clocks(25, -15, 40, -35);
+    for (int index = 0; index < 4; index++) lane_phase[index] = $urandom_range(2000) / 1000.0;
+    #($urandom_range(500) * 1.0);
+    bring_up("plain", 1'b1);
+    wait_restarted(64 + $urandom_range(200), 30.0);
+
+    // core reset alone, configuration in the first cycle after it
+    @(negedge core_clk);
+    #($urandom_range(800) / 1000.0);
+    pulse_resets(1'b1, 1'b0, 40.0);
+    lanes.send_training(4'hF);
+    configure();
+    wait_locked();
+    lanes.begin_frames(4'hF, 0);
+    wait_restarted(64 + $urandom_range(200), 30.0);
+
+    // register port reset alone: the stream runs on unbroken
+    #($urandom_range(3000) * 1.0);
+    pulse_resets(1'b0, 1'b1, 40.0);
+    host.check_register(REG_ID, ID_VALUE);
+    wait_beats(64, 10.0);
+
+    // lane reset through CONTROL
+    lane = $urandom_range(3);
+    sink.allow_restart(4'hF);
+    host.write_register(REG_CONTROL, control | (32'h100 << lane));
+    lanes.send_training(4'b1 << lane);
+    host.write_register(REG_CONTROL, control);
+    host.read_register(REG_STATUS, status);
+    wait_locked();
+    lanes.begin_frames(4'hF, 0);
+    wait_restarted(64, 30.0);
+
+    // both resets together at their minimum length
+    #($urandom_range(3000) * 1.0);
+    pulse_resets(1'b1, 1'b1, 40.0);
+    lanes.send_training(4'hF);
+    configure();
+    wait_locked();
+    lanes.begin_frames(4'hF, 0);
+    wait_restarted(64, 30.0);
+
+    // register port reset at each cycle of a write to the sine table, with traffic running
+    host.write_register(REG_SINE_ADDR, 8);
+    for (int k = 0; k < 3; k++) begin
+      sine[k] = $urandom;
+      host.write_register(REG_SINE_DATA, sine[k]);
+    end
+    for (int delay = 0; delay < 10; delay++) begin
+      value = $urandom;
+      host.write_register(REG_SINE_ADDR, 9);
+      fork
+        host.transfer(1'b1, REG_SINE_DATA, value, word, done);
+        begin
+          wait (reg_req);
+          repeat (delay) @(posedge reg_clk);
+          #(REG_PERIOD / 2);
+          pulse_resets(1'b0, 1'b1, 40.0);
+        end
+      join
+      host.check_register(REG_ID, ID_VALUE);
+      host.write_register(REG_SINE_ADDR, 8);
+      for (int k = 0; k < 3; k++) begin
+        host.read_register(REG_SINE_DATA, word);
+        if (k == 1 ? word !== sine[k] && !(word === value) : word !== sine[k]) begin
+          tb_report::error($sformatf("sine word %0d reads 0x%08h after a register port reset %0d cycles into a write of word 9",
+                                     8 + k, word, delay));
+        end
+        if (k == 1 && done && word !== value) tb_report::error("a completed write of sine word 9 did not land");
+        sine[k] = word;
+      end
+    end
+    wait_beats(64, 10.0);
+    host.write_register(REG_SINE_ADDR, 0);
+    host.check_register(REG_SINE_DATA, 32'h0000_7FFF);
+  endtask
+
+  // A lane reset in traffic stops all four lanes until a later frame strobe
+  task automatic test_realign();
+    logic [31:0] status;
+    int lane;
+    realtime joined;
+
+    sink.ready_random(20);
+    offset_lane_clocks(-20, 30, 10, -40);
+    bring_up("plain", 1'b1);
+    wait_restarted(64, 30.0);
+    for (int round = 0; round < 2; round++) begin
+      #($urandom_range(6000) * 1.0 + $urandom_range(1000) / 1000.0);
+      lane = $urandom_range(3);
+      sink.allow_restart(4'hF);
+      host.write_register(REG_CONTROL, control | (32'h100 << lane));
+      lanes.send_training(4'b1 << lane);
+      host.read_register(REG_STATUS, status);
+      if (status & RUNNING) tb_report::error($sformatf("STATUS 0x%08h: still running with lane %0d in reset", status, lane));
+      host.write_register(REG_CONTROL, control);
+      wait_locked();
+
+      // The lane joins the frames of the others, or the converter starts a frame on all four
+      if (round == 0) lanes.join_frames(4'b1 << lane, (lane + 2) % 4);
+      else lanes.begin_frames(4'hF, 0);
+      joined = $realtime;
+      wait_restarted(64, 30.0);
+      for (int user = 0; user < 4; user++) begin
+        if (sink.restart_time[user] < joined) begin
+          tb_report::error($sformatf("user %0d restarted before the lanes had a common frame strobe", user));
+        end
+      end
+    end
+  endtask
+
+  // run selection
+  initial begin
+    string test = "workload";
+    real watchdog_us = 400.0;
+
+    $timeformat(-9, 3, " ns", 0);
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("cases=%s", cases));
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        tb_report::fatal($sformatf("watchdog: run %s still going after %.0f us", test, watchdog_us));
+      end
+    join_none
+
+    case (test)
+      "workload": test_workload();
+      "doppler", "pilot_step", "carry2": test_case(test);
+      "align": test_align();
+      "lane_clock": test_lane_clock();
+      "reg_reset": test_reg_reset();
+      "backpressure": test_backpressure();
+      "resets": test_resets();
+      "realign": test_realign();
+      default: tb_report::fatal({"unknown test ", test});
+    endcase
+    tb_report::note($sformatf("beats checked per user: %0d %0d %0d %0d, restarts %0d %0d %0d %0d", sink.taken[0],
+                              sink.taken[1], sink.taken[2], sink.taken[3], sink.restarts[0], sink.restarts[1],
+                              sink.restarts[2], sink.restarts[3]));
+    tb_report::finish();
+  end
+
+endmodule
