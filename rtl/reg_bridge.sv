@@ -110,13 +110,20 @@ module reg_bridge
           end
         end
 
+        // A host lowers reg_req early only while reg_rst_n is asserted, which
+        // the reset synchronizer shows two cycles late. Such a transfer is
+        // dropped without an acknowledge; IDLE then waits for the core's
+        // acknowledge to fall.
         WAIT_CORE: begin
-          if (ack_seen || core_in_reset) begin
+          if (!reg_req) begin
+            state <= IDLE;
+            req_level <= 1'b0;
+          end else if (ack_seen || core_in_reset) begin
             state <= ANSWERED;
             req_level <= 1'b0;
             reg_ack <= 1'b1;
           end
-          if (core_in_reset) begin
+          if (reg_req && core_in_reset) begin
             aborted <= 1'b1;
           end
         end

@@ -195,6 +195,9 @@ module pebble_ulfe_tb;
   endfunction
 
   // resets
+  // minimum reset length of the specification's Reset lengths
+  localparam real RESET_MIN_NS = 21.0;
+
   task automatic pulse_resets(bit core, bit register, real length_ns);
     if (core) core_rst_n = 1'b0;
     if (register) reg_rst_n = 1'b0;
@@ -617,7 +620,7 @@ module pebble_ulfe_tb;
     pulse_resets(1'b1, 1'b1, 100.0);
     check_reset_values();
     check_read_back();
-    pulse_resets(1'b1, 1'b0, 40.0);
+    pulse_resets(1'b1, 1'b0, RESET_MIN_NS);
     check_reset_values();
 
     // known sine words
@@ -644,7 +647,7 @@ module pebble_ulfe_tb;
           begin
             wait (reg_req);
             repeat (delay) @(negedge core_clk);
-            pulse_resets(1'b1, 1'b0, 40.0);
+            pulse_resets(1'b1, 1'b0, RESET_MIN_NS);
           end
         join
 
@@ -762,7 +765,7 @@ module pebble_ulfe_tb;
     // core reset alone, configuration in the first cycle after it
     @(negedge core_clk);
     #($urandom_range(800) / 1000.0);
-    pulse_resets(1'b1, 1'b0, 40.0);
+    pulse_resets(1'b1, 1'b0, RESET_MIN_NS);
     lanes.send_training(4'hF);
     configure();
     wait_locked();
@@ -771,7 +774,7 @@ module pebble_ulfe_tb;
 
     // register port reset alone: the stream runs on unbroken
     #($urandom_range(3000) * 1.0);
-    pulse_resets(1'b0, 1'b1, 40.0);
+    pulse_resets(1'b0, 1'b1, RESET_MIN_NS);
     host.check_register(REG_ID, ID_VALUE);
     wait_beats(64, 10.0);
 
@@ -788,7 +791,7 @@ module pebble_ulfe_tb;
 
     // both resets together at their minimum length
     #($urandom_range(3000) * 1.0);
-    pulse_resets(1'b1, 1'b1, 40.0);
+    pulse_resets(1'b1, 1'b1, RESET_MIN_NS);
     lanes.send_training(4'hF);
     configure();
     wait_locked();
@@ -810,7 +813,7 @@ module pebble_ulfe_tb;
           wait (reg_req);
           repeat (delay) @(posedge reg_clk);
           #(REG_PERIOD / 2);
-          pulse_resets(1'b0, 1'b1, 40.0);
+          pulse_resets(1'b0, 1'b1, RESET_MIN_NS);
         end
       join
       host.check_register(REG_ID, ID_VALUE);
