@@ -72,7 +72,7 @@ module tracker_cordic (
   logic [6:0]         valid;
   logic signed [21:0] x [7];
   logic signed [21:0] y [7];
-  logic signed [16:0] z [7];
+  logic signed [16:0] z [1:6];
   logic [6:0]         zero;
 
   always_ff @(posedge clk) begin

@@ -1,0 +1,164 @@
+# Pebble-ULFE: implementation flow and CI
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := place
+
+include flow/config.mk
+
+DESIGN ?= design.json
+FLOW_DIR ?= build/flow
+SIGNOFF_CONFIG := signoff/pebble_ulfe.toml
+
+design = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN)")); print($(1))')
+TOP := $(call design,d["top"])
+RTL := $(call design," ".join(d["files"]))
+MACROS := $(call design," ".join(d["macros"]))
+
+RESULTS := $(FLOW_DIR)/results
+REPORTS := $(FLOW_DIR)/reports
+LOGS := $(FLOW_DIR)/logs
+STAMPS := $(FLOW_DIR)/stamps
+
+export PLATFORM_DIR VT_LIST DONT_USE TOP MACROS
+export DESIGN_JSON := $(DESIGN)
+export LIB_DIR := $(FLOW_DIR)/lib
+export RESULTS_DIR := $(RESULTS)
+export REPORTS_DIR := $(REPORTS)
+export SDC := constraints/func.sdc
+export SYNTH_PERIOD_PS CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO CHANNEL_WIDTH STREAM_WINDOW
+export PDN_MACRO_STRAP_PITCH PDN_TOP_PITCH PDN_BUMP_PITCH PLACE_DENSITY
+export TMPDIR := /tmp
+
+IMAGE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+OPENROAD := openroad -threads $(THREADS) -exit -no_init
+SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+.PHONY: setup synth floorplan pdn place cts route finish ir image \
+  ci ci-flow audit early check-floorplan selftest clean-flow FORCE
+
+# Content stamps. A stage's stamp holds the hashes of its scripts, its
+# sources, the stamp of the stage before it and its settings. It is rewritten
+# only when that content changes, so a fresh checkout, whose files are all
+# new, redoes nothing.
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(1); printf '%s\n' $(foreach name,$(2),'$(name)=$($(name))'); } > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+# Each stage runs one script into its own log
+define run
+	@mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
+	@echo "$(1): $(LOGS)/$(1).log"
+	@$(2) > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
+endef
+
+# Setup: kit libraries
+$(STAMPS)/setup: FORCE
+	$(call stamp,flow/setup.tcl flow/lib.tcl,PLATFORM_DIR VT_LIST MACROS)
+
+$(REPORTS)/0_setup.txt: $(STAMPS)/setup
+	$(call run,0_setup,$(OPENROAD) flow/setup.tcl)
+
+setup: $(REPORTS)/0_setup.txt
+
+# Synthesis
+$(STAMPS)/synth: FORCE $(REPORTS)/0_setup.txt
+	$(call stamp,flow/synth.tcl $(DESIGN) $(RTL) $(STAMPS)/setup,SYNTH_PERIOD_PS DONT_USE VT_LIST)
+
+$(RESULTS)/1_synth.v: $(STAMPS)/synth
+	$(call run,1_synth,yosys -c flow/synth.tcl)
+
+synth: $(RESULTS)/1_synth.v
+
+# Floorplan, with the scan flop swap
+$(STAMPS)/floorplan: FORCE $(RESULTS)/1_synth.v
+	$(call stamp,flow/floorplan.tcl flow/scan_swap.tcl flow/lib.tcl $(STAMPS)/synth,CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO CHANNEL_WIDTH STREAM_WINDOW DONT_USE)
+
+$(RESULTS)/2_1_floorplan.odb: $(STAMPS)/floorplan
+	$(call run,2_1_floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+floorplan: $(RESULTS)/2_1_floorplan.odb
+
+# Power grid
+$(STAMPS)/pdn: FORCE $(RESULTS)/2_1_floorplan.odb
+	$(call stamp,flow/pdn.tcl flow/lib.tcl $(STAMPS)/floorplan,MACRO_HALO PDN_MACRO_STRAP_PITCH PDN_TOP_PITCH)
+
+$(RESULTS)/2_2_pdn.odb: $(STAMPS)/pdn
+	$(call run,2_2_pdn,$(OPENROAD) flow/pdn.tcl)
+
+pdn: $(RESULTS)/2_2_pdn.odb
+
+# Static drop of the floorplan grid under the macros
+$(STAMPS)/ir: FORCE $(RESULTS)/2_2_pdn.odb
+	$(call stamp,flow/ir_estimate.tcl flow/lib.tcl $(STAMPS)/pdn,PDN_BUMP_PITCH)
+
+$(REPORTS)/2_2_ir_estimate.txt: $(STAMPS)/ir
+	$(call run,2_2_ir,$(OPENROAD) flow/ir_estimate.tcl)
+
+ir: $(REPORTS)/2_2_ir_estimate.txt
+
+# Placement
+$(STAMPS)/place: FORCE $(RESULTS)/2_2_pdn.odb
+	$(call stamp,flow/place.tcl flow/lib.tcl $(SDC) $(STAMPS)/pdn,PLACE_DENSITY DONT_USE)
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place
+	$(call run,3_place,$(OPENROAD) flow/place.tcl)
+
+place: $(RESULTS)/3_place.odb
+
+$(FLOW_DIR)/3_place.png: $(RESULTS)/3_place.odb flow/image.tcl flow/image.py
+	$(call run,3_place_def,$(OPENROAD) flow/image.tcl)
+	$(call run,3_place_image,klayout -zz -r flow/image.py -rd def=$(RESULTS)/3_place.def -rd lefs="$(IMAGE_LEFS)" -rd png=$@)
+
+image: $(FLOW_DIR)/3_place.png
+
+# Later stages
+cts route finish:
+	@echo "$@: this stage is not in the flow yet"; exit 1
+
+# Checks on the placed design
+audit: $(RESULTS)/3_place.odb
+	$(call run,3_audit_func,MODE=func $(OPENROAD) flow/audit.tcl)
+	$(call run,3_audit_shift,MODE=shift $(OPENROAD) flow/audit.tcl)
+
+check-floorplan: $(RESULTS)/3_place.odb
+	$(call run,check_floorplan,$(OPENROAD) scripts/check_floorplan.tcl)
+
+ci-flow: place audit
+
+# The checks must reject a broken copy of the design, each for its own reasons
+SELFTEST := $(FLOW_DIR)/selftest
+selftest: $(RESULTS)/3_place.odb
+	$(call run,selftest_make,SELFTEST_DIR=$(SELFTEST) $(OPENROAD) flow/selftest.tcl)
+	@for mode in func shift; do \
+	  ! SELFTEST_DIR=$(SELFTEST) MODE=$$mode $(OPENROAD) flow/audit.tcl > $(LOGS)/selftest_audit_$$mode.log 2>&1; \
+	  grep -q 'constraints: .*no_such_register' $(LOGS)/selftest_audit_$$mode.log; \
+	  grep -q 'check_setup: ' $(LOGS)/selftest_audit_$$mode.log; \
+	done
+	@grep -q 'is PLACED, not fixed' $(LOGS)/selftest_audit_func.log
+	@grep -q 'is MX, not R0 or MY' $(LOGS)/selftest_audit_func.log
+	@grep -q 'supply pin .* is not on a POWER net' $(LOGS)/selftest_audit_func.log
+	@! CHECK_DB=$(SELFTEST)/bad.odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/selftest_check_floorplan.log 2>&1
+	@grep -q 'not flush with the north edge' $(LOGS)/selftest_check_floorplan.log
+	@grep -q 'port rx_fclk0 is on the east side' $(LOGS)/selftest_check_floorplan.log
+	@grep -q 'lies within the halo of a macro' $(LOGS)/selftest_check_floorplan.log
+	@echo "selftest: the audit and the floorplan check reject the broken design"
+
+early: $(RESULTS)/3_place.odb
+	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out $(FLOW_DIR)/early
+
+ci:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants
+	$(MAKE) ci-flow
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) selftest
+	@echo "5 passed, 0 failed"
+
+clean-flow:
+	rm -rf $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS)

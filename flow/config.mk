@@ -1,0 +1,26 @@
+# Pebble-ULFE flow settings, by stage
+
+# Kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+VT_LIST ?= R L
+THREADS ?= 8
+
+# Synthesis
+SYNTH_PERIOD_PS ?= 888.889
+DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* ICGx* SDF*
+
+# Floorplan
+CORE_UTILIZATION ?= 53
+CORE_ASPECT ?= 5.4
+CORE_MARGIN ?= 2.16
+MACRO_HALO ?= 2.0
+CHANNEL_WIDTH ?= 10.0
+STREAM_WINDOW ?= 40.0
+
+# Power grid
+PDN_MACRO_STRAP_PITCH ?= 1.152
+PDN_TOP_PITCH ?= 5.6
+
+# Placement
+PLACE_DENSITY ?= 0.62
+PDN_BUMP_PITCH ?= 50

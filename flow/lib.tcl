@@ -1,0 +1,85 @@
+# Shared procedures of the OpenROAD stages
+
+set platform $::env(PLATFORM_DIR)
+set lib_dir $::env(LIB_DIR)
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set macros $::env(MACROS)
+set vt_list $::env(VT_LIST)
+set top $::env(TOP)
+
+# The kit's liberty has timing groups on output pins, which OpenSTA skips, and
+# its fast XNOR and half-adder views split arcs that the slow ones don't
+suppress_message STA 1212
+suppress_message STA 1111
+
+set cell_groups {AO_*_nldm_211120 INVBUF_*_nldm_220122 OA_*_nldm_211120 SIMPLE_*_nldm_211120 SEQ_*_nldm_220123}
+
+proc liberty_files {corner} {
+  global lib_dir vt_list cell_groups
+  set files {}
+  foreach vt $vt_list {
+    foreach group $cell_groups {
+      set pattern [string map [list * ${vt}VT_$corner] $group]
+      lappend files $lib_dir/asap7sc7p5t_${pattern}.lib
+    }
+  }
+  return $files
+}
+
+proc read_physical {} {
+  global platform macros vt_list
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt $vt_list {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $macros {
+    read_lef $platform/lef/$macro.lef
+  }
+}
+
+# Slow and fast corners; the macros have one typical view, which the
+# constraints derate
+proc read_timing {} {
+  global platform macros
+  define_corners slow fast
+  foreach {corner kit} {slow SS fast FF} {
+    foreach file [liberty_files $kit] {
+      read_liberty -corner $corner $file
+    }
+    foreach macro $macros {
+      read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+    }
+  }
+}
+
+proc set_parasitics {} {
+  global platform
+  source $platform/setRC.tcl
+}
+
+proc set_dont_use_cells {} {
+  foreach pattern $::env(DONT_USE) {
+    set_dont_use [get_lib_cells */$pattern]
+  }
+}
+
+proc load_stage {odb sdc} {
+  read_db $odb
+  read_timing
+  read_sdc $sdc
+  set_parasitics
+  set_dont_use_cells
+}
+
+proc save_stage {name} {
+  global results
+  write_db $results/$name.odb
+}
+
+# Runs one step of a stage and logs its duration
+proc step {name body} {
+  set start [clock milliseconds]
+  uplevel 1 $body
+  puts [format "step %s: %.1f s" $name [expr {([clock milliseconds] - $start) / 1000.0}]]
+}

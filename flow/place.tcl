@@ -1,0 +1,62 @@
+# Placement: timing-driven global placement at both corners, repair, legalization
+
+source flow/lib.tcl
+
+load_stage $results/2_2_pdn.odb $::env(SDC)
+
+# Port buffers, so that every switching port sees one cell next to its pin
+buffer_ports -inputs -outputs
+
+step global_placement {
+  global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+}
+
+step repair_design {
+  estimate_parasitics -placement
+  repair_design
+}
+
+step detailed_placement {
+  detailed_placement
+  check_placement -verbose
+}
+
+# New buffers join the supplies
+global_connect
+
+save_stage 3_place
+
+# Reports at the slow corner
+estimate_parasitics -placement
+set handle [open $reports/3_place.txt w]
+set cell_area 0.0
+set cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} {
+    incr cells
+    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+}
+puts $handle [format "%d cells, %.1f um2" $cells $cell_area]
+foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+  set worst ""
+  set total 0.0
+  foreach path [find_timing_paths -path_group $clock -sort_by_slack -group_path_count 100000 -endpoint_path_count 1 -corner slow] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+    }
+  }
+  if {$worst eq ""} {
+    puts $handle [format "%-10s no constrained path" $clock]
+  } else {
+    puts $handle [format "%-10s WNS %8.1f ps  TNS %10.1f ps" $clock $worst $total]
+  }
+}
+close $handle
+report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/3_place_setup.txt
+report_checks -corner fast -path_delay min -group_path_count 5 -digits 1 > $reports/3_place_hold.txt

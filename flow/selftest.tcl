@@ -1,0 +1,45 @@
+# A broken copy of the placed design, which the audit and the floorplan check
+# must reject: a macro turned and pushed into the cells, a cell off its supply,
+# a lane pin on the wrong side, and constraints that miss
+
+source flow/lib.tcl
+
+set folder $::env(SELFTEST_DIR)
+file mkdir $folder
+read_db $results/3_place.odb
+set block [ord::get_db_block]
+
+set macro [lindex [lsort [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  $inst getName
+}]] 0]
+set inst [$block findInst $macro]
+$inst setPlacementStatus PLACED
+$inst setOrient MX
+set location [$inst getLocation]
+$inst setLocation [lindex $location 0] [expr {[lindex $location 1] - [ord::microns_to_dbu 5]}]
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "TAPCELL_ASAP7_75t_R"} {
+    [$inst findITerm VDD] disconnect
+    break
+  }
+}
+
+set pin [lindex [[$block findBTerm rx_fclk0] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set die [$block getDieArea]
+odb::dbBox_destroy $box
+odb::dbBox_create $pin [[ord::get_db_tech] findLayer M4] [expr {[$die xMax] - 48}] 1000 [$die xMax] 1096
+
+write_db $folder/bad.odb
+
+foreach mode {func shift} {
+  set input [open constraints/$mode.sdc]
+  set output [open $folder/$mode.sdc w]
+  puts $output [read $input]
+  puts $output "set_false_path -to \[get_cells no_such_register\]"
+  puts $output "set_disable_timing \[get_cells \{u_lane0.capture_rise\[0\]\}\]"
+  close $input
+  close $output
+}
