@@ -39,7 +39,7 @@ read_slang --keep-hierarchy --top $top {*}[dict get $design files]
 hierarchy -check -top $top
 
 # Units keep their boundaries until mapping, so that they can be counted
-# and ABC works on one unit at a time. Helpers fold into their unit.
+# and ABC works on one unit at a time. Submodules fold into their unit.
 set units {lane_rx lane_control input_sched pfb ubuf farrow nco tracker axis_out reg_bridge csr}
 foreach module [tee -q -s result.string select -list-mod =A:*] {
   foreach unit $units {
