@@ -209,7 +209,24 @@ if {$lanes ne [concat [lrepeat 6 0] [lrepeat 6 1] [lrepeat 6 2] [lrepeat 6 3]]} 
   fail "lane pins from west to east belong to lanes {$lanes}"
 }
 
-# Scan: every flop a scan flop with its enable on scan_en, chains checked once stitched
+# Scan: every flop a scan flop with its enable on scan_en, chains checked once
+# stitched. Until then each scan input takes the flop's own output, perhaps
+# through repair buffers.
+proc scan_source {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
 set plain 0
 set loose 0
 set unstitched 0
@@ -228,8 +245,7 @@ foreach inst $cells {
   if {$enable eq "NULL" || [$enable getName] ne "scan_en"} {
     incr loose
   }
-  set scan_in [[$inst findITerm SI] getNet]
-  if {$scan_in ne "NULL" && $scan_in eq [[$inst findITerm QN] getNet]} {
+  if {[scan_source [[$inst findITerm SI] getNet]] eq $inst} {
     incr unstitched
   }
 }
@@ -239,8 +255,11 @@ if {$plain} {
 if {$loose} {
   fail "$loose scan flops have their enable off scan_en"
 }
-foreach name [concat scan_en [lmap bit [lsearch -all [lrepeat 13 x] x] {string cat "scan_in\[$bit\]"}] \
-    [lmap bit [lsearch -all [lrepeat 13 x] x] {string cat "scan_out\[$bit\]"}]] {
+set scan_ports scan_en
+for {set bit 0} {$bit < 13} {incr bit} {
+  lappend scan_ports "scan_in\\\[$bit\\\]" "scan_out\\\[$bit\\\]"
+}
+foreach name $scan_ports {
   if {[$block findBTerm $name] eq "NULL"} {
     fail "scan port $name is missing"
   }

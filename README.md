@@ -10,7 +10,8 @@ loop onto the resampler ratio and the NCO frequency. One AXI4-Stream beat per
 user instant, four antennas wide, leaves on the north edge. The block is one
 flat ASAP7 layout with 22 SRAM macros, closed at 1.125 GHz.
 
-![placed layout](runs/place_first.png)
+The layout picture of the placed design is not in the repository yet: the
+flow's picture step (`make image`) stops on an error in `flow/image.py`.
 
 The plan is [doc/specification.rst](doc/specification.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), the review table is
@@ -25,22 +26,24 @@ testbench passes on it. The flow runs through global placement. The block is
 not signed off: timing at placement misses by a wide margin, the cell count is
 twice the plan, and the clock tree, routing and GDS are not built yet.
 
-Figures below come from commit `FIGURES_COMMIT` unless stated.
+Bench, coverage and mutant figures come from commit be8201f (T = 6); the synthesis count from 07233d9 (T = 8) and the placement figures from the first placement run at T = 6 (runs/first_placement.rst).
 
 | target (from the requirements) | measured | run | state |
 |---|---|---|---|
 | sustained input, at least 491.52 Msps | 491.52 Msps | bench `workload` | closed |
 | tracker: pilot to updated words in at most 24 core cycles | 22 cycles, held by an RTL assertion in every run | bench, every run | closed in RTL |
-| about 50,000 cells (T from 6 to 10) | 99,098 at T = 8; T set to 6 | [first synthesis](runs/first_synthesis.rst) | open |
-| core_clk WNS at SS after placement, within 5% of the period (-44 ps) | PLACE_WNS | [first placement](runs/first_placement.rst) | open |
-| lane and register clocks at SS after placement | PLACE_OTHER | [first placement](runs/first_placement.rst) | PLACE_OTHER_STATE |
-| starting utilization 53%, strip of 5:1 or longer | 53%, core 498.5 x 92.1 um (5.4:1) at T = 8 | [first placement](runs/first_placement.rst) | met at the floorplan |
-| static IR drop under 2.5% per rail | IR_FIGURE | floorplan grid estimate | open |
+| about 50,000 cells (T from 6 to 10) | 99,098 at T = 8, 95,750 at T = 6; T set to 6 | [first synthesis](runs/first_synthesis.rst) | open |
+| core_clk WNS at SS after placement, within 5% of the period (-44 ps) | -696.8 ps (TNS -1.29 us) | [first placement](runs/first_placement.rst) | open |
+| lane and register clocks at SS after placement | lanes +32.1 to +79.2 ps, reg_clk +5,309 ps | [first placement](runs/first_placement.rst) | met at placement (ideal clocks) |
+| starting utilization 53%, strip of 5:1 or longer (56.7% after placement) | 53%, core 493.4 x 91.3 um (5.4:1) at T = 6 | [first placement](runs/first_placement.rst) | met at the floorplan |
+| static IR drop under 2.5% per rail | not yet read on the final grid | floorplan grid estimate (flow/ir_estimate.tcl) | open |
 | synchronizer MTBF over 1,000 years | 9.9e6 years, from assumed resolution times | specification, Crossings and synchronizers | estimate; routed figure not run |
 | lane offsets within 60 ps, lane insertion under 150 ps, capture skew under 20 ps | not run | no clock tree yet | open |
 | core_clk insertion at most 350 ps, skew at most 80 ps | not run | no clock tree yet | open |
 | SLVT at most 32% of cells | 0% (RVT and LVT only) | synthesis settings | met so far |
 | signals on M1 to M7 | not run | no routing yet | open |
+| scan: full scan, 13 chains | 13,315 scan flops swapped; chains not stitched | check_floorplan | open |
+| `signoff run --early` on the placed database | lock, placement, sdc, constrained, exceptions pass | CI | closed for this stage |
 | line and branch coverage 90% | 97.8% lines, 97.1% branches | `signoff --only coverage` | closed |
 | mutants 85% of 30, 70% of 20 in control | 80% (24 of 30), 90% (18 of 20) | `signoff --only mutants` | open, in signoff/pending |
 
