@@ -113,7 +113,7 @@ place: $(RESULTS)/3_place.odb
 
 $(FLOW_DIR)/3_place.png: $(RESULTS)/3_place.odb flow/image.tcl flow/image.py
 	$(call run,3_place_def,$(OPENROAD) flow/image.tcl)
-	$(call run,3_place_image,klayout -zz -r flow/image.py -rd def=$(RESULTS)/3_place.def -rd lefs="$(IMAGE_LEFS)" -rd png=$@)
+	$(call run,3_place_image,klayout -zz -r flow/image.py -rd design=$(RESULTS)/3_place.def -rd lefs="$(IMAGE_LEFS)" -rd png=$@)
 
 image: $(FLOW_DIR)/3_place.png
 

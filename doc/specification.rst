@@ -1398,11 +1398,22 @@ The macros alone draw 31.4 mW (17 x 1.2 mW, 4 x 2.0 mW and 3.0 mW), about
 row are sized for that density from the first floorplan. The power of the
 logic comes from the activity of the workload run.
 
+The drop solver hangs each macro's whole current on one node of one of its M4
+supply stripes, so the vias near that node set the macro's local drop. The
+macro grid therefore has M5 straps 0.216 um wide every 1.152 um across the M4
+stripes, and M6 and M7 straps 0.544 um wide every 2.16 um over each macro, up
+to the M8 mesh. The M8 and M9 straps are 2.0 um wide, the widest the layers
+allow, with a VDD and VSS pair every 5.6 um over the whole block. Under the
+logic the grid has M1 rails doubled on M2, M5 straps of 0.12 um and M6 straps
+of 0.288 um every 5.4 um, and M7 straps of 0.544 um every 10.8 um.
+
 The static IR drop is computed with a feed model of the chip's grid. The chip
 feeds the block's M8 and M9 mesh at discrete points at the chip grid's pitch
 (taken as 50 um until the chip floorplan gives its own), not along the whole
 length of every strap, and the analysis places its sources at those points
-only. Each macro counts at its stated power (1.2 mW for ``fakeram7_256x32``,
+only. VDD is fed at the odd multiples of half the pitch in x and y, and VSS at
+the whole multiples, each point on the nearest M9 strap of its rail where an
+M8 strap of that rail crosses it. Each macro counts at its stated power (1.2 mW for ``fakeram7_256x32``,
 2.0 mW for ``fakeram_256x64`` and 3.0 mW for ``fakeram7_64x256``). The limit is
 2.5% of the supply on each rail, VDD and VSS, from the feed points to every
 cell and macro pin. The block is flat, so the whole 2.5% is its own share. In a
@@ -1413,7 +1424,7 @@ its own.
 ===============================================  ==========  ==========
 worst static IR drop                             VDD         VSS
 ===============================================  ==========  ==========
-estimate on the floorplan grid, before routing   not run     not run
+estimate on the floorplan grid, before routing   2.6 mV      6.0 mV
 signoff's ir check on the routed block           not run     not run
 ===============================================  ==========  ==========
 

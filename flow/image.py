@@ -1,4 +1,4 @@
-# Picture of the placed layout (klayout -zz -r, with def, lefs and png given by -rd)
+# Picture of the placed layout (klayout -zz -r, with design, lefs and png given by -rd)
 
 import pya
 
@@ -9,22 +9,22 @@ options.lefdef_config.produce_cell_outlines = True
 options.lefdef_config.cell_outline_layer = "OUTLINE"
 
 view = pya.LayoutView()
-view.load_layout(def, options, True)
+view.load_layout(design, options, True)
 view.max_hier()
 
-# Outlines of cells and macros, the supply straps faint
+# Outlines of cells and macros
 layout = view.active_cellview().layout()
 view.clear_layers()
-colors = {"OUTLINE": 0x3060c0, "M5": 0xd0d0d0, "M8": 0xc08040, "M9": 0xc0a060}
+colors = {"OUTLINE": 0x3060c0}
 for index in layout.layer_indexes():
-    info = layout.get_info(index)
-    if info.name in colors or str(info).split("/")[0] in colors:
-        key = info.name if info.name in colors else str(info).split("/")[0]
+    name = layout.get_info(index).name
+    if name in colors:
         properties = pya.LayerPropertiesNode()
-        properties.source = str(info)
-        properties.fill_color = colors[key]
-        properties.frame_color = colors[key]
-        properties.dither_pattern = 1 if key == "OUTLINE" else 2
+        properties.source_cellview = 0
+        properties.source_layer_index = index
+        properties.fill_color = colors[name]
+        properties.frame_color = colors[name]
+        properties.dither_pattern = 1 if name == "OUTLINE" else 2
         view.insert_layer(view.end_layers(), properties)
 
 view.set_config("background-color", "#ffffff")

@@ -80,6 +80,9 @@ foreach {net offset voltage} {VDD 0.5 0.7 VSS 1.0 0.0} {
       lappend points [format "(%.1f, %.1f)" [expr {$left + $half}] $node]
     }
   }
+  if {![llength $points]} {
+    error "$net has no feed point inside the die at a pitch of $pitch um"
+  }
   $pin setPlacementStatus FIRM
   set_pdnsim_net_voltage -net $net -voltage $voltage -corner slow
   analyze_power_grid -net $net -corner slow -voltage_file $reports/2_2_ir_$net.csv

@@ -10,8 +10,9 @@ loop onto the resampler ratio and the NCO frequency. One AXI4-Stream beat per
 user instant, four antennas wide, leaves on the north edge. The block is one
 flat ASAP7 layout with 22 SRAM macros, closed at 1.125 GHz.
 
-The layout picture of the placed design is not in the repository yet: the
-flow's picture step (`make image`) stops on an error in `flow/image.py`.
+![placed layout](runs/place_first.png)
+
+The first placement at T = 6 (macro row on the north edge, stream window in the middle), drawn by `make image`.
 
 The plan is [doc/specification.rst](doc/specification.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), the review table is
