@@ -37,7 +37,7 @@ Bench, coverage and mutant figures come from commit be8201f (T = 6); the synthes
 | core_clk WNS at SS after placement, within 5% of the period (-44 ps) | -696.8 ps (TNS -1.29 us) | [first placement](runs/first_placement.rst) | open |
 | lane and register clocks at SS after placement | lanes +32.1 to +79.2 ps, reg_clk +5,309 ps | [first placement](runs/first_placement.rst) | met at placement (ideal clocks) |
 | starting utilization 53%, strip of 5:1 or longer (56.7% after placement) | 53%, core 493.4 x 91.3 um (5.4:1) at T = 6 | [first placement](runs/first_placement.rst) | met at the floorplan |
-| static IR drop under 2.5% per rail | not yet read on the final grid | floorplan grid estimate (flow/ir_estimate.tcl) | open |
+| static IR drop under 2.5% per rail | VDD 0.37%, VSS 0.86% from the macros alone, feeds every 50 um | floorplan grid estimate (`make ir`) | estimate; signoff's ir check not run |
 | synchronizer MTBF over 1,000 years | 9.9e6 years, from assumed resolution times | specification, Crossings and synchronizers | estimate; routed figure not run |
 | lane offsets within 60 ps, lane insertion under 150 ps, capture skew under 20 ps | not run | no clock tree yet | open |
 | core_clk insertion at most 350 ps, skew at most 80 ps | not run | no clock tree yet | open |
