@@ -37,7 +37,7 @@ IMAGE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(VT_LIST
 OPENROAD := openroad -threads $(THREADS) -exit -no_init
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
-.PHONY: setup synth floorplan pdn place cts route finish ir image \
+.PHONY: setup synth synth-timing floorplan pdn place cts route finish ir image \
   ci ci-flow audit early check-floorplan selftest clean-flow FORCE
 
 # Content stamps. A stage's stamp holds the hashes of its scripts, its
@@ -74,6 +74,12 @@ $(RESULTS)/1_synth.v: $(STAMPS)/synth
 	$(call run,1_synth,yosys -c flow/synth.tcl)
 
 synth: $(RESULTS)/1_synth.v
+
+# Unit timing of the netlist before placement, wires left out
+$(REPORTS)/1_synth_timing.txt: $(RESULTS)/1_synth.v flow/synth_timing.tcl $(SDC)
+	$(call run,1_synth_timing,$(OPENROAD) flow/synth_timing.tcl)
+
+synth-timing: $(REPORTS)/1_synth_timing.txt
 
 # Floorplan, with the scan flop swap
 $(STAMPS)/floorplan: FORCE $(RESULTS)/1_synth.v
