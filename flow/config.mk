@@ -2,7 +2,7 @@
 
 # Kit
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-VT_LIST ?= R L
+VT_LIST ?= L R SL
 THREADS ?= 8
 
 # Synthesis
