@@ -27,6 +27,7 @@ export LIB_DIR := $(FLOW_DIR)/lib
 export RESULTS_DIR := $(RESULTS)
 export REPORTS_DIR := $(REPORTS)
 export SDC := constraints/func.sdc
+export FLOW_SDC := constraints/flow.sdc
 export SYNTH_PERIOD_PS CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO CHANNEL_WIDTH STREAM_WINDOW
 export PDN_MACRO_STRAP_PITCH PDN_TOP_PITCH PDN_BUMP_PITCH PLACE_DENSITY
 export TMPDIR := /tmp
@@ -37,7 +38,7 @@ IMAGE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(VT_LIST
 OPENROAD := openroad -threads $(THREADS) -exit -no_init
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
-.PHONY: setup synth synth-timing floorplan pdn place cts route finish ir image \
+.PHONY: setup synth synth-timing floorplan pdn place scan cts route finish ir image \
   ci ci-flow audit early check-floorplan selftest clean-flow FORCE
 
 # Content stamps. A stage's stamp holds the hashes of its scripts, its
@@ -110,7 +111,7 @@ ir: $(REPORTS)/2_2_ir_estimate.txt
 
 # Placement
 $(STAMPS)/place: FORCE $(RESULTS)/2_2_pdn.odb
-	$(call stamp,flow/place.tcl flow/lib.tcl $(SDC) $(STAMPS)/pdn,PLACE_DENSITY DONT_USE)
+	$(call stamp,flow/place.tcl flow/lib.tcl $(FLOW_SDC) $(SDC) $(STAMPS)/pdn,PLACE_DENSITY DONT_USE)
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place
 	$(call run,3_place,$(OPENROAD) flow/place.tcl)
@@ -123,9 +124,52 @@ $(FLOW_DIR)/3_place.png: $(RESULTS)/3_place.odb flow/image.tcl flow/image.py
 
 image: $(FLOW_DIR)/3_place.png
 
-# Later stages
-cts route finish:
-	@echo "$@: this stage is not in the flow yet"; exit 1
+# Scan chains, stitched by location
+$(STAMPS)/scan: FORCE $(RESULTS)/3_place.odb
+	$(call stamp,flow/scan_stitch.tcl flow/lib.tcl $(FLOW_SDC) $(SDC) $(STAMPS)/place,)
+
+$(RESULTS)/3_3_scan.odb: $(STAMPS)/scan
+	$(call run,3_3_scan,$(OPENROAD) flow/scan_stitch.tcl)
+
+scan: $(RESULTS)/3_3_scan.odb
+
+# Clock trees and timing repair
+$(STAMPS)/cts: FORCE $(RESULTS)/3_3_scan.odb
+	$(call stamp,flow/cts.tcl flow/lib.tcl $(FLOW_SDC) $(SDC) $(STAMPS)/scan,DONT_USE)
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts
+	$(call run,4_cts,$(OPENROAD) flow/cts.tcl)
+
+cts: $(RESULTS)/4_cts.odb
+
+# Global and detailed routing
+$(STAMPS)/route: FORCE $(RESULTS)/4_cts.odb
+	$(call stamp,flow/route.tcl flow/lib.tcl $(FLOW_SDC) $(SDC) $(STAMPS)/cts,DONT_USE)
+
+$(RESULTS)/5_2_route.odb: $(STAMPS)/route
+	$(call run,5_route,$(OPENROAD) flow/route.tcl)
+
+route: $(RESULTS)/5_2_route.odb
+
+# Final database, netlist and GDS. The fakeram macros have no layout in the
+# kit, so they stay empty cells in the GDS.
+$(STAMPS)/finish: FORCE $(RESULTS)/5_2_route.odb
+	$(call stamp,flow/finish.tcl flow/lib.tcl $(FLOW_SDC) $(SDC) $(STAMPS)/route,)
+
+$(RESULTS)/6_final.odb: $(STAMPS)/finish
+	$(call run,6_final,$(OPENROAD) flow/finish.tcl)
+
+$(FLOW_DIR)/klayout.lyt: $(RESULTS)/6_final.odb
+	$(call run,6_klayout_tech,python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(IMAGE_LEFS) --reference-dir $(abspath $(RESULTS)))
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(FLOW_DIR)/klayout.lyt
+	$(call run,6_gds,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(RESULTS)/6_final.def \
+	  -rd in_files="$(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py)
+
+finish: $(RESULTS)/6_final.gds
 
 # Checks on the placed design
 audit: $(RESULTS)/3_place.odb

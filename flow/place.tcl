@@ -2,7 +2,7 @@
 
 source flow/lib.tcl
 
-load_stage $results/2_2_pdn.odb $::env(SDC)
+load_stage $results/2_2_pdn.odb $::env(FLOW_SDC)
 
 # Port buffers, so that every switching port sees one cell next to its pin
 buffer_ports -inputs -outputs

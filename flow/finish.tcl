@@ -1,0 +1,21 @@
+# Final database, DEF and netlist of the routed block
+
+source flow/lib.tcl
+
+load_stage $results/5_2_route.odb $::env(FLOW_SDC)
+global_connect
+
+save_stage 6_final
+write_def $results/6_final.def
+write_verilog $results/6_final.v
+write_verilog -include_pwr_gnd $results/6_final_power.v
+
+# Routed figures at both corners, from the placement estimate of the routed wires
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slack -max -corner slow > $reports/6_final.txt
+report_worst_slack -min -corner fast >> $reports/6_final.txt
+report_tns -corner slow >> $reports/6_final.txt
+report_design_area >> $reports/6_final.txt
