@@ -5,8 +5,9 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 VT_LIST ?= L R SL
 THREADS ?= 8
 
-# Synthesis
-SYNTH_PERIOD_PS ?= 888.889
+# Synthesis. ABC's delay target leaves out clock to output, setup,
+# uncertainty and derates, about 170 ps of the 888.9 ps period.
+SYNTH_PERIOD_PS ?= 720
 DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* ICGx* SDF*
 
 # Floorplan

@@ -74,7 +74,7 @@ set_wire_rc -signal -layer M3
 
 step clock_tree_synthesis {
   clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable -balance_levels
+    -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable -balance_levels -dont_use_dummy_load
 }
 
 # Each macro takes the leaf net of its old branch whose driver is nearest
