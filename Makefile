@@ -38,7 +38,7 @@ IMAGE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(VT_LIST
 OPENROAD := openroad -threads $(THREADS) -exit -no_init
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
-.PHONY: setup synth synth-timing floorplan pdn place scan cts route finish ir image \
+.PHONY: setup synth synth-timing floorplan pdn place scan cts route finish views own-checks signoff ir image \
   ci ci-flow audit early check-floorplan selftest clean-flow FORCE
 
 # Content stamps. A stage's stamp holds the hashes of its scripts, its
@@ -170,6 +170,44 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(FLOW_DIR)/klayout.lyt
 	  -r $(FLOW_HOME)/util/def2stream.py)
 
 finish: $(RESULTS)/6_final.gds
+
+# Hand-off views: GDS, LEF, Liberty and SPEF at both corners, netlist, SDC
+VIEWS := $(FLOW_DIR)/views
+$(RESULTS)/$(TOP).lef: $(RESULTS)/6_final.odb flow/views.tcl $(SDC)
+	$(call run,6_views_slow,CORNER=slow $(OPENROAD) flow/views.tcl)
+	$(call run,6_views_fast,CORNER=fast $(OPENROAD) flow/views.tcl)
+
+views: $(RESULTS)/6_final.gds $(RESULTS)/$(TOP).lef
+	@mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds
+	cp $(RESULTS)/$(TOP).lef $(RESULTS)/$(TOP)_slow.lib $(RESULTS)/$(TOP)_fast.lib $(VIEWS)/
+	cp $(RESULTS)/6_final_slow.spef $(VIEWS)/$(TOP)_slow.spef
+	cp $(RESULTS)/6_final_fast.spef $(VIEWS)/$(TOP)_fast.spef
+	cp $(RESULTS)/6_final.v $(VIEWS)/$(TOP).v
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+	@echo "views: $(VIEWS)"
+
+# The project's own checks of the routed block, each into its own report
+own-checks: $(RESULTS)/$(TOP).lef
+	@status=0; \
+	for corner in slow fast; do \
+	  CORNER=$$corner SPEF=$(RESULTS)/6_final_$$corner.spef $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_$$corner.log 2>&1 \
+	    && echo "clock_$$corner: pass" || { echo "clock_$$corner: FAIL, $(REPORTS)/clock_$$corner.txt"; status=1; }; \
+	done; \
+	SPEF=$(RESULTS)/6_final_slow.spef $(OPENROAD) scripts/mtbf.tcl > $(LOGS)/mtbf.log 2>&1 \
+	  && echo "mtbf: pass" || { echo "mtbf: FAIL, $(REPORTS)/mtbf.txt"; status=1; }; \
+	$(OPENROAD) scripts/cell_mix.tcl > $(LOGS)/cell_mix.log 2>&1 \
+	  && echo "cell_mix: pass" || { echo "cell_mix: FAIL, $(REPORTS)/cell_mix.txt"; status=1; }; \
+	exit $$status
+
+# Sign-off: the whole flow from the sources, the signoff command in every mode
+# and corner, and the project's own checks. A miss fails the target; the
+# open items are listed in signoff/pending.
+signoff: views
+	@status=0; \
+	$(SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # Checks on the placed design
 audit: $(RESULTS)/3_place.odb

@@ -1,5 +1,5 @@
-# Clock trees: a capture clock net for each lane's pin flops, the trees,
-# macro clock pins hung on the register tree, then timing repair
+# Clock trees: lane capture flops on their pins' own clock, the trees, macro
+# clock pins hung on the register tree, then timing repair
 
 source flow/lib.tcl
 
@@ -19,43 +19,23 @@ proc clock_net {port} {
   return $net
 }
 
-# Each lane's capture flops take their clock from one buffer of their own next
-# to them, so that they see nearly the pin's own edge, like their data
-set capture_buffers {}
+# Each lane's capture flops leave the tree builder's view. They go back on the
+# lane's root net, behind the same kind of port buffer as their data, so that
+# data and clock reach them with nearly the same delay.
+set capture_flops {}
 foreach lane {0 1 2 3} {
   set flops {}
   foreach inst [$block getInsts] {
     if {[string match "u_lane$lane.capture_*" [$inst getName]]} {
       lappend flops $inst
+      [$inst findITerm CLK] disconnect
     }
   }
   if {[llength $flops] != 10} {
     error "cts: lane $lane has [llength $flops] capture flops, not 10"
   }
-  set x 0
-  set y 0
-  foreach inst $flops {
-    lassign [$inst getLocation] fx fy
-    incr x $fx
-    incr y $fy
-  }
-  set name u_lane$lane.capture_clock_buffer
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_L] $name]
-  $buffer setLocation [expr {$x / 10}] [expr {$y / 10}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [clock_net rx_fclk$lane]
-  set net [odb::dbNet_create $block u_lane$lane.capture_clock]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  foreach inst $flops {
-    set clk [$inst findITerm CLK]
-    $clk disconnect
-    $clk connect $net
-  }
-  lappend capture_buffers $name
+  dict set capture_flops $lane $flops
 }
-global_connect
-detailed_placement
 
 # Macro clock pins leave the tree builder's view and return on the register
 # tree, or the builder gives the macros a tree of their own, far from the flops'
@@ -77,52 +57,72 @@ step clock_tree_synthesis {
     -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable -balance_levels -dont_use_dummy_load
 }
 
-# Each macro takes the leaf net of its old branch whose driver is nearest
-proc leaf_nets {net} {
-  set leaves {}
-  set loads_flops 0
+dict for {lane flops} $capture_flops {
+  set root [clock_net rx_fclk$lane]
+  foreach inst $flops {
+    [$inst findITerm CLK] connect $root
+  }
+}
+
+# Each macro gets a clock buffer next to its pin, fed from the net that feeds
+# the nearest leaf buffer of its old branch, so it sits at the leaves' level
+proc leaf_drivers {net} {
+  set drivers {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match BUF* $master] && [string match clk* [$inst getName]]} {
-      lappend leaves {*}[leaf_nets [[$inst findITerm Y] getNet]]
-    } else {
-      set loads_flops 1
+    if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
+      set below [leaf_drivers [[$inst findITerm Y] getNet]]
+      if {[llength $below]} {
+        lappend drivers {*}$below
+      } else {
+        lappend drivers $inst
+      }
     }
   }
-  if {$loads_flops} {
-    lappend leaves $net
-  }
-  return $leaves
+  return $drivers
 }
+set buffer_master [$db findMaster BUFx6f_ASAP7_75t_L]
 dict for {name net} $macro_clocks {
   set inst [$block findInst $name]
   set pin [[$inst findITerm clk] getBBox]
   set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  set best ""
+  set source $net
   set best_distance 0
-  foreach leaf [leaf_nets $net] {
-    foreach iterm [$leaf getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lassign [[$iterm getInst] getLocation] dx dy
-        set distance [expr {abs($dx - $px) + abs($dy - $py)}]
-        if {$best eq "" || $distance < $best_distance} {
-          set best $leaf
-          set best_distance $distance
-        }
-      }
+  set best ""
+  foreach driver [leaf_drivers $net] {
+    lassign [$driver getLocation] dx dy
+    set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
     }
   }
-  if {$best eq ""} {
-    set best $net
+  if {$best ne ""} {
+    set source [[$best findITerm A] getNet]
   }
-  [$inst findITerm clk] connect $best
-  puts [format "cts: %s on %s, driver %.1f um away" $name [$best getName] [ord::dbu_to_microns $best_distance]]
+  set buffer [odb::dbInst_create $block $buffer_master $name.clock_buffer]
+  set box [$inst getBBox]
+  set gap [expr {2 * [ord::microns_to_dbu 1.0]}]
+  if {$px < ([$box xMin] + [$box xMax]) / 2} {
+    set bx [expr {[$box xMin] - [$buffer_master getWidth] - $gap}]
+  } else {
+    set bx [expr {[$box xMax] + $gap}]
+  }
+  $buffer setLocation $bx [expr {$py - [$buffer_master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $source
+  set leaf [odb::dbNet_create $block $name.clock]
+  $leaf setSigType CLOCK
+  [$buffer findITerm Y] connect $leaf
+  [$inst findITerm clk] connect $leaf
+  puts [format "cts: %s fed from %s, %.1f um from the nearest leaf buffer" $name [$source getName] [ord::dbu_to_microns $best_distance]]
 }
+global_connect
+detailed_placement
 
 # Port budgets count from the built tree
 set ::clock_tree_built 1
@@ -135,7 +135,7 @@ step repair_clock_nets {
 }
 step repair_timing {
   estimate_parasitics -placement
-  repair_timing -setup -setup_margin 10
+  repair_timing -setup -setup_margin 10 -max_passes 4
   repair_timing -hold -hold_margin 15
 }
 step detailed_placement {
@@ -150,7 +150,7 @@ save_stage 4_cts
 estimate_parasitics -placement
 report_clock_skew -corner slow > $reports/4_cts_skew.txt
 report_clock_skew -corner fast >> $reports/4_cts_skew.txt
-report_clock_latency -include_internal_latency > $reports/4_cts_latency.txt
+report_clock_latency -include_internal_latency -scenes slow > $reports/4_cts_latency.txt
 report_checks -corner slow -path_delay max -group_path_count 5 -digits 1 > $reports/4_cts_setup.txt
 report_checks -corner fast -path_delay min -group_path_count 5 -digits 1 > $reports/4_cts_hold.txt
 report_worst_slack -max -corner slow > $reports/4_cts.txt

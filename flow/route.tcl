@@ -25,7 +25,7 @@ step global_route {
 step repair_after_global_route {
   estimate_parasitics -global_routing
   repair_design
-  repair_timing -setup -setup_margin 5
+  repair_timing -setup -setup_margin 5 -max_passes 4
   repair_timing -hold -hold_margin 10
   detailed_placement
   check_placement -verbose

@@ -1,0 +1,147 @@
+# Clock insertion and skew of core_clk, and the per-lane data-to-clock offsets,
+# at one corner (CORNER = slow or fast), on the routed database
+#
+# Limits from the requirements: core_clk insertion at most 350 ps and skew at
+# most 80 ps over every register and macro clock pin; for each lane, every data
+# and strobe pin-to-flop delay within 60 ps of the lane's insertion, insertion
+# under 150 ps and capture-flop skew under 20 ps. Exits 1 on a miss.
+
+source flow/lib.tcl
+
+set corner $::env(CORNER)
+set kit [dict get {slow SS fast FF} $corner]
+set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$results/6_final.odb"}]
+set output [expr {[info exists ::env(OUTPUT)] ? $::env(OUTPUT) : "$reports/clock_$corner.txt"}]
+
+# One corner in this session, so that no latency mixes corners
+read_db $odb
+foreach file [liberty_files $kit] {
+  read_liberty $file
+}
+foreach macro $macros {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+} else {
+  set_parasitics
+  estimate_parasitics -placement
+}
+
+set misses 0
+set handle [open $output w]
+proc line {text} {
+  puts $::handle $text
+  puts $text
+}
+proc judge {name value limit} {
+  if {$value > $limit} {
+    incr ::misses
+    return "MISS ($name over $limit ps)"
+  }
+  return "ok"
+}
+
+# Clock arrival at a clock pin for the edge that clocks it, less the edge time
+proc clock_arrival {pin edge period min_max} {
+  set vertex [lindex [$pin vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex $edge $min_max]
+  if {$path eq "NULL"} {
+    # Arrivals are found on demand: ask for this pin's, then look again
+    sta::redirect_string_begin
+    report_arrival $pin
+    sta::redirect_string_end
+    set path [sta::vertex_worst_arrival_path_rf $vertex $edge $min_max]
+  }
+  if {$path eq "NULL" || $path eq ""} {
+    error "clock report: no clock arrival at [get_full_name $pin]"
+  }
+  set arrival [expr {[$path arrival] * 1e12}]
+  if {$edge eq "fall"} {
+    set arrival [expr {$arrival - $period / 2.0}]
+  }
+  return $arrival
+}
+
+line "Clock report at the $corner corner ($kit), [file tail $odb]"
+line ""
+
+# core_clk over every register and macro clock pin
+set period [get_property [get_clocks core_clk] period]
+set pins [all_registers -clock core_clk -clock_pins]
+set latest 0.0
+set earliest 1e9
+foreach pin $pins {
+  set late [clock_arrival $pin rise $period max]
+  set early [clock_arrival $pin rise $period min]
+  if {$late > $latest} {
+    set latest $late
+    set latest_pin [get_full_name $pin]
+  }
+  if {$early < $earliest} {
+    set earliest $early
+    set earliest_pin [get_full_name $pin]
+  }
+}
+set skew [expr {$latest - $earliest}]
+line [format "core_clk: %d clock pins" [llength $pins]]
+line [format "  insertion %.1f ps at %s  %s" $latest $latest_pin [judge insertion $latest 350]]
+line [format "  earliest  %.1f ps at %s" $earliest $earliest_pin]
+line [format "  skew      %.1f ps  %s" $skew [judge skew $skew 80]]
+line ""
+
+# Lanes: capture flops by bit, data bits 0 to 3 and the strobe as bit 4
+foreach lane {0 1 2 3} {
+  set clock rx_fclk$lane
+  set period [get_property [get_clocks $clock] period]
+  set inserts {}
+  set offsets {}
+  line "lane $lane ($clock)"
+  line [format "  %-16s %-6s %10s %10s %10s %10s" pin edge "clock" "data max" "data min" "offset"]
+  for {set bit 0} {$bit < 5} {incr bit} {
+    set port [expr {$bit < 4 ? "rx_data$lane\[$bit\]" : "rx_strobe$lane"}]
+    foreach {kind edge} {rise rise fall fall} {
+      set flop "u_lane$lane.capture_$kind\\\[$bit\\\]"
+      set clk [get_pins $flop/CLK]
+      if {[llength $clk] != 1} {
+        error "clock report: no capture flop $flop"
+      }
+      set insertion [clock_arrival $clk $edge $period max]
+      lappend inserts $insertion
+
+      # Pin-to-flop delay of the data, from the port's own arrival
+      set delays {}
+      foreach min_max {max min} {
+        set path [find_timing_paths -from [get_ports $port] -to [get_pins $flop/D] -path_delay $min_max]
+        if {[llength $path] != 1} {
+          error "clock report: no path from $port to $flop"
+        }
+        set points [get_property $path points]
+        set start [get_property [lindex $points 0] arrival]
+        set end [get_property [lindex $points end] arrival]
+        lappend delays [expr {$end - $start}]
+      }
+      lassign $delays late early
+      foreach delay $delays {
+        lappend offsets [expr {$delay - $insertion}]
+      }
+      set worst [expr {max(abs($late - $insertion), abs($early - $insertion))}]
+      line [format "  %-16s %-6s %10.1f %10.1f %10.1f %10.1f" $port $edge $insertion $late $early \
+        [expr {abs($late - $insertion) > abs($early - $insertion) ? $late - $insertion : $early - $insertion}]]
+    }
+  }
+  set lane_insertion [expr {[tcl::mathfunc::max {*}$inserts]}]
+  set lane_skew [expr {[tcl::mathfunc::max {*}$inserts] - [tcl::mathfunc::min {*}$inserts]}]
+  set worst_offset [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
+  line [format "  insertion %.1f ps  %s" $lane_insertion [judge "lane insertion" $lane_insertion 149.999]]
+  line [format "  capture-flop skew %.1f ps  %s" $lane_skew [judge "capture skew" $lane_skew 19.999]]
+  line [format "  worst data-to-clock offset %.1f ps  %s" $worst_offset [judge offset $worst_offset 60]]
+  line ""
+}
+
+line [expr {$misses ? "FAIL: $misses misses" : "PASS"}]
+close $handle
+exit [expr {$misses ? 1 : 0}]
