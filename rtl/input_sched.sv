@@ -60,19 +60,32 @@ module input_sched (
   end
 
   // fill levels as seen from the core
+  // A lane holds a word when the two Gray pointers differ. The overflow check
+  // takes the write pointer in binary from a register one cycle behind the
+  // synchronizer, which keeps the Gray decode off the read decision. That fill
+  // can only be low by the word of that cycle, so the check never fires early.
   logic [3:0] read_pointer [4];
   logic [3:0] write_pointer [4];
   logic [3:0] fill [4];
   logic [3:0] nonempty;
   logic [3:0] overfull;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
       for (int i = 0; i < 4; i++) begin
-        write_pointer[lane][i] = ^(write_gray[4*lane +: 4] >> i);
+        if (rst) begin
+          write_pointer[lane][i] <= 1'b0;
+        end else begin
+          write_pointer[lane][i] <= ^(write_gray[4*lane +: 4] >> i);
+        end
       end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
       fill[lane] = write_pointer[lane] - read_pointer[lane];
-      nonempty[lane] = (fill[lane] != 4'd0);
+      nonempty[lane] = (write_gray[4*lane +: 4] != fifo_rptr_gray[4*lane +: 4]);
       overfull[lane] = (fill[lane] >= 4'(FILL_LIMIT));
     end
   end
