@@ -90,20 +90,8 @@ module csr
       req_done <= 1'b0;
     end else begin
       decode <= req_valid;
-      req_done <= 1'b0;
-
-      if (decode && unit_address) begin
-        bus_valid <= 1'b1;
-      end
-
-      if (bus_valid && bus_ready) begin
-        bus_valid <= 1'b0;
-        req_done <= 1'b1;
-      end
-
-      if (local_access) begin
-        req_done <= 1'b1;
-      end
+      bus_valid <= (bus_valid && !bus_ready) || (decode && unit_address);
+      req_done <= local_access || (bus_valid && bus_ready);
     end
   end
 
@@ -167,10 +155,13 @@ module csr
     endcase
   end
 
+  // The read data come back from units along the whole strip, so they are
+  // taken in every cycle of a bus access, selected by bus_valid alone. Units
+  // drive zero until they answer, and the value of the bus_ready cycle stays.
   always_ff @(posedge clk) begin
     if (local_access) begin
       req_rdata <= bus_write ? 32'd0 : local_rdata;
-    end else if (bus_valid && bus_ready) begin
+    end else if (bus_valid) begin
       req_rdata <= bus_rdata;
     end
   end
