@@ -190,6 +190,12 @@ holds:
 * in ``run``, a round with strobes arrives at a sample index that is not a
   multiple of four.
 
+A lane counts as holding a word while its synchronized write pointer differs
+from the read pointer, which is compared in Gray code. The fill for the
+overflow check uses the write pointer in binary from a register one cycle
+behind the synchronizer, so it can miss the word written in that cycle. The
+check may therefore fire one cycle late, but never early.
+
 Each return sets ``EVENTS.lockstep``. Leaving ``run`` drains the FIFOs, and
 the next start marks ``restart`` again, so the filterbank and the buffers
 see a clean break (see below).
@@ -274,7 +280,9 @@ bits 31:0. When a sample arrives, its word holds taps 1 to 8 of the filter
 and the sample itself is tap 0. The new rotated sample is shifted in at the
 bottom, the oldest drops out of the top, and the word is written back. Taps 9
 and up (T > 9) keep their samples in flip-flops, fed by the sample that drops
-out of the word.
+out of the word. Below T = 9 only the first T - 1 samples of a word are taps.
+The register that captures the word keeps only those, and the rest of the word
+is written back as zero (bits 255:192 at T = 6).
 
 The port sees registers only. The word is read in the even cycle two cycles
 after the sample arrives and captured in a register when it returns. It is
@@ -290,8 +298,56 @@ are cleared in the cycle in which the read of the ``restart`` sample returns.
 The write of the sample before it falls in the same cycle, and the clear
 takes precedence, so no word from before the ``restart`` counts as written.
 
-One multiplier per tap computes the I products in one cycle and the Q
-products in the next, so T moves area and never throughput.
+Pipeline
+--------
+
+A sample is taken into registers in the cycle of its ``sample_valid``
+(cycle 0). From there its I and Q parts go through the same hardware one cycle
+apart, so T moves area and never throughput.
+
+=======================================================  ===  ===
+step                                                     I    Q
+=======================================================  ===  ===
+rotation sum, ``+-I +-Q``                                1    2
+products by ``K`` as two partial sums                    2    3
+rounding shift and saturation, ``x'``                    3    4
+Booth digits of the tap samples                          4    5
+tap products, two carry-save rows per tap                5    6
+all taps and the offset row, two carry-save rows         6    7
+carry-propagate add, rounding and saturation, ``v_b``    7    8
+stored branches of the antenna picked                    6    7
+DFT terms of the stored branches                         7    8
+DFT outputs, ``y_c``                                     8    9
+=======================================================  ===  ===
+
+The coefficients of the branch are taken once, in cycle 4, and serve both
+parts.
+
+The rotation uses ``K = 23170 = 2^14 + 2^13 - 2^11 + 2^9 + 2^7 + 2^1``. The
+first three and the last three terms (with the rounding constant 16384) are
+added and registered separately, and their sum is shifted and saturated in the
+next cycle. An even position passes ``a * 2^15`` instead, which the shift
+returns unchanged.
+
+Each tap multiplies the coefficient by the sample in radix-4 Booth form. The
+eight digits of the sample select 0, 1 or 2 times the coefficient, inverted
+when the digit is negative. Each negated row still needs a one at its lowest
+bit, which goes in the two free bits below the next row (the last one has a
+row of its own). Every row enters with its sign bit inverted, which adds
+``2^17`` per row, so the offsets of all rows, ``T x 21845 x 2^17``, are
+subtracted once by a constant row that also holds the rounding constant 16384.
+The rows of a tap are reduced to two in carry-save form, the two rows of every
+tap and the constant row are reduced to two again, and one carry-propagate
+adder of 35 bits per part then gives the exact sum of the filter equation
+modulo ``2^35``, which holds it.
+
+The DFT adds ``v3`` to four terms formed from the antenna's stored branches a
+cycle before: ``v1 + S``, ``v1 - S``, ``X - v1`` and ``-v1 - X``, where ``X`` is
+the Q part of ``D`` for the I outputs and the I part of ``D`` for the Q
+outputs. For I, ``y1`` takes ``X - v1`` and ``y3`` takes ``-v1 - X``, and for
+Q the two swap. For example, the Q part of ``y1 = M - jD`` is
+``v3 - v1 - D_I``. The I outputs are registered in cycle 8 and the Q outputs
+in cycle 9.
 
 Restart
 -------
@@ -795,7 +851,11 @@ because the bus cannot abandon an access that a unit has already started.
 ``csr`` takes the request fields in the cycle of ``req_valid`` and decodes
 them in the next cycle, so every address bit it decodes comes from its own
 flip-flops. The block registers and unmapped addresses are answered there,
-with ``req_done`` two cycles after ``req_valid``. A bit of ``EVENTS`` that is
+with ``req_done`` two cycles after ``req_valid``. A unit's answer can come
+from the far end of the strip, so ``csr`` takes ``bus_rdata`` in every cycle
+of a bus access and relies on the units driving zero until they answer. Only
+the fall of ``bus_valid`` and ``req_done`` depend on ``bus_ready``, each
+through a single gate, and both follow in the next cycle. A bit of ``EVENTS`` that is
 set by its event in the same cycle as a write clears it stays set, so no event
 is lost. ``irq`` is taken from a flip-flop, because it feeds a synchronizer.
 

@@ -2,11 +2,11 @@
 //
 // Each sample is rotated by -pi m / 4, and the branch history of its antenna is
 // read from the history macro, shifted and written back one slot later from
-// registers, so the macro output never feeds its own input within a cycle. T tap
-// multipliers form the I products in one cycle and the Q products in the next,
-// and the branch outputs of a block are kept per antenna until the branch 3
-// sample completes the four-point DFT. A block leaves ten cycles after its last
-// sample arrived.
+// registers, so the macro output never feeds its own input within a cycle. The
+// tap products are Booth-encoded and kept in carry-save form until the branch
+// sum, I in one cycle and Q in the next, and the four-point DFT runs on I and Q
+// in turn once the branch 3 sample is in. A block leaves ten cycles after its
+// last sample arrived.
 module pfb
   import ulfe_pkg::TAPS;
   import ulfe_pkg::COEF_RESET;
@@ -42,7 +42,6 @@ module pfb
   localparam int EXTRA_TAPS = (TAPS > 9) ? TAPS - 9 : 0;
   localparam int SUM_WIDTH = 32 + $clog2(TAPS);
   localparam int STAGES = 9;
-  localparam logic signed [31:0] ROTATE_K = 32'sd23170;
 
   typedef struct packed {
     logic [1:0] antenna;
@@ -198,61 +197,89 @@ module pfb
     end
   end
 
+  // input registers
+  logic               input_clk;
+  logic signed [15:0] input_i;
+  logic signed [15:0] input_q;
+  logic [2:0]         input_position;
+
+  clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (accept || rst),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    input_i <= sample_i;
+    input_q <= sample_q;
+    input_position <= position;
+  end
+
   // input rotation
-  logic signed [17:0] pre_i;
-  logic signed [17:0] pre_q;
+  // One adder forms the rotated I in stage 1 and the rotated Q in stage 2,
+  // and one scaler follows it in two steps: the products by K split into two
+  // partial sums, then their sum, the rounding shift and the saturation.
+  logic [2:0]         rotate_index;
+  logic signed [17:0] pre;
   logic               pre_odd;
-  logic signed [17:0] rotated_i;
-  logic signed [17:0] rotated_q;
-  logic signed [17:0] scale_in;
+  logic signed [31:0] scale_high;
+  logic signed [31:0] scale_low;
   logic signed [31:0] scaled;
-  logic signed [17:0] rotated;
+  logic signed [16:0] rotated;
   logic signed [15:0] x_i;
   logic signed [15:0] x_q;
   logic               x_clip;
 
+  assign rotate_index = stage_valid[1] ? input_position : input_position + 3'd2;
+
   always_ff @(posedge unit_clk) begin
-    if (accept) begin
-      pre_i <= rotate_sum(position, sample_i, sample_q);
-      pre_q <= rotate_sum(position + 3'd2, sample_i, sample_q);
-      pre_odd <= position[0];
+    pre <= rotate_sum(rotate_index, input_i, input_q);
+    pre_odd <= input_position[0];
+  end
+
+  // K = 23170 = 2^14 + 2^13 - 2^11 + 2^9 + 2^7 + 2^1. An even position passes
+  // pre * 2^15, which the rounding shift returns unchanged.
+  always_ff @(posedge unit_clk) begin
+    if (pre_odd) begin
+      scale_high <= (32'(pre) <<< 14) + (32'(pre) <<< 13) - (32'(pre) <<< 11);
+      scale_low <= (32'(pre) <<< 9) + (32'(pre) <<< 7) + (32'(pre) <<< 1) + 32'sd16384;
+    end else begin
+      scale_high <= 32'(pre) <<< 15;
+      scale_low <= 32'sd16384;
     end
   end
 
-  // One constant multiplier serves I in stage 1 and Q in stage 2.
-  assign scale_in = stage_valid[1] ? pre_i : pre_q;
-  assign scaled = scale_in * ROTATE_K + 32'sd16384;
-  assign rotated = pre_odd ? 18'($signed(scaled[31:15])) : scale_in;
-
-  always_ff @(posedge unit_clk) begin
-    if (stage_valid[1]) begin
-      rotated_i <= rotated;
-    end
-    rotated_q <= rotated;
-  end
+  assign scaled = scale_high + scale_low;
+  assign rotated = scaled[31:15];
 
   always_ff @(posedge unit_clk) begin
     if (stage_valid[3]) begin
-      x_i <= sat16(20'(rotated_i));
-      x_q <= sat16(20'(rotated_q));
+      x_i <= sat16(20'(rotated));
+    end
+    if (stage_valid[4]) begin
+      x_q <= sat16(20'(rotated));
     end
   end
 
-  assign x_clip = stage_valid[3] && (clips16(20'(rotated_i)) || clips16(20'(rotated_q)));
+  assign x_clip = (stage_valid[3] || stage_valid[4]) && clips16(20'(rotated));
 
   // history macro port
   // Reads go out in the even cycle of stage 2 and writes in the odd cycle of
   // stage 5, both from registers. The written word comes from history_word, so
   // the late macro output only ever reaches a register.
-  logic         ram_enable;
-  logic         ram_write;
-  logic [5:0]   ram_address;
-  logic [255:0] ram_read_data;
-  logic [255:0] history_word;
-  logic [15:0]  history_valid;
-  logic [3:0]   read_slot;
-  logic [3:0]   write_slot;
-  logic         history_keep;
+  localparam int HISTORY_BITS = 32 * WORD_TAPS;
+
+  logic                    ram_enable;
+  logic                    ram_write;
+  logic [5:0]              ram_address;
+  logic [255:0]            ram_read_data;
+  logic [255:0]            ram_write_data;
+  logic [HISTORY_BITS-1:0] history_word;
+  logic [15:0]             history_valid;
+  logic [3:0]              read_slot;
+  logic [3:0]              write_slot;
+  logic                    history_keep;
 
   assign read_slot = {stage_tag[3].antenna, stage_tag[3].branch};
   assign write_slot = {stage_tag[5].antenna, stage_tag[5].branch};
@@ -277,12 +304,16 @@ module pfb
     end
   end
 
+  // Below T = 9 the samples past tap T - 1 are never read again, so they are
+  // written as zero and need no register.
+  assign ram_write_data = 256'({history_word, x_q, x_i});
+
   sram_64x256 u_history (
     .clk        (unit_clk),
     .enable     (ram_enable),
     .write      (ram_write),
     .address    (ram_address),
-    .write_data ({history_word[223:0], x_q, x_i}),
+    .write_data (ram_write_data),
     .read_data  (ram_read_data)
   );
 
@@ -308,7 +339,7 @@ module pfb
   );
 
   always_ff @(posedge history_clk) begin
-    history_word <= history_keep ? ram_read_data : '0;
+    history_word <= history_keep ? ram_read_data[HISTORY_BITS-1:0] : '0;
   end
 
   // tap samples, taps 9 and up from flip-flops
@@ -344,48 +375,202 @@ module pfb
     end
   end
 
-  // tap products, I in stage 4 to 5 and Q in stage 5 to 6
-  logic [1:0]         coef_branch;
-  logic signed [15:0] operand_data [TAPS];
+  // tap operands
+  // The data word enters as its eight radix-4 Booth digits, I in stage 4 and
+  // Q in stage 5, and the coefficients of the branch are taken once in stage 4.
+  logic               coef_clk;
+  logic [7:0]         digit_negative [TAPS];
+  logic [7:0]         digit_one [TAPS];
+  logic [7:0]         digit_two [TAPS];
   logic signed [15:0] operand_coef [TAPS];
-  logic signed [31:0] product [TAPS];
 
-  assign coef_branch = stage_valid[4] ? stage_tag[4].branch : stage_tag[5].branch;
+  clock_gate u_coef_gate (
+    .clk         (clk),
+    .enable      (stage_valid[4] || rst),
+    .test_enable (scan_en),
+    .gated_clk   (coef_clk)
+  );
+
+  logic [16:0] operand_bits [TAPS];
+
+  always_comb begin
+    for (int t = 0; t < TAPS; t++) begin
+      operand_bits[t] = {stage_valid[4] ? tap_sample[t][15:0] : tap_sample[t][31:16], 1'b0};
+    end
+  end
 
   always_ff @(posedge unit_clk) begin
     for (int t = 0; t < TAPS; t++) begin
-      operand_data[t] <= stage_valid[5] ? tap_sample[t][31:16] : tap_sample[t][15:0];
-      case (coef_branch)
+      for (int j = 0; j < 8; j++) begin
+        digit_negative[t][j] <= operand_bits[t][2*j+2];
+        digit_one[t][j] <= operand_bits[t][2*j+1] ^ operand_bits[t][2*j];
+        digit_two[t][j] <= (operand_bits[t][2*j+2] && !operand_bits[t][2*j+1] && !operand_bits[t][2*j])
+                           || (!operand_bits[t][2*j+2] && operand_bits[t][2*j+1] && operand_bits[t][2*j]);
+      end
+    end
+  end
+
+  always_ff @(posedge coef_clk) begin
+    for (int t = 0; t < TAPS; t++) begin
+      case (stage_tag[4].branch)
         2'd0:    operand_coef[t] <= coef[4*t + 3];
         2'd1:    operand_coef[t] <= coef[4*t + 2];
         2'd2:    operand_coef[t] <= coef[4*t + 1];
         default: operand_coef[t] <= coef[4*t];
       endcase
-      product[t] <= operand_coef[t] * operand_data[t];
     end
   end
 
-  // branch sum
-  logic signed [SUM_WIDTH-1:0] sum_total;
-  logic signed [SUM_WIDTH-1:0] branch_sum;
-  logic signed [15:0]          branch_out;
-  logic signed [15:0]          branch_prev;
-  logic                        branch_clip;
+  // carry-save adder trees
+  function automatic int tree_rows(input int rows, input int level);
+    int count;
 
-  always_comb begin
-    sum_total = SUM_WIDTH'(16384);
-    for (int t = 0; t < TAPS; t++) begin
-      sum_total = sum_total + SUM_WIDTH'(product[t]);
+    count = rows;
+    for (int l = 0; l < level; l++) begin
+      count = count - count / 3;
+    end
+    return count;
+  endfunction
+
+  function automatic int tree_levels(input int rows);
+    int count;
+    int level;
+
+    count = rows;
+    level = 0;
+    while (count > 2) begin
+      count = count - count / 3;
+      level++;
+    end
+    return level;
+  endfunction
+
+  // tap products, stage 5 for I and 6 for Q
+  // A digit d times the coefficient is q + n, with q the selected multiple
+  // with its bits inverted when n (negative) is set. Each q goes in with its
+  // sign bit inverted, which adds 2^17 per digit, and the sum of these offsets
+  // is taken back once in the branch sum. Every n sits in the two free bits
+  // below the next digit's row, and the last one gets a row of its own.
+  localparam int TAP_WIDTH = 33;
+  localparam int TAP_ROWS = 9;
+  localparam int TAP_LEVELS = tree_levels(TAP_ROWS);
+
+  logic [TAP_WIDTH-1:0] tap_sum [TAPS];
+  logic [TAP_WIDTH-1:0] tap_carry [TAPS];
+
+  for (genvar t = 0; t < TAPS; t++) begin : g_tap
+    logic signed [17:0]   multiple [8];
+    logic [TAP_WIDTH-1:0] tree [TAP_LEVELS+1][TAP_ROWS] /* verilator split_var */;
+
+    for (genvar j = 0; j < 8; j++) begin : g_digit
+      logic signed [17:0] once;
+      logic [17:0]        inverted;
+
+      assign once = 18'(operand_coef[t]);
+      assign multiple[j] = ({18{digit_one[t][j]}} & once) | ({18{digit_two[t][j]}} & (once <<< 1));
+      assign inverted = multiple[j] ^ {18{digit_negative[t][j]}};
+
+      if (j == 0) begin : g_first
+        assign tree[0][j] = TAP_WIDTH'({~inverted[17], inverted[16:0]});
+      end else begin : g_next
+        assign tree[0][j] = (TAP_WIDTH'({~inverted[17], inverted[16:0]}) << (2*j))
+                            | (TAP_WIDTH'(digit_negative[t][j-1]) << (2*j - 2));
+      end
+    end
+
+    assign tree[0][8] = TAP_WIDTH'(digit_negative[t][7]) << 14;
+
+    for (genvar l = 0; l < TAP_LEVELS; l++) begin : g_level
+      localparam int COUNT = tree_rows(TAP_ROWS, l);
+      localparam int GROUPS = COUNT / 3;
+
+      for (genvar g = 0; g < GROUPS; g++) begin : g_adder
+        logic [TAP_WIDTH-1:0] a;
+        logic [TAP_WIDTH-1:0] b;
+        logic [TAP_WIDTH-1:0] c;
+
+        assign a = tree[l][3*g];
+        assign b = tree[l][3*g+1];
+        assign c = tree[l][3*g+2];
+        assign tree[l+1][2*g] = a ^ b ^ c;
+        assign tree[l+1][2*g+1] = ((a & b) | (a & c) | (b & c)) << 1;
+      end
+
+      for (genvar r = 3 * GROUPS; r < COUNT; r++) begin : g_pass
+        assign tree[l+1][r-GROUPS] = tree[l][r];
+      end
+
+      for (genvar r = COUNT - GROUPS; r < TAP_ROWS; r++) begin : g_empty
+        assign tree[l+1][r] = '0;
+      end
+    end
+
+    always_ff @(posedge unit_clk) begin
+      tap_sum[t] <= tree[TAP_LEVELS][0];
+      tap_carry[t] <= tree[TAP_LEVELS][1];
+    end
+  end
+
+  // branch sum, stage 6 for I and 7 for Q, then the carry-propagate add
+  // The offset row holds the rounding constant less the Booth offsets of
+  // every tap, modulo 2^SUM_WIDTH.
+  localparam int SUM_ROWS = 2 * TAPS + 1;
+  localparam int SUM_LEVELS = tree_levels(SUM_ROWS);
+  localparam logic [SUM_WIDTH-1:0] SUM_OFFSET = SUM_WIDTH'(16384) - (SUM_WIDTH'(TAPS * 21845) << 17);
+
+  logic [SUM_WIDTH-1:0] sum_tree [SUM_LEVELS+1][SUM_ROWS] /* verilator split_var */;
+  logic [SUM_WIDTH-1:0] branch_sum;
+  logic [SUM_WIDTH-1:0] branch_carry;
+  logic signed [SUM_WIDTH-1:0] branch_total;
+  logic signed [15:0]   branch_out;
+  logic signed [15:0]   branch_prev;
+  logic                 branch_clip;
+
+  for (genvar t = 0; t < TAPS; t++) begin : g_sum_input
+    assign sum_tree[0][2*t] = SUM_WIDTH'(tap_sum[t]);
+    assign sum_tree[0][2*t+1] = SUM_WIDTH'(tap_carry[t]);
+  end
+
+  assign sum_tree[0][2*TAPS] = SUM_OFFSET;
+
+  for (genvar l = 0; l < SUM_LEVELS; l++) begin : g_sum_level
+    localparam int COUNT = tree_rows(SUM_ROWS, l);
+    localparam int GROUPS = COUNT / 3;
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_adder
+      logic [SUM_WIDTH-1:0] a;
+      logic [SUM_WIDTH-1:0] b;
+      logic [SUM_WIDTH-1:0] c;
+
+      assign a = sum_tree[l][3*g];
+      assign b = sum_tree[l][3*g+1];
+      assign c = sum_tree[l][3*g+2];
+      assign sum_tree[l+1][2*g] = a ^ b ^ c;
+      assign sum_tree[l+1][2*g+1] = ((a & b) | (a & c) | (b & c)) << 1;
+    end
+
+    for (genvar r = 3 * GROUPS; r < COUNT; r++) begin : g_pass
+      assign sum_tree[l+1][r-GROUPS] = sum_tree[l][r];
+    end
+
+    for (genvar r = COUNT - GROUPS; r < SUM_ROWS; r++) begin : g_empty
+      assign sum_tree[l+1][r] = '0;
     end
   end
 
   always_ff @(posedge unit_clk) begin
-    branch_sum <= sum_total;
-    branch_out <= sat16(20'(branch_sum >>> 15));
+    branch_sum <= sum_tree[SUM_LEVELS][0];
+    branch_carry <= sum_tree[SUM_LEVELS][1];
+  end
+
+  assign branch_total = branch_sum + branch_carry;
+
+  always_ff @(posedge unit_clk) begin
+    branch_out <= sat16(20'(branch_total >>> 15));
     branch_prev <= branch_out;
   end
 
-  assign branch_clip = (stage_valid[7] || stage_valid[8]) && clips16(20'(branch_sum >>> 15));
+  assign branch_clip = (stage_valid[7] || stage_valid[8]) && clips16(20'(branch_total >>> 15));
 
   // block assembly
   // Branch 0 is kept until branch 2 arrives, then replaced by the sum and
@@ -438,8 +623,13 @@ module pfb
     logic signed [15:0] one_q;
 
     always_ff @(posedge even_clk) begin
-      sum_i <= (last_branch[1] ? sum_i : 17'sd0) + 17'(v_i);
-      sum_q <= (last_branch[1] ? sum_q : 17'sd0) + 17'(v_q);
+      if (last_branch[1]) begin
+        sum_i <= sum_i + 17'(v_i);
+        sum_q <= sum_q + 17'(v_q);
+      end else begin
+        sum_i <= 17'(v_i);
+        sum_q <= 17'(v_q);
+      end
       diff_i <= sum_i - 17'(v_i);
       diff_q <= sum_q - 17'(v_q);
     end
@@ -465,43 +655,90 @@ module pfb
 
   // four-point DFT
   // With P = v3 + v1, M = v3 - v1, S = v0 + v2 and D = v0 - v2 the users are
-  // y0 = P + S, y2 = P - S, y1 = M - jD and y3 = M + jD.
-  logic signed [17:0] user_i [4];
-  logic signed [17:0] user_q [4];
-  logic [3:0]         user_clip;
+  // y0 = P + S, y2 = P - S, y1 = M - jD and y3 = M + jD. The stored terms of
+  // the antenna are picked in stage 6 for I and 7 for Q and combined in the
+  // next cycle, and v3 adds to them as it leaves the branch sum: I in stage 8,
+  // Q in stage 9.
+  logic               pick_q;
+  logic [1:0]         pick_antenna;
+  logic signed [15:0] dft_odd;
+  logic signed [16:0] dft_sum;
+  logic signed [16:0] dft_cross;
+  logic signed [17:0] term_plus;
+  logic signed [17:0] term_minus;
+  logic signed [17:0] term_up;
+  logic signed [17:0] term_down;
+  logic signed [17:0] user_plus;
+  logic signed [17:0] user_minus;
+  logic signed [17:0] user_up;
+  logic signed [17:0] user_down;
+  logic               user_clip;
+  logic               block_i_clk;
+  logic               block_q_clk;
 
-  always_comb begin
-    logic signed [17:0] plus_i;
-    logic signed [17:0] plus_q;
-    logic signed [17:0] minus_i;
-    logic signed [17:0] minus_q;
+  assign pick_q = stage_valid[7];
+  assign pick_antenna = pick_q ? stage_tag[7].antenna : stage_tag[6].antenna;
 
-    plus_i = 18'(v_i) + 18'(odd_i[last_antenna]);
-    plus_q = 18'(v_q) + 18'(odd_q[last_antenna]);
-    minus_i = 18'(v_i) - 18'(odd_i[last_antenna]);
-    minus_q = 18'(v_q) - 18'(odd_q[last_antenna]);
-    user_i[0] = plus_i + 18'(even_sum_i[last_antenna]);
-    user_q[0] = plus_q + 18'(even_sum_q[last_antenna]);
-    user_i[2] = plus_i - 18'(even_sum_i[last_antenna]);
-    user_q[2] = plus_q - 18'(even_sum_q[last_antenna]);
-    user_i[1] = minus_i + 18'(even_diff_q[last_antenna]);
-    user_q[1] = minus_q - 18'(even_diff_i[last_antenna]);
-    user_i[3] = minus_i - 18'(even_diff_q[last_antenna]);
-    user_q[3] = minus_q + 18'(even_diff_i[last_antenna]);
-    for (int c = 0; c < 4; c++) begin
-      user_clip[c] = clips16(20'(user_i[c])) || clips16(20'(user_q[c]));
-    end
+  always_ff @(posedge unit_clk) begin
+    dft_odd <= pick_q ? odd_q[pick_antenna] : odd_i[pick_antenna];
+    dft_sum <= pick_q ? even_sum_q[pick_antenna] : even_sum_i[pick_antenna];
+    dft_cross <= pick_q ? even_diff_i[pick_antenna] : even_diff_q[pick_antenna];
+  end
+
+  // For I, y1 takes term_up and y3 term_down; for Q it is the other way round.
+  always_ff @(posedge unit_clk) begin
+    term_plus <= 18'(dft_odd) + 18'(dft_sum);
+    term_minus <= 18'(dft_odd) - 18'(dft_sum);
+    term_up <= 18'(dft_cross) - 18'(dft_odd);
+    term_down <= -18'(dft_odd) - 18'(dft_cross);
+  end
+
+  assign user_plus = 18'(branch_out) + term_plus;
+  assign user_minus = 18'(branch_out) + term_minus;
+  assign user_up = 18'(branch_out) + term_up;
+  assign user_down = 18'(branch_out) + term_down;
+  assign user_clip = clips16(20'(user_plus)) || clips16(20'(user_minus)) || clips16(20'(user_up))
+                     || clips16(20'(user_down));
+
+  clock_gate u_block_i_gate (
+    .clk         (clk),
+    .enable      (stage_valid[8] || rst),
+    .test_enable (scan_en),
+    .gated_clk   (block_i_clk)
+  );
+
+  clock_gate u_block_q_gate (
+    .clk         (clk),
+    .enable      (stage_valid[9] || rst),
+    .test_enable (scan_en),
+    .gated_clk   (block_q_clk)
+  );
+
+  always_ff @(posedge block_i_clk) begin
+    block_i[15:0] <= sat16(20'(user_plus));
+    block_i[31:16] <= sat16(20'(user_up));
+    block_i[47:32] <= sat16(20'(user_minus));
+    block_i[63:48] <= sat16(20'(user_down));
+  end
+
+  always_ff @(posedge block_q_clk) begin
+    block_q[15:0] <= sat16(20'(user_plus));
+    block_q[31:16] <= sat16(20'(user_down));
+    block_q[47:32] <= sat16(20'(user_minus));
+    block_q[63:48] <= sat16(20'(user_up));
   end
 
   always_ff @(posedge unit_clk) begin
-    for (int c = 0; c < 4; c++) begin
-      block_i[16*c +: 16] <= sat16(20'(user_i[c]));
-      block_q[16*c +: 16] <= sat16(20'(user_q[c]));
-    end
     block_antenna <= last_antenna;
     block_frame <= frame_start[last_antenna];
     block_gap <= gap_pending;
   end
+
+  logic block_i_last;
+  logic block_q_last;
+
+  assign block_i_last = stage_valid[8] && stage_tag[8].branch == 2'd3;
+  assign block_q_last = stage_valid[9] && last_branch == 2'd3;
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin
@@ -509,13 +746,13 @@ module pfb
       gap_pending <= 1'b0;
       saturation_event <= 1'b0;
     end else begin
-      block_valid <= stage_valid[9] && last_branch == 2'd3;
+      block_valid <= block_q_last;
       if (stage_valid[9] && stage_tag[9].restart) begin
         gap_pending <= 1'b1;
-      end else if (stage_valid[9] && last_branch == 2'd3) begin
+      end else if (block_q_last) begin
         gap_pending <= 1'b0;
       end
-      saturation_event <= x_clip || branch_clip || (stage_valid[9] && last_branch == 2'd3 && (|user_clip));
+      saturation_event <= x_clip || branch_clip || ((block_i_last || block_q_last) && user_clip);
     end
   end
 
@@ -523,6 +760,6 @@ module pfb
   logic unused_bits;
 
   assign unused_bits = ^{coef_offset[15:COEF_INDEX_WIDTH+2], coef_offset[1:0], bus_wdata[31:16], scaled[14:0],
-                         history_word[255:224]};
+                         ram_read_data >> HISTORY_BITS};
 
 endmodule
