@@ -315,9 +315,9 @@ Booth digits of the tap samples                          4    5
 tap products, two carry-save rows per tap                5    6
 all taps and the offset row, two carry-save rows         6    7
 carry-propagate add, rounding and saturation, ``v_b``    7    8
-stored branches of the antenna picked                    6    7
-DFT terms of the stored branches                         7    8
-DFT outputs, ``y_c``                                     8    9
+stored terms of the antenna picked                       6    7
+DFT terms                                                7    8
+DFT outputs ``y_c``, or the stored terms of the antenna  8    9
 =======================================================  ===  ===
 
 The coefficients of the branch are taken once, in cycle 4, and serve both
@@ -341,13 +341,26 @@ tap and the constant row are reduced to two again, and one carry-propagate
 adder of 35 bits per part then gives the exact sum of the filter equation
 modulo ``2^35``, which holds it.
 
-The DFT adds ``v3`` to four terms formed from the antenna's stored branches a
-cycle before: ``v1 + S``, ``v1 - S``, ``X - v1`` and ``-v1 - X``, where ``X`` is
-the Q part of ``D`` for the I outputs and the I part of ``D`` for the Q
-outputs. For I, ``y1`` takes ``X - v1`` and ``y3`` takes ``-v1 - X``, and for
-Q the two swap. For example, the Q part of ``y1 = M - jD`` is
-``v3 - v1 - D_I``. The I outputs are registered in cycle 8 and the Q outputs
-in cycle 9.
+Each antenna keeps ``v1``, ``S = v0 + v2`` and ``N = v2 - v0`` (that is,
+``-D``), and the four adders of the DFT build them. Every sample adds its
+``v`` to four terms picked from its antenna a cycle before:
+
+======  =========  =========  ==============  ==============
+branch  ``t+``     ``t-``     ``tu``          ``td``
+======  =========  =========  ==============  ==============
+0       0          0          ``-X``          ``X``
+2       ``S``      ``-S``     ``-X``          ``X``
+3       ``v1+S``   ``v1-S``   ``-v1-X``       ``X-v1``
+======  =========  =========  ==============  ==============
+
+``X`` is the Q part of ``N`` for the I outputs and its I part for the Q
+outputs. Branch 0 stores ``v + t+ = v0`` as ``S``, branch 1 stores its ``v``
+as ``v1``, and branch 2 stores ``v + t+`` as ``S`` and ``v + t-`` as ``N``.
+Branch 3 gives ``y0 = v + t+`` and ``y2 = v + t-``. For I, ``y1 = v + tu``
+and ``y3 = v + td``, and for Q the two swap. For example, the Q part of
+``y1 = M - jD`` is ``v3 - v1 - D_I = v3 - v1 + N_I``. The I outputs are
+registered in cycle 8 and the Q outputs in cycle 9, and the stored terms of
+an antenna are written in the same cycles.
 
 Restart
 -------

@@ -64,27 +64,24 @@ module pfb
     return (value > 20'sd32767) || (value < -20'sd32768);
   endfunction
 
-  // Rotated part before scaling: the sum of +-I and +-Q selected by r.
-  // The negations fold into the adder as inverted operands and a carry of
-  // one or two.
-  function automatic logic signed [17:0] rotate_sum(input logic [2:0] r,
+  // Rotation selected by r as {use I, use Q, negate I, negate Q}
+  function automatic logic [3:0] rotate_control(input logic [2:0] r);
+    return {(r != 3'd2) && (r != 3'd6), (r != 3'd0) && (r != 3'd4), (r == 3'd3) || (r == 3'd4) || (r == 3'd5),
+            (r == 3'd5) || (r == 3'd6) || (r == 3'd7)};
+  endfunction
+
+  // Rotated part before scaling: the sum of +-I and +-Q. The negations fold
+  // into the adder as inverted operands and a carry of one or two.
+  function automatic logic signed [17:0] rotate_sum(input logic [3:0] control,
                                                     input logic signed [15:0] in_i,
                                                     input logic signed [15:0] in_q);
-    logic use_i;
-    logic use_q;
-    logic neg_i;
-    logic neg_q;
     logic signed [17:0] term_i;
     logic signed [17:0] term_q;
-    logic [1:0] carry;
+    logic [1:0]         carry;
 
-    use_i = (r != 3'd2) && (r != 3'd6);
-    use_q = (r != 3'd0) && (r != 3'd4);
-    neg_i = (r == 3'd3) || (r == 3'd4) || (r == 3'd5);
-    neg_q = (r == 3'd5) || (r == 3'd6) || (r == 3'd7);
-    term_i = use_i ? (18'(in_i) ^ {18{neg_i}}) : 18'sd0;
-    term_q = use_q ? (18'(in_q) ^ {18{neg_q}}) : 18'sd0;
-    carry = 2'(use_i && neg_i) + 2'(use_q && neg_q);
+    term_i = control[3] ? (18'(in_i) ^ {18{control[1]}}) : 18'sd0;
+    term_q = control[2] ? (18'(in_q) ^ {18{control[0]}}) : 18'sd0;
+    carry = 2'(control[3] && control[1]) + 2'(control[2] && control[0]);
     return term_i + term_q + 18'(carry);
   endfunction
 
@@ -198,10 +195,14 @@ module pfb
   end
 
   // input registers
+  // The rotation of the Q part waits in rotate_next and moves up after the
+  // I part, so the adder sees its controls straight from a register.
   logic               input_clk;
   logic signed [15:0] input_i;
   logic signed [15:0] input_q;
-  logic [2:0]         input_position;
+  logic               input_odd;
+  logic [3:0]         rotate_now;
+  logic [3:0]         rotate_next;
 
   clock_gate u_input_gate (
     .clk         (clk),
@@ -213,14 +214,18 @@ module pfb
   always_ff @(posedge input_clk) begin
     input_i <= sample_i;
     input_q <= sample_q;
-    input_position <= position;
+    input_odd <= position[0];
+    rotate_next <= rotate_control(position + 3'd2);
+  end
+
+  always_ff @(posedge unit_clk) begin
+    rotate_now <= accept ? rotate_control(position) : rotate_next;
   end
 
   // input rotation
   // One adder forms the rotated I in stage 1 and the rotated Q in stage 2,
   // and one scaler follows it in two steps: the products by K split into two
   // partial sums, then their sum, the rounding shift and the saturation.
-  logic [2:0]         rotate_index;
   logic signed [17:0] pre;
   logic               pre_odd;
   logic signed [31:0] scale_high;
@@ -231,11 +236,9 @@ module pfb
   logic signed [15:0] x_q;
   logic               x_clip;
 
-  assign rotate_index = stage_valid[1] ? input_position : input_position + 3'd2;
-
   always_ff @(posedge unit_clk) begin
-    pre <= rotate_sum(rotate_index, input_i, input_q);
-    pre_odd <= input_position[0];
+    pre <= rotate_sum(rotate_now, input_i, input_q);
+    pre_odd <= input_odd;
   end
 
   // K = 23170 = 2^14 + 2^13 - 2^11 + 2^9 + 2^7 + 2^1. An even position passes
@@ -523,7 +526,6 @@ module pfb
   logic [SUM_WIDTH-1:0] branch_carry;
   logic signed [SUM_WIDTH-1:0] branch_total;
   logic signed [15:0]   branch_out;
-  logic signed [15:0]   branch_prev;
   logic                 branch_clip;
 
   for (genvar t = 0; t < TAPS; t++) begin : g_sum_input
@@ -567,100 +569,31 @@ module pfb
 
   always_ff @(posedge unit_clk) begin
     branch_out <= sat16(20'(branch_total >>> 15));
-    branch_prev <= branch_out;
   end
 
   assign branch_clip = (stage_valid[7] || stage_valid[8]) && clips16(20'(branch_total >>> 15));
 
-  // block assembly
-  // Branch 0 is kept until branch 2 arrives, then replaced by the sum and
-  // difference of branches 0 and 2, which is all the DFT needs of them.
+  // four-point DFT and block assembly
+  // With P = v3 + v1, M = v3 - v1, S = v0 + v2 and D = v0 - v2 the users are
+  // y0 = P + S, y2 = P - S, y1 = M - jD and y3 = M + jD. Each antenna keeps
+  // v1, S and N = -D, built by the same four adders as the users: branch 0
+  // stores v0 as S, branch 1 stores v1, and branch 2 turns S into v0 + v2 and
+  // stores v2 - v0 as N. The terms of the antenna are picked in stage 6 for I
+  // and 7 for Q and combined in the next cycle, and v adds to them as it
+  // leaves the branch sum: I in stage 8, Q in stage 9.
   logic [1:0]         last_antenna;
   logic [1:0]         last_branch;
-  logic signed [15:0] v_i;
-  logic signed [15:0] v_q;
-  logic signed [16:0] even_sum_i [4];
-  logic signed [16:0] even_sum_q [4];
-  logic signed [16:0] even_diff_i [4];
-  logic signed [16:0] even_diff_q [4];
-  logic signed [15:0] odd_i [4];
-  logic signed [15:0] odd_q [4];
+  logic signed [16:0] stored_sum_i [4];
+  logic signed [16:0] stored_sum_q [4];
+  logic signed [16:0] stored_neg_i [4];
+  logic signed [16:0] stored_neg_q [4];
+  logic signed [15:0] stored_one_i [4];
+  logic signed [15:0] stored_one_q [4];
   logic [3:0]         frame_start;
   logic               gap_pending;
-
-  assign last_antenna = stage_tag[9].antenna;
-  assign last_branch = stage_tag[9].branch;
-  assign v_i = branch_prev;
-  assign v_q = branch_out;
-
-  for (genvar a = 0; a < 4; a++) begin : g_antenna
-    logic even_clk;
-    logic odd_clk;
-    logic here;
-
-    assign here = stage_valid[9] && last_antenna == 2'(a);
-
-    clock_gate u_even_gate (
-      .clk         (clk),
-      .enable      ((here && !last_branch[0]) || rst),
-      .test_enable (scan_en),
-      .gated_clk   (even_clk)
-    );
-
-    clock_gate u_odd_gate (
-      .clk         (clk),
-      .enable      ((here && last_branch == 2'd1) || rst),
-      .test_enable (scan_en),
-      .gated_clk   (odd_clk)
-    );
-
-    // Branch 0 loads v0 into the sum; the difference is filled in by branch 2.
-    logic signed [16:0] sum_i;
-    logic signed [16:0] sum_q;
-    logic signed [16:0] diff_i;
-    logic signed [16:0] diff_q;
-    logic signed [15:0] one_i;
-    logic signed [15:0] one_q;
-
-    always_ff @(posedge even_clk) begin
-      if (last_branch[1]) begin
-        sum_i <= sum_i + 17'(v_i);
-        sum_q <= sum_q + 17'(v_q);
-      end else begin
-        sum_i <= 17'(v_i);
-        sum_q <= 17'(v_q);
-      end
-      diff_i <= sum_i - 17'(v_i);
-      diff_q <= sum_q - 17'(v_q);
-    end
-
-    always_ff @(posedge odd_clk) begin
-      one_i <= v_i;
-      one_q <= v_q;
-    end
-
-    assign even_sum_i[a] = sum_i;
-    assign even_sum_q[a] = sum_q;
-    assign even_diff_i[a] = diff_i;
-    assign even_diff_q[a] = diff_q;
-    assign odd_i[a] = one_i;
-    assign odd_q[a] = one_q;
-
-    always_ff @(posedge unit_clk) begin
-      if (here && last_branch == 2'd0) begin
-        frame_start[a] <= stage_tag[9].strobe;
-      end
-    end
-  end
-
-  // four-point DFT
-  // With P = v3 + v1, M = v3 - v1, S = v0 + v2 and D = v0 - v2 the users are
-  // y0 = P + S, y2 = P - S, y1 = M - jD and y3 = M + jD. The stored terms of
-  // the antenna are picked in stage 6 for I and 7 for Q and combined in the
-  // next cycle, and v3 adds to them as it leaves the branch sum: I in stage 8,
-  // Q in stage 9.
   logic               pick_q;
   logic [1:0]         pick_antenna;
+  logic [1:0]         pick_branch;
   logic signed [15:0] dft_odd;
   logic signed [16:0] dft_sum;
   logic signed [16:0] dft_cross;
@@ -676,21 +609,111 @@ module pfb
   logic               block_i_clk;
   logic               block_q_clk;
 
+  assign last_antenna = stage_tag[9].antenna;
+  assign last_branch = stage_tag[9].branch;
+
+  for (genvar a = 0; a < 4; a++) begin : g_antenna
+    logic here_i;
+    logic here_q;
+    logic even_i_clk;
+    logic even_q_clk;
+    logic odd_i_clk;
+    logic odd_q_clk;
+    logic signed [16:0] sum_i;
+    logic signed [16:0] sum_q;
+    logic signed [16:0] neg_i;
+    logic signed [16:0] neg_q;
+    logic signed [15:0] one_i;
+    logic signed [15:0] one_q;
+
+    assign here_i = stage_valid[8] && stage_tag[8].antenna == 2'(a);
+    assign here_q = stage_valid[9] && last_antenna == 2'(a);
+
+    clock_gate u_even_i_gate (
+      .clk         (clk),
+      .enable      ((here_i && !stage_tag[8].branch[0]) || rst),
+      .test_enable (scan_en),
+      .gated_clk   (even_i_clk)
+    );
+
+    clock_gate u_even_q_gate (
+      .clk         (clk),
+      .enable      ((here_q && !last_branch[0]) || rst),
+      .test_enable (scan_en),
+      .gated_clk   (even_q_clk)
+    );
+
+    clock_gate u_odd_i_gate (
+      .clk         (clk),
+      .enable      ((here_i && stage_tag[8].branch == 2'd1) || rst),
+      .test_enable (scan_en),
+      .gated_clk   (odd_i_clk)
+    );
+
+    clock_gate u_odd_q_gate (
+      .clk         (clk),
+      .enable      ((here_q && last_branch == 2'd1) || rst),
+      .test_enable (scan_en),
+      .gated_clk   (odd_q_clk)
+    );
+
+    always_ff @(posedge even_i_clk) begin
+      sum_i <= user_plus[16:0];
+      neg_i <= user_minus[16:0];
+    end
+
+    always_ff @(posedge even_q_clk) begin
+      sum_q <= user_plus[16:0];
+      neg_q <= user_minus[16:0];
+    end
+
+    always_ff @(posedge odd_i_clk) begin
+      one_i <= branch_out;
+    end
+
+    always_ff @(posedge odd_q_clk) begin
+      one_q <= branch_out;
+    end
+
+    assign stored_sum_i[a] = sum_i;
+    assign stored_sum_q[a] = sum_q;
+    assign stored_neg_i[a] = neg_i;
+    assign stored_neg_q[a] = neg_q;
+    assign stored_one_i[a] = one_i;
+    assign stored_one_q[a] = one_q;
+
+    always_ff @(posedge unit_clk) begin
+      if (here_q && last_branch == 2'd0) begin
+        frame_start[a] <= stage_tag[9].strobe;
+      end
+    end
+  end
+
+  // A branch 0 sample picks no terms, a branch 2 sample picks S alone.
   assign pick_q = stage_valid[7];
   assign pick_antenna = pick_q ? stage_tag[7].antenna : stage_tag[6].antenna;
+  assign pick_branch = pick_q ? stage_tag[7].branch : stage_tag[6].branch;
 
   always_ff @(posedge unit_clk) begin
-    dft_odd <= pick_q ? odd_q[pick_antenna] : odd_i[pick_antenna];
-    dft_sum <= pick_q ? even_sum_q[pick_antenna] : even_sum_i[pick_antenna];
-    dft_cross <= pick_q ? even_diff_i[pick_antenna] : even_diff_q[pick_antenna];
+    if (pick_branch == 2'd3) begin
+      dft_odd <= pick_q ? stored_one_q[pick_antenna] : stored_one_i[pick_antenna];
+    end else begin
+      dft_odd <= '0;
+    end
+    if (pick_branch[1]) begin
+      dft_sum <= pick_q ? stored_sum_q[pick_antenna] : stored_sum_i[pick_antenna];
+    end else begin
+      dft_sum <= '0;
+    end
+    dft_cross <= pick_q ? stored_neg_i[pick_antenna] : stored_neg_q[pick_antenna];
   end
 
   // For I, y1 takes term_up and y3 term_down; for Q it is the other way round.
   always_ff @(posedge unit_clk) begin
     term_plus <= 18'(dft_odd) + 18'(dft_sum);
     term_minus <= 18'(dft_odd) - 18'(dft_sum);
-    term_up <= 18'(dft_cross) - 18'(dft_odd);
-    term_down <= -18'(dft_odd) - 18'(dft_cross);
+    term_up <= -18'(dft_odd) - 18'(dft_cross);
+    term_down <= 18'(dft_cross) - 18'(dft_odd);
   end
 
   assign user_plus = 18'(branch_out) + term_plus;
