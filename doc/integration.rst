@@ -85,6 +85,53 @@ Scan is full, with 13 chains: 0 to 7 on ``core_clk``, 8 to 11 on
 in function and at 1 in shift, where every clock runs at 100 MHz. The lane
 chains' scan inputs are launched on the falling edge of their lane clock.
 
+Netlist simulations
+-------------------
+
+Two Icarus Verilog runs check the stitched netlist. By default they read
+``build/flow/results/6_final.v`` and ``build/flow/results/scan_chains.txt``,
+and either path can be given on the command line. The kit ships Verilog
+models for the ``_R`` cells only, so each run writes renamed ``_L`` and
+``_SL`` copies into its work folder, together with the kit's fakeram models
+and the testbench model of ``fakeram7_64x256``. The copies give every
+sequential cell a 10 ps output delay. Without it the zero-delay clock
+buffers, which differ in depth from flop to flop, let a flop capture its
+neighbour's new value on the same edge. A run that cannot find its tools or
+files, cannot parse the netlist or runs past its time-out (1800 s per tool)
+fails like any other, with a non-zero exit.
+
+The scan shift run (``scripts/scan_shift/run.py``) first traces every
+``scan_out`` back to its ``scan_in`` through buffers and scan flops, and the
+order must match the chain file flop by flop. It then holds ``scan_en`` at 1,
+runs every clock at the shift period and shifts a pseudo-random pattern into
+all chains at once, each on its own clock. ``scan_in`` changes 1 ns after
+the falling edge and ``scan_out`` is sampled at the same point, so a bit
+leaves a chain after as many shifts as the chain has flops, inverted once per
+flop. The pattern is 256 bits longer than the longest chain and every bit
+that leaves a chain is compared. The run prints the length, the bits checked
+and the errors of each chain. It takes about 6 minutes.
+
+The four-state run (``scripts/four_state/run.py``) starts with every flop
+and SRAM word at X, holds ``scan_en`` at 0 and runs the clocks at their
+functional periods. ``m_axis_tready`` is held at 1 and every other input at
+0, so no traffic flows. Both resets are asserted at 20 ns for the minimum
+length and then released, and the control outputs below are sampled on every
+falling edge of their clock for 400 ns. A sample that is X or Z is an error.
+
+=================  ============  ======================================
+output             sampled on    from
+=================  ============  ======================================
+``m_axis_tvalid``  ``core_clk``  release plus the core's recovery time
+``m_axis_tuser``   ``core_clk``  release plus the core's recovery time
+``reg_ack``        ``reg_clk``   release plus the register port's time
+``reg_irq``        ``reg_clk``   release plus the register port's time
+=================  ============  ======================================
+
+The run is made twice from one compiled image. The second run forces the
+``ENA`` pin of every ``ICGx*`` cell to 0 from time 0 until reset is
+asserted, because a unit whose clock is gated off at power-up must still
+leave reset with a known state. Both runs take under a minute together.
+
 Hand-off
 ========
 

@@ -34,6 +34,7 @@ class Netlist:
         self.path = path
         self.ports = []
         self.instances = []
+        self.assigns = []
         self.top = None
         self._parse(tokens)
         if self.top is None:
@@ -61,7 +62,11 @@ class Netlist:
                 position += 1
             elif token == "assign":
                 end = tokens.index(";", position)
-                fail(f"{self.path}: assign statements are not supported ({' '.join(tokens[position:end])})")
+                equals = tokens.index("=", position)
+                target = "".join(plain(token) for token in tokens[position + 1:equals])
+                source = "".join(plain(token) for token in tokens[equals + 1:end])
+                self.assigns.append((target, source))
+                position = end + 1
             else:
                 position = self._instance(tokens, position)
 
@@ -154,6 +159,9 @@ def trace_chains(netlist, count):
         for pin in OUTPUT_PINS:
             if pin in pins:
                 drivers[pins[pin]] = name
+    for target, source in netlist.assigns:
+        drivers[target] = f"assign {target}"
+        instances[f"assign {target}"] = ("assign", {"A": source})
     chains = {}
     inversions = {}
     for chain in range(count):
@@ -165,7 +173,7 @@ def trace_chains(netlist, count):
                 fail(f"chain {chain}: net {net} has no cell driver and is not scan_in[{chain}]")
             name = drivers[net]
             cell, pins = instances[name]
-            if cell.startswith(("BUF", "HB")):
+            if cell.startswith(("BUF", "HB", "assign")):
                 net = pins["A"]
             elif cell.startswith("INV"):
                 net = pins["A"]
