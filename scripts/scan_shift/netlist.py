@@ -168,6 +168,7 @@ def trace_chains(netlist, count):
         net = f"scan_out[{chain}]"
         order = []
         inverters = 0
+        steps = 0
         while net != f"scan_in[{chain}]":
             if net not in drivers:
                 fail(f"chain {chain}: net {net} has no cell driver and is not scan_in[{chain}]")
@@ -183,7 +184,8 @@ def trace_chains(netlist, count):
                 net = pins["SI"]
             else:
                 fail(f"chain {chain}: scan path runs through {cell} {name}")
-            if len(order) > len(instances):
+            steps += 1
+            if steps > len(instances):
                 fail(f"chain {chain}: scan path loops")
         order.reverse()
         chains[chain] = order
