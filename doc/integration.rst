@@ -109,7 +109,7 @@ the falling edge and ``scan_out`` is sampled at the same point, so a bit
 leaves a chain after as many shifts as the chain has flops, inverted once per
 flop. The pattern is 256 bits longer than the longest chain and every bit
 that leaves a chain is compared. The run prints the length, the bits checked
-and the errors of each chain. It takes about 6 minutes.
+and the errors of each chain. It takes 6 to 9 minutes on one core.
 
 The four-state run (``scripts/four_state/run.py``) starts with every flop
 and SRAM word at X, holds ``scan_en`` at 0 and runs the clocks at their
