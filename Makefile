@@ -38,7 +38,7 @@ IMAGE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(VT_LIST
 OPENROAD := openroad -threads $(THREADS) -exit -no_init
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
-.PHONY: setup synth synth-timing floorplan pdn place scan cts route finish views own-checks signoff ir image \
+.PHONY: setup synth synth-timing floorplan pdn place scan cts route finish views own-checks signoff ir feed-points image \
   ci ci-flow audit early check-floorplan selftest clean-flow FORCE
 
 # Content stamps. A stage's stamp holds the hashes of its scripts, its
@@ -108,6 +108,10 @@ $(REPORTS)/2_2_ir_estimate.txt: $(STAMPS)/ir
 	$(call run,2_2_ir,$(OPENROAD) flow/ir_estimate.tcl)
 
 ir: $(REPORTS)/2_2_ir_estimate.txt
+
+# Feed points for the sign-off drop analysis, as TOML
+feed-points: $(RESULTS)/2_2_pdn.odb
+	@$(OPENROAD) scripts/feed_points.tcl 2>&1 | grep '^sources'
 
 # Placement
 $(STAMPS)/place: FORCE $(RESULTS)/2_2_pdn.odb
@@ -198,6 +202,10 @@ own-checks: $(RESULTS)/$(TOP).lef
 	  && echo "mtbf: pass" || { echo "mtbf: FAIL, $(REPORTS)/mtbf.txt"; status=1; }; \
 	$(OPENROAD) scripts/cell_mix.tcl > $(LOGS)/cell_mix.log 2>&1 \
 	  && echo "cell_mix: pass" || { echo "cell_mix: FAIL, $(REPORTS)/cell_mix.txt"; status=1; }; \
+	python3 scripts/scan_shift/run.py $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt --work $(FLOW_DIR)/scan_shift > $(LOGS)/scan_shift.log 2>&1 \
+	  && echo "scan_shift: pass" || { echo "scan_shift: FAIL, $(LOGS)/scan_shift.log"; status=1; }; \
+	python3 scripts/four_state/run.py $(RESULTS)/6_final.v --work $(FLOW_DIR)/four_state > $(LOGS)/four_state.log 2>&1 \
+	  && echo "four_state: pass" || { echo "four_state: FAIL, $(LOGS)/four_state.log"; status=1; }; \
 	exit $$status
 
 # Sign-off: the whole flow from the sources, the signoff command in every mode

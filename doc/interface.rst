@@ -79,6 +79,9 @@ bit   name        meaning
 ====  ==========  ============================================================
 
 Beats of one user are in order. The order of beats across users is free.
+After a core reset ``m_axis_tvalid`` and ``m_axis_tuser`` are 0 until the
+first beat. ``m_axis_tdata`` is not reset and holds no meaning without
+``m_axis_tvalid``.
 While ``m_axis_tready`` is low the block keeps buffering; a user's buffer
 holds 256 instants. When it is full, whole instants of that user are dropped,
 counted in ``DROP_COUNTn`` and flagged in ``EVENTS``; the next beat of that

@@ -6,8 +6,9 @@ VT_LIST ?= L R SL
 THREADS ?= 8
 
 # Synthesis. ABC's delay target leaves out clock to output, setup,
-# uncertainty and derates, about 170 ps of the 888.9 ps period.
-SYNTH_PERIOD_PS ?= 720
+# uncertainty and derates, about 170 ps of the 888.9 ps period, and long
+# adders keep their parallel carries only below that.
+SYNTH_PERIOD_PS ?= 600
 DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* ICGx* SDF*
 
 # Floorplan

@@ -140,12 +140,25 @@ module axis_out
     end
   end
 
+  // TUSER is reset so that every sideband output is known from reset on
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      m_axis_tuser <= '0;
+    end else if (output_free) begin
+      if (skid_valid) begin
+        m_axis_tuser <= skid[135:128];
+      end else if (queue_pop) begin
+        m_axis_tuser <= queue[queue_read][135:128];
+      end
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (output_free) begin
       if (skid_valid) begin
-        {m_axis_tuser, m_axis_tdata} <= skid;
+        m_axis_tdata <= skid[127:0];
       end else if (queue_pop) begin
-        {m_axis_tuser, m_axis_tdata} <= queue[queue_read];
+        m_axis_tdata <= queue[queue_read][127:0];
       end
     end else if (queue_pop) begin
       skid <= queue[queue_read];
