@@ -24,6 +24,45 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Crossings, as the specification's Crossings section lists them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.irq", "u_input_sched.fifo_rptr_gray", "u_lane*.fifo_wptr_gray", "u_lane*.locked", "u_lane*.reset_ack",
+  "u_lane*.word_toggle", "u_lane_control.reset_req", "u_reg_bridge.ack_level", "u_reg_bridge.req_level"]
+reason = "Gray-coded lane FIFO pointers and single levels (lock, word toggle, lane reset request and acknowledge, register request and acknowledge, interrupt), each bit into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["reg_rst_n"]
+to = ["u_reg_bridge.u_reg_reset.stage"]
+reason = "the register port reset is asserted asynchronously and released through its own reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_reset.stage", "u_lane*.u_start_reset.stage", "u_reg_bridge.u_core_reset_seen.stage"]
+reason = "the core reset reaches the core, each lane and the register side through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane*.fifo_data"]
+to = ["u_input_sched.head_strobe", "u_input_sched.sample_i", "u_input_sched.sample_q", "u_input_sched.sample_strobe"]
+reason = "a lane FIFO entry is read only behind the synchronized Gray write pointer, so it has settled before it is used"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.req_write", "u_reg_bridge.req_wdata", "u_reg_bridge.req_addr"]
+to = ["u_csr.bus_write", "u_csr.bus_wdata", "u_csr.bus_addr"]
+reason = "the request fields are held while the request level crosses and are taken on its synchronized rising edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.rdata_hold"]
+to = ["u_reg_bridge.reg_rdata"]
+reason = "the read data are held while the acknowledge level crosses back and are taken on its synchronized edge"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
