@@ -175,12 +175,11 @@ module ubuf
     end
   end
 
-  // queue update: pops shift the queue down, a push lands behind the survivors
+  // Queue update. Pops shift the queue down and a push lands behind the
+  // entries. Pushes come with the antenna 0 block in an even cycle and pops
+  // with the advance in an odd cycle, so a push never meets a pop.
   always_ff @(posedge gated_clk) begin
     for (int c = 0; c < USERS; c++) begin
-      logic [2:0] kept;
-
-      kept = event_count[c] - 3'(pop_count[c]);
       for (int e = 0; e < EVENTS; e++) begin
         if (pop_count[c] == 2'd1 && e < EVENTS - 1) begin
           event_position[c][e] <= event_position[c][e + 1];
@@ -191,7 +190,7 @@ module ubuf
           event_frame[c][e] <= event_frame[c][e + 2];
           event_gap[c][e] <= event_gap[c][e + 2];
         end
-        if (push[c] && kept == 3'(e)) begin
+        if (push[c] && event_count[c] == 3'(e)) begin
           event_position[c][e] <= write_pointer[c];
           event_frame[c][e] <= block_frame;
           event_gap[c][e] <= block_gap | gap_pending[c];
@@ -200,7 +199,7 @@ module ubuf
       if (rst) begin
         event_count[c] <= '0;
       end else begin
-        event_count[c] <= kept + 3'(push[c]);
+        event_count[c] <= event_count[c] - 3'(pop_count[c]) + 3'(push[c]);
       end
     end
   end
