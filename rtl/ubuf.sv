@@ -65,9 +65,11 @@ module ubuf
     .gated_clk   (gated_clk)
   );
 
-  // pointers and fill
+  // Pointers and fill. The position after rp is kept in its own register,
+  // which takes an adder out of the read address and the event pops.
   logic [8:0] write_pointer [USERS];
   logic [8:0] read_pointer [USERS];
+  logic [8:0] read_successor [USERS];
   logic [8:0] fill [USERS];
 
   for (genvar c = 0; c < USERS; c++) begin : user_fill_out
@@ -148,16 +150,14 @@ module ubuf
 
   always_comb begin
     for (int c = 0; c < USERS; c++) begin
-      logic [8:0] next_position;
       logic       double;
       logic       behind0;
       logic       behind1;
 
-      next_position = read_pointer[c] + 9'd1;
       double = advance_count == 2'd2;
       behind0 = event_count[c] != 3'd0
-              && (event_position[c][0] == read_pointer[c] || (double && event_position[c][0] == next_position));
-      behind1 = event_count[c] > 3'd1 && double && event_position[c][1] == next_position;
+              && (event_position[c][0] == read_pointer[c] || (double && event_position[c][0] == read_successor[c]));
+      behind1 = event_count[c] > 3'd1 && double && event_position[c][1] == read_successor[c];
       pop_count[c] = 2'd0;
       if (advance_valid && advance_user == 2'(c)) begin
         pop_count[c] = 2'(behind0) + 2'(behind1);
@@ -169,9 +169,11 @@ module ubuf
     if (rst) begin
       for (int c = 0; c < USERS; c++) begin
         read_pointer[c] <= '0;
+        read_successor[c] <= 9'd1;
       end
     end else if (advance_valid) begin
       read_pointer[advance_user] <= read_pointer[advance_user] + 9'(advance_count);
+      read_successor[advance_user] <= read_successor[advance_user] + 9'(advance_count);
     end
   end
 
@@ -214,7 +216,7 @@ module ubuf
   logic        flag_frame_hold;
   logic        flag_gap_hold;
 
-  assign read_position = read_pointer[read_user] + 9'(read_offset);
+  assign read_position = read_offset ? read_successor[read_user] : read_pointer[read_user];
   assign read_address = read_position[7:0];
 
   always_comb begin
