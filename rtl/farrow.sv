@@ -147,27 +147,66 @@ module farrow
     end
   end
 
-  // Readiness. A user waits for at least one stored instant even at a carry
-  // of 0, so nothing is produced for a user that has no input yet.
+  // Readiness, one cycle ahead. Each user's readiness, carry and next mu are
+  // formed in the odd cycle before a start and registered, so the start only
+  // picks among registered bits. The read-pointer advance, the end of a wait
+  // and a returning credit of that cycle are counted in. A MU write of that
+  // cycle keeps its user from starting, since the step was formed from the
+  // old mu. Values formed in an even cycle are never used, which is why the
+  // step of a start has no place here. A user waits for at least one stored
+  // instant even at a carry of 0, so nothing is produced for a user that has
+  // no input yet.
   logic [31:0] step_sum [USERS];
-  logic [1:0]  step_carry [USERS];
+  logic [8:0]  fill_next [USERS];
+  logic [3:0]  waiting_next;
+  logic [2:0]  credits_next;
+  logic [3:0]  ready_next;
   logic [3:0]  ready;
+  logic [1:0]  step_carry [USERS];
+  logic [29:0] step_mu [USERS];
   logic [3:0]  waiting;
   logic [3:0]  update_pending;
   logic [2:0]  credits;
   logic [1:0]  last_user;
   logic [1:0]  chosen;
+  logic        start;
+  logic [3:0]  waiting_set;
+
+  assign credits_next = credits - 3'(start) + 3'(beat_credit);
 
   // A ratio of 2.0 or more is taken as just below 2.0, so the carry never exceeds 2.
   always_comb begin
     for (int c = 0; c < USERS; c++) begin
       logic [31:0] ratio;
+      logic [1:0]  advance;
 
       ratio = user_ratio[32*c + 31] ? 32'h7FFF_FFFF : user_ratio[32*c +: 32];
       step_sum[c] = {2'b00, mu[c]} + ratio;
-      step_carry[c] = step_sum[c][31:30];
-      ready[c] = user_fill[9*c +: 9] != 9'd0 && user_fill[9*c +: 9] >= 9'(step_carry[c])
-               && !waiting[c] && credits != 3'd0;
+
+      // the advance of the instant before lands at the end of this cycle
+      advance = (advance_valid && advance_user == 2'(c)) ? advance_count : 2'd0;
+      fill_next[c] = user_fill[9*c +: 9] - 9'(advance);
+
+      waiting_next[c] = waiting_set[c] || (waiting[c] && !window_done[c]);
+      ready_next[c] = fill_next[c] != 9'd0 && fill_next[c] >= 9'(step_sum[c][31:30])
+                    && !waiting_next[c] && credits_next != 3'd0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      ready <= '0;
+    end else begin
+      for (int c = 0; c < USERS; c++) begin
+        ready[c] <= ready_next[c] && !(mu_store && bus_user == 2'(c));
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int c = 0; c < USERS; c++) begin
+      step_carry[c] <= step_sum[c][31:30];
+      step_mu[c] <= step_sum[c][29:0];
     end
   end
 
@@ -181,12 +220,14 @@ module farrow
     end
   end
 
-  // The gate opens a cycle after a user turns ready, which only delays a start.
+  // The gate opens a cycle after a user turns ready, which only delays a
+  // start. While any user is ready the gate stays open, so a set ready bit
+  // was always registered in the cycle before.
   always_ff @(posedge clk) begin
     if (rst) begin
       wake <= 1'b0;
     end else begin
-      wake <= |ready;
+      wake <= |ready_next;
     end
   end
 
@@ -196,7 +237,6 @@ module farrow
   logic [1:0] instant_user;
   logic [1:0] instant_carry;
   logic       instant_slot;
-  logic       start;
   logic       issue;
   logic [2:0] issue_step;
   logic [1:0] issue_user;
@@ -240,20 +280,21 @@ module farrow
         instant_carry <= step_carry[chosen];
         instant_slot <= !instant_slot;
         last_user <= chosen;
-        mu[chosen] <= step_sum[chosen][29:0];
       end
-      credits <= credits - 3'(start) + 3'(beat_credit);
+      credits <= credits_next;
       for (int c = 0; c < USERS; c++) begin
         if (start && chosen == 2'(c)) begin
           update_pending[c] <= window_updated[c];
         end else begin
           update_pending[c] <= update_pending[c] | window_updated[c];
         end
-      end
 
-      // a register write wins over the step of the same cycle
-      if (mu_store) begin
-        mu[bus_user] <= bus_wdata[29:0];
+        // a register write wins over the step of the same cycle
+        if (mu_store && bus_user == 2'(c)) begin
+          mu[c] <= bus_wdata[29:0];
+        end else if (start && chosen == 2'(c)) begin
+          mu[c] <= step_mu[c];
+        end
       end
     end
   end
@@ -263,7 +304,7 @@ module farrow
       start_freq <= user_freq[32*chosen +: 32];
       start_lock <= user_lock[chosen];
       start_update <= update_pending[chosen];
-      start_m <= step_sum[chosen][29:14];
+      start_m <= step_mu[chosen][29:14];
     end
   end
 
@@ -488,6 +529,13 @@ module farrow
                    && now_phase < {6'd0, pilot_length[pilot_user]};
   assign now_last = now_pilot && now_phase == {6'd0, pilot_length[pilot_user] - 10'd1};
 
+  // the last instant of a window waits for the tracker
+  always_comb begin
+    for (int c = 0; c < USERS; c++) begin
+      waiting_set[c] = pilot_second_valid && pilot_user == 2'(c) && now_last;
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       waiting <= '0;
@@ -498,17 +546,13 @@ module farrow
         pilot_phase[c] <= '0;
       end
     end else begin
+      waiting <= waiting_next;
       for (int c = 0; c < USERS; c++) begin
         if (pilot_second_valid && pilot_user == 2'(c)) begin
           count_started[c] <= next_started;
           instant_count[c] <= next_count;
           window_open[c] <= now_open;
           pilot_phase[c] <= now_phase;
-        end
-        if (pilot_second_valid && pilot_user == 2'(c) && now_last) begin
-          waiting[c] <= 1'b1;
-        end else if (window_done[c]) begin
-          waiting[c] <= 1'b0;
         end
       end
     end
