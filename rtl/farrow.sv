@@ -3,10 +3,11 @@
 // The resampler works on one user instant at a time. At the start it steps the
 // user's mu by the tracker's ratio, then spends one slot per antenna (two at a
 // carry of 2) reading the carried samples from the buffers and shifting them
-// into that antenna's four-sample history. A six-stage pipeline evaluates the
+// into that antenna's four-sample history. A nine-stage pipeline evaluates the
 // cubic Lagrange interpolator by Horner's rule on three shared multipliers, I
 // in one cycle and Q in the next, while the pilot schedule of the instant is
-// worked out alongside on antenna 0.
+// worked out alongside on antenna 0. Each Horner multiply ends in carry-save
+// form and is added up, with its coefficient, in the following cycle.
 module farrow
   import ulfe_pkg::*;
 (
@@ -50,7 +51,6 @@ module farrow
   output logic [1:0]    out_antenna,
   output logic [15:0]   out_i,
   output logic [15:0]   out_q,
-  output logic [31:0]   out_freq,
   output logic          out_frame,
   output logic          out_loss,
   output logic          out_saturation,
@@ -58,7 +58,11 @@ module farrow
   output logic [8:0]    out_pilot_index,
   output logic          out_pilot_last,
   output logic          out_lock,
-  output logic          out_update
+  output logic          out_update,
+
+  output logic          next_valid,
+  output logic [1:0]    next_user,
+  output logic [31:0]   next_freq
 );
 
   localparam int USERS = 4;
@@ -252,7 +256,6 @@ module farrow
   assign issue_double = issue_carry == 2'd2;
   assign issue_final = issue_double ? issue_step == 3'd7 : issue_step == 3'd3;
 
-  logic [31:0] start_freq;
   logic        start_lock;
   logic        start_update;
   logic [15:0] start_m;
@@ -301,7 +304,6 @@ module farrow
 
   always_ff @(posedge gated_clk) begin
     if (start) begin
-      start_freq <= user_freq[32*chosen +: 32];
       start_lock <= user_lock[chosen];
       start_update <= update_pending[chosen];
       start_m <= step_mu[chosen][29:14];
@@ -560,7 +562,9 @@ module farrow
 
   // Instant context, two slots. A slot is filled once the pilot schedule is
   // known and read up to the last output of its instant. The instant after
-  // next cannot reach the same slot before that.
+  // next cannot reach the same slot before that. The frequency is only read
+  // for the announcement to the NCO, long before the instant after next
+  // starts, so it is written at the start.
   logic [31:0] context_freq [2];
   logic        context_lock [2];
   logic        context_update [2];
@@ -572,8 +576,13 @@ module farrow
   logic        context_last [2];
 
   always_ff @(posedge gated_clk) begin
+    if (start) begin
+      context_freq[!instant_slot] <= user_freq[32*chosen +: 32];
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
     if (pilot_second_valid) begin
-      context_freq[pilot_slot] <= start_freq;
       context_lock[pilot_slot] <= start_lock;
       context_update[pilot_slot] <= start_update;
       context_m[pilot_slot] <= start_m;
@@ -624,14 +633,39 @@ module farrow
   tag_t third_tag;
   tag_t fourth_tag;
   tag_t fifth_tag;
+  tag_t sixth_tag;
+  tag_t seventh_tag;
+  tag_t eighth_tag;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      first_tag <= '0;
+      second_tag <= '0;
+      third_tag <= '0;
+      fourth_tag <= '0;
+      fifth_tag <= '0;
+      sixth_tag <= '0;
+      seventh_tag <= '0;
+      eighth_tag <= '0;
+    end else begin
+      first_tag <= {launch | launch_q, launch_q, launch_user, launch_antenna, launch_slot};
+      second_tag <= first_tag;
+      third_tag <= second_tag;
+      fourth_tag <= third_tag;
+      fifth_tag <= fourth_tag;
+      sixth_tag <= fifth_tag;
+      seventh_tag <= sixth_tag;
+      eighth_tag <= seventh_tag;
+    end
+  end
 
   // Full-width products and sums. Their low bits are dropped by the shifts.
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [34:0] scaled3;
   logic signed [34:0] scaled1;
-  logic signed [36:0] horner2;
-  logic signed [37:0] horner3;
-  logic signed [38:0] horner4;
+  logic [36:0]        horner2;
+  logic [36:0]        horner3;
+  logic [36:0]        horner4;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // coefficient sums
@@ -654,14 +688,6 @@ module farrow
   logic signed [18:0] first_c2;
   logic signed [19:0] first_sum1;
   logic signed [15:0] first_x1;
-
-  always_ff @(posedge gated_clk) begin
-    if (rst) begin
-      first_tag <= '0;
-    end else begin
-      first_tag <= {launch | launch_q, launch_q, launch_user, launch_antenna, launch_slot};
-    end
-  end
 
   always_ff @(posedge gated_clk) begin
     first_sum3 <= sum3;
@@ -687,90 +713,131 @@ module farrow
   logic signed [15:0] second_x1;
 
   always_ff @(posedge gated_clk) begin
-    if (rst) begin
-      second_tag <= '0;
-    end else begin
-      second_tag <= first_tag;
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
     second_c3 <= scaled3[33:15];
     second_c2 <= first_c2;
     second_c1 <= scaled1[33:15];
     second_x1 <= first_x1;
   end
 
-  // Horner steps. The coefficient is added inside each product, since
-  // ((c << 16) + p) >>> 16 equals c + (p >>> 16).
-  logic signed [16:0] second_m;
-  logic signed [16:0] third_m;
-  logic signed [16:0] fourth_m;
-  logic signed [35:0] product2;
+  // Horner multipliers. A product by M leaves as nine radix-4 Booth rows,
+  // reduced by full adders to a sum and a carry row, and the following cycle
+  // adds these with the step's coefficient. Sums are taken modulo 2^37, which
+  // keeps every bit that a step uses.
+  typedef struct packed {
+    logic [36:0] carry;
+    logic [36:0] sum;
+  } partial_t;
 
-  assign second_m = {1'b0, context_m[second_tag.slot]};
-  assign product2 = second_c3 * second_m;
-  assign horner2 = (37'(second_c2) <<< 16) + 37'(product2);
+  function automatic partial_t compress(input logic [36:0] a, input logic [36:0] b, input logic [36:0] c);
+    partial_t result;
 
-  logic signed [19:0] third_t2;
+    result.sum = a ^ b ^ c;
+    result.carry = {(a[35:0] & b[35:0]) | (a[35:0] & c[35:0]) | (b[35:0] & c[35:0]), 1'b0};
+    return result;
+  endfunction
+
+  function automatic partial_t multiply(input logic signed [20:0] multiplicand, input logic [15:0] m);
+    logic [18:0]        bits;
+    logic               one;
+    logic               two;
+    logic               negative;
+    logic               carried;
+    logic signed [21:0] picked;
+    logic [36:0]        row [9];
+    partial_t           level1 [3];
+    partial_t           level2 [2];
+    partial_t           level3;
+
+    // digit j reads m[2j+1], m[2j] and m[2j-1]
+    bits = {2'b00, m, 1'b0};
+    carried = 1'b0;
+    for (int j = 0; j < 9; j++) begin
+      one = bits[2*j + 1] ^ bits[2*j];
+      two = (bits[2*j + 2] & !bits[2*j + 1] & !bits[2*j]) | (!bits[2*j + 2] & bits[2*j + 1] & bits[2*j]);
+      negative = bits[2*j + 2] & !(bits[2*j + 1] & bits[2*j]);
+      picked = one ? 22'(multiplicand) : (two ? 22'(multiplicand) <<< 1 : 22'sd0);
+      picked = picked ^ {22{negative}};
+      row[j] = 37'(picked) << (2 * j);
+
+      // the +1 of a negated row rides in the free low bits of the next row
+      if (j > 0) begin
+        row[j][2*j - 2] = carried;
+      end
+      carried = negative;
+    end
+
+    // M is unsigned, so the top digit is never negative
+    level1[0] = compress(row[0], row[1], row[2]);
+    level1[1] = compress(row[3], row[4], row[5]);
+    level1[2] = compress(row[6], row[7], row[8]);
+    level2[0] = compress(level1[0].sum, level1[0].carry, level1[1].sum);
+    level2[1] = compress(level1[1].carry, level1[2].sum, level1[2].carry);
+    level3 = compress(level2[0].sum, level2[0].carry, level2[1].sum);
+    return compress(level3.sum, level3.carry, level2[1].carry);
+  endfunction
+
+  // t2, product in the first cycle
+  partial_t           third_product;
+  logic signed [18:0] third_c2;
   logic signed [18:0] third_c1;
   logic signed [15:0] third_x1;
 
   always_ff @(posedge gated_clk) begin
-    if (rst) begin
-      third_tag <= '0;
-    end else begin
-      third_tag <= second_tag;
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    third_t2 <= horner2[35:16];
+    third_product <= multiply(21'(second_c3), context_m[second_tag.slot]);
+    third_c2 <= second_c2;
     third_c1 <= second_c1;
     third_x1 <= second_x1;
   end
 
-  logic signed [36:0] product3;
+  // t2, sum in the second cycle
+  assign horner2 = third_product.sum + third_product.carry + (37'(third_c2) << 16);
 
-  assign third_m = {1'b0, context_m[third_tag.slot]};
-  assign product3 = third_t2 * third_m;
-  assign horner3 = (38'(third_c1) <<< 16) + 38'(product3);
-
-  logic signed [20:0] fourth_t1;
+  logic signed [19:0] fourth_t2;
+  logic signed [18:0] fourth_c1;
   logic signed [15:0] fourth_x1;
 
   always_ff @(posedge gated_clk) begin
-    if (rst) begin
-      fourth_tag <= '0;
-    end else begin
-      fourth_tag <= third_tag;
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    fourth_t1 <= horner3[36:16];
+    fourth_t2 <= horner2[35:16];
+    fourth_c1 <= third_c1;
     fourth_x1 <= third_x1;
   end
 
-  // final step folds in 4 x1 + 2 and the shift by two
-  logic signed [37:0] product4;
-
-  assign fourth_m = {1'b0, context_m[fourth_tag.slot]};
-  assign product4 = fourth_t1 * fourth_m;
-  assign horner4 = (39'(20'sd4 * fourth_x1 + 20'sd2) <<< 16) + 39'(product4);
-
-  logic signed [18:0] fifth_w;
+  // t1
+  partial_t           fifth_product;
+  logic signed [18:0] fifth_c1;
+  logic signed [15:0] fifth_x1;
 
   always_ff @(posedge gated_clk) begin
-    if (rst) begin
-      fifth_tag <= '0;
-    end else begin
-      fifth_tag <= fourth_tag;
-    end
+    fifth_product <= multiply(21'(fourth_t2), context_m[fourth_tag.slot]);
+    fifth_c1 <= fourth_c1;
+    fifth_x1 <= fourth_x1;
   end
 
+  assign horner3 = fifth_product.sum + fifth_product.carry + (37'(fifth_c1) << 16);
+
+  logic signed [20:0] sixth_t1;
+  logic signed [15:0] sixth_x1;
+
   always_ff @(posedge gated_clk) begin
-    fifth_w <= horner4[36:18];
+    sixth_t1 <= horner3[36:16];
+    sixth_x1 <= fifth_x1;
+  end
+
+  // final step folds in 4 x1 + 2 and the shift by two
+  partial_t           seventh_product;
+  logic signed [15:0] seventh_x1;
+
+  always_ff @(posedge gated_clk) begin
+    seventh_product <= multiply(sixth_t1, context_m[sixth_tag.slot]);
+    seventh_x1 <= sixth_x1;
+  end
+
+  assign horner4 = seventh_product.sum + seventh_product.carry + (37'(20'sd4 * seventh_x1 + 20'sd2) << 16);
+
+  logic signed [18:0] eighth_w;
+
+  always_ff @(posedge gated_clk) begin
+    eighth_w <= horner4[36:18];
   end
 
   // saturate and pair I with Q
@@ -781,18 +848,18 @@ module farrow
 
   always_comb begin
     clipping = 1'b1;
-    if (fifth_w > 19'sd32767) begin
+    if (eighth_w > 19'sd32767) begin
       clipped = 16'sh7FFF;
-    end else if (fifth_w < -19'sd32768) begin
+    end else if (eighth_w < -19'sd32768) begin
       clipped = 16'sh8000;
     end else begin
-      clipped = fifth_w[15:0];
+      clipped = eighth_w[15:0];
       clipping = 1'b0;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (fifth_tag.valid && !fifth_tag.q) begin
+    if (eighth_tag.valid && !eighth_tag.q) begin
       held_i <= clipped;
       held_saturation <= clipping;
     end
@@ -802,30 +869,48 @@ module farrow
     if (rst) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= fifth_tag.valid && fifth_tag.q;
+      out_valid <= eighth_tag.valid && eighth_tag.q;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (fifth_tag.valid && fifth_tag.q) begin
-      out_user <= fifth_tag.user;
-      out_antenna <= fifth_tag.antenna;
+    if (eighth_tag.valid && eighth_tag.q) begin
+      out_user <= eighth_tag.user;
+      out_antenna <= eighth_tag.antenna;
       out_i <= held_i;
       out_q <= clipped;
       out_saturation <= held_saturation | clipping;
-      out_freq <= context_freq[fifth_tag.slot];
-      out_frame <= context_frame[fifth_tag.slot];
-      out_loss <= context_loss[fifth_tag.slot];
-      out_pilot <= context_pilot[fifth_tag.slot];
-      out_pilot_index <= context_index[fifth_tag.slot];
-      out_pilot_last <= context_last[fifth_tag.slot];
-      out_lock <= context_lock[fifth_tag.slot];
-      out_update <= context_update[fifth_tag.slot];
+      out_frame <= context_frame[eighth_tag.slot];
+      out_loss <= context_loss[eighth_tag.slot];
+      out_pilot <= context_pilot[eighth_tag.slot];
+      out_pilot_index <= context_index[eighth_tag.slot];
+      out_pilot_last <= context_last[eighth_tag.slot];
+      out_lock <= context_lock[eighth_tag.slot];
+      out_update <= context_update[eighth_tag.slot];
+    end
+  end
+
+  // The NCO steps the phase and reads its table in the four cycles before
+  // antenna 0 arrives, so we announce each instant when the I of antenna 0
+  // leaves the fifth stage.
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      next_valid <= 1'b0;
+    end else begin
+      next_valid <= fifth_tag.valid && !fifth_tag.q && fifth_tag.antenna == 2'd0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (fifth_tag.valid && !fifth_tag.q && fifth_tag.antenna == 2'd0) begin
+      next_user <= fifth_tag.user;
+      next_freq <= context_freq[fifth_tag.slot];
     end
   end
 
   assign busy = active | request_valid | pending_valid | process_valid | pilot_first_valid
               | pilot_second_valid | launch | launch_q | first_tag.valid | second_tag.valid
-              | third_tag.valid | fourth_tag.valid | fifth_tag.valid | out_valid | bus_ready;
+              | third_tag.valid | fourth_tag.valid | fifth_tag.valid | sixth_tag.valid
+              | seventh_tag.valid | eighth_tag.valid | out_valid | next_valid | bus_ready;
 
 endmodule

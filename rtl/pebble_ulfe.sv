@@ -297,7 +297,6 @@ module pebble_ulfe (
   logic [1:0]   resampled_antenna;
   logic [15:0]  resampled_i;
   logic [15:0]  resampled_q;
-  logic [31:0]  resampled_freq;
   logic         resampled_frame;
   logic         resampled_loss;
   logic         resampled_saturation;
@@ -306,6 +305,9 @@ module pebble_ulfe (
   logic         resampled_pilot_last;
   logic         resampled_lock;
   logic         resampled_update;
+  logic         announced_valid;
+  logic [1:0]   announced_user;
+  logic [31:0]  announced_freq;
 
   farrow u_farrow (
     .clk             (core_clk),
@@ -342,7 +344,6 @@ module pebble_ulfe (
     .out_antenna     (resampled_antenna),
     .out_i           (resampled_i),
     .out_q           (resampled_q),
-    .out_freq        (resampled_freq),
     .out_frame       (resampled_frame),
     .out_loss        (resampled_loss),
     .out_saturation  (resampled_saturation),
@@ -350,7 +351,10 @@ module pebble_ulfe (
     .out_pilot_index (resampled_pilot_index),
     .out_pilot_last  (resampled_pilot_last),
     .out_lock        (resampled_lock),
-    .out_update      (resampled_update)
+    .out_update      (resampled_update),
+    .next_valid      (announced_valid),
+    .next_user       (announced_user),
+    .next_freq       (announced_freq)
   );
 
   // NCO
@@ -373,12 +377,14 @@ module pebble_ulfe (
     .rst             (core_rst),
     .scan_en         (scan_en),
     .slot_even       (slot_even),
+    .next_valid      (announced_valid),
+    .next_user       (announced_user),
+    .next_freq       (announced_freq),
     .in_valid        (resampled_valid),
     .in_user         (resampled_user),
     .in_antenna      (resampled_antenna),
     .in_i            (resampled_i),
     .in_q            (resampled_q),
-    .in_freq         (resampled_freq),
     .in_frame        (resampled_frame),
     .in_loss         (resampled_loss),
     .in_saturation   (resampled_saturation),
