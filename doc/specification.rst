@@ -349,7 +349,9 @@ users before the decision.
 The flags of an instant are those of its antenna 0 block, and the flags of the
 other three blocks are ignored. The decision is taken in the cycle of the
 antenna 0 block, so every kept block is written in the even cycle in which it
-arrives. The queue is tested for room before the pops of that cycle.
+arrives. Pushes come with antenna 0 blocks in even cycles and pops come with
+the advance in odd cycles, so the room test never has to account for a pop of
+the same cycle.
 
 Event queue
 -----------
@@ -421,7 +423,13 @@ Scaled by four so that the divisions by six become one constant multiply, with
     y  = sat16((4 x1 + ((t1 * M) >>> 16) + 2) >>> 2)
 
 I and Q are computed alike. Three multipliers serve the three Horner steps,
-for I in one cycle and for Q in the next.
+for I in one cycle and for Q in the next. Each step takes two pipeline
+cycles. In the first, the product with ``M`` is formed as nine radix-4 Booth
+rows (``M`` is unsigned, so its top digit is never negative) and reduced by
+full adders to a sum row and a carry row. In the second, these two rows and
+the step's coefficient, shifted up by 16, are added. The sums are taken
+modulo 2^37, which keeps every bit a step uses, so the split changes no
+result. A multiplier therefore still accepts one operand per cycle.
 
 The history of a user is kept as a ring of its four antennas in flip-flops,
 with the antenna in process at the head. The ring turns once per antenna, so
@@ -446,18 +454,44 @@ sample. It delays such an instant by at most one input instant and never
 changes the output sequence.
 
 We call the cycle in which the resampler picks a user the start of the
-instant. It is an even cycle, and ``user_ratio``, ``user_freq`` and
-``user_lock`` are sampled in it, so the tracker must present new words no
-later than its ``window_done`` pulse. A register write to ``MU`` in the start
-cycle of the same user wins over the step. The antenna samples leave in odd
-cycles, antennas 0 to 3 two cycles apart, and the instant's fields (frequency,
-flags, pilot index) are repeated on all four.
+instant. It is an even cycle. The readiness, the carry and the new ``mu`` of
+every user are formed in the odd cycle before and registered, and the start
+only picks among the registered ready bits and copies the chosen user's
+carry and ``mu``. The fill, the wait and the credits used in that odd cycle
+must therefore be the ones the start cycle will see, and ``mu`` must not
+change at its end. The rules are:
+
+* the read-pointer advance of the previous instant lands at the end of that
+  odd cycle, so its carry is subtracted from the user's fill;
+* the write pointer moves only at the end of even cycles, so the fill of the
+  odd cycle holds in the start cycle;
+* a ``window_done`` pulse in that cycle ends the user's wait, and a credit
+  returned in that cycle counts;
+* a register write to ``MU`` in that cycle keeps its user from starting in
+  the next cycle, because the step was formed from the old ``mu``, and the
+  user can start one slot later;
+* a start changes ``mu`` at its own end, and the same user's next start is
+  at least eight cycles later, after the values have been formed again.
+
+``user_ratio`` is thus sampled in the odd cycle before the start, and
+``user_freq`` and ``user_lock`` in the start cycle. The tracker changes a
+user's words only while the user waits, in the cycle before ``window_done``
+rises, so the tracker must present new words no later than its
+``window_done`` pulse. A ``RATIO`` write at another time takes effect from
+the first instant whose odd cycle before the start follows the write, and
+that instant's carry and ``mu`` both come from the new ``r``. A register
+write to ``MU`` in the start cycle of the same user wins over the step.
+
+The antenna samples leave in odd cycles, antennas 0 to 3 two cycles apart,
+and the instant's fields (flags, pilot index) are repeated on all four. The
+instant's frequency goes to the NCO ahead of the samples, as described under
+NCO.
 
 ==========================================  =======  =======
 ``out_valid`` after the start, in cycles    carry 1  carry 2
 ==========================================  =======  =======
-antenna 0                                   11       13
-antenna 3                                   17       25
+antenna 0                                   14       16
+antenna 3                                   20       28
 ==========================================  =======  =======
 
 A carry of 0 has the timing of a carry of 1. Back-to-back instants start
@@ -519,15 +553,41 @@ The table is read once per instant. The frequency word ``f`` is positive for
 an approaching user, whose carrier arrives high. ``C_k`` and ``S_k`` are read
 as unsigned 16-bit numbers, which is why cos and sin need 17 bits.
 
-The antenna 0 sample of an instant adds ``f`` to ``phi`` and registers the
-table address. The table word arrives two cycles later and is registered, and
-every sample of the instant then spends one cycle on I times cos and sin, one
-on Q, and one on the sums. The NCO output therefore follows its input by six
-cycles. Only antenna 0 needs that long, but a fixed delay keeps the bundle in
-order and one sample per slot. The two multipliers are shared between I and Q,
-so a sample must arrive at least two cycles after the previous one, which the
-slot structure guarantees. A ``PHASE`` write and the advance of the same
-user's ``phi`` in one cycle leave the written value.
+The phase step and the table read of an instant do not depend on its
+samples, so they are done before the samples arrive. The resampler announces
+each instant four cycles before its antenna 0 sample leaves, with the user
+and ``f`` (``next_valid``, ``next_user``, ``next_freq``), when the I of
+antenna 0 leaves its fifth pipeline stage. The NCO adds the low halves of
+``phi`` and ``f`` in the announcing cycle and the high halves with the carry
+in the next, where it writes ``phi`` back and registers the table address.
+The table word is registered two cycles later, with the quadrant applied as
+a sign for cos and for sin, in the cycle before antenna 0 arrives. The last
+sample of the previous instant has been multiplied by then.
+
+=====================================  ======================================================
+cycle after the announcement           step
+=====================================  ======================================================
+0                                      low half of ``phi + f``
+1                                      high half, ``phi`` written, table address registered
+2                                      table read
+3                                      table word registered as cos and sin
+4                                      antenna 0 arrives
+=====================================  ======================================================
+
+Each sample then spends one cycle on I and one on Q in the two multipliers
+(one for cos, one for sin), and one on the final sums, so the NCO output
+follows its input by three cycles (``in_valid`` to ``out_valid``). The
+products stay in carry-save form. The I cycle forms ``I cos`` and ``I sin``,
+and the Q cycle forms ``Q cos - I sin`` and ``Q sin + I cos`` with the
+rounding constant, where the ``I sin`` rows enter inverted and a correction
+of 2 completes their negation. The third cycle adds each row pair, rounds and
+saturates. A sample must arrive at least two cycles after the previous one,
+which the slot structure guarantees.
+
+A ``PHASE`` write of a user in either cycle of its step leaves the written
+value, and the table read of that instant still uses the stepped phase. A
+``SINE_DATA`` access waits for a cycle in which no table address of an
+instant is registered.
 
 Tracker
 =======
@@ -659,7 +719,7 @@ them.
 ==========================================================  ===========
 step after the last pilot sample leaves the resampler        core cycles
 ==========================================================  ===========
-derotation in the NCO                                        6
+derotation in the NCO                                        3
 register hop to the correlator, with the pilot selected      1
 final multiply-accumulate, real part                         2
 differential product of antenna 3 and the sum                3
@@ -1459,13 +1519,15 @@ The units talk over simple valid-qualified buses, one per boundary, all in
   ``read_gap`` (two cycles after the request); ``user_fill[4][8:0]``.
 
 ``farrow`` to ``nco``
-  ``out_valid``, ``out_user[1:0]``, ``out_antenna[1:0]``, ``out_i``,
-  ``out_q``, ``out_freq[31:0]`` (the ``f`` of the instant), ``out_frame``,
-  ``out_loss``, ``out_saturation``, ``out_pilot``, ``out_pilot_index[8:0]``,
-  ``out_pilot_last``, ``out_lock``, ``out_update``.
+  ``next_valid``, ``next_user[1:0]``, ``next_freq[31:0]`` (the ``f`` of the
+  instant, four cycles before its antenna 0 sample); ``out_valid``,
+  ``out_user[1:0]``, ``out_antenna[1:0]``, ``out_i``, ``out_q``,
+  ``out_frame``, ``out_loss``, ``out_saturation``, ``out_pilot``,
+  ``out_pilot_index[8:0]``, ``out_pilot_last``, ``out_lock``,
+  ``out_update``.
 
 ``nco`` to ``tracker`` and ``axis_out``
-  The same bundle with the derotated sample, six cycles later.
+  The same bundle with the derotated sample, three cycles later.
 
 ``tracker`` to ``farrow`` and ``nco``
   ``user_ratio[4][31:0]``, ``user_freq[4][31:0]``, ``user_lock[3:0]``,
