@@ -698,14 +698,14 @@ module farrow
 
   // divisions by six
 
-  // The constant 21845 is 85 * 257, which takes four adders instead of a multiplier.
-  logic signed [26:0] scaled3_85;
-  logic signed [26:0] scaled1_85;
-
-  assign scaled3_85 = (27'(first_sum3) <<< 6) + (27'(first_sum3) <<< 4) + (27'(first_sum3) <<< 2) + 27'(first_sum3);
-  assign scaled1_85 = (27'(first_sum1) <<< 6) + (27'(first_sum1) <<< 4) + (27'(first_sum1) <<< 2) + 27'(first_sum1);
-  assign scaled3 = (35'(scaled3_85) <<< 8) + 35'(scaled3_85);
-  assign scaled1 = (35'(scaled1_85) <<< 8) + 35'(scaled1_85);
+  // The constant 21845 is 0x5555, so each product is eight shifted copies
+  // summed in one adder tree, with a single carry chain at its end.
+  assign scaled3 = (35'(first_sum3) <<< 14) + (35'(first_sum3) <<< 12) + (35'(first_sum3) <<< 10)
+                 + (35'(first_sum3) <<< 8) + (35'(first_sum3) <<< 6) + (35'(first_sum3) <<< 4)
+                 + (35'(first_sum3) <<< 2) + 35'(first_sum3);
+  assign scaled1 = (35'(first_sum1) <<< 14) + (35'(first_sum1) <<< 12) + (35'(first_sum1) <<< 10)
+                 + (35'(first_sum1) <<< 8) + (35'(first_sum1) <<< 6) + (35'(first_sum1) <<< 4)
+                 + (35'(first_sum1) <<< 2) + 35'(first_sum1);
 
   logic signed [18:0] second_c3;
   logic signed [18:0] second_c2;
