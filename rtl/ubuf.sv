@@ -65,9 +65,11 @@ module ubuf
     .gated_clk   (gated_clk)
   );
 
-  // pointers and fill
+  // Pointers and fill. The position after rp is kept in its own register,
+  // which takes an adder out of the read address and the event pops.
   logic [8:0] write_pointer [USERS];
   logic [8:0] read_pointer [USERS];
+  logic [8:0] read_successor [USERS];
   logic [8:0] fill [USERS];
 
   for (genvar c = 0; c < USERS; c++) begin : user_fill_out
@@ -148,16 +150,14 @@ module ubuf
 
   always_comb begin
     for (int c = 0; c < USERS; c++) begin
-      logic [8:0] next_position;
       logic       double;
       logic       behind0;
       logic       behind1;
 
-      next_position = read_pointer[c] + 9'd1;
       double = advance_count == 2'd2;
       behind0 = event_count[c] != 3'd0
-              && (event_position[c][0] == read_pointer[c] || (double && event_position[c][0] == next_position));
-      behind1 = event_count[c] > 3'd1 && double && event_position[c][1] == next_position;
+              && (event_position[c][0] == read_pointer[c] || (double && event_position[c][0] == read_successor[c]));
+      behind1 = event_count[c] > 3'd1 && double && event_position[c][1] == read_successor[c];
       pop_count[c] = 2'd0;
       if (advance_valid && advance_user == 2'(c)) begin
         pop_count[c] = 2'(behind0) + 2'(behind1);
@@ -169,18 +169,19 @@ module ubuf
     if (rst) begin
       for (int c = 0; c < USERS; c++) begin
         read_pointer[c] <= '0;
+        read_successor[c] <= 9'd1;
       end
     end else if (advance_valid) begin
       read_pointer[advance_user] <= read_pointer[advance_user] + 9'(advance_count);
+      read_successor[advance_user] <= read_successor[advance_user] + 9'(advance_count);
     end
   end
 
-  // queue update: pops shift the queue down, a push lands behind the survivors
+  // Queue update. Pops shift the queue down and a push lands behind the
+  // entries. Pushes come with the antenna 0 block in an even cycle and pops
+  // with the advance in an odd cycle, so a push never meets a pop.
   always_ff @(posedge gated_clk) begin
     for (int c = 0; c < USERS; c++) begin
-      logic [2:0] kept;
-
-      kept = event_count[c] - 3'(pop_count[c]);
       for (int e = 0; e < EVENTS; e++) begin
         if (pop_count[c] == 2'd1 && e < EVENTS - 1) begin
           event_position[c][e] <= event_position[c][e + 1];
@@ -191,7 +192,7 @@ module ubuf
           event_frame[c][e] <= event_frame[c][e + 2];
           event_gap[c][e] <= event_gap[c][e + 2];
         end
-        if (push[c] && kept == 3'(e)) begin
+        if (push[c] && event_count[c] == 3'(e)) begin
           event_position[c][e] <= write_pointer[c];
           event_frame[c][e] <= block_frame;
           event_gap[c][e] <= block_gap | gap_pending[c];
@@ -200,7 +201,7 @@ module ubuf
       if (rst) begin
         event_count[c] <= '0;
       end else begin
-        event_count[c] <= kept + 3'(push[c]);
+        event_count[c] <= event_count[c] - 3'(pop_count[c]) + 3'(push[c]);
       end
     end
   end
@@ -215,7 +216,7 @@ module ubuf
   logic        flag_frame_hold;
   logic        flag_gap_hold;
 
-  assign read_position = read_pointer[read_user] + 9'(read_offset);
+  assign read_position = read_offset ? read_successor[read_user] : read_pointer[read_user];
   assign read_address = read_position[7:0];
 
   always_comb begin
