@@ -676,8 +676,9 @@ resampler, for every window, and with ``user_ratio``, ``user_freq`` and
 are formed while antenna 3 is still arriving. The product of antenna 3 takes
 three cycles because the real part of ``C`` is ready one cycle before the
 imaginary part, and it is multiplied first. An RTL assertion in the tracker
-holds that ``window_done`` comes at most 24 cycles after the resampler output,
-counting the NCO delay as six cycles.
+holds the bound of 24 cycles for every window. It takes the NCO delay from the
+package constant ``NCO_LATENCY`` (six cycles) and adds the two transfer cycles
+to ``window_done``, so a change of either pipeline moves the check with it.
 
 The pilot of an instant is selected when its antenna 0 sample reaches the
 tracker, which is why the hop is needed: the user is not known before. Each

@@ -366,7 +366,10 @@ module tracker (
 
   assign user_lock = lock;
 
-  // update latency: from the resampler's output of the last pilot sample to window_done
+  // update latency: from the resampler's output of the last pilot sample to the words in use
+  // window_done to the next start of that user in the resampler
+  localparam int TRANSFER_LATENCY = 2;
+
   logic [3:0] latency_open;
   logic [5:0] latency [4];
 
@@ -395,8 +398,8 @@ module tracker (
           latency[u] <= latency[u] + 6'd1;
         end
         if (window_done[u] & (check_key == CHECK_KEY)) begin
-          assert (latency_open[u] & (latency[u] <= 6'(UPDATE_LATENCY_LIMIT)))
-            else $error("tracker: user %0d window update took %0d cycles", u, latency[u]);
+          assert (latency_open[u] & (latency[u] <= 6'(UPDATE_LATENCY_LIMIT - TRANSFER_LATENCY)))
+            else $error("tracker: user %0d window update took %0d cycles", u, latency[u] + 6'(TRANSFER_LATENCY));
         end
       end
     end
