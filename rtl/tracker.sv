@@ -137,8 +137,6 @@ module tracker (
   // angle
   logic signed [16:0] angle_partial;
   logic               angle_partial_valid;
-  logic signed [15:0] angle_final;
-  logic               angle_final_valid;
   logic signed [15:0] theta;
   logic signed [3:0]  delta;
   logic signed [1:0]  wrap;
@@ -153,8 +151,6 @@ module tracker (
     .magnitude           (magnitude),
     .angle_partial       (angle_partial),
     .angle_partial_valid (angle_partial_valid),
-    .angle_final         (angle_final),
-    .angle_final_valid   (angle_final_valid),
     .theta               (theta),
     .delta               (delta),
     .wrap                (wrap),
@@ -193,8 +189,8 @@ module tracker (
     .user_ki             (packed_ki),
     .angle_partial       (angle_partial),
     .angle_partial_valid (angle_partial_valid),
-    .angle_final         (angle_final),
-    .angle_final_valid   (angle_final_valid),
+    .theta               (theta),
+    .theta_valid         (theta_done),
     .delta               (delta),
     .wrap                (wrap),
     .result              (result),
@@ -245,6 +241,18 @@ module tracker (
 
   assign write_freq = take & owned & bus_write & (bus_offset == USER_FREQ);
   assign write_ratio = take & owned & bus_write & (bus_offset == USER_RATIO);
+
+  // The loop reads I a cycle before its update lands. A FREQ write in that
+  // cycle keeps its I and f, as if it had come together with the update.
+  logic [3:0] freq_written;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      freq_written <= '0;
+    end else begin
+      freq_written <= write_freq ? 4'(1 << bus_user) : 4'd0;
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -325,8 +333,10 @@ module tracker (
         end
         if (updated) begin
           window_updated[result_user] <= 1'b1;
-          integrator[result_user] <= integrator_new;
-          freq[result_user] <= freq_new;
+          if (!freq_written[result_user]) begin
+            integrator[result_user] <= integrator_new;
+            freq[result_user] <= freq_new;
+          end
           ratio[result_user] <= ratio_new;
           lock[result_user] <= theta_magnitude <= lock_limit[result_user];
         end
@@ -407,6 +417,6 @@ module tracker (
 
   // interface fields the tracker has no use for
   logic unused;
-  assign unused = ^{slot_even, in_saturation, in_lock, in_update, theta_done};
+  assign unused = ^{slot_even, in_saturation, in_lock, in_update};
 
 endmodule

@@ -17,8 +17,6 @@ module tracker_cordic (
 
   output logic signed [16:0] angle_partial,
   output logic               angle_partial_valid,
-  output logic signed [15:0] angle_final,
-  output logic               angle_final_valid,
   output logic signed [15:0] theta,
   output logic signed [3:0]  delta,
   output logic signed [1:0]  wrap,
@@ -191,11 +189,9 @@ module tracker_cordic (
     end
   end
 
-  // angle before the last three steps, and the final angle
-  assign angle_partial = next_z[5];
-  assign angle_partial_valid = valid[5];
-  assign angle_final = next_z[6][15:0];
-  assign angle_final_valid = valid[6];
+  // angle before the last three steps
+  assign angle_partial = z[6];
+  assign angle_partial_valid = valid[6];
 
   // theta with the last three steps and the wrap at +-pi
   always_ff @(posedge clk) begin

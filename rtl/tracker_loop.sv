@@ -1,11 +1,11 @@
 // Loop filter and ratio for one window at a time
 //
 // Two 25x18 multipliers serve the whole window. While the CORDIC runs they
-// form SK = S * Ksum and S * I for Rbase. In the CORDIC's last cycle they
-// multiply SK by the angle before its last three steps (the CORDIC's partial
-// angle), and once theta is out they form theta * Ki and theta * Ksum. The
-// missing steps and the wrap at +-pi are added to theta * SK as exact
-// correction terms, so r is ready together with I and f.
+// form SK = S * Ksum and S * I for Rbase. They then multiply SK by the angle
+// before the CORDIC's last three steps (its partial angle), and a cycle later
+// theta by Ki and Ksum. The missing steps and the wrap at +-pi are added to
+// theta * SK as exact correction terms. New I, f and r are registered here, so
+// the register update in the tracker is a plain load.
 module tracker_loop (
   input  logic               clk,
   input  logic               rst,
@@ -19,8 +19,8 @@ module tracker_loop (
 
   input  logic signed [16:0] angle_partial,
   input  logic               angle_partial_valid,
-  input  logic signed [15:0] angle_final,
-  input  logic               angle_final_valid,
+  input  logic signed [15:0] theta,
+  input  logic               theta_valid,
   input  logic signed [3:0]  delta,
   input  logic signed [1:0]  wrap,
 
@@ -32,43 +32,36 @@ module tracker_loop (
   output logic               busy
 );
 
-  // schedule, step[n] is n cycles after start
-  logic [8:0] step;
-  logic [1:0] user [9];
+  // schedule, step[n] is n + 1 cycles after start
+  logic [10:0] step;
+  logic [1:0]  user [11];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       step <= '0;
     end else begin
-      step <= {step[7:0], start};
+      step <= {step[9:0], start};
     end
   end
 
   always_ff @(posedge clk) begin
     user[0] <= start_user;
-    for (int n = 1; n < 9; n++) user[n] <= user[n-1];
+    for (int n = 1; n < 11; n++) user[n] <= user[n-1];
   end
 
   assign busy = |step;
-  assign result = step[8];
-  assign result_user = user[8];
+  assign result = step[10];
+  assign result_user = user[10];
 
-  // window operands
-  logic        [23:0] scale;
-  logic        [15:0] integrator_low;
+  // window operands; the multipliers start a cycle after the window so their
+  // last use, theta * Ksum, still ends before the next window's first
   logic        [15:0] kp;
   logic        [15:0] ki;
-  logic        [16:0] ksum;
-  logic        [15:0] integrator_high;
-
-  assign scale = user_scale[24*start_user +: 24];
-  assign integrator_low = user_integrator[32*start_user +: 16];
-  assign kp = user_kp[16*start_user +: 16];
-  assign ki = user_ki[16*start_user +: 16];
-  assign integrator_high = user_integrator[32*user[0]+16 +: 16];
-
   logic        [16:0] window_ksum;
   logic        [15:0] window_ki;
+
+  assign kp = user_kp[16*start_user +: 16];
+  assign ki = user_ki[16*start_user +: 16];
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -77,7 +70,13 @@ module tracker_loop (
     end
   end
 
-  assign ksum = kp + ki;
+  logic        [23:0] scale;
+  logic        [15:0] integrator_low;
+  logic        [15:0] integrator_high;
+
+  assign scale = user_scale[24*user[0] +: 24];
+  assign integrator_low = user_integrator[32*user[0] +: 16];
+  assign integrator_high = user_integrator[32*user[1]+16 +: 16];
 
   // multiplier operands
   logic signed [24:0] operand_a1;
@@ -87,23 +86,23 @@ module tracker_loop (
   logic        [40:0] sk;
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (step[0]) begin
       operand_a1 <= 25'(scale);
-      operand_b1 <= 18'(ksum);
+      operand_b1 <= 18'(window_ksum);
       operand_a2 <= 25'(scale);
       operand_b2 <= 18'(integrator_low);
-    end else if (step[0]) begin
+    end else if (step[1]) begin
       operand_b1 <= 18'($signed(integrator_high));
     end else if (angle_partial_valid) begin
       operand_a1 <= 25'(sk[23:0]);
       operand_b1 <= 18'(angle_partial);
       operand_a2 <= 25'(sk[40:24]);
       operand_b2 <= 18'(angle_partial);
-    end else if (angle_final_valid) begin
+    end else if (theta_valid) begin
       operand_a1 <= 25'(window_ki);
-      operand_b1 <= 18'(angle_final);
+      operand_b1 <= 18'(theta);
       operand_a2 <= 25'(window_ksum);
-      operand_b2 <= 18'(angle_final);
+      operand_b2 <= 18'(theta);
     end
   end
 
@@ -124,10 +123,10 @@ module tracker_loop (
   assign scaled_integrator = (57'(product1) <<< 16) + 57'(product2);
 
   always_ff @(posedge clk) begin
-    if (step[1]) begin
+    if (step[2]) begin
       sk <= product1[40:0];
     end
-    if (step[2]) begin
+    if (step[3]) begin
       rbase <= 33'sd1073741824 - 33'(scaled_integrator >>> 24);
       sk3 <= 44'(sk) + 44'({sk, 1'b0});
       sk5 <= 44'(sk) + 44'({sk, 2'b0});
@@ -152,7 +151,7 @@ module tracker_loop (
   end
 
   always_ff @(posedge clk) begin
-    if (step[7]) begin
+    if (step[8]) begin
       ratio_product <= 60'(product1) + (60'(product2) <<< 24)
                      + (delta_negative ? ~60'(delta_magnitude) : 60'(delta_magnitude)) + 60'(delta_negative)
                      + (wrap == 2'sd1 ? ~60'(wrap_term) : (wrap == -2'sd1 ? 60'(wrap_term) : 60'd0))
@@ -160,46 +159,42 @@ module tracker_loop (
     end
   end
 
-  // new I, f and r
+  // new I, f and r, registered for the tracker's update
   logic signed [32:0] current;
   logic signed [32:0] freq_sum;
+  logic signed [32:0] integrator_sum;
   logic signed [34:0] ratio_sum;
 
-  assign current = 33'($signed(user_integrator[32*user[8] +: 32]));
+  assign current = 33'($signed(user_integrator[32*user[9] +: 32]));
+  assign freq_sum = current + 33'(product2 >>> 4);
+  assign integrator_sum = current + 33'(product1 >>> 4);
   assign ratio_sum = 35'(rbase) - 35'(ratio_product >>> 28);
 
-  always_comb begin
-    freq_sum = current + 33'(product2 >>> 4);
-    if (freq_sum > 33'sd2147483647) begin
-      freq_new = 32'sh7FFFFFFF;
-    end else if (freq_sum < -33'sd2147483648) begin
-      freq_new = 32'sh80000000;
-    end else begin
-      freq_new = freq_sum[31:0];
-    end
-  end
+  always_ff @(posedge clk) begin
+    if (step[9]) begin
+      if (freq_sum > 33'sd2147483647) begin
+        freq_new <= 32'sh7FFFFFFF;
+      end else if (freq_sum < -33'sd2147483648) begin
+        freq_new <= 32'sh80000000;
+      end else begin
+        freq_new <= freq_sum[31:0];
+      end
 
-  logic signed [32:0] integrator_next;
+      if (integrator_sum > 33'sd2147483647) begin
+        integrator_new <= 32'sh7FFFFFFF;
+      end else if (integrator_sum < -33'sd2147483648) begin
+        integrator_new <= 32'sh80000000;
+      end else begin
+        integrator_new <= integrator_sum[31:0];
+      end
 
-  assign integrator_next = current + 33'(product1 >>> 4);
-
-  always_comb begin
-    if (integrator_next > 33'sd2147483647) begin
-      integrator_new = 32'sh7FFFFFFF;
-    end else if (integrator_next < -33'sd2147483648) begin
-      integrator_new = 32'sh80000000;
-    end else begin
-      integrator_new = integrator_next[31:0];
-    end
-  end
-
-  always_comb begin
-    if (ratio_sum < 35'sd536870912) begin
-      ratio_new = 32'd536870912;
-    end else if (ratio_sum > 35'sd1610612736) begin
-      ratio_new = 32'd1610612736;
-    end else begin
-      ratio_new = ratio_sum[31:0];
+      if (ratio_sum < 35'sd536870912) begin
+        ratio_new <= 32'd536870912;
+      end else if (ratio_sum > 35'sd1610612736) begin
+        ratio_new <= 32'd1610612736;
+      end else begin
+        ratio_new <= ratio_sum[31:0];
+      end
     end
   end
 
