@@ -154,22 +154,76 @@ module tracker_cordic (
   logic               last_sign [1:6];
 
   for (genvar k = 1; k < 7; k++) begin : g_stage
-    logic signed [21:0] mid_x;
-    logic signed [21:0] mid_y;
-    // the last stage only needs the sign of y
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic signed [21:0] new_x;
-    logic signed [21:0] new_y;
-    /* verilator lint_on UNUSEDSIGNAL */
-    logic signed [16:0] base;
-    logic signed [16:0] candidate [4];
+    localparam int FIRST = 2 * k;
+    localparam int SECOND = 2 * k + 1;
 
+    logic signed [21:0]  x_part;
+    logic signed [21:0]  y_part;
+    logic signed [21:0]  x_far;
+    logic signed [21:0]  y_far;
+    logic signed [21:0]  x_part_far;
+    logic signed [21:0]  y_part_far;
+    logic [SECOND:0]     x_low_sum;
+    logic [SECOND:0]     y_low_sum;
+    logic                x_up;
+    logic                x_down;
+    logic                y_up;
+    logic                y_down;
+    logic [21:0]         flip;
+    logic [1:0]          x_plus_carry;
+    logic [1:0]          x_minus_carry;
+    logic [1:0]          y_plus_carry;
+    logic [1:0]          y_minus_carry;
+    logic signed [21:0]  x_plus;
+    logic signed [21:0]  x_minus;
+    logic signed [21:0]  y_plus;
+    logic signed [21:0]  y_minus;
+    // only the sign of mid_y is used, and the last stage only needs the sign of y
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [21:0]  mid_y;
+    logic signed [21:0]  new_x;
+    logic signed [21:0]  new_y;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic signed [16:0]  base;
+    logic signed [16:0]  candidate [4];
+
+    assign x_part = x[k] >>> FIRST;
+    assign y_part = y[k] >>> FIRST;
+    assign x_far = x[k] >>> SECOND;
+    assign y_far = y[k] >>> SECOND;
+    assign x_part_far = x_part >>> SECOND;
+    assign y_part_far = y_part >>> SECOND;
+
+    // carries of the low bits that the second shift drops
+    assign x_low_sum = {1'b0, x[k][SECOND-1:0]} + {1'b0, y_part[SECOND-1:0]};
+    assign y_low_sum = {1'b0, y[k][SECOND-1:0]} + {1'b0, x_part[SECOND-1:0]};
+    assign x_up = x_low_sum[SECOND];
+    assign y_up = y_low_sum[SECOND];
+    assign x_down = x[k][SECOND-1:0] >= y_part[SECOND-1:0];
+    assign y_down = y[k][SECOND-1:0] >= x_part[SECOND-1:0];
+
+    // Both outcomes of the second iteration are summed straight from the
+    // stage inputs, with x1 >>> SECOND and y1 >>> SECOND split into the shifted
+    // terms and the carry of the dropped bits, so only the first iteration's
+    // sign of y waits for an adder. A subtracted term is inverted, and the
+    // ones it needs join the carry term. The sums equal the two-step result.
     assign even_sign[k] = !y[k][21];
-    assign mid_x = even_sign[k] ? x[k] + (y[k] >>> (2 * k)) : x[k] - (y[k] >>> (2 * k));
-    assign mid_y = even_sign[k] ? y[k] - (x[k] >>> (2 * k)) : y[k] + (x[k] >>> (2 * k));
+    assign flip = {22{y[k][21]}};
+    assign mid_y = y[k] + (x_part ^ ~flip) + 22'(even_sign[k]);
     assign odd_sign[k] = !mid_y[21];
-    assign new_x = odd_sign[k] ? mid_x + (mid_y >>> (2 * k + 1)) : mid_x - (mid_y >>> (2 * k + 1));
-    assign new_y = odd_sign[k] ? mid_y - (mid_x >>> (2 * k + 1)) : mid_y + (mid_x >>> (2 * k + 1));
+
+    assign x_plus_carry = even_sign[k] ? 2'(y_down) : 2'd1 + 2'(y_up);
+    assign x_minus_carry = even_sign[k] ? 2'd1 + 2'(!y_down) : 2'd3 - 2'(y_up);
+    assign y_plus_carry = even_sign[k] ? 2'd3 - 2'(x_up) : 2'd1 + 2'(!x_down);
+    assign y_minus_carry = even_sign[k] ? 2'd1 + 2'(x_up) : 2'(x_down);
+
+    assign x_plus = x[k] + (y_part ^ flip) + y_far + (x_part_far ^ ~flip) + 22'(x_plus_carry);
+    assign x_minus = x[k] + (y_part ^ flip) + ~y_far + (x_part_far ^ flip) + 22'(x_minus_carry);
+    assign y_plus = y[k] + (x_part ^ ~flip) + ~x_far + (y_part_far ^ ~flip) + 22'(y_plus_carry);
+    assign y_minus = y[k] + (x_part ^ ~flip) + x_far + (y_part_far ^ flip) + 22'(y_minus_carry);
+
+    assign new_x = odd_sign[k] ? x_plus : x_minus;
+    assign new_y = odd_sign[k] ? y_plus : y_minus;
     assign last_sign[k] = !new_y[21];
 
     // the late signs only pick among precomputed sums; the last stage adds iteration 14
