@@ -579,7 +579,12 @@ Iterations 14 and 15 only move ``z`` (their steps are 1 and 0), so the tracker
 runs ``x`` and ``y`` through iteration 13 and adds the step of iteration 14
 from the sign of the final ``y``. The angle is then ready seven cycles after
 the normalization, and it equals the sixteen-step result exactly. The seven
-cycles are separate pipeline stages, so every shift is fixed wiring.
+cycles are separate pipeline stages, so every shift is fixed wiring. Stages 2
+to 7 form both outcomes of their second iteration straight from the stage
+inputs and pick one with the sign of the first iteration's ``y``. For this,
+``x1 >>> n`` is written as ``(x >>> n) + ((y >>> (n - 1)) >>> n)`` plus the
+carry out of the ``n`` low bits that the shift drops (and likewise for ``y1``),
+so only that sign waits for an adder.
 
 Loop filter and ratio
 ---------------------
@@ -602,12 +607,12 @@ so the input step per output instant is ``r = 1 - S f``. ``Rbase`` and ``SK``
 depend only on values from before the window end, so ``f`` and ``r`` each take
 one multiply-add after ``theta``.
 
-Two 25x18 multipliers do all the loop products of a window. While the CORDIC
-runs, they form ``SK`` and ``S * I`` from the user's registers of that moment.
-In the CORDIC's last cycle they multiply ``SK`` by the angle ``z6`` that is
-known before iterations 12 to 14, and with ``theta`` out they form
-``theta * Ki`` and ``theta * Ksum``. The missing steps and the wrap at pi are
-exact corrections:
+Two 25x18 multipliers do all the loop products of a window. From the cycle
+after the window end they form ``SK`` and ``S * I`` from the user's registers
+of that moment. In the CORDIC's last cycle they multiply ``SK`` by the
+registered angle ``z6``, which is known before iterations 12 to 14, and in the
+next cycle they multiply the registered ``theta`` by ``Ki`` and ``Ksum``. The missing steps and the wrap at
+pi are exact corrections:
 
 .. code-block:: text
 
@@ -615,7 +620,9 @@ exact corrections:
 
 where ``delta`` (odd, -5 to 5) is the sum of the last three steps and ``w`` is
 +1 or -1 when ``z6 + delta`` leaves the 16-bit range, else 0. For ``u = 0``
-the angle stays 0 throughout, so ``delta = w = 0``.
+the angle stays 0 throughout, so ``delta = w = 0``. The new ``I``, ``f`` and
+``r`` are registered in the loop, and the user's registers load them in the
+cycle after.
 
 Window outcomes
 ---------------
@@ -659,26 +666,28 @@ them.
 ==========================================================  ===========
 step after the last pilot sample leaves the resampler        core cycles
 ==========================================================  ===========
-derotation in the NCO                                        6
+derotation in the NCO                                        3
 register hop to the correlator, with the pilot selected      1
 final multiply-accumulate, real part                         2
 differential product of antenna 3 and the sum                3
 normalization of D                                           1
 CORDIC, iterations 0 to 13 at two a cycle                    7
-f and r, side by side                                        2
+f and r, side by side                                        3
+update of the user's registers                               1
 transfer to the NCO and resampler                            2
-total, against the bound of 24                               24
+total, against the bound of 24                               23
 ==========================================================  ===========
 
-``window_done`` rises 22 cycles after the last pilot sample leaves the
-resampler, for every window, and with ``user_ratio``, ``user_freq`` and
-``user_lock`` already updated. The differential products of antennas 0 to 2
-are formed while antenna 3 is still arriving. The product of antenna 3 takes
+The tracker takes 20 of these cycles. ``window_done`` rises 18 cycles after
+the derotated last pilot sample reaches the tracker, for every window, and
+with ``user_ratio``, ``user_freq`` and ``user_lock`` already updated. The
+cycle to spare covers an NCO of four cycles. The differential products of
+antennas 0 to 2 are formed while antenna 3 is still arriving. The product of antenna 3 takes
 three cycles because the real part of ``C`` is ready one cycle before the
 imaginary part, and it is multiplied first. An RTL assertion in the tracker
 holds the bound of 24 cycles for every window. It takes the NCO delay from the
-package constant ``NCO_LATENCY`` (six cycles) and adds the two transfer cycles
-to ``window_done``, so a change of either pipeline moves the check with it.
+package constant ``NCO_LATENCY`` and adds the two transfer cycles to
+``window_done``, so a change of either pipeline moves the check with it.
 
 The pilot of an instant is selected when its antenna 0 sample reaches the
 tracker, which is why the hop is needed: the user is not known before. Each
@@ -697,9 +706,12 @@ Register writes and updates
 A register write to ``FREQ`` sets ``I`` and ``f``; one to ``RATIO`` sets
 ``r``; one to ``MU`` sets ``mu``; one to ``PHASE`` sets ``phi``. When a write
 and a tracker update reach the same word in the same cycle, the write wins
-for that word and the update still sets the others. ``Rbase`` and ``SK`` are
-formed from ``I``, ``S``, ``Kp`` and ``Ki`` about eight cycles before the
-update, so loop registers are written while the user's windows are disabled.
+for that word and the update still sets the others. The loop reads ``I`` for
+the new ``I`` and ``f`` one cycle before the update, so a ``FREQ`` write in
+that cycle is treated as if it came with the update: it keeps its ``I`` and
+``f``, and the update still sets ``r``. ``Rbase`` and ``SK`` are formed from
+``I``, ``S``, ``Kp`` and ``Ki`` about ten cycles before the update, so loop
+registers are written while the user's windows are disabled.
 The tracker takes ``frame`` and ``loss`` from the antenna 0 sample of an
 instant; the resampler repeats them on all four samples.
 
