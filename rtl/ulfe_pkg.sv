@@ -14,7 +14,7 @@ package ulfe_pkg;
   // end of generated block
 
   // pipeline figures checked by assertions
-  localparam int NCO_LATENCY = 6;
+  localparam int NCO_LATENCY = 3;
   localparam int UPDATE_LATENCY_LIMIT = 24;
 
   // register map
