@@ -222,14 +222,14 @@ audit: $(RESULTS)/3_place.odb
 	$(call run,3_audit_func,MODE=func $(OPENROAD) flow/audit.tcl)
 	$(call run,3_audit_shift,MODE=shift $(OPENROAD) flow/audit.tcl)
 
-check-floorplan: $(RESULTS)/3_place.odb
+check-floorplan: $(RESULTS)/3_3_scan.odb
 	$(call run,check_floorplan,$(OPENROAD) scripts/check_floorplan.tcl)
 
-ci-flow: place audit
+ci-flow: place scan audit
 
 # The checks must reject a broken copy of the design, each for its own reasons
 SELFTEST := $(FLOW_DIR)/selftest
-selftest: $(RESULTS)/3_place.odb
+selftest: $(RESULTS)/3_3_scan.odb
 	$(call run,selftest_make,SELFTEST_DIR=$(SELFTEST) $(OPENROAD) flow/selftest.tcl)
 	@for mode in func shift; do \
 	  ! SELFTEST_DIR=$(SELFTEST) MODE=$$mode $(OPENROAD) flow/audit.tcl > $(LOGS)/selftest_audit_$$mode.log 2>&1; \
@@ -243,6 +243,7 @@ selftest: $(RESULTS)/3_place.odb
 	@grep -q 'not flush with the north edge' $(LOGS)/selftest_check_floorplan.log
 	@grep -q 'port rx_fclk0 is on the east side' $(LOGS)/selftest_check_floorplan.log
 	@grep -q 'lies within the halo of a macro' $(LOGS)/selftest_check_floorplan.log
+	@grep -q 'chain .* on core_clk holds .* flops of rx_fclk0' $(LOGS)/selftest_check_floorplan.log
 	@echo "selftest: the audit and the floorplan check reject the broken design"
 
 early: $(RESULTS)/3_place.odb

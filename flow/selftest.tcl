@@ -1,12 +1,13 @@
 # A broken copy of the placed design, which the audit and the floorplan check
 # must reject: a macro turned and pushed into the cells, a cell off its supply,
-# a lane pin on the wrong side, and constraints that miss
+# a lane pin on the wrong side, two scan chains crossed, and constraints that
+# miss
 
 source flow/lib.tcl
 
 set folder $::env(SELFTEST_DIR)
 file mkdir $folder
-read_db $results/3_place.odb
+read_db $results/3_3_scan.odb
 set block [ord::get_db_block]
 
 set macro [lindex [lsort [lmap inst [$block getInsts] {
@@ -31,6 +32,16 @@ set box [lindex [$pin getBoxes] 0]
 set die [$block getDieArea]
 odb::dbBox_destroy $box
 odb::dbBox_create $pin [[ord::get_db_tech] findLayer M4] [expr {[$die xMax] - 48}] 1000 [$die xMax] 1096
+
+# Cross a core chain with lane 0's chain: two scan inputs trade their sources
+set core_flop [$block findInst {u_input_sched.g_write_sync\[0\].u_sync.stage\[0\]}]
+set lane_flop [$block findInst {u_lane0.capture_fall\[1\]}]
+set core_source [[$core_flop findITerm SI] getNet]
+set lane_source [[$lane_flop findITerm SI] getNet]
+[$core_flop findITerm SI] disconnect
+[$lane_flop findITerm SI] disconnect
+[$core_flop findITerm SI] connect $lane_source
+[$lane_flop findITerm SI] connect $core_source
 
 write_db $folder/bad.odb
 

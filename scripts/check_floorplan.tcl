@@ -1,9 +1,9 @@
-# Floorplan and scan targets on the placed design (openroad -exit)
+# Floorplan and scan targets on the placed, stitched design (openroad -exit)
 #
 # Settings come from the flow's environment (make exports flow/config.mk).
 # CHECK_DB names another database to judge, such as a deliberately broken one.
 
-set database $::env(RESULTS_DIR)/3_place.odb
+set database $::env(RESULTS_DIR)/3_3_scan.odb
 if {[info exists ::env(CHECK_DB)]} {
   set database $::env(CHECK_DB)
 }
@@ -227,6 +227,21 @@ proc scan_source {net} {
   }
   return ""
 }
+proc port_net {net} {
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
 set plain 0
 set loose 0
 set unstitched 0
@@ -242,7 +257,7 @@ foreach inst $cells {
   }
   incr flops
   set enable [[$inst findITerm SE] getNet]
-  if {$enable eq "NULL" || [$enable getName] ne "scan_en"} {
+  if {$enable eq "NULL" || [scan_source $enable] ne "" || [[port_net $enable] getName] ne "scan_en"} {
     incr loose
   }
   if {[scan_source [[$inst findITerm SI] getNet]] eq $inst} {
@@ -270,6 +285,83 @@ if {$unstitched == $flops} {
   fail "$unstitched of $flops scan flops are left out of the chains"
 } else {
   lappend notes "$flops scan flops, stitched"
+}
+
+# Chains: each from scan_out back to its own scan_in, on one clock, the lane
+# chains with their falling-edge flops first, none ending on a synchronizer's
+# first stage
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set next [$driver findITerm CLK]
+    if {$next eq "NULL"} {
+      set next [$driver findITerm A]
+    }
+    set net [$next getNet]
+  }
+  return ""
+}
+set chain_clocks {0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 core_clk 6 core_clk 7 core_clk
+  8 rx_fclk0 9 rx_fclk1 10 rx_fclk2 11 rx_fclk3 12 reg_clk}
+if {$unstitched == 0 && $flops} {
+  set chained 0
+  dict for {chain clock} $chain_clocks {
+    set start "scan_in\\\[$chain\\\]"
+    set net [[$block findBTerm "scan_out\\\[$chain\\\]"] getNet]
+    set order {}
+    while {1} {
+      set source [scan_source $net]
+      if {$source eq ""} {
+        set bterms [[port_net $net] getBTerms]
+        if {![llength $bterms] || [[lindex $bterms 0] getName] ne $start} {
+          fail "chain $chain does not start at its scan input"
+        }
+        break
+      }
+      if {![string match SDF* [[$source getMaster] getName]] || [llength $order] > 20000} {
+        fail "chain $chain passes through [$source getName]"
+        break
+      }
+      set order [linsert $order 0 $source]
+      set net [[$source findITerm SI] getNet]
+    }
+    incr chained [llength $order]
+    if {![llength $order]} {
+      fail "chain $chain is empty"
+      continue
+    }
+    set others [lsearch -all -inline -not -exact [lmap inst $order {clock_port $inst}] $clock]
+    if {[llength $others]} {
+      fail "chain $chain on $clock holds [llength $others] flops of [lsort -unique $others]"
+    }
+    if {[string match {*stage\\\[0\\\]*} [[lindex $order end] getName]]} {
+      fail "chain $chain ends on the synchronizer stage [[lindex $order end] getName]"
+    }
+    if {$chain >= 8 && $chain < 12} {
+      set edges [lmap inst $order {string match SDFL* [[$inst getMaster] getName]}]
+      set first [lsearch -exact $edges 0]
+      if {$first >= 0 && [lsearch -exact [lrange $edges $first end] 1] >= 0} {
+        fail "chain $chain has a falling-edge flop after a rising-edge one"
+      }
+    }
+  }
+  if {$chained != $flops} {
+    fail "the chains hold $chained of $flops scan flops"
+  } else {
+    lappend notes "13 chains hold all $flops scan flops"
+  }
 }
 
 puts [join $notes \n]
