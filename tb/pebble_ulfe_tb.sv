@@ -52,6 +52,9 @@ module pebble_ulfe_tb;
   logic reg_rst_n = 1'b0;
   realtime reg_rise = 0.0;
 
+  // core_clk stops low while core_held is set
+  bit core_held = 1'b0;
+
   initial begin
     realtime next_edge = 0.3;
 
@@ -59,6 +62,10 @@ module pebble_ulfe_tb;
     forever begin
       #(next_edge - $realtime) core_clk = ~core_clk;
       next_edge += core_period / 2;
+      if (!core_clk && core_held) begin
+        wait (!core_held);
+        next_edge = $realtime + core_period / 2;
+      end
     end
   end
 
@@ -558,6 +565,20 @@ module pebble_ulfe_tb;
     wait_locked();
     lanes.begin_frames(4'hF, 0);
     wait_restarted(64, 30.0);
+
+    // core_clk and rx_fclk1 to 3 stop for 17.5 words of lane 0, which overruns its FIFO.
+    // The FIFO keeps its eight words and drops the rest, so the core finds it overfull when
+    // its clock returns. Words written past full would wrap the pointers to a small fill.
+    host.write_register(REG_EVENTS, '1);
+    sink.allow_restart(4'hF);
+    for (int lane = 1; lane < 4; lane++) lanes.stop_clock(lane);
+    core_held = 1'b1;
+    #(17.5 * lanes.word_period(0));
+    for (int lane = 1; lane < 4; lane++) lanes.start_clock(lane, lane_phase[lane]);
+    core_held = 1'b0;
+    host.check_register(REG_EVENTS, LOCKSTEP, LOCKSTEP);
+    lanes.begin_frames(4'hF, 0);
+    wait_restarted(64, 30.0);
   endtask
 
   // register values after a core reset
@@ -699,10 +720,11 @@ module pebble_ulfe_tb;
     check_reset_values();
   endtask
 
-  // Ten microseconds of m_axis_tready low in traffic
+  // m_axis_tready held low in traffic, first with the input stopped and then long enough for drops
   task automatic test_backpressure();
     logic [31:0] value;
     int dropped [4];
+    int taken [4];
 
     sink.ready_always();
     for (int user = 0; user < 4; user++) sink.gap_allowed[user] = 1'b1;
@@ -711,6 +733,24 @@ module pebble_ulfe_tb;
     wait_restarted(96, 30.0);
     if (reg_irq) tb_report::error("reg_irq high before any drop");
 
+    // Input stops with every user buffer past half full, about 180 instants. Each buffer
+    // drains to its last instant, so the first beat after the next start is the restart.
+    sink.hold_ready_low();
+    #(6000.0);
+    host.write_register(REG_CONTROL, control & ~RUN);
+    #(1000.0);
+    sink.ready_always();
+    do begin
+      taken = sink.taken;
+      #(1000.0);
+    end while (sink.taken != taken);
+    host.check_register(REG_EVENTS, 0, DROPS | LOCKSTEP);
+    for (int user = 0; user < 4; user++) sink.restart_due[user] = 1'b1;
+    host.write_register(REG_CONTROL, control);
+    lanes.begin_frames(4'hF, 0);
+    wait_restarted(96, 30.0);
+
+    // ten microseconds of drops
     sink.hold_ready_low();
     #(10000.0);
     sink.ready_always();
