@@ -85,6 +85,73 @@ Scan is full, with 13 chains: 0 to 7 on ``core_clk``, 8 to 11 on
 in function and at 1 in shift, where every clock runs at 100 MHz. The lane
 chains' scan inputs are launched on the falling edge of their lane clock.
 
+RTL testbench
+-------------
+
+The self-checking testbench drives the four lanes from the cases in
+``tests/cases``, which the model's case generator writes, and compares every
+beat bit for bit with the model's stream. It has eleven runs, which take about
+14 s of simulation together against the limit of 40 s. Each run stops with a
+failure when its watchdog (400 us of simulated time) expires.
+
+=================================  ==============================================================
+run                                covers
+=================================  ==============================================================
+``workload``                       every beat of two frames with four tracked users, and the
+                                   sustained input rate
+``doppler``                        one user tracking a compression of 1e-5, with RATIO and FREQ
+                                   read back against the true values
+``pilot_step``                     a 40 dB drop of the signal, with the pilot windows of the four
+                                   users one instant apart
+``align``                          lock at all eight nibble offsets, and starts between the
+                                   strobes of a leading lane
+``carry2``                         a user whose first instant has a carry of 2
+``lane_clock`` (seed 5)            lane clocks that start late, stop in traffic and stay stopped
+                                   through a core reset, a long lane reset, and a lane FIFO overrun
+``reg_reset``                      a core reset at every core cycle of a register read and write
+``backpressure``                   a drain of the user buffers with the input stopped, and 10 us of
+                                   ``m_axis_tready`` low with drops
+``resets`` (seeds 3 and 11)        each reset alone and together in traffic, at random moments
+``realign`` (seed 2)               lane resets in traffic and the restart at a common frame strobe
+=================================  ==============================================================
+
+Two checks need conditions that normal traffic never reaches. A lane FIFO
+overruns only when the core stops reading it, so ``lane_clock`` holds
+``core_clk`` and ``rx_fclk1`` to ``rx_fclk3`` low for 17.5 words of lane 0.
+The FIFO must keep its eight words and drop the rest, and the core must then
+set ``EVENTS.lockstep`` and restart at the next common frame strobe. A FIFO
+that went on writing past full would wrap its 4-bit pointers after 16 words
+and show a fill below 6, so the hold ends just past that point. A user buffer
+passes 128
+instants only under backpressure, so ``backpressure`` holds ``m_axis_tready``
+low for 6 us, which leaves about 180 instants in each buffer, and then clears
+``CONTROL.run``. Every buffer must drain to its last instant, so the first
+beat of each user after the next start must be the restart.
+
+The mutation check of the sign-off draws some mutants that change no output
+of the block, and no test can catch them. Four of those drawn on the current
+RTL are of this kind:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - mutant
+     - why no output changes
+   * - ``lane_rx``: ``lock_window`` keeps its value through the lane logic
+       reset
+     - The lane uses it only while locked, and a lock sets it first. The FIFO
+       entries that the reset loads with it are drained unread.
+   * - ``pfb``: bit 10 of ``history_valid`` set by the core reset
+     - The first sample after a core reset is always a restart, which clears
+       every valid bit.
+   * - ``pfb``: bit 1 of ``(pre <<< 14) + (pre <<< 13)`` stuck at 0
+     - The bit is 0 for every value of ``pre``.
+   * - ``tracker_correlator``: ``stage_valid`` not reset
+     - No pilot sample enters during reset, so the stages empty within five
+       cycles, and every window overwrites its accumulators with its first
+       instant.
+
 Netlist simulations
 -------------------
 
