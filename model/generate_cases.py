@@ -210,10 +210,10 @@ def user_writes(user, plan):
     return writes
 
 
-def set_carrier(plan, user):
-    """SCALE for a carrier near BASE_CARRIER, and the carrier it stands for."""
+def set_carrier(plan, user, scale=None):
+    """SCALE for a carrier near BASE_CARRIER unless given, and the carrier it stands for."""
     nominal = BASE_CARRIER + CENTRES[user] * SAMPLE_RATE
-    plan.scale = round(2 ** 24 * INSTANT_RATE / (4 * nominal))
+    plan.scale = scale or round(2 ** 24 * INSTANT_RATE / (4 * nominal))
     plan.carrier = 2 ** 24 * INSTANT_RATE / (4 * plan.scale)
 
 
@@ -335,13 +335,19 @@ def case_plain(rng, package, taps):
 
 
 def case_workload(rng, package, taps):
-    pilots = [(24, 32, 128), (44, 32, 128), (64, 32, 128), (84, 32, 128)]
+    pilots = [(24, 32, 128), (44, 32, 64), (64, 32, 128), (84, 32, 64)]
     betas = (4e-6, -6e-6, 8e-6, -3e-6)
+    standard = loop_gains(128, 0.1, 0.9, 400)
+    loops = [standard, loop_gains(64, 0.1, 0.9, 400), standard, (1638, 10867, 400)]
+
+    # SK = S * (Kp + Ki) is 3 * 2^28 for user 1 and 4 * 2^28 + 1 for user 3. The
+    # lowest bit of SK then moves RATIO in every window with a negative angle.
+    scales = (None, 49152, None, 85865)
+
     plans = []
     for user, (amplitude, beta) in enumerate(zip((0.07, 0.06, 0.08, 0.05), betas)):
-        plan = UserPlan(amplitude, beta, pilots[user], loop_gains(128, 0.1, 0.9, 400),
-                        mu=model.ONE // 2)
-        set_carrier(plan, user)
+        plan = UserPlan(amplitude, beta, pilots[user], loops[user], mu=model.ONE // 2)
+        set_carrier(plan, user, scales[user])
         plans.append(plan)
     plans[3].phase = 0x40000000
     frames = 2
