@@ -128,6 +128,14 @@ low for 6 us, which leaves about 180 instants in each buffer, and then clears
 ``CONTROL.run``. Every buffer must drain to its last instant, so the first
 beat of each user after the next start must be the restart.
 
+The lowest bit of ``SK`` changes ``r_new`` only when ``theta * SK`` lies
+within ``|theta|`` of a multiple of 2^28, which almost never happens with
+arbitrary settings. In the workload case, user 1 therefore has ``SK = 3 *
+2^28`` (``SCALE`` 49152, ``Kp`` 1638, ``Ki`` 14746) and user 3 has ``SK = 4 *
+2^28 + 1`` (``SCALE`` 85865, ``Kp`` 1638, ``Ki`` 10867), both with windows of
+32 instants every 64. Every window with a negative angle then depends on that
+bit, and the error it leaves in ``mu`` reaches the beats of the user.
+
 The mutation check of the sign-off draws some mutants that change no output
 of the block, and no test can catch them. Four of those drawn on the current
 RTL are of this kind:
