@@ -1512,9 +1512,10 @@ local trees near the west end up to the latency of the east end, so the skew
 left is the mismatch between local trees.
 
 A macro's clock pin is at the top of its pin edge, about 40 um above the band.
-The macros' clock pins are hung on the register tree after it is built, each
-from the nearest branch through its pin channel, and the 10 to 20 ps of extra
-wire is part of the skew budget.
+The macros' clock pins are hung on the register tree after it is built. Each
+gets a clock buffer next to its pin, fed from the net that feeds the nearest
+leaf buffer of its own gated tree, so that the macro sits at the leaves' level
+and the 10 to 20 ps of extra wire is part of the skew budget.
 
 Lane clocks
 -----------

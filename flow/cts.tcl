@@ -1,5 +1,5 @@
 # Clock trees: lane capture flops on their pins' own clock, the trees, macro
-# clock pins hung on the register tree, then timing repair
+# clock pins hung on the register tree
 
 source flow/lib.tcl
 
@@ -133,11 +133,9 @@ estimate_parasitics -placement
 step repair_clock_nets {
   repair_clock_nets
 }
-step repair_timing {
-  estimate_parasitics -placement
-  repair_timing -setup -setup_margin 10 -max_passes 4
-  repair_timing -hold -hold_margin 15
-}
+# Timing repair is left out of this stage: on this netlist, with 3,800
+# failing endpoints and the core tree's skew, repair_timing made no step in
+# 25 minutes (runs/first_full_pass.rst)
 step detailed_placement {
   detailed_placement
   check_placement -verbose
@@ -148,11 +146,9 @@ save_stage 4_cts
 
 # Reports at both corners
 estimate_parasitics -placement
-report_clock_skew -corner slow > $reports/4_cts_skew.txt
-report_clock_skew -corner fast >> $reports/4_cts_skew.txt
+report_clock_skew -scenes slow > $reports/4_cts_skew.txt
+report_clock_skew -scenes fast >> $reports/4_cts_skew.txt
 report_clock_latency -include_internal_latency -scenes slow > $reports/4_cts_latency.txt
 report_checks -corner slow -path_delay max -group_path_count 5 -digits 1 > $reports/4_cts_setup.txt
 report_checks -corner fast -path_delay min -group_path_count 5 -digits 1 > $reports/4_cts_hold.txt
-report_worst_slack -max -corner slow > $reports/4_cts.txt
-report_worst_slack -min -corner fast >> $reports/4_cts.txt
-report_tns -corner slow >> $reports/4_cts.txt
+report_figures $reports/4_cts.txt

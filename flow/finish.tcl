@@ -15,7 +15,5 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-report_worst_slack -max -corner slow > $reports/6_final.txt
-report_worst_slack -min -corner fast >> $reports/6_final.txt
-report_tns -corner slow >> $reports/6_final.txt
+report_figures $reports/6_final.txt
 report_design_area >> $reports/6_final.txt

@@ -83,3 +83,33 @@ proc step {name body} {
   uplevel 1 $body
   puts [format "step %s: %.1f s" $name [expr {([clock milliseconds] - $start) / 1000.0}]]
 }
+
+# Worst and total setup slack at the slow corner and worst hold slack at the
+# fast corner, per clock, into a report file
+proc report_figures {file} {
+  set handle [open $file w]
+  foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+    set line [format "%-10s" $clock]
+    foreach {delay corner} {max slow min fast} {
+      set worst ""
+      set total 0.0
+      foreach path [find_timing_paths -path_group $clock -path_delay $delay -sort_by_slack -group_path_count 100000 -endpoint_path_count 1 -corner $corner] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+        if {$slack < 0} {
+          set total [expr {$total + $slack}]
+        }
+      }
+      set kind [expr {$delay eq "max" ? "setup" : "hold"}]
+      if {$worst eq ""} {
+        append line "  $kind: no path"
+      } else {
+        append line [format "  %s WNS %8.1f ps TNS %11.1f ps" $kind $worst $total]
+      }
+    }
+    puts $handle $line
+  }
+  close $handle
+}

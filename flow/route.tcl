@@ -1,4 +1,4 @@
-# Routing: global route with timing repair, antennas, fill, detailed route
+# Routing: global route with electrical repair, antennas, fill, detailed route
 
 source flow/lib.tcl
 
@@ -25,8 +25,6 @@ step global_route {
 step repair_after_global_route {
   estimate_parasitics -global_routing
   repair_design
-  repair_timing -setup -setup_margin 5 -max_passes 4
-  repair_timing -hold -hold_margin 10
   detailed_placement
   check_placement -verbose
   global_connect
@@ -49,9 +47,7 @@ save_stage 5_1_grt
 
 # Global route figures at the slow corner
 estimate_parasitics -global_routing
-report_worst_slack -max -corner slow > $reports/5_1_grt.txt
-report_worst_slack -min -corner fast >> $reports/5_1_grt.txt
-report_tns -corner slow >> $reports/5_1_grt.txt
+report_figures $reports/5_1_grt.txt
 
 step detailed_route {
   detailed_route -output_drc $reports/5_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \

@@ -74,12 +74,17 @@ set period [get_property [get_clocks core_clk] period]
 set pins [all_registers -clock core_clk -clock_pins]
 set latest 0.0
 set earliest 1e9
+set latest_flop 0.0
 foreach pin $pins {
   set late [clock_arrival $pin rise $period max]
   set early [clock_arrival $pin rise $period min]
   if {$late > $latest} {
     set latest $late
     set latest_pin [get_full_name $pin]
+  }
+  if {$late > $latest_flop && ![string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set latest_flop $late
+    set latest_flop_pin [get_full_name $pin]
   }
   if {$early < $earliest} {
     set earliest $early
@@ -89,6 +94,7 @@ foreach pin $pins {
 set skew [expr {$latest - $earliest}]
 line [format "core_clk: %d clock pins" [llength $pins]]
 line [format "  insertion %.1f ps at %s  %s" $latest $latest_pin [judge insertion $latest 350]]
+line [format "  latest register %.1f ps at %s" $latest_flop $latest_flop_pin]
 line [format "  earliest  %.1f ps at %s" $earliest $earliest_pin]
 line [format "  skew      %.1f ps  %s" $skew [judge skew $skew 80]]
 line ""
