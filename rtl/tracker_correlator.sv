@@ -77,31 +77,116 @@ module tracker_correlator (
     end
   end
 
+  // carry-save adder trees
+  function automatic int tree_rows(input int rows, input int level);
+    int count;
+
+    count = rows;
+    for (int l = 0; l < level; l++) begin
+      count = count - count / 3;
+    end
+    return count;
+  endfunction
+
+  function automatic int tree_levels(input int rows);
+    int count;
+    int level;
+
+    count = rows;
+    level = 0;
+    while (count > 2) begin
+      count = count - count / 3;
+      level++;
+    end
+    return level;
+  endfunction
+
   // multiplier operands, real pair then imaginary pair
-  logic signed [15:0] operand_a1;
-  logic signed [15:0] operand_b1;
-  logic signed [15:0] operand_a2;
-  logic signed [15:0] operand_b2;
-  logic signed [31:0] product1;
-  logic signed [31:0] product2;
+  // The pilot halves enter as radix-4 Booth digits. The imaginary part
+  // subtracts the second product, so its digits are negated in that cycle.
+  logic signed [15:0] operand [2];
+  logic [16:0]        operand_bits [2];
+  logic [7:0]         digit_negative [2];
+  logic [7:0]         digit_one [2];
+  logic [7:0]         digit_two [2];
+
+  assign operand_bits[0] = {in_valid ? pilot_now[15:0] : pilot[15:0], 1'b0};
+  assign operand_bits[1] = {in_valid ? pilot_now[31:16] : pilot[31:16], 1'b0};
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      operand_a1 <= in_i;
-      operand_b1 <= pilot_now[15:0];
-      operand_a2 <= in_q;
-      operand_b2 <= pilot_now[31:16];
-    end else begin
-      operand_a1 <= held_q;
-      operand_b1 <= pilot[15:0];
-      operand_a2 <= held_i;
-      operand_b2 <= pilot[31:16];
+    operand[0] <= in_valid ? in_i : held_q;
+    operand[1] <= in_valid ? in_q : held_i;
+    for (int m = 0; m < 2; m++) begin
+      for (int j = 0; j < 8; j++) begin
+        digit_negative[m][j] <= operand_bits[m][2*j+2] ^ ((m == 1) & !in_valid);
+        digit_one[m][j] <= operand_bits[m][2*j+1] ^ operand_bits[m][2*j];
+        digit_two[m][j] <= (operand_bits[m][2*j+2] & !operand_bits[m][2*j+1] & !operand_bits[m][2*j])
+                           | (!operand_bits[m][2*j+2] & operand_bits[m][2*j+1] & operand_bits[m][2*j]);
+      end
+    end
+  end
+
+  // both products and the rounding constant, reduced to a sum and a carry row
+  // A negated row is inverted, and its +1 sits in the free bits below the
+  // next row. The last digits share a row of their own.
+  localparam int PILOT_WIDTH = 42;
+  localparam int PILOT_ROWS = 18;
+  localparam int PILOT_LEVELS = tree_levels(PILOT_ROWS);
+
+  logic [PILOT_WIDTH-1:0] pilot_tree [PILOT_LEVELS+1][PILOT_ROWS] /* verilator split_var */;
+  logic [PILOT_WIDTH-1:0] product_sum;
+  logic [PILOT_WIDTH-1:0] product_carry;
+
+  for (genvar m = 0; m < 2; m++) begin : g_pilot_product
+    for (genvar j = 0; j < 8; j++) begin : g_digit
+      logic signed [17:0] picked;
+      logic signed [17:0] inverted;
+
+      assign picked = ({18{digit_one[m][j]}} & 18'(operand[m]))
+                    | ({18{digit_two[m][j]}} & (18'(operand[m]) <<< 1));
+      assign inverted = picked ^ {18{digit_negative[m][j]}};
+
+      if (j == 0) begin : g_first
+        assign pilot_tree[0][8*m+j] = PILOT_WIDTH'(inverted);
+      end else begin : g_next
+        assign pilot_tree[0][8*m+j] = (PILOT_WIDTH'(inverted) << (2*j))
+                                    | (PILOT_WIDTH'(digit_negative[m][j-1]) << (2*j - 2));
+      end
+    end
+  end
+
+  assign pilot_tree[0][16] = PILOT_WIDTH'({digit_negative[0][7] & digit_negative[1][7],
+                                           digit_negative[0][7] ^ digit_negative[1][7]}) << 14;
+  assign pilot_tree[0][17] = PILOT_WIDTH'(16384);
+
+  for (genvar l = 0; l < PILOT_LEVELS; l++) begin : g_pilot_level
+    localparam int COUNT = tree_rows(PILOT_ROWS, l);
+    localparam int GROUPS = COUNT / 3;
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_adder
+      logic [PILOT_WIDTH-1:0] a;
+      logic [PILOT_WIDTH-1:0] b;
+      logic [PILOT_WIDTH-1:0] c;
+
+      assign a = pilot_tree[l][3*g];
+      assign b = pilot_tree[l][3*g+1];
+      assign c = pilot_tree[l][3*g+2];
+      assign pilot_tree[l+1][2*g] = a ^ b ^ c;
+      assign pilot_tree[l+1][2*g+1] = ((a & b) | (a & c) | (b & c)) << 1;
+    end
+
+    for (genvar r = 3 * GROUPS; r < COUNT; r++) begin : g_pass
+      assign pilot_tree[l+1][r-GROUPS] = pilot_tree[l][r];
+    end
+
+    for (genvar r = COUNT - GROUPS; r < PILOT_ROWS; r++) begin : g_empty
+      assign pilot_tree[l+1][r] = '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    product1 <= operand_a1 * operand_b1;
-    product2 <= operand_a2 * operand_b2;
+    product_sum <= pilot_tree[PILOT_LEVELS][0];
+    product_carry <= pilot_tree[PILOT_LEVELS][1];
   end
 
   // accumulators, read one cycle ahead
@@ -124,45 +209,58 @@ module tracker_correlator (
     end
   end
 
-  // the rounding constant fills the low bits below the accumulator
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [41:0] total_re;
-  logic signed [40:0] total_im;
+  logic [PILOT_WIDTH-1:0] total;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [26:0] value;
+  logic signed [26:0]     accumulated;
+  logic signed [26:0]     value;
 
-  assign total_re = $signed({sum_re, 15'h4000}) + 42'(product1) + 42'(product2);
-  assign total_im = $signed({sum_im, 15'h4000}) + 41'(product1) - 41'(product2);
+  assign accumulated = stage_valid[2] ? sum_re : 27'(sum_im);
+  assign total = {accumulated, 15'd0} + product_sum + product_carry;
 
   always_ff @(posedge clk) begin
     if (stage_valid[2]) begin
-      accumulator_re[entry[2]] <= total_re[41:15];
-      value <= total_re[41:15];
+      accumulator_re[entry[2]] <= total[41:15];
+      value <= total[41:15];
     end else if (stage_valid[3]) begin
-      accumulator_im[entry[3]] <= total_im[40:15];
-      value <= 27'($signed(total_im[40:15]));
+      accumulator_im[entry[3]] <= total[40:15];
+      value <= 27'($signed(total[40:15]));
     end
   end
 
-  // previous C as operand halves, real first, then swapped for the imaginary part
-  logic signed [26:0] reference_re;
-  logic signed [25:0] reference_im;
-  logic signed [13:0] part [4];
+  // previous C as Booth digits, D_re's operand first, then swapped for the imaginary part
+  // C_re * -P_im is formed with the digits of P_im negated, and the swap
+  // negates them back.
+  logic signed [27:0] reference [2];
+  logic [28:0]        reference_bits [2];
+  logic [13:0]        part_negative [2];
+  logic [13:0]        part_one [2];
+  logic [13:0]        part_two [2];
 
-  assign reference_re = previous_re[entry[2]];
-  assign reference_im = previous_im[entry[2]];
+  assign reference[0] = 28'(previous_re[entry[2]]);
+  assign reference[1] = 28'(previous_im[entry[2]]);
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) reference_bits[m] = {reference[m], 1'b0};
+  end
 
   always_ff @(posedge clk) begin
     if (stage_last[2]) begin
-      part[0] <= 14'({1'b0, reference_re[12:0]});
-      part[1] <= reference_re[26:13];
-      part[2] <= 14'({1'b0, reference_im[12:0]});
-      part[3] <= 14'($signed(reference_im[25:13]));
+      for (int m = 0; m < 2; m++) begin
+        for (int j = 0; j < 14; j++) begin
+          part_negative[m][j] <= reference_bits[m][2*j+2] ^ (m == 1);
+          part_one[m][j] <= reference_bits[m][2*j+1] ^ reference_bits[m][2*j];
+          part_two[m][j] <= (reference_bits[m][2*j+2] & !reference_bits[m][2*j+1] & !reference_bits[m][2*j])
+                            | (!reference_bits[m][2*j+2] & reference_bits[m][2*j+1] & reference_bits[m][2*j]);
+        end
+      end
     end else if (stage_last[3]) begin
-      part[0] <= part[2];
-      part[1] <= part[3];
-      part[2] <= part[0];
-      part[3] <= part[1];
+      part_negative[0] <= ~part_negative[1];
+      part_one[0] <= part_one[1];
+      part_two[0] <= part_two[1];
+      part_negative[1] <= part_negative[0];
+      part_one[1] <= part_one[0];
+      part_two[1] <= part_two[0];
     end
   end
 
@@ -175,11 +273,64 @@ module tracker_correlator (
     end
   end
 
-  // differential products, split at bit 13 of the previous C
-  logic signed [40:0] differential [4];
+  // differential products in carry-save form, one tree for each part of D
+  localparam int PART_WIDTH = 55;
+  localparam int PART_ROWS = 15;
+  localparam int PART_LEVELS = tree_levels(PART_ROWS);
 
-  always_ff @(posedge clk) begin
-    for (int n = 0; n < 4; n++) differential[n] <= value * part[n];
+  logic [PART_WIDTH-1:0] differential_sum [2];
+  logic [PART_WIDTH-1:0] differential_carry [2];
+
+  for (genvar m = 0; m < 2; m++) begin : g_part_product
+    logic [PART_WIDTH-1:0] tree [PART_LEVELS+1][PART_ROWS] /* verilator split_var */;
+
+    for (genvar j = 0; j < 14; j++) begin : g_digit
+      logic signed [27:0] picked;
+      logic signed [27:0] inverted;
+
+      assign picked = ({28{part_one[m][j]}} & 28'(value))
+                    | ({28{part_two[m][j]}} & (28'(value) <<< 1));
+      assign inverted = picked ^ {28{part_negative[m][j]}};
+
+      if (j == 0) begin : g_first
+        assign tree[0][j] = PART_WIDTH'(inverted);
+      end else begin : g_next
+        assign tree[0][j] = (PART_WIDTH'(inverted) << (2*j))
+                          | (PART_WIDTH'(part_negative[m][j-1]) << (2*j - 2));
+      end
+    end
+
+    assign tree[0][14] = PART_WIDTH'(part_negative[m][13]) << 26;
+
+    for (genvar l = 0; l < PART_LEVELS; l++) begin : g_level
+      localparam int COUNT = tree_rows(PART_ROWS, l);
+      localparam int GROUPS = COUNT / 3;
+
+      for (genvar g = 0; g < GROUPS; g++) begin : g_adder
+        logic [PART_WIDTH-1:0] a;
+        logic [PART_WIDTH-1:0] b;
+        logic [PART_WIDTH-1:0] c;
+
+        assign a = tree[l][3*g];
+        assign b = tree[l][3*g+1];
+        assign c = tree[l][3*g+2];
+        assign tree[l+1][2*g] = a ^ b ^ c;
+        assign tree[l+1][2*g+1] = ((a & b) | (a & c) | (b & c)) << 1;
+      end
+
+      for (genvar r = 3 * GROUPS; r < COUNT; r++) begin : g_pass
+        assign tree[l+1][r-GROUPS] = tree[l][r];
+      end
+
+      for (genvar r = COUNT - GROUPS; r < PART_ROWS; r++) begin : g_empty
+        assign tree[l+1][r] = '0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      differential_sum[m] <= tree[PART_LEVELS][0];
+      differential_carry[m] <= tree[PART_LEVELS][1];
+    end
   end
 
   // D, and the magnitude for the normalization
@@ -189,23 +340,17 @@ module tracker_correlator (
   logic signed [54:0] next_im;
   logic signed [54:0] negative_re;
   logic signed [54:0] negative_im;
+  logic               restart;
 
-  assign base_re = (stage_antenna[4] == 2'd0) ? '0 : d_re;
-  assign base_im = (stage_antenna[4] == 2'd0) ? '0 : d_im;
-
-  always_comb begin
-    if (stage_last[4]) begin
-      next_re = base_re + 55'(differential[0]) + (55'(differential[1]) <<< 13);
-      next_im = base_im - 55'(differential[2]) - (55'(differential[3]) <<< 13);
-    end else begin
-      next_re = d_re + 55'(differential[0]) + (55'(differential[1]) <<< 13);
-      next_im = d_im + 55'(differential[2]) + (55'(differential[3]) <<< 13);
-    end
-  end
+  assign restart = stage_last[4] & (stage_antenna[4] == 2'd0);
+  assign base_re = restart ? '0 : d_re;
+  assign base_im = restart ? '0 : d_im;
+  assign next_re = base_re + differential_sum[0] + differential_carry[0];
+  assign next_im = base_im + differential_sum[1] + differential_carry[1];
 
   // the negations are separate adders so the magnitude needs no extra cycle
-  assign negative_re = ~d_re + ~55'(differential[0]) + ~(55'(differential[1]) <<< 13) + 55'sd3;
-  assign negative_im = ~d_im + ~55'(differential[2]) + ~(55'(differential[3]) <<< 13) + 55'sd3;
+  assign negative_re = ~d_re + ~differential_sum[0] + ~differential_carry[0] + 55'sd3;
+  assign negative_im = ~d_im + ~differential_sum[1] + ~differential_carry[1] + 55'sd3;
 
   always_ff @(posedge clk) begin
     if (stage_last[4] | stage_last[5]) begin

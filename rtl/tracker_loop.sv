@@ -78,65 +78,147 @@ module tracker_loop (
   assign integrator_low = user_integrator[32*user[0] +: 16];
   assign integrator_high = user_integrator[32*user[1]+16 +: 16];
 
-  // multiplier operands
+  // multiplier operands, the second operand as radix-4 Booth digits
+  typedef struct packed {
+    logic [8:0] negative;
+    logic [8:0] one;
+    logic [8:0] two;
+  } digits_t;
+
+  function automatic digits_t encode(input logic [17:0] multiplier);
+    logic [18:0] bits;
+    digits_t     digits;
+
+    bits = {multiplier, 1'b0};
+    for (int j = 0; j < 9; j++) begin
+      digits.negative[j] = bits[2*j+2];
+      digits.one[j] = bits[2*j+1] ^ bits[2*j];
+      digits.two[j] = (bits[2*j+2] & !bits[2*j+1] & !bits[2*j]) | (!bits[2*j+2] & bits[2*j+1] & bits[2*j]);
+    end
+    return digits;
+  endfunction
+
   logic signed [24:0] operand_a1;
-  logic signed [17:0] operand_b1;
   logic signed [24:0] operand_a2;
-  logic signed [17:0] operand_b2;
+  digits_t            operand_b1;
+  digits_t            operand_b2;
   logic        [40:0] sk;
 
   always_ff @(posedge clk) begin
     if (step[0]) begin
       operand_a1 <= 25'(scale);
-      operand_b1 <= 18'(window_ksum);
+      operand_b1 <= encode(18'(window_ksum));
       operand_a2 <= 25'(scale);
-      operand_b2 <= 18'(integrator_low);
+      operand_b2 <= encode(18'(integrator_low));
     end else if (step[1]) begin
-      operand_b1 <= 18'($signed(integrator_high));
+      operand_b1 <= encode(18'($signed(integrator_high)));
     end else if (angle_partial_valid) begin
       operand_a1 <= 25'(sk[23:0]);
-      operand_b1 <= 18'(angle_partial);
+      operand_b1 <= encode(18'(angle_partial));
       operand_a2 <= 25'(sk[40:24]);
-      operand_b2 <= 18'(angle_partial);
+      operand_b2 <= encode(18'(angle_partial));
     end else if (theta_valid) begin
       operand_a1 <= 25'(window_ki);
-      operand_b1 <= 18'(theta);
+      operand_b1 <= encode(18'(theta));
       operand_a2 <= 25'(window_ksum);
-      operand_b2 <= 18'(theta);
+      operand_b2 <= encode(18'(theta));
     end
   end
 
-  logic signed [42:0] product1;
-  logic signed [42:0] product2;
+  // Products leave the cycle as a sum and a carry row, and each user adds
+  // them in its own sum. The rows are exact modulo 2^60, which covers every
+  // bit the sums use.
+  typedef struct packed {
+    logic [59:0] carry;
+    logic [59:0] sum;
+  } partial_t;
+
+  function automatic partial_t compress(input logic [59:0] a, input logic [59:0] b, input logic [59:0] c);
+    partial_t reduced;
+
+    reduced.sum = a ^ b ^ c;
+    reduced.carry = {(a[58:0] & b[58:0]) | (a[58:0] & c[58:0]) | (b[58:0] & c[58:0]), 1'b0};
+    return reduced;
+  endfunction
+
+  function automatic partial_t multiply(input logic signed [24:0] multiplicand, input digits_t digits);
+    logic signed [25:0] picked;
+    logic [59:0]        row [10];
+    partial_t           level1 [3];
+    partial_t           level2 [2];
+    partial_t           level3;
+    partial_t           level4;
+
+    // a negated row is inverted, and its +1 rides in the free low bits of the next row
+    for (int j = 0; j < 9; j++) begin
+      picked = digits.one[j] ? 26'(multiplicand) : (digits.two[j] ? 26'(multiplicand) <<< 1 : 26'sd0);
+      picked = picked ^ {26{digits.negative[j]}};
+      row[j] = 60'(picked) << (2 * j);
+      if (j > 0) begin
+        row[j][2*j - 2] = digits.negative[j-1];
+      end
+    end
+    row[9] = 60'(digits.negative[8]) << 16;
+
+    level1[0] = compress(row[0], row[1], row[2]);
+    level1[1] = compress(row[3], row[4], row[5]);
+    level1[2] = compress(row[6], row[7], row[8]);
+    level2[0] = compress(level1[0].sum, level1[0].carry, level1[1].sum);
+    level2[1] = compress(level1[1].carry, level1[2].sum, level1[2].carry);
+    level3 = compress(level2[0].sum, level2[0].carry, level2[1].sum);
+    level4 = compress(level3.sum, level3.carry, level2[1].carry);
+    return compress(level4.sum, level4.carry, row[9]);
+  endfunction
+
+  partial_t product1;
+  partial_t product2;
 
   always_ff @(posedge clk) begin
-    product1 <= operand_a1 * operand_b1;
-    product2 <= operand_a2 * operand_b2;
+    product1 <= multiply(operand_a1, operand_b1);
+    product2 <= multiply(operand_a2, operand_b2);
   end
 
   // Rbase and the multiples of SK
+  // Rbase is 2^30 less S * I >>> 24, rounded down, which is the top of
+  // 2^54 + 2^24 - 1 - S * I. The four negated rows bring a +1 each.
+  localparam logic [59:0] RBASE_OFFSET = (60'd1 << 54) + (60'd1 << 24) + 60'd3;
+
   logic signed [32:0] rbase;
   logic        [43:0] sk3;
   logic        [43:0] sk5;
-  logic signed [56:0] scaled_integrator;
+  partial_t           rbase_level1;
+  partial_t           rbase_level2;
+  partial_t           rbase_level3;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        [59:0] rbase_total;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign scaled_integrator = (57'(product1) <<< 16) + 57'(product2);
+  assign rbase_level1 = compress(~(product1.sum << 16), ~(product1.carry << 16), ~product2.sum);
+  assign rbase_level2 = compress(rbase_level1.sum, rbase_level1.carry, ~product2.carry);
+  assign rbase_level3 = compress(rbase_level2.sum, rbase_level2.carry, RBASE_OFFSET);
+  assign rbase_total = rbase_level3.sum + rbase_level3.carry;
 
   always_ff @(posedge clk) begin
     if (step[2]) begin
-      sk <= product1[40:0];
+      sk <= 41'(product1.sum + product1.carry);
     end
     if (step[3]) begin
-      rbase <= 33'sd1073741824 - 33'(scaled_integrator >>> 24);
+      rbase <= rbase_total[56:24];
       sk3 <= 44'(sk) + 44'({sk, 1'b0});
       sk5 <= 44'(sk) + 44'({sk, 2'b0});
     end
   end
 
   // theta * SK from the partial angle, corrected by the last steps and the wrap
+  // The correction is summed in the cycle before the products arrive.
   logic        [43:0] delta_magnitude;
   logic               delta_negative;
-  logic        [56:0] wrap_term;
+  logic        [59:0] delta_term;
+  logic        [59:0] wrap_term;
+  logic        [59:0] correction;
+  partial_t           ratio_level1;
+  partial_t           ratio_level2;
+  partial_t           ratio_level3;
   logic signed [59:0] ratio_product;
 
   always_comb begin
@@ -147,15 +229,27 @@ module tracker_loop (
       4'sd5: delta_magnitude = sk5;
       default: delta_magnitude = '0;
     endcase
-    wrap_term = {sk, 16'd0};
+    delta_term = delta_negative ? ~60'(delta_magnitude) : 60'(delta_magnitude);
+    unique case (wrap)
+      2'sd1: wrap_term = ~60'({sk, 16'd0});
+      -2'sd1: wrap_term = 60'({sk, 16'd0});
+      default: wrap_term = '0;
+    endcase
   end
 
   always_ff @(posedge clk) begin
+    if (step[7]) begin
+      correction <= delta_term + wrap_term + 60'(delta_negative) + 60'(wrap == 2'sd1);
+    end
+  end
+
+  assign ratio_level1 = compress(product1.sum, product1.carry, product2.sum << 24);
+  assign ratio_level2 = compress(ratio_level1.sum, ratio_level1.carry, product2.carry << 24);
+  assign ratio_level3 = compress(ratio_level2.sum, ratio_level2.carry, correction);
+
+  always_ff @(posedge clk) begin
     if (step[8]) begin
-      ratio_product <= 60'(product1) + (60'(product2) <<< 24)
-                     + (delta_negative ? ~60'(delta_magnitude) : 60'(delta_magnitude)) + 60'(delta_negative)
-                     + (wrap == 2'sd1 ? ~60'(wrap_term) : (wrap == -2'sd1 ? 60'(wrap_term) : 60'd0))
-                     + 60'(wrap == 2'sd1);
+      ratio_product <= ratio_level3.sum + ratio_level3.carry;
     end
   end
 
@@ -163,11 +257,17 @@ module tracker_loop (
   logic signed [32:0] current;
   logic signed [32:0] freq_sum;
   logic signed [32:0] integrator_sum;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        [36:0] freq_total;
+  logic        [36:0] integrator_total;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic signed [34:0] ratio_sum;
 
   assign current = 33'($signed(user_integrator[32*user[9] +: 32]));
-  assign freq_sum = current + 33'(product2 >>> 4);
-  assign integrator_sum = current + 33'(product1 >>> 4);
+  assign freq_total = {current, 4'd0} + 37'(product2.sum) + 37'(product2.carry);
+  assign integrator_total = {current, 4'd0} + 37'(product1.sum) + 37'(product1.carry);
+  assign freq_sum = freq_total[36:4];
+  assign integrator_sum = integrator_total[36:4];
   assign ratio_sum = 35'(rbase) - 35'(ratio_product >>> 28);
 
   always_ff @(posedge clk) begin
