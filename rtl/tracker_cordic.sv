@@ -92,66 +92,130 @@ module tracker_cordic (
     for (int n = 1; n < 7; n++) zero[n] <= zero[n-1];
   end
 
+  // rows of 22 bits reduced by full adders; the free low bit of a carry row
+  // takes a unit of the constant
+  typedef struct packed {
+    logic [21:0] carry;
+    logic [21:0] sum;
+  } partial_t;
+
+  function automatic partial_t compress(input logic [21:0] a, input logic [21:0] b, input logic [21:0] c,
+                                        input logic low);
+    partial_t reduced;
+
+    reduced.sum = a ^ b ^ c;
+    reduced.carry = {(a[20:0] & b[20:0]) | (a[20:0] & c[20:0]) | (b[20:0] & c[20:0]), low};
+    return reduced;
+  endfunction
+
+  // four rows and a constant of 0 to 3
+  function automatic logic [21:0] total4(input logic [21:0] a, input logic [21:0] b, input logic [21:0] c,
+                                         input logic [21:0] d, input logic [1:0] lift);
+    partial_t first;
+    partial_t second;
+
+    first = compress(a, b, c, lift[1]);
+    second = compress(first.sum, first.carry, d, lift[1]);
+    return second.sum + second.carry + 22'(lift[0]);
+  endfunction
+
+  // four rows and a small constant row
+  function automatic logic [21:0] total5(input logic [21:0] a, input logic [21:0] b, input logic [21:0] c,
+                                         input logic [21:0] d, input logic [21:0] e);
+    partial_t first;
+    partial_t second;
+    partial_t third;
+
+    first = compress(a, b, c, 1'b0);
+    second = compress(first.sum, first.carry, d, 1'b0);
+    third = compress(second.sum, second.carry, e, 1'b0);
+    return third.sum + third.carry;
+  endfunction
+
+  function automatic logic [21:0] signed_row(input int sign, input logic [21:0] value);
+    return (sign > 0) ? value : ~value;
+  endfunction
+
+  // floor((s x0 + t y0) / 2) for signs s and t and bits x0 and y0
+  function automatic int half_low(input int s, input int t, input logic x0, input logic y0);
+    int pair;
+
+    pair = (s > 0 ? int'(x0) : -int'(x0)) + (t > 0 ? int'(y0) : -int'(y0));
+    return pair >>> 1;
+  endfunction
+
   // stage 1: quarter turn, iteration 0, iteration 1
-  logic               x_negative;
-  logic               y_negative;
-  logic               x1_flip_x;
-  logic               x1_flip_y;
-  logic               y1_flip_x;
-  logic               y1_flip_y;
-  logic signed [21:0] first_x1;
-  logic signed [21:0] first_y1;
-  logic signed [16:0] first_base;
-  logic               first_sign;
+  // The quarter turn and iteration 0 give x1 = a x + b y and y1 = c x + e y,
+  // with the signs set by the quadrant. For every quadrant both outcomes of
+  // iteration 1 are summed straight from x and y, with y1 >>> 1 written as
+  // c (x >>> 1) + e (y >>> 1) + floor((c x[0] + e y[0]) / 2), and likewise
+  // x1 >>> 1. A negated row is inverted and its +1 joins the constant row.
+  localparam int SIGN_A [4] = '{1, 1, -1, -1};
+  localparam int SIGN_B [4] = '{1, -1, 1, -1};
+  localparam int SIGN_C [4] = '{-1, 1, -1, 1};
+  localparam int SIGN_E [4] = '{1, 1, -1, -1};
+  localparam logic signed [16:0] QUADRANT_BASE [4] = '{17'sd8192, -17'sd8192, 17'sd24576, -17'sd24576};
 
-  assign x_negative = x[0][21];
-  assign y_negative = y[0][21];
+  logic [1:0]         quadrant;
+  logic [3:0]         first_sign;
+  logic signed [21:0] first_x [4][2];
+  logic signed [21:0] first_y [4][2];
+  logic signed [21:0] half_x;
+  logic signed [21:0] half_y;
 
-  // x1 and y1 are +-x +-y; the quarter turn only changes the signs
-  always_comb begin
-    if (!x_negative) begin
-      x1_flip_x = 1'b0;
-      x1_flip_y = y_negative;
-      y1_flip_x = !y_negative;
-      y1_flip_y = 1'b0;
-      first_base = y_negative ? -STEP[0] : STEP[0];
-    end else if (!y_negative) begin
-      x1_flip_x = 1'b1;
-      x1_flip_y = 1'b0;
-      y1_flip_x = 1'b1;
-      y1_flip_y = 1'b1;
-      first_base = 17'sd16384 + STEP[0];
-    end else begin
-      x1_flip_x = 1'b1;
-      x1_flip_y = 1'b1;
-      y1_flip_x = 1'b0;
-      y1_flip_y = 1'b1;
-      first_base = -17'sd16384 - STEP[0];
+  assign quadrant = {x[0][21], y[0][21]};
+  assign half_x = x[0] >>> 1;
+  assign half_y = y[0] >>> 1;
+
+  for (genvar q = 0; q < 4; q++) begin : g_quadrant
+    localparam int A = SIGN_A[q];
+    localparam int B = SIGN_B[q];
+    localparam int C = SIGN_C[q];
+    localparam int E = SIGN_E[q];
+
+    partial_t    y1_rows;
+    // only the sign of y1 is used
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [21:0] y1;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign y1_rows = compress(signed_row(C, x[0]), signed_row(E, y[0]), 22'(int'(C < 0) + int'(E < 0)), 1'b0);
+    assign y1 = y1_rows.sum + y1_rows.carry;
+    assign first_sign[q] = !y1[21];
+
+    // d = 0 for y1 >= 0
+    for (genvar d = 0; d < 2; d++) begin : g_direction
+      localparam int S = d ? -1 : 1;
+      localparam int X_NEGATIVES = int'(A < 0) + int'(B < 0) + int'(S * C < 0) + int'(S * E < 0);
+      localparam int Y_NEGATIVES = int'(C < 0) + int'(E < 0) + int'(S * A > 0) + int'(S * B > 0);
+
+      logic [21:0] x_lift;
+      logic [21:0] y_lift;
+
+      assign x_lift = 22'(X_NEGATIVES + (S > 0 ? half_low(C, E, x[0][0], y[0][0]) : -half_low(C, E, x[0][0], y[0][0])));
+      assign y_lift = 22'(Y_NEGATIVES - (S > 0 ? half_low(A, B, x[0][0], y[0][0]) : -half_low(A, B, x[0][0], y[0][0])));
+      assign first_x[q][d] = total5(signed_row(A, x[0]), signed_row(B, y[0]), signed_row(S * C, half_x),
+                                    signed_row(S * E, half_y), x_lift);
+      assign first_y[q][d] = total5(signed_row(C, x[0]), signed_row(E, y[0]), signed_row(-S * A, half_x),
+                                    signed_row(-S * B, half_y), y_lift);
     end
   end
 
-  // a negated operand is inverted here and its +1 goes in as a third term
-  assign first_x1 = (x[0] ^ {22{x1_flip_x}}) + (y[0] ^ {22{x1_flip_y}})
-                  + 22'({x1_flip_x & x1_flip_y, x1_flip_x ^ x1_flip_y});
-  assign first_y1 = (x[0] ^ {22{y1_flip_x}}) + (y[0] ^ {22{y1_flip_y}})
-                  + 22'({y1_flip_x & y1_flip_y, y1_flip_x ^ y1_flip_y});
-  assign first_sign = !first_y1[21];
-
   always_ff @(posedge clk) begin
-    x[1] <= first_sign ? first_x1 + (first_y1 >>> 1) : first_x1 - (first_y1 >>> 1);
-    y[1] <= first_sign ? first_y1 - (first_x1 >>> 1) : first_y1 + (first_x1 >>> 1);
+    x[1] <= first_x[quadrant][!first_sign[quadrant]];
+    y[1] <= first_y[quadrant][!first_sign[quadrant]];
     if (zero[0]) begin
       z[1] <= '0;
     end else begin
-      z[1] <= first_sign ? first_base + STEP[1] : first_base - STEP[1];
+      z[1] <= first_sign[quadrant] ? QUADRANT_BASE[quadrant] + STEP[1] : QUADRANT_BASE[quadrant] - STEP[1];
     end
   end
 
   // stages 2 to 7: iterations 2k and 2k+1 for k = 1 to 6
-  logic signed [16:0] next_z [1:6];
   logic               even_sign [1:6];
   logic               odd_sign [1:6];
   logic               last_sign [1:6];
+  logic signed [16:0] next_z [1:6];
 
   for (genvar k = 1; k < 7; k++) begin : g_stage
     localparam int FIRST = 2 * k;
@@ -169,23 +233,15 @@ module tracker_cordic (
     logic                x_down;
     logic                y_up;
     logic                y_down;
-    logic [21:0]         flip;
-    logic [1:0]          x_plus_carry;
-    logic [1:0]          x_minus_carry;
-    logic [1:0]          y_plus_carry;
-    logic [1:0]          y_minus_carry;
-    logic signed [21:0]  x_plus;
-    logic signed [21:0]  x_minus;
-    logic signed [21:0]  y_plus;
-    logic signed [21:0]  y_minus;
-    // only the sign of mid_y is used, and the last stage only needs the sign of y
+    logic [1:0]          odd;
+    logic signed [21:0]  x_choice [2];
+    logic signed [21:0]  y_choice [2];
+    // the last stage only needs the sign of y
     /* verilator lint_off UNUSEDSIGNAL */
-    logic signed [21:0]  mid_y;
     logic signed [21:0]  new_x;
     logic signed [21:0]  new_y;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic signed [16:0]  base;
-    logic signed [16:0]  candidate [4];
+    logic signed [16:0]  z_candidate [2][2][2];
 
     assign x_part = x[k] >>> FIRST;
     assign y_part = y[k] >>> FIRST;
@@ -202,37 +258,60 @@ module tracker_cordic (
     assign x_down = x[k][SECOND-1:0] >= y_part[SECOND-1:0];
     assign y_down = y[k][SECOND-1:0] >= x_part[SECOND-1:0];
 
-    // Both outcomes of the second iteration are summed straight from the
-    // stage inputs, with x1 >>> SECOND and y1 >>> SECOND split into the shifted
-    // terms and the carry of the dropped bits, so only the first iteration's
-    // sign of y waits for an adder. A subtracted term is inverted, and the
-    // ones it needs join the carry term. The sums equal the two-step result.
+    // Every outcome of the two iterations is summed straight from the stage
+    // inputs, with x1 >>> SECOND and y1 >>> SECOND split into the shifted
+    // terms and the carry of the dropped bits, so the signs of y and of the
+    // middle y only pick among finished sums. f = 1 is the case y < 0.
+    for (genvar f = 0; f < 2; f++) begin : g_flip
+      localparam logic [21:0] FLIP = {22{f == 1}};
+
+      // only the sign of mid_y is used
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic signed [21:0] mid_y;
+      /* verilator lint_on UNUSEDSIGNAL */
+      logic [1:0]         x_plus_lift;
+      logic [1:0]         x_minus_lift;
+      logic [1:0]         y_plus_lift;
+      logic [1:0]         y_minus_lift;
+      logic signed [21:0] x_plus;
+      logic signed [21:0] x_minus;
+      logic signed [21:0] y_plus;
+      logic signed [21:0] y_minus;
+
+      assign mid_y = y[k] + (x_part ^ ~FLIP) + 22'(f == 0);
+      assign odd[f] = !mid_y[21];
+
+      assign x_plus_lift = (f == 0) ? 2'(y_down) : 2'd1 + 2'(y_up);
+      assign x_minus_lift = (f == 0) ? 2'd1 + 2'(!y_down) : 2'd3 - 2'(y_up);
+      assign y_plus_lift = (f == 0) ? 2'd3 - 2'(x_up) : 2'd1 + 2'(!x_down);
+      assign y_minus_lift = (f == 0) ? 2'd1 + 2'(x_up) : 2'(x_down);
+
+      assign x_plus = total4(x[k], y_part ^ FLIP, y_far, x_part_far ^ ~FLIP, x_plus_lift);
+      assign x_minus = total4(x[k], y_part ^ FLIP, ~y_far, x_part_far ^ FLIP, x_minus_lift);
+      assign y_plus = total4(y[k], x_part ^ ~FLIP, ~x_far, y_part_far ^ ~FLIP, y_plus_lift);
+      assign y_minus = total4(y[k], x_part ^ ~FLIP, x_far, y_part_far ^ FLIP, y_minus_lift);
+
+      assign x_choice[f] = odd[f] ? x_plus : x_minus;
+      assign y_choice[f] = odd[f] ? y_plus : y_minus;
+
+      // angles for every sign outcome; the last stage adds iteration 14
+      for (genvar o = 0; o < 2; o++) begin : g_odd
+        for (genvar l = 0; l < 2; l++) begin : g_last
+          localparam logic signed [16:0] OFFSET = ((f == 0) ? STEP[FIRST] : -STEP[FIRST])
+                                                + ((o == 1) ? STEP[SECOND] : -STEP[SECOND])
+                                                + ((k < 6) ? 17'sd0 : ((l == 1) ? STEP[14] : -STEP[14]));
+
+          assign z_candidate[f][o][l] = z[k] + OFFSET;
+        end
+      end
+    end
+
     assign even_sign[k] = !y[k][21];
-    assign flip = {22{y[k][21]}};
-    assign mid_y = y[k] + (x_part ^ ~flip) + 22'(even_sign[k]);
-    assign odd_sign[k] = !mid_y[21];
-
-    assign x_plus_carry = even_sign[k] ? 2'(y_down) : 2'd1 + 2'(y_up);
-    assign x_minus_carry = even_sign[k] ? 2'd1 + 2'(!y_down) : 2'd3 - 2'(y_up);
-    assign y_plus_carry = even_sign[k] ? 2'd3 - 2'(x_up) : 2'd1 + 2'(!x_down);
-    assign y_minus_carry = even_sign[k] ? 2'd1 + 2'(x_up) : 2'(x_down);
-
-    assign x_plus = x[k] + (y_part ^ flip) + y_far + (x_part_far ^ ~flip) + 22'(x_plus_carry);
-    assign x_minus = x[k] + (y_part ^ flip) + ~y_far + (x_part_far ^ flip) + 22'(x_minus_carry);
-    assign y_plus = y[k] + (x_part ^ ~flip) + ~x_far + (y_part_far ^ ~flip) + 22'(y_plus_carry);
-    assign y_minus = y[k] + (x_part ^ ~flip) + x_far + (y_part_far ^ flip) + 22'(y_minus_carry);
-
-    assign new_x = odd_sign[k] ? x_plus : x_minus;
-    assign new_y = odd_sign[k] ? y_plus : y_minus;
+    assign odd_sign[k] = odd[y[k][21]];
+    assign new_x = x_choice[y[k][21]];
+    assign new_y = y_choice[y[k][21]];
     assign last_sign[k] = !new_y[21];
-
-    // the late signs only pick among precomputed sums; the last stage adds iteration 14
-    assign base = even_sign[k] ? z[k] + STEP[2 * k] : z[k] - STEP[2 * k];
-    assign candidate[0] = base - STEP[2 * k + 1] - ((k == 6) ? STEP[14] : 17'sd0);
-    assign candidate[1] = base - STEP[2 * k + 1] + ((k == 6) ? STEP[14] : 17'sd0);
-    assign candidate[2] = base + STEP[2 * k + 1] - ((k == 6) ? STEP[14] : 17'sd0);
-    assign candidate[3] = base + STEP[2 * k + 1] + ((k == 6) ? STEP[14] : 17'sd0);
-    assign next_z[k] = zero[k] ? 17'sd0 : candidate[{odd_sign[k], last_sign[k]}];
+    assign next_z[k] = zero[k] ? 17'sd0 : z_candidate[y[k][21]][odd_sign[k]][last_sign[k]];
 
     if (k < 6) begin : g_register
       always_ff @(posedge clk) begin

@@ -101,6 +101,21 @@ module tracker_correlator (
     return level;
   endfunction
 
+  // one row of full adders; the carry row's free low bit takes a +1
+  typedef struct packed {
+    logic [54:0] carry;
+    logic [54:0] sum;
+  } partial_t;
+
+  function automatic partial_t compress(input logic [54:0] a, input logic [54:0] b, input logic [54:0] c,
+                                        input logic low);
+    partial_t reduced;
+
+    reduced.sum = a ^ b ^ c;
+    reduced.carry = {(a[53:0] & b[53:0]) | (a[53:0] & c[53:0]) | (b[53:0] & c[53:0]), low};
+    return reduced;
+  endfunction
+
   // multiplier operands, real pair then imaginary pair
   // The pilot halves enter as radix-4 Booth digits. The imaginary part
   // subtracts the second product, so its digits are negated in that cycle.
@@ -214,9 +229,11 @@ module tracker_correlator (
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [26:0]     accumulated;
   logic signed [26:0]     value;
+  partial_t               total_rows;
 
   assign accumulated = stage_valid[2] ? sum_re : 27'(sum_im);
-  assign total = {accumulated, 15'd0} + product_sum + product_carry;
+  assign total_rows = compress(55'({accumulated, 15'd0}), 55'(product_sum), 55'(product_carry), 1'b0);
+  assign total = PILOT_WIDTH'(total_rows.sum + total_rows.carry);
 
   always_ff @(posedge clk) begin
     if (stage_valid[2]) begin
@@ -334,31 +351,39 @@ module tracker_correlator (
   end
 
   // D, and the magnitude for the normalization
-  logic signed [54:0] base_re;
-  logic signed [54:0] base_im;
-  logic signed [54:0] next_re;
-  logic signed [54:0] next_im;
+  // -D is kept next to D, so that either is one row of full adders and one
+  // carry chain away and the magnitude needs no extra cycle.
   logic signed [54:0] negative_re;
   logic signed [54:0] negative_im;
   logic               restart;
+  partial_t           next_re_rows;
+  partial_t           next_im_rows;
+  partial_t           negative_re_rows;
+  partial_t           negative_im_rows;
+  logic signed [54:0] next_re;
+  logic signed [54:0] next_im;
+  logic signed [54:0] next_negative_re;
+  logic signed [54:0] next_negative_im;
 
   assign restart = stage_last[4] & (stage_antenna[4] == 2'd0);
-  assign base_re = restart ? '0 : d_re;
-  assign base_im = restart ? '0 : d_im;
-  assign next_re = base_re + differential_sum[0] + differential_carry[0];
-  assign next_im = base_im + differential_sum[1] + differential_carry[1];
-
-  // the negations are separate adders so the magnitude needs no extra cycle
-  assign negative_re = ~d_re + ~differential_sum[0] + ~differential_carry[0] + 55'sd3;
-  assign negative_im = ~d_im + ~differential_sum[1] + ~differential_carry[1] + 55'sd3;
+  assign next_re_rows = compress(restart ? '0 : d_re, differential_sum[0], differential_carry[0], 1'b0);
+  assign next_im_rows = compress(restart ? '0 : d_im, differential_sum[1], differential_carry[1], 1'b0);
+  assign negative_re_rows = compress(restart ? '0 : negative_re, ~differential_sum[0], ~differential_carry[0], 1'b1);
+  assign negative_im_rows = compress(restart ? '0 : negative_im, ~differential_sum[1], ~differential_carry[1], 1'b1);
+  assign next_re = next_re_rows.sum + next_re_rows.carry;
+  assign next_im = next_im_rows.sum + next_im_rows.carry;
+  assign next_negative_re = negative_re_rows.sum + negative_re_rows.carry + 55'(1'b1);
+  assign next_negative_im = negative_im_rows.sum + negative_im_rows.carry + 55'(1'b1);
 
   always_ff @(posedge clk) begin
     if (stage_last[4] | stage_last[5]) begin
       d_re <= next_re;
       d_im <= next_im;
+      negative_re <= next_negative_re;
+      negative_im <= next_negative_im;
     end
     if (stage_last[5]) begin
-      magnitude <= (next_re[54] ? negative_re : next_re) | (next_im[54] ? negative_im : next_im);
+      magnitude <= (next_re[54] ? next_negative_re : next_re) | (next_im[54] ? next_negative_im : next_im);
     end
   end
 

@@ -133,11 +133,12 @@ module tracker_loop (
     logic [59:0] sum;
   } partial_t;
 
-  function automatic partial_t compress(input logic [59:0] a, input logic [59:0] b, input logic [59:0] c);
+  function automatic partial_t compress(input logic [59:0] a, input logic [59:0] b, input logic [59:0] c,
+                                        input logic low);
     partial_t reduced;
 
     reduced.sum = a ^ b ^ c;
-    reduced.carry = {(a[58:0] & b[58:0]) | (a[58:0] & c[58:0]) | (b[58:0] & c[58:0]), 1'b0};
+    reduced.carry = {(a[58:0] & b[58:0]) | (a[58:0] & c[58:0]) | (b[58:0] & c[58:0]), low};
     return reduced;
   endfunction
 
@@ -160,14 +161,14 @@ module tracker_loop (
     end
     row[9] = 60'(digits.negative[8]) << 16;
 
-    level1[0] = compress(row[0], row[1], row[2]);
-    level1[1] = compress(row[3], row[4], row[5]);
-    level1[2] = compress(row[6], row[7], row[8]);
-    level2[0] = compress(level1[0].sum, level1[0].carry, level1[1].sum);
-    level2[1] = compress(level1[1].carry, level1[2].sum, level1[2].carry);
-    level3 = compress(level2[0].sum, level2[0].carry, level2[1].sum);
-    level4 = compress(level3.sum, level3.carry, level2[1].carry);
-    return compress(level4.sum, level4.carry, row[9]);
+    level1[0] = compress(row[0], row[1], row[2], 1'b0);
+    level1[1] = compress(row[3], row[4], row[5], 1'b0);
+    level1[2] = compress(row[6], row[7], row[8], 1'b0);
+    level2[0] = compress(level1[0].sum, level1[0].carry, level1[1].sum, 1'b0);
+    level2[1] = compress(level1[1].carry, level1[2].sum, level1[2].carry, 1'b0);
+    level3 = compress(level2[0].sum, level2[0].carry, level2[1].sum, 1'b0);
+    level4 = compress(level3.sum, level3.carry, level2[1].carry, 1'b0);
+    return compress(level4.sum, level4.carry, row[9], 1'b0);
   endfunction
 
   partial_t product1;
@@ -193,9 +194,9 @@ module tracker_loop (
   logic        [59:0] rbase_total;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign rbase_level1 = compress(~(product1.sum << 16), ~(product1.carry << 16), ~product2.sum);
-  assign rbase_level2 = compress(rbase_level1.sum, rbase_level1.carry, ~product2.carry);
-  assign rbase_level3 = compress(rbase_level2.sum, rbase_level2.carry, RBASE_OFFSET);
+  assign rbase_level1 = compress(~(product1.sum << 16), ~(product1.carry << 16), ~product2.sum, 1'b0);
+  assign rbase_level2 = compress(rbase_level1.sum, rbase_level1.carry, ~product2.carry, 1'b0);
+  assign rbase_level3 = compress(rbase_level2.sum, rbase_level2.carry, RBASE_OFFSET, 1'b0);
   assign rbase_total = rbase_level3.sum + rbase_level3.carry;
 
   always_ff @(posedge clk) begin
@@ -215,6 +216,7 @@ module tracker_loop (
   logic               delta_negative;
   logic        [59:0] delta_term;
   logic        [59:0] wrap_term;
+  partial_t           correction_rows;
   logic        [59:0] correction;
   partial_t           ratio_level1;
   partial_t           ratio_level2;
@@ -237,15 +239,17 @@ module tracker_loop (
     endcase
   end
 
+  assign correction_rows = compress(delta_term, wrap_term, '0, delta_negative);
+
   always_ff @(posedge clk) begin
     if (step[7]) begin
-      correction <= delta_term + wrap_term + 60'(delta_negative) + 60'(wrap == 2'sd1);
+      correction <= correction_rows.sum + correction_rows.carry + 60'(wrap == 2'sd1);
     end
   end
 
-  assign ratio_level1 = compress(product1.sum, product1.carry, product2.sum << 24);
-  assign ratio_level2 = compress(ratio_level1.sum, ratio_level1.carry, product2.carry << 24);
-  assign ratio_level3 = compress(ratio_level2.sum, ratio_level2.carry, correction);
+  assign ratio_level1 = compress(product1.sum, product1.carry, product2.sum << 24, 1'b0);
+  assign ratio_level2 = compress(ratio_level1.sum, ratio_level1.carry, product2.carry << 24, 1'b0);
+  assign ratio_level3 = compress(ratio_level2.sum, ratio_level2.carry, correction, 1'b0);
 
   always_ff @(posedge clk) begin
     if (step[8]) begin
@@ -257,6 +261,8 @@ module tracker_loop (
   logic signed [32:0] current;
   logic signed [32:0] freq_sum;
   logic signed [32:0] integrator_sum;
+  partial_t           freq_rows;
+  partial_t           integrator_rows;
   /* verilator lint_off UNUSEDSIGNAL */
   logic        [36:0] freq_total;
   logic        [36:0] integrator_total;
@@ -264,26 +270,25 @@ module tracker_loop (
   logic signed [34:0] ratio_sum;
 
   assign current = 33'($signed(user_integrator[32*user[9] +: 32]));
-  assign freq_total = {current, 4'd0} + 37'(product2.sum) + 37'(product2.carry);
-  assign integrator_total = {current, 4'd0} + 37'(product1.sum) + 37'(product1.carry);
+  assign freq_rows = compress(60'({current, 4'd0}), product2.sum, product2.carry, 1'b0);
+  assign integrator_rows = compress(60'({current, 4'd0}), product1.sum, product1.carry, 1'b0);
+  assign freq_total = 37'(freq_rows.sum + freq_rows.carry);
+  assign integrator_total = 37'(integrator_rows.sum + integrator_rows.carry);
   assign freq_sum = freq_total[36:4];
   assign integrator_sum = integrator_total[36:4];
   assign ratio_sum = 35'(rbase) - 35'(ratio_product >>> 28);
 
   always_ff @(posedge clk) begin
     if (step[9]) begin
-      if (freq_sum > 33'sd2147483647) begin
-        freq_new <= 32'sh7FFFFFFF;
-      end else if (freq_sum < -33'sd2147483648) begin
-        freq_new <= 32'sh80000000;
+      // a sum outside 32 bits differs in its top two bits
+      if (freq_sum[32] != freq_sum[31]) begin
+        freq_new <= freq_sum[32] ? 32'sh80000000 : 32'sh7FFFFFFF;
       end else begin
         freq_new <= freq_sum[31:0];
       end
 
-      if (integrator_sum > 33'sd2147483647) begin
-        integrator_new <= 32'sh7FFFFFFF;
-      end else if (integrator_sum < -33'sd2147483648) begin
-        integrator_new <= 32'sh80000000;
+      if (integrator_sum[32] != integrator_sum[31]) begin
+        integrator_new <= integrator_sum[32] ? 32'sh80000000 : 32'sh7FFFFFFF;
       end else begin
         integrator_new <= integrator_sum[31:0];
       end
