@@ -111,7 +111,8 @@ module tracker (
   logic [1:0]         d_user;
   logic signed [54:0] d_re;
   logic signed [54:0] d_im;
-  logic [54:0]        magnitude;
+  logic signed [54:0] negated_re;
+  logic signed [54:0] negated_im;
 
   tracker_correlator u_correlator (
     .clk          (gated_clk),
@@ -130,7 +131,8 @@ module tracker (
     .d_user       (d_user),
     .d_re         (d_re),
     .d_im         (d_im),
-    .magnitude    (magnitude),
+    .negated_re   (negated_re),
+    .negated_im   (negated_im),
     .busy         (correlator_busy)
   );
 
@@ -148,7 +150,8 @@ module tracker (
     .start               (d_valid),
     .d_re                (d_re),
     .d_im                (d_im),
-    .magnitude           (magnitude),
+    .negated_re          (negated_re),
+    .negated_im          (negated_im),
     .angle_partial       (angle_partial),
     .angle_partial_valid (angle_partial_valid),
     .theta               (theta),

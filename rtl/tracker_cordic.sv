@@ -1,11 +1,12 @@
 // Angle of the differential product
 //
-// The product D is scaled by its leading one into 22-bit x and y, then a
-// vectoring CORDIC runs two iterations in each of seven pipeline stages, so
-// every shift is fixed wiring. Iterations 14 and 15 only move the angle (their
-// steps are 1 and 0), so we stop x and y after iteration 13 and fold the sign
-// of the last y into the final angle. The angle is ready seven cycles after
-// the normalization, and a new window can enter every cycle.
+// The leading one of |D_re| | |D_im| is found in the start cycle and D is
+// scaled by it into 22-bit x and y in the next. A vectoring CORDIC then runs
+// two iterations in each of seven pipeline stages, so every shift is fixed
+// wiring. Iterations 14 and 15 only move the angle (their steps are 1 and 0),
+// so we stop x and y after iteration 13 and fold the sign of the last y into
+// the final angle. The angle is ready seven cycles after the normalization,
+// and a new window can enter every cycle.
 module tracker_cordic (
   input  logic               clk,
   input  logic               rst,
@@ -13,7 +14,8 @@ module tracker_cordic (
   input  logic               start,
   input  logic signed [54:0] d_re,
   input  logic signed [54:0] d_im,
-  input  logic        [54:0] magnitude,
+  input  logic signed [54:0] negated_re,
+  input  logic signed [54:0] negated_im,
 
   output logic signed [16:0] angle_partial,
   output logic               angle_partial_valid,
@@ -29,7 +31,8 @@ module tracker_cordic (
     17'sd41, 17'sd20, 17'sd10, 17'sd5, 17'sd3, 17'sd1, 17'sd1, 17'sd0
   };
 
-  // leading one of the magnitude
+  // magnitude and its leading one, in the cycle of the start
+  logic [54:0] magnitude;
   logic [63:0] padded;
   logic [1:0]  upper16;
   logic [3:0]  upper8;
@@ -37,6 +40,7 @@ module tracker_cordic (
   logic [15:0] upper2;
   logic [5:0]  lead;
 
+  assign magnitude = (d_re[54] ? negated_re : d_re) | (d_im[54] ? negated_im : d_im);
   assign padded = {9'd0, magnitude};
 
   // each level looks at the upper half of the block the levels above chose
@@ -53,7 +57,16 @@ module tracker_cordic (
     lead[0] = padded[{lead[5:1], 1'b1}];
   end
 
-  // scale so the leading one lands on bit 17
+  // scale so the leading one lands on bit 17, from the registered shift in the next cycle
+  logic       scaling;
+  logic [5:0] shift;
+  logic       empty;
+
+  always_ff @(posedge clk) begin
+    shift <= lead;
+    empty <= magnitude == '0;
+  end
+
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [71:0] wide_re;
   logic signed [71:0] wide_im;
@@ -61,8 +74,8 @@ module tracker_cordic (
   logic signed [21:0] norm_x;
   logic signed [21:0] norm_y;
 
-  assign wide_re = $signed({d_re, 17'd0}) >>> lead;
-  assign wide_im = $signed({d_im, 17'd0}) >>> lead;
+  assign wide_re = $signed({d_re, 17'd0}) >>> shift;
+  assign wide_im = $signed({d_im, 17'd0}) >>> shift;
   assign norm_x = wide_re[21:0];
   assign norm_y = wide_im[21:0];
 
@@ -75,20 +88,22 @@ module tracker_cordic (
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      scaling <= 1'b0;
       valid <= '0;
       done <= 1'b0;
     end else begin
-      valid <= {valid[5:0], start};
+      scaling <= start;
+      valid <= {valid[5:0], scaling};
       done <= valid[6];
     end
   end
 
-  assign busy = |valid | done;
+  assign busy = scaling | (|valid) | done;
 
   always_ff @(posedge clk) begin
     x[0] <= norm_x;
     y[0] <= norm_y;
-    zero[0] <= magnitude == '0;
+    zero[0] <= empty;
     for (int n = 1; n < 7; n++) zero[n] <= zero[n-1];
   end
 

@@ -25,7 +25,8 @@ module tracker_correlator (
   output logic [1:0]         d_user,
   output logic signed [54:0] d_re,
   output logic signed [54:0] d_im,
-  output logic        [54:0] magnitude,
+  output logic signed [54:0] negated_re,
+  output logic signed [54:0] negated_im,
   output logic               busy
 );
 
@@ -35,6 +36,7 @@ module tracker_correlator (
   logic [1:0] stage_antenna [1:5];
   logic       stage_first;
   logic [5:1] stage_last;
+  logic       window_end;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -44,7 +46,7 @@ module tracker_correlator (
     end else begin
       stage_valid <= {stage_valid[4:1], in_valid & in_pilot};
       stage_last <= {stage_last[4:1], in_valid & in_pilot & in_last};
-      d_valid <= stage_last[5] & (stage_antenna[5] == 2'd3);
+      d_valid <= window_end;
     end
   end
 
@@ -58,6 +60,7 @@ module tracker_correlator (
     end
   end
 
+  assign window_end = stage_last[5] & (stage_antenna[5] == 2'd3);
   assign d_user = stage_user[5];
   assign busy = |stage_valid | d_valid;
 
@@ -350,12 +353,15 @@ module tracker_correlator (
     end
   end
 
-  // D, and the magnitude for the normalization
-  // -D is kept next to D, so that either is one row of full adders and one
-  // carry chain away and the magnitude needs no extra cycle.
-  logic signed [54:0] negative_re;
-  logic signed [54:0] negative_im;
-  logic               restart;
+  // D, and -D for the magnitude
+  // D and -D build up in running sums over the antennas of the last instant,
+  // so that either is one row of full adders and one carry chain away. The
+  // sums clear after antenna 3, which keeps a select off the front of the
+  // adders, and D and -D are held for the CORDIC.
+  logic signed [54:0] running_re;
+  logic signed [54:0] running_im;
+  logic signed [54:0] running_negative_re;
+  logic signed [54:0] running_negative_im;
   partial_t           next_re_rows;
   partial_t           next_im_rows;
   partial_t           negative_re_rows;
@@ -365,25 +371,35 @@ module tracker_correlator (
   logic signed [54:0] next_negative_re;
   logic signed [54:0] next_negative_im;
 
-  assign restart = stage_last[4] & (stage_antenna[4] == 2'd0);
-  assign next_re_rows = compress(restart ? '0 : d_re, differential_sum[0], differential_carry[0], 1'b0);
-  assign next_im_rows = compress(restart ? '0 : d_im, differential_sum[1], differential_carry[1], 1'b0);
-  assign negative_re_rows = compress(restart ? '0 : negative_re, ~differential_sum[0], ~differential_carry[0], 1'b1);
-  assign negative_im_rows = compress(restart ? '0 : negative_im, ~differential_sum[1], ~differential_carry[1], 1'b1);
+  assign next_re_rows = compress(running_re, differential_sum[0], differential_carry[0], 1'b0);
+  assign next_im_rows = compress(running_im, differential_sum[1], differential_carry[1], 1'b0);
+  assign negative_re_rows = compress(running_negative_re, ~differential_sum[0], ~differential_carry[0], 1'b1);
+  assign negative_im_rows = compress(running_negative_im, ~differential_sum[1], ~differential_carry[1], 1'b1);
   assign next_re = next_re_rows.sum + next_re_rows.carry;
   assign next_im = next_im_rows.sum + next_im_rows.carry;
   assign next_negative_re = negative_re_rows.sum + negative_re_rows.carry + 55'(1'b1);
   assign next_negative_im = negative_im_rows.sum + negative_im_rows.carry + 55'(1'b1);
 
   always_ff @(posedge clk) begin
-    if (stage_last[4] | stage_last[5]) begin
+    if (rst | window_end) begin
+      running_re <= '0;
+      running_im <= '0;
+      running_negative_re <= '0;
+      running_negative_im <= '0;
+    end else if (stage_last[4] | stage_last[5]) begin
+      running_re <= next_re;
+      running_im <= next_im;
+      running_negative_re <= next_negative_re;
+      running_negative_im <= next_negative_im;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (window_end) begin
       d_re <= next_re;
       d_im <= next_im;
-      negative_re <= next_negative_re;
-      negative_im <= next_negative_im;
-    end
-    if (stage_last[5]) begin
-      magnitude <= (next_re[54] ? next_negative_re : next_re) | (next_im[54] ? next_negative_im : next_im);
+      negated_re <= next_negative_re;
+      negated_im <= next_negative_im;
     end
   end
 

@@ -4,8 +4,8 @@
 // form SK = S * Ksum and S * I for Rbase. They then multiply SK by the angle
 // before the CORDIC's last three steps (its partial angle), and a cycle later
 // theta by Ki and Ksum. The missing steps and the wrap at +-pi are added to
-// theta * SK as exact correction terms. New I, f and r are registered here, so
-// the register update in the tracker is a plain load.
+// theta * SK as exact correction terms. The sums for the new I, f and r are
+// registered here and saturated on their way into the user's registers.
 module tracker_loop (
   input  logic               clk,
   input  logic               rst,
@@ -33,38 +33,38 @@ module tracker_loop (
 );
 
   // schedule, step[n] is n + 1 cycles after start
-  logic [10:0] step;
-  logic [1:0]  user [11];
+  logic [11:0] step;
+  logic [1:0]  user [12];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       step <= '0;
     end else begin
-      step <= {step[9:0], start};
+      step <= {step[10:0], start};
     end
   end
 
   always_ff @(posedge clk) begin
     user[0] <= start_user;
-    for (int n = 1; n < 11; n++) user[n] <= user[n-1];
+    for (int n = 1; n < 12; n++) user[n] <= user[n-1];
   end
 
   assign busy = |step;
-  assign result = step[10];
-  assign result_user = user[10];
+  assign result = step[11];
+  assign result_user = user[11];
 
-  // window operands; the multipliers start a cycle after the window so their
-  // last use, theta * Ksum, still ends before the next window's first
+  // window operands; the multipliers start two cycles after the window so
+  // their last use, theta * Ksum, still ends before the next window's first
   logic        [15:0] kp;
   logic        [15:0] ki;
   logic        [16:0] window_ksum;
   logic        [15:0] window_ki;
 
-  assign kp = user_kp[16*start_user +: 16];
-  assign ki = user_ki[16*start_user +: 16];
+  assign kp = user_kp[16*user[0] +: 16];
+  assign ki = user_ki[16*user[0] +: 16];
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (step[0]) begin
       window_ksum <= kp + ki;
       window_ki <= ki;
     end
@@ -74,9 +74,9 @@ module tracker_loop (
   logic        [15:0] integrator_low;
   logic        [15:0] integrator_high;
 
-  assign scale = user_scale[24*user[0] +: 24];
-  assign integrator_low = user_integrator[32*user[0] +: 16];
-  assign integrator_high = user_integrator[32*user[1]+16 +: 16];
+  assign scale = user_scale[24*user[1] +: 24];
+  assign integrator_low = user_integrator[32*user[1] +: 16];
+  assign integrator_high = user_integrator[32*user[2]+16 +: 16];
 
   // multiplier operands, the second operand as radix-4 Booth digits
   typedef struct packed {
@@ -105,12 +105,12 @@ module tracker_loop (
   logic        [40:0] sk;
 
   always_ff @(posedge clk) begin
-    if (step[0]) begin
+    if (step[1]) begin
       operand_a1 <= 25'(scale);
       operand_b1 <= encode(18'(window_ksum));
       operand_a2 <= 25'(scale);
       operand_b2 <= encode(18'(integrator_low));
-    end else if (step[1]) begin
+    end else if (step[2]) begin
       operand_b1 <= encode(18'($signed(integrator_high)));
     end else if (angle_partial_valid) begin
       operand_a1 <= 25'(sk[23:0]);
@@ -200,10 +200,10 @@ module tracker_loop (
   assign rbase_total = rbase_level3.sum + rbase_level3.carry;
 
   always_ff @(posedge clk) begin
-    if (step[2]) begin
+    if (step[3]) begin
       sk <= 41'(product1.sum + product1.carry);
     end
-    if (step[3]) begin
+    if (step[4]) begin
       rbase <= rbase_total[56:24];
       sk3 <= 44'(sk) + 44'({sk, 1'b0});
       sk5 <= 44'(sk) + 44'({sk, 2'b0});
@@ -242,7 +242,7 @@ module tracker_loop (
   assign correction_rows = compress(delta_term, wrap_term, '0, delta_negative);
 
   always_ff @(posedge clk) begin
-    if (step[7]) begin
+    if (step[8]) begin
       correction <= correction_rows.sum + correction_rows.carry + 60'(wrap == 2'sd1);
     end
   end
@@ -252,12 +252,12 @@ module tracker_loop (
   assign ratio_level3 = compress(ratio_level2.sum, ratio_level2.carry, correction, 1'b0);
 
   always_ff @(posedge clk) begin
-    if (step[8]) begin
+    if (step[9]) begin
       ratio_product <= ratio_level3.sum + ratio_level3.carry;
     end
   end
 
-  // new I, f and r, registered for the tracker's update
+  // sums for the new I, f and r
   logic signed [32:0] current;
   logic signed [32:0] freq_sum;
   logic signed [32:0] integrator_sum;
@@ -269,7 +269,22 @@ module tracker_loop (
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [34:0] ratio_sum;
 
-  assign current = 33'($signed(user_integrator[32*user[9] +: 32]));
+  // a one-hot copy of user[10] keeps the select of I shallow
+  logic [3:0]  current_select;
+  logic [31:0] current_pick;
+
+  always_ff @(posedge clk) begin
+    current_select <= 4'b0001 << user[9];
+  end
+
+  always_comb begin
+    current_pick = '0;
+    for (int u = 0; u < 4; u++) begin
+      current_pick = current_pick | (user_integrator[32*u +: 32] & {32{current_select[u]}});
+    end
+  end
+
+  assign current = 33'($signed(current_pick));
   assign freq_rows = compress(60'({current, 4'd0}), product2.sum, product2.carry, 1'b0);
   assign integrator_rows = compress(60'({current, 4'd0}), product1.sum, product1.carry, 1'b0);
   assign freq_total = 37'(freq_rows.sum + freq_rows.carry);
@@ -278,28 +293,38 @@ module tracker_loop (
   assign integrator_sum = integrator_total[36:4];
   assign ratio_sum = 35'(rbase) - 35'(ratio_product >>> 28);
 
+  logic signed [32:0] freq_held;
+  logic signed [32:0] integrator_held;
+  logic signed [34:0] ratio_held;
+
   always_ff @(posedge clk) begin
-    if (step[9]) begin
-      // a sum outside 32 bits differs in its top two bits
-      if (freq_sum[32] != freq_sum[31]) begin
-        freq_new <= freq_sum[32] ? 32'sh80000000 : 32'sh7FFFFFFF;
-      end else begin
-        freq_new <= freq_sum[31:0];
-      end
+    if (step[10]) begin
+      freq_held <= freq_sum;
+      integrator_held <= integrator_sum;
+      ratio_held <= ratio_sum;
+    end
+  end
 
-      if (integrator_sum[32] != integrator_sum[31]) begin
-        integrator_new <= integrator_sum[32] ? 32'sh80000000 : 32'sh7FFFFFFF;
-      end else begin
-        integrator_new <= integrator_sum[31:0];
-      end
+  // saturation on the way out; a sum outside 32 bits differs in its top two bits
+  always_comb begin
+    if (freq_held[32] != freq_held[31]) begin
+      freq_new = freq_held[32] ? 32'sh80000000 : 32'sh7FFFFFFF;
+    end else begin
+      freq_new = freq_held[31:0];
+    end
 
-      if (ratio_sum < 35'sd536870912) begin
-        ratio_new <= 32'd536870912;
-      end else if (ratio_sum > 35'sd1610612736) begin
-        ratio_new <= 32'd1610612736;
-      end else begin
-        ratio_new <= ratio_sum[31:0];
-      end
+    if (integrator_held[32] != integrator_held[31]) begin
+      integrator_new = integrator_held[32] ? 32'sh80000000 : 32'sh7FFFFFFF;
+    end else begin
+      integrator_new = integrator_held[31:0];
+    end
+
+    if (ratio_held < 35'sd536870912) begin
+      ratio_new = 32'd536870912;
+    end else if (ratio_held > 35'sd1610612736) begin
+      ratio_new = 32'd1610612736;
+    end else begin
+      ratio_new = ratio_held[31:0];
     end
   end
 
