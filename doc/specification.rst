@@ -704,16 +704,22 @@ a 17-bit angle ``z`` where ``pi`` is 32768:
   (``round(2^15 atan(2^-i) / pi)``);
 * ``theta`` is the low 16 bits of ``z``, read as signed.
 
+The normalization takes two cycles: the leading one of ``u`` is found and
+registered in the first, and ``D`` is shifted in the second.
+
 Iterations 14 and 15 only move ``z`` (their steps are 1 and 0), so the tracker
 runs ``x`` and ``y`` through iteration 13 and adds the step of iteration 14
 from the sign of the final ``y``. The angle is then ready seven cycles after
 the normalization, and it equals the sixteen-step result exactly. The seven
-cycles are separate pipeline stages, so every shift is fixed wiring. Stages 2
-to 7 form both outcomes of their second iteration straight from the stage
-inputs and pick one with the sign of the first iteration's ``y``. For this,
-``x1 >>> n`` is written as ``(x >>> n) + ((y >>> (n - 1)) >>> n)`` plus the
-carry out of the ``n`` low bits that the shift drops (and likewise for ``y1``),
-so only that sign waits for an adder.
+cycles are separate pipeline stages, so every shift is fixed wiring. Each
+stage sums every outcome of its two iterations straight from the stage inputs
+and picks one with the signs of ``y`` and of the middle ``y``, so only the
+middle sign waits for an adder. In stages 2 to 7, ``x1 >>> n`` is written as
+``(x >>> n) + ((y >>> (n - 1)) >>> n)`` plus the carry out of the ``n`` low
+bits that the shift drops (and likewise for ``y1``). Stage 1 does the same for
+each quadrant. There ``x1 = a x + b y`` and ``y1 = c x + e y`` with signs
+``a``, ``b``, ``c`` and ``e`` set by the quadrant, and ``y1 >>> 1`` is
+``c (x >>> 1) + e (y >>> 1) + floor((c x[0] + e y[0]) / 2)``.
 
 Loop filter and ratio
 ---------------------
@@ -736,9 +742,9 @@ so the input step per output instant is ``r = 1 - S f``. ``Rbase`` and ``SK``
 depend only on values from before the window end, so ``f`` and ``r`` each take
 one multiply-add after ``theta``.
 
-Two 25x18 multipliers do all the loop products of a window. From the cycle
-after the window end they form ``SK`` and ``S * I`` from the user's registers
-of that moment. In the CORDIC's last cycle they multiply ``SK`` by the
+Two 25x18 multipliers do all the loop products of a window. From the second
+cycle after the window end they form ``SK`` and ``S * I`` from the user's
+registers of that moment. In the CORDIC's last cycle they multiply ``SK`` by the
 registered angle ``z6``, which is known before iterations 12 to 14, and in the
 next cycle they multiply the registered ``theta`` by ``Ki`` and ``Ksum``. The missing steps and the wrap at
 pi are exact corrections:
@@ -749,9 +755,9 @@ pi are exact corrections:
 
 where ``delta`` (odd, -5 to 5) is the sum of the last three steps and ``w`` is
 +1 or -1 when ``z6 + delta`` leaves the 16-bit range, else 0. For ``u = 0``
-the angle stays 0 throughout, so ``delta = w = 0``. The new ``I``, ``f`` and
-``r`` are registered in the loop, and the user's registers load them in the
-cycle after.
+the angle stays 0 throughout, so ``delta = w = 0``. The sums for the new
+``I``, ``f`` and ``r`` are registered in the loop, and they are saturated on
+their way into the user's registers in the cycle after.
 
 Window outcomes
 ---------------
@@ -799,21 +805,22 @@ derotation in the NCO                                        3
 register hop to the correlator, with the pilot selected      1
 final multiply-accumulate, real part                         2
 differential product of antenna 3 and the sum                3
-normalization of D                                           1
+normalization of D                                           2
 CORDIC, iterations 0 to 13 at two a cycle                    7
 f and r, side by side                                        3
 update of the user's registers                               1
 transfer to the NCO and resampler                            2
-total, against the bound of 24                               23
+total, against the bound of 24                               24
 ==========================================================  ===========
 
-The tracker takes 20 of these cycles. ``window_done`` rises 18 cycles after
+The tracker takes 21 of these cycles. ``window_done`` rises 19 cycles after
 the derotated last pilot sample reaches the tracker, for every window, and
-with ``user_ratio``, ``user_freq`` and ``user_lock`` already updated. The
-cycle to spare covers an NCO of four cycles. The differential products of
-antennas 0 to 2 are formed while antenna 3 is still arriving. The product of antenna 3 takes
-three cycles because the real part of ``C`` is ready one cycle before the
-imaginary part, and it is multiplied first. An RTL assertion in the tracker
+with ``user_ratio``, ``user_freq`` and ``user_lock`` already updated. No cycle
+is left to spare, so a longer NCO or tracker pipeline breaks the bound. The
+differential products of antennas 0 to 2 are formed while antenna 3 is still
+arriving. The product of antenna 3 takes three cycles because the real part
+of ``C`` is ready one cycle before the imaginary part, and it is multiplied
+first. An RTL assertion in the tracker
 holds the bound of 24 cycles for every window. It takes the NCO delay from the
 package constant ``NCO_LATENCY`` and adds the two transfer cycles to
 ``window_done``, so a change of either pipeline moves the check with it.

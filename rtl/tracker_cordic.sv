@@ -107,36 +107,44 @@ module tracker_cordic (
     for (int n = 1; n < 7; n++) zero[n] <= zero[n-1];
   end
 
-  // rows of 22 bits reduced by full adders; the free low bit of a carry row
-  // takes a unit of the constant
+  // Both iterations of a stage come from one sum. With x1 and y1 the values
+  // after the first one, x2 = x1 + d floor(y1 / 2^n) is the floor of
+  // (x1 2^n + d y1) / 2^n for d = +1, and of (x1 2^n - y1 + 2^n - 1) / 2^n
+  // for d = -1, and likewise for y2. The numerator is a sum of four shifted
+  // copies of x and y, so every outcome is two rows of full adders and one
+  // carry chain, and the signs only pick among finished sums.
+  localparam int WIDE = 36;
+
   typedef struct packed {
-    logic [21:0] carry;
-    logic [21:0] sum;
+    logic [WIDE-1:0] carry;
+    logic [WIDE-1:0] sum;
   } partial_t;
 
-  function automatic partial_t compress(input logic [21:0] a, input logic [21:0] b, input logic [21:0] c,
+  function automatic partial_t compress(input logic [WIDE-1:0] a, input logic [WIDE-1:0] b, input logic [WIDE-1:0] c,
                                         input logic low);
     partial_t reduced;
 
     reduced.sum = a ^ b ^ c;
-    reduced.carry = {(a[20:0] & b[20:0]) | (a[20:0] & c[20:0]) | (b[20:0] & c[20:0]), low};
+    reduced.carry = {(a[WIDE-2:0] & b[WIDE-2:0]) | (a[WIDE-2:0] & c[WIDE-2:0]) | (b[WIDE-2:0] & c[WIDE-2:0]), low};
     return reduced;
   endfunction
 
-  // four rows and a constant of 0 to 3
-  function automatic logic [21:0] total4(input logic [21:0] a, input logic [21:0] b, input logic [21:0] c,
-                                         input logic [21:0] d, input logic [1:0] lift);
+  // a + b + c + d + 2 lift[1] + lift[0]
+  function automatic logic [WIDE-1:0] total(input logic [WIDE-1:0] a, input logic [WIDE-1:0] b,
+                                            input logic [WIDE-1:0] c, input logic [WIDE-1:0] d,
+                                            input logic [1:0] lift);
     partial_t first;
     partial_t second;
 
     first = compress(a, b, c, lift[1]);
     second = compress(first.sum, first.carry, d, lift[1]);
-    return second.sum + second.carry + 22'(lift[0]);
+    return second.sum + second.carry + WIDE'(lift[0]);
   endfunction
 
-  // four rows and a small constant row
-  function automatic logic [21:0] total5(input logic [21:0] a, input logic [21:0] b, input logic [21:0] c,
-                                         input logic [21:0] d, input logic [21:0] e);
+  // a + b + c + d + e, for a constant row e
+  function automatic logic [WIDE-1:0] total5(input logic [WIDE-1:0] a, input logic [WIDE-1:0] b,
+                                             input logic [WIDE-1:0] c, input logic [WIDE-1:0] d,
+                                             input logic [WIDE-1:0] e);
     partial_t first;
     partial_t second;
     partial_t third;
@@ -147,24 +155,18 @@ module tracker_cordic (
     return third.sum + third.carry;
   endfunction
 
-  function automatic logic [21:0] signed_row(input int sign, input logic [21:0] value);
-    return (sign > 0) ? value : ~value;
-  endfunction
+  // value times a sign of +-1, shifted left; a negated row is inverted, and its +1 is counted by the caller
+  function automatic logic [WIDE-1:0] row(input int sign, input logic signed [21:0] value, input int amount);
+    logic [WIDE-1:0] shifted;
 
-  // floor((s x0 + t y0) / 2) for signs s and t and bits x0 and y0
-  function automatic int half_low(input int s, input int t, input logic x0, input logic y0);
-    int pair;
-
-    pair = (s > 0 ? int'(x0) : -int'(x0)) + (t > 0 ? int'(y0) : -int'(y0));
-    return pair >>> 1;
+    shifted = WIDE'(value) << amount;
+    return (sign > 0) ? shifted : ~shifted;
   endfunction
 
   // stage 1: quarter turn, iteration 0, iteration 1
   // The quarter turn and iteration 0 give x1 = a x + b y and y1 = c x + e y,
-  // with the signs set by the quadrant. For every quadrant both outcomes of
-  // iteration 1 are summed straight from x and y, with y1 >>> 1 written as
-  // c (x >>> 1) + e (y >>> 1) + floor((c x[0] + e y[0]) / 2), and likewise
-  // x1 >>> 1. A negated row is inverted and its +1 joins the constant row.
+  // with the signs set by the quadrant, and both outcomes of iteration 1 are
+  // summed for every quadrant.
   localparam int SIGN_A [4] = '{1, 1, -1, -1};
   localparam int SIGN_B [4] = '{1, -1, 1, -1};
   localparam int SIGN_C [4] = '{-1, 1, -1, 1};
@@ -175,12 +177,8 @@ module tracker_cordic (
   logic [3:0]         first_sign;
   logic signed [21:0] first_x [4][2];
   logic signed [21:0] first_y [4][2];
-  logic signed [21:0] half_x;
-  logic signed [21:0] half_y;
 
   assign quadrant = {x[0][21], y[0][21]};
-  assign half_x = x[0] >>> 1;
-  assign half_y = y[0] >>> 1;
 
   for (genvar q = 0; q < 4; q++) begin : g_quadrant
     localparam int A = SIGN_A[q];
@@ -188,31 +186,32 @@ module tracker_cordic (
     localparam int C = SIGN_C[q];
     localparam int E = SIGN_E[q];
 
-    partial_t    y1_rows;
     // only the sign of y1 is used
     /* verilator lint_off UNUSEDSIGNAL */
     logic [21:0] y1;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign y1_rows = compress(signed_row(C, x[0]), signed_row(E, y[0]), 22'(int'(C < 0) + int'(E < 0)), 1'b0);
-    assign y1 = y1_rows.sum + y1_rows.carry;
+    assign y1 = 22'(row(C, x[0], 0)) + 22'(row(E, y[0], 0)) + 22'(int'(C < 0) + int'(E < 0));
     assign first_sign[q] = !y1[21];
 
-    // d = 0 for y1 >= 0
+    // d = 0 for y1 >= 0; 2 x1 + d y1 and 2 y1 - d x1, with the +1s of the
+    // negated rows and the rounding of a subtracted floor in a constant row
     for (genvar d = 0; d < 2; d++) begin : g_direction
       localparam int S = d ? -1 : 1;
-      localparam int X_NEGATIVES = int'(A < 0) + int'(B < 0) + int'(S * C < 0) + int'(S * E < 0);
-      localparam int Y_NEGATIVES = int'(C < 0) + int'(E < 0) + int'(S * A > 0) + int'(S * B > 0);
+      localparam int X_LIFT = int'(A < 0) + int'(B < 0) + int'(S * C < 0) + int'(S * E < 0) + int'(S < 0);
+      localparam int Y_LIFT = int'(C < 0) + int'(E < 0) + int'(S * A > 0) + int'(S * B > 0) + int'(S > 0);
 
-      logic [21:0] x_lift;
-      logic [21:0] y_lift;
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [WIDE-1:0] x_numerator;
+      logic [WIDE-1:0] y_numerator;
+      /* verilator lint_on UNUSEDSIGNAL */
 
-      assign x_lift = 22'(X_NEGATIVES + (S > 0 ? half_low(C, E, x[0][0], y[0][0]) : -half_low(C, E, x[0][0], y[0][0])));
-      assign y_lift = 22'(Y_NEGATIVES - (S > 0 ? half_low(A, B, x[0][0], y[0][0]) : -half_low(A, B, x[0][0], y[0][0])));
-      assign first_x[q][d] = total5(signed_row(A, x[0]), signed_row(B, y[0]), signed_row(S * C, half_x),
-                                    signed_row(S * E, half_y), x_lift);
-      assign first_y[q][d] = total5(signed_row(C, x[0]), signed_row(E, y[0]), signed_row(-S * A, half_x),
-                                    signed_row(-S * B, half_y), y_lift);
+      assign x_numerator = total5(row(A, x[0], 1), row(B, y[0], 1), row(S * C, x[0], 0), row(S * E, y[0], 0),
+                                  WIDE'(X_LIFT));
+      assign y_numerator = total5(row(C, x[0], 1), row(E, y[0], 1), row(-S * A, x[0], 0), row(-S * B, y[0], 0),
+                                  WIDE'(Y_LIFT));
+      assign first_x[q][d] = x_numerator[22:1];
+      assign first_y[q][d] = y_numerator[22:1];
     end
   end
 
@@ -235,19 +234,10 @@ module tracker_cordic (
   for (genvar k = 1; k < 7; k++) begin : g_stage
     localparam int FIRST = 2 * k;
     localparam int SECOND = 2 * k + 1;
+    localparam int ROUND = (1 << SECOND) - 1;
 
     logic signed [21:0]  x_part;
     logic signed [21:0]  y_part;
-    logic signed [21:0]  x_far;
-    logic signed [21:0]  y_far;
-    logic signed [21:0]  x_part_far;
-    logic signed [21:0]  y_part_far;
-    logic [SECOND:0]     x_low_sum;
-    logic [SECOND:0]     y_low_sum;
-    logic                x_up;
-    logic                x_down;
-    logic                y_up;
-    logic                y_down;
     logic [1:0]          odd;
     logic signed [21:0]  x_choice [2];
     logic signed [21:0]  y_choice [2];
@@ -260,57 +250,43 @@ module tracker_cordic (
 
     assign x_part = x[k] >>> FIRST;
     assign y_part = y[k] >>> FIRST;
-    assign x_far = x[k] >>> SECOND;
-    assign y_far = y[k] >>> SECOND;
-    assign x_part_far = x_part >>> SECOND;
-    assign y_part_far = y_part >>> SECOND;
 
-    // carries of the low bits that the second shift drops
-    assign x_low_sum = {1'b0, x[k][SECOND-1:0]} + {1'b0, y_part[SECOND-1:0]};
-    assign y_low_sum = {1'b0, y[k][SECOND-1:0]} + {1'b0, x_part[SECOND-1:0]};
-    assign x_up = x_low_sum[SECOND];
-    assign y_up = y_low_sum[SECOND];
-    assign x_down = x[k][SECOND-1:0] >= y_part[SECOND-1:0];
-    assign y_down = y[k][SECOND-1:0] >= x_part[SECOND-1:0];
-
-    // Every outcome of the two iterations is summed straight from the stage
-    // inputs, with x1 >>> SECOND and y1 >>> SECOND split into the shifted
-    // terms and the carry of the dropped bits, so the signs of y and of the
-    // middle y only pick among finished sums. f = 1 is the case y < 0.
+    // f = 1 is the case y < 0, o = 1 a middle y >= 0
     for (genvar f = 0; f < 2; f++) begin : g_flip
-      localparam logic [21:0] FLIP = {22{f == 1}};
+      localparam int D0 = f ? -1 : 1;
 
       // only the sign of mid_y is used
       /* verilator lint_off UNUSEDSIGNAL */
       logic signed [21:0] mid_y;
       /* verilator lint_on UNUSEDSIGNAL */
-      logic [1:0]         x_plus_lift;
-      logic [1:0]         x_minus_lift;
-      logic [1:0]         y_plus_lift;
-      logic [1:0]         y_minus_lift;
-      logic signed [21:0] x_plus;
-      logic signed [21:0] x_minus;
-      logic signed [21:0] y_plus;
-      logic signed [21:0] y_minus;
+      logic signed [21:0] sum_x [2];
+      logic signed [21:0] sum_y [2];
 
-      assign mid_y = y[k] + (x_part ^ ~FLIP) + 22'(f == 0);
+      assign mid_y = y[k] + 22'(row(-D0, x_part, 0)) + 22'(D0 > 0);
       assign odd[f] = !mid_y[21];
 
-      assign x_plus_lift = (f == 0) ? 2'(y_down) : 2'd1 + 2'(y_up);
-      assign x_minus_lift = (f == 0) ? 2'd1 + 2'(!y_down) : 2'd3 - 2'(y_up);
-      assign y_plus_lift = (f == 0) ? 2'd3 - 2'(x_up) : 2'd1 + 2'(!x_down);
-      assign y_minus_lift = (f == 0) ? 2'd1 + 2'(x_up) : 2'(x_down);
-
-      assign x_plus = total4(x[k], y_part ^ FLIP, y_far, x_part_far ^ ~FLIP, x_plus_lift);
-      assign x_minus = total4(x[k], y_part ^ FLIP, ~y_far, x_part_far ^ FLIP, x_minus_lift);
-      assign y_plus = total4(y[k], x_part ^ ~FLIP, ~x_far, y_part_far ^ ~FLIP, y_plus_lift);
-      assign y_minus = total4(y[k], x_part ^ ~FLIP, x_far, y_part_far ^ FLIP, y_minus_lift);
-
-      assign x_choice[f] = odd[f] ? x_plus : x_minus;
-      assign y_choice[f] = odd[f] ? y_plus : y_minus;
-
-      // angles for every sign outcome; the last stage adds iteration 14
       for (genvar o = 0; o < 2; o++) begin : g_odd
+        localparam int D1 = o ? 1 : -1;
+        localparam int X_LIFT = int'(D0 < 0) + int'(D1 < 0) + int'(D1 * D0 > 0) + (D1 < 0 ? ROUND : 0);
+        localparam int Y_LIFT = int'(D0 > 0) + int'(D1 > 0) + int'(D1 * D0 > 0) + (D1 > 0 ? ROUND : 0);
+
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic [WIDE-1:0] x_numerator;
+        logic [WIDE-1:0] y_numerator;
+        /* verilator lint_on UNUSEDSIGNAL */
+
+        // the constant fills the free low bits of the first row, and the rest rides in the carry rows
+        localparam int X_LOW = (X_LIFT > ROUND) ? ROUND : X_LIFT;
+        localparam int Y_LOW = (Y_LIFT > ROUND) ? ROUND : Y_LIFT;
+
+        assign x_numerator = total(row(1, x[k], SECOND) | WIDE'(X_LOW), row(D0, y_part, SECOND),
+                                   row(D1, y[k], 0), row(-D1 * D0, x_part, 0), 2'(X_LIFT - X_LOW));
+        assign y_numerator = total(row(1, y[k], SECOND) | WIDE'(Y_LOW), row(-D0, x_part, SECOND),
+                                   row(-D1, x[k], 0), row(-D1 * D0, y_part, 0), 2'(Y_LIFT - Y_LOW));
+        assign sum_x[o] = x_numerator[SECOND+21:SECOND];
+        assign sum_y[o] = y_numerator[SECOND+21:SECOND];
+
+        // angles for every sign outcome; the last stage adds iteration 14
         for (genvar l = 0; l < 2; l++) begin : g_last
           localparam logic signed [16:0] OFFSET = ((f == 0) ? STEP[FIRST] : -STEP[FIRST])
                                                 + ((o == 1) ? STEP[SECOND] : -STEP[SECOND])
@@ -319,6 +295,9 @@ module tracker_cordic (
           assign z_candidate[f][o][l] = z[k] + OFFSET;
         end
       end
+
+      assign x_choice[f] = sum_x[odd[f]];
+      assign y_choice[f] = sum_y[odd[f]];
     end
 
     assign even_sign[k] = !y[k][21];

@@ -211,45 +211,45 @@ module tracker_loop (
   end
 
   // theta * SK from the partial angle, corrected by the last steps and the wrap
-  // The correction is summed in the cycle before the products arrive.
+  // The correction rows are picked in the cycle before the products arrive.
+  // A negated row is inverted, and its +1 sits in the free low bits of a
+  // shifted product row.
   logic        [43:0] delta_magnitude;
+  logic        [59:0] delta_row;
+  logic        [59:0] wrap_row;
   logic               delta_negative;
-  logic        [59:0] delta_term;
-  logic        [59:0] wrap_term;
-  partial_t           correction_rows;
-  logic        [59:0] correction;
-  partial_t           ratio_level1;
+  logic               wrap_negative;
+  partial_t           ratio_level1 [2];
   partial_t           ratio_level2;
   partial_t           ratio_level3;
   logic signed [59:0] ratio_product;
 
   always_comb begin
-    delta_negative = delta < 0;
-    unique case (delta_negative ? -delta : delta)
-      4'sd1: delta_magnitude = 44'(sk);
-      4'sd3: delta_magnitude = sk3;
-      4'sd5: delta_magnitude = sk5;
+    unique case (delta)
+      4'sd1, -4'sd1: delta_magnitude = 44'(sk);
+      4'sd3, -4'sd3: delta_magnitude = sk3;
+      4'sd5, -4'sd5: delta_magnitude = sk5;
       default: delta_magnitude = '0;
     endcase
-    delta_term = delta_negative ? ~60'(delta_magnitude) : 60'(delta_magnitude);
-    unique case (wrap)
-      2'sd1: wrap_term = ~60'({sk, 16'd0});
-      -2'sd1: wrap_term = 60'({sk, 16'd0});
-      default: wrap_term = '0;
-    endcase
   end
-
-  assign correction_rows = compress(delta_term, wrap_term, '0, delta_negative);
 
   always_ff @(posedge clk) begin
     if (step[8]) begin
-      correction <= correction_rows.sum + correction_rows.carry + 60'(wrap == 2'sd1);
+      delta_negative <= delta[3];
+      delta_row <= delta[3] ? ~60'(delta_magnitude) : 60'(delta_magnitude);
+      wrap_negative <= wrap == 2'sd1;
+      unique case (wrap)
+        2'sd1: wrap_row <= ~60'({sk, 16'd0});
+        -2'sd1: wrap_row <= 60'({sk, 16'd0});
+        default: wrap_row <= '0;
+      endcase
     end
   end
 
-  assign ratio_level1 = compress(product1.sum, product1.carry, product2.sum << 24, 1'b0);
-  assign ratio_level2 = compress(ratio_level1.sum, ratio_level1.carry, product2.carry << 24, 1'b0);
-  assign ratio_level3 = compress(ratio_level2.sum, ratio_level2.carry, correction, 1'b0);
+  assign ratio_level1[0] = compress(product1.sum, product1.carry, (product2.sum << 24) | 60'(delta_negative), 1'b0);
+  assign ratio_level1[1] = compress((product2.carry << 24) | 60'(wrap_negative), delta_row, wrap_row, 1'b0);
+  assign ratio_level2 = compress(ratio_level1[0].sum, ratio_level1[0].carry, ratio_level1[1].sum, 1'b0);
+  assign ratio_level3 = compress(ratio_level2.sum, ratio_level2.carry, ratio_level1[1].carry, 1'b0);
 
   always_ff @(posedge clk) begin
     if (step[9]) begin
