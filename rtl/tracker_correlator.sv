@@ -119,6 +119,19 @@ module tracker_correlator (
     return reduced;
   endfunction
 
+  // carry-select add of the two rows: the halves add side by side, and the
+  // low half's carry picks the upper sum
+  function automatic logic [54:0] add(input partial_t rows, input logic carry_in);
+    logic [28:0] low;
+    logic [26:0] high_zero;
+    logic [26:0] high_one;
+
+    low = {1'b0, rows.sum[27:0]} + {1'b0, rows.carry[27:0]} + 29'(carry_in);
+    high_zero = rows.sum[54:28] + rows.carry[54:28];
+    high_one = rows.sum[54:28] + rows.carry[54:28] + 27'(1'b1);
+    return {low[28] ? high_one : high_zero, low[27:0]};
+  endfunction
+
   // multiplier operands, real pair then imaginary pair
   // The pilot halves enter as radix-4 Booth digits. The imaginary part
   // subtracts the second product, so its digits are negated in that cycle.
@@ -236,7 +249,7 @@ module tracker_correlator (
 
   assign accumulated = stage_valid[2] ? sum_re : 27'(sum_im);
   assign total_rows = compress(55'({accumulated, 15'd0}), 55'(product_sum), 55'(product_carry), 1'b0);
-  assign total = PILOT_WIDTH'(total_rows.sum + total_rows.carry);
+  assign total = PILOT_WIDTH'(add(total_rows, 1'b0));
 
   always_ff @(posedge clk) begin
     if (stage_valid[2]) begin
@@ -375,10 +388,10 @@ module tracker_correlator (
   assign next_im_rows = compress(running_im, differential_sum[1], differential_carry[1], 1'b0);
   assign negative_re_rows = compress(running_negative_re, ~differential_sum[0], ~differential_carry[0], 1'b1);
   assign negative_im_rows = compress(running_negative_im, ~differential_sum[1], ~differential_carry[1], 1'b1);
-  assign next_re = next_re_rows.sum + next_re_rows.carry;
-  assign next_im = next_im_rows.sum + next_im_rows.carry;
-  assign next_negative_re = negative_re_rows.sum + negative_re_rows.carry + 55'(1'b1);
-  assign next_negative_im = negative_im_rows.sum + negative_im_rows.carry + 55'(1'b1);
+  assign next_re = add(next_re_rows, 1'b0);
+  assign next_im = add(next_im_rows, 1'b0);
+  assign next_negative_re = add(negative_re_rows, 1'b1);
+  assign next_negative_im = add(negative_im_rows, 1'b1);
 
   always_ff @(posedge clk) begin
     if (rst | window_end) begin

@@ -142,6 +142,19 @@ module tracker_loop (
     return reduced;
   endfunction
 
+  // carry-select add of the two rows: the halves add side by side, and the
+  // low half's carry picks the upper sum
+  function automatic logic [59:0] add(input partial_t rows);
+    logic [30:0] low;
+    logic [29:0] high_zero;
+    logic [29:0] high_one;
+
+    low = {1'b0, rows.sum[29:0]} + {1'b0, rows.carry[29:0]};
+    high_zero = rows.sum[59:30] + rows.carry[59:30];
+    high_one = rows.sum[59:30] + rows.carry[59:30] + 30'(1'b1);
+    return {low[30] ? high_one : high_zero, low[29:0]};
+  endfunction
+
   function automatic partial_t multiply(input logic signed [24:0] multiplicand, input digits_t digits);
     logic signed [25:0] picked;
     logic [59:0]        row [10];
@@ -197,11 +210,11 @@ module tracker_loop (
   assign rbase_level1 = compress(~(product1.sum << 16), ~(product1.carry << 16), ~product2.sum, 1'b0);
   assign rbase_level2 = compress(rbase_level1.sum, rbase_level1.carry, ~product2.carry, 1'b0);
   assign rbase_level3 = compress(rbase_level2.sum, rbase_level2.carry, RBASE_OFFSET, 1'b0);
-  assign rbase_total = rbase_level3.sum + rbase_level3.carry;
+  assign rbase_total = add(rbase_level3);
 
   always_ff @(posedge clk) begin
     if (step[3]) begin
-      sk <= 41'(product1.sum + product1.carry);
+      sk <= 41'(add(product1));
     end
     if (step[4]) begin
       rbase <= rbase_total[56:24];
@@ -253,7 +266,7 @@ module tracker_loop (
 
   always_ff @(posedge clk) begin
     if (step[9]) begin
-      ratio_product <= ratio_level3.sum + ratio_level3.carry;
+      ratio_product <= add(ratio_level3);
     end
   end
 
@@ -287,8 +300,8 @@ module tracker_loop (
   assign current = 33'($signed(current_pick));
   assign freq_rows = compress(60'({current, 4'd0}), product2.sum, product2.carry, 1'b0);
   assign integrator_rows = compress(60'({current, 4'd0}), product1.sum, product1.carry, 1'b0);
-  assign freq_total = 37'(freq_rows.sum + freq_rows.carry);
-  assign integrator_total = 37'(integrator_rows.sum + integrator_rows.carry);
+  assign freq_total = 37'(add(freq_rows));
+  assign integrator_total = 37'(add(integrator_rows));
   assign freq_sum = freq_total[36:4];
   assign integrator_sum = integrator_total[36:4];
   assign ratio_sum = 35'(rbase) - 35'(ratio_product >>> 28);
