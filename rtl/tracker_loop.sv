@@ -155,12 +155,14 @@ module tracker_loop (
     return {low[30] ? high_one : high_zero, low[29:0]};
   endfunction
 
-  function automatic partial_t multiply(input logic signed [24:0] multiplicand, input digits_t digits);
+  // two extra rows join a level later, after the select that forms them
+  function automatic partial_t multiply(input logic signed [24:0] multiplicand, input digits_t digits,
+                                        input logic [59:0] extra1, input logic [59:0] extra2);
     logic signed [25:0] picked;
     logic [59:0]        row [10];
     partial_t           level1 [3];
-    partial_t           level2 [2];
-    partial_t           level3;
+    partial_t           level2 [3];
+    partial_t           level3 [2];
     partial_t           level4;
 
     // a negated row is inverted, and its +1 rides in the free low bits of the next row
@@ -179,17 +181,21 @@ module tracker_loop (
     level1[2] = compress(row[6], row[7], row[8], 1'b0);
     level2[0] = compress(level1[0].sum, level1[0].carry, level1[1].sum, 1'b0);
     level2[1] = compress(level1[1].carry, level1[2].sum, level1[2].carry, 1'b0);
-    level3 = compress(level2[0].sum, level2[0].carry, level2[1].sum, 1'b0);
-    level4 = compress(level3.sum, level3.carry, level2[1].carry, 1'b0);
-    return compress(level4.sum, level4.carry, row[9], 1'b0);
+    level2[2] = compress(row[9], extra1, extra2, 1'b0);
+    level3[0] = compress(level2[0].sum, level2[0].carry, level2[1].sum, 1'b0);
+    level3[1] = compress(level2[1].carry, level2[2].sum, level2[2].carry, 1'b0);
+    level4 = compress(level3[0].sum, level3[0].carry, level3[1].sum, 1'b0);
+    return compress(level4.sum, level4.carry, level3[1].carry, 1'b0);
   endfunction
 
-  partial_t product1;
-  partial_t product2;
+  partial_t    product1;
+  partial_t    product2;
+  logic [59:0] delta_row;
+  logic [59:0] wrap_row;
 
   always_ff @(posedge clk) begin
-    product1 <= multiply(operand_a1, operand_b1);
-    product2 <= multiply(operand_a2, operand_b2);
+    product1 <= multiply(operand_a1, operand_b1, delta_row, wrap_row);
+    product2 <= multiply(operand_a2, operand_b2, '0, '0);
   end
 
   // Rbase and the multiples of SK
@@ -224,17 +230,14 @@ module tracker_loop (
   end
 
   // theta * SK from the partial angle, corrected by the last steps and the wrap
-  // The correction rows are picked in the cycle before the products arrive.
-  // A negated row is inverted, and its +1 sits in the free low bits of a
-  // shifted product row.
+  // The correction rows join the tree of z6 * SK[23:0] in the cycle the
+  // delta is known. A negated row is inverted, and its +1 sits in the free
+  // low bits of a shifted product row.
   logic        [43:0] delta_magnitude;
-  logic        [59:0] delta_row;
-  logic        [59:0] wrap_row;
   logic               delta_negative;
   logic               wrap_negative;
-  partial_t           ratio_level1 [2];
+  partial_t           ratio_level1;
   partial_t           ratio_level2;
-  partial_t           ratio_level3;
   logic signed [59:0] ratio_product;
 
   always_comb begin
@@ -244,29 +247,31 @@ module tracker_loop (
       4'sd5, -4'sd5: delta_magnitude = sk5;
       default: delta_magnitude = '0;
     endcase
+    delta_row = '0;
+    wrap_row = '0;
+    if (step[8]) begin
+      delta_row = delta[3] ? ~60'(delta_magnitude) : 60'(delta_magnitude);
+      unique case (wrap)
+        2'sd1: wrap_row = ~60'({sk, 16'd0});
+        -2'sd1: wrap_row = 60'({sk, 16'd0});
+        default: wrap_row = '0;
+      endcase
+    end
   end
 
   always_ff @(posedge clk) begin
     if (step[8]) begin
       delta_negative <= delta[3];
-      delta_row <= delta[3] ? ~60'(delta_magnitude) : 60'(delta_magnitude);
       wrap_negative <= wrap == 2'sd1;
-      unique case (wrap)
-        2'sd1: wrap_row <= ~60'({sk, 16'd0});
-        -2'sd1: wrap_row <= 60'({sk, 16'd0});
-        default: wrap_row <= '0;
-      endcase
     end
   end
 
-  assign ratio_level1[0] = compress(product1.sum, product1.carry, (product2.sum << 24) | 60'(delta_negative), 1'b0);
-  assign ratio_level1[1] = compress((product2.carry << 24) | 60'(wrap_negative), delta_row, wrap_row, 1'b0);
-  assign ratio_level2 = compress(ratio_level1[0].sum, ratio_level1[0].carry, ratio_level1[1].sum, 1'b0);
-  assign ratio_level3 = compress(ratio_level2.sum, ratio_level2.carry, ratio_level1[1].carry, 1'b0);
+  assign ratio_level1 = compress(product1.sum, product1.carry, (product2.sum << 24) | 60'(delta_negative), 1'b0);
+  assign ratio_level2 = compress(ratio_level1.sum, ratio_level1.carry, (product2.carry << 24) | 60'(wrap_negative), 1'b0);
 
   always_ff @(posedge clk) begin
     if (step[9]) begin
-      ratio_product <= add(ratio_level3);
+      ratio_product <= add(ratio_level2);
     end
   end
 
