@@ -1,11 +1,12 @@
 // Angle of the differential product
 //
-// The product D is scaled by its leading one into 22-bit x and y, then a
-// vectoring CORDIC runs two iterations in each of seven pipeline stages, so
-// every shift is fixed wiring. Iterations 14 and 15 only move the angle (their
-// steps are 1 and 0), so we stop x and y after iteration 13 and fold the sign
-// of the last y into the final angle. The angle is ready seven cycles after
-// the normalization, and a new window can enter every cycle.
+// The leading one of |D_re| | |D_im| is found in the start cycle and D is
+// scaled by it into 22-bit x and y in the next. A vectoring CORDIC then runs
+// two iterations in each of seven pipeline stages, so every shift is fixed
+// wiring. Iterations 14 and 15 only move the angle (their steps are 1 and 0),
+// so we stop x and y after iteration 13 and fold the sign of the last y into
+// the final angle. The angle is ready seven cycles after the normalization,
+// and a new window can enter every cycle.
 module tracker_cordic (
   input  logic               clk,
   input  logic               rst,
@@ -13,7 +14,8 @@ module tracker_cordic (
   input  logic               start,
   input  logic signed [54:0] d_re,
   input  logic signed [54:0] d_im,
-  input  logic        [54:0] magnitude,
+  input  logic signed [54:0] negated_re,
+  input  logic signed [54:0] negated_im,
 
   output logic signed [16:0] angle_partial,
   output logic               angle_partial_valid,
@@ -29,7 +31,8 @@ module tracker_cordic (
     17'sd41, 17'sd20, 17'sd10, 17'sd5, 17'sd3, 17'sd1, 17'sd1, 17'sd0
   };
 
-  // leading one of the magnitude
+  // magnitude and its leading one, in the cycle of the start
+  logic [54:0] magnitude;
   logic [63:0] padded;
   logic [1:0]  upper16;
   logic [3:0]  upper8;
@@ -37,6 +40,7 @@ module tracker_cordic (
   logic [15:0] upper2;
   logic [5:0]  lead;
 
+  assign magnitude = (d_re[54] ? negated_re : d_re) | (d_im[54] ? negated_im : d_im);
   assign padded = {9'd0, magnitude};
 
   // each level looks at the upper half of the block the levels above chose
@@ -53,7 +57,16 @@ module tracker_cordic (
     lead[0] = padded[{lead[5:1], 1'b1}];
   end
 
-  // scale so the leading one lands on bit 17
+  // scale so the leading one lands on bit 17, from the registered shift in the next cycle
+  logic       scaling;
+  logic [5:0] shift;
+  logic       empty;
+
+  always_ff @(posedge clk) begin
+    shift <= lead;
+    empty <= magnitude == '0;
+  end
+
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [71:0] wide_re;
   logic signed [71:0] wide_im;
@@ -61,8 +74,8 @@ module tracker_cordic (
   logic signed [21:0] norm_x;
   logic signed [21:0] norm_y;
 
-  assign wide_re = $signed({d_re, 17'd0}) >>> lead;
-  assign wide_im = $signed({d_im, 17'd0}) >>> lead;
+  assign wide_re = $signed({d_re, 17'd0}) >>> shift;
+  assign wide_im = $signed({d_im, 17'd0}) >>> shift;
   assign norm_x = wide_re[21:0];
   assign norm_y = wide_im[21:0];
 
@@ -75,164 +88,224 @@ module tracker_cordic (
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      scaling <= 1'b0;
       valid <= '0;
       done <= 1'b0;
     end else begin
-      valid <= {valid[5:0], start};
+      scaling <= start;
+      valid <= {valid[5:0], scaling};
       done <= valid[6];
     end
   end
 
-  assign busy = |valid | done;
+  assign busy = scaling | (|valid) | done;
 
   always_ff @(posedge clk) begin
     x[0] <= norm_x;
     y[0] <= norm_y;
-    zero[0] <= magnitude == '0;
+    zero[0] <= empty;
     for (int n = 1; n < 7; n++) zero[n] <= zero[n-1];
   end
 
+  // Both iterations of a stage come from one sum. With x1 and y1 the values
+  // after the first one, x2 = x1 + d floor(y1 / 2^n) is the floor of
+  // (x1 2^n + d y1) / 2^n for d = +1, and of (x1 2^n - y1 + 2^n - 1) / 2^n
+  // for d = -1, and likewise for y2. The numerator is a sum of four shifted
+  // copies of x and y, so every outcome is two rows of full adders and one
+  // carry chain, and the signs only pick among finished sums.
+  localparam int WIDE = 36;
+
+  typedef struct packed {
+    logic [WIDE-1:0] carry;
+    logic [WIDE-1:0] sum;
+  } partial_t;
+
+  function automatic partial_t compress(input logic [WIDE-1:0] a, input logic [WIDE-1:0] b, input logic [WIDE-1:0] c,
+                                        input logic low);
+    partial_t reduced;
+
+    reduced.sum = a ^ b ^ c;
+    reduced.carry = {(a[WIDE-2:0] & b[WIDE-2:0]) | (a[WIDE-2:0] & c[WIDE-2:0]) | (b[WIDE-2:0] & c[WIDE-2:0]), low};
+    return reduced;
+  endfunction
+
+  // a + b + c + d + 2 lift[1] + lift[0]
+  function automatic logic [WIDE-1:0] total(input logic [WIDE-1:0] a, input logic [WIDE-1:0] b,
+                                            input logic [WIDE-1:0] c, input logic [WIDE-1:0] d,
+                                            input logic [1:0] lift);
+    partial_t first;
+    partial_t second;
+
+    first = compress(a, b, c, lift[1]);
+    second = compress(first.sum, first.carry, d, lift[1]);
+    return second.sum + second.carry + WIDE'(lift[0]);
+  endfunction
+
+  // a + b + c + d + e, for a constant row e
+  function automatic logic [WIDE-1:0] total5(input logic [WIDE-1:0] a, input logic [WIDE-1:0] b,
+                                             input logic [WIDE-1:0] c, input logic [WIDE-1:0] d,
+                                             input logic [WIDE-1:0] e);
+    partial_t first;
+    partial_t second;
+    partial_t third;
+
+    first = compress(a, b, c, 1'b0);
+    second = compress(first.sum, first.carry, d, 1'b0);
+    third = compress(second.sum, second.carry, e, 1'b0);
+    return third.sum + third.carry;
+  endfunction
+
+  // value times a sign of +-1, shifted left; a negated row is inverted, and its +1 is counted by the caller
+  function automatic logic [WIDE-1:0] row(input int sign, input logic signed [21:0] value, input int amount);
+    logic [WIDE-1:0] shifted;
+
+    shifted = WIDE'(value) << amount;
+    return (sign > 0) ? shifted : ~shifted;
+  endfunction
+
   // stage 1: quarter turn, iteration 0, iteration 1
-  logic               x_negative;
-  logic               y_negative;
-  logic               x1_flip_x;
-  logic               x1_flip_y;
-  logic               y1_flip_x;
-  logic               y1_flip_y;
-  logic signed [21:0] first_x1;
-  logic signed [21:0] first_y1;
-  logic signed [16:0] first_base;
-  logic               first_sign;
+  // The quarter turn and iteration 0 give x1 = a x + b y and y1 = c x + e y,
+  // with the signs set by the quadrant, and both outcomes of iteration 1 are
+  // summed for every quadrant.
+  localparam int SIGN_A [4] = '{1, 1, -1, -1};
+  localparam int SIGN_B [4] = '{1, -1, 1, -1};
+  localparam int SIGN_C [4] = '{-1, 1, -1, 1};
+  localparam int SIGN_E [4] = '{1, 1, -1, -1};
+  localparam logic signed [16:0] QUADRANT_BASE [4] = '{17'sd8192, -17'sd8192, 17'sd24576, -17'sd24576};
 
-  assign x_negative = x[0][21];
-  assign y_negative = y[0][21];
+  logic [1:0]         quadrant;
+  logic [3:0]         first_sign;
+  logic signed [21:0] first_x [4][2];
+  logic signed [21:0] first_y [4][2];
 
-  // x1 and y1 are +-x +-y; the quarter turn only changes the signs
-  always_comb begin
-    if (!x_negative) begin
-      x1_flip_x = 1'b0;
-      x1_flip_y = y_negative;
-      y1_flip_x = !y_negative;
-      y1_flip_y = 1'b0;
-      first_base = y_negative ? -STEP[0] : STEP[0];
-    end else if (!y_negative) begin
-      x1_flip_x = 1'b1;
-      x1_flip_y = 1'b0;
-      y1_flip_x = 1'b1;
-      y1_flip_y = 1'b1;
-      first_base = 17'sd16384 + STEP[0];
-    end else begin
-      x1_flip_x = 1'b1;
-      x1_flip_y = 1'b1;
-      y1_flip_x = 1'b0;
-      y1_flip_y = 1'b1;
-      first_base = -17'sd16384 - STEP[0];
+  assign quadrant = {x[0][21], y[0][21]};
+
+  for (genvar q = 0; q < 4; q++) begin : g_quadrant
+    localparam int A = SIGN_A[q];
+    localparam int B = SIGN_B[q];
+    localparam int C = SIGN_C[q];
+    localparam int E = SIGN_E[q];
+
+    // only the sign of y1 is used
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [21:0] y1;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign y1 = 22'(row(C, x[0], 0)) + 22'(row(E, y[0], 0)) + 22'(int'(C < 0) + int'(E < 0));
+    assign first_sign[q] = !y1[21];
+
+    // d = 0 for y1 >= 0; 2 x1 + d y1 and 2 y1 - d x1, with the +1s of the
+    // negated rows and the rounding of a subtracted floor in a constant row
+    for (genvar d = 0; d < 2; d++) begin : g_direction
+      localparam int S = d ? -1 : 1;
+      localparam int X_LIFT = int'(A < 0) + int'(B < 0) + int'(S * C < 0) + int'(S * E < 0) + int'(S < 0);
+      localparam int Y_LIFT = int'(C < 0) + int'(E < 0) + int'(S * A > 0) + int'(S * B > 0) + int'(S > 0);
+
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [WIDE-1:0] x_numerator;
+      logic [WIDE-1:0] y_numerator;
+      /* verilator lint_on UNUSEDSIGNAL */
+
+      assign x_numerator = total5(row(A, x[0], 1), row(B, y[0], 1), row(S * C, x[0], 0), row(S * E, y[0], 0),
+                                  WIDE'(X_LIFT));
+      assign y_numerator = total5(row(C, x[0], 1), row(E, y[0], 1), row(-S * A, x[0], 0), row(-S * B, y[0], 0),
+                                  WIDE'(Y_LIFT));
+      assign first_x[q][d] = x_numerator[22:1];
+      assign first_y[q][d] = y_numerator[22:1];
     end
   end
 
-  // a negated operand is inverted here and its +1 goes in as a third term
-  assign first_x1 = (x[0] ^ {22{x1_flip_x}}) + (y[0] ^ {22{x1_flip_y}})
-                  + 22'({x1_flip_x & x1_flip_y, x1_flip_x ^ x1_flip_y});
-  assign first_y1 = (x[0] ^ {22{y1_flip_x}}) + (y[0] ^ {22{y1_flip_y}})
-                  + 22'({y1_flip_x & y1_flip_y, y1_flip_x ^ y1_flip_y});
-  assign first_sign = !first_y1[21];
-
   always_ff @(posedge clk) begin
-    x[1] <= first_sign ? first_x1 + (first_y1 >>> 1) : first_x1 - (first_y1 >>> 1);
-    y[1] <= first_sign ? first_y1 - (first_x1 >>> 1) : first_y1 + (first_x1 >>> 1);
+    x[1] <= first_x[quadrant][!first_sign[quadrant]];
+    y[1] <= first_y[quadrant][!first_sign[quadrant]];
     if (zero[0]) begin
       z[1] <= '0;
     end else begin
-      z[1] <= first_sign ? first_base + STEP[1] : first_base - STEP[1];
+      z[1] <= first_sign[quadrant] ? QUADRANT_BASE[quadrant] + STEP[1] : QUADRANT_BASE[quadrant] - STEP[1];
     end
   end
 
   // stages 2 to 7: iterations 2k and 2k+1 for k = 1 to 6
-  logic signed [16:0] next_z [1:6];
   logic               even_sign [1:6];
   logic               odd_sign [1:6];
   logic               last_sign [1:6];
+  logic signed [16:0] next_z [1:6];
 
   for (genvar k = 1; k < 7; k++) begin : g_stage
     localparam int FIRST = 2 * k;
     localparam int SECOND = 2 * k + 1;
+    localparam int ROUND = (1 << SECOND) - 1;
 
     logic signed [21:0]  x_part;
     logic signed [21:0]  y_part;
-    logic signed [21:0]  x_far;
-    logic signed [21:0]  y_far;
-    logic signed [21:0]  x_part_far;
-    logic signed [21:0]  y_part_far;
-    logic [SECOND:0]     x_low_sum;
-    logic [SECOND:0]     y_low_sum;
-    logic                x_up;
-    logic                x_down;
-    logic                y_up;
-    logic                y_down;
-    logic [21:0]         flip;
-    logic [1:0]          x_plus_carry;
-    logic [1:0]          x_minus_carry;
-    logic [1:0]          y_plus_carry;
-    logic [1:0]          y_minus_carry;
-    logic signed [21:0]  x_plus;
-    logic signed [21:0]  x_minus;
-    logic signed [21:0]  y_plus;
-    logic signed [21:0]  y_minus;
-    // only the sign of mid_y is used, and the last stage only needs the sign of y
+    logic [1:0]          odd;
+    logic signed [21:0]  x_choice [2];
+    logic signed [21:0]  y_choice [2];
+    // the last stage only needs the sign of y
     /* verilator lint_off UNUSEDSIGNAL */
-    logic signed [21:0]  mid_y;
     logic signed [21:0]  new_x;
     logic signed [21:0]  new_y;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic signed [16:0]  base;
-    logic signed [16:0]  candidate [4];
+    logic signed [16:0]  z_candidate [2][2][2];
 
     assign x_part = x[k] >>> FIRST;
     assign y_part = y[k] >>> FIRST;
-    assign x_far = x[k] >>> SECOND;
-    assign y_far = y[k] >>> SECOND;
-    assign x_part_far = x_part >>> SECOND;
-    assign y_part_far = y_part >>> SECOND;
 
-    // carries of the low bits that the second shift drops
-    assign x_low_sum = {1'b0, x[k][SECOND-1:0]} + {1'b0, y_part[SECOND-1:0]};
-    assign y_low_sum = {1'b0, y[k][SECOND-1:0]} + {1'b0, x_part[SECOND-1:0]};
-    assign x_up = x_low_sum[SECOND];
-    assign y_up = y_low_sum[SECOND];
-    assign x_down = x[k][SECOND-1:0] >= y_part[SECOND-1:0];
-    assign y_down = y[k][SECOND-1:0] >= x_part[SECOND-1:0];
+    // f = 1 is the case y < 0, o = 1 a middle y >= 0
+    for (genvar f = 0; f < 2; f++) begin : g_flip
+      localparam int D0 = f ? -1 : 1;
 
-    // Both outcomes of the second iteration are summed straight from the
-    // stage inputs, with x1 >>> SECOND and y1 >>> SECOND split into the shifted
-    // terms and the carry of the dropped bits, so only the first iteration's
-    // sign of y waits for an adder. A subtracted term is inverted, and the
-    // ones it needs join the carry term. The sums equal the two-step result.
+      // only the sign of mid_y is used
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic signed [21:0] mid_y;
+      /* verilator lint_on UNUSEDSIGNAL */
+      logic signed [21:0] sum_x [2];
+      logic signed [21:0] sum_y [2];
+
+      assign mid_y = y[k] + 22'(row(-D0, x_part, 0)) + 22'(D0 > 0);
+      assign odd[f] = !mid_y[21];
+
+      for (genvar o = 0; o < 2; o++) begin : g_odd
+        localparam int D1 = o ? 1 : -1;
+        localparam int X_LIFT = int'(D0 < 0) + int'(D1 < 0) + int'(D1 * D0 > 0) + (D1 < 0 ? ROUND : 0);
+        localparam int Y_LIFT = int'(D0 > 0) + int'(D1 > 0) + int'(D1 * D0 > 0) + (D1 > 0 ? ROUND : 0);
+
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic [WIDE-1:0] x_numerator;
+        logic [WIDE-1:0] y_numerator;
+        /* verilator lint_on UNUSEDSIGNAL */
+
+        // the constant fills the free low bits of the first row, and the rest rides in the carry rows
+        localparam int X_LOW = (X_LIFT > ROUND) ? ROUND : X_LIFT;
+        localparam int Y_LOW = (Y_LIFT > ROUND) ? ROUND : Y_LIFT;
+
+        assign x_numerator = total(row(1, x[k], SECOND) | WIDE'(X_LOW), row(D0, y_part, SECOND),
+                                   row(D1, y[k], 0), row(-D1 * D0, x_part, 0), 2'(X_LIFT - X_LOW));
+        assign y_numerator = total(row(1, y[k], SECOND) | WIDE'(Y_LOW), row(-D0, x_part, SECOND),
+                                   row(-D1, x[k], 0), row(-D1 * D0, y_part, 0), 2'(Y_LIFT - Y_LOW));
+        assign sum_x[o] = x_numerator[SECOND+21:SECOND];
+        assign sum_y[o] = y_numerator[SECOND+21:SECOND];
+
+        // angles for every sign outcome; the last stage adds iteration 14
+        for (genvar l = 0; l < 2; l++) begin : g_last
+          localparam logic signed [16:0] OFFSET = ((f == 0) ? STEP[FIRST] : -STEP[FIRST])
+                                                + ((o == 1) ? STEP[SECOND] : -STEP[SECOND])
+                                                + ((k < 6) ? 17'sd0 : ((l == 1) ? STEP[14] : -STEP[14]));
+
+          assign z_candidate[f][o][l] = z[k] + OFFSET;
+        end
+      end
+
+      assign x_choice[f] = sum_x[odd[f]];
+      assign y_choice[f] = sum_y[odd[f]];
+    end
+
     assign even_sign[k] = !y[k][21];
-    assign flip = {22{y[k][21]}};
-    assign mid_y = y[k] + (x_part ^ ~flip) + 22'(even_sign[k]);
-    assign odd_sign[k] = !mid_y[21];
-
-    assign x_plus_carry = even_sign[k] ? 2'(y_down) : 2'd1 + 2'(y_up);
-    assign x_minus_carry = even_sign[k] ? 2'd1 + 2'(!y_down) : 2'd3 - 2'(y_up);
-    assign y_plus_carry = even_sign[k] ? 2'd3 - 2'(x_up) : 2'd1 + 2'(!x_down);
-    assign y_minus_carry = even_sign[k] ? 2'd1 + 2'(x_up) : 2'(x_down);
-
-    assign x_plus = x[k] + (y_part ^ flip) + y_far + (x_part_far ^ ~flip) + 22'(x_plus_carry);
-    assign x_minus = x[k] + (y_part ^ flip) + ~y_far + (x_part_far ^ flip) + 22'(x_minus_carry);
-    assign y_plus = y[k] + (x_part ^ ~flip) + ~x_far + (y_part_far ^ ~flip) + 22'(y_plus_carry);
-    assign y_minus = y[k] + (x_part ^ ~flip) + x_far + (y_part_far ^ flip) + 22'(y_minus_carry);
-
-    assign new_x = odd_sign[k] ? x_plus : x_minus;
-    assign new_y = odd_sign[k] ? y_plus : y_minus;
+    assign odd_sign[k] = odd[y[k][21]];
+    assign new_x = x_choice[y[k][21]];
+    assign new_y = y_choice[y[k][21]];
     assign last_sign[k] = !new_y[21];
-
-    // the late signs only pick among precomputed sums; the last stage adds iteration 14
-    assign base = even_sign[k] ? z[k] + STEP[2 * k] : z[k] - STEP[2 * k];
-    assign candidate[0] = base - STEP[2 * k + 1] - ((k == 6) ? STEP[14] : 17'sd0);
-    assign candidate[1] = base - STEP[2 * k + 1] + ((k == 6) ? STEP[14] : 17'sd0);
-    assign candidate[2] = base + STEP[2 * k + 1] - ((k == 6) ? STEP[14] : 17'sd0);
-    assign candidate[3] = base + STEP[2 * k + 1] + ((k == 6) ? STEP[14] : 17'sd0);
-    assign next_z[k] = zero[k] ? 17'sd0 : candidate[{odd_sign[k], last_sign[k]}];
+    assign next_z[k] = zero[k] ? 17'sd0 : z_candidate[y[k][21]][odd_sign[k]][last_sign[k]];
 
     if (k < 6) begin : g_register
       always_ff @(posedge clk) begin
