@@ -38,7 +38,7 @@ IMAGE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(VT_LIST
 OPENROAD := openroad -threads $(THREADS) -exit -no_init
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
-.PHONY: setup synth synth-timing floorplan pdn place scan cts route finish views own-checks signoff ir feed-points image \
+.PHONY: setup synth synth-timing floorplan pdn place scan cts grt route finish views own-checks signoff ir feed-points image \
   ci ci-flow audit early check-floorplan selftest clean-flow FORCE
 
 # Content stamps. A stage's stamp holds the hashes of its scripts, its
@@ -146,12 +146,21 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 
 cts: $(RESULTS)/4_cts.odb
 
-# Global and detailed routing
-$(STAMPS)/route: FORCE $(RESULTS)/4_cts.odb
-	$(call stamp,flow/route.tcl flow/lib.tcl $(FLOW_SDC) $(SDC) $(STAMPS)/cts,DONT_USE)
+# Global routing, with electrical repair and fill
+$(STAMPS)/grt: FORCE $(RESULTS)/4_cts.odb
+	$(call stamp,flow/global_route.tcl flow/lib.tcl $(FLOW_SDC) $(SDC) $(STAMPS)/cts,DONT_USE VT_LIST)
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt
+	$(call run,5_1_grt,$(OPENROAD) flow/global_route.tcl)
+
+grt: $(RESULTS)/5_1_grt.odb
+
+# Detailed routing
+$(STAMPS)/route: FORCE $(RESULTS)/5_1_grt.odb
+	$(call stamp,flow/detail_route.tcl flow/lib.tcl $(FLOW_SDC) $(SDC) $(STAMPS)/grt,)
 
 $(RESULTS)/5_2_route.odb: $(STAMPS)/route
-	$(call run,5_route,$(OPENROAD) flow/route.tcl)
+	$(call run,5_2_route,$(OPENROAD) flow/detail_route.tcl)
 
 route: $(RESULTS)/5_2_route.odb
 

@@ -1,4 +1,4 @@
-# Routing: global route with electrical repair, antennas, fill, detailed route
+# Global routing with electrical repair, antennas and fill
 
 source flow/lib.tcl
 
@@ -22,13 +22,14 @@ step global_route {
   global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose
 }
 
+# Buffers for long wires can land over the macro row, so they may move far
 step repair_after_global_route {
+  global_route -start_incremental
   estimate_parasitics -global_routing
   repair_design
-  detailed_placement
+  detailed_placement -max_displacement {100 60}
   check_placement -verbose
   global_connect
-  global_route -start_incremental
   global_route -end_incremental -congestion_report_file $reports/5_1_congestion_incremental.rpt
 }
 
@@ -39,8 +40,14 @@ step repair_antennas {
 }
 
 # Fill the rows before detailed routing, so that its vias see the final cells
-filler_placement [list FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
-  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R]
+# Each threshold flavour has its own implant, so each gets its own fill
+set fillers {}
+foreach vt $vt_list {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
 global_connect
 
 save_stage 5_1_grt
@@ -48,11 +55,3 @@ save_stage 5_1_grt
 # Global route figures at the slow corner
 estimate_parasitics -global_routing
 report_figures $reports/5_1_grt.txt
-
-step detailed_route {
-  detailed_route -output_drc $reports/5_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-    -droute_end_iter 64 -verbose 1
-}
-check_antennas -report_file $reports/5_2_antenna.rpt
-
-save_stage 5_2_route
