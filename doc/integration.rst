@@ -210,9 +210,12 @@ leave reset with a known state. Both runs take under a minute together.
 Hand-off
 ========
 
-The views come from the routed database at the end of the flow, and the
-timing views are built for both modes. The fakeram views are typical only,
-so timing through the macros in the Liberty model is an estimate.
+``make views`` writes the hand-off views into ``build/flow/views`` from the
+routed database: GDS, LEF abstract, Liberty timing models at SS and FF (each
+written in a session of its own corner, without the input drivers), SPEF at
+both corners, the netlist, and the SDC of both modes. The fakeram macros have
+no layout in the kit, so they are empty cells in the GDS, and their views are
+typical only, so timing through them is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -220,20 +223,15 @@ so timing through the macros in the Liberty model is an estimate.
 
    * - deliverable
      - status
-   * - GDS
-     - not yet produced
-   * - LEF abstract
-     - not yet produced
-   * - Liberty timing model, at SS and FF
-     - not yet produced
-   * - netlist
-     - not yet produced
-   * - SPEF
-     - not yet produced
+   * - GDS, LEF, Liberty, SPEF, netlist
+     - not yet produced: the first detailed routing did not finish
    * - SDC for ``func`` and ``shift``
-     - not yet produced
+     - ``constraints/func.sdc`` and ``constraints/shift.sdc``
    * - per-lane data-to-clock offset report, at SS and FF
-     - not yet produced
+     - ``scripts/clock_report.tcl`` (``make own-checks``); measured so far on
+       the clock-tree database with placement parasitics, where every lane
+       meets its limits at both corners
    * - MTBF calculation
-     - derived in the specification from assumed resolution times (block MTBF
-       9.9e6 years), routed figures not yet produced
+     - derived in the specification, and ``scripts/mtbf.tcl`` repeats it with
+       each synchronizer's resolution time from the layout's timing at SS
+       (3.2e4 years on the clock-tree database, against 1,000)

@@ -3,11 +3,24 @@ Runs
 
 One line per run that decided something. Times are at the slow corner.
 
-======================  ========  ===========  ========  =============  ====  ========  =====  ===========  =========================================
-run                     commit    stage        WNS (ps)  TNS (ps)       hold  overflow  DRC    area (um2)   record
-======================  ========  ===========  ========  =============  ====  ========  =====  ===========  =========================================
-first synthesis, T = 8  07233d9   synthesis                                                    13,002       `first_synthesis.rst <first_synthesis.rst>`_
-first placement, T = 6  8133a9b   placement    -696.8    -1,293,765     --    --        --     15,039       `first_placement.rst <first_placement.rst>`_
-======================  ========  ===========  ========  =============  ====  ========  =====  ===========  =========================================
+=============================  ========  ==============  ========  ===========  ======  ========  ======  ==========  ============================================
+run                            commit    stage           WNS (ps)  TNS (ps)     hold    overflow  DRC     area (um2)  record
+=============================  ========  ==============  ========  ===========  ======  ========  ======  ==========  ============================================
+first synthesis, T = 8         07233d9   synthesis                                                        13,002      `first_synthesis.rst <first_synthesis.rst>`_
+first placement, T = 6         8133a9b   placement       -696.8    -1,293,765   --      --        --      15,039      `first_placement.rst <first_placement.rst>`_
+synthesis settings             b108e35   synthesis       -475.8                                           12,559      `synthesis_settings.rst <synthesis_settings.rst>`_
+first clock trees              8133a9b   clock trees                                                                  `clock_tree_first.rst <clock_tree_first.rst>`_
+new synthesis settings         1272ce7   placement       -506.0    -480,862     --      --        --      14,846      `placement_closed.rst <placement_closed.rst>`_
+unit pipelines merged          a464ac2   placement       -144.3    -42,510      --      --        --      15,188      `placement_closed.rst <placement_closed.rst>`_
+first full pass                a464ac2   clock trees     -260.0    -269,834     -116.8  --        --                  `first_full_pass.rst <first_full_pass.rst>`_
+first full pass                a464ac2   global route    -338.7    -416,034     -170.4  0                             `first_full_pass.rst <first_full_pass.rst>`_
+first full pass                a464ac2   detailed route                                           30,127              `first_full_pass.rst <first_full_pass.rst>`_
+tracker bus slice              f005495   placement       -89.2     -1,370       --      --        --      15,049      `placement_closed.rst <placement_closed.rst>`_
+setup repair at placement      4e721fe   placement       -2.8      -2.8         --      --        --      15,052      `placement_closed.rst <placement_closed.rst>`_
+=============================  ========  ==============  ========  ===========  ======  ========  ======  ==========  ============================================
 
-Hold, overflow and DRC are not measured before the clock tree and routing.
+Setup figures are at the slow corner and hold at the fast corner. Hold,
+overflow and DRC are not measured before the clock trees and routing. The
+synthesis row gives the worst unit (the tracker) at synthesis, wires left
+out. The detailed route row gives the router's violations after its first
+iteration; that run was stopped by the machine's memory.

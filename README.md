@@ -10,9 +10,10 @@ loop onto the resampler ratio and the NCO frequency. One AXI4-Stream beat per
 user instant, four antennas wide, leaves on the north edge. The block is one
 flat ASAP7 layout with 22 SRAM macros, at 1.125 GHz.
 
-![routed layout](runs/route_first.png)
+![placed layout](runs/place_closed.png)
 
-@@PICTURE@@
+The placed block at commit 4e721fe: the macro row on the north edge with the
+stream window in the middle, the logic band below it (`make image`).
 
 The plan is [doc/specification.rst](doc/specification.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), the review table is
@@ -22,11 +23,42 @@ registers are in [doc/interface.rst](doc/interface.rst), the review table is
 
 ## Status
 
-The block is not signed off. @@STATUS@@
+The block is not signed off. Placed timing meets 5% of the period at SS
+(core_clk WNS -2.8 ps), the bench, coverage and mutants pass, and the lane
+clocks meet their offset, insertion and skew limits at both corners. The
+first full pass ran through the clock trees and global routing without
+timing repair, and its detailed routing was stopped by the machine's memory
+at 14 threads; it runs again at 8 threads. The core clock tree misses its
+insertion and skew limits, and the cell count is about twice the plan.
+`signoff run` has not yet run on a routed database, so no timing, layout,
+power, DRC or LVS figure of the command exists yet.
+
+Figures name their commit. Bench, coverage and mutants are from commit
+e79be4d (the RTL of a464ac2 with the bench's new checks); the closed
+placement from 4e721fe; the clock, MTBF and cell mix figures from the first
+full pass on a464ac2 at the clock-tree stage, with placement parasitics.
 
 | target (from the requirements) | measured | run, commit | state |
 |---|---|---|---|
-@@TABLE@@
+| sustained input, at least 491.52 Msps | 491.52 Msps | bench `workload`, e79be4d | closed |
+| tracker: last pilot sample to updated words in at most 24 core cycles | 24 cycles (NCO 3, tracker 21), held by an RTL assertion in every run | bench, e79be4d | closed in RTL, at the bound |
+| about 50,000 cells (T from 6 to 10, T = 6) | 104,922 at synthesis, 105,740 placed | [placement closed](runs/placement_closed.rst), 4e721fe | open |
+| core_clk WNS at SS after placement within 5% of the period (-44 ps) | -2.8 ps (TNS -2.8 ps) | [placement closed](runs/placement_closed.rst), 4e721fe | closed at placement |
+| lane and register clocks at SS after placement | lanes +62.3 to +97.7 ps, reg_clk +5,341 ps | [placement closed](runs/placement_closed.rst), 4e721fe | met at placement (ideal clocks) |
+| setup and hold at SS and FF after routing, both modes | not measured; at global route, without repair: setup -338.7 ps, hold -170.4 ps | [first full pass](runs/first_full_pass.rst), a464ac2 | open |
+| starting utilization 53%, strip of 5:1 or longer | 53%, core 506.1 x 94.0 um (5.39:1) | [placement closed](runs/placement_closed.rst), 4e721fe | met at the floorplan |
+| per lane: offsets within 60 ps, insertion under 150 ps, capture skew under 20 ps | SS: offsets 30.2 ps, insertion 45 to 77 ps, skew 1.9 ps; FF: 24.5, 25 to 49, 4.0 ps | `scripts/clock_report.tcl` on the clock-tree database, a464ac2 | met before routing |
+| core_clk insertion at most 350 ps, skew at most 80 ps | SS: 813.8 ps and 297.4 ps; FF: 567.4 ps and 242.6 ps | [first clock trees](runs/clock_tree_first.rst), [first full pass](runs/first_full_pass.rst) | open |
+| synchronizer MTBF over 1,000 years | 3.2e4 years, resolution times from the clock-tree database at SS | `scripts/mtbf.tcl`, a464ac2 | met before routing |
+| SLVT at most 32% of cells | 7.9% after the clock trees (12.9% at synthesis) | `scripts/cell_mix.tcl`, a464ac2 | met before routing |
+| static IR drop under 2.5% per rail | VDD 0.37%, VSS 0.86% from the macros alone on the floorplan grid | `make ir`, first placement | estimate; signoff's ir check not run |
+| signals on M1 to M7 | routing layers M2 to M7 set; not checked on a routed database | flow settings | open |
+| scan: full scan, 13 chains | 13 chains stitched and traced (1,568 x 7, 1,562, 370 x 4, 95 flops); the shift simulation passed on the earlier netlist | `scripts/check_floorplan.tcl`, `scripts/scan_shift/` | met before routing |
+| no control output unknown after reset (four-state, with clock gates held off) | TUSER found unknown on the earlier netlist and now reset in the RTL; not rerun | `scripts/four_state/` | open |
+| `signoff run --early` on the placed database | passed in CI | CI | closed for this stage |
+| line and branch coverage 90% | 98.0% lines, 96.7% branches | `signoff --only coverage`, e79be4d | closed |
+| mutants 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) | `signoff --only mutants`, e79be4d | closed |
+| `make signoff` from a clean checkout to a verdict | not yet: detailed routing did not finish | [first full pass](runs/first_full_pass.rst) | open |
 
 Open items that the sign-off command judges stand in
 [signoff/pending](signoff/pending), each with its figure; the project's own
