@@ -1646,4 +1646,8 @@ Register bus
   other user registers and the PILOT window). The tracker also copies
   PILOT_CONTROL from a write while the write is presented, because it sees
   no ``bus_ready`` of another unit; the copy settles before the resampler
-  answers.
+  answers. The tracker sits at the far end of the strip from ``csr``, so it
+  registers the bus on arrival and answers one cycle later than the other
+  units. Its copy of the request then stays high for a cycle after its own
+  ``bus_ready``, so it takes an access once and waits for the request to
+  fall before it takes the next.

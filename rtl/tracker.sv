@@ -51,7 +51,7 @@ module tracker (
   logic loop_busy;
   logic register_ready;
 
-  assign gate_enable = rst | in_valid | bus_valid | pilot_busy | correlator_busy | cordic_busy
+  assign gate_enable = rst | in_valid | bus_valid | slice_valid | pilot_busy | correlator_busy | cordic_busy
                      | loop_busy | register_ready | (|window_done);
 
   clock_gate u_gate (
@@ -60,6 +60,33 @@ module tracker (
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
+
+  // Register bus slice. The bus comes across the strip from the csr, so it is
+  // registered here, and an access is taken once until its request falls.
+  logic        slice_valid;
+  logic        slice_done;
+  logic        slice_write;
+  logic [15:0] slice_addr;
+  logic [31:0] slice_wdata;
+  logic        request;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      slice_valid <= 1'b0;
+      slice_done <= 1'b0;
+    end else begin
+      slice_valid <= bus_valid;
+      slice_done <= slice_valid & (slice_done | bus_ready);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    slice_write <= bus_write;
+    slice_addr <= bus_addr;
+    slice_wdata <= bus_wdata;
+  end
+
+  assign request = slice_valid & !slice_done;
 
   // user registers
   logic [15:0]        kp [4];
@@ -97,10 +124,10 @@ module tracker (
     .in_pilot_index (in_pilot_index),
     .in_pilot_last  (in_pilot_last),
     .pilot_first    (pilot_first),
-    .bus_valid      (bus_valid),
-    .bus_write      (bus_write),
-    .bus_addr       (bus_addr),
-    .bus_wdata      (bus_wdata),
+    .bus_valid      (request),
+    .bus_write      (slice_write),
+    .bus_addr       (slice_addr),
+    .bus_wdata      (slice_wdata),
     .bus_ready      (pilot_ready),
     .bus_rdata      (pilot_rdata),
     .busy           (pilot_busy)
@@ -222,10 +249,10 @@ module tracker (
   logic       owned;
   logic       take;
 
-  assign user_space = bus_addr[15:8] == ADDR_USER[15:8];
-  assign bus_user = bus_addr[7:6];
-  assign bus_offset = bus_addr[5:0];
-  assign take = bus_valid & !register_ready;
+  assign user_space = slice_addr[15:8] == ADDR_USER[15:8];
+  assign bus_user = slice_addr[7:6];
+  assign bus_offset = slice_addr[5:0];
+  assign take = request & !register_ready;
 
   always_comb begin
     owned = 1'b0;
@@ -242,8 +269,8 @@ module tracker (
   logic        write_ratio;
   logic [31:0] register_rdata;
 
-  assign write_freq = take & owned & bus_write & (bus_offset == USER_FREQ);
-  assign write_ratio = take & owned & bus_write & (bus_offset == USER_RATIO);
+  assign write_freq = take & owned & slice_write & (bus_offset == USER_FREQ);
+  assign write_ratio = take & owned & slice_write & (bus_offset == USER_RATIO);
 
   // The loop reads I a cycle before its update lands. A FREQ write in that
   // cycle keeps its I and f, as if it had come together with the update.
@@ -264,7 +291,7 @@ module tracker (
     end else begin
       register_ready <= take & owned;
       register_rdata <= '0;
-      if (take & owned & !bus_write) begin
+      if (take & owned & !slice_write) begin
         unique case (bus_offset)
           USER_LOOP_KP: register_rdata <= {16'd0, kp[bus_user]};
           USER_LOOP_KI: register_rdata <= {16'd0, ki[bus_user]};
@@ -346,25 +373,25 @@ module tracker (
       end
 
       // the copy of PILOT_CONTROL follows the write while it is presented
-      if (bus_valid & bus_write & user_space & (bus_offset == USER_PILOT_CONTROL)) begin
-        loop_closed[bus_user] <= bus_wdata[1];
+      if (slice_valid & slice_write & user_space & (bus_offset == USER_PILOT_CONTROL)) begin
+        loop_closed[bus_user] <= slice_wdata[1];
       end
 
-      if (take & owned & bus_write) begin
+      if (take & owned & slice_write) begin
         unique case (bus_offset)
-          USER_LOOP_KP: kp[bus_user] <= bus_wdata[15:0];
-          USER_LOOP_KI: ki[bus_user] <= bus_wdata[15:0];
-          USER_SCALE: scale[bus_user] <= bus_wdata[23:0];
-          USER_LOCK_LIMIT: lock_limit[bus_user] <= bus_wdata[15:0];
+          USER_LOOP_KP: kp[bus_user] <= slice_wdata[15:0];
+          USER_LOOP_KI: ki[bus_user] <= slice_wdata[15:0];
+          USER_SCALE: scale[bus_user] <= slice_wdata[23:0];
+          USER_LOCK_LIMIT: lock_limit[bus_user] <= slice_wdata[15:0];
           default: ;
         endcase
       end
       if (write_freq) begin
-        integrator[bus_user] <= bus_wdata;
-        freq[bus_user] <= bus_wdata;
+        integrator[bus_user] <= slice_wdata;
+        freq[bus_user] <= slice_wdata;
       end
       if (write_ratio) begin
-        ratio[bus_user] <= bus_wdata;
+        ratio[bus_user] <= slice_wdata;
       end
     end
   end
