@@ -50,6 +50,7 @@ module tracker (
   logic cordic_busy;
   logic loop_busy;
   logic register_ready;
+  logic slice_valid;
 
   assign gate_enable = rst | in_valid | bus_valid | slice_valid | pilot_busy | correlator_busy | cordic_busy
                      | loop_busy | register_ready | (|window_done);
@@ -63,7 +64,6 @@ module tracker (
 
   // Register bus slice. The bus comes across the strip from the csr, so it is
   // registered here, and an access is taken once until its request falls.
-  logic        slice_valid;
   logic        slice_done;
   logic        slice_write;
   logic [15:0] slice_addr;
