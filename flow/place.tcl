@@ -16,6 +16,12 @@ step repair_design {
   repair_design
 }
 
+# Setup repair on the placed netlist: sizing, buffering and threshold swaps
+# for the few paths that miss, before the scan chains and the trees
+step repair_timing {
+  repair_timing -setup -setup_margin 0 -skip_last_gasp
+}
+
 step detailed_placement {
   detailed_placement
   check_placement -verbose
