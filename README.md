@@ -28,7 +28,7 @@ The block is not signed off. Placed timing meets 5% of the period at SS
 clocks meet their offset, insertion and skew limits at both corners. The
 first full pass ran through the clock trees and global routing without
 timing repair, and its detailed routing was stopped by the machine's memory
-at 14 threads; it runs again at 8 threads. The core clock tree misses its
+at 14 threads and has not finished. The core clock tree misses its
 insertion and skew limits, and the cell count is about twice the plan.
 `signoff run` has not yet run on a routed database, so no timing, layout,
 power, DRC or LVS figure of the command exists yet.
