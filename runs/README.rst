@@ -23,4 +23,5 @@ Setup figures are at the slow corner and hold at the fast corner. Hold,
 overflow and DRC are not measured before the clock trees and routing. The
 synthesis row gives the worst unit (the tracker) at synthesis, wires left
 out. The detailed route row gives the router's violations after its first
-iteration; that run was stopped by the machine's memory.
+iteration; that run was stopped by the machine's memory, and a rerun at 8
+threads was stopped in its first iteration.

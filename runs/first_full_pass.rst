@@ -95,8 +95,10 @@ want of memory (47 GB resident, with the CI dry run beside it)::
 
     Out of memory: Killed process 813 (openroad.bin) total-vm:48243820kB
 
-Detailed routing was started again at 8 threads. Whether it converges, and
-how many violations are left, is not known at the time of this record.
+Detailed routing was started again at 8 threads. It used about 35 GB and
+had 12,589 violations at 60% of its first iteration after 17 minutes, when
+it was stopped to leave the memory to a CI run. Whether it converges is not
+known.
 
 What failed or went unchecked
 -----------------------------
