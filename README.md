@@ -34,7 +34,8 @@ insertion and skew limits, and the cell count is about twice the plan.
 power, DRC or LVS figure of the command exists yet.
 
 Figures name their commit. Bench, coverage and mutants are from commit
-e79be4d (the RTL of a464ac2 with the bench's new checks); the closed
+e79be4d (the RTL of a464ac2 with the bench's new checks), and pass again on
+09a78b4 in a CI run from a clean clone (39 minutes at 4 threads); the closed
 placement from 4e721fe; the clock, MTBF and cell mix figures from the first
 full pass on a464ac2 at the clock-tree stage, with placement parasitics.
 
@@ -53,7 +54,7 @@ full pass on a464ac2 at the clock-tree stage, with placement parasitics.
 | SLVT at most 32% of cells | 7.9% after the clock trees (12.9% at synthesis) | `scripts/cell_mix.tcl`, a464ac2 | met before routing |
 | static IR drop under 2.5% per rail | VDD 0.37%, VSS 0.86% from the macros alone on the floorplan grid | `make ir`, first placement | estimate; signoff's ir check not run |
 | signals on M1 to M7 | routing layers M2 to M7 set; not checked on a routed database | flow settings | open |
-| scan: full scan, 13 chains | 13 chains stitched and traced (1,568 x 7, 1,562, 370 x 4, 95 flops); the shift simulation passed on the earlier netlist | `scripts/check_floorplan.tcl`, `scripts/scan_shift/` | met before routing |
+| scan: full scan, 13 chains | 13 chains stitched and traced in CI (1,638 flops on each core chain, 370 on each lane chain, 95 on reg_clk); the shift simulation passed on an earlier netlist | `scripts/check_floorplan.tcl` at 09a78b4, `scripts/scan_shift/` | met before routing |
 | no control output unknown after reset (four-state, with clock gates held off) | TUSER found unknown on the earlier netlist and now reset in the RTL; not rerun | `scripts/four_state/` | open |
 | `signoff run --early` on the placed database | passed in CI | CI | closed for this stage |
 | line and branch coverage 90% | 98.0% lines, 96.7% branches | `signoff --only coverage`, e79be4d | closed |
