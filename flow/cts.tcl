@@ -1,5 +1,5 @@
 # Clock trees: lane capture flops on their pins' own clock, the trees, macro
-# clock pins hung on the register tree
+# clock pins hung on the register tree, then timing repair
 
 source flow/lib.tcl
 
@@ -133,9 +133,14 @@ estimate_parasitics -placement
 step repair_clock_nets {
   repair_clock_nets
 }
-# Timing repair is left out of this stage: on this netlist, with 3,800
-# failing endpoints and the core tree's skew, repair_timing made no step in
-# 25 minutes (runs/first_full_pass.rst)
+# Hold first, then setup on the worst fifth of the failing endpoints. On the
+# placement of commit 4e721fe this took 6 and 4 minutes (runs/first_full_pass.rst).
+step repair_timing {
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin 10
+  repair_timing -setup -setup_margin 0 -repair_tns 20 -skip_last_gasp
+}
+
 step detailed_placement {
   detailed_placement
   check_placement -verbose

@@ -67,9 +67,20 @@ Timing repair
 
 ``repair_timing -setup`` after the clock trees, on 3,837 failing endpoints
 with the core tree's skew, printed no progress line in 25 minutes, neither on
-all endpoints nor on the worst 5%, and was stopped. The clock and routing
-stages therefore have no timing repair now; the placement stage gets it back
-first, where few endpoints fail.
+all endpoints nor on the worst 5%, and was stopped. The placement stage then got
+setup repair, where few endpoints fail.
+
+On the closed placement (commit 4e721fe) the clock trees left setup at
+-203.3 ps and hold at -91.4 ps, mostly from the core tree's skew. Hold repair
+on that database fixed 5,934 endpoints with 11,406 hold buffers in 372 s, and
+setup repair on the worst 20% of the then 2,150 failing endpoints took 238 s::
+
+    after hold repair   core_clk  setup WNS -263.2 ps TNS -99,370 ps  hold WNS  10.0 ps
+    after setup repair  core_clk  setup WNS  -51.8 ps TNS -13,597 ps  hold WNS  -5.2 ps
+
+The lanes and reg_clk then met setup and hold. The clock stage runs these two
+repairs again; the routing stage has none yet. The hold buffers add about
+10% to the cell count, which the core tree's skew mostly causes.
 
 Routing
 -------
