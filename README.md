@@ -46,7 +46,7 @@ full pass on a464ac2 at the clock-tree stage, with placement parasitics.
 | about 50,000 cells (T from 6 to 10, T = 6) | 104,922 at synthesis, 105,740 placed | [placement closed](runs/placement_closed.rst), 4e721fe | open |
 | core_clk WNS at SS after placement within 5% of the period (-44 ps) | -2.8 ps (TNS -2.8 ps) | [placement closed](runs/placement_closed.rst), 4e721fe | closed at placement |
 | lane and register clocks at SS after placement | lanes +62.3 to +97.7 ps, reg_clk +5,341 ps | [placement closed](runs/placement_closed.rst), 4e721fe | met at placement (ideal clocks) |
-| setup and hold at SS and FF after routing, both modes | not measured; at global route, without repair: setup -338.7 ps, hold -170.4 ps | [first full pass](runs/first_full_pass.rst), a464ac2 | open |
+| setup and hold at SS and FF after routing, both modes | not measured; after the clock trees and repair on the closed placement: setup -51.8 ps, hold -5.2 ps (placement parasitics) | [first full pass](runs/first_full_pass.rst), 4e721fe | open |
 | starting utilization 53%, strip of 5:1 or longer | 53%, core 506.1 x 94.0 um (5.39:1) | [placement closed](runs/placement_closed.rst), 4e721fe | met at the floorplan |
 | per lane: offsets within 60 ps, insertion under 150 ps, capture skew under 20 ps | SS: offsets 30.2 ps, insertion 45 to 77 ps, skew 1.9 ps; FF: 24.5, 25 to 49, 4.0 ps | `scripts/clock_report.tcl` on the clock-tree database, a464ac2 | met before routing |
 | core_clk insertion at most 350 ps, skew at most 80 ps | SS: 813.8 ps and 297.4 ps; FF: 567.4 ps and 242.6 ps | [first clock trees](runs/clock_tree_first.rst), [first full pass](runs/first_full_pass.rst) | open |
