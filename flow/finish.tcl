@@ -1,8 +1,21 @@
-# Final database, DEF and netlist of the routed block
+# Fill, final database, DEF and netlist of the routed block
 
 source flow/lib.tcl
 
 load_stage $results/5_2_route.odb $::env(FLOW_SDC)
+
+# Fill after detailed routing, as the kit's own flow does: the router then
+# reads 170,000 fewer instances, which it holds in memory (45 GB at 14
+# threads with the fill in place). Fill cells have only their rails, under
+# the grid's M1 followpins. Each threshold flavour has its own implant, so
+# each gets its own fill.
+set fillers {}
+foreach vt $vt_list {
+  foreach cell {FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
 global_connect
 
 save_stage 6_final

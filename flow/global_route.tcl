@@ -1,4 +1,4 @@
-# Global routing with electrical repair, antennas and fill
+# Global routing with electrical and timing repair, and antennas
 
 source flow/lib.tcl
 
@@ -33,22 +33,24 @@ step repair_after_global_route {
   global_route -end_incremental -congestion_report_file $reports/5_1_congestion_incremental.rpt
 }
 
+# Setup and hold on the global routes' parasitics: the clock stage leaves
+# setup misses of about 50 ps and a few hold misses (runs/first_full_pass.rst)
+step repair_timing_after_global_route {
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 0 -repair_tns 20 -skip_last_gasp
+  repair_timing -hold -hold_margin 5
+  detailed_placement -max_displacement {100 60}
+  check_placement -verbose
+  global_connect
+  global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
+}
+
 step repair_antennas {
   repair_antennas -iterations 5 -ratio_margin 20
   detailed_placement
   check_placement -verbose
 }
-
-# Fill the rows before detailed routing, so that its vias see the final cells
-# Each threshold flavour has its own implant, so each gets its own fill
-set fillers {}
-foreach vt $vt_list {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
-global_connect
 
 save_stage 5_1_grt
 
