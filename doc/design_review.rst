@@ -6,7 +6,12 @@ The plan was reviewed by reading it against the requirements and working
 concrete cases through it, twice. Each row gives a case that failed in the
 plan as it then stood, its severity, what the plan does about it now, and the
 testbench run or flow check that covers it. Rows R1 to R11 come from the first
-review and S1 to S5 from the second.
+review and S1 to S5 from the second. Rows T1 to T3 come from a third review,
+of the pipelines added to close timing, by reading the RTL against this
+specification cycle by cycle and by testbench runs with a monitor that counted
+window latencies, bus accesses and NCO table reads. No failing case was found
+in it, and the rows list the cases that were worked and what no testbench run
+covers yet.
 
 .. list-table::
    :header-rows: 1
@@ -190,3 +195,47 @@ review and S1 to S5 from the second.
        ``BRIDGE_STATUS.aborted``. Once ``reg_ack`` has risen it stays high
        until ``reg_req`` falls, through a core reset too.
      - ``reg_reset``
+   * - T1
+     - none found
+     - NCO latency cut from 6 to 3 cycles by reading the sine table ahead.
+       Cases worked: a tracker update or ``FREQ`` write after an instant's
+       start (``f`` is copied into the instant's context at the start, and
+       the tracker changes a user's words only while the user waits); a
+       ``PHASE`` write in the step cycle or the one after; the first instant
+       after a core reset; four users back to back at carry 1 and carry 2,
+       where the new cos and sin are registered in the cycle in which the
+       previous instant's antenna 3 Q is multiplied, with no cycle to spare;
+       a ``SINE_DATA`` access next to a read ahead; an output stall.
+     - none needed
+     - ``workload``, ``pilot_step``, ``doppler``, ``backpressure``; a
+       ``SINE_DATA`` access next to a read ahead occurs only in the two
+       ``resets`` runs. A ``PHASE`` write inside a step is not covered.
+   * - T2
+     - none found
+     - Tracker at exactly 24 of its 24 cycles. With the last pilot sample
+       leaving the resampler at X, it reaches the tracker at X+3, the angle is
+       ready at X+18, the user registers and ``window_done`` change at X+22
+       and the user can start at X+24. Windows of different users that end in
+       consecutive instants (8 cycles apart) share no stage, so two updates
+       never meet at the user registers. The RTL assertion counts the same
+       cycles for every window and stops a run at 23 when the limit is cut.
+     - none needed
+     - ``pilot_step``, ``doppler``, ``workload`` with the assertion (every
+       window at 24). Their window ends are at least 28 cycles apart; the
+       8-cycle spacing passed only in a variant of ``pilot_step`` with equal
+       ``PILOT_OFFSET`` for all users, which is not in the testbench. The
+       assertion takes the NCO and transfer delays as constants, and no check
+       ties them to the RTL.
+   * - T3
+     - none found
+     - Register bus slice at the tracker's input. Cases worked: a normal
+       access (``bus_ready`` two cycles after ``bus_valid``, and the slice's
+       copy of the request held off until ``bus_valid`` falls, so a write is
+       taken once); back-to-back accesses, which the bridge spaces by at least
+       four idle cycles; a read right after a write of the same register; a
+       core reset, which clears ``csr``, the slice and the bridge's core side
+       in the same cycle; unmapped addresses, which ``csr`` decodes from its
+       own copy of the address.
+     - none needed
+     - ``reg_reset`` (read-back of tracker registers right after their
+       writes). A core reset during a tracker access is not covered.

@@ -551,7 +551,7 @@ the first instant whose odd cycle before the start follows the write, and
 that instant's carry and ``mu`` both come from the new ``r``. A register
 write to ``MU`` in the start cycle of the same user wins over the step.
 
-The antenna samples leave in odd cycles, antennas 0 to 3 two cycles apart,
+The antenna samples leave in even cycles, antennas 0 to 3 two cycles apart,
 and the instant's fields (flags, pilot index) are repeated on all four. The
 instant's frequency goes to the NCO ahead of the samples, as described under
 NCO.
@@ -1645,8 +1645,8 @@ Register bus
   PILOT_PERIOD, MU), ``nco`` (PHASE, SINE_ADDR, SINE_DATA), ``tracker`` (the
   other user registers and the PILOT window). The tracker also copies
   PILOT_CONTROL from a write while the write is presented, because it sees
-  no ``bus_ready`` of another unit; the copy settles before the resampler
-  answers. The tracker sits at the far end of the strip from ``csr``, so it
+  no ``bus_ready`` of another unit. The copy is written on the edge at which
+  ``csr`` takes the resampler's ``bus_ready``, and only the tracker reads it. The tracker sits at the far end of the strip from ``csr``, so it
   registers the bus on arrival and answers one cycle later than the other
   units. Its copy of the request then stays high for a cycle after its own
   ``bus_ready``, so it takes an access once and waits for the request to
