@@ -36,7 +36,7 @@ IMAGE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(VT_LIST
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
 OPENROAD := openroad -threads $(THREADS) -exit -no_init
-SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
 .PHONY: setup synth synth-timing floorplan pdn place scan cts grt route finish views own-checks signoff ir feed-points image \
   ci ci-flow audit early check-floorplan selftest clean-flow FORCE
@@ -167,7 +167,7 @@ route: $(RESULTS)/5_2_route.odb
 # Final database, netlist and GDS. The fakeram macros have no layout in the
 # kit, so they stay empty cells in the GDS.
 $(STAMPS)/finish: FORCE $(RESULTS)/5_2_route.odb
-	$(call stamp,flow/finish.tcl flow/lib.tcl $(FLOW_SDC) $(SDC) $(STAMPS)/route,)
+	$(call stamp,flow/finish.tcl flow/lib.tcl $(FLOW_SDC) $(SDC) $(STAMPS)/route,VT_LIST)
 
 $(RESULTS)/6_final.odb: $(STAMPS)/finish
 	$(call run,6_final,$(OPENROAD) flow/finish.tcl)

@@ -20,8 +20,23 @@ global_connect
 
 save_stage 6_final
 write_def $results/6_final.def
-write_verilog $results/6_final.v
-write_verilog -include_pwr_gnd $results/6_final_power.v
+# Fill and taps have no signal pins and stay out of the netlists
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set signals 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr signals
+      }
+    }
+    if {$signals == 0} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $results/6_final.v
+write_verilog -include_pwr_gnd -remove_cells $physical $results/6_final_power.v
 
 # Routed figures at both corners, from the placement estimate of the routed wires
 set ::clock_tree_built 1
@@ -29,4 +44,4 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_figures $reports/6_final.txt
-report_design_area >> $reports/6_final.txt
+report_design_area
