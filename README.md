@@ -65,6 +65,17 @@ Open items that the sign-off command judges stand in
 [signoff/pending](signoff/pending), each with its figure; the project's own
 checks that miss stand there under keys without a colon.
 
+## RTL freeze
+
+The RTL is frozen at commit f005495: `rtl/`, the bench and the model have
+not changed since. At the floorplan of that RTL the cells measure
+14,865.9 um2 after the scan swap and the 22 macros 10,334.1 um2, so the
+starting utilization of 53% gives a core of 506.088 x 93.960 um
+(47,552.0 um2) and, with 2.16 um margins, a die of 510.408 x 98.280 um, or
+50,162.9 um2 (`reports/2_1_floorplan.txt`). The sign-off configuration holds
+that die area as a goal on `die_area_um2`. From here on an RTL change needs a
+reason from a report, a review or a failing test.
+
 ## Tools
 
 The project needs the machine's sign-off command, `signoff`, which is the
