@@ -17,6 +17,7 @@ first full pass                a464ac2   global route    -338.7    -416,034     
 first full pass                a464ac2   detailed route                                           30,127              `first_full_pass.rst <first_full_pass.rst>`_
 tracker bus slice              f005495   placement       -89.2     -1,370       --      --        --      15,049      `placement_closed.rst <placement_closed.rst>`_
 setup repair at placement      4e721fe   placement       -2.8      -2.8         --      --        --      15,052      `placement_closed.rst <placement_closed.rst>`_
+core clock trunk               ae83ec2   clock trees     -20.6     -1,987       6.6     --        --                  `clock_tree_trunk.rst <clock_tree_trunk.rst>`_
 =============================  ========  ==============  ========  ===========  ======  ========  ======  ==========  ============================================
 
 Setup figures are at the slow corner and hold at the fast corner. Hold,
