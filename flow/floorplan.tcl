@@ -136,6 +136,10 @@ set die_height [expr {$height + 2 * $margin}]
 proc spread {ports layer side from to} {
   set step [expr {($to - $from) / [llength $ports]}]
   set position [expr {$from + $step / 2}]
+  # Pins reach into the die along their layer's direction. Across it, the
+  # wire that meets a pin makes a T, which M4's rectangle-only rule forbids
+  # (267 router violations on the west pins).
+  set size [expr {$side in {west east} ? {0.384 0.048} : {0.048 0.384}}]
   foreach port $ports {
     switch $side {
       west  { set location [list 0 $position] }
@@ -143,7 +147,7 @@ proc spread {ports layer side from to} {
       south { set location [list $position 0] }
       north { set location [list $position $::die_height] }
     }
-    place_pin -pin_name $port -layer $layer -location $location -pin_size {0.048 0.384} -force_to_die_boundary
+    place_pin -pin_name $port -layer $layer -location $location -pin_size $size -force_to_die_boundary
     set position [expr {$position + $step}]
   }
 }
