@@ -63,10 +63,11 @@ set_output_delay {*}$core -min 0 $core_scan
 foreach lane {0 1 2 3} {
   set chain [expr {8 + $lane}]
   set half [expr {0.5 * [get_property [get_clocks rx_fclk$lane] period]}]
-  set_input_delay -clock rx_fclk$lane -clock_fall -max $half [get_ports "scan_in[$chain]"]
-  set_input_delay -clock rx_fclk$lane -clock_fall -min 0 [get_ports "scan_in[$chain]"]
-  set_output_delay -clock rx_fclk$lane -max $half [get_ports "scan_out[$chain]"]
-  set_output_delay -clock rx_fclk$lane -min 0 [get_ports "scan_out[$chain]"]
+  set lane_clock [at_mean_arrival rx_fclk$lane]
+  set_input_delay {*}$lane_clock -clock_fall -max $half [get_ports "scan_in[$chain]"]
+  set_input_delay {*}$lane_clock -clock_fall -min 0 [get_ports "scan_in[$chain]"]
+  set_output_delay {*}$lane_clock -max $half [get_ports "scan_out[$chain]"]
+  set_output_delay {*}$lane_clock -min 0 [get_ports "scan_out[$chain]"]
 }
 set half [expr {0.5 * [get_property [get_clocks reg_clk] period]}]
 set_input_delay {*}$register -max $half [get_ports {scan_in[12]}]

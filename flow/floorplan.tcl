@@ -136,10 +136,11 @@ set die_height [expr {$height + 2 * $margin}]
 proc spread {ports layer side from to} {
   set step [expr {($to - $from) / [llength $ports]}]
   set position [expr {$from + $step / 2}]
-  # Pins reach into the die along their layer's direction. Across it, the
-  # wire that meets a pin makes a T, which M4's rectangle-only rule forbids
-  # (267 router violations on the west pins).
-  set size [expr {$side in {west east} ? {0.384 0.048} : {0.048 0.384}}]
+  # Pins reach into the die along their layer's direction, at the layer's
+  # minimum width. Across it, the wire that meets a pin made a T, which M4's
+  # rectangle-only rule forbids, and M5 may not be twice its minimum wide
+  # (M5.W.3).
+  set size [expr {$side in {west east} ? {0.384 0.024} : {0.024 0.384}}]
   foreach port $ports {
     switch $side {
       west  { set location [list 0 $position] }
@@ -182,6 +183,13 @@ spread $stream_pins M5 north [expr {$window_left + $halo + 1}] [expr {$window_ri
 # East: scan, under the pilot memories
 set scan_pins [concat scan_en [bus scan_in 13] [bus scan_out 13]]
 spread $scan_pins M4 east [expr {$core_bottom + 1}] [expr {$macro_bottom - $halo - 1}]
+
+# One tie cell per load. Synthesis leaves a single tie cell for the
+# whole netlist, whose 41 loads saw a slew of 12.7 ns after routing.
+foreach {cell pin} {TIELOx1_ASAP7_75t_R L TIEHIx1_ASAP7_75t_R H} {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 0 $library/$cell/$pin
+}
 
 # Rows stop a halo short of the macros; taps every 25 um
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
