@@ -38,7 +38,7 @@ IMAGE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(VT_LIST
 OPENROAD := openroad -threads $(THREADS) -exit -no_init
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
-.PHONY: setup synth synth-timing floorplan pdn place scan cts grt route finish views own-checks signoff ir feed-points image \
+.PHONY: setup synth synth-timing floorplan pdn place scan cts grt route finish views own-checks signoff ir feed-points image image-routed \
   ci ci-flow audit early check-floorplan selftest clean-flow FORCE
 
 # Content stamps. A stage's stamp holds the hashes of its scripts, its
@@ -126,7 +126,12 @@ $(FLOW_DIR)/3_place.png: $(RESULTS)/3_place.odb flow/image.tcl flow/image.py
 	$(call run,3_place_def,$(OPENROAD) flow/image.tcl)
 	$(call run,3_place_image,klayout -zz -r flow/image.py -rd design=$(RESULTS)/3_place.def -rd lefs="$(IMAGE_LEFS)" -rd png=$@)
 
+$(FLOW_DIR)/6_final.png: $(RESULTS)/6_final.odb flow/image.py
+	$(call run,6_final_image,klayout -zz -r flow/image.py -rd design=$(RESULTS)/6_final.def -rd lefs="$(IMAGE_LEFS)" -rd routes=1 -rd png=$@)
+
 image: $(FLOW_DIR)/3_place.png
+
+image-routed: $(FLOW_DIR)/6_final.png
 
 # Scan chains, stitched by location
 $(STAMPS)/scan: FORCE $(RESULTS)/3_place.odb

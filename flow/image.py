@@ -1,4 +1,5 @@
-# Picture of the placed layout (klayout -zz -r, with design, lefs and png given by -rd)
+# Picture of a layout (klayout -zz -r, with design, lefs and png given by -rd, and
+# routes=1 for the routed layers)
 
 import pya
 
@@ -16,6 +17,8 @@ view.max_hier()
 layout = view.active_cellview().layout()
 view.clear_layers()
 colors = {"OUTLINE": 0x3060c0}
+if globals().get("routes") == "1":
+    colors.update({"M2": 0x40a040, "M3": 0xc04040, "M4": 0xc0a000, "M5": 0x8040c0, "M6": 0x00a0a0, "M7": 0xe07000})
 for index in layout.layer_indexes():
     name = layout.get_info(index).name
     if name in colors:

@@ -18,6 +18,10 @@ first full pass                a464ac2   detailed route                         
 tracker bus slice              f005495   placement       -89.2     -1,370       --      --        --      15,049      `placement_closed.rst <placement_closed.rst>`_
 setup repair at placement      4e721fe   placement       -2.8      -2.8         --      --        --      15,052      `placement_closed.rst <placement_closed.rst>`_
 core clock trunk               ae83ec2   clock trees     -20.6     -1,987       6.6     --        --                  `clock_tree_trunk.rst <clock_tree_trunk.rst>`_
+second full pass               56dddb4   clock trees     -27.9     -2,400       -12.5   --        --                  `second_full_pass.rst <second_full_pass.rst>`_
+second full pass               56dddb4   global route    -178.5    -7,359       4.4     0                             `second_full_pass.rst <second_full_pass.rst>`_
+second full pass               56dddb4   detailed route                                           267                 `second_full_pass.rst <second_full_pass.rst>`_
+second full pass, sign-off     56dddb4   signoff run     -88.2     -7,410       -8.9    --        267     16,363      `second_full_pass.rst <second_full_pass.rst>`_
 =============================  ========  ==============  ========  ===========  ======  ========  ======  ==========  ============================================
 
 Setup figures are at the slow corner and hold at the fast corner. Hold,
@@ -26,3 +30,9 @@ synthesis row gives the worst unit (the tracker) at synthesis, wires left
 out. The detailed route row gives the router's violations after its first
 iteration; that run was stopped by the machine's memory, and a rerun at 8
 threads was stopped in its first iteration.
+
+The sign-off row gives the worst setup of function at SS and hold at FF from
+``signoff run`` with its own extraction (output paths to the scan ports aside,
+at -238.4 ps), the router's violations, and the cell area without fill.
+``runs/signoff.csv`` holds that run's main figures, written by
+``signoff run --record``.

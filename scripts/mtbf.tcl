@@ -71,7 +71,16 @@ foreach {pattern rate bits} $rates {
   foreach cell $cells {
     set name [get_full_name $cell]
     dict set seen $name 1
-    set paths [find_timing_paths -from $cell -path_delay max -group_path_count 1 -endpoint_path_count 1]
+    # Scan inputs do not count. The first stage also drives the next scan
+    # flop's SI, which scan_en holds off in function but which the timer
+    # still times (through the chain's hold buffers).
+    set paths {}
+    foreach path [find_timing_paths -from $cell -path_delay max -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
+      if {[get_property [get_property $path endpoint] lib_pin_name] ne "SI"} {
+        set paths [list $path]
+        break
+      }
+    }
     if {[llength $paths] != 1} {
       error "mtbf: no timed path from $name to its second stage"
     }
