@@ -92,7 +92,7 @@ tee -q -o $reports/synth_units.txt stat -top $top {*}$abc_liberty
 setattr -mod -unset keep_hierarchy
 flatten
 opt_clean -purge
-splitnets
+splitnets -ports
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
 insbuf -buf BUFx2_ASAP7_75t_R A Y
 opt_clean -purge
