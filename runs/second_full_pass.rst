@@ -87,11 +87,12 @@ at the layer's minimum width.
 Sign-off
 --------
 
-``make signoff THREADS=8`` then ran on a clean checkout of 56dddb4, with
+The steps of ``make signoff`` then ran on a clean checkout of 56dddb4
+(``make views THREADS=8``, then ``signoff run -j 8 --record`` and
+``make own-checks`` side by side), with
 its build folder linked to this run's, so that the content stamps took every
 stage up to detailed routing as built. It filled the rows and wrote the GDS
-and the views in about six minutes, then ran ``signoff run`` with
-``--record`` (34 minutes) beside the project's own checks. The verdict::
+and the views in about six minutes, and the sign-off run took 34 minutes. The verdict::
 
     SIGNOFF FAIL pebble_ulfe (not signed off): 18 passed; failed: gatesim, rtl,
     routing, power, ir, drc, slack, clocks, electrical, sdc; not applicable:
