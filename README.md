@@ -10,10 +10,11 @@ loop onto the resampler ratio and the NCO frequency. One AXI4-Stream beat per
 user instant, four antennas wide, leaves on the north edge. The block is one
 flat ASAP7 layout with 22 SRAM macros, at 1.125 GHz.
 
-![placed layout](runs/place_closed.png)
+![routed layout](runs/route_second_pass.png)
 
-The placed block at commit 4e721fe: the macro row on the north edge with the
-stream window in the middle, the logic band below it (`make image`).
+The routed block of the second full pass (RTL of f005495, flow of 56dddb4):
+the macro row on the north edge with the stream window in the middle, the
+logic band below it, M3 in red over M2 in green (`make image-routed`).
 
 The plan is [doc/specification.rst](doc/specification.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), the review table is
@@ -23,43 +24,43 @@ registers are in [doc/interface.rst](doc/interface.rst), the review table is
 
 ## Status
 
-The block is not signed off. Placed timing meets 5% of the period at SS
-(core_clk WNS -2.8 ps), the bench, coverage and mutants pass, and the lane
-clocks meet their offset, insertion and skew limits at both corners. The
-first full pass ran through the clock trees and global routing without
-timing repair, and its detailed routing was stopped by the machine's memory
-at 14 threads and has not finished. The core clock tree misses its
-insertion and skew limits, and the cell count is about twice the plan.
-`signoff run` has not yet run on a routed database, so no timing, layout,
-power, DRC or LVS figure of the command exists yet.
+The block is not signed off. The RTL is frozen, and the whole flow has run
+from the frozen RTL to a routed GDS and a sign-off verdict: the steps of
+`make signoff` on a clean checkout of commit 56dddb4 gave **SIGNOFF FAIL**,
+with 18 checks passed and 10 failed (gatesim, rtl, routing, power, ir, drc,
+slack, clocks, electrical, sdc), and the project's own clock and MTBF checks
+missed ([second full pass](runs/second_full_pass.rst)). Every miss stands in
+[signoff/pending](signoff/pending) with its figure and cause. Several causes
+are fixed in the flow since (pins, tie cells, lane scan constraints, the MTBF
+script) and the core clock now has a placed trunk, but none of that has been
+through routing yet. The main open items are the core clock tree, routed
+setup at SS (-88.2 ps) and the RTL comparison.
 
-Figures name their commit. Bench, coverage and mutants are from commit
-e79be4d (the RTL of a464ac2 with the bench's new checks), and pass again on
-09a78b4 in a CI run from a clean clone (39 minutes at 4 threads); the closed
-placement from 4e721fe; the clock, MTBF and cell mix figures from the first
-full pass on a464ac2 at the clock-tree stage, with placement parasitics.
+Figures name their commit. Bench, coverage and mutants passed again in the
+sign-off run at 56dddb4 (the RTL of f005495); the routed figures come from
+that run, with the flow of 56dddb4.
 
 | target (from the requirements) | measured | run, commit | state |
 |---|---|---|---|
-| sustained input, at least 491.52 Msps | 491.52 Msps | bench `workload`, e79be4d | closed |
-| tracker: last pilot sample to updated words in at most 24 core cycles | 24 cycles (NCO 3, tracker 21), held by an RTL assertion in every run | bench, e79be4d | closed in RTL, at the bound |
-| about 50,000 cells (T from 6 to 10, T = 6) | 104,922 at synthesis, 105,740 placed | [placement closed](runs/placement_closed.rst), 4e721fe | open |
-| core_clk WNS at SS after placement within 5% of the period (-44 ps) | -2.8 ps (TNS -2.8 ps) | [placement closed](runs/placement_closed.rst), 4e721fe | closed at placement |
-| lane and register clocks at SS after placement | lanes +62.3 to +97.7 ps, reg_clk +5,341 ps | [placement closed](runs/placement_closed.rst), 4e721fe | met at placement (ideal clocks) |
-| setup and hold at SS and FF after routing, both modes | not measured; after the clock trees and repair on the closed placement: setup -51.8 ps, hold -5.2 ps (placement parasitics) | [first full pass](runs/first_full_pass.rst), 4e721fe | open |
-| starting utilization 53%, strip of 5:1 or longer | 53%, core 506.1 x 94.0 um (5.39:1) | [placement closed](runs/placement_closed.rst), 4e721fe | met at the floorplan |
-| per lane: offsets within 60 ps, insertion under 150 ps, capture skew under 20 ps | SS: offsets 30.2 ps, insertion 45 to 77 ps, skew 1.9 ps; FF: 24.5, 25 to 49, 4.0 ps | `scripts/clock_report.tcl` on the clock-tree database, a464ac2 | met before routing |
-| core_clk insertion at most 350 ps, skew at most 80 ps | SS: 813.8 ps and 297.4 ps; FF: 567.4 ps and 242.6 ps | [first clock trees](runs/clock_tree_first.rst), [first full pass](runs/first_full_pass.rst) | open |
-| synchronizer MTBF over 1,000 years | 3.2e4 years, resolution times from the clock-tree database at SS | `scripts/mtbf.tcl`, a464ac2 | met before routing |
-| SLVT at most 32% of cells | 7.9% after the clock trees (12.9% at synthesis) | `scripts/cell_mix.tcl`, a464ac2 | met before routing |
-| static IR drop under 2.5% per rail | VDD 0.37%, VSS 0.86% from the macros alone on the floorplan grid | `make ir`, first placement | estimate; signoff's ir check not run |
-| signals on M1 to M7 | routing layers M2 to M7 set; not checked on a routed database | flow settings | open |
-| scan: full scan, 13 chains | 13 chains stitched and traced in CI (1,638 flops on each core chain, 370 on each lane chain, 95 on reg_clk); the shift simulation passed on an earlier netlist | `scripts/check_floorplan.tcl` at 09a78b4, `scripts/scan_shift/` | met before routing |
-| no control output unknown after reset (four-state, with clock gates held off) | TUSER found unknown on the earlier netlist and now reset in the RTL; not rerun | `scripts/four_state/` | open |
-| `signoff run --early` on the placed database | passed in CI | CI | closed for this stage |
-| line and branch coverage 90% | 98.0% lines, 96.7% branches | `signoff --only coverage`, e79be4d | closed |
-| mutants 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) | `signoff --only mutants`, e79be4d | closed |
-| `make signoff` from a clean checkout to a verdict | not yet: detailed routing did not finish | [first full pass](runs/first_full_pass.rst) | open |
+| sustained input, at least 491.52 Msps | 491.52 Msps | sign-off run, bench `workload`, 56dddb4 | closed |
+| tracker: last pilot sample to updated words in at most 24 core cycles | 24 cycles (NCO 3, tracker 21), held by an RTL assertion in every run | bench, 56dddb4; design review T2 | closed in RTL, at the bound |
+| about 50,000 cells (T from 6 to 10, T = 6) | 104,900 at synthesis, 118,533 routed (no fill or taps) | [second full pass](runs/second_full_pass.rst), 56dddb4 | open (within signoff's ceiling of 1.5 x 100,000) |
+| setup and hold at SS and FF after routing, both modes | setup -88.2 ps at SS (454 endpoints), scan_out[0] -238.4 ps; hold -8.9 ps at FF (126 scan inputs) | sign-off run, 56dddb4 | open |
+| starting utilization 53%, strip of 5:1 or longer | 53%, core 506.1 x 94.0 um (5.39:1); 56.1% routed | floorplan and `scripts/cell_mix.tcl`, 56dddb4 | met |
+| die area of the frozen outline, 50,162.9 um2 | 50,162.9 um2 | sign-off goal, 56dddb4 | met |
+| per lane: offsets within 60 ps, insertion under 150 ps, capture skew under 20 ps | SS: worst offset 23.2 ps, insertion 43.7 to 61.2 ps, skew up to 2.9 ps; FF within the same limits | `scripts/clock_report.tcl`, routed, 56dddb4 | met |
+| core_clk insertion at most 350 ps, skew at most 80 ps | routed: SS 721.1 and 272.3 ps, FF 464.5 and 190.6 ps; the trunk of 47ce5c6 gives 624.7 and 182.5 ps at SS on its clock-tree database | [second full pass](runs/second_full_pass.rst), [trunk](runs/clock_tree_trunk.rst) | open |
+| synchronizer MTBF over 1,000 years | 29.3 years on the routed database (1.85 as the script then stood, through scan paths) | `scripts/mtbf.tcl`, routed, 56dddb4 and c5a0490 | open |
+| SLVT at most 32% of cells | 11.4% | `scripts/cell_mix.tcl`, routed, 56dddb4 | met |
+| static IR drop under 2.5% per rail | not measured (the power run could not bind the netlist); VDD 0.37%, VSS 0.86% from the macros alone on the floorplan grid | sign-off run, 56dddb4; `make ir` | open |
+| signals on M1 to M7 | routed on M2 to M7; 267 rectangle-only violations at the west pins | sign-off `routing`, 56dddb4 | open (pins redrawn since) |
+| DRC and LVS | LVS passed; DRC 92 M5.W.3 markers at the pins | sign-off run, 56dddb4 | open (pins redrawn since) |
+| scan: full scan, 13 chains | 13 chains; the shift simulation passed on every chain of the routed netlist | `scripts/scan_shift/`, routed, 56dddb4 | met |
+| no control output unknown after reset (four-state, with clock gates held off) | none unknown, plain and gated | `scripts/four_state/`, routed, 56dddb4 | met |
+| `signoff run --early` on the placed database | passes in CI | CI | closed for this stage |
+| line and branch coverage 90% | 98.0% lines, 96.7% branches | sign-off run, 56dddb4 | closed |
+| mutants 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) | sign-off run, 56dddb4 | closed |
+| `make signoff` from a clean checkout to a verdict | SIGNOFF FAIL, every miss listed | [second full pass](runs/second_full_pass.rst), 56dddb4 | done; the block is open |
 
 Open items that the sign-off command judges stand in
 [signoff/pending](signoff/pending), each with its figure; the project's own
@@ -105,7 +106,10 @@ corner, and then the project's own checks: clock insertion, skew and per-lane
 offsets at SS and FF (`scripts/clock_report.tcl`), the synchronizer MTBF
 (`scripts/mtbf.tcl`), the cell mix and utilization (`scripts/cell_mix.tcl`),
 the scan shift simulation (`scripts/scan_shift/`) and the four-state reset
-simulation (`scripts/four_state/`). It takes about three hours.
+simulation (`scripts/four_state/`). At 8 threads it took about four and a
+half hours in the second full pass, over two of them in detailed routing,
+which holds about 42 GB. `make signoff SIGNOFF_ARGS=--record` renews
+`runs/signoff.csv`, which the sign-off run compares its figures with.
 
 ## Layout of the repository
 
