@@ -224,14 +224,16 @@ typical only, so timing through them is an estimate.
    * - deliverable
      - status
    * - GDS, LEF, Liberty, SPEF, netlist
-     - not yet produced: the first detailed routing did not finish
+     - produced from the second full pass (flow of 56dddb4); that layout is
+       not signed off, and its open items are in ``signoff/pending``
    * - SDC for ``func`` and ``shift``
      - ``constraints/func.sdc`` and ``constraints/shift.sdc``
    * - per-lane data-to-clock offset report, at SS and FF
-     - ``scripts/clock_report.tcl`` (``make own-checks``); measured so far on
-       the clock-tree database with placement parasitics, where every lane
-       meets its limits at both corners
+     - ``scripts/clock_report.tcl`` (``make own-checks``); on the routed
+       database with extracted parasitics every lane meets its limits at both
+       corners (worst offset 23.2 ps, insertion up to 61.2 ps at SS)
    * - MTBF calculation
      - derived in the specification, and ``scripts/mtbf.tcl`` repeats it with
        each synchronizer's resolution time from the layout's timing at SS
-       (3.2e4 years on the clock-tree database, against 1,000)
+       (29.3 years on the routed database, against 1,000; lane 2's word
+       toggle synchronizer has its stages on different clock leaves)
