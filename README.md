@@ -57,7 +57,7 @@ that run, with the flow of 56dddb4.
 | DRC and LVS | LVS passed; DRC 92 M5.W.3 markers at the pins | sign-off run, 56dddb4 | open (pins redrawn since) |
 | scan: full scan, 13 chains | 13 chains; the shift simulation passed on every chain of the routed netlist | `scripts/scan_shift/`, routed, 56dddb4 | met |
 | no control output unknown after reset (four-state, with clock gates held off) | none unknown, plain and gated | `scripts/four_state/`, routed, 56dddb4 | met |
-| `signoff run --early` on the placed database | passes in CI | CI | closed for this stage |
+| `signoff run --early` on the placed database | passes in CI; its sdc check (27 of 27) passes with the lane scan budgets fixed | CI dry run, df6bb44 | closed for this stage |
 | line and branch coverage 90% | 98.0% lines, 96.7% branches | sign-off run, 56dddb4 | closed |
 | mutants 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) | sign-off run, 56dddb4 | closed |
 | `make signoff` from a clean checkout to a verdict | SIGNOFF FAIL, every miss listed | [second full pass](runs/second_full_pass.rst), 56dddb4 | done; the block is open |
