@@ -117,3 +117,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_sustained_msps"
 min = 491.52
+
+# Outline at RTL freeze: measured cell and macro areas at the starting
+# utilization of 53% (core 506.088 x 93.960 um, die 510.408 x 98.280 um)
+[[goal]]
+figure = "die_area_um2"
+max = 50162.9

@@ -78,10 +78,3 @@ reason = "the flow swaps every flop for its scan twin at the floorplan and stitc
 [power]
 sources.VDD = [["M9", 22.760, 25.0], ["M9", 73.160, 25.0], ["M9", 123.560, 25.0], ["M9", 173.960, 25.0], ["M9", 224.360, 25.0], ["M9", 274.760, 25.0], ["M9", 325.160, 25.0], ["M9", 375.560, 25.0], ["M9", 425.960, 25.0], ["M9", 476.360, 25.0], ["M9", 22.760, 75.0], ["M9", 73.160, 75.0], ["M9", 123.560, 75.0], ["M9", 173.960, 75.0], ["M9", 224.360, 75.0], ["M9", 274.760, 75.0], ["M9", 325.160, 75.0], ["M9", 375.560, 75.0], ["M9", 425.960, 75.0], ["M9", 476.360, 75.0]]
 sources.VSS = [["M9", 47.960, 50.0], ["M9", 98.360, 50.0], ["M9", 148.760, 50.0], ["M9", 199.160, 50.0], ["M9", 249.560, 50.0], ["M9", 299.960, 50.0], ["M9", 350.360, 50.0], ["M9", 400.760, 50.0], ["M9", 451.160, 50.0], ["M9", 501.560, 50.0]]
-
-# Outline at RTL freeze: cells after the scan swap (14,865.9 um2) and macros
-# (10,334.1 um2) at the starting utilization of 53% give a core of 506.088 x
-# 93.960 um inside a die of 510.408 x 98.280 um
-[[goal]]
-figure = "die_area_um2"
-max = 50162.9
