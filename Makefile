@@ -258,6 +258,7 @@ selftest: $(RESULTS)/3_3_scan.odb
 	@grep -q 'port rx_fclk0 is on the east side' $(LOGS)/selftest_check_floorplan.log
 	@grep -q 'lies within the halo of a macro' $(LOGS)/selftest_check_floorplan.log
 	@grep -q 'chain .* on core_clk holds .* flops of rx_fclk0' $(LOGS)/selftest_check_floorplan.log
+	@grep -q 'chain 3 meets scan_out\[3\] .* um away' $(LOGS)/selftest_check_floorplan.log
 	@echo "selftest: the audit and the floorplan check reject the broken design"
 
 early: $(RESULTS)/3_place.odb

@@ -54,8 +54,46 @@ dict for {clock insts} $domains {
   puts "scan: $clock [llength $insts] flops"
 }
 
-proc location {inst} {
-  return [$inst getLocation]
+# Scan port by its plain name, as odb may hold split bus ports escaped
+proc scan_port {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    set bterm [[ord::get_db_block] findBTerm [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$bterm eq "NULL"} {
+    error "scan: no port $name"
+  }
+  return $bterm
+}
+
+proc port_place {name} {
+  set box [[lindex [[scan_port $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+proc first_stage {inst} {
+  return [string match {*stage\[0\]*} [plain_name $inst]]
+}
+
+# Flop nearest a port, leaving out those already taken
+proc nearest {insts place {skip {}}} {
+  lassign $place px py
+  set best ""
+  foreach inst $insts {
+    if {[dict exists $skip $inst]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $px) + abs(([$box yMin] + [$box yMax]) / 2 - $py)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
 }
 
 # Snake through columns of the given width, so that neighbours in a chain are
@@ -75,18 +113,39 @@ proc snake {insts column} {
 
 set column [expr {10 * [ord::microns_to_dbu 1.0]}]
 
-# core_clk: eight slices of equal flop count, west to east
+# Every chain starts on the flop nearest its scan input and ends on the flop
+# nearest its scan output, so that the port paths stay short. A core chain on
+# a west slice reaches its slice through flop-to-flop shift paths, which have
+# the whole shift period, instead of through its ports, which have half a
+# core period in function.
+set taken {}
+set heads {}
+set tails {}
 set core [dict get $domains core_clk]
+for {set chain 0} {$chain < 8} {incr chain} {
+  set eligible [lmap inst $core {expr {[first_stage $inst] ? [continue] : $inst}}]
+  set tail [nearest $eligible [port_place "scan_out\[$chain\]"] $taken]
+  dict set taken $tail 1
+  dict set tails $chain $tail
+  set head [nearest $core [port_place "scan_in\[$chain\]"] $taken]
+  dict set taken $head 1
+  dict set heads $chain $head
+}
+
+# core_clk: the other flops in eight slices of equal count, west to east
+set core [lmap inst $core {expr {[dict exists $taken $inst] ? [continue] : $inst}}]
 set core [lmap item [lsort -integer -index 0 [lmap inst $core {list [lindex [$inst getLocation] 0] $inst}]] {lindex $item 1}]
 set chains {}
 set per_chain [expr {int(ceil([llength $core] / 8.0))}]
 for {set chain 0} {$chain < 8} {incr chain} {
   set slice [lrange $core [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-  dict set chains $chain [snake $slice $column]
+  dict set chains $chain [concat [list [dict get $heads $chain]] [snake $slice $column] [list [dict get $tails $chain]]]
 }
 
-# Lanes: falling-edge flops first
+# Lanes: falling-edge flops first, so the head is a falling-edge flop and the
+# tail a rising-edge one
 foreach lane {0 1 2 3} {
+  set chain [expr {8 + $lane}]
   set falling {}
   set rising {}
   foreach inst [dict get $domains rx_fclk$lane] {
@@ -96,10 +155,20 @@ foreach lane {0 1 2 3} {
       lappend rising $inst
     }
   }
-  dict set chains [expr {8 + $lane}] [concat [snake $falling $column] [snake $rising $column]]
+  set head [nearest [expr {[llength $falling] ? $falling : $rising}] [port_place "scan_in\[$chain\]"]]
+  set eligible [lmap inst [expr {[llength $rising] ? $rising : $falling}] {expr {[first_stage $inst] || $inst eq $head ? [continue] : $inst}}]
+  set tail [nearest $eligible [port_place "scan_out\[$chain\]"]]
+  set falling [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $falling $head] $tail]
+  set rising [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $rising $head] $tail]
+  dict set chains $chain [concat [list $head] [snake $falling $column] [snake $rising $column] [list $tail]]
 }
 
-dict set chains 12 [snake [dict get $domains reg_clk] $column]
+set registers [dict get $domains reg_clk]
+set eligible [lmap inst $registers {expr {[first_stage $inst] ? [continue] : $inst}}]
+set tail [nearest $eligible [port_place "scan_out\[12\]"]]
+set head [nearest [lsearch -all -inline -not -exact $registers $tail] [port_place "scan_in\[12\]"]]
+set registers [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $registers $head] $tail]
+dict set chains 12 [concat [list $head] [snake $registers $column] [list $tail]]
 
 set counted 0
 dict for {chain insts} $chains {
@@ -110,23 +179,10 @@ if {$counted != $total || [dict size $domains] != 6} {
   error "scan: $counted flops in chains of $total in [dict size $domains] clock domains"
 }
 
-# The last flop may not be a synchronizer's first stage: move such a flop
-# one place up the chain
-proc plain_name {inst} {
-  return [string map {\\ {}} [$inst getName]]
-}
-proc first_stage {inst} {
-  return [string match {*stage\[0\]*} [plain_name $inst]]
-}
+# No chain may end on a synchronizer's first stage
 dict for {chain insts} $chains {
-  set last [expr {[llength $insts] - 1}]
-  while {[first_stage [lindex $insts $last]]} {
-    incr last -1
-  }
-  if {$last != [llength $insts] - 1} {
-    set tail [lrange $insts $last end]
-    set insts [concat [lrange $insts 0 [expr {$last - 1}]] [lrange $tail 1 end] [list [lindex $tail 0]]]
-    dict set chains $chain $insts
+  if {[first_stage [lindex $insts end]]} {
+    error "scan: chain $chain ends on [plain_name [lindex $insts end]]"
   }
 }
 
@@ -142,7 +198,7 @@ proc pin_net {iterm name} {
 
 # The port's net as the chain sees it: through the port buffer, if there is one
 proc port_net {name direction} {
-  set bterm [[ord::get_db_block] findBTerm [string map {[ \\[ ] \\]} $name]]
+  set bterm [scan_port $name]
   set net [$bterm getNet]
   if {$net eq "NULL" || $net eq ""} {
     set net [odb::dbNet_create [ord::get_db_block] $name]
@@ -175,7 +231,7 @@ dict for {chain insts} $chains {
   # The scan output was tied off until now. Its port buffer, or the port
   # itself, moves from the tie net to the last flop.
   set last_net [[[lindex $insts end] findITerm QN] getNet]
-  set bterm [$block findBTerm "scan_out\\\[$chain\\\]"]
+  set bterm [scan_port "scan_out\[$chain\]"]
   set tie_net ""
   foreach iterm [[$bterm getNet] getITerms] {
     if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {

@@ -1,7 +1,7 @@
 # A broken copy of the placed design, which the audit and the floorplan check
 # must reject: a macro turned and pushed into the cells, a cell off its supply,
-# a lane pin on the wrong side, two scan chains crossed, and constraints that
-# miss
+# a lane pin on the wrong side, two scan chains crossed, a chain that ends far
+# from its scan output, and constraints that miss
 
 source flow/lib.tcl
 
@@ -42,6 +42,18 @@ set lane_source [[$lane_flop findITerm SI] getNet]
 [$lane_flop findITerm SI] disconnect
 [$core_flop findITerm SI] connect $lane_source
 [$lane_flop findITerm SI] connect $core_source
+
+# Move the flop at the end of chain 3 away from its scan output
+set net [[$block findBTerm {scan_out\[3\]}] getNet]
+while {1} {
+  set driver [[$net getFirstOutput] getInst]
+  if {[string match SDF* [[$driver getMaster] getName]]} {
+    break
+  }
+  set net [[$driver findITerm A] getNet]
+}
+lassign [$driver getLocation] x y
+$driver setLocation [expr {$x - [ord::microns_to_dbu 200]}] $y
 
 write_db $folder/bad.odb
 

@@ -289,7 +289,7 @@ if {$unstitched == $flops} {
 
 # Chains: each from scan_out back to its own scan_in, on one clock, the lane
 # chains with their falling-edge flops first, none ending on a synchronizer's
-# first stage
+# first stage, and each starting and ending beside its ports
 proc clock_port {inst} {
   set net [[$inst findITerm CLK] getNet]
   while {$net ne "NULL"} {
@@ -315,8 +315,14 @@ proc clock_port {inst} {
 }
 set chain_clocks {0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 core_clk 6 core_clk 7 core_clk
   8 rx_fclk0 9 rx_fclk1 10 rx_fclk2 11 rx_fclk3 12 reg_clk}
+proc flop_center {inst} {
+  set box [$inst getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
 if {$unstitched == 0 && $flops} {
   set chained 0
+  set clock_flops {}
+  set chain_ends {}
   dict for {chain clock} $chain_clocks {
     set start "scan_in\\\[$chain\\\]"
     set net [[$block findBTerm "scan_out\\\[$chain\\\]"] getNet]
@@ -342,7 +348,12 @@ if {$unstitched == 0 && $flops} {
       fail "chain $chain is empty"
       continue
     }
-    set others [lsearch -all -inline -not -exact [lmap inst $order {clock_port $inst}] $clock]
+    set clocks [lmap inst $order {clock_port $inst}]
+    foreach inst $order flop_clock $clocks {
+      dict lappend clock_flops $flop_clock $inst
+    }
+    dict set chain_ends $chain [list [lindex $order 0] [lindex $order end]]
+    set others [lsearch -all -inline -not -exact $clocks $clock]
     if {[llength $others]} {
       fail "chain $chain on $clock holds [llength $others] flops of [lsort -unique $others]"
     }
@@ -354,6 +365,35 @@ if {$unstitched == 0 && $flops} {
       set first [lsearch -exact $edges 0]
       if {$first >= 0 && [lsearch -exact [lrange $edges $first end] 1] >= 0} {
         fail "chain $chain has a falling-edge flop after a rising-edge one"
+      }
+    }
+  }
+
+  # Chain ends: within 20 um of the flop nearest each scan port, among the
+  # flops of the chain's clock and, at the start, of the first flop's edge
+  dict for {chain ends} $chain_ends {
+    set clock [dict get $chain_clocks $chain]
+    set edge [string range [[[lindex $ends 0] getMaster] getName] 0 3]
+    foreach inst $ends port [list "scan_in\\\[$chain\\\]" "scan_out\\\[$chain\\\]"] {
+      set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+      set px [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set py [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set nearest ""
+      foreach flop [dict get $clock_flops $clock] {
+        if {[string match scan_in* $port] && ![string match $edge* [[$flop getMaster] getName]]} {
+          continue
+        }
+        lassign [flop_center $flop] x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      lassign [flop_center $inst] x y
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$nearest ne "" && $distance > $nearest + 20.0} {
+        fail [format "chain %d meets %s %.1f um away, and the nearest %s flop lies %.1f um away" \
+          $chain [string map {\\ {}} $port] $distance $clock $nearest]
       }
     }
   }
