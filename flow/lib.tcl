@@ -113,3 +113,55 @@ proc report_figures {file} {
   }
   close $handle
 }
+
+# A port by its bus name, as synthesis with bus ports writes it (scan_out[0]),
+# or by the escaped name of a split bus (scan_out\[0\])
+proc find_port {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    set bterm [$block findBTerm [string map {[ \\[ ] \\]} $name]]
+  }
+  return $bterm
+}
+
+# Flops whose D a net reaches, through at most the given number of gates
+proc flops_behind {net depth} {
+  set flops {}
+  foreach load [$net getITerms] {
+    set pin [[$load getMTerm] getName]
+    set cell [$load getInst]
+    if {![$load isInputSignal] || $pin in {SI SE CLK}} {
+      continue
+    }
+    if {$pin eq "D"} {
+      lappend flops $cell
+    } elseif {$depth > 0} {
+      foreach output [$cell getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend flops {*}[flops_behind [$output getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return [lsort -unique $flops]
+}
+
+# Synchronizer stage pairs: each first stage (stage[0] of a synchronizer or
+# reset synchronizer cell) with the flop that its output reaches directly or
+# through the inverter and the synchronous reset of the stage
+proc synchronizer_pairs {} {
+  set pairs {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![string match {*.stage\[0\]} $name] || [$inst findITerm QN] eq "NULL"} {
+      continue
+    }
+    set second [flops_behind [[$inst findITerm QN] getNet] 2]
+    if {[llength $second] != 1} {
+      error "synchronizer_pairs: [llength $second] second stages after [$inst getName]"
+    }
+    lappend pairs [list $inst [lindex $second 0]]
+  }
+  return $pairs
+}

@@ -11,6 +11,30 @@ step global_placement {
   global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 }
 
+# Synchronizer stages side by side, with nothing but their own wire between
+# them, so that the first stage keeps a whole period to resolve
+set synchronizers [synchronizer_pairs]
+foreach pair $synchronizers {
+  lassign $pair first second
+  lassign [$first getLocation] x y
+  set x [expr {$x + [[$first getMaster] getWidth]}]
+  $second setLocation $x $y
+  set net [[$first findITerm QN] getNet]
+  $net setDoNotTouch 1
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    if {[$load isInputSignal] && $inst ne $first && $inst ne $second && [[$load getMTerm] getName] ni {SI SE}} {
+      $inst setLocation [expr {$x + [[$second getMaster] getWidth]}] $y
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          [$output getNet] setDoNotTouch 1
+        }
+      }
+    }
+  }
+}
+puts "place: [llength $synchronizers] synchronizers kept together"
+
 step repair_design {
   estimate_parasitics -placement
   repair_design

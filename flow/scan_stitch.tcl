@@ -142,7 +142,7 @@ proc pin_net {iterm name} {
 
 # The port's net as the chain sees it: through the port buffer, if there is one
 proc port_net {name direction} {
-  set bterm [[ord::get_db_block] findBTerm [string map {[ \\[ ] \\]} $name]]
+  set bterm [find_port $name]
   set net [$bterm getNet]
   if {$net eq "NULL" || $net eq ""} {
     set net [odb::dbNet_create [ord::get_db_block] $name]
@@ -175,7 +175,7 @@ dict for {chain insts} $chains {
   # The scan output was tied off until now. Its port buffer, or the port
   # itself, moves from the tie net to the last flop.
   set last_net [[[lindex $insts end] findITerm QN] getNet]
-  set bterm [$block findBTerm "scan_out\\\[$chain\\\]"]
+  set bterm [find_port "scan_out\[$chain\]"]
   set tie_net ""
   foreach iterm [[$bterm getNet] getITerms] {
     if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {

@@ -51,6 +51,13 @@ foreach module [tee -q -s result.string select -list-mod =A:*] {
 flatten
 hierarchy -check -top $top
 
+# Register arrays become one register per entry before the generic passes,
+# which would otherwise merge neighbouring entries into wider words and name
+# the flops after those words
+yosys proc
+memory_collect
+memory_map
+
 # Assertions and prints stay in simulation
 chformal -remove
 delete {t:$print}
@@ -92,7 +99,7 @@ tee -q -o $reports/synth_units.txt stat -top $top {*}$abc_liberty
 setattr -mod -unset keep_hierarchy
 flatten
 opt_clean -purge
-splitnets -ports
+splitnets
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
 insbuf -buf BUFx2_ASAP7_75t_R A Y
 opt_clean -purge

@@ -270,12 +270,20 @@ if {$plain} {
 if {$loose} {
   fail "$loose scan flops have their enable off scan_en"
 }
+# Ports by bus name, or by the escaped name of a split bus
+proc find_port {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    set bterm [$::block findBTerm [string map {[ \\[ ] \\]} $name]]
+  }
+  return $bterm
+}
 set scan_ports scan_en
 for {set bit 0} {$bit < 13} {incr bit} {
-  lappend scan_ports "scan_in\\\[$bit\\\]" "scan_out\\\[$bit\\\]"
+  lappend scan_ports "scan_in\[$bit\]" "scan_out\[$bit\]"
 }
 foreach name $scan_ports {
-  if {[$block findBTerm $name] eq "NULL"} {
+  if {[find_port $name] eq "NULL"} {
     fail "scan port $name is missing"
   }
 }
@@ -318,14 +326,14 @@ set chain_clocks {0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 core_
 if {$unstitched == 0 && $flops} {
   set chained 0
   dict for {chain clock} $chain_clocks {
-    set start "scan_in\\\[$chain\\\]"
-    set net [[$block findBTerm "scan_out\\\[$chain\\\]"] getNet]
+    set start "scan_in\[$chain\]"
+    set net [[find_port "scan_out\[$chain\]"] getNet]
     set order {}
     while {1} {
       set source [scan_source $net]
       if {$source eq ""} {
         set bterms [[port_net $net] getBTerms]
-        if {![llength $bterms] || [[lindex $bterms 0] getName] ne $start} {
+        if {![llength $bterms] || [string map {\\ {}} [[lindex $bterms 0] getName]] ne $start} {
           fail "chain $chain does not start at its scan input"
         }
         break
