@@ -28,7 +28,7 @@ export RESULTS_DIR := $(RESULTS)
 export REPORTS_DIR := $(REPORTS)
 export SDC := constraints/func.sdc
 export FLOW_SDC := constraints/flow.sdc
-export SYNTH_PERIOD_PS CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO CHANNEL_WIDTH STREAM_WINDOW
+export SYNTH_PERIOD_PS CORE_WIDTH CORE_HEIGHT CORE_UTILIZATION CORE_MARGIN MACRO_HALO CHANNEL_WIDTH STREAM_WINDOW
 export PDN_MACRO_STRAP_PITCH PDN_TOP_PITCH PDN_BUMP_PITCH PLACE_DENSITY
 export TMPDIR := /tmp
 
@@ -84,7 +84,7 @@ synth-timing: $(REPORTS)/1_synth_timing.txt
 
 # Floorplan, with the scan flop swap
 $(STAMPS)/floorplan: FORCE $(RESULTS)/1_synth.v
-	$(call stamp,flow/floorplan.tcl flow/scan_swap.tcl flow/lib.tcl $(STAMPS)/synth,CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO CHANNEL_WIDTH STREAM_WINDOW DONT_USE)
+	$(call stamp,flow/floorplan.tcl flow/scan_swap.tcl flow/lib.tcl $(STAMPS)/synth,CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_HALO CHANNEL_WIDTH STREAM_WINDOW DONT_USE)
 
 $(RESULTS)/2_1_floorplan.odb: $(STAMPS)/floorplan
 	$(call run,2_1_floorplan,$(OPENROAD) flow/floorplan.tcl)

@@ -12,8 +12,11 @@ SYNTH_PERIOD_PS ?= 600
 DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* ICGx* SDF*
 
 # Floorplan
+# Outline frozen with the RTL: 14,865.9 um2 of cells after the scan swap and
+# 10,334.1 um2 of macros at 53% utilization
+CORE_WIDTH ?= 506.088
+CORE_HEIGHT ?= 93.960
 CORE_UTILIZATION ?= 53
-CORE_ASPECT ?= 5.4
 CORE_MARGIN ?= 2.16
 MACRO_HALO ?= 2.0
 CHANNEL_WIDTH ?= 10.0

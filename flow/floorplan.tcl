@@ -8,7 +8,7 @@ read_verilog $results/1_synth.v
 link_design $top
 source flow/scan_swap.tcl
 
-# Core size from the measured areas
+# Measured areas, for the report. The outline itself is frozen with the RTL.
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
@@ -23,9 +23,8 @@ foreach inst [$block getInsts] {
 }
 set row 0.27
 set site 0.054
-set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set height [expr {$row * round(sqrt($core_area / $::env(CORE_ASPECT)) / $row)}]
-set width [expr {$site * ceil($core_area / $height / $site)}]
+set width $::env(CORE_WIDTH)
+set height $::env(CORE_HEIGHT)
 set margin $::env(CORE_MARGIN)
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
@@ -198,7 +197,7 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 save_stage 2_1_floorplan
 
 set handle [open $reports/2_1_floorplan.txt w]
-puts $handle [format "cells %.1f um2, macros %.1f um2, utilization %s%%" $cell_area $macro_area $::env(CORE_UTILIZATION)]
+puts $handle [format "cells %.1f um2, macros %.1f um2, utilization %.1f%%" $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
 puts $handle [format "core %.3f x %.3f um (%.1f um2, %.2f:1), die %.3f x %.3f um" \
   $width $height [expr {$width * $height}] [expr {$width / $height}] $die_width $die_height]
 puts $handle [format "stream window %.3f to %.3f um (%.1f um), macro row from %.3f um" \
