@@ -54,20 +54,12 @@ dict for {clock insts} $domains {
   puts "scan: $clock [llength $insts] flops"
 }
 
-# Scan port by its plain name, as odb may hold split bus ports escaped
-proc scan_port {name} {
-  set bterm [[ord::get_db_block] findBTerm $name]
-  if {$bterm eq "NULL"} {
-    set bterm [[ord::get_db_block] findBTerm [string map {[ \\[ ] \\]} $name]]
-  }
+proc port_place {name} {
+  set bterm [find_port $name]
   if {$bterm eq "NULL"} {
     error "scan: no port $name"
   }
-  return $bterm
-}
-
-proc port_place {name} {
-  set box [[lindex [[scan_port $name] getBPins] 0] getBBox]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
@@ -198,7 +190,7 @@ proc pin_net {iterm name} {
 
 # The port's net as the chain sees it: through the port buffer, if there is one
 proc port_net {name direction} {
-  set bterm [scan_port $name]
+  set bterm [find_port $name]
   set net [$bterm getNet]
   if {$net eq "NULL" || $net eq ""} {
     set net [odb::dbNet_create [ord::get_db_block] $name]
@@ -231,7 +223,7 @@ dict for {chain insts} $chains {
   # The scan output was tied off until now. Its port buffer, or the port
   # itself, moves from the tie net to the last flop.
   set last_net [[[lindex $insts end] findITerm QN] getNet]
-  set bterm [scan_port "scan_out\[$chain\]"]
+  set bterm [find_port "scan_out\[$chain\]"]
   set tie_net ""
   foreach iterm [[$bterm getNet] getITerms] {
     if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {

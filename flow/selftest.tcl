@@ -44,7 +44,7 @@ set lane_source [[$lane_flop findITerm SI] getNet]
 [$lane_flop findITerm SI] connect $core_source
 
 # Move the flop at the end of chain 3 away from its scan output
-set net [[$block findBTerm {scan_out\[3\]}] getNet]
+set net [[find_port {scan_out[3]}] getNet]
 while {1} {
   set driver [[$net getFirstOutput] getInst]
   if {[string match SDF* [[$driver getMaster] getName]]} {

@@ -270,12 +270,20 @@ if {$plain} {
 if {$loose} {
   fail "$loose scan flops have their enable off scan_en"
 }
+# Ports by bus name, or by the escaped name of a split bus
+proc find_port {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    set bterm [$::block findBTerm [string map {[ \\[ ] \\]} $name]]
+  }
+  return $bterm
+}
 set scan_ports scan_en
 for {set bit 0} {$bit < 13} {incr bit} {
-  lappend scan_ports "scan_in\\\[$bit\\\]" "scan_out\\\[$bit\\\]"
+  lappend scan_ports "scan_in\[$bit\]" "scan_out\[$bit\]"
 }
 foreach name $scan_ports {
-  if {[$block findBTerm $name] eq "NULL"} {
+  if {[find_port $name] eq "NULL"} {
     fail "scan port $name is missing"
   }
 }
@@ -324,14 +332,14 @@ if {$unstitched == 0 && $flops} {
   set clock_flops {}
   set chain_ends {}
   dict for {chain clock} $chain_clocks {
-    set start "scan_in\\\[$chain\\\]"
-    set net [[$block findBTerm "scan_out\\\[$chain\\\]"] getNet]
+    set start "scan_in\[$chain\]"
+    set net [[find_port "scan_out\[$chain\]"] getNet]
     set order {}
     while {1} {
       set source [scan_source $net]
       if {$source eq ""} {
         set bterms [[port_net $net] getBTerms]
-        if {![llength $bterms] || [[lindex $bterms 0] getName] ne $start} {
+        if {![llength $bterms] || [string map {\\ {}} [[lindex $bterms 0] getName]] ne $start} {
           fail "chain $chain does not start at its scan input"
         }
         break
@@ -374,8 +382,8 @@ if {$unstitched == 0 && $flops} {
   dict for {chain ends} $chain_ends {
     set clock [dict get $chain_clocks $chain]
     set edge [string range [[[lindex $ends 0] getMaster] getName] 0 3]
-    foreach inst $ends port [list "scan_in\\\[$chain\\\]" "scan_out\\\[$chain\\\]"] {
-      set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    foreach inst $ends port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+      set box [[lindex [[find_port $port] getBPins] 0] getBBox]
       set px [um [expr {([$box xMin] + [$box xMax]) / 2}]]
       set py [um [expr {([$box yMin] + [$box yMax]) / 2}]]
       set nearest ""
@@ -393,7 +401,7 @@ if {$unstitched == 0 && $flops} {
       set distance [expr {abs($x - $px) + abs($y - $py)}]
       if {$nearest ne "" && $distance > $nearest + 20.0} {
         fail [format "chain %d meets %s %.1f um away, and the nearest %s flop lies %.1f um away" \
-          $chain [string map {\\ {}} $port] $distance $clock $nearest]
+          $chain $port $distance $clock $nearest]
       }
     }
   }
