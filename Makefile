@@ -144,7 +144,7 @@ scan: $(RESULTS)/3_3_scan.odb
 
 # Clock trees and timing repair
 $(STAMPS)/cts: FORCE $(RESULTS)/3_3_scan.odb
-	$(call stamp,flow/cts.tcl flow/lib.tcl $(FLOW_SDC) $(SDC) $(STAMPS)/scan,DONT_USE)
+	$(call stamp,flow/cts.tcl flow/scan_reorder.tcl flow/lib.tcl $(FLOW_SDC) $(SDC) $(STAMPS)/scan,DONT_USE)
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	$(call run,4_cts,$(OPENROAD) flow/cts.tcl)

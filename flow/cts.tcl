@@ -396,6 +396,8 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+source flow/scan_reorder.tcl
+
 step repair_clock_nets {
   repair_clock_nets
 }
