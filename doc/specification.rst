@@ -1367,7 +1367,13 @@ and a buffer and the route take about 50 ps of its 382 ps. The register port
 uses a few hundred picoseconds of its budgets, because ``reg_bridge`` sits at
 its pins. The scan pins are on the east edge, so the stitching starts and ends
 every core chain in the east part of the strip to keep the 382 ps and 417 ps
-paths short.
+paths short. A core chain on a west slice reaches its slice through shift
+paths between flip-flops, which have the whole shift period. The lane and
+register chains start and end on their flip-flops nearest the pins, which lie
+360 to 500 um away, well within budgets of 1017 ps and 5 ns. After the clock
+trees, each chain is ordered again leaf by leaf, from the latest clock
+arrival to the earliest, so that a shift path seldom captures on a later
+clock than the one it was launched on and needs few hold buffers.
 
 Every minimum delay outside the lanes is 0. An input flip-flop whose clock
 arrives later than the mean then needs a path longer than that lateness plus

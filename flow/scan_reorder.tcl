@@ -1,12 +1,4 @@
 # Scan chains reordered on the built clock trees
-#
-# A shift path needs hold buffers when its capture flop is clocked later than
-# its launch flop, which a chain ordered by location does wherever it crosses
-# from one gate group or leaf to another. Each chain keeps its flops, its
-# first and its last flop. In between, the flops go leaf by leaf, from the
-# leaf with the latest clock to the one with the earliest, so that a shift
-# path either stays on one leaf or launches from a later leaf than the one it
-# captures on. A lane chain orders its falling-edge flops first.
 
 set block [ord::get_db_block]
 
@@ -64,6 +56,14 @@ proc clock_arrival {inst} {
   return $arrival
 }
 
+# A first stage shifts into its own second stage, as in the stitching
+set second_stage {}
+set first_stage_of {}
+foreach pair [synchronizer_pairs] {
+  dict set second_stage {*}$pair
+  dict set first_stage_of [lindex $pair 1] [lindex $pair 0]
+}
+
 # Nearest-neighbour walk through a leaf's flops, from a given point
 proc walk {insts from} {
   set order {}
@@ -72,6 +72,10 @@ proc walk {insts from} {
     set best -1
     set index 0
     foreach inst $insts {
+      if {[dict exists $::first_stage_of $inst] && [lsearch -exact $insts [dict get $::first_stage_of $inst]] >= 0} {
+        incr index
+        continue
+      }
       lassign [flop_center $inst] ix iy
       set distance [expr {abs($ix - $x) + abs($iy - $y)}]
       if {$best < 0 || $distance < $best_distance} {
@@ -80,16 +84,25 @@ proc walk {insts from} {
       }
       incr index
     }
-    set inst [lindex $insts $best]
-    lappend order $inst
-    set insts [lreplace $insts $best $best]
+    while {$best >= 0} {
+      set inst [lindex $insts $best]
+      lappend order $inst
+      set insts [lreplace $insts $best $best]
+      set best -1
+      if {[dict exists $::second_stage $inst]} {
+        set best [lsearch -exact $insts [dict get $::second_stage $inst]]
+      }
+    }
     set from [flop_center $inst]
   }
   return $order
 }
 
-# Leaves from the latest clock to the earliest, each walked from where the
-# chain stands
+# A shift path needs hold buffers when its capture flop is clocked later than
+# its launch flop, as happens wherever a chain crosses between gate groups in
+# the order of location. The leaves therefore go from the latest clock to the
+# earliest, so that a shift path stays on its leaf or launches from a later
+# one. Each leaf is walked from where the chain stands.
 proc leaf_order {insts from} {
   set leaves {}
   foreach inst $insts {
@@ -161,8 +174,8 @@ if {$listed != [dict size $flop_names]} {
   error "scan_reorder: the chain file lists $listed of [dict size $flop_names] scan flops"
 }
 
-# New order: the first and last flop stay, the lane chains keep their
-# falling-edge flops ahead of the rising-edge ones
+# New order: every chain keeps its flops and its first and last flop, and the
+# lane chains keep their falling-edge flops ahead of the rising-edge ones
 set ordered {}
 dict for {chain insts} $chains {
   set head [lindex $insts 0]
@@ -185,46 +198,76 @@ dict for {chain insts} $chains {
     }
   }
   lappend order $tail
+  if {[llength $order] != [llength $insts]} {
+    error "scan_reorder: chain $chain has [llength $order] flops after the reorder, [llength $insts] before"
+  }
   dict set ordered $chain $order
 }
 
-# Restitch. Each scan input whose predecessor changed moves to that flop's
-# output net. Buffers left driving nothing go.
+# Flop behind a scan input, through buffers
+proc scan_predecessor {inst} {
+  set net [[$inst findITerm SI] getNet]
+  while {1} {
+    set driver [scan_driver $net]
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# odb refuses to move a pin on or off a net that is kept from repair, such as
+# the net behind a synchronizer's first stage. The mark is lifted for the move
+# and set again.
+proc scan_connect {iterm net} {
+  set marked {}
+  foreach touched [list [$iterm getNet] $net] {
+    if {$touched ne "NULL" && [$touched isDoNotTouch]} {
+      $touched setDoNotTouch 0
+      lappend marked $touched
+    }
+  }
+  $iterm disconnect
+  $iterm connect $net
+  foreach touched $marked {
+    $touched setDoNotTouch 1
+  }
+}
+
+# Restitch. The predecessor is traced in the netlist and not taken from the
+# chain file, which a rerun of this stage has already rewritten. Buffers left
+# driving nothing go.
 set moved 0
 set orphans {}
 dict for {chain order} $ordered {
-  set before {}
-  set previous ""
-  foreach inst [dict get $chains $chain] {
-    dict set before $inst $previous
-    set previous $inst
-  }
   set previous ""
   foreach inst $order {
-    if {$previous ne "" && [dict get $before $inst] ne $previous} {
+    if {$previous ne "" && [scan_predecessor $inst] ne $previous} {
       set si [$inst findITerm SI]
       lappend orphans [$si getNet]
-      $si disconnect
-      $si connect [[$previous findITerm QN] getNet]
+      scan_connect $si [[$previous findITerm QN] getNet]
       incr moved
     }
     set previous $inst
   }
 }
 set removed 0
+set gone {}
+set orphans [lsort -unique $orphans]
 while {[llength $orphans]} {
   set net [lindex $orphans 0]
   set orphans [lrange $orphans 1 end]
-  if {[llength [$net getBTerms]] || [llength [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]]} {
+  if {[dict exists $gone $net] || [llength [$net getBTerms]] || [llength [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]]} {
     continue
   }
   set driver [scan_driver $net]
-  if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+  if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
     continue
   }
   set input [[$driver findITerm A] getNet]
   odb::dbInst_destroy $driver
   odb::dbNet_destroy $net
+  dict set gone $net 1
   lappend orphans $input
   incr removed
 }

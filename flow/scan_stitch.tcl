@@ -119,9 +119,46 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set tail [nearest $eligible [port_place "scan_out\[$chain\]"] $taken]
   dict set taken $tail 1
   dict set tails $chain $tail
-  set head [nearest $core [port_place "scan_in\[$chain\]"] $taken]
+  set head [nearest $eligible [port_place "scan_in\[$chain\]"] $taken]
   dict set taken $head 1
   dict set heads $chain $head
+}
+
+# A first stage shifts into its own second stage, which stands beside it, so
+# that the net between them, which repair leaves alone, gains one short branch
+set second_stage {}
+set first_stage_of {}
+foreach pair [synchronizer_pairs] {
+  dict set second_stage {*}$pair
+  dict set first_stage_of [lindex $pair 1] [lindex $pair 0]
+}
+proc pair_up {insts} {
+  set members {}
+  foreach inst $insts {
+    dict set members $inst 1
+  }
+  set order {}
+  set placed {}
+  foreach inst $insts {
+    if {[dict exists $placed $inst]} {
+      continue
+    }
+    if {[dict exists $::first_stage_of $inst] && [dict exists $members [dict get $::first_stage_of $inst]]} {
+      continue
+    }
+    while {1} {
+      lappend order $inst
+      dict set placed $inst 1
+      if {![dict exists $::second_stage $inst]} {
+        break
+      }
+      set inst [dict get $::second_stage $inst]
+      if {![dict exists $members $inst] || [dict exists $placed $inst]} {
+        break
+      }
+    }
+  }
+  return $order
 }
 
 # core_clk: the other flops in eight slices of equal count, west to east
@@ -131,7 +168,7 @@ set chains {}
 set per_chain [expr {int(ceil([llength $core] / 8.0))}]
 for {set chain 0} {$chain < 8} {incr chain} {
   set slice [lrange $core [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-  dict set chains $chain [concat [list [dict get $heads $chain]] [snake $slice $column] [list [dict get $tails $chain]]]
+  dict set chains $chain [concat [list [dict get $heads $chain]] [pair_up [snake $slice $column]] [list [dict get $tails $chain]]]
 }
 
 # Lanes: falling-edge flops first, so the head is a falling-edge flop and the
@@ -152,15 +189,15 @@ foreach lane {0 1 2 3} {
   set tail [nearest $eligible [port_place "scan_out\[$chain\]"]]
   set falling [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $falling $head] $tail]
   set rising [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $rising $head] $tail]
-  dict set chains $chain [concat [list $head] [snake $falling $column] [snake $rising $column] [list $tail]]
+  dict set chains $chain [concat [list $head] [pair_up [snake $falling $column]] [pair_up [snake $rising $column]] [list $tail]]
 }
 
 set registers [dict get $domains reg_clk]
 set eligible [lmap inst $registers {expr {[first_stage $inst] ? [continue] : $inst}}]
 set tail [nearest $eligible [port_place "scan_out\[12\]"]]
-set head [nearest [lsearch -all -inline -not -exact $registers $tail] [port_place "scan_in\[12\]"]]
+set head [nearest [lsearch -all -inline -not -exact $eligible $tail] [port_place "scan_in\[12\]"]]
 set registers [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $registers $head] $tail]
-dict set chains 12 [concat [list $head] [snake $registers $column] [list $tail]]
+dict set chains 12 [concat [list $head] [pair_up [snake $registers $column]] [list $tail]]
 
 set counted 0
 dict for {chain insts} $chains {
@@ -175,6 +212,24 @@ if {$counted != $total || [dict size $domains] != 6} {
 dict for {chain insts} $chains {
   if {[first_stage [lindex $insts end]]} {
     error "scan: chain $chain ends on [plain_name [lindex $insts end]]"
+  }
+}
+
+# odb refuses to move a pin on or off a net that is kept from repair, such as
+# the net behind a synchronizer's first stage. The mark is lifted for the move
+# and set again.
+proc reconnect {iterm net} {
+  set marked {}
+  foreach touched [list [$iterm getNet] $net] {
+    if {$touched ne "NULL" && [$touched isDoNotTouch]} {
+      $touched setDoNotTouch 0
+      lappend marked $touched
+    }
+  }
+  $iterm disconnect
+  $iterm connect $net
+  foreach touched $marked {
+    $touched setDoNotTouch 1
   }
 }
 
@@ -214,9 +269,7 @@ set report [open $reports/3_3_scan.txt w]
 dict for {chain insts} $chains {
   set previous [port_net "scan_in\[$chain\]" in]
   foreach inst $insts {
-    set si [$inst findITerm SI]
-    $si disconnect
-    $si connect $previous
+    reconnect [$inst findITerm SI] $previous
     set previous [pin_net [$inst findITerm QN] "scan_q_[incr ::scan_nets]"]
   }
 
@@ -229,8 +282,7 @@ dict for {chain insts} $chains {
     if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
       set input [[$iterm getInst] findITerm A]
       set tie_net [$input getNet]
-      $input disconnect
-      $input connect $last_net
+      reconnect $input $last_net
     }
   }
   if {$tie_net eq ""} {
