@@ -39,7 +39,7 @@ OPENROAD := openroad -threads $(THREADS) -exit -no_init
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
 .PHONY: setup synth synth-timing floorplan pdn place scan cts grt route finish views own-checks signoff ir feed-points image image-routed \
-  ci ci-flow audit early check-floorplan selftest clean-flow FORCE
+  clock-report lane-offsets lane-offsets-selftest mtbf unit-cells doc-tables ci ci-flow audit early check-floorplan selftest clean-flow FORCE
 
 # Content stamps. A stage's stamp holds the hashes of its scripts, its
 # sources, the stamp of the stage before it and its settings. It is rewritten
@@ -211,16 +211,69 @@ own-checks: $(RESULTS)/$(TOP).lef
 	for corner in slow fast; do \
 	  CORNER=$$corner SPEF=$(RESULTS)/6_final_$$corner.spef $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_$$corner.log 2>&1 \
 	    && echo "clock_$$corner: pass" || { echo "clock_$$corner: FAIL, $(REPORTS)/clock_$$corner.txt"; status=1; }; \
+	  CORNER=$$corner SPEF=$(RESULTS)/6_final_$$corner.spef $(OPENROAD) scripts/lane_offsets.tcl > $(LOGS)/lane_offsets_$$corner.log 2>&1 \
+	    && echo "lane_offsets_$$corner: pass" || { echo "lane_offsets_$$corner: FAIL, $(REPORTS)/lane_offsets_$$corner.txt"; status=1; }; \
 	done; \
 	SPEF=$(RESULTS)/6_final_slow.spef $(OPENROAD) scripts/mtbf.tcl > $(LOGS)/mtbf.log 2>&1 \
 	  && echo "mtbf: pass" || { echo "mtbf: FAIL, $(REPORTS)/mtbf.txt"; status=1; }; \
 	$(OPENROAD) scripts/cell_mix.tcl > $(LOGS)/cell_mix.log 2>&1 \
 	  && echo "cell_mix: pass" || { echo "cell_mix: FAIL, $(REPORTS)/cell_mix.txt"; status=1; }; \
+	$(OPENROAD) scripts/unit_cells.tcl > $(LOGS)/unit_cells.log 2>&1 \
+	  && echo "unit_cells: $(REPORTS)/unit_cells.txt" || { echo "unit_cells: FAIL, $(LOGS)/unit_cells.log"; status=1; }; \
 	python3 scripts/scan_shift/run.py $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt --work $(FLOW_DIR)/scan_shift > $(LOGS)/scan_shift.log 2>&1 \
 	  && echo "scan_shift: pass" || { echo "scan_shift: FAIL, $(LOGS)/scan_shift.log"; status=1; }; \
 	python3 scripts/four_state/run.py $(RESULTS)/6_final.v --work $(FLOW_DIR)/four_state > $(LOGS)/four_state.log 2>&1 \
 	  && echo "four_state: pass" || { echo "four_state: FAIL, $(LOGS)/four_state.log"; status=1; }; \
 	exit $$status
+
+# The project's own checks one at a time, on the database that the build
+# folder holds. These targets build nothing, so that they can run on a copy of
+# another run's results.
+lane-offsets:
+	@mkdir -p $(LOGS)
+	@status=0; \
+	for corner in slow fast; do \
+	  CORNER=$$corner SPEF=$(RESULTS)/6_final_$$corner.spef $(OPENROAD) scripts/lane_offsets.tcl > $(LOGS)/lane_offsets_$$corner.log 2>&1 \
+	    && echo "lane_offsets_$$corner: pass" || { echo "lane_offsets_$$corner: FAIL, $(REPORTS)/lane_offsets_$$corner.txt"; status=1; }; \
+	done; \
+	exit $$status
+
+clock-report:
+	@mkdir -p $(LOGS)
+	@status=0; \
+	for corner in slow fast; do \
+	  CORNER=$$corner SPEF=$(RESULTS)/6_final_$$corner.spef $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_$$corner.log 2>&1 \
+	    && echo "clock_$$corner: pass" || { echo "clock_$$corner: FAIL, $(REPORTS)/clock_$$corner.txt"; status=1; }; \
+	done; \
+	exit $$status
+
+mtbf:
+	@mkdir -p $(LOGS)
+	@SPEF=$(RESULTS)/6_final_slow.spef $(OPENROAD) scripts/mtbf.tcl > $(LOGS)/mtbf.log 2>&1 \
+	  && echo "mtbf: pass" || { echo "mtbf: FAIL, $(REPORTS)/mtbf.txt"; exit 1; }
+
+# Cells by unit, from the synthesized netlist, its unit counts and the final database
+unit-cells:
+	$(call run,unit_cells,$(OPENROAD) scripts/unit_cells.tcl)
+	@echo "unit_cells: $(REPORTS)/unit_cells.txt"
+
+# The lane check must reject a copy of the routed database with one capture
+# flop behind a string of buffers (lane 1) and one renamed (lane 2)
+lane-offsets-selftest:
+	$(call run,lane_offsets_break,SELFTEST_DIR=$(SELFTEST) $(OPENROAD) scripts/lane_offsets_break.tcl)
+	@! CORNER=slow ODB=$(SELFTEST)/lanes.odb SPEF=$(RESULTS)/6_final_slow.spef OUTPUT=$(SELFTEST)/lane_offsets_slow.txt \
+	  $(OPENROAD) scripts/lane_offsets.tcl > $(LOGS)/selftest_lane_offsets.log 2>&1
+	@grep -q 'MISS: offset of +[0-9.]* ps at rx_data1\[2\] rise' $(SELFTEST)/lane_offsets_slow.txt
+	@grep -q 'MISS: lane 2 has no capture flop capture_fall\[3\]' $(SELFTEST)/lane_offsets_slow.txt
+	@! CORNER=typical $(OPENROAD) scripts/lane_offsets.tcl > $(LOGS)/selftest_lane_corner.log 2>&1
+	@grep -q 'CORNER must be slow or fast' $(LOGS)/selftest_lane_corner.log
+	@echo "lane-offsets-selftest: the lane check rejects the broken database and an unknown corner"
+
+# Tables of the documents from this build folder's reports. RUN names the run
+# in the documents, for example RUN="the second full pass at 56dddb4".
+doc-tables:
+	@test -n "$(RUN)" || { echo "doc-tables: RUN must name the run"; exit 1; }
+	tclsh scripts/doc_tables.tcl $(REPORTS) "$(RUN)"
 
 # Sign-off: the whole flow from the sources, the signoff command in every mode
 # and corner, and the project's own checks. A miss fails the target; the

@@ -1,10 +1,8 @@
-# Clock insertion and skew of core_clk, and the per-lane data-to-clock offsets,
-# at one corner (CORNER = slow or fast), on the routed database
+# Insertion and skew of core_clk at one corner (CORNER = slow or fast), on the
+# routed database. The lanes have their own report (lane_offsets.tcl).
 #
-# Limits from the requirements: core_clk insertion at most 350 ps and skew at
-# most 80 ps over every register and macro clock pin; for each lane, every data
-# and strobe pin-to-flop delay within 60 ps of the lane's insertion, insertion
-# under 150 ps and capture-flop skew under 20 ps. Exits 1 on a miss.
+# Limits from the requirements: insertion at most 350 ps and skew at most 80 ps
+# over every register and macro clock pin. Exits 1 on a miss.
 
 source flow/lib.tcl
 
@@ -99,54 +97,16 @@ line [format "  earliest  %.1f ps at %s" $earliest $earliest_pin]
 line [format "  skew      %.1f ps  %s" $skew [judge skew $skew 80]]
 line ""
 
-# Lanes: capture flops by bit, data bits 0 to 3 and the strobe as bit 4
-foreach lane {0 1 2 3} {
-  set clock rx_fclk$lane
-  set period [get_property [get_clocks $clock] period]
-  set inserts {}
-  set offsets {}
-  line "lane $lane ($clock)"
-  line [format "  %-16s %-6s %10s %10s %10s %10s" pin edge "clock" "data max" "data min" "offset"]
-  for {set bit 0} {$bit < 5} {incr bit} {
-    set port [expr {$bit < 4 ? "rx_data$lane\[$bit\]" : "rx_strobe$lane"}]
-    foreach {kind edge} {rise rise fall fall} {
-      set flop "u_lane$lane.capture_$kind\\\[$bit\\\]"
-      set clk [get_pins $flop/CLK]
-      if {[llength $clk] != 1} {
-        error "clock report: no capture flop $flop"
-      }
-      set insertion [clock_arrival $clk $edge $period max]
-      lappend inserts $insertion
-
-      # Pin-to-flop delay of the data, from the port's own arrival
-      set delays {}
-      foreach min_max {max min} {
-        set path [find_timing_paths -from [get_ports $port] -to [get_pins $flop/D] -path_delay $min_max]
-        if {[llength $path] != 1} {
-          error "clock report: no path from $port to $flop"
-        }
-        set points [get_property $path points]
-        set start [get_property [lindex $points 0] arrival]
-        set end [get_property [lindex $points end] arrival]
-        lappend delays [expr {$end - $start}]
-      }
-      lassign $delays late early
-      foreach delay $delays {
-        lappend offsets [expr {$delay - $insertion}]
-      }
-      set worst [expr {max(abs($late - $insertion), abs($early - $insertion))}]
-      line [format "  %-16s %-6s %10.1f %10.1f %10.1f %10.1f" $port $edge $insertion $late $early \
-        [expr {abs($late - $insertion) > abs($early - $insertion) ? $late - $insertion : $early - $insertion}]]
-    }
-  }
-  set lane_insertion [expr {[tcl::mathfunc::max {*}$inserts]}]
-  set lane_skew [expr {[tcl::mathfunc::max {*}$inserts] - [tcl::mathfunc::min {*}$inserts]}]
-  set worst_offset [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
-  line [format "  insertion %.1f ps  %s" $lane_insertion [judge "lane insertion" $lane_insertion 149.999]]
-  line [format "  capture-flop skew %.1f ps  %s" $lane_skew [judge "capture skew" $lane_skew 19.999]]
-  line [format "  worst data-to-clock offset %.1f ps  %s" $worst_offset [judge offset $worst_offset 60]]
-  line ""
+# reg_clk for the chip's clock balancing, without a limit
+set period [get_property [get_clocks reg_clk] period]
+set pins [all_registers -clock reg_clk -clock_pins]
+set arrivals {}
+foreach pin $pins {
+  lappend arrivals [clock_arrival $pin rise $period max] [clock_arrival $pin rise $period min]
 }
+line [format "reg_clk: %d clock pins" [llength $pins]]
+line [format "  insertion %.1f ps, earliest %.1f ps" [tcl::mathfunc::max {*}$arrivals] [tcl::mathfunc::min {*}$arrivals]]
+line ""
 
 line [expr {$misses ? "FAIL: $misses misses" : "PASS"}]
 close $handle

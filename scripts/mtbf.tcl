@@ -58,7 +58,7 @@ proc line {text} {
 
 line "Synchronizer MTBF at the slow corner, [file tail $odb]"
 line ""
-line [format "%-52s %9s %10s %10s %12s" "first stage" clock "t - k (ps)" "lambda" "rate (1/s)"]
+line [format "%-52s %9s %10s %10s %12s %12s" "first stage" clock "f_c (MHz)" "t - k (ps)" "lambda" "rate (1/s)"]
 
 set total 0.0
 set count 0
@@ -91,7 +91,7 @@ foreach {pattern rate bits} $rates {
     set failures [expr {$frequency * $lambda * $window * exp(-$slack / $tau)}]
     set total [expr {$total + $failures}]
     incr count
-    line [format "%-52s %9s %10.1f %10.3g %12.3g" $name $clock [expr {$slack * 1e12}] $lambda $failures]
+    line [format "%-52s %9s %10.2f %10.1f %12.6g %12.3g" $name $clock [expr {$frequency / 1e6}] [expr {$slack * 1e12}] $lambda $failures]
   }
 }
 
