@@ -9,8 +9,8 @@ cubic Farrow resampler and an NCO remove each user's Doppler, and one
 AXI4-Stream beat per user instant, four antennas wide, leaves on the north
 edge. A tracker measures each user's Doppler on its pilot symbols and closes
 the loop onto the resampler ratio and the NCO frequency. The block is one flat
-ASAP7 layout of about 50,000 standard cells and 22 SRAM macros, closed at
-1.125 GHz.
+ASAP7 layout of about 105,000 standard cells at synthesis (118,500 once placed,
+clocked and routed) and 22 SRAM macros, closed at 1.125 GHz.
 
 Ports, registers and protocols are in the interface document. This document
 is the plan behind them: what each unit computes, bit for bit, and when.
@@ -1377,31 +1377,122 @@ buffers.
 Floorplan and clocking
 ======================
 
+Planned size
+------------
+
+The requirements estimate about 50,000 cells, and the plan before the first
+synthesis came to about 48,000. The block has about 105,000 standard cells at
+synthesis and about 118,500 after routing, with T = 6 taps per branch. The
+first synthesis ("First synthesis of the full RTL" in the run records) found
+the reason. ABC's delay mapping at the core period gives about 1,500 ASAP7
+cells for a 16 x 16 multiplier, where the plan took a few hundred, and the
+design has many of them. T moves the filterbank alone, by about 2,000 cells a
+tap, so no T from 6 to 10 comes near 50,000. We use T = 6, the smallest that
+the requirements allow, and nothing else is padded or cut to move the count.
+
+``make unit-cells`` counts the cells of each unit. At synthesis they come
+from the unit counts that synthesis writes before it flattens the block. On
+the routed database every cell that synthesis named (registers and clock
+gates) carries its unit in its name. The unnamed cells are numbered, and
+yosys numbers them unit by unit in the order of the instance names, so each
+unit holds one range of numbers, which the script derives from the
+synthesized netlist and the unit counts. The flow's own cells are counted apart: the clock tree
+(everything that the clock ports reach through buffers and gates), hold
+buffers, repair buffers and port buffers.
+
+.. table cells by unit, written by scripts/doc_tables.tcl
+
+The counts come from the second full pass at 56dddb4 (``make unit-cells``).
+
+====================  =========  =======  ======
+unit                  synthesis  routed   change
+====================  =========  =======  ======
+``u_tracker``         56,835     52,826   -4,009
+``u_farrow``          17,336     16,348   -988
+``u_pfb``             12,588     11,889   -699
+``u_nco``             5,419      5,131    -288
+``u_ubuf``            3,167      2,897    -270
+``u_input_sched``     1,971      1,754    -217
+``u_axis_out``        1,960      1,829    -131
+``u_lane0``           1,092      1,054    -38
+``u_lane1``           1,059      1,031    -28
+``u_lane2``           1,059      1,031    -28
+``u_lane3``           1,059      1,031    -28
+``u_csr``             592        551      -41
+``u_reg_bridge``      517        483      -34
+``u_lane_control``    194        188      -6
+top level             52         52       0
+cells from synthesis  104,900    98,095   -6,805
+clock tree                       2,157
+hold buffers                     9,381
+repair buffers                   8,655
+port buffers                     245
+standard cells        104,900    118,533
+macros                22         22
+====================  =========  =======  ======
+
+.. end of table cells by unit
+
+The flow takes out about 6,800 of the synthesized cells, all of them
+buffers, and adds the clock tree, hold buffers and repair buffers. Most hold
+buffers lead to scan inputs (``SI``). A scan path runs straight from one flop
+to the next, so wherever the next flop's clock arrives later, the path needs
+delay at FF, and the core tree's skew makes that common. Repair buffers come
+from the electrical and timing repair after placement and global routing.
+
+The tracker has over half of the block's cells. Its size follows from the
+24-cycle bound of the Tracker section and not from its average load. A window
+ends at most once per user instant, but the arithmetic after its last pilot
+sample has to finish within the tracker's 21 cycles, so every step runs at
+full width in the cycles that the latency table gives it, and nothing can be
+shared over more cycles. The tracker therefore holds:
+
+* two 16 x 16 multipliers for the correlation, in radix-4 Booth form with
+  carry-save trees;
+* two 27 x 27 multipliers for the differential product, each a 15-row
+  carry-save tree 55 bits wide, followed by the running sums of ``D`` and
+  ``-D`` over the antennas;
+* the normalization and a CORDIC unrolled into seven stages, where each stage
+  sums every outcome of its two iterations and picks one, so it holds four
+  candidate sums for each of ``x`` and ``y``;
+* two 25 x 18 multipliers for the loop, each with one cycle for its product;
+* the correlations ``C`` of the current and the previous window for 16
+  (user, antenna) pairs, 1,696 flip-flops, and the user registers.
+
+Each of these already does as much in sequence as the bound allows. The
+correlator takes the real products in one cycle and the imaginary ones in the
+next, and the loop's two multipliers serve the whole window one product after
+another. A CORDIC that ran one iteration a cycle would need seven more cycles,
+and the latency table has none to spare. ``reports/unit_cells.txt`` also
+counts the tracker's named registers by part, and the correlator holds the
+most.
+
 Outline
 -------
 
 The block is a strip between the converter front end to the south and the
 uplink L1 block to the north, and it must be at least five times as wide as it
 is tall. Its size follows from the standard-cell area, which the trial
-synthesis gives. Until then we use a first estimate.
+synthesis gives. Until then we used a first estimate. The frozen outline
+takes the cell area after the scan swap at the floorplan of the frozen RTL
+(``reports/2_1_floorplan.txt`` of 56dddb4) and keeps the aspect of 5.4 : 1.
 
-==========================================  ===============
-item                                        first estimate
-==========================================  ===============
-standard cells after scan, ``A_c``          8,000 um2
-macros, ``A_m``                             10,334 um2
-utilization, ``U``                          53%
-core area, ``(A_c + A_m) / U``              34,600 um2
-height, ``H``                               80 um
-width, core area / ``H``                    430 um
-aspect                                      5.4 : 1
-==========================================  ===============
+==========================================  ===============  ==============
+item                                        first estimate   frozen outline
+==========================================  ===============  ==============
+standard cells after scan, ``A_c``          8,000 um2        14,865.9 um2
+macros, ``A_m``                             10,334 um2       10,334.1 um2
+utilization, ``U``                          53%              53%
+core area, ``(A_c + A_m) / U``              34,600 um2       47,552.0 um2
+height, ``H``                               80 um            93.96 um
+width, core area / ``H``                    430 um           506.09 um
+aspect                                      5.4 : 1          5.39 : 1
+==========================================  ===============  ==============
 
 The height holds the macro row (46.8 um at the history macro) and a logic band
-of about 30 um under it. When the synthesized area replaces the 8,000 um2, the
-height stays at 80 um and the width follows, as long as it comes to 400 um or
-more. A smaller design keeps 5:1 by lowering the height to the square root of
-a fifth of the core area.
+under it, about 30 um at the first estimate. The synthesized area at the same
+aspect gives a height of 94 um, so the band below the history macro is about
+47 um tall in the frozen outline.
 
 ======================  =====  ===============  ===========
 macro                   count  size (um)        area (um2)
@@ -1429,7 +1520,8 @@ Every kit macro has its signal pins on M4 along one side edge (the west edge in
 neighbours stand back to back in pairs, one in ``R0`` and one in ``MY``, so
 that each channel between two pairs faces the pins of two macros. A channel of
 about 5 um brings them down to the band. Macros and channels take about 300 um
-of the row, which leaves about 130 um for the window at a width of 430 um.
+of the row, which leaves about 130 um for the window at a width of 430 um
+(163.8 um in the frozen outline).
 
 Logic band
 ----------
