@@ -1202,55 +1202,106 @@ inverse of the sum.
     rate = f_c * lambda * w * exp(-(t - k) / tau)
     MTBF = 1 / (sum of the rates over every synchronizer of the block)
 
-We take ``tau = 15 ps`` and ``w = 20 ps`` at the slow corner. The first stage
-has one period to resolve before the second stage samples it, less its own
-clock-to-output and the setup of the second stage, so
-``t - k = T - t_cq - t_setup``. No resolution time is counted after the second stage. For
-``DFFHQNx1`` at SS (0.63 V, 100 C) the Liberty gives a clock-to-QN of 102.6 ps
-(40 ps clock transition, 2.88 fF load) and a setup of 24.5 ps (80 ps data and
-40 ps clock transition). We take 105 ps and 25 ps, 130 ps together.
+We take ``tau = 15 ps`` and ``w = 20 ps`` at the slow corner (SS, 0.63 V,
+100 C), as the requirements ask. A first stage has one period of its clock to
+resolve before the second stage samples it, less its own clock-to-output, the
+wire between the stages and the setup of the second stage, which is the point
+that Section 4.4 of the same paper makes about the logic between a flip-flop
+and the place where its output is used. No resolution time is counted after
+the second stage. ``lambda`` is the rate at which the one bit changes, so
+each bit of a 4-bit Gray pointer that moves 122.88 M times a second sees a
+quarter of that rate.
 
-=============  ==========  ===========  =====================
-clock          period      ``t - k``    ``(t - k) / tau``
-=============  ==========  ===========  =====================
-core_clk       888.9 ps    758.9 ps     50.6
-rx_fclkN       2034.5 ps   1904.5 ps    127.0
-reg_clk        10,000 ps   9,870 ps     658.0
-=============  ==========  ===========  =====================
+The plan took 130 ps for the clock-to-output and the setup (``DFFHQNx1`` at
+SS) and no wire, which leaves ``t - k = 758.9 ps`` at ``core_clk``, and the
+block came to 9.9e6 years. The routed block replaces that assumption with each
+first stage's own figure. ``scripts/mtbf.tcl`` takes the setup slack at SS of
+the timed path from each first stage to its second stage, with extracted
+parasitics, as ``t - k``. That slack is the period less the clock-to-output,
+the wire and the setup, corrected for the clock skew between the two stages.
+It also loses the 27 ps setup uncertainty and the 5% derates, so it is
+slightly pessimistic. The path from a first stage to the next flip-flop's scan
+input is left out, because ``scan_en`` holds it off in function.
 
-For example, the write pointer of one lane changes 122.88 M times a second
-into the 1.125 GHz core clock. Its rate is 20 ps x 1.125 GHz x 122.88 M/s x
-exp(-50.6), which is 2.76e6/s x 1.07e-22, or 2.9e-16/s, so its MTBF is 3.4e15 s
-or 1.1e8 years.
+The synchronizers into ``core_clk`` decide the block's figure. Their 30 bits
+see 1.34 G changes per second together, so the block stays above 1,000 years
+as long as every first stage in ``core_clk`` keeps ``t - k`` of at least
+621 ps:
 
-====================================  =====  ========  ==========  =============
-synchronizer                          count  into      rate        MTBF of each
-====================================  =====  ========  ==========  =============
-lane FIFO write pointer               4      core_clk  122.88 M/s  1.1e8 years
-``word_toggle``                       4      core_clk  122.88 M/s  1.1e8 years
-``lane_locked``                       4      core_clk  13.7 M/s    9.7e8 years
-``lane_reset_ack``                    4      core_clk  50 M/s      2.6e8 years
-register request                      1      core_clk  50 M/s      2.6e8 years
-core reset                            1      core_clk  50 M/s      2.6e8 years
-lane FIFO read pointer                4      rx_fclkN  122.88 M/s  3.6e41 years
-``lane_reset_req``                    4      rx_fclkN  50 M/s      8.9e41 years
-lane start reset                      4      rx_fclkN  50 M/s      8.9e41 years
-acknowledge, ``reg_irq``, two resets  4      reg_clk   50 M/s      1.9e273 years
-====================================  =====  ========  ==========  =============
+.. code-block:: text
 
-These are 58 synchronized bits in 34 synchronizers. The 18 synchronizers into
-``core_clk`` set the block's figure, with 1.34 G changes/s at their inputs
-together, and the block MTBF is 9.9e6 years against the specification's 1,000
-years. Two stages are therefore enough everywhere. The core synchronizers could
-lose 138 ps of resolution time (15 ps x ln 9,900) before the block fell to
-1,000 years. If the scan insertion swaps a synchronizer's flip-flops for
-``SDFHx1`` (106 ps clock-to-Q and up to 41 ps setup at SS), it loses 17 ps, a
-factor of three.
+    1.125e9 /s x 1.338e9 /s x 20e-12 s x exp(-t / 15) < 1 / (1,000 x 3.156e7 s)
+    exp(-t / 15) < 1.05e-18, so t > 621 ps
 
-These figures rest on assumed resolution times. At sign-off the routed timing
-at SS replaces them. Each synchronizer's ``t - k`` is then its period less the
-arrival of the first stage's output at the second stage and that stage's
-setup, and the MTBF calculation repeats the sum with those figures.
+Every 15 ps that a synchronizer loses to skew or wire between its stages
+multiplies its failure rate by e, so the two stages must sit next to each
+other on one clock leaf. The lane and ``reg_clk`` domains keep far more than
+1,000 ps and add nothing that shows in the sum.
+
+.. table synchronizer failure rates, written by scripts/doc_tables.tcl
+
+The figures come from the second full pass at 56dddb4 (``make mtbf``, which
+writes ``reports/mtbf.txt``). The input rate is that of the whole
+synchronizer, ``t - k`` is that of its worst bit, and the failure rate is the
+sum over its bits.
+
+======================================  ============  =========  ===========  ====  ==========  ==========
+synchronizer                            into          f_c (MHz)  input (M/s)  bits  t - k (ps)  rate (1/s)
+======================================  ============  =========  ===========  ====  ==========  ==========
+lane 0 FIFO write pointer               ``core_clk``  1125       122.88       4     724.7       1.49e-15
+lane 1 FIFO write pointer               ``core_clk``  1125       122.88       4     727.6       1.45e-15
+lane 2 FIFO write pointer               ``core_clk``  1125       122.88       4     723.7       1.93e-15
+lane 3 FIFO write pointer               ``core_clk``  1125       122.88       4     641.9       1.81e-13
+lane 0 ``word_toggle``                  ``core_clk``  1125       122.88       1     755.8       3.62e-16
+lane 1 ``word_toggle``                  ``core_clk``  1125       122.88       1     752.0       4.66e-16
+lane 2 ``word_toggle``                  ``core_clk``  1125       122.88       1     532.2       1.08e-9
+lane 3 ``word_toggle``                  ``core_clk``  1125       122.88       1     721.6       3.54e-15
+lane 0 ``lane_locked``                  ``core_clk``  1125       13.70        1     733.8       1.75e-16
+lane 1 ``lane_locked``                  ``core_clk``  1125       13.70        1     737.9       1.33e-16
+lane 2 ``lane_locked``                  ``core_clk``  1125       13.70        1     729.1       2.39e-16
+lane 3 ``lane_locked``                  ``core_clk``  1125       13.70        1     732.8       1.87e-16
+lane 0 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     720.4       1.56e-15
+lane 1 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     741.5       3.84e-16
+lane 2 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     730.0       8.21e-16
+lane 3 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     687.9       1.36e-14
+register request                        ``core_clk``  1125       50.00        1     741.6       3.79e-16
+``core_rst_n`` to the core              ``core_clk``  1125       50.00        1     727.6       9.65e-16
+lane 0 FIFO read pointer                ``rx_fclk0``  491.52     122.88       4     1874.0      5.06e-49
+lane 1 FIFO read pointer                ``rx_fclk1``  491.52     122.88       4     1875.2      4.54e-49
+lane 2 FIFO read pointer                ``rx_fclk2``  491.52     122.88       4     1879.1      3.64e-49
+lane 3 FIFO read pointer                ``rx_fclk3``  491.52     122.88       4     1811.8      1.19e-47
+lane 0 ``lane_reset_req``               ``rx_fclk0``  491.52     50.00        1     1881.6      1.63e-49
+lane 1 ``lane_reset_req``               ``rx_fclk1``  491.52     50.00        1     1877.3      2.18e-49
+lane 2 ``lane_reset_req``               ``rx_fclk2``  491.52     50.00        1     1858.1      7.84e-49
+lane 3 ``lane_reset_req``               ``rx_fclk3``  491.52     50.00        1     1886.6      1.17e-49
+lane 0 start reset                      ``rx_fclk0``  491.52     50.00        1     1882.7      1.52e-49
+lane 1 start reset                      ``rx_fclk1``  491.52     50.00        1     1824.5      7.38e-48
+lane 2 start reset                      ``rx_fclk2``  491.52     50.00        1     1872.7      2.96e-49
+lane 3 start reset                      ``rx_fclk3``  491.52     50.00        1     1884.8      1.32e-49
+register acknowledge                    ``reg_clk``   100        50.00        1     9844.6      9.35e-281
+``reg_irq``                             ``reg_clk``   100        50.00        1     9816.0      6.29e-280
+``reg_rst_n``                           ``reg_clk``   100        50.00        1     9858.6      3.68e-281
+``core_rst_n`` to the ``reg_clk`` side  ``reg_clk``   100        50.00        1     9862.5      2.83e-281
+======================================  ============  =========  ===========  ====  ==========  ==========
+
+The 58 bits in 34 synchronizers fail 1.08e-9 times per second together, an
+MTBF of 29.3 years, which misses the specification's 1,000 years.
+
+For example, the worst bit is
+``u_lane_control.g_lane[2].u_toggle_sync.stage[0]``, the first stage of the
+lane 2 ``word_toggle`` synchronizer. It sees 122.88 M changes per second,
+samples them on ``core_clk`` at 1125 MHz and keeps ``t - k = 532.2 ps``. Its
+rate is
+
+.. code-block:: text
+
+    1.125e9 /s x 1.2288e8 /s x 20e-12 s x exp(-532.2 / 15)
+      = 2.76e6 /s x 3.9e-16
+      = 1.08e-9 /s
+
+which alone gives an MTBF of 29.3 years.
+
+.. end of table synchronizer failure rates
 
 Port budgets
 ============
