@@ -44,11 +44,11 @@ that run, with the flow of 56dddb4.
 |---|---|---|---|
 | sustained input, at least 491.52 Msps | 491.52 Msps | sign-off run, bench `workload`, 56dddb4 | closed |
 | tracker: last pilot sample to updated words in at most 24 core cycles | 24 cycles (NCO 3, tracker 21), held by an RTL assertion in every run | bench, 56dddb4; design review T2 | closed in RTL, at the bound |
-| about 50,000 cells (T from 6 to 10, T = 6) | 104,900 at synthesis, 118,533 routed (no fill or taps) | [second full pass](runs/second_full_pass.rst), 56dddb4 | open (within signoff's ceiling of 1.5 x 100,000) |
+| about 50,000 cells (T from 6 to 10, T = 6) | 104,900 at synthesis, 118,533 routed (no fill or taps), by unit in the specification's Planned size | `make unit-cells`, 56dddb4 | open (within signoff's ceiling of 1.5 x 100,000) |
 | setup and hold at SS and FF after routing, both modes | setup -88.2 ps at SS (454 endpoints), scan_out[0] -238.4 ps; hold -8.9 ps at FF (126 scan inputs) | sign-off run, 56dddb4 | open |
 | starting utilization 53%, strip of 5:1 or longer | 53%, core 506.1 x 94.0 um (5.39:1); 56.1% routed | floorplan and `scripts/cell_mix.tcl`, 56dddb4 | met |
 | die area of the frozen outline, 50,162.9 um2 | 50,162.9 um2 | sign-off goal, 56dddb4 | met |
-| per lane: offsets within 60 ps, insertion under 150 ps, capture skew under 20 ps | SS: worst offset 23.2 ps, insertion 43.7 to 61.2 ps, skew up to 2.9 ps; FF within the same limits | `scripts/clock_report.tcl`, routed, 56dddb4 | met |
+| per lane: offsets within 60 ps, insertion under 150 ps, capture skew under 20 ps | SS: worst offset 23.2 ps, skew up to 2.9 ps, lane insertion 145.6 to 163.6 ps over every clock pin of the lane (lane 3 misses); FF within every limit | `make lane-offsets`, routed, 56dddb4 ([lane offsets](runs/lane_offsets.rst)) | open |
 | core_clk insertion at most 350 ps, skew at most 80 ps | routed: SS 721.1 and 272.3 ps, FF 464.5 and 190.6 ps; the trunk of 47ce5c6 gives 624.7 and 182.5 ps at SS on its clock-tree database | [second full pass](runs/second_full_pass.rst), [trunk](runs/clock_tree_trunk.rst) | open |
 | synchronizer MTBF over 1,000 years | 29.3 years on the routed database (1.85 as the script then stood, through scan paths) | `scripts/mtbf.tcl`, routed, 56dddb4 and c5a0490 | open |
 | SLVT at most 32% of cells | 11.4% | `scripts/cell_mix.tcl`, routed, 56dddb4 | met |
@@ -102,14 +102,21 @@ on a broken design. `.ci/run` installs what is missing and calls it.
 
 `make signoff` builds everything from the sources to GDS and the hand-off
 views, runs `signoff run signoff/pebble_ulfe.toml` in both modes at every
-corner, and then the project's own checks: clock insertion, skew and per-lane
-offsets at SS and FF (`scripts/clock_report.tcl`), the synchronizer MTBF
-(`scripts/mtbf.tcl`), the cell mix and utilization (`scripts/cell_mix.tcl`),
-the scan shift simulation (`scripts/scan_shift/`) and the four-state reset
-simulation (`scripts/four_state/`). At 8 threads it took about four and a
-half hours in the second full pass, over two of them in detailed routing,
-which holds about 42 GB. `make signoff SIGNOFF_ARGS=--record` renews
-`runs/signoff.csv`, which the sign-off run compares its figures with.
+corner, and then the project's own checks: clock insertion and skew
+(`scripts/clock_report.tcl`) and per-lane offsets (`scripts/lane_offsets.tcl`)
+at SS and FF, the synchronizer MTBF (`scripts/mtbf.tcl`), the cell mix and
+utilization (`scripts/cell_mix.tcl`), the cells by unit
+(`scripts/unit_cells.tcl`), the scan shift simulation (`scripts/scan_shift/`)
+and the four-state reset simulation (`scripts/four_state/`). At 8 threads it
+took about four and a half hours in the second full pass, over two of them in
+detailed routing, which holds about 42 GB. `make signoff SIGNOFF_ARGS=--record`
+renews `runs/signoff.csv`, which the sign-off run compares its figures with.
+
+`make clock-report`, `lane-offsets`, `mtbf` and `unit-cells` run one of these
+checks on whatever routed database the build folder holds, without building
+anything. `make doc-tables RUN="..."` then writes the tables of the
+specification and the integration notes from that folder's reports, with RUN
+naming the run in the text.
 
 ## Layout of the repository
 
