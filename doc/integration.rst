@@ -2,14 +2,53 @@
 Pebble-ULFE integration notes
 =============================
 
-Pebble-ULFE is delivered as one flat ASAP7 hard block, a strip of about 430 x
-80 um at the first estimate, with its macros in a row along the north edge.
-The lanes come in on the south edge from the converter front end, the stream
-leaves on the north edge towards the uplink L1 block, the clock, reset and
-register port are on the west edge and the scan pins on the east edge. The
-chip carries two of them, one per carrier. Ports, protocols and registers are
-in the interface document, and the derivations behind the figures below are
-in the specification.
+Pebble-ULFE is delivered as one flat ASAP7 hard block, a strip of 510.408 x
+98.280 um (the frozen outline, 50,162.9 um2) with its 22 macros in a row
+along the north edge. The lanes come in on the south edge from the converter
+front end, the stream leaves on the north edge towards the uplink L1 block,
+the clock, reset and register port are on the west edge and the scan pins on
+the east edge. The chip carries two of them, one per carrier. Ports,
+protocols and registers are in the interface document, and the derivations
+behind the figures below are in the specification. The block is not signed
+off yet, and the figures that depend on the deciding routed run are marked
+as open.
+
+Placement
+=========
+
+Both copies are placed in R0, as drawn. The lanes must enter on the south
+edge in lane order from west to east, so the block may be neither mirrored
+nor rotated. MY would reverse the lane order, and MX or R180 would turn the
+lanes towards the L1 block. A chip that needs the two copies facing each
+other must ask for a block with its own pin order, not a mirrored instance.
+
+Pins
+====
+
+Since commit c997022 every signal pin is drawn 0.024 um wide (the layer's
+minimum) and 0.384 um long, reaching into the die along its layer. The second
+full pass still had them 0.048 um wide. The positions have not changed, and
+the spans below, counted from the west or south edge of the block, are from
+that pass's LEF abstract.
+
+=====  =====  =====  ====================================================  ===================
+edge   layer  count  pins                                                  span (um)
+=====  =====  =====  ====================================================  ===================
+west   M4     88     ``core_clk``, ``core_rst_n``, ``reg_clk``,            y 3.4 to 45.9
+                     ``reg_rst_n`` and the register port
+south  M5     24     the lanes, each ``rx_dataN[1:0]``, ``rx_fclkN``,      x 52.6 to 169.3
+                     ``rx_dataN[3:2]``, ``rx_strobeN`` together, lane 0
+                     at the west
+north  M5     138    ``m_axis_tdata[127:0]``, ``m_axis_tuser[7:0]``,       x 145.9 to 302.6
+                     ``m_axis_tvalid``, ``m_axis_tready``
+east   M4     27     ``scan_en``, ``scan_in[12:0]``, ``scan_out[12:0]``    y 3.9 to 45.4
+=====  =====  =====  ====================================================  ===================
+
+Each lane's six pins sit within 14.2 um, with the clock pin third, and the
+lanes are 34.2 um apart. The supply pins VDD and VSS are the block's M8 and
+M9 mesh. The block's own signals stay on M1 to M7, but the LEF abstract
+blocks every layer from M1 to M9 over the whole outline, so the chip routes
+around the block.
 
 Clocks
 ======
@@ -32,58 +71,257 @@ at the pins. The block allows a setup uncertainty of 27 ps on ``core_clk`` and
 ``reg_clk`` and of 41 ps on the lane clocks, and a hold uncertainty of 8 ps,
 which must cover the jitter of the clocks that the chip delivers.
 
+Insertion
+---------
+
+For the chip's clock balancing, the table gives the clock arrival from each
+clock pin to the block's earliest and latest clock pin (registers, clock
+gates and macros), with the constraints' 5% derates and extracted
+parasitics. The lane clocks need no balancing against the chip, because
+each lane's data travel with its own clock. ``core_clk`` misses its limits of
+350 ps insertion and 80 ps skew in this layout, so its figures will change
+with the deciding run.
+
+.. table clock insertion, written by scripts/doc_tables.tcl
+
+The figures come from the second full pass at 56dddb4 (``make clock-report``
+and ``make lane-offsets``).
+
+============  ==========  ================  ==============  ================  ==============
+clock         clock pins  SS earliest (ps)  SS latest (ps)  FF earliest (ps)  FF latest (ps)
+============  ==========  ================  ==============  ================  ==============
+``core_clk``  13,126      448.8             721.1           273.9             464.5
+``reg_clk``   95          56.2              72.6            33.3              42.9
+``rx_fclk0``  370         34.5              145.6           18.7              83.0
+``rx_fclk1``  370         35.3              149.3           19.5              88.9
+``rx_fclk2``  370         34.9              145.9           19.3              82.3
+``rx_fclk3``  370         49.6              163.6           26.8              95.2
+============  ==========  ================  ==============  ================  ==============
+
+.. end of table clock insertion
+
+Lane offsets
+------------
+
+The lane check takes, for every data and strobe bit of a lane, the delay from
+the pin to each of its two capture flops (rising and falling edge) less the
+clock's delay from ``rx_fclkN`` to the same flop. Late data are set against
+the early clock and early data against the late clock. The offset must stay
+within 60 ps either way, the lane's insertion over all its clock pins must be
+under 150 ps, and the skew over its ten capture flops under 20 ps. The
+requirements and the specification give the same three limits. Insertion in
+the table is that of the whole lane, "at capture" the latest arrival at its
+capture flops.
+
+.. table lane offsets, written by scripts/doc_tables.tcl
+
+The figures come from the second full pass at 56dddb4 (``make lane-offsets``).
+The check fails on the lane 3 insertion of 163.6 ps against a limit of 150 ps
+at SS.
+
+======  ====  ==============  ===============  =========  =================  ====================
+corner  lane  insertion (ps)  at capture (ps)  skew (ps)  worst offset (ps)  worst bit
+======  ====  ==============  ===============  =========  =================  ====================
+SS      0     145.6           43.7             1.7        -21.3              ``rx_data0[1]`` fall
+SS      1     149.3           43.9             0.9        -22.8              ``rx_data1[0]`` fall
+SS      2     145.9           44.2             1.6        -23.2              ``rx_data2[0]`` fall
+SS      3     163.6           61.2             2.9        -21.9              ``rx_data3[0]`` fall
+FF      0     83.0            23.8             1.7        -11.5              ``rx_data0[1]`` fall
+FF      1     88.9            23.9             0.8        -12.3              ``rx_data1[1]`` fall
+FF      2     82.3            24.3             1.4        -12.9              ``rx_data2[0]`` fall
+FF      3     95.2            34.1             2.9        -13.8              ``rx_data3[0]`` fall
+======  ====  ==============  ===============  =========  =================  ====================
+
+.. end of table lane offsets
+
+Port budgets
+============
+
+The chip must meet these external delays at the block's pins. Outside the
+lanes they count from the mean arrival of the port's clock at the block's
+flip-flops, and not from the clock pin. The chip should therefore time a port
+against its clock at the pin delayed by the block's mean insertion, which
+lies between the earliest and latest figures under Insertion. Every minimum
+delay outside the lanes is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 20 30
+
+   * - ports
+     - mode
+     - clock
+     - external delay
+   * - ``rx_dataN``, ``rx_strobeN`` (in)
+     - both
+     - ``rx_fclkN``, both edges, at its pin
+     - valid 200 ps either side of each edge (817.25 ps maximum, 200 ps
+       minimum)
+   * - ``m_axis_tready`` (in)
+     - func
+     - ``core_clk``
+     - 445 ps
+   * - ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tvalid`` (out)
+     - func
+     - ``core_clk``
+     - 400 ps
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` (in)
+     - func
+     - ``reg_clk``
+     - 4.0 ns
+   * - ``reg_ack``, ``reg_rdata``, ``reg_irq`` (out)
+     - func
+     - ``reg_clk``
+     - 4.5 ns
+   * - ``scan_en``, ``scan_in``, ``scan_out`` of chains 0 to 7
+     - func
+     - ``core_clk``
+     - 444.4 ps
+   * - ``scan_in`` (from the falling edge), ``scan_out`` of chains 8 to 11
+     - func
+     - ``rx_fclk0`` to ``rx_fclk3``
+     - 1017.3 ps
+   * - ``scan_in``, ``scan_out`` of chain 12
+     - func
+     - ``reg_clk``
+     - 5 ns
+   * - every port except the lane data
+     - shift
+     - its own clock at 100 MHz
+     - 5 ns
+
+``core_rst_n`` and ``reg_rst_n`` are asynchronous and only need their minimum
+length (see Resets). The lane budget is the same in both modes, because the
+capture flops keep their data paths in shift.
+
 Resets
 ======
 
 ``core_rst_n`` and ``reg_rst_n`` are active low and asynchronous to every
-clock. Each must be held low for at least 21 ns, and a shorter pulse may be
-missed by some of the block's clock domains. ``core_rst_n`` resets the core
-and the four lanes and leaves the SRAM contents. ``reg_rst_n`` resets the
-register port alone while traffic continues. The core runs again within 2.7 ns
-of the release and the register port within 30 ns. The lanes need their clocks
-running to leave reset, and a lane whose clock starts late joins when it does.
+clock. Both are sampled like data by reset synchronizers, so a pulse counts
+only if clock edges catch it.
+
+=================  =========  ============================================
+reset              minimum    resets
+=================  =========  ============================================
+``core_rst_n``     21 ns      the core and, through the lane start
+                              synchronizers, the four lanes; the SRAM
+                              contents stay
+``reg_rst_n``      21 ns      the register port alone; traffic continues
+=================  =========  ============================================
+
+Both minimums are two ``reg_clk`` periods and a sampling window, rounded up,
+because ``reg_clk`` is the slowest clock that samples either pin. A shorter
+pulse can reach some domains and miss others, and the block does not handle
+that.
+
+At power-up the chip should follow this sequence:
+
+#. Start ``core_clk`` and ``reg_clk``, and hold both resets low.
+#. Keep both resets low for at least 21 ns with both clocks running.
+#. Release them, in either order. The core runs again within 2.7 ns of the
+   release of ``core_rst_n``, and the register port accepts transfers 10 to
+   30 ns after the release of ``reg_rst_n``.
+#. Load the sine table through ``SINE_ADDR`` and ``SINE_DATA``, the pilot
+   memories and the user registers. The SRAMs have no reset, so their
+   contents are unknown until they are written.
+#. Set ``CONTROL.run``. The block starts at the first frame strobe seen on
+   all enabled lanes once each of them is locked.
+
+The lanes need their own clocks to leave reset. A lane whose clock starts
+late, or stops during a reset, joins when its clock runs, because its divider
+counts from any state. ``CONTROL.lane_reset`` needs no minimum, since the core
+holds a lane's reset request until the lane acknowledges it.
 
 Register port
 =============
 
 The register port is a four-phase request and acknowledge handshake on
-``reg_clk``, with a 16-bit byte address and 32-bit data. At the pins the block
-takes inputs that settle up to 4.0 ns after the ``reg_clk`` edge, and its
-outputs are valid at least 4.5 ns before the next edge. ``reg_irq`` is a level in the
-``reg_clk`` domain. A transfer that a core reset interrupts completes with zero
-data and sets ``BRIDGE_STATUS.aborted``, so software that resets the core in
-traffic should read that bit after the reset.
+``reg_clk``, with a 16-bit byte address and 32-bit data. ``reg_irq`` is a
+level in the ``reg_clk`` domain. A transfer that a core reset interrupts
+completes with zero data and sets ``BRIDGE_STATUS.aborted``, so software that
+resets the core in traffic should read that bit after the reset.
 
 Stream port
 ===========
 
 The stream port is AXI4-Stream on ``core_clk`` with 128-bit ``TDATA`` and
-8-bit ``TUSER``, and no ``TLAST`` or ``TKEEP``. Its outputs are valid at
-least 400 ps before the next edge, and ``m_axis_tready`` may settle up to 445 ps
-after the edge, both counted from the mean clock arrival in the block. The
-north neighbour must accept about 122.88 M beats/s on average at a resampling
-ratio of one. While it holds
-``m_axis_tready`` low each user's buffer holds 256 instants, and after that
-whole instants are dropped and counted.
+8-bit ``TUSER``, and no ``TLAST`` or ``TKEEP``. The north neighbour must
+accept about 122.88 M beats/s on average at a resampling ratio of one. While
+it holds ``m_axis_tready`` low each user's buffer holds 256 instants, and
+after that whole instants are dropped and counted.
 
 Power
 =====
 
-The block's supply pins are VDD and VSS on its M8 and M9 mesh, and the chip's
-grid feeds them at discrete points at its own pitch. The block meets a static
-IR drop of 2.5% per rail from those feed points, with each ``fakeram7_256x32``
-at 1.2 mW, each ``fakeram_256x64`` at 2.0 mW and the ``fakeram7_64x256`` at
-3.0 mW. The 2.5% is the block's own share. The chip's drop from its bumps to
-the feed points adds to it, so the chip budget must leave room for both.
-The block's signals stay on M1 to M7.
+The block's supply pins are VDD and VSS on its M8 and M9 mesh, 2.0 um straps
+with a VDD and VSS pair every 5.6 um. The chip's grid feeds them at discrete
+points at its own pitch, which the block's analysis takes as 50 um until the
+chip floorplan gives its own. VDD is fed at the odd multiples of 25 um in x
+and y and VSS at the whole multiples of 50 um, each point on the nearest M9
+strap of its rail. On this outline that is 20 VDD and 10 VSS points, which
+stand in the ``[power]`` table of the sign-off configuration
+(``make feed-points`` writes them from the power grid).
+
+The static IR drop must stay under 2.5% per rail (17.5 mV at 0.7 V) from
+those feed points to every cell and macro pin. The 2.5% is the block's own
+share. The chip's drop from its bumps to the feed points adds to it, so the
+chip budget must leave room for both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 30 25
+
+   * - item
+     - figure
+     - source
+   * - macros, at the power that the requirements give
+     - 31.4 mW (17 x 1.2 mW, 4 x 2.0 mW and 3.0 mW)
+     - requirements
+   * - logic at the bench's ``workload`` activity
+     - open
+     - power run of the deciding routed run
+   * - block total
+     - open
+     - as above
+   * - static IR drop, macros only, floorplan grid
+     - VDD 2.6 mV (0.37%), VSS 6.0 mV (0.86%)
+     - ``make ir``, 56dddb4
+   * - static IR drop, routed block with the workload
+     - open
+     - sign-off ``ir`` check
+
+The power run of the second full pass could not bind the bench to the final
+netlist, whose bus ports were split, so the logic's power and the routed drop
+have not been measured on any layout yet. The macro figures are the
+requirements' own, since the kit's fakeram models carry no power.
 
 Test
 ====
 
-Scan is full, with 13 chains: 0 to 7 on ``core_clk``, 8 to 11 on
-``rx_fclk0`` to ``rx_fclk3`` and 12 on ``reg_clk``. ``scan_en`` is held at 0
-in function and at 1 in shift, where every clock runs at 100 MHz. The lane
-chains' scan inputs are launched on the falling edge of their lane clock.
+Scan is full, with 13 chains, and every chain shifts on its own clock. The
+lane chains take their scan inputs on the falling edge of the lane clock.
+Each scan flop passes its bit on from its ``QN`` output, so a bit leaves a
+chain inverted once for every flop it passed. The lengths are those of the
+second full pass (``scan_chains.txt``, 14,679 flops).
+
+=========  ===============================  ========  ===================
+chains     clock                            flops     ``scan_in`` taken
+=========  ===============================  ========  ===================
+0 to 7     ``core_clk``                     1,638     rising edge
+8 to 11    ``rx_fclk0`` to ``rx_fclk3``     370       falling edge
+12         ``reg_clk``                      95        rising edge
+=========  ===============================  ========  ===================
+
+To shift, the tester holds ``scan_en`` at 1 and runs every clock at 100 MHz.
+The clock gates take ``scan_en`` as their test enable, so every flop sees its
+clock. ``scan_in`` changes after the falling edge of its chain's clock and
+``scan_out`` is sampled there, inside the 5 ns budget of every scan port. A
+load takes 1,638 shifts, 16.4 us, set by the core chains, and the shorter
+chains take leading filler bits. Capture drops ``scan_en`` to 0 for the
+capture pulses, which are timed as in function. Both resets stay high
+through the shift, as in the project's shift simulation, and ``scan_en`` is
+held at 0 in function.
 
 RTL testbench
 -------------
@@ -237,3 +475,46 @@ typical only, so timing through them is an estimate.
        each synchronizer's resolution time from the layout's timing at SS
        (29.3 years on the routed database, against 1,000; lane 2's word
        toggle synchronizer has its stages on different clock leaves)
+
+Open items
+==========
+
+The block is not signed off. Every miss stands in ``signoff/pending`` with
+its figure, and these are the ones that change what the chip sees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - state
+   * - ``core_clk`` insertion and skew
+     - 721.1 ps and 272.3 ps at SS on the routed database of the second full
+       pass, against 350 ps and 80 ps. The placed trunk gives 624.7 ps and
+       182.5 ps on its clock-tree database ("Core clock trunk" in the run
+       records). The insertion table above will change with the deciding run.
+   * - lane insertion
+     - Lane 3 reaches 163.6 ps at SS against a limit of under 150 ps, and lanes
+       0 to 2 are within 5 ps of it ("Lane offsets on the routed block" in
+       the run records). The offsets and the capture-flop skew are far inside
+       their limits.
+   * - synchronizer MTBF
+     - 29.3 years against over 1,000 on the routed database of the second
+       full pass (the specification's Failure rate section). The two stages of lane 2's ``word_toggle`` synchronizer sit
+       on different clock leaves.
+   * - port and internal timing
+     - In the sign-off run of the second full pass, setup -88.2 ps at SS
+       inside the block, ``scan_out[0]`` -238.4 ps against its budget, and
+       hold -8.9 ps at FF on 126 scan inputs.
+   * - power and IR drop
+     - The logic's power at the workload and the routed drop are not
+       measured (see Power).
+   * - clock latency in the Liberty models
+     - The timing models of the second full pass give ``core_clk`` a longest
+       clock-tree path of 464.3 ps (rising) at SS and 276.3 ps at FF, where
+       the routed database with extracted parasitics has 721.1 ps and
+       464.5 ps. Until the two agree, the chip's clock balancing should take
+       the insertion table above.
+   * - pins
+     - The second full pass had 267 routing and 92 DRC violations at its
+       pins. The pins are redrawn (see Pins) but not yet routed.

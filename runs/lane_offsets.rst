@@ -25,7 +25,7 @@ are within 5 ps of it::
 
     lane 3 (rx_fclk3)
       capture flops 58.3 to 61.2 ps, skew 2.9 ps
-      lane insertion 163.6 ps over 370 clock pins, at u_lane3.fifo_data[143]/CLK
+      lane insertion 163.6 ps over 370 clock pins, at u_lane3.fifo_data[143]/CLK, earliest 49.6 ps
       worst offset -21.9 ps at rx_data3[0] fall
       MISS: lane 3 insertion of 163.6 ps against a limit of 150 ps
 
@@ -43,13 +43,13 @@ nibble history (``u_lane1.history[17]``). At FF every lane passes, with
 insertion from 82.3 to 95.2 ps and offsets within 13.8 ps. The cause of lane
 3's extra 15 ps was not traced in this run.
 
-================  =============  =============  ==============
-lane figure       SS, old check  SS, new check  limit
-================  =============  =============  ==============
-insertion         43.7 to 61.2   145.6 to 163.6 under 150 ps
-capture skew      0.9 to 2.9     0.9 to 2.9     under 20 ps
-worst offset      23.2           23.2           within 60 ps
-================  =============  =============  ==============
+================  =============  ==============  ==============
+lane figure (ps)  SS, old check  SS, new check   limit
+================  =============  ==============  ==============
+insertion         43.7 to 61.2   145.6 to 163.6  under 150
+capture skew      0.9 to 2.9     0.9 to 2.9      under 20
+worst offset      23.2           23.2            within 60
+================  =============  ==============  ==============
 
 The check on a broken input
 ---------------------------

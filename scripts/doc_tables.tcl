@@ -244,7 +244,7 @@ foreach corner {slow fast} {
     error "doc tables: lane_offsets_$corner.txt is incomplete"
   }
 }
-set result [expr {[llength $misses] ? "It fails on [join $misses {, and on }]." : "Every lane meets its limits at both corners."}]
+set result [expr {[llength $misses] ? "The check fails on [join $misses {, and on }]." : "Every lane meets its limits at both corners."}]
 splice doc/integration.rst "lane offsets" [join [list \
   [wrap "The figures come from $run (\`\`make lane-offsets\`\`). $result"] "" \
   [rst_table {corner lane "insertion (ps)" "at capture (ps)" "skew (ps)" "worst offset (ps)" "worst bit"} $table]] \n]
