@@ -182,6 +182,13 @@ foreach text [read_report mtbf.txt] {
 if {![info exists summary] || ![llength $order]} {
   error "doc tables: mtbf.txt has no table or no total"
 }
+set counted 0
+foreach label $order {
+  incr counted [dict get $groups $label bits]
+}
+if {$counted != [lindex $summary 0]} {
+  error "doc tables: mtbf.txt lists $counted first stages and counts [lindex $summary 0]"
+}
 # Kinds in the order of the report, lanes in order within a kind
 set kinds {}
 foreach label $order {
