@@ -205,9 +205,10 @@ only if clock edges catch it.
 reset              minimum    resets
 =================  =========  ============================================
 ``core_rst_n``     21 ns      the core and, through the lane start
-                              synchronizers, the four lanes; the SRAM
-                              contents stay
-``reg_rst_n``      21 ns      the register port alone; traffic continues
+                              synchronizers, the four lanes, but not the
+                              SRAM contents
+``reg_rst_n``      21 ns      the register port alone, while traffic
+                              continues
 =================  =========  ============================================
 
 Both minimums are two ``reg_clk`` periods and a sampling window, rounded up,

@@ -1,9 +1,4 @@
 # Tables of the documents from the reports of one build folder
-#
-# tclsh scripts/doc_tables.tcl REPORTS_DIR RUN_NAME
-#
-# Each table sits between two comment lines of its document, which this script
-# keeps, and everything between them is replaced.
 
 if {[llength $argv] != 2 || [lindex $argv 1] eq ""} {
   puts "usage: tclsh scripts/doc_tables.tcl REPORTS_DIR RUN_NAME"
@@ -22,6 +17,8 @@ proc read_report {name} {
   return $lines
 }
 
+# A table sits between two comment lines of its document, which stay, and
+# everything between them is replaced
 proc splice {document name text} {
   set handle [open $document]
   set lines [split [read -nonewline $handle] \n]
