@@ -77,8 +77,8 @@ Insertion
 For the chip's clock balancing, the table gives the clock arrival from each
 clock pin to the block's earliest and latest clock pin (registers, clock
 gates and macros), with the constraints' 5% derates and extracted
-parasitics. The lane clocks need no balancing against the chip, because
-each lane's data travel with its own clock. ``core_clk`` misses its limits of
+parasitics. In function the lane clocks need no balancing against the chip,
+because each lane's data travel with its own clock. ``core_clk`` misses its limits of
 350 ps insertion and 80 ps skew in this layout, so its figures will change
 with the deciding run.
 
