@@ -26,6 +26,7 @@ trunk pass                     df6bb44   clock trees     -29.6     -1,691       
 trunk pass                     df6bb44   global route    -224.7    -185,260     --      0                             `trunk_pass.rst <trunk_pass.rst>`_
 scan order, run A              49d79d4   clock trees     -30.8     -3,008       3.5     --        --                  `scan_order.rst <scan_order.rst>`_
 scan order, run B              dfb9dc0   clock trees     -32.7     -1,566       4.7     --        --                  `scan_order.rst <scan_order.rst>`_
+scan order, run C              8b4dc58   clock trees     -32.7     -1,566       4.7     --        --                  `scan_order.rst <scan_order.rst>`_
 =============================  ========  ==============  ========  ===========  ======  ========  ======  ==========  ============================================
 
 Setup figures are at the slow corner and hold at the fast corner. Hold,

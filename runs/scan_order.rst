@@ -132,16 +132,29 @@ ends took 43 buffers, against 1 when the chains began and ended far away.
 The floorplan check passes on the database of run B, and the chain file
 matches the netlist flop by flop, traced from every ``scan_out``.
 
+Run C repeats run B with the stitching and the reorder of 8b4dc58, on the
+same placed database with the net behind every synchronizer's first stage
+marked do-not-touch, as the placement of main now does. Since run B, a first
+stage shifts into its own second stage where both are in one leaf, the
+predecessors are traced in the netlist, and a scan input is moved onto a
+marked net with the mark lifted for the move (odb refuses it otherwise,
+ODB-0372). It gave the same
+figures within two buffers: 2,299 hold buffers (1,288 endpoints), 545 on shift paths, hold
+WNS 4.7 ps and setup -32.7 ps (TNS -1,565.6 ps). The marks were kept on all
+58 nets. In 37 of the 58 synchronizers the first stage shifts into its own
+second stage. In the others the two stages lie on different leaves or
+chains of this placement, which did not yet place them side by side. The
+floorplan check passes on run C's database and the chain file matches its
+netlist.
+
 Open points
 -----------
 
-The script now differs from that of run B (dfb9dc0) in three ways: it traces each
-predecessor in the netlist rather than taking it from the chain file, it
-keeps a synchronizer's two stages together, and it lifts the do-not-touch
-mark of the net behind a first stage for the moment that a scan input is
-moved onto it (odb refuses the move otherwise, ODB-0372). The stitching with
-the last two was run on the placed database with those nets marked, and the
-floorplan check passed on it. The sign-off figures (``scan_out[0]`` and the
--8.9 ps on scan inputs) come after routing and were not measured. The scan
-shift simulation could not compile the clock-stage netlist, whose clock
-buffers and nets share names, so it was not run.
+All three runs used the clock wire model of that time (M5). Main now
+estimates wires with a model fitted to the routes, which the reorder has not
+been run with. The sign-off figures (``scan_out[0]`` and the -8.9 ps on scan
+inputs) come after routing and were not measured. The scan shift simulation
+could not compile the clock-stage netlist, whose clock buffers and nets
+share names, so it was not run. Crossings between gate groups still carry
+497 hold buffers, and ordering the groups so that fewer of them are crossed
+was not tried.
