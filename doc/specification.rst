@@ -1506,23 +1506,70 @@ pins.
 Core clock
 ----------
 
-``core_clk`` enters on the west edge, and a trunk runs east along the band on
-M6 and M7, with local trees on the lower layers below it. The insertion delay
-must be at most 350 ps and the skew at most 80 ps over the whole strip.
+The insertion delay of ``core_clk`` is the propagated latency from the
+``core_clk`` pin to the clock pin of a register or macro, at one corner. The
+skew is the largest less the smallest of these latencies over every
+``core_clk`` clock pin, gated ones included. Both are taken without the OCV
+derates, because the setup and hold analysis applies those itself and
+removes their pessimism on the common part of the tree (CRPR). The insertion
+delay must be at most 350 ps and the skew at most 80 ps, at SS and at FF.
+The project's clock report gives both, and the derated spread for
+information.
 
-The east end of the trunk is about 430 um from the pin. On M6 (about 12 ohm and
-0.18 fF per um) a ``BUFx12f`` every 150 um takes about 75 ps per segment at SS,
-47 ps in the buffer and 27 ps in the wire, so the east end is reached after
-about 215 ps. Local trees of two buffer levels and their leaf wiring add about
-100 ps, which gives about 315 ps against 350 ps. Clock tree synthesis pads the
-local trees near the west end up to the latency of the east end, so the skew
-left is the mismatch between local trees.
+``core_clk`` enters on the west edge. A trunk of repeaters runs east along
+the band at y = 48.6 um and splits as an H-tree into the middles of eight
+bins, each 63 um wide and as tall as the core, so every bin is 474 um of
+trunk from the pin. The trunk and tap nets are routed on M6 and M7 under a
+non-default rule of double width and spacing. At double width M6 has about
+5.9 ohm/um. We keep the layer's 0.176 fF/um for the capacitance, which is
+pessimistic, since the extraction rules give about 0.14 fF/um for a wire at
+double spacing even with both neighbours present. Every stage times the
+clock nets with these two figures. Chains of repeaters on that wire give at
+SS:
 
-A macro's clock pin is at the top of its pin edge, about 40 um above the band.
-The macros' clock pins are hung on the register tree after it is built. Each
-gets a clock buffer next to its pin, fed from the net that feeds the nearest
-leaf buffer of its own gated tree, so that the macro sits at the leaves' level
-and the 10 to 20 ps of extra wire is part of the skew budget.
+==================  ========  ==========  ==========
+repeater (SLVT)     spacing   delay       slew
+==================  ========  ==========  ==========
+``BUFx12f``         60 um     0.40 ps/um  19 ps
+``BUFx12f``         100 um    0.31 ps/um  31 ps
+``BUFx12f``         130 um    0.29 ps/um  41 ps
+``BUFx12f``         160 um    0.27 ps/um  54 ps
+``BUFx16f``         130 um    0.29 ps/um  38 ps
+``BUFx24``          130 um    0.32 ps/um  37 ps
+==================  ========  ==========  ==========
+
+The trunk therefore has a ``BUFx12f`` about every 126 um. Its branches are
+253, 126, 63 and 32 um long, which gives one repeater each and two on the
+first, and the taps see their input about 145 ps after the pin at SS.
+
+Below its tap every clock pin is exactly three cells down: a first gate
+level, a second gate level and a leaf buffer. Most units have one clock gate
+and some have two in a row (the stream port's slices and the resampler's
+history). Where a branch has fewer gates, a ``BUFx4f`` pad takes the place
+of each missing one. All gates are ``ICGx4`` (SLVT), whose delay the
+``BUFx4f`` follows within 3 ps from 5 to 30 fF at both corners. Each gate is
+cloned for every bin that holds its loads, and again so that a clone drives
+at most four cells of the next level or six leaf buffers. The first level
+sits at the tap, and a bin with more than ten first-level cells gets several
+taps side by side, so that every tap drives about the same load. The second
+level sits a few microns from the tap towards its leaves. A leaf buffer
+drives at most 20 flip-flops of one gate branch and is sized by their number
+(``BUFx2`` up to 4, ``BUFx4f`` up to 10, ``BUFx6f`` above). A branch of fewer
+than five flip-flops in a bin joins the same branch in the next bin, because
+a leaf with one or two flip-flops runs early.
+
+The budget at SS is then about 145 ps of trunk, 25 ps for the tap, 30 ps for
+each gate level and 25 ps for the leaf, with about 20 ps of wire below the
+tap, or some 275 ps against 350 ps. Because every branch has the same cells
+on about the same loads, the tree needs no delay buffers for balance.
+
+Each macro's clock pin has a leaf of its own, a ``BUFx12f`` next to the pin,
+fed from the second level of its gate like the registers' leaves. The stream
+port registers (the ``m_axis_*`` outputs and the ``m_axis_tready`` input in
+``u_axis_out``) stay together in the bin of their centroid, on leaves of
+their own, so that they see nearly the same clock. The two stages of every
+synchronizer share one leaf, so that only wire lies between their clock
+pins.
 
 Lane clocks
 -----------

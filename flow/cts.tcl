@@ -1,5 +1,5 @@
-# Clock trees: lane capture flops on their pins' own clock, the trees, macro
-# clock pins hung on the register tree, then timing repair
+# Clock trees: lane capture flops on their pins' own clock, the core clock
+# tree placed here, the other clocks by the tree builder, then timing repair
 
 source flow/lib.tcl
 
@@ -37,20 +37,11 @@ foreach lane {0 1 2 3} {
   dict set capture_flops $lane $flops
 }
 
-# Macro clock pins leave the tree builder's view, or the builder gives the
-# macros a tree of their own. Each gets a clone of its gate after the trees.
-set macro_clocks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set clk [$inst findITerm clk]
-    dict set macro_clocks [$inst getName] [[[$clk getNet] getFirstOutput] getInst]
-    $clk disconnect
-  }
-}
-
-# Clock wires are routed on M5 and above
-set_wire_rc -clock -layer M5
+set_clock_wire_rc
 set_wire_rc -signal -layer M3
+
+# Trunk and tap nets keep to M6 and M7 at double width and spacing
+create_ndr -name clock_trunk -width *2 -spacing *2
 
 set dbu [ord::microns_to_dbu 1.0]
 set core [$block getCoreArea]
@@ -59,11 +50,6 @@ set core_right [expr {[$core xMax] / double($dbu)}]
 set bins 8
 set bin_width [expr {($core_right - $core_left) / $bins}]
 set trunk_y 48.6
-set stage_length 63.0
-set trunk_master [$db findMaster BUFx12f_ASAP7_75t_SL]
-set tap_master [$db findMaster BUFx16f_ASAP7_75t_SL]
-set free_master [$db findMaster BUFx12f_ASAP7_75t_L]
-set gate_master [$db findMaster ICGx2_ASAP7_75t_SL]
 
 proc bin_of {x} {
   set bin [expr {int(($x - $::core_left) / $::bin_width)}]
@@ -73,17 +59,6 @@ proc bin_of {x} {
 proc center {iterm} {
   set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
-}
-
-proc centroid {iterms} {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $iterms {
-    lassign [center $iterm] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
 }
 
 proc place_at {inst x y} {
@@ -113,6 +88,13 @@ proc is_gate {iterm} {
 # Trunk: an H-tree of repeaters along the strip, from the west port to one
 # tap in the middle of each of the eight bins. Every tap sees the same
 # stages and wire lengths, so the trunk needs no balancing at either corner.
+# The repeater and its spacing come from chains measured on M6 at double
+# width (runs/clock_tree_rebuild.rst).
+set stage_length 126.0
+set trunk_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set tap_master [$db findMaster BUFx16f_ASAP7_75t_SL]
+set trunk_nets {}
+
 set trunk_count 0
 proc trunk_segment {input from to} {
   set stages [expr {max(1, int(round(abs($to - $from) / $::stage_length)))}]
@@ -120,6 +102,7 @@ proc trunk_segment {input from to} {
   for {set stage 0} {$stage < $stages} {incr stage} {
     set x [expr {$from + ($to - $from) * $stage / double($stages)}]
     set net [clock_buffer $::trunk_master core_clk_trunk_[incr ::trunk_count] $x $::trunk_y $net]
+    lappend ::trunk_nets $net
   }
   return $net
 }
@@ -134,129 +117,376 @@ proc trunk_branch {input x half} {
   return $taps
 }
 
+# Core clock sinks with the gates above them, at most two deep
 set port_net [[$block findBTerm core_clk] getNet]
-set root_loads [loads_of $port_net]
-foreach iterm $root_loads {
-  $iterm disconnect
-}
-set middle [expr {($core_left + $core_right) / 2.0}]
-set trunk_end [trunk_segment $port_net [expr {$core_left + 0.5}] $middle]
-set tap_nets {}
-foreach {x net} [trunk_branch $trunk_end $middle [expr {($core_right - $core_left) / 4.0}]] {
-  set bin [bin_of $x]
-  dict set tap_nets $bin [clock_buffer $tap_master core_clk_tap_$bin $x $trunk_y $net]
-}
-puts "cts: trunk of $trunk_count buffers and [dict size $tap_nets] taps"
-
-# Clock gates: one clone per bin that holds its loads, at their centroid.
-# Registers that share a gate's net with lower gates move behind a buffer of
-# their own, so that the balancing below can delay them apart.
-set tree_nets {}
-set groups {}
-
-proc free_group {input sinks name} {
-  lassign [centroid $sinks] x y
-  set net [clock_buffer $::free_master $name $x $y $input]
-  foreach iterm $sinks {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  lappend ::tree_nets $net
-  lappend ::groups $net
-}
-
-proc gate_bins {gate} {
-  set result {}
-  foreach iterm [loads_of [[$gate findITerm GCLK] getNet]] {
+set sinks {}
+set gates {}
+proc collect_sinks {net path} {
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
     if {[is_gate $iterm]} {
-      lappend result {*}[gate_bins [$iterm getInst]]
-    } else {
-      lappend result [bin_of [lindex [center $iterm] 0]]
-    }
-  }
-  lsort -unique -integer $result
-}
-
-proc spread_gate {gate parents} {
-  set out [[$gate findITerm GCLK] getNet]
-  set lower {}
-  set sinks {}
-  foreach iterm [loads_of $out] {
-    if {[is_gate $iterm]} {
-      lappend lower [$iterm getInst]
-    } else {
-      dict lappend sinks [bin_of [lindex [center $iterm] 0]] $iterm
-    }
-  }
-  set needed [gate_bins $gate]
-  set keep [lindex $needed 0]
-  foreach bin $needed {
-    if {[dict exists $sinks $bin] && (![dict exists $sinks $keep] || [llength [dict get $sinks $bin]] > [llength [dict get $sinks $keep]])} {
-      set keep $bin
-    }
-  }
-
-  $gate swapMaster $::gate_master
-  set outs {}
-  foreach bin $needed {
-    if {$bin == $keep} {
-      set clone $gate
-      set net $out
-      [$gate findITerm CLK] disconnect
-    } else {
-      set clone [odb::dbInst_create $::block $::gate_master [$gate getName]_$bin]
-      [$clone findITerm ENA] connect [[$gate findITerm ENA] getNet]
-      [$clone findITerm SE] connect [[$gate findITerm SE] getNet]
-      set net [odb::dbNet_create $::block [$out getName]_$bin]
-      $net setSigType CLOCK
-      [$clone findITerm GCLK] connect $net
-    }
-    [$clone findITerm CLK] connect [dict get $parents $bin]
-    if {[dict exists $sinks $bin]} {
-      place_at $clone {*}[centroid [dict get $sinks $bin]]
-    } else {
-      place_at $clone [expr {$::core_left + ($bin + 0.5) * $::bin_width}] $::trunk_y
-    }
-    dict set outs $bin $net
-  }
-
-  foreach bin $needed {
-    set net [dict get $outs $bin]
-    set bin_sinks [expr {[dict exists $sinks $bin] ? [dict get $sinks $bin] : {}}]
-    foreach iterm $bin_sinks {
-      $iterm disconnect
-    }
-    if {[llength $lower]} {
-      if {[llength $bin_sinks]} {
-        free_group $net $bin_sinks [$net getName]_free
+      if {[llength $path] == 2} {
+        error "cts: [$inst getName] is a third gate in a row"
       }
+      lappend ::gates $inst
+      collect_sinks [[$inst findITerm GCLK] getNet] [concat $path [list $inst]]
     } else {
-      foreach iterm $bin_sinks {
-        $iterm connect $net
-      }
-      lappend ::tree_nets $net
-      lappend ::groups $net
+      lappend ::sinks [list $iterm $path]
     }
-  }
-  foreach gate $lower {
-    spread_gate $gate $outs
   }
 }
+collect_sinks $port_net {}
+foreach gate $gates {
+  [$gate findITerm CLK] disconnect
+}
+foreach sink $sinks {
+  [lindex $sink 0] disconnect
+}
+puts "cts: core_clk has [llength $sinks] sinks under [llength $gates] gates"
 
-set free {}
-foreach iterm $root_loads {
-  if {[is_gate $iterm]} {
-    spread_gate [$iterm getInst] $tap_nets
+# Stream port registers, found through buffers from the m_axis ports
+proc through_buffers {net direction} {
+  set found {}
+  if {$direction eq "in"} {
+    set iterms [loads_of $net]
   } else {
-    dict lappend free [bin_of [lindex [center $iterm] 0]] $iterm
+    set iterms [list [$net getFirstOutput]]
+  }
+  foreach iterm $iterms {
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if {[string match BUF* $name] || [string match INV* $name]} {
+      set next [expr {$direction eq "in" ? [[$inst findITerm Y] getNet] : [[$inst findITerm A] getNet]}]
+      lappend found {*}[through_buffers $next $direction]
+    } elseif {[[$inst getMaster] isSequential]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+set port_registers {}
+foreach bterm [$block getBTerms] {
+  if {[string match m_axis_* [$bterm getName]]} {
+    set direction [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]
+    lappend port_registers {*}[through_buffers [$bterm getNet] $direction]
   }
 }
-dict for {bin sinks} $free {
-  free_group [dict get $tap_nets $bin] $sinks core_clk_free_$bin
+set port_registers [lsort -unique $port_registers]
+puts "cts: [llength $port_registers] stream port registers"
+
+set trunk_end [trunk_segment $port_net [expr {$core_left + 0.5}] [expr {($core_left + $core_right) / 2.0}]]
+set trunk_ends {}
+foreach {x net} [trunk_branch $trunk_end [expr {($core_left + $core_right) / 2.0}] [expr {($core_right - $core_left) / 4.0}]] {
+  dict set trunk_ends [bin_of $x] $net
 }
+lappend trunk_nets $port_net
+puts "cts: trunk of $trunk_count buffers to [dict size $trunk_ends] bins"
+
+# Every sink sits three cells below its tap: two gate levels and a leaf
+# buffer. A branch with one gate, or none, has a pad buffer in place of each
+# missing gate, so that every branch has the same depth. The pad is a BUFx4f
+# because its delay follows that of the ICGx4 within 3 ps at both corners
+# over the loads used here. The first level sits at the tap, which keeps the
+# tap nets short, the second a few microns from it towards its leaves, and
+# the leaf buffers among their sinks.
+set gate_master [$db findMaster ICGx4_ASAP7_75t_SL]
+set pad_master [$db findMaster BUFx4f_ASAP7_75t_SL]
+set leaf_size 20
+set macro_leaf_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+
+# Leaf buffers by the number of sinks, so that a small cluster is not early
+proc leaf_master {count} {
+  foreach {most name} {4 BUFx2_ASAP7_75t_SL 10 BUFx4f_ASAP7_75t_SL 1000000 BUFx6f_ASAP7_75t_SL} {
+    if {$count <= $most} {
+      return [$::db findMaster $name]
+    }
+  }
+}
+set leaf_fanout 6
+set second_fanout 4
+set second_offset 8.0
+
+set macro_sinks {}
+set groups {}
+foreach sink $sinks {
+  lassign $sink iterm path
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+  } else {
+    lassign [center $iterm] x y
+  }
+  set kind [expr {[lsearch -exact $port_registers $inst] >= 0 ? "port" : "core"}]
+  dict lappend groups [list $path $kind] [list $iterm $x $y]
+}
+
+# Port registers stay in the bin of their centroid, on leaves of their own
+set grouped {}
+dict for {key items} $groups {
+  lassign $key path kind
+  if {$kind eq "port"} {
+    set sum 0.0
+    foreach item $items {
+      set sum [expr {$sum + [lindex $item 1]}]
+    }
+    dict lappend grouped [list [bin_of [expr {$sum / [llength $items]}]] {*}$key] {*}$items
+  } else {
+    foreach item $items {
+      dict lappend grouped [list [bin_of [lindex $item 1]] {*}$key] $item
+    }
+  }
+}
+
+# A group of a few flops joins the same group in a neighbouring bin, since a
+# leaf with one or two flops runs early
+set few [expr {$leaf_size / 4}]
+foreach key [dict keys $grouped] {
+  set items [dict get $grouped $key]
+  lassign $key bin path kind
+  if {[llength $items] >= $few || [lsearch -exact [lmap item $items {[[[lindex $item 0] getInst] getMaster] isBlock}] 1] >= 0} {
+    continue
+  }
+  foreach other [list [expr {$bin - 1}] [expr {$bin + 1}]] {
+    set target [list $other $path $kind]
+    if {[dict exists $grouped $target] && [llength [dict get $grouped $target]] >= $few} {
+      dict set grouped $target [concat [dict get $grouped $target] $items]
+      dict unset grouped $key
+      break
+    }
+  }
+}
+
+proc split_items {items size} {
+  if {[llength $items] <= $size} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_items [lrange $sorted 0 $half-1] $size] [split_items [lrange $sorted $half end] $size]]
+}
+
+proc mean_of {items} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach item $items {
+    set sum_x [expr {$sum_x + [lindex $item 1]}]
+    set sum_y [expr {$sum_y + [lindex $item 2]}]
+  }
+  return [list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]]
+}
+
+# Gate clones: the first use keeps the original cell and net
+set gate_uses {}
+proc gate_clone {gate} {
+  set count [expr {[dict exists $::gate_uses $gate] ? [dict get $::gate_uses $gate] : 0}]
+  dict set ::gate_uses $gate [incr count]
+  if {$count == 1} {
+    $gate swapMaster $::gate_master
+    return $gate
+  }
+  set out [[$gate findITerm GCLK] getNet]
+  set clone [odb::dbInst_create $::block $::gate_master [$gate getName]_$count]
+  [$clone findITerm ENA] connect [[$gate findITerm ENA] getNet]
+  [$clone findITerm SE] connect [[$gate findITerm SE] getNet]
+  set net [odb::dbNet_create $::block [$out getName]_$count]
+  $net setSigType CLOCK
+  [$clone findITerm GCLK] connect $net
+  return $clone
+}
+
+# A gate clone or a pad, with its clock input left open
+set pad_count 0
+proc level_cell {gate x y} {
+  if {$gate eq ""} {
+    set cell [odb::dbInst_create $::block $::pad_master core_clk_pad_[incr ::pad_count]]
+    set net [odb::dbNet_create $::block [$cell getName]]
+    $net setSigType CLOCK
+    [$cell findITerm Y] connect $net
+    set input [$cell findITerm A]
+  } else {
+    set cell [gate_clone $gate]
+    set net [[$cell findITerm GCLK] getNet]
+    set input [$cell findITerm CLK]
+  }
+  place_at $cell $x $y
+  return [list $input $net]
+}
+
+set leaf_count 0
+set leaf_nets {}
+set second_inputs {}
+dict for {key items} $grouped {
+  lassign $key bin path kind
+  set hub_x [expr {$core_left + ($bin + 0.5) * $bin_width}]
+
+  # Leaves, each macro on its own next to its pin
+  set clusters {}
+  set plain {}
+  foreach item $items {
+    if {[[[[lindex $item 0] getInst] getMaster] isBlock]} {
+      lappend clusters [list $item]
+    } else {
+      lappend plain $item
+    }
+  }
+  if {[llength $plain]} {
+    lappend clusters {*}[split_items $plain $leaf_size]
+  }
+  set leaves {}
+  foreach cluster $clusters {
+    set name core_clk_leaf_[incr leaf_count]
+    set iterm [lindex $cluster 0 0]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set master $macro_leaf_master
+      set inst [odb::dbInst_create $block $master $name]
+      set box [[$iterm getInst] getBBox]
+      lassign [lrange [lindex $cluster 0] 1 2] x y
+      set gap [expr {2.0 + [$master getWidth] / 2.0 / $dbu}]
+      if {$x * $dbu < ([$box xMin] + [$box xMax]) / 2} {
+        set x [expr {[$box xMin] / double($dbu) - $gap}]
+      } else {
+        set x [expr {[$box xMax] / double($dbu) + $gap}]
+      }
+    } else {
+      set inst [odb::dbInst_create $block [leaf_master [llength $cluster]] $name]
+      lassign [mean_of $cluster] x y
+    }
+    place_at $inst $x $y
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    foreach item $cluster {
+      [lindex $item 0] connect $net
+    }
+    lappend leaf_nets $net
+    lappend leaves [list $inst $x $y]
+  }
+
+  # Second level: a clone of the second gate, or a pad, for each chunk of leaves
+  set second [expr {[llength $path] == 2 ? [lindex $path 1] : ""}]
+  foreach chunk [split_items $leaves $leaf_fanout] {
+    lassign [mean_of $chunk] x y
+    set distance [expr {hypot($x - $hub_x, $y - $trunk_y)}]
+    set step [expr {$distance > $second_offset ? $second_offset / $distance : 1.0}]
+    lassign [level_cell $second [expr {$hub_x + ($x - $hub_x) * $step}] [expr {$trunk_y + ($y - $trunk_y) * $step}]] input net
+    foreach leaf $chunk {
+      [[lindex $leaf 0] findITerm A] connect $net
+    }
+    dict lappend second_inputs [list $bin [lindex $path 0]] $input
+  }
+}
+
+# First level at the tap, at most second_fanout cells each
+set first_inputs {}
+dict for {key inputs} $second_inputs {
+  lassign $key bin first
+  set hub_x [expr {$core_left + ($bin + 0.5) * $bin_width}]
+  for {set index 0} {$index < [llength $inputs]} {incr index $second_fanout} {
+    lassign [level_cell $first $hub_x $trunk_y] input net
+    dict lappend first_inputs $bin $input
+    foreach load [lrange $inputs $index [expr {$index + $second_fanout - 1}]] {
+      $load connect $net
+    }
+  }
+}
+
+# Taps: a bin with many first-level cells gets several taps side by side,
+# each with at most tap_fanout of them, so that every tap drives about the
+# same load. The extra tap inputs cost a few picoseconds on the trunk's last
+# stage, against some 20 ps for one tap with all the load.
+set tap_fanout 10
+set tap_count 0
+dict for {bin inputs} $first_inputs {
+  set hub_x [expr {$core_left + ($bin + 0.5) * $bin_width}]
+  set taps [expr {([llength $inputs] + $tap_fanout - 1) / $tap_fanout}]
+  set nets {}
+  for {set index 0} {$index < $taps} {incr index} {
+    set net [clock_buffer $tap_master core_clk_tap_${bin}_$index $hub_x $trunk_y [dict get $trunk_ends $bin]]
+    lappend nets $net
+    lappend trunk_nets $net
+    incr tap_count
+  }
+  set index 0
+  foreach input $inputs {
+    $input connect [lindex $nets [expr {$index % $taps}]]
+    incr index
+  }
+}
+puts "cts: $tap_count taps, [llength $leaf_nets] leaves, $pad_count pads, [dict size $gate_uses] gates in [tcl::mathop::+ {*}[dict values $gate_uses]] clones"
+
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# Synchronizers: the second stage of each pair moves to its first stage's
+# leaf, so that only wire lies between their clock pins. Both must be under
+# the same gates, or the move would change what clocks the second stage.
+proc find_synchronizer_pairs {} {
+  set pairs {}
+  foreach inst [$::block getInsts] {
+    if {![string match {*.stage\[0\]} [string map {\\ ""} [$inst getName]]]} {
+      continue
+    }
+    set output [$inst findITerm QN]
+    if {$output eq "NULL" || $output eq ""} {
+      set output [$inst findITerm Q]
+    }
+    set loads [loads_of [$output getNet]]
+    foreach iterm $loads {
+      set cell [$iterm getInst]
+      if {[string match INV* [[$cell getMaster] getName]]} {
+        lappend loads {*}[loads_of [[$cell findITerm Y] getNet]]
+      }
+    }
+    foreach iterm $loads {
+      if {[[$iterm getMTerm] getName] eq "D" && [[[$iterm getInst] getMaster] isSequential]} {
+        lappend pairs [list $inst [$iterm getInst]]
+      }
+    }
+  }
+  return $pairs
+}
+proc as_inst {item} {
+  if {[catch {$item getName}]} {
+    return [$::block findInst $item]
+  }
+  return $item
+}
+set pairs [expr {[llength [info procs synchronizer_pairs]] ? [synchronizer_pairs] : [find_synchronizer_pairs]}]
+set sink_paths {}
+foreach sink $sinks {
+  dict set sink_paths [[lindex $sink 0] getInst] [lindex $sink 1]
+}
+set moved 0
+foreach pair $pairs {
+  lassign [lmap item $pair {as_inst $item}] first second
+  if {![dict exists $sink_paths $first] || ![dict exists $sink_paths $second]} {
+    continue
+  }
+  if {[dict get $sink_paths $first] ne [dict get $sink_paths $second]} {
+    error "cts: [$first getName] and [$second getName] are under different gates"
+  }
+  set leaf [[$first findITerm CLK] getNet]
+  if {[[$second findITerm CLK] getNet] ne $leaf} {
+    [$second findITerm CLK] disconnect
+    [$second findITerm CLK] connect $leaf
+    incr moved
+  }
+}
+puts "cts: [llength $pairs] synchronizers, $moved second stages moved to their first stage's leaf"
 
 # The other clocks keep the builder's trees: their roots and gated nets are
-# listed too, because a listed run builds nothing else
+# listed, because a listed run builds nothing else
 proc gated_nets {net} {
   set result [list $net]
   foreach iterm [loads_of $net] {
@@ -266,10 +496,10 @@ proc gated_nets {net} {
   }
   return $result
 }
+set tree_nets {}
 foreach port {reg_clk rx_fclk0 rx_fclk1 rx_fclk2 rx_fclk3} {
   lappend tree_nets {*}[gated_nets [clock_net $port]]
 }
-puts "cts: [llength $tree_nets] nets for the tree builder, [llength $groups] core groups"
 
 # The builder splits its list on spaces, so the escaped names go unquoted
 step clock_tree_synthesis {
@@ -285,108 +515,6 @@ dict for {lane flops} $capture_flops {
   }
 }
 
-# Each macro gets a clone of its gate beside the pin, fed from its bin's tap
-dict for {name gate} $macro_clocks {
-  set inst [$block findInst $name]
-  set pin [[$inst findITerm clk] getBBox]
-  set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  set box [$inst getBBox]
-  set gap [expr {2 * $dbu}]
-  if {$px < ([$box xMin] + [$box xMax]) / 2} {
-    set gx [expr {[$box xMin] - [$gate_master getWidth] - $gap}]
-  } else {
-    set gx [expr {[$box xMax] + $gap}]
-  }
-  set clone [odb::dbInst_create $block $gate_master $name.clock_gate]
-  $clone setLocation $gx [expr {$py - [$gate_master getHeight] / 2}]
-  $clone setPlacementStatus PLACED
-  [$clone findITerm ENA] connect [[$gate findITerm ENA] getNet]
-  [$clone findITerm SE] connect [[$gate findITerm SE] getNet]
-  [$clone findITerm CLK] connect [dict get $tap_nets [bin_of [expr {$px / double($dbu)}]]]
-  set net [odb::dbNet_create $block $name.clock]
-  $net setSigType CLOCK
-  [$clone findITerm GCLK] connect $net
-  [$inst findITerm clk] connect $net
-  lappend groups $net
-}
-
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-
-# Balancing. The builder balances each net on its own, not the gated nets
-# against each other, so every group that is early is delayed at its root
-# by a string of buffers. A buffer adds 15 to 25 ps here, so groups less than
-# one step early are left alone to avoid overshooting the latest.
-proc sinks_below {net} {
-  set result {}
-  foreach iterm [loads_of $net] {
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      lappend result {*}[sinks_below [[$inst findITerm Y] getNet]]
-    } else {
-      lappend result "[$inst getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-  return $result
-}
-
-proc latest_arrival {net} {
-  set latest 0.0
-  foreach name [sinks_below $net] {
-    set arrival [get_property [get_pins $name] arrival_max_rise]
-    if {[string is double -strict $arrival]} {
-      set latest [expr {max($latest, $arrival)}]
-    }
-  }
-  return $latest
-}
-
-set delay_count 0
-proc delay_group {net count} {
-  set driver [$net getFirstOutput]
-  lassign [[$driver getInst] getLocation] x y
-  set current $net
-  for {set index 0} {$index < $count} {incr index} {
-    set name [$net getName]_delay[incr ::delay_count]
-    set input [odb::dbNet_create $::block $name]
-    $input setSigType CLOCK
-    $driver disconnect
-    $driver connect $input
-    set buffer [odb::dbInst_create $::block $::delay_master $name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm Y] connect $current
-    set current $input
-  }
-}
-
-set delay_master [$db findMaster BUFx12f_ASAP7_75t_L]
-set delay_step 25.0
-step balance {
-  for {set pass 0} {$pass < 6} {incr pass} {
-    estimate_parasitics -placement
-    set arrivals {}
-    foreach net $groups {
-      dict set arrivals $net [latest_arrival $net]
-    }
-    set target [tcl::mathfunc::max {*}[dict values $arrivals]]
-    set delayed 0
-    dict for {net arrival} $arrivals {
-      set deficit [expr {$target - $arrival}]
-      if {$deficit >= $delay_step} {
-        delay_group $net [expr {int($deficit / $delay_step)}]
-        incr delayed
-      }
-    }
-    puts [format "cts: balance pass %d, latest %.1f ps, %d groups delayed" $pass $target $delayed]
-    if {!$delayed} {
-      break
-    }
-  }
-}
 global_connect
 detailed_placement
 

@@ -3,7 +3,7 @@
 source flow/lib.tcl
 
 load_stage $results/5_1_grt.odb $::env(FLOW_SDC)
-set_routing_layers -signal M2-M7 -clock M5-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 
 step detailed_route {
   detailed_route -output_drc $reports/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1

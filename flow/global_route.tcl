@@ -7,9 +7,10 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# Signals on M2 to M7; clocks from M5 up, as their wire model assumed
-set_routing_layers -signal M2-M7 -clock M5-M7
-set_wire_rc -clock -layer M5
+# Signals on M2 to M7. Clock nets above the leaves keep to M6 and M7, where
+# the trunk's non-default rule and wire model put them.
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_clock_wire_rc
 set_wire_rc -signal -layer M3
 
 # Keep a share of every layer free for detailed routing, more on the

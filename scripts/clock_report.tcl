@@ -2,9 +2,10 @@
 # at one corner (CORNER = slow or fast), on the routed database
 #
 # Limits from the requirements: core_clk insertion at most 350 ps and skew at
-# most 80 ps over every register and macro clock pin; for each lane, every data
-# and strobe pin-to-flop delay within 60 ps of the lane's insertion, insertion
-# under 150 ps and capture-flop skew under 20 ps. Exits 1 on a miss.
+# most 80 ps over every register and macro clock pin, both without the OCV
+# derates; for each lane, every data and strobe pin-to-flop delay within 60 ps
+# of the lane's insertion, insertion under 150 ps and capture-flop skew under
+# 20 ps. Exits 1 on a miss.
 
 source flow/lib.tcl
 
@@ -28,6 +29,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
 } else {
   set_parasitics
+  set_clock_wire_rc
   estimate_parasitics -placement
 }
 
@@ -69,35 +71,49 @@ proc clock_arrival {pin edge period min_max} {
 line "Clock report at the $corner corner ($kit), [file tail $odb]"
 line ""
 
-# core_clk over every register and macro clock pin
+# core_clk over every register and macro clock pin. The limits apply to the
+# latencies without the derates; the derated spread is given for reference.
 set period [get_property [get_clocks core_clk] period]
 set pins [all_registers -clock core_clk -clock_pins]
+set derated_late 0.0
+set derated_early 1e9
+foreach pin $pins {
+  set derated_late [expr {max($derated_late, [clock_arrival $pin rise $period max])}]
+  set derated_early [expr {min($derated_early, [clock_arrival $pin rise $period min])}]
+}
+
+unset_timing_derate
 set latest 0.0
 set earliest 1e9
 set latest_flop 0.0
 foreach pin $pins {
-  set late [clock_arrival $pin rise $period max]
-  set early [clock_arrival $pin rise $period min]
-  if {$late > $latest} {
-    set latest $late
+  set latency [clock_arrival $pin rise $period max]
+  if {$latency > $latest} {
+    set latest $latency
     set latest_pin [get_full_name $pin]
   }
-  if {$late > $latest_flop && ![string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    set latest_flop $late
+  if {$latency > $latest_flop && ![string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set latest_flop $latency
     set latest_flop_pin [get_full_name $pin]
   }
-  if {$early < $earliest} {
-    set earliest $early
+  if {$latency < $earliest} {
+    set earliest $latency
     set earliest_pin [get_full_name $pin]
   }
 }
 set skew [expr {$latest - $earliest}]
-line [format "core_clk: %d clock pins" [llength $pins]]
+line [format "core_clk: %d clock pins, latencies without derates" [llength $pins]]
 line [format "  insertion %.1f ps at %s  %s" $latest $latest_pin [judge insertion $latest 350]]
 line [format "  latest register %.1f ps at %s" $latest_flop $latest_flop_pin]
 line [format "  earliest  %.1f ps at %s" $earliest $earliest_pin]
 line [format "  skew      %.1f ps  %s" $skew [judge skew $skew 80]]
+line [format "  derated spread %.1f ps (late %.1f, early %.1f), for information" \
+  [expr {$derated_late - $derated_early}] $derated_late $derated_early]
 line ""
+
+# The lanes' offsets are taken with the derates, as the timing sees them
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 # Lanes: capture flops by bit, data bits 0 to 3 and the strobe as bit 4
 foreach lane {0 1 2 3} {
