@@ -1560,8 +1560,12 @@ a leaf with one or two flip-flops runs early.
 
 The budget at SS is then about 145 ps of trunk, 25 ps for the tap, 30 ps for
 each gate level and 25 ps for the leaf, with about 20 ps of wire below the
-tap, or some 275 ps against 350 ps. Because every branch has the same cells
-on about the same loads, the tree needs no delay buffers for balance.
+tap, or some 275 ps against 350 ps. Every branch has the same cells, but a
+small branch drives lighter loads and arrives early. Once the placement is
+legal, each leaf buffer is therefore swapped for the slowest size that keeps
+its flip-flops no later than the latest leaf, in SLVT and no weaker than
+``BUFx2`` for up to four flip-flops, ``BUFx3`` up to ten and ``BUFx4f``
+above, to hold the clock slew. The tree has no delay buffers for balance.
 
 Each macro's clock pin has a leaf of its own, a ``BUFx12f`` next to the pin,
 fed from the second level of its gate like the registers' leaves. The stream

@@ -206,6 +206,7 @@ proc leaf_master {count} {
   }
 }
 set leaf_fanout 6
+set macro_fanout 2
 set second_fanout 4
 set second_offset 8.0
 
@@ -374,7 +375,23 @@ dict for {key items} $grouped {
 
   # Second level: a clone of the second gate, or a pad, for each chunk of leaves
   set second [expr {[llength $path] == 2 ? [lindex $path 1] : ""}]
-  foreach chunk [split_items $leaves $leaf_fanout] {
+  set macro_leaves {}
+  set plain_leaves {}
+  foreach leaf $leaves {
+    if {[[lindex $leaf 0] getMaster] eq $macro_leaf_master} {
+      lappend macro_leaves $leaf
+    } else {
+      lappend plain_leaves $leaf
+    }
+  }
+  set chunks [split_items $plain_leaves $leaf_fanout]
+  if {[llength $macro_leaves]} {
+    lappend chunks {*}[split_items $macro_leaves $macro_fanout]
+  }
+  foreach chunk $chunks {
+    if {![llength $chunk]} {
+      continue
+    }
     lassign [mean_of $chunk] x y
     set distance [expr {hypot($x - $hub_x, $y - $trunk_y)}]
     set step [expr {$distance > $second_offset ? $second_offset / $distance : 1.0}]
@@ -428,63 +445,6 @@ foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-# Synchronizers: the second stage of each pair moves to its first stage's
-# leaf, so that only wire lies between their clock pins. Both must be under
-# the same gates, or the move would change what clocks the second stage.
-proc find_synchronizer_pairs {} {
-  set pairs {}
-  foreach inst [$::block getInsts] {
-    if {![string match {*.stage\[0\]} [string map {\\ ""} [$inst getName]]]} {
-      continue
-    }
-    set output [$inst findITerm QN]
-    if {$output eq "NULL" || $output eq ""} {
-      set output [$inst findITerm Q]
-    }
-    set loads [loads_of [$output getNet]]
-    foreach iterm $loads {
-      set cell [$iterm getInst]
-      if {[string match INV* [[$cell getMaster] getName]]} {
-        lappend loads {*}[loads_of [[$cell findITerm Y] getNet]]
-      }
-    }
-    foreach iterm $loads {
-      if {[[$iterm getMTerm] getName] eq "D" && [[[$iterm getInst] getMaster] isSequential]} {
-        lappend pairs [list $inst [$iterm getInst]]
-      }
-    }
-  }
-  return $pairs
-}
-proc as_inst {item} {
-  if {[catch {$item getName}]} {
-    return [$::block findInst $item]
-  }
-  return $item
-}
-set pairs [expr {[llength [info procs synchronizer_pairs]] ? [synchronizer_pairs] : [find_synchronizer_pairs]}]
-set sink_paths {}
-foreach sink $sinks {
-  dict set sink_paths [[lindex $sink 0] getInst] [lindex $sink 1]
-}
-set moved 0
-foreach pair $pairs {
-  lassign [lmap item $pair {as_inst $item}] first second
-  if {![dict exists $sink_paths $first] || ![dict exists $sink_paths $second]} {
-    continue
-  }
-  if {[dict get $sink_paths $first] ne [dict get $sink_paths $second]} {
-    error "cts: [$first getName] and [$second getName] are under different gates"
-  }
-  set leaf [[$first findITerm CLK] getNet]
-  if {[[$second findITerm CLK] getNet] ne $leaf} {
-    [$second findITerm CLK] disconnect
-    [$second findITerm CLK] connect $leaf
-    incr moved
-  }
-}
-puts "cts: [llength $pairs] synchronizers, $moved second stages moved to their first stage's leaf"
-
 # The other clocks keep the builder's trees: their roots and gated nets are
 # listed, because a listed run builds nothing else
 proc gated_nets {net} {
@@ -515,8 +475,151 @@ dict for {lane flops} $capture_flops {
   }
 }
 
+# Synchronizers, in every clock's tree: the second stage of each pair moves
+# to its first stage's leaf, so that only wire lies between their clock
+# pins. Both must be under the same gates, or the move would change what
+# clocks the second stage. Synthesis often merges the inverter after the
+# QN-only first stage with a synchronous reset, so a NOR2 or NAND2 counts as
+# that inverter.
+proc find_synchronizer_pairs {} {
+  set pairs {}
+  foreach inst [$::block getInsts] {
+    if {![string match {*.stage\[0\]} [string map {\\ ""} [$inst getName]]]} {
+      continue
+    }
+    set output [$inst findITerm QN]
+    if {$output eq "NULL" || $output eq ""} {
+      set output [$inst findITerm Q]
+    }
+    set loads [loads_of [$output getNet]]
+    foreach iterm $loads {
+      set cell [$iterm getInst]
+      if {[regexp {^(INV|NOR2|NAND2)} [[$cell getMaster] getName]]} {
+        lappend loads {*}[loads_of [[$cell findITerm Y] getNet]]
+      }
+    }
+    foreach iterm $loads {
+      if {[[$iterm getMTerm] getName] eq "D" && [[[$iterm getInst] getMaster] isSequential]} {
+        lappend pairs [list $inst [$iterm getInst]]
+      }
+    }
+  }
+  return $pairs
+}
+# The builder's trees: the net above the clock buffers, at a gate or a port
+proc clock_root {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""} {
+    return $net
+  }
+  set cell [$driver getInst]
+  if {[string match BUF* [[$cell getMaster] getName]]} {
+    return [clock_root [[$cell findITerm A] getNet]]
+  }
+  return $net
+}
+
+proc as_inst {item} {
+  if {[catch {$item getName}]} {
+    return [$::block findInst $item]
+  }
+  return $item
+}
+set pairs [expr {[llength [info procs synchronizer_pairs]] ? [synchronizer_pairs] : [find_synchronizer_pairs]}]
+set sink_paths {}
+foreach sink $sinks {
+  dict set sink_paths [[lindex $sink 0] getInst] [lindex $sink 1]
+}
+set moved 0
+foreach pair $pairs {
+  lassign [lmap item $pair {as_inst $item}] first second
+  if {[dict exists $sink_paths $first] && [dict exists $sink_paths $second]} {
+    set same [expr {[dict get $sink_paths $first] eq [dict get $sink_paths $second]}]
+  } else {
+    set same [expr {[clock_root [[$first findITerm CLK] getNet]] eq [clock_root [[$second findITerm CLK] getNet]]}]
+  }
+  if {!$same} {
+    puts "cts: [$first getName] and [$second getName] are under different gates, left apart"
+    continue
+  }
+  set leaf [[$first findITerm CLK] getNet]
+  if {[[$second findITerm CLK] getNet] ne $leaf} {
+    [$second findITerm CLK] disconnect
+    [$second findITerm CLK] connect $leaf
+    incr moved
+  }
+}
+puts "cts: [llength $pairs] synchronizers, $moved second stages moved to their first stage's leaf"
+
 global_connect
 detailed_placement
+
+# Leaf balancing on the legal placement. A branch with light levels above
+# its leaves arrives early, so its leaf buffer is swapped for the slowest
+# size that keeps its flops no later than the latest leaf, without derates.
+# Only SLVT sizes are used, and more than ten sinks keep at least a BUFx4f,
+# to hold the clock slew at the flops (slower Vt and a slowed pad above the
+# leaf broke 60 ps at TT). Every size is narrower than the one it replaces,
+# so the placement stays legal.
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+unset_timing_derate
+estimate_parasitics -placement
+
+proc leaf_arrival {net} {
+  set latest 0.0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      set latest [expr {max($latest, $arrival)}]
+    }
+  }
+  return $latest
+}
+
+set leaf_sizes {
+  4 {BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
+  10 {BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL}
+  1000000 {BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+}
+
+proc slow_down {cell names net arrival target} {
+  set index [lsearch -exact $names [[$cell getMaster] getName]]
+  while {$arrival < $target - 3.0 && $index >= 0 && $index < [llength $names] - 1} {
+    set previous [$cell getMaster]
+    $cell swapMaster [$::db findMaster [lindex $names [incr index]]]
+    set next [leaf_arrival $net]
+    if {$next > $target} {
+      $cell swapMaster $previous
+      break
+    }
+    set arrival $next
+    incr ::swapped
+  }
+  return $arrival
+}
+step balance_leaves {
+  set arrivals {}
+  foreach net $leaf_nets {
+    dict set arrivals $net [leaf_arrival $net]
+  }
+  set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set swapped 0
+  foreach net $leaf_nets {
+    set leaf [[$net getFirstOutput] getInst]
+    if {[$leaf getMaster] eq $macro_leaf_master} {
+      continue
+    }
+    set count [expr {[llength [$net getITerms]] - 1}]
+    foreach {most names} $leaf_sizes {
+      if {$count <= $most} {
+        break
+      }
+    }
+    slow_down $leaf $names $net [dict get $arrivals $net] $target
+  }
+  puts [format "cts: leaves balanced to %.1f ps, %d swaps" $target $swapped]
+}
 
 # Port budgets count from the built tree
 set ::clock_tree_built 1
