@@ -49,7 +49,7 @@ that run, with the flow of 56dddb4.
 | starting utilization 53%, strip of 5:1 or longer | 53%, core 506.1 x 94.0 um (5.39:1); 56.1% routed | floorplan and `scripts/cell_mix.tcl`, 56dddb4 | met |
 | die area of the frozen outline, 50,162.9 um2 | 50,162.9 um2 | sign-off goal, 56dddb4 | met |
 | per lane: offsets within 60 ps, insertion under 150 ps, capture skew under 20 ps | SS: worst offset 23.2 ps, insertion 43.7 to 61.2 ps, skew up to 2.9 ps; FF within the same limits | `scripts/clock_report.tcl`, routed, 56dddb4 | met |
-| core_clk insertion at most 350 ps, skew at most 80 ps | routed: SS 721.1 and 272.3 ps, FF 464.5 and 190.6 ps; the trunk of 47ce5c6 gives 624.7 and 182.5 ps at SS on its clock-tree database | [second full pass](runs/second_full_pass.rst), [trunk](runs/clock_tree_trunk.rst) | open |
+| core_clk insertion at most 350 ps, skew at most 80 ps, without derates | rebuilt tree on its clock-tree database: SS 273.7 and 57.9 ps, FF 170.0 and 34.9 ps; routed (older tree, derated spread): SS 721.1 and 272.3 ps | [clock tree rebuild](runs/clock_tree_rebuild.rst), [second full pass](runs/second_full_pass.rst) | met at the clock stage, not routed |
 | synchronizer MTBF over 1,000 years | 29.3 years on the routed database (1.85 as the script then stood, through scan paths) | `scripts/mtbf.tcl`, routed, 56dddb4 and c5a0490 | open |
 | SLVT at most 32% of cells | 11.4% | `scripts/cell_mix.tcl`, routed, 56dddb4 | met |
 | static IR drop under 2.5% per rail | not measured (the power run could not bind the netlist); VDD 0.37%, VSS 0.86% from the macros alone on the floorplan grid | sign-off run, 56dddb4; `make ir` | open |
