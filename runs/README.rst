@@ -27,6 +27,7 @@ trunk pass                     df6bb44   global route    -224.7    -185,260     
 scan order, run A              49d79d4   clock trees     -30.8     -3,008       3.5     --        --                  `scan_order.rst <scan_order.rst>`_
 scan order, run B              dfb9dc0   clock trees     -32.7     -1,566       4.7     --        --                  `scan_order.rst <scan_order.rst>`_
 scan order, run C              8b4dc58   clock trees     -32.7     -1,566       4.7     --        --                  `scan_order.rst <scan_order.rst>`_
+core clock rebuild             285f9af   clock trees     -27.4     -1,209       6.8     --        --                  `clock_tree_rebuild.rst <clock_tree_rebuild.rst>`_
 =============================  ========  ==============  ========  ===========  ======  ========  ======  ==========  ============================================
 
 Setup figures are at the slow corner and hold at the fast corner. Hold,

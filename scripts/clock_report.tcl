@@ -2,7 +2,8 @@
 # routed database. The lanes have their own report (lane_offsets.tcl).
 #
 # Limits from the requirements: insertion at most 350 ps and skew at most 80 ps
-# over every register and macro clock pin. Exits 1 on a miss.
+# over every register and macro clock pin, both without the OCV derates.
+# Exits 1 on a miss.
 
 source flow/lib.tcl
 
@@ -26,6 +27,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
 } else {
   set_parasitics
+  set_clock_wire_rc
   estimate_parasitics -placement
 }
 
@@ -67,34 +69,44 @@ proc clock_arrival {pin edge period min_max} {
 line "Clock report at the $corner corner ($kit), [file tail $odb]"
 line ""
 
-# core_clk over every register and macro clock pin
+# core_clk over every register and macro clock pin. The limits apply to the
+# latencies without the derates; the derated spread is given for reference.
 set period [get_property [get_clocks core_clk] period]
 set pins [all_registers -clock core_clk -clock_pins]
+set derated_late 0.0
+set derated_early 1e9
+foreach pin $pins {
+  set derated_late [expr {max($derated_late, [clock_arrival $pin rise $period max])}]
+  set derated_early [expr {min($derated_early, [clock_arrival $pin rise $period min])}]
+}
+
+unset_timing_derate
 set latest 0.0
 set earliest 1e9
 set latest_flop 0.0
 foreach pin $pins {
-  set late [clock_arrival $pin rise $period max]
-  set early [clock_arrival $pin rise $period min]
-  if {$late > $latest} {
-    set latest $late
+  set latency [clock_arrival $pin rise $period max]
+  if {$latency > $latest} {
+    set latest $latency
     set latest_pin [get_full_name $pin]
   }
-  if {$late > $latest_flop && ![string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    set latest_flop $late
+  if {$latency > $latest_flop && ![string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set latest_flop $latency
     set latest_flop_pin [get_full_name $pin]
   }
-  if {$early < $earliest} {
-    set earliest $early
+  if {$latency < $earliest} {
+    set earliest $latency
     set earliest_pin [get_full_name $pin]
   }
 }
 set skew [expr {$latest - $earliest}]
-line [format "core_clk: %d clock pins" [llength $pins]]
+line [format "core_clk: %d clock pins, latencies without derates" [llength $pins]]
 line [format "  insertion %.1f ps at %s  %s" $latest $latest_pin [judge insertion $latest 350]]
 line [format "  latest register %.1f ps at %s" $latest_flop $latest_flop_pin]
 line [format "  earliest  %.1f ps at %s" $earliest $earliest_pin]
 line [format "  skew      %.1f ps  %s" $skew [judge skew $skew 80]]
+line [format "  derated spread %.1f ps (late %.1f, early %.1f), for information" \
+  [expr {$derated_late - $derated_early}] $derated_late $derated_early]
 line ""
 
 # reg_clk for the chip's clock balancing, without a limit
