@@ -1669,12 +1669,12 @@ information.
 the band at y = 48.6 um and splits as an H-tree into the middles of eight
 bins, each 63 um wide and as tall as the core, so every bin is 474 um of
 trunk from the pin. The trunk and tap nets are routed on M6 and M7 under a
-non-default rule of double width and spacing. At double width M6 has about
-5.9 ohm/um. We keep the layer's 0.176 fF/um for the capacitance, which is
-pessimistic, since the extraction rules give about 0.14 fF/um for a wire at
-double spacing even with both neighbours present. Every stage times the
-clock nets with these two figures. Chains of repeaters on that wire give at
-SS:
+non-default rule of triple width and double spacing. The deck forbids an
+even multiple of the minimum width on M4 to M7 (rule M6.W.3), so a double
+width cannot be drawn. At triple width M6 has about 4.0 ohm/um. We keep the
+layer's 0.176 fF/um for the capacitance. Every stage times the clock nets
+with these two figures. Chains of repeaters on M6 at double width (5.9
+ohm/um, the first form of this rule) gave at SS:
 
 ==================  ========  ==========  ==========
 repeater (SLVT)     spacing   delay       slew

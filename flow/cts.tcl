@@ -37,13 +37,15 @@ foreach lane {0 1 2 3} {
   dict set capture_flops $lane $flops
 }
 
-# Clock nets as the trunk's double-width M6, signals as fitted to the routes
+# Clock nets as the trunk's triple-width M6, signals as fitted to the routes
 # and extraction of the second full pass
 set_clock_wire_rc
 set_wire_rc -signal -resistance 0.030 -capacitance 0.195
 
-# Trunk and tap nets keep to M6 and M7 at double width and spacing
-create_ndr -name clock_trunk -width *2 -spacing *2
+# Trunk and tap nets keep to M6 and M7 at double spacing and triple width.
+# The deck forbids an even multiple of the minimum width on M4 to M7 (M6.W.3),
+# so the double width is not drawable.
+create_ndr -name clock_trunk -width *3 -spacing *2
 
 set dbu [ord::microns_to_dbu 1.0]
 set core [$block getCoreArea]
@@ -91,7 +93,7 @@ proc is_gate {iterm} {
 # tap in the middle of each of the eight bins. Every tap sees the same
 # stages and wire lengths, so the trunk needs no balancing at either corner.
 # The repeater and its spacing come from chains measured on M6 at double
-# width (runs/clock_tree_rebuild.rst).
+# width (runs/clock_tree_rebuild.rst); the triple width is a little faster.
 set stage_length 126.0
 set trunk_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 set tap_master [$db findMaster BUFx16f_ASAP7_75t_SL]

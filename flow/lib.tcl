@@ -58,11 +58,10 @@ proc set_parasitics {} {
   source $platform/setRC.tcl
 }
 
-# Clock nets are timed as M6 at double width and spacing: half the layer's
-# resistance, and its capacitance at the minimum rule, which the extraction
-# rules put above that of a wire at double spacing
+# Clock nets are timed as the trunk's M6 at triple width and double spacing:
+# a third of the layer's resistance, and its capacitance at the minimum rule
 proc set_clock_wire_rc {} {
-  set_wire_rc -clock -resistance [expr {1.18619e-2 / 2}] -capacitance 1.76146e-1
+  set_wire_rc -clock -resistance [expr {1.18619e-2 / 3}] -capacitance 1.76146e-1
 }
 
 proc set_dont_use_cells {} {
