@@ -246,6 +246,7 @@ set plain 0
 set loose 0
 set unstitched 0
 set flops 0
+set enable_nets {}
 foreach inst $cells {
   set master [[$inst getMaster] getName]
   if {[string match DFF* $master] || [string match DLL* $master] || [string match DHL* $master]} {
@@ -256,8 +257,12 @@ foreach inst $cells {
     continue
   }
   incr flops
+  # Thousands of flops share each enable net, so judge each net once
   set enable [[$inst findITerm SE] getNet]
-  if {$enable eq "NULL" || [scan_source $enable] ne "" || [[port_net $enable] getName] ne "scan_en"} {
+  if {![dict exists $enable_nets $enable]} {
+    dict set enable_nets $enable [expr {$enable eq "NULL" || [scan_source $enable] ne "" || [[port_net $enable] getName] ne "scan_en"}]
+  }
+  if {[dict get $enable_nets $enable]} {
     incr loose
   }
   if {[scan_source [[$inst findITerm SI] getNet]] eq $inst} {
@@ -292,6 +297,14 @@ if {$unstitched == $flops} {
 # first stage
 proc clock_port {inst} {
   set net [[$inst findITerm CLK] getNet]
+  if {[dict exists $::clock_ports $net]} {
+    return [dict get $::clock_ports $net]
+  }
+  set port [clock_port_of_net $net]
+  dict set ::clock_ports $net $port
+  return $port
+}
+proc clock_port_of_net {net} {
   while {$net ne "NULL"} {
     if {[llength [$net getBTerms]]} {
       return [[lindex [$net getBTerms] 0] getName]
@@ -313,6 +326,7 @@ proc clock_port {inst} {
   }
   return ""
 }
+set clock_ports {}
 set chain_clocks {0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 core_clk 6 core_clk 7 core_clk
   8 rx_fclk0 9 rx_fclk1 10 rx_fclk2 11 rx_fclk3 12 reg_clk}
 if {$unstitched == 0 && $flops} {
