@@ -36,10 +36,11 @@ IMAGE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(VT_LIST
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
 OPENROAD := openroad -threads $(THREADS) -exit -no_init
+OPENROAD_CHECK := openroad -threads $(CHECK_THREADS) -exit -no_init
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
 .PHONY: setup synth synth-timing floorplan pdn place scan cts grt route finish views own-checks signoff ir feed-points image image-routed \
-  ci ci-flow audit early check-floorplan selftest clean-flow FORCE
+  ci ci-flow audit audit-func audit-shift early check-floorplan selftest rtl-checks clean-flow FORCE
 
 # Content stamps. A stage's stamp holds the hashes of its scripts, its
 # sources, the stamp of the stage before it and its settings. It is rewritten
@@ -232,44 +233,63 @@ signoff: views
 	exit $$status
 
 # Checks on the placed design
-audit: $(RESULTS)/3_place.odb
-	$(call run,3_audit_func,MODE=func $(OPENROAD) flow/audit.tcl)
-	$(call run,3_audit_shift,MODE=shift $(OPENROAD) flow/audit.tcl)
+audit: audit-func audit-shift
+
+audit-func audit-shift: audit-%: $(RESULTS)/3_place.odb
+	$(call run,3_audit_$*,MODE=$* $(OPENROAD_CHECK) flow/audit.tcl)
 
 check-floorplan: $(RESULTS)/3_3_scan.odb
-	$(call run,check_floorplan,$(OPENROAD) scripts/check_floorplan.tcl)
+	$(call run,check_floorplan,$(OPENROAD_CHECK) scripts/check_floorplan.tcl)
 
 ci-flow: place scan audit
 
-# The checks must reject a broken copy of the design, each for its own reasons
+# Self-test: the checks run on a small copy of the stitched design and on a
+# broken twin of it. Each fault must be reported on the broken copy only.
 SELFTEST := $(FLOW_DIR)/selftest
-selftest: $(RESULTS)/3_3_scan.odb
-	$(call run,selftest_make,SELFTEST_DIR=$(SELFTEST) $(OPENROAD) flow/selftest.tcl)
-	@for mode in func shift; do \
-	  ! SELFTEST_DIR=$(SELFTEST) MODE=$$mode $(OPENROAD) flow/audit.tcl > $(LOGS)/selftest_audit_$$mode.log 2>&1; \
-	  grep -q 'constraints: .*no_such_register' $(LOGS)/selftest_audit_$$mode.log; \
-	  grep -q 'check_setup: ' $(LOGS)/selftest_audit_$$mode.log; \
-	done
-	@grep -q 'is PLACED, not fixed' $(LOGS)/selftest_audit_func.log
-	@grep -q 'is MX, not R0 or MY' $(LOGS)/selftest_audit_func.log
-	@grep -q 'supply pin .* is not on a POWER net' $(LOGS)/selftest_audit_func.log
-	@! CHECK_DB=$(SELFTEST)/bad.odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/selftest_check_floorplan.log 2>&1
-	@grep -q 'not flush with the north edge' $(LOGS)/selftest_check_floorplan.log
-	@grep -q 'port rx_fclk0 is on the east side' $(LOGS)/selftest_check_floorplan.log
-	@grep -q 'lies within the halo of a macro' $(LOGS)/selftest_check_floorplan.log
-	@grep -q 'chain .* on core_clk holds .* flops of rx_fclk0' $(LOGS)/selftest_check_floorplan.log
-	@echo "selftest: the audit and the floorplan check reject the broken design"
+SELFTEST_RUNS := $(foreach copy,good bad,$(SELFTEST)/check_$(copy).log $(foreach mode,func shift,$(SELFTEST)/audit_$(mode)_$(copy).log))
+
+$(SELFTEST)/good.odb $(SELFTEST)/bad.odb &: $(RESULTS)/3_3_scan.odb flow/selftest.tcl
+	$(call run,selftest_copy,SELFTEST_DIR=$(SELFTEST) $(OPENROAD_CHECK) flow/selftest.tcl)
+
+# Both copies fail these checks, so the exit status is left to the verdict,
+# which reads the logs
+$(SELFTEST)/audit_%.log: $(SELFTEST)/bad.odb flow/audit.tcl
+	@mode=$(firstword $(subst _, ,$*)); copy=$(lastword $(subst _, ,$*)); \
+	sdc=constraints/$$mode.sdc; [ $$copy = good ] || sdc=$(SELFTEST)/$$mode.sdc; \
+	MODE=$$mode AUDIT_DB=$(SELFTEST)/$$copy.odb AUDIT_SDC=$$sdc AUDIT_REPORT=$(SELFTEST)/audit_$*.txt \
+	  $(OPENROAD_CHECK) flow/audit.tcl > $@ 2>&1 || true
+
+$(SELFTEST)/check_%.log: $(SELFTEST)/bad.odb scripts/check_floorplan.tcl
+	@CHECK_DB=$(SELFTEST)/$*.odb $(OPENROAD_CHECK) scripts/check_floorplan.tcl > $@ 2>&1 || true
+
+selftest: $(SELFTEST_RUNS) flow/selftest_verdict.sh
+	@bash flow/selftest_verdict.sh $(SELFTEST)
 
 early: $(RESULTS)/3_place.odb
-	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out $(FLOW_DIR)/early
+	signoff run $(SIGNOFF_CONFIG) -j $(EARLY_THREADS) $(SIGNOFF_ARGS) --early $(RESULTS)/3_place.odb --out $(FLOW_DIR)/early
+
+rtl-checks:
+	signoff run $(SIGNOFF_CONFIG) -j $(RTL_THREADS) $(SIGNOFF_ARGS) --only lock,design,bench,coverage,mutants
+
+# CI: signoff's checks of the RTL run beside the flow, and the checks of the
+# placed design side by side. A part that passes leaves a mark, and the last
+# line counts them.
+CI_PARTS := rtl-checks audit-func audit-shift early check-floorplan selftest
+CI_MARKS := $(FLOW_DIR)/ci
 
 ci:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants
-	$(MAKE) ci-flow
-	$(MAKE) early
-	$(MAKE) check-floorplan
-	$(MAKE) selftest
-	@echo "5 passed, 0 failed"
+	@rm -rf $(CI_MARKS)
+	@mkdir -p $(CI_MARKS)
+	@status=0; \
+	$(MAKE) --no-print-directory --keep-going -j $(words $(CI_PARTS)) $(addprefix ci-,$(CI_PARTS)) || status=1; \
+	passed=$$(ls $(CI_MARKS) | wc -l); \
+	echo "$$passed passed, $$(($(words $(CI_PARTS)) - passed)) failed"; \
+	exit $$status
+
+.PHONY: $(addprefix ci-,$(CI_PARTS))
+$(addprefix ci-,$(CI_PARTS)): ci-%: %
+	@mkdir -p $(CI_MARKS)
+	@touch $(CI_MARKS)/$*
 
 clean-flow:
 	rm -rf $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS)

@@ -7,9 +7,11 @@ set failures {}
 
 set database $results/3_place.odb
 set constraints constraints/$mode.sdc
-if {[info exists ::env(SELFTEST_DIR)]} {
-  set database $::env(SELFTEST_DIR)/bad.odb
-  set constraints $::env(SELFTEST_DIR)/$mode.sdc
+set report $reports/3_audit_$mode.txt
+if {[info exists ::env(AUDIT_DB)]} {
+  set database $::env(AUDIT_DB)
+  set constraints $::env(AUDIT_SDC)
+  set report $::env(AUDIT_REPORT)
 }
 read_db $database
 read_timing
@@ -92,7 +94,7 @@ if {$mode eq "func"} {
   }
 }
 
-set handle [open $reports/3_audit_$mode[expr {[info exists ::env(SELFTEST_DIR)] ? "_selftest" : ""}].txt w]
+set handle [open $report w]
 if {[llength $failures]} {
   puts $handle [join [lrange $failures 0 49] \n]
   close $handle

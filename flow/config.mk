@@ -3,7 +3,13 @@
 # Kit
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 VT_LIST ?= L R SL
+
+# Threads of a flow stage. In CI, signoff's RTL checks run beside the flow,
+# and the checks of the placed design beside the scan stage.
 THREADS ?= 8
+RTL_THREADS ?= 6
+CHECK_THREADS ?= 1
+EARLY_THREADS ?= 3
 
 # Synthesis. ABC's delay target leaves out clock to output, setup,
 # uncertainty and derates, about 170 ps of the 888.9 ps period, and long
