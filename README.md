@@ -98,7 +98,8 @@ the flow through global placement and scan stitching with its audit
 unconnected supplies), `signoff run --early` on the placed database, the
 floorplan and scan check (utilization, keep-outs, pin sides, macro
 orientation, the 13 chains), and the self-test that shows these checks failing
-on a broken design. `.ci/run` installs what is missing and calls it.
+on a broken copy of the design. `.ci/run` installs what is missing and calls
+it.
 
 `make signoff` builds everything from the sources to GDS and the hand-off
 views, runs `signoff run signoff/pebble_ulfe.toml` in both modes at every
@@ -110,6 +111,67 @@ simulation (`scripts/four_state/`). At 8 threads it took about four and a
 half hours in the second full pass, over two of them in detailed routing,
 which holds about 42 GB. `make signoff SIGNOFF_ARGS=--record` renews
 `runs/signoff.csv`, which the sign-off run compares its figures with.
+
+## CI
+
+The six parts of `make ci` run side by side under `make -j`. Signoff's RTL
+checks start together with synthesis, the two audits and the early run start
+when placement ends, and the floorplan check and the self-test start when the
+chains are stitched. A part that fails does not stop the others, but it fails
+the target. The last line counts the parts (`6 passed, 0 failed`).
+
+Threads are set in `flow/config.mk` for the 15 cores of the CI machine:
+
+| setting | threads | used by |
+|---|---|---|
+| `THREADS` | 8 | each flow stage |
+| `RTL_THREADS` | 6 | `signoff run --only lock,design,bench,coverage,mutants` |
+| `EARLY_THREADS` | 3 | `signoff run --early` |
+| `CHECK_THREADS` | 1 | each run of the audit, the floorplan check and the self-test |
+
+The RTL checks end while placement is still running, so no more than 14
+threads are asked for at any time.
+
+The self-test works on a small copy of the stitched database.
+`flow/selftest.tcl` keeps the flops, buffers, inverters, clock gates, taps and
+macros (38,561 instances), so that the chains, the scan enable and the clock
+paths stay whole, and it removes the straps of the grid. It writes this copy
+and a broken twin of it, with a macro turned and pushed into the cells, a tap
+off its supply, a lane pin on the east edge, a core chain crossed with lane
+0's chain and two constraints that miss. Both copies go through the audit in
+both modes and through the floorplan check. `flow/selftest_verdict.sh` then
+wants the message of each fault from the broken copy and not from the good
+one, more unconstrained endpoints on the broken copy than on the good one (the
+cut leaves about 12,300 in both), and a failed grid check on both copies,
+which have no straps.
+
+A clean clone of commit 86af4f4, run as CI runs it (`env -i`, an empty HOME,
+`bash .ci/run`), passed all six parts in 1,835 s. The machine was shared with
+a second flow run of 8 threads and other jobs. While the RTL checks ran, the
+load average was 15 to 26 with 14 to 15 of the 15 cores busy, during
+placement it was 10 to 16 with 6 to 13 cores busy, and it fell to about 6 by
+the end. The parts took:
+
+| part | time in that run | before these changes |
+|---|---|---|
+| setup, synthesis, floorplan and grid | 206 s | 193 s |
+| placement (global placement alone) | 1,412 s (1,304 s) | 1,618 s (1,456 s) |
+| scan stitching | 81 s | 119 s |
+| audit, func and shift | 154 s and 46 s, beside scan stitching | 212 s and 71 s |
+| `signoff run --early` | 217 s at 3 jobs, beside scan stitching | 299 s at 2 jobs |
+| floorplan and scan check | 6 s | 98 s |
+| self-test | 26 s | 423 s |
+| RTL checks | 575 s at 6 jobs, beside synthesis and placement | 1,133 s at 2 jobs |
+| whole run | 1,835 s | |
+
+The right-hand column gives each part run alone on the build of commit
+1519481, the flow stages at 4 threads and the checks at 1 thread, on the same
+shared machine (load average 3 to 20). The floorplan check traced every scan
+enable and clock net once for each flop on it, and now traces each net once.
+The self-test judged a full copy, and the grid check alone took over two
+minutes of its func audit. The path through the run is now synthesis,
+placement and the early run. In that run, the first timing-driven pass of
+global placement spent 14 minutes rebuffering 99,285 pins.
 
 ## Layout of the repository
 
