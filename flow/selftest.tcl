@@ -11,6 +11,11 @@ file mkdir $folder
 read_db $results/3_3_scan.odb
 set block [ord::get_db_block]
 
+# The marks that keep synchronizer nets from repair would stop the cut
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+
 # Cut to flops, buffers, inverters, clock gates, taps and macros. The logic
 # gates go, so the checks run on about a third of the cells, while the chains,
 # the scan enable and the clock paths stay whole for the scan check to trace.
