@@ -38,7 +38,7 @@ IMAGE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(VT_LIST
 OPENROAD := openroad -threads $(THREADS) -exit -no_init
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
-.PHONY: setup synth synth-timing floorplan pdn place scan cts grt route finish views own-checks signoff ir feed-points image image-routed \
+.PHONY: setup synth synth-timing floorplan pdn place scan cts grt route finish views views-check own-checks signoff ir feed-points image image-routed \
   ci ci-flow audit early check-floorplan selftest clean-flow FORCE
 
 # Content stamps. A stage's stamp holds the hashes of its scripts, its
@@ -189,24 +189,47 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(FLOW_DIR)/klayout.lyt
 
 finish: $(RESULTS)/6_final.gds
 
-# Hand-off views: GDS, LEF, Liberty and SPEF at both corners, netlist, SDC
+# Hand-off views: GDS, LEF, netlist, SPEF at each corner, Liberty of each
+# mode at each corner and the SDC of each mode. A timing view is written in a
+# session that has its own corner alone loaded.
 VIEWS := $(FLOW_DIR)/views
-$(RESULTS)/$(TOP).lef: $(RESULTS)/6_final.odb flow/views.tcl $(SDC)
-	$(call run,6_views_slow,CORNER=slow $(OPENROAD) flow/views.tcl)
-	$(call run,6_views_fast,CORNER=fast $(OPENROAD) flow/views.tcl)
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
+kit = $(subst slow,ss,$(subst typical,tt,$(subst fast,ff,$(1))))
 
-views: $(RESULTS)/6_final.gds $(RESULTS)/$(TOP).lef
+$(RESULTS)/$(TOP).lef: $(RESULTS)/6_final.odb flow/abstract.tcl
+	$(call run,6_abstract,$(OPENROAD) flow/abstract.tcl)
+
+# The function session extracts the SPEF, which the shift session reads
+$(RESULTS)/$(TOP)_func_%.lib $(RESULTS)/6_final_%.spef: $(RESULTS)/6_final.odb flow/views.tcl constraints/func.sdc
+	$(call run,6_views_func_$*,MODE=func CORNER=$* $(OPENROAD) flow/views.tcl)
+
+$(RESULTS)/$(TOP)_shift_%.lib: $(RESULTS)/6_final_%.spef flow/views.tcl constraints/shift.sdc
+	$(call run,6_views_shift_$*,MODE=shift CORNER=$* $(OPENROAD) flow/views.tcl)
+
+$(RESULTS)/$(TOP)_%.sdc: $(RESULTS)/6_final_slow.spef $(RESULTS)/6_final_fast.spef flow/views_sdc.tcl constraints/%.sdc
+	$(call run,6_views_sdc_$*,MODE=$* $(OPENROAD) flow/views_sdc.tcl)
+
+VIEW_SOURCES := $(RESULTS)/6_final.gds $(RESULTS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/6_final_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(RESULTS)/$(TOP)_$(mode).sdc $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/$(TOP)_$(mode)_$(corner).lib))
+
+views: $(VIEW_SOURCES)
 	@mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds
-	cp $(RESULTS)/$(TOP).lef $(RESULTS)/$(TOP)_slow.lib $(RESULTS)/$(TOP)_fast.lib $(VIEWS)/
-	cp $(RESULTS)/6_final_slow.spef $(VIEWS)/$(TOP)_slow.spef
-	cp $(RESULTS)/6_final_fast.spef $(VIEWS)/$(TOP)_fast.spef
 	cp $(RESULTS)/6_final.v $(VIEWS)/$(TOP).v
-	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+	cp $(RESULTS)/$(TOP).lef $(foreach mode,$(VIEW_MODES),$(RESULTS)/$(TOP)_$(mode).sdc) $(VIEWS)/
+	$(foreach corner,$(VIEW_CORNERS),cp $(RESULTS)/6_final_$(corner).spef $(VIEWS)/$(TOP)_$(call kit,$(corner)).spef;)
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	  cp $(RESULTS)/$(TOP)_$(mode)_$(corner).lib $(VIEWS)/$(TOP)_$(mode)_$(call kit,$(corner)).lib;))
 	@echo "views: $(VIEWS)"
 
+# Read-back of every view in fresh sessions. It reads the views as they lie,
+# so it can also judge a copy (VIEWS=...).
+views-check:
+	@python3 scripts/views_check/run.py $(VIEWS) --work $(FLOW_DIR)/views_check
+
 # The project's own checks of the routed block, each into its own report
-own-checks: $(RESULTS)/$(TOP).lef
+own-checks: $(RESULTS)/6_final_slow.spef $(RESULTS)/6_final_fast.spef
 	@status=0; \
 	for corner in slow fast; do \
 	  CORNER=$$corner SPEF=$(RESULTS)/6_final_$$corner.spef $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_$$corner.log 2>&1 \
@@ -229,6 +252,7 @@ signoff: views
 	@status=0; \
 	$(SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory views-check || status=1; \
 	exit $$status
 
 # Checks on the placed design

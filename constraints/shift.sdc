@@ -15,8 +15,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Scan shift mode holds the scan enable
 set_case_analysis 1 [get_ports scan_en]
 
-# Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Drivers and loads. The hand-off timing model is written without the
+# drivers, because it would count them into every arc.
+if {![info exists ::timing_model_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Derates
