@@ -38,7 +38,7 @@ IMAGE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(VT_LIST
 OPENROAD := openroad -threads $(THREADS) -exit -no_init
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
-.PHONY: setup synth synth-timing floorplan pdn place scan cts grt route finish views views-check own-checks signoff ir feed-points image image-routed \
+.PHONY: setup synth synth-timing floorplan pdn place scan cts grt route finish views views-check views-check-selftest own-checks signoff ir feed-points image image-routed \
   ci ci-flow audit early check-floorplan selftest clean-flow FORCE
 
 # Content stamps. A stage's stamp holds the hashes of its scripts, its
@@ -227,6 +227,21 @@ views: $(VIEW_SOURCES)
 # so it can also judge a copy (VIEWS=...).
 views-check:
 	@python3 scripts/views_check/run.py $(VIEWS) --work $(FLOW_DIR)/views_check
+
+# The read-back check must reject a broken copy of the views: a SPEF missing,
+# a LEF pin and a Liberty pin removed, a Liberty file cut short, and an SDC
+# object that matches nothing
+views-check-selftest:
+	@mkdir -p $(LOGS)
+	@python3 scripts/views_check/break_views.py $(VIEWS) $(FLOW_DIR)/views_broken
+	@! python3 scripts/views_check/run.py $(FLOW_DIR)/views_broken --work $(FLOW_DIR)/views_broken_check \
+	  > $(LOGS)/views_check_selftest.log 2>&1
+	@grep -q 'missing view $(TOP)_tt.spef' $(LOGS)/views_check_selftest.log
+	@grep -q 'lef: port scan_out\[3\] of the netlist has no pin' $(LOGS)/views_check_selftest.log
+	@grep -q 'model_func_ss: .*m_axis_tvalid' $(LOGS)/views_check_selftest.log
+	@grep -q 'model_shift_ff: liberty: ' $(LOGS)/views_check_selftest.log
+	@grep -q 'block_func_.*: sdc: .*u_no_such_register' $(LOGS)/views_check_selftest.log
+	@echo "views-check-selftest: the read-back check rejects the broken views"
 
 # The project's own checks of the routed block, each into its own report
 own-checks: $(RESULTS)/6_final_slow.spef $(RESULTS)/6_final_fast.spef

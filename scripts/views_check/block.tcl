@@ -1,0 +1,54 @@
+# The block's own timing from its netlist, SPEF and SDC views at one corner,
+# with the SDC read as a chip team would read it
+
+source flow/lib.tcl
+source scripts/views_check/figures.tcl
+
+set views $::env(VIEWS_DIR)
+set work $::env(WORK_DIR)
+set mode $::env(MODE)
+set kit $::env(KIT)
+set failures {}
+
+read_physical
+foreach file [liberty_files [string toupper $kit]] {
+  read_liberty $file
+}
+foreach macro $macros {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+read_verilog $views/$top.v
+link_design $top
+read_spef $views/${top}_$kit.spef
+
+# Every object of the SDC is found, and nothing else is said
+utl::teeStringBegin
+set status [catch {read_sdc $views/${top}_$mode.sdc} message]
+set said [utl::teeStringEnd]
+if {$status} {
+  lappend failures "sdc: $message"
+}
+foreach line [split $said \n] {
+  if {[regexp {\[(WARNING|ERROR) } $line]} {
+    lappend failures "sdc: $line"
+  }
+}
+
+# Every port and endpoint constrained
+utl::teeStringBegin
+check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints -no_clock -generated_clocks
+set said [string trim [utl::teeStringEnd]]
+if {$said ne ""} {
+  foreach line [lrange [split $said \n] 0 9] {
+    lappend failures "check_setup: $line"
+  }
+}
+
+write_figures $mode $work/block_${mode}_$kit.txt
+
+foreach failure $failures {
+  puts "FAIL $failure"
+}
+if {[llength $failures]} {
+  exit 1
+}

@@ -1,0 +1,47 @@
+#!/usr/bin/env python3
+"""Broken copy of the hand-off views, which the read-back check must reject."""
+
+import os
+import re
+import shutil
+import sys
+
+TOP = "pebble_ulfe"
+
+
+def main():
+    views, broken = (os.path.abspath(path) for path in sys.argv[1:3])
+    if os.path.isdir(broken):
+        shutil.rmtree(broken)
+    os.makedirs(broken)
+    for name in os.listdir(views):
+        os.symlink(os.path.join(views, name), os.path.join(broken, name))
+
+    def rewrite(name, change):
+        with open(os.path.join(views, name)) as handle:
+            text = handle.read()
+        os.remove(os.path.join(broken, name))
+        changed = change(text)
+        if changed == text:
+            sys.exit(f"break_views: nothing changed in {name}")
+        with open(os.path.join(broken, name), "w") as out:
+            out.write(changed)
+
+    # A missing view
+    os.remove(os.path.join(broken, f"{TOP}_tt.spef"))
+
+    # A LEF pin and a Liberty pin removed
+    rewrite(f"{TOP}.lef", lambda text: re.sub(r"\n  PIN scan_out\\\[3\\\]\n.*?\n  END scan_out\\\[3\\\]", "", text,
+                                              flags=re.S))
+    rewrite(f"{TOP}_func_ss.lib", lambda text: re.sub(r'\n    pin\("m_axis_tvalid"\) \{\n.*?\n    \}(?=\n    pin)', "",
+                                                      text, flags=re.S))
+
+    # A Liberty file cut short, which cannot parse
+    rewrite(f"{TOP}_shift_ff.lib", lambda text: text[:len(text) // 2])
+
+    # An SDC object that matches nothing
+    rewrite(f"{TOP}_func.sdc", lambda text: text + "set_false_path -to [get_pins {u_no_such_register/D}]\n")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,218 @@
+#!/usr/bin/env python3
+"""Read-back check of the hand-off views, each in a fresh tool session."""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+import time
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+PROJECT = os.path.dirname(os.path.dirname(HERE))
+TOP = "pebble_ulfe"
+MODES = ["func", "shift"]
+KITS = ["ss", "tt", "ff"]
+
+# The model may differ from the block's own timing by this much on any
+# compared path, in ps: the model's arcs ignore the slew at the pins
+TOLERANCE_PS = 5.0
+
+SDC_COMMANDS = {
+    "create_clock", "create_generated_clock", "current_design", "group_path", "set_case_analysis",
+    "set_clock_gating_check", "set_clock_groups", "set_clock_latency", "set_clock_sense", "set_clock_transition",
+    "set_clock_uncertainty", "set_data_check", "set_disable_timing", "set_drive", "set_driving_cell",
+    "set_false_path", "set_fanout_load", "set_ideal_network", "set_input_delay", "set_input_transition",
+    "set_load", "set_logic_one", "set_logic_zero", "set_max_capacitance", "set_max_delay", "set_max_fanout",
+    "set_max_transition", "set_min_delay", "set_min_pulse_width", "set_multicycle_path", "set_output_delay",
+    "set_propagated_clock", "set_sense", "set_timing_derate", "set_units",
+}
+
+
+class CheckError(Exception):
+    pass
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("views", nargs="?", default="build/flow/views")
+    parser.add_argument("--work", default="build/views_check")
+    parser.add_argument("--timeout", type=int, default=1800, help="seconds, for each tool")
+    args = parser.parse_args()
+
+    start = time.time()
+    failures = []
+    try:
+        failures = check(args)
+    except CheckError as error:
+        failures = [str(error)]
+    for failure in failures:
+        print(f"views_check: FAIL {failure}")
+    print(f"views_check: {time.time() - start:.0f} s")
+    print("views_check: PASS" if not failures else "views_check: FAIL")
+    return 0 if not failures else 1
+
+
+def view_names():
+    names = [f"{TOP}.gds", f"{TOP}.lef", f"{TOP}.v"]
+    names += [f"{TOP}_{mode}.sdc" for mode in MODES]
+    names += [f"{TOP}_{mode}_{kit}.lib" for mode in MODES for kit in KITS]
+    names += [f"{TOP}_{kit}.spef" for kit in KITS]
+    return names
+
+
+def check(args):
+    views = os.path.abspath(args.views)
+    work = os.path.abspath(args.work)
+    os.makedirs(work, exist_ok=True)
+    for name in os.listdir(work):
+        if name.endswith((".txt", ".log")):
+            os.remove(os.path.join(work, name))
+
+    # Every view present; a session whose views are missing is not run
+    missing = {name for name in view_names() if not os.path.isfile(os.path.join(views, name))
+               or os.path.getsize(os.path.join(views, name)) == 0}
+    failures = [f"missing view {name}" for name in sorted(missing)]
+    if f"{TOP}.v" in missing:
+        return failures
+    ports = read_ports(os.path.join(views, f"{TOP}.v"))
+    write_test_top(ports, os.path.join(work, "views_top.v"))
+    with open(os.path.join(work, "ports.txt"), "w") as out:
+        out.writelines(f"{direction} {name}\n" for direction, name in port_bits(ports))
+    for mode in MODES:
+        if f"{TOP}_{mode}.sdc" not in missing:
+            failures += plain_sdc(os.path.join(views, f"{TOP}_{mode}.sdc"))
+
+    environment = dict(os.environ, VIEWS_DIR=views, WORK_DIR=work, TOP=TOP)
+
+    # GDS and LEF
+    if not missing & {f"{TOP}.gds", f"{TOP}.lef"}:
+        failures += tool(["klayout", "-b", "-r", os.path.join(HERE, "gds.py"), "-rd", f"gds={views}/{TOP}.gds",
+                          "-rd", f"lef={views}/{TOP}.lef", "-rd", f"top={TOP}"],
+                         "gds", work, environment, args.timeout)
+    if f"{TOP}.lef" not in missing:
+        failures += tool(openroad("lef.tcl"), "lef", work, environment, args.timeout)
+
+    # Each mode at each corner: the block from its netlist, SPEF and SDC,
+    # then the same paths through the Liberty model
+    rows = []
+    for mode in MODES:
+        for kit in KITS:
+            if missing & {f"{TOP}_{mode}.sdc", f"{TOP}_{kit}.spef", f"{TOP}_{mode}_{kit}.lib"}:
+                continue
+            environment.update(MODE=mode, KIT=kit)
+            failures += tool(openroad("block.tcl"), f"block_{mode}_{kit}", work, environment, args.timeout)
+            failures += tool(openroad("model.tcl"), f"model_{mode}_{kit}", work, environment, args.timeout)
+            block = read_figures(os.path.join(work, f"block_{mode}_{kit}.txt"))
+            model = read_figures(os.path.join(work, f"model_{mode}_{kit}.txt"))
+            if block is None or model is None:
+                failures.append(f"{mode} {kit}: no figures")
+                continue
+            for key, figure in block.items():
+                other = model.get(key)
+                if figure is None or other is None:
+                    failures.append(f"{mode} {kit}: {' '.join(key)} has no path in the "
+                                    f"{'block' if figure is None else 'model'}")
+                    continue
+                difference = other - figure
+                rows.append((mode, kit) + key + (figure, other, difference))
+                if abs(difference) > TOLERANCE_PS:
+                    failures.append(f"{mode} {kit}: {' '.join(key)} model {other:.1f} ps, block {figure:.1f} ps")
+
+    print(f"{'mode':6} {'corner':6} {'port':14} {'clock':9} {'path':4} {'block':>9} {'model':>9} {'diff':>7}")
+    for mode, kit, port, clock, direction, delay, figure, other, difference in rows:
+        path = "setup" if delay == "max" else "hold"
+        if direction == "output":
+            path = "late" if delay == "max" else "early"
+        print(f"{mode:6} {kit:6} {port:14} {clock:9} {path:5} {figure:9.1f} {other:9.1f} {difference:7.1f}")
+    return failures
+
+
+def openroad(script):
+    return ["openroad", "-threads", "4", "-exit", "-no_init", os.path.join(HERE, script)]
+
+
+def tool(command, name, work, environment, timeout):
+    log = os.path.join(work, f"{name}.log")
+    try:
+        with open(log, "w") as out:
+            result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, env=environment,
+                                    cwd=PROJECT, timeout=timeout, check=False)
+    except FileNotFoundError:
+        return [f"{name}: {command[0]} is not installed"]
+    except subprocess.TimeoutExpired:
+        return [f"{name}: no result after {timeout} s, {log}"]
+    with open(log) as handle:
+        said = [line.strip()[5:] for line in handle if line.startswith("FAIL ")]
+    if result.returncode != 0 and not said:
+        said = [f"exit {result.returncode}, {log}"]
+    return [f"{name}: {line}" for line in said]
+
+
+def read_ports(netlist):
+    with open(netlist) as handle:
+        text = handle.read()
+    header = re.search(rf"module\s+{TOP}\s*\((.*?)\);", text, re.S)
+    if not header:
+        raise CheckError(f"no module {TOP} in {netlist}")
+    declaration = r"^\s*(input|output|inout)\s+(\[\d+:\d+\]\s*)?(\\\S+|\w+)\s*;"
+    ports = [(direction, width.strip(), name.lstrip("\\"))
+             for direction, width, name in re.findall(declaration, text[header.end():], re.M)]
+    listed = {name.strip().lstrip("\\") for name in header.group(1).split(",")}
+    if not ports or listed != {name for _, _, name in ports}:
+        raise CheckError(f"the ports of {TOP} in {netlist} are not all declared")
+    return ports
+
+
+def port_bits(ports):
+    bits = []
+    for direction, width, name in ports:
+        if width:
+            high, low = (int(number) for number in width[1:-1].split(":"))
+            step = 1 if low >= high else -1
+            bits += [(direction, f"{name}[{bit}]") for bit in range(high, low + step, step)]
+        else:
+            bits.append((direction, name))
+    return bits
+
+
+def write_test_top(ports, path):
+    names = [f"\\{name} " if re.search(r"\W", name) else name for _, _, name in ports]
+    with open(path, "w") as out:
+        out.write("module views_top (\n  " + ",\n  ".join(names) + ");\n")
+        for (direction, width, _), name in zip(ports, names):
+            out.write(f"  {direction} {width + ' ' if width else ''}{name};\n")
+        out.write(f"  {TOP} u_block (\n    ")
+        out.write(",\n    ".join(f".{name}({name})" for name in names))
+        out.write(");\nendmodule\n")
+
+
+def plain_sdc(path):
+    with open(path) as handle:
+        text = handle.read().replace("\\\n", " ")
+    failures = []
+    for number, line in enumerate(text.split("\n"), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        command = line.split()[0]
+        if command not in SDC_COMMANDS:
+            failures.append(f"{os.path.basename(path)}: '{command}' is no SDC command")
+        elif "$" in line or "[expr" in line:
+            failures.append(f"{os.path.basename(path)}: a variable or expression in '{line[:60]}'")
+    return failures[:10]
+
+
+def read_figures(path):
+    if not os.path.isfile(path):
+        return None
+    figures = {}
+    with open(path) as handle:
+        for line in handle:
+            port, clock, direction, delay, figure = line.split()
+            figures[(port, clock, direction, delay)] = None if figure == "none" else float(figure)
+    return figures
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -105,8 +105,9 @@ views, runs `signoff run signoff/pebble_ulfe.toml` in both modes at every
 corner, and then the project's own checks: clock insertion, skew and per-lane
 offsets at SS and FF (`scripts/clock_report.tcl`), the synchronizer MTBF
 (`scripts/mtbf.tcl`), the cell mix and utilization (`scripts/cell_mix.tcl`),
-the scan shift simulation (`scripts/scan_shift/`) and the four-state reset
-simulation (`scripts/four_state/`). At 8 threads it took about four and a
+the scan shift simulation (`scripts/scan_shift/`), the four-state reset
+simulation (`scripts/four_state/`) and the read-back of the hand-off views
+(`make views-check`). At 8 threads it took about four and a
 half hours in the second full pass, over two of them in detailed routing,
 which holds about 42 GB. `make signoff SIGNOFF_ARGS=--record` renews
 `runs/signoff.csv`, which the sign-off run compares its figures with.
