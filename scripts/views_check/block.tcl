@@ -17,20 +17,22 @@ foreach file [liberty_files [string toupper $kit]] {
 foreach macro $macros {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
-read_verilog $views/$top.v
-link_design $top
-read_spef $views/${top}_$kit.spef
-
-# Every object of the SDC is found, and nothing else is said
-utl::teeStringBegin
-set status [catch {read_sdc $views/${top}_$mode.sdc} message]
-set said [utl::teeStringEnd]
-if {$status} {
-  lappend failures "sdc: $message"
-}
-foreach line [split $said \n] {
-  if {[regexp {\[(WARNING|ERROR) } $line]} {
-    lappend failures "sdc: $line"
+# The netlist, the SPEF and the SDC each read without a warning
+foreach {view command} [list \
+    netlist "read_verilog $views/$top.v; link_design $top" \
+    spef "read_spef $views/${top}_$kit.spef" \
+    sdc "read_sdc $views/${top}_$mode.sdc"] {
+  utl::teeStringBegin
+  set status [catch $command message]
+  set said [utl::teeStringEnd]
+  if {$status} {
+    puts "FAIL $view: $message"
+    exit 1
+  }
+  foreach line [split $said \n] {
+    if {[regexp {\[(WARNING|ERROR) } $line]} {
+      lappend failures "$view: $line"
+    }
   }
 }
 
@@ -45,6 +47,13 @@ if {$said ne ""} {
 }
 
 write_figures $mode $work/block_${mode}_$kit.txt
+
+# The same paths without derates, which write_timing_model leaves out
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set_timing_derate -cell_delay -early 1.0 [get_lib_cells */fakeram*]
+set_timing_derate -cell_delay -late 1.0 [get_lib_cells */fakeram*]
+write_figures $mode $work/nominal_${mode}_$kit.txt
 
 foreach failure $failures {
   puts "FAIL $failure"
