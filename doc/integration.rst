@@ -210,12 +210,122 @@ leave reset with a known state. Both runs take under a minute together.
 Hand-off
 ========
 
-``make views`` writes the hand-off views into ``build/flow/views`` from the
-routed database: GDS, LEF abstract, Liberty timing models at SS and FF (each
-written in a session of its own corner, without the input drivers), SPEF at
-both corners, the netlist, and the SDC of both modes. The fakeram macros have
-no layout in the kit, so they are empty cells in the GDS, and their views are
-typical only, so timing through them is an estimate.
+``make views`` builds the hand-off views from the routed database and puts
+them into ``build/flow/views``. The chip times the block in both of its
+modes. The function is timed at 1.125 GHz as the normal case. Shift is timed
+too, because the chip's scan chains pass through the block's 13 ``scan_in``
+and ``scan_out`` pairs, and the chip times its own shift mode with
+``scan_en`` held at 1 and every clock at 100 MHz. Its hold across the
+block's edge (from a ``scan_out`` to the next block's scan input, and into
+each ``scan_in``) is checked there, with the shift models and the shift
+SDC. The shift models come out within 0.4 ps of the function's on every arc,
+because holding ``scan_en`` changes no arc of the block in OpenSTA and a
+model holds no clock period. They are delivered under their own names all
+the same, so that the chip's shift mode binds a library written from its own
+constraints.
+
+=====================  ======================================  ==========  ===========
+view                   files                                   corners     modes
+=====================  ======================================  ==========  ===========
+layout                 ``pebble_ulfe.gds``
+abstract               ``pebble_ulfe.lef``
+netlist                ``pebble_ulfe.v``
+parasitics             ``pebble_ulfe_ss.spef`` and TT, FF      SS, TT, FF
+timing models          ``pebble_ulfe_func_ss.lib`` and so on   SS, TT, FF  func, shift
+constraints            ``pebble_ulfe_func.sdc``,                           func, shift
+                       ``pebble_ulfe_shift.sdc``
+=====================  ======================================  ==========  ===========
+
+The corners are those of the kit's libraries: SS at 0.63 V and 100 C, TT at
+0.70 V and 25 C, FF at 0.77 V and 0 C. The kit has one set of extraction
+rules, so the three SPEF files hold the same parasitics. Each corner still
+has a file of its own, so that a chip flow can name one per corner.
+
+The abstract has the block's outline (510.408 x 98.280 um) and every port as
+a pin at the edge, on M4 on the west and east edges and on M5 on the north
+and south edges. VDD and VSS are pins on the M8 and M9 mesh, where the chip's
+grid joins them, and obstructions cover the whole outline on M1 to M7. M8 and
+M9 carry nothing but the supply mesh, so the abstract leaves them free
+outside the supply pins. The fakeram macros have no layout in the kit, so
+they are empty cells in the GDS.
+
+The netlist keeps every bit of a bus as a port of its own, so
+``m_axis_tdata[0]`` is an escaped name in the Verilog. The LEF writes it with
+escaped brackets and the Liberty with plain ones, which is how OpenROAD and
+OpenSTA match the three views.
+
+Each timing model is written by ``write_timing_model`` in a session that has
+only its own corner's libraries and the routed parasitics loaded. With
+several corners loaded, the fast model would get the slow clock-to-output,
+which hides hold misses at the top. The model is written from the mode's
+constraints without the input drivers, because a driving cell on the clock
+port would be counted into every arc (the BUFx4 of the constraints adds
+about 40 ps at the ``core_clk`` port at SS). A model gives
+each clock's insertion (the minimum and maximum clock tree path), each
+input's setup and hold against the clock that captures it, and each
+output's clock-to-output for loads of 1.44 to 92.16 fF. Its input arcs do
+not depend on the slew at the pin, so a chip driver with a slow edge is not
+seen. The fakeram macros have typical views only, so timing through them is
+an estimate, which the constraints derate by 10%.
+
+The models carry no derates, since ``write_timing_model`` leaves
+``set_timing_derate`` out, and each output has a single arc, taken from its
+latest path. Against the block's own timing the models are therefore
+optimistic on both sides. The read-back check measured these differences on
+four ports of each mode, on the views of the second full pass (routed at
+56dddb4, views written by the scripts of 52e1dcf), as the model's figure less
+the block's, in ps. A negative setup or late figure and a positive hold or
+early figure are optimistic.
+
+======  ======  ======  ============  =============
+corner  setup   hold    late output   early output
+======  ======  ======  ============  =============
+SS      -55.3   +42.0   -47.6         +104.5
+TT      -43.9   +31.6   -34.6         +77.1
+FF      -36.0   +27.2   -28.0         +60.9
+======  ======  ======  ============  =============
+
+Without the derates, the models agree with the block's timing within 11 ps
+on setup, hold and late outputs, so most of each difference is the 5% late
+and early derate of the clock and data paths inside the block. The early
+output figure also holds the spread between the fastest and the slowest path
+to the port. At the top, hold to and from the block's ports must therefore be
+timed flat, with the block's netlist, SPEF and SDC, or with the figures above
+as margins. Setup through a model should be read with the same margins.
+
+The SDC of each mode is written by ``write_sdc`` after the mode's
+constraints have been read on the routed database with both sign-off corners
+and their parasitics loaded. It holds plain values in ps and fF: the clocks
+(propagated), uncertainties, derates, drivers and loads, every exception with
+the registers it names, and each port's budget against the clock pin of the
+register nearest the mean clock arrival at both corners (``-reference_pin``).
+The netlist, the SPEF and this SDC therefore time the block flat without the
+project's scripts. Note that the SDC keeps ``set_driving_cell`` on the
+inputs, which the timing models leave out.
+
+``make views-check`` reads every view back, each in a fresh tool session,
+and fails on a missing view, a parse error, an object that matches nothing
+or a figure out of bounds:
+
+* The GDS has one top cell, ``pebble_ulfe``, as large as the LEF outline.
+* The LEF is placed as a macro in a test floorplan 20 um larger on each
+  side. Its pins must match the netlist's ports by name and direction and
+  reach the edge on M1 to M7, VDD and VSS must be supply pins, and the
+  obstructions must cover M1 to M7 and nothing else.
+* Each SDC is read against the netlist and the SPEF at each corner with no
+  error and no warning, and ``check_setup`` must find no input or output
+  without a delay and no unconstrained endpoint. The SDC may hold SDC
+  commands only, with no variable or expression.
+* Each model is placed in a test top with the SDC's clocks, drivers and
+  loads. Four ports of each mode (an input and an output on ``core_clk`` and
+  on ``reg_clk``) are timed through it. Their setup, hold and late
+  clock-to-output must lie within 15 ps of the block's own timing of the
+  same path at the same corner with the derates taken out. The early
+  clock-to-output is printed and not judged, since the model has one arc an
+  output.
+
+The figures of the last run are in the run record *Hand-off views read
+back*.
 
 .. list-table::
    :header-rows: 1
@@ -224,10 +334,13 @@ typical only, so timing through them is an estimate.
    * - deliverable
      - status
    * - GDS, LEF, Liberty, SPEF, netlist
-     - produced from the second full pass (flow of 56dddb4); that layout is
-       not signed off, and its open items are in ``signoff/pending``
+     - rebuilt from the routed database of the second full pass (flow of
+       56dddb4) by the view scripts of 52e1dcf, and they pass the read-back check;
+       that layout is not signed off, and its open items are in
+       ``signoff/pending``
    * - SDC for ``func`` and ``shift``
-     - ``constraints/func.sdc`` and ``constraints/shift.sdc``
+     - ``pebble_ulfe_func.sdc`` and ``pebble_ulfe_shift.sdc``, written out
+       from ``constraints/func.sdc`` and ``constraints/shift.sdc``
    * - per-lane data-to-clock offset report, at SS and FF
      - ``scripts/clock_report.tcl`` (``make own-checks``); on the routed
        database with extracted parasitics every lane meets its limits at both
