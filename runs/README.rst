@@ -24,6 +24,7 @@ second full pass               56dddb4   detailed route                         
 second full pass, sign-off     56dddb4   signoff run     -88.2     -7,410       -8.9    --        267     16,363      `second_full_pass.rst <second_full_pass.rst>`_
 trunk pass                     df6bb44   clock trees     -29.6     -1,691       3.5     --        --                  `trunk_pass.rst <trunk_pass.rst>`_
 trunk pass                     df6bb44   global route    -224.7    -185,260     --      0                             `trunk_pass.rst <trunk_pass.rst>`_
+hand-off views read back       52e1dcf   views                                                                        `views_readback.rst <views_readback.rst>`_
 =============================  ========  ==============  ========  ===========  ======  ========  ======  ==========  ============================================
 
 Setup figures are at the slow corner and hold at the fast corner. Hold,
