@@ -1,12 +1,13 @@
-# Abstract of the routed block: pins, supply pins, and obstructions on the
-# signal layers M1 to M7 alone. write_abstract_lef also covers the implant
-# layers and the M8 and M9 supply mesh, which would leave the chip's grid no
-# room to reach the supply pins.
+# LEF abstract of the routed block
 
 source flow/lib.tcl
 
 read_db $results/6_final.odb
 write_abstract_lef -bloat_occupied_layers $results/$top.lef.full
+
+# Obstructions on the signal layers M1 to M7 alone. write_abstract_lef also
+# covers the implant layers and the M8 and M9 supply mesh, which would leave
+# the chip's grid no room to reach the supply pins.
 
 set input [open $results/$top.lef.full r]
 set output [open $results/$top.lef w]

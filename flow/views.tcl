@@ -1,6 +1,4 @@
-# Hand-off views of one mode at one corner (CORNER = slow, typical or fast;
-# MODE = func or shift), in a session of its own so that no other corner's
-# delays leak into the timing model
+# Timing model of one mode at one corner, and the corner's SPEF
 
 source flow/lib.tcl
 
@@ -34,6 +32,8 @@ if {$kit eq "TT"} {
   }
 }
 
+# One corner alone in the session, so that no other corner's delays leak
+# into the model
 read_db $results/6_final.odb
 foreach file [liberty_files $kit] {
   read_liberty $file

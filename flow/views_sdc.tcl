@@ -1,5 +1,4 @@
-# Constraints of one mode (MODE = func or shift) written out with plain
-# values, for timing the routed netlist without the project's scripts
+# SDC of one mode written out with plain values
 
 source flow/lib.tcl
 

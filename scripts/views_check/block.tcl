@@ -1,5 +1,4 @@
-# The block's own timing from its netlist, SPEF and SDC views at one corner,
-# with the SDC read as a chip team would read it
+# The block's own timing from its netlist, SPEF and SDC views at one corner
 
 source flow/lib.tcl
 source scripts/views_check/figures.tcl

@@ -1,5 +1,4 @@
-# The compared paths through the Liberty view, placed in the test top with
-# the block's own clocks, drivers and loads
+# The compared paths through the Liberty view in the test top
 
 source scripts/views_check/figures.tcl
 
