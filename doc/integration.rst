@@ -247,7 +247,11 @@ and south edges. VDD and VSS are pins on the M8 and M9 mesh, where the chip's
 grid joins them, and obstructions cover the whole outline on M1 to M7. M8 and
 M9 carry nothing but the supply mesh, so the abstract leaves them free
 outside the supply pins. The fakeram macros have no layout in the kit, so
-they are empty cells in the GDS.
+they are empty cells in the GDS. Note that in a routing trial OpenROAD's
+detailed router found no access to the pins of this abstract (DRT-0073),
+which stays open until the trial passes on a routed database with the
+redrawn pins (see the run record *Hand-off views read back*, section Pin
+access).
 
 The netlist keeps every bit of a bus as a port of its own, so
 ``m_axis_tdata[0]`` is an escaped name in the Verilog. The LEF writes it with

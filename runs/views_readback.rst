@@ -127,11 +127,31 @@ because their Liberty has a ``scan_out[3]`` that the broken LEF lacks. The
 check counts a crash as a failure. A chip flow in OpenROAD needs the LEF and
 the Liberty of the same block to agree pin for pin for the same reason.
 
+Pin access
+----------
+
+A routing trial in the check's test floorplan (``place_pins`` on M4 and M5,
+``global_route``, ``detailed_route`` of 5 iterations, 4 threads) stopped in
+pin access::
+
+    [ERROR DRT-0073] No access point for u_block/core_clk (pebble_ulfe).
+
+The same LEF without obstructions routed all 277 nets in a minute, with 345
+violations left after 5 iterations, which we did not examine. Obstructions
+with a notch one track wide around each pin, on the pin's own layer, still
+gave DRT-0073, and so did that LEF with M3, M5, M6 or M7 taken out, alone
+or in pairs. Only with obstructions on M4 alone did the router reach the
+pins (273 violations). The pins of this database stand upright on M4 at the
+west and east edges (0.048 x 0.384 um), and the flow has since redrawn them
+along the layer. The trial must be repeated on the next routed database
+before the abstract goes to a chip that OpenROAD routes. It is not part of
+``make views-check``.
+
 Unchecked
 ---------
 
-No wire was routed into the LEF's pins, so pin access is judged only by the
-pins' layers and their place at the edge. The GDS is checked for its top
+Pin access is judged by the check only by the pins' layers and their place
+at the edge, as the trial above is not part of it. The GDS is checked for its top
 cell and outline, not against the database. The three SPEF files are read by
 the check but hold the same parasitics, since the kit has one set of
 extraction rules. Only four ports of each mode are compared, none of them a
