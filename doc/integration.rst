@@ -633,8 +633,9 @@ its figure, and these are the ones that change what the chip sees.
        464.3 ps (rising) at SS. Rebuilt with them (scripts of 52e1dcf), they
        give 653.3 ps at SS and 430.2 ps at FF, where the routed database has
        721.1 ps and 464.5 ps. The models leave out the 5% late derate and the
-       driver at the clock port, which the insertion table counts, so the
-       chip's clock balancing should still take the insertion table above.
+       driver at the clock port, which the insertion table counts together
+       with the macros' clock pins, so the chip's clock balancing should
+       still take the insertion table above.
    * - models against the block's timing
      - The models are optimistic by up to 55.3 ps of setup and 104.5 ps of
        early output arrival at SS (see Hand-off).
