@@ -1,0 +1,62 @@
+# The block's own timing from its netlist, SPEF and SDC views at one corner
+
+source flow/lib.tcl
+source scripts/views_check/figures.tcl
+
+set views $::env(VIEWS_DIR)
+set work $::env(WORK_DIR)
+set mode $::env(MODE)
+set kit $::env(KIT)
+set failures {}
+
+read_physical
+foreach file [liberty_files [string toupper $kit]] {
+  read_liberty $file
+}
+foreach macro $macros {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+# The netlist, the SPEF and the SDC each read without a warning
+foreach {view command} [list \
+    netlist "read_verilog $views/$top.v; link_design $top" \
+    spef "read_spef $views/${top}_$kit.spef" \
+    sdc "read_sdc $views/${top}_$mode.sdc"] {
+  utl::teeStringBegin
+  set status [catch $command message]
+  set said [utl::teeStringEnd]
+  if {$status} {
+    puts "FAIL $view: $message"
+    exit 1
+  }
+  foreach line [split $said \n] {
+    if {[regexp {\[(WARNING|ERROR) } $line]} {
+      lappend failures "$view: $line"
+    }
+  }
+}
+
+# Every port and endpoint constrained
+utl::teeStringBegin
+check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints -no_clock -generated_clocks
+set said [string trim [utl::teeStringEnd]]
+if {$said ne ""} {
+  foreach line [lrange [split $said \n] 0 9] {
+    lappend failures "check_setup: $line"
+  }
+}
+
+write_figures $mode $work/block_${mode}_$kit.txt
+
+# The same paths without derates, which write_timing_model leaves out
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set_timing_derate -cell_delay -early 1.0 [get_lib_cells */fakeram*]
+set_timing_derate -cell_delay -late 1.0 [get_lib_cells */fakeram*]
+write_figures $mode $work/nominal_${mode}_$kit.txt
+
+foreach failure $failures {
+  puts "FAIL $failure"
+}
+if {[llength $failures]} {
+  exit 1
+}
