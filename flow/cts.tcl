@@ -48,9 +48,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Clock wires are routed on M5 and above
-set_wire_rc -clock -layer M5
-set_wire_rc -signal -layer M3
+# Wire model fitted to the routes and extraction of the second full pass.
+# Leaf clock nets route on M2 and M3 like signals, so clock wires are not
+# estimated as M5.
+set_wire_rc -clock -resistance 0.022 -capacitance 0.181
+set_wire_rc -signal -resistance 0.030 -capacitance 0.195
 
 set dbu [ord::microns_to_dbu 1.0]
 set core [$block getCoreArea]

@@ -4,6 +4,10 @@ source flow/lib.tcl
 
 load_stage $results/2_2_pdn.odb $::env(FLOW_SDC)
 
+# Wire model fitted to the routes and extraction of the second full pass
+set_wire_rc -signal -resistance 0.030 -capacitance 0.195
+set_wire_rc -clock -resistance 0.022 -capacitance 0.181
+
 # Port buffers, so that every switching port sees one cell next to its pin
 buffer_ports -inputs -outputs
 

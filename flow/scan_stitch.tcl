@@ -8,6 +8,8 @@
 source flow/lib.tcl
 
 load_stage $results/3_place.odb $::env(FLOW_SDC)
+set_wire_rc -signal -resistance 0.030 -capacitance 0.195
+set_wire_rc -clock -resistance 0.022 -capacitance 0.181
 
 set block [ord::get_db_block]
 
