@@ -29,7 +29,7 @@ export REPORTS_DIR := $(REPORTS)
 export SDC := constraints/func.sdc
 export FLOW_SDC := constraints/flow.sdc
 export SYNTH_PERIOD_PS CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO CHANNEL_WIDTH STREAM_WINDOW
-export PDN_MACRO_STRAP_PITCH PDN_TOP_PITCH PDN_BUMP_PITCH PLACE_DENSITY
+export PDN_MACRO_STRAP_PITCH PDN_TOP_PITCH PDN_BUMP_PITCH PLACE_DENSITY ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 export TMPDIR := /tmp
 
 IMAGE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -38,7 +38,7 @@ IMAGE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(VT_LIST
 OPENROAD := openroad -threads $(THREADS) -exit -no_init
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
-.PHONY: setup synth synth-timing floorplan pdn place scan cts grt route finish views own-checks signoff ir feed-points image image-routed \
+.PHONY: setup synth synth-timing floorplan pdn place scan cts grt route eco finish views own-checks signoff ir feed-points image image-routed \
   ci ci-flow audit early check-floorplan selftest clean-flow FORCE
 
 # Content stamps. A stage's stamp holds the hashes of its scripts, its
@@ -169,10 +169,19 @@ $(RESULTS)/5_2_route.odb: $(STAMPS)/route
 
 route: $(RESULTS)/5_2_route.odb
 
+# Timing repair on the routed block, with the changed nets routed again
+$(STAMPS)/eco: FORCE $(RESULTS)/5_2_route.odb
+	$(call stamp,flow/eco.tcl flow/lib.tcl $(FLOW_SDC) $(SDC) $(STAMPS)/route,ECO_SETUP_MARGIN ECO_HOLD_MARGIN DONT_USE)
+
+$(RESULTS)/5_3_eco.odb: $(STAMPS)/eco
+	$(call run,5_3_eco,$(OPENROAD) flow/eco.tcl)
+
+eco: $(RESULTS)/5_3_eco.odb
+
 # Final database, netlist and GDS. The fakeram macros have no layout in the
 # kit, so they stay empty cells in the GDS.
-$(STAMPS)/finish: FORCE $(RESULTS)/5_2_route.odb
-	$(call stamp,flow/finish.tcl flow/lib.tcl $(FLOW_SDC) $(SDC) $(STAMPS)/route,VT_LIST)
+$(STAMPS)/finish: FORCE $(RESULTS)/5_3_eco.odb
+	$(call stamp,flow/finish.tcl flow/lib.tcl $(FLOW_SDC) $(SDC) $(STAMPS)/eco,VT_LIST)
 
 $(RESULTS)/6_final.odb: $(STAMPS)/finish
 	$(call run,6_final,$(OPENROAD) flow/finish.tcl)

@@ -26,3 +26,7 @@ PDN_TOP_PITCH ?= 5.6
 # Placement
 PLACE_DENSITY ?= 0.62
 PDN_BUMP_PITCH ?= 50
+
+# Timing repair on the routed block, in ps
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 5
