@@ -24,6 +24,8 @@ second full pass               56dddb4   detailed route                         
 second full pass, sign-off     56dddb4   signoff run     -88.2     -7,410       -8.9    --        267     16,363      `second_full_pass.rst <second_full_pass.rst>`_
 trunk pass                     df6bb44   clock trees     -29.6     -1,691       3.5     --        --                  `trunk_pass.rst <trunk_pass.rst>`_
 trunk pass                     df6bb44   global route    -224.7    -185,260     --      0                             `trunk_pass.rst <trunk_pass.rst>`_
+wire model correlation         2fc3e9b   routed netlist  -51.4     -5,917       -10.9   --        --                  `parasitics_correlation.rst <parasitics_correlation.rst>`_
+routed repair, before routing  49ffcc8   eco             -22.0     -170         5.0     --        --                  `eco_stage.rst <eco_stage.rst>`_
 =============================  ========  ==============  ========  ===========  ======  ========  ======  ==========  ============================================
 
 Setup figures are at the slow corner and hold at the fast corner. Hold,
@@ -38,3 +40,8 @@ The sign-off row gives the worst setup of function at SS and hold at FF from
 at -238.4 ps), the router's violations, and the cell area without fill.
 ``runs/signoff.csv`` holds that run's main figures, written by
 ``signoff run --record``.
+
+The wire model row times the routed netlist of 56dddb4 with the placement
+wire model of 2fc3e9b (the extraction reads -88.2, -5,974 and -8.9). The
+eco row gives the repair's own figures on the routed database of 56dddb4,
+before the stage's detailed routing, which did not finish.

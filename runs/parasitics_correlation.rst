@@ -144,7 +144,7 @@ parasitics                                         setup WNS  setup TNS  hold WN
 =================================================  =========  =========  ========  ========
 placement, platform figures (placement now)        -56.8      -6,354     -65.2     -27,986
 placement, M3 and M5 (clock stage now)             -29.8      -1,866     -6.8      -24.3
-placement, 30 and 22 ohm/um, 0.195 and 0.181 fF/um -51.4      -5,917     -10.9     -29.7
+placement, new model                               -51.4      -5,917     -10.9     -29.7
 placement, signals 0.216 fF/um                     -82.7      -17,380    -2.6      -3.5
 global routes                                      -178.5     -7,358     +4.4      0
 extraction, platform rules                         -88.2      -5,974     -8.9      -341.0
