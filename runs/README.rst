@@ -29,6 +29,8 @@ scan order, run B              dfb9dc0   clock trees     -32.7     -1,566       
 scan order, run C              8b4dc58   clock trees     -32.7     -1,566       4.7     --        --                  `scan_order.rst <scan_order.rst>`_
 core clock rebuild             285f9af   clock trees     -27.4     -1,209       6.8     --        --                  `clock_tree_rebuild.rst <clock_tree_rebuild.rst>`_
 hand-off views read back       52e1dcf   views                                                                        `views_readback.rst <views_readback.rst>`_
+wire model correlation         2fc3e9b   routed netlist  -51.4     -5,917       -10.9   --        --                  `parasitics_correlation.rst <parasitics_correlation.rst>`_
+routed repair, before routing  49ffcc8   eco             -22.0     -170         5.0     --        --                  `eco_stage.rst <eco_stage.rst>`_
 =============================  ========  ==============  ========  ===========  ======  ========  ======  ==========  ============================================
 
 Setup figures are at the slow corner and hold at the fast corner. Hold,
@@ -43,3 +45,8 @@ The sign-off row gives the worst setup of function at SS and hold at FF from
 at -238.4 ps), the router's violations, and the cell area without fill.
 ``runs/signoff.csv`` holds that run's main figures, written by
 ``signoff run --record``.
+
+The wire model row times the routed netlist of 56dddb4 with the placement
+wire model of 2fc3e9b (the extraction reads -88.2, -5,974 and -8.9). The
+eco row gives the repair's own figures on the routed database of 56dddb4,
+before the stage's detailed routing, which did not finish.
