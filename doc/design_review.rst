@@ -11,7 +11,11 @@ of the pipelines added to close timing, by reading the RTL against this
 specification cycle by cycle and by testbench runs with a monitor that counted
 window latencies, bus accesses and NCO table reads. No failing case was found
 in it, and the rows list the cases that were worked and what no testbench run
-covers yet.
+covers yet. Rows U1 to U11 come from a fourth review, of the rebuilt core
+clock plan, made from the requirements and this specification alone, with
+the nearest and farthest bin at SS and FF, a cloned gate's enable path and a
+macro's clock pin worked through it. Its copy of the specification still
+gave only the first estimate of the outline, which rows U1 and U2 come from.
 
 .. list-table::
    :header-rows: 1
@@ -239,3 +243,100 @@ covers yet.
      - none needed
      - ``reg_reset`` (read-back of tracker registers right after their
        writes). A core reset during a tracker access is not covered.
+   * - U1
+     - minor
+     - The clock section's eight 63 um bins and 474 um of trunk fit a strip
+       504 um wide, while the Outline section gave only the first estimate
+       of 430 x 80 um, so one bin fell outside the block.
+     - The Outline section gives the frozen outline (506.09 x 93.96 um), and
+       the flow cuts the core into eight bins of its width.
+     - floorplan report and ``cts: trunk of 16 buffers to 8 bins`` in the
+       clock stage log of the third full pass
+   * - U2
+     - minor
+     - With the first-estimate height of 80 um the trunk at y = 48.6 um ran
+       through the macro row, with its repeaters on macros.
+     - In the frozen outline the macro row starts at y = 49.15 um, so the
+       trunk and its repeaters lie along the top of the logic band, with
+       the wires on M6 and M7 above.
+     - floorplan check and legal placement of the clock stage, third full
+       pass
+   * - U3
+     - minor
+     - The trunk delay of 145 ps at SS was spread evenly over 474 um, while
+       the 63 and 32 um branches each pay a whole repeater (148 to 154 ps
+       stage by stage).
+     - The insertion is measured, not budgeted: 277.4 ps at SS on the clock
+       stage database.
+     - ``scripts/clock_report.tcl`` on the clock stage and the routed
+       database
+   * - U4
+     - serious
+     - Nothing bounded the skew. Leaves carry 1 to 20 flops, merged
+       branches add up to 63 um of wire, second-level gates may drive more
+       than the 30 fF over which gate and pad match, and taps differ in
+       load.
+     - The flow resizes every leaf buffer after legalization so that its
+       flops arrive no later than the latest leaf, and the clock report
+       judges the spread over every sink at both corners.
+     - clock report, third full pass clock stage: 65.0 ps at SS and
+       39.8 ps at FF; routed figures open
+   * - U5
+     - moderate
+     - Every figure of the plan was for SS, while the limits apply at SS
+       and FF, and wire and cell delays scale differently between them.
+     - The clock report runs at both corners, and hold is repaired and
+       judged at FF.
+     - clock report at FF, third full pass (169.1 ps and 39.8 ps)
+   * - U6
+     - serious
+     - A macro's clock pin is 40 to 47 um above the band on a leaf of its
+       own, so its latency against the registers around it was not
+       planned, and neither was the user buffer read path.
+     - Macro clock pins count as sinks in the clock report's skew, and the
+       read and write paths are timed by sign-off at SS and FF.
+     - clock report (macros among the sinks); ``slack`` at sign-off, not
+       yet run on this tree
+   * - U7
+     - minor
+     - A cloned gate's clock arrives 75 to 105 ps before the registers'
+       clock, which its enable path loses, and the shift budget of
+       ``scan_en`` at the gates is about 100 ps smaller than the
+       specification states.
+     - The enables and test enables of the gates are timed as clock-gating
+       checks at both corners.
+     - clock stage of the third full pass: 6 gate enables miss setup, all
+       from ``core_rst`` (the reset fan-out, open); sign-off ``slack``
+   * - U8
+     - moderate
+     - The stream port registers were to sit in the bin of their centroid
+       and also next to their pins in a 130 um window, which cannot both
+       hold.
+     - They sit together on leaves of their own near their centroid, and
+       port skew is judged at the port registers.
+     - sign-off ``clocks`` (port skew), not yet run on this tree
+   * - U9
+     - moderate
+     - Output budgets count from the mean clock arrival at the port's
+       flops, so the chip must advance the block's clock by its insertion,
+       which only the integration notes can promise.
+     - The integration notes give the insertion at each corner for the
+       chip's clock balancing.
+     - integration notes, Clocks section
+   * - U10
+     - none found
+     - The Gray read pointer can change on consecutive core edges, 888.9 ps
+       apart. The case fails only if the bits' skew exceeded that interval,
+       and the crossing's maximum delay and the core skew keep it under
+       about 150 ps.
+     - none needed
+     - ``sdc`` and ``crossings`` at sign-off
+   * - U11
+     - minor
+     - A branch of fewer than five flops joins the next bin, but the last
+       bin has none, a merged branch can stay under five, and the plan did
+       not say that the synchronizers sit on ungated branches.
+     - The flow moves every synchronizer's second stage onto its first
+       stage's leaf, and a pair under different gates would be reported;
+       none was in the third full pass.
+     - clock stage log, third full pass (58 pairs, 11 moved, none apart)

@@ -31,6 +31,9 @@ core clock rebuild             285f9af   clock trees     -27.4     -1,209       
 hand-off views read back       52e1dcf   views                                                                        `views_readback.rst <views_readback.rst>`_
 wire model correlation         2fc3e9b   routed netlist  -51.4     -5,917       -10.9   --        --                  `parasitics_correlation.rst <parasitics_correlation.rst>`_
 routed repair, before routing  49ffcc8   eco             -22.0     -170         5.0     --        --                  `eco_stage.rst <eco_stage.rst>`_
+third full pass                fd0c3cc   placement       -2.8      -7.4         --      --        --      15,202      `third_full_pass.rst <third_full_pass.rst>`_
+third full pass                fd0c3cc   clock trees     -56.3     -22,975      10.0    --        --                  `third_full_pass.rst <third_full_pass.rst>`_
+third full pass                fd0c3cc   global route    -35.8     -1,317       5.4     0                             `third_full_pass.rst <third_full_pass.rst>`_
 =============================  ========  ==============  ========  ===========  ======  ========  ======  ==========  ============================================
 
 Setup figures are at the slow corner and hold at the fast corner. Hold,

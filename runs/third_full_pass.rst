@@ -1,0 +1,129 @@
+==============================
+Third full pass: closure fixes
+==============================
+
+The frozen RTL went through the whole flow again with the fixes found by the
+sign-off run of 56dddb4: bus ports kept in the netlists, register arrays
+mapped per entry before synthesis, the outline frozen in the floorplan, the
+wire model fitted to the routes, synchronizer stages placed side by side,
+scan chains that end beside their ports and are reordered by clock leaf, and
+the rebuilt core clock tree. Flow of commit fd0c3cc (later commits change
+only the stages after detailed routing), 8 threads. This record
+covers the stages up to global routing; detailed routing was started on its
+result.
+
+Synthesis
+=========
+
+Synthesis took 169 s. The netlist keeps its bus ports (``input [3:0]
+rx_data0``), and the flops of a register array carry the RTL's entries. The
+RTL's ``u_pfb.digit_negative`` (6 entries of 8 bits) is now named
+``digit_negative[0..5][0..7]``, where it was ``[0..2][0..15]``: the generic
+memory passes had merged neighbouring entries into 16-bit words before the
+flops were named. Yosys's log shows the difference at the memory mapping::
+
+    Mapping memory \digit_negative in module \pfb$pebble_ulfe.u_pfb:
+      created 6 $dff cells and 0 static cells of width 8.
+
+``signoff run --only gatesim`` on this synthesized netlist passed every run
+(11 of 12 items; the twelfth is the final netlist, which was then still the
+old one with split ports). Cell area 13,844.7 um2 against 13,795.8 um2 before.
+
+Floorplan
+=========
+
+The first floorplan of this pass sized the core from the new cell area
+(14,914.7 um2 after the scan swap against 14,865.9 at the freeze) and came to
+507.060 x 93.960 um, a die of 50,258 um2, over the frozen outline's goal of
+50,162.9 um2. The outline now comes from ``CORE_WIDTH`` and ``CORE_HEIGHT``
+in ``flow/config.mk`` (506.088 x 93.960 um), and the report gives the
+utilization that results (53.1%).
+
+Placement and scan
+==================
+
+=====================================  ===============  ===============
+figure                                 trunk pass       this pass
+=====================================  ===============  ===============
+placed setup WNS, core_clk, SS         -12.2 ps         -2.8 ps
+placed setup TNS                       --               -7.4 ps
+cells after placement                  --               107,739
+synchronizers kept side by side        --               58 of 58
+=====================================  ===============  ===============
+
+The placement now times wires with 30 ohm/um and 0.195 fF/um for signals
+(`wire model correlation <parasitics_correlation.rst>`_), where it had used
+the platform's defaults. Global placement took 1,271 s on a machine loaded
+to 15 to 23 with other runs.
+
+The scan stitching could not move a scan input onto a net that placement had
+marked do-not-touch between two synchronizer stages (ODB-0372); the mark is
+lifted for the move and set again. All 13 chains start and end on the flop
+nearest their ports, and the floorplan check passed.
+
+Clock stage
+===========
+
+``scripts/clock_report.tcl`` on ``4_cts.odb`` (placement parasitics, the
+clock wires timed as the trunk's M6)::
+
+    core_clk: 13124 clock pins, latencies without derates      (SS)
+      insertion 277.4 ps at u_farrow.history[1].ring[3][73]/CLK  ok
+      earliest  212.4 ps at u_farrow.wake/CLK
+      skew      65.0 ps  ok
+      derated spread 96.9 ps (late 291.3, early 194.4), for information
+
+    core_clk (FF): insertion 169.1 ps, earliest 129.3 ps, skew 39.8 ps
+
+The tree has 16 trunk buffers, 16 taps, 65 gates in 171 clones, 238 pads and
+958 leaves; 11 synchronizer second stages moved onto their first stage's
+leaf, and the leaves were balanced to 280.2 ps with 933 size swaps. The scan
+reorder moved 14,073 scan inputs and removed 119 buffers.
+
+=====================================  ================  ================
+figure                                 second pass       this pass
+=====================================  ================  ================
+hold buffers inserted at the stage     11,406            846
+setup WNS / TNS at SS after repair     -51.8 / --        -56.3 / -22,975
+hold WNS at FF after repair            -5.2 ps           +10.0 ps
+hold and setup repair time             10 min            172 s
+=====================================  ================  ================
+
+Setup misses at 1,190 endpoints after the stage's repair, which works on
+the worst fifth of them. Grouped by start point, 675 start at ``core_rst``:
+the core reset's last synchronizer stage drives the synchronous resets of
+the tracker (538 endpoints), its correlator (125) and a few gates through a
+buffer tree across the strip, about 500 ps of buffers and wire from one flop.
+``core_rst`` cannot be cloned in the flow, because it is the second stage of
+the reset synchronizer and the crossing rule allows its first stage one
+load. The fix at the cause is a registered copy of the reset in each large
+unit, which is an RTL change, and is open. The rest are datapath groups of
+the tracker (correlator value and differential sums, CORDIC stages, loop
+operands), the filterbank's branch outputs and the NCO's cosine.
+
+Global routing
+==============
+
+No overflow on any layer (25.1% of the resources used, 987,553 um of wire).
+
+=====================================  ================  ================
+figure (SS setup, FF hold)             trunk pass        this pass
+=====================================  ================  ================
+setup WNS before repair                -224.7 ps         -113.3 ps
+endpoints failing before repair        2,898             1,414
+setup WNS / TNS after repair           --                -35.8 / -1,317
+endpoints failing after repair         --                162
+hold WNS after repair                  --                +5.4 ps
+buffers / resizes in setup repair      --                229 / 2,470
+hold buffers at global route           --                28
+=====================================  ================  ================
+
+The worst endpoint after repair is ``u_tracker.u_loop.integrator_held[32]``.
+Detailed routing started on this database at 17:57 with 8 threads.
+
+Not checked here
+================
+
+Nothing of this pass has been through detailed routing or sign-off yet, so the
+routing rules of the redrawn pins, the triple-width trunk rule against the
+deck, the routed clock figures, the MTBF and the port skew are unmeasured.
