@@ -24,32 +24,42 @@ registers are in [doc/interface.rst](doc/interface.rst), the review table is
 
 ## Status
 
-The block is not signed off. The RTL is frozen, and the whole flow has run
-from the frozen RTL to a routed GDS and a sign-off verdict: the steps of
-`make signoff` on a clean checkout of commit 56dddb4 gave **SIGNOFF FAIL**,
-with 18 checks passed and 10 failed (gatesim, rtl, routing, power, ir, drc,
-slack, clocks, electrical, sdc), and the project's own clock and MTBF checks
-missed ([second full pass](runs/second_full_pass.rst)). Every miss stands in
-[signoff/pending](signoff/pending) with its figure and cause. Several causes
-are fixed in the flow since (pins, tie cells, lane scan constraints, the MTBF
-script) and the core clock now has a placed trunk, but none of that has been
-through routing yet. The main open items are the core clock tree, routed
-setup at SS (-88.2 ps) and the RTL comparison.
+The block is not signed off. The last sign-off verdict is **SIGNOFF FAIL**,
+from the steps of `make signoff` on a clean checkout of commit 56dddb4, with
+18 checks passed and 10 failed (gatesim, rtl, routing, power, ir, drc, slack,
+clocks, electrical, sdc), and the project's own clock and MTBF checks missed
+([second full pass](runs/second_full_pass.rst)). Every miss stands in
+[signoff/pending](signoff/pending) with its figure and cause.
+
+The causes of those misses are fixed in the flow since, and a third full pass
+of the frozen RTL has run with the fixes to global routing
+([third full pass](runs/third_full_pass.rst), flow of fd0c3cc): bus ports in
+the netlists (gatesim passes on the synthesized one), flops named after the
+RTL's array entries, the outline frozen, a wire model fitted to the routes,
+synchronizer stages side by side on one clock leaf, scan chains that end by
+their ports and follow the clock leaves (846 hold buffers against 11,406),
+and a rebuilt core clock tree (277.4 ps insertion and 65.0 ps skew at SS at
+its clock stage, against 721.1 and 272.3 ps routed before). Global routing
+has no overflow and reads -35.8 ps of setup on 162 endpoints after repair.
+The largest group of setup misses starts at the core reset's last
+synchronizer stage, which fans out across the tracker; its fix is a
+registered copy of the reset per unit, an RTL change that is open. No figure
+of this pass comes from detailed routing or sign-off yet.
 
 Figures name their commit. Bench, coverage and mutants passed again in the
 sign-off run at 56dddb4 (the RTL of f005495); the routed figures come from
-that run, with the flow of 56dddb4.
+that run, with the flow of 56dddb4, unless a row names the third pass.
 
 | target (from the requirements) | measured | run, commit | state |
 |---|---|---|---|
 | sustained input, at least 491.52 Msps | 491.52 Msps | sign-off run, bench `workload`, 56dddb4 | closed |
 | tracker: last pilot sample to updated words in at most 24 core cycles | 24 cycles (NCO 3, tracker 21), held by an RTL assertion in every run | bench, 56dddb4; design review T2 | closed in RTL, at the bound |
 | about 50,000 cells (T from 6 to 10, T = 6) | 104,900 at synthesis, 118,533 routed (no fill or taps), by unit in the specification's Planned size | `make unit-cells`, 56dddb4 | open (within signoff's ceiling of 1.5 x 100,000) |
-| setup and hold at SS and FF after routing, both modes | setup -88.2 ps at SS (454 endpoints), scan_out[0] -238.4 ps; hold -8.9 ps at FF (126 scan inputs) | sign-off run, 56dddb4 | open |
+| setup and hold at SS and FF after routing, both modes | setup -88.2 ps at SS (454 endpoints), scan_out[0] -238.4 ps; hold -8.9 ps at FF (126 scan inputs); third pass at global route: setup -35.8 ps (162 endpoints), hold +5.4 ps | sign-off run, 56dddb4; [third full pass](runs/third_full_pass.rst), fd0c3cc | open |
 | starting utilization 53%, strip of 5:1 or longer | 53%, core 506.1 x 94.0 um (5.39:1); 56.1% routed | floorplan and `scripts/cell_mix.tcl`, 56dddb4 | met |
 | die area of the frozen outline, 50,162.9 um2 | 50,162.9 um2 | sign-off goal, 56dddb4 | met |
 | per lane: offsets within 60 ps, insertion under 150 ps, capture skew under 20 ps | SS: worst offset 23.2 ps, skew up to 2.9 ps, lane insertion 145.6 to 163.6 ps over every clock pin of the lane (lane 3 misses); FF within every limit | `make lane-offsets`, routed, 56dddb4 ([lane offsets](runs/lane_offsets.rst)) | open |
-| core_clk insertion at most 350 ps, skew at most 80 ps, without derates | rebuilt tree on its clock-tree database: SS 273.7 and 57.9 ps, FF 170.0 and 34.9 ps; routed (older tree, derated spread): SS 721.1 and 272.3 ps | [clock tree rebuild](runs/clock_tree_rebuild.rst), [second full pass](runs/second_full_pass.rst) | met at the clock stage, not routed |
+| core_clk insertion at most 350 ps, skew at most 80 ps, without derates | third pass clock stage: SS 277.4 and 65.0 ps, FF 169.1 and 39.8 ps; routed (older tree, derated spread): SS 721.1 and 272.3 ps | [third full pass](runs/third_full_pass.rst), fd0c3cc; [clock tree rebuild](runs/clock_tree_rebuild.rst); [second full pass](runs/second_full_pass.rst) | met at the clock stage, not routed |
 | synchronizer MTBF over 1,000 years | 29.3 years on the routed database (1.85 as the script then stood, through scan paths) | `scripts/mtbf.tcl`, routed, 56dddb4 and c5a0490 | open |
 | SLVT at most 32% of cells | 11.4% | `scripts/cell_mix.tcl`, routed, 56dddb4 | met |
 | static IR drop under 2.5% per rail | not measured (the power run could not bind the netlist); VDD 0.37%, VSS 0.86% from the macros alone on the floorplan grid | sign-off run, 56dddb4; `make ir` | open |
@@ -61,6 +71,7 @@ that run, with the flow of 56dddb4.
 | line and branch coverage 90% | 98.0% lines, 96.7% branches | sign-off run, 56dddb4 | closed |
 | mutants 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) | sign-off run, 56dddb4 | closed |
 | `make signoff` from a clean checkout to a verdict | SIGNOFF FAIL, every miss listed | [second full pass](runs/second_full_pass.rst), 56dddb4 | done; the block is open |
+| CI (`make ci` through `.ci/run`) within its aim of 20 minutes | 1,629 s, all six parts passed | clean clone of 54287dd, `env -i`, empty HOME, beside the third pass's clock stage and global route at 8 threads | open (placement alone takes about 20 minutes) |
 
 Open items that the sign-off command judges stand in
 [signoff/pending](signoff/pending), each with its figure; the project's own
@@ -153,7 +164,9 @@ one, more unconstrained endpoints on the broken copy than on the good one (the
 cut leaves about 12,300 in both), and a failed grid check on both copies,
 which have no straps.
 
-A clean clone of commit 86af4f4, run as CI runs it (`env -i`, an empty HOME,
+A clean clone of commit 54287dd, run the same way beside the third full
+pass's clock stage and global routing (8 threads), passed all six parts in
+1,629 s. A clean clone of commit 86af4f4, run as CI runs it (`env -i`, an empty HOME,
 `bash .ci/run`), passed all six parts in 1,835 s. The machine was shared with
 a second flow run of 8 threads and other jobs. While the RTL checks ran, the
 load average was 15 to 26 with 14 to 15 of the 15 cores busy, during
