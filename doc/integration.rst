@@ -585,9 +585,11 @@ back*.
      - ``pebble_ulfe_func.sdc`` and ``pebble_ulfe_shift.sdc``, written out
        from ``constraints/func.sdc`` and ``constraints/shift.sdc``
    * - per-lane data-to-clock offset report, at SS and FF
-     - ``scripts/clock_report.tcl`` (``make own-checks``); on the routed
-       database with extracted parasitics every lane meets its limits at both
-       corners (worst offset 23.2 ps, insertion up to 61.2 ps at SS)
+     - ``scripts/lane_offsets.tcl`` (``make lane-offsets``, also in ``make
+       own-checks``); on the routed database of the second full pass the
+       offsets stay within 23.2 ps and the capture-flop skew within 2.9 ps
+       at both corners, but lane 3's tree reaches 163.6 ps at SS against
+       under 150 ps (Lanes above)
    * - MTBF calculation
      - derived in the specification, and ``scripts/mtbf.tcl`` repeats it with
        each synchronizer's resolution time from the layout's timing at SS
