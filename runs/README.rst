@@ -34,6 +34,7 @@ routed repair, before routing  49ffcc8   eco             -22.0     -170         
 third full pass                fd0c3cc   placement       -2.8      -7.4         --      --        --      15,202      `third_full_pass.rst <third_full_pass.rst>`_
 third full pass                fd0c3cc   clock trees     -56.3     -22,975      10.0    --        --                  `third_full_pass.rst <third_full_pass.rst>`_
 third full pass                fd0c3cc   global route    -35.8     -1,317       5.4     0                             `third_full_pass.rst <third_full_pass.rst>`_
+third full pass                fd0c3cc   detailed route  -6.1      -8.2         -5.7    --        6                   `third_full_pass.rst <third_full_pass.rst>`_
 =============================  ========  ==============  ========  ===========  ======  ========  ======  ==========  ============================================
 
 Setup figures are at the slow corner and hold at the fast corner. Hold,
@@ -41,7 +42,9 @@ overflow and DRC are not measured before the clock trees and routing. The
 synthesis row gives the worst unit (the tracker) at synthesis, wires left
 out. The detailed route row gives the router's violations after its first
 iteration; that run was stopped by the machine's memory, and a rerun at 8
-threads was stopped in its first iteration.
+threads was stopped in its first iteration. The detailed route row of the
+third full pass gives the flow's own extraction of the routed database and the
+router's final violations.
 
 The sign-off row gives the worst setup of function at SS and hold at FF from
 ``signoff run`` with its own extraction (output paths to the scan ports aside,

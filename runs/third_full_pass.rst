@@ -9,8 +9,9 @@ wire model fitted to the routes, synchronizer stages placed side by side,
 scan chains that end beside their ports and are reordered by clock leaf, and
 the rebuilt core clock tree. Flow of commit fd0c3cc (later commits change
 only the stages after detailed routing), 8 threads. This record
-covers the stages up to global routing; detailed routing was started on its
-result.
+covers the stages up to detailed routing and the routed timing from the
+flow's own extraction; the ECO stage, the views and the sign-off run were
+started on its result.
 
 Synthesis
 =========
@@ -119,11 +120,43 @@ hold buffers at global route           --                28
 =====================================  ================  ================
 
 The worst endpoint after repair is ``u_tracker.u_loop.integrator_held[32]``.
-Detailed routing started on this database at 17:57 with 8 threads.
+
+Detailed routing
+================
+
+Detailed routing took 8,179 s at 8 threads and peaked at 42.3 GB. It fell from
+25,354 violations after the first pass to 3,056 after the second and 69 by the
+eighth, and ended with 6, all Rect Only::
+
+    bbox = (0.3120, 45.8640) - (0.3360, 45.9120) on Layer M4
+    bbox = (4.0800, 46.8240) - (4.1040, 46.8610) on Layer M5
+
+All six sit at the ``core_clk`` pin (M4, 0 to 0.384 um at y = 45.9 um) and
+the via stack above it. The port's net is a clock net, and the clock nets
+keep to M6 and M7, so the router climbs from the M4 pin to M6 within a few
+microns of the die edge. The 267 violations at the west pins of the second
+pass are gone with the pins drawn along M4. The fix for the last six is to
+route the port's own net on the signal layers, for the next pass.
+
+.. image:: route_third_pass.png
+
+The routed block (M2 to M7 coloured, the trunk on M6 in cyan).
+
+The ECO stage's extraction of the routed database (the platform's rules,
+both corners) reads::
+
+    core_clk    setup WNS     -6.1 ps TNS        -8.2 ps  hold WNS     -5.7 ps TNS       -19.2 ps
+
+against -88.2 ps of setup and -8.9 ps of hold read by sign-off at 56dddb4.
+The setup misses left by global routing's repair (-35.8 ps at its estimate)
+come to -6.1 ps once routed, so the estimate is still pessimistic by about
+30 ps on the worst path.
 
 Not checked here
 ================
 
-Nothing of this pass has been through detailed routing or sign-off yet, so the
-routing rules of the redrawn pins, the triple-width trunk rule against the
-deck, the routed clock figures, the MTBF and the port skew are unmeasured.
+At the time of this record the ECO stage, the views and the sign-off run of
+this pass were still running, so the deck's DRC of the triple-width trunk
+rule, the routed clock figures, the MTBF, the port skew, the RTL comparison,
+gate-level simulation on the final netlist, power and IR drop are not yet
+measured on it.

@@ -10,11 +10,11 @@ loop onto the resampler ratio and the NCO frequency. One AXI4-Stream beat per
 user instant, four antennas wide, leaves on the north edge. The block is one
 flat ASAP7 layout with 22 SRAM macros, at 1.125 GHz.
 
-![routed layout](runs/route_second_pass.png)
+![routed layout](runs/route_third_pass.png)
 
-The routed block of the second full pass (RTL of f005495, flow of 56dddb4):
+The routed block of the third full pass (RTL of f005495, flow of fd0c3cc):
 the macro row on the north edge with the stream window in the middle, the
-logic band below it, M3 in red over M2 in green (`make image-routed`).
+logic band below it, M3 in red over M2 in green, the clock trunk on M6.
 
 The plan is [doc/specification.rst](doc/specification.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), the review table is
@@ -41,10 +41,14 @@ their ports and follow the clock leaves (846 hold buffers against 11,406),
 and a rebuilt core clock tree (277.4 ps insertion and 65.0 ps skew at SS at
 its clock stage, against 721.1 and 272.3 ps routed before). Global routing
 has no overflow and reads -35.8 ps of setup on 162 endpoints after repair.
+Detailed routing ended with 6 violations, all at the `core_clk` pin, and the
+flow's extraction of the routed database reads -6.1 ps of setup (TNS
+-8.2 ps) at SS and -5.7 ps of hold at FF, against -88.2 and -8.9 ps read by
+sign-off at 56dddb4.
 The largest group of setup misses starts at the core reset's last
 synchronizer stage, which fans out across the tracker; its fix is a
-registered copy of the reset per unit, an RTL change that is open. No figure
-of this pass comes from detailed routing or sign-off yet.
+registered copy of the reset per unit, an RTL change that is open. The ECO stage, the views and the sign-off run of this pass were running when
+this was written; no sign-off figure of this pass is in this README yet.
 
 Figures name their commit. Bench, coverage and mutants passed again in the
 sign-off run at 56dddb4 (the RTL of f005495); the routed figures come from
@@ -55,7 +59,7 @@ that run, with the flow of 56dddb4, unless a row names the third pass.
 | sustained input, at least 491.52 Msps | 491.52 Msps | sign-off run, bench `workload`, 56dddb4 | closed |
 | tracker: last pilot sample to updated words in at most 24 core cycles | 24 cycles (NCO 3, tracker 21), held by an RTL assertion in every run | bench, 56dddb4; design review T2 | closed in RTL, at the bound |
 | about 50,000 cells (T from 6 to 10, T = 6) | 104,900 at synthesis, 118,533 routed (no fill or taps), by unit in the specification's Planned size | `make unit-cells`, 56dddb4 | open (within signoff's ceiling of 1.5 x 100,000) |
-| setup and hold at SS and FF after routing, both modes | setup -88.2 ps at SS (454 endpoints), scan_out[0] -238.4 ps; hold -8.9 ps at FF (126 scan inputs); third pass at global route: setup -35.8 ps (162 endpoints), hold +5.4 ps | sign-off run, 56dddb4; [third full pass](runs/third_full_pass.rst), fd0c3cc | open |
+| setup and hold at SS and FF after routing, both modes | setup -88.2 ps at SS (454 endpoints), scan_out[0] -238.4 ps; hold -8.9 ps at FF (126 scan inputs); third pass at global route: setup -35.8 ps (162 endpoints), hold +5.4 ps; routed, the flow's extraction: setup -6.1 ps (TNS -8.2 ps), hold -5.7 ps | sign-off run, 56dddb4; [third full pass](runs/third_full_pass.rst), fd0c3cc | open |
 | starting utilization 53%, strip of 5:1 or longer | 53%, core 506.1 x 94.0 um (5.39:1); 56.1% routed | floorplan and `scripts/cell_mix.tcl`, 56dddb4 | met |
 | die area of the frozen outline, 50,162.9 um2 | 50,162.9 um2 | sign-off goal, 56dddb4 | met |
 | per lane: offsets within 60 ps, insertion under 150 ps, capture skew under 20 ps | SS: worst offset 23.2 ps, skew up to 2.9 ps, lane insertion 145.6 to 163.6 ps over every clock pin of the lane (lane 3 misses); FF within every limit | `make lane-offsets`, routed, 56dddb4 ([lane offsets](runs/lane_offsets.rst)) | open |
@@ -63,7 +67,7 @@ that run, with the flow of 56dddb4, unless a row names the third pass.
 | synchronizer MTBF over 1,000 years | 29.3 years on the routed database (1.85 as the script then stood, through scan paths) | `scripts/mtbf.tcl`, routed, 56dddb4 and c5a0490 | open |
 | SLVT at most 32% of cells | 11.4% | `scripts/cell_mix.tcl`, routed, 56dddb4 | met |
 | static IR drop under 2.5% per rail | not measured (the power run could not bind the netlist); VDD 0.37%, VSS 0.86% from the macros alone on the floorplan grid | sign-off run, 56dddb4; `make ir` | open |
-| signals on M1 to M7 | routed on M2 to M7; 267 rectangle-only violations at the west pins | sign-off `routing`, 56dddb4 | open (pins redrawn since) |
+| signals on M1 to M7 | routed on M2 to M7; 267 rectangle-only violations at the west pins at 56dddb4; the third pass's router ends with 6, all at the `core_clk` pin and its climb to the M6 trunk | sign-off `routing`, 56dddb4; router report, [third full pass](runs/third_full_pass.rst), fd0c3cc | open |
 | DRC and LVS | LVS passed; DRC 92 M5.W.3 markers at the pins | sign-off run, 56dddb4 | open (pins redrawn since) |
 | scan: full scan, 13 chains | 13 chains; the shift simulation passed on every chain of the routed netlist | `scripts/scan_shift/`, routed, 56dddb4 | met |
 | no control output unknown after reset (four-state, with clock gates held off) | none unknown, plain and gated | `scripts/four_state/`, routed, 56dddb4 | met |
