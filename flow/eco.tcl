@@ -92,11 +92,12 @@ if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin} {
     global_route -start_incremental
   }
 
-  # Rebuffering builds its trees from the global routes, and the guides that
-  # a routed database keeps do not join every net's pins (RSZ-0074), so the
-  # setup repair only sizes, swaps and clones
+  # Moves that rebuild a net's tree from the global routes fail on the
+  # guides of a routed database, which do not join every net's pins
+  # (RSZ-0074), so the setup repair only sizes and swaps thresholds
   step repair_setup {
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 20 -skip_last_gasp -skip_buffering
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 20 -skip_last_gasp \
+      -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
   }
 
   step repair_hold {
