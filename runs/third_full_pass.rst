@@ -152,6 +152,32 @@ The setup misses left by global routing's repair (-35.8 ps at its estimate)
 come to -6.1 ps once routed, so the estimate is still pessimistic by about
 30 ps on the worst path.
 
+ECO stage
+=========
+
+The first run of the ECO stage on this database stopped in its setup repair::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_101535_/Y'
+    and net '_015465_' at grid (150765, 47025): found route to 1 pins, expected 7
+
+Buffering was already left out, but the buffer removal, gate cloning and pin
+swap moves also rebuild a net from the global routes, whose guides on a
+routed database do not join every pin. With those moves left out as well, a
+run of the stage up to the end of its repair (its routing left out) gave:
+
+=====================================  ================  ================
+figure                                 routed            after repair
+=====================================  ================  ================
+setup WNS / TNS at SS                  -6.1 / -8.2 ps    +6.4 / 0 ps
+hold WNS / TNS at FF                   -5.7 / -19.2 ps   +5.4 / 0 ps
+cells changed                          --                33 resized, 19 added
+=====================================  ================  ================
+
+Of the 33 resized cells, 32 are threshold swaps, which keep their wires; the
+19 added cells are hold buffers. The stage with this fix was started on the
+routed database, with its detailed routing, the views and the sign-off run
+after it.
+
 Not checked here
 ================
 
