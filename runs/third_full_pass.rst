@@ -174,9 +174,18 @@ cells changed                          --                33 resized, 19 added
 =====================================  ================  ================
 
 Of the 33 resized cells, 32 are threshold swaps, which keep their wires; the
-19 added cells are hold buffers. The stage with this fix was started on the
-routed database, with its detailed routing, the views and the sign-off run
-after it.
+19 added cells are hold buffers. The whole stage then ran with this fix. It
+destroyed the wires of 42 nets and routed them again globally, but its
+detailed routing started as if nothing were routed::
+
+    eco: 19 cells added, 20 placed or moved, 42 nets to route
+    Completing 40% with 1291250 violations.
+    elapsed time = 00:07:51, memory = 46972.65 (MB).
+
+With the machine's memory full and swapping, the run was stopped. The cause
+is not found yet. Until it is, the stage stands outside the chain to the
+final database (``make eco`` runs it alone), and the final database is the
+routed one, with the misses above.
 
 Not checked here
 ================
