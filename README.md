@@ -47,8 +47,11 @@ flow's extraction of the routed database reads -6.1 ps of setup (TNS
 sign-off at 56dddb4.
 The largest group of setup misses starts at the core reset's last
 synchronizer stage, which fans out across the tracker; its fix is a
-registered copy of the reset per unit, an RTL change that is open. The ECO stage, the views and the sign-off run of this pass were running when
-this was written; no sign-off figure of this pass is in this README yet.
+registered copy of the reset per unit, an RTL change that is open. The ECO stage repairs the routed misses (setup +6.4 ps, hold +5.4 ps, with
+32 threshold swaps, one size-up and 19 hold buffers), but its detailed
+routing started with every net unrouted and was stopped, so it stands outside
+the chain to the final database for now. No sign-off figure of this pass is
+in this README yet.
 
 Figures name their commit. Bench, coverage and mutants passed again in the
 sign-off run at 56dddb4 (the RTL of f005495); the routed figures come from
