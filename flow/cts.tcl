@@ -75,7 +75,7 @@ proc clock_buffer {master name x y input} {
   set inst [odb::dbInst_create $::block $master $name]
   place_at $inst $x $y
   [$inst findITerm A] connect $input
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   return $net
@@ -314,7 +314,7 @@ set pad_count 0
 proc level_cell {gate x y} {
   if {$gate eq ""} {
     set cell [odb::dbInst_create $::block $::pad_master core_clk_pad_[incr ::pad_count]]
-    set net [odb::dbNet_create $::block [$cell getName]]
+    set net [odb::dbNet_create $::block [$cell getName]_net]
     $net setSigType CLOCK
     [$cell findITerm Y] connect $net
     set input [$cell findITerm A]
@@ -367,7 +367,7 @@ dict for {key items} $grouped {
       lassign [mean_of $cluster] x y
     }
     place_at $inst $x $y
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$inst findITerm Y] connect $net
     foreach item $cluster {
