@@ -35,6 +35,7 @@ third full pass                fd0c3cc   placement       -2.8      -7.4         
 third full pass                fd0c3cc   clock trees     -56.3     -22,975      10.0    --        --                  `third_full_pass.rst <third_full_pass.rst>`_
 third full pass                fd0c3cc   global route    -35.8     -1,317       5.4     0                             `third_full_pass.rst <third_full_pass.rst>`_
 third full pass                fd0c3cc   detailed route  -6.1      -8.2         -5.7    --        6                   `third_full_pass.rst <third_full_pass.rst>`_
+third full pass, sign-off      f1739ae   signoff run     -6.15     -8.2         -5.7    --        6                   `third_full_pass.rst <third_full_pass.rst>`_
 =============================  ========  ==============  ========  ===========  ======  ========  ======  ==========  ============================================
 
 Setup figures are at the slow corner and hold at the fast corner. Hold,

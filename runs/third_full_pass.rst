@@ -187,11 +187,49 @@ is not found yet. Until it is, the stage stands outside the chain to the
 final database (``make eco`` runs it alone), and the final database is the
 routed one, with the misses above.
 
+Sign-off run
+============
+
+``make signoff SIGNOFF_ARGS=--record`` ran on the routed database of this pass
+in the main checkout, whose stages the content stamps had taken from fd0c3cc's
+flow (finish, GDS and views by f1739ae's scripts, with the ECO stage outside
+the chain). Results as they stood when this record was written::
+
+    PASS  lock, size, design, bench, coverage, placement, grid, lvs, macros,
+          corners, mutants, exceptions, constrained, sdc
+    OPEN  power, ir, gatesim (11 of 12), electrical (9 of 13)
+    FAIL  parasitics (0 of 3), slack (33 of 39), drc (3 of 4), clocks (40 of 42)
+
+=======================================  ==================  ==================
+item                                     56dddb4             this pass
+=======================================  ==================  ==================
+setup, func, SS                          -88.2 ps, 454 ends  -6.15 ps, 2 ends
+scan_out[0] output budget, SS            -238.4 ps           met
+hold, func and shift, FF                 -8.9 ps, 126 ends   -5.7 ps, 7 ends
+port skew, core_clk                      48.3 ps (44.4)      met
+clock slew at TT                         202 ps (60)         met
+DRC, M5.W.3 at the pins                  92 markers          none
+slew, electrical                         12.7 ns (tie cell)  0.37 ns at 24 SE pins
+=======================================  ==================  ==================
+
+Every failure of drc, clocks and three of slack is a pending row that nothing
+fails under any more, which sign-off asks to remove (done). The worst setup
+endpoint is ``u_farrow.first_sum1[19]`` from ``u_farrow.launch_q``, and the
+worst hold endpoint the sine macro's ``wd_in[12]`` from ``u_nco.sram_data[12]``.
+The slew misses are the scan enables of the cloned clock gates of
+``u_farrow.history[1]``.
+
+Three checks fail on one cause. The clock stage named each new net after the
+cell that drives it (``core_clk_leaf_1`` is both), so the final netlist has a
+cell and a wire of one name, which Yosys refuses (gatesim on the final
+netlist, and with it power and IR drop), and 1,227 nets, the count of the tree's
+new nets, have no parasitics in sign-off's extraction. The clock stage now
+names its nets with ``_net``; that change has not been through the flow.
+
 Not checked here
 ================
 
-At the time of this record the ECO stage, the views and the sign-off run of
-this pass were still running, so the deck's DRC of the triple-width trunk
-rule, the routed clock figures, the MTBF, the port skew, the RTL comparison,
-gate-level simulation on the final netlist, power and IR drop are not yet
-measured on it.
+The RTL comparison, equivalence, structure, crossings and routing checks of
+the sign-off run had not ended when this record was written, and the
+project's own checks (clock report, lane offsets, MTBF) run after it. Power,
+IR drop and gate-level simulation of the final netlist could not run (above).

@@ -50,8 +50,15 @@ synchronizer stage, which fans out across the tracker; its fix is a
 registered copy of the reset per unit, an RTL change that is open. The ECO stage repairs the routed misses (setup +6.4 ps, hold +5.4 ps, with
 32 threshold swaps, one size-up and 19 hold buffers), but its detailed
 routing started with every net unrouted and was stopped, so it stands outside
-the chain to the final database for now. No sign-off figure of this pass is
-in this README yet.
+the chain to the final database for now. The sign-off run of this
+pass (`make signoff` in the main checkout at f1739ae, on the routed database
+of fd0c3cc's flow) reads setup -6.15 ps on 2 endpoints at SS and hold
+-5.7 ps on 7 at FF, and passes port skew, clock slew, the scan output budgets
+and the pin DRC that failed at 56dddb4. The clock stage's new nets share
+their names with their cells, which stops gate-level simulation, power and
+IR drop on the final netlist and leaves 1,227 nets without parasitics; the
+names are fixed in the flow but not yet rerun. Its RTL comparison,
+equivalence, crossing and routing checks had not ended when this was written.
 
 Figures name their commit. Bench, coverage and mutants passed again in the
 sign-off run at 56dddb4 (the RTL of f005495); the routed figures come from
@@ -62,7 +69,7 @@ that run, with the flow of 56dddb4, unless a row names the third pass.
 | sustained input, at least 491.52 Msps | 491.52 Msps | sign-off run, bench `workload`, 56dddb4 | closed |
 | tracker: last pilot sample to updated words in at most 24 core cycles | 24 cycles (NCO 3, tracker 21), held by an RTL assertion in every run | bench, 56dddb4; design review T2 | closed in RTL, at the bound |
 | about 50,000 cells (T from 6 to 10, T = 6) | 104,900 at synthesis, 118,533 routed (no fill or taps), by unit in the specification's Planned size | `make unit-cells`, 56dddb4 | open (within signoff's ceiling of 1.5 x 100,000) |
-| setup and hold at SS and FF after routing, both modes | setup -88.2 ps at SS (454 endpoints), scan_out[0] -238.4 ps; hold -8.9 ps at FF (126 scan inputs); third pass at global route: setup -35.8 ps (162 endpoints), hold +5.4 ps; routed, the flow's extraction: setup -6.1 ps (TNS -8.2 ps), hold -5.7 ps | sign-off run, 56dddb4; [third full pass](runs/third_full_pass.rst), fd0c3cc | open |
+| setup and hold at SS and FF after routing, both modes | third pass, sign-off: setup -6.15 ps at SS (2 endpoints), scan outputs met, hold -5.7 ps at FF (7 endpoints); at 56dddb4 setup -88.2 ps (454 endpoints), scan_out[0] -238.4 ps, hold -8.9 ps | sign-off run, 56dddb4; [third full pass](runs/third_full_pass.rst), fd0c3cc | open |
 | starting utilization 53%, strip of 5:1 or longer | 53%, core 506.1 x 94.0 um (5.39:1); 56.1% routed | floorplan and `scripts/cell_mix.tcl`, 56dddb4 | met |
 | die area of the frozen outline, 50,162.9 um2 | 50,162.9 um2 | sign-off goal, 56dddb4 | met |
 | per lane: offsets within 60 ps, insertion under 150 ps, capture skew under 20 ps | SS: worst offset 23.2 ps, skew up to 2.9 ps, lane insertion 145.6 to 163.6 ps over every clock pin of the lane (lane 3 misses); FF within every limit | `make lane-offsets`, routed, 56dddb4 ([lane offsets](runs/lane_offsets.rst)) | open |
