@@ -193,12 +193,15 @@ Sign-off run
 ``make signoff SIGNOFF_ARGS=--record`` ran on the routed database of this pass
 in the main checkout, whose stages the content stamps had taken from fd0c3cc's
 flow (finish, GDS and views by f1739ae's scripts, with the ECO stage outside
-the chain). Results as they stood when this record was written::
+the chain). It took 36 minutes at 8 jobs and gave **SIGNOFF FAIL**::
 
-    PASS  lock, size, design, bench, coverage, placement, grid, lvs, macros,
-          corners, mutants, exceptions, constrained, sdc
-    OPEN  power, ir, gatesim (11 of 12), electrical (9 of 13)
-    FAIL  parasitics (0 of 3), slack (33 of 39), drc (3 of 4), clocks (40 of 42)
+    SIGNOFF FAIL pebble_ulfe (not signed off): 15 passed; failed: equiv, rtl,
+    structure, crossings, routing, drc, parasitics, slack, clocks; open:
+    gatesim, power, ir, electrical
+
+It passed lock, size, design, bench, coverage, mutants, placement, grid, lvs,
+macros, corners, sdc, constrained, exceptions and goals. ``runs/signoff.csv``
+holds its figures (``--record``).
 
 =======================================  ==================  ==================
 item                                     56dddb4             this pass
@@ -219,17 +222,27 @@ worst hold endpoint the sine macro's ``wd_in[12]`` from ``u_nco.sram_data[12]``.
 The slew misses are the scan enables of the cloned clock gates of
 ``u_farrow.history[1]``.
 
-Three checks fail on one cause. The clock stage named each new net after the
-cell that drives it (``core_clk_leaf_1`` is both), so the final netlist has a
-cell and a wire of one name, which Yosys refuses (gatesim on the final
-netlist, and with it power and IR drop), and 1,227 nets, the count of the tree's
-new nets, have no parasitics in sign-off's extraction. The clock stage now
-names its nets with ``_net``; that change has not been through the flow.
+Most of the rest fails on one cause. The clock stage named each new net
+after the cell that drives it (``core_clk_leaf_1`` is both), so the final
+netlist has a cell and a wire of one name, which Yosys refuses::
+
+    ERROR: Cannot add cell `\core_clk_leaf_1' because a signal with the same
+    name was already created at .../layout/final.v:939.7-939.22!
+
+The RTL comparison, equivalence, structure and crossing checks, gate-level
+simulation of the final netlist, power and IR drop could not run, and 1,227
+nets, the count of the tree's new nets, have no parasitics in sign-off's
+extraction. The clock stage now names its nets with ``_net``; that change
+has not been through the flow.
+
+The routing check finds the router's six Rect Only violations, at the
+``core_clk`` pin on M4 and on ``core_clk_trunk_1`` on M5 above it.
 
 Not checked here
 ================
 
-The RTL comparison, equivalence, structure, crossings and routing checks of
-the sign-off run had not ended when this record was written, and the
-project's own checks (clock report, lane offsets, MTBF) run after it. Power,
-IR drop and gate-level simulation of the final netlist could not run (above).
+The checks that read the final netlist with Yosys could not run (above). The
+project's own checks (clock report, lane offsets, MTBF, cell mix, scan shift,
+four-state) run after the sign-off command and had not ended when this record
+was written, so the routed clock figures and the MTBF of this pass are not
+recorded here.

@@ -57,8 +57,9 @@ of fd0c3cc's flow) reads setup -6.15 ps on 2 endpoints at SS and hold
 and the pin DRC that failed at 56dddb4. The clock stage's new nets share
 their names with their cells, which stops gate-level simulation, power and
 IR drop on the final netlist and leaves 1,227 nets without parasitics; the
-names are fixed in the flow but not yet rerun. Its RTL comparison,
-equivalence, crossing and routing checks had not ended when this was written.
+names are fixed in the flow but not yet rerun. The same names stop the RTL
+comparison, equivalence, structure and crossing checks, so that run's verdict
+is SIGNOFF FAIL with 15 checks passed.
 
 Figures name their commit. Bench, coverage and mutants passed again in the
 sign-off run at 56dddb4 (the RTL of f005495); the routed figures come from
