@@ -241,8 +241,21 @@ The routing check finds the router's six Rect Only violations, at the
 Not checked here
 ================
 
-The checks that read the final netlist with Yosys could not run (above). The
-project's own checks (clock report, lane offsets, MTBF, cell mix, scan shift,
-four-state) run after the sign-off command and had not ended when this record
-was written, so the routed clock figures and the MTBF of this pass are not
-recorded here.
+The checks that read the final netlist with Yosys could not run (above).
+``make own-checks`` started after the sign-off command, but the clock stage's
+script had changed by then (the net names), so make began to rebuild from the
+clock stage and was stopped. The clock report and the MTBF script were then
+run by hand on the routed database with the flow's SPEF::
+
+    core_clk (SS): insertion 201.2 ps, earliest 143.6 ps, skew 57.6 ps
+    core_clk (FF): insertion 124.0 ps, earliest 90.5 ps, skew 33.5 ps
+    58 synchronized bits, total failure rate 2.49e-14 per second, MTBF 1.27e+06 years
+
+The clock figures are not taken as the routed result. Reading the SPEF, the
+timer could not find pins of the tree's nets whose names are also cell names
+(``[WARNING STA-1652] ... pin core_clk_leaf_4:37 not found``), so part of the
+tree has no wire load and the latencies read low. The MTBF rests on the data
+wire between two stages on one leaf, whose nets have ordinary names, and is
+taken: every core_clk first stage now keeps 698.0 to 753.2 ps of resolution
+time against 532 ps for the worst at 56dddb4. The lane offsets, cell mix, scan
+shift and four-state checks were not run on this pass.

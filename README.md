@@ -75,7 +75,7 @@ that run, with the flow of 56dddb4, unless a row names the third pass.
 | die area of the frozen outline, 50,162.9 um2 | 50,162.9 um2 | sign-off goal, 56dddb4 | met |
 | per lane: offsets within 60 ps, insertion under 150 ps, capture skew under 20 ps | SS: worst offset 23.2 ps, skew up to 2.9 ps, lane insertion 145.6 to 163.6 ps over every clock pin of the lane (lane 3 misses); FF within every limit | `make lane-offsets`, routed, 56dddb4 ([lane offsets](runs/lane_offsets.rst)) | open |
 | core_clk insertion at most 350 ps, skew at most 80 ps, without derates | third pass clock stage: SS 277.4 and 65.0 ps, FF 169.1 and 39.8 ps; routed (older tree, derated spread): SS 721.1 and 272.3 ps | [third full pass](runs/third_full_pass.rst), fd0c3cc; [clock tree rebuild](runs/clock_tree_rebuild.rst); [second full pass](runs/second_full_pass.rst) | met at the clock stage, not routed |
-| synchronizer MTBF over 1,000 years | 29.3 years on the routed database (1.85 as the script then stood, through scan paths) | `scripts/mtbf.tcl`, routed, 56dddb4 and c5a0490 | open |
+| synchronizer MTBF over 1,000 years | 1.27e6 years on the routed database of the third pass (every core_clk first stage keeps 698 to 753 ps); 29.3 years at 56dddb4 | `scripts/mtbf.tcl` by hand on the routed database, [third full pass](runs/third_full_pass.rst), fd0c3cc | met |
 | SLVT at most 32% of cells | 11.4% | `scripts/cell_mix.tcl`, routed, 56dddb4 | met |
 | static IR drop under 2.5% per rail | not measured (the power run could not bind the netlist); VDD 0.37%, VSS 0.86% from the macros alone on the floorplan grid | sign-off run, 56dddb4; `make ir` | open |
 | signals on M1 to M7 | routed on M2 to M7; 267 rectangle-only violations at the west pins at 56dddb4; the third pass's router ends with 6, all at the `core_clk` pin and its climb to the M6 trunk | sign-off `routing`, 56dddb4; router report, [third full pass](runs/third_full_pass.rst), fd0c3cc | open |
