@@ -232,8 +232,10 @@ netlist has a cell and a wire of one name, which Yosys refuses::
 The RTL comparison, equivalence, structure and crossing checks, gate-level
 simulation of the final netlist, power and IR drop could not run, and 1,227
 nets, the count of the tree's new nets, have no parasitics in sign-off's
-extraction. The clock stage now names its nets with ``_net``; that change
-has not been through the flow.
+extraction, so the slack figures above are read with part of the clock
+tree's wire missing. The clock stage now names its nets with ``_net``; a
+clock stage run with it gave the same figures as before (setup -56.3 ps, hold
++10.0 ps at its stage), and it has not been routed.
 
 The routing check finds the router's six Rect Only violations, at the
 ``core_clk`` pin on M4 and on ``core_clk_trunk_1`` on M5 above it.
