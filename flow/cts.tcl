@@ -44,8 +44,10 @@ set_wire_rc -signal -resistance 0.030 -capacitance 0.195
 
 # Trunk and tap nets keep to M6 and M7 at double spacing and triple width.
 # The deck forbids an even multiple of the minimum width on M4 to M7 (M6.W.3),
-# so the double width is not drawable.
-create_ndr -name clock_trunk -width *3 -spacing *2
+# so the double width is not drawable. The rule names M6 and M7 alone: a wide
+# via stack down to a buffer pin broke Rect Only on M4 and M5 in the third
+# full pass.
+create_ndr -name clock_trunk -width {M6 *3 M7 *3} -spacing {M6 *2 M7 *2}
 
 set dbu [ord::microns_to_dbu 1.0]
 set core [$block getCoreArea]
@@ -186,7 +188,6 @@ set trunk_ends {}
 foreach {x net} [trunk_branch $trunk_end [expr {($core_left + $core_right) / 2.0}] [expr {($core_right - $core_left) / 4.0}]] {
   dict set trunk_ends [bin_of $x] $net
 }
-lappend trunk_nets $port_net
 puts "cts: trunk of $trunk_count buffers to [dict size $trunk_ends] bins"
 
 # Every sink sits three cells below its tap: two gate levels and a leaf

@@ -23,16 +23,26 @@ step global_route {
   global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose
 }
 
-# Buffers for long wires can land over the macro row, so they may move far
+# Buffers for long wires can land over the macro row, so they may move far.
+# Slew and load keep a fifth in hand: the scan enable of the resampler's
+# cloned gates met its limit here and read 0.37 ns against 0.32 after
+# routing (third full pass).
 step repair_after_global_route {
   global_route -start_incremental
   estimate_parasitics -global_routing
-  repair_design
+  repair_design -slew_margin 20 -cap_margin 20
   detailed_placement -max_displacement {100 60}
   check_placement -verbose
   global_connect
   global_route -end_incremental -congestion_report_file $reports/5_1_congestion_incremental.rpt
 }
+
+# Macro inputs are repaired to 23 ps of hold uncertainty, the clock's 8 ps
+# and 15 ps more. Routing moved the sine macro's clock 10.7 ps later against
+# its data flops than this stage estimated (third full pass), and the 50 ps
+# hold of the macros leaves the paths no other slack.
+set macro_clocks [get_pins -of_objects [get_cells -filter "ref_name=~fakeram*" *] -filter "name==clk"]
+set_clock_uncertainty -hold 23 $macro_clocks
 
 # Setup and hold on the global routes' parasitics: the clock stage leaves
 # setup misses of about 50 ps and a few hold misses (runs/first_full_pass.rst)
