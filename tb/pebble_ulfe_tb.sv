@@ -40,6 +40,15 @@ module pebble_ulfe_tb;
   localparam logic [31:0] LOCKSTEP = 32'h0000_0001;
   localparam logic [31:0] DROPS = 32'h0000_001E;
 
+  // Reset value of COEF, the prototype lowpass of the specification at T = 6, as
+  // model/coefficients.py --taps 6 prints it
+  localparam int TAPS = 6;
+  localparam logic signed [15:0] COEF_PROTOTYPE [4 * TAPS] = '{
+    13, 79, 157, 114, -185, -686, -1023, -623,
+    924, 3468, 6189, 7956, 7956, 6189, 3468, 924,
+    -623, -1023, -686, -185, 114, 157, 79, 13
+  };
+
   localparam real LANE_PERIOD = 2.034505;
   localparam real REG_PERIOD = 10.0;
   localparam int MOST_SETTINGS = 4096;
@@ -585,16 +594,31 @@ module pebble_ulfe_tb;
   task automatic check_reset_values();
     host.check_register(REG_ID, ID_VALUE);
     host.check_register(REG_CONTROL, 0);
+    host.check_register(REG_EVENTS, 0);
     host.check_register(REG_IRQ_ENABLE, 0);
+
+    // No transfer is left aborted at any call, so the register port status reads zero even
+    // after a core reset alone, which does not reset it.
+    host.check_register(REG_BRIDGE_STATUS, 0);
+
+    // unused bits read as zero, so negative taps are not sign-extended
+    for (int n = 0; n < 4 * TAPS; n++) host.check_register(REG_COEF + 16'(4 * n), 32'(COEF_PROTOTYPE[n]) & 32'hFFFF);
+
     for (int user = 0; user < 4; user++) begin
       host.check_register(REG_DROP_COUNT + 16'(4 * user), 0);
       host.check_register(user_register(user, PILOT_CONTROL), 0);
+      host.check_register(user_register(user, PILOT_OFFSET), 0);
       host.check_register(user_register(user, PILOT_LENGTH), 1);
       host.check_register(user_register(user, PILOT_PERIOD), 2048);
+      host.check_register(user_register(user, LOOP_KP), 0);
+      host.check_register(user_register(user, LOOP_KI), 0);
       host.check_register(user_register(user, SCALE), 0);
       host.check_register(user_register(user, FREQ), 0);
       host.check_register(user_register(user, RATIO), 32'h4000_0000);
       host.check_register(user_register(user, MU), 0);
+      host.check_register(user_register(user, THETA), 0);
+      host.check_register(user_register(user, LOCK_LIMIT), 0);
+      host.check_register(user_register(user, INTEGRATOR), 0);
       host.check_register(user_register(user, PHASE), 0);
     end
   endtask
