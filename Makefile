@@ -170,10 +170,20 @@ $(RESULTS)/5_2_route.odb: $(STAMPS)/route
 
 route: $(RESULTS)/5_2_route.odb
 
+# Timing repair on the routed block by threshold swaps, which keep every
+# wire, so nothing is routed again
+$(STAMPS)/eco: FORCE $(RESULTS)/5_2_route.odb
+	$(call stamp,flow/eco.tcl flow/lib.tcl $(FLOW_SDC) $(SDC) $(STAMPS)/route,ECO_SETUP_MARGIN ECO_HOLD_MARGIN VT_LIST)
+
+$(RESULTS)/5_3_eco.odb: $(STAMPS)/eco
+	$(call run,5_3_eco,$(OPENROAD) flow/eco.tcl)
+
+eco: $(RESULTS)/5_3_eco.odb
+
 # Final database, netlist and GDS. The fakeram macros have no layout in the
 # kit, so they stay empty cells in the GDS.
-$(STAMPS)/finish: FORCE $(RESULTS)/5_2_route.odb
-	$(call stamp,flow/finish.tcl flow/lib.tcl $(FLOW_SDC) $(SDC) $(STAMPS)/route,VT_LIST)
+$(STAMPS)/finish: FORCE $(RESULTS)/5_3_eco.odb
+	$(call stamp,flow/finish.tcl flow/lib.tcl $(FLOW_SDC) $(SDC) $(STAMPS)/eco,VT_LIST)
 
 $(RESULTS)/6_final.odb: $(STAMPS)/finish
 	$(call run,6_final,$(OPENROAD) flow/finish.tcl)
@@ -190,17 +200,6 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(FLOW_DIR)/klayout.lyt
 
 finish: $(RESULTS)/6_final.gds
 
-# Timing repair on the routed block, with the changed nets routed again. It
-# stands outside the chain to the final database: its detailed routing lost
-# the block's wires in the third full pass (1.29 million violations and 47 GB
-# at 40% of its first iteration), so finish reads the routed database.
-$(STAMPS)/eco: FORCE $(RESULTS)/5_2_route.odb
-	$(call stamp,flow/eco.tcl flow/lib.tcl $(FLOW_SDC) $(SDC) $(STAMPS)/route,ECO_SETUP_MARGIN ECO_HOLD_MARGIN DONT_USE)
-
-$(RESULTS)/5_3_eco.odb: $(STAMPS)/eco
-	$(call run,5_3_eco,$(OPENROAD) flow/eco.tcl)
-
-eco: $(RESULTS)/5_3_eco.odb
 
 # Hand-off views: GDS, LEF, netlist, SPEF at each corner, Liberty of each
 # mode at each corner and the SDC of each mode. A timing view is written in a

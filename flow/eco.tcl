@@ -1,4 +1,4 @@
-# Timing repair on the routed block, with the changed nets routed again
+# Timing repair on the routed block by threshold swaps
 
 source flow/lib.tcl
 
@@ -7,173 +7,172 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+set db [ord::get_db]
 set block [ord::get_db_block]
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 
-set_routing_layers -signal M2-M7 -clock M6-M7
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.4
-set_global_routing_layer_adjustment M4-M7 0.25
-
-# Nets that the repair changes are estimated from placement until they are
-# routed, with the same wire model as the earlier stages
-set_wire_rc -signal -resistance 0.030 -capacitance 0.195
-set_wire_rc -clock -resistance 0.022 -capacitance 0.181
-
 # Routed parasitics
-proc read_extraction {spef} {
-  global platform
+step extract_parasitics {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
+  write_spef $results/5_2_route.spef
+  read_spef -corner slow $results/5_2_route.spef
+  read_spef -corner fast $results/5_2_route.spef
 
   # The timer keeps its own copy. The extracted network would otherwise be
   # saved with the database (1.16 million segments, 66 MB here).
-  foreach net [[ord::get_db_block] getNets] {
+  foreach net [$block getNets] {
     $net destroyParasitics
   }
 }
-
-step extract_parasitics {
-  read_extraction $results/5_2_route.spef
-}
-
-# The resizer estimates each net that it changes from the source named
-# here. Without it those nets would keep no wire at all until the final
-# extraction. The nets it leaves alone keep their extracted parasitics.
-est::set_parasitics_src placement
 report_figures $reports/5_3_eco_before.txt
 
+# The repair only swaps a cell for another threshold flavour of itself. The
+# kit draws the flavours alike but for the implant (their abstracts differ
+# only in the threshold layers of the obstructions), so every wire stays
+# valid and nothing is routed again. An incremental detailed route would
+# assign tracks to every net of the block again (2 hours and 42 GB here).
+proc flavour {master vt} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] "_ASAP7_75t_$vt" name
+  return [$::db findMaster $name]
+}
+
+# Kit flavours from slow to fast
+set vt_order {R L SL}
+proc vt_of {master} {
+  regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt
+  return $vt
+}
+
+proc shapes {master} {
+  set result [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend result [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
+      lappend result [list OBS [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort $result]
+}
+
+# A swap whose two masters differ in outline, pins or obstructions stops
+# the stage, since the routes would no longer fit the cell
+set checked [dict create]
+proc swap {inst master} {
+  set old [$inst getMaster]
+  set pair "[$old getName] [$master getName]"
+  if {![dict exists $::checked $pair]} {
+    if {[shapes $old] ne [shapes $master]} {
+      error "eco: [$old getName] and [$master getName] differ in layout"
+    }
+    dict set ::checked $pair 1
+  }
+  $inst swapMaster $master
+}
+
+# Cells of a path's data part, the launching register included. The clock
+# tree and the capturing register or macro are left alone.
+proc data_cells {path_end} {
+  set cells {}
+  foreach pin [lrange [[$path_end path] pins] 1 end] {
+    if {[sta::is_clock $pin]} {
+      continue
+    }
+    set cell [$pin instance]
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || [dict exists $cells $inst]} {
+      continue
+    }
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName]]} {
+      dict set cells $inst $cell
+    }
+  }
+  return $cells
+}
+
+proc worst_pin_slack {cell kind} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_$kind]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+# One pass over the failing endpoints of a check: each cell on their paths
+# moves one flavour (faster for setup, slower for hold). A move stays if it
+# helps the cell's own pins and leaves the other check at its margin, or no
+# worse than before.
+proc swap_pass {delay corner margin other other_margin step} {
+  set ends [find_timing_paths -path_delay $delay -corner $corner -slack_max $margin \
+    -group_path_count 500 -endpoint_path_count 1 -sort_by_slack]
+
+  # A timing update frees the paths, so their cells are listed first
+  set cells [dict create]
+  foreach path_end $ends {
+    set cells [dict merge $cells [data_cells $path_end]]
+  }
+  set moves 0
+  dict for {inst cell} $cells {
+    set master [$inst getMaster]
+    set index [expr {[lsearch -exact $::vt_order [vt_of $master]] + $step}]
+    if {$index < 0 || $index >= [llength $::vt_order]} {
+      continue
+    }
+    set target [flavour $master [lindex $::vt_order $index]]
+    if {$target eq "NULL"} {
+      continue
+    }
+    set before [worst_pin_slack $cell $delay]
+    set other_before [worst_pin_slack $cell $other]
+    swap $inst $target
+    set after [worst_pin_slack $cell $delay]
+    set other_after [worst_pin_slack $cell $other]
+    if {$after <= $before || ($other_after < $other_margin && $other_after < $other_before)} {
+      swap $inst $master
+    } else {
+      incr moves
+      dict incr ::swaps "[vt_of $master] to [vt_of $target]"
+    }
+  }
+  return [list [llength $ends] $moves]
+}
+
+set swaps [dict create]
 set setup_slack [worst_slack -max -corner slow]
 set hold_slack [worst_slack -min -corner fast]
 puts [format "eco: setup %.1f ps at SS, hold %.1f ps at FF" $setup_slack $hold_slack]
 
-if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin} {
-  puts "eco: nothing to repair, the routed database goes through unchanged"
-  file copy -force $results/5_2_route.odb $results/5_3_eco.odb
-  file copy -force $reports/5_3_eco_before.txt $reports/5_3_eco.txt
-
-  # A copy keeps its source's time, and a target older than its stamp would
-  # run the stage again at every make
-  file mtime $results/5_3_eco.odb [clock seconds]
-} else {
-
-  # Cells and connections before the repair. A threshold swap keeps the
-  # cell's layout, so the master's name counts without its flavour.
-  proc footprint {inst} {
-    regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] "" name
-    return [list $name {*}[$inst getLocation] [$inst getOrient]]
-  }
-
-  proc connections {} {
-    set result [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-      if {[$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-      dict set result [$net getName] [lsort $pins]
-    }
-    return $result
-  }
-
-  set places [dict create]
-  set statuses [dict create]
-  foreach inst [$block getInsts] {
-    dict set places [$inst getName] [footprint $inst]
-    dict set statuses [$inst getName] [$inst getPlacementStatus]
-  }
-  set before [connections]
-  set cells_before [llength [$block getInsts]]
-
-  step global_route_start {
-    global_route -start_incremental
-  }
-
-  # Moves that rebuild a net's tree from the global routes fail on the
-  # guides of a routed database, which do not join every net's pins
-  # (RSZ-0074), so the setup repair only sizes and swaps thresholds
-  step repair_setup {
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 20 -skip_last_gasp \
-      -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
-  }
-
-  step repair_hold {
-    repair_timing -hold -hold_margin $hold_margin
-  }
-
-  # Every unchanged cell is locked, so that only new and resized cells move
-  # and every other wire stays valid
-  step detailed_placement {
-    set locked {}
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {[dict exists $places $name] && [dict get $statuses $name] eq "PLACED" && [footprint $inst] eq [dict get $places $name]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-    global_connect
-  }
-
-  # Nets whose pins changed or moved lose their wires
-  set moved {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $places $name] || [footprint $inst] ne [dict get $places $name]} {
-      dict set moved $name 1
+step repair_setup {
+  for {set pass 1} {$pass <= 10 && [worst_slack -max -corner slow] < $setup_margin} {incr pass} {
+    lassign [swap_pass max slow $setup_margin min $hold_margin 1] ends moves
+    puts [format "eco: setup pass %d, %d endpoints under margin, %d swaps, worst %.1f ps" $pass $ends $moves [worst_slack -max -corner slow]]
+    if {$moves == 0} {
+      break
     }
   }
-  set changed 0
-  dict for {name pins} [connections] {
-    set touched [expr {![dict exists $before $name] || [dict get $before $name] ne $pins}]
-    foreach pin $pins {
-      if {$touched} {
-        break
-      }
-      set touched [dict exists $moved [lindex $pin 0]]
-    }
-    if {$touched} {
-      set wire [[$block findNet $name] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr changed
-    }
-  }
-  puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added, [dict size $moved] placed or moved, $changed nets to route"
-
-  step global_route_end {
-    global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
-  }
-
-  # The router assigns tracks to every net of the block here, as in the
-  # route stage, so it needs that stage's time and memory, not those of the
-  # few changed nets
-  step detailed_route {
-    detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
-  }
-  set violations 0
-  if {[file exists $reports/5_3_eco_drc.rpt]} {
-    set handle [open $reports/5_3_eco_drc.rpt]
-    set violations [regexp -all -line {^violation type} [read $handle]]
-    close $handle
-  }
-  puts "eco: $violations violations after detailed routing"
-  check_antennas -report_file $reports/5_3_eco_antenna.rpt
-
-  save_stage 5_3_eco
-
-  step extract_repaired {
-    read_extraction $results/5_3_eco.spef
-  }
-  report_figures $reports/5_3_eco.txt
-  puts [format "eco: setup %.1f ps at SS, hold %.1f ps at FF after the repair" [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 }
+
+step repair_hold {
+  for {set pass 1} {$pass <= 10 && [worst_slack -min -corner fast] < $hold_margin} {incr pass} {
+    lassign [swap_pass min fast $hold_margin max $setup_margin -1] ends moves
+    puts [format "eco: hold pass %d, %d endpoints under margin, %d swaps, worst %.1f ps" $pass $ends $moves [worst_slack -min -corner fast]]
+    if {$moves == 0} {
+      break
+    }
+  }
+}
+
+puts "eco: swaps [dict size $swaps] kinds: $swaps"
+save_stage 5_3_eco
+report_figures $reports/5_3_eco.txt
+puts [format "eco: setup %.1f ps at SS, hold %.1f ps at FF after the repair" [worst_slack -max -corner slow] [worst_slack -min -corner fast]]

@@ -2,7 +2,7 @@
 
 source flow/lib.tcl
 
-load_stage $results/5_2_route.odb $::env(FLOW_SDC)
+load_stage $results/5_3_eco.odb $::env(FLOW_SDC)
 
 # Fill after detailed routing, as the kit's own flow does: the router then
 # reads 170,000 fewer instances, which it holds in memory (45 GB at 14

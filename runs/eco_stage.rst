@@ -1,25 +1,67 @@
 Routed timing repair
 ====================
 
-Until now nothing repaired timing once the block was routed, so sign-off
-judged whatever the global route estimate had left. The ``eco`` stage now
-sits between detailed routing and the finish stage. It reads the routed
-database, extracts it with the platform's rules and reads that SPEF at the
-slow and the fast corner. If setup at SS and hold at FF both meet their
-margins, it copies the database through unchanged. Otherwise it repairs
-setup and then hold, legalizes the new and resized cells with every other
-cell locked, removes the wires of every net whose pins changed or moved,
-routes those nets globally (incremental) and then in detail, and saves
-``5_3_eco.odb``, which the finish stage now reads.
+The ``eco`` stage sits between detailed routing and the finish stage. It
+reads the routed database, extracts it with the platform's rules and reads
+that SPEF at the slow and the fast corner. It then repairs setup at SS and
+hold at FF by threshold swaps alone, and saves ``5_3_eco.odb``, which the
+finish stage reads.
 
-The stage changes no wire that it need not change. Threshold swaps keep
-the cell's layout, so their nets keep their wires. Nets that the repair
-touches are timed with the placement wire model (``est::set_parasitics_src
-placement``) until the final extraction, while every other net keeps its
-extracted parasitics.
+A swap keeps the cell's outline and pins, so every wire stays valid and
+nothing is routed again. The stage checks that for each pair of masters it
+uses (outline, pin shapes, and obstructions on the routing and cut layers;
+the abstracts of the three flavours differ only in their threshold layers)
+and stops if a pair differs. For each endpoint under its margin, every
+cell of the data path (the launching register included, the clock tree and
+the capturing cell left out) moves one flavour, faster for setup and slower
+for hold. A move stays if the worst slack on the cell's own pins improves
+and the other check on those pins stays at its margin or no worse than
+before. Passes repeat until the margin is met or no move is left.
+
+The first version of the stage (below) also sized cells and inserted hold
+buffers, and so had to route again. Its detailed routing assigned tracks to
+every net of the block and needed the route stage's 2 hours and 42 GB, so
+it was replaced.
+
+Threshold swaps on the third full pass
+--------------------------------------
+
+The stage ran at 3 threads on a copy of the third full pass's routed
+database (flow of fd0c3cc). It took 13.6 s after the 102 s extraction::
+
+    eco: setup -6.1 ps at SS, hold -5.7 ps at FF
+    eco: setup pass 1, 16 endpoints under margin, 54 swaps, worst 0.4 ps
+    eco: setup pass 2, 1 endpoints under margin, 3 swaps, worst 6.4 ps
+    eco: hold pass 1, 18 endpoints under margin, 20 swaps, worst 2.2 ps
+    eco: hold pass 2, 2 endpoints under margin, 0 swaps, worst 2.2 ps
+    eco: swaps 3 kinds: {L to SL} 26 {R to L} 31 {L to R} 20
+    eco: setup 6.4 ps at SS, hold 2.2 ps at FF after the repair
+
+=====================  ==============  ==============
+figure                 routed          after swaps
+=====================  ==============  ==============
+setup WNS at SS        -6.1 ps         +6.4 ps
+hold WNS at FF         -5.7 ps         +2.2 ps
+swaps                                  77
+=====================  ==============  ==============
+
+Hold stops at +2.2 ps, under its 5 ps margin, because the cells left on
+the two worst paths (the sine macro's write data) are already RVT, the
+slowest flavour that the flow uses. The flow now gives macro inputs 15 ps
+more hold margin at global routing, so those paths should reach this stage
+with slack. The figures are the stage's own, with the extracted parasitics
+kept on every net. Sign-off was not run on this copy.
+
+First version: sizing, buffers and routing
+------------------------------------------
+
+The first version repaired with sizing, threshold swaps and hold buffers,
+legalized the new and resized cells with every other cell locked, removed
+the wires of every net whose pins changed or moved, and routed those nets
+globally (incremental) and then in detail.
 
 Margins
--------
+~~~~~~~
 
 On the detailed route database of the second full pass (56dddb4), the
 stage's own extraction reads exactly what sign-off read on that run:
@@ -43,7 +85,7 @@ path, so we set both margins to 5 ps (``ECO_SETUP_MARGIN`` and
 ``ECO_HOLD_MARGIN``).
 
 Test on the second full pass
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The stage ran at 4 threads on a copy of that run's detailed route
 database. Up to the detailed routing it took 5 minutes 52 seconds and at
@@ -101,7 +143,7 @@ its source's time, the stage now sets the time of the copy, or make would
 run the stage again.
 
 Detailed routing
-----------------
+~~~~~~~~~~~~~~~~
 
 The detailed routing of the ECO did not finish. Pin access took 9 minutes
 12 seconds at 6.1 GB. The router then assigned tracks to 1.08 million
@@ -113,7 +155,7 @@ route only the changed nets. It works through the whole block again, and
 the stage must be given the route stage's time and memory.
 
 What failed or went unchecked
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The detailed routing of the repaired block, the DRC count after it, the
   antenna check and the final extraction did not run, so setup and hold
