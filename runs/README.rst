@@ -36,6 +36,7 @@ third full pass                fd0c3cc   clock trees     -56.3     -22,975      
 third full pass                fd0c3cc   global route    -35.8     -1,317       5.4     0                             `third_full_pass.rst <third_full_pass.rst>`_
 third full pass                fd0c3cc   detailed route  -6.1      -8.2         -5.7    --        6                   `third_full_pass.rst <third_full_pass.rst>`_
 third full pass, sign-off      f1739ae   signoff run     -6.15     -8.2         -5.7    --        6                   `third_full_pass.rst <third_full_pass.rst>`_
+threshold swap repair          610a67d   eco             6.4       0            2.2     --        --                  `eco_stage.rst <eco_stage.rst>`_
 =============================  ========  ==============  ========  ===========  ======  ========  ======  ==========  ============================================
 
 Setup figures are at the slow corner and hold at the fast corner. Hold,
@@ -56,4 +57,6 @@ at -238.4 ps), the router's violations, and the cell area without fill.
 The wire model row times the routed netlist of 56dddb4 with the placement
 wire model of 2fc3e9b (the extraction reads -88.2, -5,974 and -8.9). The
 eco row gives the repair's own figures on the routed database of 56dddb4,
-before the stage's detailed routing, which did not finish.
+before the stage's detailed routing, which did not finish. The threshold
+swap row gives the present stage's own figures on a copy of the third full
+pass's routed database, with the extracted parasitics on every net.
