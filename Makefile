@@ -192,8 +192,14 @@ $(FLOW_DIR)/klayout.lyt: $(RESULTS)/6_final.odb
 	$(call run,6_klayout_tech,python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $@ --lef-files $(IMAGE_LEFS) --reference-dir $(abspath $(RESULTS)))
 
-$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(FLOW_DIR)/klayout.lyt
-	$(call run,6_gds,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(RESULTS)/6_final.def \
+# The GDS is streamed from a copy of the DEF whose wires that end on an
+# explicit extension are split into segments, which KLayout's reader would
+# otherwise cut short (flow/def_segments.py)
+$(RESULTS)/6_final_gds.def: $(RESULTS)/6_final.odb flow/def_segments.py
+	$(call run,6_gds_def,python3 flow/def_segments.py $(RESULTS)/6_final.def $@)
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final_gds.def $(FLOW_DIR)/klayout.lyt
+	$(call run,6_gds,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(RESULTS)/6_final_gds.def \
 	  -rd in_files="$(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py)
