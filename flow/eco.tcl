@@ -172,6 +172,58 @@ step repair_hold {
   }
 }
 
+# Slew over its limit after routing: the driver of the pin moves one flavour
+# faster, if hold on its pins keeps its margin or gets no worse. A hold swap
+# can also weaken a driver, so this comes last.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+
+step repair_slew {
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set violators [slew_violators]
+    if {[llength $violators] == 0} {
+      break
+    }
+    set moves 0
+    foreach name $violators {
+      set pin [get_pins $name]
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      if {[llength $driver] != 1} {
+        continue
+      }
+      set cell [get_cells -of_objects $driver]
+      set inst [sta::sta_to_db_inst $cell]
+      set master [$inst getMaster]
+      set index [expr {[lsearch -exact $vt_order [vt_of $master]] + 1}]
+      if {$index < 1 || $index >= [llength $vt_order]} {
+        continue
+      }
+      set before [get_property $pin slew_max]
+      set hold_before [worst_pin_slack $cell min]
+      swap $inst [flavour $master [lindex $vt_order $index]]
+      set hold_after [worst_pin_slack $cell min]
+      if {[get_property $pin slew_max] >= $before || ($hold_after < $hold_margin && $hold_after < $hold_before)} {
+        swap $inst $master
+      } else {
+        incr moves
+        dict incr swaps "[vt_of $master] to [lindex $vt_order $index]"
+      }
+    }
+    puts "eco: slew pass $pass, [llength $violators] pins over their limit, $moves swaps"
+  }
+  puts "eco: [llength [slew_violators]] pins over their slew limit after the repair"
+}
+
 puts "eco: swaps [dict size $swaps] kinds: $swaps"
 save_stage 5_3_eco
 report_figures $reports/5_3_eco.txt
