@@ -466,11 +466,24 @@ foreach port {reg_clk rx_fclk0 rx_fclk1 rx_fclk2 rx_fclk3} {
   lappend tree_nets {*}[gated_nets [clock_net $port]]
 }
 
+# These trees are built in SLVT, their gates too. With LVT buffers and RVT
+# entry gates, lane 3 reached 167.9 ps of insertion at SS against its limit
+# of 150 ps (fourth full pass).
+foreach net $tree_nets {
+  foreach iterm [loads_of $net] {
+    if {[is_gate $iterm]} {
+      set gate [$iterm getInst]
+      regsub {_ASAP7_75t_(L|R)$} [[$gate getMaster] getName] _ASAP7_75t_SL name
+      $gate swapMaster [$db findMaster $name]
+    }
+  }
+}
+
 # The builder splits its list on spaces, so the escaped names go unquoted
 step clock_tree_synthesis {
   clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable -dont_use_dummy_load -apply_ndr none
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+    -root_buf BUFx12f_ASAP7_75t_SL -sink_clustering_enable -dont_use_dummy_load -apply_ndr none
 }
 
 dict for {lane flops} $capture_flops {
@@ -531,8 +544,13 @@ detailed_placement
 # size that keeps its flops no later than the latest leaf, without derates.
 # Only SLVT sizes are used, and more than ten sinks keep at least a BUFx4f,
 # to hold the clock slew at the flops (slower Vt and a slowed pad above the
-# leaf broke 60 ps at TT). Every size is narrower than the one it replaces,
-# so the placement stays legal.
+# leaf broke 60 ps at TT).
+#
+# Before that, a leaf whose sinks see more than 50 ps of slew at SS on this
+# estimate is sized up, and no slower size may take it past 50 ps. Routing
+# added up to 37% to the estimate, and 20 flops spread over 24 um on a BUFx4f
+# broke 60 ps at TT (fourth full pass). A larger leaf can overlap its
+# neighbours, so the stage legalizes again after the balancing.
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 unset_timing_derate
@@ -549,6 +567,19 @@ proc leaf_arrival {net} {
   return $latest
 }
 
+proc leaf_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew]} {
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+set leaf_slew_limit 50.0
+set leaf_upsizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL}
+
 set leaf_sizes {
   4 {BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
   10 {BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL}
@@ -561,7 +592,7 @@ proc slow_down {cell names net arrival target} {
     set previous [$cell getMaster]
     $cell swapMaster [$::db findMaster [lindex $names [incr index]]]
     set next [leaf_arrival $net]
-    if {$next > $target} {
+    if {$next > $target || [leaf_slew $net] > $::leaf_slew_limit} {
       $cell swapMaster $previous
       break
     }
@@ -571,6 +602,17 @@ proc slow_down {cell names net arrival target} {
   return $arrival
 }
 step balance_leaves {
+  set upsized 0
+  foreach net $leaf_nets {
+    set leaf [[$net getFirstOutput] getInst]
+    set index [lsearch -exact $leaf_upsizes [[$leaf getMaster] getName]]
+    while {$index >= 0 && $index < [llength $leaf_upsizes] - 1 && [leaf_slew $net] > $leaf_slew_limit} {
+      $leaf swapMaster [$db findMaster [lindex $leaf_upsizes [incr index]]]
+      incr upsized
+    }
+  }
+  puts "cts: $upsized leaf size steps up for slew"
+
   set arrivals {}
   foreach net $leaf_nets {
     dict set arrivals $net [leaf_arrival $net]
@@ -592,6 +634,7 @@ step balance_leaves {
   }
   puts [format "cts: leaves balanced to %.1f ps, %d swaps" $target $swapped]
 }
+detailed_placement
 
 # Port budgets count from the built tree
 set ::clock_tree_built 1
