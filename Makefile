@@ -170,10 +170,16 @@ $(RESULTS)/5_2_route.odb: $(STAMPS)/route
 
 route: $(RESULTS)/5_2_route.odb
 
-# Timing repair on the routed block by threshold swaps, which keep every
-# wire, so nothing is routed again
-$(STAMPS)/eco: FORCE $(RESULTS)/5_2_route.odb
-	$(call stamp,flow/eco.tcl flow/lib.tcl $(FLOW_SDC) $(SDC) $(STAMPS)/route,ECO_SETUP_MARGIN ECO_HOLD_MARGIN VT_LIST)
+# Extraction of the routed block, then timing repair by threshold swaps,
+# which keep every wire, so nothing is routed again
+$(STAMPS)/extract: FORCE $(RESULTS)/5_2_route.odb
+	$(call stamp,flow/extract.tcl flow/lib.tcl $(STAMPS)/route,)
+
+$(RESULTS)/5_2_route.spef: $(STAMPS)/extract
+	$(call run,5_2_extract,$(OPENROAD) flow/extract.tcl)
+
+$(STAMPS)/eco: FORCE $(RESULTS)/5_2_route.spef
+	$(call stamp,flow/eco.tcl flow/lib.tcl $(FLOW_SDC) $(SDC) $(STAMPS)/extract,ECO_SETUP_MARGIN ECO_HOLD_MARGIN VT_LIST)
 
 $(RESULTS)/5_3_eco.odb: $(STAMPS)/eco
 	$(call run,5_3_eco,$(OPENROAD) flow/eco.tcl)

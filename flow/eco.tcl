@@ -12,19 +12,9 @@ set block [ord::get_db_block]
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 
-# Routed parasitics
-step extract_parasitics {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $results/5_2_route.spef
-  read_spef -corner slow $results/5_2_route.spef
-  read_spef -corner fast $results/5_2_route.spef
-
-  # The timer keeps its own copy. The extracted network would otherwise be
-  # saved with the database (1.16 million segments, 66 MB here).
-  foreach net [$block getNets] {
-    $net destroyParasitics
-  }
-}
+# Routed parasitics, extracted in a session of their own (flow/extract.tcl)
+read_spef -corner slow $results/5_2_route.spef
+read_spef -corner fast $results/5_2_route.spef
 report_figures $reports/5_3_eco_before.txt
 
 # The repair only swaps a cell for another threshold flavour of itself. The
