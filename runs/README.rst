@@ -37,6 +37,11 @@ third full pass                fd0c3cc   global route    -35.8     -1,317       
 third full pass                fd0c3cc   detailed route  -6.1      -8.2         -5.7    --        6                   `third_full_pass.rst <third_full_pass.rst>`_
 third full pass, sign-off      f1739ae   signoff run     -6.15     -8.2         -5.7    --        6                   `third_full_pass.rst <third_full_pass.rst>`_
 threshold swap repair          610a67d   eco             6.4       0            2.2     --        --                  `eco_stage.rst <eco_stage.rst>`_
+fourth full pass               610a67d   clock trees     -57.6     -15,238      10.0    --        --                  `fourth_full_pass.rst <fourth_full_pass.rst>`_
+fourth full pass               610a67d   global route    -27.1     -1,238       4.9     0                             `fourth_full_pass.rst <fourth_full_pass.rst>`_
+fourth full pass               610a67d   detailed route  -24.0     -723         -1.6    --        0                   `fourth_full_pass.rst <fourth_full_pass.rst>`_
+fourth full pass               610a67d   eco             5.2       0            1.1     --        --                  `fourth_full_pass.rst <fourth_full_pass.rst>`_
+fourth full pass, sign-off     610a67d   signoff run     5.24      0            1.8     --        28,426              `fourth_full_pass.rst <fourth_full_pass.rst>`_
 =============================  ========  ==============  ========  ===========  ======  ========  ======  ==========  ============================================
 
 Setup figures are at the slow corner and hold at the fast corner. Hold,
@@ -60,3 +65,8 @@ eco row gives the repair's own figures on the routed database of 56dddb4,
 before the stage's detailed routing, which did not finish. The threshold
 swap row gives the present stage's own figures on a copy of the third full
 pass's routed database, with the extracted parasitics on every net.
+
+The fourth pass's sign-off row comes from ``signoff run`` in the main checkout
+on that pass's database, not from ``make signoff`` on a clean checkout. Its
+DRC figure counts the deck's markers, which came from the router's min-area
+patches that the ECO's extraction had dropped (see its record).
