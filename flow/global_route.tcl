@@ -44,6 +44,17 @@ step repair_after_global_route {
 set macro_clocks [get_pins -of_objects [get_cells -filter "ref_name=~fakeram*" *] -filter "name==clk"]
 set_clock_uncertainty -hold 23 $macro_clocks
 
+# The registers behind the core clock's data and scan inputs get the same.
+# Their budgets count from the tree's mean arrival, and after routing the
+# scan chain heads and the stream's ready flops read up to 10.5 ps less hold
+# than this stage estimated (fifth full pass).
+set core_inputs [get_ports {m_axis_tready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set input_registers {}
+foreach path_end [find_timing_paths -from $core_inputs -path_delay min -group_path_count 10000 -endpoint_path_count 1] {
+  lappend input_registers [get_cells -of_objects [[$path_end path] pin]]
+}
+set_clock_uncertainty -hold 23 [get_pins -of_objects $input_registers -filter "name==CLK"]
+
 # Setup and hold on the global routes' parasitics: the clock stage leaves
 # setup misses of about 50 ps and a few hold misses (runs/first_full_pass.rst)
 step repair_timing_after_global_route {
