@@ -200,6 +200,11 @@ puts "cts: trunk of $trunk_count buffers to [dict size $trunk_ends] bins"
 set gate_master [$db findMaster ICGx4_ASAP7_75t_SL]
 set pad_master [$db findMaster BUFx4f_ASAP7_75t_SL]
 set leaf_size 20
+
+# A leaf also spans at most 24 um (width plus height). A leaf of 20 flops
+# over 25 x 17 um read 97 ps of slew at SS after routing on a BUFx8, since
+# its wire sets the slew (fifth full pass).
+set leaf_span 24.0
 set macro_leaf_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 
 # Leaf buffers by the number of sinks, so that a small cluster is not early
@@ -267,18 +272,29 @@ foreach key [dict keys $grouped] {
   }
 }
 
-proc split_items {items size} {
-  if {[llength $items] <= $size} {
-    return [list $items]
-  }
+# A group wider than span (width plus height, um) splits at its widest gap
+proc split_items {items size {span 1e9}} {
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $size && ($width + $height <= $span || [llength $items] < 2)} {
+    return [list $items]
+  }
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -real -index $axis $items]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_items [lrange $sorted 0 $half-1] $size] [split_items [lrange $sorted $half end] $size]]
+  if {[llength $items] <= $size} {
+    set gap -1.0
+    for {set index 1} {$index < [llength $sorted]} {incr index} {
+      set step [expr {[lindex $sorted $index $axis] - [lindex $sorted $index-1 $axis]}]
+      if {$step > $gap} {
+        set gap $step
+        set half $index
+      }
+    }
+  }
+  return [concat [split_items [lrange $sorted 0 $half-1] $size $span] [split_items [lrange $sorted $half end] $size $span]]
 }
 
 proc mean_of {items} {
@@ -346,7 +362,7 @@ dict for {key items} $grouped {
     }
   }
   if {[llength $plain]} {
-    lappend clusters {*}[split_items $plain $leaf_size]
+    lappend clusters {*}[split_items $plain $leaf_size $leaf_span]
   }
   set leaves {}
   foreach cluster $clusters {
