@@ -274,11 +274,14 @@ foreach key [dict keys $grouped] {
 
 # A group wider than span (width plus height, um) splits at its widest gap
 proc split_items {items size {span 1e9}} {
+  if {[llength $items] < 2} {
+    return [list $items]
+  }
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $items] <= $size && ($width + $height <= $span || [llength $items] < 2)} {
+  if {[llength $items] <= $size && $width + $height <= $span} {
     return [list $items]
   }
   set axis [expr {$width >= $height ? 1 : 2}]
