@@ -42,6 +42,11 @@ fourth full pass               610a67d   global route    -27.1     -1,238       
 fourth full pass               610a67d   detailed route  -24.0     -723         -1.6    --        0                   `fourth_full_pass.rst <fourth_full_pass.rst>`_
 fourth full pass               610a67d   eco             5.2       0            1.1     --        --                  `fourth_full_pass.rst <fourth_full_pass.rst>`_
 fourth full pass, sign-off     610a67d   signoff run     5.24      0            1.8     --        28,426              `fourth_full_pass.rst <fourth_full_pass.rst>`_
+fifth full pass                82cc531   clock trees     -24.8     -3,161       10.0    --        --                  `fifth_full_pass.rst <fifth_full_pass.rst>`_
+fifth full pass                82cc531   global route    -18.0     -1,071       4.7     0                             `fifth_full_pass.rst <fifth_full_pass.rst>`_
+fifth full pass                82cc531   detailed route  -16.7                  -5.7    --        0                   `fifth_full_pass.rst <fifth_full_pass.rst>`_
+fifth full pass                03a0575   eco             5.1       0            -5.5    --        --                  `fifth_full_pass.rst <fifth_full_pass.rst>`_
+fifth full pass, sign-off      03a0575   make signoff    5.13      0            -3.56   --        0       15,638      `fifth_full_pass.rst <fifth_full_pass.rst>`_
 =============================  ========  ==============  ========  ===========  ======  ========  ======  ==========  ============================================
 
 Setup figures are at the slow corner and hold at the fast corner. Hold,
@@ -70,3 +75,8 @@ The fourth pass's sign-off row comes from ``signoff run`` in the main checkout
 on that pass's database, not from ``make signoff`` on a clean checkout. Its
 DRC figure counts the deck's markers, which came from the router's min-area
 patches that the ECO's extraction had dropped (see its record).
+
+The fifth pass's sign-off row is ``make signoff`` on a clean checkout of
+03a0575 (SIGNOFF FAIL, 26 checks passed, slack and clocks failed); its
+stages up to detailed routing came from a run of the same scripts, taken by
+their content stamps.
