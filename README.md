@@ -10,11 +10,11 @@ loop onto the resampler ratio and the NCO frequency. One AXI4-Stream beat per
 user instant, four antennas wide, leaves on the north edge. The block is one
 flat ASAP7 layout with 22 SRAM macros, at 1.125 GHz.
 
-![routed layout](runs/route_third_pass.png)
+![routed layout](runs/route_fifth_pass.png)
 
-The routed block of the third full pass (RTL of f005495, flow of fd0c3cc):
+The routed block of the fifth full pass (RTL of f005495, flow of 03a0575):
 the macro row on the north edge with the stream window in the middle, the
-logic band below it, M3 in red over M2 in green, the clock trunk on M6.
+logic band below it, M3 in red over M2 in green.
 
 The plan is [doc/specification.rst](doc/specification.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), the review table is
@@ -24,84 +24,70 @@ registers are in [doc/interface.rst](doc/interface.rst), the review table is
 
 ## Status
 
-The block is not signed off. The last sign-off verdict is **SIGNOFF FAIL**,
-from the steps of `make signoff` on a clean checkout of commit 56dddb4, with
-18 checks passed and 10 failed (gatesim, rtl, routing, power, ir, drc, slack,
-clocks, electrical, sdc), and the project's own clock and MTBF checks missed
-([second full pass](runs/second_full_pass.rst)). Every miss stands in
-[signoff/pending](signoff/pending) with its figure and cause.
+The block is not signed off. The last verdict is **SIGNOFF FAIL** from
+`make signoff SIGNOFF_ARGS=--record` on a clean checkout of 03a0575
+([fifth full pass](runs/fifth_full_pass.rst)): 26 checks passed, among them
+drc, lvs, routing, rtl, equiv, gatesim, power, ir and electrical, and two
+failed:
 
-The causes of those misses are fixed in the flow since, and a third full pass
-of the frozen RTL has run with the fixes to global routing
-([third full pass](runs/third_full_pass.rst), flow of fd0c3cc): bus ports in
-the netlists (gatesim passes on the synthesized one), flops named after the
-RTL's array entries, the outline frozen, a wire model fitted to the routes,
-synchronizer stages side by side on one clock leaf, scan chains that end by
-their ports and follow the clock leaves (846 hold buffers against 11,406),
-and a rebuilt core clock tree (277.4 ps insertion and 65.0 ps skew at SS at
-its clock stage, against 721.1 and 272.3 ps routed before). Global routing
-has no overflow and reads -35.8 ps of setup on 162 endpoints after repair.
-Detailed routing ended with 6 violations, all at the `core_clk` pin, and the
-flow's extraction of the routed database reads -6.1 ps of setup (TNS
--8.2 ps) at SS and -5.7 ps of hold at FF, against -88.2 and -8.9 ps read by
-sign-off at 56dddb4.
-The largest group of setup misses starts at the core reset's last
-synchronizer stage, which fans out across the tracker; its fix is a
-registered copy of the reset per unit, an RTL change that is open. The ECO stage repairs the routed misses (setup +6.4 ps, hold +5.4 ps, with
-32 threshold swaps, one size-up and 19 hold buffers), but its detailed
-routing started with every net unrouted and was stopped, so it stands outside
-the chain to the final database for now. The sign-off run of this
-pass (`make signoff` in the main checkout at f1739ae, on the routed database
-of fd0c3cc's flow) reads setup -6.15 ps on 2 endpoints at SS and hold
--5.7 ps on 7 at FF, and passes port skew, clock slew, the scan output budgets
-and the pin DRC that failed at 56dddb4. The clock stage's new nets share
-their names with their cells, which stops gate-level simulation, power and
-IR drop on the final netlist and leaves 1,227 nets without parasitics; the
-names are fixed in the flow but not yet rerun. The same names stop the RTL
-comparison, equivalence, structure and crossing checks, so that run's verdict
-is SIGNOFF FAIL with 15 checks passed.
+- slack: hold at FF is -3.56 ps at 9 endpoints in both modes, the heads of
+  scan chains 0 to 7 and `u_axis_out.beat_credit`, behind `scan_in[0..7]` and
+  `m_axis_tready`;
+- clocks: the clock slew at TT is 91.9 ps against 60 ps at 13 pins on one
+  leaf whose 20 flops spread over 25 x 17 um.
 
-Figures name their commit. Bench, coverage and mutants passed again in the
-sign-off run at 56dddb4 (the RTL of f005495); the routed figures come from
-that run, with the flow of 56dddb4, unless a row names the third pass.
+Every project's own check of that run passed, and the views read back.
+Both misses are fixed in the flow since (hold margin at the global route for
+the registers behind those inputs, leaves limited to 24 um of spread), and a
+sixth pass with them has not yet given a verdict. Setup met +5.1 ps at SS
+after the ECO stage's threshold swaps.
+
+Figures name their run and commit. Bench, coverage and mutants come from the
+fifth pass's sign-off run (RTL of f005495, bench of 35a7120).
 
 | target (from the requirements) | measured | run, commit | state |
 |---|---|---|---|
-| sustained input, at least 491.52 Msps | 491.52 Msps | sign-off run, bench `workload`, 56dddb4 | closed |
-| tracker: last pilot sample to updated words in at most 24 core cycles | 24 cycles (NCO 3, tracker 21), held by an RTL assertion in every run | bench, 56dddb4; design review T2 | closed in RTL, at the bound |
-| about 50,000 cells (T from 6 to 10, T = 6) | 104,900 at synthesis, 118,533 routed (no fill or taps), by unit in the specification's Planned size | `make unit-cells`, 56dddb4 | open (within signoff's ceiling of 1.5 x 100,000) |
-| setup and hold at SS and FF after routing, both modes | third pass, sign-off: setup -6.15 ps at SS (2 endpoints), scan outputs met, hold -5.7 ps at FF (7 endpoints); at 56dddb4 setup -88.2 ps (454 endpoints), scan_out[0] -238.4 ps, hold -8.9 ps | sign-off run, 56dddb4; [third full pass](runs/third_full_pass.rst), fd0c3cc | open |
-| starting utilization 53%, strip of 5:1 or longer | 53%, core 506.1 x 94.0 um (5.39:1); 56.1% routed | floorplan and `scripts/cell_mix.tcl`, 56dddb4 | met |
-| die area of the frozen outline, 50,162.9 um2 | 50,162.9 um2 | sign-off goal, 56dddb4 | met |
-| per lane: offsets within 60 ps, insertion under 150 ps, capture skew under 20 ps | SS: worst offset 23.2 ps, skew up to 2.9 ps, lane insertion 145.6 to 163.6 ps over every clock pin of the lane (lane 3 misses); FF within every limit | `make lane-offsets`, routed, 56dddb4 ([lane offsets](runs/lane_offsets.rst)) | open |
-| core_clk insertion at most 350 ps, skew at most 80 ps, without derates | third pass clock stage: SS 277.4 and 65.0 ps, FF 169.1 and 39.8 ps; routed (older tree, derated spread): SS 721.1 and 272.3 ps | [third full pass](runs/third_full_pass.rst), fd0c3cc; [clock tree rebuild](runs/clock_tree_rebuild.rst); [second full pass](runs/second_full_pass.rst) | met at the clock stage, not routed |
-| synchronizer MTBF over 1,000 years | 1.27e6 years on the routed database of the third pass (every core_clk first stage keeps 698 to 753 ps); 29.3 years at 56dddb4 | `scripts/mtbf.tcl` by hand on the routed database, [third full pass](runs/third_full_pass.rst), fd0c3cc | met |
-| SLVT at most 32% of cells | 11.4% | `scripts/cell_mix.tcl`, routed, 56dddb4 | met |
-| static IR drop under 2.5% per rail | not measured (the power run could not bind the netlist); VDD 0.37%, VSS 0.86% from the macros alone on the floorplan grid | sign-off run, 56dddb4; `make ir` | open |
-| signals on M1 to M7 | routed on M2 to M7; 267 rectangle-only violations at the west pins at 56dddb4; the third pass's router ends with 6, all at the `core_clk` pin and its climb to the M6 trunk | sign-off `routing`, 56dddb4; router report, [third full pass](runs/third_full_pass.rst), fd0c3cc | open |
-| DRC and LVS | LVS passed; DRC 92 M5.W.3 markers at the pins | sign-off run, 56dddb4 | open (pins redrawn since) |
-| scan: full scan, 13 chains | 13 chains; the shift simulation passed on every chain of the routed netlist | `scripts/scan_shift/`, routed, 56dddb4 | met |
-| no control output unknown after reset (four-state, with clock gates held off) | none unknown, plain and gated | `scripts/four_state/`, routed, 56dddb4 | met |
-| `signoff run --early` on the placed database | passes in CI; its sdc check (27 of 27) passes with the lane scan budgets fixed | CI dry run, df6bb44 | closed for this stage |
-| line and branch coverage 90% | 98.0% lines, 96.7% branches | sign-off run, 56dddb4 | closed |
-| mutants 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) | sign-off run, 56dddb4 | closed |
-| `make signoff` from a clean checkout to a verdict | SIGNOFF FAIL, every miss listed | [second full pass](runs/second_full_pass.rst), 56dddb4 | done; the block is open |
-| CI (`make ci` through `.ci/run`) within its aim of 20 minutes | 1,629 s, all six parts passed | clean clone of 54287dd, `env -i`, empty HOME, beside the third pass's clock stage and global route at 8 threads | open (placement alone takes about 20 minutes) |
+| sustained input, at least 491.52 Msps | 491.52 Msps | sign-off, bench `workload`, fifth pass, 03a0575 | met |
+| tracker: last pilot sample to updated words in at most 24 core cycles | 24 cycles (NCO 3, tracker 21), held by an RTL assertion in every run | bench, fifth pass; design review T2 | met, at the bound |
+| about 50,000 cells (T from 6 to 10, T = 6) | about 105,700 at synthesis, 111,186 in the layout (no fill or taps) | sign-off `size` and `scripts/cell_mix.tcl`, fifth pass | open (within sign-off's ceiling of 150,000); by unit in the specification's Planned size |
+| setup and hold at SS and FF after routing, both modes | setup +5.1 ps at SS; hold -3.56 ps at FF on 9 input-port endpoints | sign-off, fifth pass, 03a0575 | open (hold) |
+| starting utilization 53%, strip of 5:1 or longer | 53%, core 506.1 x 94.0 um (5.39:1); 54.6% in the layout | floorplan; `scripts/cell_mix.tcl`, fifth pass | met |
+| die area of the frozen outline, 50,162.9 um2 | 50,163 um2 | sign-off goal, fifth pass | met |
+| per lane: offsets within 60 ps, insertion under 150 ps, capture skew under 20 ps | SS: insertion 119.8 to 139.4 ps, worst offset -22.2 ps, skew at most 3.8 ps; FF: 87.6 ps at most | `scripts/lane_offsets.tcl`, fifth pass ([record](runs/fifth_full_pass.rst)) | met |
+| core_clk insertion at most 350 ps, skew at most 80 ps, without derates | SS 347.5 and 69.9 ps, FF 250.3 and 54.9 ps, routed with extracted parasitics | `scripts/clock_report.tcl`, fifth pass | met, 2.5 ps under the insertion limit |
+| clock slew at most 60 ps at TT | 91.9 ps at 13 of 14,677 pins | sign-off `clocks`, fifth pass | open |
+| synchronizer MTBF over 1,000 years | 1.11e6 years | `scripts/mtbf.tcl`, fifth pass | met |
+| SLVT at most 32% of cells | 12.6% | `scripts/cell_mix.tcl`, fifth pass | met |
+| static IR drop under 2.5% per rail | VDD 0.93%, VSS 1.33%, with the workload's power (87.94 mW at TT, of it 67.09 mW in the macros) | sign-off `ir` and `power`, fifth pass | met |
+| signals on M1 to M7 | routed on M2 to M7, no router violation | sign-off `routing`, fifth pass | met |
+| DRC and LVS | pass (the deck on 104 of 520 windows) | sign-off `drc` and `lvs`, fifth pass | met |
+| scan: full scan, 13 chains | 13 chains; the shift simulation passed on every chain of the routed netlist | `scripts/scan_shift/`, fifth pass | met |
+| no control output unknown after reset (four-state, with clock gates held off) | none unknown, plain and gated | `scripts/four_state/`, fifth pass | met |
+| RTL against the netlist | every register and macro input matched; 20 of 45,824 compare points rest on 20,000 random cycles, not a proof | sign-off `rtl`, fifth pass | met, with that note |
+| `signoff run --early` on the placed database | passes in CI | CI of 1a439b9 | met for this stage |
+| line and branch coverage 90% | 98.2% lines, 97.1% branches | sign-off, fifth pass | met |
+| mutants 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) | sign-off, fifth pass | met |
+| `make signoff` from a clean checkout to a verdict | SIGNOFF FAIL, two misses | fifth pass, 03a0575 | done; the block is open |
+| CI (`make ci` through `.ci/run`) within its aim of 20 minutes | 1,843 s | CI of 1a439b9 | open (placement alone takes about 20 minutes) |
 
 Open items that the sign-off command judges stand in
-[signoff/pending](signoff/pending), each with its figure; the project's own
+[signoff/pending](signoff/pending) with their figures, and the project's own
 checks that miss stand there under keys without a colon.
 
 ## RTL freeze
 
-The RTL is frozen at commit f005495: `rtl/`, the bench and the model have
-not changed since. At the floorplan of that RTL the cells measure
-14,865.9 um2 after the scan swap and the 22 macros 10,334.1 um2, so the
-starting utilization of 53% gives a core of 506.088 x 93.960 um
+The RTL is frozen at commit f005495: `rtl/` and the model have not changed
+since. The bench gained a reset-value test of every register with a
+documented reset value at 35a7120. At the floorplan of that RTL the cells
+measure 14,865.9 um2 after the scan swap and the 22 macros 10,334.1 um2, so
+the starting utilization of 53% gives a core of 506.088 x 93.960 um
 (47,552.0 um2) and, with 2.16 um margins, a die of 510.408 x 98.280 um, or
 50,162.9 um2 (`reports/2_1_floorplan.txt`). The sign-off configuration holds
 that die area as a goal on `die_area_um2`. From here on an RTL change needs a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. A registered copy of the
+core reset per unit, whose reason is the clock stage's setup report of the
+third pass, is kept on the branch `reset` and not merged: the routed block
+closes setup without it.
 
 ## Tools
 
@@ -135,9 +121,9 @@ at SS and FF, the synchronizer MTBF (`scripts/mtbf.tcl`), the cell mix and
 utilization (`scripts/cell_mix.tcl`), the cells by unit
 (`scripts/unit_cells.tcl`), the scan shift simulation (`scripts/scan_shift/`),
 the four-state reset simulation (`scripts/four_state/`) and the read-back of
-the hand-off views (`make views-check`). At 8 threads it
-took about four and a half hours in the second full pass, over two of them in
-detailed routing, which holds about 42 GB. `make signoff SIGNOFF_ARGS=--record`
+the hand-off views (`make views-check`). At 8 threads the stages from
+the extraction of the routed block to the end took 85 minutes in the fifth
+pass, and detailed routing takes about 30 minutes at 20 GB. `make signoff SIGNOFF_ARGS=--record`
 renews `runs/signoff.csv`, which the sign-off run compares its figures with.
 
 `make clock-report`, `lane-offsets`, `mtbf` and `unit-cells` run one of these
