@@ -78,24 +78,23 @@ For the chip's clock balancing, the table gives the clock arrival from each
 clock pin to the block's earliest and latest clock pin (registers, clock
 gates and macros), with the constraints' 5% derates and extracted
 parasitics. In function the lane clocks need no balancing against the chip,
-because each lane's data travel with its own clock. ``core_clk`` misses its limits of
-350 ps insertion and 80 ps skew in this layout, so its figures will change
-with the deciding run.
+because each lane's data travel with its own clock. ``core_clk`` meets its
+limits of 350 ps insertion and 80 ps skew without derates in this layout.
 
 .. table clock insertion, written by scripts/doc_tables.tcl
 
-The figures come from the second full pass at 56dddb4 (``make clock-report``
+The figures come from the fifth full pass at 03a0575 (``make clock-report``
 and ``make lane-offsets``).
 
 ============  ==========  ================  ==============  ================  ==============
 clock         clock pins  SS earliest (ps)  SS latest (ps)  FF earliest (ps)  FF latest (ps)
 ============  ==========  ================  ==============  ================  ==============
-``core_clk``  13,126      448.8             721.1           273.9             464.5
-``reg_clk``   95          56.2              72.6            33.3              42.9
-``rx_fclk0``  370         34.5              145.6           18.7              83.0
-``rx_fclk1``  370         35.3              149.3           19.5              88.9
-``rx_fclk2``  370         34.9              145.9           19.3              82.3
-``rx_fclk3``  370         49.6              163.6           26.8              95.2
+``core_clk``  13,124      277.5             347.5           195.3             250.3
+``reg_clk``   95          53.6              62.8            33.3              40.4
+``rx_fclk0``  370         31.6              120.4           18.0              75.0
+``rx_fclk1``  370         33.3              128.4           19.2              82.6
+``rx_fclk2``  370         30.6              119.8           17.3              76.5
+``rx_fclk3``  370         49.0              139.4           29.0              87.6
 ============  ==========  ================  ==============  ================  ==============
 
 .. end of table clock insertion
@@ -115,21 +114,20 @@ capture flops.
 
 .. table lane offsets, written by scripts/doc_tables.tcl
 
-The figures come from the second full pass at 56dddb4 (``make lane-offsets``).
-The check fails on the lane 3 insertion of 163.6 ps against a limit of 150 ps
-at SS.
+The figures come from the fifth full pass at 03a0575 (``make lane-offsets``).
+Every lane meets its limits at both corners.
 
 ======  ====  ==============  ===============  =========  =================  ====================
 corner  lane  insertion (ps)  at capture (ps)  skew (ps)  worst offset (ps)  worst bit
 ======  ====  ==============  ===============  =========  =================  ====================
-SS      0     145.6           43.7             1.7        -21.3              ``rx_data0[1]`` fall
-SS      1     149.3           43.9             0.9        -22.8              ``rx_data1[0]`` fall
-SS      2     145.9           44.2             1.6        -23.2              ``rx_data2[0]`` fall
-SS      3     163.6           61.2             2.9        -21.9              ``rx_data3[0]`` fall
-FF      0     83.0            23.8             1.7        -11.5              ``rx_data0[1]`` fall
-FF      1     88.9            23.9             0.8        -12.3              ``rx_data1[1]`` fall
-FF      2     82.3            24.3             1.4        -12.9              ``rx_data2[0]`` fall
-FF      3     95.2            34.1             2.9        -13.8              ``rx_data3[0]`` fall
+SS      0     120.4           39.9             1.7        -19.0              ``rx_data0[1]`` fall
+SS      1     128.4           41.3             1.1        -21.0              ``rx_data1[2]`` fall
+SS      2     119.8           40.8             3.8        -18.2              ``rx_data2[3]`` fall
+SS      3     139.4           58.6             0.9        -22.2              ``rx_data3[0]`` fall
+FF      0     75.0            22.7             1.5        -11.3              ``rx_data0[1]`` fall
+FF      1     82.6            23.6             1.0        -12.5              ``rx_data1[2]`` fall
+FF      2     76.5            23.9             3.6        -10.6              ``rx_data2[3]`` fall
+FF      3     87.6            35.5             1.7        -15.9              ``rx_data3[0]`` fall
 ======  ====  ==============  ===============  =========  =================  ====================
 
 .. end of table lane offsets
@@ -279,23 +277,24 @@ chip budget must leave room for both.
    * - macros, at the power that the requirements give
      - 31.4 mW (17 x 1.2 mW, 4 x 2.0 mW and 3.0 mW)
      - requirements
-   * - logic at the bench's ``workload`` activity
-     - open
-     - power run of the deciding routed run
-   * - block total
-     - open
+   * - block total at the bench's ``workload`` activity, TT
+     - 87.94 mW, of it 67.09 mW in the macros as the power run counts them
+     - sign-off ``power``, fifth full pass
+   * - logic by kind (internal, switching, leakage)
+     - 45.71, 7.74 and 3.09 mW over the whole block; clock network 5.09 mW
      - as above
    * - static IR drop, macros only, floorplan grid
      - VDD 2.6 mV (0.37%), VSS 6.0 mV (0.86%)
      - ``make ir``, 56dddb4
    * - static IR drop, routed block with the workload
-     - open
-     - sign-off ``ir`` check
+     - VDD 6.49 mV (0.93%), VSS 9.31 mV (1.33%)
+     - sign-off ``ir``, fifth full pass
 
-The power run of the second full pass could not bind the bench to the final
-netlist, whose bus ports were split, so the logic's power and the routed drop
-have not been measured on any layout yet. The macro figures are the
-requirements' own, since the kit's fakeram models carry no power.
+The power run annotates every pin (100% of 396,982) from the workload run,
+which has no cell delays, so glitch power is left out. The kit's fakeram
+models carry no power of their own, so the macro figures rest on their
+Liberty views and the requirements' stated power, and the totals and the
+drop are estimates.
 
 Test
 ====
@@ -515,20 +514,19 @@ The models carry no derates, since ``write_timing_model`` leaves
 ``set_timing_derate`` out, and each output has a single arc, taken from its
 latest path. Against the block's own timing the models are therefore
 optimistic on both sides. The read-back check measured these differences on
-four ports of each mode, on the views of the second full pass (routed at
-56dddb4, views written by the scripts of 52e1dcf), as the model's figure less
-the block's, in ps. A negative setup or late figure and a positive hold or
-early figure are optimistic.
+four ports of each mode, on the views of the fifth full pass (03a0575), as
+the model's figure less the block's, in ps. A negative setup or late figure
+and a positive hold or early figure are optimistic.
 
 ======  ======  ======  ============  =============
 corner  setup   hold    late output   early output
 ======  ======  ======  ============  =============
-SS      -55.3   +42.0   -47.6         +104.5
-TT      -43.9   +31.6   -34.6         +77.1
-FF      -36.0   +27.2   -28.0         +60.9
+SS      -34.0   +20.5   -21.1         +59.9
+TT      -22.7   +17.7   -16.4         +44.1
+FF      -18.8   +16.2   -13.8         +35.1
 ======  ======  ======  ============  =============
 
-Without the derates, the models agree with the block's timing within 11 ps
+Without the derates, the models agree with the block's timing within 10 ps
 on setup, hold and late outputs, so most of each difference is the 5% late
 and early derate of the clock and data paths inside the block. The early
 output figure also holds the spread between the fastest and the slowest path
@@ -577,30 +575,27 @@ back*.
    * - deliverable
      - status
    * - GDS, LEF, Liberty, SPEF, netlist
-     - rebuilt from the routed database of the second full pass (flow of
-       56dddb4) by the view scripts of 52e1dcf, and they pass the read-back check;
-       that layout is not signed off, and its open items are in
-       ``signoff/pending``
+     - built from the routed database of the fifth full pass (03a0575) by
+       ``make views``, and they pass the read-back check; that layout is not
+       signed off (Open items)
    * - SDC for ``func`` and ``shift``
      - ``pebble_ulfe_func.sdc`` and ``pebble_ulfe_shift.sdc``, written out
        from ``constraints/func.sdc`` and ``constraints/shift.sdc``
    * - per-lane data-to-clock offset report, at SS and FF
      - ``scripts/lane_offsets.tcl`` (``make lane-offsets``, also in ``make
-       own-checks``); on the routed database of the second full pass the
-       offsets stay within 23.2 ps and the capture-flop skew within 2.9 ps
-       at both corners, but lane 3's tree reaches 163.6 ps at SS against
-       under 150 ps (Lanes above)
+       own-checks``); on the routed database of the fifth full pass every
+       lane meets its limits at both corners (Lanes above)
    * - MTBF calculation
      - derived in the specification, and ``scripts/mtbf.tcl`` repeats it with
        each synchronizer's resolution time from the layout's timing at SS
-       (29.3 years on the routed database, against 1,000; lane 2's word
-       toggle synchronizer has its stages on different clock leaves)
+       (1.11e6 years on the routed database of the fifth full pass, against
+       over 1,000)
 
 Open items
 ==========
 
-The block is not signed off. Every miss stands in ``signoff/pending`` with
-its figure, and these are the ones that change what the chip sees.
+The block is not signed off. These are the open items that change what the
+chip sees.
 
 .. list-table::
    :header-rows: 1
@@ -608,42 +603,23 @@ its figure, and these are the ones that change what the chip sees.
 
    * - item
      - state
-   * - ``core_clk`` insertion and skew
-     - 721.1 ps and 272.3 ps at SS on the routed database of the second full
-       pass, against 350 ps and 80 ps. The placed trunk gives 624.7 ps and
-       182.5 ps on its clock-tree database ("Core clock trunk" in the run
-       records). The insertion table above will change with the deciding run.
-   * - lane insertion
-     - Lane 3 reaches 163.6 ps at SS against a limit of under 150 ps, and lanes
-       0 to 2 are within 5 ps of it ("Lane offsets on the routed block" in
-       the run records). The offsets and the capture-flop skew are far inside
-       their limits.
-   * - synchronizer MTBF
-     - 29.3 years against over 1,000 on the routed database of the second
-       full pass (the specification's Failure rate section). The two stages of lane 2's ``word_toggle`` synchronizer sit
-       on different clock leaves.
-   * - port and internal timing
-     - In the sign-off run of the second full pass, setup -88.2 ps at SS
-       inside the block, ``scan_out[0]`` -238.4 ps against its budget, and
-       hold -8.9 ps at FF on 126 scan inputs.
-   * - power and IR drop
-     - The logic's power at the workload and the routed drop are not
-       measured (see Power).
-   * - clock latency in the Liberty models
-     - The timing models of the second full pass were written without the
-       routed parasitics and gave ``core_clk`` a longest clock-tree path of
-       464.3 ps (rising) at SS. Rebuilt with them (scripts of 52e1dcf), they
-       give 653.3 ps at SS and 430.2 ps at FF, where the routed database has
-       721.1 ps and 464.5 ps. The models leave out the 5% late derate and the
-       driver at the clock port, which the insertion table counts together
-       with the macros' clock pins, so the chip's clock balancing should
-       still take the insertion table above.
+   * - hold at the core inputs
+     - In the fifth full pass (03a0575), hold at FF misses by up to 3.56 ps
+       at nine registers behind ``scan_in[0..7]`` and ``m_axis_tready``, in
+       both modes, against the input budgets of Timing budgets. The flow now
+       gives those registers 15 ps more hold margin at global routing; the
+       pass with it has no verdict yet.
+   * - clock slew
+     - 91.9 ps at TT against 60 ps on 13 register clock pins of one leaf of
+       ``u_farrow.history[1]`` in the fifth full pass. The leaves are now
+       limited to 24 um of spread; not yet signed off.
    * - models against the block's timing
-     - The models are optimistic by up to 55.3 ps of setup and 104.5 ps of
-       early output arrival at SS (see Hand-off).
+     - In the read-back of the fifth full pass the models are optimistic by
+       up to 34.0 ps of setup (``m_axis_tready`` at SS) and give early output
+       arrival up to 59.9 ps later than the block's own timing
+       (``m_axis_tvalid`` at SS), 34.0 ps of it beyond the block's timing
+       without derates. The models leave out the OCV derates, so the chip's
+       clock balancing should take the insertion table above (see Hand-off).
    * - pin access of the LEF
      - OpenROAD's detailed router found no access to the abstract's pins in a
        routing trial (DRT-0073, see Hand-off).
-   * - pins
-     - The second full pass had 267 routing and 92 DRC violations at its
-       pins. The pins are redrawn (see Pins) but not yet routed.

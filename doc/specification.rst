@@ -1240,7 +1240,7 @@ other on one clock leaf. The lane and ``reg_clk`` domains keep far more than
 
 .. table synchronizer failure rates, written by scripts/doc_tables.tcl
 
-The figures come from the second full pass at 56dddb4 (``make mtbf``, which
+The figures come from the fifth full pass at 03a0575 (``make mtbf``, which
 writes ``reports/mtbf.txt``). The input rate is that of the whole
 synchronizer, ``t - k`` is that of its worst bit, and the failure rate is the
 sum over its bits.
@@ -1248,58 +1248,58 @@ sum over its bits.
 ======================================  ============  =========  ===========  ====  ==========  ==========
 synchronizer                            into          f_c (MHz)  input (M/s)  bits  t - k (ps)  rate (1/s)
 ======================================  ============  =========  ===========  ====  ==========  ==========
-lane 0 FIFO write pointer               ``core_clk``  1125       122.88       4     724.7       1.49e-15
-lane 1 FIFO write pointer               ``core_clk``  1125       122.88       4     727.6       1.45e-15
-lane 2 FIFO write pointer               ``core_clk``  1125       122.88       4     723.7       1.93e-15
-lane 3 FIFO write pointer               ``core_clk``  1125       122.88       4     641.9       1.81e-13
-lane 0 ``word_toggle``                  ``core_clk``  1125       122.88       1     755.8       3.62e-16
-lane 1 ``word_toggle``                  ``core_clk``  1125       122.88       1     752.0       4.66e-16
-lane 2 ``word_toggle``                  ``core_clk``  1125       122.88       1     532.2       1.08e-9
-lane 3 ``word_toggle``                  ``core_clk``  1125       122.88       1     721.6       3.54e-15
-lane 0 ``lane_locked``                  ``core_clk``  1125       13.70        1     733.8       1.75e-16
-lane 1 ``lane_locked``                  ``core_clk``  1125       13.70        1     737.9       1.33e-16
-lane 2 ``lane_locked``                  ``core_clk``  1125       13.70        1     729.1       2.39e-16
-lane 3 ``lane_locked``                  ``core_clk``  1125       13.70        1     732.8       1.87e-16
-lane 0 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     720.4       1.56e-15
-lane 1 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     741.5       3.84e-16
-lane 2 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     730.0       8.21e-16
-lane 3 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     687.9       1.36e-14
-register request                        ``core_clk``  1125       50.00        1     741.6       3.79e-16
-``core_rst_n`` to the core              ``core_clk``  1125       50.00        1     727.6       9.65e-16
-lane 0 FIFO read pointer                ``rx_fclk0``  491.52     122.88       4     1874.0      5.06e-49
-lane 1 FIFO read pointer                ``rx_fclk1``  491.52     122.88       4     1875.2      4.54e-49
-lane 2 FIFO read pointer                ``rx_fclk2``  491.52     122.88       4     1879.1      3.64e-49
-lane 3 FIFO read pointer                ``rx_fclk3``  491.52     122.88       4     1811.8      1.19e-47
-lane 0 ``lane_reset_req``               ``rx_fclk0``  491.52     50.00        1     1881.6      1.63e-49
-lane 1 ``lane_reset_req``               ``rx_fclk1``  491.52     50.00        1     1877.3      2.18e-49
-lane 2 ``lane_reset_req``               ``rx_fclk2``  491.52     50.00        1     1858.1      7.84e-49
-lane 3 ``lane_reset_req``               ``rx_fclk3``  491.52     50.00        1     1886.6      1.17e-49
-lane 0 start reset                      ``rx_fclk0``  491.52     50.00        1     1882.7      1.52e-49
-lane 1 start reset                      ``rx_fclk1``  491.52     50.00        1     1824.5      7.38e-48
-lane 2 start reset                      ``rx_fclk2``  491.52     50.00        1     1872.7      2.96e-49
-lane 3 start reset                      ``rx_fclk3``  491.52     50.00        1     1884.8      1.32e-49
-register acknowledge                    ``reg_clk``   100        50.00        1     9844.6      9.35e-281
-``reg_irq``                             ``reg_clk``   100        50.00        1     9816.0      6.29e-280
-``reg_rst_n``                           ``reg_clk``   100        50.00        1     9858.6      3.68e-281
-``core_rst_n`` to the ``reg_clk`` side  ``reg_clk``   100        50.00        1     9862.5      2.83e-281
+lane 0 FIFO write pointer               ``core_clk``  1125       122.88       4     741.4       8.85e-16
+lane 1 FIFO write pointer               ``core_clk``  1125       122.88       4     739.3       9.57e-16
+lane 2 FIFO write pointer               ``core_clk``  1125       122.88       4     739.4       1.06e-15
+lane 3 FIFO write pointer               ``core_clk``  1125       122.88       4     737.0       1.17e-15
+lane 0 ``word_toggle``                  ``core_clk``  1125       122.88       1     747.3       6.39e-16
+lane 1 ``word_toggle``                  ``core_clk``  1125       122.88       1     748.4       5.92e-16
+lane 2 ``word_toggle``                  ``core_clk``  1125       122.88       1     751.9       4.7e-16
+lane 3 ``word_toggle``                  ``core_clk``  1125       122.88       1     695.6       2e-14
+lane 0 ``lane_locked``                  ``core_clk``  1125       13.70        1     745.1       8.24e-17
+lane 1 ``lane_locked``                  ``core_clk``  1125       13.70        1     743.3       9.3e-17
+lane 2 ``lane_locked``                  ``core_clk``  1125       13.70        1     741.0       1.08e-16
+lane 3 ``lane_locked``                  ``core_clk``  1125       13.70        1     740.4       1.12e-16
+lane 0 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     744.0       3.24e-16
+lane 1 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     741.4       3.86e-16
+lane 2 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     737.7       4.94e-16
+lane 3 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     742.4       3.61e-16
+register request                        ``core_clk``  1125       50.00        1     735.1       5.85e-16
+``core_rst_n`` to the core              ``core_clk``  1125       50.00        1     750.5       2.1e-16
+lane 0 FIFO read pointer                ``rx_fclk0``  491.52     122.88       4     1884.0      3.16e-49
+lane 1 FIFO read pointer                ``rx_fclk1``  491.52     122.88       4     1880.4      3.55e-49
+lane 2 FIFO read pointer                ``rx_fclk2``  491.52     122.88       4     1881.9      3.47e-49
+lane 3 FIFO read pointer                ``rx_fclk3``  491.52     122.88       4     1882.3      3.51e-49
+lane 0 ``lane_reset_req``               ``rx_fclk0``  491.52     50.00        1     1885.8      1.24e-49
+lane 1 ``lane_reset_req``               ``rx_fclk1``  491.52     50.00        1     1882.4      1.55e-49
+lane 2 ``lane_reset_req``               ``rx_fclk2``  491.52     50.00        1     1885.2      1.29e-49
+lane 3 ``lane_reset_req``               ``rx_fclk3``  491.52     50.00        1     1882.4      1.55e-49
+lane 0 start reset                      ``rx_fclk0``  491.52     50.00        1     1885.1      1.3e-49
+lane 1 start reset                      ``rx_fclk1``  491.52     50.00        1     1885.4      1.27e-49
+lane 2 start reset                      ``rx_fclk2``  491.52     50.00        1     1883.8      1.41e-49
+lane 3 start reset                      ``rx_fclk3``  491.52     50.00        1     1884.7      1.33e-49
+register acknowledge                    ``reg_clk``   100        50.00        1     9849.8      6.58e-281
+``reg_irq``                             ``reg_clk``   100        50.00        1     9828.0      2.81e-280
+``reg_rst_n``                           ``reg_clk``   100        50.00        1     9863.9      2.58e-281
+``core_rst_n`` to the ``reg_clk`` side  ``reg_clk``   100        50.00        1     9863.9      2.57e-281
 ======================================  ============  =========  ===========  ====  ==========  ==========
 
-The 58 bits in 34 synchronizers fail 1.08e-9 times per second together, an
-MTBF of 29.3 years, which misses the specification's 1,000 years.
+The 58 bits in 34 synchronizers fail 2.86e-14 times per second together, an
+MTBF of 1.11e6 years, which meets the specification's 1,000 years.
 
 For example, the worst bit is
-``u_lane_control.g_lane[2].u_toggle_sync.stage[0]``, the first stage of the
-lane 2 ``word_toggle`` synchronizer. It sees 122.88 M changes per second,
-samples them on ``core_clk`` at 1125 MHz and keeps ``t - k = 532.2 ps``. Its
+``u_lane_control.g_lane[3].u_toggle_sync.stage[0]``, the first stage of the
+lane 3 ``word_toggle`` synchronizer. It sees 122.88 M changes per second,
+samples them on ``core_clk`` at 1125 MHz and keeps ``t - k = 695.6 ps``. Its
 rate is
 
 .. code-block:: text
 
-    1.125e9 /s x 1.2288e8 /s x 20e-12 s x exp(-532.2 / 15)
-      = 2.76e6 /s x 3.9e-16
-      = 1.08e-9 /s
+    1.125e9 /s x 1.2288e8 /s x 20e-12 s x exp(-695.6 / 15)
+      = 2.76e6 /s x 7.25e-21
+      = 2e-14 /s
 
-which alone gives an MTBF of 29.3 years.
+which alone gives an MTBF of 1.58e6 years.
 
 .. end of table synchronizer failure rates
 
@@ -1459,17 +1459,17 @@ buffers, repair buffers and port buffers.
 
 .. table cells by unit, written by scripts/doc_tables.tcl
 
-The counts come from the second full pass at 56dddb4 (``make unit-cells``).
+The counts come from the fifth full pass at 03a0575 (``make unit-cells``).
 
 ====================  =========  =======  ======
 unit                  synthesis  routed   change
 ====================  =========  =======  ======
-``u_tracker``         56,835     52,826   -4,009
-``u_farrow``          17,336     16,348   -988
-``u_pfb``             12,588     11,889   -699
-``u_nco``             5,419      5,131    -288
-``u_ubuf``            3,167      2,897    -270
-``u_input_sched``     1,971      1,754    -217
+``u_tracker``         57,470     53,310   -4,160
+``u_farrow``          17,241     16,290   -951
+``u_pfb``             12,782     12,072   -710
+``u_nco``             5,437      5,141    -296
+``u_ubuf``            3,229      2,940    -289
+``u_input_sched``     1,966      1,750    -216
 ``u_axis_out``        1,960      1,829    -131
 ``u_lane0``           1,092      1,054    -38
 ``u_lane1``           1,059      1,031    -28
@@ -1478,13 +1478,14 @@ unit                  synthesis  routed   change
 ``u_csr``             592        551      -41
 ``u_reg_bridge``      517        483      -34
 ``u_lane_control``    194        188      -6
-top level             52         52       0
-cells from synthesis  104,900    98,095   -6,805
-clock tree                       2,157
-hold buffers                     9,381
-repair buffers                   8,655
+top level             51         50       -1
+cells from synthesis  105,708    98,751   -6,957
+clock tree                       1,563
+hold buffers                     1,178
+repair buffers                   9,343
 port buffers                     245
-standard cells        104,900    118,533
+tie cells                        106
+standard cells        105,708    111,186
 macros                22         22
 ====================  =========  =======  ======
 
@@ -1779,7 +1780,7 @@ its own.
 worst static IR drop                             VDD         VSS
 ===============================================  ==========  ==========
 estimate on the floorplan grid, before routing   2.6 mV      6.0 mV
-signoff's ir check on the routed block           not run     not run
+signoff's ir check, fifth pass, workload         6.49 mV     9.31 mV
 ===============================================  ==========  ==========
 
 Unit interfaces
