@@ -2,10 +2,15 @@ Routed timing repair
 ====================
 
 The ``eco`` stage sits between detailed routing and the finish stage. It
-reads the routed database, extracts it with the platform's rules and reads
-that SPEF at the slow and the fast corner. It then repairs setup at SS and
-hold at FF by threshold swaps alone, and saves ``5_3_eco.odb``, which the
-finish stage reads.
+reads the routed database and the SPEF that ``flow/extract.tcl`` wrote from
+it in a session of its own, at the slow and the fast corner. It then repairs
+setup at SS and hold at FF by threshold swaps alone, then any pin over its
+slew limit by moving its driver one flavour faster, and saves
+``5_3_eco.odb``, which the finish stage reads.
+
+The extraction must not run in the session that saves the database: it
+reorders the wires and drops the router's min-area patches (191,322 in the
+fourth full pass), which gave that pass 28,426 DRC markers at sign-off.
 
 A swap keeps the cell's outline and pins, so every wire stays valid and
 nothing is routed again. The stage checks that for each pair of masters it
