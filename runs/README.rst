@@ -47,6 +47,11 @@ fifth full pass                82cc531   global route    -18.0     -1,071       
 fifth full pass                82cc531   detailed route  -16.7                  -5.7    --        0                   `fifth_full_pass.rst <fifth_full_pass.rst>`_
 fifth full pass                03a0575   eco             5.1       0            -5.5    --        --                  `fifth_full_pass.rst <fifth_full_pass.rst>`_
 fifth full pass, sign-off      03a0575   make signoff    5.13      0            -3.56   --        0       15,638      `fifth_full_pass.rst <fifth_full_pass.rst>`_
+sixth full pass                9c86796   clock trees     -47.9     -5,461       10.0    --        --                  `sixth_full_pass.rst <sixth_full_pass.rst>`_
+sixth full pass                9c86796   global route    -12.2     -507         2.6     0                             `sixth_full_pass.rst <sixth_full_pass.rst>`_
+sixth full pass                9c86796   detailed route  -46.5     -2,477       -13.2   --        0                   `sixth_full_pass.rst <sixth_full_pass.rst>`_
+sixth full pass                9c86796   eco             5.6       0            -3.8    --        --                  `sixth_full_pass.rst <sixth_full_pass.rst>`_
+sixth full pass, sign-off      9c86796   make signoff    5.59      0            -3.78   --        0       15,660      `sixth_full_pass.rst <sixth_full_pass.rst>`_
 =============================  ========  ==============  ========  ===========  ======  ========  ======  ==========  ============================================
 
 Setup figures are at the slow corner and hold at the fast corner. Hold,
@@ -80,3 +85,9 @@ The fifth pass's sign-off row is ``make signoff`` on a clean checkout of
 03a0575 (SIGNOFF FAIL, 26 checks passed, slack and clocks failed); its
 stages up to detailed routing came from a run of the same scripts, taken by
 their content stamps.
+
+The sixth pass's stages from the clock stage to finish ran from the main
+checkout at 9c86796 in a separate build folder and were taken into the build
+folder with the stamps that a clean clone of 9c86796 wrote; that clone's
+``make signoff`` gave the sign-off row (SIGNOFF FAIL, 27 passed, slack
+failed).
