@@ -138,6 +138,153 @@ proc swap_pass {delay corner margin other other_margin step} {
 }
 
 set swaps [dict create]
+
+# Trunk balance on the routed parasitics. The trunk is an H-tree whose
+# branches see the same stages and wire lengths as placed, but the router
+# can detour a branch: in the sixth full pass, M6 over the right half of the
+# strip was full of buffer read data and clock via stacks, and the guide of
+# core_clk_trunk_10_net ran 15 um south and 20 um on M4, so every tap of
+# bins 4 to 7 came 8 to 14 ps after those of bins 0 to 3 at both corners,
+# and four shift paths from bin 3 into bin 4 missed hold by 3.8 ps. The
+# early branches are slowed by threshold swaps of their trunk and tap
+# buffers, from the top of the tree down. A swap stays when no tap of its
+# branch then passes the latest tap of the tree at either corner, and when
+# the worst hold at FF and the worst setup at SS each keep their margin or
+# get no worse.
+proc clock_output_arrival {inst scene} {
+  sta::redirect_string_begin
+  report_arrival -scene $scene [$inst getName]/Y
+  set text [sta::redirect_string_end]
+  if {![regexp {\(core_clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+    error "eco: no core_clk arrival at [$inst getName]/Y in the $scene scene"
+  }
+  return $early
+}
+
+proc taps_below {inst} {
+  if {[string match core_clk_tap_* [$inst getName]]} {
+    return [list $inst]
+  }
+  set taps {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend taps {*}[taps_below [$iterm getInst]]
+    }
+  }
+  return $taps
+}
+
+proc latest_tap {taps scene} {
+  set latest 0.0
+  foreach tap $taps {
+    set latest [expr {max($latest, [clock_output_arrival $tap $scene])}]
+  }
+  return $latest
+}
+
+proc tap_table {title} {
+  set lines [list $title [format "  %-18s %10s %10s %s" tap "FF (ps)" "SS (ps)" flavour]]
+  foreach tap [lsort -dictionary -index 0 [lmap tap $::all_taps {list [$tap getName] $tap}]] {
+    lassign $tap name inst
+    lappend lines [format "  %-18s %10.2f %10.2f %s" $name [clock_output_arrival $inst fast] \
+      [clock_output_arrival $inst slow] [vt_of [$inst getMaster]]]
+  }
+  foreach scene {fast slow} {
+    set arrivals [lmap tap $::all_taps {clock_output_arrival $tap $scene}]
+    lappend lines [format "  %s: latest %.2f ps, earliest %.2f ps, spread %.2f ps" $scene \
+      [tcl::mathfunc::max {*}$arrivals] [tcl::mathfunc::min {*}$arrivals] \
+      [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+  }
+  return [join $lines "\n"]
+}
+
+set layout_equal [dict create]
+proc same_layout {old master} {
+  set pair "[$old getName] [$master getName]"
+  if {![dict exists $::layout_equal $pair]} {
+    dict set ::layout_equal $pair [expr {[shapes $old] eq [shapes $master]}]
+  }
+  return [dict get $::layout_equal $pair]
+}
+
+set trunk_root [$block findInst core_clk_trunk_2]
+if {$trunk_root eq "NULL"} {
+  error "eco: the core clock trunk has no core_clk_trunk_2"
+}
+set all_taps [taps_below $trunk_root]
+if {[llength $all_taps] == 0} {
+  error "eco: no tap buffer below core_clk_trunk_2"
+}
+set trunk_nodes {}
+foreach inst [$block getInsts] {
+  if {[regexp {^core_clk_(trunk_[0-9]+|tap_[0-9]+_[0-9]+)$} [$inst getName]] && $inst ne $trunk_root
+      && [$inst getName] ne "core_clk_trunk_1"} {
+    lappend trunk_nodes [list [clock_output_arrival $inst fast] $inst]
+  }
+}
+set trunk_nodes [lmap item [lsort -real -index 0 $trunk_nodes] {lindex $item 1}]
+
+set trunk_report [open $reports/5_3_eco_trunk.txt w]
+puts $trunk_report [tap_table "Core clock tap outputs before the balance: early arrival (early derate), ps"]
+step balance_trunk {
+  set trunk_moves 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set moves 0
+    foreach inst $trunk_nodes {
+      set taps [taps_below $inst]
+      set room 1e9
+      foreach scene {fast slow} {
+        dict set latest_all $scene [latest_tap $::all_taps $scene]
+        set room [expr {min($room, [dict get $latest_all $scene] - [latest_tap $taps $scene])}]
+      }
+      if {$room < 1.0} {
+        continue
+      }
+      set master [$inst getMaster]
+      set index [expr {[lsearch -exact $vt_order [vt_of $master]] - 1}]
+      if {$index < 0} {
+        continue
+      }
+      set target [flavour $master [lindex $vt_order $index]]
+      if {$target eq "NULL" || ![same_layout $master $target]} {
+        continue
+      }
+      set hold_before [worst_slack -min -corner fast]
+      set setup_before [worst_slack -max -corner slow]
+      $inst swapMaster $target
+      set keep 1
+      foreach scene {fast slow} {
+        if {[latest_tap $taps $scene] > [dict get $latest_all $scene] + 0.5} {
+          set keep 0
+        }
+      }
+      if {$keep} {
+        set hold_after [worst_slack -min -corner fast]
+        set setup_after [worst_slack -max -corner slow]
+        if {($hold_after < $hold_margin && $hold_after < $hold_before)
+            || ($setup_after < $setup_margin && $setup_after < $setup_before)} {
+          set keep 0
+        }
+      }
+      if {$keep} {
+        incr moves
+        dict incr swaps "[vt_of $master] to [vt_of $target]"
+        puts [format "eco: trunk %s %s to %s, room %.1f ps, hold %.1f to %.1f ps, setup %.1f to %.1f ps" \
+          [$inst getName] [vt_of $master] [vt_of $target] $room $hold_before $hold_after $setup_before $setup_after]
+      } else {
+        $inst swapMaster $master
+      }
+    }
+    incr trunk_moves $moves
+    puts "eco: trunk balance pass $pass, $moves swaps"
+    if {$moves == 0} {
+      break
+    }
+  }
+}
+puts $trunk_report [tap_table "After the balance, $trunk_moves swaps"]
+close $trunk_report
+
 set setup_slack [worst_slack -max -corner slow]
 set hold_slack [worst_slack -min -corner fast]
 puts [format "eco: setup %.1f ps at SS, hold %.1f ps at FF" $setup_slack $hold_slack]
@@ -156,6 +303,84 @@ step repair_hold {
   for {set pass 1} {$pass <= 10 && [worst_slack -min -corner fast] < $hold_margin} {incr pass} {
     lassign [swap_pass min fast $hold_margin max $setup_margin -1] ends moves
     puts [format "eco: hold pass %d, %d endpoints under margin, %d swaps, worst %.1f ps" $pass $ends $moves [worst_slack -min -corner fast]]
+    if {$moves == 0} {
+      break
+    }
+  }
+}
+
+# Hold paths that the data swaps leave short, such as a shift path from one
+# flop's output straight into the next flop's scan input, whose launching
+# flop is already of the slowest flavour: the clock buffer that drives the
+# launching flop moves one flavour slower, so that the flop launches later.
+# The move stays when the endpoint gains, the worst hold at FF keeps its
+# margin or gets no worse, and the worst setup at SS keeps its margin or gets
+# no worse. Only buffers of the core clock's lowest levels move (leaf and pad
+# buffers), each of which clocks a few tens of flops.
+proc launch_buffer {path_end} {
+  set clock_pin [lindex [[$path_end path] pins] 0]
+  set inst [sta::sta_to_db_inst [$clock_pin instance]]
+  if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+    return ""
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""} {
+    return ""
+  }
+  set buffer [$driver getInst]
+  if {![regexp {^core_clk_(leaf|pad)_[0-9]+$} [$buffer getName]]} {
+    return ""
+  }
+  return $buffer
+}
+
+step repair_hold_launch {
+  set launch_moves 0
+  for {set pass 1} {$pass <= 3 && [worst_slack -min -corner fast] < $hold_margin} {incr pass} {
+    set ends [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
+      -group_path_count 200 -endpoint_path_count 1 -sort_by_slack]
+    set candidates [dict create]
+    foreach path_end $ends {
+      set buffer [launch_buffer $path_end]
+      if {$buffer ne "" && ![dict exists $candidates $buffer]} {
+        dict set candidates $buffer [get_full_name [[$path_end path] pin]]
+      }
+    }
+    set moves 0
+    dict for {buffer endpoint} $candidates {
+      set master [$buffer getMaster]
+      set index [expr {[lsearch -exact $vt_order [vt_of $master]] - 1}]
+      if {$index < 0} {
+        continue
+      }
+      set target [flavour $master [lindex $vt_order $index]]
+      if {$target eq "NULL" || ![same_layout $master $target]} {
+        continue
+      }
+      set end_before [get_property [get_pins $endpoint] slack_min]
+      set hold_before [worst_slack -min -corner fast]
+      set setup_before [worst_slack -max -corner slow]
+      $buffer swapMaster $target
+      set end_after [get_property [get_pins $endpoint] slack_min]
+      set hold_after [worst_slack -min -corner fast]
+      set setup_after [worst_slack -max -corner slow]
+      if {$end_after <= $end_before || ($hold_after < $hold_margin && $hold_after < $hold_before)
+          || ($setup_after < $setup_margin && $setup_after < $setup_before)} {
+        $buffer swapMaster $master
+      } else {
+        incr moves
+        dict incr swaps "[vt_of $master] to [vt_of $target]"
+        puts [format "eco: launch clock %s %s to %s for %s, hold %.1f to %.1f ps, setup %.1f to %.1f ps" \
+          [$buffer getName] [vt_of $master] [vt_of $target] $endpoint $hold_before $hold_after $setup_before $setup_after]
+      }
+    }
+    incr launch_moves $moves
+    puts [format "eco: launch clock pass %d, %d endpoints under margin, %d buffers tried, %d swaps, worst %.1f ps" \
+      $pass [llength $ends] [dict size $candidates] $moves [worst_slack -min -corner fast]]
     if {$moves == 0} {
       break
     }

@@ -152,7 +152,8 @@ proc chain_figures {insts} {
   return [list $leaves $groups $later [expr {round([ord::dbu_to_microns $length])}]]
 }
 
-# Chains as stitched
+# Chains as stitched. The stitched file is read, never the reordered one, so
+# that a rerun of the clock stage starts from the scan stage's order.
 set flop_names {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
@@ -160,7 +161,7 @@ foreach inst [$block getInsts] {
   }
 }
 set chains {}
-set handle [open $results/scan_chains.txt]
+set handle [open $results/scan_chains_stitched.txt]
 while {[gets $handle line] >= 0} {
   lassign $line chain name
   if {![dict exists $flop_names $name]} {
@@ -234,9 +235,9 @@ proc scan_connect {iterm net} {
   }
 }
 
-# Restitch. The predecessor is traced in the netlist and not taken from the
-# chain file, which a rerun of this stage has already rewritten. Buffers left
-# driving nothing go.
+# Restitch. The predecessor is traced in the netlist, where the scan stage's
+# repair may have put buffers between two flops. Buffers left driving nothing
+# go.
 set moved 0
 set orphans {}
 dict for {chain order} $ordered {

@@ -316,8 +316,10 @@ dict for {chain insts} $chains {
 }
 close $report
 
-# Stitched order, one line per flop, for the shift simulation
-set handle [open $results/scan_chains.txt w]
+# Stitched order, one line per flop. The clock stage reorders the chains from
+# this file and writes the final order to scan_chains.txt, which the shift
+# simulation reads.
+set handle [open $results/scan_chains_stitched.txt w]
 dict for {chain insts} $chains {
   foreach inst $insts {
     puts $handle "$chain [plain_name $inst]"
