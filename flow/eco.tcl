@@ -318,8 +318,18 @@ step repair_hold {
 # no worse. Only buffers of the core clock's lowest levels move (leaf and pad
 # buffers), each of which clocks a few tens of flops.
 proc launch_buffer {path_end} {
-  set clock_pin [lindex [[$path_end path] pins] 0]
-  set inst [sta::sta_to_db_inst [$clock_pin instance]]
+  # The path lists its pins from the endpoint back to the clock source; the
+  # first pin from the source's side that is not on the clock network is the
+  # launching flop's output
+  set inst NULL
+  foreach pin [lreverse [[$path_end path] pins]] {
+    if {![sta::is_clock $pin]} {
+      if {[catch {sta::sta_to_db_inst [$pin instance]} inst] || $inst eq ""} {
+        set inst NULL
+      }
+      break
+    }
+  }
   if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
     return ""
   }
@@ -371,6 +381,8 @@ step repair_hold_launch {
       if {$end_after <= $end_before || ($hold_after < $hold_margin && $hold_after < $hold_before)
           || ($setup_after < $setup_margin && $setup_after < $setup_before)} {
         $buffer swapMaster $master
+        puts [format "eco: launch clock %s kept %s for %s: endpoint %.1f to %.1f ps, hold %.1f to %.1f ps, setup %.1f to %.1f ps" \
+          [$buffer getName] [vt_of $master] $endpoint $end_before $end_after $hold_before $hold_after $setup_before $setup_after]
       } else {
         incr moves
         dict incr swaps "[vt_of $master] to [vt_of $target]"
