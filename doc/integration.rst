@@ -83,18 +83,18 @@ limits of 350 ps insertion and 80 ps skew without derates in this layout.
 
 .. table clock insertion, written by scripts/doc_tables.tcl
 
-The figures come from the sixth full pass at 9c86796 (``make clock-report``
+The figures come from the seventh full pass at 356ee40 (``make clock-report``
 and ``make lane-offsets``).
 
 ============  ==========  ================  ==============  ================  ==============
 clock         clock pins  SS earliest (ps)  SS latest (ps)  FF earliest (ps)  FF latest (ps)
 ============  ==========  ================  ==============  ================  ==============
-``core_clk``  13,124      275.2             335.0           195.4             238.4
-``reg_clk``   95          53.2              63.0            33.1              40.8
-``rx_fclk0``  370         31.9              120.5           18.2              75.0
-``rx_fclk1``  370         32.7              127.9           18.9              82.5
-``rx_fclk2``  370         30.8              118.3           17.6              75.1
-``rx_fclk3``  370         51.1              141.6           29.9              88.6
+``core_clk``  13,124      286.7             346.2           203.3             238.7
+``reg_clk``   95          53.6              63.4            33.3              41.0
+``rx_fclk0``  370         31.9              120.3           18.2              74.8
+``rx_fclk1``  370         32.8              128.2           18.9              82.7
+``rx_fclk2``  370         30.9              118.7           17.6              75.4
+``rx_fclk3``  370         49.3              139.7           28.9              87.6
 ============  ==========  ================  ==============  ================  ==============
 
 .. end of table clock insertion
@@ -114,20 +114,20 @@ capture flops.
 
 .. table lane offsets, written by scripts/doc_tables.tcl
 
-The figures come from the sixth full pass at 9c86796 (``make lane-offsets``).
-Every lane meets its limits at both corners.
+The figures come from the seventh full pass at 356ee40 (``make
+lane-offsets``). Every lane meets its limits at both corners.
 
 ======  ====  ==============  ===============  =========  =================  ====================
 corner  lane  insertion (ps)  at capture (ps)  skew (ps)  worst offset (ps)  worst bit
 ======  ====  ==============  ===============  =========  =================  ====================
-SS      0     120.5           40.3             1.8        -19.4              ``rx_data0[1]`` fall
-SS      1     127.9           40.7             1.2        -20.3              ``rx_data1[2]`` fall
-SS      2     118.3           39.5             2.2        -17.9              ``rx_data2[3]`` fall
-SS      3     141.6           60.8             0.8        -24.4              ``rx_data3[0]`` fall
-FF      0     75.0            23.0             1.6        -11.6              ``rx_data0[1]`` fall
-FF      1     82.5            23.2             1.0        -12.1              ``rx_data1[2]`` fall
-FF      2     75.1            22.7             2.0        -10.3              ``rx_data2[3]`` fall
-FF      3     88.6            36.6             1.7        -17.1              ``rx_data3[0]`` fall
+SS      0     120.3           40.4             1.8        -19.5              ``rx_data0[1]`` fall
+SS      1     128.2           40.7             1.2        -20.4              ``rx_data1[2]`` fall
+SS      2     118.7           39.7             2.4        -18.1              ``rx_data2[3]`` fall
+SS      3     139.7           58.8             0.8        -22.7              ``rx_data3[0]`` fall
+FF      0     74.8            23.0             1.6        -11.6              ``rx_data0[1]`` fall
+FF      1     82.7            23.3             1.0        -12.1              ``rx_data1[2]`` fall
+FF      2     75.4            22.8             2.2        -10.4              ``rx_data2[3]`` fall
+FF      3     87.6            35.4             1.6        -16.0              ``rx_data3[0]`` fall
 ======  ====  ==============  ===============  =========  =================  ====================
 
 .. end of table lane offsets
@@ -278,8 +278,8 @@ chip budget must leave room for both.
      - 31.4 mW (17 x 1.2 mW, 4 x 2.0 mW and 3.0 mW)
      - requirements
    * - block total at the bench's ``workload`` activity, TT
-     - 88.02 mW, of it 67.09 mW in the macros as the power run counts them
-     - sign-off ``power``, sixth full pass
+     - 87.96 mW, of it 67.08 mW in the macros as the power run counts them
+     - sign-off ``power``, seventh full pass
    * - logic by kind (internal, switching, leakage)
      - 45.71, 7.74 and 3.09 mW over the whole block, clock network 5.09 mW
        (fifth full pass)
@@ -288,8 +288,8 @@ chip budget must leave room for both.
      - VDD 2.6 mV (0.37%), VSS 6.0 mV (0.86%)
      - ``make ir``, 56dddb4
    * - static IR drop, routed block with the workload
-     - VDD 6.58 mV (0.94%), VSS 9.31 mV (1.33%)
-     - sign-off ``ir``, sixth full pass
+     - VDD 6.33 mV (0.90%), VSS 9.30 mV (1.33%)
+     - sign-off ``ir``, seventh full pass
 
 The power run annotates every pin (100% of 396,982) from the workload run,
 which has no cell delays, so glitch power is left out. The kit's fakeram
@@ -515,16 +515,16 @@ The models carry no derates, since ``write_timing_model`` leaves
 ``set_timing_derate`` out, and each output has a single arc, taken from its
 latest path. Against the block's own timing the models are therefore
 optimistic on both sides. The read-back check measured these differences on
-four ports of each mode, on the views of the sixth full pass (9c86796), as
+four ports of each mode, on the views of the seventh full pass (356ee40), as
 the model's figure less the block's, in ps. A negative setup or late figure
 and a positive hold or early figure are optimistic.
 
 ======  ======  ======  ============  =============
 corner  setup   hold    late output   early output
 ======  ======  ======  ============  =============
-SS      -32.7   +20.9   -20.1         +58.6
-TT      -24.4   +17.4   -15.2         +42.8
-FF      -20.6   +15.4   -13.0         +34.6
+SS      -34.3   +22.3   -20.7         +61.4
+TT      -25.9   +17.5   -16.0         +44.9
+FF      -21.8   +15.4   -13.7         +36.3
 ======  ======  ======  ============  =============
 
 Without the derates, the models agree with the block's timing within 10 ps
@@ -566,8 +566,8 @@ or a figure out of bounds:
   clock-to-output is printed and not judged, since the model has one arc an
   output.
 
-The figures of the last run are in the run record *Hand-off views read
-back*.
+The figures of the seventh full pass are in its run record, and those of
+the first read-back in the run record *Hand-off views read back*.
 
 .. list-table::
    :header-rows: 1
@@ -576,27 +576,27 @@ back*.
    * - deliverable
      - status
    * - GDS, LEF, Liberty, SPEF, netlist
-     - built from the routed database of the sixth full pass (9c86796) by
-       ``make views``, and they pass the read-back check; that layout is not
-       signed off (Open items)
+     - built from the routed database of the seventh full pass (356ee40) by
+       ``make views``, and they pass the read-back check; that layout is
+       signed off (SIGNOFF PASS)
    * - SDC for ``func`` and ``shift``
      - ``pebble_ulfe_func.sdc`` and ``pebble_ulfe_shift.sdc``, written out
        from ``constraints/func.sdc`` and ``constraints/shift.sdc``
    * - per-lane data-to-clock offset report, at SS and FF
      - ``scripts/lane_offsets.tcl`` (``make lane-offsets``, also in ``make
-       own-checks``); on the routed database of the sixth full pass every
+       own-checks``); on the routed database of the seventh full pass every
        lane meets its limits at both corners (Lanes above)
    * - MTBF calculation
      - derived in the specification, and ``scripts/mtbf.tcl`` repeats it with
        each synchronizer's resolution time from the layout's timing at SS
-       (3.2e6 years on the routed database of the sixth full pass, against
+       (3.3e6 years on the routed database of the seventh full pass, against
        over 1,000)
 
 Open items
 ==========
 
-The block is not signed off. These are the open items that change what the
-chip sees.
+The block is signed off (seventh full pass, 356ee40). These are the open
+items that change what the chip sees.
 
 .. list-table::
    :header-rows: 1
@@ -604,18 +604,17 @@ chip sees.
 
    * - item
      - state
-   * - hold inside the block
-     - In the sixth full pass (9c86796), hold at FF misses by up to 3.78 ps
-       on four scan shift paths between flops of neighbouring clock bins, in
-       both modes. The routed trunk brings bin 4's tap 37 ps after bin 3's at
-       FF. The ports' budgets are met. The miss is internal to the block and
-       changes no figure of this document, but the block is not signed off
-       until it closes.
+   * - core clock insertion
+     - 346.2 ps at SS against the limit of 350 ps. The router detours the
+       trunk's right branch, and the routed repair balances the other
+       branches to it by threshold swaps, so the whole tree sits near the
+       late branch. The insertion table above gives the figures that the
+       chip's clock balancing should take.
    * - models against the block's timing
-     - In the read-back of the sixth full pass the models are optimistic by
-       up to 32.7 ps of setup (``m_axis_tready`` at SS) and give early output
-       arrival up to 58.6 ps later than the block's own timing
-       (``m_axis_tvalid`` at SS), 34.3 ps of it beyond the block's timing
+     - In the read-back of the seventh full pass the models are optimistic by
+       up to 34.3 ps of setup (``m_axis_tready`` at SS) and give early output
+       arrival up to 61.4 ps later than the block's own timing
+       (``m_axis_tvalid`` at SS), 36.3 ps of it beyond the block's timing
        without derates. The models leave out the OCV derates, so the chip's
        clock balancing should take the insertion table above (see Hand-off).
    * - pin access of the LEF

@@ -1240,7 +1240,7 @@ other on one clock leaf. The lane and ``reg_clk`` domains keep far more than
 
 .. table synchronizer failure rates, written by scripts/doc_tables.tcl
 
-The figures come from the sixth full pass at 9c86796 (``make mtbf``, which
+The figures come from the seventh full pass at 356ee40 (``make mtbf``, which
 writes ``reports/mtbf.txt``). The input rate is that of the whole
 synchronizer, ``t - k`` is that of its worst bit, and the failure rate is the
 sum over its bits.
@@ -1248,58 +1248,58 @@ sum over its bits.
 ======================================  ============  =========  ===========  ====  ==========  ==========
 synchronizer                            into          f_c (MHz)  input (M/s)  bits  t - k (ps)  rate (1/s)
 ======================================  ============  =========  ===========  ====  ==========  ==========
-lane 0 FIFO write pointer               ``core_clk``  1125       122.88       4     741.6       8.86e-16
-lane 1 FIFO write pointer               ``core_clk``  1125       122.88       4     739.6       9.55e-16
-lane 2 FIFO write pointer               ``core_clk``  1125       122.88       4     739.3       1.05e-15
+lane 0 FIFO write pointer               ``core_clk``  1125       122.88       4     741.3       8.97e-16
+lane 1 FIFO write pointer               ``core_clk``  1125       122.88       4     739.3       9.52e-16
+lane 2 FIFO write pointer               ``core_clk``  1125       122.88       4     739.2       1.03e-15
 lane 3 FIFO write pointer               ``core_clk``  1125       122.88       4     737.0       1.16e-15
-lane 0 ``word_toggle``                  ``core_clk``  1125       122.88       1     753.6       4.19e-16
-lane 1 ``word_toggle``                  ``core_clk``  1125       122.88       1     752.4       4.56e-16
-lane 2 ``word_toggle``                  ``core_clk``  1125       122.88       1     751.7       4.77e-16
-lane 3 ``word_toggle``                  ``core_clk``  1125       122.88       1     732.1       1.76e-15
-lane 0 ``lane_locked``                  ``core_clk``  1125       13.70        1     744.5       8.56e-17
-lane 1 ``lane_locked``                  ``core_clk``  1125       13.70        1     742.9       9.53e-17
-lane 2 ``lane_locked``                  ``core_clk``  1125       13.70        1     740.3       1.14e-16
+lane 0 ``word_toggle``                  ``core_clk``  1125       122.88       1     753.1       4.34e-16
+lane 1 ``word_toggle``                  ``core_clk``  1125       122.88       1     753.3       4.28e-16
+lane 2 ``word_toggle``                  ``core_clk``  1125       122.88       1     751.9       4.7e-16
+lane 3 ``word_toggle``                  ``core_clk``  1125       122.88       1     734.6       1.49e-15
+lane 0 ``lane_locked``                  ``core_clk``  1125       13.70        1     745.1       8.22e-17
+lane 1 ``lane_locked``                  ``core_clk``  1125       13.70        1     742.7       9.66e-17
+lane 2 ``lane_locked``                  ``core_clk``  1125       13.70        1     741.1       1.08e-16
 lane 3 ``lane_locked``                  ``core_clk``  1125       13.70        1     740.2       1.14e-16
-lane 0 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     743.5       3.36e-16
-lane 1 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     741.1       3.91e-16
-lane 2 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     736.3       5.42e-16
-lane 3 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     741.1       3.94e-16
-register request                        ``core_clk``  1125       50.00        1     737.5       5e-16
+lane 0 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     743.5       3.34e-16
+lane 1 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     742.0       3.7e-16
+lane 2 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     737.2       5.1e-16
+lane 3 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     742.3       3.63e-16
+register request                        ``core_clk``  1125       50.00        1     737.1       5.14e-16
 ``core_rst_n`` to the core              ``core_clk``  1125       50.00        1     754.5       1.6e-16
-lane 0 FIFO read pointer                ``rx_fclk0``  491.52     122.88       4     1883.9      3.18e-49
-lane 1 FIFO read pointer                ``rx_fclk1``  491.52     122.88       4     1881.7      3.56e-49
-lane 2 FIFO read pointer                ``rx_fclk2``  491.52     122.88       4     1880.8      3.52e-49
-lane 3 FIFO read pointer                ``rx_fclk3``  491.52     122.88       4     1882.8      3.42e-49
-lane 0 ``lane_reset_req``               ``rx_fclk0``  491.52     50.00        1     1885.5      1.26e-49
-lane 1 ``lane_reset_req``               ``rx_fclk1``  491.52     50.00        1     1882.2      1.57e-49
-lane 2 ``lane_reset_req``               ``rx_fclk2``  491.52     50.00        1     1883.8      1.41e-49
-lane 3 ``lane_reset_req``               ``rx_fclk3``  491.52     50.00        1     1883.1      1.48e-49
-lane 0 start reset                      ``rx_fclk0``  491.52     50.00        1     1885.4      1.27e-49
-lane 1 start reset                      ``rx_fclk1``  491.52     50.00        1     1885.8      1.24e-49
-lane 2 start reset                      ``rx_fclk2``  491.52     50.00        1     1883.8      1.41e-49
-lane 3 start reset                      ``rx_fclk3``  491.52     50.00        1     1884.9      1.31e-49
-register acknowledge                    ``reg_clk``   100        50.00        1     9851.1      6.04e-281
-``reg_irq``                             ``reg_clk``   100        50.00        1     9827.4      2.93e-280
-``reg_rst_n``                           ``reg_clk``   100        50.00        1     9863.8      2.6e-281
-``core_rst_n`` to the ``reg_clk`` side  ``reg_clk``   100        50.00        1     9864.5      2.47e-281
+lane 0 FIFO read pointer                ``rx_fclk0``  491.52     122.88       4     1883.5      3.22e-49
+lane 1 FIFO read pointer                ``rx_fclk1``  491.52     122.88       4     1880.7      3.63e-49
+lane 2 FIFO read pointer                ``rx_fclk2``  491.52     122.88       4     1879.2      3.68e-49
+lane 3 FIFO read pointer                ``rx_fclk3``  491.52     122.88       4     1882.1      3.47e-49
+lane 0 ``lane_reset_req``               ``rx_fclk0``  491.52     50.00        1     1885.1      1.3e-49
+lane 1 ``lane_reset_req``               ``rx_fclk1``  491.52     50.00        1     1882.6      1.53e-49
+lane 2 ``lane_reset_req``               ``rx_fclk2``  491.52     50.00        1     1883.6      1.43e-49
+lane 3 ``lane_reset_req``               ``rx_fclk3``  491.52     50.00        1     1884.1      1.38e-49
+lane 0 start reset                      ``rx_fclk0``  491.52     50.00        1     1885.1      1.29e-49
+lane 1 start reset                      ``rx_fclk1``  491.52     50.00        1     1885.5      1.26e-49
+lane 2 start reset                      ``rx_fclk2``  491.52     50.00        1     1883.5      1.44e-49
+lane 3 start reset                      ``rx_fclk3``  491.52     50.00        1     1884.7      1.33e-49
+register acknowledge                    ``reg_clk``   100        50.00        1     9849.1      6.92e-281
+``reg_irq``                             ``reg_clk``   100        50.00        1     9827.2      2.97e-280
+``reg_rst_n``                           ``reg_clk``   100        50.00        1     9864.1      2.55e-281
+``core_rst_n`` to the ``reg_clk`` side  ``reg_clk``   100        50.00        1     9863.9      2.57e-281
 ======================================  ============  =========  ===========  ====  ==========  ==========
 
-The 58 bits in 34 synchronizers fail 9.9e-15 times per second together, an
-MTBF of 3.2e6 years, which meets the specification's 1,000 years.
+The 58 bits in 34 synchronizers fail 9.52e-15 times per second together, an
+MTBF of 3.33e6 years, which meets the specification's 1,000 years.
 
 For example, the worst bit is
 ``u_lane_control.g_lane[3].u_toggle_sync.stage[0]``, the first stage of the
 lane 3 ``word_toggle`` synchronizer. It sees 122.88 M changes per second,
-samples them on ``core_clk`` at 1125 MHz and keeps ``t - k = 732.1 ps``. Its
+samples them on ``core_clk`` at 1125 MHz and keeps ``t - k = 734.6 ps``. Its
 rate is
 
 .. code-block:: text
 
-    1.125e9 /s x 1.2288e8 /s x 20e-12 s x exp(-732.1 / 15)
-      = 2.76e6 /s x 6.36e-22
-      = 1.76e-15 /s
+    1.125e9 /s x 1.2288e8 /s x 20e-12 s x exp(-734.6 / 15)
+      = 2.76e6 /s x 5.38e-22
+      = 1.49e-15 /s
 
-which alone gives an MTBF of 1.8e7 years.
+which alone gives an MTBF of 2.13e7 years.
 
 .. end of table synchronizer failure rates
 
@@ -1459,7 +1459,7 @@ buffers, repair buffers and port buffers.
 
 .. table cells by unit, written by scripts/doc_tables.tcl
 
-The counts come from the sixth full pass at 9c86796 (``make unit-cells``).
+The counts come from the seventh full pass at 356ee40 (``make unit-cells``).
 
 ====================  =========  =======  ======
 unit                  synthesis  routed   change
@@ -1481,11 +1481,11 @@ unit                  synthesis  routed   change
 top level             51         50       -1
 cells from synthesis  105,708    98,751   -6,957
 clock tree                       1,694
-hold buffers                     1,358
-repair buffers                   9,407
+hold buffers                     1,388
+repair buffers                   9,413
 port buffers                     245
 tie cells                        106
-standard cells        105,708    111,561
+standard cells        105,708    111,597
 macros                22         22
 ====================  =========  =======  ======
 
@@ -1717,6 +1717,17 @@ its flip-flops no later than the latest leaf, in SLVT and no weaker than
 ``BUFx2`` for up to four flip-flops, ``BUFx3`` up to ten and ``BUFx4f``
 above, to hold the clock slew. The tree has no delay buffers for balance.
 
+The router can still detour a branch of the trunk where M6 is crowded, and
+the branches then arrive at their taps apart, although they have the same
+cells and placed wire lengths. The routed repair (ECO) therefore balances
+the trunk on the extracted parasitics: the trunk and tap buffers of the early
+branches move to a slower threshold flavour (LVT, then RVT), from the top of
+the tree down, as long as no tap then passes the latest tap at SS or FF and
+the worst hold at FF and worst setup at SS keep their margins or get no
+worse. The same stage may slow the leaf buffer of a short hold path's
+launching flip-flop by one flavour, under the same conditions. The ECO's
+report ``5_3_eco_trunk.txt`` gives every tap's arrival before and after.
+
 Each macro's clock pin has a leaf of its own, a ``BUFx12f`` next to the pin,
 fed from the second level of its gate like the registers' leaves. The stream
 port registers (the ``m_axis_*`` outputs and the ``m_axis_tready`` input in
@@ -1780,7 +1791,7 @@ its own.
 worst static IR drop                             VDD         VSS
 ===============================================  ==========  ==========
 estimate on the floorplan grid, before routing   2.6 mV      6.0 mV
-signoff's ir check, sixth pass, workload         6.58 mV     9.31 mV
+signoff's ir check, seventh pass, workload       6.33 mV     9.30 mV
 ===============================================  ==========  ==========
 
 Unit interfaces

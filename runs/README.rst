@@ -52,6 +52,12 @@ sixth full pass                9c86796   global route    -12.2     -507         
 sixth full pass                9c86796   detailed route  -46.5     -2,477       -13.2   --        0                   `sixth_full_pass.rst <sixth_full_pass.rst>`_
 sixth full pass                9c86796   eco             5.6       0            -3.8    --        --                  `sixth_full_pass.rst <sixth_full_pass.rst>`_
 sixth full pass, sign-off      9c86796   make signoff    5.59      0            -3.78   --        0       15,660      `sixth_full_pass.rst <sixth_full_pass.rst>`_
+trunk balance, sixth pass DB   e1b61fe   eco             5.6       0            1.6     --        --                  `seventh_full_pass.rst <seventh_full_pass.rst>`_
+seventh full pass              356ee40   clock trees     -50.7     -3,696       10.0    --        --                  `seventh_full_pass.rst <seventh_full_pass.rst>`_
+seventh full pass              356ee40   global route    -15.8     -765         4.3     0                             `seventh_full_pass.rst <seventh_full_pass.rst>`_
+seventh full pass              356ee40   detailed route  -15.3     -241         -7.8    --        0                   `seventh_full_pass.rst <seventh_full_pass.rst>`_
+seventh full pass              356ee40   eco             5.0       0            5.3     --        --                  `seventh_full_pass.rst <seventh_full_pass.rst>`_
+seventh full pass, sign-off    356ee40   make signoff    5.00      0            4.46    --        0       15,664      `seventh_full_pass.rst <seventh_full_pass.rst>`_
 =============================  ========  ==============  ========  ===========  ======  ========  ======  ==========  ============================================
 
 Setup figures are at the slow corner and hold at the fast corner. Hold,
@@ -91,3 +97,10 @@ checkout at 9c86796 in a separate build folder and were taken into the build
 folder with the stamps that a clean clone of 9c86796 wrote; that clone's
 ``make signoff`` gave the sign-off row (SIGNOFF FAIL, 27 passed, slack
 failed).
+
+The trunk balance row gives the ECO's own figures on a copy of the sixth
+pass's routed database with the balance and the data swaps (the
+launch-clock pass then had its first, wrong form; its fixed form took hold
+there to +3.4 ps). The seventh pass's sign-off row is ``make signoff`` on a
+clean clone, every stage built in an empty folder (SIGNOFF PASS, 28
+checks passed).

@@ -70,6 +70,12 @@ the path has no cell between the two flops, so the ECO's swaps had no move
 left. The routed trunk, not the tree's structure, sets the difference: its
 right branch routes slower than its left. We have not yet found why.
 
+(Added with the seventh full pass.) The 37 ps above set the launching tap's
+early arrival against the capturing tap's late one, so it holds both OCV
+derates; without them the taps were 13.5 ps apart. The cause is a detour of
+``core_clk_trunk_10_net`` in global routing, where M6 is full; the record
+of the seventh full pass gives the evidence and the fix.
+
 Sign-off figures
 ================
 

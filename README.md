@@ -10,9 +10,9 @@ loop onto the resampler ratio and the NCO frequency. One AXI4-Stream beat per
 user instant, four antennas wide, leaves on the north edge. The block is one
 flat ASAP7 layout with 22 SRAM macros, at 1.125 GHz.
 
-![routed layout](runs/route_sixth_pass.png)
+![routed layout](runs/route_seventh_pass.png)
 
-The routed block of the sixth full pass (RTL of f005495, flow of 9c86796):
+The routed block of the seventh full pass (RTL of f005495, flow of 356ee40):
 the macro row on the north edge with the stream window in the middle, the
 logic band below it, M3 in red over M2 in green.
 
@@ -24,55 +24,63 @@ registers are in [doc/interface.rst](doc/interface.rst), the review table is
 
 ## Status
 
-The block is not signed off. The last verdict is **SIGNOFF FAIL** from
-`make signoff SIGNOFF_ARGS=--record` on a clean clone of 9c86796
-([sixth full pass](runs/sixth_full_pass.rst)): 27 checks passed, among them
-clocks, drc, lvs, routing, rtl, equiv, gatesim, power, ir and electrical, and
-one failed:
+The block is signed off: `make signoff SIGNOFF_ARGS=--record` on a clean
+clone of 356ee40, every stage built in an empty folder, gave **SIGNOFF PASS**
+([seventh full pass](runs/seventh_full_pass.rst)): 28 checks passed, none
+failed, and six had nothing to judge (frozen, antenna, rebuilt, levels,
+faults, record). Every one of the project's own checks passed in the same
+run. The run took 8,704 s at 8 threads. [signoff/pending](signoff/pending)
+holds no row.
 
-- slack: hold at FF is -3.78 ps on 4 scan shift paths in both modes, between
-  flops on neighbouring clock bins, whose taps the routed trunk puts 37 ps
-  apart at FF (`u_axis_out.entry[0].slice[2].stored[0]` to
-  `u_axis_out.entry[1].slice[3].stored[35]`).
+Closed in that pass: hold at FF (-3.78 ps in the sixth pass, on shift paths
+between clock bins whose taps the routed trunk had set apart) is +4.46 ps.
+The router detours the trunk's right branch where M6 is full, and the
+routed repair now balances the trunk on the extracted parasitics by
+threshold swaps of its buffers (see the record).
 
-The stages of that pass from the clock stage to finish ran from the main
-checkout at 9c86796 in a separate build folder and were taken into the build
-folder with the content stamps that the clean clone wrote (see the record).
-Setup met +5.6 ps at SS after the ECO stage's threshold swaps. The
-project's own checks of that run are listed in the table. The previous
-pass's misses (hold at the core inputs, clock slew at TT) are closed.
+Open, and not judged by the sign-off command:
+
+- CI takes about 29 minutes (1,733 s in the last landed run) against its aim
+  of 20. Timing-driven global placement alone takes about 19 minutes
+  (1,096 s in the seventh pass) and no part of CI can start its checks of
+  the placed design before it ends.
+- About 50,000 cells: the layout has 98,738 cells without buffers and ties
+  (sign-off's ceiling is 150,000); the specification's Planned size gives
+  the count by unit and its cause.
+- The core clock's insertion at SS is 346.2 ps against 350 ps, 3.8 ps
+  under the limit, because the trunk's detour makes the right half late.
 
 Figures name their run and commit. Bench, coverage and mutants come from the
-sixth pass's sign-off run (RTL of f005495, bench of 35a7120).
+seventh pass's sign-off run (RTL of f005495, bench of 35a7120).
 
 | target (from the requirements) | measured | run, commit | state |
 |---|---|---|---|
-| sustained input, at least 491.52 Msps | 491.52 Msps | sign-off, bench `workload`, sixth pass, 9c86796 | met |
-| tracker: last pilot sample to updated words in at most 24 core cycles | 24 cycles (NCO 3, tracker 21), held by an RTL assertion in every run | bench, sixth pass; design review T2 | met, at the bound |
-| about 50,000 cells (T from 6 to 10, T = 6) | 105,708 at synthesis; 98,738 in the layout without buffers and ties, 111,561 with them (no fill or taps) | sign-off `size` and `scripts/cell_mix.tcl`, sixth pass | open (within sign-off's ceiling of 150,000); by unit in the specification's Planned size |
-| setup and hold at SS and FF after routing, both modes | setup +5.6 ps at SS; hold -3.78 ps at FF on 4 scan shift paths | sign-off, sixth pass, 9c86796 | open (hold) |
-| starting utilization 53%, strip of 5:1 or longer | 53%, core 506.1 x 94.0 um (5.39:1); 54.7% in the layout | floorplan; `scripts/cell_mix.tcl`, sixth pass | met |
-| die area of the frozen outline, 50,162.9 um2 | 50,163 um2 | sign-off goal, sixth pass | met |
-| per lane: offsets within 60 ps, insertion under 150 ps, capture skew under 20 ps | SS: insertion 118.3 to 141.6 ps, worst offset -24.4 ps, skew at most 2.2 ps; FF: 88.6 ps at most | `scripts/lane_offsets.tcl`, sixth pass | met |
-| core_clk insertion at most 350 ps, skew at most 80 ps, without derates | SS 335.0 and 59.8 ps, FF 238.4 and 43.0 ps, routed with extracted parasitics | `scripts/clock_report.tcl`, sixth pass | met |
-| clock slew at most 60 ps at TT | 33.3 ps at most | sign-off `clocks`, sixth pass | met |
-| synchronizer MTBF over 1,000 years | 3.2e6 years | `scripts/mtbf.tcl`, sixth pass | met |
-| SLVT at most 32% of cells | 13.1% | `scripts/cell_mix.tcl`, sixth pass | met |
-| static IR drop under 2.5% per rail | VDD 0.94%, VSS 1.33%, with the workload's power (88.02 mW at TT, of it 67.09 mW in the macros) | sign-off `ir` and `power`, sixth pass | met |
-| signals on M1 to M7 | routed on M2 to M7, no router violation | sign-off `routing`, sixth pass | met |
-| DRC and LVS | pass (the deck on 104 of 520 windows) | sign-off `drc` and `lvs`, sixth pass | met |
-| scan: full scan, 13 chains | 13 chains; the shift simulation passed on every chain of the routed netlist | `scripts/scan_shift/`, sixth pass | met |
-| no control output unknown after reset (four-state, with clock gates held off) | none unknown, plain and gated | `scripts/four_state/`, sixth pass | met |
-| RTL against the netlist | every register and macro input matched; 16 of 45,824 compare points rest on 20,000 random cycles, not a proof | sign-off `rtl`, sixth pass | met, with that note |
+| sustained input, at least 491.52 Msps | 491.52 Msps | sign-off, bench `workload`, seventh pass, 356ee40 | met |
+| tracker: last pilot sample to updated words in at most 24 core cycles | 24 cycles (NCO 3, tracker 21), held by an RTL assertion in every run | bench, seventh pass; design review T2 | met, at the bound |
+| about 50,000 cells (T from 6 to 10, T = 6) | 105,708 at synthesis; 98,738 in the layout without buffers and ties, 111,597 with them (no fill or taps) | sign-off `size` and `scripts/cell_mix.tcl`, seventh pass | open (within sign-off's ceiling of 150,000); by unit in the specification's Planned size |
+| setup and hold at SS and FF after routing, both modes | setup +5.00 ps at SS; hold +4.46 ps at FF | sign-off, seventh pass, 356ee40 | met |
+| starting utilization 53%, strip of 5:1 or longer | 53%, core 506.1 x 94.0 um (5.39:1); 54.7% in the layout | floorplan; `scripts/cell_mix.tcl`, seventh pass | met |
+| die area of the frozen outline, 50,162.9 um2 | 50,163 um2 | sign-off goal, seventh pass | met |
+| per lane: offsets within 60 ps, insertion under 150 ps, capture skew under 20 ps | SS: insertion 118.7 to 139.7 ps, worst offset -22.7 ps, skew at most 2.4 ps; FF: insertion 87.6 ps at most, worst offset -16.0 ps | `scripts/lane_offsets.tcl`, seventh pass | met |
+| core_clk insertion at most 350 ps, skew at most 80 ps, without derates | SS 346.2 and 59.5 ps, FF 238.7 and 35.5 ps, routed with extracted parasitics | `scripts/clock_report.tcl`, seventh pass | met, 3.8 ps under the insertion limit |
+| clock slew at most 60 ps at TT | 35.9 ps at most | sign-off `clocks`, seventh pass | met |
+| synchronizer MTBF over 1,000 years | 3.3e6 years | `scripts/mtbf.tcl`, seventh pass | met |
+| SLVT at most 32% of cells | 12.5% | `scripts/cell_mix.tcl`, seventh pass | met |
+| static IR drop under 2.5% per rail | VDD 0.90%, VSS 1.33%, with the workload's power (87.96 mW at TT, of it 67.08 mW in the macros) | sign-off `ir` and `power`, seventh pass | met |
+| signals on M1 to M7 | routed on M2 to M7, no router violation | sign-off `routing`, seventh pass | met |
+| DRC and LVS | pass (the deck on 104 of 520 windows) | sign-off `drc` and `lvs`, seventh pass | met |
+| scan: full scan, 13 chains | 13 chains; the shift simulation passed on every chain of the routed netlist | `scripts/scan_shift/`, seventh pass | met |
+| no control output unknown after reset (four-state, with clock gates held off) | none unknown, plain and gated | `scripts/four_state/`, seventh pass | met |
+| RTL against the netlist | every register and macro input matched; 21 of 45,824 compare points rest on 20,000 random cycles, not a proof | sign-off `rtl`, seventh pass | met, with that note |
 | `signoff run --early` on the placed database | passes in CI | CI of 1a439b9 | met for this stage |
-| line and branch coverage 90% | 98.2% lines, 97.1% branches | sign-off, sixth pass | met |
-| mutants 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) | sign-off, sixth pass | met |
-| `make signoff` from a clean checkout to a verdict | SIGNOFF FAIL, one miss | sixth pass, 9c86796 | done; the block is open |
-| CI (`make ci` through `.ci/run`) within its aim of 20 minutes | 1,843 s | CI of 1a439b9 | open (placement alone takes about 20 minutes) |
+| line and branch coverage 90% | 98.2% lines, 97.1% branches | sign-off, seventh pass | met |
+| mutants 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) | sign-off, seventh pass | met |
+| `make signoff` from a clean checkout to a verdict | SIGNOFF PASS | seventh pass, 356ee40 | met |
+| CI (`make ci` through `.ci/run`) within its aim of 20 minutes | 1,733 s | CI of 716d86f | open (global placement alone takes about 19 minutes) |
 
 Open items that the sign-off command judges stand in
 [signoff/pending](signoff/pending) with their figures, and the project's own
-checks that miss stand there under keys without a colon.
+checks that miss stand there under keys without a colon; it holds none now.
 
 ## RTL freeze
 
@@ -121,9 +129,9 @@ at SS and FF, the synchronizer MTBF (`scripts/mtbf.tcl`), the cell mix and
 utilization (`scripts/cell_mix.tcl`), the cells by unit
 (`scripts/unit_cells.tcl`), the scan shift simulation (`scripts/scan_shift/`),
 the four-state reset simulation (`scripts/four_state/`) and the read-back of
-the hand-off views (`make views-check`). At 8 threads the stages from
-the extraction of the routed block to the end took 85 minutes in the fifth
-pass, and detailed routing takes 30 to 40 minutes at 21 GB. `make signoff SIGNOFF_ARGS=--record`
+the hand-off views (`make views-check`). At 8 threads the whole run, from an
+empty build folder, took 8,704 s in the seventh pass; detailed routing takes
+30 to 40 minutes of it at 21 GB. `make signoff SIGNOFF_ARGS=--record`
 renews `runs/signoff.csv`, which the sign-off run compares its figures with.
 
 `make clock-report`, `lane-offsets`, `mtbf` and `unit-cells` run one of these
