@@ -82,6 +82,25 @@ Open items that the sign-off command judges stand in
 [signoff/pending](signoff/pending) with their figures, and the project's own
 checks that miss stand there under keys without a colon; it holds none now.
 
+## Release 1.0
+
+Release 1.0 is the commit whose message begins "Release 1.0". Its design,
+flow, constraints and checks are those of 356ee40: the commits after it
+change only documents and run records (README, `doc/`, `runs/`). A clean
+clone of 356ee40, built from an empty folder with
+`make signoff SIGNOFF_ARGS=--record`, gave SIGNOFF PASS with every own check
+passing (seventh full pass), and `runs/signoff.csv` holds that run's figures.
+The release's hand-off views are those that `make views` builds from its
+routed database: GDS, LEF, Liberty for `func` and `shift` at SS, TT and FF,
+the Verilog netlist, SPEF at each corner and the SDC of both modes
+(`build/flow/results/`), described in [doc/integration.rst](doc/integration.rst).
+The outcome of `signoff run --release` on the release commit is recorded in
+`runs/release_1_0.rst`.
+
+What the release leaves open is listed under Status: the CI time, the cell
+count against the requirements' figure of about 50,000, and the small
+margin of the core clock's insertion at SS.
+
 ## RTL freeze
 
 The RTL is frozen at commit f005495: `rtl/` and the model have not changed
