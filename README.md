@@ -94,8 +94,10 @@ The release's hand-off views are those that `make views` builds from its
 routed database: GDS, LEF, Liberty for `func` and `shift` at SS, TT and FF,
 the Verilog netlist, SPEF at each corner and the SDC of both modes
 (`build/flow/results/`), described in [doc/integration.rst](doc/integration.rst).
-The outcome of `signoff run --release` on the release commit is recorded in
-`runs/release_1_0.rst`.
+`make signoff SIGNOFF_ARGS=--release` on the release commit (f5bf134), in
+the same clone with no stage rebuilt, gave **SIGNOFF PASS** with `--release`
+(29 checks passed, the record check among them) and every own check passing
+([runs/release_1_0.rst](runs/release_1_0.rst)).
 
 What the release leaves open is listed under Status: the CI time, the cell
 count against the requirements' figure of about 50,000, and the small
