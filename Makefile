@@ -39,7 +39,7 @@ OPENROAD := openroad -threads $(THREADS) -exit -no_init
 OPENROAD_CHECK := openroad -threads $(CHECK_THREADS) -exit -no_init
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
-.PHONY: setup synth synth-timing floorplan pdn place scan cts grt route eco finish views views-check views-check-selftest own-checks signoff ir feed-points image image-routed \
+.PHONY: setup synth synth-timing floorplan pdn place scan cts grt route eco finish views views-check views-check-selftest own-checks signoff ir feed-points image image-routed image-clock \
   clock-report lane-offsets lane-offsets-selftest mtbf unit-cells doc-tables ci ci-flow audit audit-func audit-shift early check-floorplan selftest rtl-checks clean-flow FORCE
 
 # Content stamps. A stage's stamp holds the hashes of its scripts, its
@@ -130,9 +130,15 @@ $(FLOW_DIR)/3_place.png: $(RESULTS)/3_place.odb flow/image.tcl flow/image.py
 $(FLOW_DIR)/6_final.png: $(RESULTS)/6_final.odb flow/image.py
 	$(call run,6_final_image,klayout -zz -r flow/image.py -rd design=$(RESULTS)/6_final.def -rd lefs="$(IMAGE_LEFS)" -rd routes=1 -rd png=$@)
 
+$(FLOW_DIR)/6_final_clock.png: $(RESULTS)/6_final.odb flow/clock_image.tcl flow/clock_image.py
+	$(call run,6_clock_lines,CLOCK_LINES=$(RESULTS)/6_final_clock.txt $(OPENROAD) flow/clock_image.tcl)
+	$(call run,6_clock_image,klayout -zz -r flow/clock_image.py -rd lines=$(RESULTS)/6_final_clock.txt -rd png=$@)
+
 image: $(FLOW_DIR)/3_place.png
 
 image-routed: $(FLOW_DIR)/6_final.png
+
+image-clock: $(FLOW_DIR)/6_final_clock.png
 
 # Scan chains, stitched by location
 $(STAMPS)/scan: FORCE $(RESULTS)/3_place.odb

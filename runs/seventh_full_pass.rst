@@ -177,6 +177,19 @@ The read-back of the views (``make views-check``) gives the models up to
 (``m_axis_tready``), and within 9.9 ps of it without derates on setup, hold
 and late outputs.
 
+Pictures
+========
+
+``runs/route_seventh_pass.png`` is the routed block (``make image-routed``)
+and ``runs/clock_tree_seventh_pass.png`` the core clock tree of the final
+database (``make image-clock``, added after the release with
+``flow/clock_image.tcl`` and ``flow/clock_image.py``): a line from each clock
+driver to each of its loads, red for the trunk, orange for the taps' inputs,
+blue for the gate and pad levels, green for the leaves' inputs and grey from
+the leaves to the 13,124 registers and macro clock pins, over the core
+outline and the 22 macros. The walk from ``core_clk`` met 16 trunk buffers,
+16 taps, 418 gates and pads and 1,080 leaves.
+
 Noticed
 =======
 

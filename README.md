@@ -14,7 +14,9 @@ flat ASAP7 layout with 22 SRAM macros, at 1.125 GHz.
 
 The routed block of the seventh full pass (RTL of f005495, flow of 356ee40):
 the macro row on the north edge with the stream window in the middle, the
-logic band below it, M3 in red over M2 in green.
+logic band below it, M3 in red over M2 in green. The core clock tree of the
+same database is [runs/clock_tree_seventh_pass.png](runs/clock_tree_seventh_pass.png)
+(`make image-clock`).
 
 The plan is [doc/specification.rst](doc/specification.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), the review table is
