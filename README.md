@@ -161,8 +161,8 @@ renews `runs/signoff.csv`, which the sign-off run compares its figures with.
 checks on whatever routed database the build folder holds, without building
 anything. `make doc-tables RUN="..."` then writes the tables of the
 specification and the integration notes from that folder's reports, with RUN
-naming the run in the text. The content stamps hold the build folder's path
-in their settings, so a target that depends on the stage chain, such as
+naming the run in the text. Each content stamp lists the previous stage's
+stamp by its path, so a target that depends on the stage chain, such as
 `make image-routed` or `make image-clock`, rebuilds from synthesis if
 `FLOW_DIR` names a folder by another path than the one that built it; run
 such targets from the checkout that built the folder.
