@@ -274,9 +274,9 @@ views-check-selftest:
 	@echo "views-check-selftest: the read-back check rejects the broken views"
 
 # The project's own checks of the routed block, each into its own report
-own-checks: $(RESULTS)/6_final_slow.spef $(RESULTS)/6_final_fast.spef
+own-checks: $(RESULTS)/6_final_slow.spef $(RESULTS)/6_final_typical.spef $(RESULTS)/6_final_fast.spef
 	@status=0; \
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  CORNER=$$corner SPEF=$(RESULTS)/6_final_$$corner.spef $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_$$corner.log 2>&1 \
 	    && echo "clock_$$corner: pass" || { echo "clock_$$corner: FAIL, $(REPORTS)/clock_$$corner.txt"; status=1; }; \
 	  CORNER=$$corner SPEF=$(RESULTS)/6_final_$$corner.spef $(OPENROAD) scripts/lane_offsets.tcl > $(LOGS)/lane_offsets_$$corner.log 2>&1 \
@@ -300,7 +300,7 @@ own-checks: $(RESULTS)/6_final_slow.spef $(RESULTS)/6_final_fast.spef
 lane-offsets:
 	@mkdir -p $(LOGS)
 	@status=0; \
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  CORNER=$$corner SPEF=$(RESULTS)/6_final_$$corner.spef $(OPENROAD) scripts/lane_offsets.tcl > $(LOGS)/lane_offsets_$$corner.log 2>&1 \
 	    && echo "lane_offsets_$$corner: pass" || { echo "lane_offsets_$$corner: FAIL, $(REPORTS)/lane_offsets_$$corner.txt"; status=1; }; \
 	done; \
@@ -309,7 +309,7 @@ lane-offsets:
 clock-report:
 	@mkdir -p $(LOGS)
 	@status=0; \
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  CORNER=$$corner SPEF=$(RESULTS)/6_final_$$corner.spef $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_$$corner.log 2>&1 \
 	    && echo "clock_$$corner: pass" || { echo "clock_$$corner: FAIL, $(REPORTS)/clock_$$corner.txt"; status=1; }; \
 	done; \
@@ -333,15 +333,15 @@ lane-offsets-selftest:
 	  $(OPENROAD) scripts/lane_offsets.tcl > $(LOGS)/selftest_lane_offsets.log 2>&1
 	@grep -q 'MISS: offset of +[0-9.]* ps at rx_data1\[2\] rise' $(SELFTEST)/lane_offsets_slow.txt
 	@grep -q 'MISS: lane 2 has no capture flop capture_fall\[3\]' $(SELFTEST)/lane_offsets_slow.txt
-	@! CORNER=typical $(OPENROAD) scripts/lane_offsets.tcl > $(LOGS)/selftest_lane_corner.log 2>&1
-	@grep -q 'CORNER must be slow or fast' $(LOGS)/selftest_lane_corner.log
+	@! CORNER=nominal $(OPENROAD) scripts/lane_offsets.tcl > $(LOGS)/selftest_lane_corner.log 2>&1
+	@grep -q 'CORNER must be slow, typical or fast' $(LOGS)/selftest_lane_corner.log
 	@echo "lane-offsets-selftest: the lane check rejects the broken database and an unknown corner"
 
 # Tables of the documents from this build folder's reports. RUN names the run
 # in the documents, for example RUN="the second full pass at 56dddb4".
 doc-tables:
 	@test -n "$(RUN)" || { echo "doc-tables: RUN must name the run"; exit 1; }
-	tclsh scripts/doc_tables.tcl $(REPORTS) "$(RUN)"
+	tclsh scripts/doc_tables.tcl $(REPORTS) "$(RUN)" $(RESULTS)/$(TOP).lef
 
 # Sign-off: the whole flow from the sources, the signoff command in every mode
 # and corner, and the project's own checks. A miss fails the target; the

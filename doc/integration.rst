@@ -9,9 +9,9 @@ front end, the stream leaves on the north edge towards the uplink L1 block,
 the clock, reset and register port are on the west edge and the scan pins on
 the east edge. The chip carries two of them, one per carrier. Ports,
 protocols and registers are in the interface document, and the derivations
-behind the figures below are in the specification. The block is not signed
-off yet, and the figures that depend on the deciding routed run are marked
-as open.
+behind the figures below are in the specification. The block is signed off
+(SIGNOFF PASS), and the figures below come from the routed database of the
+run that each table or paragraph names.
 
 Placement
 =========
@@ -25,24 +25,48 @@ other must ask for a block with its own pin order, not a mirrored instance.
 Pins
 ====
 
-Since commit c997022 every signal pin is drawn 0.024 um wide (the layer's
-minimum) and 0.384 um long, reaching into the die along its layer. The second
-full pass still had them 0.048 um wide. The positions have not changed, and
-the spans below, counted from the west or south edge of the block, are from
-that pass's LEF abstract.
+Every signal pin is a single rectangle on M4 (west and east edges) or M5
+(north and south edges), at the layer's minimum width and reaching into the
+block along its layer.
 
-=====  =====  =====  ====================================================  ===================
-edge   layer  count  pins                                                  span (um)
-=====  =====  =====  ====================================================  ===================
-west   M4     88     ``core_clk``, ``core_rst_n``, ``reg_clk``,            y 3.4 to 45.9
-                     ``reg_rst_n`` and the register port
-south  M5     24     the lanes, each ``rx_dataN[1:0]``, ``rx_fclkN``,      x 52.6 to 169.3
-                     ``rx_dataN[3:2]``, ``rx_strobeN`` together, lane 0
-                     at the west
-north  M5     138    ``m_axis_tdata[127:0]``, ``m_axis_tuser[7:0]``,       x 145.9 to 302.6
-                     ``m_axis_tvalid``, ``m_axis_tready``
-east   M4     27     ``scan_en``, ``scan_in[12:0]``, ``scan_out[12:0]``    y 3.9 to 45.4
-=====  =====  =====  ====================================================  ===================
+.. table pins, written by scripts/doc_tables.tcl
+
+The table comes from the LEF abstract of the seventh full pass at 356ee40
+(``make doc-tables``). Its 277 signal pins are each a single rectangle, 0.024
+um wide and 0.384 um long, and the span gives the first and last pin centre of
+an edge from the block's west or south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 8 50 24
+
+   * - edge
+     - layer
+     - pins
+     - names
+     - span (um)
+   * - west
+     - M4
+     - 88
+     - ``core_clk``, ``core_rst_n``, ``reg_ack``, ``reg_addr[15:0]``, ``reg_clk``, ``reg_irq``, ``reg_rdata[31:0]``, ``reg_req``, ``reg_rst_n``, ``reg_wdata[31:0]``, ``reg_we``
+     - y 3.420 to 45.900
+   * - south
+     - M5
+     - 24
+     - ``rx_data0[3:0]``, ``rx_data1[3:0]``, ``rx_data2[3:0]``, ``rx_data3[3:0]``, ``rx_fclk0``, ``rx_fclk1``, ``rx_fclk2``, ``rx_fclk3``, ``rx_strobe0``, ``rx_strobe1``, ``rx_strobe2``, ``rx_strobe3``
+     - x 52.620 to 169.308
+   * - north
+     - M5
+     - 138
+     - ``m_axis_tdata[127:0]``, ``m_axis_tready``, ``m_axis_tuser[7:0]``, ``m_axis_tvalid``
+     - x 145.884 to 302.556
+   * - east
+     - M4
+     - 27
+     - ``scan_en``, ``scan_in[12:0]``, ``scan_out[12:0]``
+     - y 3.948 to 45.372
+
+.. end of table pins
 
 Each lane's six pins sit within 14.2 um, with the clock pin third, and the
 lanes are 34.2 um apart. The supply pins VDD and VSS are the block's M8 and
@@ -76,26 +100,31 @@ Insertion
 
 For the chip's clock balancing, the table gives the clock arrival from each
 clock pin to the block's earliest and latest clock pin (registers, clock
-gates and macros), with the constraints' 5% derates and extracted
-parasitics. In function the lane clocks need no balancing against the chip,
-because each lane's data travel with its own clock. ``core_clk`` meets its
-limits of 350 ps insertion and 80 ps skew without derates in this layout.
+gates and macros), with extracted parasitics and the constraints' derates.
+The earliest pin is timed with the early derate and the latest with the late
+one, which is how the timing models give the clock tree paths. In function
+the lane clocks need no balancing against the chip, because each lane's data
+travel with its own clock.
 
 .. table clock insertion, written by scripts/doc_tables.tcl
 
 The figures come from the seventh full pass at 356ee40 (``make clock-report``
-and ``make lane-offsets``).
+and ``make lane-offsets``), in ps.
 
-============  ==========  ================  ==============  ================  ==============
-clock         clock pins  SS earliest (ps)  SS latest (ps)  FF earliest (ps)  FF latest (ps)
-============  ==========  ================  ==============  ================  ==============
-``core_clk``  13,124      286.7             346.2           203.3             238.7
-``reg_clk``   95          53.6              63.4            33.3              41.0
-``rx_fclk0``  370         31.9              120.3           18.2              74.8
-``rx_fclk1``  370         32.8              128.2           18.9              82.7
-``rx_fclk2``  370         30.9              118.7           17.6              75.4
-``rx_fclk3``  370         49.3              139.7           28.9              87.6
-============  ==========  ================  ==============  ================  ==============
+============  ==========  ===========  =========  ===========  =========  ===========  =========
+clock         clock pins  SS earliest  SS latest  TT earliest  TT latest  FF earliest  FF latest
+============  ==========  ===========  =========  ===========  =========  ===========  =========
+``core_clk``  13,124      257.9        363.5      209.0        288.2      183.6        250.7
+``reg_clk``   95          50.9         66.6       38.2         50.7       31.6         43.0
+``rx_fclk0``  370         31.9         120.3      22.7         90.1       18.2         74.8
+``rx_fclk1``  370         32.8         128.2      23.5         97.6       18.9         82.7
+``rx_fclk2``  370         30.9         118.7      22.0         89.9       17.6         75.4
+``rx_fclk3``  370         49.3         139.7      35.6         105.3      28.9         87.6
+============  ==========  ===========  =========  ===========  =========  ===========  =========
+
+Without the derates, as the specification's limits are judged, ``core_clk``
+reaches 346.2 ps at SS with a skew of 59.5 ps (274.5 and 42.5 ps at TT, 238.7
+and 35.5 ps at FF).
 
 .. end of table clock insertion
 
@@ -115,7 +144,7 @@ capture flops.
 .. table lane offsets, written by scripts/doc_tables.tcl
 
 The figures come from the seventh full pass at 356ee40 (``make
-lane-offsets``). Every lane meets its limits at both corners.
+lane-offsets``). Every lane meets its limits at every corner.
 
 ======  ====  ==============  ===============  =========  =================  ====================
 corner  lane  insertion (ps)  at capture (ps)  skew (ps)  worst offset (ps)  worst bit
@@ -124,6 +153,10 @@ SS      0     120.3           40.4             1.8        -19.5              ``r
 SS      1     128.2           40.7             1.2        -20.4              ``rx_data1[2]`` fall
 SS      2     118.7           39.7             2.4        -18.1              ``rx_data2[3]`` fall
 SS      3     139.7           58.8             0.8        -22.7              ``rx_data3[0]`` fall
+TT      0     90.1            29.2             2.1        -14.3              ``rx_data0[1]`` fall
+TT      1     97.6            29.5             1.5        -14.9              ``rx_data1[2]`` fall
+TT      2     89.9            28.8             2.6        -13.0              ``rx_data2[3]`` fall
+TT      3     105.3           43.5             1.7        -18.2              ``rx_data3[0]`` fall
 FF      0     74.8            23.0             1.6        -11.6              ``rx_data0[1]`` fall
 FF      1     82.7            23.3             1.0        -12.1              ``rx_data1[2]`` fall
 FF      2     75.4            22.8             2.2        -10.4              ``rx_data2[3]`` fall

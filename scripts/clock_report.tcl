@@ -1,4 +1,4 @@
-# Insertion and skew of core_clk at one corner (CORNER = slow or fast), on the
+# Insertion and skew of core_clk at one corner (CORNER = slow, typical or fast), on the
 # routed database. The lanes have their own report (lane_offsets.tcl).
 #
 # Limits from the requirements: insertion at most 350 ps and skew at most 80 ps
@@ -8,7 +8,7 @@
 source flow/lib.tcl
 
 set corner $::env(CORNER)
-set kit [dict get {slow SS fast FF} $corner]
+set kit [dict get {slow SS typical TT fast FF} $corner]
 set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$results/6_final.odb"}]
 set output [expr {[info exists ::env(OUTPUT)] ? $::env(OUTPUT) : "$reports/clock_$corner.txt"}]
 
@@ -70,7 +70,8 @@ line "Clock report at the $corner corner ($kit), [file tail $odb]"
 line ""
 
 # core_clk over every register and macro clock pin. The limits apply to the
-# latencies without the derates; the derated spread is given for reference.
+# latencies without the derates. The derated latest (late) and earliest (early)
+# arrivals are those of the hand-off models and the chip's clock balancing.
 set period [get_property [get_clocks core_clk] period]
 set pins [all_registers -clock core_clk -clock_pins]
 set derated_late 0.0
@@ -78,6 +79,16 @@ set derated_early 1e9
 foreach pin $pins {
   set derated_late [expr {max($derated_late, [clock_arrival $pin rise $period max])}]
   set derated_early [expr {min($derated_early, [clock_arrival $pin rise $period min])}]
+}
+
+# reg_clk for the chip's clock balancing, without a limit
+set reg_period [get_property [get_clocks reg_clk] period]
+set reg_pins [all_registers -clock reg_clk -clock_pins]
+set reg_late {}
+set reg_early {}
+foreach pin $reg_pins {
+  lappend reg_late [clock_arrival $pin rise $reg_period max]
+  lappend reg_early [clock_arrival $pin rise $reg_period min]
 }
 
 unset_timing_derate
@@ -105,19 +116,12 @@ line [format "  insertion %.1f ps at %s  %s" $latest $latest_pin [judge insertio
 line [format "  latest register %.1f ps at %s" $latest_flop $latest_flop_pin]
 line [format "  earliest  %.1f ps at %s" $earliest $earliest_pin]
 line [format "  skew      %.1f ps  %s" $skew [judge skew $skew 80]]
-line [format "  derated spread %.1f ps (late %.1f, early %.1f), for information" \
-  [expr {$derated_late - $derated_early}] $derated_late $derated_early]
+line [format "  derated latest %.1f ps, earliest %.1f ps, spread %.1f ps" \
+  $derated_late $derated_early [expr {$derated_late - $derated_early}]]
 line ""
 
-# reg_clk for the chip's clock balancing, without a limit
-set period [get_property [get_clocks reg_clk] period]
-set pins [all_registers -clock reg_clk -clock_pins]
-set arrivals {}
-foreach pin $pins {
-  lappend arrivals [clock_arrival $pin rise $period max] [clock_arrival $pin rise $period min]
-}
-line [format "reg_clk: %d clock pins" [llength $pins]]
-line [format "  insertion %.1f ps, earliest %.1f ps" [tcl::mathfunc::max {*}$arrivals] [tcl::mathfunc::min {*}$arrivals]]
+line [format "reg_clk: %d clock pins" [llength $reg_pins]]
+line [format "  derated latest %.1f ps, earliest %.1f ps" [tcl::mathfunc::max {*}$reg_late] [tcl::mathfunc::min {*}$reg_early]]
 line ""
 
 line [expr {$misses ? "FAIL: $misses misses" : "PASS"}]

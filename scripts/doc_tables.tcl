@@ -1,10 +1,10 @@
 # Tables of the documents from the reports of one build folder
 
-if {[llength $argv] != 2 || [lindex $argv 1] eq ""} {
-  puts "usage: tclsh scripts/doc_tables.tcl REPORTS_DIR RUN_NAME"
+if {[llength $argv] != 3 || [lindex $argv 1] eq ""} {
+  puts "usage: tclsh scripts/doc_tables.tcl REPORTS_DIR RUN_NAME LEF"
   exit 1
 }
-lassign $argv reports run
+lassign $argv reports run lef
 
 proc read_report {name} {
   set file [file join $::reports $name]
@@ -228,18 +228,18 @@ splice doc/specification.rst "synchronizer failure rates" [join [list \
   [wrap "which alone gives an MTBF of [number [expr {1.0 / $rate / $year}]] years."] \
   ] \n]
 
-# Lane offsets at both corners
+# Lane offsets at every corner
 set table {}
 set misses {}
-foreach corner {slow fast} {
+foreach corner {slow typical fast} {
   set verdict ""
   set count 0
   foreach text [read_report lane_offsets_$corner.txt] {
     if {[regexp {^(\d)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([-+][\d.]+)\s+(\S+) (rise|fall)$} $text -> lane tree capture skew offset bit edge]} {
-      lappend table [list [expr {$corner eq "slow" ? "SS" : "FF"}] $lane $tree $capture $skew $offset "``$bit`` $edge"]
+      lappend table [list [dict get {slow SS typical TT fast FF} $corner] $lane $tree $capture $skew $offset "``$bit`` $edge"]
       incr count
     } elseif {[regexp {^\s+MISS: (.*)$} $text -> miss]} {
-      lappend misses "the $miss at [expr {$corner eq "slow" ? "SS" : "FF"}]"
+      lappend misses "the $miss at [dict get {slow SS typical TT fast FF} $corner]"
     } else {
       regexp {^(PASS|FAIL)} $text -> verdict
     }
@@ -248,24 +248,25 @@ foreach corner {slow fast} {
     error "doc tables: lane_offsets_$corner.txt is incomplete"
   }
 }
-set result [expr {[llength $misses] ? "The check fails on [join $misses {, and on }]." : "Every lane meets its limits at both corners."}]
+set result [expr {[llength $misses] ? "The check fails on [join $misses {, and on }]." : "Every lane meets its limits at every corner."}]
 splice doc/integration.rst "lane offsets" [join [list \
   [wrap "The figures come from $run (\`\`make lane-offsets\`\`). $result"] "" \
   [rst_table {corner lane "insertion (ps)" "at capture (ps)" "skew (ps)" "worst offset (ps)" "worst bit"} $table]] \n]
 
-# Clock insertion at both corners, earliest and latest clock pin
+# Clock insertion at every corner, earliest and latest clock pin
 set insertion {}
-foreach corner {slow fast} {
+set plain {}
+foreach corner {slow typical fast} {
   set clock ""
   foreach text [read_report clock_$corner.txt] {
     if {[regexp {^(core_clk|reg_clk): (\d+) clock pins} $text -> clock pins]} {
       dict set insertion $clock pins $pins
-    } elseif {$clock eq "core_clk" && [regexp {^\s+insertion ([\d.]+) ps at} $text -> latest]} {
-      dict set insertion $clock $corner latest $latest
-    } elseif {$clock eq "core_clk" && [regexp {^\s+earliest\s+([\d.]+) ps at} $text -> earliest]} {
-      dict set insertion $clock $corner earliest $earliest
-    } elseif {$clock eq "reg_clk" && [regexp {^\s+insertion ([\d.]+) ps, earliest ([\d.]+) ps} $text -> latest earliest]} {
+    } elseif {$clock ne "" && [regexp {^\s+derated latest ([\d.]+) ps, earliest ([\d.]+) ps} $text -> latest earliest]} {
       dict set insertion $clock $corner [dict create latest $latest earliest $earliest]
+    } elseif {$clock eq "core_clk" && [regexp {^\s+insertion ([\d.]+) ps at} $text -> latest]} {
+      dict set plain $corner insertion $latest
+    } elseif {$clock eq "core_clk" && [regexp {^\s+skew\s+([\d.]+) ps} $text -> skew]} {
+      dict set plain $corner skew $skew
     }
   }
   set lane ""
@@ -284,7 +285,7 @@ foreach clock {core_clk reg_clk rx_fclk0 rx_fclk1 rx_fclk2 rx_fclk3} {
     error "doc tables: no insertion of $clock"
   }
   lappend row [digits [dict get $insertion $clock pins]]
-  foreach corner {slow fast} {
+  foreach corner {slow typical fast} {
     foreach key {earliest latest} {
       if {![dict exists $insertion $clock $corner $key]} {
         error "doc tables: no $key arrival of $clock at the $corner corner"
@@ -294,6 +295,114 @@ foreach clock {core_clk reg_clk rx_fclk0 rx_fclk1 rx_fclk2 rx_fclk3} {
   }
   lappend table $row
 }
+foreach corner {slow typical fast} {
+  if {![dict exists $plain $corner insertion] || ![dict exists $plain $corner skew]} {
+    error "doc tables: no insertion or skew of core_clk without derates at the $corner corner"
+  }
+}
 splice doc/integration.rst "clock insertion" [join [list \
-  [wrap "The figures come from $run (\`\`make clock-report\`\` and \`\`make lane-offsets\`\`)."] "" \
-  [rst_table {clock "clock pins" "SS earliest (ps)" "SS latest (ps)" "FF earliest (ps)" "FF latest (ps)"} $table]] \n]
+  [wrap "The figures come from $run (\`\`make clock-report\`\` and \`\`make lane-offsets\`\`), in ps."] "" \
+  [rst_table {clock "clock pins" "SS earliest" "SS latest" "TT earliest" "TT latest" "FF earliest" "FF latest"} $table] "" \
+  [wrap "Without the derates, as the specification's limits are judged, \`\`core_clk\`\` reaches [dict get $plain slow insertion] ps at SS with a skew of [dict get $plain slow skew] ps ([dict get $plain typical insertion] and [dict get $plain typical skew] ps at TT, [dict get $plain fast insertion] and [dict get $plain fast skew] ps at FF)."]] \n]
+
+# Signal pins of the abstract by edge and layer
+if {![file readable $lef]} {
+  error "doc tables: cannot read $lef"
+}
+set handle [open $lef]
+set lines [split [read $handle] \n]
+close $handle
+set pins {}
+set pin ""
+foreach text $lines {
+  if {[regexp {^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;} $text -> width height]} {
+  } elseif {[regexp {^\s*PIN\s+(\S+)\s*$} $text -> pin]} {
+    set use SIGNAL
+    set layer ""
+  } elseif {$pin ne "" && [regexp {^\s*USE\s+(\w+)} $text -> use]} {
+  } elseif {$pin ne "" && [regexp {^\s*LAYER\s+(\S+)} $text -> layer]} {
+  } elseif {$pin ne "" && $use eq "SIGNAL" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $text -> x0 y0 x1 y1]} {
+    if {[dict exists $pins $pin]} {
+      error "doc tables: pin $pin of $lef has more than one shape"
+    }
+    dict set pins $pin [list $layer $x0 $y0 $x1 $y1]
+  } elseif {[regexp {^\s*END\s+(\S+)\s*$} $text -> name] && $name eq $pin} {
+    set pin ""
+  }
+}
+if {![info exists width] || [dict size $pins] == 0} {
+  error "doc tables: $lef has no outline or no signal pin"
+}
+set edges {}
+set shapes {}
+dict for {pin shape} $pins {
+  lassign $shape layer x0 y0 x1 y1
+  if {$x0 == 0} {
+    set edge west
+    set position [expr {($y0 + $y1) / 2.0}]
+  } elseif {$x1 == $width} {
+    set edge east
+    set position [expr {($y0 + $y1) / 2.0}]
+  } elseif {$y0 == 0} {
+    set edge south
+    set position [expr {($x0 + $x1) / 2.0}]
+  } elseif {$y1 == $height} {
+    set edge north
+    set position [expr {($x0 + $x1) / 2.0}]
+  } else {
+    error "doc tables: pin $pin of $lef is not at the edge"
+  }
+  dict lappend edges "$edge $layer" [list $pin $position]
+  set across [expr {$edge in {west east} ? $y1 - $y0 : $x1 - $x0}]
+  set along [expr {$edge in {west east} ? $x1 - $x0 : $y1 - $y0}]
+  dict set shapes [format "%.3f um wide and %.3f um long" $across $along] 1
+}
+
+# Bus bits in a row as one range
+proc bus_ranges {names} {
+  set buses {}
+  set order {}
+  foreach name $names {
+    if {[regexp {^(.*)\[(\d+)\]$} $name -> base bit]} {
+      if {$base ni $order} {
+        lappend order $base
+      }
+      dict lappend buses $base $bit
+    } else {
+      lappend order $name
+    }
+  }
+  set text {}
+  foreach name $order {
+    if {[dict exists $buses $name]} {
+      set bits [lsort -integer [dict get $buses $name]]
+      if {[lindex $bits end] - [lindex $bits 0] + 1 == [llength $bits]} {
+        lappend text "``$name\[[lindex $bits end]:[lindex $bits 0]\]``"
+      } else {
+        lappend text "``$name\[[join $bits ,]\]``"
+      }
+    } else {
+      lappend text "``$name``"
+    }
+  }
+  return [join $text ", "]
+}
+
+set rows {}
+foreach edge {west south north east} {
+  foreach key [lsort [dict keys $edges "$edge *"]] {
+    set layer [lindex $key 1]
+    set sorted [lsort -real -index 1 [dict get $edges $key]]
+    set names [lsort -dictionary [lmap item $sorted {lindex $item 0}]]
+    set span [format "%s %.3f to %.3f" [expr {$edge in {west east} ? "y" : "x"}] \
+      [lindex $sorted 0 1] [lindex $sorted end 1]]
+    lappend rows "   * - $edge" "     - $layer" "     - [llength $sorted]" "     - [bus_ranges $names]" "     - $span"
+  }
+}
+set count [dict size $pins]
+set sizes [join [dict keys $shapes] ", or "]
+splice doc/integration.rst "pins" [join [list \
+  [wrap "The table comes from the LEF abstract of $run (\`\`make doc-tables\`\`). Its $count signal pins are each a single rectangle, $sizes, and the span gives the first and last pin centre of an edge from the block's west or south edge."] "" \
+  ".. list-table::" "   :header-rows: 1" "   :widths: 10 8 8 50 24" "" \
+  "   * - edge" "     - layer" "     - pins" "     - names" "     - span (um)" \
+  {*}$rows] \n]

@@ -2,12 +2,12 @@
 
 source flow/lib.tcl
 
-if {![info exists ::env(CORNER)] || ![dict exists {slow SS fast FF} $::env(CORNER)]} {
-  puts "lane offsets: CORNER must be slow or fast"
+if {![info exists ::env(CORNER)] || ![dict exists {slow SS typical TT fast FF} $::env(CORNER)]} {
+  puts "lane offsets: CORNER must be slow, typical or fast"
   exit 1
 }
 set corner $::env(CORNER)
-set kit [dict get {slow SS fast FF} $corner]
+set kit [dict get {slow SS typical TT fast FF} $corner]
 set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$results/6_final.odb"}]
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$results/6_final_$corner.spef"}]
 set output [expr {[info exists ::env(OUTPUT)] ? $::env(OUTPUT) : "$reports/lane_offsets_$corner.txt"}]
