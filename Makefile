@@ -341,7 +341,7 @@ lane-offsets-selftest:
 # in the documents, for example RUN="the second full pass at 56dddb4".
 doc-tables:
 	@test -n "$(RUN)" || { echo "doc-tables: RUN must name the run"; exit 1; }
-	tclsh scripts/doc_tables.tcl $(REPORTS) "$(RUN)" $(RESULTS)/$(TOP).lef
+	tclsh scripts/doc_tables.tcl $(REPORTS) "$(RUN)" $(RESULTS)
 
 # Sign-off: the whole flow from the sources, the signoff command in every mode
 # and corner, and the project's own checks. A miss fails the target; the

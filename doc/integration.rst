@@ -314,9 +314,8 @@ chip budget must leave room for both.
      - 87.96 mW, of it 67.08 mW in the macros as the power run counts them
      - sign-off ``power``, seventh full pass
    * - logic by kind (internal, switching, leakage)
-     - 45.71, 7.74 and 3.09 mW over the whole block, clock network 5.09 mW
-       (fifth full pass)
-     - sign-off ``power``
+     - 45.73, 7.74 and 3.09 mW over the whole block, clock network 5.10 mW
+     - sign-off ``power``, seventh full pass
    * - static IR drop, macros only, floorplan grid
      - VDD 2.6 mV (0.37%), VSS 6.0 mV (0.86%)
      - ``make ir``, 56dddb4
@@ -336,26 +335,34 @@ Test
 Scan is full, with 13 chains, and every chain shifts on its own clock. The
 lane chains take their scan inputs on the falling edge of the lane clock.
 Each scan flop passes its bit on from its ``QN`` output, so a bit leaves a
-chain inverted once for every flop it passed. The lengths are those of the
-second full pass (``scan_chains.txt``, 14,679 flops).
+chain inverted once for every flop it passed.
 
-=========  ===============================  ========  ===================
-chains     clock                            flops     ``scan_in`` taken
-=========  ===============================  ========  ===================
-0 to 7     ``core_clk``                     1,638     rising edge
-8 to 11    ``rx_fclk0`` to ``rx_fclk3``     370       falling edge
-12         ``reg_clk``                      95        rising edge
-=========  ===============================  ========  ===================
+.. table scan chains, written by scripts/doc_tables.tcl
+
+The lengths come from the scan chain file of the seventh full pass at 356ee40
+(``scan_chains.txt``, 14,677 flops).
+
+=======  ============================  =====  =================
+chains   clock                         flops  ``scan_in`` taken
+=======  ============================  =====  =================
+0 to 6   ``core_clk``                  1,638  rising edge
+7        ``core_clk``                  1,636  rising edge
+8 to 11  ``rx_fclk0`` to ``rx_fclk3``  370    falling edge
+12       ``reg_clk``                   95     rising edge
+=======  ============================  =====  =================
+
+A load takes 1,638 shifts, 16.4 us at 100 MHz, set by the longest chain, and
+the shorter chains take leading filler bits.
+
+.. end of table scan chains
 
 To shift, the tester holds ``scan_en`` at 1 and runs every clock at 100 MHz.
 The clock gates take ``scan_en`` as their test enable, so every flop sees its
 clock. ``scan_in`` changes after the falling edge of its chain's clock and
-``scan_out`` is sampled there, inside the 5 ns budget of every scan port. A
-load takes 1,638 shifts, 16.4 us, set by the core chains, and the shorter
-chains take leading filler bits. Capture drops ``scan_en`` to 0 for the
-capture pulses, which are timed as in function. Both resets stay high
-through the shift, as in the project's shift simulation, and ``scan_en`` is
-held at 0 in function.
+``scan_out`` is sampled there, inside the 5 ns budget of every scan port.
+Capture drops ``scan_en`` to 0 for the capture pulses, which are timed as in
+function. Both resets stay high through the shift, as in the project's shift
+simulation, and ``scan_en`` is held at 0 in function.
 
 RTL testbench
 -------------

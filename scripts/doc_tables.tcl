@@ -1,10 +1,11 @@
 # Tables of the documents from the reports of one build folder
 
 if {[llength $argv] != 3 || [lindex $argv 1] eq ""} {
-  puts "usage: tclsh scripts/doc_tables.tcl REPORTS_DIR RUN_NAME LEF"
+  puts "usage: tclsh scripts/doc_tables.tcl REPORTS_DIR RUN_NAME RESULTS_DIR"
   exit 1
 }
-lassign $argv reports run lef
+lassign $argv reports run results
+set lef [file join $results pebble_ulfe.lef]
 
 proc read_report {name} {
   set file [file join $::reports $name]
@@ -406,3 +407,47 @@ splice doc/integration.rst "pins" [join [list \
   ".. list-table::" "   :header-rows: 1" "   :widths: 10 8 8 50 24" "" \
   "   * - edge" "     - layer" "     - pins" "     - names" "     - span (um)" \
   {*}$rows] \n]
+
+# Scan chains by clock
+set chains [file join $results scan_chains.txt]
+if {![file readable $chains]} {
+  error "doc tables: cannot read $chains"
+}
+set handle [open $chains]
+set lengths {}
+foreach text [split [read -nonewline $handle] \n] {
+  if {![regexp {^(\d+)\s+\S+$} $text -> chain]} {
+    error "doc tables: cannot read the line '$text' of $chains"
+  }
+  dict incr lengths $chain
+}
+close $handle
+if {[lsort -integer [dict keys $lengths]] ne {0 1 2 3 4 5 6 7 8 9 10 11 12}} {
+  error "doc tables: $chains does not hold chains 0 to 12"
+}
+set groups {
+  {0 7 "``core_clk``" "rising edge"}
+  {8 11 "``rx_fclk0`` to ``rx_fclk3``" "falling edge"}
+  {12 12 "``reg_clk``" "rising edge"}
+}
+set table {}
+set total 0
+set longest 0
+foreach group $groups {
+  lassign $group first last clock edge
+  set start $first
+  for {set chain $first} {$chain <= $last} {incr chain} {
+    set length [dict get $lengths $chain]
+    incr total $length
+    set longest [expr {max($longest, $length)}]
+    if {$chain == $last || [dict get $lengths [expr {$chain + 1}]] != $length} {
+      set name [expr {$start == $chain ? $chain : "$start to $chain"}]
+      lappend table [list $name $clock [digits $length] $edge]
+      set start [expr {$chain + 1}]
+    }
+  }
+}
+splice doc/integration.rst "scan chains" [join [list \
+  [wrap "The lengths come from the scan chain file of $run (\`\`scan_chains.txt\`\`, [digits $total] flops)."] "" \
+  [rst_table {chains clock flops "``scan_in`` taken"} $table] "" \
+  [wrap "A load takes [digits $longest] shifts, [format %.1f [expr {$longest / 100.0}]] us at 100 MHz, set by the longest chain, and the shorter chains take leading filler bits."]] \n]
