@@ -30,8 +30,9 @@ def main():
     # A missing view
     os.remove(os.path.join(broken, f"{TOP}_tt.spef"))
 
-    # A LEF pin and a Liberty pin removed
-    rewrite(f"{TOP}.lef", lambda text: re.sub(r"\n  PIN scan_out\\\[3\\\]\n.*?\n  END scan_out\\\[3\\\]", "", text,
+    # A LEF pin and a Liberty pin removed. The abstract of release 1.0 names
+    # bus bits with plain brackets, so escaped and plain brackets both match.
+    rewrite(f"{TOP}.lef", lambda text: re.sub(r"\n  PIN scan_out\\?\[3\\?\]\n.*?\n  END scan_out\\?\[3\\?\]", "", text,
                                               flags=re.S))
     rewrite(f"{TOP}_func_ss.lib", lambda text: re.sub(r'\n    pin\("m_axis_tvalid"\) \{\n.*?\n    \}(?=\n    pin)', "",
                                                       text, flags=re.S))
