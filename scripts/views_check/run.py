@@ -8,6 +8,8 @@ import subprocess
 import sys
 import time
 
+from route_trial import route_summary
+
 HERE = os.path.dirname(os.path.abspath(__file__))
 PROJECT = os.path.dirname(os.path.dirname(HERE))
 TOP = "pebble_ulfe"
@@ -96,6 +98,8 @@ def check(args):
                          "gds", work, environment, args.timeout)
     if f"{TOP}.lef" not in missing:
         failures += tool(openroad("lef.tcl"), "lef", work, environment, args.timeout)
+        failures += tool(openroad("route_trial.tcl"), "route", work, environment, args.timeout)
+        print(route_summary(work))
 
     # Each mode at each corner: the block from its netlist, SPEF and SDC,
     # then the same paths through the Liberty model
