@@ -259,8 +259,8 @@ views-check:
 	@python3 scripts/views_check/run.py $(VIEWS) --work $(FLOW_DIR)/views_check
 
 # The read-back check must reject a broken copy of the views: a SPEF missing,
-# a LEF pin and a Liberty pin removed, a Liberty file cut short, and an SDC
-# object that matches nothing
+# a LEF pin and a Liberty pin removed, a LEF pin off its track, a Liberty file
+# cut short, and an SDC object that matches nothing
 views-check-selftest:
 	@mkdir -p $(LOGS)
 	@python3 scripts/views_check/break_views.py $(VIEWS) $(FLOW_DIR)/views_broken
@@ -268,6 +268,7 @@ views-check-selftest:
 	  > $(LOGS)/views_check_selftest.log 2>&1
 	@grep -q 'missing view $(TOP)_tt.spef' $(LOGS)/views_check_selftest.log
 	@grep -q 'lef: port scan_out\[3\] of the netlist has no pin' $(LOGS)/views_check_selftest.log
+	@grep -q 'route: .*DRT-0073.* u_a/core_clk' $(LOGS)/views_check_selftest.log
 	@grep -q 'model_func_ss: .*m_axis_tvalid' $(LOGS)/views_check_selftest.log
 	@grep -q 'model_shift_ff: liberty: ' $(LOGS)/views_check_selftest.log
 	@grep -q 'block_func_.*: sdc: .*u_no_such_register' $(LOGS)/views_check_selftest.log

@@ -30,10 +30,18 @@ def main():
     # A missing view
     os.remove(os.path.join(broken, f"{TOP}_tt.spef"))
 
-    # A LEF pin and a Liberty pin removed. The abstract of release 1.0 names
-    # bus bits with plain brackets, so escaped and plain brackets both match.
-    rewrite(f"{TOP}.lef", lambda text: re.sub(r"\n  PIN scan_out\\?\[3\\?\]\n.*?\n  END scan_out\\?\[3\\?\]", "", text,
-                                              flags=re.S))
+    # A LEF pin and a Liberty pin removed, and core_clk moved half a track
+    # off M4's grid, where the routing trial finds no access point. The
+    # abstract of release 1.0 names bus bits with plain brackets, so escaped
+    # and plain brackets both match.
+    def off_track(match):
+        x_min, y_min, x_max, y_max = (float(value) for value in match.group(2, 3, 4, 5))
+        return f"{match.group(1)}{x_min:.3f} {y_min + 0.024:.3f} {x_max:.3f} {y_max + 0.024:.3f} ;"
+
+    rewrite(f"{TOP}.lef", lambda text: re.sub(
+        r"(\n  PIN core_clk\n.*?RECT\s+)(\S+) (\S+) (\S+) (\S+) ;", off_track,
+        re.sub(r"\n  PIN scan_out\\?\[3\\?\]\n.*?\n  END scan_out\\?\[3\\?\]", "", text, flags=re.S),
+        count=1, flags=re.S))
     rewrite(f"{TOP}_func_ss.lib", lambda text: re.sub(r'\n    pin\("m_axis_tvalid"\) \{\n.*?\n    \}(?=\n    pin)', "",
                                                       text, flags=re.S))
 

@@ -83,10 +83,14 @@ close $handle
 read_verilog $work/route_top.v
 link_design route_top
 
-# Floorplan with 20 um around and between the blocks
-set margin [expr {round(20.0 * $micron)}]
+# Floorplan. Both origins are whole multiples of 0.048 um in x and y, the
+# placement grid of the integration notes, which puts every pin on its M4 or
+# M5 track. A pin even 1 nm off its track has no access point (DRT-0073). The
+# block is 10,633.5 steps wide, so block b starts at the next whole step.
+set grid [expr {round(0.048 * $micron)}]
+set margin [expr {$grid * int(ceil(20.0 * $micron / $grid))}]
 set a_x $margin
-set b_x [expr {$a_x + $width + $margin}]
+set b_x [expr {$grid * int(ceil(($a_x + $width + 20.0 * $micron) / $grid))}]
 set die_x [expr {($b_x + $width + $margin) / double($micron)}]
 set die_y [expr {($height + 2 * $margin) / double($micron)}]
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_x $die_y] -core_area [list 0 0 $die_x $die_y]
