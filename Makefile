@@ -268,6 +268,7 @@ views-check-selftest:
 	  > $(LOGS)/views_check_selftest.log 2>&1
 	@grep -q 'missing view $(TOP)_tt.spef' $(LOGS)/views_check_selftest.log
 	@grep -q 'lef: port scan_out\[3\] of the netlist has no pin' $(LOGS)/views_check_selftest.log
+	@grep -q 'lef: place_macro: .*MPL-0005.* u_block/core_clk' $(LOGS)/views_check_selftest.log
 	@grep -q 'route: .*DRT-0073.* u_a/core_clk' $(LOGS)/views_check_selftest.log
 	@grep -q 'model_func_ss: .*m_axis_tvalid' $(LOGS)/views_check_selftest.log
 	@grep -q 'model_shift_ff: liberty: ' $(LOGS)/views_check_selftest.log

@@ -108,16 +108,24 @@ set die_y [expr {($height + 40 * $micron) / double($micron)}]
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_x $die_y] \
   -core_area [list 10 10 [expr {$die_x - 10}] [expr {$die_y - 10}]]
 source $platform/openRoad/make_tracks.tcl
-place_macro -macro_name u_block -location {20 20} -orientation R0
-set inst [[ord::get_db_block] findInst u_block]
-set box [$inst getBBox]
-puts [format "lef: %s placed at (%.3f, %.3f), %.3f x %.3f um, %d pins, obstructions on %s" $top \
-  [expr {[$box xMin] / double($micron)}] [expr {[$box yMin] / double($micron)}] \
-  [expr {$width / double($micron)}] [expr {$height / double($micron)}] [llength [$master getMTerms]] $obstructed]
-# place_macro snaps the origin to the routing grid, within a track of the request
-if {abs([$box xMin] - 20 * $micron) > 0.1 * $micron || abs([$box yMin] - 20 * $micron) > 0.1 * $micron ||
-    [$inst getPlacementStatus] ni {FIRM LOCKED PLACED}} {
-  lappend failures "u_block is not placed at (20, 20)"
+# place_macro snaps the origin to the routing grid, within a track of the
+# request. It stops on a pin that no origin puts on its track (MPL-0005).
+utl::teeStringBegin
+set status [catch {place_macro -macro_name u_block -location {20 20} -orientation R0} message]
+set said [utl::teeStringEnd]
+if {$status} {
+  set error [lsearch -inline -regexp [split $said \n] {\[ERROR }]
+  lappend failures "place_macro: [expr {$error ne {} ? $error : $message}]"
+} else {
+  set inst [[ord::get_db_block] findInst u_block]
+  set box [$inst getBBox]
+  puts [format "lef: %s placed at (%.3f, %.3f), %.3f x %.3f um, %d pins, obstructions on %s" $top \
+    [expr {[$box xMin] / double($micron)}] [expr {[$box yMin] / double($micron)}] \
+    [expr {$width / double($micron)}] [expr {$height / double($micron)}] [llength [$master getMTerms]] $obstructed]
+  if {abs([$box xMin] - 20 * $micron) > 0.1 * $micron || abs([$box yMin] - 20 * $micron) > 0.1 * $micron ||
+      [$inst getPlacementStatus] ni {FIRM LOCKED PLACED}} {
+    lappend failures "u_block is not placed at (20, 20)"
+  }
 }
 
 foreach failure $failures {
