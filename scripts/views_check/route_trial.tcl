@@ -158,11 +158,7 @@ foreach net [$block getNets] {
 set length 0
 regexp {.*Total wire length = (\d+) um} $said -> length
 set violations 0
-if {[file exists $work/route_drc.rpt]} {
-  set handle [open $work/route_drc.rpt r]
-  set violations [regexp -all -line {^\s*violation type} [read $handle]]
-  close $handle
-}
+regexp {.*Number of violations = (\d+)} $said -> violations
 if {!$status && $routed < $nets} {
   lappend failures "[expr {$nets - $routed}] of $nets nets not routed"
 }
