@@ -22,6 +22,29 @@ nor rotated. MY would reverse the lane order, and MX or R180 would turn the
 lanes towards the L1 block. A chip that needs the two copies facing each
 other must ask for a block with its own pin order, not a mirrored instance.
 
+The block's origin must lie on a placement grid of 0.048 um in x and in y,
+counted from the origin of the chip's tracks, which the kit's
+``make_tracks.tcl`` lays from the lower left corner of the die. Every signal
+pin is centred on one of the block's own tracks, and on this grid it falls on
+a chip track of the same layer:
+
+=====  ====  ============  ====================  ===============
+layer  pins  edges         kit's tracks (um)     origin step
+=====  ====  ============  ====================  ===============
+M4     115   west, east    y = 0.012 + 0.048 n   0.048 um in y
+M5     162   south, north  x = 0.012 + 0.048 n   0.048 um in x
+=====  ====  ============  ====================  ===============
+
+OpenROAD's detailed router finds no access point to a pin that is off its
+track by even 1 nm (DRT-0073), because an M4 or M5 wire must run on a track
+along its layer, and the pin is exactly one wire wide inside the abstract's
+obstruction. The block is 510.408 um wide, or 10,633.5 steps, so a second copy
+placed a whole number of steps east of the first one's edge is half a step
+off. Two copies side by side therefore stand an odd multiple of 0.024 um apart
+(20.040 um in the routing trial of the read-back check). OpenROAD's
+``place_macro`` snaps a block onto this grid by itself, but an origin from a
+DEF or set on the instance is kept as it is.
+
 Pins
 ====
 
@@ -46,9 +69,9 @@ east   M4     27     ``scan_en``, ``scan_in[12:0]``, ``scan_out[12:0]``    y 3.9
 
 Each lane's six pins sit within 14.2 um, with the clock pin third, and the
 lanes are 34.2 um apart. The supply pins VDD and VSS are the block's M8 and
-M9 mesh. The block's own signals stay on M1 to M7, but the LEF abstract
-blocks every layer from M1 to M9 over the whole outline, so the chip routes
-around the block.
+M9 mesh. The block's own signals stay on M1 to M7, and the LEF abstract
+covers the whole outline on M1 to M7 with obstructions, over the pins too.
+The router reaches a pin from outside the block along the pin's layer.
 
 Clocks
 ======
@@ -486,16 +509,12 @@ and south edges. VDD and VSS are pins on the M8 and M9 mesh, where the chip's
 grid joins them, and obstructions cover the whole outline on M1 to M7. M8 and
 M9 carry nothing but the supply mesh, so the abstract leaves them free
 outside the supply pins. The fakeram macros have no layout in the kit, so
-they are empty cells in the GDS. Note that in a routing trial OpenROAD's
-detailed router found no access to the pins of this abstract (DRT-0073),
-which stays open until the trial passes on a routed database with the
-redrawn pins (see the run record *Hand-off views read back*, section Pin
-access).
+they are empty cells in the GDS.
 
-The netlist keeps every bit of a bus as a port of its own, so
-``m_axis_tdata[0]`` is an escaped name in the Verilog. The LEF writes it with
-escaped brackets and the Liberty with plain ones, which is how OpenROAD and
-OpenSTA match the three views.
+The netlist declares each bus as a vector (``output [127:0]
+m_axis_tdata``), and the LEF and the Liberty name its bits with plain
+brackets (``m_axis_tdata[0]``), which is how OpenROAD and OpenSTA match the
+three views.
 
 Each timing model is written by ``write_timing_model`` in a session that has
 only its own corner's libraries and the routed parasitics loaded. With
@@ -554,6 +573,12 @@ or a figure out of bounds:
   side. Its pins must match the netlist's ports by name and direction and
   reach the edge on M1 to M7, VDD and VSS must be supply pins, and the
   obstructions must cover M1 to M7 and nothing else.
+* Two copies of the LEF are placed side by side in R0 on the placement grid,
+  and every signal pin is routed to a pin of the test top on the same side,
+  the facing edges round the other copy. Global and detailed routing run on
+  M2 to M7 at 4 threads and must end with no pin-access error and no
+  violation. VDD and VSS are left open, since the chip's grid joins them on
+  the block's M9 straps (see Power).
 * Each SDC is read against the netlist and the SPEF at each corner with no
   error and no warning, and ``check_setup`` must find no input or output
   without a delay and no unconstrained endpoint. The SDC may hold SDC
