@@ -59,6 +59,7 @@ seventh full pass              356ee40   detailed route  -15.3     -241         
 seventh full pass              356ee40   eco             5.0       0            5.3     --        --                  `seventh_full_pass.rst <seventh_full_pass.rst>`_
 seventh full pass, sign-off    356ee40   make signoff    5.00      0            4.46    --        0       15,664      `seventh_full_pass.rst <seventh_full_pass.rst>`_
 release 1.0, --release         f5bf134   make signoff    5.00      0            4.46    --        0       15,664      `release_1_0.rst <release_1_0.rst>`_
+abstract routing trial         cafed5d   views                                                    0                   `abstract_routing_trial.rst <abstract_routing_trial.rst>`_
 =============================  ========  ==============  ========  ===========  ======  ========  ======  ==========  ============================================
 
 Setup figures are at the slow corner and hold at the fast corner. Hold,
