@@ -219,29 +219,35 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final_gds.def $(FLOW_DIR)/klayout.lyt
 finish: $(RESULTS)/6_final.gds
 
 
-# Hand-off views: GDS, LEF, netlist, SPEF at each corner, Liberty of each
-# mode at each corner and the SDC of each mode. A timing view is written in a
-# session that has its own corner alone loaded.
+# Hand-off views: GDS, LEF, netlist, SPEF at each corner, a late and an
+# early Liberty model of each mode at each corner and the SDC of each mode. A
+# timing model is written in a session that has its own corner alone loaded.
 VIEWS := $(FLOW_DIR)/views
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
+MODEL_SIDES := late early
 kit = $(subst slow,ss,$(subst typical,tt,$(subst fast,ff,$(1))))
 
 $(RESULTS)/$(TOP).lef: $(RESULTS)/6_final.odb flow/abstract.tcl
 	$(call run,6_abstract,$(OPENROAD) flow/abstract.tcl)
 
-# The function session extracts the SPEF, which the shift session reads
-$(RESULTS)/$(TOP)_func_%.lib $(RESULTS)/6_final_%.spef: $(RESULTS)/6_final.odb flow/views.tcl constraints/func.sdc
-	$(call run,6_views_func_$*,MODE=func CORNER=$* $(OPENROAD) flow/views.tcl)
-
-$(RESULTS)/$(TOP)_shift_%.lib: $(RESULTS)/6_final_%.spef flow/views.tcl constraints/shift.sdc
-	$(call run,6_views_shift_$*,MODE=shift CORNER=$* $(OPENROAD) flow/views.tcl)
+$(RESULTS)/6_final_%.spef: $(RESULTS)/6_final.odb flow/views_spef.tcl
+	$(call run,6_views_spef_$*,CORNER=$* $(OPENROAD) flow/views_spef.tcl)
 
 $(RESULTS)/$(TOP)_%.sdc: $(RESULTS)/6_final_slow.spef $(RESULTS)/6_final_fast.spef flow/views_sdc.tcl constraints/%.sdc
 	$(call run,6_views_sdc_$*,MODE=$* $(OPENROAD) flow/views_sdc.tcl)
 
+# The models are timed from the mode's SDC view, whose port delays they
+# replace with their own
+$(RESULTS)/$(TOP)_func_%_late.lib $(RESULTS)/$(TOP)_func_%_early.lib: $(RESULTS)/6_final_%.spef $(RESULTS)/$(TOP)_func.sdc flow/views.tcl
+	$(call run,6_views_func_$*,MODE=func CORNER=$* $(OPENROAD) flow/views.tcl)
+
+$(RESULTS)/$(TOP)_shift_%_late.lib $(RESULTS)/$(TOP)_shift_%_early.lib: $(RESULTS)/6_final_%.spef $(RESULTS)/$(TOP)_shift.sdc flow/views.tcl
+	$(call run,6_views_shift_$*,MODE=shift CORNER=$* $(OPENROAD) flow/views.tcl)
+
 VIEW_SOURCES := $(RESULTS)/6_final.gds $(RESULTS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/6_final_$(corner).spef) \
-  $(foreach mode,$(VIEW_MODES),$(RESULTS)/$(TOP)_$(mode).sdc $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/$(TOP)_$(mode)_$(corner).lib))
+  $(foreach mode,$(VIEW_MODES),$(RESULTS)/$(TOP)_$(mode).sdc \
+    $(foreach corner,$(VIEW_CORNERS),$(foreach side,$(MODEL_SIDES),$(RESULTS)/$(TOP)_$(mode)_$(corner)_$(side).lib)))
 
 views: $(VIEW_SOURCES)
 	@mkdir -p $(VIEWS)
@@ -249,8 +255,8 @@ views: $(VIEW_SOURCES)
 	cp $(RESULTS)/6_final.v $(VIEWS)/$(TOP).v
 	cp $(RESULTS)/$(TOP).lef $(foreach mode,$(VIEW_MODES),$(RESULTS)/$(TOP)_$(mode).sdc) $(VIEWS)/
 	$(foreach corner,$(VIEW_CORNERS),cp $(RESULTS)/6_final_$(corner).spef $(VIEWS)/$(TOP)_$(call kit,$(corner)).spef;)
-	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
-	  cp $(RESULTS)/$(TOP)_$(mode)_$(corner).lib $(VIEWS)/$(TOP)_$(mode)_$(call kit,$(corner)).lib;))
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(foreach side,$(MODEL_SIDES),\
+	  cp $(RESULTS)/$(TOP)_$(mode)_$(corner)_$(side).lib $(VIEWS)/$(TOP)_$(mode)_$(call kit,$(corner))_$(side).lib;)))
 	@echo "views: $(VIEWS)"
 
 # Read-back of every view in fresh sessions. It reads the views as they lie,
@@ -259,7 +265,7 @@ views-check:
 	@python3 scripts/views_check/run.py $(VIEWS) --work $(FLOW_DIR)/views_check
 
 # The read-back check must reject a broken copy of the views: a SPEF missing,
-# a LEF pin and a Liberty pin removed, a Liberty file cut short, and an SDC
+# a LEF pin and a late model's pin removed, a late model cut short, and an SDC
 # object that matches nothing
 views-check-selftest:
 	@mkdir -p $(LOGS)
