@@ -45,14 +45,7 @@ if {$said ne ""} {
   }
 }
 
-write_figures $mode $work/block_${mode}_$kit.txt
-
-# The same paths without derates, which write_timing_model leaves out
-set_timing_derate -early 1.0
-set_timing_derate -late 1.0
-set_timing_derate -cell_delay -early 1.0 [get_lib_cells */fakeram*]
-set_timing_derate -cell_delay -late 1.0 [get_lib_cells */fakeram*]
-write_figures $mode $work/nominal_${mode}_$kit.txt
+write_figures $work/block_${mode}_$kit.txt
 
 foreach failure $failures {
   puts "FAIL $failure"

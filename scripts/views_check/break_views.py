@@ -33,11 +33,11 @@ def main():
     # A LEF pin and a Liberty pin removed
     rewrite(f"{TOP}.lef", lambda text: re.sub(r"\n  PIN scan_out\\\[3\\\]\n.*?\n  END scan_out\\\[3\\\]", "", text,
                                               flags=re.S))
-    rewrite(f"{TOP}_func_ss.lib", lambda text: re.sub(r'\n    pin\("m_axis_tvalid"\) \{\n.*?\n    \}(?=\n    pin)', "",
-                                                      text, flags=re.S))
+    rewrite(f"{TOP}_func_ss_late.lib", lambda text: re.sub(r'\n    pin\("m_axis_tvalid"\) \{\n.*?\n    \}(?=\n    (pin|bus))',
+                                                           "", text, flags=re.S))
 
     # A Liberty file cut short, which cannot parse
-    rewrite(f"{TOP}_shift_ff.lib", lambda text: text[:len(text) // 2])
+    rewrite(f"{TOP}_shift_ff_late.lib", lambda text: text[:len(text) // 2])
 
     # An SDC object that matches nothing
     rewrite(f"{TOP}_func.sdc", lambda text: text + "set_false_path -to [get_pins {u_no_such_register/D}]\n")

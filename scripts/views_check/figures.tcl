@@ -1,58 +1,136 @@
 # Port timing figures, the same in the block session and the model session
 
-# Paths compared in each mode: port, clock, and whether it is an input
-set compared {
-  func  {m_axis_tready core_clk input  m_axis_tvalid core_clk output  reg_req reg_clk input  reg_ack reg_clk output}
-  shift {scan_in[0] core_clk input  scan_out[0] core_clk output  scan_in[12] reg_clk input  scan_out[12] reg_clk output}
-}
+# Every figure is taken from the clock at the block's clock pin and the data
+# at the block's data pin, so that the drivers, the loads and the external
+# delays drop out. An input figure is the setup or hold requirement at the
+# pin with the clock uncertainty, which is the model's arc plus the
+# uncertainty. An output figure is the arrival at the pin after the
+# launching edge.
 
-# The worst path from an input port to a rising edge of the clock. Its figure
-# is the delay from the pin to the register, less the clock's arrival there,
-# with setup (or less hold) and uncertainty, so that the input delay drops
-# out. Output figures are the arrival at the pin after the launching edge.
-proc port_figure {port clock direction delay} {
-  set period [get_property [get_clocks $clock] period]
-  if {$direction eq "input"} {
-    set ends [find_timing_paths -from [get_ports $port] -to [get_clocks $clock] -path_delay $delay \
-      -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
-  } else {
-    set ends [find_timing_paths -from [get_clocks $clock] -to [get_ports $port] -path_delay $delay \
-      -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
-  }
-  if {[llength $ends] == 0} {
-    return ""
-  }
-  set end [lindex $ends 0]
-  set points [get_property $end points]
-  set last [lindex $points end]
-  if {$direction eq "output"} {
-    return [get_property $last arrival]
-  }
-  # The points carry no required time; the end's slack gives it
-  set pin_arrival [get_property [lindex $points 0] arrival]
-  if {[get_full_name [get_property [lindex $points 0] pin]] ne $port} {
-    return ""
-  }
-  set slack [get_property $end slack]
-  if {$delay eq "max"} {
-    return [expr {$period - $slack - $pin_arrival}]
-  }
-  return [expr {$slack - $pin_arrival}]
-}
-
-proc write_figures {mode file} {
-  global compared
-  set handle [open $file w]
-  foreach {port clock direction} [dict get $compared $mode] {
-    foreach delay {max min} {
-      set figure [port_figure $port $clock $direction $delay]
-      if {$figure eq ""} {
-        set figure none
-      } else {
-        set figure [format %.2f $figure]
-      }
-      puts $handle "$port $clock $direction $delay $figure"
+# Arrival of a clock edge at its port, less the edge time: the driver's delay
+proc port_offset {clock edge delay} {
+  global port_offsets
+  set key $clock,$edge,$delay
+  if {![info exists port_offsets($key)]} {
+    set source [lindex [get_property [get_clocks $clock] sources] 0]
+    set vertex [lindex [$source vertices] 0]
+    set path [sta::vertex_worst_arrival_path_rf $vertex $edge $delay]
+    if {$path eq "NULL" || $path eq ""} {
+      sta::redirect_string_begin
+      report_arrival [get_full_name $source]
+      sta::redirect_string_end
+      set path [sta::vertex_worst_arrival_path_rf $vertex $edge $delay]
     }
+    set period [get_property [get_clocks $clock] period]
+    set shift [expr {$edge eq "fall" ? $period / 2.0 : 0.0}]
+    set port_offsets($key) [expr {[sta::time_sta_ui [$path arrival]] - $shift}]
+  }
+  return $port_offsets($key)
+}
+
+proc ui {time} {
+  sta::time_sta_ui $time
+}
+
+# Time of the edge that a check captures at. The clock edge gives its place
+# in the period, and the required time the cycle, since the uncertainty and
+# the setup or hold time are far less than half a period.
+proc capture_time {end period} {
+  set edge [ui [[$end target_clk_edge] time]]
+  set required [ui [$end data_required_time]]
+  set margin [ui [$end margin]]
+  if {[$end min_max] eq "max"} {
+    set margin [expr {-$margin}]
+  }
+  set cycles [expr {round(($required - $margin - [ui [$end target_clk_delay]] - $edge) / $period)}]
+  expr {$edge + $cycles * $period}
+}
+
+proc clock_edge {edge} {
+  expr {[string match {*v*} [$edge transition]] || [string match {*fall*} [$edge transition]] ? "fall" : "rise"}
+}
+
+proc keep_figure {key value} {
+  global figures
+  if {![info exists figures($key)] || $value > $figures($key)} {
+    set figures($key) $value
+  }
+}
+
+# A crossing under set_max_delay gets the one-cycle figure of its capture
+# clock, as the model's arc does. Other crossings are left out, since their
+# edges are the timer's choice.
+proc input_figures {port} {
+  foreach rf {rise fall} {
+    foreach end [find_timing_paths -${rf}_from [get_ports $port] -path_delay min_max \
+        -group_path_count 1000 -endpoint_path_count 32] {
+      set clock [$end target_clk]
+      if {$clock eq "NULL" || $clock eq ""} {
+        continue
+      }
+      set name [get_name $clock]
+      if {![$end is_path_delay] && [get_name [get_property $end startpoint_clock]] ne $name} {
+        continue
+      }
+      set edge [clock_edge [$end target_clk_edge]]
+      set slack [ui [$end slack]]
+      set pin_arrival [get_property [lindex [get_property $end points] 0] arrival]
+      set delay [$end min_max]
+      if {[$end is_path_delay]} {
+        set reference [get_property $clock period]
+      } else {
+        set reference [expr {[capture_time $end [get_property $clock period]] + [port_offset $name $edge $delay]}]
+      }
+      if {$delay eq "max"} {
+        keep_figure setup|$port|$name|$edge|$rf [expr {$reference - $slack - $pin_arrival}]
+      } else {
+        keep_figure hold|$port|$name|$edge|$rf [expr {$pin_arrival - $reference - $slack}]
+      }
+    }
+  }
+}
+
+proc output_figures {} {
+  global figures
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set period [get_property $clock period]
+    foreach edge {rise fall} {
+      set launch [expr {$edge eq "fall" ? $period / 2.0 : 0.0}]
+      foreach rf {rise fall} {
+        foreach delay {max min} {
+          foreach end [find_timing_paths -${edge}_from $clock -${rf}_to [all_outputs] -path_delay $delay \
+              -group_path_count 100000 -endpoint_path_count 1] {
+            set port [get_full_name [get_property $end endpoint]]
+            set arrival [get_property [lindex [get_property $end points] end] arrival]
+            set figure [expr {$arrival - $launch - [port_offset $name $edge $delay]}]
+            if {$delay eq "max"} {
+              keep_figure late|$port|$name|$edge|$rf $figure
+            } elseif {![info exists figures(early|$port|$name|$edge|$rf)] ||
+                $figure < $figures(early|$port|$name|$edge|$rf)} {
+              set figures(early|$port|$name|$edge|$rf) $figure
+            }
+          }
+        }
+      }
+    }
+  }
+}
+
+proc write_figures {file} {
+  global figures
+  array unset figures
+  set clock_ports [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name ni $clock_ports} {
+      input_figures $name
+    }
+  }
+  output_figures
+  set handle [open $file w]
+  foreach key [lsort [array names figures]] {
+    puts $handle "[join [split $key |] " "] [format %.3f $figures($key)]"
   }
   close $handle
 }

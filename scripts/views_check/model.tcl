@@ -1,4 +1,4 @@
-# The compared paths through the Liberty view in the test top
+# Every port's paths through the late and early models in the test top
 
 source scripts/views_check/figures.tcl
 
@@ -10,12 +10,15 @@ set top $::env(TOP)
 set platform $::env(PLATFORM_DIR)
 set failures {}
 
+# The chip's way of loading the pair: the late model for the maximum and the
+# early one for the minimum
 utl::teeStringBegin
 set status [catch {
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
   read_lef $views/$top.lef
-  read_liberty $views/${top}_${mode}_$kit.lib
+  read_liberty -max $views/${top}_${mode}_${kit}_late.lib
+  read_liberty -min $views/${top}_${mode}_${kit}_early.lib
   read_liberty $::env(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_[string toupper $kit]_nldm_220122.lib
   read_verilog $work/views_top.v
   link_design views_top
@@ -30,25 +33,33 @@ foreach line [split $said \n] {
   }
 }
 
-# Clocks, drivers and loads as the SDC view gives them; the model's arcs
-# already hold the block's derates
+# Clocks, uncertainties, drivers and loads as the SDC view gives them, and
+# each port's delay against the clock edges of the SDC view without its
+# reference pin; the models' arcs already hold the block's derates
 if {!$status} {
   set handle [open $views/${top}_$mode.sdc r]
   set text [string map [list "\\\n" " "] [read $handle]]
   close $handle
   foreach line [split $text \n] {
-    if {[regexp {^(set_units|create_clock|set_clock_uncertainty|set_propagated_clock|set_driving_cell|set_load) } $line]} {
+    if {[regexp {^(set_units|create_clock|set_clock_uncertainty|set_propagated_clock|set_driving_cell|set_load|set_case_analysis) } $line]} {
+      eval $line
+    } elseif {[regexp {^set_(input|output)_delay } $line]} {
+      regsub { -reference_pin \[get_pins \{[^\}]*\}\]} $line "" line
+      regsub {^(set_\w+) \S+ } $line {\1 0 } line
       eval $line
     }
   }
-  foreach {port clock direction} [dict get $compared $mode] {
-    if {$direction eq "input"} {
-      set_input_delay -clock $clock 0 [get_ports $port]
-    } else {
-      set_output_delay -clock $clock 0 [get_ports $port]
+  # Every input is also launched by every clock, so that an arc to another
+  # clock than the port's own, such as a reset's, is timed within one cycle
+  set clock_ports [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_ports} {
+      foreach clock [all_clocks] {
+        set_input_delay 0 -clock $clock -add_delay $port
+      }
     }
   }
-  write_figures $mode $work/model_${mode}_$kit.txt
+  write_figures $work/model_${mode}_$kit.txt
 }
 
 foreach failure $failures {

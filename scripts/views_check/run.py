@@ -14,10 +14,16 @@ TOP = "pebble_ulfe"
 MODES = ["func", "shift"]
 KITS = ["ss", "tt", "ff"]
 
-# The model may differ from the block's nominal timing by this much, in ps.
-# Its arcs ignore the slew at its pins and lump each port net into the pin's
-# capacitance, which moved the compared paths by up to 11 ps at SS.
-TOLERANCE_PS = 15.0
+# A model figure may lie on the optimistic side of the block's by no more
+# than this, in ps: the tables are rounded outwards to 0.001 ps, and each
+# figure is printed to 0.001 ps.
+ROUNDING_PS = 0.002
+
+SIDES = ["late", "early"]
+
+# Port groups of the summary, by name
+GROUPS = [("lanes", r"rx_(data|strobe)"), ("stream", r"m_axis_"), ("register", r"reg_(?!rst)"),
+          ("scan", r"scan_"), ("resets", r"(core|reg)_rst_n")]
 
 SDC_COMMANDS = {
     "create_clock", "create_generated_clock", "current_design", "group_path", "set_case_analysis",
@@ -60,7 +66,7 @@ def main():
 def view_names():
     names = [f"{TOP}.gds", f"{TOP}.lef", f"{TOP}.v"]
     names += [f"{TOP}_{mode}.sdc" for mode in MODES]
-    names += [f"{TOP}_{mode}_{kit}.lib" for mode in MODES for kit in KITS]
+    names += [f"{TOP}_{mode}_{kit}_{side}.lib" for mode in MODES for kit in KITS for side in SIDES]
     names += [f"{TOP}_{kit}.spef" for kit in KITS]
     return names
 
@@ -98,43 +104,71 @@ def check(args):
         failures += tool(openroad("lef.tcl"), "lef", work, environment, args.timeout)
 
     # Each mode at each corner: the block from its netlist, SPEF and SDC,
-    # then the same paths through the Liberty model
-    rows = []
+    # then the same paths through the late and early models
+    summary = []
     for mode in MODES:
         for kit in KITS:
-            if missing & {f"{TOP}_{mode}.sdc", f"{TOP}_{kit}.spef", f"{TOP}_{mode}_{kit}.lib"}:
+            models = {f"{TOP}_{mode}_{kit}_{side}.lib" for side in SIDES}
+            if missing & ({f"{TOP}_{mode}.sdc", f"{TOP}_{kit}.spef"} | models):
                 continue
             environment.update(MODE=mode, KIT=kit)
             failures += tool(openroad("block.tcl"), f"block_{mode}_{kit}", work, environment, args.timeout)
             failures += tool(openroad("model.tcl"), f"model_{mode}_{kit}", work, environment, args.timeout)
             block = read_figures(os.path.join(work, f"block_{mode}_{kit}.txt"))
-            nominal = read_figures(os.path.join(work, f"nominal_{mode}_{kit}.txt"))
             model = read_figures(os.path.join(work, f"model_{mode}_{kit}.txt"))
-            if block is None or nominal is None or model is None:
+            if block is None or model is None:
                 failures.append(f"{mode} {kit}: no figures")
                 continue
-            for key, figure in block.items():
-                other = model.get(key)
-                if figure is None or other is None or nominal.get(key) is None:
-                    failures.append(f"{mode} {kit}: {' '.join(key)} has no path in the "
-                                    f"{'block' if figure is None else 'model'}")
-                    continue
-                rows.append((mode, kit) + key + (figure, nominal[key], other))
-                # The model has one arc an output, the late path, so its
-                # early arrival is not judged
-                judged = not (key[2] == "output" and key[3] == "min")
-                if judged and abs(other - nominal[key]) > TOLERANCE_PS:
-                    failures.append(f"{mode} {kit}: {' '.join(key)} model {other:.1f} ps, "
-                                    f"block without derates {nominal[key]:.1f} ps")
+            failures += compare(mode, kit, block, model, ports, summary, work)
 
-    print(f"{'mode':6} {'corner':6} {'port':13} {'clock':9} {'path':5} {'block':>8} {'model':>8} {'diff':>7}"
-          f" {'nominal':>8} {'diff':>7}")
-    for mode, kit, port, clock, direction, delay, figure, plain, other in rows:
-        path = "setup" if delay == "max" else "hold"
-        if direction == "output":
-            path = "late" if delay == "max" else "early"
-        print(f"{mode:6} {kit:6} {port:13} {clock:9} {path:5} {figure:8.1f} {other:8.1f} {other - figure:7.1f}"
-              f" {plain:8.1f} {other - plain:7.1f}")
+    print(f"{'mode':6} {'corner':6} {'group':9} {'path':6} {'figures':>7} {'pessimism':>9}  {'at':28} "
+          f"{'optimism':>8}")
+    for mode, kit, group, kind, count, pessimism, where, optimism in summary:
+        print(f"{mode:6} {kit:6} {group:9} {kind:6} {count:7d} {pessimism:9.3f}  {where:28} {optimism:8.3f}")
+    return failures
+
+
+def port_group(port):
+    for group, pattern in GROUPS:
+        if re.match(pattern, port):
+            return group
+    return "other"
+
+
+# Setup, hold and late figures must not be smaller in the model than in the
+# block, and early figures not larger
+def compare(mode, kit, block, model, ports, summary, work):
+    failures = []
+    rows = []
+    worst = {}
+    for key, figure in sorted(block.items()):
+        kind, port = key[0], key[1]
+        other = model.get(key)
+        if other is None:
+            failures.append(f"{mode} {kit}: {' '.join(key)} has no arc in the model")
+            continue
+        pessimism = figure - other if kind == "early" else other - figure
+        rows.append(key + (figure, other, pessimism))
+        if pessimism < -ROUNDING_PS:
+            failures.append(f"{mode} {kit}: {' '.join(key)} model {other:.3f} ps, block {figure:.3f} ps, "
+                            f"{-pessimism:.3f} ps optimistic")
+        entry = worst.setdefault((port_group(port), kind), [0, None, None, ""])
+        entry[0] += 1
+        if entry[1] is None or pessimism > entry[1]:
+            entry[1], entry[3] = pessimism, " ".join(key[1:])
+        entry[2] = pessimism if entry[2] is None else min(entry[2], pessimism)
+    for key in sorted(set(model) - set(block)):
+        print(f"views_check: {mode} {kit}: {' '.join(key)} is timed in the model alone")
+    timed = {key[1] for key in block} | {key[1] for key in model}
+    clocks = {name for _, name in port_bits(ports) if re.match(r"(core|reg)_clk$|rx_fclk\d$", name)}
+    for _, name in port_bits(ports):
+        if name not in timed and name not in clocks:
+            print(f"views_check: {mode} {kit}: {name} is unconstrained in the block and the model")
+    for (group, kind), (count, pessimism, optimism, where) in sorted(worst.items()):
+        summary.append((mode, kit, group, kind, count, pessimism, where, max(0.0, -optimism)))
+    with open(os.path.join(work, f"compare_{mode}_{kit}.txt"), "w") as out:
+        for row in rows:
+            out.write(" ".join(row[:5]) + f" {row[5]:.3f} {row[6]:.3f} {row[7]:.3f}\n")
     return failures
 
 
@@ -222,8 +256,8 @@ def read_figures(path):
     figures = {}
     with open(path) as handle:
         for line in handle:
-            port, clock, direction, delay, figure = line.split()
-            figures[(port, clock, direction, delay)] = None if figure == "none" else float(figure)
+            *key, figure = line.split()
+            figures[tuple(key)] = float(figure)
     return figures
 
 
