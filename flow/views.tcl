@@ -464,7 +464,11 @@ proc pin_text {port side} {
   set direction [get_property [get_ports $port] direction]
   append text "    pin(\"$port\") {\n"
   append text "      direction : $direction;\n"
-  append text [format "      capacitance : %.4f;\n" [net_capacitance $port]]
+  # The output tables hold the port net's own wire, and the timer adds an
+  # output pin's capacitance to its load, so outputs are given none
+  if {$direction eq "input"} {
+    append text [format "      capacitance : %.4f;\n" [net_capacitance $port]]
+  }
   if {[lsearch -exact $::clock_ports $port] >= 0} {
     append text "      clock : true;\n"
     set clock [dict get $::clock_of $port]

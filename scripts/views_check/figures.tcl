@@ -134,3 +134,4 @@ proc write_figures {file} {
   }
   close $handle
 }
+

@@ -49,6 +49,7 @@ if {!$status} {
       eval $line
     }
   }
+
   # Every input is also launched by every clock, so that an arc to another
   # clock than the port's own, such as a reset's, is timed within one cycle
   set clock_ports [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
@@ -59,6 +60,7 @@ if {!$status} {
       }
     }
   }
+
   write_figures $work/model_${mode}_$kit.txt
 }
 
