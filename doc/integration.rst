@@ -470,7 +470,9 @@ layout                 ``pebble_ulfe.gds``
 abstract               ``pebble_ulfe.lef``
 netlist                ``pebble_ulfe.v``
 parasitics             ``pebble_ulfe_ss.spef`` and TT, FF      SS, TT, FF
-timing models          ``pebble_ulfe_func_ss.lib`` and so on   SS, TT, FF  func, shift
+timing models          ``pebble_ulfe_func_ss_late.lib``,       SS, TT, FF  func, shift
+                       ``pebble_ulfe_func_ss_early.lib`` and
+                       so on
 constraints            ``pebble_ulfe_func.sdc``,                           func, shift
                        ``pebble_ulfe_shift.sdc``
 =====================  ======================================  ==========  ===========
@@ -497,43 +499,85 @@ The netlist keeps every bit of a bus as a port of its own, so
 escaped brackets and the Liberty with plain ones, which is how OpenROAD and
 OpenSTA match the three views.
 
-Each timing model is written by ``write_timing_model`` in a session that has
-only its own corner's libraries and the routed parasitics loaded. With
-several corners loaded, the fast model would get the slow clock-to-output,
-which hides hold misses at the top. The model is written from the mode's
-constraints without the input drivers, because a driving cell on the clock
-port would be counted into every arc (the BUFx4 of the constraints adds
-about 40 ps at the ``core_clk`` port at SS). A model gives
-each clock's insertion (the minimum and maximum clock tree path), each
-input's setup and hold against the clock that captures it, and each
-output's clock-to-output for loads of 1.44 to 92.16 fF. Its input arcs do
-not depend on the slew at the pin, so a chip driver with a slow edge is not
-seen. The fakeram macros have typical views only, so timing through them is
-an estimate, which the constraints derate by 10%.
+Timing models
+-------------
 
-The models carry no derates, since ``write_timing_model`` leaves
-``set_timing_derate`` out, and each output has a single arc, taken from its
-latest path. Against the block's own timing the models are therefore
-optimistic on both sides. The read-back check measured these differences on
-four ports of each mode, on the views of the seventh full pass (356ee40), as
-the model's figure less the block's, in ps. A negative setup or late figure
-and a positive hold or early figure are optimistic.
+Each mode has a late and an early timing model at each corner. The chip
+loads them as a pair in the corner's scene, the late model for the maximum
+delays and the early model for the minimum:
 
-======  ======  ======  ============  =============
-corner  setup   hold    late output   early output
-======  ======  ======  ============  =============
-SS      -34.3   +22.3   -20.7         +61.4
-TT      -25.9   +17.5   -16.0         +44.9
-FF      -21.8   +15.4   -13.7         +36.3
-======  ======  ======  ============  =============
+.. code-block:: tcl
 
-Without the derates, the models agree with the block's timing within 10 ps
-on setup, hold and late outputs, so most of each difference is the 5% late
-and early derate of the clock and data paths inside the block. The early
-output figure also holds the spread between the fastest and the slowest path
-to the port. At the top, hold to and from the block's ports must therefore be
-timed flat, with the block's netlist, SPEF and SDC, or with the figures above
-as margins. Setup through a model should be read with the same margins.
+   read_liberty -max pebble_ulfe_func_ss_late.lib
+   read_liberty -min pebble_ulfe_func_ss_early.lib
+
+Both files have the same pins and arcs, so OpenSTA and OpenROAD link the
+block to the late model and take the early model's tables for every minimum
+delay. The setup and hold arcs are the same in both files, so a check is
+right whichever file it is taken from.
+
+The models are not written by ``write_timing_model``. The model session
+times the block itself from the routed database, the corner's libraries and
+SPEF and the mode's SDC view, with its derates, exceptions and case
+analysis. It sets the slew at every input and clock pin and the load at every
+output to the index values of the tables and times the whole block once per
+point, so every table entry is a figure of the block's own timing with its
+5% early and late derates and the 10% on the macros. The values are taken
+against the clock at the block's pin, with the clock insertion inside the
+arcs, and they hold no clock uncertainty, which the chip applies itself.
+
+======================================  ===================================  ===================================
+arc                                     late model                           early model
+======================================  ===================================  ===================================
+``setup_rising``, ``setup_falling``     latest data against the earliest     the same
+                                        capture clock
+``hold_rising``, ``hold_falling``       earliest data against the latest     the same
+                                        capture clock
+``rising_edge``, ``falling_edge``       latest path to the output            earliest path to the output
+``max_clock_tree_path``                 latest clock pin                     the same
+``min_clock_tree_path``                 earliest clock pin                   the same
+======================================  ===================================  ===================================
+
+The constraint tables are indexed by the slew at the data pin (2 to 320 ps)
+and at the clock pin (2 to 100 ps), and the clock-to-output tables by the
+slew at the clock pin and the load on the output (1 to 128 fF). Outside
+these ranges the chip's timer extrapolates, which the models do not cover,
+so the chip must keep its slews and loads inside them. The rise and fall of
+the data and of the output are kept apart. Input pins carry the port net's
+total capacitance with its wire at the corner. Output pins carry none,
+because the output tables already hold the port net's wire and OpenSTA adds
+an output pin's capacitance to its load.
+
+Between two index points the chip's timer interpolates linearly. The model
+session also times the block midway between the index points, and each table
+entry is moved towards the pessimistic side by the largest interpolation
+error of the table cells around it. At SS the largest such margin was 1.3 ps
+on setup, 0.7 ps on hold, 0.8 ps on late and 4.8 ps on early outputs (the
+latter at loads above 64 fF). The tree paths are indexed by the clock pin's
+slew and give the insertion of the table under Insertion.
+
+Note that OpenSTA reads the clock tree paths differently with ideal clocks.
+With ideal clocks at the chip it moves every arc of the block by the tree
+path, as though the ideal clock reached the block's registers, while with
+propagated clocks it uses the arcs as they stand. The chip should time the
+block with propagated clocks.
+
+A few ports have their own arcs:
+
+* ``core_rst_n`` and ``reg_rst_n`` have ``set_max_delay 888.9
+  -ignore_clock_latency`` from the port and no hold. Each gets a setup arc to
+  every clock whose registers it reaches, with the value that gives the
+  block's slack within one cycle of that clock, and no hold arc. In shift the
+  same paths give values larger by the longer period.
+* ``scan_en`` is held by case analysis in both modes and has no arc.
+* The lane pins ``rx_dataN`` and ``rx_strobeN`` have setup and hold arcs on
+  both edges of ``rx_fclkN``.
+
+The models have the rise and fall of every path through the block exactly at
+the index points, so most of the pessimism is the interpolation margin. The
+resets are pessimistic by the capture clock's setup uncertainty, because the
+block's ``set_max_delay`` check holds none while the chip's single-cycle
+check on the arc applies its own.
 
 The SDC of each mode is written by ``write_sdc`` after the mode's
 constraints have been read on the routed database with both sign-off corners
@@ -558,13 +602,18 @@ or a figure out of bounds:
   error and no warning, and ``check_setup`` must find no input or output
   without a delay and no unconstrained endpoint. The SDC may hold SDC
   commands only, with no variable or expression.
-* Each model is placed in a test top with the SDC's clocks, drivers and
-  loads. Four ports of each mode (an input and an output on ``core_clk`` and
-  on ``reg_clk``) are timed through it. Their setup, hold and late
-  clock-to-output must lie within 15 ps of the block's own timing of the
-  same path at the same corner with the derates taken out. The early
-  clock-to-output is printed and not judged, since the model has one arc an
-  output.
+* Each model pair is placed in a test top, loaded with ``-max`` and
+  ``-min``, with the SDC's clocks, uncertainties, drivers and loads. Every
+  port of the netlist is timed through it in both modes and at every corner:
+  setup and hold on each capture edge (both edges for the lanes), and the
+  late and early clock-to-output. The block is timed from its netlist, SPEF
+  and SDC as signed off. Each figure is taken from the clock at the block's
+  clock pin and the data at the block's data pin, so the external delays drop
+  out. A setup, hold or late figure of the model may not be smaller than the
+  block's by more than 0.002 ps, and an early figure not larger, which is the
+  rounding of the tables and of the printed figures. A port that is timed in
+  the block and not through the model fails, and a port that neither times
+  is printed. The check prints the largest pessimism of each port group.
 
 The figures of the seventh full pass are in its run record, and those of
 the first read-back in the run record *Hand-off views read back*.

@@ -51,8 +51,11 @@ foreach macro $macros {
 read_spef $results/6_final_$corner.spef
 
 # The mode's constraints as its SDC view holds them: clocks, case analysis,
-# derates and exceptions. Port delays, drivers, loads and uncertainties are
+# derates, exceptions and loads. Port delays, drivers and uncertainties are
 # set below or left to the chip, and only each port's clock edges are kept.
+# The loads stay for the first timing, because OpenSTA reduces a port net's
+# parasitics once, with the load it has then, and keeps that reduction when
+# set_load changes the load later. The sign-off load is then timed exactly.
 proc value_or {dictionary key default} {
   if {[dict exists $dictionary $key]} {
     return [dict get $dictionary $key]
@@ -77,7 +80,7 @@ foreach line [split $text \n] {
     }
     continue
   }
-  if {[regexp {^(set_driving_cell|set_load|set_clock_uncertainty) } $line]} {
+  if {[regexp {^(set_driving_cell|set_clock_uncertainty) } $line]} {
     continue
   }
   eval $line
@@ -409,14 +412,40 @@ dict for {kind worst} $worst_margin {
   puts [format "model: largest interpolation margin of %s arcs %.3f ps" $kind $worst]
 }
 
+# The chip's timer sees an input pin's capacitance as one lump, and the
+# slew it finds at the pin is never below the slew that the port net's wire
+# lets through. A figure that turns optimistic as a slew grows (hold with
+# the data slew, setup, early output and the earliest tree path with the
+# clock slew) therefore keeps the most pessimistic value from the smallest
+# index up to its own.
+set envelope {hold data setup clock early clock tree_min clock}
+
+proc moved {key i j point} {
+  global figure sign
+  set kind [lindex [split $key |] 0]
+  expr {$figure($key,$point) + [dict get $sign $kind] * [margin $key $i $j]}
+}
+
 # Entries at the index points, moved by their margin and rounded outwards
 proc entry {key i j {point ""}} {
-  global figure sign
+  global sign envelope
   set kind [lindex [split $key |] 0]
   if {$point eq ""} {
     set point $i,$j
   }
-  set value [expr {$figure($key,$point) + [dict get $sign $kind] * [margin $key $i $j]}]
+  set value [moved $key $i $j $point]
+  if {[dict exists $envelope $kind]} {
+    for {set k 0} {$k < [expr {[dict get $envelope $kind] eq "data" ? $j : $i}]} {incr k 2} {
+      if {[string match tree_* $kind]} {
+        set other [moved $key $k 0 $k]
+      } elseif {[dict get $envelope $kind] eq "data"} {
+        set other [moved $key $i $k $i,$k]
+      } else {
+        set other [moved $key $k $j $k,$j]
+      }
+      set value [expr {[dict get $sign $kind] > 0 ? max($value, $other) : min($value, $other)}]
+    }
+  }
   if {[dict get $sign $kind] > 0} {
     return [format %.3f [expr {ceil($value * 1000.0) / 1000.0}]]
   }
