@@ -412,12 +412,12 @@ dict for {kind worst} $worst_margin {
   puts [format "model: largest interpolation margin of %s arcs %.3f ps" $kind $worst]
 }
 
-# The chip's timer sees an input pin's capacitance as one lump, and the
-# slew it finds at the pin is never below the slew that the port net's wire
-# lets through. A figure that turns optimistic as a slew grows (hold with
-# the data slew, setup, early output and the earliest tree path with the
-# clock slew) therefore keeps the most pessimistic value from the smallest
-# index up to its own.
+# The chip's timer drives an input pin's capacitance as one lump, where the
+# block's own timing drives the port net with its wire, and the two give
+# different slews beyond the pin. A figure that turns optimistic as a slew
+# grows (hold with the data slew, setup, early output and the earliest tree
+# path with the clock slew) therefore keeps the most pessimistic value from
+# the smallest index up to its own.
 set envelope {hold data setup clock early clock tree_min clock}
 
 proc moved {key i j point} {

@@ -58,6 +58,7 @@ seventh full pass              356ee40   global route    -15.8     -765         
 seventh full pass              356ee40   detailed route  -15.3     -241         -7.8    --        0                   `seventh_full_pass.rst <seventh_full_pass.rst>`_
 seventh full pass              356ee40   eco             5.0       0            5.3     --        --                  `seventh_full_pass.rst <seventh_full_pass.rst>`_
 seventh full pass, sign-off    356ee40   make signoff    5.00      0            4.46    --        0       15,664      `seventh_full_pass.rst <seventh_full_pass.rst>`_
+timing models on release 1.0   6b1cb11   views                                                                        `timing_models.rst <timing_models.rst>`_
 release 1.0, --release         f5bf134   make signoff    5.00      0            4.46    --        0       15,664      `release_1_0.rst <release_1_0.rst>`_
 =============================  ========  ==============  ========  ===========  ======  ========  ======  ==========  ============================================
 
