@@ -552,9 +552,17 @@ Between two index points the chip's timer interpolates linearly. The model
 session also times the block midway between the index points, and each table
 entry is moved towards the pessimistic side by the largest interpolation
 error of the table cells around it. At SS the largest such margin was 1.3 ps
-on setup, 0.7 ps on hold, 0.8 ps on late and 4.8 ps on early outputs (the
-latter at loads above 64 fF). The tree paths are indexed by the clock pin's
-slew and give the insertion of the table under Insertion.
+on setup, 0.7 ps on hold, 1.3 ps on late and 5.2 ps on early outputs (the
+latter at loads above 64 fF).
+
+The chip's timer drives a model pin as one lump of capacitance, while the
+block's own timing drives the port net with its wire, and the slews beyond
+the pin differ. Hold falls as the data slew grows, and setup, early outputs
+and the earliest tree path fall as the clock slew grows, so along these axes
+each table keeps its most pessimistic value from the smallest index up to
+its own. Hold therefore depends on the clock slew alone and setup on the
+data slew alone, and the early clock-to-output on the load alone. The tree
+paths are indexed by the clock pin's slew.
 
 Note that OpenSTA reads the clock tree paths differently with ideal clocks.
 With ideal clocks at the chip it moves every arc of the block by the tree
@@ -573,11 +581,20 @@ A few ports have their own arcs:
 * The lane pins ``rx_dataN`` and ``rx_strobeN`` have setup and hold arcs on
   both edges of ``rx_fclkN``.
 
-The models have the rise and fall of every path through the block exactly at
-the index points, so most of the pessimism is the interpolation margin. The
-resets are pessimistic by the capture clock's setup uncertainty, because the
-block's ``set_max_delay`` check holds none while the chip's single-cycle
-check on the arc applies its own.
+The models are pessimistic for three reasons. The interpolation margins and
+the slew envelope above add up to 5.5 ps on the lane, register and stream
+ports at SS (the lanes' hold, for example, is taken at the 2 ps index
+slew), and up to 16.6 ps on the scan ports, whose long port nets make the
+envelope wide. The resets are pessimistic by 17 to 27 ps at SS, because
+the block's ``set_max_delay`` check holds no clock uncertainty and no clock
+latency, while the chip's single-cycle check on the arc applies its own
+uncertainty. The run record *Timing models bounded by the block's timing*
+gives the figures of every corner.
+
+Each output table is exact at the SDC's load of 4 fF. At other loads the
+block was timed by changing ``set_load`` after the first timing, and
+OpenSTA then keeps the port net's parasitics as it first reduced them, so
+the load dependence is an estimate that the read-back does not check.
 
 The SDC of each mode is written by ``write_sdc`` after the mode's
 constraints have been read on the routed database with both sign-off corners

@@ -3,7 +3,7 @@
 # The block is timed in this session with its own derates and exceptions,
 # once for every point of the model's tables, and each table entry is the
 # block's figure at that point. Setup and hold arcs are the same in both
-# libraries; clock-to-output and the clock tree paths are the latest figures
+# libraries. Clock-to-output and the clock tree paths are the latest figures
 # in the late library and the earliest in the early one.
 
 source flow/lib.tcl
@@ -12,6 +12,13 @@ set corner $::env(CORNER)
 set mode $::env(MODE)
 set kit [dict get {slow SS typical TT fast FF} $corner]
 set start [clock seconds]
+
+proc value_or {dictionary key default} {
+  if {[dict exists $dictionary $key]} {
+    return [dict get $dictionary $key]
+  }
+  return $default
+}
 
 # Typical libraries, unpacked with the same clock gate fix as flow/setup.tcl
 # applies at SS and FF
@@ -56,13 +63,6 @@ read_spef $results/6_final_$corner.spef
 # The loads stay for the first timing, because OpenSTA reduces a port net's
 # parasitics once, with the load it has then, and keeps that reduction when
 # set_load changes the load later. The sign-off load is then timed exactly.
-proc value_or {dictionary key default} {
-  if {[dict exists $dictionary $key]} {
-    return [dict get $dictionary $key]
-  }
-  return $default
-}
-
 set input [open $results/${top}_$mode.sdc r]
 set text [string map [list "\\\n" " "] [read $input]]
 close $input
