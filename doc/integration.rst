@@ -540,9 +540,9 @@ arc                                     late model                           ear
 
 The constraint tables are indexed by the slew at the data pin (2 to 320 ps)
 and at the clock pin (2 to 100 ps), and the clock-to-output tables by the
-slew at the clock pin and the load on the output (1 to 128 fF). Outside
-these ranges the chip's timer extrapolates, which the models do not cover,
-so the chip must keep its slews and loads inside them. The rise and fall of
+slew at the clock pin and the load on the output (1 to 128 fF, see below).
+Outside these ranges the chip's timer extrapolates, which the models do not
+cover, so the chip must keep its slews inside them. The rise and fall of
 the data and of the output are kept apart. Input pins carry the port net's
 total capacitance with its wire at the corner. Output pins carry none,
 because the output tables already hold the port net's wire and OpenSTA adds
@@ -591,10 +591,14 @@ latency, while the chip's single-cycle check on the arc applies its own
 uncertainty. The run record *Timing models bounded by the block's timing*
 gives the figures of every corner.
 
-Each output table is exact at the SDC's load of 4 fF. At other loads the
-block was timed by changing ``set_load`` after the first timing, and
-OpenSTA then keeps the port net's parasitics as it first reduced them, so
-the load dependence is an estimate that the read-back does not check.
+Each output table holds the block's timing at the SDC's load of 4 fF. At
+other loads the block was timed by changing ``set_load`` after the first
+timing, and OpenSTA then keeps the port net's parasitics as it first reduced
+them. The tables come out nearly flat from 1 to 8 fF, so the early figures
+can be optimistic below 4 fF and the late ones above it. Until
+each load point is timed from freshly read parasitics, the chip must time
+the outputs with a load of 4 fF, or time them flat with the block's netlist,
+SPEF and SDC.
 
 The SDC of each mode is written by ``write_sdc`` after the mode's
 constraints have been read on the routed database with both sign-off corners
