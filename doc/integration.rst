@@ -581,15 +581,24 @@ A few ports have their own arcs:
 * The lane pins ``rx_dataN`` and ``rx_strobeN`` have setup and hold arcs on
   both edges of ``rx_fclkN``.
 
-The models are pessimistic for three reasons. The interpolation margins and
+The models are pessimistic for two reasons. The interpolation margins and
 the slew envelope above add up to 5.5 ps on the lane, register and stream
 ports at SS (the lanes' hold, for example, is taken at the 2 ps index
-slew), and up to 16.6 ps on the scan ports, whose long port nets make the
-envelope wide. The resets are pessimistic by 17 to 27 ps at SS, because
-the block's ``set_max_delay`` check holds no clock uncertainty and no clock
-latency, while the chip's single-cycle check on the arc applies its own
-uncertainty. The run record *Timing models bounded by the block's timing*
-gives the figures of every corner.
+slew), and up to 16.6 ps on the scan ports, where the envelope is widest.
+The resets are pessimistic by 17 to 27 ps at SS, because the block's
+``set_max_delay`` check holds no clock uncertainty and no clock latency,
+while the chip's single-cycle check on the arc applies its own uncertainty.
+
+The read-back still finds the models optimistic in a few places, by up to
+4.3 ps on the hold of the lane scan inputs (``scan_in[8]`` and
+``scan_in[9]``) at TT and FF, 1.5 ps on the hold of ``scan_in[12]``, 0.75 ps
+on lane setup and 0.56 ps on early scan outputs at FF, and 0.23 ps on late
+outputs at SS. At these ports the test top's driver, into the pin
+capacitance as one lump, gives a clock or data slew that the tables do not
+bound. This stays open, and the chip should add these figures as margins at
+those ports. The run record
+*Timing models bounded by the block's timing* gives the figures of every
+corner.
 
 Each output table holds the block's timing at the SDC's load of 4 fF. At
 other loads the block was timed by changing ``set_load`` after the first

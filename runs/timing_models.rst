@@ -74,11 +74,28 @@ Results
 -------
 
 The table gives the largest optimism and the largest pessimism of each port
-group, model less block for setup, hold and late figures and block less
-model for early ones, in ps. The first row of each group is release 1.0's
-function model at SS, the others the new models of both modes.
+group in ps, as model less block for setup, hold and late figures and block
+less model for early ones. The first row is release 1.0's function model at
+SS, the others are the new models of both modes.
 
-RESULTS_TABLE
+========  ======  ======  ================  ================  ================  ================  ==================  ==============
+models    mode    corner  lanes             stream            register          scan              resets              failing
+========  ======  ======  ================  ================  ================  ================  ==================  ==============
+1.0       func    SS      9.47 / -1.65      62.79 / -15.39    27.00 / -2.80     52.84 / -6.98     9143 / -267         1166 of 1166
+new       func    SS      0.00 / 5.49       0.02 / 4.98       0.00 / 4.37       1.03 / 16.62      0.00 / 27.05        273 of 1166
+new       func    TT      0.00 / 4.02       0.00 / 3.24       0.00 / 2.44       4.06 / 11.55      0.00 / 31.93        2 of 1166
+new       func    FF      0.75 / 3.34       0.33 / 2.46       0.00 / 1.52       4.26 / 7.69       0.00 / 34.14        17 of 1166
+new       shift   SS      0.00 / 5.49       0.03 / 4.98       0.00 / 4.37       1.03 / 16.63      0.00 / 27.05        273 of 1166
+new       shift   TT      0.00 / 4.02       0.00 / 3.24       0.00 / 2.44       4.06 / 11.55      0.00 / 31.93        2 of 1166
+new       shift   FF      0.75 / 3.34       0.33 / 2.46       0.00 / 1.52       4.26 / 7.69       0.00 / 34.15        17 of 1166
+========  ======  ======  ================  ================  ================  ================  ==================  ==============
+
+Each cell gives the largest optimism, then the largest pessimism, and the
+last column the figures that fail the check. The shift models time as the
+function's, apart from the resets, whose one-cycle arcs take the 10 ns shift
+period. The pessimism is the interpolation margin and the slew envelope, and
+for the resets the clock uncertainty that the block's ``set_max_delay``
+check leaves out.
 
 Run times
 ---------
@@ -104,7 +121,25 @@ about 45 s. A clock slew step costs a full timing update of about 20 s, and
 a data slew or load step about a second. The SPEF session takes 50 s at one
 thread and gives a SPEF equal to the release's but for its date line.
 
-RUN_CHECK
+The read-back of the copy with the new models took 584 s at 4 threads, each
+block session about 90 s and each model session about 2 s. It printed::
+
+    views_check: func ss: scan_en is unconstrained in the block and the model
+    func   ss     scan      hold        26     9.250  scan_in[10] rx_fclk2 fall rise    1.028
+    func   ss     stream    late       274     0.863  m_axis_tdata[49] core_clk rise fall    0.024
+    func   ff     scan      hold        26     1.851  scan_in[8] rx_fclk0 fall fall    4.260
+    views_check: FAIL shift ff: setup rx_strobe3 rx_fclk3 rise rise model 49.020 ps, block 49.633 ps, 0.613 ps optimistic
+    views_check: 584 s
+    views_check: FAIL
+
+The check fails. The new models remain optimistic by up to 4.3 ps on the
+hold of the lane scan inputs (``scan_in[8]`` and ``scan_in[9]``) at TT and
+FF, 1.5 ps on the hold of ``scan_in[12]`` and 0.75 ps on lane setup at FF,
+0.56 ps on early scan outputs at FF and 0.23 ps on late outputs at SS, 584
+figures in all. Each of these is a port where the test top's driver, into
+the pin capacitance as one lump, gives a clock or data slew on the side
+that the slew envelope does not cover. They are listed as misses and left
+open.
 
 Not checked
 -----------
