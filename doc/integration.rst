@@ -533,7 +533,9 @@ layout                 ``pebble_ulfe.gds``
 abstract               ``pebble_ulfe.lef``
 netlist                ``pebble_ulfe.v``
 parasitics             ``pebble_ulfe_ss.spef`` and TT, FF      SS, TT, FF
-timing models          ``pebble_ulfe_func_ss.lib`` and so on   SS, TT, FF  func, shift
+timing models          ``pebble_ulfe_func_ss_late.lib``,       SS, TT, FF  func, shift
+                       ``pebble_ulfe_func_ss_early.lib`` and
+                       so on
 constraints            ``pebble_ulfe_func.sdc``,                           func, shift
                        ``pebble_ulfe_shift.sdc``
 =====================  ======================================  ==========  ===========
@@ -556,43 +558,115 @@ m_axis_tdata``), and the LEF and the Liberty name its bits with plain
 brackets (``m_axis_tdata[0]``), which is how OpenROAD and OpenSTA match the
 three views.
 
-Each timing model is written by ``write_timing_model`` in a session that has
-only its own corner's libraries and the routed parasitics loaded. With
-several corners loaded, the fast model would get the slow clock-to-output,
-which hides hold misses at the top. The model is written from the mode's
-constraints without the input drivers, because a driving cell on the clock
-port would be counted into every arc (the BUFx4 of the constraints adds
-about 40 ps at the ``core_clk`` port at SS). A model gives
-each clock's insertion (the minimum and maximum clock tree path), each
-input's setup and hold against the clock that captures it, and each
-output's clock-to-output for loads of 1.44 to 92.16 fF. Its input arcs do
-not depend on the slew at the pin, so a chip driver with a slow edge is not
-seen. The fakeram macros have typical views only, so timing through them is
-an estimate, which the constraints derate by 10%.
+Timing models
+-------------
 
-The models carry no derates, since ``write_timing_model`` leaves
-``set_timing_derate`` out, and each output has a single arc, taken from its
-latest path. Against the block's own timing the models are therefore
-optimistic on both sides. The read-back check measured these differences on
-four ports of each mode, on the views of the seventh full pass (356ee40), as
-the model's figure less the block's, in ps. A negative setup or late figure
-and a positive hold or early figure are optimistic.
+Each mode has a late and an early timing model at each corner. The chip
+loads them as a pair in the corner's scene, the late model for the maximum
+delays and the early model for the minimum:
 
-======  ======  ======  ============  =============
-corner  setup   hold    late output   early output
-======  ======  ======  ============  =============
-SS      -34.3   +22.3   -20.7         +61.4
-TT      -25.9   +17.5   -16.0         +44.9
-FF      -21.8   +15.4   -13.7         +36.3
-======  ======  ======  ============  =============
+.. code-block:: tcl
 
-Without the derates, the models agree with the block's timing within 10 ps
-on setup, hold and late outputs, so most of each difference is the 5% late
-and early derate of the clock and data paths inside the block. The early
-output figure also holds the spread between the fastest and the slowest path
-to the port. At the top, hold to and from the block's ports must therefore be
-timed flat, with the block's netlist, SPEF and SDC, or with the figures above
-as margins. Setup through a model should be read with the same margins.
+   read_liberty -max pebble_ulfe_func_ss_late.lib
+   read_liberty -min pebble_ulfe_func_ss_early.lib
+
+Both files have the same pins and arcs, so OpenSTA and OpenROAD link the
+block to the late model and take the early model's tables for every minimum
+delay. The setup and hold arcs are the same in both files, so a check is
+right whichever file it is taken from.
+
+The models are not written by ``write_timing_model``. The model session
+times the block itself from the routed database, the corner's libraries and
+SPEF and the mode's SDC view, with its derates, exceptions and case
+analysis. It sets the slew at every input and clock pin and the load at every
+output to the index values of the tables and times the whole block once per
+point, so every table entry is a figure of the block's own timing with its
+5% early and late derates and the 10% on the macros. The values are taken
+against the clock at the block's pin, with the clock insertion inside the
+arcs, and they hold no clock uncertainty, which the chip applies itself.
+
+======================================  ===================================  ===================================
+arc                                     late model                           early model
+======================================  ===================================  ===================================
+``setup_rising``, ``setup_falling``     latest data against the earliest     the same
+                                        capture clock
+``hold_rising``, ``hold_falling``       earliest data against the latest     the same
+                                        capture clock
+``rising_edge``, ``falling_edge``       latest path to the output            earliest path to the output
+``max_clock_tree_path``                 latest clock pin                     the same
+``min_clock_tree_path``                 earliest clock pin                   the same
+======================================  ===================================  ===================================
+
+The constraint tables are indexed by the slew at the data pin (2 to 320 ps)
+and at the clock pin (2 to 100 ps), and the clock-to-output tables by the
+slew at the clock pin and the load on the output (1 to 128 fF, see below).
+Outside these ranges the chip's timer extrapolates, which the models do not
+cover, so the chip must keep its slews inside them. The rise and fall of
+the data and of the output are kept apart. Input pins carry the port net's
+total capacitance with its wire at the corner. Output pins carry none,
+because the output tables already hold the port net's wire and OpenSTA adds
+an output pin's capacitance to its load.
+
+Between two index points the chip's timer interpolates linearly. The model
+session also times the block midway between the index points, and each table
+entry is moved towards the pessimistic side by the largest interpolation
+error of the table cells around it. At SS the largest such margin was 1.3 ps
+on setup, 0.7 ps on hold, 1.3 ps on late and 5.2 ps on early outputs (the
+latter at loads above 64 fF).
+
+The chip's timer drives a model pin as one lump of capacitance, while the
+block's own timing drives the port net with its wire, and the slews beyond
+the pin differ. Hold falls as the data slew grows, and setup, early outputs
+and the earliest tree path fall as the clock slew grows, so along these axes
+each table keeps its most pessimistic value from the smallest index up to
+its own. Hold therefore depends on the clock slew alone and setup on the
+data slew alone, and the early clock-to-output on the load alone. The tree
+paths are indexed by the clock pin's slew.
+
+Note that OpenSTA reads the clock tree paths differently with ideal clocks.
+With ideal clocks at the chip it moves every arc of the block by the tree
+path, as though the ideal clock reached the block's registers, while with
+propagated clocks it uses the arcs as they stand. The chip should time the
+block with propagated clocks.
+
+A few ports have their own arcs:
+
+* ``core_rst_n`` and ``reg_rst_n`` have ``set_max_delay 888.9
+  -ignore_clock_latency`` from the port and no hold. Each gets a setup arc to
+  every clock whose registers it reaches, with the value that gives the
+  block's slack within one cycle of that clock, and no hold arc. In shift the
+  same paths give values larger by the longer period.
+* ``scan_en`` is held by case analysis in both modes and has no arc.
+* The lane pins ``rx_dataN`` and ``rx_strobeN`` have setup and hold arcs on
+  both edges of ``rx_fclkN``.
+
+The models are pessimistic for two reasons. The interpolation margins and
+the slew envelope above add up to 5.5 ps on the lane, register and stream
+ports at SS (the lanes' hold, for example, is taken at the 2 ps index
+slew), and up to 16.6 ps on the scan ports, where the envelope is widest.
+The resets are pessimistic by 17 to 27 ps at SS, because the block's
+``set_max_delay`` check holds no clock uncertainty and no clock latency,
+while the chip's single-cycle check on the arc applies its own uncertainty.
+
+The read-back still finds the models optimistic in a few places, by up to
+4.3 ps on the hold of the lane scan inputs (``scan_in[8]`` and
+``scan_in[9]``) at TT and FF, 1.5 ps on the hold of ``scan_in[12]``, 0.75 ps
+on lane setup and 0.56 ps on early scan outputs at FF, and 0.23 ps on late
+outputs at SS. At these ports the test top's driver, into the pin
+capacitance as one lump, gives a clock or data slew that the tables do not
+bound. This stays open, and the chip should add these figures as margins at
+those ports. The run record
+*Timing models bounded by the block's timing* gives the figures of every
+corner.
+
+Each output table holds the block's timing at the SDC's load of 4 fF. At
+other loads the block was timed by changing ``set_load`` after the first
+timing, and OpenSTA then keeps the port net's parasitics as it first reduced
+them. The tables come out nearly flat from 1 to 8 fF, so the early figures
+can be optimistic below 4 fF and the late ones above it. Until
+each load point is timed from freshly read parasitics, the chip must time
+the outputs with a load of 4 fF, or time them flat with the block's netlist,
+SPEF and SDC.
 
 The SDC of each mode is written by ``write_sdc`` after the mode's
 constraints have been read on the routed database with both sign-off corners
@@ -623,13 +697,18 @@ or a figure out of bounds:
   error and no warning, and ``check_setup`` must find no input or output
   without a delay and no unconstrained endpoint. The SDC may hold SDC
   commands only, with no variable or expression.
-* Each model is placed in a test top with the SDC's clocks, drivers and
-  loads. Four ports of each mode (an input and an output on ``core_clk`` and
-  on ``reg_clk``) are timed through it. Their setup, hold and late
-  clock-to-output must lie within 15 ps of the block's own timing of the
-  same path at the same corner with the derates taken out. The early
-  clock-to-output is printed and not judged, since the model has one arc an
-  output.
+* Each model pair is placed in a test top, loaded with ``-max`` and
+  ``-min``, with the SDC's clocks, uncertainties, drivers and loads. Every
+  port of the netlist is timed through it in both modes and at every corner:
+  setup and hold on each capture edge (both edges for the lanes), and the
+  late and early clock-to-output. The block is timed from its netlist, SPEF
+  and SDC as signed off. Each figure is taken from the clock at the block's
+  clock pin and the data at the block's data pin, so the external delays drop
+  out. A setup, hold or late figure of the model may not be smaller than the
+  block's by more than 0.002 ps, and an early figure not larger, which is the
+  rounding of the tables and of the printed figures. A port that is timed in
+  the block and not through the model fails, and a port that neither times
+  is printed. The check prints the largest pessimism of each port group.
 
 The figures of the seventh full pass are in its run record, and those of
 the first read-back in the run record *Hand-off views read back*.
