@@ -37,6 +37,7 @@ IMAGE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(VT_LIST
 
 OPENROAD := openroad -threads $(THREADS) -exit -no_init
 OPENROAD_CHECK := openroad -threads $(CHECK_THREADS) -exit -no_init
+OPENROAD_VIEW := openroad -threads $(VIEW_THREADS) -exit -no_init
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
 .PHONY: setup synth synth-timing floorplan pdn place scan cts grt route eco finish views views-check views-check-selftest own-checks signoff ir feed-points image image-routed image-clock \
@@ -232,24 +233,26 @@ $(RESULTS)/$(TOP).lef: $(RESULTS)/6_final.odb flow/abstract.tcl
 	$(call run,6_abstract,$(OPENROAD) flow/abstract.tcl)
 
 $(RESULTS)/6_final_%.spef: $(RESULTS)/6_final.odb flow/views_spef.tcl
-	$(call run,6_views_spef_$*,CORNER=$* $(OPENROAD) flow/views_spef.tcl)
+	$(call run,6_views_spef_$*,CORNER=$* $(OPENROAD_VIEW) flow/views_spef.tcl)
 
 $(RESULTS)/$(TOP)_%.sdc: $(RESULTS)/6_final_slow.spef $(RESULTS)/6_final_fast.spef flow/views_sdc.tcl constraints/%.sdc
-	$(call run,6_views_sdc_$*,MODE=$* $(OPENROAD) flow/views_sdc.tcl)
+	$(call run,6_views_sdc_$*,MODE=$* $(OPENROAD_VIEW) flow/views_sdc.tcl)
 
 # The models are timed from the mode's SDC view, whose port delays they
 # replace with their own
 $(RESULTS)/$(TOP)_func_%_late.lib $(RESULTS)/$(TOP)_func_%_early.lib: $(RESULTS)/6_final_%.spef $(RESULTS)/$(TOP)_func.sdc flow/views.tcl
-	$(call run,6_views_func_$*,MODE=func CORNER=$* $(OPENROAD) flow/views.tcl)
+	$(call run,6_views_func_$*,MODE=func CORNER=$* $(OPENROAD_VIEW) flow/views.tcl)
 
 $(RESULTS)/$(TOP)_shift_%_late.lib $(RESULTS)/$(TOP)_shift_%_early.lib: $(RESULTS)/6_final_%.spef $(RESULTS)/$(TOP)_shift.sdc flow/views.tcl
-	$(call run,6_views_shift_$*,MODE=shift CORNER=$* $(OPENROAD) flow/views.tcl)
+	$(call run,6_views_shift_$*,MODE=shift CORNER=$* $(OPENROAD_VIEW) flow/views.tcl)
 
 VIEW_SOURCES := $(RESULTS)/6_final.gds $(RESULTS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/6_final_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(RESULTS)/$(TOP)_$(mode).sdc \
     $(foreach corner,$(VIEW_CORNERS),$(foreach side,$(MODEL_SIDES),$(RESULTS)/$(TOP)_$(mode)_$(corner)_$(side).lib)))
 
-views: $(VIEW_SOURCES)
+# The view sessions run side by side, each at a few threads
+views: $(RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory -j $(VIEW_JOBS) $(VIEW_SOURCES)
 	@mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/$(TOP).v

@@ -520,11 +520,12 @@ and ``scan_out`` pairs, and the chip times its own shift mode with
 ``scan_en`` held at 1 and every clock at 100 MHz. Its hold across the
 block's edge (from a ``scan_out`` to the next block's scan input, and into
 each ``scan_in``) is checked there, with the shift models and the shift
-SDC. The shift models come out within 0.4 ps of the function's on every arc,
-because holding ``scan_en`` changes no arc of the block in OpenSTA and a
-model holds no clock period. They are delivered under their own names all
-the same, so that the chip's shift mode binds a library written from its own
-constraints.
+SDC. The shift models of the release's views come out within 0.1 ps of the
+function's on every arc but those of the resets, which are single-cycle arcs
+and take the shift period (compared table by table once, not by the
+read-back). Holding ``scan_en`` changes no other arc of the block in OpenSTA.
+The shift models are delivered under their own names all the same, so that
+the chip's shift mode binds a library written from its own constraints.
 
 =====================  ======================================  ==========  ===========
 view                   files                                   corners     modes
@@ -542,7 +543,8 @@ constraints            ``pebble_ulfe_func.sdc``,                           func,
 
 The corners are those of the kit's libraries: SS at 0.63 V and 100 C, TT at
 0.70 V and 25 C, FF at 0.77 V and 0 C. The kit has one set of extraction
-rules, so the three SPEF files hold the same parasitics. Each corner still
+rules, so the three SPEF files are written from the same extraction and
+differ only in their date line. Each corner still
 has a file of its own, so that a chip flow can name one per corner.
 
 The abstract has the block's outline (510.408 x 98.280 um) and every port as
@@ -640,24 +642,28 @@ A few ports have their own arcs:
 * The lane pins ``rx_dataN`` and ``rx_strobeN`` have setup and hold arcs on
   both edges of ``rx_fclkN``.
 
-The models are pessimistic for two reasons. The interpolation margins and
-the slew envelope above add up to 5.5 ps on the lane, register and stream
-ports at SS (the lanes' hold, for example, is taken at the 2 ps index
-slew), and up to 16.6 ps on the scan ports, where the envelope is widest.
-The resets are pessimistic by 17 to 27 ps at SS, because the block's
-``set_max_delay`` check holds no clock uncertainty and no clock latency,
-while the chip's single-cycle check on the arc applies its own uncertainty.
+The models are pessimistic for three reasons: the interpolation margins,
+the slew envelope and a guard band of 5 ps on every check and
+clock-to-output (below). In the read-back of the release's views the largest
+pessimism was 10.5 ps on the lanes, 10.0 ps on the stream port, 9.4 ps on
+the register port and 21.6 ps on the scan ports at SS, where the envelope is
+widest on the scan inputs, and less at TT and FF. The resets are pessimistic
+by 32 to 39 ps, because the block's ``set_max_delay`` check holds no clock
+uncertainty and no clock latency, while the chip's single-cycle check on the
+arc applies its own uncertainty. The closest figure was the hold of
+``scan_in[9]`` at FF, 0.74 ps on the safe side.
 
-The read-back still finds the models optimistic in a few places, by up to
-4.3 ps on the hold of the lane scan inputs (``scan_in[8]`` and
+The envelope does not cover every case. Without a further margin the
+read-back of the release's views found the models optimistic by up to
+4.3 ps, on the hold of the lane scan inputs (``scan_in[8]`` and
 ``scan_in[9]``) at TT and FF, 1.5 ps on the hold of ``scan_in[12]``, 0.75 ps
-on lane setup and 0.56 ps on early scan outputs at FF, and 0.23 ps on late
-outputs at SS. At these ports the test top's driver, into the pin
-capacitance as one lump, gives a clock or data slew that the tables do not
-bound. This stays open, and the chip should add these figures as margins at
-those ports. The run record
-*Timing models bounded by the block's timing* gives the figures of every
-corner.
+on lane setup and 0.56 ps on early scan outputs at FF, and 0.02 to 0.23 ps on
+late outputs at SS. At these ports the test top's driver, into the pin
+capacitance as one lump, gives a clock or data slew beyond the pin that the
+tables do not bound. A Liberty pin cannot carry the port net's resistance, so
+every setup, hold and clock-to-output entry carries a guard band of 5 ps
+towards its pessimistic side. The run record *Timing models bounded by the
+block's timing* gives the figures of every corner with and without it.
 
 Each output table holds the block's timing at the SDC's load of 4 fF. At
 other loads the block was timed by changing ``set_load`` after the first
@@ -709,6 +715,11 @@ or a figure out of bounds:
   rounding of the tables and of the printed figures. A port that is timed in
   the block and not through the model fails, and a port that neither times
   is printed. The check prints the largest pessimism of each port group.
+
+The read-back does not compare the models' clock tree paths with the
+insertion table, the three SPEF files with each other, or the GDS with the
+database beyond its top cell and outline, and the models are timed only
+with the SDC's drivers and its output load of 4 fF.
 
 The figures of the seventh full pass are in its run record, and those of
 the first read-back in the run record *Hand-off views read back*.

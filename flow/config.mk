@@ -10,6 +10,8 @@ THREADS ?= 8
 RTL_THREADS ?= 6
 CHECK_THREADS ?= 1
 EARLY_THREADS ?= 3
+VIEW_THREADS ?= 2
+VIEW_JOBS ?= 6
 
 # Synthesis. ABC's delay target leaves out clock to output, setup,
 # uncertainty and derates, about 170 ps of the 888.9 ps period, and long

@@ -39,10 +39,11 @@ if {$kit eq "TT"} {
     set text [read $input]
     close $input
     regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
-    set output [open $file.part w]
+    # Both typical sessions may unpack at once, each into a file of its own
+    set output [open $file.[pid].part w]
     puts -nonewline $output $text
     close $output
-    file rename -force $file.part $file
+    file rename -force $file.[pid].part $file
   }
 }
 
@@ -420,6 +421,12 @@ dict for {kind worst} $worst_margin {
 # the smallest index up to its own.
 set envelope {hold data setup clock early clock tree_min clock}
 
+# The envelope leaves a residue where the port net's resistance moves the
+# slew beyond the pin, up to 4.3 ps (hold of the lane scan inputs at FF) in
+# the read-back of the release's views. Every check and clock-to-output is
+# moved by a guard band of 5 ps towards its pessimistic side to cover it.
+set guard {setup 5.0 hold 5.0 late 5.0 early 5.0}
+
 proc moved {key i j point} {
   global figure sign
   set kind [lindex [split $key |] 0]
@@ -428,7 +435,7 @@ proc moved {key i j point} {
 
 # Entries at the index points, moved by their margin and rounded outwards
 proc entry {key i j {point ""}} {
-  global sign envelope
+  global sign envelope guard
   set kind [lindex [split $key |] 0]
   if {$point eq ""} {
     set point $i,$j
@@ -445,6 +452,9 @@ proc entry {key i j {point ""}} {
       }
       set value [expr {[dict get $sign $kind] > 0 ? max($value, $other) : min($value, $other)}]
     }
+  }
+  if {[dict exists $guard $kind]} {
+    set value [expr {$value + [dict get $sign $kind] * [dict get $guard $kind]}]
   }
   if {[dict get $sign $kind] > 0} {
     return [format %.3f [expr {ceil($value * 1000.0) / 1000.0}]]

@@ -141,6 +141,41 @@ the pin capacitance as one lump, gives a clock or data slew on the side
 that the slew envelope does not cover. They are listed as misses and left
 open.
 
+Guard band
+----------
+
+The misses above sit where the port net's resistance moves the clock or
+data slew beyond the pin, which a Liberty pin cannot carry. Every setup,
+hold and clock-to-output entry now carries a guard band of 5 ps towards its
+pessimistic side, just over the largest miss (4.26 ps). We rebuilt the views
+with the Makefile's view rules at 2 threads a session, six side by side
+(``make -j 6`` of the view files on a copy of the released database, with
+``-o`` on ``6_final.odb`` so that no stage ran again), and ran ``make
+views-check`` on them. The model sessions took 6 to 8 minutes each and the
+read-back 709 s, with the routing trial's 214 s. It passed::
+
+    route: 554 of 554 nets routed, 80986 um, 0 violations, 214 s at 4 threads
+    views_check: func ss: scan_en is unconstrained in the block and the model
+    views_check: 709 s
+    views_check: PASS
+
+No figure was optimistic. The largest pessimism of each port group, in ps,
+over setup, hold, late and early figures (the function; shift differs by
+less than 0.01 ps but for the resets):
+
+======  =====  ======  ========  =====  ======
+corner  lanes  stream  register  scan   resets
+======  =====  ======  ========  =====  ======
+SS      10.5   10.0    9.4       21.6   32.1
+TT      9.0    8.2     7.4       16.6   36.9
+FF      8.3    7.5     6.5       12.7   39.1
+======  =====  ======  ========  =====  ======
+
+The closest figure is the hold of ``scan_in[9]``, 0.74 ps on the safe side
+at FF (0.94 ps at TT, 3.97 ps at SS), from the compare files of the
+read-back. The widest, apart from the resets, is 21.6 ps on the scan inputs'
+setup at SS, where the slew envelope is widest.
+
 Not checked
 -----------
 
@@ -161,8 +196,7 @@ both edges, and come out wider than the insertion table of the integration
 notes, which takes the rising edge (``core_clk`` at SS: 250.4 to 366.3 ps
 against 286.7 to 346.2 ps). The read-back does not compare them.
 
-``make views`` and ``make views-check-selftest`` were not run, because the
-database was a copy of the release's and the sessions were started by hand.
-The selftest's expectations are unchanged, and its broken copy now removes
-a pin from the late function model at SS and cuts the late shift model at FF
-in half.
+``make views`` itself was not run on the copy, since its sub-make would
+have rebuilt the database; its view rules were. The selftest's broken copy
+now removes a pin from the late function model at SS and cuts the late shift
+model at FF in half.
