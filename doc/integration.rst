@@ -721,8 +721,9 @@ insertion table, the three SPEF files with each other, or the GDS with the
 database beyond its top cell and outline, and the models are timed only
 with the SDC's drivers and its output load of 4 fF.
 
-The figures of the seventh full pass are in its run record, and those of
-the first read-back in the run record *Hand-off views read back*.
+The figures of the read-back are in the run records *Timing models bounded
+by the block's timing* and *Routing trial of the LEF abstract*, and those of
+release 1.1 in its release record.
 
 .. list-table::
    :header-rows: 1
@@ -731,16 +732,16 @@ the first read-back in the run record *Hand-off views read back*.
    * - deliverable
      - status
    * - GDS, LEF, Liberty, SPEF, netlist
-     - built from the routed database of the seventh full pass (356ee40) by
-       ``make views``, and they pass the read-back check; that layout is
-       signed off (SIGNOFF PASS)
+     - built by ``make views`` from the routed database of the seventh full
+       pass's flow, which release 1.1 keeps unchanged, and read back by
+       ``make views-check``; that layout is signed off (SIGNOFF PASS)
    * - SDC for ``func`` and ``shift``
      - ``pebble_ulfe_func.sdc`` and ``pebble_ulfe_shift.sdc``, written out
        from ``constraints/func.sdc`` and ``constraints/shift.sdc``
-   * - per-lane data-to-clock offset report, at SS and FF
+   * - per-lane data-to-clock offset report, at SS, TT and FF
      - ``scripts/lane_offsets.tcl`` (``make lane-offsets``, also in ``make
-       own-checks``); on the routed database of the seventh full pass every
-       lane meets its limits at both corners (Lanes above)
+       own-checks``); every lane meets its limits at every corner (Lanes
+       above)
    * - MTBF calculation
      - derived in the specification, and ``scripts/mtbf.tcl`` repeats it with
        each synchronizer's resolution time from the layout's timing at SS
@@ -750,8 +751,8 @@ the first read-back in the run record *Hand-off views read back*.
 Open items
 ==========
 
-The block is signed off (seventh full pass, 356ee40). These are the open
-items that change what the chip sees.
+The block is signed off. These are the open items that change what the chip
+sees.
 
 .. list-table::
    :header-rows: 1
@@ -760,18 +761,20 @@ items that change what the chip sees.
    * - item
      - state
    * - core clock insertion
-     - 346.2 ps at SS against the limit of 350 ps. The router detours the
-       trunk's right branch, and the routed repair balances the other
-       branches to it by threshold swaps, so the whole tree sits near the
-       late branch. The insertion table above gives the figures that the
-       chip's clock balancing should take.
-   * - models against the block's timing
-     - In the read-back of the seventh full pass the models are optimistic by
-       up to 34.3 ps of setup (``m_axis_tready`` at SS) and give early output
-       arrival up to 61.4 ps later than the block's own timing
-       (``m_axis_tvalid`` at SS), 36.3 ps of it beyond the block's timing
-       without derates. The models leave out the OCV derates, so the chip's
-       clock balancing should take the insertion table above (see Hand-off).
-   * - pin access of the LEF
-     - OpenROAD's detailed router found no access to the abstract's pins in a
-       routing trial (DRT-0073, see Hand-off).
+     - 346.2 ps at SS without derates against the limit of 350 ps. The
+       router detours the trunk's right branch, and the routed repair
+       balances the other branches to it by threshold swaps, so the whole
+       tree sits near the late branch. The insertion table above gives the
+       figures that the chip's clock balancing should take.
+   * - output load of the models
+     - The clock-to-output tables are the block's timing at the SDC's load
+       of 4 fF. At other loads they are nearly flat, because the model
+       session keeps the port net's first parasitic reduction, so the chip
+       must time the outputs at 4 fF or flat (see Timing models).
+   * - clock tree paths of the models
+     - written from the block's earliest and latest clock pin on both edges
+       and over the slew index, and not compared with the insertion table by
+       the read-back
+   * - supplies in the routing trial
+     - VDD and VSS are left open in the trial, and the chip's grid joining
+       the block's M9 straps is not tried

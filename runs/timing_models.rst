@@ -199,4 +199,5 @@ against 286.7 to 346.2 ps). The read-back does not compare them.
 ``make views`` itself was not run on the copy, since its sub-make would
 have rebuilt the database; its view rules were. The selftest's broken copy
 now removes a pin from the late function model at SS and cuts the late shift
-model at FF in half.
+model at FF in half, and ``make views-check-selftest`` passed on the rebuilt
+views with the guard band (4fe037a).

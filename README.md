@@ -51,6 +51,9 @@ Open, and not judged by the sign-off command:
   the count by unit and its cause.
 - The core clock's insertion at SS is 346.2 ps against 350 ps, 3.8 ps
   under the limit, because the trunk's detour makes the right half late.
+- The timing models' clock-to-output tables hold the block's timing at the
+  constraints' output load of 4 fF only, and are nearly flat at other loads;
+  the integration notes ask the chip to time the outputs at 4 fF or flat.
 
 Figures name their run and commit. Bench, coverage and mutants come from the
 seventh pass's sign-off run (RTL of f005495, bench of 35a7120).
@@ -105,6 +108,36 @@ What the release leaves open is listed under Status: the CI time, the cell
 count against the requirements' figure of about 50,000, and the small
 margin of the core clock's insertion at SS.
 
+## Release 1.1
+
+Release 1.1 is the commit whose message begins "Release 1.1". It keeps the
+RTL, constraints and flow up to the routed database of release 1.0, so the
+layout is the seventh pass's, and it changes the hand-off views and their
+read-back (`make views-check`):
+
+- The timing models are no longer written by `write_timing_model`, which
+  left the derates out and gave each output one arc. Each mode and corner has
+  a late and an early library, timed from the block itself with its derates
+  at every table point, with setup and hold depending on the slew at the
+  data and clock pins. The read-back compares every port in both modes at
+  SS, TT and FF against the block's own sign-off timing and fails on any
+  optimism; release 1.0's models fail it on all 1,166 figures
+  ([runs/timing_models.rst](runs/timing_models.rst)).
+- The read-back routes two copies of the LEF abstract side by side in a test
+  top with OpenROAD. The abstract of release 1.0 was right: the DRT-0073 of
+  the earlier trial came from blocks placed off the 0.048 um grid on which
+  the pins meet the chip's tracks, which the integration notes now give
+  ([runs/abstract_routing_trial.rst](runs/abstract_routing_trial.rst)).
+- The integration notes were read against the released database. The pin
+  table and scan chain table are written from the release's abstract and
+  chain file by `make doc-tables`, the insertion table gives derated
+  arrivals at SS, TT and FF (it mixed derated and plain figures), and the
+  clock and lane checks run at TT too.
+
+The release run is `make signoff SIGNOFF_ARGS=--release` on a clean clone
+of the release commit, every stage built in an empty folder; its record is
+added in `runs/release_1_1.rst` when it ends.
+
 ## RTL freeze
 
 The RTL is frozen at commit f005495: `rtl/` and the model have not changed
@@ -148,11 +181,12 @@ it.
 views, runs `signoff run signoff/pebble_ulfe.toml` in both modes at every
 corner, and then the project's own checks: clock insertion and skew
 (`scripts/clock_report.tcl`) and per-lane offsets (`scripts/lane_offsets.tcl`)
-at SS and FF, the synchronizer MTBF (`scripts/mtbf.tcl`), the cell mix and
+at SS, TT and FF, the synchronizer MTBF (`scripts/mtbf.tcl`), the cell mix and
 utilization (`scripts/cell_mix.tcl`), the cells by unit
 (`scripts/unit_cells.tcl`), the scan shift simulation (`scripts/scan_shift/`),
 the four-state reset simulation (`scripts/four_state/`) and the read-back of
-the hand-off views (`make views-check`). At 8 threads the whole run, from an
+the hand-off views (`make views-check`, with the routing trial of the
+abstract and the comparison of every port through the timing models). At 8 threads the whole run, from an
 empty build folder, took 8,704 s in the seventh pass; detailed routing takes
 30 to 40 minutes of it at 21 GB. `make signoff SIGNOFF_ARGS=--record`
 renews `runs/signoff.csv`, which the sign-off run compares its figures with.
