@@ -156,3 +156,16 @@ cell and outline, not against the database. The three SPEF files are read by
 the check but hold the same parasitics, since the kit has one set of
 extraction rules. Only four ports of each mode are compared, none of them a
 lane input, whose arcs are taken on both clock edges.
+
+Correction
+----------
+
+The pin-access failure above came from the trial, not from the pins. The
+trial placed the block at (20, 20) um, off the 0.048 um grid on which the
+abstract's pins meet the test top's M4 and M5 tracks, and OpenROAD finds no
+access point to a pin off its track by even 1 nm. On that grid the abstract
+of release 1.0 routes clean (run record *Routing trial of the LEF
+abstract*). The comparison of four ports against the timing without derates
+has since been replaced by a comparison of every port against the block's
+own sign-off timing (run record *Timing models bounded by the block's
+timing*).
