@@ -240,10 +240,10 @@ $(RESULTS)/$(TOP)_%.sdc: $(RESULTS)/6_final_slow.spef $(RESULTS)/6_final_fast.sp
 
 # The models are timed from the mode's SDC view, whose port delays they
 # replace with their own
-$(RESULTS)/$(TOP)_func_%_late.lib $(RESULTS)/$(TOP)_func_%_early.lib: $(RESULTS)/6_final_%.spef $(RESULTS)/$(TOP)_func.sdc flow/views.tcl
+$(RESULTS)/$(TOP)_func_%_late.lib $(RESULTS)/$(TOP)_func_%_early.lib: $(RESULTS)/6_final_%.spef $(RESULTS)/$(TOP)_func.sdc flow/views.tcl flow/spef_outputs.py
 	$(call run,6_views_func_$*,MODE=func CORNER=$* $(OPENROAD_VIEW) flow/views.tcl)
 
-$(RESULTS)/$(TOP)_shift_%_late.lib $(RESULTS)/$(TOP)_shift_%_early.lib: $(RESULTS)/6_final_%.spef $(RESULTS)/$(TOP)_shift.sdc flow/views.tcl
+$(RESULTS)/$(TOP)_shift_%_late.lib $(RESULTS)/$(TOP)_shift_%_early.lib: $(RESULTS)/6_final_%.spef $(RESULTS)/$(TOP)_shift.sdc flow/views.tcl flow/spef_outputs.py
 	$(call run,6_views_shift_$*,MODE=shift CORNER=$* $(OPENROAD_VIEW) flow/views.tcl)
 
 VIEW_SOURCES := $(RESULTS)/6_final.gds $(RESULTS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/6_final_$(corner).spef) \

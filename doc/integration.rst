@@ -195,8 +195,9 @@ The chip must meet these external delays at the block's pins. Outside the
 lanes they count from the mean arrival of the port's clock at the block's
 flip-flops, and not from the clock pin. The chip should therefore time a port
 against its clock at the pin delayed by the block's mean insertion, which
-lies between the earliest and latest figures under Insertion. Every minimum
-delay outside the lanes is 0.
+lies between the earliest and latest figures under Insertion. The timing
+models need no such offset, since their arcs count from the clock pin and
+hold the insertion. Every minimum delay outside the lanes is 0.
 
 .. list-table::
    :header-rows: 1
@@ -613,8 +614,7 @@ Between two index points the chip's timer interpolates linearly. The model
 session also times the block midway between the index points, and each table
 entry is moved towards the pessimistic side by the largest interpolation
 error of the table cells around it. At SS the largest such margin was 1.3 ps
-on setup, 0.7 ps on hold, 1.3 ps on late and 5.2 ps on early outputs (the
-latter at loads above 64 fF).
+on setup, 0.7 ps on hold, 3.3 ps on late and 6.8 ps on early outputs.
 
 The chip's timer drives a model pin as one lump of capacitance, while the
 block's own timing drives the port net with its wire, and the slews beyond
@@ -665,14 +665,16 @@ every setup, hold and clock-to-output entry carries a guard band of 5 ps
 towards its pessimistic side. The run record *Timing models bounded by the
 block's timing* gives the figures of every corner with and without it.
 
-Each output table holds the block's timing at the SDC's load of 4 fF. At
-other loads the block was timed by changing ``set_load`` after the first
-timing, and OpenSTA then keeps the port net's parasitics as it first reduced
-them. The tables come out nearly flat from 1 to 8 fF, so the early figures
-can be optimistic below 4 fF and the late ones above it. Until
-each load point is timed from freshly read parasitics, the chip must time
-the outputs with a load of 4 fF, or time them flat with the block's netlist,
-SPEF and SDC.
+Each clock-to-output entry is the sum of two timed parts: the path from the
+clock pin to the input of the output's port buffer, at the entry's clock
+slew, and the port buffer with the port net, at the entry's load. The
+second part is timed at each load with the output nets' parasitics read
+again, because OpenSTA reduces a port net's parasitics once, with the load
+it has then, and keeps that reduction when ``set_load`` changes the load.
+This left the tables of release 1.1 nearly flat in the load (32 ps
+optimistic on the late outputs at 20 fF and SS). The port buffer's part is
+taken at the smallest and the largest index slew of the clock, and the
+later (late model) or earlier (early model) of the two is kept.
 
 The SDC of each mode is written by ``write_sdc`` after the mode's
 constraints have been read on the routed database with both sign-off corners
@@ -714,12 +716,14 @@ or a figure out of bounds:
   block's by more than 0.002 ps, and an early figure not larger, which is the
   rounding of the tables and of the printed figures. A port that is timed in
   the block and not through the model fails, and a port that neither times
-  is printed. The check prints the largest pessimism of each port group.
+  is printed. The outputs are timed again at 20 fF, between two index points
+  of the load axis, with the block's output nets reduced again at that load.
+  The check prints the largest pessimism of each port group.
 
 The read-back does not compare the models' clock tree paths with the
 insertion table, the three SPEF files with each other, or the GDS with the
 database beyond its top cell and outline, and the models are timed only
-with the SDC's drivers and its output load of 4 fF.
+with the SDC's drivers and at output loads of 4 and 20 fF.
 
 The figures of the read-back are in the run records *Timing models bounded
 by the block's timing* and *Routing trial of the LEF abstract*, and those of
@@ -766,11 +770,6 @@ sees.
        balances the other branches to it by threshold swaps, so the whole
        tree sits near the late branch. The insertion table above gives the
        figures that the chip's clock balancing should take.
-   * - output load of the models
-     - The clock-to-output tables are the block's timing at the SDC's load
-       of 4 fF. At other loads they are nearly flat, because the model
-       session keeps the port net's first parasitic reduction, so the chip
-       must time the outputs at 4 fF or flat (see Timing models).
    * - clock tree paths of the models
      - written from the block's earliest and latest clock pin on both edges
        and over the slew index, and not compared with the insertion table by

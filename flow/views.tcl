@@ -58,12 +58,16 @@ foreach macro $macros {
 }
 read_spef $results/6_final_$corner.spef
 
+# OpenSTA reduces a port net's parasitics once, with the load it has then,
+# and keeps that reduction when set_load changes the load later (an output
+# swept from 4 to 64 fF came out 21 ps early). The output nets' parasitics
+# are read again at each load step, which makes a new reduction.
+set outputs_spef $results/6_final_${corner}_${mode}_outputs.spef
+exec python3 flow/spef_outputs.py $results/6_final_$corner.spef $outputs_spef
+
 # The mode's constraints as its SDC view holds them: clocks, case analysis,
 # derates, exceptions and loads. Port delays, drivers and uncertainties are
 # set below or left to the chip, and only each port's clock edges are kept.
-# The loads stay for the first timing, because OpenSTA reduces a port net's
-# parasitics once, with the load it has then, and keeps that reduction when
-# set_load changes the load later. The sign-off load is then timed exactly.
 set input [open $results/${top}_$mode.sdc r]
 set text [string map [list "\\\n" " "] [read $input]]
 close $input
@@ -193,6 +197,18 @@ dict for {port edges} $launched {
     error "model: $port is launched by [lsort -unique $edges], which one arc per port cannot hold"
   }
 }
+
+# Every output is driven by a port buffer, whose input no load reaches
+set port_buffer {}
+dict for {port edges} $launched {
+  set driver [get_pins -quiet -of_objects [get_nets -quiet $port] -filter "direction==output"]
+  set cell [get_cells -of_objects $driver]
+  set inputs [get_pins -of_objects $cell -filter "direction==input"]
+  if {[llength $driver] != 1 || [llength $inputs] != 1 || ![string match BUF* [get_property $cell ref_name]]} {
+    error "model: $port is not driven by a buffer"
+  }
+  dict set port_buffer $port $inputs
+}
 puts [format "model: %d inputs with one capture edge, %d on both edges, %d on several clocks, %d outputs" \
   [dict size $single] [dict size $both_edges] [dict size $several] [dict size $launched]]
 
@@ -256,7 +272,6 @@ foreach clock_slew [steps $clock_index] {
   set data_step 0
   foreach data_slew [steps $data_index] load [steps $load_index] {
     set_input_transition $data_slew [get_ports $data_ports]
-    set_load $load [all_outputs]
     set step $clock_step,$data_step
 
     dict for {port capture} $single {
@@ -317,18 +332,17 @@ foreach clock_slew [steps $clock_index] {
       }
     }
 
-    # Clock-to-output against an output delay of 0 at the next rising edge
-    dict for {port edges} $launched {
-      lassign [lindex $edges 0] clock edge
-      set cycle [dict get $period $clock]
-      set shift [expr {$edge eq "fall" ? $cycle / 2.0 : 0.0}]
-      foreach rf {rise fall} {
-        set slack [get_property [get_ports $port] slack_max_$rf]
-        keep late|$port|$clock|$edge|$rf $step [expr {[timed $slack] ? $cycle - $slack - $shift : ""}]
-        set slack [get_property [get_ports $port] slack_min_$rf]
-        keep early|$port|$clock|$edge|$rf $step [expr {[timed $slack] ? $slack - $shift : ""}]
-        keep slew_max|$port|$clock|$edge|$rf $step [get_property [get_ports $port] slew_max_$rf]
-        keep slew_min|$port|$clock|$edge|$rf $step [get_property [get_ports $port] slew_min_$rf]
+    # Clock-to-output up to the input of each output's port buffer, which no
+    # load changes; the buffer and the port net follow from the load sweep
+    if {$data_step == 0} {
+      dict for {port edges} $launched {
+        lassign [lindex $edges 0] clock edge
+        set shift [expr {$edge eq "fall" ? [dict get $period $clock] / 2.0 : 0.0}]
+        set pin [dict get $port_buffer $port]
+        foreach rf {rise fall} {
+          set in_late($port|$rf,$clock_step) [expr {[get_property $pin arrival_max_$rf] - $shift}]
+          set in_early($port|$rf,$clock_step) [expr {[get_property $pin arrival_min_$rf] - $shift}]
+        }
       }
     }
     incr data_step
@@ -336,6 +350,53 @@ foreach clock_slew [steps $clock_index] {
   incr clock_step
 }
 puts [format "model: %d table points timed in %d s" [expr {$clock_step * $data_step}] [expr {[clock seconds] - $start}]]
+
+# Port buffer and port net at each load, at the smallest and the largest
+# clock slew, keeping the later and the earlier of the two. Each load needs
+# the output nets' parasitics read again, and each read times the whole
+# block anew, so the load sweep runs apart from the slew sweep.
+set load_step 0
+foreach load [steps $load_index] {
+  set_load $load [all_outputs]
+  read_spef $outputs_spef
+  foreach clock_slew [list [lindex $clock_index 0] [lindex $clock_index end]] {
+    set_input_transition $clock_slew [get_ports $clock_ports]
+    dict for {port edges} $launched {
+      set pin [dict get $port_buffer $port]
+      set cycle [dict get $period [lindex $edges 0 0]]
+      foreach rf {rise fall} {
+        # The port's arrival from its slack against an output delay of 0
+        set late [expr {$cycle - [get_property [get_ports $port] slack_max_$rf] - [get_property $pin arrival_max_$rf]}]
+        set early [expr {[get_property [get_ports $port] slack_min_$rf] - [get_property $pin arrival_min_$rf]}]
+        set slew_max [get_property [get_ports $port] slew_max_$rf]
+        set slew_min [get_property [get_ports $port] slew_min_$rf]
+        set key $port|$rf,$load_step
+        set stage_late($key) [expr {[info exists stage_late($key)] ? max($stage_late($key), $late) : $late}]
+        set stage_early($key) [expr {[info exists stage_early($key)] ? min($stage_early($key), $early) : $early}]
+        set stage_slew_max($key) [expr {[info exists stage_slew_max($key)] ? max($stage_slew_max($key), $slew_max) : $slew_max}]
+        set stage_slew_min($key) [expr {[info exists stage_slew_min($key)] ? min($stage_slew_min($key), $slew_min) : $slew_min}]
+      }
+    }
+  }
+  incr load_step
+}
+if {$load_step != $data_step} {
+  error "model: $load_step load steps against $data_step data steps"
+}
+dict for {port edges} $launched {
+  lassign [lindex $edges 0] clock edge
+  foreach rf {rise fall} {
+    for {set i 0} {$i < $clock_step} {incr i} {
+      for {set j 0} {$j < $load_step} {incr j} {
+        keep late|$port|$clock|$edge|$rf $i,$j [expr {$in_late($port|$rf,$i) + $stage_late($port|$rf,$j)}]
+        keep early|$port|$clock|$edge|$rf $i,$j [expr {$in_early($port|$rf,$i) + $stage_early($port|$rf,$j)}]
+        keep slew_max|$port|$clock|$edge|$rf $i,$j $stage_slew_max($port|$rf,$j)
+        keep slew_min|$port|$clock|$edge|$rf $i,$j $stage_slew_min($port|$rf,$j)
+      }
+    }
+  }
+}
+puts [format "model: %d load points timed in %d s" $load_step [expr {[clock seconds] - $start}]]
 
 # Interpolation. Between two index points the chip's timer interpolates
 # linearly. Midway it is measured against the block's figure, and every entry

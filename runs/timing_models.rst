@@ -176,20 +176,64 @@ at FF (0.94 ps at TT, 3.97 ps at SS), from the compare files of the
 read-back. The widest, apart from the resets, is 21.6 ps on the scan inputs'
 setup at SS, where the slew envelope is widest.
 
+Output load
+-----------
+
+The tables of release 1.1 held the block's clock-to-output at the SDC's
+4 fF only. We timed ``m_axis_tvalid`` at SS in one session that stepped the
+load from 4 to 1, 16 and 64 fF, once with ``set_load`` alone (the port net
+then keeps the reduction made at the load before) and once with the output
+nets' parasitics read again after it, and in sessions that had the load from
+the start. Arrivals in ps:
+
+=====  ===============  ==================  ====================
+load   set_load alone   fresh session       output nets re-read
+=====  ===============  ==================  ====================
+1 fF   567.1            not run             558.2
+16 fF  588.5            601.3               601.3
+64 fF  716.4            737.2               737.2
+=====  ===============  ==================  ====================
+
+Reading the output nets' parasitics again (``flow/spef_outputs.py`` writes a
+SPEF of the 184 output nets alone) makes OpenSTA reduce them at the new load,
+and the figures then equal a fresh session's. Each such read makes the next
+timing start over (about 17 s at SS), so re-reading at each of the 135 table
+points took 50 minutes a session. The model session now times each
+clock-to-output entry in two parts: the path from the clock pin to the
+input of the port buffer, in the slew sweep, and the port buffer with the
+port net, in a sweep of its own over the 15 load steps, each at the smallest
+and the largest clock slew index, keeping the later or the earlier of the
+two. Every output is driven by a port buffer, and the session fails if one
+is not. On the function model at SS the composed tables lay within 0.002 ps
+of those re-read at every table point (14,720 entries of each library).
+
+The read-back now also times every output at 20 fF, between two index
+points, with the block's output nets re-read at that load. On the views of
+release 1.1 this failed on 132 late figures a mode at SS, up to 32.0 ps
+(``m_axis_tdata[0]``), 111 at TT and 94 at FF, and passed at 4 fF::
+
+    views_check: FAIL func@20fF ss: late m_axis_tdata[0] core_clk rise rise model 517.370 ps, block 549.398 ps, 32.028 ps optimistic
+    views_check: 892 s
+    views_check: FAIL
+
+With the composed tables (rebuilt on a copy of the released database, six
+sessions side by side at 2 threads, each 13 to 15 minutes beside other work,
+of which 7 in the load sweep) the read-back passed in 723 s. At 20 fF the
+outputs came out 5.4 to 8.3 ps on the safe side at SS at most, and none was
+optimistic::
+
+    func@20fF ss     stream    late       274     5.441  m_axis_tdata[89] core_clk rise fall    0.000
+    func@20fF ss     stream    early      274     7.688  m_axis_tdata[102] core_clk rise fall    0.000
+    views_check: 723 s
+    views_check: PASS
+
 Not checked
 -----------
 
-The output tables hold the block's timing at the SDC's 4 fF only. The other
-load points were timed after ``set_load`` changed the load, and OpenSTA
-keeps a port net's first parasitic reduction, so those points are nearly
-flat from 1 to 8 fF and their load dependence is unchecked. Each load point
-needs freshly read parasitics (a SPEF read per load, or a session per load),
-which we have not tried. The integration notes ask the chip to time the
-outputs at 4 fF until then.
-
-The read-back times the test top with the SDC's drivers and loads alone, so
-the slew envelope and the interpolation margins are checked at the slews
-that a ``BUFx4`` driver gives, and nowhere else in the tables.
+The read-back times the test top with the SDC's drivers, so the slew
+envelope and the interpolation margins are checked at the slews that a
+``BUFx4`` driver gives, and at output loads of 4 and 20 fF, and nowhere else
+in the tables.
 
 The tree paths cover every register and macro clock pin of each clock on
 both edges, and come out wider than the insertion table of the integration

@@ -47,6 +47,14 @@ if {$said ne ""} {
 
 write_figures $work/block_${mode}_$kit.txt
 
+# Outputs again at the second load. OpenSTA keeps a port net's first
+# reduction when the load changes, so the output nets' parasitics are read
+# again.
+set_load $::env(SECOND_LOAD) [all_outputs]
+exec python3 flow/spef_outputs.py $views/${top}_$kit.spef $work/outputs_${mode}_$kit.spef
+read_spef $work/outputs_${mode}_$kit.spef
+write_output_figures $work/block_${mode}_${kit}_load.txt
+
 foreach failure $failures {
   puts "FAIL $failure"
 }

@@ -135,3 +135,15 @@ proc write_figures {file} {
   close $handle
 }
 
+
+# Clock-to-output figures alone, at another load than the SDC's
+proc write_output_figures {file} {
+  global figures
+  array unset figures
+  output_figures
+  set handle [open $file w]
+  foreach key [lsort [array names figures]] {
+    puts $handle "[join [split $key |] " "] [format %.3f $figures($key)]"
+  }
+  close $handle
+}

@@ -62,6 +62,8 @@ if {!$status} {
   }
 
   write_figures $work/model_${mode}_$kit.txt
+  set_load $::env(SECOND_LOAD) [all_outputs]
+  write_output_figures $work/model_${mode}_${kit}_load.txt
 }
 
 foreach failure $failures {

@@ -21,6 +21,10 @@ KITS = ["ss", "tt", "ff"]
 # figure is printed to 0.001 ps.
 ROUNDING_PS = 0.002
 
+# Outputs are timed again at this load, between two index points of the
+# models' load axis, besides the SDC's 4 fF
+SECOND_LOAD_FF = 20
+
 SIDES = ["late", "early"]
 
 # Port groups of the summary, by name
@@ -115,7 +119,7 @@ def check(args):
             models = {f"{TOP}_{mode}_{kit}_{side}.lib" for side in SIDES}
             if missing & ({f"{TOP}_{mode}.sdc", f"{TOP}_{kit}.spef"} | models):
                 continue
-            environment.update(MODE=mode, KIT=kit)
+            environment.update(MODE=mode, KIT=kit, SECOND_LOAD=str(SECOND_LOAD_FF))
             failures += tool(openroad("block.tcl"), f"block_{mode}_{kit}", work, environment, args.timeout)
             failures += tool(openroad("model.tcl"), f"model_{mode}_{kit}", work, environment, args.timeout)
             block = read_figures(os.path.join(work, f"block_{mode}_{kit}.txt"))
@@ -124,6 +128,14 @@ def check(args):
                 failures.append(f"{mode} {kit}: no figures")
                 continue
             failures += compare(mode, kit, block, model, ports, summary, work)
+
+            # Clock-to-output at a load between two index points of the tables
+            block = read_figures(os.path.join(work, f"block_{mode}_{kit}_load.txt"))
+            model = read_figures(os.path.join(work, f"model_{mode}_{kit}_load.txt"))
+            if not block or model is None:
+                failures.append(f"{mode} {kit}: no figures at {SECOND_LOAD_FF} fF")
+                continue
+            failures += compare(f"{mode}@{SECOND_LOAD_FF}fF", kit, block, model, ports, summary, work, untimed=False)
 
     print(f"{'mode':6} {'corner':6} {'group':9} {'path':6} {'figures':>7} {'pessimism':>9}  {'at':28} "
           f"{'optimism':>8}")
@@ -141,7 +153,7 @@ def port_group(port):
 
 # Setup, hold and late figures must not be smaller in the model than in the
 # block, and early figures not larger
-def compare(mode, kit, block, model, ports, summary, work):
+def compare(mode, kit, block, model, ports, summary, work, untimed=True):
     failures = []
     rows = []
     worst = {}
@@ -165,7 +177,7 @@ def compare(mode, kit, block, model, ports, summary, work):
         print(f"views_check: {mode} {kit}: {' '.join(key)} is timed in the model alone")
     timed = {key[1] for key in block} | {key[1] for key in model}
     clocks = {name for _, name in port_bits(ports) if re.match(r"(core|reg)_clk$|rx_fclk\d$", name)}
-    for _, name in port_bits(ports):
+    for _, name in port_bits(ports) if untimed else []:
         if name not in timed and name not in clocks:
             print(f"views_check: {mode} {kit}: {name} is unconstrained in the block and the model")
     for (group, kind), (count, pessimism, optimism, where) in sorted(worst.items()):

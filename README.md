@@ -51,9 +51,11 @@ Open, and not judged by the sign-off command:
   the count by unit and its cause.
 - The core clock's insertion at SS is 346.2 ps against 350 ps, 3.8 ps
   under the limit, because the trunk's detour makes the right half late.
-- The timing models' clock-to-output tables hold the block's timing at the
-  constraints' output load of 4 fF only, and are nearly flat at other loads;
-  the integration notes ask the chip to time the outputs at 4 fF or flat.
+- The timing models of release 1.1 hold the block's clock-to-output at the
+  constraints' output load of 4 fF only, and are up to 32 ps optimistic at
+  20 fF. The flow after the release times every load point
+  ([runs/timing_models.rst](runs/timing_models.rst), section Output load);
+  no release carries that fix yet.
 
 Figures name their run and commit. Bench, coverage and mutants come from the
 seventh pass's sign-off run (RTL of f005495, bench of 35a7120).
