@@ -54,7 +54,7 @@ block along its layer.
 
 .. table pins, written by scripts/doc_tables.tcl
 
-The table comes from the LEF abstract of the seventh full pass at 356ee40
+The table comes from the LEF abstract of the release 1.1 run at 8121676
 (``make doc-tables``). Its 277 signal pins are each a single rectangle, 0.024
 um wide and 0.384 um long, and the span gives the first and last pin centre of
 an edge from the block's west or south edge.
@@ -131,23 +131,23 @@ travel with its own clock.
 
 .. table clock insertion, written by scripts/doc_tables.tcl
 
-The figures come from the seventh full pass at 356ee40 (``make clock-report``
+The figures come from the release 1.1 run at 8121676 (``make clock-report``
 and ``make lane-offsets``), in ps.
 
 ============  ==========  ===========  =========  ===========  =========  ===========  =========
 clock         clock pins  SS earliest  SS latest  TT earliest  TT latest  FF earliest  FF latest
 ============  ==========  ===========  =========  ===========  =========  ===========  =========
-``core_clk``  13,124      257.9        363.5      209.0        288.2      183.6        250.7
-``reg_clk``   95          50.9         66.6       38.2         50.7       31.6         43.0
-``rx_fclk0``  370         31.9         120.3      22.7         90.1       18.2         74.8
-``rx_fclk1``  370         32.8         128.2      23.5         97.6       18.9         82.7
-``rx_fclk2``  370         30.9         118.7      22.0         89.9       17.6         75.4
-``rx_fclk3``  370         49.3         139.7      35.6         105.3      28.9         87.6
+``core_clk``  13,124      257.8        359.1      208.9        285.7      183.6        251.1
+``reg_clk``   95          50.5         66.1       37.9         50.3       31.4         42.8
+``rx_fclk0``  370         32.0         120.4      22.8         90.2       18.2         74.8
+``rx_fclk1``  370         32.9         128.2      23.5         97.6       18.9         82.7
+``rx_fclk2``  370         30.8         118.6      22.0         89.8       17.6         75.3
+``rx_fclk3``  370         49.8         140.7      36.1         106.1      29.3         88.3
 ============  ==========  ===========  =========  ===========  =========  ===========  =========
 
 Without the derates, as the specification's limits are judged, ``core_clk``
-reaches 346.2 ps at SS with a skew of 59.5 ps (274.5 and 42.5 ps at TT, 238.7
-and 35.5 ps at FF).
+reaches 342.0 ps at SS with a skew of 57.3 ps (272.1 and 40.2 ps at TT, 239.1
+and 35.9 ps at FF).
 
 .. end of table clock insertion
 
@@ -166,24 +166,24 @@ capture flops.
 
 .. table lane offsets, written by scripts/doc_tables.tcl
 
-The figures come from the seventh full pass at 356ee40 (``make
-lane-offsets``). Every lane meets its limits at every corner.
+The figures come from the release 1.1 run at 8121676 (``make lane-offsets``).
+Every lane meets its limits at every corner.
 
 ======  ====  ==============  ===============  =========  =================  ====================
 corner  lane  insertion (ps)  at capture (ps)  skew (ps)  worst offset (ps)  worst bit
 ======  ====  ==============  ===============  =========  =================  ====================
-SS      0     120.3           40.4             1.8        -19.5              ``rx_data0[1]`` fall
-SS      1     128.2           40.7             1.2        -20.4              ``rx_data1[2]`` fall
-SS      2     118.7           39.7             2.4        -18.1              ``rx_data2[3]`` fall
-SS      3     139.7           58.8             0.8        -22.7              ``rx_data3[0]`` fall
-TT      0     90.1            29.2             2.1        -14.3              ``rx_data0[1]`` fall
+SS      0     120.4           40.4             1.8        -19.5              ``rx_data0[1]`` fall
+SS      1     128.2           40.8             1.2        -20.5              ``rx_data1[2]`` fall
+SS      2     118.6           39.6             2.3        -18.1              ``rx_data2[3]`` fall
+SS      3     140.7           59.3             0.8        -22.7              ``rx_data3[0]`` fall
+TT      0     90.2            29.2             2.1        -14.3              ``rx_data0[1]`` fall
 TT      1     97.6            29.5             1.5        -14.9              ``rx_data1[2]`` fall
-TT      2     89.9            28.8             2.6        -13.0              ``rx_data2[3]`` fall
-TT      3     105.3           43.5             1.7        -18.2              ``rx_data3[0]`` fall
+TT      2     89.8            28.8             2.6        -13.0              ``rx_data2[3]`` fall
+TT      3     106.1           44.0             1.7        -18.4              ``rx_data3[0]`` fall
 FF      0     74.8            23.0             1.6        -11.6              ``rx_data0[1]`` fall
-FF      1     82.7            23.3             1.0        -12.1              ``rx_data1[2]`` fall
-FF      2     75.4            22.8             2.2        -10.4              ``rx_data2[3]`` fall
-FF      3     87.6            35.4             1.6        -16.0              ``rx_data3[0]`` fall
+FF      1     82.7            23.3             1.0        -12.2              ``rx_data1[2]`` fall
+FF      2     75.3            22.8             2.1        -10.4              ``rx_data2[3]`` fall
+FF      3     88.3            35.8             1.6        -16.2              ``rx_data3[0]`` fall
 ======  ====  ==============  ===============  =========  =================  ====================
 
 .. end of table lane offsets
@@ -363,7 +363,7 @@ chain inverted once for every flop it passed.
 
 .. table scan chains, written by scripts/doc_tables.tcl
 
-The lengths come from the scan chain file of the seventh full pass at 356ee40
+The lengths come from the scan chain file of the release 1.1 run at 8121676
 (``scan_chains.txt``, 14,677 flops).
 
 =======  ============================  =====  =================
@@ -736,9 +736,10 @@ release 1.1 in its release record.
    * - deliverable
      - status
    * - GDS, LEF, Liberty, SPEF, netlist
-     - built by ``make views`` from the routed database of the seventh full
-       pass's flow, which release 1.1 keeps unchanged, and read back by
-       ``make views-check``; that layout is signed off (SIGNOFF PASS)
+     - built by ``make views`` from the routed database of the release 1.1
+       run (8121676), whose flow up to routing is that of release 1.0, and
+       read back by ``make views-check``; that layout is signed off
+       (SIGNOFF PASS)
    * - SDC for ``func`` and ``shift``
      - ``pebble_ulfe_func.sdc`` and ``pebble_ulfe_shift.sdc``, written out
        from ``constraints/func.sdc`` and ``constraints/shift.sdc``
@@ -749,7 +750,7 @@ release 1.1 in its release record.
    * - MTBF calculation
      - derived in the specification, and ``scripts/mtbf.tcl`` repeats it with
        each synchronizer's resolution time from the layout's timing at SS
-       (3.3e6 years on the routed database of the seventh full pass, against
+       (3.4e6 years on the routed database of the release 1.1 run, against
        over 1,000)
 
 Open items
@@ -765,7 +766,7 @@ sees.
    * - item
      - state
    * - core clock insertion
-     - 346.2 ps at SS without derates against the limit of 350 ps. The
+     - 342.0 ps at SS without derates against the limit of 350 ps. The
        router detours the trunk's right branch, and the routed repair
        balances the other branches to it by threshold swaps, so the whole
        tree sits near the late branch. The insertion table above gives the

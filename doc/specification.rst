@@ -1240,7 +1240,7 @@ other on one clock leaf. The lane and ``reg_clk`` domains keep far more than
 
 .. table synchronizer failure rates, written by scripts/doc_tables.tcl
 
-The figures come from the seventh full pass at 356ee40 (``make mtbf``, which
+The figures come from the release 1.1 run at 8121676 (``make mtbf``, which
 writes ``reports/mtbf.txt``). The input rate is that of the whole
 synchronizer, ``t - k`` is that of its worst bit, and the failure rate is the
 sum over its bits.
@@ -1248,58 +1248,58 @@ sum over its bits.
 ======================================  ============  =========  ===========  ====  ==========  ==========
 synchronizer                            into          f_c (MHz)  input (M/s)  bits  t - k (ps)  rate (1/s)
 ======================================  ============  =========  ===========  ====  ==========  ==========
-lane 0 FIFO write pointer               ``core_clk``  1125       122.88       4     741.3       8.97e-16
-lane 1 FIFO write pointer               ``core_clk``  1125       122.88       4     739.3       9.52e-16
-lane 2 FIFO write pointer               ``core_clk``  1125       122.88       4     739.2       1.03e-15
-lane 3 FIFO write pointer               ``core_clk``  1125       122.88       4     737.0       1.16e-15
+lane 0 FIFO write pointer               ``core_clk``  1125       122.88       4     741.5       8.79e-16
+lane 1 FIFO write pointer               ``core_clk``  1125       122.88       4     739.4       9.51e-16
+lane 2 FIFO write pointer               ``core_clk``  1125       122.88       4     740.1       1e-15
+lane 3 FIFO write pointer               ``core_clk``  1125       122.88       4     737.1       1.16e-15
 lane 0 ``word_toggle``                  ``core_clk``  1125       122.88       1     753.1       4.34e-16
-lane 1 ``word_toggle``                  ``core_clk``  1125       122.88       1     753.3       4.28e-16
-lane 2 ``word_toggle``                  ``core_clk``  1125       122.88       1     751.9       4.7e-16
-lane 3 ``word_toggle``                  ``core_clk``  1125       122.88       1     734.6       1.49e-15
-lane 0 ``lane_locked``                  ``core_clk``  1125       13.70        1     745.1       8.22e-17
-lane 1 ``lane_locked``                  ``core_clk``  1125       13.70        1     742.7       9.66e-17
-lane 2 ``lane_locked``                  ``core_clk``  1125       13.70        1     741.1       1.08e-16
-lane 3 ``lane_locked``                  ``core_clk``  1125       13.70        1     740.2       1.14e-16
-lane 0 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     743.5       3.34e-16
-lane 1 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     742.0       3.7e-16
-lane 2 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     737.2       5.1e-16
+lane 1 ``word_toggle``                  ``core_clk``  1125       122.88       1     753.3       4.29e-16
+lane 2 ``word_toggle``                  ``core_clk``  1125       122.88       1     751.9       4.71e-16
+lane 3 ``word_toggle``                  ``core_clk``  1125       122.88       1     735.2       1.43e-15
+lane 0 ``lane_locked``                  ``core_clk``  1125       13.70        1     745.2       8.18e-17
+lane 1 ``lane_locked``                  ``core_clk``  1125       13.70        1     743.0       9.49e-17
+lane 2 ``lane_locked``                  ``core_clk``  1125       13.70        1     741.8       1.03e-16
+lane 3 ``lane_locked``                  ``core_clk``  1125       13.70        1     740.1       1.15e-16
+lane 0 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     744.2       3.19e-16
+lane 1 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     741.3       3.87e-16
+lane 2 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     737.3       5.05e-16
 lane 3 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     742.3       3.63e-16
-register request                        ``core_clk``  1125       50.00        1     737.1       5.14e-16
-``core_rst_n`` to the core              ``core_clk``  1125       50.00        1     754.5       1.6e-16
-lane 0 FIFO read pointer                ``rx_fclk0``  491.52     122.88       4     1883.5      3.22e-49
-lane 1 FIFO read pointer                ``rx_fclk1``  491.52     122.88       4     1880.7      3.63e-49
-lane 2 FIFO read pointer                ``rx_fclk2``  491.52     122.88       4     1879.2      3.68e-49
-lane 3 FIFO read pointer                ``rx_fclk3``  491.52     122.88       4     1882.1      3.47e-49
-lane 0 ``lane_reset_req``               ``rx_fclk0``  491.52     50.00        1     1885.1      1.3e-49
-lane 1 ``lane_reset_req``               ``rx_fclk1``  491.52     50.00        1     1882.6      1.53e-49
+register request                        ``core_clk``  1125       50.00        1     737.6       4.96e-16
+``core_rst_n`` to the core              ``core_clk``  1125       50.00        1     754.4       1.62e-16
+lane 0 FIFO read pointer                ``rx_fclk0``  491.52     122.88       4     1883.8      3.2e-49
+lane 1 FIFO read pointer                ``rx_fclk1``  491.52     122.88       4     1880.7      3.62e-49
+lane 2 FIFO read pointer                ``rx_fclk2``  491.52     122.88       4     1878.8      3.72e-49
+lane 3 FIFO read pointer                ``rx_fclk3``  491.52     122.88       4     1883.1      3.41e-49
+lane 0 ``lane_reset_req``               ``rx_fclk0``  491.52     50.00        1     1885.5      1.26e-49
+lane 1 ``lane_reset_req``               ``rx_fclk1``  491.52     50.00        1     1882.7      1.52e-49
 lane 2 ``lane_reset_req``               ``rx_fclk2``  491.52     50.00        1     1883.6      1.43e-49
-lane 3 ``lane_reset_req``               ``rx_fclk3``  491.52     50.00        1     1884.1      1.38e-49
+lane 3 ``lane_reset_req``               ``rx_fclk3``  491.52     50.00        1     1883.6      1.43e-49
 lane 0 start reset                      ``rx_fclk0``  491.52     50.00        1     1885.1      1.29e-49
-lane 1 start reset                      ``rx_fclk1``  491.52     50.00        1     1885.5      1.26e-49
+lane 1 start reset                      ``rx_fclk1``  491.52     50.00        1     1885.4      1.27e-49
 lane 2 start reset                      ``rx_fclk2``  491.52     50.00        1     1883.5      1.44e-49
-lane 3 start reset                      ``rx_fclk3``  491.52     50.00        1     1884.7      1.33e-49
-register acknowledge                    ``reg_clk``   100        50.00        1     9849.1      6.92e-281
-``reg_irq``                             ``reg_clk``   100        50.00        1     9827.2      2.97e-280
+lane 3 start reset                      ``rx_fclk3``  491.52     50.00        1     1883.7      1.42e-49
+register acknowledge                    ``reg_clk``   100        50.00        1     9850.1      6.47e-281
+``reg_irq``                             ``reg_clk``   100        50.00        1     9827.7      2.88e-280
 ``reg_rst_n``                           ``reg_clk``   100        50.00        1     9864.1      2.55e-281
 ``core_rst_n`` to the ``reg_clk`` side  ``reg_clk``   100        50.00        1     9863.9      2.57e-281
 ======================================  ============  =========  ===========  ====  ==========  ==========
 
-The 58 bits in 34 synchronizers fail 9.52e-15 times per second together, an
-MTBF of 3.33e6 years, which meets the specification's 1,000 years.
+The 58 bits in 34 synchronizers fail 9.38e-15 times per second together, an
+MTBF of 3.38e6 years, which meets the specification's 1,000 years.
 
 For example, the worst bit is
 ``u_lane_control.g_lane[3].u_toggle_sync.stage[0]``, the first stage of the
 lane 3 ``word_toggle`` synchronizer. It sees 122.88 M changes per second,
-samples them on ``core_clk`` at 1125 MHz and keeps ``t - k = 734.6 ps``. Its
+samples them on ``core_clk`` at 1125 MHz and keeps ``t - k = 735.2 ps``. Its
 rate is
 
 .. code-block:: text
 
-    1.125e9 /s x 1.2288e8 /s x 20e-12 s x exp(-734.6 / 15)
-      = 2.76e6 /s x 5.38e-22
-      = 1.49e-15 /s
+    1.125e9 /s x 1.2288e8 /s x 20e-12 s x exp(-735.2 / 15)
+      = 2.76e6 /s x 5.17e-22
+      = 1.43e-15 /s
 
-which alone gives an MTBF of 2.13e7 years.
+which alone gives an MTBF of 2.22e7 years.
 
 .. end of table synchronizer failure rates
 
@@ -1459,7 +1459,7 @@ buffers, repair buffers and port buffers.
 
 .. table cells by unit, written by scripts/doc_tables.tcl
 
-The counts come from the seventh full pass at 356ee40 (``make unit-cells``).
+The counts come from the release 1.1 run at 8121676 (``make unit-cells``).
 
 ====================  =========  =======  ======
 unit                  synthesis  routed   change

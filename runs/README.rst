@@ -62,6 +62,7 @@ timing models on release 1.0   6b1cb11   views                                  
 release 1.0, --release         f5bf134   make signoff    5.00      0            4.46    --        0       15,664      `release_1_0.rst <release_1_0.rst>`_
 abstract routing trial         cafed5d   views                                                    0                   `abstract_routing_trial.rst <abstract_routing_trial.rst>`_
 timing models, guard band      4fe037a   views                                                                        `timing_models.rst <timing_models.rst>`_
+release 1.1, --release         8121676   make signoff    5.90      0            3.59    --        0       15,664      `release_1_1.rst <release_1_1.rst>`_
 =============================  ========  ==============  ========  ===========  ======  ========  ======  ==========  ============================================
 
 Setup figures are at the slow corner and hold at the fast corner. Hold,

@@ -10,9 +10,9 @@ loop onto the resampler ratio and the NCO frequency. One AXI4-Stream beat per
 user instant, four antennas wide, leaves on the north edge. The block is one
 flat ASAP7 layout with 22 SRAM macros, at 1.125 GHz.
 
-![routed layout](runs/route_seventh_pass.png)
+![routed layout](runs/route_release_1_1.png)
 
-The routed block of the seventh full pass (RTL of f005495, flow of 356ee40):
+The routed block of the release 1.1 run (RTL of f005495, flow of 8121676):
 the macro row on the north edge with the stream window in the middle, the
 logic band below it, M3 in red over M2 in green. The core clock tree of the
 same database is [runs/clock_tree_seventh_pass.png](runs/clock_tree_seventh_pass.png)
@@ -26,13 +26,17 @@ registers are in [doc/interface.rst](doc/interface.rst), the review table is
 
 ## Status
 
-The block is signed off: `make signoff SIGNOFF_ARGS=--record` on a clean
-clone of 356ee40, every stage built in an empty folder, gave **SIGNOFF PASS**
-([seventh full pass](runs/seventh_full_pass.rst)): 28 checks passed, none
-failed, and six had nothing to judge (frozen, antenna, rebuilt, levels,
-faults, record). Every one of the project's own checks passed in the same
-run. The run took 8,704 s at 8 threads. [signoff/pending](signoff/pending)
-holds no row.
+The block is signed off. The latest run is that of release 1.1:
+`make signoff SIGNOFF_ARGS=--release` on a clean clone of 8121676, every
+stage built in an empty folder, gave **SIGNOFF PASS** with `--release`
+([runs/release_1_1.rst](runs/release_1_1.rst)): 29 checks passed, none
+failed, and five had nothing to judge (frozen, antenna, rebuilt, levels,
+faults). Every one of the project's own checks and the extended read-back of
+the hand-off views passed in the same run, which took 9,560 s at 8 threads.
+[signoff/pending](signoff/pending) holds no row. The seventh full pass
+([runs/seventh_full_pass.rst](runs/seventh_full_pass.rst)) first signed the
+block off; detailed routing of the release run differed slightly from it,
+so the figures below are the release run's where it measured them.
 
 Closed in that pass: hold at FF (-3.78 ps in the sixth pass, on shift paths
 between clock bins whose taps the routed trunk had set apart) is +4.46 ps.
@@ -49,8 +53,9 @@ Open, and not judged by the sign-off command:
 - About 50,000 cells: the layout has 98,738 cells without buffers and ties
   (sign-off's ceiling is 150,000); the specification's Planned size gives
   the count by unit and its cause.
-- The core clock's insertion at SS is 346.2 ps against 350 ps, 3.8 ps
-  under the limit, because the trunk's detour makes the right half late.
+- The core clock's insertion at SS is 342.0 ps against 350 ps (346.2 ps in
+  the seventh pass), close to the limit because the trunk's detour makes the
+  right half late.
 - The timing models of release 1.1 hold the block's clock-to-output at the
   constraints' output load of 4 fF only, and are up to 32 ps optimistic at
   20 fF. The flow after the release times every load point
@@ -58,20 +63,21 @@ Open, and not judged by the sign-off command:
   no release carries that fix yet.
 
 Figures name their run and commit. Bench, coverage and mutants come from the
-seventh pass's sign-off run (RTL of f005495, bench of 35a7120).
+seventh pass's sign-off run (RTL of f005495, bench of 35a7120), and the
+release 1.1 run gave the same.
 
 | target (from the requirements) | measured | run, commit | state |
 |---|---|---|---|
 | sustained input, at least 491.52 Msps | 491.52 Msps | sign-off, bench `workload`, seventh pass, 356ee40 | met |
 | tracker: last pilot sample to updated words in at most 24 core cycles | 24 cycles (NCO 3, tracker 21), held by an RTL assertion in every run | bench, seventh pass; design review T2 | met, at the bound |
 | about 50,000 cells (T from 6 to 10, T = 6) | 105,708 at synthesis; 98,738 in the layout without buffers and ties, 111,597 with them (no fill or taps) | sign-off `size` and `scripts/cell_mix.tcl`, seventh pass | open (within sign-off's ceiling of 150,000); by unit in the specification's Planned size |
-| setup and hold at SS and FF after routing, both modes | setup +5.00 ps at SS; hold +4.46 ps at FF | sign-off, seventh pass, 356ee40 | met |
+| setup and hold at SS and FF after routing, both modes | setup +5.90 ps at SS; hold +3.59 ps at FF | sign-off, release 1.1 run, 8121676 | met |
 | starting utilization 53%, strip of 5:1 or longer | 53%, core 506.1 x 94.0 um (5.39:1); 54.7% in the layout | floorplan; `scripts/cell_mix.tcl`, seventh pass | met |
 | die area of the frozen outline, 50,162.9 um2 | 50,163 um2 | sign-off goal, seventh pass | met |
-| per lane: offsets within 60 ps, insertion under 150 ps, capture skew under 20 ps | SS: insertion 118.7 to 139.7 ps, worst offset -22.7 ps, skew at most 2.4 ps; FF: insertion 87.6 ps at most, worst offset -16.0 ps | `scripts/lane_offsets.tcl`, seventh pass | met |
-| core_clk insertion at most 350 ps, skew at most 80 ps, without derates | SS 346.2 and 59.5 ps, FF 238.7 and 35.5 ps, routed with extracted parasitics | `scripts/clock_report.tcl`, seventh pass | met, 3.8 ps under the insertion limit |
-| clock slew at most 60 ps at TT | 35.9 ps at most | sign-off `clocks`, seventh pass | met |
-| synchronizer MTBF over 1,000 years | 3.3e6 years | `scripts/mtbf.tcl`, seventh pass | met |
+| per lane: offsets within 60 ps, insertion under 150 ps, capture skew under 20 ps | SS: insertion 118.6 to 140.7 ps, worst offset -22.7 ps, skew at most 2.3 ps; FF: insertion 88.3 ps at most, worst offset -16.2 ps | `scripts/lane_offsets.tcl`, release 1.1 run | met |
+| core_clk insertion at most 350 ps, skew at most 80 ps, without derates | SS 342.0 and 57.3 ps, TT 272.1 and 40.2 ps, FF 239.1 and 35.9 ps, routed with extracted parasitics | `scripts/clock_report.tcl`, release 1.1 run | met, 8.0 ps under the insertion limit |
+| clock slew at most 60 ps at TT | 35.5 ps at most | sign-off `clocks`, release 1.1 run | met |
+| synchronizer MTBF over 1,000 years | 3.4e6 years | `scripts/mtbf.tcl`, release 1.1 run | met |
 | SLVT at most 32% of cells | 12.5% | `scripts/cell_mix.tcl`, seventh pass | met |
 | static IR drop under 2.5% per rail | VDD 0.90%, VSS 1.33%, with the workload's power (87.96 mW at TT, of it 67.08 mW in the macros) | sign-off `ir` and `power`, seventh pass | met |
 | signals on M1 to M7 | routed on M2 to M7, no router violation | sign-off `routing`, seventh pass | met |
@@ -82,7 +88,7 @@ seventh pass's sign-off run (RTL of f005495, bench of 35a7120).
 | `signoff run --early` on the placed database | passes in CI | CI of 1a439b9 | met for this stage |
 | line and branch coverage 90% | 98.2% lines, 97.1% branches | sign-off, seventh pass | met |
 | mutants 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) | sign-off, seventh pass | met |
-| `make signoff` from a clean checkout to a verdict | SIGNOFF PASS | seventh pass, 356ee40 | met |
+| `make signoff` from a clean checkout to a verdict | SIGNOFF PASS, with `--release` | release 1.1 run, 8121676 | met |
 | CI (`make ci` through `.ci/run`) within its aim of 20 minutes | 1,733 s | CI of 716d86f | open (global placement alone takes about 19 minutes) |
 
 Open items that the sign-off command judges stand in
@@ -136,9 +142,12 @@ read-back (`make views-check`):
   arrivals at SS, TT and FF (it mixed derated and plain figures), and the
   clock and lane checks run at TT too.
 
-The release run is `make signoff SIGNOFF_ARGS=--release` on a clean clone
-of the release commit, every stage built in an empty folder; its record is
-added in `runs/release_1_1.rst` when it ends.
+`make signoff SIGNOFF_ARGS=--release` on a clean clone of the release
+commit (8121676), every stage built in an empty folder, gave **SIGNOFF
+PASS** with `--release`, every own check and the extended views read-back
+passing ([runs/release_1_1.rst](runs/release_1_1.rst)). The release's models
+hold the block's clock-to-output at the constraints' 4 fF only; the flow
+after the release times every load point and is not released yet.
 
 ## RTL freeze
 
