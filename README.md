@@ -118,7 +118,7 @@ margin of the core clock's insertion at SS.
 
 ## Release 1.1
 
-Release 1.1 is the commit whose message begins "Release 1.1". It keeps the
+Release 1.1 is commit 8121676, whose message begins "Release 1.1:". It keeps the
 RTL, constraints and flow up to the routed database of release 1.0, so the
 layout is the seventh pass's, and it changes the hand-off views and their
 read-back (`make views-check`):
