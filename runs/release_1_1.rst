@@ -4,7 +4,7 @@ Release 1.1: signoff --release
 
 Release 1.1 is commit 8121676. It keeps the RTL, constraints and flow up to
 the routed database of release 1.0 and changes the hand-off views, their
-read-back and the integration notes. We cloned it into an empty folder and
+read-back and the integration notes. A clean clone of it in an empty folder
 ran ``make signoff SIGNOFF_ARGS=--release`` at the pinned 8 threads (views
 at 2 threads a session, six side by side). Every stage was built in the
 empty folder, and the run took 9,560 s (16:18 to 18:57).
@@ -84,3 +84,12 @@ freezes nothing), ``antenna`` (the kit has no antenna rules), ``rebuilt``
 (no committed view is listed), ``levels`` (no hardened block inside) and
 ``faults`` (no planted fault is listed). The routed picture of this run is
 ``route_release_1_1.png``.
+
+Correction
+----------
+
+The comparison with the seventh pass above was made on the stage reports
+only. The global-route databases of the two runs are not equal: they differ
+in the stored order of the pins and guides of one net that the repair after
+global routing adds (``net21311``), which was the only difference in what
+detailed routing read (``runs/repeatability.rst``).

@@ -119,9 +119,10 @@ margin of the core clock's insertion at SS.
 ## Release 1.1
 
 Release 1.1 is commit 8121676, whose message begins "Release 1.1:". It keeps the
-RTL, constraints and flow up to the routed database of release 1.0, so the
-layout is the seventh pass's, and it changes the hand-off views and their
-read-back (`make views-check`):
+RTL, constraints and flow up to the routed database of release 1.0. Its
+layout is the one its own release run built, whose detailed routing came
+out slightly apart from the seventh pass's (see Repeatability). It changes
+the hand-off views and their read-back (`make views-check`):
 
 - The timing models are no longer written by `write_timing_model`, which
   left the derates out and gave each output one arc. Each mode and corner has
@@ -148,6 +149,53 @@ PASS** with `--release`, every own check and the extended views read-back
 passing ([runs/release_1_1.rst](runs/release_1_1.rst)). The release's models
 hold the block's clock-to-output at the constraints' 4 fF only; the flow
 after the release times every load point and is not released yet.
+
+## Repeatability
+
+On this machine the flow repeats exactly, stage by stage, from the same
+inputs. Two clean builds (the CI run of cec1ad4 and the release 1.1 run)
+gave the same `1_synth.v` and the same floorplan, grid, scan and placement
+databases (`3_place.odb` begins af05613b). Global
+routing run again from the clock-tree database of the release 1.1 run gave
+its `5_1_grt.odb` byte for byte (99d24662), and detailed routing run again
+from its global route gave its `5_2_route.odb` byte for byte, once at the
+pinned 8 threads and once at 4 (99d3af6d, 782,917 um, 1,132,653 vias, 30
+and 55 minutes). The detailed router therefore repeats from one database,
+at either thread count ([runs/repeatability.rst](runs/repeatability.rst)).
+
+Two things did not repeat. The seventh pass's global-route database
+(04211c4c) differs from the release run's in one place only: the order of
+the pins, and of the guides, of `net21311`, the net behind a wire buffer
+that the repair after global routing inserted. Every report of the two
+runs is equal. That order was the only difference in what detailed routing
+read, and it came out 12 um and 251 vias apart, which moved the sign-off
+figures. The seventh pass's clock-tree database was overwritten later, so
+whether that order came from its run or from its machine cannot be told
+from what is kept; the one repeat on this machine came out exactly. A build
+of 6b1cb11 on another machine of the same kind has the same `1_synth.v`
+(6352a9d5) but another `3_place.odb` (38c54bbb against af05613b), so
+placement is the first of its stages that differs from ours (its
+floorplan, grid and scan databases are not known).
+
+Over the three known clean builds of this flow, sign-off read setup at SS
+of +5.00, +5.39 and +5.90 ps and hold at FF of +4.46, +3.45 and +3.59 ps,
+a spread of about 1 ps each. The routed repair keeps 5 ps of margin on
+both, and setup ended at or above it every time, but hold never did. The
+repair times the block with SS and FF loaded in one session and reads the
+constraints before the routed parasitics. The port budgets count from the
+clock pin nearest the mean arrival, which the constraints pick from what
+is loaded when they are read, so the repair took `u_nco.cosine_partial[16]`
+as reference where sign-off, one corner at a time and with the parasitics
+first, takes `u_pfb.block_q[20]`. On the release 1.1 database the worst
+hold at FF is then 5.10 ps in the repair's session (on a shift path of the
+resampler) and 3.59 ps in sign-off's (from `m_axis_tready` into
+`u_axis_out.beat_credit`); a session of the flow that loads the database as
+sign-off does reads the same 3.59 ps. The repair's own hold moves also ran
+out in that run: its last pass left five endpoints under the margin with
+no swap that kept setup, and only the slowed launch leaves took them over
+it. Reading the constraints after the parasitics, corner by corner as
+sign-off does, and a hold repair that can insert delay cells with an
+incremental route, are what would reach the margin.
 
 ## RTL freeze
 
