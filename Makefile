@@ -41,7 +41,7 @@ OPENROAD_VIEW := openroad -threads $(VIEW_THREADS) -exit -no_init
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
 .PHONY: setup synth synth-timing floorplan pdn place scan cts grt route eco finish views views-check views-check-selftest own-checks signoff ir feed-points image image-routed image-clock \
-  clock-report lane-offsets lane-offsets-selftest mtbf unit-cells doc-tables ci ci-flow audit audit-func audit-shift early check-floorplan selftest rtl-checks clean-flow FORCE
+  clock-report clock-segments lane-offsets lane-offsets-selftest mtbf unit-cells doc-tables ci ci-flow audit audit-func audit-shift early check-floorplan selftest rtl-checks clean-flow FORCE
 
 # Content stamps. A stage's stamp holds the hashes of its scripts, its
 # sources, the stamp of the stage before it and its settings. It is rewritten
@@ -293,6 +293,10 @@ own-checks: $(RESULTS)/6_final_slow.spef $(RESULTS)/6_final_typical.spef $(RESUL
 	  CORNER=$$corner SPEF=$(RESULTS)/6_final_$$corner.spef $(OPENROAD) scripts/lane_offsets.tcl > $(LOGS)/lane_offsets_$$corner.log 2>&1 \
 	    && echo "lane_offsets_$$corner: pass" || { echo "lane_offsets_$$corner: FAIL, $(REPORTS)/lane_offsets_$$corner.txt"; status=1; }; \
 	done; \
+	for corner in slow fast; do \
+	  CORNER=$$corner SPEF=$(RESULTS)/6_final_$$corner.spef $(OPENROAD) scripts/clock_segments.tcl > $(LOGS)/clock_segments_$$corner.log 2>&1 \
+	    && echo "clock_segments_$$corner: $(REPORTS)/clock_segments_$$corner.txt" || { echo "clock_segments_$$corner: FAIL, $(LOGS)/clock_segments_$$corner.log"; status=1; }; \
+	done; \
 	SPEF=$(RESULTS)/6_final_slow.spef $(OPENROAD) scripts/mtbf.tcl > $(LOGS)/mtbf.log 2>&1 \
 	  && echo "mtbf: pass" || { echo "mtbf: FAIL, $(REPORTS)/mtbf.txt"; status=1; }; \
 	$(OPENROAD) scripts/cell_mix.tcl > $(LOGS)/cell_mix.log 2>&1 \
@@ -323,6 +327,16 @@ clock-report:
 	for corner in slow typical fast; do \
 	  CORNER=$$corner SPEF=$(RESULTS)/6_final_$$corner.spef $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_$$corner.log 2>&1 \
 	    && echo "clock_$$corner: pass" || { echo "clock_$$corner: FAIL, $(REPORTS)/clock_$$corner.txt"; status=1; }; \
+	done; \
+	exit $$status
+
+# Core clock insertion by segment, and the trunk nets' routed lengths
+clock-segments:
+	@mkdir -p $(LOGS)
+	@status=0; \
+	for corner in slow fast; do \
+	  CORNER=$$corner SPEF=$(RESULTS)/6_final_$$corner.spef $(OPENROAD) scripts/clock_segments.tcl > $(LOGS)/clock_segments_$$corner.log 2>&1 \
+	    && echo "clock_segments_$$corner: $(REPORTS)/clock_segments_$$corner.txt" || { echo "clock_segments_$$corner: FAIL, $(LOGS)/clock_segments_$$corner.log"; status=1; }; \
 	done; \
 	exit $$status
 
