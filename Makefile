@@ -269,7 +269,8 @@ views-check:
 
 # The read-back check must reject a broken copy of the views: a SPEF missing,
 # a LEF pin and a late model's pin removed, a LEF pin off its track, a late
-# model cut short, and an SDC object that matches nothing
+# model cut short, a clock tree path 20 ps short, an early model's tree path
+# unlike the late one's, and an SDC object that matches nothing
 views-check-selftest:
 	@mkdir -p $(LOGS)
 	@python3 scripts/views_check/break_views.py $(VIEWS) $(FLOW_DIR)/views_broken
@@ -281,6 +282,8 @@ views-check-selftest:
 	@grep -q 'route: .*DRT-0073.* u_a/core_clk' $(LOGS)/views_check_selftest.log
 	@grep -q 'model_func_ss: .*m_axis_tvalid' $(LOGS)/views_check_selftest.log
 	@grep -q 'model_shift_ff: liberty: ' $(LOGS)/views_check_selftest.log
+	@grep -q 'func tt: tree_max core_clk rise model .* optimistic' $(LOGS)/views_check_selftest.log
+	@grep -q 'shift ss: min_clock_tree_path rise of rx_fclk2 differs' $(LOGS)/views_check_selftest.log
 	@grep -q 'block_func_.*: sdc: .*u_no_such_register' $(LOGS)/views_check_selftest.log
 	@echo "views-check-selftest: the read-back check rejects the broken views"
 

@@ -47,6 +47,38 @@ if {$said ne ""} {
 
 write_figures $work/block_${mode}_$kit.txt
 
+# Clock arrival over every register and macro clock pin, latest and
+# earliest for each edge at the clock port, less the edge time. The SDC's
+# driver on the clock port is part of it, as it is of the model session's
+# latency.
+set handle [open $work/block_tree_${mode}_$kit.txt w]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set pins [all_registers -clock $clock -clock_pins]
+  foreach edge {rise fall} {
+    set shift [expr {$edge eq "fall" ? [get_property $clock period] / 2.0 : 0.0}]
+    set latest ""
+    set earliest ""
+    foreach pin $pins {
+      set late [get_property $pin arrival_max_$edge]
+      set early [get_property $pin arrival_min_$edge]
+      if {[string is double -strict $late] && abs($late) < 1e6} {
+        set latest [expr {$latest eq "" ? $late : max($latest, $late)}]
+      }
+      if {[string is double -strict $early] && abs($early) < 1e6} {
+        set earliest [expr {$earliest eq "" ? $early : min($earliest, $early)}]
+      }
+    }
+    if {$latest eq "" || $earliest eq ""} {
+      lappend failures "tree: no arrival of $name $edge at a clock pin"
+      continue
+    }
+    puts $handle [format "tree_max %s %s %.3f" $name $edge [expr {$latest - $shift}]]
+    puts $handle [format "tree_min %s %s %.3f" $name $edge [expr {$earliest - $shift}]]
+  }
+}
+close $handle
+
 # Outputs again at the second load. OpenSTA keeps a port net's first
 # reduction when the load changes, so the output nets' parasitics are read
 # again.

@@ -45,6 +45,24 @@ def main():
     rewrite(f"{TOP}_func_ss_late.lib", lambda text: re.sub(r'\n    pin\("m_axis_tvalid"\) \{\n.*?\n    \}(?=\n    (pin|bus))',
                                                            "", text, flags=re.S))
 
+    # The latest core_clk tree path 20 ps short in both function models at
+    # TT, and the earliest rx_fclk2 tree path of the early shift model at SS
+    # apart from the late model's
+    def shorter(port, kind, by):
+        def change(text):
+            start = text.index(f"timing_type : {kind};", text.index(f'\n    pin("{port}") {{'))
+            for _ in ("rise", "fall"):
+                values = re.compile(r'values\("([^"]*)"\)').search(text, start)
+                shortened = ", ".join(f"{float(value) - by:.3f}" for value in values.group(1).split(","))
+                text = text[:values.start(1)] + shortened + text[values.end(1):]
+                start = values.start(1) + len(shortened)
+            return text
+        return change
+
+    for side in ("late", "early"):
+        rewrite(f"{TOP}_func_tt_{side}.lib", shorter("core_clk", "max_clock_tree_path", 20.0))
+    rewrite(f"{TOP}_shift_ss_early.lib", shorter("rx_fclk2", "min_clock_tree_path", 5.0))
+
     # A Liberty file cut short, which cannot parse
     rewrite(f"{TOP}_shift_ff_late.lib", lambda text: text[:len(text) // 2])
 

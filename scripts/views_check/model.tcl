@@ -62,6 +62,50 @@ if {!$status} {
   }
 
   write_figures $work/model_${mode}_$kit.txt
+
+  # Clock tree paths as the timer takes them: the latency from the clock
+  # edge at the test top's port to the block's pin, with the late model's
+  # tree path at the pin's slew. OpenSTA reads both tree paths from the
+  # library it links, the late one.
+  sta::redirect_string_begin
+  report_clock_latency -include_internal_latency -digits 3
+  set said [sta::redirect_string_end]
+  set clock ""
+  set edge ""
+  set trees {}
+  set number {(-?[0-9]+\.[0-9]{3})}
+  foreach line [split $said \n] {
+    if {[regexp {^Clock (\S+)$} $line -> clock]} {
+      set edge ""
+    } elseif {[regexp {^(rise|fall) -> (rise|fall)$} $line -> edge to]} {
+      if {$to ne $edge} {
+        lappend failures "tree: $clock $edge at the port reaches the block's pin as $to"
+      }
+    } elseif {[regexp "^ *$number +$number latency\$" $line -> early late] && $clock ne "" && $edge ne ""} {
+      dict set trees $clock $edge [list $late $early]
+    } elseif {[regexp {network latency (\S+)$} $line -> pin] && $clock ne ""} {
+      set port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+      if {$pin ne "u_block/$port"} {
+        lappend failures "tree: the latency of $clock ends at $pin, not at u_block/$port"
+      }
+    } elseif {![regexp "^( *min +max| *$number +$number (source|internal clock) latency| +$number skew|-+|)\$" $line]} {
+      lappend failures "tree: cannot read '$line' of report_clock_latency"
+    }
+  }
+  set handle [open $work/model_tree_${mode}_$kit.txt w]
+  foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    foreach edge {rise fall} {
+      if {![dict exists $trees $clock $edge]} {
+        lappend failures "tree: report_clock_latency gives no latency of $clock $edge"
+        continue
+      }
+      lassign [dict get $trees $clock $edge] late early
+      puts $handle "tree_max $clock $edge $late"
+      puts $handle "tree_min $clock $edge $early"
+    }
+  }
+  close $handle
+
   set_load $::env(SECOND_LOAD) [all_outputs]
   write_output_figures $work/model_${mode}_${kit}_load.txt
 }

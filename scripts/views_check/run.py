@@ -27,6 +27,17 @@ SECOND_LOAD_FF = 20
 
 SIDES = ["late", "early"]
 
+# Clock tree paths, in ps. The test top's driver sees a model's clock pin as
+# one lump of capacitance, where the block's own timing drives the port net
+# with its wire, and that moved the latency by up to 0.75 ps to the
+# optimistic side and 2.1 ps to the other (rx_fclk3 at FF, whose port net
+# carries the most, 12.8 fF). The latest tree path also holds its
+# interpolation margin (up to 0.52 ps), and the earliest keeps its value at
+# the smallest slew index, up to 4.0 ps under the block's at the slew that
+# the SDC's driver gives (SS).
+TREE_OPTIMISM_PS = 1.0
+TREE_PESSIMISM_PS = {"tree_max": 3.0, "tree_min": 5.0}
+
 # Port groups of the summary, by name
 GROUPS = [("lanes", r"rx_(data|strobe)"), ("stream", r"m_axis_"), ("register", r"reg_(?!rst)"),
           ("scan", r"scan_"), ("resets", r"(core|reg)_rst_n")]
@@ -114,6 +125,7 @@ def check(args):
     # Each mode at each corner: the block from its netlist, SPEF and SDC,
     # then the same paths through the late and early models
     summary = []
+    trees = []
     for mode in MODES:
         for kit in KITS:
             models = {f"{TOP}_{mode}_{kit}_{side}.lib" for side in SIDES}
@@ -122,6 +134,17 @@ def check(args):
             environment.update(MODE=mode, KIT=kit, SECOND_LOAD=str(SECOND_LOAD_FF))
             failures += tool(openroad("block.tcl"), f"block_{mode}_{kit}", work, environment, args.timeout)
             failures += tool(openroad("model.tcl"), f"model_{mode}_{kit}", work, environment, args.timeout)
+
+            # Clock tree paths, in the files and through the timer
+            clocks = clock_ports(os.path.join(views, f"{TOP}_{mode}.sdc"))
+            failures += tree_tables(views, mode, kit, clocks)
+            block = read_figures(os.path.join(work, f"block_tree_{mode}_{kit}.txt"))
+            model = read_figures(os.path.join(work, f"model_tree_{mode}_{kit}.txt"))
+            if not block or model is None:
+                failures.append(f"{mode} {kit}: no clock tree figures")
+            else:
+                failures += compare_trees(mode, kit, block, model, clocks, trees)
+
             block = read_figures(os.path.join(work, f"block_{mode}_{kit}.txt"))
             model = read_figures(os.path.join(work, f"model_{mode}_{kit}.txt"))
             if block is None or model is None:
@@ -141,6 +164,11 @@ def check(args):
           f"{'optimism':>8}")
     for mode, kit, group, kind, count, pessimism, where, optimism in summary:
         print(f"{mode:6} {kit:6} {group:9} {kind:6} {count:7d} {pessimism:9.3f}  {where:28} {optimism:8.3f}")
+    print(f"{'mode':6} {'corner':6} {'clock':9} {'latest':>8} {'model':>8} {'diff':>7} {'edge':4}  {'earliest':>8} "
+          f"{'model':>8} {'diff':>7} {'edge':4}")
+    for mode, kit, clock, late, early in trees:
+        print(f"{mode:6} {kit:6} {clock:9} {late[0]:8.3f} {late[1]:8.3f} {late[1] - late[0]:7.3f} {late[2]:4}  "
+              f"{early[0]:8.3f} {early[1]:8.3f} {early[1] - early[0]:7.3f} {early[2]:4}")
     return failures
 
 
@@ -185,6 +213,111 @@ def compare(mode, kit, block, model, ports, summary, work, untimed=True):
     with open(os.path.join(work, f"compare_{mode}_{kit}.txt"), "w") as out:
         for row in rows:
             out.write(" ".join(row[:5]) + f" {row[5]:.3f} {row[6]:.3f} {row[7]:.3f}\n")
+    return failures
+
+
+def clock_ports(sdc):
+    with open(sdc) as handle:
+        text = handle.read()
+    return dict(re.findall(r"^create_clock -name (\S+) .*\[get_ports \{(\S+)\}\]\s*$", text, re.M))
+
+
+# The late tree path may not lie below the block's latest arrival, nor the
+# early one above its earliest, by more than TREE_OPTIMISM_PS, and neither
+# may lie beyond it on the other side by more than TREE_PESSIMISM_PS. The
+# figure of each clock with the largest difference on either edge goes into
+# the summary.
+def compare_trees(mode, kit, block, model, clocks, trees):
+    failures = []
+    worst = {}
+    for key, figure in sorted(block.items()):
+        kind, clock, edge = key
+        other = model.get(key)
+        if other is None:
+            failures.append(f"{mode} {kit}: {kind} {clock} {edge} has no figure in the model")
+            continue
+        pessimism = other - figure if kind == "tree_max" else figure - other
+        if pessimism < -TREE_OPTIMISM_PS or pessimism > TREE_PESSIMISM_PS[kind]:
+            side = "optimistic" if pessimism < 0 else "pessimistic"
+            failures.append(f"{mode} {kit}: {kind} {clock} {edge} model {other:.3f} ps, block {figure:.3f} ps, "
+                            f"{abs(pessimism):.3f} ps {side}")
+        entry = worst.setdefault(clock, {})
+        if kind not in entry or abs(other - figure) > abs(entry[kind][1] - entry[kind][0]):
+            entry[kind] = (figure, other, edge)
+    for clock in clocks:
+        if clock not in worst:
+            failures.append(f"{mode} {kit}: the block gives no clock arrival of {clock}")
+    for clock, entry in sorted(worst.items()):
+        if len(entry) == 2:
+            trees.append((mode, kit, clock, entry["tree_max"], entry["tree_min"]))
+    return failures
+
+
+def groups(text, head):
+    """Each group that opens with the pattern head, with its body up to the matching brace."""
+    found = []
+    for match in re.finditer(head + r"\s*\{", text):
+        depth = 1
+        index = match.end()
+        while depth and index < len(text):
+            depth += {"{": 1, "}": -1}.get(text[index], 0)
+            index += 1
+        found.append((match, text[match.end():index - 1]))
+    return found
+
+
+def numbers(text):
+    values = [value.strip() for value in text.split(",")]
+    if not all(re.fullmatch(r"-?\d+(\.\d+)?", value) for value in values):
+        raise ValueError(text)
+    return tuple(float(value) for value in values)
+
+
+# Both tree paths of each clock pin, each edge with one table over the clock
+# pin's slew. OpenSTA takes both from the library that it links, the late
+# one, so the early library must carry the same tables.
+def tree_tables(views, mode, kit, clocks):
+    failures = []
+    tables = {}
+    for side in SIDES:
+        name = f"{TOP}_{mode}_{kit}_{side}.lib"
+        with open(os.path.join(views, name)) as handle:
+            text = handle.read()
+        for port in clocks.values():
+            pins = groups(text, rf'\bpin\(\s*"{re.escape(port)}"\s*\)')
+            if len(pins) != 1:
+                failures.append(f"{name}: {len(pins) or 'no'} pin {port}")
+                continue
+            found = {}
+            for _, timing in groups(pins[0][1], r"\btiming\(\)"):
+                kind = re.search(r"timing_type\s*:\s*(\w+)\s*;", timing)
+                if not kind or not kind.group(1).endswith("_clock_tree_path"):
+                    continue
+                for match, table in groups(timing, r"\bcell_(rise|fall)\(\w+\)"):
+                    key = (kind.group(1), match.group(1))
+                    index = re.findall(r'index_1\("([^"]*)"\)', table)
+                    values = re.findall(r'values\("([^"]*)"\)', table)
+                    try:
+                        index, values = numbers(index[0]), numbers(values[0])
+                    except (IndexError, ValueError):
+                        failures.append(f"{name}: cannot read {key[0]} {key[1]} of {port}")
+                        continue
+                    if key in found or len(index) < 2 or len(values) != len(index) or list(index) != sorted(set(index)):
+                        failures.append(f"{name}: {key[0]} {key[1]} of {port} is no table over the clock slew")
+                        continue
+                    found[key] = (index, values)
+            for kind in ("min_clock_tree_path", "max_clock_tree_path"):
+                for edge in ("rise", "fall"):
+                    if (kind, edge) not in found:
+                        failures.append(f"{name}: {port} has no {kind} {edge}")
+            tables[side, port] = found
+    for port in clocks.values():
+        late, early = tables.get(("late", port)), tables.get(("early", port))
+        if late is not None and early is not None:
+            for key in sorted(set(late) | set(early)):
+                if late.get(key) != early.get(key):
+                    failures.append(f"{mode} {kit}: {key[0]} {key[1]} of {port} differs between the late and "
+                                    f"the early model")
     return failures
 
 
