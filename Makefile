@@ -268,9 +268,10 @@ views-check:
 	@python3 scripts/views_check/run.py $(VIEWS) --work $(FLOW_DIR)/views_check
 
 # The read-back check must reject a broken copy of the views: a SPEF missing,
-# a LEF pin and a late model's pin removed, a LEF pin off its track, a late
-# model cut short, a clock tree path 20 ps short, an early model's tree path
-# unlike the late one's, and an SDC object that matches nothing
+# a LEF pin and a late model's pin removed, a LEF pin off its track, the VDD
+# straps off the routing trial's grid, a late model cut short, a clock tree
+# path 20 ps short, an early model's tree path unlike the late one's, and an
+# SDC object that matches nothing
 views-check-selftest:
 	@mkdir -p $(LOGS)
 	@python3 scripts/views_check/break_views.py $(VIEWS) $(FLOW_DIR)/views_broken
@@ -280,6 +281,7 @@ views-check-selftest:
 	@grep -q 'lef: port scan_out\[3\] of the netlist has no pin' $(LOGS)/views_check_selftest.log
 	@grep -q 'lef: place_macro: .*MPL-0005.* u_block/core_clk' $(LOGS)/views_check_selftest.log
 	@grep -q 'route: .*DRT-0073.* u_a/core_clk' $(LOGS)/views_check_selftest.log
+	@grep -q 'route: supply: u_a/VDD is not joined' $(LOGS)/views_check_selftest.log
 	@grep -q 'model_func_ss: .*m_axis_tvalid' $(LOGS)/views_check_selftest.log
 	@grep -q 'model_shift_ff: liberty: ' $(LOGS)/views_check_selftest.log
 	@grep -q 'func tt: tree_max core_clk rise model .* optimistic' $(LOGS)/views_check_selftest.log

@@ -38,9 +38,25 @@ def main():
         x_min, y_min, x_max, y_max = (float(value) for value in match.group(2, 3, 4, 5))
         return f"{match.group(1)}{x_min:.3f} {y_min + 0.024:.3f} {x_max:.3f} {y_max + 0.024:.3f} ;"
 
+    # The VDD straps on M8 moved 0.4 um north, off the stripes of the routing
+    # trial's grid, which then joins no VDD strap
+    def north(pin):
+        lines = []
+        layer = None
+        for line in pin.group(0).split("\n"):
+            layer = re.match(r"\s*LAYER (\S+)", line).group(1) if re.match(r"\s*LAYER ", line) else layer
+            rect = re.match(r"(\s*RECT\s+)(\S+) (\S+) (\S+) (\S+) ;", line)
+            if rect and layer == "M8":
+                x_min, y_min, x_max, y_max = (float(value) for value in rect.group(2, 3, 4, 5))
+                line = f"{rect.group(1)}{x_min:.3f} {y_min + 0.4:.3f} {x_max:.3f} {y_max + 0.4:.3f} ;"
+            lines.append(line)
+        return "\n".join(lines)
+
     rewrite(f"{TOP}.lef", lambda text: re.sub(
-        r"(\n  PIN core_clk\n.*?RECT\s+)(\S+) (\S+) (\S+) (\S+) ;", off_track,
-        re.sub(r"\n  PIN scan_out\\?\[3\\?\]\n.*?\n  END scan_out\\?\[3\\?\]", "", text, flags=re.S),
+        r"\n  PIN VDD\n.*?\n  END VDD\n", north,
+        re.sub(r"(\n  PIN core_clk\n.*?RECT\s+)(\S+) (\S+) (\S+) (\S+) ;", off_track,
+               re.sub(r"\n  PIN scan_out\\?\[3\\?\]\n.*?\n  END scan_out\\?\[3\\?\]", "", text, flags=re.S),
+               count=1, flags=re.S),
         count=1, flags=re.S))
     rewrite(f"{TOP}_func_ss_late.lib", lambda text: re.sub(r'\n    pin\("m_axis_tvalid"\) \{\n.*?\n    \}(?=\n    (pin|bus))',
                                                            "", text, flags=re.S))

@@ -126,8 +126,74 @@ puts [format "route: blocks at (%.3f, %.3f) and (%.3f, %.3f) um, R0, die %.3f x 
   [expr {$a_x / double($micron)}] [expr {$margin / double($micron)}] [expr {$b_x / double($micron)}] \
   [expr {$margin / double($micron)}] $die_x $die_y]
 
-# Routing on the block's signal layers. VDD and VSS stay open, since the
-# chip's grid joins them on the block's M9 straps.
+# Supply grid of the top on M8 and M9, with the blocks' own strap width and
+# pitch and level with their straps: VSS centred 3.16 um and VDD 5.96 um
+# from a block's origin, then every 5.6 um
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+set offset [expr {fmod($margin / double($micron) + 3.16, 5.6)}]
+define_pdn_grid -name top -pins {M8 M9}
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 0.8 -pitch 5.6 -offset $offset -starts_with GROUND -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 0.8 -pitch 5.6 -offset $offset -starts_with GROUND -extend_to_boundary
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+pdngen
+
+# pdngen keeps its stripes 2 um clear of a block and cannot join a pin on
+# its own layer. Each M8 stripe of the top that is level with a block's M8
+# strap of its net is drawn on to the block's edge, 0.04 um into it, where
+# the abstract has the strap's end. The copies stand 530.448 um apart, not a
+# whole number of pitches, so the top's M9 stripes cannot meet the M9 straps
+# of both, and they are left unjoined.
+set m8 [[ord::get_db_tech] findLayer M8]
+set reach [expr {round(0.04 * $micron)}]
+set straps 0
+set joins 0
+foreach copy {a b} {
+  set inst [$block findInst u_$copy]
+  set box [$inst getBBox]
+  foreach net {VDD VSS} {
+    set swire [lindex [[$block findNet $net] getSWires] 0]
+    set stripes {}
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] && [$shape getTechLayer] eq $m8} {
+        lappend stripes $shape
+      }
+    }
+    foreach shape [[lindex [[$master findMTerm $net] getMPins] 0] getGeometry] {
+      if {[$shape getTechLayer] ne $m8 || [$shape xMax] - [$shape xMin] != $width} {
+        continue
+      }
+      incr straps
+      set y_min [expr {[$box yMin] + [$shape yMin]}]
+      set y_max [expr {[$box yMin] + [$shape yMax]}]
+      set west ""
+      set east ""
+      foreach stripe $stripes {
+        if {[$stripe yMin] != $y_min || [$stripe yMax] != $y_max} {
+          continue
+        }
+        if {[$stripe xMax] <= [$box xMin] && ($west eq "" || [$stripe xMax] > $west)} {
+          set west [$stripe xMax]
+        }
+        if {[$stripe xMin] >= [$box xMax] && ($east eq "" || [$stripe xMin] < $east)} {
+          set east [$stripe xMin]
+        }
+      }
+      if {$west ne ""} {
+        odb::dbSBox_create $swire $m8 $west $y_min [expr {[$box xMin] + $reach}] $y_max STRIPE
+        incr joins
+      }
+      if {$east ne ""} {
+        odb::dbSBox_create $swire $m8 [expr {[$box xMax] - $reach}] $y_min $east $y_max STRIPE
+        incr joins
+      }
+    }
+  }
+}
+
+# Routing on the block's signal layers
 set_routing_layers -signal M2-M7
 utl::teeStringBegin
 set status [catch {
@@ -165,8 +231,31 @@ if {!$status && $routed < $nets} {
 if {$violations} {
   lappend failures "$violations violations after detailed routing, $work/route_drc.rpt"
 }
+
+# Every supply pin of both blocks on the top's grid
+set connected 0
+foreach net {VDD VSS} {
+  utl::teeStringBegin
+  set status [catch {check_power_grid -net $net -error_file $work/route_$net.rpt} message]
+  set said [utl::teeStringEnd]
+  set open 0
+  foreach line [split $said \n] {
+    if {[regexp {Unconnected instance (\S+)} $line -> pin]} {
+      lappend failures "supply: $pin is not joined to the top's grid"
+      incr open
+    }
+  }
+  if {$status && !$open} {
+    lappend failures "supply: check_power_grid -net $net: $message"
+  } elseif {!$status} {
+    incr connected [llength [[$block findNet $net] getITerms]]
+  }
+}
+
 set summary [format "route: %d of %d nets routed, %d um, %d violations, %d s at %d threads" $routed $nets \
   $length $violations [expr {[clock seconds] - $start}] [ord::thread_count]]
+append summary [format "\nroute: %d of 4 supply pins on the top's grid, %d joins to %d M8 straps" $connected $joins \
+  $straps]
 puts $summary
 set handle [open $work/route.txt w]
 puts $handle $summary
