@@ -284,7 +284,7 @@ views-check-selftest:
 	@grep -q 'route: supply: u_a/VDD is not joined' $(LOGS)/views_check_selftest.log
 	@grep -q 'model_func_ss: .*m_axis_tvalid' $(LOGS)/views_check_selftest.log
 	@grep -q 'model_shift_ff: liberty: ' $(LOGS)/views_check_selftest.log
-	@grep -q 'func tt: tree_max core_clk rise model .* optimistic' $(LOGS)/views_check_selftest.log
+	@grep -q 'func ff: tree_max core_clk rise model .* optimistic' $(LOGS)/views_check_selftest.log
 	@grep -q 'shift ss: min_clock_tree_path rise of rx_fclk2 differs' $(LOGS)/views_check_selftest.log
 	@grep -q 'block_func_.*: sdc: .*u_no_such_register' $(LOGS)/views_check_selftest.log
 	@echo "views-check-selftest: the read-back check rejects the broken views"

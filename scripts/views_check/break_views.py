@@ -62,8 +62,8 @@ def main():
                                                            "", text, flags=re.S))
 
     # The latest core_clk tree path 20 ps short in both function models at
-    # TT, and the earliest rx_fclk2 tree path of the early shift model at SS
-    # apart from the late model's
+    # FF, and the earliest rx_fclk2 tree path of the early shift model at SS
+    # apart from the late model's. TT is not read back, its SPEF being gone.
     def shorter(port, kind, by):
         def change(text):
             start = text.index(f"timing_type : {kind};", text.index(f'\n    pin("{port}") {{'))
@@ -76,7 +76,7 @@ def main():
         return change
 
     for side in ("late", "early"):
-        rewrite(f"{TOP}_func_tt_{side}.lib", shorter("core_clk", "max_clock_tree_path", 20.0))
+        rewrite(f"{TOP}_func_ff_{side}.lib", shorter("core_clk", "max_clock_tree_path", 20.0))
     rewrite(f"{TOP}_shift_ss_early.lib", shorter("rx_fclk2", "min_clock_tree_path", 5.0))
 
     # A Liberty file cut short, which cannot parse
