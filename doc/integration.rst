@@ -121,13 +121,25 @@ which must cover the jitter of the clocks that the chip delivers.
 Insertion
 ---------
 
-For the chip's clock balancing, the table gives the clock arrival from each
-clock pin to the block's earliest and latest clock pin (registers, clock
-gates and macros), with extracted parasitics and the constraints' derates.
-The earliest pin is timed with the early derate and the latest with the late
-one, which is how the timing models give the clock tree paths. In function
-the lane clocks need no balancing against the chip, because each lane's data
-travel with its own clock.
+For the chip's clock balancing, the table gives the clock arrival at the
+block's earliest and latest clock pin, over every flip-flop and macro (13,124
+pins on ``core_clk``, 22 of them on macros), with extracted parasitics and
+the constraints' derates. The earliest pin is timed with the early derate and
+the latest with the late one. The clock gates' own clock pins are not
+counted. ``core_clk`` and ``reg_clk`` are given for the rising edge, and each
+lane for the edge that clocks each flop, which is the falling edge for the
+lane's five falling-edge capture flops.
+
+Note that the figures count from the clock edge at the input of the driving
+cell that the constraints put ahead of every input (``BUFx4_ASAP7_75t_R``),
+so they hold that driver's delay into the port net. As the read-back's test
+top times it, the driver takes about 5 ps on ``core_clk``, 10 ps on
+``reg_clk``, 14 to 15 ps on ``rx_fclk0`` to ``rx_fclk2`` and 24 ps on
+``rx_fclk3`` at SS, where the port net is largest (12.8 fF). The timing
+models' clock tree paths start at the pin instead, so a chip that times its
+own clock up to the block's pin should add the tree path and not the table's
+figure (see Timing models). In function the lane clocks need no balancing
+against the chip, because each lane's data travel with its own clock.
 
 .. table clock insertion, written by scripts/doc_tables.tcl
 
@@ -311,13 +323,30 @@ Power
 =====
 
 The block's supply pins are VDD and VSS on its M8 and M9 mesh, 2.0 um straps
-with a VDD and VSS pair every 5.6 um. The chip's grid feeds them at discrete
-points at its own pitch, which the block's analysis takes as 50 um until the
-chip floorplan gives its own. VDD is fed at the odd multiples of 25 um in x
-and y and VSS at the whole multiples of 50 um, each point on the nearest M9
-strap of its rail. On this outline that is 20 VDD and 10 VSS points, which
-stand in the ``[power]`` table of the sign-off configuration
-(``make feed-points`` writes them from the power grid).
+with a VDD and VSS pair every 5.6 um, horizontal on M8 and upright on M9.
+Counted from the block's origin, the VSS straps are centred at 3.16 + 5.6n um
+and the VDD straps at 5.96 + 5.6n um, in y on M8 and in x on M9. Every M8
+strap ends on the west and east edges, and every M9 strap on the south and
+north edges. The chip's grid feeds them at discrete points at its own pitch,
+which the block's analysis takes as 50 um until the chip floorplan gives its
+own. VDD is fed at the odd multiples of 25 um in x and y and VSS at the whole
+multiples of 50 um, each point on the nearest M9 strap of its rail. On this
+outline that is 20 VDD and 10 VSS points, which stand in the ``[power]``
+table of the sign-off configuration (``make feed-points`` writes them from
+the power grid).
+
+A chip grid on M8 and M9 cannot cross the block, whose mesh fills both
+layers, so it joins the mesh at the block's edges. Its stripes there have
+the straps' width and lie level with them, and each is drawn on to the end
+of a strap of its own net, as the routing trial of the read-back does on M8
+(see Hand-off). pdngen keeps its stripes 2 um clear of a macro and makes no
+such join itself, so the trial adds the last piece of each stripe as a
+shape of its own. One grid at the block's pitch meets the M9 straps of two
+copies only if their origins differ by a multiple of 16.8 um, the smallest
+step that is a whole number both of the 5.6 um pitch and of the 0.048 um
+placement grid. Joins at the edges do not by themselves feed the M9 straps
+at the points that the drop analysis takes, so the chip's grid must still
+reach those.
 
 The static IR drop must stay under 2.5% per rail (17.5 mV at 0.7 V) from
 those feed points to every cell and macro pin. The 2.5% is the block's own
@@ -596,8 +625,9 @@ arc                                     late model                           ear
 ``hold_rising``, ``hold_falling``       earliest data against the latest     the same
                                         capture clock
 ``rising_edge``, ``falling_edge``       latest path to the output            earliest path to the output
-``max_clock_tree_path``                 latest clock pin                     the same
-``min_clock_tree_path``                 earliest clock pin                   the same
+``max_clock_tree_path``                 latest clock pin from the clock pin  the same
+``min_clock_tree_path``                 earliest clock pin from the clock    the same
+                                        pin, at the smallest clock slew
 ======================================  ===================================  ===================================
 
 The constraint tables are indexed by the slew at the data pin (2 to 320 ps)
@@ -618,12 +648,25 @@ on setup, 0.7 ps on hold, 3.3 ps on late and 6.8 ps on early outputs.
 
 The chip's timer drives a model pin as one lump of capacitance, while the
 block's own timing drives the port net with its wire, and the slews beyond
-the pin differ. Hold falls as the data slew grows, and setup, early outputs
-and the earliest tree path fall as the clock slew grows, so along these axes
-each table keeps its most pessimistic value from the smallest index up to
-its own. Hold therefore depends on the clock slew alone and setup on the
-data slew alone, and the early clock-to-output on the load alone. The tree
-paths are indexed by the clock pin's slew.
+the pin differ. Hold falls as the data slew grows and setup as the clock
+slew grows, while early outputs and the earliest tree path grow with the
+clock slew. Each of them turns optimistic along that axis, so each table
+keeps its most pessimistic value from the smallest index up to its own.
+Hold therefore depends on the clock slew alone and setup on the data slew
+alone, and the early clock-to-output on the load alone. Since it grows with
+the slew, the earliest tree path keeps its value at the smallest clock slew
+(2 ps) over the whole table.
+
+The tree paths give the clock arrival from the block's clock pin at its
+latest and earliest flip-flop or macro clock pin, with the late and the
+early derate, over the same pins as the insertion table (see Insertion).
+They differ from that table in three ways. They start at the pin, without
+the constraints' driving cell, they are indexed by the clock pin's slew, and
+they take each edge at the pin over every pin, so that a lane's falling-edge
+capture flops count on the rising edge too. The latest tree path also holds
+its interpolation margin. OpenSTA reads both tree paths from the library
+that it links, which is the late model, and the early model carries the
+same tables.
 
 Note that OpenSTA reads the clock tree paths differently with ideal clocks.
 With ideal clocks at the chip it moves every arc of the block by the tree
@@ -699,8 +742,11 @@ or a figure out of bounds:
   and every signal pin is routed to a pin of the test top on the same side,
   the facing edges round the other copy. Global and detailed routing run on
   M2 to M7 at 4 threads and must end with no pin-access error and no
-  violation. VDD and VSS are left open, since the chip's grid joins them on
-  the block's M9 straps (see Power).
+  violation. Before routing, pdngen draws a grid of the test top on M8 and
+  M9 at the straps' width and pitch (see Power), with its M8 stripes level
+  with the copies' M8 straps, and each of these stripes is drawn on to the
+  west and east end of its strap. ``check_power_grid`` must then find VDD
+  and VSS of both copies on the top's grid.
 * Each SDC is read against the netlist and the SPEF at each corner with no
   error and no warning, and ``check_setup`` must find no input or output
   without a delay and no unconstrained endpoint. The SDC may hold SDC
@@ -719,11 +765,30 @@ or a figure out of bounds:
   is printed. The outputs are timed again at 20 fF, between two index points
   of the load axis, with the block's output nets reduced again at that load.
   The check prints the largest pessimism of each port group.
+* The clock tree paths are compared with the block's own clock arrivals,
+  for every clock, both edges, both modes and every corner. The block's
+  latest and earliest arrival over its flip-flop and macro clock pins, timed
+  from its netlist, SPEF and SDC with the SDC's driver on the clock port, is
+  set against the test top's latency through the model with the same
+  driver, which OpenSTA gives as the latency to the block's pin plus the
+  tree path at the pin's slew (``report_clock_latency
+  -include_internal_latency``). The test top's driver sees the pin as one
+  lump of capacitance, where the block's timing drives the port net with its
+  wire, and that moves the latency by up to 0.75 ps to the optimistic side
+  and 2.1 ps to the other (``rx_fclk3`` at FF). A latest tree path may
+  therefore lie up to 1 ps below the block's figure and 3 ps above it, which
+  also covers its interpolation margin, and an earliest one up to 1 ps above
+  and 5 ps below, since it keeps its value at the smallest slew. The check
+  also fails on a tree path missing in either model, a table that it cannot
+  read, and a late and early model whose tree paths differ. It prints the
+  largest difference of each clock.
 
-The read-back does not compare the models' clock tree paths with the
-insertion table, the three SPEF files with each other, or the GDS with the
-database beyond its top cell and outline, and the models are timed only
-with the SDC's drivers and at output loads of 4 and 20 fF.
+The read-back does not compare the three SPEF files with each other, or the
+GDS with the database beyond its top cell and outline. The models are timed
+only with the SDC's drivers and at output loads of 4 and 20 fF, so their
+tree paths are read at one slew per clock. The routing trial checks that
+the supply pins are joined, and not the drop on the top's grid, and it joins
+the copies' M8 straps alone.
 
 The figures of the read-back are in the run records *Timing models bounded
 by the block's timing* and *Routing trial of the LEF abstract*, and those of
@@ -770,11 +835,16 @@ sees.
        router detours the trunk's right branch, and the routed repair
        balances the other branches to it by threshold swaps, so the whole
        tree sits near the late branch. The insertion table above gives the
-       figures that the chip's clock balancing should take.
-   * - clock tree paths of the models
-     - written from the block's earliest and latest clock pin on both edges
-       and over the slew index, and not compared with the insertion table by
-       the read-back
-   * - supplies in the routing trial
-     - VDD and VSS are left open in the trial, and the chip's grid joining
-       the block's M9 straps is not tried
+       block's figures with the constraints' driver, and the models' tree
+       paths give them from the pin, which is what the chip's clock
+       balancing should take.
+   * - earliest clock tree path of the models
+     - held at its value at the smallest clock slew (2 ps), so it lies up to
+       4.0 ps below the block's earliest arrival with the constraints'
+       driver at SS and further below at larger slews. It bounds the block
+       on the early side and is no figure to balance to.
+   * - supplies of the block
+     - the routing trial joins both copies' M8 straps at their west and east
+       edges and checks the connection, not the drop. The M9 straps are
+       not joined in the trial, since the copies stand 530.448 um apart, not
+       a multiple of 16.8 um (see Power).

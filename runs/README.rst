@@ -63,6 +63,8 @@ release 1.0, --release         f5bf134   make signoff    5.00      0            
 abstract routing trial         cafed5d   views                                                    0                   `abstract_routing_trial.rst <abstract_routing_trial.rst>`_
 timing models, guard band      4fe037a   views                                                                        `timing_models.rst <timing_models.rst>`_
 release 1.1, --release         8121676   make signoff    5.90      0            3.59    --        0       15,664      `release_1_1.rst <release_1_1.rst>`_
+clock tree paths read back     f01cb31   views                                                                        `timing_models.rst <timing_models.rst>`_
+routing trial, supply grid     6a7ce1a   views                                                    0                   `abstract_routing_trial.rst <abstract_routing_trial.rst>`_
 =============================  ========  ==============  ========  ===========  ======  ========  ======  ==========  ============================================
 
 Setup figures are at the slow corner and hold at the fast corner. Hold,

@@ -145,13 +145,89 @@ the LEF session never met the fault of the first trial: ``place_macro`` moved
 the block from (20, 20) to (20.016, 20.016). With the scripts of 9f96f9f
 the self-test passed in 4 minutes.
 
+Supplies
+--------
+
+The trial left VDD and VSS open until now. It now draws a grid of the test
+top on M8 and M9 with pdngen before routing and joins both copies to it. The
+grid has the blocks' own strap width (2.0 um), spacing (0.8 um) and pitch
+(5.6 um), VSS first, and its offset puts the M8 stripes level with the
+copies' M8 straps, whose VSS straps are centred 3.16 um and VDD straps 5.96
+um above a block's origin. The M9 stripes take the same offset in x, and
+``add_pdn_connect`` joins M8 to M9 with a cut pitch of 0.114 um, as in the
+block's own grid.
+
+pdngen alone joined nothing. It keeps its stripes 2 um clear of a macro and
+trims each back to its last via, and it joins layers by vias, never a pin on
+the stripe's own layer. On the grid alone ``check_power_grid`` found both
+copies open::
+
+    [WARNING PSM-0039] Unconnected instance u_a/VDD at location (275.182um, 69.413um).
+    [WARNING PSM-0039] Unconnected instance u_b/VDD at location (805.630um, 69.413um).
+    [ERROR PSM-0069] Check connectivity failed on VDD.
+
+A macro grid over the copies did not help. With ``add_pdn_connect`` on M8
+and M9 alone it put vias between the copies' own M8 and M9 straps, which the
+block already joins inside, and left both copies open. With M8 stripes of
+its own at the straps' places it drew nothing (PDN-0232, then PDN-0233),
+since the copies' own straps take those places.
+
+The trial therefore draws the last piece of each join itself. Every M8
+stripe of the top that is level with a copy's M8 strap of its own net is
+continued at its own width up to the copy's edge and 0.04 um beyond, onto
+the 0.04 um rectangle that the abstract has at each strap's end. That makes
+136 joins, one at each end of the 17 VDD and 17 VSS straps of each copy.
+The M9 straps are not joined. The copies stand 530.448 um apart, which is
+not a whole number of pitches, so M9 stripes level with the west copy's
+straps miss the east copy's by 4.048 um. ``check_power_grid`` then found
+every shape of both nets connected, the copies' M9 straps among them, which
+it takes as part of their pins.
+
+On the views of the output load fix of the timing models (the seventh
+pass's database, whose abstract is byte for byte that of release 1.0 and
+1.1), ``make views-check`` with the scripts of 6a7ce1a gave::
+
+    [INFO PSM-0040] All shapes on net VDD are connected.
+    [INFO PSM-0040] All shapes on net VSS are connected.
+    route: 554 of 554 nets routed, 80986 um, 0 violations, 268 s at 4 threads
+    route: 4 of 4 supply pins on the top's grid, 136 joins to 68 M8 straps
+
+The signal routing came out as before, with the same wire length and no
+violation. The trial took longer than the 175 to 214 s of the earlier runs,
+on a machine busy with other layout runs.
+
+==============================  =====================  =====================
+trial                           936fd06                6a7ce1a
+==============================  =====================  =====================
+supply grid of the top          none                   M8 and M9, 5.6 um
+supply pins joined              none, left open        4 of 4
+joins to M8 straps                                     136 (68 straps)
+nets routed                     554 of 554             554 of 554
+wire length                     80,986 um              80,986 um
+violations                      0                      0
+time at 4 threads               175 s                  268 s
+==============================  =====================  =====================
+
+The broken LEF of the self-test now also has the VDD straps on M8 moved
+0.4 um north, off the top's stripes, and the trial must name a copy's VDD
+as unjoined. It named both, while VSS stayed joined, and ``make
+views-check-selftest`` with the scripts of 6868ef6 passed in 443 s::
+
+    route: 2 of 4 supply pins on the top's grid, 68 joins to 68 M8 straps
+    views_check: FAIL route: supply: u_a/VDD is not joined to the top's grid
+    views_check: FAIL route: supply: u_b/VDD is not joined to the top's grid
+
 Not checked
 -----------
 
-VDD and VSS were left open. The chip's grid is to join them on the block's
-M9 straps, which the trial does not try. Signals were routed on M2 to M7
-only, so no wire crossed the block on M8 or M9. The trial tried one
+The supply grid is checked for connection and not for drop. A drop analysis
+would need ``set_layer_rc`` on M8 and M9, which the platform leaves without
+resistance, and currents for the copies. Joins at the copies' edges alone do
+not feed the M9 straps at the points that the block's own drop analysis
+takes. The M9 straps were not joined directly. Signals were routed on M2 to
+M7 only, so no wire crossed the block on M8 or M9. The trial tried one
 arrangement (two copies in a row, R0) with one top, and only OpenROAD's
-router. The routed top was not checked with the DRC deck, and its wires were
-not timed. The upright pins of the second full pass could not be routed
-again, because the views of the release do not hold them.
+router. The routed top, its supply grid and joins included, was not checked
+with the DRC deck, and its wires were not timed. The upright pins of the
+second full pass could not be routed again, because the views of the
+release do not hold them.

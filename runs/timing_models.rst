@@ -227,18 +227,105 @@ optimistic::
     views_check: 723 s
     views_check: PASS
 
+Clock tree paths
+----------------
+
+Each model carries a ``max_clock_tree_path`` and a ``min_clock_tree_path``
+on every clock pin, one table per edge over the clock pin's slew, and until
+now nothing read them back. The model session writes them from the latest
+and earliest arrival over every flop and macro clock pin, with the late and
+the early derate, with the clock pin driven by a plain ramp. The insertion
+table of the integration notes is timed with the constraints' driving cell
+ahead of the pin (``BUFx4_ASAP7_75t_R``), so the two cannot be set side by
+side as they stand. At SS the table of release 1.1 gives ``core_clk`` 257.8
+to 359.1 ps, and the release's function model 250.2 to 353.6 ps at the slew
+that the same driver gives at the pin (20.3 ps). The difference is the
+driver itself, 5.4 ps into the pin, and on the early side the slew envelope,
+which holds the earliest tree path at its value at 2 ps.
+
+The read-back now times both sides with the SDC's driver on the clock port.
+The block session takes, for each edge at the port, the latest and earliest
+arrival over ``all_registers -clock_pins``, less the edge time. The model
+session takes ``report_clock_latency -include_internal_latency`` in the test
+top, which is the latency from the port to the block's pin plus the tree
+path that OpenSTA looks up at the pin's slew, and reads it line by line. On
+the release's views at SS::
+
+    Clock core_clk
+    rise -> rise
+        min     max
+      0.000   0.000 source latency
+      5.449         network latency u_block/core_clk
+              5.449 network latency u_block/core_clk
+    250.243 353.618 internal clock latency
+    ---------------
+    255.692 359.067 latency
+
+against 257.787 and 359.092 ps in the block session. OpenSTA takes both tree
+paths from the library that it links, the late one. With the early model's
+earliest ``core_clk`` tree path cut by 20 ps the report did not change, so
+the check also parses both files and fails where their tree paths differ, or
+where a table is missing or cannot be read.
+
+Most of what is left comes from the pin. The test top's driver sees the
+pin as one lump of the port net's capacitance, while the block's timing
+drives the net with its wire, and this shows most on ``rx_fclk3``, whose
+port net carries 12.8 fF against 2.6 to 7.4 fF on the other clocks. There
+the model's latency came out up to 2.1 ps later than the block's on the
+latest path, and 0.75 ps later on the earliest path at FF, where the
+envelope gives least. On the other clocks the latest path lay within 0.4 ps.
+We set the tolerance from these and from what the model means to give. A
+latest tree path may lie 1 ps under the block's figure and 3 ps over it,
+which also takes its interpolation margin (0.52 ps at most, function at SS).
+An earliest tree path may lie 1 ps over and 5 ps under, since it keeps its
+2 ps value and so lies up to 4.0 ps under the block's at SS.
+
+The whole read-back of the views of the output load fix above (the seventh
+pass's database) passed in 827 s, the routing trial 268 s of it, beside
+other work on the machine. Its summary gives the largest difference of each
+clock over both edges, for example::
+
+    mode   corner clock       latest    model    diff edge  earliest    model    diff edge
+    func   ss     core_clk   380.441  380.536   0.095 fall   275.319  272.611  -2.708 fall
+    func   ff     rx_fclk3    90.373   92.452   2.079 fall    28.924   29.671   0.747 rise
+
+The table holds these differences for the function models, model less block
+in ps, latest then earliest. Shift differs from them by 0.002 ps at most.
+
+=============  ===============  ===============  ===============
+clock          SS               TT               FF
+=============  ===============  ===============  ===============
+``core_clk``   +0.10 / -2.71    +0.13 / -1.47    +0.14 / -0.79
+``reg_clk``    +0.32 / -3.58    +0.24 / -2.03    +0.39 / -1.05
+``rx_fclk0``   -0.19 / -3.35    +0.30 / -1.93    +0.38 / -0.92
+``rx_fclk1``   -0.18 / -3.37    +0.23 / -1.94    +0.33 / -0.97
+``rx_fclk2``   -0.21 / -3.24    +0.08 / -1.98    +0.19 / -1.02
+``rx_fclk3``   +1.24 / -3.98    +1.67 / -1.42    +2.08 / +0.75
+=============  ===============  ===============  ===============
+
+On the views of release 1.1, run session by session with the same scripts,
+the latest paths lay within -0.22 and +2.08 ps and the earliest within -4.01
+and +0.75 ps. The block's rising-edge figures there matched the insertion
+table of the notes, which comes from the same database, to its 0.1 ps
+(``core_clk`` 257.787 to 359.092 ps at SS). The lane rows of that table take
+each flop's own edge, and differ from the rising edge by up to 0.1 ps.
+
+The selftest's broken copy now cuts the latest ``core_clk`` tree path of
+both function models at FF by 20 ps, and the earliest ``rx_fclk2`` tree path
+of the early shift model at SS by 5 ps. ``make views-check-selftest`` passed
+in 443 s, and the check's log had::
+
+    views_check: FAIL func ff: tree_max core_clk rise model 230.766 ps, block 250.673 ps, 19.907 ps optimistic
+    views_check: FAIL shift ss: min_clock_tree_path rise of rx_fclk2 differs between the late and the early model
+
 Not checked
 -----------
 
 The read-back times the test top with the SDC's drivers, so the slew
 envelope and the interpolation margins are checked at the slews that a
 ``BUFx4`` driver gives, and at output loads of 4 and 20 fF, and nowhere else
-in the tables.
-
-The tree paths cover every register and macro clock pin of each clock on
-both edges, and come out wider than the insertion table of the integration
-notes, which takes the rising edge (``core_clk`` at SS: 250.4 to 366.3 ps
-against 286.7 to 346.2 ps). The read-back does not compare them.
+in the tables. The tree paths, too, are read at the one slew that this
+driver gives at each clock pin.
 
 ``make views`` itself was not run on the copy, since its sub-make would
 have rebuilt the database; its view rules were. The selftest's broken copy
