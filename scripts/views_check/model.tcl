@@ -63,10 +63,10 @@ if {!$status} {
 
   write_figures $work/model_${mode}_$kit.txt
 
-  # Clock tree paths as the timer takes them: the latency from the clock
-  # edge at the test top's port to the block's pin, with the late model's
-  # tree path at the pin's slew. OpenSTA reads both tree paths from the
-  # library it links, the late one.
+  # Clock tree paths as the timer takes them, which is the latency from the
+  # clock edge at the test top's port to the block's pin plus the late
+  # model's tree path at the pin's slew. OpenSTA reads both tree paths from
+  # the library that it links, the late one.
   sta::redirect_string_begin
   report_clock_latency -include_internal_latency -digits 3
   set said [sta::redirect_string_end]

@@ -1,4 +1,5 @@
-# Routing trial of the LEF view: two blocks side by side, every pin to the top
+# Routing trial of the LEF view: two blocks side by side, every pin to the
+# top and the supplies to a grid of the top
 
 set views $::env(VIEWS_DIR)
 set work $::env(WORK_DIR)
@@ -127,8 +128,8 @@ puts [format "route: blocks at (%.3f, %.3f) and (%.3f, %.3f) um, R0, die %.3f x 
   [expr {$margin / double($micron)}] $die_x $die_y]
 
 # Supply grid of the top on M8 and M9, with the blocks' own strap width and
-# pitch and level with their straps: VSS centred 3.16 um and VDD 5.96 um
-# from a block's origin, then every 5.6 um
+# pitch and level with their straps (VSS centred 3.16 um and VDD 5.96 um
+# from a block's origin, then every 5.6 um)
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
