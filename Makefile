@@ -29,7 +29,7 @@ export REPORTS_DIR := $(REPORTS)
 export SDC := constraints/func.sdc
 export FLOW_SDC := constraints/flow.sdc
 export SYNTH_PERIOD_PS CORE_WIDTH CORE_HEIGHT CORE_UTILIZATION CORE_MARGIN MACRO_HALO CHANNEL_WIDTH STREAM_WINDOW
-export PDN_MACRO_STRAP_PITCH PDN_TOP_PITCH PDN_BUMP_PITCH PLACE_DENSITY ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+export PDN_MACRO_STRAP_PITCH PDN_TOP_PITCH PDN_BUMP_PITCH PLACE_DENSITY ECO_SETUP_MARGIN ECO_HOLD_MARGIN TRUNK_CORRIDOR CORRIDOR_ADJUSTMENT TAP_BALANCE
 export TMPDIR := /tmp
 
 IMAGE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -161,7 +161,7 @@ cts: $(RESULTS)/4_cts.odb
 
 # Global routing, with electrical repair and fill
 $(STAMPS)/grt: FORCE $(RESULTS)/4_cts.odb
-	$(call stamp,flow/global_route.tcl flow/lib.tcl $(FLOW_SDC) $(SDC) $(STAMPS)/cts,DONT_USE VT_LIST)
+	$(call stamp,flow/global_route.tcl flow/lib.tcl $(FLOW_SDC) $(SDC) $(STAMPS)/cts,DONT_USE VT_LIST TRUNK_CORRIDOR CORRIDOR_ADJUSTMENT TAP_BALANCE)
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt
 	$(call run,5_1_grt,$(OPENROAD) flow/global_route.tcl)

@@ -1674,7 +1674,12 @@ non-default rule of triple width and double spacing. The deck forbids an
 even multiple of the minimum width on M4 to M7 (rule M6.W.3), so a double
 width cannot be drawn. At triple width M6 has about 4.0 ohm/um. We keep the
 layer's 0.176 fF/um for the capacitance. Every stage times the clock nets
-with these two figures. Chains of repeaters on M6 at double width (5.9
+with these two figures, but the extraction rules, which sign-off uses as
+well, give M6 and M7 one resistance per micron whatever the drawn width
+(11.9 and 12.5 ohm/um). The routed trunk is therefore extracted at three
+times the planned resistance (1,709 ohm over the 127 um of its first stage,
+vias included, in the release 1.1 run), and the wide rule buys its spacing
+only. Chains of repeaters on M6 at double width (5.9
 ohm/um, the first form of this rule) gave at SS:
 
 ==================  ========  ==========  ==========
@@ -1717,14 +1722,46 @@ its flip-flops no later than the latest leaf, in SLVT and no weaker than
 ``BUFx2`` for up to four flip-flops, ``BUFx3`` up to ten and ``BUFx4f``
 above, to hold the clock slew. The tree has no delay buffers for balance.
 
-The router can still detour a branch of the trunk where M6 is crowded, and
-the branches then arrive at their taps apart, although they have the same
-cells and placed wire lengths. The routed repair (ECO) therefore balances
-the trunk on the extracted parasitics: the trunk and tap buffers of the early
-branches move to a slower threshold flavour (LVT, then RVT), from the top of
-the tree down, as long as no tap then passes the latest tap at SS or FF and
-the worst hold at FF and worst setup at SS keep their margins or get no
-worse. The same stage may slow the leaf buffer of a short hold path's
+At the extracted resistance the trunk itself takes 188 to 194 ps at SS
+even when it is routed straight (``runs/clock_trunk_corridor.rst``). The
+project's segment report (``make clock-segments``) gives each segment of
+the latest and the earliest clock pin against this budget.
+
+The router detours the trunk where M6 over the right half of the strip is
+full of user buffer read data: in the release 1.1 run
+``core_clk_trunk_10_net`` ran 171 um for its 126 um, ``core_clk_trunk_7_net``
+113 um for 64 um, and the taps came out up to 20 ps apart at SS. Global
+routing can keep a corridor for the trunk (``TRUNK_CORRIDOR = 1``). The
+trunk and tap nets are then routed first and alone, which puts them on
+their planned track, and each global-routing cell that their M6 guides pass
+keeps 60% of its M6 capacity from the other nets, which are routed next with
+the trunk hidden. The detailed router follows the trunk's own guides. The
+corridor takes 225 cells of M6 along the strip. On the clock-tree database
+of release 1.1, global routing with it left 978,854 um of wire against
+981,416 um without it, and no overflow either way, and every trunk net came
+out of detailed routing within 3% of its planned length.
+
+The eight bins hold from 3 to 37 first-level cells, so a bin's last trunk
+stage drives one to four taps and a tap three to ten cells. Even on a
+straight trunk the light taps run ahead of the heavy ones. With
+``TAP_BALANCE = 1``, global routing balances the taps once the trunk is
+routed and before the other nets, by threshold swaps that keep every
+footprint: the last trunk buffer of each early bin, and then each early
+tap, goes to LVT and then RVT as long as no tap below it passes the latest
+tap at SS or FF. The estimate behind this step gives M6 and M7 the
+extraction's resistance, and the report ``5_1_taps.txt`` gives the taps
+before and after. Both settings are off in the signed-off flow. In their
+trial on the release 1.1 clock trees, the balanced taps lay within 4 ps at
+SS and 5 ps at FF on the estimate but 7.5 and 9.2 ps apart once extracted,
+since the right half's trunk extracted 4 ps faster against the left than
+the estimate had it, and the stream port's input path then missed hold.
+
+The routed repair (ECO) therefore balances the trunk on the extracted
+parasitics: the trunk and tap buffers of the
+early branches move to a slower threshold flavour (LVT, then RVT), from the
+top of the tree down, as long as no tap then passes the latest tap at SS or
+FF and the worst hold at FF and worst setup at SS keep their margins or get
+no worse. The same stage may slow the leaf buffer of a short hold path's
 launching flip-flop by one flavour, under the same conditions. The ECO's
 report ``5_3_eco_trunk.txt`` gives every tap's arrival before and after.
 

@@ -19,8 +19,183 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M4-M7 0.25
 
+# Core clock corridor. The router detoured the trunk where M6 over the right
+# half of the strip was full of user buffer read data (core_clk_trunk_10_net
+# 45 um long, 20 ps of tap spread at SS in the release 1.1 run). The trunk
+# and tap nets are therefore routed first and alone, which puts them on their
+# planned track, and their M6 guides keep a share of the layer from the other
+# nets, which are routed next with the trunk hidden. The detailed router
+# takes the trunk's guides from this first route.
+if {$::env(TRUNK_CORRIDOR)} {
+  set block [ord::get_db_block]
+  set trunk_nets [lmap net [$block getNets] {expr {[regexp {^core_clk_(trunk|tap)_[0-9_]+_net$} [$net getName]] ? $net : [continue]}}]
+  if {[llength $trunk_nets] == 0} {
+    error "global route: no core clock trunk net"
+  }
+  set other_nets [lmap net [$block getNets] {expr {[$net isSpecial] || $net in $trunk_nets ? [continue] : $net}}]
+
+  step route_trunk {
+    foreach net $other_nets {
+      $net setSpecial
+    }
+    global_route -congestion_iterations 50 -verbose
+    foreach net $other_nets {
+      $net clearSpecial
+    }
+  }
+
+  set dbu [ord::microns_to_dbu 1.0]
+  # Trunk and tap nets as globally routed, against the span of their pins
+  set handle [open $reports/5_1_trunk.txt w]
+  puts $handle [format "%-24s %10s %10s" net "span (um)" "guide (um)"]
+  foreach net [lsort -dictionary [lmap net $trunk_nets {$net getName}]] {
+    sta::redirect_string_begin
+    report_wire_length -net $net -global_route
+    set text [sta::redirect_string_end]
+    if {![regexp {wire length: ([0-9.]+)um} $text -> length]} {
+      error "global route: no route of $net"
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [[$block findNet $net] getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs [expr {$x / double($dbu)}]
+      lappend ys [expr {$y / double($dbu)}]
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    puts $handle [format "%-24s %10.1f %10.1f" $net $span $length]
+  }
+  close $handle
+
+  # Tap balance on the trunk's global routes. The eight bins hold from 3 to 37
+  # first-level cells, so a bin's last trunk stage drives one to four taps and
+  # a tap three to ten cells, and the light taps ran up to 20 ps ahead of the
+  # heavy ones at SS in the release 1.1 run. The last trunk buffer of each
+  # early bin, and then each early tap, is moved to a slower threshold flavour
+  # (LVT, then RVT), which keeps its footprint and wiring, as long as no tap
+  # below it passes the latest tap at SS or FF.
+  # The extraction rules give M6 and M7 their resistance at the minimum width
+  # whatever the drawn width, while the estimate divides it by the trunk's
+  # triple width, so the layers get three times their resistance here.
+  proc tap_arrival {tap scene} {
+    sta::redirect_string_begin
+    report_arrival -scene $scene [$tap getName]/Y
+    set text [sta::redirect_string_end]
+    if {![regexp {\(core_clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+      error "global route: no core_clk arrival at [$tap getName]/Y in the $scene scene"
+    }
+    return $late
+  }
+
+  proc tap_spread {taps scene} {
+    set arrivals [lmap tap $taps {tap_arrival $tap $scene}]
+    list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
+  }
+
+  set db [ord::get_db]
+  set taps [lmap inst [$block getInsts] {expr {[string match core_clk_tap_* [$inst getName]] ? $inst : [continue]}}]
+  set tap_flavours {SL L R}
+  if {$::env(TAP_BALANCE)} {
+    step balance_taps {
+      set_layer_rc -layer M6 -resistance [expr {3 * 1.18619e-2}] -capacitance 1.76146e-1
+      set_layer_rc -layer M7 -resistance [expr {3 * 1.25311e-2}] -capacitance 1.47030e-1
+      unset_timing_derate
+      estimate_parasitics -global_routing
+      set handle [open $reports/5_1_taps.txt w]
+      foreach scene {slow fast} {
+        lassign [tap_spread $taps $scene] earliest latest
+        dict set latest_of $scene $latest
+        puts $handle [format "before, %s: taps from %.1f to %.1f ps, spread %.1f ps" $scene $earliest $latest [expr {$latest - $earliest}]]
+      }
+      # A bin's last trunk buffer first, then its taps one by one
+      set stages {}
+      foreach tap $taps {
+        dict lappend stages [[[[$tap findITerm A] getNet] getFirstOutput] getInst] $tap
+      }
+      set candidates {}
+      dict for {stage below} $stages {
+        lappend candidates [list [tcl::mathfunc::max {*}[lmap tap $below {tap_arrival $tap slow}]] $stage $below]
+      }
+      foreach tap $taps {
+        lappend candidates [list [tap_arrival $tap slow] $tap [list $tap]]
+      }
+      set swaps 0
+      foreach candidate [lsort -real -index 0 $candidates] {
+        lassign $candidate arrival inst below
+        while 1 {
+          set master [$inst getMaster]
+          regexp {^(.*_ASAP7_75t_)(L|R|SL)$} [$master getName] -> stem flavour
+          set index [lsearch -exact $tap_flavours $flavour]
+          if {$index < 0 || $index == [llength $tap_flavours] - 1} {
+            break
+          }
+          $inst swapMaster [$db findMaster $stem[lindex $tap_flavours [incr index]]]
+          estimate_parasitics -global_routing
+          set late 0
+          foreach tap $below {
+            foreach scene {slow fast} {
+              if {[tap_arrival $tap $scene] > [dict get $latest_of $scene] + 0.3} {
+                set late 1
+              }
+            }
+          }
+          if {$late} {
+            $inst swapMaster $master
+            estimate_parasitics -global_routing
+            break
+          }
+          incr swaps
+        }
+      }
+      foreach scene {slow fast} {
+        lassign [tap_spread $taps $scene] earliest latest
+        puts $handle [format "after %d swaps, %s: taps from %.1f to %.1f ps, spread %.1f ps" $swaps $scene $earliest $latest [expr {$latest - $earliest}]]
+      }
+      foreach tap [lsort -dictionary [lmap tap $taps {$tap getName}]] {
+        set inst [$block findInst $tap]
+        puts $handle [format "  %-18s %-24s SS %7.1f FF %7.1f" $tap [[$inst getMaster] getName] [tap_arrival $inst slow] [tap_arrival $inst fast]]
+      }
+      foreach stage [lsort -dictionary [lmap stage [dict keys $stages] {$stage getName}]] {
+        puts $handle [format "  %-18s %-24s" $stage [[[$block findInst $stage] getMaster] getName]]
+      }
+      close $handle
+      set_layer_rc -layer M6 -resistance 1.18619e-2 -capacitance 1.76146e-1
+      set_layer_rc -layer M7 -resistance 1.25311e-2 -capacitance 1.47030e-1
+      read_sdc $::env(FLOW_SDC)
+      set_propagated_clock [all_clocks]
+
+      # The main route replaces the trunk's routes, which these parasitics
+      # came from (EST-0104 at the next global-route estimate otherwise)
+      estimate_parasitics -placement
+    }
+  }
+
+  set corridor 0
+  foreach net $trunk_nets {
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] eq "M6"} {
+        set box [$guide getBox]
+        set_global_routing_region_adjustment [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}] \
+          -layer M6 -adjustment $::env(CORRIDOR_ADJUSTMENT)
+        incr corridor
+      }
+    }
+  }
+  puts "global route: [llength $trunk_nets] trunk and tap nets, $corridor corridor cells on M6"
+}
+
 step global_route {
+  if {$::env(TRUNK_CORRIDOR)} {
+    foreach net $trunk_nets {
+      $net setSpecial
+    }
+  }
   global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+  if {$::env(TRUNK_CORRIDOR)} {
+    foreach net $trunk_nets {
+      $net clearSpecial
+    }
+  }
 }
 
 # Buffers for long wires can land over the macro row, so they may move far.
