@@ -65,6 +65,13 @@ timing models, guard band      4fe037a   views                                  
 release 1.1, --release         8121676   make signoff    5.90      0            3.59    --        0       15,664      `release_1_1.rst <release_1_1.rst>`_
 clock tree paths read back     f01cb31   views                                                                        `timing_models.rst <timing_models.rst>`_
 routing trial, supply grid     6a7ce1a   views                                                    0                   `abstract_routing_trial.rst <abstract_routing_trial.rst>`_
+trunk corridor, trial A        033319b   global route    -21.8     -842.6       4.9     0         --                  `clock_trunk_corridor.rst <clock_trunk_corridor.rst>`_
+trunk corridor, trial A        033319b   detailed route                                 --        0                   `clock_trunk_corridor.rst <clock_trunk_corridor.rst>`_
+trunk corridor, trial A        033319b   eco             5.3       0            -2.6    --        --                  `clock_trunk_corridor.rst <clock_trunk_corridor.rst>`_
+trunk corridor, trial B        033319b   global route    -33.2     -1,828.6     5.0     0         --                  `clock_trunk_corridor.rst <clock_trunk_corridor.rst>`_
+trunk corridor, trial B        033319b   detailed route                                 --        0                   `clock_trunk_corridor.rst <clock_trunk_corridor.rst>`_
+trunk corridor, trial B        033319b   eco             5.7       0            0.4     --        --                  `clock_trunk_corridor.rst <clock_trunk_corridor.rst>`_
+repeatability                  8121676   detailed route                                 --        0                   `repeatability.rst <repeatability.rst>`_
 =============================  ========  ==============  ========  ===========  ======  ========  ======  ==========  ============================================
 
 Setup figures are at the slow corner and hold at the fast corner. Hold,
@@ -111,3 +118,11 @@ launch-clock pass then had its first, wrong form; its fixed form took hold
 there to +3.4 ps). The seventh pass's sign-off row is ``make signoff`` on a
 clean clone, every stage built in an empty folder (SIGNOFF PASS, 28
 checks passed).
+
+The trunk corridor rows ran from the clock-tree database of the release 1.1
+run with the settings that their record gives; their figures are the
+stages' own (the ECO's in its session, which reads both corners together).
+Trial A's ECO read its constraints again after the parasitics, a change
+that was not kept. The repeatability row ran detailed routing again from
+the release 1.1 global route, at 8 and at 4 threads, and gave its database
+byte for byte.

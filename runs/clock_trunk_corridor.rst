@@ -1,0 +1,213 @@
+Core clock trunk: where the insertion goes, and a corridor for the trunk
+========================================================================
+
+Release 1.1 read 342.0 ps of ``core_clk`` insertion at SS without derates,
+against the requirement's 350 ps and the specification's budget of about
+275 ps. ``scripts/clock_segments.tcl`` (``make clock-segments``) splits the
+insertion of the latest and the earliest clock pin into the specification's
+segments: the trunk up to the tap's input, the tap, the two gate levels, the
+leaf, and the wire below the tap. It was run on the released database
+(``6_final.odb`` and the SPEF of each corner of the release 1.1 run at
+8121676).
+
+Release 1.1, segment by segment
+-------------------------------
+
+All figures in ps, without derates. The budget is the specification's, at
+SS.
+
+============  ======  =========  ===========  =========  ===========
+segment       budget  SS latest  SS earliest  FF latest  FF earliest
+============  ======  =========  ===========  =========  ===========
+trunk         145     197.4      206.5        159.2      148.1
+tap           25      30.3       22.6         14.6       18.4
+gate 1        30      29.8       18.7         15.2       11.7
+gate 2        30      32.3       18.2         15.2       10.1
+leaf          25      41.7       16.4         19.1       11.7
+wire below    20      10.5       2.2          15.8       3.2
+total         275     342.0      284.7        239.1      203.2
+============  ======  =========  ===========  =========  ===========
+
+The latest pin at SS is ``u_farrow.head[394]/CLK``, the earliest
+``u_farrow.wake/CLK``; at FF they are
+``u_tracker.u_correlator.previous_im[13][19]/CLK`` and
+``u_pfb.coef[111]/CLK``.
+
+Three segments are more than 5 ps over their budget.
+
+The trunk, 52 to 62 ps over at SS. Its wire is three times as resistive as
+planned. The specification timed the triple-width M6 at 4.0 ohm/um, but the
+extraction rules, which sign-off uses too, hold one resistance per layer
+whatever the drawn width: 11.9 ohm/um on M6. The straight first stage
+(``core_clk_trunk_1_net``, 127 um) extracts at 1,709 ohm with its vias, and
+its wire alone takes 15.6 ps at SS. The repeaters see 53 to 82 ps of input
+slew on the latest path, against the 41 ps of the measured chains, and take
+18 to 25 ps each. The router also detoured the trunk: the latest path ran
+521 um of wire for 474 planned, and the earliest 584 um, through
+``core_clk_trunk_10_net`` (171 um for 126) and ``core_clk_trunk_11_net``
+(108 um for 64), where M6 over the right half of the strip is full of user
+buffer read data. ``core_clk_trunk_7_net`` ran 113 um for 64. Those two
+branches then reach their taps 20 ps apart at SS, and the routed repair
+(ECO) slowed the early branches by threshold swaps to meet the late one, so
+the latest path also carries the ECO's LVT ``core_clk_trunk_6``.
+
+The tap, 5.3 ps over on the latest path at SS: ``core_clk_tap_1_3`` is the
+ECO's LVT swap of the same trunk balance.
+
+The leaf, 16.7 ps over on the latest path at SS: ``core_clk_leaf_1002``
+drives 11.6 fF in LVT, where the ECO slowed it by one flavour to mend hold
+on the shift path into ``u_farrow.history[0].ring[2][2]``.
+
+Every other segment is within its budget, and at FF only the trunk of the
+latest path is over (14.2 ps).
+
+The routed lengths of the trunk and tap nets against the spanning tree of
+their pins, from the same report:
+
+=========================  ========  ========  =====
+net                        plan um   routed    ratio
+=========================  ========  ========  =====
+``core_clk_trunk_2_net``   125.8     143.3     1.14
+``core_clk_trunk_3_net``   128.3     149.0     1.16
+``core_clk_trunk_7_net``   63.7      113.3     1.78
+``core_clk_trunk_10_net``  126.4     171.5     1.36
+``core_clk_trunk_11_net``  64.2      108.5     1.69
+``core_clk_trunk_12_net``  33.2      35.6      1.07
+=========================  ========  ========  =====
+
+The other ten trunk nets are within 4% of their plan, and no tap net is
+longer than its spanning tree.
+
+The insertion above 330 ps is therefore the trunk's resistance first, then
+its detours and the ECO's swaps that followed them. The repeater spacing is
+not the limit: on the placement estimate with the extraction's resistance,
+``BUFx16f`` and ``BUFx24`` repeaters in place of the ``BUFx12f`` made every
+tap later (by 8 and 29 ps at SS), since their larger inputs load the
+wire-dominated stage before them.
+
+A corridor for the trunk
+------------------------
+
+.. image:: trunk_corridor.png
+
+The routed trunk and tap nets (M6 red, M7 blue) of release 1.1 (top), of
+trial A (middle) and of trial B (bottom), drawn by
+``scripts/trunk_image.py`` from each run's routed DEF::
+
+    klayout -zz -r scripts/trunk_image.py -rd defs="A.def B.def C.def" -rd png=runs/trunk_corridor.png
+
+Global routing gained two settings, both off in the signed-off flow
+(``flow/config.mk``). ``TRUNK_CORRIDOR = 1`` routes the 16 trunk and 16 tap
+nets first and alone, writes their routed lengths to ``5_1_trunk.txt``,
+gives every global-routing cell that their M6 guides pass a region
+adjustment of ``CORRIDOR_ADJUSTMENT`` on M6, and routes the other nets with
+the trunk hidden, so that the detailed router finds the trunk's own guides.
+``TAP_BALANCE = 1`` then balances the taps before the other nets are
+routed: on the trunk's global routes, with M6 and M7 at three times the
+estimator's resistance (the estimator divides it by the triple width, the
+extraction does not), the last trunk buffer of each early bin and then each
+early tap goes to LVT and RVT while no tap below it passes the latest at SS
+or FF. With both off the stage gave release 1.1's ``5_1_grt.odb`` byte for
+byte (99d24662).
+
+On the estimate with three times the resistance, release 1.1's own global
+route put the taps 19.0 ps apart at SS and 17.3 at FF, against 20.2 and 17.7
+in its extraction, so the estimate follows the extraction's spread within
+about 1 ps there, though its arrivals are some 20 ps late.
+
+Trial A, corridor and tap balance
+---------------------------------
+
+From release 1.1's clock-tree database (``4_cts.odb`` of the release run),
+the stages from global routing to the ECO ran at 8 threads with
+``TRUNK_CORRIDOR = 1``, ``CORRIDOR_ADJUSTMENT = 0.6`` and
+``TAP_BALANCE = 1`` (and with the ECO reading its constraints again after
+the parasitics, a change that was taken back afterwards).
+
+``5_1_taps.txt``::
+
+    before, slow: taps from 213.7 to 226.6 ps, spread 12.9 ps
+    before, fast: taps from 157.2 to 166.4 ps, spread 9.2 ps
+    after 10 swaps, slow: taps from 222.9 to 226.8 ps, spread 3.9 ps
+    after 10 swaps, fast: taps from 161.6 to 166.3 ps, spread 4.7 ps
+
+Global routing: 1,242 um for the trunk and 977,612 um for the rest, no
+overflow. Detailed routing: 780,997 um and 1,132,609 vias (release 1.1:
+782,917 and 1,132,653), no violation. Every trunk net came out within 3% of
+its planned length (``core_clk_trunk_3_net`` 131.7 um for 128.3 is the
+longest against its plan), where release 1.1 had detours of up to 78%.
+
+But the taps were not balanced once extracted. The ECO's report
+(``5_3_eco_trunk.txt``, early arrivals with the early derate) read them
+7.48 ps apart at SS and 9.20 ps at FF before its own balance, and 4.60 and
+8.25 ps after its four swaps. The right half of the trunk extracted about
+4 ps faster against the left than the estimate had it: at the tap inputs
+the estimate read bins 0 to 3 at 185.4 to 186.5 ps and bins 4 to 7 at 182.3
+to 191.0 ps at SS, the extraction 174.9 to 176.2 and 168.4 to 175.6 ps.
+
+Timing moved with the tree. Before the ECO, setup read -33.7 ps at SS and
+hold -4.6 ps at FF (release 1.1: -10.6 and -8.2). The ECO reached +5.3 ps of
+setup with 543 swaps but left hold at -2.6 ps, with 12 endpoints where no
+swap helped. Timed as sign-off times it (FF alone, the parasitics read
+before the constraints), the ECO's database misses hold by 2.19 ps at
+``u_axis_out.m_axis_tvalid`` from ``m_axis_tready``, whose cells are all RVT
+already; every other endpoint has at least 5.09 ps.
+
+``make clock-segments`` on the ECO's database with the routed parasitics:
+
+============  ======  =========  ===========  =========  ===========
+segment       budget  SS latest  SS earliest  FF latest  FF earliest
+============  ======  =========  ===========  =========  ===========
+trunk         145     193.6      187.7        148.0      139.7
+tap           25      23.6       26.8         16.3       16.1
+gate 1        30      26.1       19.7         16.7       11.3
+gate 2        30      45.2       18.3         18.8       10.5
+leaf          25      31.3       16.3         17.3       9.6
+wire below    20      11.3       2.3          12.6       2.5
+total         275     331.0      271.3        229.6      189.7
+============  ======  =========  ===========  =========  ===========
+
+The insertion fell from 342.0 to 331.0 ps at SS and from 239.1 to 229.6 ps
+at FF, and the skew rose from 57.3 to 59.7 ps at SS and from 35.9 to 39.9
+ps at FF. The straight trunk alone is 188 to 194 ps at SS. The latest pin
+at SS is now ``u_ubuf.gap_pending[2]/CLK``, below ``core_clk_pad_12``, the
+``BUFx4f`` pad of the user buffers' second level in bin 3, which drives
+160 um of wire and 29 fF at 89 ps of slew and takes 45.2 ps, 15 ps over
+the gate level's budget.
+
+Trial B, corridor alone
+-----------------------
+
+The same stages from the same database, with ``TRUNK_CORRIDOR = 1``,
+``CORRIDOR_ADJUSTMENT = 0.6``, ``TAP_BALANCE = 0`` and the ECO as released.
+Global routing: no overflow. Detailed routing: 778,189 um and 1,130,615
+vias, no violation, every trunk net within 3% of its plan.
+
+The taps were 13.31 ps apart at SS and 11.20 ps at FF before the ECO, and
+9.89 and 9.98 ps after its eight swaps. Setup read -33.2 ps at the end of
+global routing (release 1.1: -15.8) and -49.7 ps before the ECO (-10.6). The
+trunk's detour had been giving useful skew to paths that run from the left
+half into the right: with a straight trunk those paths lost it. The ECO
+reached +5.7 ps of setup with 814 swaps and +0.4 ps of hold in its own
+session. Timed as sign-off times it, hold at FF is +5.15 ps, and no
+endpoint misses.
+
+============  ======  =========  ===========  =========  ===========
+segment       budget  SS latest  SS earliest  FF latest  FF earliest
+============  ======  =========  ===========  =========  ===========
+trunk         145     192.3      183.1        146.8      138.1
+tap           25      25.1       22.4         16.3       14.5
+gate 1        30      28.9       19.2         16.7       11.1
+gate 2        30      37.0       18.9         18.9       10.7
+leaf          25      31.6       16.8         17.4       9.8
+wire below    20      13.6       2.5          14.0       2.7
+total         275     328.5      262.8        230.1      187.0
+============  ======  =========  ===========  =========  ===========
+
+The insertion at SS is 328.5 ps, under 330, but the skew rose to 65.7 ps at
+SS and 43.1 ps at FF (release 1.1: 57.3 and 35.9). The earliest pin,
+``u_farrow.wake/CLK``, sits in the right half: in release 1.1 its branch
+was the detoured, late one, which hid that its own leaf path is some 70 ps
+shorter than the latest pin's. The second gate level of the latest pin
+(``u_farrow.history[2].u_gate.u_icg_4``, 17.9 fF at 60 ps of slew) is
+7 ps over its budget.

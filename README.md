@@ -54,13 +54,25 @@ Open, and not judged by the sign-off command:
   (sign-off's ceiling is 150,000); the specification's Planned size gives
   the count by unit and its cause.
 - The core clock's insertion at SS is 342.0 ps against 350 ps (346.2 ps in
-  the seventh pass), close to the limit because the trunk's detour makes the
-  right half late.
+  the seventh pass). By segment, the trunk takes 197 to 207 ps of it against
+  a budget of 145 ps: the extraction gives the triple-width trunk three
+  times the resistance the plan assumed, the router detours it where M6 is
+  full, and the routed repair then slows the early branches
+  ([runs/clock_trunk_corridor.rst](runs/clock_trunk_corridor.rst)). Global
+  routing can now keep a corridor for the trunk and balance the taps
+  (`TRUNK_CORRIDOR`, `TAP_BALANCE`, both off). In trials from the release
+  1.1 clock trees the corridor put every trunk net within 3% of its plan
+  and the insertion at 328.5 to 331.0 ps, but the taps stayed 7.5 to
+  13.3 ps apart before the repair, the skew rose to 59.7 to 65.7 ps, and
+  the tap balance cost 2.2 ps of hold at the stream port's input, so the
+  signed-off flow keeps both off.
 - The timing models of release 1.1 hold the block's clock-to-output at the
   constraints' output load of 4 fF only, and are up to 32 ps optimistic at
   20 fF. The flow after the release times every load point
-  ([runs/timing_models.rst](runs/timing_models.rst), section Output load);
-  no release carries that fix yet.
+  ([runs/timing_models.rst](runs/timing_models.rst), section Output load),
+  and the read-back now also compares the models' clock tree paths with the
+  block's own arrivals and joins both copies of the routing trial to an M8
+  and M9 grid; no release carries these yet.
 
 Figures name their run and commit. Bench, coverage and mutants come from the
 seventh pass's sign-off run (RTL of f005495, bench of 35a7120), and the
