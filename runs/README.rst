@@ -71,6 +71,9 @@ trunk corridor, trial A        033319b   eco             5.3       0            
 trunk corridor, trial B        033319b   global route    -33.2     -1,828.6     5.0     0         --                  `clock_trunk_corridor.rst <clock_trunk_corridor.rst>`_
 trunk corridor, trial B        033319b   detailed route                                 --        0                   `clock_trunk_corridor.rst <clock_trunk_corridor.rst>`_
 trunk corridor, trial B        033319b   eco             5.7       0            0.4     --        --                  `clock_trunk_corridor.rst <clock_trunk_corridor.rst>`_
+trunk corridor, trial C        033319b   global route    -26.0     -1,270.1     -0.1    0         --                  `clock_trunk_corridor.rst <clock_trunk_corridor.rst>`_
+trunk corridor, trial C        033319b   detailed route                                 --        0                   `clock_trunk_corridor.rst <clock_trunk_corridor.rst>`_
+trunk corridor, trial C        033319b   eco             5.2       0            -0.9    --        --                  `clock_trunk_corridor.rst <clock_trunk_corridor.rst>`_
 repeatability                  8121676   detailed route                                 --        0                   `repeatability.rst <repeatability.rst>`_
 =============================  ========  ==============  ========  ===========  ======  ========  ======  ==========  ============================================
 

@@ -211,3 +211,67 @@ was the detoured, late one, which hid that its own leaf path is some 70 ps
 shorter than the latest pin's. The second gate level of the latest pin
 (``u_farrow.history[2].u_gate.u_icg_4``, 17.9 fF at 60 ps of slew) is
 7 ps over its budget.
+
+Trial C, a full corridor and the tap balance
+--------------------------------------------
+
+Trial A left up to 40% of M6 to other nets in the trunk's cells, so the
+trunk's neighbours, and with them its coupling, could differ between the
+halves. Trial C blocked those cells on M6 for every other net
+(``CORRIDOR_ADJUSTMENT = 1.0``), with ``TAP_BALANCE = 1`` and the ECO as
+released, at 6 threads. Global routing: 1,242 um for the trunk and
+978,354 um for the rest, no overflow; the tap balance gave the same ten
+swaps as in trial A. Detailed routing: 780,026 um and 1,134,697 vias, no
+violation, every trunk net within 2% of its plan.
+
+The taps were 6.20 ps apart at SS and 8.03 ps at FF before the ECO, and
+3.41 and 7.09 ps after its three swaps. Setup read -36.2 ps and hold
+-4.7 ps before the ECO; the ECO reached +5.2 ps of setup with 678 swaps and
+-0.9 ps of hold in its own session. Timed as sign-off times it, hold at FF
+is +2.14 ps (``u_axis_out.skid_valid``, again behind ``m_axis_tready``).
+
+============  ======  =========  ===========  =========  ===========
+segment       budget  SS latest  SS earliest  FF latest  FF earliest
+============  ======  =========  ===========  =========  ===========
+trunk         145     194.8      189.5        149.1      141.1
+tap           25      23.9       26.9         16.3       16.2
+gate 1        30      26.1       19.4         17.0       11.1
+gate 2        30      44.9       19.0         19.5       10.8
+leaf          25      31.2       16.9         16.6       9.9
+wire below    20      10.5       2.5          12.1       2.6
+total         275     331.5      274.2        230.6      191.7
+============  ======  =========  ===========  =========  ===========
+
+The insertion is 331.5 ps at SS with 57.3 ps of skew (release 1.1: 342.0
+and 57.3) and 230.6 ps at FF with 38.9 ps (239.1 and 35.9).
+
+What limits it, and the next step
+---------------------------------
+
+None of the three trials met the taps' 5 ps before the ECO, and only
+trial B reached 330 ps. What limits them, in the order of their weight:
+
+- The trunk's resistance. At the extraction's 11.9 ohm/um the straight
+  trunk takes 188 to 195 ps at SS, some 45 ps over the budget that the
+  specification drew at 4.0 ohm/um. No repeater size helps (above), so the
+  trunk's share of the budget has to be drawn again at the extracted
+  figure, or the trunk has to become shorter from the pin to the taps.
+- The taps' balance before routing. The estimate on global routes follows
+  the extraction within about 1 ps where both see the same wiring, but the
+  two halves of the routed trunk extracted 4 ps apart against it in trial A,
+  and trial C, with its full corridor, still ended 6.2 ps apart at SS and
+  8.0 ps at FF. A balance on the extracted trunk alone,
+  before the other nets are detail-routed, is the next thing to try.
+- The second gate level. Its pads and clones drive up to 160 um of wire
+  (``core_clk_pad_12``, 29 fF, 89 ps of slew in trial A), 15 ps over the
+  level's budget on the latest pin at SS. The clock stage places the
+  second level a fixed 8 um from the tap; placing it at the centre of its
+  leaves would shorten those nets.
+- Hold at the stream port. With the trunk balanced, the stream port's bin
+  lies later against the reference pin of the port budgets, and hold on
+  ``m_axis_tready`` into ``u_axis_out`` falls to -2.2 to +2.1 ps, where all
+  the path's cells are RVT already. The routed repair needs a delay cell
+  there, which it cannot insert without routing.
+
+Every trial ran from release 1.1's clock trees; none of them rebuilt the
+clock stage, and none went through ``signoff`` or the views.

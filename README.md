@@ -60,12 +60,12 @@ Open, and not judged by the sign-off command:
   full, and the routed repair then slows the early branches
   ([runs/clock_trunk_corridor.rst](runs/clock_trunk_corridor.rst)). Global
   routing can now keep a corridor for the trunk and balance the taps
-  (`TRUNK_CORRIDOR`, `TAP_BALANCE`, both off). In trials from the release
-  1.1 clock trees the corridor put every trunk net within 3% of its plan
-  and the insertion at 328.5 to 331.0 ps, but the taps stayed 7.5 to
-  13.3 ps apart before the repair, the skew rose to 59.7 to 65.7 ps, and
-  the tap balance cost 2.2 ps of hold at the stream port's input, so the
-  signed-off flow keeps both off.
+  (`TRUNK_CORRIDOR`, `TAP_BALANCE`, both off). In three trials from the
+  release 1.1 clock trees the corridor put every trunk net within 3% of its
+  plan and the insertion at 328.5 to 331.5 ps, but the taps stayed 6.2 to
+  13.3 ps apart before the repair, the skew was 57.3 to 65.7 ps, and hold
+  on the stream port's input fell to between -2.2 and +2.1 ps when the
+  taps were balanced, so the signed-off flow keeps both off.
 - The timing models of release 1.1 hold the block's clock-to-output at the
   constraints' output load of 4 fF only, and are up to 32 ps optimistic at
   20 fF. The flow after the release times every load point
