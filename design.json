@@ -91,6 +91,7 @@
       "+test=pilot_step",
       "+test=align",
       "+test=carry2",
+      "+test=wide_angle",
       "+test=lane_clock +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reg_reset",
       "+test=backpressure",

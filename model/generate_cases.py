@@ -37,9 +37,10 @@ class UserPlan:
     """What one user sends and how its registers are set."""
 
     def __init__(self, amplitude, beta=0.0, pilots=None, loop=None, mu=None,
-                 ratio=None, phase=None, step=None):
+                 ratio=None, phase=None, step=None, offset=0.0):
         self.amplitude = amplitude
         self.beta = beta
+        self.offset = offset
         self.pilots = pilots
         self.loop = loop
         self.mu = mu
@@ -134,7 +135,7 @@ def stimulus(plans, frames, rng, noise, taps, periodic=False):
         reference = mu + ratio - 3 - delay
         times = (m / 4 - reference) / (1 - plan.beta)
         baseband = build_user(plan, rng, times, frames, periodic)
-        shift = plan.beta * plan.carrier if plan.carrier else 0.0
+        shift = (plan.beta * plan.carrier if plan.carrier else 0.0) + plan.offset
         carrier = np.exp(2j * np.pi * ((CENTRES[user] + shift / SAMPLE_RATE) * m + rng.random()))
         for antenna in range(model.ANTENNAS):
             gain = rng.uniform(0.6, 1.0) * np.exp(2j * np.pi * rng.random())
@@ -394,12 +395,41 @@ def case_carry2(rng, package, taps):
     return plans, rounds, rounds, writes, peak, 1, [first_carry]
 
 
+def case_wide_angle(rng, package, taps):
+    # Carrier offsets turn the pilots by 176 to 178 degrees from one window to
+    # the next, so the measured angles start next to pi, on both sides of it,
+    # and the loop pulls them in over the frames. SCALE 0 keeps RATIO at 1.
+    turns = (178.0, -176.0, 176.0, 177.0)
+    period = 48
+    loop = loop_gains(period, 0.15, 0.05, 0)
+    plans = []
+    for user, turn in enumerate(turns):
+        offset = turn / 360 * INSTANT_RATE / period
+        plans.append(UserPlan(0.07, pilots=(24 + 16 * user, 16, period), loop=loop, mu=model.ONE // 2,
+                              offset=offset))
+    frames = 2
+    rounds, peak = stimulus(plans, frames, rng, 20, taps)
+    writes = configure(plans, rounds, package)
+
+    def wide_angles(result, plans):
+        ok = True
+        for user in range(model.USERS):
+            angles = [w.theta for w in result.windows[user] if w.theta is not None]
+            wide = len(angles) > 3 and abs(angles[0]) >= 30948 and all(abs(theta) >= 24576 for theta in angles[:3])
+            print(f"  user {user}: theta {angles}{'' if wide else '  NOT WIDE'}")
+            ok &= wide
+        return ok
+
+    return plans, rounds, rounds, writes, peak, frames, [wide_angles]
+
+
 CASES = {
     "plain": (case_plain, 11),
     "workload": (case_workload, 12),
     "doppler": (case_doppler, 13),
     "pilot_step": (case_pilot_step, 14),
     "carry2": (case_carry2, 15),
+    "wide_angle": (case_wide_angle, 16),
 }
 
 

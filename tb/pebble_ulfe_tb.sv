@@ -950,7 +950,7 @@ module pebble_ulfe_tb;
 
     case (test)
       "workload": test_workload();
-      "doppler", "pilot_step", "carry2": test_case(test);
+      "doppler", "pilot_step", "carry2", "wide_angle": test_case(test);
       "align": test_align();
       "lane_clock": test_lane_clock();
       "reg_reset": test_reg_reset();
