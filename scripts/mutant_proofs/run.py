@@ -1,0 +1,658 @@
+#!/usr/bin/env python3
+"""Equivalence proofs for the survivors of the sign-off's mutation check."""
+
+import argparse
+import json
+import re
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+REPO = Path(__file__).resolve().parents[2]
+HERE = Path(__file__).resolve().parent
+RTL = REPO / "rtl"
+
+# The shortest core_rst_n pulse is 21 ns, and the core's reset synchronizer
+# samples it cleanly at floor((21 - 0.1) / 0.889) = 23 edges, so the
+# synchronized reset of every core unit is high for at least 23 cycles. Every
+# gate enable includes that reset, so gated flops see all 23 edges.
+RESET_CYCLES = 23
+
+MACROS = {
+    "fakeram7_64x256": (6, 256),
+    "fakeram7_256x32": (8, 32),
+    "fakeram_256x64": (8, 64),
+}
+
+CLOCK_GATE = "ICGx2_ASAP7_75t_R"
+
+SIMULATION_SECONDS = 20
+
+
+# units and their mutants
+#
+# A mutant is an edit of one RTL file, made on a copy in the work folder. A
+# survivor must give equal outputs, and the check mutant of each unit must
+# not, which shows that the proof can fail. The registers under "spread" may
+# differ between the copies when the reset ends. A lemma, over signals of
+# both copies, is proved on its own first; the signals under "cut" are then
+# taken from the original copy into the mutant, which the lemma allows.
+
+def mutant(expected, file, old, new, spread=(), lemma=None, cut=()):
+    return {"expected": expected, "file": file, "old": old, "new": new, "spread": list(spread), "lemma": lemma,
+            "cut": list(cut)}
+
+
+UNITS = {
+    "pfb": {
+        "files": ["ulfe_pkg.sv", "clock_gate.sv", "sram_64x256.sv", "pfb.sv"],
+        "chain": ["pfb"],
+        "mutants": {
+            # bit 1 of the first sum of scale_high stuck at 0
+            "scale_high_bit1": mutant(
+                "equal", "pfb.sv",
+                "scale_high <= (32'(pre) <<< 14) + (32'(pre) <<< 13) - (32'(pre) <<< 11);",
+                "scale_high <= (((32'(pre) <<< 14) + (32'(pre) <<< 13)) & ~32'd2) - (32'(pre) <<< 11);"),
+            "scale_high_bit13": mutant(
+                "differ", "pfb.sv",
+                "scale_high <= (32'(pre) <<< 14) + (32'(pre) <<< 13) - (32'(pre) <<< 11);",
+                "scale_high <= (((32'(pre) <<< 14) + (32'(pre) <<< 13)) & ~32'h2000) - (32'(pre) <<< 11);"),
+        },
+    },
+    "sched_pfb": {
+        "files": ["ulfe_pkg.sv", "clock_gate.sv", "sync_cell.sv", "sram_64x256.sv", "input_sched.sv", "pfb.sv",
+                  "sched_pfb.sv"],
+        "chain": ["sched_pfb", "pfb"],
+        "mutants": {
+            # bit 10 of the reset value of history_valid inverted
+            "history_valid_reset": mutant(
+                "equal", "pfb.sv",
+                "if (rst) begin\n      history_valid <= '0;",
+                "if (rst) begin\n      history_valid <= 16'h0400;",
+                spread=["u_pfb.history_valid"],
+                lemma="!u_orig.u_pfb.stage_valid[3] || u_orig.u_pfb.history_keep == u_mutant.u_pfb.history_keep",
+                cut=["u_pfb.history_keep"]),
+            "history_valid_restart": mutant(
+                "differ", "pfb.sv",
+                "restart) begin\n      history_valid <= '0;",
+                "restart) begin\n      history_valid <= 16'h0400;",
+                spread=["u_pfb.history_valid"],
+                lemma="!u_orig.u_pfb.stage_valid[3] || u_orig.u_pfb.history_keep == u_mutant.u_pfb.history_keep",
+                cut=["u_pfb.history_keep"]),
+        },
+    },
+}
+
+
+# files of one proof
+
+def source(name):
+    return RTL / name if (RTL / name).exists() else HERE / name
+
+
+def mutant_copy(unit, change, work):
+    """The unit's chain of modules with the edit, each renamed with a _mutant suffix."""
+    paths = []
+    for module in unit["chain"]:
+        path = source(f"{module}.sv")
+        text = path.read_text()
+        if path.name == change["file"]:
+            if text.count(change["old"]) != 1:
+                raise SystemExit(f"{change['file']}: the text to edit is not there exactly once")
+            text = text.replace(change["old"], change["new"])
+        text, count = re.subn(rf"\bmodule\s+{module}\b", f"module {module}_mutant", text)
+        if count != 1:
+            raise SystemExit(f"{path.name}: no single declaration of {module}")
+        for inner in unit["chain"]:
+            if inner != module:
+                text = re.sub(rf"(?m)^(\s*){inner}(\s)", rf"\1{inner}_mutant\2", text)
+        path = work / f"{module}_mutant.sv"
+        path.write_text(text)
+        paths.append(path)
+    return paths
+
+
+def write_boxes(work):
+    lines = [f"(* blackbox *)\nmodule {CLOCK_GATE}(output GCLK, input CLK, input ENA, input SE);\nendmodule"]
+    for name, (address, data) in MACROS.items():
+        lines.append(f"(* blackbox *)\nmodule {name}(output [{data - 1}:0] rd_out, input [{address - 1}:0] addr_in, "
+                     f"input we_in, input [{data - 1}:0] wd_in, input clk, input ce_in);\nendmodule")
+    (work / "boxes.v").write_text("\n".join(lines) + "\n")
+
+
+def unit_ports(unit, work):
+    """Direction and width of each port of the unit's top module."""
+    files = [str(source(name)) for name in unit["files"]]
+    top = unit["chain"][0]
+    path = work / "ports.json"
+    yosys(work, "ports", [
+        f"read_verilog -lib {work / 'boxes.v'}",
+        f"read_slang --top {top} --single-unit --compat vcs --ignore-timing --ignore-assertions {' '.join(files)}",
+        f"write_json {path}",
+    ])
+    ports = json.loads(path.read_text())["modules"][top]["ports"]
+    return {name: (port["direction"], len(port["bits"])) for name, port in ports.items()}
+
+
+def harness(unit, change, ports, part):
+    """Both copies side by side on shared inputs, with one output that flags a failure.
+
+    Both copies take one arbitrary state in the first cycle, and the reset
+    then holds for its minimum length. The part "reset" fails when the reset
+    leaves a register outside the spread differing, or drives a macro
+    differently; it has nothing to judge after the reset, so a bounded run
+    over the reset decides it. After the reset, the part "lemma" fails when
+    the lemma does not hold, and the part "run" when an output differs. The rules of the environment are folded in: a failure
+    counts only while they have held, in this cycle and every one before.
+    """
+    top = unit["chain"][0]
+    held = ["clk", "rst", "scan_en"]
+    inputs = [name for name, (direction, _) in ports.items() if direction == "input" and name not in held]
+    outputs = [name for name, (direction, _) in ports.items() if direction == "output"]
+
+    def width(name):
+        return f"[{ports[name][1] - 1}:0] " if ports[name][1] > 1 else ""
+
+    lines = ["module proof_top ("]
+    lines.append(",\n".join(["  input  logic clk"]
+                            + [f"  input  logic {width(name)}{name}" for name in inputs]
+                            + ["  input  logic proof_macro_bad", "  input  logic proof_state_differs",
+                               "  output logic proof_bad"]))
+    lines += [
+        ");",
+        "",
+        "  // the first cycle, then the reset",
+        f"  localparam int RESET_CYCLES = {RESET_CYCLES};",
+        "",
+        "  (* keep *) logic proof_first = 1'b1;",
+        "  (* keep *) logic ready = 1'b0;",
+        "  logic       settled = 1'b0;",
+        "  logic [5:0] held = '0;",
+        "  logic       rst;",
+        "",
+        "  assign rst = !proof_first && !ready;",
+        "",
+        "  always_ff @(posedge clk) begin",
+        "    proof_first <= 1'b0;",
+        "    settled <= ready;",
+        "    if (rst) begin",
+        "      held <= held + 6'd1;",
+        "      if (held == 6'(RESET_CYCLES - 1)) ready <= 1'b1;",
+        "    end",
+        "  end",
+        "",
+    ]
+    for copy in ("orig", "mutant"):
+        for name in outputs:
+            lines.append(f"  logic {width(name)}{copy}_{name};")
+    lines.append("")
+    for module, instance, copy in ((top, "u_orig", "orig"), (f"{top}_mutant", "u_mutant", "mutant")):
+        connections = ["    .clk (clk)", "    .rst (rst)"]
+        if "scan_en" in ports:
+            connections.append("    .scan_en (1'b0)")
+        connections += [f"    .{name} ({name})" for name in inputs]
+        connections += [f"    .{name} ({copy}_{name})" for name in outputs]
+        lines.append(f"  {module} {instance} (")
+        lines.append(",\n".join(connections))
+        lines.append("  );")
+        lines.append("")
+    lines += [
+        "  // the environment's rules, kept so far",
+        "  logic environment_ok;",
+        "  logic kept = 1'b1;",
+        "",
+        "  always_ff @(posedge clk) begin",
+        "    kept <= kept && environment_ok;",
+        "  end",
+        "",
+    ]
+    lines += [
+        "  // The outputs are kept in both parts, so that the register pairs that",
+        "  // reach them stand in the netlist.",
+        "  (* keep *) logic differ;",
+        "",
+        "  assign differ = " + "\n               || ".join(f"(orig_{name} != mutant_{name})" for name in outputs) + ";",
+        "",
+    ]
+    if change["lemma"]:
+        lines += [
+            "  (* keep *) logic lemma;",
+            "",
+            f"  assign lemma = {change['lemma']};",
+            "",
+        ]
+    if part == "reset":
+        lines += [
+            "  // the macros through the reset, and every register outside the spread when it ends",
+            "  assign proof_bad = kept && environment_ok && !proof_first && !settled",
+            "                     && (proof_macro_bad || (ready && proof_state_differs));",
+        ]
+    elif part == "lemma":
+        lines += [
+            "  // the lemma in every cycle after the reset",
+            "  assign proof_bad = kept && environment_ok && ready && !lemma;",
+        ]
+    else:
+        lines += [
+            "  // outputs and macros in every cycle after the reset",
+            "  assign proof_bad = kept && environment_ok && ready && (differ || proof_macro_bad);",
+        ]
+    if unit.get("environment"):
+        lines += ["", (HERE / unit["environment"]).read_text().rstrip()]
+    else:
+        lines += ["", "  assign environment_ok = 1'b1;"]
+    lines += ["", "endmodule", ""]
+    return "\n".join(lines)
+
+
+# tools
+
+def yosys(work, log, commands):
+    script = work / f"{log}.ys"
+    script.write_text("\n".join(commands) + "\n")
+    with open(work / f"{log}.log", "w") as output:
+        status = subprocess.run(["yosys", "-q", "-s", str(script)], cwd=work, stdout=output, stderr=subprocess.STDOUT)
+    if status.returncode:
+        raise SystemExit(f"yosys failed, see {work / (log + '.log')}")
+
+
+def abc(work, part, commands, timeout):
+    """ABC's output, and whether it ran out of time or failed."""
+    try:
+        run = subprocess.run(["yosys-abc", "-c", f"read_aiger {work / f'miter_{part}.aig'}; strash; {commands}"],
+                             cwd=work,
+                             capture_output=True, text=True, timeout=timeout)
+        output = run.stdout + run.stderr
+        failed = run.returncode != 0
+    except subprocess.TimeoutExpired as expired:
+        output = (expired.stdout or b"").decode() + f"\ntimed out after {timeout} s\n"
+        failed = True
+    with open(work / f"abc_{part}.log", "a") as file:
+        file.write(output)
+    return output, failed
+
+
+# netlist edits on the flattened pair
+
+def number(value, width=32):
+    return format(value, f"0{width}b")
+
+
+class Netlist:
+    def __init__(self, module):
+        self.module = module
+        self.cells = module["cells"]
+        self.nets = module["netnames"]
+        used = [bit for net in self.nets.values() for bit in net["bits"] if isinstance(bit, int)]
+        for cell in self.cells.values():
+            used += [bit for bits in cell["connections"].values() for bit in bits if isinstance(bit, int)]
+        self.next_bit = max(used) + 1
+        self.count = 0
+
+    def bits(self, width):
+        start = self.next_bit
+        self.next_bit += width
+        return list(range(start, start + width))
+
+    def add(self, kind, parameters, connections):
+        self.count += 1
+        self.cells[f"$proof${self.count}"] = {"hide_name": 1, "type": kind, "parameters": parameters,
+                                              "attributes": {}, "port_directions": {}, "connections": connections}
+
+    def gate(self, kind, a, b=None):
+        """$and, $or, $eq, $ne, $logic_not and the like; returns the output bits."""
+        width = 1 if kind in ("$eq", "$ne", "$logic_not", "$logic_and", "$logic_or", "$reduce_or") else len(a)
+        y = self.bits(width)
+        parameters = {"A_SIGNED": number(0), "A_WIDTH": number(len(a)), "Y_WIDTH": number(width)}
+        connections = {"A": a, "Y": y}
+        if b is not None:
+            parameters.update({"B_SIGNED": number(0), "B_WIDTH": number(len(b))})
+            connections["B"] = b
+        self.add(kind, parameters, connections)
+        return y
+
+    def mux(self, select, low, high):
+        y = self.bits(len(low))
+        self.add("$mux", {"WIDTH": number(len(low))}, {"A": low, "B": high, "S": select, "Y": y})
+        return y
+
+    def drive(self, name, bits):
+        """Drive a harness input from inside; it stops being a port."""
+        del self.module["ports"][name]
+        self.add("$pos", {"A_SIGNED": number(0), "A_WIDTH": number(len(bits)), "Y_WIDTH": number(len(bits))},
+                 {"A": bits, "Y": self.net(name)})
+
+    def input(self, name, width):
+        bits = self.bits(width)
+        self.module["ports"][name] = {"direction": "input", "bits": bits}
+        self.nets[name] = {"hide_name": 0, "bits": bits, "attributes": {}}
+        return bits
+
+    def net(self, name):
+        return self.nets[name]["bits"]
+
+    def any_of(self, signals):
+        result = ["0"]
+        for signal in signals:
+            result = signal if result == ["0"] else self.gate("$or", result, signal)
+        return result
+
+
+def gates_to_enables(netlist):
+    """Every flop behind a clock gate becomes a flop on the gate's clock with the gate's enable.
+
+    The gate latches its enable while the clock is low, so a flop behind it
+    takes an edge exactly when the enable was high before that edge.
+    """
+    gates = {}
+    for name, cell in list(netlist.cells.items()):
+        if cell["type"] == CLOCK_GATE:
+            pins = cell["connections"]
+            gates[pins["GCLK"][0]] = (pins["CLK"][0], netlist.gate("$or", pins["ENA"], pins["SE"]))
+            del netlist.cells[name]
+
+    def resolve(clock):
+        enable = ["1"]
+        while clock in gates:
+            clock, outer = gates[clock]
+            enable = outer if enable == ["1"] else netlist.gate("$and", enable, outer)
+        return clock, enable
+
+    for cell in list(netlist.cells.values()):
+        pins = cell["connections"]
+        if cell["type"] in ("$dff", "$dffe"):
+            clock, enable = resolve(pins["CLK"][0])
+            pins["CLK"] = [clock]
+            if cell["type"] == "$dff":
+                cell["type"] = "$dffe"
+                cell["parameters"]["EN_POLARITY"] = number(1)
+                pins["EN"] = enable
+            else:
+                if cell["parameters"]["EN_POLARITY"] != number(1):
+                    pins["EN"] = netlist.gate("$logic_not", pins["EN"])
+                    cell["parameters"]["EN_POLARITY"] = number(1)
+                if enable != ["1"]:
+                    pins["EN"] = netlist.gate("$and", pins["EN"], enable)
+        elif cell["type"] in MACROS:
+            clock, enable = resolve(pins["clk"][0])
+            pins["clk"] = [clock]
+            cell["gate_enable"] = enable
+        elif any(port in pins for port in ("CLK", "EN", "ARST", "SRST")):
+            raise SystemExit(f"{cell['type']} is not handled")
+
+
+def copy_of(name):
+    """The copy that a flattened cell belongs to, and its name with the copy and Yosys's counter left out."""
+    found = re.search(r"(^|[$\\])(u_orig|u_mutant)\.", name)
+    if not found:
+        return None, name
+    key = name[:found.start(2)] + "*." + name[found.end():]
+    return found.group(2), re.sub(r"\$\d+$", "", key)
+
+
+def shared_macros(netlist, part):
+    """A macro pair shares one model of its read data, and both copies must drive the macro alike.
+
+    The read data are free at every active edge. That covers any memory
+    contents, and the contents stay the same in both copies as long as every
+    write does.
+    """
+    pairs = {}
+    for name, cell in netlist.cells.items():
+        if cell["type"] in MACROS:
+            copy, path = copy_of(name)
+            pairs.setdefault(path, {})[copy] = (name, cell)
+    mismatches = []
+    for index, (path, pair) in enumerate(sorted(pairs.items())):
+        if set(pair) != {"u_orig", "u_mutant"}:
+            raise SystemExit(f"macro {path} is not in both copies")
+        active = {}
+        pins = {}
+        for copy in ("u_orig", "u_mutant"):
+            cell = pair[copy][1]
+            pins[copy] = cell["connections"]
+            enable = cell["gate_enable"]
+            ce = pins[copy]["ce_in"]
+            active[copy] = ce if enable == ["1"] else netlist.gate("$and", ce, enable)
+        orig, mutant = pins["u_orig"], pins["u_mutant"]
+        data = netlist.input(f"proof_read_{index}", len(orig["rd_out"]))
+        netlist.add("$dffe", {"CLK_POLARITY": number(1), "EN_POLARITY": number(1), "WIDTH": number(len(data))},
+                    {"CLK": orig["clk"], "EN": active["u_orig"], "D": data, "Q": orig["rd_out"]})
+        netlist.add("$pos", {"A_SIGNED": number(0), "A_WIDTH": number(len(data)), "Y_WIDTH": number(len(data))},
+                    {"A": orig["rd_out"], "Y": mutant["rd_out"]})
+        mismatches.append(netlist.gate("$ne", active["u_orig"], active["u_mutant"]))
+        port = netlist.gate("$ne", orig["we_in"] + orig["addr_in"], mutant["we_in"] + mutant["addr_in"])
+        mismatches.append(netlist.gate("$and", port, active["u_orig"]))
+        writing = netlist.gate("$and", active["u_orig"], orig["we_in"])
+        mismatches.append(netlist.gate("$and", netlist.gate("$ne", orig["wd_in"], mutant["wd_in"]), writing))
+        del netlist.cells[pair["u_orig"][0]]
+        del netlist.cells[pair["u_mutant"][0]]
+    netlist.drive("proof_macro_bad", netlist.any_of(mismatches))
+    return len(pairs)
+
+
+def flop_pairs(netlist):
+    flops = {"u_orig": {}, "u_mutant": {}}
+    for name, cell in netlist.cells.items():
+        if cell["type"] == "$dffe":
+            copy, key = copy_of(name)
+            if copy:
+                if key in flops[copy]:
+                    raise SystemExit(f"two flops of {copy} pair as {key}")
+                flops[copy][key] = cell
+    if set(flops["u_orig"]) != set(flops["u_mutant"]):
+        raise SystemExit(f"flops without a twin: {sorted(set(flops['u_orig']) ^ set(flops['u_mutant']))[:5]}")
+    return [(key, flops["u_orig"][key], flops["u_mutant"][key]) for key in sorted(flops["u_orig"])]
+
+
+def in_spread(key, spread):
+    return any(re.search(rf"\*\.{re.escape(path)}($|\[)", key) for path in spread)
+
+
+def equal_start(netlist, pairs):
+    """Both copies take one arbitrary state in the first cycle, from inputs that they share.
+
+    Every flop of the copies starts at zero, so each pair is equal at the
+    start, which lets ABC's signal correspondence find the pairs that stay equal.
+    """
+    first = netlist.net("proof_first")
+    width = sum(len(orig["connections"]["Q"]) for _, orig, _ in pairs)
+    start = netlist.input("proof_start", width)
+    offset = 0
+    for key, orig, mutant in pairs:
+        size = len(orig["connections"]["Q"])
+        value = start[offset:offset + size]
+        offset += size
+        for cell in (orig, mutant):
+            pins = cell["connections"]
+            pins["D"] = netlist.mux(first, pins["D"], value)
+            pins["EN"] = netlist.gate("$or", pins["EN"], first)
+            netlist.nets[f"$proof$init${netlist.count}"] = {"hide_name": 1, "bits": pins["Q"],
+                                                           "attributes": {"init": "0" * size}}
+            netlist.count += 1
+    return width
+
+
+def state_check(netlist, pairs, spread):
+    """The part "reset": whether any register outside the spread differs."""
+    differs = [netlist.gate("$ne", orig["connections"]["Q"], mutant["connections"]["Q"])
+               for key, orig, mutant in pairs if not in_spread(key, spread)]
+    netlist.drive("proof_state_differs", netlist.any_of(differs))
+
+
+def after_reset(netlist, pairs, spread):
+    """The part "run": the mutant copy starts when the reset ends.
+
+    Until then it follows the original copy, flop by flop, and when the
+    reset ends the registers of the spread take any value. The part "reset"
+    shows that every other register is then equal in the real pair.
+    """
+    ready = netlist.net("ready")
+    for key, orig, mutant in pairs:
+        pins = mutant["connections"]
+        if in_spread(key, spread):
+            value = netlist.input(f"proof_spread_{netlist.count}", len(pins["Q"]))
+            netlist.count += 1
+            pins["D"] = netlist.mux(ready, value, pins["D"])
+            pins["EN"] = netlist.mux(ready, ["1"], pins["EN"])
+        else:
+            pins["D"] = netlist.mux(ready, orig["connections"]["D"], pins["D"])
+            pins["EN"] = netlist.mux(ready, orig["connections"]["EN"], pins["EN"])
+    netlist.drive("proof_state_differs", ["0"])
+
+
+def cut(netlist, signals):
+    """The mutant copy reads these signals from the original copy."""
+    for signal in signals:
+        names = {copy: f"{copy}.{signal}" for copy in ("u_orig", "u_mutant")}
+        for name in names.values():
+            if name not in netlist.nets:
+                raise SystemExit(f"no signal {name} to cut")
+        replace = dict(zip(netlist.net(names["u_mutant"]), netlist.net(names["u_orig"])))
+        for cell in netlist.cells.values():
+            for port, bits in cell["connections"].items():
+                if port not in ("Y", "Q"):
+                    cell["connections"][port] = [replace.get(bit, bit) for bit in bits]
+
+
+def transform(path, output, part, change):
+    design = json.loads(path.read_text())
+    netlist = Netlist(design["modules"]["proof_top"])
+    spread = change["spread"]
+    if part == "run":
+        cut(netlist, change["cut"])
+    gates_to_enables(netlist)
+    macros = shared_macros(netlist, part)
+    pairs = flop_pairs(netlist)
+    spread_bits = sum(len(orig["connections"]["Q"]) for key, orig, _ in pairs if in_spread(key, spread))
+    if spread and not spread_bits:
+        raise SystemExit(f"the spread {spread} matches no register")
+    # after the reset, the mutant copy takes the original's flop inputs before the start state goes in
+    if part != "reset":
+        after_reset(netlist, pairs, spread)
+    else:
+        state_check(netlist, pairs, spread)
+    bits = equal_start(netlist, pairs)
+    output.write_text(json.dumps(design))
+    return bits, macros, spread_bits
+
+
+# one proof
+
+def build(unit, change, part, work, ports, copies):
+    """The miter of one part as an AIGER file."""
+    (work / f"harness_{part}.sv").write_text(harness(unit, change, ports, part))
+    files = [str(source(name)) for name in unit["files"]] + [str(path) for path in copies]
+    yosys(work, f"netlist_{part}", [
+        f"read_verilog -lib {work / 'boxes.v'}",
+        f"read_slang --top proof_top --single-unit --compat vcs --ignore-timing {' '.join(files)} "
+        f"{work / f'harness_{part}.sv'}",
+        "chformal -remove",
+        "delete t:$print t:$scopeinfo",
+        "hierarchy -top proof_top",
+        "proc",
+        "flatten",
+        "memory -nomap",
+        "memory_map",
+        "opt_clean",
+        f"write_json {work / f'netlist_{part}.json'}",
+    ])
+    sizes = transform(work / f"netlist_{part}.json", work / f"miter_{part}.json", part, change)
+    yosys(work, f"aiger_{part}", [
+        f"read_json {work / f'miter_{part}.json'}",
+        "hierarchy -top proof_top",
+        "techmap",
+        "opt -fast -nodffe -nosdff",
+        "dffunmap",
+        "setundef -undriven -zero",
+        "aigmap",
+        "opt_clean",
+        f"write_aiger -zinit {work / f'miter_{part}.aig'}",
+    ])
+    return sizes
+
+
+def judge_reset(work, part, timeout):
+    """The part "reset" by BMC over every cycle in which it can fail."""
+    frames = RESET_CYCLES + 2
+    output, failed = abc(work, part, f"bmc3 -F {frames} -T {timeout}", timeout + 60)
+    found = re.search(r"was asserted in frame (\d+)", output)
+    if found:
+        return "differ", f"the reset leaves a difference, cycle {found.group(1)}"
+    if not failed and re.search(rf"No output asserted in {frames} frames\.", output):
+        return "equal", f"BMC of all {frames} cycles"
+    return "undecided", "BMC did not finish"
+
+
+def judge_run(work, part, timeout):
+    """The parts after the reset: random simulation looks for a failure, then dprove.
+
+    dprove runs signal correspondence, induction, interpolation and PDR in
+    turn, with most of the time limit left to its PDR.
+    """
+    output, failed = abc(work, part, f"sim3 -F 200 -W 8 -T {SIMULATION_SECONDS}", SIMULATION_SECONDS + 60)
+    found = re.search(r"was asserted in frame (\d+)", output)
+    if found:
+        return "differ", f"random simulation, cycle {found.group(1)}"
+    limit = max(timeout - SIMULATION_SECONDS, 60)
+    output, failed = abc(work, part, f"dprove -T {limit}", limit + 60)
+    if failed:
+        return "undecided", "time-out or error"
+    if re.search(r"^Networks are equivalent\.", output, re.M):
+        return "equal", "dprove"
+    if re.search(r"^Networks are NOT EQUIVALENT\.", output, re.M):
+        return "differ", "dprove, counterexample"
+    return "undecided", "no verdict"
+
+
+def prove(unit_name, mutant_name, work, timeout):
+    unit = UNITS[unit_name]
+    change = unit["mutants"][mutant_name]
+    work = work / f"{unit_name}.{mutant_name}"
+    work.mkdir(parents=True, exist_ok=True)
+    for part in ("reset", "lemma", "run"):
+        (work / f"abc_{part}.log").write_text("")
+    write_boxes(work)
+    copies = mutant_copy(unit, change, work)
+    ports = unit_ports(unit, work)
+
+    start = time.monotonic()
+    verdicts = []
+    parts = [("reset", judge_reset)] + ([("lemma", judge_run)] if change["lemma"] else []) + [("run", judge_run)]
+    for part, judge in parts:
+        flops, macros, spread = build(unit, change, part, work, ports, copies)
+        outcome, detail = judge(work, part, timeout)
+        verdicts.append((outcome, f"{part}: {detail}"))
+        if outcome != "equal":
+            break
+    seconds = time.monotonic() - start
+
+    outcomes = [outcome for outcome, _ in verdicts]
+    outcome = "differ" if "differ" in outcomes else "equal" if outcomes == ["equal"] * len(parts) else "undecided"
+    result = "pass" if outcome == change["expected"] else "FAIL"
+    print(f"{unit_name}.{mutant_name}: outputs {outcome} ({'; '.join(detail for _, detail in verdicts)}), "
+          f"{change['expected']} wanted; {flops} flop bits a copy, {spread} of them spread, {macros} macros, "
+          f"{seconds:.0f} s: {result}", flush=True)
+    return result == "pass"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("proofs", nargs="*", help="UNIT or UNIT.MUTANT; all by default")
+    parser.add_argument("--work", type=Path, default=REPO / "build" / "mutant_proofs")
+    parser.add_argument("--timeout", type=int, default=600, help="seconds for each part of a proof")
+    args = parser.parse_args()
+
+    chosen = [(unit_name, mutant_name) for unit_name, unit in UNITS.items() for mutant_name in unit["mutants"]
+              if not args.proofs or unit_name in args.proofs or f"{unit_name}.{mutant_name}" in args.proofs]
+    if not chosen:
+        parser.error("no such proof")
+    args.work.mkdir(parents=True, exist_ok=True)
+    failed = [f"{u}.{m}" for u, m in chosen if not prove(u, m, args.work.resolve(), args.timeout)]
+    print(f"{len(chosen) - len(failed)} passed, {len(failed)} failed")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
