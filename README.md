@@ -46,7 +46,8 @@ threshold swaps of its buffers (see the record).
 
 Open, and not judged by the sign-off command:
 
-- CI takes about 29 minutes (1,733 s in the last landed run) against its aim
+- CI takes 23 to 29 minutes (1,733 s in the last landed run; 1,381 and
+  1,453 s for `.ci/run` on clean clones of 8d40d55 and 5328e9b here) against its aim
   of 20. Timing-driven global placement alone takes about 19 minutes
   (1,096 s in the seventh pass) and no part of CI can start its checks of
   the placed design before it ends.
@@ -74,7 +75,8 @@ Open, and not judged by the sign-off command:
   block's own arrivals and joins both copies of the routing trial to an M8
   and M9 grid; no release carries these yet.
 
-Figures name their run and commit. Bench, coverage and mutants come from the
+Figures name their run and commit. Mutants come from `.ci/run` on a clean clone of 5328e9b;
+bench and coverage come from the
 seventh pass's sign-off run (RTL of f005495, bench of 35a7120), and the
 release 1.1 run gave the same.
 
@@ -99,9 +101,9 @@ release 1.1 run gave the same.
 | RTL against the netlist | every register and macro input matched; 21 of 45,824 compare points rest on 20,000 random cycles, not a proof | sign-off `rtl`, seventh pass | met, with that note |
 | `signoff run --early` on the placed database | passes in CI | CI of 1a439b9 | met for this stage |
 | line and branch coverage 90% | 98.2% lines, 97.1% branches | sign-off, seventh pass | met |
-| mutants 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) | sign-off, seventh pass | met |
+| mutants 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20); the bench run `wide_angle` kills `first_x[71]` of the tracker's CORDIC | sign-off `mutants`, `.ci/run` on a clean clone of 5328e9b | met |
 | `make signoff` from a clean checkout to a verdict | SIGNOFF PASS, with `--release` | release 1.1 run, 8121676 | met |
-| CI (`make ci` through `.ci/run`) within its aim of 20 minutes | 1,733 s | CI of 716d86f | open (global placement alone takes about 19 minutes) |
+| CI (`make ci` through `.ci/run`) within its aim of 20 minutes | 1,453 s | `.ci/run` on a clean clone of 5328e9b, with an empty HOME | open (global placement alone takes about 19 minutes) |
 
 Open items that the sign-off command judges stand in
 [signoff/pending](signoff/pending) with their figures, and the project's own
