@@ -41,7 +41,7 @@ OPENROAD_VIEW := openroad -threads $(VIEW_THREADS) -exit -no_init
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
 .PHONY: setup synth synth-timing floorplan pdn place scan cts grt route eco finish views views-check views-check-selftest own-checks signoff ir feed-points image image-routed image-clock \
-  clock-report lane-offsets lane-offsets-selftest mtbf unit-cells doc-tables ci ci-flow audit audit-func audit-shift early check-floorplan selftest rtl-checks clean-flow FORCE
+  clock-report lane-offsets lane-offsets-selftest mtbf unit-cells doc-tables ci ci-flow audit audit-func audit-shift early check-floorplan selftest rtl-checks mutant-proofs clean-flow FORCE
 
 # Content stamps. A stage's stamp holds the hashes of its scripts, its
 # sources, the stamp of the stage before it and its settings. It is rewritten
@@ -402,6 +402,14 @@ early: $(RESULTS)/3_place.odb
 
 rtl-checks:
 	signoff run $(SIGNOFF_CONFIG) -j $(RTL_THREADS) $(SIGNOFF_ARGS) --only lock,design,bench,coverage,mutants
+
+# Formal proofs for the mutation check's survivors. Each unit also has a check
+# mutant that changes an output, and the target fails unless that proof fails.
+# One ABC process at a time; an undecided proof fails the target.
+MUTANT_PROOFS_DIR ?= build/mutant_proofs
+
+mutant-proofs:
+	python3 scripts/mutant_proofs/run.py --work $(MUTANT_PROOFS_DIR)
 
 # CI: signoff's checks of the RTL run beside the flow, and the checks of the
 # placed design side by side. A part that passes leaves a mark, and the last

@@ -37,11 +37,13 @@ SIMULATION_SECONDS = 20
 # not, which shows that the proof can fail. The registers under "spread" may
 # differ between the copies when the reset ends. A lemma, over signals of
 # both copies, is proved on its own first; the signals under "cut" are then
-# taken from the original copy into the mutant, which the lemma allows.
+# taken from the original copy into the mutant, which the lemma allows. A
+# mutant marked reset_only has only the part over the reset checked, and its
+# outputs after the reset stay unproved.
 
-def mutant(expected, file, old, new, spread=(), lemma=None, cut=()):
+def mutant(expected, file, old, new, spread=(), lemma=None, cut=(), reset_only=False):
     return {"expected": expected, "file": file, "old": old, "new": new, "spread": list(spread), "lemma": lemma,
-            "cut": list(cut)}
+            "cut": list(cut), "reset_only": reset_only}
 
 
 UNITS = {
@@ -54,6 +56,7 @@ UNITS = {
                 "equal", "pfb.sv",
                 "scale_high <= (32'(pre) <<< 14) + (32'(pre) <<< 13) - (32'(pre) <<< 11);",
                 "scale_high <= (((32'(pre) <<< 14) + (32'(pre) <<< 13)) & ~32'd2) - (32'(pre) <<< 11);"),
+            # check: bit 13 of the same sum, which is bit 0 of pre
             "scale_high_bit13": mutant(
                 "differ", "pfb.sv",
                 "scale_high <= (32'(pre) <<< 14) + (32'(pre) <<< 13) - (32'(pre) <<< 11);",
@@ -73,6 +76,7 @@ UNITS = {
                 spread=["u_pfb.history_valid"],
                 lemma="!u_orig.u_pfb.stage_valid[3] || u_orig.u_pfb.history_keep == u_mutant.u_pfb.history_keep",
                 cut=["u_pfb.history_keep"]),
+            # check: bit 10 set by the restart instead of the reset
             "history_valid_restart": mutant(
                 "differ", "pfb.sv",
                 "restart) begin\n      history_valid <= '0;",
@@ -80,6 +84,50 @@ UNITS = {
                 spread=["u_pfb.history_valid"],
                 lemma="!u_orig.u_pfb.stage_valid[3] || u_orig.u_pfb.history_keep == u_mutant.u_pfb.history_keep",
                 cut=["u_pfb.history_keep"]),
+        },
+    },
+    "lane_rx": {
+        "files": ["ulfe_pkg.sv", "clock_gate.sv", "sync_cell.sv", "reset_sync.sv", "lane_rx.sv"],
+        "chain": ["lane_rx"],
+        "clock": "rx_fclk",
+        "reset": None,
+        "environment": "lane_rules.sv",
+        # A FIFO entry written in the lane logic reset counts once it has been written again.
+        "compare": {"fifo_data": "|(entry_differs & ~stale)"},
+        "mutants": {
+            # lock_window keeps its value through the lane logic reset
+            "lock_window_reset": mutant(
+                "equal", "lane_rx.sv",
+                "      lock_phase <= '0;\n      lock_window <= 1'b0;",
+                "      lock_phase <= '0;\n      lock_window <= (!locked && |lock_found) ? lock_found[1] : lock_window;"),
+            # check: the two word windows swapped
+            "word_window_swapped": mutant(
+                "differ", "lane_rx.sv",
+                "assign word = lock_window ? history[31:0] : history[35:4];",
+                "assign word = lock_window ? history[35:4] : history[31:0];"),
+        },
+    },
+    "tracker_correlator": {
+        "files": ["tracker_correlator.sv"],
+        "chain": ["tracker_correlator"],
+        "environment": "correlator_rules.sv",
+        "mutants": {
+            # stage_valid keeps shifting through reset
+            "stage_valid_reset": mutant(
+                "equal", "tracker_correlator.sv",
+                "    if (rst) begin\n      stage_valid <= '0;\n      stage_last <= '0;",
+                "    if (rst) begin\n      stage_valid <= {stage_valid[4:1], in_valid & in_pilot};\n      stage_last <= '0;",
+                spread=["accumulator_re", "accumulator_im", "value", "sum_re", "sum_im", "differential_sum",
+                        "differential_carry"],
+                reset_only=True),
+            # check: d_valid set by the reset
+            "d_valid_reset": mutant(
+                "differ", "tracker_correlator.sv",
+                "      stage_last <= '0;\n      d_valid <= 1'b0;",
+                "      stage_last <= '0;\n      d_valid <= 1'b1;",
+                spread=["accumulator_re", "accumulator_im", "value", "sum_re", "sum_im", "differential_sum",
+                        "differential_carry"],
+                reset_only=True),
         },
     },
 }
@@ -143,12 +191,15 @@ def harness(unit, change, ports, part):
     leaves a register outside the spread differing, or drives a macro
     differently; it has nothing to judge after the reset, so a bounded run
     over the reset decides it. After the reset, the part "lemma" fails when
-    the lemma does not hold, and the part "run" when an output differs. The rules of the environment are folded in: a failure
-    counts only while they have held, in this cycle and every one before.
+    the lemma does not hold, and the part "run" when an output differs. The
+    rules of the environment are folded in: a failure counts only while they
+    have held, in this cycle and every one before.
     """
     top = unit["chain"][0]
-    held = ["clk", "rst", "scan_en"]
-    inputs = [name for name, (direction, _) in ports.items() if direction == "input" and name not in held]
+    clock = unit.get("clock", "clk")
+    reset = unit.get("reset", "rst")
+    driven = [clock, reset, "scan_en"]
+    inputs = [name for name, (direction, _) in ports.items() if direction == "input" and name not in driven]
     outputs = [name for name, (direction, _) in ports.items() if direction == "output"]
 
     def width(name):
@@ -182,13 +233,25 @@ def harness(unit, change, ports, part):
         "    end",
         "  end",
         "",
+    ] if reset else [
+        ");",
+        "",
+        "  // the first cycle; the unit's resets are inputs like any other",
+        "  (* keep *) logic proof_first = 1'b1;",
+        "  (* keep *) logic ready = 1'b0;",
+        "",
+        "  always_ff @(posedge clk) begin",
+        "    proof_first <= 1'b0;",
+        "    ready <= 1'b1;",
+        "  end",
+        "",
     ]
     for copy in ("orig", "mutant"):
         for name in outputs:
             lines.append(f"  logic {width(name)}{copy}_{name};")
     lines.append("")
     for module, instance, copy in ((top, "u_orig", "orig"), (f"{top}_mutant", "u_mutant", "mutant")):
-        connections = ["    .clk (clk)", "    .rst (rst)"]
+        connections = [f"    .{clock} (clk)"] + ([f"    .{reset} (rst)"] if reset else [])
         if "scan_en" in ports:
             connections.append("    .scan_en (1'b0)")
         connections += [f"    .{name} ({name})" for name in inputs]
@@ -198,21 +261,28 @@ def harness(unit, change, ports, part):
         lines.append("  );")
         lines.append("")
     lines += [
-        "  // the environment's rules, kept so far",
+        "  // the environment's rules, kept so far; the first cycle has none",
         "  logic environment_ok;",
+        "  logic rules_held;",
         "  logic kept = 1'b1;",
         "",
+        "  assign rules_held = kept && (proof_first || environment_ok);",
+        "",
         "  always_ff @(posedge clk) begin",
-        "    kept <= kept && environment_ok;",
+        "    kept <= rules_held;",
         "  end",
         "",
     ]
+
+    def compared(name):
+        return f"({unit.get('compare', {}).get(name, f'orig_{name} != mutant_{name}')})"
+
     lines += [
         "  // The outputs are kept in both parts, so that the register pairs that",
         "  // reach them stand in the netlist.",
         "  (* keep *) logic differ;",
         "",
-        "  assign differ = " + "\n               || ".join(f"(orig_{name} != mutant_{name})" for name in outputs) + ";",
+        "  assign differ = " + "\n               || ".join(compared(name) for name in outputs) + ";",
         "",
     ]
     if change["lemma"]:
@@ -225,18 +295,18 @@ def harness(unit, change, ports, part):
     if part == "reset":
         lines += [
             "  // the macros through the reset, and every register outside the spread when it ends",
-            "  assign proof_bad = kept && environment_ok && !proof_first && !settled",
+            "  assign proof_bad = rules_held && !proof_first && !settled",
             "                     && (proof_macro_bad || (ready && proof_state_differs));",
         ]
     elif part == "lemma":
         lines += [
             "  // the lemma in every cycle after the reset",
-            "  assign proof_bad = kept && environment_ok && ready && !lemma;",
+            "  assign proof_bad = rules_held && ready && !lemma;",
         ]
     else:
         lines += [
             "  // outputs and macros in every cycle after the reset",
-            "  assign proof_bad = kept && environment_ok && ready && (differ || proof_macro_bad);",
+            "  assign proof_bad = rules_held && ready && (differ || proof_macro_bad);",
         ]
     if unit.get("environment"):
         lines += ["", (HERE / unit["environment"]).read_text().rstrip()]
@@ -339,7 +409,7 @@ class Netlist:
         return result
 
 
-def gates_to_enables(netlist):
+def gates_to_enables(netlist, domains=None):
     """Every flop behind a clock gate becomes a flop on the gate's clock with the gate's enable.
 
     The gate latches its enable while the clock is low, so a flop behind it
@@ -352,11 +422,17 @@ def gates_to_enables(netlist):
             gates[pins["GCLK"][0]] = (pins["CLK"][0], netlist.gate("$or", pins["ENA"], pins["SE"]))
             del netlist.cells[name]
 
+    # a flop of another clock domain moves on that domain's tick
+    ticks = {netlist.net(clock)[0]: netlist.net(tick) for clock, tick in (domains or {}).items()}
+
     def resolve(clock):
         enable = ["1"]
         while clock in gates:
             clock, outer = gates[clock]
             enable = outer if enable == ["1"] else netlist.gate("$and", enable, outer)
+        if clock in ticks:
+            enable = ticks[clock] if enable == ["1"] else netlist.gate("$and", enable, ticks[clock])
+            clock = netlist.net("clk")[0]
         return clock, enable
 
     for cell in list(netlist.cells.values()):
@@ -364,6 +440,8 @@ def gates_to_enables(netlist):
         if cell["type"] in ("$dff", "$dffe"):
             clock, enable = resolve(pins["CLK"][0])
             pins["CLK"] = [clock]
+            if cell["parameters"]["CLK_POLARITY"] != number(1):
+                falling_edge(netlist, cell)
             if cell["type"] == "$dff":
                 cell["type"] = "$dffe"
                 cell["parameters"]["EN_POLARITY"] = number(1)
@@ -382,6 +460,25 @@ def gates_to_enables(netlist):
             raise SystemExit(f"{cell['type']} is not handled")
 
 
+def falling_edge(netlist, cell):
+    """A falling-edge flop on the pins becomes a rising-edge flop on the pins' values at the falling edge.
+
+    Those values are inputs of their own, shared by every flop that takes the
+    same pin, so that the two copies of a pair still see the same pins.
+    """
+    ports = {bit for port in netlist.module["ports"].values() if port["direction"] == "input" for bit in port["bits"]}
+    falling = netlist.module.setdefault("falling", {})
+    bits = []
+    for bit in cell["connections"]["D"]:
+        if bit not in ports:
+            raise SystemExit("a falling-edge flop that does not take a pin is not handled")
+        if bit not in falling:
+            falling[bit] = netlist.input(f"proof_falling_{len(falling)}", 1)[0]
+        bits.append(falling[bit])
+    cell["connections"]["D"] = bits
+    cell["parameters"]["CLK_POLARITY"] = number(1)
+
+
 def copy_of(name):
     """The copy that a flattened cell belongs to, and its name with the copy and Yosys's counter left out."""
     found = re.search(r"(^|[$\\])(u_orig|u_mutant)\.", name)
@@ -391,7 +488,7 @@ def copy_of(name):
     return found.group(2), re.sub(r"\$\d+$", "", key)
 
 
-def shared_macros(netlist, part):
+def shared_macros(netlist):
     """A macro pair shares one model of its read data, and both copies must drive the macro alike.
 
     The read data are free at every active edge. That covers any memory
@@ -523,7 +620,7 @@ def transform(path, output, part, change):
     if part == "run":
         cut(netlist, change["cut"])
     gates_to_enables(netlist)
-    macros = shared_macros(netlist, part)
+    macros = shared_macros(netlist)
     pairs = flop_pairs(netlist)
     spread_bits = sum(len(orig["connections"]["Q"]) for key, orig, _ in pairs if in_spread(key, spread))
     if spread and not spread_bits:
@@ -534,8 +631,82 @@ def transform(path, output, part, change):
     else:
         state_check(netlist, pairs, spread)
     bits = equal_start(netlist, pairs)
+    netlist.module.pop("falling", None)
     output.write_text(json.dumps(design))
     return bits, macros, spread_bits
+
+
+# properties of the original design alone
+
+PROPERTIES = {
+    # No FIFO entry that lane 2 wrote in its logic reset reaches the scheduler's
+    # sample or head strobe registers, so the lane survivor's stale entries are never used.
+    "lane_drain": {
+        "files": ["ulfe_pkg.sv", "clock_gate.sv", "sync_cell.sv", "reset_sync.sv", "lane_rx.sv", "lane_control.sv",
+                  "input_sched.sv", "lane_drain.sv"],
+        "top": "lane_drain",
+        "domains": {"lane_clock": "lane_tick"},
+        # dprove's retiming and induction ahead of its PDR take a third of the time that PDR alone does
+        "engine": "dprove",
+        # the scheduler no longer drains in idle, which must break the property
+        "check": ("input_sched.sv", "IDLE:    drain[lane] = nonempty[lane];", "IDLE:    drain[lane] = 1'b0;"),
+    },
+}
+
+
+def prove_property(name, checked, work, timeout):
+    """The property on the design, or with checked set, on the design with the check's edit, where it must fail."""
+    spec = PROPERTIES[name]
+    work = work / (f"{name}.check" if checked else name)
+    work.mkdir(parents=True, exist_ok=True)
+    (work / "abc_run.log").write_text("")
+    write_boxes(work)
+    paths = [source(file) for file in spec["files"]]
+    if checked:
+        file, old, new = spec["check"]
+        text = (RTL / file).read_text()
+        if text.count(old) != 1:
+            raise SystemExit(f"{file}: the text to edit is not there exactly once")
+        (work / file).write_text(text.replace(old, new))
+        paths = [work / file if path.name == file else path for path in paths]
+    files = " ".join(str(path) for path in paths)
+    yosys(work, "netlist_run", [
+        f"read_verilog -lib {work / 'boxes.v'}",
+        f"read_slang --top {spec['top']} --single-unit --compat vcs --ignore-timing {files}",
+        "chformal -remove",
+        "delete t:$print t:$scopeinfo",
+        f"hierarchy -top {spec['top']}",
+        "proc",
+        "flatten",
+        "memory -nomap",
+        "memory_map",
+        "opt_clean",
+        f"write_json {work / 'netlist_run.json'}",
+    ])
+    design = json.loads((work / "netlist_run.json").read_text())
+    netlist = Netlist(design["modules"][spec["top"]])
+    gates_to_enables(netlist, spec["domains"])
+    netlist.module.pop("falling", None)
+    (work / "miter_run.json").write_text(json.dumps(design))
+    yosys(work, "aiger_run", [
+        f"read_json {work / 'miter_run.json'}",
+        f"hierarchy -top {spec['top']}",
+        "techmap",
+        "opt -fast -nodffe -nosdff",
+        "dffunmap",
+        "setundef -undriven -zero",
+        "aigmap",
+        "opt_clean",
+        f"write_aiger -zinit {work / 'miter_run.aig'}",
+    ])
+    start = time.monotonic()
+    outcome, detail = judge_run(work, "run", timeout, spec.get("engine", "pdr"))
+    wanted = "differ" if checked else "equal"
+    result = "pass" if outcome == wanted else "FAIL"
+    print(f"{name}{'.check' if checked else ''}: property "
+          f"{'holds' if outcome == 'equal' else 'fails' if outcome == 'differ' else 'undecided'} ({detail}), "
+          f"{'fails' if checked else 'holds'} wanted, {time.monotonic() - start:.0f} s: {result}", flush=True)
+    return result == "pass"
 
 
 # one proof
@@ -585,24 +756,36 @@ def judge_reset(work, part, timeout):
     return "undecided", "BMC did not finish"
 
 
-def judge_run(work, part, timeout):
-    """The parts after the reset: random simulation looks for a failure, then dprove.
+def judge_run(work, part, timeout, engine="pdr"):
+    """The parts after the reset: random simulation looks for a failure, then PDR, then dprove.
 
-    dprove runs signal correspondence, induction, interpolation and PDR in
-    turn, with most of the time limit left to its PDR.
+    Signal correspondence first merges the flops that stay equal in both
+    copies, and PDR works on the rest. When PDR gives no verdict, dprove
+    (induction, interpolation and PDR again) takes the time that is left.
+    With engine "dprove", dprove takes all of it.
     """
+    start = time.monotonic()
     output, failed = abc(work, part, f"sim3 -F 200 -W 8 -T {SIMULATION_SECONDS}", SIMULATION_SECONDS + 60)
     found = re.search(r"was asserted in frame (\d+)", output)
     if found:
         return "differ", f"random simulation, cycle {found.group(1)}"
     limit = max(timeout - SIMULATION_SECONDS, 60)
+    if engine == "pdr":
+        output, failed = abc(work, part, f"&get; &scl; &scorr; &put; pdr -T {limit}", limit + 60)
+        found = re.search(r"was asserted in frame (\d+)", output)
+        if found:
+            return "differ", f"PDR, counterexample in cycle {found.group(1)}"
+        if not failed and re.search(r"^Property proved\.", output, re.M):
+            return "equal", "PDR"
+    limit = max(int(timeout - (time.monotonic() - start)), 60)
     output, failed = abc(work, part, f"dprove -T {limit}", limit + 60)
     if failed:
         return "undecided", "time-out or error"
     if re.search(r"^Networks are equivalent\.", output, re.M):
         return "equal", "dprove"
-    if re.search(r"^Networks are NOT EQUIVALENT\.", output, re.M):
-        return "differ", "dprove, counterexample"
+    found = re.search(r"was asserted in frame (\d+)", output)
+    if found or re.search(r"^Networks are not equivalent", output, re.M | re.I):
+        return "differ", f"dprove, counterexample in cycle {found.group(1)}" if found else "dprove, counterexample"
     return "undecided", "no verdict"
 
 
@@ -619,7 +802,10 @@ def prove(unit_name, mutant_name, work, timeout):
 
     start = time.monotonic()
     verdicts = []
-    parts = [("reset", judge_reset)] + ([("lemma", judge_run)] if change["lemma"] else []) + [("run", judge_run)]
+    parts = ([("reset", judge_reset)] if unit.get("reset", "rst") else []) \
+        + ([("lemma", judge_run)] if change["lemma"] else []) + [("run", judge_run)]
+    if change["reset_only"]:
+        parts = parts[:1]
     for part, judge in parts:
         flops, macros, spread = build(unit, change, part, work, ports, copies)
         outcome, detail = judge(work, part, timeout)
@@ -631,7 +817,9 @@ def prove(unit_name, mutant_name, work, timeout):
     outcomes = [outcome for outcome, _ in verdicts]
     outcome = "differ" if "differ" in outcomes else "equal" if outcomes == ["equal"] * len(parts) else "undecided"
     result = "pass" if outcome == change["expected"] else "FAIL"
-    print(f"{unit_name}.{mutant_name}: outputs {outcome} ({'; '.join(detail for _, detail in verdicts)}), "
+    what = "registers outside the spread after the reset:" if change["reset_only"] else "outputs"
+    unproved = "; outputs after the reset not proved" if change["reset_only"] else ""
+    print(f"{unit_name}.{mutant_name}: {what} {outcome} ({'; '.join(detail for _, detail in verdicts)}{unproved}), "
           f"{change['expected']} wanted; {flops} flop bits a copy, {spread} of them spread, {macros} macros, "
           f"{seconds:.0f} s: {result}", flush=True)
     return result == "pass"
@@ -641,16 +829,21 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("proofs", nargs="*", help="UNIT or UNIT.MUTANT; all by default")
     parser.add_argument("--work", type=Path, default=REPO / "build" / "mutant_proofs")
-    parser.add_argument("--timeout", type=int, default=600, help="seconds for each part of a proof")
+    parser.add_argument("--timeout", type=int, default=2400, help="seconds for each part of a proof")
     args = parser.parse_args()
 
-    chosen = [(unit_name, mutant_name) for unit_name, unit in UNITS.items() for mutant_name in unit["mutants"]
-              if not args.proofs or unit_name in args.proofs or f"{unit_name}.{mutant_name}" in args.proofs]
-    if not chosen:
+    def wanted(name, part):
+        return not args.proofs or name in args.proofs or f"{name}.{part}" in args.proofs
+
+    proofs = [(prove, (unit_name, mutant_name)) for unit_name, unit in UNITS.items() for mutant_name in unit["mutants"]
+              if wanted(unit_name, mutant_name)]
+    proofs += [(prove_property, (name, checked)) for name in PROPERTIES for checked in (False, True)
+               if wanted(name, "check" if checked else "")]
+    if not proofs:
         parser.error("no such proof")
     args.work.mkdir(parents=True, exist_ok=True)
-    failed = [f"{u}.{m}" for u, m in chosen if not prove(u, m, args.work.resolve(), args.timeout)]
-    print(f"{len(chosen) - len(failed)} passed, {len(failed)} failed")
+    failed = sum(not run(*names, args.work.resolve(), args.timeout) for run, names in proofs)
+    print(f"{len(proofs) - failed} passed, {failed} failed")
     sys.exit(1 if failed else 0)
 
 

@@ -1,0 +1,155 @@
+// Lane 2 and the core's lane side: no FIFO entry written in a lane logic reset is used
+module lane_drain (
+  input  logic        clk,
+  input  logic        lane_clock,
+  input  logic        lane_tick,
+  input  logic        core_rst_n,
+  input  logic [3:0]  rx_data,
+  input  logic        rx_strobe,
+  input  logic [3:0]  other_toggle,
+  input  logic [3:0]  other_ack,
+  input  logic [3:0]  other_locked,
+  input  logic [1055:0] other_data,
+  input  logic [15:0] other_wptr_gray,
+  input  logic [3:0]  lane_reset,
+  input  logic        run,
+  input  logic [3:0]  lane_enable,
+  output logic        proof_bad
+);
+
+  // Each step is one core cycle. The netlist edit turns every flop on
+  // lane_clock into a flop of clk that moves on lane_tick. rx_fclk runs at
+  // 491.52 MHz against 1.125 GHz, so two lane edges are at least two core
+  // cycles apart, and a lane clock may stop at any time.
+
+  // lane 2 and the core's lane control and input scheduler, as in the top level
+  logic        core_rst;
+  logic [3:0]  reset_req;
+  logic        reset_ack;
+  logic        word_toggle;
+  logic        locked;
+  logic [263:0] fifo_data;
+  logic [3:0]  fifo_wptr_gray;
+  logic [15:0] fifo_rptr_gray;
+  logic [3:0]  lane_alive;
+  logic [3:0]  lane_in_reset;
+  logic [3:0]  lane_locked;
+  logic [3:0]  clock_dead_event;
+  logic        slot_even;
+  logic        sample_valid;
+  logic [1:0]  sample_antenna;
+  logic [15:0] sample_i;
+  logic [15:0] sample_q;
+  logic        sample_strobe;
+  logic        sample_restart;
+  logic        running;
+  logic        searching;
+  logic        lockstep_event;
+
+  reset_sync u_core_reset (
+    .clk      (clk),
+    .rst_n_in (core_rst_n),
+    .rst      (core_rst)
+  );
+
+  lane_rx u_lane2 (
+    .rx_fclk        (lane_clock),
+    .rx_data        (rx_data),
+    .rx_strobe      (rx_strobe),
+    .core_rst_n     (core_rst_n),
+    .scan_en        (1'b0),
+    .reset_req      (reset_req[2]),
+    .reset_ack      (reset_ack),
+    .word_toggle    (word_toggle),
+    .locked         (locked),
+    .fifo_data      (fifo_data),
+    .fifo_wptr_gray (fifo_wptr_gray),
+    .fifo_rptr_gray (fifo_rptr_gray[11:8])
+  );
+
+  lane_control u_lane_control (
+    .clk              (clk),
+    .rst              (core_rst),
+    .scan_en          (1'b0),
+    .word_toggle      ({other_toggle[3], word_toggle, other_toggle[1:0]}),
+    .reset_ack        ({other_ack[3], reset_ack, other_ack[1:0]}),
+    .locked           ({other_locked[3], locked, other_locked[1:0]}),
+    .lane_reset       (lane_reset),
+    .reset_req        (reset_req),
+    .lane_alive       (lane_alive),
+    .lane_in_reset    (lane_in_reset),
+    .lane_locked      (lane_locked),
+    .clock_dead_event (clock_dead_event)
+  );
+
+  input_sched u_input_sched (
+    .clk            (clk),
+    .rst            (core_rst),
+    .scan_en        (1'b0),
+    .fifo_data      ({other_data[1055:792], fifo_data, other_data[527:0]}),
+    .fifo_wptr_gray ({other_wptr_gray[15:12], fifo_wptr_gray, other_wptr_gray[7:0]}),
+    .fifo_rptr_gray (fifo_rptr_gray),
+    .run            (run),
+    .lane_enable    (lane_enable),
+    .lane_locked    (lane_locked),
+    .slot_even      (slot_even),
+    .sample_valid   (sample_valid),
+    .sample_antenna (sample_antenna),
+    .sample_i       (sample_i),
+    .sample_q       (sample_q),
+    .sample_strobe  (sample_strobe),
+    .sample_restart (sample_restart),
+    .running        (running),
+    .searching      (searching),
+    .lockstep_event (lockstep_event)
+  );
+
+  // Environment: a core reset of at least 21 ns (23 core cycles) first, and
+  // every later one as long; lane edges at least two core cycles apart.
+  localparam int RESET_CYCLES = 23;
+
+  logic       ready = 1'b0;
+  logic [5:0] held = '0;
+  logic       ticked = 1'b0;
+  logic       environment_ok;
+  logic       kept = 1'b1;
+
+  always_ff @(posedge clk) begin
+    ticked <= lane_tick;
+    held <= !core_rst_n ? ((held == 6'(RESET_CYCLES)) ? held : held + 6'd1) : '0;
+    if (!core_rst_n && held == 6'(RESET_CYCLES - 1)) ready <= 1'b1;
+    kept <= kept && environment_ok;
+  end
+
+  assign environment_ok = (ready || !core_rst_n) && !(core_rst_n && held != '0 && held < 6'(RESET_CYCLES))
+                          && !(lane_tick && ticked);
+
+  // FIFO entries of lane 2 written in its logic reset and not written since
+  logic [7:0] stale = '0;
+
+  always_ff @(posedge clk) begin
+    if (lane_tick) begin
+      for (int e = 0; e < 8; e++) begin
+        if (u_lane2.logic_rst) begin
+          stale[e] <= 1'b1;
+        end else if (u_lane2.write_enable && u_lane2.write_pointer[2:0] == 3'(e)) begin
+          stale[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // The scheduler uses a lane's head word in two places: the sample
+  // registers, which also load in every cycle of core reset, and a head
+  // strobe taken with its valid bit outside idle and reset. Neither may meet
+  // a stale entry of lane 2.
+  logic [2:0] head;
+  logic       read;
+  logic       strobe_taken;
+
+  assign head = u_input_sched.read_pointer[2][2:0];
+  assign read = (u_input_sched.read_now || core_rst) && u_input_sched.read_lane == 2'd2;
+  assign strobe_taken = !core_rst && slot_even && u_input_sched.nonempty[2] && u_input_sched.state != 2'd0;
+  assign proof_bad = kept && environment_ok && ready && (read || strobe_taken) && stale[head];
+
+endmodule
