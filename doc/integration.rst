@@ -468,9 +468,18 @@ arbitrary settings. In the workload case, user 1 therefore has ``SK = 3 *
 32 instants every 64. Every window with a negative angle then depends on that
 bit, and the error it leaves in ``mu`` reaches the beats of the user.
 
-The mutation check of the sign-off draws some mutants that change no output
-of the block, and no test can catch them. Four of those drawn on the current
-RTL are of this kind:
+The mutation check of the sign-off draws some mutants that the bench does
+not catch. Four of those drawn on the current RTL survive it. The table gives
+the argument for each, and ``make mutant-proofs`` (``scripts/mutant_proofs``)
+checks it formally: the unit with and without the mutation side by side from
+one arbitrary state, through the 23-cycle minimum reset and after it, with a
+check mutant of the same unit that must be found different. The first three
+are proved, ``lock_window`` with lane clock edges at least two core cycles
+apart, as the lane and core clock ratio gives; for ``stage_valid`` the check covers the reset only, and the
+proof after it was undecided after 2,300 s, so it stands unproved. A fifth
+survivor of earlier runs, bit 71 of ``first_x`` in the tracker's CORDIC
+stuck at 0, is killed by the bench run ``wide_angle``, whose pilots turn by
+176 to 178 degrees between windows.
 
 .. list-table::
    :header-rows: 1

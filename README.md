@@ -67,6 +67,10 @@ Open, and not judged by the sign-off command:
   13.3 ps apart before the repair, the skew was 57.3 to 65.7 ps, and hold
   on the stream port's input fell to between -2.2 and +2.1 ps when the
   taps were balanced, so the signed-off flow keeps both off.
+- Of the mutation check's four survivors, `make mutant-proofs` proves three
+  equivalent; the proof for the correlator's `stage_valid` after the reset
+  was undecided after 2,300 s and stands as a miss (integration notes,
+  section Test).
 - The timing models of release 1.1 hold the block's clock-to-output at the
   constraints' output load of 4 fF only, and are up to 32 ps optimistic at
   20 fF. The flow after the release times every load point
