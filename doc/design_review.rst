@@ -16,6 +16,12 @@ clock plan, made from the requirements and this specification alone, with
 the nearest and farthest bin at SS and FF, a cloned gate's enable path and a
 macro's clock pin worked through it. Its copy of the specification still
 gave only the first estimate of the outline, which rows U1 and U2 come from.
+Rows V1 to V5 are the five mutants that survived the sign-off's mutation
+check of the frozen RTL. A testbench run added for it catches V1. ``make
+mutant-proofs`` proves that V2 to V4 change no output of their unit, from
+any state through a reset of the minimum length and after it, and proves V5
+only up to the end of that reset. The target also runs a mutant of each unit
+that does change an output, and fails unless the proof finds it.
 
 .. list-table::
    :header-rows: 1
@@ -340,3 +346,51 @@ gave only the first estimate of the outline, which rows U1 and U2 come from.
        stage's leaf, and a pair under different gates would be reported;
        none was in the third full pass.
      - clock stage log, third full pass (58 pairs, 11 moved, none apart)
+   * - V1
+     - minor
+     - Bit 5 of the CORDIC's first-stage ``x`` for an angle between 135 and
+       180 degrees (``first_x`` of quadrant 2 with ``y1 >= 0``) stuck at 0.
+       It moves ``theta`` by a step in about one such window in twenty, and
+       no run reached these angles, since every case keeps the angle between
+       windows near 0.
+     - A case whose pilots turn by 176 to 178 degrees between windows, on
+       both sides of pi, with the loop closed.
+     - ``wide_angle``, which fails on the mutant (three beats of user 3);
+       ``make rtl-checks``
+   * - V2
+     - none found
+     - ``lock_window`` of lane 2 keeps its value through the lane logic
+       reset. It changes the FIFO entries that the reset loads, and nothing
+       else until the next lock sets it.
+     - none needed
+     - ``make mutant-proofs``: ``lane_rx.lock_window_reset`` proves every
+       lane output equal except FIFO entries written in the logic reset and
+       not written since, and ``lane_drain`` that the scheduler never takes
+       such an entry of lane 2 into a sample or a head strobe, with lane
+       edges at least two core cycles apart.
+   * - V3
+     - none found
+     - Bit 10 of ``history_valid`` of the filterbank set by the core reset.
+     - none needed
+     - ``make mutant-proofs``: ``sched_pfb.history_valid_reset``, the input
+       scheduler and the filterbank together, since the first sample after a
+       core reset is the scheduler's restart.
+   * - V4
+     - none found
+     - Bit 1 of ``(pre <<< 14) + (pre <<< 13)`` in the filterbank's scaler
+       stuck at 0. The bit is 0 for every ``pre``.
+     - none needed
+     - ``make mutant-proofs``: ``pfb.scale_high_bit1``
+   * - V5
+     - none found
+     - ``stage_valid`` of the correlator keeps shifting through the core
+       reset, so pilot samples that the reset finds in the stages still write
+       their accumulators. A trial run outside the testbench, with a core
+       reset of the minimum length while the correlator held pilot samples,
+       left every beat as the model's.
+     - none needed
+     - open. ``make mutant-proofs``: ``tracker_correlator.stage_valid_reset``
+       proves that after the minimum reset only the accumulators and the
+       registers filled from them differ, with the stages empty. That every
+       window the tracker does not ignore overwrites its accumulators at its
+       first instant is not proved.

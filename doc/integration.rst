@@ -393,8 +393,8 @@ RTL testbench
 
 The self-checking testbench drives the four lanes from the cases in
 ``tests/cases``, which the model's case generator writes, and compares every
-beat bit for bit with the model's stream. It has eleven runs, which take about
-14 s of simulation together against the limit of 40 s. Each run stops with a
+beat bit for bit with the model's stream. It has twelve runs, which take about
+11 s of simulation together against the limit of 40 s. Each run stops with a
 failure when its watchdog (400 us of simulated time) expires.
 
 =================================  ==============================================================
@@ -409,6 +409,8 @@ run                                covers
 ``align``                          lock at all eight nibble offsets, and starts between the
                                    strobes of a leading lane
 ``carry2``                         a user whose first instant has a carry of 2
+``wide_angle``                     pilots that turn by 176 to 178 degrees between windows, on
+                                   both sides of pi, with the loop closed
 ``lane_clock`` (seed 5)            lane clocks that start late, stop in traffic and stay stopped
                                    through a core reset, a long lane reset, and a lane FIFO overrun
 ``reg_reset``                      a core reset at every core cycle of a register read and write
@@ -431,6 +433,16 @@ low for 6 us, which leaves about 180 instants in each buffer, and then clears
 ``CONTROL.run``. Every buffer must drain to its last instant, so the first
 beat of each user after the next start must be the restart.
 
+Every other case keeps the angle between windows close to 0, so the
+tracker's CORDIC never starts with its quarter turn. In ``wide_angle`` each
+user's carrier is offset by 313 to 316 kHz, and with windows every 48
+instants its pilots turn by 176 to 178 degrees (user 1 the other way). The
+loop moves ``f`` by 0.15 of the angle and integrates 0.05 of it, with
+``SCALE`` 0 so that ``RATIO`` stays 1, and pulls the angle in from near pi
+to about 70 degrees over the two frames. A step of ``theta`` that the
+CORDIC gets wrong in such a window moves ``f``, and with it the derotation
+of that user's later beats.
+
 The lowest bit of ``SK`` changes ``r_new`` only when ``theta * SK`` lies
 within ``|theta|`` of a multiple of 2^28, which almost never happens with
 arbitrary settings. In the workload case, user 1 therefore has ``SK = 3 *
@@ -439,29 +451,67 @@ arbitrary settings. In the workload case, user 1 therefore has ``SK = 3 *
 32 instants every 64. Every window with a negative angle then depends on that
 bit, and the error it leaves in ``mu`` reaches the beats of the user.
 
-The mutation check of the sign-off draws some mutants that change no output
-of the block, and no test can catch them. Four of those drawn on the current
-RTL are of this kind:
+Five mutants survived the sign-off's mutation check of the frozen RTL (26
+of 30 caught, and 19 of 20 in control logic). The run ``wide_angle`` now
+catches one of them. Three change no output of their unit, which ``make
+mutant-proofs`` proves, and the fifth is proved only up to the end of the
+reset:
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 55
+   :widths: 35 65
 
    * - mutant
-     - why no output changes
-   * - ``lane_rx``: ``lock_window`` keeps its value through the lane logic
-       reset
-     - The lane uses it only while locked, and a lock sets it first. The FIFO
-       entries that the reset loads with it are drained unread.
+     - outcome
+   * - ``tracker_cordic``: bit 71 of ``first_x`` (bit 5 of ``x`` after the
+       first stage, for angles between 135 and 180 degrees) stuck at 0
+     - Caught by ``wide_angle``, where three beats of user 3 differ.
+   * - ``lane_rx``: ``lock_window`` of lane 2 keeps its value through the
+       lane logic reset
+     - Proved equivalent in two steps. Every output of the lane is equal
+       except FIFO entries written in the logic reset and not written since
+       (``lane_rx.lock_window_reset``), and the scheduler never takes such an
+       entry of lane 2 into a sample or a head strobe (``lane_drain``).
    * - ``pfb``: bit 10 of ``history_valid`` set by the core reset
-     - The first sample after a core reset is always a restart, which clears
-       every valid bit.
+     - Proved equivalent for the input scheduler and the filterbank together
+       (``sched_pfb.history_valid_reset``). The first sample after a core
+       reset is the scheduler's restart, which clears every valid bit.
    * - ``pfb``: bit 1 of ``(pre <<< 14) + (pre <<< 13)`` stuck at 0
-     - The bit is 0 for every value of ``pre``.
+     - Proved equivalent (``pfb.scale_high_bit1``). The bit is 0 for every
+       value of ``pre``.
    * - ``tracker_correlator``: ``stage_valid`` not reset
-     - No pilot sample enters during reset, so the stages empty within five
-       cycles, and every window overwrites its accumulators with its first
-       instant.
+     - Open. After the minimum reset, with no pilot sample after its first
+       cycle, the two correlators differ only in the accumulators and the
+       registers that the pipeline fills from them, so the stages are empty
+       (``tracker_correlator.stage_valid_reset``). That every window the
+       tracker does not ignore overwrites its four accumulators at its first
+       instant before it reads them is not proved: PDR gave no verdict within
+       38 minutes. A core reset of the minimum length while the correlator
+       held pilot samples did not catch the mutant in a trial run.
+
+``make mutant-proofs`` builds each proof in ``build/mutant_proofs``. It copies
+the RTL file with the mutant's edit into that folder, places the original unit
+and the copy side by side on shared inputs and gives both copies one arbitrary
+state in the first cycle. Each clock gate becomes a load enable of the flops
+behind it, and ``scan_en`` is 0. The history macro's read data are free
+inputs that both copies share, which holds because the proof also requires
+both copies to drive the macro alike. The reset is held for 23 cycles, the
+synchronized core reset of a 21 ns pulse, and ABC's ``bmc3`` checks over all
+of it that only the registers named for the mutant differ when it ends.
+After the reset every output is compared in every cycle, and ABC must prove
+them equal (signal correspondence, then ``pdr``, then ``dprove``). For the
+filterbank a lemma is proved first: both copies keep the same history
+whenever a sample is in stage 3, which is the only time the history is
+loaded, so the mutant can then take that signal from the original.
+``lane_drain`` is a property of the original design alone. Each of its steps
+is a core cycle, and the lane's flops move at most every second step, which
+491.52 MHz against 1.125 GHz allows.
+
+An undecided proof or one past its time limit (40 minutes for each part)
+fails the target. Each unit also has a mutant that does change an output,
+and the target fails unless its proof finds the difference. The target takes
+about half an hour on one core, most of it in ``lane_drain``, so it is not
+part of CI.
 
 Netlist simulations
 -------------------

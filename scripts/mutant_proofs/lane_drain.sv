@@ -149,7 +149,7 @@ module lane_drain (
 
   assign head = u_input_sched.read_pointer[2][2:0];
   assign read = (u_input_sched.read_now || core_rst) && u_input_sched.read_lane == 2'd2;
-  assign strobe_taken = !core_rst && slot_even && u_input_sched.nonempty[2] && u_input_sched.state != 2'd0;
-  assign proof_bad = kept && environment_ok && ready && (read || strobe_taken) && stale[head];
+  assign strobe_taken = slot_even && u_input_sched.nonempty[2] && u_input_sched.state != 2'd0;
+  assign proof_bad = kept && environment_ok && ready && (read || (!core_rst && strobe_taken)) && stale[head];
 
 endmodule

@@ -56,6 +56,10 @@ Open, and not judged by the sign-off command:
 - The core clock's insertion at SS is 342.0 ps against 350 ps (346.2 ps in
   the seventh pass), close to the limit because the trunk's detour makes the
   right half late.
+- Of the five mutants that survived the mutation check, the bench run
+  `wide_angle` catches one and `make mutant-proofs` proves three equivalent.
+  The fifth, the correlator's `stage_valid` left out of the core reset, is
+  proved only up to the end of the reset.
 - The timing models of release 1.1 hold the block's clock-to-output at the
   constraints' output load of 4 fF only, and are up to 32 ps optimistic at
   20 fF. The flow after the release times every load point
@@ -211,6 +215,12 @@ stamp by its path, so a target that depends on the stage chain, such as
 `make image-routed` or `make image-clock`, rebuilds from synthesis if
 `FLOW_DIR` names a folder by another path than the one that built it; run
 such targets from the checkout that built the folder.
+
+`make mutant-proofs` runs the formal proofs for the mutants that survive the
+sign-off's mutation check (`scripts/mutant_proofs/run.py`), each against a
+mutant of the same unit that must fail, in `build/mutant_proofs`. It takes
+about half an hour on one core and is not part of CI. The integration notes
+(Test, RTL testbench) give what each proof covers.
 
 ## CI
 
