@@ -41,7 +41,7 @@ OPENROAD_VIEW := openroad -threads $(VIEW_THREADS) -exit -no_init
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
 .PHONY: setup synth synth-timing floorplan pdn place scan cts grt route eco finish views views-check views-check-selftest own-checks signoff ir feed-points image image-routed image-clock \
-  clock-report clock-segments lane-offsets lane-offsets-selftest mtbf unit-cells doc-tables ci ci-flow audit audit-func audit-shift early check-floorplan selftest rtl-checks mutant-proofs clean-flow FORCE
+  clock-report clock-segments lane-offsets lane-offsets-selftest mtbf unit-cells doc-tables ci ci-flow audit audit-func audit-shift early check-floorplan selftest rtl-checks mutant-proofs model-selftest clean-flow FORCE
 
 # Content stamps. A stage's stamp holds the hashes of its scripts, its
 # sources, the stamp of the stage before it and its settings. It is rewritten
@@ -429,6 +429,10 @@ MUTANT_PROOFS_DIR ?= build/mutant_proofs
 
 mutant-proofs:
 	python3 scripts/mutant_proofs/run.py --work $(MUTANT_PROOFS_DIR)
+
+# Self-test of the reference model against closed-form expectations.
+model-selftest:
+	python3 tests/model_selftest.py
 
 # CI: signoff's checks of the RTL run beside the flow, and the checks of the
 # placed design side by side. A part that passes leaves a mark, and the last

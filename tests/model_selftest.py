@@ -6,6 +6,7 @@ import cmath
 import importlib.util
 import math
 import random
+import re
 import sys
 import tempfile
 from pathlib import Path
@@ -141,7 +142,11 @@ def check_loop_sign(m, package):
 
 def check_package(m, package):
     """A package whose coefficient table does not parse is refused."""
-    text = package.read_text().replace("-9, -48", "-9, -4x8", 1)
+    text = package.read_text()
+    table = re.search(r"COEF_RESET \[0:\d+\] = '\{\s*(-?\d+)", text)
+    if not table:
+        return [f"{package.name}: no COEF_RESET table to break"]
+    text = text[:table.end(1)] + "x" + text[table.end(1):]
     with tempfile.TemporaryDirectory() as folder:
         broken = Path(folder) / "ulfe_pkg.sv"
         broken.write_text(text)

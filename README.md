@@ -67,10 +67,13 @@ Open, and not judged by the sign-off command:
   13.3 ps apart before the repair, the skew was 57.3 to 65.7 ps, and hold
   on the stream port's input fell to between -2.2 and +2.1 ps when the
   taps were balanced, so the signed-off flow keeps both off.
-- Of the mutation check's four survivors, `make mutant-proofs` proves three
-  equivalent; the proof for the correlator's `stage_valid` after the reset
-  was undecided after 2,300 s and stands as a miss (integration notes,
-  section Test).
+- Of the five mutants that survived the mutation check, the bench run
+  `wide_angle` catches one and `make mutant-proofs` proves three equivalent.
+  The fifth, the correlator's `stage_valid` left out of the core reset, is
+  proved only up to the end of the reset; the proof after it gave no verdict
+  in 2,300 s, so it stands as a miss.
+- The reference model's self-test (`make model-selftest`) fails its
+  filterbank isolation check by 2 LSB (section Test command); it is not in CI.
 - The timing models of release 1.1 hold the block's clock-to-output at the
   constraints' output load of 4 fF only, and are up to 32 ps optimistic at
   20 fF. The flow after the release times every load point
@@ -277,6 +280,24 @@ stamp by its path, so a target that depends on the stage chain, such as
 `make image-routed` or `make image-clock`, rebuilds from synthesis if
 `FLOW_DIR` names a folder by another path than the one that built it; run
 such targets from the checkout that built the folder.
+
+`make mutant-proofs` runs the formal proofs for the mutants that survive the
+sign-off's mutation check (`scripts/mutant_proofs/run.py`), each against a
+mutant of the same unit that must fail, in `build/mutant_proofs`. It takes
+about half an hour on one core and is not part of CI. The integration notes
+(Test, RTL testbench) give what each proof covers.
+
+`make model-selftest` (`tests/model_selftest.py`, under a second) checks the
+reference model against closed-form expectations: filterbank gain and
+isolation, NCO derotation, CORDIC angle, Farrow interpolation, loop sign, and
+that a broken coefficient table is refused. It is not part of CI because its
+filterbank check fails and stays in as a miss: a tone at user 0's centre
+reaches users 1 and 3 at up to 4 LSB in I and Q (amplitude 8,000), against the
+check's bound of 2 LSB, which dates from before the filterbank went to six
+taps per branch. The specification sets no isolation figure for the
+filterbank, so neither the check nor the coefficients were changed. Its
+package check broke on the same change (it edited a coefficient that the
+six-tap table no longer has) and now breaks the table's first value instead.
 
 ## CI
 
