@@ -40,11 +40,12 @@ PDN_BUMP_PITCH ?= 50
 
 # Global routing. The trunk corridor routes the core clock trunk first and
 # keeps M6 along it from the other nets; the tap balance evens out the taps
-# by threshold swaps on the trunk's global routes. Both are off in the
-# signed-off flow (runs/clock_trunk_corridor.rst).
-TRUNK_CORRIDOR ?= 0
-CORRIDOR_ADJUSTMENT ?= 0.6
-TAP_BALANCE ?= 0
+# by threshold swaps on the trunk's global routes
+# (runs/clock_trunk_corridor.rst). With both at 0 the stage routes as in
+# release 1.1.
+TRUNK_CORRIDOR ?= 1
+CORRIDOR_ADJUSTMENT ?= 1.0
+TAP_BALANCE ?= 1
 
 # Timing repair on the routed block, in ps
 ECO_SETUP_MARGIN ?= 5

@@ -102,12 +102,15 @@ set tap_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set trunk_nets {}
 
 set trunk_count 0
-proc trunk_segment {input from to} {
+proc trunk_segment {input from to {y ""}} {
+  if {$y eq ""} {
+    set y $::trunk_y
+  }
   set stages [expr {max(1, int(round(abs($to - $from) / $::stage_length)))}]
   set net $input
   for {set stage 0} {$stage < $stages} {incr stage} {
     set x [expr {$from + ($to - $from) * $stage / double($stages)}]
-    set net [clock_buffer $::trunk_master core_clk_trunk_[incr ::trunk_count] $x $::trunk_y $net]
+    set net [clock_buffer $::trunk_master core_clk_trunk_[incr ::trunk_count] $x $y $net]
     lappend ::trunk_nets $net
   }
   return $net
@@ -183,7 +186,16 @@ foreach bterm [$block getBTerms] {
 set port_registers [lsort -unique $port_registers]
 puts "cts: [llength $port_registers] stream port registers"
 
-set trunk_end [trunk_segment $port_net [expr {$core_left + 0.5}] [expr {($core_left + $core_right) / 2.0}]]
+# The feed from the pin to the middle runs at the pin's height, below the
+# trunk. On the trunk's own line it ran beside the left branch on the next
+# track for 126 um, and the coupling made the left half 5 ps later than the
+# right at both corners (trial C of runs/clock_trunk_corridor.rst).
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set feed_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+if {abs($feed_y - $trunk_y) < 1.0} {
+  error "cts: core_clk pin at y = $feed_y um, on the trunk's line"
+}
+set trunk_end [trunk_segment $port_net [expr {$core_left + 0.5}] [expr {($core_left + $core_right) / 2.0}] $feed_y]
 set trunk_ends {}
 foreach {x net} [trunk_branch $trunk_end [expr {($core_left + $core_right) / 2.0}] [expr {($core_right - $core_left) / 4.0}]] {
   dict set trunk_ends [bin_of $x] $net

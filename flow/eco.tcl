@@ -15,6 +15,14 @@ set hold_margin $::env(ECO_HOLD_MARGIN)
 # Routed parasitics, extracted in a session of their own (flow/extract.tcl)
 read_spef -corner slow $results/5_2_route.spef
 read_spef -corner fast $results/5_2_route.spef
+
+# The port budgets count from the register nearest the tree's mean arrival,
+# chosen when the constraints are read. Read before the parasitics, the
+# choice fell on u_nco.cosine_partial[16] on the release 1.1 database, where
+# sign-off takes u_pfb.block_q[20], and this stage read 5.10 ps of hold at FF
+# where sign-off read 3.59 (README, section Repeatability).
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 report_figures $reports/5_3_eco_before.txt
 
 # The repair only swaps a cell for another threshold flavour of itself. The

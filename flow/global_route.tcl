@@ -216,25 +216,36 @@ step repair_after_global_route {
 # and 15 ps more. Routing moved the sine macro's clock 10.7 ps later against
 # its data flops than this stage estimated (third full pass), and the 50 ps
 # hold of the macros leaves the paths no other slack.
-set macro_clocks [get_pins -of_objects [get_cells -filter "ref_name=~fakeram*" *] -filter "name==clk"]
-set_clock_uncertainty -hold 23 $macro_clocks
-
 # The registers behind the core clock's data and scan inputs get the same.
 # Their budgets count from the tree's mean arrival, and after routing the
 # scan chain heads and the stream's ready flops read up to 10.5 ps less hold
 # than this stage estimated (fifth full pass).
-set core_inputs [get_ports {m_axis_tready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set input_registers {}
-foreach path_end [find_timing_paths -from $core_inputs -path_delay min -group_path_count 10000 -endpoint_path_count 1] {
-  lappend input_registers [get_cells -of_objects [[$path_end path] pin]]
+proc hold_uncertainty {} {
+  set macro_clocks [get_pins -of_objects [get_cells -filter "ref_name=~fakeram*" *] -filter "name==clk"]
+  set_clock_uncertainty -hold 23 $macro_clocks
+  set core_inputs [get_ports {m_axis_tready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+  set input_registers {}
+  foreach path_end [find_timing_paths -from $core_inputs -path_delay min -group_path_count 10000 -endpoint_path_count 1] {
+    lappend input_registers [get_cells -of_objects [[$path_end path] pin]]
+  }
+  set_clock_uncertainty -hold 23 [get_pins -of_objects $input_registers -filter "name==CLK"]
 }
-set_clock_uncertainty -hold 23 [get_pins -of_objects $input_registers -filter "name==CLK"]
+hold_uncertainty
 
 # Setup and hold on the global routes' parasitics: the clock stage leaves
-# setup misses of about 50 ps and a few hold misses (runs/first_full_pass.rst)
+# setup misses of about 50 ps and a few hold misses (runs/first_full_pass.rst).
+# The port budgets count from the register nearest the tree's mean arrival,
+# chosen when the constraints are read, so they are read again once the
+# global routes' parasitics stand. Read at the start of this stage only, they
+# left u_axis_out.skid_valid at least 20 ps of hold at FF from m_axis_tready
+# in trial C (runs/clock_trunk_corridor.rst), where the same global routes
+# read again after the estimate gave 8.2 ps and sign-off 2.1 ps once routed.
 step repair_timing_after_global_route {
   global_route -start_incremental
   estimate_parasitics -global_routing
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  hold_uncertainty
   repair_timing -setup -setup_margin 0 -repair_tns 20 -skip_last_gasp
   repair_timing -hold -hold_margin 5
   detailed_placement -max_displacement {100 60}
