@@ -254,6 +254,20 @@ step repair_timing_after_global_route {
   global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
 }
 
+# Timing repair resizes and swaps drivers after the electrical repair, so
+# slew is repaired once more. In trial D a net of 106 loads (net16970, on a
+# BUFx24) left this stage at 277 ps of slew at FF on the global routes and
+# read 325 ps once routed, against the limit of 320 ps.
+step repair_design_after_timing {
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  repair_design -slew_margin 20 -cap_margin 20
+  detailed_placement -max_displacement {100 60}
+  check_placement -verbose
+  global_connect
+  global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
+}
+
 step repair_antennas {
   repair_antennas -iterations 5 -ratio_margin 20
   detailed_placement
