@@ -1344,6 +1344,14 @@ flip-flops. The block may spend the period less the external delay and the
 setup uncertainty, and an input also spends the setup of the capturing
 flip-flop (about 35 ps).
 
+The constraints take the flip-flop nearest the mean as the budgets'
+reference when they are read, so the reference follows whatever
+parasitics are loaded then. Sign-off reads the parasitics first. The
+flow's global-route repair and its routed ECO therefore read the
+constraints again once their own parasitics are in place, since a
+reference chosen earlier can sit 10 ps or more off the mean and moves the
+hold of every input port with it.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 8 14 16 10 18
@@ -1669,7 +1677,10 @@ information.
 ``core_clk`` enters on the west edge. A trunk of repeaters runs east along
 the band at y = 48.6 um and splits as an H-tree into the middles of eight
 bins, each 63 um wide and as tall as the core, so every bin is 474 um of
-trunk from the pin. The trunk and tap nets are routed on M6 and M7 under a
+trunk from the pin. The feed from the pin to the middle of the strip runs
+at the pin's own height (45.9 um), below the trunk's line. On that line it
+took the track next to the left branch for 126 um, and the coupling made
+the left half about 5 ps later than the right at both corners. The trunk and tap nets are routed on M6 and M7 under a
 non-default rule of triple width and double spacing. The deck forbids an
 even multiple of the minimum width on M4 to M7 (rule M6.W.3), so a double
 width cannot be drawn. At triple width M6 has about 4.0 ohm/um. We keep the
@@ -1727,34 +1738,35 @@ even when it is routed straight (``runs/clock_trunk_corridor.rst``). The
 project's segment report (``make clock-segments``) gives each segment of
 the latest and the earliest clock pin against this budget.
 
-The router detours the trunk where M6 over the right half of the strip is
+The router detoured the trunk where M6 over the right half of the strip is
 full of user buffer read data: in the release 1.1 run
 ``core_clk_trunk_10_net`` ran 171 um for its 126 um, ``core_clk_trunk_7_net``
 113 um for 64 um, and the taps came out up to 20 ps apart at SS. Global
-routing can keep a corridor for the trunk (``TRUNK_CORRIDOR = 1``). The
-trunk and tap nets are then routed first and alone, which puts them on
-their planned track, and each global-routing cell that their M6 guides pass
-keeps 60% of its M6 capacity from the other nets, which are routed next with
-the trunk hidden. The detailed router follows the trunk's own guides. The
-corridor takes 225 cells of M6 along the strip. On the clock-tree database
-of release 1.1, global routing with it left 978,854 um of wire against
-981,416 um without it, and no overflow either way, and every trunk net came
-out of detailed routing within 3% of its planned length.
+routing therefore keeps a corridor for the trunk (``TRUNK_CORRIDOR = 1``).
+The trunk and tap nets are routed first and alone, which puts them on
+their planned track, and every global-routing cell that their M6 guides
+pass is closed on M6 to the other nets (``CORRIDOR_ADJUSTMENT = 1.0``),
+which are routed next with the trunk hidden. The detailed router follows
+the trunk's own guides. The corridor takes 225 cells of M6 along the strip.
+On the clock-tree database of release 1.1, global routing with it left
+978,354 um of wire for the other nets against 981,416 um without it, and no
+overflow either way, and every trunk net came out of detailed routing
+within 3% of its planned length.
 
 The eight bins hold from 3 to 37 first-level cells, so a bin's last trunk
 stage drives one to four taps and a tap three to ten cells. Even on a
-straight trunk the light taps run ahead of the heavy ones. With
-``TAP_BALANCE = 1``, global routing balances the taps once the trunk is
-routed and before the other nets, by threshold swaps that keep every
-footprint: the last trunk buffer of each early bin, and then each early
-tap, goes to LVT and then RVT as long as no tap below it passes the latest
-tap at SS or FF. The estimate behind this step gives M6 and M7 the
-extraction's resistance, and the report ``5_1_taps.txt`` gives the taps
-before and after. Both settings are off in the signed-off flow. In their
-trial on the release 1.1 clock trees, the balanced taps lay within 4 ps at
-SS and 5 ps at FF on the estimate but 7.5 and 9.2 ps apart once extracted,
-since the right half's trunk extracted 4 ps faster against the left than
-the estimate had it, and the stream port's input path then missed hold.
+straight trunk the light taps run ahead of the heavy ones. Global routing
+therefore balances the taps once the trunk is routed and before the other
+nets (``TAP_BALANCE = 1``), by threshold swaps that keep every footprint:
+the last trunk buffer of each early bin, and then each early tap, goes to
+LVT and then RVT as long as no tap below it passes the latest tap at SS or
+FF by more than 1 ps. The estimate behind this step gives M6 and M7 the
+extraction's resistance, and the report ``5_1_taps.txt`` gives the taps before and
+after. With the feed off the trunk's line, the taps lay 4.0 ps apart at SS
+and 3.5 ps at FF once routed and extracted (trial D of
+``runs/clock_trunk_corridor.rst``), against 6.2 and 8.0 ps with the feed
+beside the left branch. A threshold swap moves a tap about 2.6 times as
+much at SS as at FF, so it cannot make up for a difference in wire.
 
 The routed repair (ECO) therefore balances the trunk on the extracted
 parasitics: the trunk and tap buffers of the

@@ -47,6 +47,8 @@ TRUNK_CORRIDOR ?= 1
 CORRIDOR_ADJUSTMENT ?= 1.0
 TAP_BALANCE ?= 1
 
-# Timing repair on the routed block, in ps
-ECO_SETUP_MARGIN ?= 5
+# Timing repair on the routed block, in ps. Sign-off read 5.00 to 5.90 ps of
+# setup over the clean builds at a margin of 5 ps, and a release keeps at
+# least the last one's.
+ECO_SETUP_MARGIN ?= 6.5
 ECO_HOLD_MARGIN ?= 5

@@ -119,6 +119,9 @@ if {$::env(TRUNK_CORRIDOR)} {
       foreach tap $taps {
         lappend candidates [list [tap_arrival $tap slow] $tap [list $tap]]
       }
+      # A tap may pass the latest by up to 1 ps here. The estimate follows the
+      # extracted taps within about 1.5 ps, and with 0.3 ps four early taps
+      # stayed 3 to 4 ps ahead, 5.3 ps of spread at SS once routed (trial E).
       set swaps 0
       foreach candidate [lsort -real -index 0 $candidates] {
         lassign $candidate arrival inst below
@@ -134,7 +137,7 @@ if {$::env(TRUNK_CORRIDOR)} {
           set late 0
           foreach tap $below {
             foreach scene {slow fast} {
-              if {[tap_arrival $tap $scene] > [dict get $latest_of $scene] + 0.3} {
+              if {[tap_arrival $tap $scene] > [dict get $latest_of $scene] + 1.0} {
                 set late 1
               }
             }

@@ -245,33 +245,113 @@ total         275     331.5      274.2        230.6      191.7
 The insertion is 331.5 ps at SS with 57.3 ps of skew (release 1.1: 342.0
 and 57.3) and 230.6 ps at FF with 38.9 ps (239.1 and 35.9).
 
+Why the halves differ
+---------------------
+
+Trial C's extracted arrivals, stage by stage, show where the left half
+falls behind. The two buffers at the middle of the strip
+(``core_clk_trunk_3`` to the left, ``core_clk_trunk_10`` to the right) see
+their input at the same time, 84.6 ps at SS, but the next stage's input
+arrives 4.5 ps later on the left (135.5 against 131.0 ps) and 5.3 ps later
+at FF, over two nets of the same length and load. Below that stage the two
+halves add the same. The left net, ``core_clk_trunk_3_net``, shares its
+126 um with the feed from the pin (``core_clk_trunk_2_net``), which the
+clock stage placed on the trunk's own line from x = 128 um to the middle.
+The router put the two on neighbouring tracks, 0.19 um apart, and the
+coupling between them is wire delay that the estimate does not see and
+that a threshold swap cannot match at both corners: a swap from SLVT to
+LVT moved a tap by 3.4 ps at SS and 1.3 ps at FF. Since the left half had
+the extra wire delay, trial C's balance could even out SS (3.4 ps) but
+left FF at 7.1 ps.
+
+Trial D, the feed off the trunk
+-------------------------------
+
+The clock stage now runs the feed from the pin to the middle at the pin's
+own height (y = 45.9 um, 2.7 um below the trunk), so that no trunk net has
+another beside it. Two further changes aim at the stream port's hold. The
+global-route repair reads the constraints again once the global routes'
+parasitics are estimated, and the ECO reads them again after the routed
+parasitics. The port budgets count from the register nearest the tree's
+mean arrival, which the constraints choose when they are read: read at
+the start of the stage, they left ``u_axis_out.skid_valid`` at least 20 ps
+of hold at FF in trial C's global-route repair, where the same global
+routes read again after the estimate gave 8.2 ps, and sign-off read
+2.1 ps on the routed block.
+
+The stages ran from the scan database of the release 1.1 run, with the
+clock stage of this change, at 8 threads, with ``TRUNK_CORRIDOR = 1``,
+``CORRIDOR_ADJUSTMENT = 1.0`` and ``TAP_BALANCE = 1``. Global routing: the
+trunk 1,245 um and the rest 978,226 um, no overflow; the tap balance made
+nine swaps (``5_1_taps.txt``: 12.6 and 8.9 ps before, 3.8 and 4.7 ps after
+on the estimate). Detailed routing: 779,299 um and 1,136,740 vias, no
+violation. Every trunk net came out within 3% of its plan.
+
+``5_3_eco_trunk.txt``::
+
+    fast: latest 143.83 ps, earliest 140.31 ps, spread 3.52 ps
+    slow: latest 194.14 ps, earliest 190.13 ps, spread 4.01 ps
+    After the balance, 4 swaps
+    fast: latest 143.83 ps, earliest 140.48 ps, spread 3.35 ps
+    slow: latest 194.58 ps, earliest 191.31 ps, spread 3.27 ps
+
+So the taps were within 5 ps at both corners before the ECO. The ECO still
+moved four taps (``core_clk_tap_0_0``, ``3_0``, ``5_0`` and ``6_0`` to LVT),
+because its balance slows every early branch that has at least 1 ps of room
+below the latest tap; the spread changed by less than 1 ps.
+
+Setup read -37.0 ps at SS and hold -0.1 ps at FF before the ECO, and the
+ECO reached +6.3 and +5.0 ps with 273 swaps. Timed as sign-off times it
+(one corner, the parasitics before the constraints), setup at SS is
++6.29 ps and hold at FF +5.02 ps (``u_axis_out.entry[0].slice[2].stored[25]``
+on a shift path); ``u_axis_out.skid_valid`` has 5.83 ps. The two sessions
+now agree.
+
+============  ======  =========  ===========  =========  ===========
+segment       budget  SS latest  SS earliest  FF latest  FF earliest
+============  ======  =========  ===========  =========  ===========
+trunk         145     186.9      187.9        139.4      139.4
+tap           25      28.1       26.9         16.2       16.2
+gate 1        30      26.4       19.2         15.1       11.1
+gate 2        30      45.1       18.7         14.5       10.6
+leaf          25      31.3       16.7         19.3       9.8
+wire below    20      11.7       2.5          20.3       2.6
+total         275     329.4      272.0        224.8      189.7
+============  ======  =========  ===========  =========  ===========
+
+The insertion is 329.4 ps at SS and 224.8 ps at FF, with 57.4 and 35.1 ps
+of skew (release 1.1: 342.0 and 239.1 ps, 57.3 and 35.9 ps). The latest
+pin at SS is ``u_ubuf.event_frame[2][2]/CLK``, again below
+``core_clk_pad_12`` (45.1 ps, 159 um of wire, 28.7 fF, 88 ps of slew).
+
+The same database had 16 pins over the 320 ps slew limit at FF, all on
+``net16970``, a net of 106 loads on a ``BUFx24`` in the stream port's
+region. The global routes gave it 277 ps at FF and the routed wiring 325
+ps, and release 1.1 read 271 ps on the same pins. Its electrical repair
+runs before the timing repair, which then resized and swapped its driver,
+so global routing now repairs slew once more after the timing repair. On
+trial D's global-route database that pass buffers this one net and
+nothing else.
+
 What limits it, and the next step
 ---------------------------------
 
-None of the three trials met the taps' 5 ps before the ECO, and only
-trial B reached 330 ps. What limits them, in the order of their weight:
+The trunk is on its planned tracks and balanced by construction, and what
+is left over the budget at SS on the latest pin is:
 
-- The trunk's resistance. At the extraction's 11.9 ohm/um the straight
-  trunk takes 188 to 195 ps at SS, some 45 ps over the budget that the
+- The trunk's resistance, 42 ps over. At the extraction's 11.9 ohm/um the
+  straight trunk takes 187 to 188 ps at SS, against the 145 ps that the
   specification drew at 4.0 ohm/um. No repeater size helps (above), so the
   trunk's share of the budget has to be drawn again at the extracted
   figure, or the trunk has to become shorter from the pin to the taps.
-- The taps' balance before routing. The estimate on global routes follows
-  the extraction within about 1 ps where both see the same wiring, but the
-  two halves of the routed trunk extracted 4 ps apart against it in trial A,
-  and trial C, with its full corridor, still ended 6.2 ps apart at SS and
-  8.0 ps at FF. A balance on the extracted trunk alone,
-  before the other nets are detail-routed, is the next thing to try.
-- The second gate level. Its pads and clones drive up to 160 um of wire
-  (``core_clk_pad_12``, 29 fF, 89 ps of slew in trial A), 15 ps over the
-  level's budget on the latest pin at SS. The clock stage places the
-  second level a fixed 8 um from the tap; placing it at the centre of its
-  leaves would shorten those nets.
-- Hold at the stream port. With the trunk balanced, the stream port's bin
-  lies later against the reference pin of the port budgets, and hold on
-  ``m_axis_tready`` into ``u_axis_out`` falls to -2.2 to +2.1 ps, where all
-  the path's cells are RVT already. The routed repair needs a delay cell
-  there, which it cannot insert without routing.
+- The second gate level, 15 ps over on one branch. ``core_clk_pad_12``
+  drives six leaves spread over 44 um from a point 8 um from its tap. The
+  clock stage could place a second level at the centre of its leaves, or
+  split such a chunk; neither was tried, since each moves the balance of
+  the whole tree.
+- The leaf of that branch, 6 ps over, at 11 fF on a ``BUFx6f``.
 
-Every trial ran from release 1.1's clock trees; none of them rebuilt the
-clock stage, and none went through ``signoff`` or the views.
+
+Trials A to C ran from release 1.1's clock trees and trial D from its scan
+database. None of them went through ``signoff`` or the views; the sign-off
+figures of the flow with these changes are those of release 1.2.
