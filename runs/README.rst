@@ -79,6 +79,8 @@ trunk corridor, trial D        6a5eb56   clock trees     -20.3     -1,540.8     
 trunk corridor, trial D        6a5eb56   global route    -16.2     -229.8       -2.7    0         --                  `clock_trunk_corridor.rst <clock_trunk_corridor.rst>`_
 trunk corridor, trial D        6a5eb56   detailed route                                 --        0                   `clock_trunk_corridor.rst <clock_trunk_corridor.rst>`_
 trunk corridor, trial D        6a5eb56   eco             6.3       0            5.0     --        --                  `clock_trunk_corridor.rst <clock_trunk_corridor.rst>`_
+trunk corridor, trial E        6c44178   detailed route                                 --        0                   `clock_trunk_corridor.rst <clock_trunk_corridor.rst>`_
+trunk corridor, trial E        6c44178   eco             5.2       0            5.2     --        --                  `clock_trunk_corridor.rst <clock_trunk_corridor.rst>`_
 =============================  ========  ==============  ========  ===========  ======  ========  ======  ==========  ============================================
 
 Setup figures are at the slow corner and hold at the fast corner. Hold,
@@ -131,6 +133,7 @@ run with the settings that their record gives; their figures are the
 stages' own (the ECO's in its session, which reads both corners together).
 Trial A's ECO read its constraints again after the parasitics, a change
 that was not kept then and is part of trial D. Trial D ran from the scan
-database of the release 1.1 run, with the flow of 6a5eb56. The repeatability row ran detailed routing again from
+database of the release 1.1 run, with the flow of 6a5eb56, and trial E
+from trial D's clock trees with the flow of 6c44178. The repeatability row ran detailed routing again from
 the release 1.1 global route, at 8 and at 4 threads, and gave its database
 byte for byte.

@@ -333,6 +333,44 @@ so global routing now repairs slew once more after the timing repair. On
 trial D's global-route database that pass buffers this one net and
 nothing else.
 
+Trial E, slew repaired after the timing repair
+----------------------------------------------
+
+The same stages from trial D's clock trees, with the flow of 6c44178,
+which repairs slew once more after global routing's timing repair. That
+pass buffered ``net16970`` alone, and the stage's other figures equal
+trial D's. Detailed routing: 779,285 um and 1,136,554 vias, no violation.
+The ECO found no pin over its slew limit and reached +5.2 ps of setup and
++5.2 ps of hold from -28.2 and +0.1 ps, with 214 swaps.
+
+But the taps came out 5.30 ps apart at SS and 4.17 ps at FF before the
+ECO, against 4.01 and 3.52 in trial D. The earliest was
+``core_clk_tap_0_0`` at SS, 1.7 ps earlier than in trial D. The balance on
+the global routes had left it and three other light taps (``3_0``, ``5_0``
+and ``6_0``) in SLVT, 2.8 to 4.2 ps ahead of the latest once extracted,
+because a swap to LVT would have put them up to about 1 ps past the
+latest on the estimate, over its 0.3 ps allowance. The ECO then moved
+exactly those four. The flow therefore lets a tap pass the latest by 1 ps
+in the balance, within the estimate's accuracy, and the ECO keeps 6.5 ps
+of setup, since the clean builds at 5 ps read 5.00 to 5.90 ps at sign-off.
+On trial E's routed database that ECO margin gave +7.1 ps of setup and
++5.2 ps of hold with 277 swaps. Release 1.2 is the first run of both.
+
+============  ======  =========  ===========  =========  ===========
+segment       budget  SS latest  SS earliest  FF latest  FF earliest
+============  ======  =========  ===========  =========  ===========
+trunk         145     186.7      187.4        139.0      139.0
+tap           25      28.0       26.9         16.2       16.2
+gate 1        30      26.4       19.2         15.2       11.0
+gate 2        30      44.8       18.7         14.4       10.6
+leaf          25      31.3       16.8         19.1       9.8
+wire below    20      11.6       2.5          19.9       2.7
+total         275     328.9      271.5        223.7      189.3
+============  ======  =========  ===========  =========  ===========
+
+The insertion is 328.9 ps at SS with 57.4 ps of skew, and 223.7 ps at FF
+with 34.4 ps, on the same latest and earliest pins as in trial D.
+
 What limits it, and the next step
 ---------------------------------
 
@@ -352,6 +390,6 @@ is left over the budget at SS on the latest pin is:
 - The leaf of that branch, 6 ps over, at 11 fF on a ``BUFx6f``.
 
 
-Trials A to C ran from release 1.1's clock trees and trial D from its scan
-database. None of them went through ``signoff`` or the views; the sign-off
+Trials A to C ran from release 1.1's clock trees, trial D from its scan
+database and trial E from trial D's clock trees. None of them went through ``signoff`` or the views; the sign-off
 figures of the flow with these changes are those of release 1.2.
