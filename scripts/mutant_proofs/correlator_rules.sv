@@ -4,7 +4,13 @@
   // at least two cycles apart, that share the user and the pilot flags.
   // After a window's last sample the resampler starts nothing more of that
   // user until the tracker is done, and the tracker stores a window's C only
-  // while that window counts as valid, which it tracks as below.
+  // while that window counts as valid, which it tracks as below. Out of
+  // reset the NCO's output bundle loads only with a sample (nco_hold), so
+  // in_user holds between samples.
+  //
+  // The tracker's clock gate may skip the idle cycles after a sample that is
+  // not a pilot, so the two-cycle spacing is only required after a pilot
+  // sample, whose stages keep the gate open.
   logic [1:0]      next_antenna;
   logic [1:0]      instant_user;
   logic [2:0]      instant_flags;
@@ -13,6 +19,13 @@
   logic [3:0][2:0] closing;
   logic            in_order;
   logic            too_early;
+  logic [1:0]      last_user;
+  logic            last_rst;
+
+  always_ff @(posedge clk) begin
+    last_user <= in_user;
+    last_rst <= rst;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -21,7 +34,7 @@
       window_valid <= '0;
       closing <= '0;
     end else begin
-      busy_cycle <= in_valid;
+      busy_cycle <= in_valid && in_pilot;
       for (int u = 0; u < 4; u++) begin
         if (closing[u] != '0) closing[u] <= closing[u] - 3'd1;
       end
@@ -49,6 +62,7 @@
     environment_ok = 1'b1;
     if (rst && held != '0 && in_valid) environment_ok = 1'b0;
     if (!rst && in_valid && (!in_order || too_early)) environment_ok = 1'b0;
+    if (!rst && !last_rst && !in_valid && in_user != last_user) environment_ok = 1'b0;
     for (int u = 0; u < 4; u++) begin
       if ((!rst || held != '0) && store_enable[u] && !window_valid[u]) environment_ok = 1'b0;
     end

@@ -38,13 +38,35 @@ SIMULATION_SECONDS = 20
 # differ between the copies when the reset ends. A lemma, over signals of
 # both copies, is proved on its own first; the signals under "cut" are then
 # taken from the original copy into the mutant, which the lemma allows. A
-# mutant marked reset_only has only the part over the reset checked, and its
-# outputs after the reset stay unproved.
+# list of named lemmas is proved in its order, and each later part takes the
+# lemmas before it as rules of the environment. A mutant marked reset_only
+# has only the part over the reset checked, and its outputs after the reset
+# stay unproved.
 
-def mutant(expected, file, old, new, spread=(), lemma=None, cut=(), reset_only=False):
+def mutant(expected, file, old, new, spread=(), lemma=None, cut=(), merge=(), reset_only=False):
     return {"expected": expected, "file": file, "old": old, "new": new, "spread": list(spread), "lemma": lemma,
-            "cut": list(cut), "reset_only": reset_only}
+            "cut": list(cut), "merge": list(merge), "reset_only": reset_only}
 
+
+def lemmas(change):
+    """The parts and expressions of a mutant's lemmas, and whether later parts assume them."""
+    lemma = change["lemma"]
+    if not lemma:
+        return [], False
+    if isinstance(lemma, str):
+        return [("lemma", lemma)], False
+    return [(f"lemma_{name}", expression) for name, expression in lemma], True
+
+
+# The correlator's accumulators and what the pipeline fills from them may
+# differ after the reset. The marks (correlator_marks.sv) follow which of
+# them hold data from before it: windows_lemma, on the original alone, shows
+# that a window the tracker keeps stores and delivers only clean data, and
+# data_lemma that clean data are equal in both copies.
+CORRELATOR_SPREAD = ["accumulator_re", "accumulator_im", "value", "sum_re", "sum_im", "differential_sum",
+                     "differential_carry"]
+CORRELATOR_LEMMAS = [("windows", "windows_lemma"), ("data", "data_lemma")]
+CORRELATOR_MERGE = ["differential_sum", "differential_carry"]
 
 UNITS = {
     "pfb": {
@@ -111,23 +133,23 @@ UNITS = {
         "files": ["tracker_correlator.sv"],
         "chain": ["tracker_correlator"],
         "environment": "correlator_rules.sv",
+        "marks": "correlator_marks.sv",
+        # D counts in the two cycles in which the CORDIC reads it, and only for a window that the tracker keeps
+        "compare": {name: f"(d_used || d_kept) && orig_{name} != mutant_{name}"
+                    for name in ("d_re", "d_im", "negated_re", "negated_im")},
         "mutants": {
             # stage_valid keeps shifting through reset
             "stage_valid_reset": mutant(
                 "equal", "tracker_correlator.sv",
                 "    if (rst) begin\n      stage_valid <= '0;\n      stage_last <= '0;",
                 "    if (rst) begin\n      stage_valid <= {stage_valid[4:1], in_valid & in_pilot};\n      stage_last <= '0;",
-                spread=["accumulator_re", "accumulator_im", "value", "sum_re", "sum_im", "differential_sum",
-                        "differential_carry"],
-                reset_only=True),
+                spread=CORRELATOR_SPREAD, lemma=CORRELATOR_LEMMAS, merge=CORRELATOR_MERGE),
             # check: d_valid set by the reset
             "d_valid_reset": mutant(
                 "differ", "tracker_correlator.sv",
                 "      stage_last <= '0;\n      d_valid <= 1'b0;",
                 "      stage_last <= '0;\n      d_valid <= 1'b1;",
-                spread=["accumulator_re", "accumulator_im", "value", "sum_re", "sum_im", "differential_sum",
-                        "differential_carry"],
-                reset_only=True),
+                spread=CORRELATOR_SPREAD, lemma=CORRELATOR_LEMMAS, merge=CORRELATOR_MERGE),
         },
     },
 }
@@ -190,10 +212,10 @@ def harness(unit, change, ports, part):
     then holds for its minimum length. The part "reset" fails when the reset
     leaves a register outside the spread differing, or drives a macro
     differently; it has nothing to judge after the reset, so a bounded run
-    over the reset decides it. After the reset, the part "lemma" fails when
-    the lemma does not hold, and the part "run" when an output differs. The
-    rules of the environment are folded in: a failure counts only while they
-    have held, in this cycle and every one before.
+    over the reset decides it. After the reset, the part of a lemma fails
+    when the lemma does not hold, and the part "run" when an output differs.
+    The rules of the environment are folded in: a failure counts only while
+    they have held, in this cycle and every one before.
     """
     top = unit["chain"][0]
     clock = unit.get("clock", "clk")
@@ -266,7 +288,7 @@ def harness(unit, change, ports, part):
         "  logic rules_held;",
         "  logic kept = 1'b1;",
         "",
-        "  assign rules_held = kept && (proof_first || environment_ok);",
+        "  assign rules_held = kept && (proof_first || (environment_ok && assumed));",
         "",
         "  always_ff @(posedge clk) begin",
         "    kept <= rules_held;",
@@ -285,23 +307,34 @@ def harness(unit, change, ports, part):
         "  assign differ = " + "\n               || ".join(compared(name) for name in outputs) + ";",
         "",
     ]
-    if change["lemma"]:
+    proved, assumed = lemmas(change)
+    for name, expression in proved:
         lines += [
-            "  (* keep *) logic lemma;",
+            f"  (* keep *) logic {name};",
             "",
-            f"  assign lemma = {change['lemma']};",
+            f"  assign {name} = {expression};",
             "",
         ]
+    names = [name for name, _ in proved]
+    earlier = names[:names.index(part)] if part in names else names if part == "run" else []
+    taken = f"!ready || ({' && '.join(earlier)})" if assumed and earlier else "1'b1"
+    lines += [
+        "  // lemmas proved before this part",
+        "  logic assumed;",
+        "",
+        f"  assign assumed = {taken};",
+        "",
+    ]
     if part == "reset":
         lines += [
             "  // the macros through the reset, and every register outside the spread when it ends",
             "  assign proof_bad = rules_held && !proof_first && !settled",
             "                     && (proof_macro_bad || (ready && proof_state_differs));",
         ]
-    elif part == "lemma":
+    elif part in names:
         lines += [
             "  // the lemma in every cycle after the reset",
-            "  assign proof_bad = rules_held && ready && !lemma;",
+            f"  assign proof_bad = rules_held && ready && !{part};",
         ]
     else:
         lines += [
@@ -312,6 +345,8 @@ def harness(unit, change, ports, part):
         lines += ["", (HERE / unit["environment"]).read_text().rstrip()]
     else:
         lines += ["", "  assign environment_ok = 1'b1;"]
+    if unit.get("marks"):
+        lines += ["", (HERE / unit["marks"]).read_text().rstrip()]
     lines += ["", "endmodule", ""]
     return "\n".join(lines)
 
@@ -529,6 +564,19 @@ def shared_macros(netlist):
     return len(pairs)
 
 
+def free_macros(netlist):
+    """A macro of a single design gives free read data at every active edge."""
+    for name, cell in list(netlist.cells.items()):
+        if cell["type"] in MACROS:
+            pins = cell["connections"]
+            enable = cell["gate_enable"]
+            active = pins["ce_in"] if enable == ["1"] else netlist.gate("$and", pins["ce_in"], enable)
+            data = netlist.input(f"proof_read_{netlist.count}", len(pins["rd_out"]))
+            netlist.add("$dffe", {"CLK_POLARITY": number(1), "EN_POLARITY": number(1), "WIDTH": number(len(data))},
+                        {"CLK": pins["clk"], "EN": active, "D": data, "Q": pins["rd_out"]})
+            del netlist.cells[name]
+
+
 def flop_pairs(netlist):
     flops = {"u_orig": {}, "u_mutant": {}}
     for name, cell in netlist.cells.items():
@@ -613,6 +661,89 @@ def cut(netlist, signals):
                     cell["connections"][port] = [replace.get(bit, bit) for bit in bits]
 
 
+def drivers(netlist):
+    """The cell and port that drive each bit."""
+    driven = {}
+    for name, cell in netlist.cells.items():
+        directions = cell.get("port_directions") or {}
+        for port, bits in cell["connections"].items():
+            if directions.get(port, "output" if port in ("Y", "Q") else "input") == "output":
+                for index, bit in enumerate(bits):
+                    driven[bit] = (name, port, index)
+    return driven
+
+
+def same_logic(netlist, driven, flops, orig_bits, mutant_bits):
+    """The register pairs that two cones read, or None unless the cones are the same logic.
+
+    The cones are walked side by side from the given bits down to registers,
+    shared inputs and constants. Both copies must use cells of the same type
+    and parameters, wired alike, and reach a register of the original where
+    the mutant reaches its twin.
+    """
+    twin = {id(mutant): key for key, _, mutant in flops}
+    original = {id(orig): key for key, orig, _ in flops}
+    leaves = set()
+    seen = set()
+    stack = list(zip(orig_bits, mutant_bits))
+    while stack:
+        pair = stack.pop()
+        if pair in seen:
+            continue
+        seen.add(pair)
+        orig_bit, mutant_bit = pair
+        if orig_bit == mutant_bit:
+            continue
+        if orig_bit not in driven or mutant_bit not in driven:
+            return None
+        (orig_name, orig_port, orig_index), (mutant_name, mutant_port, mutant_index) = driven[orig_bit], driven[mutant_bit]
+        orig_cell, mutant_cell = netlist.cells[orig_name], netlist.cells[mutant_name]
+        if (orig_port, orig_index) != (mutant_port, mutant_index) or orig_cell["type"] != mutant_cell["type"] \
+                or orig_cell["parameters"] != mutant_cell["parameters"]:
+            return None
+        if orig_cell["type"] == "$dffe":
+            key = original.get(id(orig_cell))
+            if key is None or twin.get(id(mutant_cell)) != key:
+                return None
+            leaves.add(key)
+            continue
+        if orig_cell["connections"].keys() != mutant_cell["connections"].keys():
+            return None
+        for port, bits in orig_cell["connections"].items():
+            if port != orig_port:
+                stack += zip(bits, mutant_cell["connections"][port])
+    return leaves
+
+
+def merge(netlist, pairs, signals):
+    """The mutant takes the original's next value of these registers whenever all they are computed from is equal.
+
+    Both copies compute the value with the same logic, which is checked, so
+    this changes nothing in the mutant's behaviour. It spares the solver from
+    showing, for instance, that two multipliers give equal products of equal
+    operands.
+    """
+    driven = drivers(netlist)
+    flops = {key: (orig, mutant) for key, orig, mutant in pairs}
+    for signal in signals:
+        chosen = [key for key in flops if in_spread(key, [signal])]
+        if not chosen:
+            raise SystemExit(f"no register {signal} to merge")
+        for key in chosen:
+            orig, mutant = flops[key]
+            pins = mutant["connections"]
+            ports = ["D", "EN"]
+            leaves = same_logic(netlist, driven, pairs, [bit for port in ports for bit in orig["connections"][port]],
+                                [bit for port in ports for bit in pins[port]])
+            if leaves is None:
+                raise SystemExit(f"{key} is not computed alike in both copies")
+            equal = netlist.any_of([netlist.gate("$ne", flops[leaf][0]["connections"]["Q"],
+                                                 flops[leaf][1]["connections"]["Q"]) for leaf in sorted(leaves)])
+            same = netlist.gate("$logic_not", equal)
+            for port in ports:
+                pins[port] = netlist.mux(same, pins[port], orig["connections"][port])
+
+
 def transform(path, output, part, change):
     design = json.loads(path.read_text())
     netlist = Netlist(design["modules"]["proof_top"])
@@ -625,6 +756,8 @@ def transform(path, output, part, change):
     spread_bits = sum(len(orig["connections"]["Q"]) for key, orig, _ in pairs if in_spread(key, spread))
     if spread and not spread_bits:
         raise SystemExit(f"the spread {spread} matches no register")
+    if part != "reset":
+        merge(netlist, pairs, change.get("merge", []))
     # after the reset, the mutant copy takes the original's flop inputs before the start state goes in
     if part != "reset":
         after_reset(netlist, pairs, spread)
@@ -650,6 +783,13 @@ PROPERTIES = {
         "engine": "dprove",
         # the scheduler no longer drains in idle, which must break the property
         "check": ("input_sched.sv", "IDLE:    drain[lane] = nonempty[lane];", "IDLE:    drain[lane] = 1'b0;"),
+    },
+    # Out of reset the NCO's out_user changes only with a sample, which the correlator's rules take as given.
+    "nco_hold": {
+        "files": ["ulfe_pkg.sv", "clock_gate.sv", "sram_256x32.sv", "nco.sv", "nco_hold.sv"],
+        "top": "nco_hold",
+        # out_valid no longer set by a sample, which must break the property
+        "check": ("nco.sv", "      out_valid <= stage_valid[2];", "      out_valid <= 1'b0;"),
     },
 }
 
@@ -685,7 +825,8 @@ def prove_property(name, checked, work, timeout):
     ])
     design = json.loads((work / "netlist_run.json").read_text())
     netlist = Netlist(design["modules"][spec["top"]])
-    gates_to_enables(netlist, spec["domains"])
+    gates_to_enables(netlist, spec.get("domains"))
+    free_macros(netlist)
     netlist.module.pop("falling", None)
     (work / "miter_run.json").write_text(json.dumps(design))
     yosys(work, "aiger_run", [
@@ -794,7 +935,8 @@ def prove(unit_name, mutant_name, work, timeout):
     change = unit["mutants"][mutant_name]
     work = work / f"{unit_name}.{mutant_name}"
     work.mkdir(parents=True, exist_ok=True)
-    for part in ("reset", "lemma", "run"):
+    proved, _ = lemmas(change)
+    for part in ["reset"] + [name for name, _ in proved] + ["run"]:
         (work / f"abc_{part}.log").write_text("")
     write_boxes(work)
     copies = mutant_copy(unit, change, work)
@@ -803,7 +945,7 @@ def prove(unit_name, mutant_name, work, timeout):
     start = time.monotonic()
     verdicts = []
     parts = ([("reset", judge_reset)] if unit.get("reset", "rst") else []) \
-        + ([("lemma", judge_run)] if change["lemma"] else []) + [("run", judge_run)]
+        + [(name, judge_run) for name, _ in proved] + [("run", judge_run)]
     if change["reset_only"]:
         parts = parts[:1]
     for part, judge in parts:
