@@ -39,13 +39,12 @@ SIMULATION_SECONDS = 20
 # both copies, is proved on its own first; the signals under "cut" are then
 # taken from the original copy into the mutant, which the lemma allows. A
 # list of named lemmas is proved in its order, and each later part takes the
-# lemmas before it as rules of the environment. A mutant marked reset_only
-# has only the part over the reset checked, and its outputs after the reset
-# stay unproved.
+# lemmas before it as rules of the environment. The registers under "merge"
+# take the original's next value where that cannot change them.
 
-def mutant(expected, file, old, new, spread=(), lemma=None, cut=(), merge=(), reset_only=False):
+def mutant(expected, file, old, new, spread=(), lemma=None, cut=(), merge=()):
     return {"expected": expected, "file": file, "old": old, "new": new, "spread": list(spread), "lemma": lemma,
-            "cut": list(cut), "merge": list(merge), "reset_only": reset_only}
+            "cut": list(cut), "merge": list(merge)}
 
 
 def lemmas(change):
@@ -149,6 +148,12 @@ UNITS = {
                 "differ", "tracker_correlator.sv",
                 "      stage_last <= '0;\n      d_valid <= 1'b0;",
                 "      stage_last <= '0;\n      d_valid <= 1'b1;",
+                spread=CORRELATOR_SPREAD, lemma=CORRELATOR_LEMMAS, merge=CORRELATOR_MERGE),
+            # check: a first instant no longer clears the imaginary sum, which only the parts after the reset see
+            "first_clear_im": mutant(
+                "differ", "tracker_correlator.sv",
+                "      sum_im <= stage_first ? '0 : accumulator_im[entry[1]];",
+                "      sum_im <= accumulator_im[entry[1]];",
                 spread=CORRELATOR_SPREAD, lemma=CORRELATOR_LEMMAS, merge=CORRELATOR_MERGE),
         },
     },
@@ -946,8 +951,6 @@ def prove(unit_name, mutant_name, work, timeout):
     verdicts = []
     parts = ([("reset", judge_reset)] if unit.get("reset", "rst") else []) \
         + [(name, judge_run) for name, _ in proved] + [("run", judge_run)]
-    if change["reset_only"]:
-        parts = parts[:1]
     for part, judge in parts:
         flops, macros, spread = build(unit, change, part, work, ports, copies)
         outcome, detail = judge(work, part, timeout)
@@ -959,9 +962,7 @@ def prove(unit_name, mutant_name, work, timeout):
     outcomes = [outcome for outcome, _ in verdicts]
     outcome = "differ" if "differ" in outcomes else "equal" if outcomes == ["equal"] * len(parts) else "undecided"
     result = "pass" if outcome == change["expected"] else "FAIL"
-    what = "registers outside the spread after the reset:" if change["reset_only"] else "outputs"
-    unproved = "; outputs after the reset not proved" if change["reset_only"] else ""
-    print(f"{unit_name}.{mutant_name}: {what} {outcome} ({'; '.join(detail for _, detail in verdicts)}{unproved}), "
+    print(f"{unit_name}.{mutant_name}: outputs {outcome} ({'; '.join(detail for _, detail in verdicts)}), "
           f"{change['expected']} wanted; {flops} flop bits a copy, {spread} of them spread, {macros} macros, "
           f"{seconds:.0f} s: {result}", flush=True)
     return result == "pass"
