@@ -18,10 +18,11 @@ macro's clock pin worked through it. Its copy of the specification still
 gave only the first estimate of the outline, which rows U1 and U2 come from.
 Rows V1 to V5 are the five mutants that survived the sign-off's mutation
 check of the frozen RTL. A testbench run added for it catches V1. ``make
-mutant-proofs`` proves that V2 to V4 change no output of their unit, from
-any state through a reset of the minimum length and after it, and proves V5
-only up to the end of that reset. The target also runs a mutant of each unit
-that does change an output, and fails unless the proof finds it.
+mutant-proofs`` proves that V2 to V5 change no output of their unit that is
+used, from any state through a reset of the minimum length and after it. For
+V5 that leaves out the correlator's D of windows that the tracker ignores.
+The target also runs a mutant of each unit that does change an output, and
+fails unless the proof finds it.
 
 .. list-table::
    :header-rows: 1
@@ -385,12 +386,14 @@ that does change an output, and fails unless the proof finds it.
      - none found
      - ``stage_valid`` of the correlator keeps shifting through the core
        reset, so pilot samples that the reset finds in the stages still write
-       their accumulators. A trial run outside the testbench, with a core
-       reset of the minimum length while the correlator held pilot samples,
-       left every beat as the model's.
+       their accumulators. Only a window that did not start at pilot index 0
+       reads such an accumulator before writing it, and its D then differs,
+       but the tracker ignores that window. A trial run outside the
+       testbench, with a core reset of the minimum length while the
+       correlator held pilot samples, left every beat as the model's.
      - none needed
-     - open. ``make mutant-proofs``: ``tracker_correlator.stage_valid_reset``
-       proves that after the minimum reset only the accumulators and the
-       registers filled from them differ, with the stages empty. That every
-       window the tracker does not ignore overwrites its accumulators at its
-       first instant is not proved.
+     - ``make mutant-proofs``: ``tracker_correlator.stage_valid_reset``
+       proves that D is equal whenever the CORDIC reads it for a window that
+       the tracker keeps, and that C is stored equal. That the CORDIC and the
+       loop carry nothing from an ignored window into a later one is read
+       from the RTL and not proved.

@@ -482,9 +482,8 @@ bit, and the error it leaves in ``mu`` reaches the beats of the user.
 
 Five mutants survived the sign-off's mutation check of the frozen RTL (26
 of 30 caught, and 19 of 20 in control logic). The run ``wide_angle`` now
-catches one of them. Three change no output of their unit, which ``make
-mutant-proofs`` proves, and the fifth is proved only up to the end of the
-reset:
+catches one of them. The other four change no output of their unit that the
+rest of the block uses, which ``make mutant-proofs`` proves:
 
 .. list-table::
    :header-rows: 1
@@ -509,14 +508,12 @@ reset:
      - Proved equivalent (``pfb.scale_high_bit1``). The bit is 0 for every
        value of ``pre``.
    * - ``tracker_correlator``: ``stage_valid`` not reset
-     - Open. After the minimum reset, with no pilot sample after its first
-       cycle, the two correlators differ only in the accumulators and the
-       registers that the pipeline fills from them, so the stages are empty
-       (``tracker_correlator.stage_valid_reset``). That every window the
-       tracker does not ignore overwrites its four accumulators at its first
-       instant before it reads them is not proved: PDR gave no verdict within
-       38 minutes. A core reset of the minimum length while the correlator
-       held pilot samples did not catch the mutant in a trial run.
+     - Proved equivalent for every window that the tracker keeps
+       (``tracker_correlator.stage_valid_reset``). After the minimum reset
+       the copies differ only in the accumulators and what the pipeline
+       fills from them. A window that did not start at pilot index 0 reads
+       an accumulator that the reset left, so its D differs, from 12 cycles
+       after the reset on, but the tracker ignores that window.
 
 ``make mutant-proofs`` builds each proof in ``build/mutant_proofs``. It copies
 the RTL file with the mutant's edit into that folder, places the original unit
@@ -536,11 +533,84 @@ loaded, so the mutant can then take that signal from the original.
 is a core cycle, and the lane's flops move at most every second step, which
 491.52 MHz against 1.125 GHz allows.
 
+The correlator's proof compares D and -D only in the cycle of ``d_valid``
+and the next one, in which the CORDIC reads them, and only when
+``window_valid`` of ``d_user`` is set, since the tracker ignores the outcome
+of every other window (specification, Window outcomes). Every other output
+is compared in every cycle. Plain equality of the outputs does not hold: BMC
+finds a window that was entered late whose D differs 12 cycles after the
+reset, so no engine can prove it. The script marks which
+accumulator entries and pipeline stages hold data written since the reset
+(``scripts/mutant_proofs/correlator_marks.sv``), and two lemmas follow, each
+taken as a rule by the parts after it:
+
+==========  ===================================================  ============
+lemma       what it states                                       copies
+==========  ===================================================  ============
+windows     a window that the tracker keeps stores only marked    original
+            data as its C and delivers only marked data as D
+data        marked data, C, the running sums and every register  both
+            that does not depend on the accumulators are equal
+==========  ===================================================  ============
+
+The mutant takes the original's next value of ``differential_sum`` and
+``differential_carry`` whenever ``value`` and the Booth digits are equal in
+both copies. The script checks that both copies compute them with the same
+logic, so this changes nothing, and it spares the solver from showing that
+two multipliers give the same product of the same operands. Without it,
+the induction step over the multipliers gave no verdict within 15 minutes.
+
+The parts of ``tracker_correlator.stage_valid_reset`` took, in the run of
+``make mutant-proofs`` at 34b9d87:
+
+=============  ===================================  ================
+part           engine                               time
+=============  ===================================  ================
+reset          ``bmc3`` over 25 cycles              28 s
+windows lemma  ``pdr`` after signal correspondence  11 s
+data lemma     ``pdr`` after signal correspondence  525 s
+outputs        ``pdr`` after signal correspondence  5 s
+=============  ===================================  ================
+
+With building and 20 s of random simulation ahead of each part after the
+reset, the proof took 676 s. Its two check mutants fail: ``d_valid_reset``
+leaves ``d_valid`` differing when the reset ends, and ``first_clear_im``, a
+first instant that no longer clears the imaginary sum, breaks the data
+lemma in the third cycle after the reset.
+
+The correlator's inputs follow these rules:
+
+================================================  ================================
+rule                                              source
+================================================  ================================
+no sample after the first cycle of a core reset   specification, Resets
+the four samples of an instant come for antennas  specification, Schedule of the
+0 to 3 in turn and share the user and the pilot   Farrow resampler
+flags
+a pilot sample is followed by a cycle without     specification, Schedule and NCO
+a sample
+no sample of a user for six cycles after the      specification, Pilot schedule
+last sample of its window
+``store_enable`` only while the window is valid   ``tracker.sv``
+``in_user`` holds between samples out of reset    ``nco_hold``, proved
+================================================  ================================
+
+The correlator takes ``d_user`` from its fifth stage in the cycle of
+``d_valid``, which is the user on its input in the cycle after the window's
+last sample. The NCO holds its output bundle between samples, and
+``nco_hold`` proves that out of reset ``out_user`` changes only with
+``out_valid``. The spacing rule is kept only after pilot samples, because
+the tracker's clock gate may skip the idle cycle after any other sample,
+while the correlator's stages keep it open after a pilot sample. That the
+CORDIC and the loop carry nothing from an ignored window into a later one is
+read from the RTL and not proved.
+
 An undecided proof or one past its time limit (40 minutes for each part)
 fails the target. Each unit also has a mutant that does change an output,
-and the target fails unless its proof finds the difference. The target takes
-about half an hour on one core, most of it in ``lane_drain``, so it is not
-part of CI.
+and the target fails unless its proof finds the difference. At 34b9d87 the
+target passed all 13 proofs in 38 minutes on one core, 17 of them in
+``lane_drain`` and its check and 15 in the correlator's three proofs, so it
+is not part of CI.
 
 Netlist simulations
 -------------------
