@@ -539,8 +539,8 @@ and the next one, in which the CORDIC reads them, and only when
 of every other window (specification, Window outcomes). Every other output
 is compared in every cycle. Plain equality of the outputs does not hold: BMC
 finds a window that was entered late whose D differs 12 cycles after the
-reset, so no engine can prove it. The script marks which
-accumulator entries and pipeline stages hold data written since the reset
+reset, so no engine can prove it. The script marks which accumulator entries
+and pipeline stages hold data written since the reset
 (``scripts/mutant_proofs/correlator_marks.sv``), and two lemmas follow, each
 taken as a rule by the parts after it:
 
@@ -608,9 +608,9 @@ read from the RTL and not proved.
 An undecided proof or one past its time limit (40 minutes for each part)
 fails the target. Each unit also has a mutant that does change an output,
 and the target fails unless its proof finds the difference. At 34b9d87 the
-target passed all 13 proofs in 38 minutes on one core, 17 of them in
-``lane_drain`` and its check and 15 in the correlator's three proofs, so it
-is not part of CI.
+target passed all 13 proofs in 38 minutes on one core. ``lane_drain`` and
+its check took 17 minutes and the correlator's three proofs 15, so the
+target is not part of CI.
 
 Netlist simulations
 -------------------
