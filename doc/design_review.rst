@@ -18,9 +18,11 @@ macro's clock pin worked through it. Its copy of the specification still
 gave only the first estimate of the outline, which rows U1 and U2 come from.
 Rows V1 to V5 are the five mutants that survived the sign-off's mutation
 check of the frozen RTL. A testbench run added for it catches V1. ``make
-mutant-proofs`` proves that V2 to V5 change no output of their unit that is
-used, from any state through a reset of the minimum length and after it. For
-V5 that leaves out the correlator's D of windows that the tracker ignores.
+mutant-proofs`` proves that V2 to V4 change no output of their unit, from any
+state through a reset of the minimum length and after it. For V5 it proves
+every output of the correlator but D equal, and D wherever the CORDIC reads
+it for a window that the tracker keeps; D of a window that the tracker
+ignores does differ, and what the tracker does with it is not proved.
 The target also runs a mutant of each unit that does change an output, and
 fails unless the proof finds it.
 

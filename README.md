@@ -68,12 +68,13 @@ Open, and not judged by the sign-off command:
   on the stream port's input fell to between -2.2 and +2.1 ps when the
   taps were balanced, so the signed-off flow keeps both off.
 - Of the five mutants that survived the mutation check, the bench run
-  `wide_angle` catches one and `make mutant-proofs` proves the other four
-  equivalent. For the correlator's `stage_valid` left out of the core reset
-  the proof covers every window that the tracker keeps. A window entered
-  late after a reset does get another D, and that the CORDIC and the loop
-  carry nothing of such an ignored window into a later one is read from
-  the RTL, not proved.
+  `wide_angle` catches one and `make mutant-proofs` proves three
+  equivalent. The fifth, the correlator's `stage_valid` left out of the core
+  reset, is not equivalent at the correlator's output: a window entered late
+  after a reset gets another D. The proof covers every other output and D
+  wherever the CORDIC reads it for a window that the tracker keeps; that
+  the CORDIC and the loop carry nothing of an ignored window into a later
+  one is read from the RTL, not proved, so this survivor stays open.
 - The reference model's self-test (`make model-selftest`) fails its
   filterbank isolation check by 2 LSB (section Test command); it is not in CI.
 - The timing models of release 1.1 hold the block's clock-to-output at the
