@@ -482,8 +482,9 @@ bit, and the error it leaves in ``mu`` reaches the beats of the user.
 
 Five mutants survived the sign-off's mutation check of the frozen RTL (26
 of 30 caught, and 19 of 20 in control logic). The run ``wide_angle`` now
-catches one of them. The other four change no output of their unit that the
-rest of the block uses, which ``make mutant-proofs`` proves:
+catches one of them. ``make mutant-proofs`` proves that three change no
+output of their unit. The fourth changes the correlator's D in windows that
+the tracker ignores, and is proved equal everywhere else:
 
 .. list-table::
    :header-rows: 1
@@ -513,7 +514,9 @@ rest of the block uses, which ``make mutant-proofs`` proves:
        the copies differ only in the accumulators and what the pipeline
        fills from them. A window that did not start at pilot index 0 reads
        an accumulator that the reset left, so its D differs, from 12 cycles
-       after the reset on, but the tracker ignores that window.
+       after the reset on, but the tracker ignores that window. That the
+       CORDIC and the loop carry nothing of an ignored window into a later
+       one is read from the RTL and not proved, so this survivor stays open.
 
 ``make mutant-proofs`` builds each proof in ``build/mutant_proofs``. It copies
 the RTL file with the mutant's edit into that folder, places the original unit
