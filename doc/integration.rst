@@ -54,7 +54,7 @@ block along its layer.
 
 .. table pins, written by scripts/doc_tables.tcl
 
-The table comes from the LEF abstract of the release 1.1 run at 8121676
+The table comes from the LEF abstract of the release 1.2 run at 9115bab
 (``make doc-tables``). Its 277 signal pins are each a single rectangle, 0.024
 um wide and 0.384 um long, and the span gives the first and last pin centre of
 an edge from the block's west or south edge.
@@ -143,23 +143,23 @@ against the chip, because each lane's data travel with its own clock.
 
 .. table clock insertion, written by scripts/doc_tables.tcl
 
-The figures come from the release 1.1 run at 8121676 (``make clock-report``
+The figures come from the release 1.2 run at 9115bab (``make clock-report``
 and ``make lane-offsets``), in ps.
 
 ============  ==========  ===========  =========  ===========  =========  ===========  =========
 clock         clock pins  SS earliest  SS latest  TT earliest  TT latest  FF earliest  FF latest
 ============  ==========  ===========  =========  ===========  =========  ===========  =========
-``core_clk``  13,124      257.8        359.1      208.9        285.7      183.6        251.1
-``reg_clk``   95          50.5         66.1       37.9         50.3       31.4         42.8
-``rx_fclk0``  370         32.0         120.4      22.8         90.2       18.2         74.8
-``rx_fclk1``  370         32.9         128.2      23.5         97.6       18.9         82.7
-``rx_fclk2``  370         30.8         118.6      22.0         89.8       17.6         75.3
-``rx_fclk3``  370         49.8         140.7      36.1         106.1      29.3         88.3
+``core_clk``  13,124      245.7        341.3      199.0        271.7      173.6        235.6
+``reg_clk``   95          50.8         66.0       38.1         50.2       31.6         42.5
+``rx_fclk0``  370         31.7         120.1      22.6         90.0       18.1         74.7
+``rx_fclk1``  370         32.9         128.6      23.6         98.1       19.0         83.2
+``rx_fclk2``  370         30.9         119.0      22.0         90.2       17.6         75.7
+``rx_fclk3``  370         50.3         140.7      36.4         106.0      29.5         88.2
 ============  ==========  ===========  =========  ===========  =========  ===========  =========
 
 Without the derates, as the specification's limits are judged, ``core_clk``
-reaches 342.0 ps at SS with a skew of 57.3 ps (272.1 and 40.2 ps at TT, 239.1
-and 35.9 ps at FF).
+reaches 325.1 ps at SS with a skew of 52.8 ps (258.8 and 40.4 ps at TT, 224.4
+and 34.3 ps at FF).
 
 .. end of table clock insertion
 
@@ -178,24 +178,24 @@ capture flops.
 
 .. table lane offsets, written by scripts/doc_tables.tcl
 
-The figures come from the release 1.1 run at 8121676 (``make lane-offsets``).
+The figures come from the release 1.2 run at 9115bab (``make lane-offsets``).
 Every lane meets its limits at every corner.
 
 ======  ====  ==============  ===============  =========  =================  ====================
 corner  lane  insertion (ps)  at capture (ps)  skew (ps)  worst offset (ps)  worst bit
 ======  ====  ==============  ===============  =========  =================  ====================
-SS      0     120.4           40.4             1.8        -19.5              ``rx_data0[1]`` fall
-SS      1     128.2           40.8             1.2        -20.5              ``rx_data1[2]`` fall
-SS      2     118.6           39.6             2.3        -18.1              ``rx_data2[3]`` fall
-SS      3     140.7           59.3             0.8        -22.7              ``rx_data3[0]`` fall
-TT      0     90.2            29.2             2.1        -14.3              ``rx_data0[1]`` fall
-TT      1     97.6            29.5             1.5        -14.9              ``rx_data1[2]`` fall
-TT      2     89.8            28.8             2.6        -13.0              ``rx_data2[3]`` fall
-TT      3     106.1           44.0             1.7        -18.4              ``rx_data3[0]`` fall
-FF      0     74.8            23.0             1.6        -11.6              ``rx_data0[1]`` fall
-FF      1     82.7            23.3             1.0        -12.2              ``rx_data1[2]`` fall
-FF      2     75.3            22.8             2.1        -10.4              ``rx_data2[3]`` fall
-FF      3     88.3            35.8             1.6        -16.2              ``rx_data3[0]`` fall
+SS      0     120.1           40.0             1.7        -19.1              ``rx_data0[1]`` fall
+SS      1     128.6           40.9             1.2        -20.4              ``rx_data1[2]`` fall
+SS      2     119.0           40.2             2.9        -18.4              ``rx_data2[3]`` fall
+SS      3     140.7           59.9             0.8        -24.3              ``rx_data3[0]`` fall
+TT      0     90.0            28.9             2.0        -14.0              ``rx_data0[1]`` fall
+TT      1     98.1            29.6             1.5        -14.9              ``rx_data1[2]`` fall
+TT      2     90.2            29.3             3.1        -13.3              ``rx_data2[3]`` fall
+TT      3     106.0           44.4             1.7        -19.4              ``rx_data3[0]`` fall
+FF      0     74.7            22.8             1.5        -11.4              ``rx_data0[1]`` fall
+FF      1     83.2            23.4             1.0        -12.2              ``rx_data1[2]`` fall
+FF      2     75.7            23.3             2.7        -10.8              ``rx_data2[3]`` fall
+FF      3     88.2            36.0             1.6        -16.9              ``rx_data3[0]`` fall
 ======  ====  ==============  ===============  =========  =================  ====================
 
 .. end of table lane offsets
@@ -392,7 +392,7 @@ chain inverted once for every flop it passed.
 
 .. table scan chains, written by scripts/doc_tables.tcl
 
-The lengths come from the scan chain file of the release 1.1 run at 8121676
+The lengths come from the scan chain file of the release 1.2 run at 9115bab
 (``scan_chains.txt``, 14,677 flops).
 
 =======  ============================  =====  =================
@@ -915,7 +915,7 @@ the copies' M8 straps alone.
 
 The figures of the read-back are in the run records *Timing models bounded
 by the block's timing* and *Routing trial of the LEF abstract*, and those of
-release 1.1 in its release record.
+each release in its release record.
 
 .. list-table::
    :header-rows: 1
@@ -924,10 +924,9 @@ release 1.1 in its release record.
    * - deliverable
      - status
    * - GDS, LEF, Liberty, SPEF, netlist
-     - built by ``make views`` from the routed database of the release 1.1
-       run (8121676), whose flow up to routing is that of release 1.0, and
-       read back by ``make views-check``; that layout is signed off
-       (SIGNOFF PASS)
+     - built by ``make views`` from the routed database of the release 1.2
+       run (9115bab) and read back by ``make views-check``; that layout is
+       signed off (SIGNOFF PASS)
    * - SDC for ``func`` and ``shift``
      - ``pebble_ulfe_func.sdc`` and ``pebble_ulfe_shift.sdc``, written out
        from ``constraints/func.sdc`` and ``constraints/shift.sdc``
@@ -938,7 +937,7 @@ release 1.1 in its release record.
    * - MTBF calculation
      - derived in the specification, and ``scripts/mtbf.tcl`` repeats it with
        each synchronizer's resolution time from the layout's timing at SS
-       (3.4e6 years on the routed database of the release 1.1 run, against
+       (3.4e6 years on the routed database of the release 1.2 run, against
        over 1,000)
 
 Open items
@@ -954,10 +953,10 @@ sees.
    * - item
      - state
    * - core clock insertion
-     - 342.0 ps at SS without derates against the limit of 350 ps. The
-       router detours the trunk's right branch, and the routed repair
-       balances the other branches to it by threshold swaps, so the whole
-       tree sits near the late branch. The insertion table above gives the
+     - 325.1 ps at SS without derates against the limit of 350 ps, of which
+       the straight trunk takes 188 ps, 43 ps over the specification's
+       budget because the extraction gives its wide M6 the resistance of
+       the minimum width. The insertion table above gives the
        block's figures with the constraints' driver, and the models' tree
        paths give them from the pin, which is what the chip's clock
        balancing should take.

@@ -1240,7 +1240,7 @@ other on one clock leaf. The lane and ``reg_clk`` domains keep far more than
 
 .. table synchronizer failure rates, written by scripts/doc_tables.tcl
 
-The figures come from the release 1.1 run at 8121676 (``make mtbf``, which
+The figures come from the release 1.2 run at 9115bab (``make mtbf``, which
 writes ``reports/mtbf.txt``). The input rate is that of the whole
 synchronizer, ``t - k`` is that of its worst bit, and the failure rate is the
 sum over its bits.
@@ -1248,40 +1248,40 @@ sum over its bits.
 ======================================  ============  =========  ===========  ====  ==========  ==========
 synchronizer                            into          f_c (MHz)  input (M/s)  bits  t - k (ps)  rate (1/s)
 ======================================  ============  =========  ===========  ====  ==========  ==========
-lane 0 FIFO write pointer               ``core_clk``  1125       122.88       4     741.5       8.79e-16
-lane 1 FIFO write pointer               ``core_clk``  1125       122.88       4     739.4       9.51e-16
-lane 2 FIFO write pointer               ``core_clk``  1125       122.88       4     740.1       1e-15
-lane 3 FIFO write pointer               ``core_clk``  1125       122.88       4     737.1       1.16e-15
-lane 0 ``word_toggle``                  ``core_clk``  1125       122.88       1     753.1       4.34e-16
-lane 1 ``word_toggle``                  ``core_clk``  1125       122.88       1     753.3       4.29e-16
-lane 2 ``word_toggle``                  ``core_clk``  1125       122.88       1     751.9       4.71e-16
-lane 3 ``word_toggle``                  ``core_clk``  1125       122.88       1     735.2       1.43e-15
-lane 0 ``lane_locked``                  ``core_clk``  1125       13.70        1     745.2       8.18e-17
-lane 1 ``lane_locked``                  ``core_clk``  1125       13.70        1     743.0       9.49e-17
-lane 2 ``lane_locked``                  ``core_clk``  1125       13.70        1     741.8       1.03e-16
-lane 3 ``lane_locked``                  ``core_clk``  1125       13.70        1     740.1       1.15e-16
-lane 0 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     744.2       3.19e-16
-lane 1 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     741.3       3.87e-16
-lane 2 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     737.3       5.05e-16
-lane 3 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     742.3       3.63e-16
-register request                        ``core_clk``  1125       50.00        1     737.6       4.96e-16
-``core_rst_n`` to the core              ``core_clk``  1125       50.00        1     754.4       1.62e-16
-lane 0 FIFO read pointer                ``rx_fclk0``  491.52     122.88       4     1883.8      3.2e-49
-lane 1 FIFO read pointer                ``rx_fclk1``  491.52     122.88       4     1880.7      3.62e-49
-lane 2 FIFO read pointer                ``rx_fclk2``  491.52     122.88       4     1878.8      3.72e-49
-lane 3 FIFO read pointer                ``rx_fclk3``  491.52     122.88       4     1883.1      3.41e-49
-lane 0 ``lane_reset_req``               ``rx_fclk0``  491.52     50.00        1     1885.5      1.26e-49
-lane 1 ``lane_reset_req``               ``rx_fclk1``  491.52     50.00        1     1882.7      1.52e-49
-lane 2 ``lane_reset_req``               ``rx_fclk2``  491.52     50.00        1     1883.6      1.43e-49
-lane 3 ``lane_reset_req``               ``rx_fclk3``  491.52     50.00        1     1883.6      1.43e-49
-lane 0 start reset                      ``rx_fclk0``  491.52     50.00        1     1885.1      1.29e-49
+lane 0 FIFO write pointer               ``core_clk``  1125       122.88       4     742.0       8.65e-16
+lane 1 FIFO write pointer               ``core_clk``  1125       122.88       4     739.4       9.5e-16
+lane 2 FIFO write pointer               ``core_clk``  1125       122.88       4     739.3       1.04e-15
+lane 3 FIFO write pointer               ``core_clk``  1125       122.88       4     737.7       1.13e-15
+lane 0 ``word_toggle``                  ``core_clk``  1125       122.88       1     753.0       4.36e-16
+lane 1 ``word_toggle``                  ``core_clk``  1125       122.88       1     752.7       4.45e-16
+lane 2 ``word_toggle``                  ``core_clk``  1125       122.88       1     752.0       4.66e-16
+lane 3 ``word_toggle``                  ``core_clk``  1125       122.88       1     735.1       1.44e-15
+lane 0 ``lane_locked``                  ``core_clk``  1125       13.70        1     744.8       8.39e-17
+lane 1 ``lane_locked``                  ``core_clk``  1125       13.70        1     743.1       9.39e-17
+lane 2 ``lane_locked``                  ``core_clk``  1125       13.70        1     741.9       1.02e-16
+lane 3 ``lane_locked``                  ``core_clk``  1125       13.70        1     740.6       1.12e-16
+lane 0 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     744.1       3.22e-16
+lane 1 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     742.2       3.65e-16
+lane 2 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     737.5       4.99e-16
+lane 3 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     742.1       3.66e-16
+register request                        ``core_clk``  1125       50.00        1     737.7       4.92e-16
+``core_rst_n`` to the core              ``core_clk``  1125       50.00        1     754.5       1.6e-16
+lane 0 FIFO read pointer                ``rx_fclk0``  491.52     122.88       4     1884.2      3.2e-49
+lane 1 FIFO read pointer                ``rx_fclk1``  491.52     122.88       4     1881.6      3.55e-49
+lane 2 FIFO read pointer                ``rx_fclk2``  491.52     122.88       4     1881.0      3.61e-49
+lane 3 FIFO read pointer                ``rx_fclk3``  491.52     122.88       4     1883.0      3.48e-49
+lane 0 ``lane_reset_req``               ``rx_fclk0``  491.52     50.00        1     1885.8      1.24e-49
+lane 1 ``lane_reset_req``               ``rx_fclk1``  491.52     50.00        1     1882.6      1.53e-49
+lane 2 ``lane_reset_req``               ``rx_fclk2``  491.52     50.00        1     1885.1      1.3e-49
+lane 3 ``lane_reset_req``               ``rx_fclk3``  491.52     50.00        1     1883.1      1.48e-49
+lane 0 start reset                      ``rx_fclk0``  491.52     50.00        1     1885.1      1.3e-49
 lane 1 start reset                      ``rx_fclk1``  491.52     50.00        1     1885.4      1.27e-49
-lane 2 start reset                      ``rx_fclk2``  491.52     50.00        1     1883.5      1.44e-49
-lane 3 start reset                      ``rx_fclk3``  491.52     50.00        1     1883.7      1.42e-49
-register acknowledge                    ``reg_clk``   100        50.00        1     9850.1      6.47e-281
-``reg_irq``                             ``reg_clk``   100        50.00        1     9827.7      2.88e-280
-``reg_rst_n``                           ``reg_clk``   100        50.00        1     9864.1      2.55e-281
-``core_rst_n`` to the ``reg_clk`` side  ``reg_clk``   100        50.00        1     9863.9      2.57e-281
+lane 2 start reset                      ``rx_fclk2``  491.52     50.00        1     1883.4      1.45e-49
+lane 3 start reset                      ``rx_fclk3``  491.52     50.00        1     1884.6      1.33e-49
+register acknowledge                    ``reg_clk``   100        50.00        1     9849.0      6.95e-281
+``reg_irq``                             ``reg_clk``   100        50.00        1     9827.3      2.95e-280
+``reg_rst_n``                           ``reg_clk``   100        50.00        1     9864.1      2.54e-281
+``core_rst_n`` to the ``reg_clk`` side  ``reg_clk``   100        50.00        1     9864.4      2.49e-281
 ======================================  ============  =========  ===========  ====  ==========  ==========
 
 The 58 bits in 34 synchronizers fail 9.38e-15 times per second together, an
@@ -1290,16 +1290,16 @@ MTBF of 3.38e6 years, which meets the specification's 1,000 years.
 For example, the worst bit is
 ``u_lane_control.g_lane[3].u_toggle_sync.stage[0]``, the first stage of the
 lane 3 ``word_toggle`` synchronizer. It sees 122.88 M changes per second,
-samples them on ``core_clk`` at 1125 MHz and keeps ``t - k = 735.2 ps``. Its
+samples them on ``core_clk`` at 1125 MHz and keeps ``t - k = 735.1 ps``. Its
 rate is
 
 .. code-block:: text
 
-    1.125e9 /s x 1.2288e8 /s x 20e-12 s x exp(-735.2 / 15)
-      = 2.76e6 /s x 5.17e-22
-      = 1.43e-15 /s
+    1.125e9 /s x 1.2288e8 /s x 20e-12 s x exp(-735.1 / 15)
+      = 2.76e6 /s x 5.21e-22
+      = 1.44e-15 /s
 
-which alone gives an MTBF of 2.22e7 years.
+which alone gives an MTBF of 2.2e7 years.
 
 .. end of table synchronizer failure rates
 
@@ -1467,7 +1467,7 @@ buffers, repair buffers and port buffers.
 
 .. table cells by unit, written by scripts/doc_tables.tcl
 
-The counts come from the release 1.1 run at 8121676 (``make unit-cells``).
+The counts come from the release 1.2 run at 9115bab (``make unit-cells``).
 
 ====================  =========  =======  ======
 unit                  synthesis  routed   change
@@ -1489,11 +1489,11 @@ unit                  synthesis  routed   change
 top level             51         50       -1
 cells from synthesis  105,708    98,751   -6,957
 clock tree                       1,694
-hold buffers                     1,388
-repair buffers                   9,413
+hold buffers                     1,392
+repair buffers                   9,331
 port buffers                     245
 tie cells                        106
-standard cells        105,708    111,597
+standard cells        105,708    111,519
 macros                22         22
 ====================  =========  =======  ======
 

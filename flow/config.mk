@@ -41,8 +41,7 @@ PDN_BUMP_PITCH ?= 50
 # Global routing. The trunk corridor routes the core clock trunk first and
 # keeps M6 along it from the other nets; the tap balance evens out the taps
 # by threshold swaps on the trunk's global routes
-# (runs/clock_trunk_corridor.rst). With both at 0 the stage routes as in
-# release 1.1.
+# (runs/clock_trunk_corridor.rst).
 TRUNK_CORRIDOR ?= 1
 CORRIDOR_ADJUSTMENT ?= 1.0
 TAP_BALANCE ?= 1

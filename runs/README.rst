@@ -81,6 +81,7 @@ trunk corridor, trial D        6a5eb56   detailed route                         
 trunk corridor, trial D        6a5eb56   eco             6.3       0            5.0     --        --                  `clock_trunk_corridor.rst <clock_trunk_corridor.rst>`_
 trunk corridor, trial E        6c44178   detailed route                                 --        0                   `clock_trunk_corridor.rst <clock_trunk_corridor.rst>`_
 trunk corridor, trial E        6c44178   eco             5.2       0            5.2     --        --                  `clock_trunk_corridor.rst <clock_trunk_corridor.rst>`_
+release 1.2, --release         9115bab   make signoff    6.53      0            5.02    --        0       15,655      `release_1_2.rst <release_1_2.rst>`_
 =============================  ========  ==============  ========  ===========  ======  ========  ======  ==========  ============================================
 
 Setup figures are at the slow corner and hold at the fast corner. Hold,

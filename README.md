@@ -10,13 +10,14 @@ loop onto the resampler ratio and the NCO frequency. One AXI4-Stream beat per
 user instant, four antennas wide, leaves on the north edge. The block is one
 flat ASAP7 layout with 22 SRAM macros, at 1.125 GHz.
 
-![routed layout](runs/route_release_1_1.png)
+![routed layout](runs/route_release_1_2.png)
 
-The routed block of the release 1.1 run (RTL of f005495, flow of 8121676):
+The routed block of the release 1.2 run (RTL of f005495, flow of 9115bab):
 the macro row on the north edge with the stream window in the middle, the
 logic band below it, M3 in red over M2 in green. The core clock tree of the
-same database is [runs/clock_tree_seventh_pass.png](runs/clock_tree_seventh_pass.png)
-(`make image-clock`).
+same database is [runs/clock_tree_release_1_2.png](runs/clock_tree_release_1_2.png)
+(`make image-clock`), and its trunk beside release 1.1's is
+[runs/trunk_release_1_2.png](runs/trunk_release_1_2.png).
 
 The plan is [doc/specification.rst](doc/specification.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), the review table is
@@ -26,23 +27,22 @@ registers are in [doc/interface.rst](doc/interface.rst), the review table is
 
 ## Status
 
-The block is signed off. The latest run is that of release 1.1:
-`make signoff SIGNOFF_ARGS=--release` on a clean clone of 8121676, every
+The block is signed off. The latest run is that of release 1.2:
+`make signoff SIGNOFF_ARGS=--release` on a clean clone of 9115bab, every
 stage built in an empty folder, gave **SIGNOFF PASS** with `--release`
-([runs/release_1_1.rst](runs/release_1_1.rst)): 29 checks passed, none
+([runs/release_1_2.rst](runs/release_1_2.rst)): 29 checks passed, none
 failed, and five had nothing to judge (frozen, antenna, rebuilt, levels,
 faults). Every one of the project's own checks and the extended read-back of
-the hand-off views passed in the same run, which took 9,560 s at 8 threads.
-[signoff/pending](signoff/pending) holds no row. The seventh full pass
-([runs/seventh_full_pass.rst](runs/seventh_full_pass.rst)) first signed the
-block off; detailed routing of the release run differed slightly from it,
-so the figures below are the release run's where it measured them.
+the hand-off views passed in the same run.
+[signoff/pending](signoff/pending) holds no row.
 
-Closed in that pass: hold at FF (-3.78 ps in the sixth pass, on shift paths
-between clock bins whose taps the routed trunk had set apart) is +4.46 ps.
-The router detours the trunk's right branch where M6 is full, and the
-routed repair now balances the trunk on the extracted parasitics by
-threshold swaps of its buffers (see the record).
+Closed in release 1.2: the core clock's trunk runs on its planned tracks
+(every trunk net within 2% of its plan once routed) and its taps reached
+the routed repair 4.54 ps apart at SS and 3.56 ps at FF (19.98 and 17.56 ps
+in the seventh pass). The insertion at SS fell from 342.0 to 325.1 ps and
+the skew from 57.3 to 52.8 ps; hold at FF rose from +3.59 to +5.02 ps and
+setup at SS from +5.90 to +6.53 ps. The causes and the trials are in
+[runs/clock_trunk_corridor.rst](runs/clock_trunk_corridor.rst).
 
 Open, and not judged by the sign-off command:
 
@@ -54,19 +54,19 @@ Open, and not judged by the sign-off command:
 - About 50,000 cells: the layout has 98,738 cells without buffers and ties
   (sign-off's ceiling is 150,000); the specification's Planned size gives
   the count by unit and its cause.
-- The core clock's insertion at SS is 342.0 ps against 350 ps (346.2 ps in
-  the seventh pass). By segment, the trunk takes 197 to 207 ps of it against
-  a budget of 145 ps: the extraction gives the triple-width trunk three
-  times the resistance the plan assumed, the router detours it where M6 is
-  full, and the routed repair then slows the early branches
-  ([runs/clock_trunk_corridor.rst](runs/clock_trunk_corridor.rst)). Global
-  routing can now keep a corridor for the trunk and balance the taps
-  (`TRUNK_CORRIDOR`, `TAP_BALANCE`, both off). In three trials from the
-  release 1.1 clock trees the corridor put every trunk net within 3% of its
-  plan and the insertion at 328.5 to 331.5 ps, but the taps stayed 6.2 to
-  13.3 ps apart before the repair, the skew was 57.3 to 65.7 ps, and hold
-  on the stream port's input fell to between -2.2 and +2.1 ps when the
-  taps were balanced, so the signed-off flow keeps both off.
+- The core clock's trunk is 43 ps over the specification's budget at SS
+  (188.0 against 145 ps): the extraction gives the triple-width M6 three
+  times the resistance that the budget assumed. The routed repair's trunk
+  balance still moves taps that are within 5 ps, and in release 1.2 it
+  widened their spread from 4.54 to 5.19 ps at SS, since it reads the
+  latest tap again after every swap. By the global route's guide lengths,
+  which count whole routing cells, the tap nets and two trunk nets
+  (`core_clk_trunk_8_net` +11%, `core_clk_trunk_12_net` +6%) are more than
+  5% over their plan; once routed, every one is within 2% or shorter.
+- Placement does not repeat from run to run on this machine: two clean runs
+  of the same synthesis netlist gave two `3_place.odb` (section
+  Repeatability), and the taps' spread before the routed repair moved with
+  it from 4.5 to 6.4 ps at SS.
 - Of the five mutants that survived the mutation check, the bench run
   `wide_angle` catches one and `make mutant-proofs` proves three
   equivalent. The fifth, the correlator's `stage_valid` left out of the core
@@ -77,32 +77,29 @@ Open, and not judged by the sign-off command:
   one is read from the RTL, not proved, so this survivor stays open.
 - The reference model's self-test (`make model-selftest`) fails its
   filterbank isolation check by 2 LSB (section Test command); it is not in CI.
-- The timing models of release 1.1 hold the block's clock-to-output at the
-  constraints' output load of 4 fF only, and are up to 32 ps optimistic at
-  20 fF. The flow after the release times every load point
-  ([runs/timing_models.rst](runs/timing_models.rst), section Output load),
-  and the read-back now also compares the models' clock tree paths with the
-  block's own arrivals and joins both copies of the routing trial to an M8
-  and M9 grid; no release carries these yet.
+- Release 1.1's timing models hold the block's clock-to-output at the
+  constraints' output load of 4 fF only; release 1.2's time every load point
+  and pass the extended read-back.
 
 Figures name their run and commit. Mutants come from `.ci/run` on a clean clone of 5328e9b;
 bench and coverage come from the
 seventh pass's sign-off run (RTL of f005495, bench of 35a7120), and the
-release 1.1 run gave the same.
+release 1.1 and 1.2 runs gave the same. Timing, clock, lane and MTBF
+figures come from the release 1.2 run (9115bab).
 
 | target (from the requirements) | measured | run, commit | state |
 |---|---|---|---|
 | sustained input, at least 491.52 Msps | 491.52 Msps | sign-off, bench `workload`, seventh pass, 356ee40 | met |
 | tracker: last pilot sample to updated words in at most 24 core cycles | 24 cycles (NCO 3, tracker 21), held by an RTL assertion in every run | bench, seventh pass; design review T2 | met, at the bound |
 | about 50,000 cells (T from 6 to 10, T = 6) | 105,708 at synthesis; 98,738 in the layout without buffers and ties, 111,597 with them (no fill or taps) | sign-off `size` and `scripts/cell_mix.tcl`, seventh pass | open (within sign-off's ceiling of 150,000); by unit in the specification's Planned size |
-| setup and hold at SS and FF after routing, both modes | setup +5.90 ps at SS; hold +3.59 ps at FF | sign-off, release 1.1 run, 8121676 | met |
+| setup and hold at SS and FF after routing, both modes | setup +6.53 ps at SS; hold +5.02 ps at FF | sign-off, release 1.2 run, 9115bab | met |
 | starting utilization 53%, strip of 5:1 or longer | 53%, core 506.1 x 94.0 um (5.39:1); 54.7% in the layout | floorplan; `scripts/cell_mix.tcl`, seventh pass | met |
 | die area of the frozen outline, 50,162.9 um2 | 50,163 um2 | sign-off goal, seventh pass | met |
-| per lane: offsets within 60 ps, insertion under 150 ps, capture skew under 20 ps | SS: insertion 118.6 to 140.7 ps, worst offset -22.7 ps, skew at most 2.3 ps; FF: insertion 88.3 ps at most, worst offset -16.2 ps | `scripts/lane_offsets.tcl`, release 1.1 run | met |
-| core_clk insertion at most 350 ps, skew at most 80 ps, without derates | SS 342.0 and 57.3 ps, TT 272.1 and 40.2 ps, FF 239.1 and 35.9 ps, routed with extracted parasitics | `scripts/clock_report.tcl`, release 1.1 run | met, 8.0 ps under the insertion limit |
-| clock slew at most 60 ps at TT | 35.5 ps at most | sign-off `clocks`, release 1.1 run | met |
-| synchronizer MTBF over 1,000 years | 3.4e6 years | `scripts/mtbf.tcl`, release 1.1 run | met |
-| SLVT at most 32% of cells | 12.5% | `scripts/cell_mix.tcl`, seventh pass | met |
+| per lane: offsets within 60 ps, insertion under 150 ps, capture skew under 20 ps | SS: insertion 119.0 to 140.7 ps, worst offset -24.3 ps, skew at most 2.9 ps; FF: insertion 88.2 ps at most, worst offset -16.9 ps | `scripts/lane_offsets.tcl`, release 1.2 run | met |
+| core_clk insertion at most 350 ps, skew at most 80 ps, without derates | SS 325.1 and 52.8 ps, TT 258.8 and 40.4 ps, FF 224.4 and 34.3 ps, routed with extracted parasitics | `scripts/clock_report.tcl`, release 1.2 run | met, 24.9 ps under the insertion limit |
+| clock slew at most 60 ps at TT | 33.0 ps at most | sign-off `clocks`, release 1.2 run | met |
+| synchronizer MTBF over 1,000 years | 3.4e6 years | `scripts/mtbf.tcl`, release 1.2 run | met |
+| SLVT at most 32% of cells | 12.6% | `scripts/cell_mix.tcl`, release 1.2 run | met |
 | static IR drop under 2.5% per rail | VDD 0.90%, VSS 1.33%, with the workload's power (87.96 mW at TT, of it 67.08 mW in the macros) | sign-off `ir` and `power`, seventh pass | met |
 | signals on M1 to M7 | routed on M2 to M7, no router violation | sign-off `routing`, seventh pass | met |
 | DRC and LVS | pass (the deck on 104 of 520 windows) | sign-off `drc` and `lvs`, seventh pass | met |
@@ -112,7 +109,7 @@ release 1.1 run gave the same.
 | `signoff run --early` on the placed database | passes in CI | CI of 1a439b9 | met for this stage |
 | line and branch coverage 90% | 98.2% lines, 97.1% branches | sign-off, seventh pass | met |
 | mutants 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20); the bench run `wide_angle` kills `first_x[71]` of the tracker's CORDIC | sign-off `mutants`, `.ci/run` on a clean clone of 5328e9b | met |
-| `make signoff` from a clean checkout to a verdict | SIGNOFF PASS, with `--release` | release 1.1 run, 8121676 | met |
+| `make signoff` from a clean checkout to a verdict | SIGNOFF PASS, with `--release` | release 1.2 run, 9115bab | met |
 | CI (`make ci` through `.ci/run`) within its aim of 20 minutes | 1,453 s | `.ci/run` on a clean clone of 5328e9b, with an empty HOME | open (global placement alone takes about 19 minutes) |
 
 Open items that the sign-off command judges stand in
@@ -139,6 +136,27 @@ the same clone with no stage rebuilt, gave **SIGNOFF PASS** with `--release`
 What the release leaves open is listed under Status: the CI time, the cell
 count against the requirements' figure of about 50,000, and the small
 margin of the core clock's insertion at SS.
+
+## Release 1.2
+
+Release 1.2 is commit 9115bab, whose message begins "Release 1.2 flow:". It
+keeps the RTL and constraints of release 1.1. It changes the core clock's
+trunk and the repair stages around it: the feed from the pin runs off the
+trunk's line, global routing routes the trunk first in a corridor of its
+own on M6 and balances the taps, the global-route repair and the routed ECO
+read the constraints again once their parasitics stand (so that the port
+budgets' reference register is the one sign-off picks), slew is repaired
+once more after the global-route timing repair, and the ECO keeps 6.5 ps of
+setup. It also carries the views work that followed 1.1: timing models
+timed at every load point, the read-back's comparison of the models' clock
+tree paths with the block's own arrivals, and the routing trial's M8 and M9
+supply grid with every supply pin required to join it.
+
+`make signoff SIGNOFF_ARGS=--release` on a clean clone of the release
+commit, every stage built in an empty folder, gave **SIGNOFF PASS** with
+`--release`, every own check and the extended views read-back passing
+([runs/release_1_2.rst](runs/release_1_2.rst)). Releases 1.0 and 1.1 stay
+buildable from their commits (f5bf134 and 8121676).
 
 ## Release 1.1
 
@@ -176,10 +194,15 @@ after the release times every load point and is not released yet.
 
 ## Repeatability
 
-On this machine the flow repeats exactly, stage by stage, from the same
-inputs. Two clean builds (the CI run of cec1ad4 and the release 1.1 run)
-gave the same `1_synth.v` and the same floorplan, grid, scan and placement
-databases (`3_place.odb` begins af05613b). Global
+On this machine most stages repeat exactly from the same inputs, and
+placement does not always. The CI run of cec1ad4, the release 1.1 run and
+the release 1.2 run gave the same `1_synth.v` (6352a9d5) and the same
+`3_place.odb` (af05613b). A release-style run of 6c44178 on the same day as
+the release 1.2 run, from the same synthesis netlist and the same
+placement scripts, gave `3_place.odb` 38c54bbb, which is the placement of
+the other machine's build below, and went on to a different layout that
+also signed off ([runs/release_1_2.rst](runs/release_1_2.rst)). What makes global placement take
+one or the other was not found. Global
 routing run again from the clock-tree database of the release 1.1 run gave
 its `5_1_grt.odb` byte for byte (99d24662), and detailed routing run again
 from its global route gave its `5_2_route.odb` byte for byte, once at the
@@ -200,6 +223,12 @@ of 6b1cb11 on another machine of the same kind has the same `1_synth.v`
 (6352a9d5) but another `3_place.odb` (38c54bbb against af05613b), so
 placement is the first of its stages that differs from ours (its
 floorplan, grid and scan databases are not known).
+
+Release 1.2 reads the constraints again after the parasitics in the
+routed repair and in the global-route repair, and keeps 6.5 ps of setup
+margin: its ECO read +6.5 and +5.0 ps in its own session and sign-off +6.53
+and +5.02 ps. The paragraph below is about the flow of releases 1.0 and
+1.1.
 
 Over the three known clean builds of this flow, sign-off read setup at SS
 of +5.00, +5.39 and +5.90 ps and hold at FF of +4.46, +3.45 and +3.59 ps,
