@@ -21,7 +21,7 @@ paths with the block's arrivals, and the routing trial's supply grid.
 
 A clean clone of 9115bab in an empty folder ran ``make signoff
 SIGNOFF_ARGS=--release`` at the pinned 8 threads. Every stage was built in
-the empty folder, and the run took RUN_TIME s (04:40 to RUN_END), beside
+the empty folder, and the run took 10,307 s (04:40 to 07:32), beside
 another release-style run of 6c44178 (below) and proof jobs on two cores.
 
 The sign-off command's last line::
@@ -34,7 +34,10 @@ left unrun, and the ``record`` check found the run's main figures within 2%
 of ``runs/signoff.csv``. Every own check passed, and so did the views
 read-back::
 
-VIEWS_LINES
+    route: 554 of 554 nets routed, 80986 um, 0 violations, 310 s at 4 threads
+    route: 4 of 4 supply pins on the top's grid, 136 joins to 68 M8 straps
+    views_check: 1008 s
+    views_check: PASS
 
 ==================================  ================  ================
 figure                              release 1.1       release 1.2
@@ -173,6 +176,16 @@ reached +6.5 ps of setup and +5.0 ps of hold in its own session with 285
 swaps, and sign-off read +6.53 and +5.02 ps: with the constraints read after
 the parasitics, the ECO's session and sign-off now agree to within 0.03 ps.
 No pin is over its slew limit.
+
+Views read-back
+---------------
+
+The trial routed all 554 signal pins of two copies of the abstract with no
+violation and joined the four supply pins of both copies to the test top's
+M8 and M9 grid. The models of both modes were compared with the block's
+own timing on every port at SS, TT and FF, at the constraints' 4 fF and at
+20 fF, and their clock tree paths with the block's arrivals; no figure was
+optimistic. The figures are in ``build/flow/views_check/`` of the run.
 
 The run of 6c44178
 ------------------
