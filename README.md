@@ -46,9 +46,9 @@ setup at SS from +5.90 to +6.53 ps. The causes and the trials are in
 
 Open, and not judged by the sign-off command:
 
-- CI takes 23 to 29 minutes (1,733 s in the last landed run; 1,381 and
-  1,453 s for `.ci/run` on clean clones of 8d40d55 and 5328e9b here) against its aim
-  of 20. Timing-driven global placement alone takes about 19 minutes
+- CI takes 23 to 29 minutes (1,446 s in the last landed run, of fc9d612;
+  1,381 and 1,453 s for `.ci/run` on clean clones of 8d40d55 and 5328e9b
+  here) against its aim of 20. Timing-driven global placement alone takes about 19 minutes
   (1,096 s in the seventh pass) and no part of CI can start its checks of
   the placed design before it ends.
 - About 50,000 cells: the layout has 98,738 cells without buffers and ties
@@ -299,7 +299,8 @@ utilization (`scripts/cell_mix.tcl`), the cells by unit
 the four-state reset simulation (`scripts/four_state/`) and the read-back of
 the hand-off views (`make views-check`, with the routing trial of the
 abstract and the comparison of every port through the timing models). At 8 threads the whole run, from an
-empty build folder, took 8,704 s in the seventh pass; detailed routing takes
+empty build folder, took 8,704 s in the seventh pass and 10,307 s in the
+release 1.2 run, which shared the machine with another run; detailed routing takes
 30 to 40 minutes of it at 21 GB. `make signoff SIGNOFF_ARGS=--record`
 renews `runs/signoff.csv`, which the sign-off run compares its figures with.
 
