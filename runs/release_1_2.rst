@@ -177,6 +177,11 @@ swaps, and sign-off read +6.53 and +5.02 ps: with the constraints read after
 the parasitics, the ECO's session and sign-off now agree to within 0.03 ps.
 No pin is over its slew limit.
 
+``runs/signoff.csv`` was then written from this run's build folder by
+``signoff run signoff/pebble_ulfe.toml --record`` (SIGNOFF PASS, 28
+passed, the record check not applicable in a recording run), with the
+same figures as the release run.
+
 Views read-back
 ---------------
 

@@ -302,7 +302,8 @@ abstract and the comparison of every port through the timing models). At 8 threa
 empty build folder, took 8,704 s in the seventh pass and 10,307 s in the
 release 1.2 run, which shared the machine with another run; detailed routing takes
 30 to 40 minutes of it at 21 GB. `make signoff SIGNOFF_ARGS=--record`
-renews `runs/signoff.csv`, which the sign-off run compares its figures with.
+renews `runs/signoff.csv`, which the sign-off run compares its figures with;
+it now holds the release 1.2 run's figures.
 
 `make clock-report`, `lane-offsets`, `mtbf` and `unit-cells` run one of these
 checks on whatever routed database the build folder holds, without building
