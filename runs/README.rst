@@ -96,8 +96,8 @@ router's final violations.
 The sign-off row gives the worst setup of function at SS and hold at FF from
 ``signoff run`` with its own extraction (output paths to the scan ports aside,
 at -238.4 ps), the router's violations, and the cell area without fill.
-``runs/signoff.csv`` holds that run's main figures, written by
-``signoff run --record``.
+``runs/signoff.csv`` held the seventh pass's main figures, written by
+``signoff run --record``, and holds release 1.2's since that release.
 
 The wire model row times the routed netlist of 56dddb4 with the placement
 wire model of 2fc3e9b (the extraction reads -88.2, -5,974 and -8.9). The

@@ -123,7 +123,7 @@ flow, constraints and checks are those of 356ee40: the commits after it
 change only documents and run records (README, `doc/`, `runs/`). A clean
 clone of 356ee40, built from an empty folder with
 `make signoff SIGNOFF_ARGS=--record`, gave SIGNOFF PASS with every own check
-passing (seventh full pass), and `runs/signoff.csv` holds that run's figures.
+passing (seventh full pass), and `runs/signoff.csv` held that run's figures until release 1.2.
 The release's hand-off views are those that `make views` builds from its
 routed database: GDS, LEF, Liberty for `func` and `shift` at SS, TT and FF,
 the Verilog netlist, SPEF at each corner and the SDC of both modes
