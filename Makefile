@@ -424,11 +424,13 @@ rtl-checks:
 
 # Formal proofs for the mutation check's survivors. Each unit also has a check
 # mutant that changes an output, and the target fails unless that proof fails.
-# One ABC process at a time; an undecided proof fails the target.
+# Proofs run side by side, one ABC process each; an undecided proof fails the
+# target.
 MUTANT_PROOFS_DIR ?= build/mutant_proofs
+MUTANT_PROOF_JOBS ?= 4
 
 mutant-proofs:
-	python3 scripts/mutant_proofs/run.py --work $(MUTANT_PROOFS_DIR)
+	python3 scripts/mutant_proofs/run.py --work $(MUTANT_PROOFS_DIR) --jobs $(MUTANT_PROOF_JOBS)
 
 # Self-test of the reference model against closed-form expectations.
 model-selftest:

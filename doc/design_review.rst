@@ -19,12 +19,13 @@ gave only the first estimate of the outline, which rows U1 and U2 come from.
 Rows V1 to V5 are the five mutants that survived the sign-off's mutation
 check of the frozen RTL. A testbench run added for it catches V1. ``make
 mutant-proofs`` proves that V2 to V4 change no output of their unit, from any
-state through a reset of the minimum length and after it. For V5 it proves
-every output of the correlator but D equal, and D wherever the CORDIC reads
-it for a window that the tracker keeps; D of a window that the tracker
-ignores does differ, and what the tracker does with it is not proved.
-The target also runs a mutant of each unit that does change an output, and
-fails unless the proof finds it.
+state through a reset of the minimum length and after it. V5 changes D of
+the correlator in windows that the tracker ignores, so its proof has two
+steps: every output of the correlator but D is equal, and D is equal
+wherever the CORDIC reads it for a window that the tracker keeps; then no
+difference that D may carry reaches an output of the tracker. The target
+also runs a mutant of each unit that does change an output, and fails
+unless the proof finds it.
 
 .. list-table::
    :header-rows: 1
@@ -396,6 +397,8 @@ fails unless the proof finds it.
      - none needed
      - ``make mutant-proofs``: ``tracker_correlator.stage_valid_reset``
        proves that D is equal whenever the CORDIC reads it for a window that
-       the tracker keeps, and that C is stored equal. That the CORDIC and the
-       loop carry nothing from an ignored window into a later one is read
-       from the RTL and not proved.
+       the tracker keeps, and that C is stored equal;
+       ``tracker.stage_valid_reset`` proves that no difference of any other
+       D, nor of what the reset leaves in the CORDIC, reaches an output of
+       the tracker, its clock gate, the correlator's inputs or the pilot
+       memory.

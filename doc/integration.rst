@@ -482,9 +482,10 @@ bit, and the error it leaves in ``mu`` reaches the beats of the user.
 
 Five mutants survived the sign-off's mutation check of the frozen RTL (26
 of 30 caught, and 19 of 20 in control logic). The run ``wide_angle`` now
-catches one of them. ``make mutant-proofs`` proves that three change no
-output of their unit. The fourth changes the correlator's D in windows that
-the tracker ignores, and is proved equal everywhere else:
+catches one of them. ``make mutant-proofs`` proves that the other four
+change no output of their unit. One of them, in the correlator, does change
+the correlator's D, but only in windows that the tracker ignores, and its
+proof follows that D through the tracker:
 
 .. list-table::
    :header-rows: 1
@@ -509,14 +510,14 @@ the tracker ignores, and is proved equal everywhere else:
      - Proved equivalent (``pfb.scale_high_bit1``). The bit is 0 for every
        value of ``pre``.
    * - ``tracker_correlator``: ``stage_valid`` not reset
-     - Proved equivalent for every window that the tracker keeps
-       (``tracker_correlator.stage_valid_reset``). After the minimum reset
-       the copies differ only in the accumulators and what the pipeline
-       fills from them. A window that did not start at pilot index 0 reads
-       an accumulator that the reset left, so its D differs, from 12 cycles
-       after the reset on, but the tracker ignores that window. That the
-       CORDIC and the loop carry nothing of an ignored window into a later
-       one is read from the RTL and not proved, so this survivor stays open.
+     - Proved equivalent at the tracker's outputs in two steps. After the
+       minimum reset the correlators differ only in the accumulators and
+       what the pipeline fills from them, and D is equal wherever the CORDIC
+       reads it for a window that the tracker keeps
+       (``tracker_correlator.stage_valid_reset``). A window that did not
+       start at pilot index 0 reads an accumulator that the reset left, so
+       its D differs, from 12 cycles after the reset on. No such difference
+       reaches an output of the tracker (``tracker.stage_valid_reset``).
 
 ``make mutant-proofs`` builds each proof in ``build/mutant_proofs``. It copies
 the RTL file with the mutant's edit into that folder, places the original unit
@@ -604,16 +605,58 @@ last sample. The NCO holds its output bundle between samples, and
 ``nco_hold`` proves that out of reset ``out_user`` changes only with
 ``out_valid``. The spacing rule is kept only after pilot samples, because
 the tracker's clock gate may skip the idle cycle after any other sample,
-while the correlator's stages keep it open after a pilot sample. That the
-CORDIC and the loop carry nothing from an ignored window into a later one is
-read from the RTL and not proved.
+while the correlator's stages keep it open after a pilot sample.
+
+``tracker.stage_valid_reset`` takes the correlator's proof as given and
+follows D through the rest of the tracker. Its first part runs the original
+tracker and the mutant side by side through the minimum reset, with the
+mutant's tracker taking ``d_valid``, ``d_user`` and ``busy`` from the
+original's correlator and D free in each copy. ``bmc3`` checks over all of
+the reset that every output is equal, that the mutant's own correlator
+gives the same ``d_valid`` and ``d_user``, and that when the reset ends only
+the correlator's registers named for its proof and the CORDIC's data
+registers (``shift``, ``empty``, ``x``, ``y``, ``z``, ``zero``) differ.
+
+Its second part is one copy of the tracker with taint logic beside it
+(``taint_copy`` in the script). A taint bit beside a signal bit stands for
+"the two copies may differ here"; a bit without taint is equal in both.
+The correlator is cut out: D comes from free inputs and carries a taint in
+every cycle but the two in which the correlator's proof gives it equal
+(``scripts/mutant_proofs/tracker_taint.sv``), and the CORDIC's data
+registers carry one when the reset ends. ``d_valid``, ``d_user`` and
+``busy`` carry none, which the correlator's proof gives. The taint moves
+with the data: a register keeps its taint while its enable is low and takes
+its input's when it loads, a multiplexer passes the taint of the input that
+its select picks where the select carries no taint, and any other cell
+taints all of its outputs when any input carries one. A taint on a select or
+an enable taints the whole output. Where a select depends on D and does not
+choose between a register's own value and a new one, the multiplexer counts
+as any other cell, which keeps the values of the data path out of the
+proof. ABC must prove that no taint reaches, in any cycle after the reset,
+an output of the tracker, the pins of its clock gate, an input of the
+correlator or a pin of the pilot memory. By induction over the cycles, the
+two copies then agree on all of these: the correlator's inputs agree, so the
+correlator's proof holds for them, and each rule covers every way in which
+the two copies can differ at its cell.
+
+The taint logic covers the 66,581 signal bits that D and the CORDIC's data
+registers can reach; the correlator, cut out, is 7,443 cells. For the tracker's check mutant
+``late_window_used``, a tracker that keeps the outcome of a window entered
+late, ``pdr`` finds a taint reaching an output 81 cycles into the run. The tracker's inputs
+follow the correlator's rules and one more: no sample of a user arrives from
+the last sample of its window until the tracker's ``window_done`` for that
+user (specification, Pilot schedule: the resampler starts no further
+instant of that user until the tracker reports the window done).
 
 An undecided proof or one past its time limit (40 minutes for each part)
 fails the target. Each unit also has a mutant that does change an output,
-and the target fails unless its proof finds the difference. At 34b9d87 the
-target passed all 13 proofs in 38 minutes on one core. ``lane_drain`` and
-its check took 17 minutes and the correlator's three proofs 15, so the
-target is not part of CI.
+and the target fails unless its proof finds the difference. The target runs
+four proofs side by side. On the tree that added the tracker's proof it
+passed all 15 proofs in 17 minutes, 51 minutes of processor time:
+``lane_drain`` took 12 minutes and its check 5, the correlator's three
+proofs 15 and the tracker's two 11 (``bmc3`` over the reset 267 s and
+``pdr`` on the taint 26 s for the survivor). The target is not part of CI,
+which it would make later.
 
 Netlist simulations
 -------------------

@@ -7,6 +7,7 @@ import re
 import subprocess
 import sys
 import time
+from concurrent.futures import ProcessPoolExecutor
 from pathlib import Path
 
 REPO = Path(__file__).resolve().parents[2]
@@ -66,6 +67,24 @@ CORRELATOR_SPREAD = ["accumulator_re", "accumulator_im", "value", "sum_re", "sum
                      "differential_carry"]
 CORRELATOR_LEMMAS = [("windows", "windows_lemma"), ("data", "data_lemma")]
 CORRELATOR_MERGE = ["differential_sum", "differential_carry"]
+
+# The tracker downstream of the correlator for the correlator's stage_valid
+# survivor. Its part "reset" runs both copies through the reset with the
+# correlator's outputs replaced in both by what the correlator's proof
+# establishes (tracker_stand_in.sv): the mutant's tracker takes the
+# original's d_valid, d_user and busy in every cycle, which the part checks
+# against the mutant's own correlator through the reset, and D is free in
+# each copy. Every register outside the spread must be equal when the reset
+# ends. The part "taint" then runs one copy with taint logic beside it
+# (taint_copy): D carries a taint except where the correlator's proof gives
+# it equal, the CORDIC's registers of the spread carry one when the reset
+# ends, and no taint may reach an output, the clock gate, an input of the
+# correlator or a pin of the pilot memory.
+TRACKER_SPREAD = ["u_correlator." + name for name in CORRELATOR_SPREAD] + [
+    "u_cordic." + name for name in ("shift", "empty", "x", "y", "z", "zero")]
+TRACKER_STAND_IN = {f"u_mutant.{net}": f"stand_{net}" for net in ("d_re", "d_im", "negated_re", "negated_im")}
+TRACKER_STAND_IN.update({f"u_orig.{net}": f"stand_orig_{net}" for net in ("d_re", "d_im", "negated_re", "negated_im")})
+TRACKER_STAND_IN.update({f"u_mutant.{net}": f"u_orig.{net}" for net in ("d_valid", "d_user", "correlator_busy")})
 
 UNITS = {
     "pfb": {
@@ -155,6 +174,36 @@ UNITS = {
                 "      sum_im <= stage_first ? '0 : accumulator_im[entry[1]];",
                 "      sum_im <= accumulator_im[entry[1]];",
                 spread=CORRELATOR_SPREAD, lemma=CORRELATOR_LEMMAS, merge=CORRELATOR_MERGE),
+        },
+    },
+    "tracker": {
+        "files": ["ulfe_pkg.sv", "clock_gate.sv", "sram_256x64.sv", "tracker_pilot.sv", "tracker_correlator.sv",
+                  "tracker_cordic.sv", "tracker_loop.sv", "tracker.sv"],
+        "chain": ["tracker", "tracker_correlator", "tracker_cordic", "tracker_loop"],
+        "environment": "tracker_rules.sv",
+        "marks": "tracker_stand_in.sv",
+        "stand_in": TRACKER_STAND_IN,
+        "taint": {"marks": "tracker_taint.sv", "cut": "u_correlator", "module": "tracker_correlator",
+                  "sources": ["d_re", "d_im", "negated_re", "negated_im"],
+                  "spread": ["u_cordic." + name for name in ("shift", "empty", "x", "y", "z", "zero")]},
+        # The outputs count through the reset as well, and so do the mutant
+        # correlator's d_valid and d_user, which the mutant's tracker takes
+        # from the original in every cycle.
+        "reset_outputs": True,
+        "reset_compare": "u_orig.d_valid != u_mutant.d_valid || u_orig.d_user != u_mutant.d_user",
+        "mutants": {
+            # the correlator's stage_valid survivor, seen through the CORDIC and the loop
+            "stage_valid_reset": mutant(
+                "equal", "tracker_correlator.sv",
+                "    if (rst) begin\n      stage_valid <= '0;\n      stage_last <= '0;",
+                "    if (rst) begin\n      stage_valid <= {stage_valid[4:1], in_valid & in_pilot};\n      stage_last <= '0;",
+                spread=TRACKER_SPREAD),
+            # check: the tracker uses the outcome of a window entered late, whose D differs
+            "late_window_used": mutant(
+                "differ", "tracker.sv",
+                "assign ignored = hold[result_user] | !window_valid[result_user];",
+                "assign ignored = hold[result_user];",
+                spread=TRACKER_SPREAD),
         },
     },
 }
@@ -273,11 +322,17 @@ def harness(unit, change, ports, part):
         "  end",
         "",
     ]
-    for copy in ("orig", "mutant"):
+    if part == "taint":
+        # one copy, the edited one, under the name of the original so that the rules read it
+        instances = ((f"{top}_mutant", "u_orig", "orig"),)
+        lines.insert(1, "  input  logic proof_tainted,")
+    else:
+        instances = ((top, "u_orig", "orig"), (f"{top}_mutant", "u_mutant", "mutant"))
+    for _, _, copy in instances:
         for name in outputs:
-            lines.append(f"  logic {width(name)}{copy}_{name};")
+            lines.append(f"  {'(* keep *) ' if part == 'taint' else ''}logic {width(name)}{copy}_{name};")
     lines.append("")
-    for module, instance, copy in ((top, "u_orig", "orig"), (f"{top}_mutant", "u_mutant", "mutant")):
+    for module, instance, copy in instances:
         connections = [f"    .{clock} (clk)"] + ([f"    .{reset} (rst)"] if reset else [])
         if "scan_en" in ports:
             connections.append("    .scan_en (1'b0)")
@@ -304,6 +359,21 @@ def harness(unit, change, ports, part):
     def compared(name):
         return f"({unit.get('compare', {}).get(name, f'orig_{name} != mutant_{name}')})"
 
+    if part == "taint":
+        lines += [
+            "  assign assumed = 1'b1;",
+            "",
+            "  // a taint on an output, the clock gate, the correlator's or the macros' inputs in any cycle after the reset",
+            "  assign proof_bad = rules_held && ready && proof_tainted;",
+            "",
+            (HERE / unit["environment"]).read_text().rstrip(),
+            "",
+            (HERE / unit["taint"]["marks"]).read_text().rstrip(),
+            "",
+            "endmodule",
+            "",
+        ]
+        return "\n".join(lines).replace("logic environment_ok;", "logic environment_ok;\n  logic assumed;", 1)
     lines += [
         "  // The outputs are kept in both parts, so that the register pairs that",
         "  // reach them stand in the netlist.",
@@ -330,7 +400,17 @@ def harness(unit, change, ports, part):
         f"  assign assumed = {taken};",
         "",
     ]
-    if part == "reset":
+    if part == "reset" and unit.get("reset_outputs"):
+        compared_in_reset = unit.get("reset_compare", "1'b0")
+        lines += [
+            "  // outputs and macros through the reset, and every register outside the spread when it ends",
+            "  logic reset_differ;",
+            "",
+            f"  assign reset_differ = {compared_in_reset};",
+            "  assign proof_bad = rules_held && !proof_first && !settled",
+            "                     && (differ || reset_differ || proof_macro_bad || (ready && proof_state_differs));",
+        ]
+    elif part == "reset":
         lines += [
             "  // the macros through the reset, and every register outside the spread when it ends",
             "  assign proof_bad = rules_held && !proof_first && !settled",
@@ -652,6 +732,28 @@ def after_reset(netlist, pairs, spread):
     netlist.drive("proof_state_differs", ["0"])
 
 
+def stand_in(netlist, nets):
+    """Every reader of each net inside the copies takes the other net in its place, and undriven free_ nets become inputs.
+
+    Readers in the harness keep the net itself.
+    """
+    for name, replacement in nets.items():
+        for net in (name, replacement):
+            if net not in netlist.nets:
+                raise SystemExit(f"no signal {net} to stand in")
+        replace = dict(zip(netlist.net(name), netlist.net(replacement)))
+        for cell_name, cell in netlist.cells.items():
+            if not copy_of(cell_name)[0]:
+                continue
+            for port, bits in cell["connections"].items():
+                if port not in ("Y", "Q"):
+                    cell["connections"][port] = [replace.get(bit, bit) for bit in bits]
+    driven = set(drivers(netlist))
+    for name, net in list(netlist.nets.items()):
+        if name.startswith("free_") and not any(bit in driven for bit in net["bits"]):
+            netlist.module["ports"][name] = {"direction": "input", "bits": net["bits"]}
+
+
 def cut(netlist, signals):
     """The mutant copy reads these signals from the original copy."""
     for signal in signals:
@@ -749,12 +851,281 @@ def merge(netlist, pairs, signals):
                 pins[port] = netlist.mux(same, pins[port], orig["connections"][port])
 
 
-def transform(path, output, part, change):
+# taint of a single copy
+
+BITWISE = ("$and", "$or", "$xor", "$xnor", "$not", "$pos")
+
+
+def select_port(kind):
+    return "B" if kind == "$shiftx" else "S"
+
+
+def outputs_of(cell):
+    directions = cell.get("port_directions") or {}
+    return [port for port in cell["connections"]
+            if directions.get(port, "output" if port in ("Y", "Q") else "input") == "output"]
+
+
+def taint_copy(netlist, taint):
+    """Taint logic beside the copy: a taint bit per signal bit that the differing data can reach.
+
+    The sources are the free D bits (their taint is the harness's d_taint)
+    and the registers of the spread, which carry a taint when the reset
+    ends. The cells in "cut_cells" (the correlator) are left out: the
+    correlator's proof stands for them, and every other bit they drive
+    carries none. A bit that no source reaches through the netlist carries
+    none. A register keeps its taint while its enable is low and takes its
+    input's taint when it loads. A multiplexer whose select no source
+    reaches, or that lies on a path of multiplexers from a register back to
+    its own input (a choice between holding and loading), passes the taint
+    of the input its select picks. A taint on an enable or a select taints
+    the whole output. Bitwise cells of one width pass taint bit by bit.
+    Every other cell taints all of its outputs when any of its inputs
+    carries a taint. Each rule covers every way in which the two copies can
+    differ at the cell, so a bit without taint is equal in both copies.
+    """
+    cells = {name: cell for name, cell in netlist.cells.items() if name not in taint["cut_cells"]}
+    d_taint = netlist.net("d_taint")[0]
+    sources = set(taint["source_bits"])
+    spread = taint["spread"]
+    initial = set()
+    for name, cell in cells.items():
+        if cell["type"] == "$dffe" and copy_of(name)[0] and in_spread(copy_of(name)[1], spread):
+            initial.update(cell["connections"]["Q"])
+            taint["initial_names"].append(name)
+    if not initial:
+        raise SystemExit(f"the spread {spread} matches no register")
+
+    # the bits that the sources reach
+    readers = {}
+    for name, cell in cells.items():
+        for port, bits in cell["connections"].items():
+            if port not in outputs_of(cell):
+                for bit in bits:
+                    readers.setdefault(bit, []).append(name)
+    reached = set(sources) | initial
+    stack = list(reached)
+    while stack:
+        bit = stack.pop()
+        for name in readers.get(bit, ()):
+            cell = cells[name]
+            for port in outputs_of(cell):
+                for out in cell["connections"][port]:
+                    if isinstance(out, int) and out not in reached:
+                        reached.add(out)
+                        stack.append(out)
+
+    # the multiplexers on a path of multiplexers from a register back to itself, which choose between holding and loading
+    driven = drivers(netlist)
+    holding = set()
+    for name, cell in cells.items():
+        if cell["type"] != "$dffe" or not any(bit in reached for bit in cell["connections"]["Q"]):
+            continue
+        behind = set()
+        stack = [bit for bit in cell["connections"]["D"] if isinstance(bit, int)]
+        while stack:
+            bit = stack.pop()
+            if bit not in driven or driven[bit][0] in behind:
+                continue
+            source = driven[bit][0]
+            if source not in cells or cells[source]["type"] not in ("$mux", "$pmux"):
+                continue
+            behind.add(source)
+            stack += [bit for port in ("A", "B") for bit in cells[source]["connections"][port] if isinstance(bit, int)]
+        ahead = set()
+        stack = list(cell["connections"]["Q"])
+        while stack:
+            bit = stack.pop()
+            for reader in readers.get(bit, ()):
+                if reader in behind and reader not in ahead:
+                    ahead.add(reader)
+                    stack += cells[reader]["connections"]["Y"]
+        holding |= ahead
+
+    marks = {}
+
+    def of(bit):
+        if not isinstance(bit, int) or bit not in reached:
+            return "0"
+        if bit in sources:
+            return d_taint
+        if bit not in marks:
+            marks[bit] = netlist.bits(1)[0]
+        return marks[bit]
+
+    def any_taint(bits):
+        taints = [of(bit) for bit in bits]
+        taints = [bit for bit in taints if bit != "0"]
+        if not taints:
+            return "0"
+        if len(taints) == 1:
+            return taints[0]
+        return netlist.gate("$reduce_or", taints)[0]
+
+    def connect(outputs, values):
+        for out, value in zip(outputs, values):
+            if of(out) != "0":
+                netlist.add("$pos", {"A_SIGNED": number(0), "A_WIDTH": number(1), "Y_WIDTH": number(1)},
+                            {"A": [value], "Y": [of(out)]})
+
+    ready = netlist.net("ready")
+    kinds = {}
+    for name, cell in list(cells.items()):
+        pins = cell["connections"]
+        outs = [bit for port in outputs_of(cell) for bit in pins[port]]
+        if all(of(bit) == "0" for bit in outs):
+            continue
+        kind = cell["type"]
+        kinds[kind] = kinds.get(kind, 0) + 1
+        if kind == "$dffe":
+            q = pins["Q"]
+            held = [of(bit) for bit in q]
+            loaded = [of(bit) for bit in pins["D"]]
+            enable = pins["EN"][0]
+            rule = netlist.mux([enable], held, loaded)
+            if of(enable) != "0":
+                rule = [netlist.gate("$or", [of(enable)], [bit])[0] for bit in rule]
+            start = ["1" if bit in initial else "0" for bit in q]
+            following = netlist.mux(ready, start, rule)
+            state = [of(bit) for bit in q]
+            netlist.add("$dff", {"CLK_POLARITY": number(1), "WIDTH": number(len(q))},
+                        {"CLK": pins["CLK"], "D": following, "Q": state})
+            netlist.nets[f"$proof$taint${netlist.count}"] = {"hide_name": 1, "bits": state,
+                                                            "attributes": {"init": "0" * len(q)}}
+        elif kind in ("$mux", "$pmux", "$bwmux", "$bmux", "$demux", "$shiftx") and (
+                name in holding or all(bit not in reached for bit in pins[select_port(kind)])):
+            # the select's own value picks the taint, and a taint on the select taints everything
+            select = select_port(kind)
+            y = netlist.bits(len(pins["Y"]))
+            connections = {port: (bits if port == select else [of(bit) for bit in bits])
+                           for port, bits in pins.items() if port != "Y"}
+            netlist.add(kind, dict(cell["parameters"]), dict(connections, Y=y))
+            selected = any_taint(pins[select])
+            if selected != "0":
+                y = [netlist.gate("$or", [selected], [bit])[0] for bit in y]
+            connect(pins["Y"], y)
+        elif kind in BITWISE and all(len(bits) == len(pins["Y"]) for port, bits in pins.items()):
+            inputs = [bits for port, bits in pins.items() if port != "Y"]
+            connect(pins["Y"], [any_taint(list(column)) for column in zip(*inputs)])
+        else:
+            inputs = [bit for port, bits in pins.items() if port not in outputs_of(cell) for bit in bits]
+            if kind.startswith("$dff") or kind in MACROS or kind == CLOCK_GATE:
+                raise SystemExit(f"{kind} is not handled by the taint")
+            if not kind.startswith("$"):
+                raise SystemExit(f"{kind} is not handled by the taint")
+            common = any_taint(inputs)
+            connect(outs, [common] * len(outs))
+    # each named net of the copy gets a net of its taint, for reading a counterexample
+    for name, net in list(netlist.nets.items()):
+        if name.startswith("u_orig.") and any(bit in marks for bit in net["bits"]):
+            netlist.nets[f"taint.{name[7:]}"] = {"hide_name": 0, "bits": [of(bit) for bit in net["bits"]],
+                                                 "attributes": {}}
+    return any_taint, len(reached), kinds
+
+
+def free_start(netlist):
+    """Every register but the harness's takes an arbitrary value in the first cycle."""
+    first = netlist.net("proof_first")
+    flops = [cell for cell in netlist.cells.values()
+             if cell["type"] == "$dffe" and "harness_" not in cell["attributes"].get("src", "")]
+    width = sum(len(cell["connections"]["Q"]) for cell in flops)
+    start = netlist.input("proof_start", width)
+    offset = 0
+    for cell in flops:
+        pins = cell["connections"]
+        size = len(pins["Q"])
+        pins["D"] = netlist.mux(first, pins["D"], start[offset:offset + size])
+        pins["EN"] = netlist.gate("$or", pins["EN"], first)
+        offset += size
+        netlist.nets[f"$proof$init${netlist.count}"] = {"hide_name": 1, "bits": pins["Q"],
+                                                       "attributes": {"init": "0" * size}}
+        netlist.count += 1
+    return width
+
+
+def region(netlist, outputs, inputs):
+    """The cells that drive the output bits, walked back to the input bits."""
+    driven = drivers(netlist)
+    found = set()
+    stack = [bit for bit in outputs if isinstance(bit, int)]
+    seen = set(inputs)
+    while stack:
+        bit = stack.pop()
+        if bit in seen or bit not in driven:
+            continue
+        seen.add(bit)
+        name = driven[bit][0]
+        if name in found:
+            continue
+        found.add(name)
+        cell = netlist.cells[name]
+        for port in set(cell["connections"]) - set(outputs_of(cell)):
+            stack += [bit for bit in cell["connections"][port] if isinstance(bit, int)]
+    return found
+
+
+def transform_taint(path, output, unit):
+    """The part "taint": one copy with its taint logic, failing on a taint where the copies must agree.
+
+    Those places are the unit's outputs, the clock gate's pins, every input
+    of the cut-out correlator and every pin of a macro, in every cycle after
+    the reset.
+    """
+    design = json.loads(path.read_text())
+    netlist = Netlist(design["modules"]["proof_top"])
+    taint = dict(unit["taint"], initial_names=[])
+    cut = f"u_orig.{taint['cut']}"
+    watched = []
+    for name in unit["outputs"]:
+        watched += netlist.net(f"orig_{name}")
+    cut_inputs = [bit for port in unit["cut_inputs"] for bit in netlist.net(f"{cut}.{port}")]
+    cut_outputs = [bit for port in unit["cut_outputs"] for bit in netlist.net(f"{cut}.{port}")]
+    taint["cut_cells"] = region(netlist, cut_outputs, cut_inputs)
+    watched += cut_inputs
+    # The copy reads D from free inputs: its values only steer the data path, and any of them may come.
+    taint["source_bits"] = []
+    for net in taint["sources"]:
+        bits = netlist.net(f"{cut}.{net}")
+        free = netlist.input(f"proof_free_{net}", len(bits))
+        replace = dict(zip(bits, free))
+        for name, cell in netlist.cells.items():
+            if name not in taint["cut_cells"]:
+                for port in set(cell["connections"]) - set(outputs_of(cell)):
+                    cell["connections"][port] = [replace.get(bit, bit) for bit in cell["connections"][port]]
+        taint["source_bits"] += free
+    for name, cell in netlist.cells.items():
+        pins = cell["connections"]
+        if cell["type"] == CLOCK_GATE:
+            watched += pins["ENA"] + pins["SE"]
+        elif cell["type"] in MACROS:
+            watched += pins["ce_in"] + pins["we_in"] + pins["addr_in"] + pins["wd_in"]
+    macros = sum(cell["type"] in MACROS for cell in netlist.cells.values())
+    gates_to_enables(netlist)
+    free_macros(netlist)
+    any_taint, reached, kinds = taint_copy(netlist, taint)
+    tainted = any_taint(watched)
+    netlist.drive("proof_tainted", [tainted])
+    netlist.drive("proof_macro_bad", ["0"])
+    netlist.drive("proof_state_differs", ["0"])
+    bits = free_start(netlist)
+    netlist.module.pop("falling", None)
+    output.write_text(json.dumps(design))
+    (path.parent / "taint_cut.txt").write_text("".join(f"{name}\n" for name in sorted(taint["cut_cells"])))
+    (path.parent / "taint_spread.txt").write_text("".join(f"{name}\n" for name in sorted(taint["initial_names"])))
+    (path.parent / "taint_cells.txt").write_text(f"{reached} bits reached\n"
+                                                 + "".join(f"{kind} {count}\n" for kind, count in sorted(kinds.items())))
+    spread = sum(len(netlist.cells[name]["connections"]["Q"]) for name in taint["initial_names"])
+    return bits, macros, spread
+
+
+def transform(path, output, part, change, unit):
     design = json.loads(path.read_text())
     netlist = Netlist(design["modules"]["proof_top"])
     spread = change["spread"]
     if part == "run":
         cut(netlist, change["cut"])
+    if unit.get("stand_in"):
+        stand_in(netlist, unit["stand_in"])
     gates_to_enables(netlist)
     macros = shared_macros(netlist)
     pairs = flop_pairs(netlist)
@@ -860,6 +1231,11 @@ def prove_property(name, checked, work, timeout):
 def build(unit, change, part, work, ports, copies):
     """The miter of one part as an AIGER file."""
     (work / f"harness_{part}.sv").write_text(harness(unit, change, ports, part))
+    if part == "taint":
+        cut = unit_ports({"files": unit["files"], "chain": [unit["taint"]["module"]]}, work)
+        unit = dict(unit, outputs=[name for name, (direction, _) in ports.items() if direction == "output"],
+                    cut_inputs=[name for name, (direction, _) in cut.items() if direction == "input"],
+                    cut_outputs=[name for name, (direction, _) in cut.items() if direction == "output"])
     files = [str(source(name)) for name in unit["files"]] + [str(path) for path in copies]
     yosys(work, f"netlist_{part}", [
         f"read_verilog -lib {work / 'boxes.v'}",
@@ -875,7 +1251,10 @@ def build(unit, change, part, work, ports, copies):
         "opt_clean",
         f"write_json {work / f'netlist_{part}.json'}",
     ])
-    sizes = transform(work / f"netlist_{part}.json", work / f"miter_{part}.json", part, change)
+    if part == "taint":
+        sizes = transform_taint(work / f"netlist_{part}.json", work / f"miter_{part}.json", unit)
+    else:
+        sizes = transform(work / f"netlist_{part}.json", work / f"miter_{part}.json", part, change, unit)
     yosys(work, f"aiger_{part}", [
         f"read_json {work / f'miter_{part}.json'}",
         "hierarchy -top proof_top",
@@ -941,7 +1320,7 @@ def prove(unit_name, mutant_name, work, timeout):
     work = work / f"{unit_name}.{mutant_name}"
     work.mkdir(parents=True, exist_ok=True)
     proved, _ = lemmas(change)
-    for part in ["reset"] + [name for name, _ in proved] + ["run"]:
+    for part in ["reset", "taint"] + [name for name, _ in proved] + ["run"]:
         (work / f"abc_{part}.log").write_text("")
     write_boxes(work)
     copies = mutant_copy(unit, change, work)
@@ -950,7 +1329,7 @@ def prove(unit_name, mutant_name, work, timeout):
     start = time.monotonic()
     verdicts = []
     parts = ([("reset", judge_reset)] if unit.get("reset", "rst") else []) \
-        + [(name, judge_run) for name, _ in proved] + [("run", judge_run)]
+        + ([("taint", judge_run)] if unit.get("taint") else [(name, judge_run) for name, _ in proved] + [("run", judge_run)])
     for part, judge in parts:
         flops, macros, spread = build(unit, change, part, work, ports, copies)
         outcome, detail = judge(work, part, timeout)
@@ -968,11 +1347,21 @@ def prove(unit_name, mutant_name, work, timeout):
     return result == "pass"
 
 
+def attempt(run, names, work, timeout):
+    """One proof; a proof that stops on an error counts as failed."""
+    try:
+        return run(*names, work, timeout)
+    except SystemExit as error:
+        print(f"{'.'.join(str(name) for name in names)}: stopped: {error}", flush=True)
+        return False
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("proofs", nargs="*", help="UNIT or UNIT.MUTANT; all by default")
     parser.add_argument("--work", type=Path, default=REPO / "build" / "mutant_proofs")
     parser.add_argument("--timeout", type=int, default=2400, help="seconds for each part of a proof")
+    parser.add_argument("--jobs", type=int, default=1, help="proofs run side by side, each on one core")
     args = parser.parse_args()
 
     def wanted(name, part):
@@ -985,7 +1374,9 @@ def main():
     if not proofs:
         parser.error("no such proof")
     args.work.mkdir(parents=True, exist_ok=True)
-    failed = sum(not run(*names, args.work.resolve(), args.timeout) for run, names in proofs)
+    with ProcessPoolExecutor(max_workers=max(args.jobs, 1)) as pool:
+        futures = [pool.submit(attempt, run, names, args.work.resolve(), args.timeout) for run, names in proofs]
+        failed = sum(not future.result() for future in futures)
     print(f"{len(proofs) - failed} passed, {failed} failed")
     sys.exit(1 if failed else 0)
 

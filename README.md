@@ -44,6 +44,14 @@ the skew from 57.3 to 52.8 ps; hold at FF rose from +3.59 to +5.02 ps and
 setup at SS from +5.90 to +6.53 ps. The causes and the trials are in
 [runs/clock_trunk_corridor.rst](runs/clock_trunk_corridor.rst).
 
+Closed since release 1.2: each of the five mutants that survived the
+sign-off's mutation check is caught by a bench run (one) or proved by
+`make mutant-proofs` to change no output of its unit (four). The last of
+them, the correlator's `stage_valid` left out of the core reset, changes the
+correlator's D in windows that the tracker ignores; a second proof follows
+D through the tracker and shows that no such difference reaches an output
+of it (the integration notes, section Test).
+
 Open, and not judged by the sign-off command:
 
 - CI takes 23 to 29 minutes (1,446 s in the last landed run, of fc9d612;
@@ -67,14 +75,6 @@ Open, and not judged by the sign-off command:
   of the same synthesis netlist gave two `3_place.odb` (section
   Repeatability), and the taps' spread before the routed repair moved with
   it from 4.5 to 6.4 ps at SS.
-- Of the five mutants that survived the mutation check, the bench run
-  `wide_angle` catches one and `make mutant-proofs` proves three
-  equivalent. The fifth, the correlator's `stage_valid` left out of the core
-  reset, is not equivalent at the correlator's output: a window entered late
-  after a reset gets another D. The proof covers every other output and D
-  wherever the CORDIC reads it for a window that the tracker keeps; that
-  the CORDIC and the loop carry nothing of an ignored window into a later
-  one is read from the RTL, not proved, so this survivor stays open.
 - The reference model's self-test (`make model-selftest`) fails its
   filterbank isolation check by 2 LSB (section Test command); it is not in CI.
 - Release 1.1's timing models hold the block's clock-to-output at the
@@ -108,7 +108,7 @@ figures come from the release 1.2 run (9115bab).
 | RTL against the netlist | every register and macro input matched; 21 of 45,824 compare points rest on 20,000 random cycles, not a proof | sign-off `rtl`, seventh pass | met, with that note |
 | `signoff run --early` on the placed database | passes in CI | CI of 1a439b9 | met for this stage |
 | line and branch coverage 90% | 98.2% lines, 97.1% branches | sign-off, seventh pass | met |
-| mutants 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20); the bench run `wide_angle` kills `first_x[71]` of the tracker's CORDIC | sign-off `mutants`, `.ci/run` on a clean clone of 5328e9b | met |
+| mutants 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20); the bench run `wide_angle` kills `first_x[71]` of the tracker's CORDIC, and `make mutant-proofs` proves the other three survivors equivalent | sign-off `mutants`, `.ci/run` on a clean clone of 5328e9b; `make mutant-proofs`, see its paragraph | met |
 | `make signoff` from a clean checkout to a verdict | SIGNOFF PASS, with `--release` | release 1.2 run, 9115bab | met |
 | CI (`make ci` through `.ci/run`) within its aim of 20 minutes | 1,453 s | `.ci/run` on a clean clone of 5328e9b, with an empty HOME | open (global placement alone takes about 19 minutes) |
 
@@ -317,10 +317,13 @@ such targets from the checkout that built the folder.
 
 `make mutant-proofs` runs the formal proofs for the mutants that survive the
 sign-off's mutation check (`scripts/mutant_proofs/run.py`), each against a
-mutant of the same unit that must fail, in `build/mutant_proofs`. It took
-38 minutes on one core at 34b9d87 (13 proofs, all passing) and is not part
-of CI. The integration notes (Test, RTL testbench) give what each proof
-covers.
+mutant of the same unit that must fail, in `build/mutant_proofs`, four
+proofs side by side (`MUTANT_PROOF_JOBS`). All 15 proofs passed in 17
+minutes (51 minutes of processor time) on the tree of this change, with
+nothing else running. It is not part of CI: the proofs alone take about as
+long as CI's aim of 20 minutes, and beside the flow they could start only
+once the RTL checks end, which would make CI later. The integration notes
+(Test, RTL testbench) give what each proof covers.
 
 `make model-selftest` (`tests/model_selftest.py`, under a second) checks the
 reference model against closed-form expectations: filterbank gain and
