@@ -651,11 +651,11 @@ instant of that user until the tracker reports the window done).
 An undecided proof or one past its time limit (40 minutes for each part)
 fails the target. Each unit also has a mutant that does change an output,
 and the target fails unless its proof finds the difference. The target runs
-four proofs side by side. On the tree that added the tracker's proof it
-passed all 15 proofs in 17 minutes, 51 minutes of processor time:
-``lane_drain`` took 12 minutes and its check 5, the correlator's three
-proofs 15 and the tracker's two 11 (``bmc3`` over the reset 267 s and
-``pdr`` on the taint 26 s for the survivor). The target is not part of CI,
+four proofs side by side. On a clean clone of 5ad332e it passed all 15
+proofs in 17 minutes, 52 minutes of processor time: ``lane_drain`` took 12
+minutes and its check 6, the correlator's three proofs 15 and the
+tracker's two 11 (for the survivor, ``bmc3`` over the reset 4.5 minutes
+and ``pdr`` on the taint under half a minute). The target is not part of CI,
 which it would make later.
 
 Netlist simulations

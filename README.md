@@ -318,9 +318,9 @@ such targets from the checkout that built the folder.
 `make mutant-proofs` runs the formal proofs for the mutants that survive the
 sign-off's mutation check (`scripts/mutant_proofs/run.py`), each against a
 mutant of the same unit that must fail, in `build/mutant_proofs`, four
-proofs side by side (`MUTANT_PROOF_JOBS`). All 15 proofs passed in 17
-minutes (51 minutes of processor time) on the tree of this change, with
-nothing else running. It is not part of CI: the proofs alone take about as
+proofs side by side (`MUTANT_PROOF_JOBS`). On a clean clone of 5ad332e all
+15 proofs passed in 17 minutes (52 minutes of processor time), beside one
+global-route run of 8 threads. It is not part of CI: the proofs alone take about as
 long as CI's aim of 20 minutes, and beside the flow they could start only
 once the RTL checks end, which would make CI later. The integration notes
 (Test, RTL testbench) give what each proof covers.
