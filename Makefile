@@ -41,7 +41,7 @@ OPENROAD_VIEW := openroad -threads $(VIEW_THREADS) -exit -no_init
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
 .PHONY: setup synth synth-timing floorplan pdn place scan cts grt route eco finish views views-check views-check-selftest own-checks signoff ir feed-points image image-routed image-clock \
-  clock-report clock-segments lane-offsets lane-offsets-selftest mtbf unit-cells doc-tables ci ci-flow audit audit-func audit-shift early check-floorplan selftest rtl-checks mutant-proofs model-selftest clean-flow FORCE
+  clock-report clock-segments lane-offsets lane-offsets-selftest mtbf unit-cells doc-tables ci ci-flow audit audit-func audit-shift early check-floorplan selftest rtl-checks mutant-proofs model-selftest stage-again clean-flow FORCE
 
 # Content stamps. A stage's stamp holds the hashes of its scripts, its
 # sources, the stamp of the stage before it and its settings. It is rewritten
@@ -421,6 +421,12 @@ early: $(RESULTS)/3_place.odb
 
 rtl-checks:
 	signoff run $(SIGNOFF_CONFIG) -j $(RTL_THREADS) $(SIGNOFF_ARGS) --only lock,design,bench,coverage,mutants
+
+# One stage's script again, on the databases that FLOW_DIR already holds and
+# without its stamps, for repeating a stage in a copy of a build folder
+# (runs/repeatability.rst): make stage-again FLOW_DIR=<folder> STAGE=global_route
+stage-again:
+	$(call run,$(STAGE)_again,$(OPENROAD) flow/$(STAGE).tcl)
 
 # Formal proofs for the mutation check's survivors. Each unit also has a check
 # mutant that changes an output, and the target fails unless that proof fails.

@@ -82,6 +82,7 @@ trunk corridor, trial D        6a5eb56   eco             6.3       0            
 trunk corridor, trial E        6c44178   detailed route                                 --        0                   `clock_trunk_corridor.rst <clock_trunk_corridor.rst>`_
 trunk corridor, trial E        6c44178   eco             5.2       0            5.2     --        --                  `clock_trunk_corridor.rst <clock_trunk_corridor.rst>`_
 release 1.2, --release         9115bab   make signoff    6.53      0            5.02    --        0       15,655      `release_1_2.rst <release_1_2.rst>`_
+repeatability, placements     9115bab   global route    -13.3     -226.2       -1.8    0         --                  `repeatability.rst <repeatability.rst>`_
 =============================  ========  ==============  ========  ===========  ======  ========  ======  ==========  ============================================
 
 Setup figures are at the slow corner and hold at the fast corner. Hold,
@@ -137,4 +138,8 @@ that was not kept then and is part of trial D. Trial D ran from the scan
 database of the release 1.1 run, with the flow of 6a5eb56, and trial E
 from trial D's clock trees with the flow of 6c44178. The repeatability row ran detailed routing again from
 the release 1.1 global route, at 8 and at 4 threads, and gave its database
-byte for byte.
+byte for byte. The placements row ran the release's global-route stage twice
+from the clock-tree databases of the release 1.2 run and of the run of
+6c44178, whose placement files differ; each repeated itself byte for byte,
+both gave the same design and the figures above, and the release run's
+repeat gave its own database.

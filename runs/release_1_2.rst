@@ -204,7 +204,11 @@ machine: its ``3_place.odb`` begins 38c54bbb, as the other machine's build
 of 6b1cb11 did, where release 1.1, the CI clone of cec1ad4 and this
 release's run have af05613b. Its taps came to the ECO 6.36 ps apart at SS
 and 4.25 ps at FF, and it read 330.3 ps of insertion with 57.5 ps of skew
-at SS, setup +5.34 ps and hold +5.10 ps. It is not the release.
+at SS, setup +5.34 ps and hold +5.10 ps. It is not the release. (Found
+after the release: its placement file holds the same design as the
+release run's, and the release's flow gives the release's global route
+from its clock tree, so its other layout comes from its 0.3 ps allowance;
+see runs/repeatability.rst.)
 
 Open in the release
 -------------------
@@ -214,7 +218,10 @@ Open in the release
   budget was drawn at a third of the extracted resistance.
 - Placement does not repeat from run to run on this machine (two outcomes
   so far), and the taps' spread before the ECO moved with it from 4.5 to
-  6.4 ps at SS.
+  6.4 ps at SS. Corrected after the release: the two placement files hold
+  the same design, and the run of 6c44178 came out apart through its own
+  tap balance allowance of 0.3 ps (runs/repeatability.rst, section Two
+  placement files on this machine).
 
 Not applicable, as the command reports: ``frozen`` (the configuration
 freezes nothing), ``antenna`` (the kit has no antenna rules), ``rebuilt``

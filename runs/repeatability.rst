@@ -66,10 +66,69 @@ machine. Its floorplan, grid and scan databases are not known, so a
 difference there cannot be ruled out; their reports were not available
 either.
 
+Two placement files on this machine
+-----------------------------------
+
+After release 1.2, two clean builds on this machine from the same
+synthesis netlist gave two ``3_place.odb`` files: the release run of
+9115bab got af05613b, as release 1.1 and the CI run of cec1ad4 did, and a
+release-style run of 6c44178 ("run B" below) got 38c54bbb, as the other
+machine did. Both had the same ``1_synth.v``, ``2_1_floorplan.odb``
+(1e7ba2fd) and ``2_2_pdn.odb`` (4935d918), and the same placement script.
+Run B's flow differs from the release's in the tap balance's allowance at
+global routing (0.3 ps against 1.0 ps) and the ECO's setup margin (5 ps
+against 6.5 ps).
+
+``scripts/odb_content.tcl`` writes out what a database holds: every
+instance with its id, master, location, orientation, status and pin ids;
+every net with its id, type, pins in their stored order and global-route
+guides; the ports, layers, vias and library cells. Its dumps compare as
+follows:
+
+=================================================  ===================  ======
+databases                                          files                dumps
+=================================================  ===================  ======
+``3_place.odb``, release run and run B             2,361 bytes apart    equal
+``4_cts.odb``, release run and run B               differ               equal
+``5_1_grt.odb``, release run and run B             differ               3,755
+                                                                        lines
+                                                                        apart
+``5_1_grt.odb``, release run and run B's clock     differ               equal
+tree routed again with the release's flow
+=================================================  ===================  ======
+
+The two placements are one design: every instance sits in the same place
+with the same master and id, and every net has the same pins in the same
+order. The bytes that differ are internal data that the database's
+interface does not show, and reading the file and writing it again keeps
+them. What writes them differently was not found.
+
+The global-route stage of the release's flow (``flow/global_route.tcl``, 8
+threads) was run twice from each run's clock-tree database, each time in a
+folder of its own holding a copy of that run's results up to the clock tree
+and its ``lib`` folder, with the Makefile's environment (the second time
+through ``make stage-again FLOW_DIR=<folder> STAGE=global_route``):
+
+=========================  ===============================  ======================
+clock-tree database of     ``5_1_grt.odb``, both runs       setup repair found
+=========================  ===============================  ======================
+release 1.2 run            11c65018, the run's own          794 violating endpoints
+run B                      81a41053                         794 violating endpoints
+=========================  ===============================  ======================
+
+Each repeated itself byte for byte, and from run B's clock tree the
+release's flow gives the release's global route as the dumps see it. Run B
+itself, with its 0.3 ps allowance, had found 804 violating endpoints there.
+So its other layout (taps 6.36 ps apart at SS before the routed repair
+against 4.54 ps, insertion 330.3 ps against 325.1 ps) comes from its flow,
+not from its placement file.
+
 What was not done
 -----------------
 
-Global routing was repeated once only, and placement was not repeated in
-this round (the CI run and the release run are the two builds compared).
-The cause of the other machine's placement was not looked into, since none
-of its databases is here.
+Placement was not run again; the placements compared are those of the
+clean builds. What makes the placement stage write its file one way or the
+other was not found. The other machine's placement file has run B's digest,
+so it is byte for byte run B's file and holds the same design as the
+release's; its later databases came from the flow of 6b1cb11, whose clock
+tree stage differs from these runs', and were not compared.

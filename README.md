@@ -71,10 +71,11 @@ Open, and not judged by the sign-off command:
   which count whole routing cells, the tap nets and two trunk nets
   (`core_clk_trunk_8_net` +11%, `core_clk_trunk_12_net` +6%) are more than
   5% over their plan; once routed, every one is within 2% or shorter.
-- Placement does not repeat from run to run on this machine: two clean runs
-  of the same synthesis netlist gave two `3_place.odb` (section
-  Repeatability), and the taps' spread before the routed repair moved with
-  it from 4.5 to 6.4 ps at SS.
+- The placement stage does not always write the same file: two clean runs
+  of the same synthesis netlist gave two `3_place.odb` files. They hold the
+  same design (every instance, location and connection equal), and from
+  either one the release's flow gives the same global route; what makes
+  2,361 bytes of them differ was not found (section Repeatability).
 - The reference model's self-test (`make model-selftest`) fails its
   filterbank isolation check by 2 LSB (section Test command); it is not in CI.
 - Release 1.1's timing models hold the block's clock-to-output at the
@@ -194,15 +195,24 @@ after the release times every load point and is not released yet.
 
 ## Repeatability
 
-On this machine most stages repeat exactly from the same inputs, and
-placement does not always. The CI run of cec1ad4, the release 1.1 run and
-the release 1.2 run gave the same `1_synth.v` (6352a9d5) and the same
-`3_place.odb` (af05613b). A release-style run of 6c44178 on the same day as
-the release 1.2 run, from the same synthesis netlist and the same
-placement scripts, gave `3_place.odb` 38c54bbb, which is the placement of
-the other machine's build below, and went on to a different layout that
-also signed off ([runs/release_1_2.rst](runs/release_1_2.rst)). What makes global placement take
-one or the other was not found. Global
+Every stage that was repeated on this machine gave the same design from the
+same inputs. The CI run of cec1ad4, the release 1.1 run and the release 1.2 run
+gave the same `1_synth.v` (6352a9d5) and the same `3_place.odb`
+(af05613b). A release-style run of 6c44178 on the same day as the release
+1.2 run, from the same synthesis netlist and placement script, gave
+`3_place.odb` 38c54bbb, the file of the other machine's build below. The
+two files differ in 2,361 bytes of internal data that the database's
+interface does not show: `scripts/odb_content.tcl` dumps every instance
+with its id, master, location and orientation and every net with its pins
+in order, and the two dumps are equal, as are those of the two clock-tree
+databases. The global-route stage of the release's flow, run twice from
+each of the two clock-tree databases, repeated itself byte for byte each
+time, and from the other run's clock tree gave the release's global route
+as the dumps see it. That run's different layout (taps 6.36 against 4.54 ps
+apart at SS before the routed repair) came from its flow, whose tap balance
+allowed 0.3 ps where the release allows 1 ps, not from its placement
+([runs/repeatability.rst](runs/repeatability.rst)). What makes the
+placement stage write one file or the other was not found. Global
 routing run again from the clock-tree database of the release 1.1 run gave
 its `5_1_grt.odb` byte for byte (99d24662), and detailed routing run again
 from its global route gave its `5_2_route.odb` byte for byte, once at the
@@ -210,7 +220,7 @@ pinned 8 threads and once at 4 (99d3af6d, 782,917 um, 1,132,653 vias, 30
 and 55 minutes). The detailed router therefore repeats from one database,
 at either thread count ([runs/repeatability.rst](runs/repeatability.rst)).
 
-Two things did not repeat. The seventh pass's global-route database
+Between earlier builds one thing did not repeat. The seventh pass's global-route database
 (04211c4c) differs from the release run's in one place only: the order of
 the pins, and of the guides, of `net21311`, the net behind a wire buffer
 that the repair after global routing inserted. Every report of the two
@@ -220,9 +230,9 @@ figures. The seventh pass's clock-tree database was overwritten later, so
 whether that order came from its run or from its machine cannot be told
 from what is kept; the one repeat on this machine came out exactly. A build
 of 6b1cb11 on another machine of the same kind has the same `1_synth.v`
-(6352a9d5) but another `3_place.odb` (38c54bbb against af05613b), so
-placement is the first of its stages that differs from ours (its
-floorplan, grid and scan databases are not known).
+(6352a9d5) and the other placement file (38c54bbb), which holds the same
+design as ours; its later stages ran the flow of 6b1cb11 and were not
+compared.
 
 Release 1.2 reads the constraints again after the parasitics in the
 routed repair and in the global-route repair, and keeps 6.5 ps of setup
