@@ -646,7 +646,13 @@ late, ``pdr`` finds a taint reaching an output 81 cycles into the run. The track
 follow the correlator's rules and one more: no sample of a user arrives from
 the last sample of its window until the tracker's ``window_done`` for that
 user (specification, Pilot schedule: the resampler starts no further
-instant of that user until the tracker reports the window done).
+instant of that user until the tracker reports the window done). The proof
+needs it: with the rule taken out of ``tracker_rules.sv``, ``pdr`` finds a
+taint at an output 99 cycles into the run, since the tracker judges a window
+by ``window_valid`` when its result comes, and a new window of the same user
+could change that flag first. The resampler's wait implements the rule;
+like all of the correlator's input rules but ``nco_hold``, it is taken from
+the specification and not proved here.
 
 An undecided proof or one past its time limit (40 minutes for each part)
 fails the target. Each unit also has a mutant that does change an output,
