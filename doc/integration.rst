@@ -650,9 +650,20 @@ instant of that user until the tracker reports the window done). The proof
 needs it: with the rule taken out of ``tracker_rules.sv``, ``pdr`` finds a
 taint at an output 99 cycles into the run, since the tracker judges a window
 by ``window_valid`` when its result comes, and a new window of the same user
-could change that flag first. The resampler's wait implements the rule;
-like all of the correlator's input rules but ``nco_hold``, it is taken from
-the specification and not proved here.
+could change that flag first. ``farrow_wait``, a property of the user
+buffers, the resampler and the NCO together, proves that they keep the
+rule: from any state, through the minimum reset and after it, no sample of
+a user leaves the NCO from its window's last sample until ``window_done``
+for that user. It takes one rule of the tracker in turn, that
+``window_done`` comes for a user only while the user waits for it, and the
+tracker's proof checks that rule as well (its taint part also fails on a
+``window_done`` that the rules do not wait for). Each unit's outputs in a
+cycle depend only on the other's in earlier cycles, so the two rules hold
+together. The slot parity runs there as the input scheduler drives it, and
+the filterbank's blocks, the buffers' read data and the register bus are
+free. Its check, a resampler that does not wait, fails by ``bmc3`` in 56
+cycles (a pilot window must first be set up over the register bus, which
+``pdr`` did not reach in 20 minutes).
 
 An undecided proof or one past its time limit (40 minutes for each part)
 fails the target. Each unit also has a mutant that does change an output,

@@ -204,6 +204,12 @@ UNITS = {
                 "assign ignored = hold[result_user] | !window_valid[result_user];",
                 "assign ignored = hold[result_user];",
                 spread=TRACKER_SPREAD),
+            # check: window_done for every user at each window's end, which the resampler's proof rules out
+            "done_for_all": mutant(
+                "differ", "tracker.sv",
+                "        window_done[result_user] <= 1'b1;",
+                "        window_done <= 4'hF;",
+                spread=TRACKER_SPREAD),
         },
     },
 }
@@ -363,8 +369,9 @@ def harness(unit, change, ports, part):
         lines += [
             "  assign assumed = 1'b1;",
             "",
-            "  // a taint on an output, the clock gate, the correlator's or the macros' inputs in any cycle after the reset",
-            "  assign proof_bad = rules_held && ready && proof_tainted;",
+            "  // a taint on an output, the clock gate, the correlator's or the macros' inputs in any cycle after the",
+            "  // reset, or a window_done that the rules do not wait for",
+            "  assign proof_bad = rules_held && ready && (proof_tainted || done_unasked);",
             "",
             (HERE / unit["environment"]).read_text().rstrip(),
             "",
@@ -1167,6 +1174,17 @@ PROPERTIES = {
         # out_valid no longer set by a sample, which must break the property
         "check": ("nco.sv", "      out_valid <= stage_valid[2];", "      out_valid <= 1'b0;"),
     },
+    # The tracker's rule that no sample of a user arrives from its window's last sample until window_done.
+    "farrow_wait": {
+        "files": ["ulfe_pkg.sv", "clock_gate.sv", "sram_256x32.sv", "ubuf.sv", "farrow.sv", "nco.sv", "farrow_wait.sv"],
+        "top": "farrow_wait",
+        # the resampler no longer waits for window_done, which must break the property; the
+        # shortest failure needs a pilot window set up over the register bus, which BMC reaches
+        # in about half a minute and PDR did not in 20 minutes
+        "check": ("farrow.sv", "      waiting_next[c] = waiting_set[c] || (waiting[c] && !window_done[c]);",
+                  "      waiting_next[c] = 1'b0;"),
+        "check_frames": 100,
+    },
 }
 
 
@@ -1217,7 +1235,10 @@ def prove_property(name, checked, work, timeout):
         f"write_aiger -zinit {work / 'miter_run.aig'}",
     ])
     start = time.monotonic()
-    outcome, detail = judge_run(work, "run", timeout, spec.get("engine", "pdr"))
+    if checked and spec.get("check_frames"):
+        outcome, detail = judge_bmc(work, "run", timeout, spec["check_frames"])
+    else:
+        outcome, detail = judge_run(work, "run", timeout, spec.get("engine", "pdr"))
     wanted = "differ" if checked else "equal"
     result = "pass" if outcome == wanted else "FAIL"
     print(f"{name}{'.check' if checked else ''}: property "
@@ -1279,6 +1300,15 @@ def judge_reset(work, part, timeout):
     if not failed and re.search(rf"No output asserted in {frames} frames\.", output):
         return "equal", f"BMC of all {frames} cycles"
     return "undecided", "BMC did not finish"
+
+
+def judge_bmc(work, part, timeout, frames):
+    """A check's failure by BMC up to the given depth; BMC proves nothing, so no failure is no verdict."""
+    output, failed = abc(work, part, f"bmc3 -F {frames} -T {timeout}", timeout + 60)
+    found = re.search(r"was asserted in frame (\d+)", output)
+    if found:
+        return "differ", f"BMC, counterexample in cycle {found.group(1)}"
+    return "undecided", f"BMC found nothing in {frames} cycles" if not failed else "BMC did not finish"
 
 
 def judge_run(work, part, timeout, engine="pdr"):

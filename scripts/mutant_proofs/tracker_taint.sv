@@ -15,3 +15,10 @@
   always_ff @(posedge clk) begin
     if (u_orig.gate_enable) d_kept <= d_used;
   end
+
+  // The resampler's proof (farrow_wait) takes it that the tracker raises
+  // window_done for a user only while that user waits for it, that is after
+  // a last sample of its window and once; this part checks that too.
+  logic done_unasked;
+
+  assign done_unasked = (orig_window_done & ~waiting) != '0;
