@@ -640,40 +640,43 @@ correlator's proof holds for them, and each rule covers every way in which
 the two copies can differ at its cell.
 
 The taint logic covers the 66,581 signal bits that D and the CORDIC's data
-registers can reach; the correlator, cut out, is 7,443 cells. For the tracker's check mutant
-``late_window_used``, a tracker that keeps the outcome of a window entered
-late, ``pdr`` finds a taint reaching an output 81 cycles into the run. The tracker's inputs
-follow the correlator's rules and one more: no sample of a user arrives from
-the last sample of its window until the tracker's ``window_done`` for that
-user (specification, Pilot schedule: the resampler starts no further
-instant of that user until the tracker reports the window done). The proof
-needs it: with the rule taken out of ``tracker_rules.sv``, ``pdr`` finds a
-taint at an output 99 cycles into the run, since the tracker judges a window
-by ``window_valid`` when its result comes, and a new window of the same user
+registers can reach; the correlator, cut out, is 7,443 cells. For the
+tracker's check mutant ``late_window_used``, a tracker that keeps the
+outcome of a window entered late, ``pdr`` finds a taint reaching an output
+80 cycles into the run, and for ``done_for_all``, a tracker that raises
+``window_done`` for every user at the end of each window, a ``window_done``
+that the rules do not wait for in 49 cycles. The tracker's inputs follow the
+correlator's rules and one more: no sample of a user arrives from the last
+sample of its window until the tracker's ``window_done`` for that user
+(specification, Pilot schedule: the resampler starts no further instant of
+that user until the tracker reports the window done). The proof needs it:
+with the rule taken out of ``tracker_rules.sv``, ``pdr`` finds a taint at an
+output 99 cycles into the run, since the tracker judges a window by
+``window_valid`` when its result comes, and a new window of the same user
 could change that flag first. ``farrow_wait``, a property of the user
-buffers, the resampler and the NCO together, proves that they keep the
-rule: from any state, through the minimum reset and after it, no sample of
-a user leaves the NCO from its window's last sample until ``window_done``
-for that user. It takes one rule of the tracker in turn, that
-``window_done`` comes for a user only while the user waits for it, and the
-tracker's proof checks that rule as well (its taint part also fails on a
-``window_done`` that the rules do not wait for). Each unit's outputs in a
-cycle depend only on the other's in earlier cycles, so the two rules hold
-together. The slot parity runs there as the input scheduler drives it, and
-the filterbank's blocks, the buffers' read data and the register bus are
-free. Its check, a resampler that does not wait, fails by ``bmc3`` in 56
-cycles (a pilot window must first be set up over the register bus, which
-``pdr`` did not reach in 20 minutes).
+buffers, the resampler and the NCO together, proves that they keep the rule:
+from any state, through the minimum reset and after it, no sample of a user
+leaves the NCO from its window's last sample until ``window_done`` for that
+user. It takes one rule of the tracker in turn, that ``window_done`` comes
+for a user only while the user waits for it, and the tracker's proof checks
+that rule as well (its taint part also fails on a ``window_done`` that the
+rules do not wait for). Each unit's outputs in a cycle depend only on the
+other's in earlier cycles, so the two rules hold together. The slot parity
+runs there as the input scheduler drives it, and the filterbank's blocks,
+the buffers' read data and the register bus are free. Its check, a resampler
+that does not wait, fails by ``bmc3`` in 56 cycles (a pilot window must
+first be set up over the register bus, which ``pdr`` did not reach in 20
+minutes).
 
 An undecided proof or one past its time limit (40 minutes for each part)
 fails the target. Each unit also has a mutant that does change an output,
 and the target fails unless its proof finds the difference. The target runs
-four proofs side by side. On a clean clone of 5ad332e it passed all 15
-proofs in 17 minutes, 52 minutes of processor time: ``lane_drain`` took 12
-minutes and its check 6, the correlator's three proofs 15 and the
-tracker's two 11 (for the survivor, ``bmc3`` over the reset 4.5 minutes
-and ``pdr`` on the taint under half a minute). The target is not part of CI,
-which it would make later.
+four proofs side by side. On a clean clone of 3872fdb it passed all 18
+proofs in 19 minutes, 67 minutes of processor time: ``lane_drain`` took 13
+minutes and its check 7, the correlator's three proofs 16, the tracker's
+three 16 (for the survivor, ``bmc3`` over the reset 4.9 minutes and ``pdr``
+on the taint 5 s) and ``farrow_wait`` 6 with its check under a minute. The
+target is not part of CI, which it would make later.
 
 Netlist simulations
 -------------------

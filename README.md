@@ -50,7 +50,10 @@ sign-off's mutation check is caught by a bench run (one) or proved by
 them, the correlator's `stage_valid` left out of the core reset, changes the
 correlator's D in windows that the tracker ignores; a second proof follows
 D through the tracker and shows that no such difference reaches an output
-of it (the integration notes, section Test).
+of it, and a third (`farrow_wait`) that the user buffers, resampler and NCO
+keep the input rule that this proof needs (the integration notes, section
+Test). The two placement files seen on this machine hold one design
+(section Repeatability).
 
 Open, and not judged by the sign-off command:
 
@@ -328,9 +331,9 @@ such targets from the checkout that built the folder.
 `make mutant-proofs` runs the formal proofs for the mutants that survive the
 sign-off's mutation check (`scripts/mutant_proofs/run.py`), each against a
 mutant of the same unit that must fail, in `build/mutant_proofs`, four
-proofs side by side (`MUTANT_PROOF_JOBS`). On a clean clone of 5ad332e all
-15 proofs passed in 17 minutes (52 minutes of processor time), beside one
-global-route run of 8 threads. It is not part of CI: the proofs alone take about as
+proofs side by side (`MUTANT_PROOF_JOBS`). On a clean clone of 3872fdb all
+18 proofs passed in 19 minutes (67 minutes of processor time), with
+nothing else running. It is not part of CI: the proofs alone take about as
 long as CI's aim of 20 minutes, and beside the flow they could start only
 once the RTL checks end, which would make CI later. The integration notes
 (Test, RTL testbench) give what each proof covers.
