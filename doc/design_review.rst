@@ -401,4 +401,6 @@ unless the proof finds it.
        ``tracker.stage_valid_reset`` proves that no difference of any other
        D, nor of what the reset leaves in the CORDIC, reaches an output of
        the tracker, its clock gate, the correlator's inputs or the pilot
-       memory.
+       memory; ``farrow_wait`` proves the input rule from the resampler
+       that this proof takes (no sample of a user between its window's
+       last sample and ``window_done``).
