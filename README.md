@@ -112,7 +112,7 @@ figures come from the release 1.2 run (9115bab).
 | RTL against the netlist | every register and macro input matched; 21 of 45,824 compare points rest on 20,000 random cycles, not a proof | sign-off `rtl`, seventh pass | met, with that note |
 | `signoff run --early` on the placed database | passes in CI | CI of 1a439b9 | met for this stage |
 | line and branch coverage 90% | 98.2% lines, 97.1% branches | sign-off, seventh pass | met |
-| mutants 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20); the bench run `wide_angle` kills `first_x[71]` of the tracker's CORDIC, and `make mutant-proofs` proves the other three survivors equivalent | sign-off `mutants`, `.ci/run` on a clean clone of 5328e9b; `make mutant-proofs`, see its paragraph | met |
+| mutants 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20); the bench run `wide_angle` kills `first_x[71]` of the tracker's CORDIC, and `make mutant-proofs` proves the other survivors equivalent (three of the 30 and the one of the 20) | sign-off `mutants`, `.ci/run` on a clean clone of 5328e9b; `make mutant-proofs`, see its paragraph | met |
 | `make signoff` from a clean checkout to a verdict | SIGNOFF PASS, with `--release` | release 1.2 run, 9115bab | met |
 | CI (`make ci` through `.ci/run`) within its aim of 20 minutes | 1,453 s | `.ci/run` on a clean clone of 5328e9b, with an empty HOME | open (global placement alone takes about 19 minutes) |
 
