@@ -57,11 +57,12 @@ Test). The two placement files seen on this machine hold one design
 
 Open, and not judged by the sign-off command:
 
-- CI takes 23 to 29 minutes (1,446 s in the last landed run, of fc9d612;
-  1,381 and 1,453 s for `.ci/run` on clean clones of 8d40d55 and 5328e9b
-  here) against its aim of 20. Timing-driven global placement alone takes about 19 minutes
-  (1,096 s in the seventh pass) and no part of CI can start its checks of
-  the placed design before it ends.
+- CI takes 23 to 29 minutes (1,530 s in the last landed run, of 7fcf9df;
+  1,581 and 1,530 s for `.ci/run` on clean clones of 6895b0a and f1add17
+  here) against its aim of 20. Timing-driven global placement alone takes
+  about 19 minutes (1,096 s in the seventh pass) and no part of CI can
+  start its checks of the placed design before it ends; the early run's
+  three longest checks then take about 210 s each, side by side.
 - About 50,000 cells: the layout has 98,738 cells without buffers and ties
   (sign-off's ceiling is 150,000); the specification's Planned size gives
   the count by unit and its cause.
@@ -114,7 +115,7 @@ figures come from the release 1.2 run (9115bab).
 | line and branch coverage 90% | 98.2% lines, 97.1% branches | sign-off, seventh pass | met |
 | mutants 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20); the bench run `wide_angle` kills `first_x[71]` of the tracker's CORDIC, and `make mutant-proofs` proves the other survivors equivalent (three of the 30 and the one of the 20) | sign-off `mutants`, `.ci/run` on a clean clone of 5328e9b; `make mutant-proofs`, see its paragraph | met |
 | `make signoff` from a clean checkout to a verdict | SIGNOFF PASS, with `--release` | release 1.2 run, 9115bab | met |
-| CI (`make ci` through `.ci/run`) within its aim of 20 minutes | 1,453 s | `.ci/run` on a clean clone of 5328e9b, with an empty HOME | open (global placement alone takes about 19 minutes) |
+| CI (`make ci` through `.ci/run`) within its aim of 20 minutes | 1,530 s | `.ci/run` on a clean clone of f1add17, with an empty HOME | open (global placement alone takes about 19 minutes) |
 
 Open items that the sign-off command judges stand in
 [signoff/pending](signoff/pending) with their figures, and the project's own
