@@ -108,7 +108,17 @@ module farrow
   assign bus_store = bus_owned && bus_write;
   assign mu_store = bus_store && bus_offset == USER_MU;
 
-  always_ff @(posedge gated_clk) begin
+  // Pilot settings change only on a bus write, so they have a gate of their own
+  logic settings_clk;
+
+  clock_gate u_settings_gate (
+    .clk         (gated_clk),
+    .enable      (rst | bus_store),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
     if (rst) begin
       pilot_enable <= '0;
       pilot_update <= '0;
@@ -541,6 +551,23 @@ module farrow
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       waiting <= '0;
+    end else begin
+      waiting <= waiting_next;
+    end
+  end
+
+  // the schedule state moves once an instant
+  logic schedule_clk;
+
+  clock_gate u_schedule_gate (
+    .clk         (gated_clk),
+    .enable      (rst | pilot_second_valid),
+    .test_enable (scan_en),
+    .gated_clk   (schedule_clk)
+  );
+
+  always_ff @(posedge schedule_clk) begin
+    if (rst) begin
       for (int c = 0; c < USERS; c++) begin
         count_started[c] <= 1'b0;
         instant_count[c] <= '0;
@@ -548,7 +575,6 @@ module farrow
         pilot_phase[c] <= '0;
       end
     end else begin
-      waiting <= waiting_next;
       for (int c = 0; c < USERS; c++) begin
         if (pilot_second_valid && pilot_user == 2'(c)) begin
           count_started[c] <= next_started;

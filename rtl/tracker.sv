@@ -116,6 +116,7 @@ module tracker (
   tracker_pilot u_pilot (
     .clk            (gated_clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .in_valid       (in_valid),
     .in_user        (in_user),
     .in_antenna     (in_antenna),
@@ -144,6 +145,7 @@ module tracker (
   tracker_correlator u_correlator (
     .clk          (gated_clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .in_valid     (in_valid),
     .in_user      (in_user),
     .in_antenna   (in_antenna),
@@ -163,6 +165,17 @@ module tracker (
     .busy         (correlator_busy)
   );
 
+  // The angle and the loop work only from the window's D to its result, about
+  // twenty cycles a window, so they share a gate of their own.
+  logic window_clk;
+
+  clock_gate u_window_gate (
+    .clk         (gated_clk),
+    .enable      (rst | d_valid | cordic_busy | loop_busy),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
   // angle
   logic signed [16:0] angle_partial;
   logic               angle_partial_valid;
@@ -172,7 +185,7 @@ module tracker (
   logic               theta_done;
 
   tracker_cordic u_cordic (
-    .clk                 (gated_clk),
+    .clk                 (window_clk),
     .rst                 (rst),
     .start               (d_valid),
     .d_re                (d_re),
@@ -209,7 +222,7 @@ module tracker (
   end
 
   tracker_loop u_loop (
-    .clk                 (gated_clk),
+    .clk                 (window_clk),
     .rst                 (rst),
     .start               (d_valid),
     .start_user          (d_user),
@@ -310,8 +323,19 @@ module tracker (
   assign bus_ready = register_ready | pilot_ready;
   assign bus_rdata = register_rdata | pilot_rdata;
 
-  // registers and window state; a write beats an update of the same word
-  always_ff @(posedge gated_clk) begin
+  // user registers; a write beats an update of the same word
+  // They load only at a window's result or on a bus write, so they have a gate
+  // of their own.
+  logic register_clk;
+
+  clock_gate u_register_gate (
+    .clk         (gated_clk),
+    .enable      (rst | result | (take & owned & slice_write)),
+    .test_enable (scan_en),
+    .gated_clk   (register_clk)
+  );
+
+  always_ff @(posedge register_clk) begin
     if (rst) begin
       for (int u = 0; u < 4; u++) begin
         kp[u] <= '0;
@@ -323,6 +347,40 @@ module tracker (
         theta_seen[u] <= '0;
         lock_limit[u] <= '0;
       end
+    end else begin
+      if (measured) begin
+        theta_seen[result_user] <= theta;
+      end
+      if (updated) begin
+        if (!freq_written[result_user]) begin
+          integrator[result_user] <= integrator_new;
+          freq[result_user] <= freq_new;
+        end
+        ratio[result_user] <= ratio_new;
+      end
+
+      if (take & owned & slice_write) begin
+        unique case (bus_offset)
+          USER_LOOP_KP: kp[bus_user] <= slice_wdata[15:0];
+          USER_LOOP_KI: ki[bus_user] <= slice_wdata[15:0];
+          USER_SCALE: scale[bus_user] <= slice_wdata[23:0];
+          USER_LOCK_LIMIT: lock_limit[bus_user] <= slice_wdata[15:0];
+          default: ;
+        endcase
+      end
+      if (write_freq) begin
+        integrator[bus_user] <= slice_wdata;
+        freq[bus_user] <= slice_wdata;
+      end
+      if (write_ratio) begin
+        ratio[bus_user] <= slice_wdata;
+      end
+    end
+  end
+
+  // window state
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
       lock <= '0;
       loop_closed <= '0;
       hold <= '0;
@@ -358,16 +416,8 @@ module tracker (
         if (!ignored) begin
           previous_valid[result_user] <= 1'b1;
         end
-        if (measured) begin
-          theta_seen[result_user] <= theta;
-        end
         if (updated) begin
           window_updated[result_user] <= 1'b1;
-          if (!freq_written[result_user]) begin
-            integrator[result_user] <= integrator_new;
-            freq[result_user] <= freq_new;
-          end
-          ratio[result_user] <= ratio_new;
           lock[result_user] <= theta_magnitude <= lock_limit[result_user];
         end
       end
@@ -375,23 +425,6 @@ module tracker (
       // the copy of PILOT_CONTROL follows the write while it is presented
       if (slice_valid & slice_write & user_space & (bus_offset == USER_PILOT_CONTROL)) begin
         loop_closed[bus_user] <= slice_wdata[1];
-      end
-
-      if (take & owned & slice_write) begin
-        unique case (bus_offset)
-          USER_LOOP_KP: kp[bus_user] <= slice_wdata[15:0];
-          USER_LOOP_KI: ki[bus_user] <= slice_wdata[15:0];
-          USER_SCALE: scale[bus_user] <= slice_wdata[23:0];
-          USER_LOCK_LIMIT: lock_limit[bus_user] <= slice_wdata[15:0];
-          default: ;
-        endcase
-      end
-      if (write_freq) begin
-        integrator[bus_user] <= slice_wdata;
-        freq[bus_user] <= slice_wdata;
-      end
-      if (write_ratio) begin
-        ratio[bus_user] <= slice_wdata;
       end
     end
   end

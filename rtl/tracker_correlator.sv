@@ -5,10 +5,13 @@
 // the next, and added into the accumulator of its user and antenna. On the
 // last instant of a window each antenna's C is multiplied by the conjugate of
 // the previous window's C, the real part of C first, so antennas 0 to 2 are
-// summed into D while antenna 3 is still arriving.
+// summed into D while antenna 3 is still arriving. The accumulators, the
+// previous window's sums and the window-end datapath sit behind clock gates of
+// their own, since each loads only a few cycles of a window.
 module tracker_correlator (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
 
   input  logic               in_valid,
   input  logic [1:0]         in_user,
@@ -253,12 +256,40 @@ module tracker_correlator (
 
   always_ff @(posedge clk) begin
     if (stage_valid[2]) begin
-      accumulator_re[entry[2]] <= total[41:15];
       value <= total[41:15];
     end else if (stage_valid[3]) begin
-      accumulator_im[entry[3]] <= total[40:15];
       value <= 27'($signed(total[40:15]));
     end
+  end
+
+  // one gate for each entry's pair of accumulators
+  for (genvar e = 0; e < 16; e++) begin : g_entry
+    logic               entry_clk;
+    logic               load_re;
+    logic               load_im;
+    logic signed [26:0] stored_re;
+    logic signed [25:0] stored_im;
+
+    assign load_re = stage_valid[2] & (entry[2] == 4'(e));
+    assign load_im = stage_valid[3] & !stage_valid[2] & (entry[3] == 4'(e));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load_re | load_im),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (load_re) begin
+        stored_re <= total[41:15];
+      end else if (load_im) begin
+        stored_im <= total[40:15];
+      end
+    end
+
+    assign accumulator_re[e] = stored_re;
+    assign accumulator_im[e] = stored_im;
   end
 
   // previous C as Booth digits, D_re's operand first, then swapped for the imaginary part
@@ -277,7 +308,17 @@ module tracker_correlator (
     for (int m = 0; m < 2; m++) reference_bits[m] = {reference[m], 1'b0};
   end
 
-  always_ff @(posedge clk) begin
+  // window-end datapath, clocked from the last instant's second stage to D
+  logic end_clk;
+
+  clock_gate u_end_gate (
+    .clk         (clk),
+    .enable      (rst | (|stage_last[5:2])),
+    .test_enable (scan_en),
+    .gated_clk   (end_clk)
+  );
+
+  always_ff @(posedge end_clk) begin
     if (stage_last[2]) begin
       for (int m = 0; m < 2; m++) begin
         for (int j = 0; j < 14; j++) begin
@@ -297,7 +338,16 @@ module tracker_correlator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic previous_clk;
+
+  clock_gate u_previous_gate (
+    .clk         (clk),
+    .enable      (stage_last[3] | stage_last[4]),
+    .test_enable (scan_en),
+    .gated_clk   (previous_clk)
+  );
+
+  always_ff @(posedge previous_clk) begin
     if (stage_last[3] & store_enable[stage_user[3]]) begin
       previous_re[entry[3]] <= value;
     end
@@ -360,7 +410,7 @@ module tracker_correlator (
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge end_clk) begin
       differential_sum[m] <= tree[PART_LEVELS][0];
       differential_carry[m] <= tree[PART_LEVELS][1];
     end
@@ -393,7 +443,7 @@ module tracker_correlator (
   assign next_negative_re = add(negative_re_rows, 1'b1);
   assign next_negative_im = add(negative_im_rows, 1'b1);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge end_clk) begin
     if (rst | window_end) begin
       running_re <= '0;
       running_im <= '0;
@@ -407,7 +457,7 @@ module tracker_correlator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge end_clk) begin
     if (window_end) begin
       d_re <= next_re;
       d_im <= next_im;

@@ -9,6 +9,7 @@
 module tracker_pilot (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        in_valid,
   input  logic [1:0]  in_user,
@@ -160,7 +161,18 @@ module tracker_pilot (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The pilot registers load only on a fetch, a move, a fill or a window
+  // write, so they have a gate of their own.
+  logic registers_clk;
+
+  clock_gate u_registers_gate (
+    .clk         (clk),
+    .enable      (fetch | move | fill | (read_stage[1] & !read_is_window[1]) | window_store),
+    .test_enable (scan_en),
+    .gated_clk   (registers_clk)
+  );
+
+  always_ff @(posedge registers_clk) begin
     if (fetch | move) begin
       tag[in_user] <= wanted;
     end else if (fill) begin

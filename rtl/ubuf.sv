@@ -182,28 +182,50 @@ module ubuf
   // with the advance in an odd cycle, so a push never meets a pop.
   always_ff @(posedge gated_clk) begin
     for (int c = 0; c < USERS; c++) begin
-      for (int e = 0; e < EVENTS; e++) begin
-        if (pop_count[c] == 2'd1 && e < EVENTS - 1) begin
-          event_position[c][e] <= event_position[c][e + 1];
-          event_frame[c][e] <= event_frame[c][e + 1];
-          event_gap[c][e] <= event_gap[c][e + 1];
-        end else if (pop_count[c] == 2'd2 && e < EVENTS - 2) begin
-          event_position[c][e] <= event_position[c][e + 2];
-          event_frame[c][e] <= event_frame[c][e + 2];
-          event_gap[c][e] <= event_gap[c][e + 2];
-        end
-        if (push[c] && event_count[c] == 3'(e)) begin
-          event_position[c][e] <= write_pointer[c];
-          event_frame[c][e] <= block_frame;
-          event_gap[c][e] <= block_gap | gap_pending[c];
-        end
-      end
       if (rst) begin
         event_count[c] <= '0;
       end else begin
         event_count[c] <= event_count[c] - 3'(pop_count[c]) + 3'(push[c]);
       end
     end
+  end
+
+  // each user's queue entries move only on its pushes and pops
+  for (genvar c = 0; c < USERS; c++) begin : g_queue
+    logic       queue_clk;
+    logic [8:0] position [EVENTS];
+    logic       frame [EVENTS];
+    logic       gap [EVENTS];
+
+    clock_gate u_gate (
+      .clk         (gated_clk),
+      .enable      (pop_count[c] != 2'd0 || push[c]),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      for (int e = 0; e < EVENTS; e++) begin
+        if (pop_count[c] == 2'd1 && e < EVENTS - 1) begin
+          position[e] <= position[e + 1];
+          frame[e] <= frame[e + 1];
+          gap[e] <= gap[e + 1];
+        end else if (pop_count[c] == 2'd2 && e < EVENTS - 2) begin
+          position[e] <= position[e + 2];
+          frame[e] <= frame[e + 2];
+          gap[e] <= gap[e + 2];
+        end
+        if (push[c] && event_count[c] == 3'(e)) begin
+          position[e] <= write_pointer[c];
+          frame[e] <= block_frame;
+          gap[e] <= block_gap | gap_pending[c];
+        end
+      end
+    end
+
+    assign event_position[c] = position;
+    assign event_frame[c] = frame;
+    assign event_gap[c] = gap;
   end
 
   // read request, odd cycle
@@ -293,7 +315,17 @@ module ubuf
 
   assign bus_owned = bus_valid && !bus_ready && (|drop_hit);
 
-  always_ff @(posedge gated_clk) begin
+  // the counters move only on a drop or a clearing write
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk         (gated_clk),
+    .enable      (rst || (bus_owned && bus_write) || (|drop)),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (rst) begin
       for (int c = 0; c < USERS; c++) begin
         drop_count[c] <= '0;
