@@ -20,7 +20,8 @@ read_spef -corner fast $results/5_2_route.spef
 # chosen when the constraints are read. Read before the parasitics, the
 # choice fell on u_nco.cosine_partial[16] on the release 1.1 database, where
 # sign-off takes u_pfb.block_q[20], and this stage read 5.10 ps of hold at FF
-# where sign-off read 3.59 (README, section Repeatability).
+# where sign-off read 3.59 (run record Repeatability of the flow, section
+# Sign-off margins of the routed repair).
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 report_figures $reports/5_3_eco_before.txt

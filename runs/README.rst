@@ -82,7 +82,7 @@ trunk corridor, trial D        6a5eb56   eco             6.3       0            
 trunk corridor, trial E        6c44178   detailed route                                 --        0                   `clock_trunk_corridor.rst <clock_trunk_corridor.rst>`_
 trunk corridor, trial E        6c44178   eco             5.2       0            5.2     --        --                  `clock_trunk_corridor.rst <clock_trunk_corridor.rst>`_
 release 1.2, --release         9115bab   make signoff    6.53      0            5.02    --        0       15,655      `release_1_2.rst <release_1_2.rst>`_
-repeatability, placements     9115bab   global route    -13.3     -226.2       -1.8    0         --                  `repeatability.rst <repeatability.rst>`_
+repeatability, placements      9115bab   global route    -13.3     -226.2       -1.8    0         --                  `repeatability.rst <repeatability.rst>`_
 =============================  ========  ==============  ========  ===========  ======  ========  ======  ==========  ============================================
 
 Setup figures are at the slow corner and hold at the fast corner. Hold,
@@ -143,3 +143,132 @@ from the clock-tree databases of the release 1.2 run and of the run of
 6c44178, whose placement files differ; each repeated itself byte for byte,
 both gave the same design and the figures above, and the release run's
 repeat gave its own database.
+
+RTL freeze
+==========
+
+The RTL is frozen at f005495, and ``rtl/`` and the model have not changed
+since. The bench gained a reset-value test of every register with a
+documented reset value at 35a7120. At the floorplan of that RTL the cells
+measure 14,865.9 um2 after the scan swap and the 22 macros 10,334.1 um2.
+The starting utilization of 53% then gives a core of 506.088 x 93.960 um
+(47,552.0 um2) and, with 2.16 um margins, a die of 510.408 x 98.280 um, or
+50,162.9 um2 (``reports/2_1_floorplan.txt``). The sign-off configuration
+holds that die area as a goal on ``die_area_um2``.
+
+A registered copy of the core reset per unit, whose reason is the clock
+stage's setup report of the third pass, is kept on the branch ``reset`` and
+not merged, because the routed block closes setup without it.
+
+CI
+==
+
+``make ci`` runs six parts side by side under ``make -j``. The sign-off
+command's RTL checks start together with synthesis, the two audits and the
+early run start when placement ends, and the floorplan check and the
+self-test start when the chains are stitched. The audit looks for
+unconstrained endpoints, constraints that match nothing, illegal macros and
+unconnected supplies. The floorplan and scan check covers utilization,
+keep-outs, pin sides, macro orientation and the 13 chains.
+
+Threads are set in ``flow/config.mk`` for the 15 cores of the CI machine:
+
+=================  =======  ========================================================
+setting            threads  used by
+=================  =======  ========================================================
+``THREADS``        8        each flow stage
+``RTL_THREADS``    6        ``signoff run --only lock,design,bench,coverage,mutants``
+``EARLY_THREADS``  3        ``signoff run --early``
+``CHECK_THREADS``  1        each run of the audit, the floorplan check and the
+                            self-test
+=================  =======  ========================================================
+
+The RTL checks end while placement is still running, so no more than 14
+threads are asked for at any time.
+
+The self-test works on a small copy of the stitched database.
+``flow/selftest.tcl`` keeps the flops, buffers, inverters, clock gates,
+taps and macros (38,561 instances), so that the chains, the scan enable and
+the clock paths stay whole, and it removes the straps of the grid. It
+writes this copy and a broken twin of it, with a macro turned and pushed
+into the cells, a tap off its supply, a lane pin on the east edge, a core
+chain crossed with lane 0's chain and two constraints that miss. Both
+copies go through the audit in both modes and through the floorplan check.
+``flow/selftest_verdict.sh`` then requires the message of each fault from
+the broken copy and not from the good one, more unconstrained endpoints on
+the broken copy than on the good one (the cut leaves about 12,300 in both),
+and a failed grid check on both copies, which have no straps.
+
+A clean clone of 54287dd, run beside the third full pass's clock stage and
+global routing (8 threads), passed all six parts in 1,629 s. A clean clone
+of 86af4f4, run as CI runs it (``env -i``, an empty HOME, ``bash .ci/run``),
+passed all six parts in 1,835 s. The machine was shared with a second flow
+run of 8 threads and other jobs. While the RTL checks ran, the load average
+was 15 to 26 with 14 to 15 of the 15 cores busy. During placement it was 10
+to 16 with 6 to 13 cores busy, and it fell to about 6 by the end.
+
+=====================================  ===================================  ====================
+part                                   86af4f4                              1519481, alone
+=====================================  ===================================  ====================
+setup, synthesis, floorplan and grid   206 s                                193 s
+placement (global placement alone)     1,412 s (1,304 s)                    1,618 s (1,456 s)
+scan stitching                         81 s                                 119 s
+audit, ``func`` and ``shift``          154 s and 46 s, beside scan          212 s and 71 s
+                                       stitching
+``signoff run --early``                217 s at 3 jobs, beside scan         299 s at 2 jobs
+                                       stitching
+floorplan and scan check               6 s                                  98 s
+self-test                              26 s                                 423 s
+RTL checks                             575 s at 6 jobs, beside synthesis    1,133 s at 2 jobs
+                                       and placement
+whole run                              1,835 s
+=====================================  ===================================  ====================
+
+The right-hand column gives each part run alone on the build of 1519481,
+before these changes, with the flow stages at 4 threads and the checks at
+1 thread, on the same shared machine (load average 3 to 20). The floorplan
+check traced every scan enable and clock net once for each flop on it, and
+now traces each net once. The self-test judged a full copy, and the grid
+check alone took over two minutes of its ``func`` audit. The path through
+the run is now synthesis, placement and the early run. In the 86af4f4 run
+the first timing-driven pass of global placement spent 14 minutes
+rebuffering 99,285 pins.
+
+CI now takes 23 to 29 minutes against its aim of 20. Later runs took:
+
+=====================================================  ========
+run                                                    time
+=====================================================  ========
+last landed run of fc9d612                             1,446 s
+last landed run of 7fcf9df                             1,530 s
+``.ci/run`` on a clean clone of 6895b0a                1,581 s
+``.ci/run`` on a clean clone of f1add17, empty HOME    1,530 s
+=====================================================  ========
+
+Both clean clones passed. Timing-driven global placement alone takes about
+19 minutes (1,096 s in the seventh pass), and no part of CI can start its
+checks of the placed design before it ends. The early run's three longest
+checks then take about 210 s each, side by side.
+
+Sign-off run time
+=================
+
+At 8 threads ``make signoff`` from an empty build folder took 8,704 s in the
+seventh pass and 10,307 s in the release 1.2 run, which shared the machine
+with another run. Detailed routing takes 30 to 40 minutes of it at 21 GB.
+
+Reference model self-test
+=========================
+
+``make model-selftest`` (``tests/model_selftest.py``, under a second)
+checks the reference model against closed-form expectations: filterbank
+gain and isolation, NCO derotation, CORDIC angle, Farrow interpolation,
+loop sign, and that a broken coefficient table is refused. Its filterbank
+check fails. A tone at user 0's centre reaches users 1 and 3 at up to
+4 LSB in I and Q (amplitude 8,000), against the check's bound of 2 LSB,
+which dates from before the filterbank went to six taps per branch. The
+specification sets no isolation figure for the filterbank, so neither the
+check nor the coefficients were changed, and the check stays in as a miss
+outside CI. Its package check broke on the same change, since it edited a
+coefficient that the six-tap table no longer has, and now breaks the
+table's first value instead.

@@ -2,9 +2,33 @@
 Release 1.1: signoff --release
 ==============================
 
-Release 1.1 is commit 8121676. It keeps the RTL, constraints and flow up to
-the routed database of release 1.0 and changes the hand-off views, their
-read-back and the integration notes. A clean clone of it in an empty folder
+Release 1.1 is commit 8121676, whose message begins "Release 1.1:". It
+keeps the RTL, constraints and flow up to the routed database of release
+1.0. Its layout is the one its own release run built, whose detailed
+routing came out slightly apart from the seventh pass's (below, and the run
+record *Repeatability of the flow*). It changes the hand-off views, their
+read-back (``make views-check``) and the integration notes:
+
+- The timing models are no longer written by ``write_timing_model``, which
+  left the derates out and gave each output one arc. Each mode and corner
+  has a late and an early library, timed from the block itself with its
+  derates at every table point, with setup and hold depending on the slew
+  at the data and clock pins. The read-back compares every port in both
+  modes at SS, TT and FF against the block's own sign-off timing and fails
+  on any optimism. Release 1.0's models fail it on all 1,166 figures (run
+  record *Timing models bounded by the block's timing*).
+- The read-back routes two copies of the LEF abstract side by side in a
+  test top with OpenROAD. The abstract of release 1.0 was right. The
+  DRT-0073 of the earlier trial came from blocks placed off the 0.048 um
+  grid on which the pins meet the chip's tracks, which the integration
+  notes now give (run record *Routing trial of the LEF abstract*).
+- The integration notes were read against the released database. The pin
+  table and scan chain table are written from the release's abstract and
+  chain file by ``make doc-tables``. The insertion table gives derated
+  arrivals at SS, TT and FF, where it mixed derated and plain figures
+  before, and the clock and lane checks run at TT too.
+
+A clean clone of it in an empty folder
 ran ``make signoff SIGNOFF_ARGS=--release`` at the pinned 8 threads (views
 at 2 threads a session, six side by side). Every stage was built in the
 empty folder, and the run took 9,560 s (16:18 to 18:57).

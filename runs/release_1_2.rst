@@ -2,9 +2,9 @@
 Release 1.2: signoff --release
 ==============================
 
-Release 1.2 is commit 9115bab. It keeps the RTL and the constraints of
-release 1.1 and changes the core clock's trunk and the repair stages around
-it (``runs/clock_trunk_corridor.rst``):
+Release 1.2 is commit 9115bab, whose message begins "Release 1.2 flow:".
+It keeps the RTL and the constraints of release 1.1 and changes the core
+clock's trunk and the repair stages around it (``runs/clock_trunk_corridor.rst``):
 
 - the clock stage runs the feed from the pin to the middle of the strip at
   the pin's height, off the trunk's left branch;
@@ -15,9 +15,12 @@ it (``runs/clock_trunk_corridor.rst``):
 - the routed ECO reads the constraints again after the parasitics and keeps
   6.5 ps of setup margin.
 
-It also releases the views work that followed 1.1: timing models timed at
-every load point, the read-back's comparison of the models' clock tree
-paths with the block's arrivals, and the routing trial's supply grid.
+Both repairs read the constraints again once their parasitics stand, so
+that the port budgets' reference register is the one sign-off picks. The
+release also carries the views work that followed 1.1: timing models timed
+at every load point, the read-back's comparison of the models' clock tree
+paths with the block's arrivals, and the routing trial's M8 and M9 supply
+grid, which every supply pin must join.
 
 A clean clone of 9115bab in an empty folder ran ``make signoff
 SIGNOFF_ARGS=--release`` at the pinned 8 threads. Every stage was built in

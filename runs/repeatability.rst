@@ -23,7 +23,8 @@ Each detailed route left 782,917 um of wire and 1,132,653 vias with no
 violation, in 20 GB. The router gives the same database from the same input
 at 8 and at 4 threads, so no setting of it is needed to make it repeat. The
 two detailed routes from the same global route ran side by side, with the
-machine loaded to about 12 threads.
+machine loaded to about 12 threads. Every stage that was repeated on this
+machine gave the same design from the same inputs.
 
 The seventh pass and the release run
 ------------------------------------
@@ -36,7 +37,8 @@ guides and compared line by line. They differ in one net only,
 buffer ``wire21312``: its three pins and its guides are stored in another
 order. The connections and the guide boxes are the same, and so is every
 report of the two stages. That order was the only difference in what
-detailed routing read. The seventh pass's clock-tree database was
+detailed routing read, and the two detailed routes came out 12 um and 251
+vias apart, which moved the sign-off figures. The seventh pass's clock-tree database was
 overwritten later, so whether the order came from that run or from the
 machine it ran on cannot be told from what is kept. The one repeat of
 global routing made here came out exactly.
@@ -132,3 +134,34 @@ other was not found. The other machine's placement file has run B's digest,
 so it is byte for byte run B's file and holds the same design as the
 release's; its later databases came from the flow of 6b1cb11, whose clock
 tree stage differs from these runs', and were not compared.
+
+Sign-off margins of the routed repair
+-------------------------------------
+
+Over the three known clean builds of the flow of releases 1.0 and 1.1,
+sign-off read setup at SS of +5.00, +5.39 and +5.90 ps and hold at FF of
++4.46, +3.45 and +3.59 ps, a spread of about 1 ps each. The routed repair
+keeps 5 ps of margin on both. Setup ended at or above it every time, but
+hold never did.
+
+That repair timed the block with SS and FF loaded in one session and read
+the constraints before the routed parasitics. The port budgets count from
+the clock pin nearest the mean arrival, which the constraints pick from
+what is loaded when they are read. The repair therefore took
+``u_nco.cosine_partial[16]`` as reference where sign-off, one corner at a
+time and with the parasitics first, takes ``u_pfb.block_q[20]``. On the
+release 1.1 database the worst hold at FF is then 5.10 ps in the repair's
+session (on a shift path of the resampler) and 3.59 ps in sign-off's (from
+``m_axis_tready`` into ``u_axis_out.beat_credit``). A session of the flow
+that loads the database as sign-off does reads the same 3.59 ps. The
+repair's own hold moves also ran out in that run: its last pass left five
+endpoints under the margin with no swap that kept setup, and only the
+slowed launch leaves took them over it. Two changes would reach the
+margin: reading the constraints after the parasitics, corner by corner as
+sign-off does, and a hold repair that can insert delay cells with an
+incremental route.
+
+Release 1.2 made the first. Its routed repair and its global-route repair
+read the constraints again after the parasitics, and the routed repair
+keeps 6.5 ps of setup margin. In the release 1.2 run the repair read +6.5
+and +5.0 ps in its own session and sign-off +6.53 and +5.02 ps.
