@@ -1017,12 +1017,12 @@ sees.
      - state
    * - core clock insertion
      - 325.1 ps at SS without derates against the limit of 350 ps, of which
-       the straight trunk takes 188 ps, 43 ps over the specification's
-       budget because the extraction gives its wide M6 the resistance of
-       the minimum width. The insertion table above gives the
-       block's figures with the constraints' driver, and the models' tree
-       paths give them from the pin, which is what the chip's clock
-       balancing should take.
+       the straight trunk takes 188 ps, within the specification's share of
+       190 ps, which is drawn at the resistance that the extraction gives
+       the wide M6 (that of the minimum width). The insertion table above
+       gives the block's figures with the constraints' driver, and the
+       models' tree paths give them from the pin, which is what the chip's
+       clock balancing should take.
    * - earliest clock tree path of the models
      - held at its value at the smallest clock slew (2 ps), so it lies up to
        4.0 ps below the block's earliest arrival with the constraints'

@@ -1689,9 +1689,21 @@ with these two figures, but the extraction rules, which sign-off uses as
 well, give M6 and M7 one resistance per micron whatever the drawn width
 (11.9 and 12.5 ohm/um). The routed trunk is therefore extracted at three
 times the planned resistance (1,709 ohm over the 127 um of its first stage,
-vias included, in the release 1.1 run), and the wide rule buys its spacing
-only. Chains of repeaters on M6 at double width (5.9
-ohm/um, the first form of this rule) gave at SS:
+vias included, in the release 1.1 run).
+
+We keep the triple width. In the extraction it buys nothing, since the
+resistance per micron is the layer's whatever the width, and a wider wire
+has more capacitance to the layers above and below, not less. On the drawn
+wire it still gives about a third of the minimum-width resistance and three
+times the cross-section for the clock's current, which is margin against
+electromigration. The rule also makes the router reserve the tracks that
+the wide wire and its double spacing cover, which keeps other wires further
+off and lowers the trunk's coupling. The extraction
+models neither the lower resistance nor the current density, and no run of
+the project has measured electromigration.
+
+Chains of repeaters on M6 at double width (5.9 ohm/um, the first form of
+this rule) gave at SS:
 
 ==================  ========  ==========  ==========
 repeater (SLVT)     spacing   delay       slew
@@ -1706,7 +1718,9 @@ repeater (SLVT)     spacing   delay       slew
 
 The trunk therefore has a ``BUFx12f`` about every 126 um. Its branches are
 253, 126, 63 and 32 um long, which gives one repeater each and two on the
-first, and the taps see their input about 145 ps after the pin at SS.
+first. At the chains' 0.29 to 0.31 ps/um the 474 um from the pin to a tap
+take about 145 ps at SS, but those chains had half the extracted
+resistance.
 
 Below its tap every clock pin is exactly three cells down: a first gate
 level, a second gate level and a leaf buffer. Most units have one clock gate
@@ -1724,19 +1738,50 @@ drives at most 20 flip-flops of one gate branch and is sized by their number
 than five flip-flops in a bin joins the same branch in the next bin, because
 a leaf with one or two flip-flops runs early.
 
-The budget at SS is then about 145 ps of trunk, 25 ps for the tap, 30 ps for
-each gate level and 25 ps for the leaf, with about 20 ps of wire below the
-tap, or some 275 ps against 350 ps. Every branch has the same cells, but a
-small branch drives lighter loads and arrives early. Once the placement is
-legal, each leaf buffer is therefore swapped for the slowest size that keeps
+The insertion budget at SS shares the limit of 350 ps out between the
+segments of the path from the pin to a clock pin. The trunk's share is drawn
+as the repeater table was, from the delay per micron of a straight chain of
+``BUFx12f`` about 126 um apart, times the 474 um from the pin to a tap, but
+at the extracted 11.9 ohm/um. The straight trunk of the release 1.2 run is
+such a chain, and it reached the taps 188.0 ps after the pin at SS, or
+0.40 ps/um. The trunk's share is therefore 474 um x 0.40 ps/um, about
+190 ps. A first-order Elmore estimate puts most of that rise in the wire. A
+126 um stage that ends on a ``BUFx12f`` input (2.34 fF at SS) takes
+r x 126 um x (0.176 fF/um x 63 um + 2.34 fF), which is 10.0 ps at 5.9 ohm/um
+and 20.1 ps at 11.9 ohm/um. Over the 3.76 stage lengths of 474 um that is
+38 ps more, of the 43 ps between the chains' 145 ps and the routed trunk.
+The shares below the tap keep their figures, so the budget comes to 320 ps,
+30 ps under the limit.
+
+The project's segment report (``make clock-segments``) gives each segment
+of the latest and the earliest clock pin against this budget. In the
+release 1.2 run (9115bab), without derates, it read:
+
+============  ===========  ===========  ===========
+segment       budget (ps)  SS latest    SS earliest
+============  ===========  ===========  ===========
+trunk         190          188.0        188.0
+tap           25           26.9         26.9
+gate 1        30           26.7         19.2
+gate 2        30           30.2         18.8
+leaf          25           34.1         16.8
+wire below    20           19.1         2.5
+total         320          325.1        272.3
+============  ===========  ===========  ===========
+
+With the feed off its line the straight trunk read 186.7 to 188.0 ps at SS
+in trials D and E of the run record *Core clock trunk: where the insertion
+goes, and a corridor for the trunk* and in the release 1.2 run, within its
+share. The leaf of the latest pin, ``core_clk_leaf_219`` (a ``BUFx4f`` at
+10.3 fF behind ``core_clk_pad_61``), is 9.1 ps over its share, so that pin
+ends 5.1 ps over the budget and 24.9 ps under the limit.
+
+Every branch has the same cells, but a small branch drives lighter loads
+and arrives early. Once the placement is legal, each leaf buffer is
+therefore swapped for the slowest size that keeps
 its flip-flops no later than the latest leaf, in SLVT and no weaker than
 ``BUFx2`` for up to four flip-flops, ``BUFx3`` up to ten and ``BUFx4f``
 above, to hold the clock slew. The tree has no delay buffers for balance.
-
-At the extracted resistance the trunk itself takes 188 to 194 ps at SS
-even when it is routed straight (``runs/clock_trunk_corridor.rst``). The
-project's segment report (``make clock-segments``) gives each segment of
-the latest and the earliest clock pin against this budget.
 
 The router detoured the trunk where M6 over the right half of the strip is
 full of user buffer read data: in the release 1.1 run

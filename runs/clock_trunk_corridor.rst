@@ -382,6 +382,8 @@ is left over the budget at SS on the latest pin is:
   specification drew at 4.0 ohm/um. No repeater size helps (above), so the
   trunk's share of the budget has to be drawn again at the extracted
   figure, or the trunk has to become shorter from the pin to the taps.
+  (The 145 ps came from the specification's repeater chains at 5.9 ohm/um.
+  Its budget now gives the trunk 190 ps at 11.9 ohm/um.)
 - The second gate level, 15 ps over on one branch. ``core_clk_pad_12``
   drives six leaves spread over 44 um from a point 8 um from its tap. The
   clock stage could place a second level at the centre of its leaves, or

@@ -218,7 +218,11 @@ Open in the release
 
 - The ECO's trunk balance can widen the taps' spread, as above.
 - The trunk's resistance keeps it 43 ps over its budget; the specification's
-  budget was drawn at a third of the extracted resistance.
+  budget was drawn at a third of the extracted resistance. Corrected after
+  the release: the 145 ps came from repeater chains at 5.9 ohm/um, half the
+  extracted figure. The specification now draws the trunk's share at
+  11.9 ohm/um (190 ps, 320 ps in all), and this run's 188.0 ps is within
+  it.
 - Placement does not repeat from run to run on this machine (two outcomes
   so far), and the taps' spread before the ECO moved with it from 4.5 to
   6.4 ps at SS. Corrected after the release: the two placement files hold

@@ -105,7 +105,7 @@ proc segment_of {cell_name ref level} {
   return "gate $level"
 }
 
-set budget {trunk 145.0 tap 25.0 {gate 1} 30.0 {gate 2} 30.0 leaf 25.0 wire 20.0}
+set budget {trunk 190.0 tap 25.0 {gate 1} 30.0 {gate 2} 30.0 leaf 25.0 wire 20.0}
 
 proc add {name key value} {
   upvar $name sums
@@ -170,7 +170,7 @@ proc report_pin {label pin} {
     set total [expr {$total + $value}]
     line [format "  %-10s %8.1f %8.1f %+8.1f" $segment $value [dict get $::budget $segment] [expr {$value - [dict get $::budget $segment]}]]
   }
-  line [format "  %-10s %8.1f %8.1f %+8.1f" total $total 275.0 [expr {$total - 275.0}]]
+  line [format "  %-10s %8.1f %8.1f %+8.1f" total $total 320.0 [expr {$total - 320.0}]]
   line ""
 }
 

@@ -56,9 +56,9 @@ Open, and not judged by the sign-off command:
   design can start before it ends (run table, section CI).
 - About 50,000 cells: the layout has 98,738 without buffers and ties. The
   specification's Planned size gives the count by unit and its cause.
-- The core clock's trunk is 43 ps over the specification's budget at SS
-  (188.0 against 145 ps), because the extraction gives the triple-width M6
-  three times the resistance that the budget assumed. The routed repair's
+- The core clock's latest pin is 5.1 ps over the specification's
+  insertion budget at SS, on its leaf (9.1 ps over), and the trunk is
+  within its share. The routed repair's
   trunk balance reads the latest tap again after every swap, and in release
   1.2 it widened the taps' spread from 4.54 to 5.19 ps at SS. Global
   routing's guide lengths count whole routing cells and put the tap nets and
