@@ -41,7 +41,7 @@ OPENROAD_VIEW := openroad -threads $(VIEW_THREADS) -exit -no_init
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
 .PHONY: setup synth synth-timing floorplan pdn place scan cts grt route eco finish views views-check views-check-selftest own-checks signoff ir feed-points image image-routed image-clock \
-  clock-report clock-segments lane-offsets lane-offsets-selftest mtbf unit-cells doc-tables ci ci-flow audit audit-func audit-shift early check-floorplan selftest rtl-checks mutant-proofs model-selftest stage-again clean-flow FORCE
+  clock-report clock-segments lane-offsets lane-offsets-selftest mtbf unit-cells power-report doc-tables ci ci-flow audit audit-func audit-shift early check-floorplan selftest rtl-checks mutant-proofs model-selftest stage-again clean-flow FORCE
 
 # Content stamps. A stage's stamp holds the hashes of its scripts, its
 # sources, the stamp of the stage before it and its settings. It is rewritten
@@ -354,6 +354,14 @@ mtbf:
 unit-cells:
 	$(call run,unit_cells,$(OPENROAD) scripts/unit_cells.tcl)
 	@echo "unit_cells: $(REPORTS)/unit_cells.txt"
+
+# Where the power goes: the sign-off power run's instances and activity by
+# unit, group and kind, tied out to its report.json (POWER_DIR may name
+# another run's sign-off folder; FLOW_DIR that run's flow folder)
+POWER_DIR ?= build/signoff/pebble_ulfe
+power-report:
+	python3 scripts/power_report.py --power-dir $(POWER_DIR) --flow-dir $(FLOW_DIR) --output $(REPORTS)/power_report.txt
+	@echo "power_report: $(REPORTS)/power_report.txt"
 
 # The lane check must reject a copy of the routed database with one capture
 # flop behind a string of buffers (lane 1) and one renamed (lane 2)
