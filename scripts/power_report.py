@@ -298,6 +298,37 @@ def part_of(name, units):
     return path[0]
 
 
+def realign(lines):
+    """Rebuild every simple table (three-space indent, '=' borders) so that
+    each column lies within its border, first column left, others right."""
+    border = re.compile(r"^   =+(  +=+)*\s*$")
+    result, i = [], 0
+    while i < len(lines):
+        if not border.match(lines[i]):
+            result.append(lines[i])
+            i += 1
+            continue
+        block = [i]
+        j = i + 1
+        while j < len(lines) and len(block) < 3:
+            if border.match(lines[j]):
+                block.append(j)
+            j += 1
+        rows = [re.split(r"(?<=\S)\s{2,}", lines[k][3:].rstrip()) for k in range(i, block[-1] + 1)
+                if k not in block]
+        columns = max(len(r) for r in rows)
+        rows = [r + [""] * (columns - len(r)) for r in rows]
+        widths = [max(len(r[c]) for r in rows) for c in range(columns)]
+        rule = "   " + "  ".join("=" * w for w in widths)
+
+        def row(cells):
+            return ("   " + "  ".join(c.ljust(w) if n == 0 else c.rjust(w)
+                                      for n, (c, w) in enumerate(zip(cells, widths)))).rstrip()
+        result += [rule, row(rows[0]), rule] + [row(r) for r in rows[1:]] + [rule]
+        i = block[-1] + 1
+    return result
+
+
 def analyse(args):
     rows = read_instances(os.path.join(args.power_dir, "power", "instances.tsv"))
     activity = read_activity(os.path.join(args.power_dir, "activity", "activity.tcl"))
@@ -516,11 +547,11 @@ def analyse(args):
 
     def unit_rows():
         for unit in UNIT_ORDER:
-            yield unit, [unit]
+            yield (unit + " (all)" if unit == "u_tracker" else unit), [unit]
             if unit == "u_tracker":
                 for part in TRACKER_PARTS:
-                    yield "  " + part, ["u_tracker." + part]
-                yield "  (tracker's own)", ["u_tracker"]
+                    yield "u_tracker." + part, ["u_tracker." + part]
+                yield "u_tracker, own", ["u_tracker"]
         if any(u == "unattributed" for u, g in table):
             yield "unattributed", ["unattributed"]
 
@@ -535,7 +566,7 @@ def analyse(args):
 
     def expand(label, keys):
         # the tracker's line holds its sub-units
-        if label == "u_tracker":
+        if label == "u_tracker (all)":
             return ["u_tracker*"]
         return keys
 
@@ -553,7 +584,7 @@ def analyse(args):
         values = [sum(sum_of(keys, g)) for g in GROUPS]
         std_unit = sum(values[:4])
         out(f"   {label:<18}  {values[0]:8.3f}  {values[1]:13.3f}  {values[2]:13.3f}  {values[3]:10.3f}  {std_unit:11.3f}  {values[4]:8.3f}")
-        if not label.startswith(" "):
+        if not label.startswith("u_tracker.") and label != "u_tracker, own":
             for g, v in zip(GROUPS, values):
                 col_total[g] += v
     values = [col_total[g] for g in GROUPS]
@@ -573,7 +604,7 @@ def analyse(args):
         cells_text = []
         for g in GROUPS[:4]:
             v = sum_of(keys, g)
-            cells_text.append(f"{v[0]:6.3f} {v[1]:6.3f} {v[2]:6.3f}")
+            cells_text.append(f"{v[0]:.3f} / {v[1]:.3f} / {v[2]:.3f}")
         out(f"   {label:<18}  " + "  ".join(f"{c:>20}" for c in cells_text))
     kinds_total = []
     for g in GROUPS[:4]:
@@ -582,7 +613,7 @@ def analyse(args):
             if gg == g:
                 for i in range(3):
                     v[i] += vals[i]
-        kinds_total.append(f"{v[0]:6.3f} {v[1]:6.3f} {v[2]:6.3f}")
+        kinds_total.append(f"{v[0]:.3f} / {v[1]:.3f} / {v[2]:.3f}")
     out(f"   {'total':<18}  " + "  ".join(f"{c:>20}" for c in kinds_total))
     out(head)
     out("")
@@ -739,7 +770,7 @@ def analyse(args):
     out("   unit                 flops   clock edges/s     Q toggles/s      no change  flops mW")
     out(head)
     for label, keys in unit_rows():
-        keys = [k for k in (["u_tracker"] + ["u_tracker." + p for p in TRACKER_PARTS] if label == "u_tracker" else keys)]
+        keys = [k for k in (["u_tracker"] + ["u_tracker." + p for p in TRACKER_PARTS] if label == "u_tracker (all)" else keys)]
         n = sum(idle[k][0] for k in keys)
         if not n:
             continue
@@ -766,7 +797,7 @@ def analyse(args):
         problems.append("the figures do not tie out to report.json within 0.01 mW")
     if share_lost > UNATTRIBUTED_MAX:
         problems.append(f"{100 * share_lost:.3f}% of the standard cells' power is unattributed, e.g. {unattributed[:5]}")
-    return lines, problems
+    return realign(lines), problems
 
 
 def main():
