@@ -83,6 +83,7 @@ trunk corridor, trial E        6c44178   detailed route                         
 trunk corridor, trial E        6c44178   eco             5.2       0            5.2     --        --                  `clock_trunk_corridor.rst <clock_trunk_corridor.rst>`_
 release 1.2, --release         9115bab   make signoff    6.53      0            5.02    --        0       15,655      `release_1_2.rst <release_1_2.rst>`_
 repeatability, placements     9115bab   global route    -13.3     -226.2       -1.8    0         --                  `repeatability.rst <repeatability.rst>`_
+power by unit, release 1.2     9115bab   power report                                                                 `power.rst <power.rst>`_
 =============================  ========  ==============  ========  ===========  ======  ========  ======  ==========  ============================================
 
 Setup figures are at the slow corner and hold at the fast corner. Hold,

@@ -1,0 +1,304 @@
+===========================
+Power recovery, release 1.3
+===========================
+
+This record starts the power work of release 1.3. Its first part measures
+where the power of release 1.2 goes, with ``make power-report``
+(``scripts/power_report.py``), which reads a sign-off power run and ties its
+figures out to that run's ``report.json``.
+
+Where the power goes in release 1.2
+===================================
+
+Every figure below comes from the sign-off run of the release 1.2 run
+(commit 9115bab, RTL of f005495): its power check at TT with the bench's
+``workload`` activity (``build/signoff/pebble_ulfe/power/instances.tsv``
+and ``activity/activity.tcl``), read by ``make power-report
+POWER_DIR=.../build/signoff/pebble_ulfe FLOW_DIR=.../build/flow`` on that
+run's build folder, which it does not change. The script took about 10 s.
+
+Sign-off's ``power_mw`` is not the sum of the instance table. The table
+holds every leaf instance with its Liberty power, the 22 macros included,
+and sums to 56.521 mW; sign-off then adds the specification's stated macro
+power, the ``[power] macro_mw`` of ``signoff/pebble_ulfe.limits.toml``
+(17 x 1.2 + 4 x 2.0 + 1 x 3.0 = 31.4 mW), to the macros. So the block's
+87.921 mW are 20.835 mW of standard cells, 35.685 mW of the macros' Liberty
+power and 31.400 mW of stated macro power (figures to 0.001 mW; each sum
+holds to that rounding), and sign-off's ``macro_power_mw`` of 67.085 mW is
+35.685 + 31.4. Sign-off's clock, sequential and combinational groups
+(5.084, 8.376 and 7.375 mW) are the standard cells alone and add up to
+their 20.835 mW; its internal, switching and leakage figures (45.706,
+7.727 and 3.087 mW) are the whole instance table, macros' Liberty power
+included.
+
+What dominates
+--------------
+
+All figures in this section are of the release 1.2 run (9115bab).
+
+- The macros hold 67.085 of the block's 87.921 mW (76%) as sign-off counts
+  them, 35.685 mW by their Liberty views and 31.4 mW stated; the user
+  buffers' 16 macros alone take 27.118 mW of the Liberty part. The standard
+  cells take 20.835 mW.
+- Of the standard cells, the flops take 8.376 mW (40%), 7.714 mW of it
+  internal, most of which their clock pins draw on every edge that reaches
+  them. 88.0% of the flop clock edges that arrive load no new value. The
+  tracker's flops (2.770 mW) are the largest part: its one RTL gate
+  (``u_tracker.u_gate.u_icg``, 26 cells at the taps) lets the clock
+  through to all 5,306 of them at an enable duty of 0.369, while they load
+  a new value on 2.0% of their edges (the correlator's 2,524 flops on 3.9%,
+  the CORDIC's, loop's and pilot's and the tracker's own on under 1%). The
+  resampler (1.984 mW of flops, 79.5% of edges idle, its gate open 0.549)
+  and the filterbank (1.530 mW, 66.0%, 0.531) follow.
+- The clock network takes 5.084 mW (24%). Its 1,080 leaf buffers take
+  2.939 mW, 1.904 mW of it switching (the flops' clock pins and the leaf
+  wires); the pad buffers above them 0.784 mW, trunk and taps 0.579 mW and
+  the 208 gate cells 0.378 mW. The gates sit at the taps, so the pad and
+  leaf buffers toggle only while their gate is open; their power follows
+  the same coarse enables as the flops'.
+- Combinational logic takes 5.327 mW (26%), most in the filterbank
+  (1.913), the resampler (1.334), the correlator (0.961) and the NCO
+  (0.638).
+- Repair buffers take 2.048 mW (10%), three quarters of it switching. The
+  8,600 ``placeN`` buffers of timing-driven global placement's rebuffering
+  take 1.785 mW of it, the 1,392 hold buffers 0.127 mW and the 333 wire
+  buffers 0.086 mW. By the unit that drives them, the filterbank's take
+  0.776 mW, the correlator's 0.417 mW and the resampler's 0.301 mW.
+- Leakage of the standard cells is 0.252 mW (1.2% of their power); the
+  14,102 SLVT cells (12.6% of them) leak 0.189 mW of it. The macros' Liberty
+  leakage is 2.836 mW, 0.129 mW each.
+
+By unit, the tracker's standard cells take the most (6.099 mW, 3.498 mW of
+it in the correlator), then the filterbank (4.875), the resampler (4.688)
+and the NCO (1.578). The largest single cause is the clock reaching flops
+that do not change: a gate whose enable covers a whole unit (tracker,
+resampler, filterbank, NCO, user buffers) clocks every flop of it whenever
+any part of it works.
+
+Block total
+-----------
+
+
+.. table:: mW at TT, workload activity
+
+   =========================================  ======  ========  =========  =======
+   part                                        total  internal  switching  leakage
+   =========================================  ======  ========  =========  =======
+   standard cells (111,519 instances)         20.835    12.964      7.620    0.252
+   macros, their Liberty (22 instances)       35.685    32.742      0.108    2.836
+   instance total (instances.tsv)             56.521    45.706      7.727    3.087
+   macros, stated (17 x 1.2 + 4 x 2 + 1 x 3)  31.400
+   macros as sign-off counts them             67.085
+   block total                                87.921
+   =========================================  ======  ========  =========  =======
+
+- power_mw: 87.921 here, 87.921 in report.json, ties out
+- macro_power_mw: 67.085 here, 67.085 in report.json, ties out
+- internal_power_mw: 45.706 here, 45.706 in report.json, ties out
+- switching_power_mw: 7.727 here, 7.727 in report.json, ties out
+- leakage_power_mw: 3.087 here, 3.087 in report.json, ties out
+- clock+sequential+combinational: 20.835 here, 20.835 in report.json, ties out
+
+Standard cells by unit and group
+--------------------------------
+
+
+.. table:: mW at TT, workload activity; total of the three kinds
+
+   ======================  =====  =============  =============  ==========  ==========  ======
+   unit                    flops  clock network  combinational  repair buf  std. cells  macros
+   ======================  =====  =============  =============  ==========  ==========  ======
+   u_farrow                1.984          1.070          1.334       0.301       4.688   0.000
+   u_pfb                   1.530          0.656          1.913       0.776       4.875   1.775
+   u_tracker (all)         2.770          1.789          1.080       0.460       6.099   4.989
+   u_tracker.u_correlator  1.368          0.752          0.961       0.417       3.498   0.000
+   u_tracker.u_cordic      0.200          0.136          0.045       0.006       0.387   0.000
+   u_tracker.u_loop        0.335          0.208          0.050       0.014       0.607   0.000
+   u_tracker.u_pilot       0.290          0.238          0.020       0.019       0.566   4.989
+   u_tracker, own          0.577          0.455          0.004       0.004       1.041   0.000
+   u_nco                   0.504          0.269          0.638       0.167       1.578   1.804
+   u_ubuf                  0.333          0.459          0.092       0.199       1.083  27.118
+   u_axis_out              0.187          0.130          0.039       0.033       0.389   0.000
+   u_input_sched           0.200          0.116          0.076       0.066       0.459   0.000
+   u_lane0                 0.137          0.099          0.037       0.004       0.277   0.000
+   u_lane1                 0.135          0.105          0.034       0.006       0.279   0.000
+   u_lane2                 0.134          0.099          0.034       0.007       0.274   0.000
+   u_lane3                 0.134          0.102          0.033       0.007       0.275   0.000
+   u_csr                   0.157          0.093          0.002       0.007       0.258   0.000
+   u_reg_bridge            0.065          0.043          0.001       0.001       0.110   0.000
+   u_lane_control          0.107          0.051          0.013       0.000       0.170   0.000
+   top                     0.003          0.003          0.001       0.013       0.020   0.000
+   total                   8.376          5.084          5.327       2.048      20.835  35.685
+   ======================  =====  =============  =============  ==========  ==========  ======
+
+The line ``u_tracker (all)`` holds its sub-units, which are listed under it.
+The groups: flops are the register cells (their clock pins draw most of
+their internal power); the clock network is every clock gate and every
+buffer on the clock nets, each buffer's power split over the units by the
+register and macro clock pins it reaches; repair buffers are those that the
+flow added (``placeN``, ``rebufferN``, ``holdN``, ``wireN``, ``load_slewN``,
+``inputN``, ``outputN``), each with the unit of the cell that drives it. The
+flops column equals sign-off's sequential group, the clock network its clock
+group, and combinational logic with repair buffers its combinational group.
+
+Standard cells by unit, group and kind
+--------------------------------------
+
+
+.. table:: mW at TT: internal / switching / leakage
+
+   ======================  =====================  =====================  =====================  =====================
+   unit                                    flops          clock network          combinational         repair buffers
+   ======================  =====================  =====================  =====================  =====================
+   u_farrow                1.781 / 0.192 / 0.011  0.408 / 0.652 / 0.010  0.718 / 0.592 / 0.025  0.074 / 0.225 / 0.003
+   u_pfb                   1.261 / 0.263 / 0.006  0.263 / 0.385 / 0.008  1.034 / 0.874 / 0.005  0.193 / 0.581 / 0.002
+   u_tracker (all)         2.709 / 0.045 / 0.015  0.664 / 1.115 / 0.011  0.548 / 0.443 / 0.088  0.103 / 0.343 / 0.014
+   u_tracker.u_correlator  1.317 / 0.043 / 0.007  0.264 / 0.484 / 0.004  0.516 / 0.414 / 0.031  0.094 / 0.318 / 0.005
+   u_tracker.u_cordic      0.199 / 0.000 / 0.001  0.049 / 0.086 / 0.001  0.003 / 0.003 / 0.038  0.001 / 0.001 / 0.004
+   u_tracker.u_loop        0.332 / 0.001 / 0.002  0.076 / 0.131 / 0.001  0.018 / 0.017 / 0.014  0.003 / 0.009 / 0.003
+   u_tracker.u_pilot       0.287 / 0.001 / 0.002  0.089 / 0.148 / 0.001  0.009 / 0.008 / 0.002  0.004 / 0.013 / 0.001
+   u_tracker, own          0.573 / 0.000 / 0.003  0.186 / 0.265 / 0.003  0.001 / 0.001 / 0.002  0.000 / 0.002 / 0.001
+   u_nco                   0.459 / 0.043 / 0.001  0.091 / 0.178 / 0.001  0.342 / 0.286 / 0.011  0.033 / 0.132 / 0.001
+   u_ubuf                  0.326 / 0.006 / 0.001  0.165 / 0.293 / 0.002  0.034 / 0.056 / 0.003  0.034 / 0.164 / 0.001
+   u_axis_out              0.181 / 0.005 / 0.002  0.049 / 0.079 / 0.002  0.018 / 0.020 / 0.001  0.010 / 0.023 / 0.001
+   u_input_sched           0.191 / 0.008 / 0.000  0.042 / 0.074 / 0.000  0.040 / 0.036 / 0.001  0.010 / 0.056 / 0.000
+   u_lane0                 0.122 / 0.014 / 0.001  0.060 / 0.035 / 0.004  0.011 / 0.026 / 0.000  0.002 / 0.002 / 0.000
+   u_lane1                 0.122 / 0.012 / 0.001  0.061 / 0.039 / 0.004  0.010 / 0.024 / 0.000  0.002 / 0.004 / 0.000
+   u_lane2                 0.122 / 0.011 / 0.001  0.060 / 0.035 / 0.004  0.010 / 0.024 / 0.000  0.002 / 0.004 / 0.000
+   u_lane3                 0.122 / 0.011 / 0.001  0.061 / 0.036 / 0.004  0.009 / 0.024 / 0.000  0.002 / 0.004 / 0.000
+   u_csr                   0.156 / 0.000 / 0.000  0.031 / 0.061 / 0.000  0.001 / 0.001 / 0.000  0.002 / 0.004 / 0.001
+   u_reg_bridge            0.064 / 0.000 / 0.000  0.019 / 0.024 / 0.000  0.000 / 0.000 / 0.000  0.000 / 0.001 / 0.000
+   u_lane_control          0.095 / 0.011 / 0.000  0.018 / 0.033 / 0.000  0.008 / 0.005 / 0.000  0.000 / 0.000 / 0.000
+   top                     0.003 / 0.000 / 0.000  0.002 / 0.001 / 0.000  0.000 / 0.000 / 0.001  0.005 / 0.006 / 0.002
+   total                   7.714 / 0.621 / 0.042  1.994 / 3.039 / 0.051  2.783 / 2.410 / 0.135  0.473 / 1.551 / 0.024
+   ======================  =====================  =====================  =====================  =====================
+
+Clock network by stage
+----------------------
+
+
+.. table:: mW at TT
+
+   =========================================  =====  ========  =========  =======  =====
+   stage                                      cells  internal  switching  leakage  total
+   =========================================  =====  ========  =========  =======  =====
+   core_clk_leaf_*                             1080     1.013      1.904    0.021  2.939
+   core_clk_pad_*                               242     0.244      0.536    0.005  0.784
+   clock gates (ICG)                            208     0.209      0.160    0.009  0.378
+   clkbuf_* (lane, register and gated trees)    221     0.211      0.134    0.015  0.360
+   core_clk_tap_*                                16     0.146      0.167    0.000  0.313
+   core_clk_trunk_*                              16     0.143      0.123    0.000  0.266
+   delaybuf_*                                     8     0.029      0.014    0.000  0.044
+   clock network                               1791     1.994      3.039    0.051  5.084
+   =========================================  =====  ========  =========  =======  =====
+
+Sign-off's own clock group (clock_power_mw) is 5.084 mW.
+
+Leakage by threshold flavour
+----------------------------
+
+
+.. table:: mW at TT
+
+   =======  =======  =======  ======  ===========
+   flavour    cells  leakage   share  uW per cell
+   =======  =======  =======  ======  ===========
+   SL        14,102    0.189   74.9%       0.0134
+   L         24,596    0.056   22.2%       0.0023
+   R         72,821    0.007    2.9%       0.0001
+   all      111,519    0.252  100.0%
+   =======  =======  =======  ======  ===========
+
+Clock gates
+-----------
+
+
+.. table:: enable duty from activity.tcl (ENA pin; min to max over the instances); flops behind, through clock buffers
+
+   =========================================  =====  =====  ===========  =====  ======  ===========
+   RTL gate                                   gates  cells  enable duty  flops  ICG mW  other sinks
+   =========================================  =====  =====  ===========  =====  ======  ===========
+   u_tracker.u_gate.u_icg                         1     26        0.369   5306  0.0777     4 macros
+   u_farrow.history[*].u_gate.u_icg               4     44        0.058   2048  0.0453            -
+   u_farrow.u_gate.u_icg                          1     21        0.549   1584  0.1017     47 gates
+   u_pfb.u_unit_gate.u_icg                        1      6        0.531    928  0.0206     1 macros
+   u_nco.u_gate.u_icg                             1      4        0.549    533  0.0143     1 macros
+   u_ubuf.u_gate.u_icg                            1      6        0.516    443  0.0209    16 macros
+   u_pfb.g_coef[*].u_gate.u_icg                  24     24        0.002    384  0.0173            -
+   u_axis_out.u_gate.u_icg                        1      5        0.363    280  0.0171     10 gates
+   u_axis_out.entry[*].slice[*].u_gate.u_icg      8     10        0.029    272  0.0062            -
+   u_lane0.g_entry[*].u_gate.u_icg                8      8        0.033    264  0.0029            -
+   u_lane1.g_entry[*].u_gate.u_icg                8      8        0.033    264  0.0031            -
+   u_lane2.g_entry[*].u_gate.u_icg                8      8        0.033    264  0.0029            -
+   u_lane3.g_entry[*].u_gate.u_icg                8      8        0.033    264  0.0030            -
+   u_pfb.u_history_gate.u_icg                     1      1        0.233    160  0.0021            -
+   u_pfb.g_antenna[*].u_even_i_gate.u_icg         4      4        0.030    136  0.0036            -
+   u_pfb.g_antenna[*].u_even_q_gate.u_icg         4      4        0.030    136  0.0037            -
+   u_farrow.u_taps_gate.u_icg                     1      3        0.231    128  0.0090            -
+   u_pfb.u_coef_gate.u_icg                        1      2        0.233     96  0.0041            -
+   u_pfb.u_block_q_gate.u_icg                     1      3        0.233     64  0.0060            -
+   u_pfb.u_block_i_gate.u_icg                     1      3        0.233     64  0.0058            -
+   u_pfb.g_antenna[*].u_odd_i_gate.u_icg          4      4        0.016     64  0.0032            -
+   u_pfb.g_antenna[*].u_odd_q_gate.u_icg          4      4        0.016     64  0.0033            -
+   u_pfb.u_input_gate.u_icg                       1      1        0.233     37  0.0019            -
+   u_input_sched.u_sample_gate.u_icg              1      1        0.233     36  0.0020            -
+   =========================================  =====  =====  ===========  =====  ======  ===========
+
+208 gate instances of 97 RTL gates hold 13,819 of the 14,677 flops behind them.
+
+``gates`` counts the RTL gates behind a line (generate indices as
+``[*]``), ``cells`` the gate cells that the clock tree made of them. The
+duty is that of the gate's ``ENA`` pin in ``activity.tcl``. Flops are
+counted through clock buffers up to the next gate: the 2,048 flops of the
+resampler's four history gates sit behind the resampler's own gate too,
+which is why that gate lists 47 gates (44 history and 3 tap gate cells)
+as other sinks. ``make power-report`` prints every gate instance as well.
+
+Flop clock edges that load no new value
+---------------------------------------
+
+
+.. table:: 1 - (QN toggles) / (CLK active edges), summed over the unit's flops; edges per second = CLK toggle rate / 2
+
+   ======================  =====  =============  ===========  =========  ========
+   unit                    flops  clock edges/s  Q toggles/s  no change  flops mW
+   ======================  =====  =============  ===========  =========  ========
+   u_farrow                 3761      1.146e+12    2.352e+11      79.5%     1.984
+   u_pfb                    2133      6.774e+11    2.302e+11      66.0%     1.530
+   u_tracker (all)          5306      2.205e+12    4.431e+10      98.0%     2.770
+   u_tracker.u_correlator   2524      1.049e+12    4.127e+10      96.1%     1.368
+   u_tracker.u_cordic        404      1.679e+11    1.857e+08      99.9%     0.200
+   u_tracker.u_loop          657       2.73e+11    1.513e+09      99.4%     0.335
+   u_tracker.u_pilot         571      2.373e+11    9.385e+08      99.6%     0.290
+   u_tracker, own           1150      4.779e+11     3.98e+08      99.9%     0.577
+   u_nco                     533      3.291e+11     4.19e+10      87.3%     0.504
+   u_ubuf                    443       2.57e+11    6.122e+09      97.6%     0.333
+   u_axis_out                552      1.231e+11    9.069e+09      92.6%     0.187
+   u_input_sched             160      1.489e+11    1.088e+10      92.7%     0.200
+   u_lane0                   370      5.637e+10    1.335e+10      76.3%     0.137
+   u_lane1                   370      5.637e+10    1.335e+10      76.3%     0.135
+   u_lane2                   370      5.637e+10    1.334e+10      76.3%     0.134
+   u_lane3                   370      5.637e+10    1.334e+10      76.3%     0.134
+   u_csr                     114      1.282e+11    1.226e+08      99.9%     0.157
+   u_reg_bridge              133      5.225e+10    2.584e+08      99.5%     0.065
+   u_lane_control             60       6.75e+10    9.477e+09      86.0%     0.107
+   top                         2       2.25e+09    6.246e+04     100.0%     0.003
+   all                     14677      5.362e+12     6.41e+11      88.0%     8.376
+   ======================  =====  =============  ===========  =========  ========
+
+A flop's clock edge loads no new value when its output does not change;
+the share is 1 - (``QN`` toggles) / (``CLK`` toggles / 2) summed over the
+unit's flops (ASAP7's scan flops have ``QN`` only; the lane capture flops
+on the falling edge are counted the same way).
+
+How the cells were attributed
+-----------------------------
+
+Unnamed synthesis cells go to units by their number ranges (as
+``scripts/unit_cells.tcl``); 44,643 unnamed tracker cells went to the sub-
+unit whose register, gate enable or macro input they reach first; clock
+buffers are split over units by the register and macro clock pins they
+reach; repair, hold and port buffers go to the unit of the cell that drives
+them. No standard cell was left unattributed (the script allows 0.1% of the
+standard cells' power).
+
