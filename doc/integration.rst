@@ -364,11 +364,23 @@ chip budget must leave room for both.
      - 31.4 mW (17 x 1.2 mW, 4 x 2.0 mW and 3.0 mW)
      - requirements
    * - block total at the bench's ``workload`` activity, TT
-     - 87.96 mW, of it 67.08 mW in the macros as the power run counts them
-     - sign-off ``power``, seventh full pass
-   * - logic by kind (internal, switching, leakage)
-     - 45.73, 7.74 and 3.09 mW over the whole block, clock network 5.10 mW
-     - sign-off ``power``, seventh full pass
+     - 87.92 mW: the instance total of 56.52 mW and the macros' stated
+       31.40 mW
+     - sign-off ``power``, release 1.2 run, 9115bab
+   * - instance total: every cell and macro by its Liberty view, by kind
+       (internal, switching, leakage)
+     - 56.52 mW (45.71, 7.73 and 3.09 mW): 35.69 mW in the 22 macros'
+       Liberty views and 20.84 mW in the standard cells
+     - sign-off ``power`` (``instances.tsv``), release 1.2 run, 9115bab
+   * - macros as sign-off counts them
+     - 67.09 mW: 35.69 mW by their Liberty views and 31.40 mW stated
+     - sign-off ``power``, release 1.2 run, 9115bab
+   * - standard cells by kind (internal, switching, leakage) and by group
+     - 20.84 mW (12.96, 7.62 and 0.25 mW): clock network 5.08 mW, flops
+       8.38 mW, combinational logic 7.38 mW (of it 2.05 mW in the flow's
+       repair buffers)
+     - sign-off ``power``, release 1.2 run, 9115bab; ``make power-report``
+       (``runs/power.rst``)
    * - static IR drop, macros only, floorplan grid
      - VDD 2.6 mV (0.37%), VSS 6.0 mV (0.86%)
      - ``make ir``, 56dddb4
@@ -376,7 +388,17 @@ chip budget must leave room for both.
      - VDD 6.33 mV (0.90%), VSS 9.30 mV (1.33%)
      - sign-off ``ir``, seventh full pass
 
-The power run annotates every pin (100% of 396,982) from the workload run,
+Sign-off's ``power_mw`` is the instance total plus the stated macro power,
+which it adds to the macros on top of their Liberty views; its internal,
+switching and leakage figures are those of the instance total, macros
+included, and its clock, sequential and combinational figures those of the
+standard cells alone. Unrounded, the release 1.2 run's standard cells,
+macros by Liberty and stated macro power add up as 20.8351 + 35.6855 +
+31.4000 = 87.9206 mW. Where the standard cells' power goes by unit is in
+``runs/power.rst``.
+
+The power run annotates every pin (100% of 397,657 in the release 1.2 run;
+396,982 in the seventh pass) from the workload run,
 which has no cell delays, so glitch power is left out. The kit's fakeram
 models carry no power of their own, so the macro figures rest on their
 Liberty views and the requirements' stated power, and the totals and the
