@@ -302,3 +302,51 @@ reach; repair, hold and port buffers go to the unit of the cell that drives
 them. No standard cell was left unattributed (the script allows 0.1% of the
 standard cells' power).
 
+
+Sign-off's power check before routing
+=====================================
+
+Can sign-off's ``power`` check judge the placed or clock-tree database, so
+that power could be watched before routing? It was run on the clock-tree
+database of the release 1.2 run (9115bab, ``4_cts.odb``) from a scratch
+copy of the project (``git archive`` of this branch) with an empty
+``build/`` of its own, so that nothing of the release's build folder was
+written. The scratch copy's ``signoff/pebble_ulfe.toml`` took its paths
+from ``[vars]``::
+
+    [vars]
+    results = "build/flow/results"
+    database = "build/flow/results/6_final.odb"
+
+    [files]
+    synth = "$results/1_synth.v"
+    odb = "$database"
+    gds = "$results/6_final.gds"
+
+and ran, at two threads::
+
+    signoff run signoff/pebble_ulfe.toml --only power -j 2 -v \
+      -D results=/var/cache/pebble_ulfe/clean12b/build/flow/results \
+      -D database=/var/cache/pebble_ulfe/clean12b/build/flow/results/4_cts.odb
+
+``signoff validate`` accepts the ``[vars]`` entries in ``[files]``, and
+``-D`` overrides them: the database that the check exported
+(``layout/final.odb``) is byte for byte the release run's ``4_cts.odb``.
+
+The check failed after 388 s (6 min 30 s for the whole command):
+``ERROR power 0 of 1 items passed``, "extraction found no routed net". It
+exported the database, built the workload's gate-level simulation of the
+clock-tree netlist and ran it (it wrote the activity of 396,472 pins), and
+then extracted the parasitics with OpenRCX, which found nothing to extract
+on any of the 111,938 nets (``RCX-0107``) and wrote no SPEF. The check
+gives no figure: it has no estimate for wires without routes, and neither
+a placed nor a clock-tree database can be judged by it.
+
+So a committed ``[vars]`` entry for the database path would let ``make``
+hand the check another database (``make signoff SIGNOFF_ARGS="--only power
+-D database=..."``), but ``make signoff`` first builds the views, that is
+the whole flow to GDS, and on ``4_cts.odb`` the check would fail all the
+same. Power before routing needs a script of the project's own, for
+example one that reads the workload's activity and estimates the wires
+from the placement (``estimate_parasitics -placement``); none was written
+here.
