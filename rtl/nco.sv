@@ -125,40 +125,19 @@ module nco (
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
+      for (int u = 0; u < 4; u++) phase[u] <= '0;
       quadrant <= '0;
-    end else if (advance) begin
-      quadrant <= high_sum[15:14];
-    end
-  end
-
-  // one gate for each user's phase, which steps once an instant of that user
-  for (genvar u = 0; u < 4; u++) begin : g_phase
-    logic        phase_clk;
-    logic        step;
-    logic        written;
-    logic [31:0] stored;
-
-    assign step = advance && advance_kept && advance_user == 2'(u);
-    assign written = phase_write && bus_user == 2'(u);
-
-    clock_gate u_gate (
-      .clk         (gated_clk),
-      .enable      (rst | step | written),
-      .test_enable (scan_en),
-      .gated_clk   (phase_clk)
-    );
-
-    always_ff @(posedge phase_clk) begin
-      if (rst) begin
-        stored <= '0;
-      end else if (written) begin
-        stored <= bus_wdata;
-      end else if (step) begin
-        stored <= {high_sum, low_phase};
+    end else begin
+      if (advance) begin
+        quadrant <= high_sum[15:14];
+      end
+      if (advance && advance_kept) begin
+        phase[advance_user] <= {high_sum, low_phase};
+      end
+      if (phase_write) begin
+        phase[bus_user] <= bus_wdata;
       end
     end
-
-    assign phase[u] = stored;
   end
 
   // sine table port, inputs registered

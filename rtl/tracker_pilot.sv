@@ -161,18 +161,7 @@ module tracker_pilot (
     end
   end
 
-  // The pilot registers load only on a fetch, a move, a fill or a window
-  // write, so they have a gate of their own.
-  logic registers_clk;
-
-  clock_gate u_registers_gate (
-    .clk         (clk),
-    .enable      (fetch | move | fill | (read_stage[1] & !read_is_window[1]) | window_store),
-    .test_enable (scan_en),
-    .gated_clk   (registers_clk)
-  );
-
-  always_ff @(posedge registers_clk) begin
+  always_ff @(posedge clk) begin
     if (fetch | move) begin
       tag[in_user] <= wanted;
     end else if (fill) begin
@@ -184,9 +173,6 @@ module tracker_pilot (
     if (read_stage[1] & !read_is_window[1]) begin
       expected[read_user[1]] <= read_index[1][0] ? fetched[63:32] : fetched[31:0];
       other[read_user[1]] <= read_index[1][0] ? fetched[31:0] : fetched[63:32];
-      if (read_index[1][8:1] == '0) begin
-        first[read_user[1]] <= fetched[31:0];
-      end
     end
     // a window write keeps the registers equal to the memory
     if (window_store) begin
@@ -194,9 +180,32 @@ module tracker_pilot (
         expected[pilot_address[9:8]] <= tag[pilot_address[9:8]][0] ? window_word[63:32] : window_word[31:0];
         other[pilot_address[9:8]] <= tag[pilot_address[9:8]][0] ? window_word[31:0] : window_word[63:32];
       end
-      if (pilot_address[7:0] == '0) begin
-        first[pilot_address[9:8]] <= window_word[31:0];
-      end
+    end
+  end
+
+  // Pilot 0 loads only from a read or a window write of index 0, so it has a
+  // gate of its own. The fetch decision stays out of the enable, because it
+  // comes late from the NCO across the strip.
+  logic first_clk;
+  logic first_read;
+  logic first_store;
+
+  assign first_read = read_stage[1] & !read_is_window[1] & (read_index[1][8:1] == '0);
+  assign first_store = window_store & (pilot_address[7:0] == '0);
+
+  clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (first_read | first_store),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    if (first_read) begin
+      first[read_user[1]] <= fetched[31:0];
+    end
+    if (first_store) begin
+      first[pilot_address[9:8]] <= window_word[31:0];
     end
   end
 

@@ -315,17 +315,7 @@ module ubuf
 
   assign bus_owned = bus_valid && !bus_ready && (|drop_hit);
 
-  // the counters move only on a drop or a clearing write
-  logic count_clk;
-
-  clock_gate u_count_gate (
-    .clk         (gated_clk),
-    .enable      (rst || (bus_owned && bus_write) || (|drop)),
-    .test_enable (scan_en),
-    .gated_clk   (count_clk)
-  );
-
-  always_ff @(posedge count_clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       for (int c = 0; c < USERS; c++) begin
         drop_count[c] <= '0;
