@@ -1000,6 +1000,36 @@ Every core datapath unit has its own clock gate (ICG wrapper with its test
 enable on ``scan_en``). Its enable is the unit's functional enable or the
 unit's synchronized reset, so a gated unit is reset even when idle.
 
+Register banks that load in only a few cycles of a window or an instant have
+a second gate behind their unit's gate, also with its test enable on
+``scan_en``. Its enable is the OR of the bank's load conditions, with the
+reset added where the bank has a reset value. No gate sits behind a second
+gate, so every clock pin stays at most two gates below its tap.
+
+======================  ============================  ==============================================================================
+unit                    second gate                   registers behind it, and enable
+======================  ============================  ==============================================================================
+``tracker``             ``u_window_gate``             CORDIC and loop (``d_valid`` or either busy)
+``tracker``             ``u_register_gate``           user registers (a result or an owned bus write)
+``tracker_correlator``  ``g_entry[e].u_gate``         accumulator pair of entry ``e`` (its stage 2 or stage 3 load)
+``tracker_correlator``  ``u_previous_gate``           previous window's sums (``stage_last`` 3 or 4)
+``tracker_correlator``  ``u_end_gate``                Booth parts, differential products, running sums and D (``stage_last`` 2 to 5)
+``tracker_pilot``       ``u_first_gate``              pilot 0 of each user (a read or a window write of index 0)
+``farrow``              ``u_settings_gate``           pilot settings (an owned bus write)
+``farrow``              ``u_schedule_gate``           pilot schedule state (once an instant)
+``farrow``              ``u_taps_gate``               taps (a sample in process)
+``farrow``              ``history[c].u_gate``         history of user ``c`` (``process_last`` of that user)
+``ubuf``                ``g_queue[c].u_gate``         event queue of user ``c`` (a push or a pop)
+``axis_out``            ``entry[k].slice[a].u_gate``  antenna ``a`` of queue entry ``k`` (its sample)
+======================  ============================  ==============================================================================
+
+A second gate's clock input sits one gate and one leaf buffer above the
+flops, about 40 to 65 ps earlier at SS, so its enable has that much less
+time than the same condition at a data pin. Enables that come from the bus
+address across the strip or from the NCO's outputs therefore stay out of
+second gates (the NCO's phases, the drop counters and the pilot tags stay on
+their units' gates).
+
 Reset lengths
 =============
 
@@ -1011,10 +1041,12 @@ the setup and hold of the first stage (about 25 ps and 20 ps at SS), the clock
 uncertainty and the difference between the rise and fall delays from the pin.
 
 Every domain that must see a reset has to sample it at two edges, so that its
-synchronized reset is asserted for two cycles. A gated flip-flop takes every
-edge at which its unit's synchronized reset is asserted, because that reset is
-part of the gate's enable, so two cycles of reset give it the two edges it
-needs.
+synchronized reset is asserted for two cycles. A gated flip-flop with a reset
+value takes every edge at which its unit's synchronized reset is asserted,
+because that reset is part of every gate's enable above it, so two cycles of
+reset give it the two edges it needs. The second gates of the accumulators,
+the previous window's sums, pilot 0 and the event queues have no reset in
+their enables, and the flops behind them have no reset value.
 
 ==============  ==============================  ==========  ========  ============
 reset           seen by                         clock       period    pulse needed
@@ -1723,10 +1755,10 @@ take about 145 ps at SS, but those chains had half the extracted
 resistance.
 
 Below its tap every clock pin is exactly three cells down: a first gate
-level, a second gate level and a leaf buffer. Most units have one clock gate
-and some have two in a row (the stream port's slices and the resampler's
-history). Where a branch has fewer gates, a ``BUFx4f`` pad takes the place
-of each missing one. All gates are ``ICGx4`` (SLVT), whose delay the
+level, a second gate level and a leaf buffer. Every unit has one clock
+gate, and the banks listed under Clock gating have a second one behind it.
+Where a branch has fewer gates, a ``BUFx4f`` pad takes the place of each
+missing one. All gates are ``ICGx4`` (SLVT), whose delay the
 ``BUFx4f`` follows within 3 ps from 5 to 30 fF at both corners. Each gate is
 cloned for every bin that holds its loads, and again so that a clone drives
 at most four cells of the next level or six leaf buffers. The first level
