@@ -155,10 +155,13 @@ set swaps [dict create]
 # bins 4 to 7 came 8 to 14 ps after those of bins 0 to 3 at both corners,
 # and four shift paths from bin 3 into bin 4 missed hold by 3.8 ps. The
 # early branches are slowed by threshold swaps of their trunk and tap
-# buffers, from the top of the tree down. A swap stays when no tap of its
-# branch then passes the latest tap of the tree at either corner, and when
-# the worst hold at FF and the worst setup at SS each keep their margin or
-# get no worse.
+# buffers, from the top of the tree down. Each pass reads the earliest and
+# latest tap once, at its start, and measures a branch's room against that
+# latest tap. A swap stays when every tap stays within that reading at both
+# corners, and when the worst hold at FF and the worst setup at SS each keep
+# their margin or get no worse. Reading the latest tap again after each swap,
+# with 0.5 ps allowed past it, let the latest creep up from swap to swap and
+# widened the spread at SS from 4.54 to 5.19 ps in release 1.2.
 proc clock_output_arrival {inst scene} {
   sta::redirect_string_begin
   report_arrival -scene $scene [$inst getName]/Y
@@ -190,6 +193,11 @@ proc latest_tap {taps scene} {
   return $latest
 }
 
+proc tap_span {scene} {
+  set arrivals [lmap tap $::all_taps {clock_output_arrival $tap $scene}]
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
 proc tap_table {title} {
   set lines [list $title [format "  %-18s %10s %10s %s" tap "FF (ps)" "SS (ps)" flavour]]
   foreach tap [lsort -dictionary -index 0 [lmap tap $::all_taps {list [$tap getName] $tap}]] {
@@ -198,10 +206,9 @@ proc tap_table {title} {
       [clock_output_arrival $inst slow] [vt_of [$inst getMaster]]]
   }
   foreach scene {fast slow} {
-    set arrivals [lmap tap $::all_taps {clock_output_arrival $tap $scene}]
+    lassign [tap_span $scene] earliest latest
     lappend lines [format "  %s: latest %.2f ps, earliest %.2f ps, spread %.2f ps" $scene \
-      [tcl::mathfunc::max {*}$arrivals] [tcl::mathfunc::min {*}$arrivals] \
-      [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+      $latest $earliest [expr {$latest - $earliest}]]
   }
   return [join $lines "\n"]
 }
@@ -237,13 +244,16 @@ puts $trunk_report [tap_table "Core clock tap outputs before the balance: early 
 step balance_trunk {
   set trunk_moves 0
   for {set pass 1} {$pass <= 3} {incr pass} {
+    foreach scene {fast slow} {
+      dict set window $scene [tap_span $scene]
+    }
     set moves 0
     foreach inst $trunk_nodes {
       set taps [taps_below $inst]
       set room 1e9
       foreach scene {fast slow} {
-        dict set latest_all $scene [latest_tap $::all_taps $scene]
-        set room [expr {min($room, [dict get $latest_all $scene] - [latest_tap $taps $scene])}]
+        set latest [lindex [dict get $window $scene] 1]
+        set room [expr {min($room, $latest - [latest_tap $taps $scene])}]
       }
       if {$room < 1.0} {
         continue
@@ -261,26 +271,30 @@ step balance_trunk {
       set setup_before [worst_slack -max -corner slow]
       $inst swapMaster $target
       set keep 1
+      set spans {}
       foreach scene {fast slow} {
-        if {[latest_tap $taps $scene] > [dict get $latest_all $scene] + 0.5} {
+        lassign [dict get $window $scene] earliest latest
+        lassign [tap_span $scene] earliest_after latest_after
+        lappend spans [format "%s %.2f to %.2f ps" $scene $earliest_after $latest_after]
+        if {$earliest_after < $earliest || $latest_after > $latest} {
           set keep 0
         }
       }
-      if {$keep} {
-        set hold_after [worst_slack -min -corner fast]
-        set setup_after [worst_slack -max -corner slow]
-        if {($hold_after < $hold_margin && $hold_after < $hold_before)
-            || ($setup_after < $setup_margin && $setup_after < $setup_before)} {
-          set keep 0
-        }
+      set hold_after [worst_slack -min -corner fast]
+      set setup_after [worst_slack -max -corner slow]
+      if {($hold_after < $hold_margin && $hold_after < $hold_before)
+          || ($setup_after < $setup_margin && $setup_after < $setup_before)} {
+        set keep 0
       }
+      set figures [format "room %.1f ps, taps %s, hold %.1f to %.1f ps, setup %.1f to %.1f ps" \
+        $room [join $spans ", "] $hold_before $hold_after $setup_before $setup_after]
       if {$keep} {
         incr moves
         dict incr swaps "[vt_of $master] to [vt_of $target]"
-        puts [format "eco: trunk %s %s to %s, room %.1f ps, hold %.1f to %.1f ps, setup %.1f to %.1f ps" \
-          [$inst getName] [vt_of $master] [vt_of $target] $room $hold_before $hold_after $setup_before $setup_after]
+        puts "eco: trunk [$inst getName] [vt_of $master] to [vt_of $target], $figures"
       } else {
         $inst swapMaster $master
+        puts "eco: trunk [$inst getName] kept [vt_of $master], $figures"
       }
     }
     incr trunk_moves $moves
