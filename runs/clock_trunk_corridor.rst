@@ -393,3 +393,57 @@ is left over the budget at SS on the latest pin is:
 Trials A to C ran from release 1.1's clock trees, trial D from its scan
 database and trial E from trial D's clock trees. None of them went through ``signoff`` or the views; the sign-off
 figures of the flow with these changes are those of release 1.2.
+
+The routed ECO's trunk balance
+------------------------------
+
+In release 1.2 the taps came to the routed ECO 4.54 ps apart at SS and
+3.56 ps at FF, within 5 ps, and the ECO's trunk balance still moved five of
+them (``core_clk_tap_2_0`` to ``2_3`` and ``7_0``, SLVT to LVT) and left
+them 5.19 and 4.10 ps apart. The balance read the latest tap again after
+every swap and let a branch pass it by 0.5 ps, so each kept swap could
+raise the mark for the next one. It now reads the earliest and latest tap
+at both corners once, at the start of each pass, measures a branch's room
+against that latest tap, and undoes any swap that leaves a tap of the tree
+outside that window. The spread can then only stay or narrow.
+
+We ran the ECO stage alone (``make stage-again STAGE=eco``, 4 threads) on a
+copy of the release 1.2 run's routed database and its SPEF (``5_2_route.odb``
+and ``5_2_route.spef`` of the release run of 9115bab), once with the
+release's flow and once with the flow of c2bcafb. The release's flow gave
+the release's ``5_3_eco.odb`` byte for byte, so the release run's sign-off
+figures stand for it in the table below. The new balance tried eleven
+swaps and kept none. Ten of them put a tap outside the window (the swap of
+``core_clk_tap_2_3`` put the latest tap at FF at 143.93 ps against 143.65),
+and the eleventh, on the earliest tap ``core_clk_tap_3_0``, stayed inside
+but cost 4.9 ps of setup at SS. The new run's ``5_3_eco_trunk.txt``::
+
+    fast: latest 143.65 ps, earliest 140.09 ps, spread 3.56 ps
+    slow: latest 195.07 ps, earliest 190.53 ps, spread 4.54 ps
+    After the balance, 0 swaps
+    fast: latest 143.65 ps, earliest 140.09 ps, spread 3.56 ps
+    slow: latest 195.07 ps, earliest 190.53 ps, spread 4.54 ps
+
+=====================================  ==============  ===========
+on the release 1.2 routed database     release's flow  new balance
+=====================================  ==============  ===========
+tap spread before the balance, SS/FF   4.54 / 3.56     4.54 / 3.56
+swaps of the balance                   5               0
+tap spread after the balance, SS/FF    5.19 / 4.10     4.54 / 3.56
+swaps of the whole ECO                 285             262
+setup at SS, ECO session               +6.5 ps         +6.5 ps
+hold at FF, ECO session                +5.0 ps         +5.4 ps
+setup at SS, sign-off ``slack``        +6.53 ps        +6.53 ps
+hold at FF, sign-off ``slack``         +5.02 ps        +5.39 ps
+ECO stage, 4 threads                   344 s           339 s
+=====================================  ==============  ===========
+
+Without the five tap swaps the setup repair reached its margin in one pass
+(254 swaps) where the release needed six, and the hold repair made 8 swaps
+instead of 14. Sign-off's ``slack`` check passed all 36 items on the
+finish stage's database of this test (``signoff run --only slack``, so
+SIGNOFF PARTIAL). Its worst setup is the release's path and figure
+(``u_tracker.u_correlator.part_two[0][7]`` to ``differential_sum[0][31]``),
+and its worst hold at FF is +5.39 ps, into ``u_farrow.head[20]``. The views,
+the other sign-off checks and the project's own clock checks (insertion,
+skew, segments) were not run on this database.
