@@ -93,10 +93,14 @@
                            || (u_orig.sum_re == u_mutant.sum_re && u_orig.sum_im == u_mutant.sum_im);
   assign stages_equal[3] = !(u_orig.stage_valid[3] && clean[3])
                            || (u_orig.sum_im == u_mutant.sum_im && u_orig.value == u_mutant.value);
+  // The differential products load only for the last instant, behind the
+  // window-end gate, so they are compared only there.
   assign stages_equal[4] = !(u_orig.stage_valid[4] && clean[4])
-                           || (u_orig.value == u_mutant.value && u_orig.differential_sum == u_mutant.differential_sum
-                               && u_orig.differential_carry == u_mutant.differential_carry);
-  assign stages_equal[5] = !(u_orig.stage_valid[5] && clean[5])
+                           || (u_orig.value == u_mutant.value
+                               && (!u_orig.stage_last[4]
+                                   || (u_orig.differential_sum == u_mutant.differential_sum
+                                       && u_orig.differential_carry == u_mutant.differential_carry)));
+  assign stages_equal[5] = !(u_orig.stage_last[5] && clean[5])
                            || (u_orig.differential_sum == u_mutant.differential_sum
                                && u_orig.differential_carry == u_mutant.differential_carry);
   assign running_equal = !running_clean

@@ -16,8 +16,9 @@ RTL = REPO / "rtl"
 
 # The shortest core_rst_n pulse is 21 ns, and the core's reset synchronizer
 # samples it cleanly at floor((21 - 0.1) / 0.889) = 23 edges, so the
-# synchronized reset of every core unit is high for at least 23 cycles. Every
-# gate enable includes that reset, so gated flops see all 23 edges.
+# synchronized reset of every core unit is high for at least 23 cycles. A
+# gate in front of a register with a reset has that reset in its enable, so
+# such registers see all 23 edges.
 RESET_CYCLES = 23
 
 MACROS = {
@@ -63,7 +64,7 @@ def lemmas(change):
 # them hold data from before it: windows_lemma, on the original alone, shows
 # that a window the tracker keeps stores and delivers only clean data, and
 # data_lemma that clean data are equal in both copies.
-CORRELATOR_SPREAD = ["accumulator_re", "accumulator_im", "value", "sum_re", "sum_im", "differential_sum",
+CORRELATOR_SPREAD = ["g_entry[*].stored_re", "g_entry[*].stored_im", "value", "sum_re", "sum_im", "differential_sum",
                      "differential_carry"]
 CORRELATOR_LEMMAS = [("windows", "windows_lemma"), ("data", "data_lemma")]
 CORRELATOR_MERGE = ["differential_sum", "differential_carry"]
@@ -78,8 +79,8 @@ CORRELATOR_MERGE = ["differential_sum", "differential_carry"]
 # ends. The part "taint" then runs one copy with taint logic beside it
 # (taint_copy): D carries a taint except where the correlator's proof gives
 # it equal, the CORDIC's registers of the spread carry one when the reset
-# ends, and no taint may reach an output, the clock gate, an input of the
-# correlator or a pin of the pilot memory.
+# ends, and no taint may reach an output, the pins of a clock gate, an input
+# of the correlator or a pin of the pilot memory.
 TRACKER_SPREAD = ["u_correlator." + name for name in CORRELATOR_SPREAD] + [
     "u_cordic." + name for name in ("shift", "empty", "x", "y", "z", "zero")]
 TRACKER_STAND_IN = {f"u_mutant.{net}": f"stand_{net}" for net in ("d_re", "d_im", "negated_re", "negated_im")}
@@ -148,7 +149,7 @@ UNITS = {
         },
     },
     "tracker_correlator": {
-        "files": ["tracker_correlator.sv"],
+        "files": ["clock_gate.sv", "tracker_correlator.sv"],
         "chain": ["tracker_correlator"],
         "environment": "correlator_rules.sv",
         "marks": "correlator_marks.sv",
@@ -369,7 +370,7 @@ def harness(unit, change, ports, part):
         lines += [
             "  assign assumed = 1'b1;",
             "",
-            "  // a taint on an output, the clock gate, the correlator's or the macros' inputs in any cycle after the",
+            "  // a taint on an output, a clock gate, the correlator's or the macros' inputs in any cycle after the",
             "  // reset, or a window_done that the rules do not wait for",
             "  assign proof_bad = rules_held && ready && (proof_tainted || done_unasked);",
             "",
@@ -684,7 +685,9 @@ def flop_pairs(netlist):
 
 
 def in_spread(key, spread):
-    return any(re.search(rf"\*\.{re.escape(path)}($|\[)", key) for path in spread)
+    """Whether a flop belongs to a register of the spread; [*] in a path stands for any index of a generate loop."""
+    patterns = [re.escape(path).replace(r"\[\*\]", r"\[\d+\]") for path in spread]
+    return any(re.search(rf"\*\.{pattern}($|\[)", key) for pattern in patterns)
 
 
 def equal_start(netlist, pairs):
@@ -1074,9 +1077,9 @@ def region(netlist, outputs, inputs):
 def transform_taint(path, output, unit):
     """The part "taint": one copy with its taint logic, failing on a taint where the copies must agree.
 
-    Those places are the unit's outputs, the clock gate's pins, every input
-    of the cut-out correlator and every pin of a macro, in every cycle after
-    the reset.
+    Those places are the unit's outputs, the pins of every clock gate, every
+    input of the cut-out correlator and every pin of a macro, in every cycle
+    after the reset.
     """
     design = json.loads(path.read_text())
     netlist = Netlist(design["modules"]["proof_top"])
