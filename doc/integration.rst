@@ -579,6 +579,10 @@ data        marked data, C, the running sums and every register  both
             that does not depend on the accumulators are equal
 ==========  ===================================================  ============
 
+The differential products load only for the last instant of a window,
+behind the correlator's window-end clock gate, so the data lemma compares
+them only for that instant.
+
 The mutant takes the original's next value of ``differential_sum`` and
 ``differential_carry`` whenever ``value`` and the Booth digits are equal in
 both copies. The script checks that both copies compute them with the same
@@ -587,19 +591,19 @@ two multipliers give the same product of the same operands. Without it,
 the induction step over the multipliers gave no verdict within 15 minutes.
 
 The parts of ``tracker_correlator.stage_valid_reset`` took, in the run of
-``make mutant-proofs`` at 34b9d87:
+``make mutant-proofs`` at 6d91d93:
 
 =============  ===================================  ================
 part           engine                               time
 =============  ===================================  ================
-reset          ``bmc3`` over 25 cycles              28 s
-windows lemma  ``pdr`` after signal correspondence  11 s
-data lemma     ``pdr`` after signal correspondence  525 s
-outputs        ``pdr`` after signal correspondence  5 s
+reset          ``bmc3`` over 25 cycles              31 s
+windows lemma  ``pdr`` after signal correspondence  10 s
+data lemma     ``pdr`` after signal correspondence  638 s
+outputs        ``pdr`` after signal correspondence  4 s
 =============  ===================================  ================
 
 With building and 20 s of random simulation ahead of each part after the
-reset, the proof took 676 s. Its two check mutants fail: ``d_valid_reset``
+reset, the proof took 788 s. Its two check mutants fail: ``d_valid_reset``
 leaves ``d_valid`` differing when the reset ends, and ``first_clear_im``, a
 first instant that no longer clears the imaginary sum, breaks the data
 lemma in the third cycle after the reset.
@@ -655,31 +659,31 @@ an enable taints the whole output. Where a select depends on D and does not
 choose between a register's own value and a new one, the multiplexer counts
 as any other cell, which keeps the values of the data path out of the
 proof. ABC must prove that no taint reaches, in any cycle after the reset,
-an output of the tracker, the pins of its clock gate, an input of the
+an output of the tracker, the pins of its clock gates, an input of the
 correlator or a pin of the pilot memory. By induction over the cycles, the
 two copies then agree on all of these: the correlator's inputs agree, so the
 correlator's proof holds for them, and each rule covers every way in which
 the two copies can differ at its cell.
 
 The taint logic covers the 66,581 signal bits that D and the CORDIC's data
-registers can reach; the correlator, cut out, is 7,443 cells. For the
+registers can reach; the correlator, cut out, is 5,887 cells. For the
 tracker's check mutant ``late_window_used``, a tracker that keeps the
 outcome of a window entered late, ``pdr`` finds a taint reaching an output
-80 cycles into the run, and for ``done_for_all``, a tracker that raises
+82 cycles into the run, and for ``done_for_all``, a tracker that raises
 ``window_done`` for every user at the end of each window, a ``window_done``
 that the rules do not wait for in 49 cycles. The tracker's inputs follow the
 correlator's rules and one more: no sample of a user arrives from the last
 sample of its window until the tracker's ``window_done`` for that user
 (specification, Pilot schedule: the resampler starts no further instant of
 that user until the tracker reports the window done). The proof needs it:
-with the rule taken out of ``tracker_rules.sv``, ``pdr`` finds a taint at an
-output 99 cycles into the run, since the tracker judges a window by
-``window_valid`` when its result comes, and a new window of the same user
-could change that flag first. ``farrow_wait``, a property of the user
-buffers, the resampler and the NCO together, proves that they keep the rule:
-from any state, through the minimum reset and after it, no sample of a user
-leaves the NCO from its window's last sample until ``window_done`` for that
-user. It takes one rule of the tracker in turn, that ``window_done`` comes
+with the rule taken out of ``tracker_rules.sv`` (a run of the survivor at
+6d91d93), ``pdr`` fails the taint part 62 cycles into the run, since the
+tracker judges a window by ``window_valid`` when its result comes, and a new
+window of the same user could change that flag first. ``farrow_wait``, a
+property of the user buffers, the resampler and the NCO together, proves
+that they keep the rule: from any state, through the minimum reset and
+after it, no sample of a user leaves the NCO from its window's last sample
+until ``window_done`` for that user. It takes one rule of the tracker in turn, that ``window_done`` comes
 for a user only while the user waits for it, and the tracker's proof checks
 that rule as well (its taint part also fails on a ``window_done`` that the
 rules do not wait for). Each unit's outputs in a cycle depend only on the
@@ -693,11 +697,11 @@ minutes).
 An undecided proof or one past its time limit (40 minutes for each part)
 fails the target. Each unit also has a mutant that does change an output,
 and the target fails unless its proof finds the difference. The target runs
-four proofs side by side. On a clean clone of 3872fdb it passed all 18
-proofs in 19 minutes, 67 minutes of processor time: ``lane_drain`` took 13
-minutes and its check 7, the correlator's three proofs 16, the tracker's
-three 16 (for the survivor, ``bmc3`` over the reset 4.9 minutes and ``pdr``
-on the taint 5 s) and ``farrow_wait`` 6 with its check under a minute. The
+four proofs side by side. On a clean clone of 6d91d93 it passed all 18
+proofs in 19 minutes, 63 minutes of processor time: ``lane_drain`` took 12
+minutes and its check 6, the correlator's three proofs 20, the tracker's
+three 15 (for the survivor, ``bmc3`` over the reset 4.3 minutes and ``pdr``
+on the taint 5 s) and ``farrow_wait`` 2 with its check under a minute. The
 target is not part of CI, which it would make later.
 
 Netlist simulations
