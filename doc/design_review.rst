@@ -27,6 +27,12 @@ difference that D may carry reaches an output of the tracker. The target
 also runs a mutant of each unit that does change an output, and fails
 unless the proof finds it.
 
+Rows W1 to W4 come from a review of the second clock gates added for power
+in release 1.3, made from the requirements, this specification and the RTL
+before and after the change, by working each gate's enable against every
+load of the registers behind it and estimating each enable's timing from the
+release 1.2 sign-off reports.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 8 37 32 18
@@ -404,3 +410,61 @@ unless the proof finds it.
        memory; ``farrow_wait`` proves the input rule from the resampler
        that this proof takes (no sample of a user between its window's
        last sample and ``window_done``).
+   * - W1
+     - serious
+     - A first form of the change put the tracker's pilot registers and tags
+       behind a gate whose enable held the fetch and move decision. That
+       decision comes from the NCO's output registers across the strip and
+       reached ``u_tracker.u_pilot.tag[1][3]`` with 11.6 ps of setup slack
+       at SS in release 1.2. A second gate's clock input runs 40 to 65 ps
+       ahead of its flops' clock pins, so the enable would have missed by
+       20 to 50 ps before repair, and a late enable in the cycle of a move
+       leaves ``expected`` on the previous pilot, so C, theta and the update
+       of that window are wrong.
+     - The tags, ``expected`` and ``other`` stay on the tracker's gate. Only
+       pilot 0 (``first``) has a gate of its own, whose loads (a read or a
+       window write of index 0) the fetch decision does not reach.
+     - Sign-off ``slack`` of the release 1.3 run.
+   * - W2
+     - moderate
+     - The same first form gave each of the NCO's four phases and the user
+       buffers' drop counters a gate whose enable decodes ``bus_addr``
+       straight from the csr at the west end (47.2 and 38.5 ps of slack at
+       ``u_nco.phase[0][6]`` and ``u_ubuf.drop_count[2][5]`` in release
+       1.2). With the 40 to 65 ps that a second gate loses this leaves +7 to
+       -27 ps, and a late enable loses a ``PHASE`` write, a ``DROP_COUNT``
+       clear or a drop from the count.
+     - The phases and the drop counters stay on their units' gates. The
+       resampler's settings gate (88.1 ps) and the tracker's user register
+       gate (100.4 ps, decoded from its own bus slice) keep their margin.
+     - Sign-off ``slack`` of the release 1.3 run.
+   * - W3
+     - minor
+     - The specification said that only the stream port's slices and the
+       resampler's history have two gates in a row, and that every gated flop
+       sees its unit's reset through its gate's enable. The gates of the
+       accumulators, the previous window's sums, pilot 0 and the event queues
+       have no reset in their enables.
+     - Clock gating now lists every second gate with its enable, and Reset
+       lengths names the banks without a reset behind a gate without the
+       reset.
+     - reading
+   * - W4
+     - none found
+     - Every load of every register behind a new gate was worked against
+       its enable. The registers that loaded in every cycle before are read
+       only after an enabled edge: the differential products at
+       ``stage_last`` 4 and 5 and at the window end, each one cycle after
+       ``stage_last`` 3 or 4, the CORDIC stages with their valid bits, and the
+       loop's user chain, products and ``current_select`` under a gate that
+       stays open from ``d_valid`` to ``result``. Windows of two users ending
+       8 cycles apart, a frame or loss inside a window, a bus write to a user
+       register in the cycle of a result (the write still wins), a core reset
+       of two cycles, scan shift (every test enable on ``scan_en``) and the
+       gate levels (no gate behind a second gate) were worked, none failing.
+     - none needed
+     - The bench (20 of 20 items). The testbench has no window ends closer
+       than 28 cycles and no bus write in a result cycle (rows T1 and T2).
+       ``make mutant-proofs`` proves the survivors on the gated RTL, which
+       compares mutants with the gated RTL, not the gated RTL with release
+       1.2's.
