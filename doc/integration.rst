@@ -591,19 +591,19 @@ two multipliers give the same product of the same operands. Without it,
 the induction step over the multipliers gave no verdict within 15 minutes.
 
 The parts of ``tracker_correlator.stage_valid_reset`` took, in the run of
-``make mutant-proofs`` at 6d91d93:
+``make mutant-proofs`` at 7499b91:
 
 =============  ===================================  ================
 part           engine                               time
 =============  ===================================  ================
-reset          ``bmc3`` over 25 cycles              31 s
+reset          ``bmc3`` over 25 cycles              35 s
 windows lemma  ``pdr`` after signal correspondence  10 s
-data lemma     ``pdr`` after signal correspondence  638 s
-outputs        ``pdr`` after signal correspondence  4 s
+data lemma     ``pdr`` after signal correspondence  851 s
+outputs        ``pdr`` after signal correspondence  6 s
 =============  ===================================  ================
 
 With building and 20 s of random simulation ahead of each part after the
-reset, the proof took 788 s. Its two check mutants fail: ``d_valid_reset``
+reset, the proof took 1,009 s, with three other proofs running beside it. Its two check mutants fail: ``d_valid_reset``
 leaves ``d_valid`` differing when the reset ends, and ``first_clear_im``, a
 first instant that no longer clears the imaginary sum, breaks the data
 lemma in the third cycle after the reset.
@@ -669,7 +669,7 @@ The taint logic covers the 66,581 signal bits that D and the CORDIC's data
 registers can reach; the correlator, cut out, is 5,887 cells. For the
 tracker's check mutant ``late_window_used``, a tracker that keeps the
 outcome of a window entered late, ``pdr`` finds a taint reaching an output
-82 cycles into the run, and for ``done_for_all``, a tracker that raises
+86 cycles into the run, and for ``done_for_all``, a tracker that raises
 ``window_done`` for every user at the end of each window, a ``window_done``
 that the rules do not wait for in 49 cycles. The tracker's inputs follow the
 correlator's rules and one more: no sample of a user arrives from the last
@@ -697,11 +697,11 @@ minutes).
 An undecided proof or one past its time limit (40 minutes for each part)
 fails the target. Each unit also has a mutant that does change an output,
 and the target fails unless its proof finds the difference. The target runs
-four proofs side by side. On a clean clone of 6d91d93 it passed all 18
-proofs in 19 minutes, 63 minutes of processor time: ``lane_drain`` took 12
-minutes and its check 6, the correlator's three proofs 20, the tracker's
-three 15 (for the survivor, ``bmc3`` over the reset 4.3 minutes and ``pdr``
-on the taint 5 s) and ``farrow_wait`` 2 with its check under a minute. The
+four proofs side by side. On a clean clone of 7499b91, the gated RTL of
+release 1.3, it passed all 18 proofs in 22 minutes, 67 minutes of processor
+time, beside a flow run: ``lane_drain`` took 14 minutes and its check 8, the
+correlator's three proofs 24, the tracker's three 16 (for the survivor 6
+minutes) and ``farrow_wait`` 3 with its check under a minute. The
 target is not part of CI, which it would make later.
 
 Netlist simulations
