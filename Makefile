@@ -41,7 +41,7 @@ OPENROAD_VIEW := openroad -threads $(VIEW_THREADS) -exit -no_init
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
 .PHONY: setup synth synth-timing floorplan pdn place scan cts grt route eco finish views views-check views-check-selftest own-checks signoff ir feed-points image image-routed image-clock \
-  clock-report clock-segments lane-offsets lane-offsets-selftest mtbf unit-cells power-report doc-tables ci ci-flow audit audit-func audit-shift early check-floorplan selftest rtl-checks mutant-proofs model-selftest stage-again clean-flow FORCE
+  clock-report clock-segments lane-offsets lane-offsets-selftest mtbf unit-cells power-report doc-tables ci ci-flow audit audit-func audit-shift early check-floorplan selftest rtl-checks mutant-proofs gating-proofs model-selftest stage-again clean-flow FORCE
 
 # Content stamps. A stage's stamp holds the hashes of its scripts, its
 # sources, the stamp of the stage before it and its settings. It is rewritten
@@ -445,6 +445,15 @@ MUTANT_PROOF_JOBS ?= 4
 
 mutant-proofs:
 	python3 scripts/mutant_proofs/run.py --work $(MUTANT_PROOFS_DIR) --jobs $(MUTANT_PROOF_JOBS)
+
+# Equivalence of the units with second clock gates (tracker, farrow, ubuf) to
+# release 1.2's RTL at their outputs after the reset, with a check per unit
+# that a wrong gate enable must fail. Three proofs side by side at most.
+GATING_PROOFS_DIR ?= build/gating_proofs
+GATING_PROOF_JOBS ?= 3
+
+gating-proofs:
+	python3 scripts/mutant_proofs/gating.py --work $(GATING_PROOFS_DIR) --jobs $(GATING_PROOF_JOBS)
 
 # Self-test of the reference model against closed-form expectations.
 model-selftest:
