@@ -31,11 +31,10 @@ CORRELATOR_RENAMES = [(r"^\$driver\$(u_mutant\..*)g_entry\[(\d+)\]\.stored_(re|i
 # The differential products load only behind the window-end gate, so out of
 # the last instant they keep an older value than in release 1.2. Nothing
 # reads them then: the running sums and D take them with stage_last[4] or
-# stage_last[5] only.
+# stage_last[5] only. The part after the lemma takes it as a rule.
 CORRELATOR_PRODUCTS = " && ".join(f"u_orig.{name}[{m}] == u_mutant.{name}[{m}]"
                                   for name in ("differential_sum", "differential_carry") for m in (0, 1))
 CORRELATOR_LEMMA = [("products", f"!(u_orig.stage_last[4] || u_orig.stage_last[5]) || ({CORRELATOR_PRODUCTS})")]
-CORRELATOR_CUT = [f"{name}[{m}]" for name in ("differential_sum", "differential_carry") for m in (0, 1)]
 
 # The correlator's proof gives its outputs equal in every cycle after the
 # reset with no rule on its inputs, so the gated tracker reads the outputs
@@ -43,13 +42,40 @@ CORRELATOR_CUT = [f"{name}[{m}]" for name in ("differential_sum", "differential_
 TRACKER_STAND_IN = {f"u_mutant.{net}": f"u_orig.{net}"
                     for net in ("d_re", "d_im", "negated_re", "negated_im", "d_valid", "d_user", "correlator_busy")}
 
+# The angle and the loop sit behind the window gate, so their registers that
+# load in every cycle keep an older value than in release 1.2 while the gate
+# is closed. Each is read only when its stage holds a window, and the lemma
+# compares it only then: shift and empty with scaling, each CORDIC stage with
+# its valid bit, each user stage of the loop with its step, the products with
+# any step after the first, and current_select with step 10.
+
+
+def equal(*names):
+    return " && ".join(f"u_orig.{name} == u_mutant.{name}" for name in names)
+
+
+def held(condition, *names):
+    return f"(!(u_orig.{condition}) || ({equal(*names)}))"
+
+
+TRACKER_LEMMA = [
+    ("angle", " && ".join(
+        [held("u_cordic.scaling", "u_cordic.shift", "u_cordic.empty"),
+         held("u_cordic.valid[0]", "u_cordic.x[0]", "u_cordic.y[0]", "u_cordic.zero[0]")]
+        + [held(f"u_cordic.valid[{n}]", f"u_cordic.x[{n}]", f"u_cordic.y[{n}]", f"u_cordic.z[{n}]",
+                f"u_cordic.zero[{n}]") for n in range(1, 7)])),
+    ("loop", " && ".join(
+        [held(f"u_loop.step[{n}]", f"u_loop.user[{n}]") for n in range(12)]
+        + [held("u_loop.step[11:1] != '0", "u_loop.product1", "u_loop.product2"),
+           held("u_loop.step[10]", "u_loop.current_select")])),
+]
+
 UNITS = {
     "tracker_correlator": {
         "files": ["clock_gate.sv", "tracker_correlator.sv"],
         "chain": ["tracker_correlator"],
         "renames": CORRELATOR_RENAMES,
         "lemma": CORRELATOR_LEMMA,
-        "cut": CORRELATOR_CUT,
         # the window-end gate no longer opens for the products of the last instant's second stage
         "check": ("tracker_correlator.sv", ".enable      (rst | (|stage_last[5:2])),",
                   ".enable      (rst | (|stage_last[5:3])),"),
@@ -60,6 +86,7 @@ UNITS = {
         "chain": ["tracker", "tracker_pilot", "tracker_correlator", "tracker_cordic", "tracker_loop"],
         "renames": CORRELATOR_RENAMES,
         "stand_in": TRACKER_STAND_IN,
+        "lemma": TRACKER_LEMMA,
         # through the reset, the gated correlator's own outputs must match the ones its tracker reads
         "reset_outputs": True,
         "reset_compare": " || ".join(f"u_orig.{net} != u_mutant.{net}" for net in (
@@ -81,8 +108,12 @@ UNITS = {
                     (r"\.g_queue\[(\d+)\]\.frame\[(\d+)\]", r".event_frame[\1][\2]"),
                     (r"\.g_queue\[(\d+)\]\.gap\[(\d+)\]", r".event_gap[\1][\2]")],
         "splits": [(r"\$memory\\u_orig\.(event_(?:position|frame|gap))\[(\d+)\]", r"$driver$u_orig.\1[\2]", 4)],
-        # a push alone no longer opens the queue gate
+        # A push alone no longer opens the queue gate. The entries may then
+        # differ when the reset ends, since the reset does not stop a push
+        # in its first cycle, so the check must find the difference at an
+        # output after the reset.
         "check": ("ubuf.sv", ".enable      (pop_count[c] != 2'd0 || push[c]),", ".enable      (pop_count[c] != 2'd0),"),
+        "check_spread": ["event_position", "event_frame", "event_gap"],
     },
 }
 
@@ -148,9 +179,49 @@ def rename(path, renames, splits=()):
     path.write_text(json.dumps(design))
 
 
+def transform_reset(path, output, part, change, unit):
+    """The part "reset" as run.transform makes it, with the gated copy following release 1.2 once the reset ends.
+
+    The part judges nothing after the reset ends, and with the copies kept
+    alike from then on, signal correspondence proves the part for every
+    cycle. Left on its own, a check's copy drifts away after the reset, and
+    dprove gave no verdict on the resampler's check in six minutes.
+    """
+    design = json.loads(path.read_text())
+    netlist = run.Netlist(design["modules"]["proof_top"])
+    spread = change["spread"]
+    if unit.get("stand_in"):
+        run.stand_in(netlist, unit["stand_in"])
+    run.gates_to_enables(netlist)
+    macros = run.shared_macros(netlist)
+    pairs = run.flop_pairs(netlist)
+    spread_bits = sum(len(orig["connections"]["Q"]) for key, orig, _ in pairs if run.in_spread(key, spread))
+    if spread and not spread_bits:
+        raise SystemExit(f"the spread {spread} matches no register")
+    run.state_check(netlist, pairs, spread)
+
+    ready = netlist.net("ready")
+    for key, orig, mutant in pairs:
+        pins = mutant["connections"]
+        pins["D"] = netlist.mux(ready, pins["D"], orig["connections"]["D"])
+        pins["EN"] = netlist.mux(ready, pins["EN"], orig["connections"]["EN"])
+    bits = run.equal_start(netlist, pairs)
+    netlist.module.pop("falling", None)
+    output.write_text(json.dumps(design))
+    return bits, macros, spread_bits
+
+
 def build(unit, change, part, work, ports, copies):
     """The miter of one part as an AIGER file, as run.build makes it, with the renames between."""
-    (work / f"harness_{part}.sv").write_text(run.harness(unit, change, ports, part))
+    text = run.harness(unit, change, ports, part)
+    if "scan_en" not in ports:
+        # Release 1.2's correlator has no scan_en. Left open in the gated copy, it
+        # would become an undefined bit that synthesis may take as 1, which
+        # opens every clock gate.
+        text = text.replace(f"  {unit['chain'][0]}_mutant u_mutant (\n", f"  {unit['chain'][0]}_mutant u_mutant (\n    .scan_en (1'b0),\n", 1)
+        if ".scan_en (1'b0)" not in text:
+            raise SystemExit("scan_en of the gated copy is not tied")
+    (work / f"harness_{part}.sv").write_text(text)
     files = list(unit["files"]) + [str(path) for path in copies]
     run.yosys(work, f"netlist_{part}", [
         f"read_verilog -lib {work / 'boxes.v'}",
@@ -168,7 +239,8 @@ def build(unit, change, part, work, ports, copies):
         f"write_json {work / f'netlist_{part}.json'}",
     ])
     rename(work / f"netlist_{part}.json", unit.get("renames", []), unit.get("splits", []))
-    sizes = run.transform(work / f"netlist_{part}.json", work / f"miter_{part}.json", part, change, unit)
+    transform = transform_reset if part == "reset" else run.transform
+    sizes = transform(work / f"netlist_{part}.json", work / f"miter_{part}.json", part, change, unit)
     run.yosys(work, f"aiger_{part}", [
         f"read_json {work / f'miter_{part}.json'}",
         "hierarchy -top proof_top",
@@ -185,13 +257,28 @@ def build(unit, change, part, work, ports, copies):
 
 # one proof
 
+def judge(work, part, timeout):
+    """Every part by random simulation, then dprove, whose proof covers every cycle.
+
+    In the part "reset" BMC over the 25 cycles did not finish on the
+    resampler in ten minutes, while both copies start alike and their
+    registers stay pairwise equal, which signal correspondence finds at
+    once. PDR after signal correspondence gave no verdict on the
+    resampler's outputs in five minutes, and dprove, whose own signal
+    correspondence comes first, proved the correlator's parts in a minute
+    each.
+    """
+    return run.judge_run(work, part, timeout, engine="dprove")
+
+
 def prove(unit_name, checked, work, timeout):
     """The gated unit against release 1.2, or with checked set, the unit with its check's edit, which must differ."""
     spec = UNITS[unit_name]
     work = work / (f"{unit_name}.check" if checked else unit_name)
     work.mkdir(parents=True, exist_ok=True)
     file, old, new = spec["check"] if checked else (None, "", "")
-    change = run.mutant("differ" if checked else "equal", file, old, new, spread=spec.get("spread", ()),
+    change = run.mutant("differ" if checked else "equal", file, old, new,
+                        spread=spec.get("check_spread" if checked else "spread", ()),
                         lemma=spec.get("lemma"), cut=spec.get("cut", ()))
     unit = dict(spec, files=release_files(spec, work))
     names, _ = run.lemmas(change)
@@ -203,8 +290,8 @@ def prove(unit_name, checked, work, timeout):
 
     start = time.monotonic()
     verdicts = []
-    parts = [("reset", run.judge_reset)] + [(name, run.judge_run) for name, _ in names] + [("run", run.judge_run)]
-    for part, judge in parts:
+    parts = ["reset"] + [name for name, _ in names] + ["run"]
+    for part in parts:
         begun = time.monotonic()
         flops, macros, spread = build(unit, change, part, work, ports, copies)
         outcome, detail = judge(work, part, timeout)
