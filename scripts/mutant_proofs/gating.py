@@ -8,6 +8,7 @@ import subprocess
 import sys
 import time
 from concurrent.futures import ProcessPoolExecutor
+from functools import partial
 from pathlib import Path
 
 import run
@@ -258,20 +259,39 @@ def build(unit, change, part, work, ports, copies):
 # one proof
 
 def judge(work, part, timeout):
-    """Every part by random simulation, then dprove, whose proof covers every cycle.
+    """Every part by random simulation, then signal correspondence and dprove, whose proof covers every cycle.
 
     In the part "reset" BMC over the 25 cycles did not finish on the
-    resampler in ten minutes, while both copies start alike and their
-    registers stay pairwise equal, which signal correspondence finds at
-    once. PDR after signal correspondence gave no verdict on the
-    resampler's outputs in five minutes, and dprove, whose own signal
-    correspondence comes first, proved the correlator's parts in a minute
-    each.
+    resampler in ten minutes, and dprove alone took over 15 minutes on the
+    tracker's, while signal correspondence (&scorr) merges every register
+    pair of that part in seconds. PDR after it gives no verdict on a miter
+    without registers, so dprove, which checks such a miter as
+    combinational logic, takes the result.
     """
-    return run.judge_run(work, part, timeout, engine="dprove")
+    start = time.monotonic()
+    output, failed = run.abc(work, part, f"sim3 -F 200 -W 8 -T {run.SIMULATION_SECONDS}",
+                             run.SIMULATION_SECONDS + 60)
+    found = re.search(r"was asserted in frame (\d+)", output)
+    if found:
+        return "differ", f"random simulation, cycle {found.group(1)}"
+    limit = max(int(timeout - (time.monotonic() - start)), 60)
+    output, failed = run.abc(work, part, f"&get; &scl; &scorr; &put; dprove -T {limit}", limit + 60)
+    if failed:
+        return "undecided", "time-out or error"
+    if re.search(r"^Networks are equivalent\.", output, re.M):
+        return "equal", "dprove"
+    # signal correspondence left no register, and dprove checks the rest as combinational logic
+    if "The network has no latches" in output and re.search(r"^UNSATISFIABLE", output, re.M):
+        return "equal", "signal correspondence"
+    if "The network has no latches" in output and re.search(r"^SATISFIABLE", output, re.M):
+        return "differ", "signal correspondence, counterexample"
+    found = re.search(r"was asserted in frame (\d+)", output)
+    if found or re.search(r"^Networks are not equivalent", output, re.M | re.I):
+        return "differ", f"dprove, counterexample in cycle {found.group(1)}" if found else "dprove, counterexample"
+    return "undecided", "no verdict"
 
 
-def prove(unit_name, checked, work, timeout):
+def prove(unit_name, checked, work, timeout, only=()):
     """The gated unit against release 1.2, or with checked set, the unit with its check's edit, which must differ."""
     spec = UNITS[unit_name]
     work = work / (f"{unit_name}.check" if checked else unit_name)
@@ -291,6 +311,8 @@ def prove(unit_name, checked, work, timeout):
     start = time.monotonic()
     verdicts = []
     parts = ["reset"] + [name for name, _ in names] + ["run"]
+    if only:
+        parts = [part for part in parts if part in only]
     for part in parts:
         begun = time.monotonic()
         flops, macros, spread = build(unit, change, part, work, ports, copies)
@@ -303,7 +325,7 @@ def prove(unit_name, checked, work, timeout):
     outcomes = [outcome for outcome, _ in verdicts]
     outcome = "differ" if "differ" in outcomes else "equal" if outcomes == ["equal"] * len(parts) else "undecided"
     result = "pass" if outcome == change["expected"] else "FAIL"
-    print(f"{unit_name}{'.check' if checked else ''}: outputs {outcome} "
+    print(f"{unit_name}{'.check' if checked else ''}{' (' + ', '.join(parts) + ' only)' if only else ''}: outputs {outcome} "
           f"({'; '.join(detail for _, detail in verdicts)}), {change['expected']} wanted; "
           f"{flops} flop bits a copy, {spread} of them spread, {macros} macros, {seconds:.0f} s: {result}", flush=True)
     return result == "pass"
@@ -315,6 +337,7 @@ def main():
     parser.add_argument("--work", type=Path, default=run.REPO / "build" / "gating_proofs")
     parser.add_argument("--timeout", type=int, default=2400, help="seconds for each part of a proof")
     parser.add_argument("--jobs", type=int, default=1, help="proofs run side by side, each on one core")
+    parser.add_argument("--parts", nargs="*", default=[], help="only these parts of each proof, for repeating one")
     args = parser.parse_args()
 
     proofs = [(name, checked) for name in UNITS for checked in (False, True)
@@ -323,7 +346,8 @@ def main():
         parser.error("no such proof")
     args.work.mkdir(parents=True, exist_ok=True)
     with ProcessPoolExecutor(max_workers=max(args.jobs, 1)) as pool:
-        futures = [pool.submit(run.attempt, prove, names, args.work.resolve(), args.timeout) for names in proofs]
+        futures = [pool.submit(run.attempt, partial(prove, only=tuple(args.parts)), names, args.work.resolve(),
+                               args.timeout) for names in proofs]
         failed = sum(not future.result() for future in futures)
     print(f"{len(proofs) - failed} passed, {failed} failed")
     sys.exit(1 if failed else 0)

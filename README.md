@@ -166,6 +166,13 @@ because the proofs alone take about as long as CI's aim and could start only
 once the RTL checks end. The integration notes (Test, RTL testbench) give
 what each proof covers.
 
+`make gating-proofs` (`scripts/mutant_proofs/gating.py`) proves that the
+units with second clock gates (the tracker with its correlator, the Farrow
+resampler and the user buffers) give the same outputs as release 1.2's RTL
+after the reset, each with a wrong gate enable as a check that must fail,
+three side by side (`GATING_PROOF_JOBS`). It is not part of CI either. The
+integration notes (Test) give what it proves and what it does not.
+
 `make model-selftest` checks the reference model against closed-form
 expectations. Its filterbank isolation check fails, so it is not part of CI
 (run table, section Reference model self-test).
