@@ -704,6 +704,95 @@ three 15 (for the survivor, ``bmc3`` over the reset 4.3 minutes and ``pdr``
 on the taint 5 s) and ``farrow_wait`` 2 with its check under a minute. The
 target is not part of CI, which it would make later.
 
+Release 1.3 puts second clock gates behind the unit gates of the
+correlator, the tracker, the first pilot register of ``tracker_pilot``, the
+Farrow resampler and the user buffers' event queues. ``make gating-proofs``
+(``scripts/mutant_proofs/gating.py``) proves each of these units against the
+same unit of release 1.2 (9115bab) with the harness and netlist steps of the
+mutant proofs. Release 1.2's files are read from git into the work folder at
+run time. Both copies take one arbitrary state in the first cycle, the same
+in both register by register, then the minimum reset, and every output must
+be equal in every cycle after it. Registers that a gate moved into a
+generate block pair with release 1.2's by name (``g_entry[e].stored_re``
+with ``accumulator_re[e]``), and release 1.2's event queue words are cut
+into their entries. No rule of the environment is taken: every input but
+``scan_en``, which is 0, is free in every cycle.
+
+Because the start state is shared, the proofs show that every run of a gated
+unit is also a run of release 1.2's unit. They do not show that the outputs
+after the reset are independent of the power-up state, which the change
+does not touch. Every part, the reset included, runs 20 s of random
+simulation and then ABC's signal correspondence and ``dprove``, whose proofs
+cover every cycle. ``bmc3`` over the 25 cycles of the reset did not finish
+on the resampler in 10 minutes. Since nothing after the reset is judged in
+that part, the gated copy is kept on release 1.2's state from then on, and
+signal correspondence merges every register pair of the tracker's reset
+part in seconds.
+
+Where a register now keeps an older value in cycles that nothing reads,
+a lemma compares it only in the cycles in which it is read. Each lemma is
+proved first, and the parts after it take it as a rule:
+
+==========  ==========================================================  ==========
+lemma       what it states                                              unit
+==========  ==========================================================  ==========
+products    ``differential_sum`` and ``differential_carry`` are equal   correlator
+            with ``stage_last[4]`` or ``stage_last[5]``
+angle       ``shift`` and ``empty`` are equal with ``scaling``, and     tracker
+            ``x``, ``y``, ``z`` and ``zero`` of a CORDIC stage with
+            its ``valid`` bit
+loop        ``user[n]`` is equal with ``step[n]``, the products with    tracker
+            any of ``step[11:1]``, and ``current_select`` with
+            ``step[10]``
+==========  ==========================================================  ==========
+
+The tracker's proof takes the correlator's as given. The gated tracker
+reads the outputs of release 1.2's correlator, and through the reset the
+part checks that the gated correlator's own outputs are the same. The
+correlator's outputs are registers, so by induction over the cycles the two
+proofs hold together. Each unit also has a check, a gate enable made wrong
+on purpose, whose proof must find a difference.
+
+The figures come from single runs of ``gating.py`` at 1 to 3 proofs side
+by side. The script of 1165815, which ran ``dprove`` without signal
+correspondence ahead of it, made the resampler's two and the buffers'
+check, and the script as committed with this paragraph made the rest:
+
+======================  ===============================================  =======  ======
+proof                   outcome                                          time     result
+======================  ===============================================  =======  ======
+``tracker_correlator``  equal: reset 37 s, products lemma 38 s,          412 s    pass
+                        outputs 338 s
+its check               differ: with the window-end gate closed for      50 s     pass
+                        ``stage_last[2]``, random simulation breaks the
+                        products lemma at cycle 28
+``tracker``             undecided: reset proved by signal                1,125 s  fail
+                        correspondence in 102 s, angle lemma without a
+                        verdict at its time limit (938 s)
+its check               differ: with the window gate closed for          168 s    pass
+                        ``loop_busy``, random simulation breaks the
+                        angle lemma at cycle 379
+``farrow``              equal: reset 196 s, outputs 156 s                352 s    pass
+its check               differ: with the schedule gate open only in      188 s    pass
+                        the reset, an output differs at cycle 54
+``ubuf``                equal: reset 24 s, outputs 25 s, both by         49 s     pass
+                        signal correspondence
+its check               differ: with the queue gate closed for a push,   36 s     pass
+                        an output differs at cycle 27
+======================  ===============================================  =======  ======
+
+The tracker is therefore not proved. The loop lemma and the output part were
+started beside the angle lemma and had no verdict either when the run was
+stopped (loop lemma 13 minutes, outputs 9 minutes). Because the tracker
+check breaks the angle lemma rather than an output, no run has yet shown
+the tracker's output comparison failing on a wrong gate. ``make
+gating-proofs`` as a whole has not been run.
+
+A first run left the gated correlator's ``scan_en`` unconnected, since
+release 1.2's correlator has none. Synthesis took the open bit as 1, which
+opened every clock gate, and the correlator's check passed as equal. The
+script now ties it to 0 and stops if it cannot.
+
 Netlist simulations
 -------------------
 

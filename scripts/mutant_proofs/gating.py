@@ -20,11 +20,11 @@ RELEASE = "9115bab"
 #
 # The copy u_orig is release 1.2, read from git into the work folder, and
 # u_mutant is the RTL of the work tree. Both copies take one arbitrary state
-# in the first cycle, register by register, and go through the shortest
-# reset. A register that has a new name in the gated RTL is paired through
-# "renames", which map the gated copy's flattened names onto release 1.2's.
-# The check of each unit edits a gate enable of the gated RTL so that an
-# output must change, and its proof must find the difference.
+# in the first cycle, the same in both register by register, and go through
+# the shortest reset. A register that has a new name in the gated RTL is
+# paired through "renames", which map the gated copy's flattened names onto
+# release 1.2's. The check of each unit makes a gate enable of the gated RTL
+# wrong, and its proof must find a difference.
 
 CORRELATOR_RENAMES = [(r"^\$driver\$(u_mutant\..*)g_entry\[(\d+)\]\.stored_(re|im)(?=$|\$)",
                        r"$memory\\\1accumulator_\3[\2]")]
@@ -333,7 +333,7 @@ def prove(unit_name, checked, work, timeout, only=()):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("proofs", nargs="*", help="UNIT or UNIT.check; all by default")
+    parser.add_argument("proofs", nargs="*", help="UNIT, UNIT.proof or UNIT.check; all by default")
     parser.add_argument("--work", type=Path, default=run.REPO / "build" / "gating_proofs")
     parser.add_argument("--timeout", type=int, default=2400, help="seconds for each part of a proof")
     parser.add_argument("--jobs", type=int, default=1, help="proofs run side by side, each on one core")
@@ -341,7 +341,7 @@ def main():
     args = parser.parse_args()
 
     proofs = [(name, checked) for name in UNITS for checked in (False, True)
-              if not args.proofs or name in args.proofs or f"{name}{'.check' if checked else ''}" in args.proofs]
+              if not args.proofs or name in args.proofs or f"{name}.{'check' if checked else 'proof'}" in args.proofs]
     if not proofs:
         parser.error("no such proof")
     args.work.mkdir(parents=True, exist_ok=True)
