@@ -781,12 +781,15 @@ its check               differ: with the queue gate closed for a push,   36 s   
                         an output differs at cycle 27
 ======================  ===============================================  =======  ======
 
-The tracker is therefore not proved. The loop lemma and the output part were
-started beside the angle lemma and had no verdict either when the run was
-stopped (loop lemma 13 minutes, outputs 9 minutes). Because the tracker
-check breaks the angle lemma rather than an output, no run has yet shown
-the tracker's output comparison failing on a wrong gate. ``make
-gating-proofs`` as a whole has not been run.
+The tracker is therefore not proved. Its loop lemma, run on its own beside
+the angle lemma, had no verdict at its time limit either (939 s), and its
+output part was stopped without a verdict after 18 minutes. ``pdr`` after
+signal correspondence, run by hand on the two lemma miters, had none after
+6 minutes each. Signal correspondence leaves 5,159 of the angle lemma
+miter's registers unmerged. Because the tracker check breaks the angle
+lemma rather than an output, no run has shown the tracker's output
+comparison failing on a wrong gate. ``make gating-proofs`` as a whole has
+not been run.
 
 A first run left the gated correlator's ``scan_en`` unconnected, since
 release 1.2's correlator has none. Synthesis took the open bit as 1, which
