@@ -322,6 +322,92 @@ step repair_setup {
   }
 }
 
+# Setup paths whose cells are already of the fastest flavour, such as the
+# correlator's running sums: the leaf or pad buffer that clocks the capturing
+# flop moves one flavour slower, so that it captures later. The move stays
+# when the endpoint gains, the worst setup at SS keeps its margin or gets no
+# worse, and the worst hold at FF keeps its margin or gets no worse. The data
+# swaps then run again on what is left.
+proc capture_buffer {path_end} {
+  set pin [[$path_end path] pin]
+  if {[catch {sta::sta_to_db_inst [$pin instance]} inst] || $inst eq "" || $inst eq "NULL"} {
+    return ""
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL"} {
+    return ""
+  }
+  set net [$clock_pin getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""} {
+    return ""
+  }
+  set buffer [$driver getInst]
+  if {![regexp {^core_clk_(leaf|pad)_[0-9]+$} [$buffer getName]]} {
+    return ""
+  }
+  return $buffer
+}
+
+step repair_setup_capture {
+  set capture_moves 0
+  for {set pass 1} {$pass <= 3 && [worst_slack -max -corner slow] < $setup_margin} {incr pass} {
+    set ends [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
+      -group_path_count 200 -endpoint_path_count 1 -sort_by_slack]
+    set candidates [dict create]
+    foreach path_end $ends {
+      set buffer [capture_buffer $path_end]
+      if {$buffer ne "" && ![dict exists $candidates $buffer]} {
+        dict set candidates $buffer [get_full_name [[$path_end path] pin]]
+      }
+    }
+    set moves 0
+    dict for {buffer endpoint} $candidates {
+      set master [$buffer getMaster]
+      set index [expr {[lsearch -exact $vt_order [vt_of $master]] - 1}]
+      if {$index < 0} {
+        continue
+      }
+      set target [flavour $master [lindex $vt_order $index]]
+      if {$target eq "NULL" || ![same_layout $master $target]} {
+        continue
+      }
+      set end_before [get_property [get_pins $endpoint] slack_max]
+      set hold_before [worst_slack -min -corner fast]
+      set setup_before [worst_slack -max -corner slow]
+      $buffer swapMaster $target
+      set end_after [get_property [get_pins $endpoint] slack_max]
+      set hold_after [worst_slack -min -corner fast]
+      set setup_after [worst_slack -max -corner slow]
+      if {$end_after <= $end_before || ($hold_after < $hold_margin && $hold_after < $hold_before)
+          || ($setup_after < $setup_margin && $setup_after < $setup_before)} {
+        $buffer swapMaster $master
+      } else {
+        incr moves
+        dict incr swaps "[vt_of $master] to [vt_of $target]"
+        puts [format "eco: capture clock %s %s to %s for %s, endpoint %.1f to %.1f ps, hold %.1f to %.1f ps, setup %.1f to %.1f ps" \
+          [$buffer getName] [vt_of $master] [vt_of $target] $endpoint $end_before $end_after $hold_before $hold_after $setup_before $setup_after]
+      }
+    }
+    incr capture_moves $moves
+    puts [format "eco: capture clock pass %d, %d endpoints under margin, %d buffers tried, %d swaps, worst %.1f ps" \
+      $pass [llength $ends] [dict size $candidates] $moves [worst_slack -max -corner slow]]
+    if {$moves == 0} {
+      break
+    }
+    for {set round 1} {$round <= 3 && [worst_slack -max -corner slow] < $setup_margin} {incr round} {
+      lassign [swap_pass max slow $setup_margin min $hold_margin 1] ends moves
+      puts [format "eco: setup pass after capture %d.%d, %d endpoints under margin, %d swaps, worst %.1f ps" $pass $round $ends $moves [worst_slack -max -corner slow]]
+      if {$moves == 0} {
+        break
+      }
+    }
+  }
+}
+
 step repair_hold {
   for {set pass 1} {$pass <= 10 && [worst_slack -min -corner fast] < $hold_margin} {incr pass} {
     lassign [swap_pass min fast $hold_margin max $setup_margin -1] ends moves
