@@ -135,25 +135,6 @@ module tracker_correlator (
     return {low[28] ? high_one : high_zero, low[27:0]};
   endfunction
 
-  // The running sums and D take a three-part carry-select add, since their
-  // 28-bit low half set the critical path of the window end.
-  function automatic logic [54:0] add_three(input partial_t rows, input logic carry_in);
-    logic [19:0] low;
-    logic [18:0] middle_zero;
-    logic [18:0] middle_one;
-    logic [18:0] middle;
-    logic [17:0] high_zero;
-    logic [17:0] high_one;
-
-    low = {1'b0, rows.sum[18:0]} + {1'b0, rows.carry[18:0]} + 20'(carry_in);
-    middle_zero = {1'b0, rows.sum[36:19]} + {1'b0, rows.carry[36:19]};
-    middle_one = {1'b0, rows.sum[36:19]} + {1'b0, rows.carry[36:19]} + 19'(1'b1);
-    middle = low[19] ? middle_one : middle_zero;
-    high_zero = rows.sum[54:37] + rows.carry[54:37];
-    high_one = rows.sum[54:37] + rows.carry[54:37] + 18'(1'b1);
-    return {middle[18] ? high_one : high_zero, middle[17:0], low[18:0]};
-  endfunction
-
   // multiplier operands, real pair then imaginary pair
   // The pilot halves enter as radix-4 Booth digits. The imaginary part
   // subtracts the second product, so its digits are negated in that cycle.
@@ -457,10 +438,10 @@ module tracker_correlator (
   assign next_im_rows = compress(running_im, differential_sum[1], differential_carry[1], 1'b0);
   assign negative_re_rows = compress(running_negative_re, ~differential_sum[0], ~differential_carry[0], 1'b1);
   assign negative_im_rows = compress(running_negative_im, ~differential_sum[1], ~differential_carry[1], 1'b1);
-  assign next_re = add_three(next_re_rows, 1'b0);
-  assign next_im = add_three(next_im_rows, 1'b0);
-  assign next_negative_re = add_three(negative_re_rows, 1'b1);
-  assign next_negative_im = add_three(negative_im_rows, 1'b1);
+  assign next_re = add(next_re_rows, 1'b0);
+  assign next_im = add(next_im_rows, 1'b0);
+  assign next_negative_re = add(negative_re_rows, 1'b1);
+  assign next_negative_im = add(negative_im_rows, 1'b1);
 
   always_ff @(posedge end_clk) begin
     if (rst | window_end) begin
