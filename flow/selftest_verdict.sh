@@ -38,7 +38,9 @@ expect audit_func 'supply pin .* is not on a POWER net'
 expect check 'not flush with the north edge'
 expect check 'port rx_fclk0 is on the east side'
 expect check 'lies within the halo of a macro'
-expect check 'chain .* on core_clk holds .* flops of rx_fclk0'
+# Which of the two crossed chains the check names depends on where the two
+# flops sit in their chains, and so on the placement's scan order
+expect check 'chain .* on \(core_clk holds .* flops of rx_fclk0\|rx_fclk0 holds .* flops of core_clk\)'
 expect check 'chain 3 meets scan_out\[3\] .* um away'
 
 # The cut leaves many endpoints unconstrained in both copies. The disabled
