@@ -323,8 +323,9 @@ step repair_setup {
 }
 
 # Setup paths whose cells are already of the fastest flavour, such as the
-# correlator's running sums: the leaf or pad buffer that clocks the capturing
-# flop moves one flavour slower, so that it captures later. The move stays
+# correlator's running sums: the leaf buffer that clocks the capturing flop,
+# or the pad or gate above it once the leaf is of the slowest flavour, moves
+# one flavour slower, so that the flop captures later. The move stays
 # when the endpoint gains, the worst setup at SS keeps its margin or gets no
 # worse, and the worst hold at FF keeps its margin or gets no worse. The data
 # swaps then run again on what is left.
@@ -349,12 +350,25 @@ proc capture_buffer {path_end} {
   if {![regexp {^core_clk_(leaf|pad)_[0-9]+$} [$buffer getName]]} {
     return ""
   }
+
+  # A leaf already of the slowest flavour hands the move to the pad or the
+  # second gate above it
+  if {[vt_of [$buffer getMaster]] eq [lindex $::vt_order 0]} {
+    set above [[[$buffer findITerm A] getNet] getFirstOutput]
+    if {$above eq "NULL" || $above eq ""} {
+      return ""
+    }
+    set buffer [$above getInst]
+    if {![regexp {^core_clk_pad_[0-9]+$} [$buffer getName]] && ![string match ICG* [[$buffer getMaster] getName]]} {
+      return ""
+    }
+  }
   return $buffer
 }
 
 step repair_setup_capture {
   set capture_moves 0
-  for {set pass 1} {$pass <= 3 && [worst_slack -max -corner slow] < $setup_margin} {incr pass} {
+  for {set pass 1} {$pass <= 6 && [worst_slack -max -corner slow] < $setup_margin} {incr pass} {
     set ends [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
       -group_path_count 200 -endpoint_path_count 1 -sort_by_slack]
     set candidates [dict create]
