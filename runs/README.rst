@@ -84,6 +84,15 @@ trunk corridor, trial E        6c44178   eco             5.2       0            
 release 1.2, --release         9115bab   make signoff    6.53      0            5.02    --        0       15,655      `release_1_2.rst <release_1_2.rst>`_
 repeatability, placements      9115bab   global route    -13.3     -226.2       -1.8    0         --                  `repeatability.rst <repeatability.rst>`_
 power by unit, release 1.2     9115bab   power report                                                                 `power.rst <power.rst>`_
+candidate A, gated RTL         018bbfa   placement       -36.6     -324.6       --      --        --      15,568      `power.rst <power.rst>`_
+candidate A, gated RTL         018bbfa   clock trees     -55.1     -11,537.9    9.8     --        --                  `power.rst <power.rst>`_
+candidate A, gated RTL         018bbfa   global route    -48.5     -5,327.8     4.8     0         --                  `power.rst <power.rst>`_
+candidate A, gated RTL         018bbfa   detailed route  -43.3     -1,893.4     -3.8    --        0                   `power.rst <power.rst>`_
+candidate A, gated RTL         018bbfa   eco             -15.8     -60.2        5.4     --        --                  `power.rst <power.rst>`_
+candidate A, power             018bbfa   power check                                                                  `power.rst <power.rst>`_
+candidate A, capture pass      4cd2465   eco again       -3.3                   5.4     --        --                  `power.rst <power.rst>`_
+candidate A, capture pass      802166e   eco again       5.8       0            5.4     --        --                  `power.rst <power.rst>`_
+three-part add                 dc5659f   placement       -94.5     -2,957.8     --      --        --      15,789      `power.rst <power.rst>`_
 =============================  ========  ==============  ========  ===========  ======  ========  ======  ==========  ============================================
 
 Setup figures are at the slow corner and hold at the fast corner. Hold,

@@ -346,7 +346,108 @@ So a committed ``[vars]`` entry for the database path would let ``make``
 hand the check another database (``make signoff SIGNOFF_ARGS="--only power
 -D database=..."``), but ``make signoff`` first builds the views, that is
 the whole flow to GDS, and on ``4_cts.odb`` the check would fail all the
-same. Power before routing needs a script of the project's own, for
-example one that reads the workload's activity and estimates the wires
-from the placement (``estimate_parasitics -placement``); none was written
-here.
+same. Power before routing needs a script of the project's own. One was tried:
+it wrote the clock-tree database's netlist, built the testbench around it
+in Verilator with SAIF tracing, and was to read the SAIF into OpenROAD with
+wires estimated from the placement. The traced gate-level workload ran at
+about 2.7 ns of simulated time a second (6.2 us after 21 minutes, against
+64 us for the whole run), because the tracer visits every internal wire of
+every cell model at each step, so it was stopped and not kept. Each change
+below was therefore judged on a routed candidate with sign-off's own power
+check, which takes about 16 minutes on a routed database.
+
+Recovery
+========
+
+The tables above point at the clock edges. Of the 8.376 mW that the flops
+draw, 7.714 mW is internal power, nearly all of it their clock pins, and 88%
+of the edges that reach a flop load no new value. The tracker's single gate
+opens for every sample (duty 0.369) and clocks 5,306 flops that load on 2%
+of those edges, and the leaf buffers behind it switch as often. Leakage is
+0.252 mW of the 20.835 mW, so a threshold recovery can gain at most about
+0.2 mW, and the repair after global routing inserts about a hundred
+buffers for its 20% slew and load margins (102 in the release 1.2 run),
+while the 8,610 placement buffers that take 1.785 mW come from the
+timing-driven placement's rebuffering. Neither was changed.
+
+We gave each register bank that loads in a few cycles of a window or an
+instant a gate of its own behind its unit's gate (commit 03fbf4b, the
+specification's Clock gating lists them). A review of the first form
+(design review rows W1 and W2) took back the gates whose enables come
+late: the NCO's phases, the drop counters and the pilot tags (018bbfa).
+Gating the macros' clocks was not tried. The kit's macro models charge the
+same energy at every edge whatever the enable, so such a saving would be
+the model's, and it would count nothing here.
+
+Candidate A
+-----------
+
+Candidate A is the RTL of 018bbfa with the flow of 9078c6f, built from an
+empty folder at 8 threads in the main checkout (not a clean clone). Its
+routed database went through sign-off's power check alone
+(``signoff run --only power``), and ``make power-report`` made the tables.
+
+.. table:: standard cells at TT, workload activity, mW
+
+   ======================  ===========  ===========  ======
+   unit                    release 1.2  candidate A  change
+   ======================  ===========  ===========  ======
+   u_tracker.u_correlator        3.498        1.932  -1.566
+   u_tracker, own                1.041        0.318  -0.723
+   u_tracker.u_loop              0.607        0.077  -0.530
+   u_tracker.u_cordic            0.387        0.078  -0.309
+   u_tracker.u_pilot             0.566        0.464  -0.102
+   u_farrow                      4.688        4.322  -0.366
+   u_ubuf                        1.083        0.889  -0.194
+   u_pfb                         4.875        4.868  -0.007
+   u_nco                         1.578        1.604  +0.026
+   other units                   2.512        2.506  -0.006
+   all standard cells           20.835       17.058  -3.777
+   ======================  ===========  ===========  ======
+
+.. table:: standard cells by group, mW
+
+   ==============  ===========  ===========  ======
+   group           release 1.2  candidate A  change
+   ==============  ===========  ===========  ======
+   flops                 8.376        5.853  -2.523
+   clock network         5.084        3.845  -1.239
+   combinational         5.327        5.150  -0.177
+   repair buffers        2.048        2.210  +0.162
+   ==============  ===========  ===========  ======
+
+The standard cells fell by 18.1%, from 20.835 to 17.058 mW, and the block
+from 87.921 to 84.141 mW (macros 67.083 mW in both). The gain is in the
+units that were changed: the tracker gave 3.231 mW, the resampler's
+settings and schedule gates 0.366 mW and the user buffers' queues 0.194 mW.
+Two thirds come from the flops' clock pins and one third from the clock
+network, mostly the leaf buffers (2.939 to 1.876 mW) and the pads that now
+stand behind second gates (0.784 to 0.524 mW), against 0.079 mW more in
+the gates themselves. The share of flop clock edges that load no new value
+fell from 88.0% to 80.7%, in the tracker from 98.0% to 91.0%. The repair
+buffers grew by 0.162 mW, since the candidate's timing was harder to
+close (below).
+
+Candidate A's timing did not close. After the routed repair the worst
+setup at SS was -15.8 ps, on the correlator's running sums
+(``differential_carry[0][11]`` to ``running_re[54]``). Two causes add up.
+Synthesis mapped the running sums' 28-bit low half into a chain of five
+``OR5x1`` cells, and that path had -36.6 ps at placement with ideal
+clocks, where release 1.2's mapping of the same RTL had +26.1 ps. And the
+path runs from bin 4 to bin 3, whose trunk branches part at
+``core_clk_trunk_2``, so the trunk below that point counts with its full
+derates, and the launching branch's gates and leaf are 29 ps slower than
+the capturing branch's. Every cell on the path is already of the fastest
+flavour, which the routed repair's threshold swaps cannot improve. A
+capture clock pass in the routed repair (4cd2465) slows the leaf of such a
+capturing flop by a flavour; run again on candidate A's routed database it
+took the worst setup from -15.8 to -3.3 ps, with hold at +5.4 ps, where
+the leaves of ``u_farrow.wake`` and of the running sums had reached RVT.
+With up to six passes, and the pad or second gate above such a leaf moving
+next (802166e), the stage ended at +5.8 ps of setup at SS and +5.4 ps of
+hold at FF in its own session, moving 16 clock cells.
+
+We also tried a three-part carry-select add (19, 18 and 18 bits) for the
+running sums and D (dc5659f). Synthesis mapped its low part into an even
+longer chain of ``OR5x1`` cells, and the path had -94.5 ps at placement with
+ideal clocks, so it was taken back (874bb2d).
