@@ -267,6 +267,12 @@ At 8 threads ``make signoff`` from an empty build folder took 8,704 s in the
 seventh pass and 10,307 s in the release 1.2 run, which shared the machine
 with another run. Detailed routing takes 30 to 40 minutes of it at 21 GB.
 
+Each content stamp lists the previous stage's stamp by its path, so a target
+that depends on the stage chain, such as ``make image-routed`` or ``make
+image-clock``, rebuilds from synthesis if ``FLOW_DIR`` names a folder by
+another path than the one that built it. Run such targets from the checkout
+that built the folder.
+
 Reference model self-test
 =========================
 

@@ -26,51 +26,54 @@ something.
 
 ## Status
 
-The block is signed off. `make signoff SIGNOFF_ARGS=--release` on a clean
-clone of 9115bab, every stage built in an empty folder, gave **SIGNOFF PASS**
-with `--release` (29 checks passed, five had nothing to judge), and every own
-check and the extended views read-back passed
-([Release 1.2](runs/release_1_2.rst)). The sign-off's
-[open items](signoff/pending), where own checks that miss stand under keys
-without a colon, hold no row.
+Release 1.2 (9115bab) is the block's signed-off state: `make signoff
+SIGNOFF_ARGS=--release` on a clean clone gave **SIGNOFF PASS** with
+`--release`, and every own check and the views read-back passed
+([Release 1.2](runs/release_1_2.rst)).
 
-Closed in release 1.2: the core clock's trunk runs on its planned tracks
-(every trunk net within 2% of its plan once routed), and its taps reached the
-routed repair 4.54 ps apart at SS and 3.56 ps at FF (19.98 and 17.56 ps in
-the seventh pass). At SS the insertion fell from 342.0 to 325.1 ps and the
-skew from 57.3 to 52.8 ps, and setup rose from +5.90 to +6.53 ps, hold at FF
-from +3.59 to +5.02 ps ([Core clock trunk](runs/clock_trunk_corridor.rst)).
+Main holds the work of release 1.3, which lowers the power at the same
+function, outline and timing. It is not released: no clean-checkout release
+run of it has been made. So far:
 
-Closed since release 1.2: each of the five mutants that survived the
-sign-off's mutation check is caught by a bench run (one) or proved by
-`make mutant-proofs` to change no output of its unit (four). The last, the
-correlator's `stage_valid` left out of the core reset, is proved through the
-tracker's outputs (integration notes, section Test). The two placement
-files seen on this machine hold one design
-([Repeatability of the flow](runs/repeatability.rst)).
+- Register banks that load in a few cycles of a window or an instant have a
+  second clock gate behind their unit's gate (specification, Clock gating;
+  design review W1 to W4). On the routed candidate A (RTL of 018bbfa),
+  sign-off's power check puts the standard cells at 17.058 mW at TT with the
+  workload activity, against 20.835 mW in release 1.2 (-18.1%, target -15%).
+  `make power-report` splits it by unit, group and kind
+  ([Power recovery](runs/power.rst)).
+- The gated tracker's timing came out 30 ps worse than release 1.2's once
+  routed. The routed repair gained a capture clock pass that slows the leaf,
+  pad or second gate above a failing capture flop whose path is all SLVT;
+  it took candidate A from -15.8 to +5.8 ps of setup at SS in its own
+  session, with hold at +5.4 ps at FF.
+- The routed repair's trunk balance measures against the latest tap once
+  per pass and no longer widens the taps' spread
+  ([Core clock trunk](runs/clock_trunk_corridor.rst)).
+- `make mutant-proofs` passes on the gated RTL (18 of 18), and
+  `make gating-proofs` proves the correlator, the resampler and the user
+  buffers equal to release 1.2's RTL after reset. Its tracker proof is
+  undecided, so that target fails.
+- The core clock budget is drawn at the trunk's extracted 11.9 ohm/um.
 
 Open, and not judged by the sign-off command:
 
+- The release 1.3 run itself, and with it the figures of the targets table
+  for the gated RTL.
 - CI takes 23 to 29 minutes against its aim of 20, because timing-driven
   global placement alone takes about 19 minutes and no check of the placed
   design can start before it ends (run table, section CI).
 - About 50,000 cells: the layout has 98,738 without buffers and ties. The
   specification's Planned size gives the count by unit and its cause.
-- The core clock's latest pin is 5.1 ps over the specification's
-  insertion budget at SS, on its leaf (9.1 ps over), and the trunk is
-  within its share. The routed repair's
-  trunk balance reads the latest tap again after every swap, and in release
-  1.2 it widened the taps' spread from 4.54 to 5.19 ps at SS. Global
-  routing's guide lengths count whole routing cells and put the tap nets and
-  two trunk nets (`core_clk_trunk_8_net` +11%, `core_clk_trunk_12_net` +6%)
-  more than 5% over plan. Once routed, every one is within 2% or shorter.
-- Two clean runs of the same synthesis netlist gave two `3_place.odb` files.
-  They hold the same design and lead to the same global route, and what
-  makes 2,361 bytes of them differ was not found.
+- The core clock's latest pin was 5.1 ps over the specification's
+  insertion budget at SS in release 1.2, on its leaf (9.1 ps over).
+- Two clean runs of the same synthesis netlist gave two `3_place.odb` files
+  that hold the same design ([Repeatability](runs/repeatability.rst)).
 - The reference model's self-test (`make model-selftest`) fails its
   filterbank isolation check by 2 LSB and is not in CI.
-- Release 1.1's timing models hold the clock-to-output at the constraints'
-  4 fF only. Release 1.2's time every load point.
+
+The sign-off's [open items](signoff/pending), where own checks that miss
+stand under keys without a colon, hold no row.
 
 In the table "seventh pass" is that pass's sign-off run of 356ee40 (RTL of
 f005495, bench of 35a7120), whose bench and coverage figures the release
@@ -81,6 +84,7 @@ runs repeated, and "release 1.2" is the release run of 9115bab.
 | sustained input, at least 491.52 Msps | 491.52 Msps | sign-off, bench `workload`, seventh pass | met |
 | tracker: last pilot sample to updated words in at most 24 core cycles | 24 cycles (NCO 3, tracker 21), held by an RTL assertion in every run | bench, seventh pass, design review T2 | met, at the bound |
 | about 50,000 cells (T from 6 to 10, T = 6) | 105,708 at synthesis, 98,738 in the layout without buffers and ties, 111,597 with them (no fill or taps) | sign-off `size`, `scripts/cell_mix.tcl`, seventh pass | open (sign-off's ceiling 150,000) |
+| standard-cell power at TT, workload activity, at least 15% below release 1.2 (20.835 mW) | 17.058 mW, -18.1% | sign-off `power`, candidate A (RTL of 018bbfa) | met on the candidate, not released |
 | setup and hold at SS and FF after routing, both modes | setup +6.53 ps at SS, hold +5.02 ps at FF | sign-off, release 1.2 | met |
 | starting utilization 53%, strip of 5:1 or longer | 53%, core 506.1 x 94.0 um (5.39:1), 54.7% in the layout | floorplan, `scripts/cell_mix.tcl`, seventh pass | met |
 | die area of the frozen outline, 50,162.9 um2 | 50,163 um2 | sign-off goal, seventh pass | met |
@@ -94,10 +98,10 @@ runs repeated, and "release 1.2" is the release run of 9115bab.
 | DRC and LVS | pass (the deck on 104 of 520 windows) | sign-off `drc` and `lvs`, seventh pass | met |
 | scan: full scan, 13 chains | 13 chains, shift simulation passed on every chain of the routed netlist | `scripts/scan_shift/`, seventh pass | met |
 | no control output unknown after reset (four-state, clock gates held off) | none, plain and gated | `scripts/four_state/`, seventh pass | met |
-| RTL against the netlist | every register and macro input matched, 21 of 45,824 compare points rest on 20,000 random cycles, not a proof | sign-off `rtl`, seventh pass | met, with that note |
+| RTL against the netlist | every register and macro input matched (21 of 45,824 points by 20,000 random cycles) | sign-off `rtl`, seventh pass | met, with that note |
 | `signoff run --early` on the placed database | passes in CI | CI of 1a439b9 | met for this stage |
 | line and branch coverage 90% | 98.2% lines, 97.1% branches | sign-off, seventh pass | met |
-| mutants 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20). `wide_angle` kills `first_x[71]` of the tracker's CORDIC, and `make mutant-proofs` proves the other survivors equivalent (three of the 30, the one of the 20) | sign-off `mutants` by `.ci/run` on a clean clone of 5328e9b, `make mutant-proofs` | met |
+| mutants 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20), and `make mutant-proofs` proves the survivors equivalent | sign-off `mutants` by `.ci/run` on a clean clone of 5328e9b, `make mutant-proofs` | met |
 | `make signoff` from a clean checkout to a verdict | SIGNOFF PASS, with `--release` | release 1.2 | met |
 | CI (`make ci` through `.ci/run`) within its aim of 20 minutes | 1,530 s | `.ci/run` on a clean clone of f1add17, empty HOME | open (global placement alone takes about 19 minutes) |
 
@@ -112,8 +116,9 @@ runs repeated, and "release 1.2" is the release run of 9115bab.
 
 Each release builds from its own commit.
 
-The RTL is frozen at f005495. From here on an RTL change needs a reason from
-a report, a review or a failing test (run table, section RTL freeze).
+The RTL was frozen at f005495 and changes only with a reason from a report,
+a review or a failing test. Release 1.3's gates have the power report as
+theirs (run table, section RTL freeze).
 
 ## Tools
 
@@ -150,14 +155,11 @@ run time. `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`,
 which the sign-off run compares its figures with. It holds the release 1.2
 run's figures.
 
-`make clock-report`, `lane-offsets`, `mtbf` and `unit-cells` run one check on
-the routed database of the build folder without building anything, and
-`make doc-tables RUN="..."` writes the tables of the specification and the
-integration notes from its reports, with RUN naming the run in the text.
-Each content stamp lists the previous stage's stamp by its path, so a target that depends on the stage chain, such as
-`make image-routed` or `make image-clock`, rebuilds from synthesis if
-`FLOW_DIR` names a folder by another path than the one that built it. Run
-such targets from the checkout that built the folder.
+`make clock-report`, `lane-offsets`, `mtbf`, `unit-cells` and
+`power-report` run one check on the build folder without building anything,
+and `make doc-tables RUN="..."` writes the tables of the specification and
+the integration notes from its reports (run table, section Sign-off run
+time, on stamps and build folders).
 
 `make mutant-proofs` runs the formal proofs for the surviving mutants
 (`scripts/mutant_proofs/run.py`), each against a mutant of the same unit that
@@ -166,12 +168,13 @@ because the proofs alone take about as long as CI's aim and could start only
 once the RTL checks end. The integration notes (Test, RTL testbench) give
 what each proof covers.
 
-`make gating-proofs` (`scripts/mutant_proofs/gating.py`) proves that the
-units with second clock gates (the tracker with its correlator, the Farrow
-resampler and the user buffers) give the same outputs as release 1.2's RTL
-after the reset, each with a wrong gate enable as a check that must fail,
-three side by side (`GATING_PROOF_JOBS`). It is not part of CI either. The
-integration notes (Test) give what it proves and what it does not.
+`make gating-proofs` (`scripts/mutant_proofs/gating.py`) compares the units
+with second clock gates (the tracker with its correlator, the Farrow
+resampler and the user buffers) with release 1.2's RTL after the reset,
+each with a wrong gate enable as a check that must fail, three side by side
+(`GATING_PROOF_JOBS`). The tracker's proof has no verdict within its time
+limits, so the target fails. It is not part of CI either. The integration
+notes (Test) give what it proves and what it does not.
 
 `make model-selftest` checks the reference model against closed-form
 expectations. Its filterbank isolation check fails, so it is not part of CI
