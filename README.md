@@ -10,13 +10,14 @@ loop onto the resampler ratio and the NCO frequency. One AXI4-Stream beat per
 user instant, four antennas wide, leaves on the north edge. The block is one
 flat ASAP7 layout with 22 SRAM macros, at 1.125 GHz.
 
-![Routed layout of the release 1.2 run](runs/route_release_1_2.png)
+![Routed layout of candidate A](runs/route_candidate_1_3.png)
 
-The routed block of the release 1.2 run (RTL of f005495, flow of 9115bab),
-with the macro row on the north edge around the stream window and the logic
-band below (M3 red over M2 green). The same database's
-[core clock tree](runs/clock_tree_release_1_2.png) (`make image-clock`) and
-its [trunk beside release 1.1's](runs/trunk_release_1_2.png) are drawn too.
+The routed block of candidate A of release 1.3 (RTL of 018bbfa, flow of
+802166e), with the macro row on the north edge around the stream window and
+the logic band below (M3 red over M2 green). Its
+[core clock tree](runs/clock_tree_candidate_1_3.png) shows the second gates
+of the tracker fanning out from the middle taps (`make image-clock`).
+Release 1.2's layout is in its record.
 
 The [specification](doc/specification.rst) is the plan, and the
 [interface](doc/interface.rst), [design review](doc/design_review.rst) and
