@@ -104,7 +104,7 @@ runs repeated, and "release 1.2" is the release run of 9115bab.
 | line and branch coverage 90% | 98.2% lines, 97.1% branches | sign-off, seventh pass | met |
 | mutants 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20), and `make mutant-proofs` proves the survivors equivalent | sign-off `mutants` by `.ci/run` on a clean clone of 5328e9b, `make mutant-proofs` | met |
 | `make signoff` from a clean checkout to a verdict | SIGNOFF PASS, with `--release` | release 1.2 | met |
-| CI (`make ci` through `.ci/run`) within its aim of 20 minutes | 1,530 s | `.ci/run` on a clean clone of f1add17, empty HOME | open (global placement alone takes about 19 minutes) |
+| CI (`make ci` through `.ci/run`) within its aim of 20 minutes | 1,424 s (release 1.2: 1,530 s) | `.ci/run` on a clean clone of b6dc3d8, empty HOME | open (global placement alone takes about 19 minutes) |
 
 ## Releases
 
