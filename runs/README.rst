@@ -253,7 +253,18 @@ last landed run of fc9d612                             1,446 s
 last landed run of 7fcf9df                             1,530 s
 ``.ci/run`` on a clean clone of 6895b0a                1,581 s
 ``.ci/run`` on a clean clone of f1add17, empty HOME    1,530 s
+``.ci/run`` on a clean clone of e4b2c8b, empty HOME    failed
+``.ci/run`` on a clean clone of b6dc3d8, empty HOME    1,424 s
 =====================================================  ========
+
+The run of e4b2c8b, with the second gates and a three-part add that was
+later taken back, failed its self-test. The floorplan check found the
+crossed chains of the broken copy but named them the other way round
+("chain 8 on rx_fclk0 holds 1026 flops of core_clk"), since which chain it
+names follows the placement's scan order, and the verdict wanted the core
+chain first. The verdict now takes either, and fails with both messages
+removed from the log. The run of b6dc3d8 (the gated RTL of release 1.3,
+with that verdict) passed all six parts beside another flow run.
 
 Both clean clones passed. Timing-driven global placement alone takes about
 19 minutes (1,096 s in the seventh pass), and no part of CI can start its
