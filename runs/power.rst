@@ -451,3 +451,51 @@ We also tried a three-part carry-select add (19, 18 and 18 bits) for the
 running sums and D (dc5659f). Synthesis mapped its low part into an even
 longer chain of ``OR5x1`` cells, and the path had -94.5 ps at placement with
 ideal clocks, so it was taken back (874bb2d).
+
+Sign-off run of candidate A
+---------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` on candidate A with the flow of
+802166e, in the main checkout's build folder (every stage built there at 8
+threads, the routed repair built again with the new pass), gave **SIGNOFF
+PASS** (28 checks passed, six had nothing to judge) and wrote its figures
+to ``runs/signoff.csv``. It is not a release run: the checkout was not a
+clean clone, and a release run compares with the record rather than
+writing it. The project's own checks did not all pass (below).
+
+.. table:: release 1.2 run (9115bab) against candidate A (802166e)
+
+   =======================================  ===========  ===========  ==============
+   figure                                   release 1.2  candidate A  release target
+   =======================================  ===========  ===========  ==============
+   block power at TT, workload (mW)              87.921       84.140
+   standard cells (mW)                           20.835       17.057  at most 17.710
+   setup at SS, sign-off (ps)                     +6.53        +5.76  at least +5
+   hold at FF, sign-off (ps)                      +5.02        +5.36  at least +5
+   core_clk insertion at SS (ps)                  325.1        342.1  at most 330
+   core_clk skew at SS / FF (ps)              52.8 / 34.3  57.3 / 38.0  57.3 / 35.9
+   lane insertion at SS, worst (ps)               140.7        150.1  under 150
+   clock slew at TT, worst (ps)                    33.0         42.4  at most 60
+   static IR drop, worst rail (%)                  1.33         1.32  under 2.5
+   cell area (um2)                              15,655.5     16,052.9
+   wire length (um)                              779,347      785,943
+   cells at synthesis                            105,708      105,291
+   mutants, all / control (%)                   90 / 95      90 / 95  85 / 70
+   lines / branches covered (%)             98.2 / 97.1  98.2 / 96.9  90 / 90
+   =======================================  ===========  ===========  ==============
+
+The power and the timing margins meet the release's targets. Three clock
+figures do not. The capture clock pass made the correlator's running sums
+the latest pins of the tree: ``running_re[51]`` arrives at 342.1 ps at SS,
+12.1 ps over the release's 330 ps (the specification's limit of 350 ps
+holds), and the skew at FF rose to 38.0 ps. The pass needs the rule that
+the trunk balance has: no move may take a pin past the latest arrival that
+the tree had before the pass. Lane 3's clock tree, which the builder makes
+and the gates do not touch, came out at 150.1 ps against the limit of 150
+(``scripts/lane_offsets.tcl`` fails and stands in ``signoff/pending``);
+release 1.2's was 140.7 ps, so its cause is in the new placement and not yet
+found. Cell area grew 2.5%. At placement it was already 15,568 against
+15,202 um2, from the timing-driven repair of the slower correlator paths.
+These are the next steps before the release run, which, from a
+clean clone of the commit that holds them, compares its figures with this
+record.
