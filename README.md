@@ -38,16 +38,17 @@ run of it has been made. So far:
 
 - Register banks that load in a few cycles of a window or an instant have a
   second clock gate behind their unit's gate (specification, Clock gating;
-  design review W1 to W4). On the routed candidate A (RTL of 018bbfa),
-  sign-off's power check puts the standard cells at 17.058 mW at TT with the
-  workload activity, against 20.835 mW in release 1.2 (-18.1%, target -15%).
+  design review W1 to W4). In candidate A's sign-off run (below) the
+  standard cells draw 17.057 mW at TT with the workload activity, against
+  20.835 mW in release 1.2 (-18.1%, target -15%).
   `make power-report` splits it by unit, group and kind
   ([Power recovery](runs/power.rst)).
 - The gated tracker's timing came out 30 ps worse than release 1.2's once
   routed. The routed repair gained a capture clock pass that slows the leaf,
-  pad or second gate above a failing capture flop whose path is all SLVT;
-  it took candidate A from -15.8 to +5.8 ps of setup at SS in its own
-  session, with hold at +5.4 ps at FF.
+  pad or second gate above a failing capture flop whose path is all SLVT.
+  `make signoff SIGNOFF_ARGS=--record` on candidate A with the flow of
+  802166e, in a working build folder, gave **SIGNOFF PASS** with setup
+  +5.76 ps at SS and hold +5.36 ps at FF, and renewed `runs/signoff.csv`.
 - The routed repair's trunk balance measures against the latest tap once
   per pass and no longer widens the taps' spread
   ([Core clock trunk](runs/clock_trunk_corridor.rst)).
@@ -59,51 +60,51 @@ run of it has been made. So far:
 
 Open, and not judged by the sign-off command:
 
-- The release 1.3 run itself, and with it the figures of the targets table
-  for the gated RTL.
+- The release 1.3 run itself. Candidate A misses three of its clock
+  targets: core_clk insertion 342.1 ps at SS (release target 330, limit
+  350), skew 38.0 ps at FF (target 35.9), since the capture pass made the
+  running sums the latest pins, and lane 3's insertion of 150.1 ps against
+  the limit of 150 ps (`signoff/pending`).
 - CI takes 23 to 29 minutes against its aim of 20, because timing-driven
   global placement alone takes about 19 minutes and no check of the placed
   design can start before it ends (run table, section CI).
-- About 50,000 cells: the layout has 98,738 without buffers and ties. The
-  specification's Planned size gives the count by unit and its cause.
-- The core clock's latest pin was 5.1 ps over the specification's
-  insertion budget at SS in release 1.2, on its leaf (9.1 ps over).
-- Two clean runs of the same synthesis netlist gave two `3_place.odb` files
-  that hold the same design ([Repeatability](runs/repeatability.rst)).
-- The reference model's self-test (`make model-selftest`) fails its
-  filterbank isolation check by 2 LSB and is not in CI.
+- About 50,000 cells: see the specification's Planned size.
+- Two placement files of one design, cause not found
+  ([Repeatability](runs/repeatability.rst)).
+- `make model-selftest` fails its filterbank isolation check by 2 LSB.
 
 The sign-off's [open items](signoff/pending), where own checks that miss
-stand under keys without a colon, hold no row.
+stand under keys without a colon, hold the lane 3 row.
 
 In the table "seventh pass" is that pass's sign-off run of 356ee40 (RTL of
-f005495, bench of 35a7120), whose bench and coverage figures the release
-runs repeated, and "release 1.2" is the release run of 9115bab.
+f005495, bench of 35a7120), "release 1.2" is the release run of 9115bab,
+and "candidate A" is the `--record` sign-off run of 802166e (RTL of
+018bbfa) described in [Power recovery](runs/power.rst).
 
 | target (requirements) | measured | run | state |
 |---|---|---|---|
-| sustained input, at least 491.52 Msps | 491.52 Msps | sign-off, bench `workload`, seventh pass | met |
-| tracker: last pilot sample to updated words in at most 24 core cycles | 24 cycles (NCO 3, tracker 21), held by an RTL assertion in every run | bench, seventh pass, design review T2 | met, at the bound |
-| about 50,000 cells (T from 6 to 10, T = 6) | 105,708 at synthesis, 98,738 in the layout without buffers and ties, 111,597 with them (no fill or taps) | sign-off `size`, `scripts/cell_mix.tcl`, seventh pass | open (sign-off's ceiling 150,000) |
-| standard-cell power at TT, workload activity, at least 15% below release 1.2 (20.835 mW) | 17.058 mW, -18.1% | sign-off `power`, candidate A (RTL of 018bbfa) | met on the candidate, not released |
-| setup and hold at SS and FF after routing, both modes | setup +6.53 ps at SS, hold +5.02 ps at FF | sign-off, release 1.2 | met |
+| sustained input, at least 491.52 Msps | 491.52 Msps | sign-off, bench `workload`, candidate A | met |
+| tracker: last pilot sample to updated words in at most 24 core cycles | 24 cycles, an RTL assertion in every run | bench, candidate A, design review T2 | met, at the bound |
+| about 50,000 cells (T from 6 to 10, T = 6) | 105,291 at synthesis, 116,446 placed (no fill or taps) | sign-off `size`, candidate A | open (ceiling 150,000) |
+| standard-cell power at TT, workload activity, at least 15% below release 1.2 (20.835 mW) | 17.057 mW, -18.1% | sign-off `power`, candidate A | met on the candidate, not released |
+| setup and hold at SS and FF after routing, both modes | setup +5.76 ps at SS, hold +5.36 ps at FF | sign-off, candidate A | met |
 | starting utilization 53%, strip of 5:1 or longer | 53%, core 506.1 x 94.0 um (5.39:1), 54.7% in the layout | floorplan, `scripts/cell_mix.tcl`, seventh pass | met |
 | die area of the frozen outline, 50,162.9 um2 | 50,163 um2 | sign-off goal, seventh pass | met |
-| per lane: offsets within 60 ps, insertion under 150 ps, capture skew under 20 ps | SS insertion 119.0 to 140.7 ps, worst offset -24.3 ps, skew at most 2.9 ps. FF insertion 88.2 ps at most, worst offset -16.9 ps | `scripts/lane_offsets.tcl`, release 1.2 | met |
-| core_clk insertion at most 350 ps, skew at most 80 ps, without derates | SS 325.1 and 52.8 ps, TT 258.8 and 40.4 ps, FF 224.4 and 34.3 ps, routed and extracted | `scripts/clock_report.tcl`, release 1.2 | met, 24.9 ps under the insertion limit |
-| clock slew at most 60 ps at TT | 33.0 ps at most | sign-off `clocks`, release 1.2 | met |
+| per lane: offsets within 60 ps, insertion under 150 ps, capture skew under 20 ps | SS insertion 119.9 to 150.1 ps, worst offset -24.9 ps, skew at most 2.5 ps. FF insertion 95.4 ps at most | `scripts/lane_offsets.tcl`, candidate A | open (lane 3, 0.1 ps over) |
+| core_clk insertion at most 350 ps, skew at most 80 ps, without derates | SS 342.1 and 57.3 ps, TT 271.4 and 43.2 ps, FF 236.3 and 38.0 ps, routed and extracted | `scripts/clock_report.tcl`, candidate A | met (release 1.2: 325.1 and 52.8 ps at SS) |
+| clock slew at most 60 ps at TT | 42.4 ps at most | sign-off `clocks`, candidate A | met |
 | synchronizer MTBF over 1,000 years | 3.4e6 years | `scripts/mtbf.tcl`, release 1.2 | met |
 | SLVT at most 32% of cells | 12.6% | `scripts/cell_mix.tcl`, release 1.2 | met |
-| static IR drop under 2.5% per rail | VDD 0.90%, VSS 1.33% at the workload's 87.96 mW (TT), 67.08 mW of it in the macros | sign-off `ir` and `power`, seventh pass | met |
-| signals on M1 to M7 | M2 to M7, no router violation | sign-off `routing`, seventh pass | met |
-| DRC and LVS | pass (the deck on 104 of 520 windows) | sign-off `drc` and `lvs`, seventh pass | met |
+| static IR drop under 2.5% per rail | 1.32% on the worst rail at the workload's 84.14 mW (TT) | sign-off `ir` and `power`, candidate A | met |
+| signals on M1 to M7 | M2 to M7, no router violation | sign-off `routing`, candidate A | met |
+| DRC and LVS | pass | sign-off `drc` and `lvs`, candidate A | met |
 | scan: full scan, 13 chains | 13 chains, shift simulation passed on every chain of the routed netlist | `scripts/scan_shift/`, seventh pass | met |
 | no control output unknown after reset (four-state, clock gates held off) | none, plain and gated | `scripts/four_state/`, seventh pass | met |
 | RTL against the netlist | every register and macro input matched (21 of 45,824 points by 20,000 random cycles) | sign-off `rtl`, seventh pass | met, with that note |
 | `signoff run --early` on the placed database | passes in CI | CI of 1a439b9 | met for this stage |
-| line and branch coverage 90% | 98.2% lines, 97.1% branches | sign-off, seventh pass | met |
+| line and branch coverage 90% | 98.2% lines, 96.9% branches | sign-off, candidate A | met |
 | mutants 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20), and `make mutant-proofs` proves the survivors equivalent | sign-off `mutants` by `.ci/run` on a clean clone of 5328e9b, `make mutant-proofs` | met |
-| `make signoff` from a clean checkout to a verdict | SIGNOFF PASS, with `--release` | release 1.2 | met |
+| `make signoff` from a clean checkout to a verdict | SIGNOFF PASS with `--release` for release 1.2; SIGNOFF PASS for candidate A, not from a clean checkout | release 1.2, candidate A | open for release 1.3 |
 | CI (`make ci` through `.ci/run`) within its aim of 20 minutes | 1,424 s (release 1.2: 1,530 s) | `.ci/run` on a clean clone of b6dc3d8, empty HOME | open (global placement alone takes about 19 minutes) |
 
 ## Releases
