@@ -424,7 +424,8 @@ release 1.2 sign-off reports.
      - The tags, ``expected`` and ``other`` stay on the tracker's gate. Only
        pilot 0 (``first``) has a gate of its own, whose loads (a read or a
        window write of index 0) the fetch decision does not reach.
-     - Sign-off ``slack`` of the release 1.3 run.
+     - Sign-off ``slack`` of candidate A's sign-off run (802166e): setup
+       +5.76 ps at SS, hold +5.36 ps at FF.
    * - W2
      - moderate
      - The same first form gave each of the NCO's four phases and the user
@@ -437,7 +438,8 @@ release 1.2 sign-off reports.
      - The phases and the drop counters stay on their units' gates. The
        resampler's settings gate (88.1 ps) and the tracker's user register
        gate (100.4 ps, decoded from its own bus slice) keep their margin.
-     - Sign-off ``slack`` of the release 1.3 run.
+     - Sign-off ``slack`` of candidate A's sign-off run (802166e): setup
+       +5.76 ps at SS, hold +5.36 ps at FF.
    * - W3
      - minor
      - The specification said that only the stream port's slices and the
