@@ -2,10 +2,12 @@
 Power recovery, release 1.3
 ===========================
 
-This record starts the power work of release 1.3. Its first part measures
-where the power of release 1.2 goes, with ``make power-report``
-(``scripts/power_report.py``), which reads a sign-off power run and ties its
-figures out to that run's ``report.json``.
+Release 1.3 lowers the block's power at the same function, outline and
+timing. We measured where release 1.2's power goes with ``make
+power-report`` (``scripts/power_report.py``), which reads a sign-off power
+run and ties its figures out to that run's ``report.json``, gave the
+registers that load rarely gates of their own, and judged the result with
+sign-off's power check on a routed candidate.
 
 Where the power goes in release 1.2
 ===================================
