@@ -100,7 +100,7 @@ and "candidate A" is the `--record` sign-off run of 802166e (RTL of
 | DRC and LVS | pass | sign-off `drc` and `lvs`, candidate A | met |
 | scan: full scan, 13 chains | 13 chains, shift simulation passed on every chain of the routed netlist | `scripts/scan_shift/`, candidate A | met |
 | no control output unknown after reset (four-state, clock gates held off) | none, plain and gated | `scripts/four_state/`, candidate A | met |
-| RTL against the netlist | every register and macro input matched | sign-off `rtl`, candidate A | met |
+| RTL against the netlist | every register and macro input matched (17 of 45,824 points by 20,000 random cycles) | sign-off `rtl`, candidate A | met, with that note |
 | `signoff run --early` on the placed database | passes in CI | CI of 1a439b9 | met for this stage |
 | line and branch coverage 90% | 98.2% lines, 96.9% branches | sign-off, candidate A | met |
 | mutants 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20), and `make mutant-proofs` proves the survivors equivalent | sign-off `mutants` by `.ci/run` on a clean clone of 5328e9b, `make mutant-proofs` | met |
