@@ -76,10 +76,9 @@ Open, and not judged by the sign-off command:
 The sign-off's [open items](signoff/pending), where own checks that miss
 stand under keys without a colon, hold the lane 3 row.
 
-In the table "seventh pass" is that pass's sign-off run of 356ee40 (RTL of
-f005495, bench of 35a7120), "release 1.2" is the release run of 9115bab,
-and "candidate A" is the `--record` sign-off run of 802166e (RTL of
-018bbfa) described in [Power recovery](runs/power.rst).
+In the table "release 1.2" is the release run of 9115bab and "candidate A"
+is the `--record` sign-off run of 802166e (RTL of 018bbfa) described in
+[Power recovery](runs/power.rst).
 
 | target (requirements) | measured | run | state |
 |---|---|---|---|
@@ -89,7 +88,7 @@ and "candidate A" is the `--record` sign-off run of 802166e (RTL of
 | standard-cell power at TT, workload activity, at least 15% below release 1.2 (20.835 mW) | 17.057 mW, -18.1% | sign-off `power`, candidate A | met on the candidate, not released |
 | setup and hold at SS and FF after routing, both modes | setup +5.76 ps at SS, hold +5.36 ps at FF | sign-off, candidate A | met |
 | starting utilization 53%, strip of 5:1 or longer | 53%, core 506.1 x 94.0 um (5.39:1), 55.5% in the layout | floorplan, `scripts/cell_mix.tcl`, candidate A | met |
-| die area of the frozen outline, 50,162.9 um2 | 50,163 um2 | sign-off goal, seventh pass | met |
+| die area of the frozen outline, 50,162.9 um2 | 50,163 um2 | sign-off goal, candidate A | met |
 | per lane: offsets within 60 ps, insertion under 150 ps, capture skew under 20 ps | SS insertion 119.9 to 150.1 ps, worst offset -24.9 ps, skew at most 2.5 ps. FF insertion 95.4 ps at most | `scripts/lane_offsets.tcl`, candidate A | open (lane 3, 0.1 ps over) |
 | core_clk insertion at most 350 ps, skew at most 80 ps, without derates | SS 342.1 and 57.3 ps, TT 271.4 and 43.2 ps, FF 236.3 and 38.0 ps, routed and extracted | `scripts/clock_report.tcl`, candidate A | met (release 1.2: 325.1 and 52.8 ps at SS) |
 | clock slew at most 60 ps at TT | 42.4 ps at most | sign-off `clocks`, candidate A | met |
