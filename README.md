@@ -100,9 +100,9 @@ is the `--record` sign-off run of 802166e (RTL of 018bbfa) described in
 | scan: full scan, 13 chains | 13 chains, shift simulation passed on every chain of the routed netlist | `scripts/scan_shift/`, candidate A | met |
 | no control output unknown after reset (four-state, clock gates held off) | none, plain and gated | `scripts/four_state/`, candidate A | met |
 | RTL against the netlist | every register and macro input matched (17 of 45,824 points by 20,000 random cycles) | sign-off `rtl`, candidate A | met, with that note |
-| `signoff run --early` on the placed database | passes in CI | CI of 1a439b9 | met for this stage |
+| `signoff run --early` on the placed database | passes in CI | `.ci/run` on a clean clone of b6dc3d8 | met for this stage |
 | line and branch coverage 90% | 98.2% lines, 96.9% branches | sign-off, candidate A | met |
-| mutants 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20), and `make mutant-proofs` proves the survivors equivalent | sign-off `mutants` by `.ci/run` on a clean clone of 5328e9b, `make mutant-proofs` | met |
+| mutants 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20), and `make mutant-proofs` proves the survivors equivalent | sign-off `mutants`, candidate A; `make mutant-proofs` on a clean clone of 7499b91 (same RTL) | met |
 | `make signoff` from a clean checkout to a verdict | SIGNOFF PASS with `--release` for release 1.2; SIGNOFF PASS for candidate A, not from a clean checkout | release 1.2, candidate A | open for release 1.3 |
 | CI (`make ci` through `.ci/run`) within its aim of 20 minutes | 1,424 s (release 1.2: 1,530 s) | `.ci/run` on a clean clone of b6dc3d8, empty HOME | open (global placement alone takes about 19 minutes) |
 
