@@ -501,3 +501,9 @@ found. Cell area grew 2.5%. At placement it was already 15,568 against
 These are the next steps before the release run, which, from a
 clean clone of the commit that holds them, compares its figures with this
 record.
+
+Of the project's own checks in the same run, the clock report passed at SS,
+TT and FF (against the specification's 350 ps and 80 ps), the lane check
+passed at TT and FF and failed at SS on lane 3, and the MTBF (3.41e6 years),
+the cell mix (12.7% SLVT), the scan shift simulation of all 13 chains and
+the four-state reset simulation passed.
