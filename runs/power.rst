@@ -506,4 +506,10 @@ Of the project's own checks in the same run, the clock report passed at SS,
 TT and FF (against the specification's 350 ps and 80 ps), the lane check
 passed at TT and FF and failed at SS on lane 3, and the MTBF (3.41e6 years),
 the cell mix (12.7% SLVT), the scan shift simulation of all 13 chains and
-the four-state reset simulation passed.
+the four-state reset simulation passed. The views read-back (``make
+views-check``, 1,006 s) routed the abstract's trial without a violation, but
+failed on lane 3 again: the early model puts ``rx_fclk3``'s earliest tree
+path at 32.744 ps at FF where the block has 31.553 ps, 1.191 ps optimistic
+against its tolerance of 1 ps, in both modes. Both lane 3 misses stand in
+``signoff/pending``. The whole command took 6,135 s, from the routed repair
+on, in a folder whose earlier stages were already built.

@@ -64,7 +64,8 @@ Open, and not judged by the sign-off command:
   targets: core_clk insertion 342.1 ps at SS (release target 330, limit
   350), skew 38.0 ps at FF (target 35.9), since the capture pass made the
   running sums the latest pins, and lane 3's insertion of 150.1 ps against
-  the limit of 150 ps (`signoff/pending`).
+  the limit of 150 ps. Lane 3's early timing model is also 1.19 ps
+  optimistic at FF, over the views read-back's 1 ps (`signoff/pending`).
 - CI takes 23 to 29 minutes against its aim of 20, because timing-driven
   global placement alone takes about 19 minutes and no check of the placed
   design can start before it ends (run table, section CI).
@@ -74,7 +75,7 @@ Open, and not judged by the sign-off command:
 - `make model-selftest` fails its filterbank isolation check by 2 LSB.
 
 The sign-off's [open items](signoff/pending), where own checks that miss
-stand under keys without a colon, hold the lane 3 row.
+stand under keys without a colon, hold the two lane 3 rows.
 
 In the table "release 1.2" is the release run of 9115bab and "candidate A"
 is the `--record` sign-off run of 802166e (RTL of 018bbfa) described in
