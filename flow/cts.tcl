@@ -524,6 +524,31 @@ dict for {lane flops} $capture_flops {
   }
 }
 
+# The builder puts each lane's root buffer among the lane's sinks, so that the
+# pin itself drives the wire to it. Lane 3's logic lies some 45 um from its
+# pin, and in candidate A of release 1.3 the pin drove 12.8 fF over 54 um to
+# its root buffer. That lane had the most insertion (150.1 ps at SS against
+# the limit of 150 ps), and the early timing model of its clock was the
+# read-back's one miss (1.19 ps optimistic at FF), where the chip's timer
+# sees the pin as one lump of capacitance and the block sees the wire. Each
+# lane's root buffer moves into the first row under its pin, so that the
+# buffer drives that wire; the stage legalizes it below.
+set core_box [$block getCoreArea]
+foreach lane {0 1 2 3} {
+  set bterm [$block findBTerm rx_fclk$lane]
+  set root_buffer [$block findInst clkbuf_0_rx_fclk$lane]
+  if {$root_buffer eq "NULL"} {
+    error "cts: the builder left no root buffer clkbuf_0_rx_fclk$lane"
+  }
+  if {[[[$root_buffer findITerm A] getNet] getName] ne [[$bterm getNet] getName]} {
+    error "cts: clkbuf_0_rx_fclk$lane is not on its pin's net"
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set width [[$root_buffer getMaster] getWidth]
+  $root_buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2 - $width / 2}] [$core_box yMin]
+  $root_buffer setPlacementStatus PLACED
+}
+
 # Synchronizers, in every clock's tree: the second stage of each pair moves
 # to its first stage's leaf, so that only wire lies between their clock
 # pins. Both must be under the same gates, or the move would change what
@@ -587,6 +612,105 @@ set_propagated_clock [all_clocks]
 unset_timing_derate
 estimate_parasitics -placement
 
+# Lane trees. The builder takes each lane's eight FIFO entry gates for macros,
+# gives them a tree of their own, and delays the register tree to match by a
+# chain of delay buffers (delaybuf_*). On lane 3 of candidate A of release
+# 1.3 that chain put the register branch 11 ps behind the gated branches at
+# SS on this estimate, and the lane's insertion at 150.1 ps after routing,
+# against its limit of 150 ps. While a lane's register branch arrives more
+# than 3 ps after its gated branches, the delay buffer nearest the register
+# root that drives nothing but the next buffer of the chain comes out, so
+# that the lane's latest arrival falls to the gated branches'. The arrivals
+# are the latest of both edges at SS, each less its edge's time, without
+# derates.
+proc pin_latest {pin clock} {
+  set latest -1e9
+  set half [expr {[get_property [get_clocks $clock] period] / 2.0}]
+  foreach property {arrival_max_rise arrival_max_fall} edge {0.0 1.0} {
+    set arrival [get_property $pin $property]
+    if {[string is double -strict $arrival]} {
+      set latest [expr {max($latest, $arrival - $edge * $half)}]
+    }
+  }
+  return $latest
+}
+
+# The instances between a clock pin's net and the port, nearest first
+proc drivers_above {net} {
+  set chain {}
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      return $chain
+    }
+    set inst [$driver getInst]
+    lappend chain $inst
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    set net [$input getNet]
+  }
+}
+
+proc lane_branches {lane} {
+  set registers -1e9
+  set gated -1e9
+  set chain {}
+  foreach pin [all_registers -clock rx_fclk$lane -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[string match "u_lane$lane.capture_*" [$inst getName]]} {
+      continue
+    }
+    set above [drivers_above [[$inst findITerm CLK] getNet]]
+    set arrival [pin_latest $pin rx_fclk$lane]
+    if {[lsearch -glob [lmap cell $above {[$cell getMaster] getName}] ICG*] >= 0} {
+      set gated [expr {max($gated, $arrival)}]
+    } else {
+      set registers [expr {max($registers, $arrival)}]
+      set chain $above
+    }
+  }
+  return [list $registers $gated $chain]
+}
+
+step lane_delay_buffers {
+  foreach lane {0 1 2 3} {
+    while {1} {
+      lassign [lane_branches $lane] registers gated chain
+      puts [format "cts: lane %d register branch %.1f ps, gated branches %.1f ps at SS" $lane $registers $gated]
+      if {$registers <= $gated + 3.0} {
+        break
+      }
+      set removable ""
+      foreach inst $chain {
+        set out [$inst findITerm Y]
+        if {[string match delaybuf_* [$inst getName]] && $out ne "NULL"
+            && [llength [[$out getNet] getITerms]] == 2} {
+          set removable $inst
+          break
+        }
+      }
+      if {$removable eq ""} {
+        puts "cts: lane $lane has no delay buffer left to remove"
+        break
+      }
+      set input [[$removable findITerm A] getNet]
+      set output [[$removable findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $removable} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      puts "cts: lane $lane delay buffer [$removable getName] removed"
+      odb::dbInst_destroy $removable
+      odb::dbNet_destroy $output
+      estimate_parasitics -placement
+    }
+  }
+}
+
 proc leaf_arrival {net} {
   set latest 0.0
   foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"] {
@@ -632,7 +756,49 @@ proc slow_down {cell names net arrival target} {
   }
   return $arrival
 }
+# A leaf far out on a long second-level net is slower after routing than this
+# estimate has it, and a small leaf the most: in candidate A of release 1.3,
+# leaves of BUFx2 and BUFx3 on second-level nets of over 80 um (the pads of
+# the filterbank's block gates) arrived 12 ps later on average and up to
+# 34 ps later than the other leaves against the estimate, which made them
+# the latest of the tree at SS (338 ps) and at FF. Leaves on second-level
+# nets of more than 75 um (width plus height of the net's pins) are BUFx4f
+# at least, and are not slowed.
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}
+}
+set long_input_span 75.0
+set long_input_leaves {}
+
 step balance_leaves {
+  set long_upsized 0
+  foreach net $leaf_nets {
+    set leaf [[$net getFirstOutput] getInst]
+    if {[$leaf getMaster] eq $macro_leaf_master} {
+      continue
+    }
+    if {[net_span [[$leaf findITerm A] getNet]] > $long_input_span} {
+      lappend long_input_leaves $leaf
+      if {[lsearch -exact {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL} [[$leaf getMaster] getName]] >= 0} {
+        $leaf swapMaster [$db findMaster BUFx4f_ASAP7_75t_SL]
+        incr long_upsized
+      }
+    }
+  }
+  puts "cts: [llength $long_input_leaves] leaves on second-level nets over $long_input_span um, $long_upsized made BUFx4f"
+
   set upsized 0
   foreach net $leaf_nets {
     set leaf [[$net getFirstOutput] getInst]
@@ -652,7 +818,7 @@ step balance_leaves {
   set swapped 0
   foreach net $leaf_nets {
     set leaf [[$net getFirstOutput] getInst]
-    if {[$leaf getMaster] eq $macro_leaf_master} {
+    if {[$leaf getMaster] eq $macro_leaf_master || [lsearch -exact $long_input_leaves $leaf] >= 0} {
       continue
     }
     set count [expr {[llength [$net getITerms]] - 1}]

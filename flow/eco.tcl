@@ -329,6 +329,50 @@ step repair_setup {
 # when the endpoint gains, the worst setup at SS keeps its margin or gets no
 # worse, and the worst hold at FF keeps its margin or gets no worse. The data
 # swaps then run again on what is left.
+# A move may not take any leaf below the moved cell past the latest leaf
+# output of the core clock at its start, at SS or at FF, so that the tree's
+# insertion and its skew stay as the tree was built. Without that bound the
+# moves of candidate A of release 1.3 raised the insertion at SS from
+# 338.1 ps to 342.1 ps.
+proc output_pin {inst} {
+  expr {[$inst findITerm Y] ne "NULL" ? "[$inst getName]/Y" : "[$inst getName]/GCLK"}
+}
+
+proc late_arrival {inst scene} {
+  sta::redirect_string_begin
+  report_arrival -scene $scene [output_pin $inst]
+  set text [sta::redirect_string_end]
+  if {![regexp {\(core_clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+    error "eco: no core_clk arrival at [output_pin $inst] in the $scene scene"
+  }
+  return $late
+}
+
+proc leaves_below {inst} {
+  if {[string match core_clk_leaf_* [$inst getName]]} {
+    return [list $inst]
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL"} {
+    set output [$inst findITerm GCLK]
+  }
+  set leaves {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend leaves {*}[leaves_below [$iterm getInst]]
+    }
+  }
+  return $leaves
+}
+
+proc latest_leaf {leaves scene} {
+  set latest -1e9
+  foreach leaf $leaves {
+    set latest [expr {max($latest, [late_arrival $leaf $scene])}]
+  }
+  return $latest
+}
+
 proc capture_buffer {path_end} {
   set pin [[$path_end path] pin]
   if {[catch {sta::sta_to_db_inst [$pin instance]} inst] || $inst eq "" || $inst eq "NULL"} {
@@ -367,6 +411,17 @@ proc capture_buffer {path_end} {
 }
 
 step repair_setup_capture {
+  set all_leaves {}
+  foreach inst [$block getInsts] {
+    if {[string match core_clk_leaf_* [$inst getName]]} {
+      lappend all_leaves $inst
+    }
+  }
+  foreach scene {slow fast} {
+    dict set leaf_bound $scene [latest_leaf $all_leaves $scene]
+  }
+  puts [format "eco: capture moves bounded by the latest leaf output, %.1f ps at SS, %.1f ps at FF" \
+    [dict get $leaf_bound slow] [dict get $leaf_bound fast]]
   set capture_moves 0
   for {set pass 1} {$pass <= 6 && [worst_slack -max -corner slow] < $setup_margin} {incr pass} {
     set ends [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
@@ -393,6 +448,19 @@ step repair_setup_capture {
       set hold_before [worst_slack -min -corner fast]
       set setup_before [worst_slack -max -corner slow]
       $buffer swapMaster $target
+      set below [leaves_below $buffer]
+      set over 0
+      foreach scene {slow fast} {
+        if {[llength $below] > 0 && [latest_leaf $below $scene] > [dict get $leaf_bound $scene]} {
+          set over 1
+        }
+      }
+      if {$over} {
+        $buffer swapMaster $master
+        puts [format "eco: capture clock %s kept %s for %s: a leaf below would pass the latest" \
+          [$buffer getName] [vt_of $master] $endpoint]
+        continue
+      }
       set end_after [get_property [get_pins $endpoint] slack_max]
       set hold_after [worst_slack -min -corner fast]
       set setup_after [worst_slack -max -corner slow]

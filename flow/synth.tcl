@@ -89,7 +89,18 @@ set abc_liberty {}
 foreach file $liberty {
   lappend abc_liberty -liberty $file
 }
-abc -D $::env(SYNTH_PERIOD_PS) {*}$abc_liberty {*}$dont_use -constr $constraint
+# ABC's dc2 rewriting turns the Kogge-Stone carry networks of the tracker's
+# and the Farrow unit's wide adders into ripple chains: in candidate A of
+# release 1.3, the correlator's running sums came out of ABC at 766 ps for
+# a target of 600 and missed the clock by 37 ps at placement. These two
+# units are mapped without dc2 (tracker 626 ps and Farrow 600 ps in ABC's own
+# timing, for 1.5% and 1.8% more of their area); the others keep the
+# default script, since theirs would cost more area for timing that they
+# already meet.
+set period $::env(SYNTH_PERIOD_PS)
+set script "+strash;&get,-n;&fraig,-x;&put;scorr;strash;&get,-n;&dch,-f;&nf,-D,$period;&put;buffer;upsize,-D,$period;dnsize,-D,$period;stime,-p"
+abc -D $period {*}$abc_liberty {*}$dont_use -constr $constraint -script $script {tracker$*} {farrow$*}
+abc -D $period {*}$abc_liberty {*}$dont_use -constr $constraint
 opt_clean -purge
 
 # Cells per unit, before the units are folded into the top
