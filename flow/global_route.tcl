@@ -187,7 +187,8 @@ if {$::env(TRUNK_CORRIDOR)} {
   puts "global route: [llength $trunk_nets] trunk and tap nets, $corridor corridor cells on M6"
 }
 
-step global_route {
+proc route_all {} {
+  global trunk_nets reports
   if {$::env(TRUNK_CORRIDOR)} {
     foreach net $trunk_nets {
       $net setSpecial
@@ -199,6 +200,10 @@ step global_route {
       $net clearSpecial
     }
   }
+}
+
+step global_route {
+  route_all
 }
 
 # Buffers for long wires can land over the macro row, so they may move far.
@@ -243,7 +248,14 @@ hold_uncertainty
 # left u_axis_out.skid_valid at least 20 ps of hold at FF from m_axis_tready
 # in trial C (runs/clock_trunk_corridor.rst), where the same global routes
 # read again after the estimate gave 8.2 ps and sign-off 2.1 ps once routed.
+#
+# The stage routes everything again first. Candidate B of release 1.3 stopped
+# in the first move of this repair with GRT-0228 (a horizontal edge beside
+# the NCO's sine macro at usage 65535, over a limit of 3300: its count had
+# gone below zero) after the incremental session above; started from a full
+# route, the same database passed.
 step repair_timing_after_global_route {
+  route_all
   global_route -start_incremental
   estimate_parasitics -global_routing
   read_sdc $::env(FLOW_SDC)
