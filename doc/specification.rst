@@ -1814,6 +1814,13 @@ therefore swapped for the slowest size that keeps
 its flip-flops no later than the latest leaf, in SLVT and no weaker than
 ``BUFx2`` for up to four flip-flops, ``BUFx3`` up to ten and ``BUFx4f``
 above, to hold the clock slew. The tree has no delay buffers for balance.
+A leaf on a second-level net of more than 75 um (width plus height of the
+net's pins) is a ``BUFx4f`` at least and is not slowed: on such nets the
+clock stage's estimate, which times every clock net as the trunk's wide M6,
+has the slew at the leaf too low, and in candidate A of release 1.3 the
+``BUFx2`` and ``BUFx3`` leaves there arrived 12 ps later on average after
+routing than the other leaves did against the estimate, and up to 34 ps;
+they set the tree's latest pin at SS and at FF.
 
 The router detoured the trunk where M6 over the right half of the strip is
 full of user buffer read data: in the release 1.1 run
@@ -1872,15 +1879,28 @@ its flip-flops.
 
 The ten capture flip-flops of a lane, a rising-edge and a falling-edge one for
 each of its five data and strobe pins, are placed in a cluster next to the
-pins, with nothing between a pin and its flip-flops. They are clocked straight
-from the clock pin's net, which also feeds the buffer for the rest of the lane.
-Their clock arrives about 25 ps after the pin and their data, over a few
-microns of wire, about 10 ps after theirs, so the offset is about -15 ps and
-the skew within the cluster a few picoseconds. The rest of the lane, about
-1,300 cells, hangs on one or two buffer levels, for an insertion delay of about
-100 ps. The project's offset report gives, for each lane at SS and FF,
-the offset of every data and strobe path, the insertion delay and the
-capture-flop skew.
+pins, with nothing between a pin and its flip-flops. The tree builder builds
+the rest of the lane, about 1,300 cells: it takes the lane's eight FIFO entry
+gates for macros with a tree of their own, and delays the register tree to
+match by a chain of delay buffers, the first of which sits by the capture
+cluster. The capture flip-flops are clocked from that first buffer, one
+buffer from the pin like their data, so that clock and data reach them with
+nearly the same delay.
+
+Two rules of the clock stage follow from lane 3, whose logic the placer puts
+some 45 um from its pin (candidate A of release 1.3 in the run records).
+The builder's root buffer, which it places among the lane's sinks, moves
+into the first row under the pin, so that it, and not the pin, drives the
+wire to the lane; in candidate A the pin drove 12.8 fF (at FF) over 54 um, the lane
+reached 150.1 ps of insertion at SS, and the early timing model of its
+clock came out 1.19 ps optimistic at FF, since the chip's timer sees the pin
+as one lump of capacitance. And while a lane's register branch arrives more
+than 3 ps after its gated branches on the stage's estimate, the delay buffer
+nearest the register root comes out. On candidate A's placement the two
+rules took lane 3's estimate at SS from 145.9 to 128.6 ps.
+
+The project's offset report gives, for each lane at SS and FF, the offset of
+every data and strobe path, the insertion delay and the capture-flop skew.
 
 Power grid
 ----------
