@@ -1,15 +1,15 @@
 name,figure,value
 pebble_ulfe,bench_sustained_msps,491.52
-pebble_ulfe,cell_area_um2,16052.9
+pebble_ulfe,cell_area_um2,15610.8
 pebble_ulfe,core_area_um2,47552
 pebble_ulfe,die_area_um2,50162.9
 pebble_ulfe,excepted_endpoints,1120
 pebble_ulfe,exceptions,22
-pebble_ulfe,hold_slack_ns,0.005361
+pebble_ulfe,hold_slack_ns,0.00372
 pebble_ulfe,max_delays_ns,0.8889
 pebble_ulfe,period_ns,0.888889
-pebble_ulfe,power_mw,84.1399
-pebble_ulfe,setup_slack_ns,0.005763
-pebble_ulfe,synth_cells,105291
-pebble_ulfe,timed_endpoints,62090
-pebble_ulfe,wire_length_um,785943
+pebble_ulfe,power_mw,84.1884
+pebble_ulfe,setup_slack_ns,0.009607
+pebble_ulfe,synth_cells,104659
+pebble_ulfe,timed_endpoints,62128
+pebble_ulfe,wire_length_um,819850
