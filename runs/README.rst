@@ -93,6 +93,12 @@ candidate A, power             018bbfa   power check                            
 candidate A, capture pass      4cd2465   eco again       -3.3                   5.4     --        --                  `power.rst <power.rst>`_
 candidate A, capture pass      802166e   eco again       5.8       0            5.4     --        --                  `power.rst <power.rst>`_
 three-part add                 dc5659f   placement       -94.5     -2,957.8     --      --        --      15,789      `power.rst <power.rst>`_
+candidate B, clean clone       bee6df9   placement       -13.4     -28.4        --      --        --      15,139      `power.rst <power.rst>`_
+candidate B, clean clone       bee6df9   clock trees     -13.3     -293.6       5.4     --        --                  `power.rst <power.rst>`_
+candidate B, clean clone       bee6df9   global route    -14.0     -137.8       4.7     0         --                  `power.rst <power.rst>`_
+candidate B, clean clone       bee6df9   detailed route  -49.1     -2,160.4     0.2     --        0                   `power.rst <power.rst>`_
+candidate B, clean clone       bee6df9   eco             9.6       0            0.2     --        --                  `power.rst <power.rst>`_
+candidate B, --release         bee6df9   make signoff    9.61      0            3.72    --        0       15,611      `power.rst <power.rst>`_
 =============================  ========  ==============  ========  ===========  ======  ========  ======  ==========  ============================================
 
 Setup figures are at the slow corner and hold at the fast corner. Hold,
@@ -108,7 +114,8 @@ The sign-off row gives the worst setup of function at SS and hold at FF from
 ``signoff run`` with its own extraction (output paths to the scan ports aside,
 at -238.4 ps), the router's violations, and the cell area without fill.
 ``runs/signoff.csv`` held the seventh pass's main figures, written by
-``signoff run --record``, and holds release 1.2's since that release.
+``signoff run --record``, then release 1.2's and candidate A's, and now
+holds candidate B's (release 1.3's candidate, bee6df9).
 
 The wire model row times the routed netlist of 56dddb4 with the placement
 wire model of 2fc3e9b (the extraction reads -88.2, -5,974 and -8.9). The
@@ -139,6 +146,13 @@ launch-clock pass then had its first, wrong form; its fixed form took hold
 there to +3.4 ps). The seventh pass's sign-off row is ``make signoff`` on a
 clean clone, every stage built in an empty folder (SIGNOFF PASS, 28
 checks passed).
+
+The candidate B rows are the stages' own figures in the clean-clone run of
+bee6df9 and its sign-off (`power.rst <power.rst>`_). The flow's hold of
+0.2 ps after routing is ``scan_en`` into scan enables, which the flow's
+constraints time and sign-off, holding ``scan_en`` constant, does not; the
+sign-off row's 3.72 ps is a shift path. A first clean clone of f8f65cf
+stopped in global routing (``GRT-0228``), which f727195 mends.
 
 The trunk corridor rows ran from the clock-tree database of the release 1.1
 run with the settings that their record gives; their figures are the
@@ -255,6 +269,7 @@ last landed run of 7fcf9df                             1,530 s
 ``.ci/run`` on a clean clone of f1add17, empty HOME    1,530 s
 ``.ci/run`` on a clean clone of e4b2c8b, empty HOME    failed
 ``.ci/run`` on a clean clone of b6dc3d8, empty HOME    1,424 s
+``.ci/run`` on a clean clone of f8f65cf, empty HOME    1,435 s
 =====================================================  ========
 
 The run of e4b2c8b, with the second gates and a three-part add that was
@@ -264,7 +279,12 @@ crossed chains of the broken copy but named them the other way round
 names follows the placement's scan order, and the verdict wanted the core
 chain first. The verdict now takes either, and fails with both messages
 removed from the log. The run of b6dc3d8 (the gated RTL of release 1.3,
-with that verdict) passed all six parts beside another flow run.
+with that verdict) passed all six parts beside another flow run. The run of
+f8f65cf (release 1.3's synthesis and flow up to placement; its later
+commits change only global routing and documents) passed all six parts in
+1,435 s beside release 1.3's first release run, against 1,530 s for the
+runs of 7fcf9df and f1add17 above, which hold release 1.2's RTL and flow
+stages.
 
 Both clean clones passed. Timing-driven global placement alone takes about
 19 minutes (1,096 s in the seventh pass), and no part of CI can start its

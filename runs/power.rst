@@ -513,3 +513,174 @@ path at 32.744 ps at FF where the block has 31.553 ps, 1.191 ps optimistic
 against its tolerance of 1 ps, in both modes. Both lane 3 misses stand in
 ``signoff/pending``. The whole command took 6,135 s, from the routed repair
 on, in a folder whose earlier stages were already built.
+
+Candidate B
+-----------
+
+Candidate B keeps candidate A's RTL (018bbfa) and changes the flow at the
+causes that candidate A's run showed (f8f65cf, f727195):
+
+- Synthesis maps the tracker and the Farrow unit without ABC's ``dc2``
+  rewriting. ``dc2`` had turned the Kogge-Stone carry networks of their
+  wide adders into ripple chains, such as the ``OR5x1`` chain of the
+  running sums above. Synthesized as its own top, the correlator's worst
+  path in ABC's timing was 722 ps with the default script (target
+  600 ps); with the running sums' add rewritten for two-input adders it
+  was 649 ps, and 598 ps once ``dc2`` was left out as well. In the whole
+  block, with the RTL as it stands, leaving ``dc2`` out took the tracker's
+  worst path in ABC's timing from 766 to 626 ps and the Farrow unit's from
+  653 to 600 ps, for 1.5% and 1.8% more of their area, so the RTL was not
+  changed. The other units keep the default script and their netlists.
+- The clock stage moves each lane's root buffer under its pin, takes a
+  lane's delay buffers out while its register branch is more than 3 ps
+  behind its gated branches, and keeps leaves on second-level nets of more
+  than 75 um at ``BUFx4f`` or larger, unslowed (the specification's Core
+  clock and Lane clocks give the figures of candidate A behind each rule).
+- The routed repair's capture clock moves may not take a leaf past the
+  latest leaf output at the start of the pass. On candidate A's routed
+  database the pass then ended at +2.5 ps of setup instead of +5.8 ps.
+- Global routing routes everything again before its timing repair (below).
+
+A clean clone of f8f65cf ran ``make signoff SIGNOFF_ARGS=--release`` at the
+pinned 8 threads and stopped after 91 minutes, in the first move of the
+timing repair after global routing: ``GRT-0228`` reported a horizontal edge
+beside the NCO's sine macro at usage 65535 over a limit of 3300, a count
+that had gone below zero after the stage's first incremental session. Run
+again on a copy of that clock-tree database, the stage stopped at the same
+edge; with a full route ahead of the repair's own incremental session
+(f727195) it passed, its setup repair ending at -14.0 ps on the global
+routes.
+
+A clean clone of bee6df9 (f727195 and the specification's new clock rules)
+then ran ``make signoff SIGNOFF_ARGS=--release`` at 8 threads. Every stage
+was built in the empty folder, from 20:24 to 22:00. Its first sign-off pass
+had no ``../shared`` beside the clone's folder, so its lock check had
+nothing to compare (N/A), and it was stopped after five minutes. With the
+lock in place, ``make signoff SIGNOFF_ARGS=--release`` ran again in the same
+clone: make rebuilt no stage, since their content stamps stood, and the
+sign-off command, the own checks and the views read-back ran anew. The
+verdict::
+
+    SIGNOFF FAIL pebble_ulfe (not signed off): 28 passed; failed: record;
+    not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check passed but ``record``, which compares the run's main figures
+with ``runs/signoff.csv``, then candidate A's, within 2%: the cell area was
+15,611 against 16,053 um2 and the wire 819,850 against 785,943 um. So this
+run is not a release. ``signoff run --record`` on a copy of the same build
+folder, in another clean clone of bee6df9 with the lock in place, gave
+**SIGNOFF PASS** (28 checks passed) and renewed ``runs/signoff.csv`` with
+candidate B's figures, which the next release run compares with.
+
+.. table:: release 1.2 run (9115bab), candidate A (802166e) and candidate B (bee6df9)
+
+   =======================================  ===========  ===========  ===========  ==============
+   figure                                   release 1.2  candidate A  candidate B  release target
+   =======================================  ===========  ===========  ===========  ==============
+   block power at TT, workload (mW)              87.921       84.140       84.188
+   standard cells (mW)                           20.835       17.057       17.098  at most 17.710
+   setup at SS, sign-off (ps)                     +6.53        +5.76        +9.61  at least +5
+   hold at FF, sign-off (ps)                      +5.02        +5.36        +3.72  at least +5
+   core_clk insertion at SS (ps)                  325.1        342.1        330.1  at most 330
+   core_clk skew at SS / FF (ps)              52.8 / 34.3  57.3 / 38.0  52.1 / 30.7  57.3 / 35.9
+   lane insertion at SS, worst (ps)               140.7        150.1        131.6  under 150
+   cell area (um2)                              15,655.5     16,052.9     15,610.8
+   wire length (um)                              779,347      785,943      819,850
+   cells at synthesis                            105,708      105,291      104,659
+   =======================================  ===========  ===========  ===========  ==============
+
+The stages' own figures (setup WNS and TNS at SS, hold WNS at FF, in ps):
+
+=================================  ========  ==========  =====
+stage                              setup     TNS         hold
+=================================  ========  ==========  =====
+placement, ideal clocks            -13.4     -28.4       --
+clock trees                        -13.3     -293.6      5.4
+global route                       -14.0     -137.8      4.7
+detailed route, extracted          -49.1     -2,160.4    0.2
+routed repair                      +9.6      0           0.2
+=================================  ========  ==========  =====
+
+Candidate A read -36.6, -55.1, -48.5, -43.3 and -15.8 ps of setup at the
+same stages. The routed repair reached +9.6 ps with data swaps alone, and
+its capture clock pass had nothing to do.
+
+The standard cells draw 17.098 mW, 17.9% under release 1.2's 20.835 mW
+(target 15%), and 0.041 mW more than candidate A's.
+
+.. table:: standard cells at TT, workload activity, mW
+
+   ======================  ===========  ===========  ===========
+   unit                    release 1.2  candidate A  candidate B
+   ======================  ===========  ===========  ===========
+   u_tracker.u_correlator        3.498        1.932        1.925
+   u_tracker, own                1.041        0.318        0.346
+   u_tracker.u_loop              0.607        0.077        0.073
+   u_tracker.u_cordic            0.387        0.078        0.073
+   u_tracker.u_pilot             0.566        0.464        0.461
+   u_farrow                      4.688        4.322        4.307
+   u_ubuf                        1.083        0.889        0.891
+   u_pfb                         4.875        4.868        4.887
+   u_nco                         1.578        1.604        1.618
+   other units                   2.512        2.506        2.517
+   all standard cells           20.835       17.058       17.098
+   ======================  ===========  ===========  ===========
+
+.. table:: standard cells by group, mW
+
+   ==============  ===========  ===========  ===========
+   group           release 1.2  candidate A  candidate B
+   ==============  ===========  ===========  ===========
+   flops                 8.376        5.853        5.882
+   clock network         5.084        3.845        3.929
+   combinational         5.327        5.150        5.260
+   repair buffers        2.048        2.210        2.026
+   ==============  ===========  ===========  ===========
+
+By kind, candidate B's standard cells draw 9.990 mW internal, 6.855 mW
+switching and 0.252 mW leakage (``make power-report`` on the run's build
+folder, which ties out to its ``report.json``). The mapping without ``dc2``
+costs 0.110 mW of combinational power and saves 0.184 mW of repair
+buffers, since the repairs had less to mend; the clock network gains
+0.084 mW from the stronger leaves and the lane root buffers.
+
+Of the run's own checks, the clock report and the lane check passed at SS,
+TT and FF, and the MTBF (3.48e6 years) and the cell mix (12.5% SLVT) passed.
+``core_clk`` came out at 330.1 ps of insertion and 52.1 ps of skew at SS,
+263.2 and 38.0 ps at TT, and 229.2 and 30.7 ps at FF, without derates; its
+latest pin at SS is ``u_tracker.u_correlator.accumulator_re[162]``, behind
+an entry gate of the correlator, and the earliest ``u_pfb.coef[191]``. Lane
+3's insertion fell from 150.1 to 131.6 ps at SS (lanes 0 to 2: 118.1 to
+121.7 ps), with its capture skew at 2.6 ps and its worst offset +12.4 ps.
+The scan shift simulation of all 13 chains and the four-state reset
+simulation passed. The views read-back (``make views-check``, 990 s)
+passed: the abstract's routing trial routed without a violation, and the
+early model of ``rx_fclk3``, candidate A's one miss, now puts the earliest
+tree path at 23.358 ps at FF where the block has 24.339 ps, 0.981 ps on the
+pessimistic side; the latest at SS is 0.206 ps under the block's 131.626 ps,
+within the read-back's 1 ps. Both lane 3 rows left ``signoff/pending``. The
+command took 1 h 36 min for the flow's stages (20:24 to 22:00) and 75 min
+for the second sign-off pass with the own checks and the read-back.
+
+Two of the release's targets are still missed, and are the next steps:
+
+- Hold at FF is +3.72 ps at sign-off against the release's +5 ps, in both
+  modes, on a shift path from ``u_tracker.u_correlator.differential_sum[0][12]``
+  straight into the scan input of ``u_tracker.d_im[21]``, with no cell
+  between them. The routed repair saw it at +3.7 ps. Its launch clock pass
+  would have taken it to +7.5 ps by slowing ``core_clk_leaf_406``, but that
+  leaf also launches the running sums, and setup at SS would have fallen
+  from +9.6 to -2.8 ps, so the move was dropped; the data swaps have no cell
+  to swap on such a path. The routed repair's own worst hold, +0.2 ps, is
+  ``scan_en`` into the scan enables of the loop's registers, which the flow's
+  constraints time and sign-off does not (its modes hold ``scan_en``
+  constant). Global routing's repair leaves hold at its 5 ps margin on the
+  global routes, and this path lost more than that once routed. The repair
+  before routing needs more hold margin on shift paths, or the routed
+  repair a hold buffer.
+- ``core_clk`` insertion at SS is 330.1 ps against the release's 330 ps
+  (the specification's limit is 350 ps): candidate A's 342.1 ps was the
+  first attempt and this the second.
+
+The next release run then starts from a clean clone of the commit that
+holds them, and compares with candidate B's record.
