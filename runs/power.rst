@@ -554,7 +554,7 @@ routes.
 A clean clone of bee6df9 (f727195 and the specification's new clock rules)
 then ran ``make signoff SIGNOFF_ARGS=--release`` at 8 threads. Every stage
 was built in the empty folder, from 20:24 to 22:00. Its first sign-off pass
-had no ``../shared`` beside the clone's folder, so its lock check had
+found no locked files beside the clone's folder, so its lock check had
 nothing to compare (N/A), and it was stopped after five minutes. With the
 lock in place, ``make signoff SIGNOFF_ARGS=--release`` ran again in the same
 clone: make rebuilt no stage, since their content stamps stood, and the
