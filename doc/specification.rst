@@ -1861,6 +1861,19 @@ no worse. The same stage may slow the leaf buffer of a short hold path's
 launching flip-flop by one flavour, under the same conditions. The ECO's
 report ``5_3_eco_trunk.txt`` gives every tap's arrival before and after.
 
+The same stage holds the insertion at SS under ``ECO_INSERTION_LIMIT``
+(328 ps, for the 330 ps that release 1.3 keeps): while the latest register
+clock pin, without the derates, lies over it, the clock cells above that pin
+are tried one flavour faster from its leaf up to its tap, and a move stays
+when the pin comes earlier and setup at SS keeps its margin. It comes before
+the hold repair, which restores the hold margin it may take, and the launch
+moves after it may not take the insertion past the larger of the limit and
+its figure at their start. Every hold judgement of the ECO leaves out the
+scan enable pins: the flow's constraints leave ``scan_en`` free so that its
+tree gets hold repair, but sign-off holds it constant in both modes and
+never times its paths. The hold pass also moves a failing path's capturing
+flip-flop, whose scan input's hold time differs between flavours.
+
 Each macro's clock pin has a leaf of its own, a ``BUFx12f`` next to the pin,
 fed from the second level of its gate like the registers' leaves. The stream
 port registers (the ``m_axis_*`` outputs and the ``m_axis_tready`` input in

@@ -50,4 +50,12 @@ TAP_BALANCE ?= 1
 # setup over the clean builds at a margin of 5 ps, and a release keeps at
 # least the last one's.
 ECO_SETUP_MARGIN ?= 6.5
-ECO_HOLD_MARGIN ?= 5
+# Hold at FF, judged without the scan enable pins that sign-off never times.
+# At 5 ps the ECO of candidate B's routed database of release 1.3 left
+# 5.2 ps, at 6 ps it left 5.9 ps (sign-off wants at least 5).
+ECO_HOLD_MARGIN ?= 6
+# The latest core_clk register clock pin at SS without the derates, in ps,
+# that the routed ECO speeds clock cells towards (the release wants at most
+# 330; the ECO's parasitics and the sign-off views gave the same 330.1 ps
+# on candidate B)
+ECO_INSERTION_LIMIT ?= 328

@@ -107,10 +107,59 @@ proc worst_pin_slack {cell kind} {
   return $worst
 }
 
+# The worst hold at FF that sign-off times. The flow's constraints leave
+# scan_en free, so that the repair before routing buffers its tree, but
+# sign-off holds it at 0 in func and at 1 in shift, and never times a path
+# from it. Its paths end on scan enable pins (SE of the scan flops and the
+# clock gates), and after the hold repair of candidate B of release 1.3 they
+# were the block's worst (u_tracker.u_loop.sk3[12]/SE, 1.4 ps). Judged by
+# the plain worst slack, a move could take a shift path from 5.x down to
+# 3.7 ps (u_tracker.u_correlator.accumulator_im[19]/SI) and still read as
+# no worse, so every move here is judged without those pins.
+proc worst_hold {} {
+  set worst ""
+  foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max 100 \
+      -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack] {
+    if {[string match */SE [get_full_name [[$path_end path] pin]]]} {
+      continue
+    }
+    set slack [get_property $path_end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    error "eco: no timed hold path under 100 ps at FF besides scan enables"
+  }
+  return $worst
+}
+
 # One pass over the failing endpoints of a check: each cell on their paths
 # moves one flavour (faster for setup, slower for hold). A move stays if it
 # helps the cell's own pins and leaves the other check at its margin, or no
 # worse than before.
+#
+# A hold pass also moves the capturing register. The scan flop's hold time
+# at its scan input differs between flavours: in candidate B of release 1.3
+# a shift path straight from u_tracker.u_correlator.differential_sum[0][12],
+# whose output also starts the block's worst setup path, into
+# u_tracker.d_im[21]/SI kept 3.7 ps of hold at FF, and the capturing flop
+# moved from L to R gave it 5.9 ps, with the worst setup at SS unchanged.
+proc capture_cell {path_end} {
+  set pin [[$path_end path] pin]
+  if {[string match */SE [get_full_name $pin]]} {
+    return {}
+  }
+  set cell [$pin instance]
+  if {[catch {sta::sta_to_db_inst $cell} inst] || $inst eq "" || $inst eq "NULL"} {
+    return {}
+  }
+  if {[$inst findITerm CLK] eq "NULL" || ![regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName]]} {
+    return {}
+  }
+  return [dict create $inst $cell]
+}
+
 proc swap_pass {delay corner margin other other_margin step} {
   set ends [find_timing_paths -path_delay $delay -corner $corner -slack_max $margin \
     -group_path_count 500 -endpoint_path_count 1 -sort_by_slack]
@@ -119,6 +168,9 @@ proc swap_pass {delay corner margin other other_margin step} {
   set cells [dict create]
   foreach path_end $ends {
     set cells [dict merge $cells [data_cells $path_end]]
+    if {$delay eq "min"} {
+      set cells [dict merge $cells [capture_cell $path_end]]
+    }
   }
   set moves 0
   dict for {inst cell} $cells {
@@ -268,7 +320,7 @@ step balance_trunk {
       if {$target eq "NULL" || ![same_layout $master $target]} {
         continue
       }
-      set hold_before [worst_slack -min -corner fast]
+      set hold_before [worst_hold]
       set setup_before [worst_slack -max -corner slow]
       $inst swapMaster $target
       set keep 1
@@ -281,7 +333,7 @@ step balance_trunk {
           set keep 0
         }
       }
-      set hold_after [worst_slack -min -corner fast]
+      set hold_after [worst_hold]
       set setup_after [worst_slack -max -corner slow]
       if {($hold_after < $hold_margin && $hold_after < $hold_before)
           || ($setup_after < $setup_margin && $setup_after < $setup_before)} {
@@ -309,8 +361,8 @@ puts $trunk_report [tap_table "After the balance, $trunk_moves swaps"]
 close $trunk_report
 
 set setup_slack [worst_slack -max -corner slow]
-set hold_slack [worst_slack -min -corner fast]
-puts [format "eco: setup %.1f ps at SS, hold %.1f ps at FF" $setup_slack $hold_slack]
+set hold_slack [worst_hold]
+puts [format "eco: setup %.1f ps at SS, hold %.1f ps at FF (%.1f ps with the scan enables)" $setup_slack $hold_slack [worst_slack -min -corner fast]]
 
 step repair_setup {
   for {set pass 1} {$pass <= 10 && [worst_slack -max -corner slow] < $setup_margin} {incr pass} {
@@ -445,7 +497,7 @@ step repair_setup_capture {
         continue
       }
       set end_before [get_property [get_pins $endpoint] slack_max]
-      set hold_before [worst_slack -min -corner fast]
+      set hold_before [worst_hold]
       set setup_before [worst_slack -max -corner slow]
       $buffer swapMaster $target
       set below [leaves_below $buffer]
@@ -462,7 +514,7 @@ step repair_setup_capture {
         continue
       }
       set end_after [get_property [get_pins $endpoint] slack_max]
-      set hold_after [worst_slack -min -corner fast]
+      set hold_after [worst_hold]
       set setup_after [worst_slack -max -corner slow]
       if {$end_after <= $end_before || ($hold_after < $hold_margin && $hold_after < $hold_before)
           || ($setup_after < $setup_margin && $setup_after < $setup_before)} {
@@ -490,10 +542,144 @@ step repair_setup_capture {
   }
 }
 
+# Insertion of the core clock at SS, the latest register clock pin without
+# the derates, against ECO_INSERTION_LIMIT. Candidate B of release 1.3 left
+# the ECO at 330.1 ps (u_tracker.u_correlator.accumulator_re[162], below
+# core_clk_tap_6_0 of flavour L, its leaf and both gates above of flavour
+# SL), over the release's 330 ps. The clock cells above the latest pin, from
+# its leaf up to its tap, are tried one flavour faster, the lowest first; a
+# move stays when the latest pin comes earlier, the worst setup at SS keeps
+# its margin or gets no worse, and the worst hold at FF stays at 0 ps or
+# more or gets no worse: the hold repair that follows restores its margin.
+# In candidate B, core_clk_tap_6_0 moved to SL took the insertion to
+# 329.5 ps and a shift path launched below it to 3.7 ps of hold
+# (u_tracker.u_correlator.accumulator_im[19]/SI). The launch moves that
+# follow may not take the insertion past the larger of the limit and its
+# figure at their start.
+set insertion_limit $::env(ECO_INSERTION_LIMIT)
+# The block-wide late derate, from the flow's SDC or a file it sources
+proc sdc_late_derate {file} {
+  set derate ""
+  set handle [open $file r]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  foreach line $lines {
+    if {[regexp {^source\s+(\S+)\s*$} $line -> sourced]} {
+      set found [sdc_late_derate $sourced]
+      if {$found ne ""} {
+        set derate $found
+      }
+    }
+    regexp {^set_timing_derate -late ([0-9.]+)\s*$} $line -> derate
+  }
+  return $derate
+}
+set late_derate [sdc_late_derate $::env(FLOW_SDC)]
+if {$late_derate eq ""} {
+  error "eco: no block-wide set_timing_derate -late in $::env(FLOW_SDC)"
+}
+set clock_pins [all_registers -clock core_clk -clock_pins]
+
+# The latest core_clk register clock pin at SS without the late derate, and
+# the pin
+proc latest_register {} {
+  set_timing_derate -late 1.0
+  set latest -1e9
+  set latest_pin ""
+  foreach pin $::clock_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && $arrival > $latest} {
+      set latest $arrival
+      set latest_pin $pin
+    }
+  }
+  set_timing_derate -late $::late_derate
+  if {$latest_pin eq ""} {
+    error "eco: no core_clk arrival at any register clock pin"
+  }
+  return [list $latest [get_full_name $latest_pin]]
+}
+
+# Clock cells above a register clock pin, from its leaf up to its tap
+proc clock_cells_above {pin_name} {
+  set cells {}
+  set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]]
+  set input [$inst findITerm CLK]
+  while {1} {
+    set net [$input getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      break
+    }
+    set cell [$driver getInst]
+    lappend cells $cell
+    if {[string match core_clk_tap_* [$cell getName]]} {
+      break
+    }
+    set input [$cell findITerm A]
+    if {$input eq "NULL"} {
+      set input [$cell findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+  }
+  return $cells
+}
+
+step trim_insertion {
+  lassign [latest_register] latest pin
+  puts [format "eco: core_clk insertion at SS %.1f ps at %s, limit %.1f ps" $latest $pin $insertion_limit]
+  set trims 0
+  while {$latest > $insertion_limit && $trims < 20} {
+    set moved 0
+    foreach cell [clock_cells_above $pin] {
+      set master [$cell getMaster]
+      set vt [vt_of $master]
+      set index [expr {[lsearch -exact $vt_order $vt] + 1}]
+      if {$vt eq "" || $index >= [llength $vt_order]} {
+        continue
+      }
+      set target [flavour $master [lindex $vt_order $index]]
+      if {$target eq "NULL" || ![same_layout $master $target]} {
+        continue
+      }
+      set hold_before [worst_hold]
+      set setup_before [worst_slack -max -corner slow]
+      $cell swapMaster $target
+      lassign [latest_register] latest_after pin_after
+      set hold_after [worst_hold]
+      set setup_after [worst_slack -max -corner slow]
+      set figures [format "insertion %.1f to %.1f ps, hold %.1f to %.1f ps, setup %.1f to %.1f ps" \
+        $latest $latest_after $hold_before $hold_after $setup_before $setup_after]
+      if {$latest_after >= $latest || ($hold_after < 0.0 && $hold_after < $hold_before)
+          || ($setup_after < $setup_margin && $setup_after < $setup_before)} {
+        $cell swapMaster $master
+        puts "eco: insertion [$cell getName] kept $vt, $figures"
+        continue
+      }
+      puts "eco: insertion [$cell getName] $vt to [vt_of $target], $figures"
+      dict incr swaps "$vt to [vt_of $target]"
+      set latest $latest_after
+      set pin $pin_after
+      set moved 1
+      incr trims
+      break
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  puts [format "eco: core_clk insertion at SS %.1f ps at %s after %d moves" $latest $pin $trims]
+}
+
 step repair_hold {
-  for {set pass 1} {$pass <= 10 && [worst_slack -min -corner fast] < $hold_margin} {incr pass} {
+  for {set pass 1} {$pass <= 10 && [worst_hold] < $hold_margin} {incr pass} {
     lassign [swap_pass min fast $hold_margin max $setup_margin -1] ends moves
-    puts [format "eco: hold pass %d, %d endpoints under margin, %d swaps, worst %.1f ps" $pass $ends $moves [worst_slack -min -corner fast]]
+    puts [format "eco: hold pass %d, %d endpoints under margin, %d swaps, worst %.1f ps" $pass $ends $moves [worst_hold]]
     if {$moves == 0} {
       break
     }
@@ -540,8 +726,9 @@ proc launch_buffer {path_end} {
 }
 
 step repair_hold_launch {
+  set insertion_bound [expr {max($insertion_limit, [lindex [latest_register] 0])}]
   set launch_moves 0
-  for {set pass 1} {$pass <= 3 && [worst_slack -min -corner fast] < $hold_margin} {incr pass} {
+  for {set pass 1} {$pass <= 3 && [worst_hold] < $hold_margin} {incr pass} {
     set ends [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
       -group_path_count 200 -endpoint_path_count 1 -sort_by_slack]
     set candidates [dict create]
@@ -563,11 +750,18 @@ step repair_hold_launch {
         continue
       }
       set end_before [get_property [get_pins $endpoint] slack_min]
-      set hold_before [worst_slack -min -corner fast]
+      set hold_before [worst_hold]
       set setup_before [worst_slack -max -corner slow]
       $buffer swapMaster $target
+      lassign [latest_register] insertion insertion_pin
+      if {$insertion > $insertion_bound} {
+        $buffer swapMaster $master
+        puts [format "eco: launch clock %s kept %s for %s: insertion %.1f ps at %s" \
+          [$buffer getName] [vt_of $master] $endpoint $insertion $insertion_pin]
+        continue
+      }
       set end_after [get_property [get_pins $endpoint] slack_min]
-      set hold_after [worst_slack -min -corner fast]
+      set hold_after [worst_hold]
       set setup_after [worst_slack -max -corner slow]
       if {$end_after <= $end_before || ($hold_after < $hold_margin && $hold_after < $hold_before)
           || ($setup_after < $setup_margin && $setup_after < $setup_before)} {
@@ -583,7 +777,7 @@ step repair_hold_launch {
     }
     incr launch_moves $moves
     puts [format "eco: launch clock pass %d, %d endpoints under margin, %d buffers tried, %d swaps, worst %.1f ps" \
-      $pass [llength $ends] [dict size $candidates] $moves [worst_slack -min -corner fast]]
+      $pass [llength $ends] [dict size $candidates] $moves [worst_hold]]
     if {$moves == 0} {
       break
     }
@@ -645,4 +839,4 @@ step repair_slew {
 puts "eco: swaps [dict size $swaps] kinds: $swaps"
 save_stage 5_3_eco
 report_figures $reports/5_3_eco.txt
-puts [format "eco: setup %.1f ps at SS, hold %.1f ps at FF after the repair" [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+puts [format "eco: setup %.1f ps at SS, hold %.1f ps at FF after the repair (%.1f ps with the scan enables)" [worst_slack -max -corner slow] [worst_hold] [worst_slack -min -corner fast]]
