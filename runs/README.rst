@@ -99,6 +99,13 @@ candidate B, clean clone       bee6df9   global route    -14.0     -137.8       
 candidate B, clean clone       bee6df9   detailed route  -49.1     -2,160.4     0.2     --        0                   `power.rst <power.rst>`_
 candidate B, clean clone       bee6df9   eco             9.6       0            0.2     --        --                  `power.rst <power.rst>`_
 candidate B, --release         bee6df9   make signoff    9.61      0            3.72    --        0       15,611      `power.rst <power.rst>`_
+routed ECO, candidate B DB     07da07b   eco             9.7       0            5.9     --        --                  `release_1_3.rst <release_1_3.rst>`_
+release 1.3, clean clone       07da07b   placement       -13.4     -28.4        --      --        --      15,139      `release_1_3.rst <release_1_3.rst>`_
+release 1.3, clean clone       07da07b   clock trees     -13.3     -293.6       5.4     --        --                  `release_1_3.rst <release_1_3.rst>`_
+release 1.3, clean clone       07da07b   global route    -14.0     -137.8       4.7     0         --                  `release_1_3.rst <release_1_3.rst>`_
+release 1.3, clean clone       07da07b   detailed route  -50.8     -1,841.5     -0.6    --        0                   `release_1_3.rst <release_1_3.rst>`_
+release 1.3, clean clone       07da07b   eco             7.3       0            6.0     --        --                  `release_1_3.rst <release_1_3.rst>`_
+release 1.3, --release         07da07b   make signoff    7.26      0            6.04    --        0       15,611      `release_1_3.rst <release_1_3.rst>`_
 =============================  ========  ==============  ========  ===========  ======  ========  ======  ==========  ============================================
 
 Setup figures are at the slow corner and hold at the fast corner. Hold,
@@ -115,7 +122,7 @@ The sign-off row gives the worst setup of function at SS and hold at FF from
 at -238.4 ps), the router's violations, and the cell area without fill.
 ``runs/signoff.csv`` held the seventh pass's main figures, written by
 ``signoff run --record``, then release 1.2's and candidate A's, and now
-holds candidate B's (release 1.3's candidate, bee6df9).
+held candidate B's (bee6df9), and now holds release 1.3's (07da07b).
 
 The wire model row times the routed netlist of 56dddb4 with the placement
 wire model of 2fc3e9b (the extraction reads -88.2, -5,974 and -8.9). The
@@ -153,6 +160,12 @@ bee6df9 and its sign-off (`power.rst <power.rst>`_). The flow's hold of
 constraints time and sign-off, holding ``scan_en`` constant, does not; the
 sign-off row's 3.72 ps is a shift path. A first clean clone of f8f65cf
 stopped in global routing (``GRT-0228``), which f727195 mends.
+
+The routed ECO row gives the ECO of 07da07b in its own session on a copy
+of candidate B's routed database, with its hold judged without the scan
+enable pins. The release 1.3 rows are the stages' own figures in the
+clean-clone run of 07da07b and its sign-off (``release_1_3.rst``); the
+routed stage's hold there counts the scan enables, the ECO's does not.
 
 The trunk corridor rows ran from the clock-tree database of the release 1.1
 run with the settings that their record gives; their figures are the
@@ -295,8 +308,9 @@ Sign-off run time
 =================
 
 At 8 threads ``make signoff`` from an empty build folder took 8,704 s in the
-seventh pass and 10,307 s in the release 1.2 run, which shared the machine
-with another run. Detailed routing takes 30 to 40 minutes of it at 21 GB.
+seventh pass, 10,307 s in the release 1.2 run, which shared the machine
+with another run, and 12,264 s in the release 1.3 run, which shared it with
+a four-thread trial and a recording run. Detailed routing takes 30 to 40 minutes of it at 21 GB.
 
 Each content stamp lists the previous stage's stamp by its path, so a target
 that depends on the stage chain, such as ``make image-routed`` or ``make

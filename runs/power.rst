@@ -470,19 +470,19 @@ writing it. The project's own checks did not all pass (below).
    =======================================  ===========  ===========  ==============
    figure                                   release 1.2  candidate A  release target
    =======================================  ===========  ===========  ==============
-   block power at TT, workload (mW)              87.921       84.140
-   standard cells (mW)                           20.835       17.057  at most 17.710
-   setup at SS, sign-off (ps)                     +6.53        +5.76  at least +5
-   hold at FF, sign-off (ps)                      +5.02        +5.36  at least +5
-   core_clk insertion at SS (ps)                  325.1        342.1  at most 330
-   core_clk skew at SS / FF (ps)              52.8 / 34.3  57.3 / 38.0  57.3 / 35.9
-   lane insertion at SS, worst (ps)               140.7        150.1  under 150
-   clock slew at TT, worst (ps)                    33.0         42.4  at most 60
-   static IR drop, worst rail (%)                  1.33         1.32  under 2.5
-   cell area (um2)                              15,655.5     16,052.9
-   wire length (um)                              779,347      785,943
-   cells at synthesis                            105,708      105,291
-   mutants, all / control (%)                   90 / 95      90 / 95  85 / 70
+   block power at TT, workload (mW)         87.921       84.140
+   standard cells (mW)                      20.835       17.057       at most 17.710
+   setup at SS, sign-off (ps)               +6.53        +5.76        at least +5
+   hold at FF, sign-off (ps)                +5.02        +5.36        at least +5
+   core_clk insertion at SS (ps)            325.1        342.1        at most 330
+   core_clk skew at SS / FF (ps)            52.8 / 34.3  57.3 / 38.0  57.3 / 35.9
+   lane insertion at SS, worst (ps)         140.7        150.1        under 150
+   clock slew at TT, worst (ps)             33.0         42.4         at most 60
+   static IR drop, worst rail (%)           1.33         1.32         under 2.5
+   cell area (um2)                          15,655.5     16,052.9
+   wire length (um)                         779,347      785,943
+   cells at synthesis                       105,708      105,291
+   mutants, all / control (%)               90 / 95      90 / 95      85 / 70
    lines / branches covered (%)             98.2 / 97.1  98.2 / 96.9  90 / 90
    =======================================  ===========  ===========  ==============
 
@@ -577,16 +577,16 @@ candidate B's figures, which the next release run compares with.
    =======================================  ===========  ===========  ===========  ==============
    figure                                   release 1.2  candidate A  candidate B  release target
    =======================================  ===========  ===========  ===========  ==============
-   block power at TT, workload (mW)              87.921       84.140       84.188
-   standard cells (mW)                           20.835       17.057       17.098  at most 17.710
-   setup at SS, sign-off (ps)                     +6.53        +5.76        +9.61  at least +5
-   hold at FF, sign-off (ps)                      +5.02        +5.36        +3.72  at least +5
-   core_clk insertion at SS (ps)                  325.1        342.1        330.1  at most 330
-   core_clk skew at SS / FF (ps)              52.8 / 34.3  57.3 / 38.0  52.1 / 30.7  57.3 / 35.9
-   lane insertion at SS, worst (ps)               140.7        150.1        131.6  under 150
-   cell area (um2)                              15,655.5     16,052.9     15,610.8
-   wire length (um)                              779,347      785,943      819,850
-   cells at synthesis                            105,708      105,291      104,659
+   block power at TT, workload (mW)         87.921       84.140       84.188
+   standard cells (mW)                      20.835       17.057       17.098       at most 17.710
+   setup at SS, sign-off (ps)               +6.53        +5.76        +9.61        at least +5
+   hold at FF, sign-off (ps)                +5.02        +5.36        +3.72        at least +5
+   core_clk insertion at SS (ps)            325.1        342.1        330.1        at most 330
+   core_clk skew at SS / FF (ps)            52.8 / 34.3  57.3 / 38.0  52.1 / 30.7  57.3 / 35.9
+   lane insertion at SS, worst (ps)         140.7        150.1        131.6        under 150
+   cell area (um2)                          15,655.5     16,052.9     15,610.8
+   wire length (um)                         779,347      785,943      819,850
+   cells at synthesis                       105,708      105,291      104,659
    =======================================  ===========  ===========  ===========  ==============
 
 The stages' own figures (setup WNS and TNS at SS, hold WNS at FF, in ps):
@@ -682,5 +682,17 @@ Two of the release's targets are still missed, and are the next steps:
   (the specification's limit is 350 ps): candidate A's 342.1 ps was the
   first attempt and this the second.
 
-The next release run then starts from a clean clone of the commit that
-holds them, and compares with candidate B's record.
+Candidate B's routed block and clock tree are
+``route_candidate_b_1_3.png`` and ``clock_tree_candidate_b_1_3.png``.
+
+Release run
+-----------
+
+The routed ECO then judged hold without the scan enable pins, moved
+capturing flops in its hold pass, kept 6 ps of hold margin and trimmed the
+insertion at SS by faster clock cells above the latest register (07da07b).
+A clean clone of 07da07b ran ``make signoff SIGNOFF_ARGS=--release`` and
+gave **SIGNOFF PASS**: standard cells 17.095 mW (-17.95%), setup +7.26 ps
+at SS, hold +6.04 ps at FF, and ``core_clk`` insertion 330.2 ps at SS,
+0.2 ps over the release's 330 ps after the third attempt. The record of
+that run is `Release 1.3 <release_1_3.rst>`_.

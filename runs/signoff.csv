@@ -5,11 +5,11 @@ pebble_ulfe,core_area_um2,47552
 pebble_ulfe,die_area_um2,50162.9
 pebble_ulfe,excepted_endpoints,1120
 pebble_ulfe,exceptions,22
-pebble_ulfe,hold_slack_ns,0.00372
+pebble_ulfe,hold_slack_ns,0.006035
 pebble_ulfe,max_delays_ns,0.8889
 pebble_ulfe,period_ns,0.888889
-pebble_ulfe,power_mw,84.1884
-pebble_ulfe,setup_slack_ns,0.009607
+pebble_ulfe,power_mw,84.1856
+pebble_ulfe,setup_slack_ns,0.007263
 pebble_ulfe,synth_cells,104659
 pebble_ulfe,timed_endpoints,62128
-pebble_ulfe,wire_length_um,819850
+pebble_ulfe,wire_length_um,819758

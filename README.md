@@ -10,11 +10,11 @@ loop onto the resampler ratio and the NCO frequency. One AXI4-Stream beat per
 user instant, four antennas wide, leaves on the north edge. The block is one
 flat ASAP7 layout with 22 SRAM macros, at 1.125 GHz.
 
-![Routed layout of candidate B](runs/route_release_1_3.png)
+![Routed layout of release 1.3](runs/route_release_1_3.png)
 
-The routed block of candidate B of release 1.3 (bee6df9): macro row on the
-north edge around the stream window, logic band below (M3 red over M2
-green). Its [core clock tree](runs/clock_tree_release_1_3.png) comes from
+The routed block of release 1.3 (07da07b): macro row on the north edge
+around the stream window, logic band below (M3 red over M2 green). Its
+[core clock tree](runs/clock_tree_release_1_3.png) comes from
 `make image-clock`.
 
 The [specification](doc/specification.rst) is the plan, and the
@@ -25,78 +25,70 @@ something.
 
 ## Status
 
-Release 1.2 (9115bab) is the block's signed-off state: `make signoff
+Release 1.3 (07da07b) is the block's signed-off state: `make signoff
 SIGNOFF_ARGS=--release` on a clean clone gave **SIGNOFF PASS** with
 `--release`, and every own check and the views read-back passed
-([Release 1.2](runs/release_1_2.rst)).
-
-Main holds the work of release 1.3, which lowers the power at the same
-function, outline and timing ([Power recovery](runs/power.rst)). It is not
-released. Its candidate B (bee6df9) ran `make signoff SIGNOFF_ARGS=--release`
-from a clean clone and gave SIGNOFF FAIL on `record` alone: its cell area
-and wire lay 2.8% and 4.3% from candidate A's figures in
-`runs/signoff.csv`; 28 checks passed. `signoff run --record` on the same build gave
-**SIGNOFF PASS** and renewed `runs/signoff.csv`, which the next release run
-compares with. What release 1.3 changes:
+([Release 1.3](runs/release_1_3.rst)). The figures below come from that
+run. Since release 1.2 (9115bab):
 
 - Register banks that load in a few cycles of a window or an instant have a
   second clock gate behind their unit's gate (specification, Clock gating;
-  design review W1 to W4). The standard cells draw 17.098 mW at TT with the
-  workload activity, against 20.835 mW in release 1.2 (-17.9%, target
-  -15%); `make power-report` splits it by unit, group and kind.
+  design review W1 to W4). The standard cells draw 17.095 mW at TT with the
+  workload activity, against 20.835 mW in release 1.2 (-17.95%, target
+  -15%). `make power-report` splits it by unit, group and kind
+  ([Power recovery](runs/power.rst)).
 - Synthesis maps the tracker and the Farrow unit without ABC's `dc2`, which
-  had made ripple chains of their adders (setup +9.61 ps at SS).
+  had made ripple chains of their adders.
 - The clock stage puts each lane's root buffer under its pin and keeps
-  strong leaves on long second-level nets; the routed repair bounds its
-  capture moves and trunk balance by the latest arrival at their start.
-- `make mutant-proofs` passes on the gated RTL (18 of 18), and
-  `make gating-proofs` proves the correlator, the resampler and the user
-  buffers equal to release 1.2's RTL after reset; its tracker proof is
-  undecided, so that target fails.
+  strong leaves on long second-level nets. The routed repair bounds its
+  capture moves and trunk balance by the latest arrival at their start,
+  judges hold without the scan enables that sign-off never times, and trims
+  the insertion at SS.
+- `make mutant-proofs` passes on the gated RTL (18 of 18).
 - The core clock budget is drawn at the trunk's extracted 11.9 ohm/um.
 
 Open, and not judged by the sign-off command:
 
-- The release 1.3 run itself. Candidate B misses two of its targets: hold at
-  FF is +3.72 ps against +5 (sign-off's limit is 0), on a scan path from
-  `u_tracker.u_correlator.differential_sum[0][12]` straight into
-  `u_tracker.d_im[21]`, and core_clk insertion at SS is 330.1 ps against
-  330 (limit 350). The next steps are in the power record.
+- `core_clk` insertion at SS is 330.2 ps against release 1.3's 330 ps (the
+  specification's limit is 350 ps), after three attempts. Every cell on the
+  latest path is already SLVT; the Farrow unit's taps gate and its leaf
+  limit it (release record, section The insertion at SS).
+- `make gating-proofs` proves the correlator, the resampler and the user
+  buffers equal to release 1.2's RTL after reset, but its tracker proof is
+  undecided, so that target fails.
 - CI takes 23 to 29 minutes against its aim of 20, because timing-driven
   global placement alone takes about 19 minutes and no check of the placed
   design can start before it ends (run table, section CI).
 - About 50,000 cells: see the specification's Planned size.
-- Two placement files of one design, cause not found
+- The flow does not repeat exactly from run to run at global routing, and
+  two placement files of one design were seen
   ([Repeatability](runs/repeatability.rst)).
 - `make model-selftest` fails its filterbank isolation check by 2 LSB.
 
-In the table "release 1.2" is the release run of 9115bab and "candidate B"
-is the clean-clone run of bee6df9 described in [Power recovery](runs/power.rst).
-
 | target (requirements) | measured | run | state |
 |---|---|---|---|
-| sustained input, at least 491.52 Msps | 491.52 Msps | sign-off, bench `workload`, candidate B | met |
-| tracker: last pilot sample to updated words in at most 24 core cycles | 24 cycles, an RTL assertion in every run | bench, candidate B, design review T2 | met, at the bound |
-| about 50,000 cells (T from 6 to 10, T = 6) | 104,659 at synthesis, 97,966 in the layout without buffers and ties | sign-off `size`, candidate B | open (ceiling 150,000) |
-| standard-cell power at TT, workload activity, at least 15% below release 1.2 (20.835 mW) | 17.098 mW, -17.9% | sign-off `power`, `make power-report`, candidate B | met on the candidate, not released |
-| setup and hold at SS and FF after routing, both modes | setup +9.61 ps at SS, hold +3.72 ps at FF | sign-off, candidate B | met (release 1.3 wants +5 ps of hold) |
-| starting utilization 53%, strip of 5:1 or longer | 53%, core 506.1 x 94.0 um (5.39:1), 54.6% in the layout | floorplan, `scripts/cell_mix.tcl`, candidate B | met |
-| die area of the frozen outline, 50,162.9 um2 | 50,163 um2 | sign-off goal, candidate B | met |
-| per lane: offsets within 60 ps, insertion under 150 ps, capture skew under 20 ps | SS insertion 118.1 to 131.6 ps, worst offset -17.1 ps, skew at most 2.8 ps. FF insertion 83.9 ps at most | `scripts/lane_offsets.tcl`, candidate B | met |
-| core_clk insertion at most 350 ps, skew at most 80 ps, without derates | SS 330.1 and 52.1 ps, TT 263.2 and 38.0 ps, FF 229.2 and 30.7 ps, routed and extracted | `scripts/clock_report.tcl`, candidate B | met (release 1.3 wants 330 ps at SS) |
-| clock slew at most 60 ps at TT | 36.1 ps at most | sign-off `clocks`, candidate B | met |
-| synchronizer MTBF over 1,000 years | 3.5e6 years | `scripts/mtbf.tcl`, candidate B | met |
-| SLVT at most 32% of cells | 12.5% | `scripts/cell_mix.tcl`, candidate B | met |
-| static IR drop under 2.5% per rail | 1.32% on the worst rail at the workload's 84.19 mW (TT) | sign-off `ir` and `power`, candidate B | met |
-| signals on M1 to M7 | M2 to M7, no router violation | sign-off `routing`, candidate B | met |
-| DRC and LVS | pass | sign-off `drc` and `lvs`, candidate B | met |
-| scan: full scan, 13 chains | 13 chains, shift simulation passed on every chain of the routed netlist | `scripts/scan_shift/`, candidate B | met |
-| no control output unknown after reset (four-state, clock gates held off) | none, plain and gated | `scripts/four_state/`, candidate B | met |
-| RTL against the netlist | every register and macro input matched (23 of 45,827 points by 20,000 random cycles) | sign-off `rtl`, candidate B | met, with that note |
+| sustained input, at least 491.52 Msps | 491.52 Msps | sign-off, bench `workload` | met |
+| tracker: last pilot sample to updated words in at most 24 core cycles | 24 cycles, an RTL assertion in every run | bench, design review T2 | met, at the bound |
+| about 50,000 cells (T from 6 to 10, T = 6) | 104,659 at synthesis, 97,966 in the layout without buffers and ties | sign-off `size` | open (ceiling 150,000) |
+| standard-cell power at TT, workload activity, at least 15% below release 1.2 (20.835 mW) | 17.095 mW, -17.95% | sign-off `power`, `make power-report` | met |
+| setup and hold at SS and FF after routing, both modes, +5 ps in release 1.3 | setup +7.26 ps at SS, hold +6.04 ps at FF | sign-off | met |
+| starting utilization 53%, strip of 5:1 or longer | 53%, core 506.1 x 94.0 um (5.39:1), 54.6% in the layout | floorplan, `scripts/cell_mix.tcl` | met |
+| die area of the frozen outline, 50,162.9 um2 | 50,163 um2 | sign-off goal | met |
+| per lane: offsets within 60 ps, insertion under 150 ps, capture skew under 20 ps | SS insertion 118.0 to 131.4 ps, worst offset -17.2 ps, skew at most 3.0 ps. FF insertion 83.8 ps at most | `scripts/lane_offsets.tcl` | met |
+| core_clk insertion at most 350 ps, skew at most 80 ps, without derates | SS 330.2 and 52.1 ps, TT 263.5 and 38.4 ps, FF 229.4 and 31.1 ps, routed and extracted | `scripts/clock_report.tcl` | met; release 1.3's 330 ps at SS missed by 0.2 ps |
+| clock slew at most 60 ps at TT | 35.4 ps at most | sign-off `clocks` | met |
+| synchronizer MTBF over 1,000 years | 3.5e6 years | `scripts/mtbf.tcl` | met |
+| SLVT at most 32% of cells | 12.5% | `scripts/cell_mix.tcl` | met |
+| static IR drop under 2.5% per rail | 1.32% on the worst rail at the workload's 84.19 mW (TT) | sign-off `ir` and `power` | met |
+| signals on M1 to M7 | M2 to M7, no router violation | sign-off `routing` | met |
+| DRC and LVS | pass | sign-off `drc` and `lvs` | met |
+| scan: full scan, 13 chains | 13 chains, shift simulation passed on every chain of the routed netlist | `scripts/scan_shift/` | met |
+| no control output unknown after reset (four-state, clock gates held off) | none, plain and gated | `scripts/four_state/` | met |
+| RTL against the netlist | every register and macro input matched (23 of 45,827 points by 20,000 random cycles) | sign-off `rtl` | met, with that note |
 | `signoff run --early` on the placed database | passes in CI | `.ci/run` on a clean clone of f8f65cf | met for this stage |
-| line and branch coverage 90% | 98.2% lines, 96.9% branches | sign-off, candidate B | met |
-| mutants 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20), and `make mutant-proofs` proves the survivors equivalent | sign-off `mutants`, candidate B; `make mutant-proofs` on a clean clone of 7499b91 (same RTL) | met |
-| `make signoff` from a clean checkout to a verdict | SIGNOFF PASS with `--release` for release 1.2; SIGNOFF FAIL on `record` alone for candidate B, and SIGNOFF PASS for its `--record` run | release 1.2, candidate B | open for release 1.3 |
+| line and branch coverage 90% | 98.2% lines, 96.9% branches | sign-off | met |
+| mutants 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20), and `make mutant-proofs` proves the survivors equivalent | sign-off `mutants`; `make mutant-proofs` on a clean clone of 7499b91 (same RTL) | met |
+| `make signoff` from a clean checkout to a verdict | SIGNOFF PASS with `--release`, 29 checks | release 1.3 | met |
 | CI (`make ci` through `.ci/run`) within its aim of 20 minutes | 1,435 s (release 1.2: 1,530 s) | `.ci/run` on a clean clone of f8f65cf, empty HOME | open (global placement alone takes about 19 minutes) |
 
 ## Releases
@@ -107,6 +99,8 @@ is the clean-clone run of bee6df9 described in [Power recovery](runs/power.rst).
   [record](runs/release_1_1.rst)
 - Release 1.2, commit 9115bab (core clock trunk and its repairs):
   [record](runs/release_1_2.rst)
+- Release 1.3, commit 07da07b (second clock gates, power -17.95% in the
+  standard cells): [record](runs/release_1_3.rst)
 
 Each release builds from its own commit.
 
@@ -146,8 +140,8 @@ by unit (`scripts/unit_cells.tcl`) and the read-back of the hand-off views
 (`make views-check`, with the routing trial of the abstract and the
 comparison of every port through the timing models). The run table gives its
 run time. `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`,
-which the sign-off run compares its figures with. It holds candidate B's
-figures (its `--record` run of bee6df9).
+which the sign-off run compares its figures with. It holds release 1.3's
+figures (its `--record` run of 07da07b).
 
 `make clock-report`, `lane-offsets`, `mtbf`, `unit-cells` and
 `power-report` run one check on the build folder without building anything,
