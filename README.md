@@ -64,6 +64,9 @@ Open, and not judged by the sign-off command:
   two placement files of one design were seen
   ([Repeatability](runs/repeatability.rst)).
 - `make model-selftest` fails its filterbank isolation check by 2 LSB.
+- A whole sign-off run of the ECO trial on a copy of candidate B's build
+  failed its `rtl` check, where the release run's passed; cause not found
+  (release record, section The routed ECO).
 
 | target (requirements) | measured | run | state |
 |---|---|---|---|
