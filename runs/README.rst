@@ -283,6 +283,7 @@ last landed run of 7fcf9df                             1,530 s
 ``.ci/run`` on a clean clone of e4b2c8b, empty HOME    failed
 ``.ci/run`` on a clean clone of b6dc3d8, empty HOME    1,424 s
 ``.ci/run`` on a clean clone of f8f65cf, empty HOME    1,435 s
+``.ci/run`` on a clean clone of 58afe07, empty HOME    1,724 s
 =====================================================  ========
 
 The run of e4b2c8b, with the second gates and a three-part add that was
@@ -297,7 +298,11 @@ f8f65cf (release 1.3's synthesis and flow up to placement; its later
 commits change only global routing and documents) passed all six parts in
 1,435 s beside release 1.3's first release run, against 1,530 s for the
 runs of 7fcf9df and f1add17 above, which hold release 1.2's RTL and flow
-stages.
+stages. The run of 58afe07 (release 1.3 and its record; CI's part of
+the flow is that of f8f65cf) passed all six parts in 1,724 s with the
+machine otherwise idle, 289 s more than the same checks took in the run of
+f8f65cf, so CI's time on this machine varies by that much from run to run,
+and release 1.3's CI is not shown to be faster than release 1.2's.
 
 Both clean clones passed. Timing-driven global placement alone takes about
 19 minutes (1,096 s in the seventh pass), and no part of CI can start its

@@ -282,6 +282,10 @@ Open in the release
   stage by a few vias, with equal stage figures.
 - The whole sign-off run of the ECO trial on candidate B's build failed
   its ``rtl`` check (above), cause not found.
+- ``.ci/run`` on a clean clone of 58afe07 (this record) passed all six
+  parts in 1,724 s, against 1,530 s for release 1.2's and 1,435 s for the
+  same checks on a clone of f8f65cf, so CI is not shown to take no longer
+  than in release 1.2 (run table, section CI).
 - ``make gating-proofs`` leaves its tracker proof undecided, so that target
   fails; the correlator, the resampler and the user buffers are proved
   equal to release 1.2's RTL after reset.

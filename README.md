@@ -92,7 +92,7 @@ Open, and not judged by the sign-off command:
 | line and branch coverage 90% | 98.2% lines, 96.9% branches | sign-off | met |
 | mutants 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20), and `make mutant-proofs` proves the survivors equivalent | sign-off `mutants`; `make mutant-proofs` on a clean clone of 7499b91 (same RTL) | met |
 | `make signoff` from a clean checkout to a verdict | SIGNOFF PASS with `--release`, 29 checks | release 1.3 | met |
-| CI (`make ci` through `.ci/run`) within its aim of 20 minutes | 1,435 s (release 1.2: 1,530 s) | `.ci/run` on a clean clone of f8f65cf, empty HOME | open (global placement alone takes about 19 minutes) |
+| CI (`make ci` through `.ci/run`) within its aim of 20 minutes | 1,724 s on a clean clone of 58afe07 (release 1.3), 1,435 s on one of f8f65cf, same checks (release 1.2: 1,530 s) | `.ci/run`, empty HOME | open (global placement alone takes about 19 minutes) |
 
 ## Releases
 
