@@ -174,6 +174,9 @@ module lane_rx (
   // FIFO storage
   // Each entry has its own clock gate instead of a load enable on 33 flops.
   // The constraints find the entries as fifo_word, so they stay in one array.
+  // An entry is clocked only by its own write: the lane logic reset leaves the
+  // entries untouched, because the core may still be reading the last round's
+  // word from them.
   /* verilator lint_off MULTIDRIVEN */
   logic [7:0][32:0] fifo_word;
 
@@ -182,7 +185,7 @@ module lane_rx (
 
     clock_gate u_gate (
       .clk         (rx_fclk),
-      .enable      ((write_enable && write_pointer[2:0] == entry) || logic_rst),
+      .enable      (write_enable && write_pointer[2:0] == entry),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
