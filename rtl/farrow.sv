@@ -35,6 +35,7 @@ module farrow
   input  logic [3:0]    user_lock,
   input  logic [3:0]    window_done,
   input  logic [3:0]    window_updated,
+  input  logic [3:0]    loss_taken,
   input  logic          beat_credit,
 
   input  logic          bus_valid,
@@ -74,7 +75,8 @@ module farrow
   logic busy;
   logic wake;
 
-  assign gate_enable = rst | busy | wake | bus_valid | (|window_done) | (|window_updated) | beat_credit;
+  assign gate_enable = rst | busy | wake | bus_valid | (|window_done) | (|window_updated) | (|loss_taken)
+                     | beat_credit;
 
   clock_gate u_gate (
     .clk         (clk),
@@ -312,9 +314,16 @@ module farrow
     end
   end
 
+  // A loss clears the user's lock in the tracker only when the loss instant's
+  // antenna 0 sample reaches it, about 17 cycles after that instant starts,
+  // while the user's next instant can start 8 or 16 cycles after it. From the
+  // read that finds the gap until the tracker takes that instant, the lock
+  // that an instant of the user starts with reads 0.
+  logic [USERS-1:0] lock_lost;
+
   always_ff @(posedge gated_clk) begin
     if (start) begin
-      start_lock <= user_lock[chosen];
+      start_lock <= user_lock[chosen] & ~lock_lost[chosen];
       start_update <= update_pending[chosen];
       start_m <= step_mu[chosen][29:14];
     end
@@ -392,6 +401,21 @@ module farrow
     process_first <= pending_first;
     process_last <= pending_last;
     process_slot <= pending_slot;
+  end
+
+  // lock of the next instants after a loss, set by the read that finds the gap
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      lock_lost <= '0;
+    end else begin
+      for (int c = 0; c < USERS; c++) begin
+        if (process_valid && process_read && read_gap && process_antenna == 2'd0 && process_user == 2'(c)) begin
+          lock_lost[c] <= 1'b1;
+        end else if (loss_taken[c]) begin
+          lock_lost[c] <= 1'b0;
+        end
+      end
+    end
   end
 
   // History of each user as a ring of its four antennas. The antenna in

@@ -290,6 +290,7 @@ module pebble_ulfe (
   logic [3:0]   user_lock;
   logic [3:0]   window_done;
   logic [3:0]   window_updated;
+  logic [3:0]   loss_taken;
   logic         beat_credit;
 
   logic         resampled_valid;
@@ -332,6 +333,7 @@ module pebble_ulfe (
     .user_lock       (user_lock),
     .window_done     (window_done),
     .window_updated  (window_updated),
+    .loss_taken      (loss_taken),
     .beat_credit     (beat_credit),
     .bus_valid       (bus_valid),
     .bus_write       (bus_write),
@@ -443,7 +445,8 @@ module pebble_ulfe (
     .user_freq      (user_freq),
     .user_lock      (user_lock),
     .window_done    (window_done),
-    .window_updated (window_updated)
+    .window_updated (window_updated),
+    .loss_taken     (loss_taken)
   );
 
   // stream output

@@ -37,7 +37,8 @@ module tracker (
   output logic [127:0] user_freq,
   output logic [3:0]   user_lock,
   output logic [3:0]   window_done,
-  output logic [3:0]   window_updated
+  output logic [3:0]   window_updated,
+  output logic [3:0]   loss_taken
 );
 
   import ulfe_pkg::*;
@@ -438,6 +439,13 @@ module tracker (
   end
 
   assign user_lock = lock;
+
+  // The instant whose loss clears a user's lock, in the cycle that clears it
+  always_comb begin
+    for (int u = 0; u < 4; u++) begin
+      loss_taken[u] = instant & in_loss & (in_user == 2'(u));
+    end
+  end
 
   // update latency: from the resampler's output of the last pilot sample to the words in use
   // window_done to the next start of that user in the resampler
