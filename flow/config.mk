@@ -50,7 +50,7 @@ TAP_BALANCE ?= 1
 # setup over the clean builds at a margin of 5 ps, and a release keeps at
 # least the last one's.
 ECO_SETUP_MARGIN ?= 6.5
-# Hold at FF, judged without the scan enable pins that sign-off never times.
+# Hold at FF, scan_en into the scan enables included.
 # At 5 ps the ECO of candidate B's routed database of release 1.3 left
 # 5.2 ps, at 6 ps it left 5.9 ps (sign-off wants at least 5).
 ECO_HOLD_MARGIN ?= 6

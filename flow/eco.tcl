@@ -2,6 +2,10 @@
 
 source flow/lib.tcl
 
+# The flow's constraints give scan_en extra hold before routing; this stage
+# judges it as sign-off does
+set ::routed_repair 1
+
 load_stage $results/5_2_route.odb $::env(FLOW_SDC)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -107,31 +111,9 @@ proc worst_pin_slack {cell kind} {
   return $worst
 }
 
-# The worst hold at FF that sign-off times. The flow's constraints leave
-# scan_en free, so that the repair before routing buffers its tree, but
-# sign-off holds it at 0 in func and at 1 in shift, and never times a path
-# from it. Its paths end on scan enable pins (SE of the scan flops and the
-# clock gates), and after the hold repair of candidate B of release 1.3 they
-# were the block's worst (u_tracker.u_loop.sk3[12]/SE, 1.4 ps). Judged by
-# the plain worst slack, a move could take a shift path from 5.x down to
-# 3.7 ps (u_tracker.u_correlator.accumulator_im[19]/SI) and still read as
-# no worse, so every move here is judged without those pins.
+# The worst hold at FF, scan_en into the scan enables included
 proc worst_hold {} {
-  set worst ""
-  foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max 100 \
-      -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack] {
-    if {[string match */SE [get_full_name [[$path_end path] pin]]]} {
-      continue
-    }
-    set slack [get_property $path_end slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
-  }
-  if {$worst eq ""} {
-    error "eco: no timed hold path under 100 ps at FF besides scan enables"
-  }
-  return $worst
+  return [worst_slack -min -corner fast]
 }
 
 # One pass over the failing endpoints of a check: each cell on their paths
@@ -147,9 +129,6 @@ proc worst_hold {} {
 # moved from L to R gave it 5.9 ps, with the worst setup at SS unchanged.
 proc capture_cell {path_end} {
   set pin [[$path_end path] pin]
-  if {[string match */SE [get_full_name $pin]]} {
-    return {}
-  }
   set cell [$pin instance]
   if {[catch {sta::sta_to_db_inst $cell} inst] || $inst eq "" || $inst eq "NULL"} {
     return {}
@@ -362,7 +341,7 @@ close $trunk_report
 
 set setup_slack [worst_slack -max -corner slow]
 set hold_slack [worst_hold]
-puts [format "eco: setup %.1f ps at SS, hold %.1f ps at FF (%.1f ps with the scan enables)" $setup_slack $hold_slack [worst_slack -min -corner fast]]
+puts [format "eco: setup %.1f ps at SS, hold %.1f ps at FF" $setup_slack $hold_slack]
 
 step repair_setup {
   for {set pass 1} {$pass <= 10 && [worst_slack -max -corner slow] < $setup_margin} {incr pass} {
@@ -839,4 +818,4 @@ step repair_slew {
 puts "eco: swaps [dict size $swaps] kinds: $swaps"
 save_stage 5_3_eco
 report_figures $reports/5_3_eco.txt
-puts [format "eco: setup %.1f ps at SS, hold %.1f ps at FF after the repair (%.1f ps with the scan enables)" [worst_slack -max -corner slow] [worst_hold] [worst_slack -min -corner fast]]
+puts [format "eco: setup %.1f ps at SS, hold %.1f ps at FF after the repair" [worst_slack -max -corner slow] [worst_hold]]
