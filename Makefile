@@ -69,9 +69,12 @@ $(REPORTS)/0_setup.txt: $(STAMPS)/setup
 
 setup: $(REPORTS)/0_setup.txt
 
-# Synthesis
+# Synthesis. Its stamp holds design.json without the bench, the
+# specification and the model, which synthesis does not read.
+DESIGN_SYNTH := $(call design,__import__("hashlib").sha256(json.dumps({key: value for key, value in d.items() if key not in ("bench", "spec", "model")}, sort_keys=True).encode()).hexdigest())
+
 $(STAMPS)/synth: FORCE $(REPORTS)/0_setup.txt
-	$(call stamp,flow/synth.tcl $(DESIGN) $(RTL) $(STAMPS)/setup,SYNTH_PERIOD_PS DONT_USE VT_LIST)
+	$(call stamp,flow/synth.tcl $(RTL) $(STAMPS)/setup,DESIGN_SYNTH SYNTH_PERIOD_PS DONT_USE VT_LIST)
 
 $(RESULTS)/1_synth.v: $(STAMPS)/synth
 	$(call run,1_synth,yosys -c flow/synth.tcl)
