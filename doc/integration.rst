@@ -294,7 +294,7 @@ At power-up the chip should follow this sequence:
    memories and the user registers. The SRAMs have no reset, so their
    contents are unknown until they are written.
 #. Set ``CONTROL.run``. The block starts at the first frame strobe seen on
-   all enabled lanes once each of them is locked.
+   all four lanes once all four lanes are enabled and locked.
 
 The lanes need their own clocks to leave reset. A lane whose clock starts
 late, or stops during a reset, joins when its clock runs, because its divider

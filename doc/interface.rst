@@ -49,15 +49,19 @@ falling edge. A 32-bit word is eight consecutive nibbles, the first in bits
 
 After reset or a lane reset, and after any loss of lock, the converter sends
 the training word ``32'h1E2D_3C4B`` at least nine times; the lane locks
-within nine training words, at any of the eight nibble offsets. ``rx_strobeN``
+within nine training words, at any of the eight nibble offsets. Words that a
+lane receives before the write that sets its ``CONTROL.lane_reset`` bit is
+acknowledged count as data, so the converter starts its training words after
+that ``reg_ack``. ``rx_strobeN``
 is high for exactly the eight nibbles of the first word of each frame and low
 otherwise. A frame holds a multiple of four words and at least 2,048 words.
 The four lanes carry the same frame structure; their strobes may be skewed by
 up to three words at the pins.
 
 The block starts taking samples at the first frame strobe seen on all four
-lanes after ``CONTROL.run`` is set and every enabled lane is locked. A frame
-strobe that is not aligned with the word the lane has locked to clears lock.
+lanes after ``CONTROL.run`` is set, once all four lanes are enabled and
+locked. A frame strobe that is not aligned with the word the lane has locked
+to clears lock.
 
 Stream protocol
 ===============
@@ -129,10 +133,10 @@ address     name             type  reset        fields
 0x000C      EVENTS           W1C   0            [0] lockstep, [4:1] drop (user 0 to 3),
                                                 [5] filterbank saturation, [9:6] clock_dead (lane)
 0x0010      IRQ_ENABLE       RW    0            [9:0] mask for EVENTS
-0x0014      DROP_COUNT0      RC    0            [15:0] instants of user 0 dropped; a write clears
-0x0018      DROP_COUNT1      RC    0            user 1
-0x001C      DROP_COUNT2      RC    0            user 2
-0x0020      DROP_COUNT3      RC    0            user 3
+0x0014      DROP_COUNT0      WC    0            [15:0] instants of user 0 dropped; a write clears
+0x0018      DROP_COUNT1      WC    0            user 1
+0x001C      DROP_COUNT2      WC    0            user 2
+0x0020      DROP_COUNT3      WC    0            user 3
 0x0100+4n   COEFn            RW    prototype    [15:0] filterbank coefficient h[n], n = 0 to 4T-1
 ==========  ===============  ====  ===========  ==================================================
 
@@ -168,19 +172,19 @@ of the same word in the same cycle leave the written value.
 Indirect windows
 ----------------
 
-==========  ===============  ====  ======================================================
-address     name             type  fields
-==========  ===============  ====  ======================================================
-0x0400      SINE_ADDR        RW    [7:0] word address in the sine table
-0x0404      SINE_DATA        RW    a write stores the word at SINE_ADDR, a read returns it;
-                                   either then increments SINE_ADDR
-0x0410      PILOT_ADDR       RW    [9:8] user, [7:0] word address
-0x0414      PILOT_DATA_LO    RW    a write holds bits 31:0 of a word; a read fetches the word
-                                   at PILOT_ADDR, returns bits 31:0 and holds bits 63:32
-0x0418      PILOT_DATA_HI    RW    a write stores {this value, held bits 31:0} at PILOT_ADDR;
-                                   a read returns the held bits 63:32; either then
-                                   increments PILOT_ADDR[7:0]
-==========  ===============  ====  ======================================================
+==========  ===============  ====  =====  ======================================================
+address     name             type  reset  fields
+==========  ===============  ====  =====  ======================================================
+0x0400      SINE_ADDR        RW    0      [7:0] word address in the sine table
+0x0404      SINE_DATA        RW           a write stores the word at SINE_ADDR, a read returns it;
+                                          either then increments SINE_ADDR
+0x0410      PILOT_ADDR       RW    0      [9:8] user, [7:0] word address
+0x0414      PILOT_DATA_LO    RW           a write holds bits 31:0 of a word; a read fetches the word
+                                          at PILOT_ADDR, returns bits 31:0 and holds bits 63:32
+0x0418      PILOT_DATA_HI    RW           a write stores {this value, held bits 31:0} at PILOT_ADDR;
+                                          a read returns the held bits 63:32; either then
+                                          increments PILOT_ADDR[7:0]
+==========  ===============  ====  =====  ======================================================
 
 Sine word ``k``: cosine in bits 15:0, sine in bits 31:16. Pilot word ``w`` of
 a user: pilot sample ``2w`` in bits 31:0 and ``2w + 1`` in bits 63:32, I in

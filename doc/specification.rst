@@ -382,8 +382,8 @@ one cycle after each cycle in which a rotated sample, a branch output ``v_b``
 or a user output ``y_c`` was clipped.
 
 ``COEFn`` holds ``h[n]`` for ``n = 0 .. 4T - 1``. The filterbank answers every
-address from ``0x0100`` to ``0x0100 + 16T - 4``, ignoring bits 1:0, and a write
-takes bits 15:0 of the data. A new value takes effect from the next sample that reaches
+address from ``0x0100`` to ``0x0100 + 16T - 4``, and a write takes bits 15:0
+of the data. A new value takes effect from the next sample that reaches
 the multipliers, so coefficients are written while ``CONTROL.run`` is 0.
 
 User buffers
@@ -793,8 +793,9 @@ even when the new words equal the old ones.
 Latency
 -------
 
-The count starts when the last pilot sample (antenna 3 of the window's last
-instant) leaves the resampler, since the loop closes there. The correlator
+The count starts in the cycle of the resampler's ``out_valid`` for the last
+pilot sample (antenna 3 of the window's last instant), 20 cycles after the
+start at a carry of 1, since the loop closes at the resampler. The correlator
 stands next to the NCO, and pilot words are read ahead of the samples that use
 them.
 
@@ -879,18 +880,18 @@ free and follows the round-robin of ready users.
 The beat's flags are those of its antenna 3 sample, which carries the same
 instant fields as the other three, and ``saturation`` is the OR over the four
 samples. ``beat_credit`` pulses in the cycle after the transfer. With
-``m_axis_tready`` high, a credit is back in time for a start 24 cycles after
+``m_axis_tready`` high, a credit is back in time for a start 28 cycles after
 the start of its own instant:
 
 =============================================  =====
 step after the start of the instant            cycle
 =============================================  =====
-antenna 3 leaves the resampler                 17
-antenna 3 reaches the stream output (NCO)      19
-beat in the queue                              20
-beat on the pins, transfer                     21
-``beat_credit``                                22
-next start that can use the credit (even)      24
+antenna 3 leaves the resampler                 20
+antenna 3 reaches the stream output (NCO)      23
+beat in the queue                              24
+beat on the pins, transfer                     25
+``beat_credit``                                26
+next start that can use the credit (even)      28
 =============================================  =====
 
 Four credits cover 32 cycles of instants at a carry of 1, so the pipeline
@@ -964,8 +965,8 @@ Resets
 All flip-flops reset synchronously, because no ASAP7 scan flip-flop has an
 asynchronous reset. Each domain's reset comes from its own reset
 synchronizer. No port accepts a transfer while the logic behind it is in
-reset: the lanes ignore their pins, ``m_axis_tvalid`` is low, and ``reg_ack``
-stays low until the core side is out of reset.
+reset: the lanes ignore their pins, ``m_axis_tvalid`` is low, and the register
+port takes no transfer until the core side is out of reset.
 
 ``core_rst_n``
   Resets the core and, through the lane start synchronizers and the lane
