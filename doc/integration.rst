@@ -244,11 +244,13 @@ hold the insertion. Every minimum delay outside the lanes is 0.
      - func
      - ``core_clk``
      - 444.4 ps
-   * - ``scan_in`` (from the falling edge), ``scan_out`` of chains 8 to 11
+   * - ``scan_in`` (from the falling edge), ``scan_out`` of chains 8 to 11,
+       and ``scan_en`` into each lane
      - func
      - ``rx_fclk0`` to ``rx_fclk3``
      - 1017.3 ps
-   * - ``scan_in``, ``scan_out`` of chain 12
+   * - ``scan_in``, ``scan_out`` of chain 12, and ``scan_en`` into the
+       register port's flops
      - func
      - ``reg_clk``
      - 5 ns
@@ -436,8 +438,9 @@ The clock gates take ``scan_en`` as their test enable, so every flop sees its
 clock. ``scan_in`` changes after the falling edge of its chain's clock and
 ``scan_out`` is sampled there, inside the 5 ns budget of every scan port.
 Capture drops ``scan_en`` to 0 for the capture pulses, which are timed as in
-function. Both resets stay high through the shift, as in the project's shift
-simulation, and ``scan_en`` is held at 0 in function.
+function, and the function times ``scan_en`` into every domain against that
+domain's clock (Port budgets). Both resets stay high through the shift, as in
+the project's shift simulation, and ``scan_en`` is held at 0 in function.
 
 RTL testbench
 -------------
@@ -854,11 +857,11 @@ and ``scan_out`` pairs, and the chip times its own shift mode with
 ``scan_en`` held at 1 and every clock at 100 MHz. Its hold across the
 block's edge (from a ``scan_out`` to the next block's scan input, and into
 each ``scan_in``) is checked there, with the shift models and the shift
-SDC. The shift models of the release's views come out within 0.1 ps of the
-function's on every arc but those of the resets, which are single-cycle arcs
-and take the shift period (compared table by table once, not by the
-read-back). Holding ``scan_en`` changes no other arc of the block in OpenSTA.
-The shift models are delivered under their own names all the same, so that
+SDC. In release 1.3's views, which held ``scan_en`` in both modes, the shift
+models came out within 0.1 ps of the function's on every arc but those of the
+resets, which are single-cycle arcs and take the shift period (compared table
+by table once, not by the read-back). The function's models now also carry
+the arcs of ``scan_en``, which shift holds at 1. The shift models are delivered under their own names all the same, so that
 the chip's shift mode binds a library written from its own constraints.
 
 =====================  ======================================  ==========  ===========
@@ -985,7 +988,9 @@ A few ports have their own arcs:
   every clock whose registers it reaches, with the value that gives the
   block's slack within one cycle of that clock, and no hold arc. In shift the
   same paths give values larger by the longer period.
-* ``scan_en`` is held by case analysis in both modes and has no arc.
+* ``scan_en`` has setup and hold arcs in function to every clock whose
+  flops and clock gates it reaches, and is held at 1 by case analysis in
+  shift, where it has no arc.
 * The lane pins ``rx_dataN`` and ``rx_strobeN`` have setup and hold arcs on
   both edges of ``rx_fclkN``.
 

@@ -118,7 +118,8 @@ domain:
   the lane domain. It resets only the word-rate divider and its toggle.
 * the lane logic reset, from the core's lane reset request through a
   synchronizer. It resets the rest of the lane: aligner, lock, FIFO write
-  side.
+  side. The FIFO entries are left as they are, because the core may still
+  be reading the last round from them.
 
 The word-rate divider keeps running through the lane logic reset, so the core
 always sees a running clock as a running clock. The lane toggles a bit once
@@ -786,7 +787,12 @@ the ``C[k-1]`` of the next window, whether or not it computed ``theta``.
 Every window end is reported to the resampler as done, whatever its outcome,
 so the resampler never waits for an update that will not come. ``loss`` also
 clears ``lock``, from the user's next instant on, so the beat of the instant
-with ``loss`` still shows the lock it started with. After a window that
+with ``loss`` still shows the lock it started with. The tracker takes the
+loss only when the instant's antenna 0 sample reaches it, about 17 cycles
+after the start, while the user's next instant can start 8 or 16 cycles
+after it. The resampler therefore keeps a flag per user from the read that
+finds the gap until the tracker takes that instant (``loss_taken``), and an
+instant that starts while it is set starts with ``lock`` at 0. After a window that
 updates ``I``, ``f`` and ``r``, the user's next instant carries ``update``,
 even when the new words equal the old ones.
 
@@ -1467,6 +1473,16 @@ trees, each chain is ordered again leaf by leaf, from the latest clock
 arrival to the earliest, so that a shift path seldom captures on a later
 clock than the one it was launched on and needs few hold buffers.
 
+``scan_en`` is timed in function, because capture drops it to 0 ahead of the
+capture pulses. It reaches the scan enable of every scan flip-flop and clock
+gate, and each domain times it against its own clock at half that clock's
+period: 444.4 ps against ``core_clk``, 1017.25 ps against each lane clock and
+5 ns against ``reg_clk``, each with a minimum of 0. False paths only keep one
+domain's budget from applying to another domain's pins. The flow builds its
+tree for that setup, and before routing it repairs the tree's hold with 10 ps
+more than sign-off asks, because the routed repair only swaps thresholds and
+cannot slow the tree's buffers. Shift holds ``scan_en`` at 1.
+
 Every minimum delay outside the lanes is 0. An input flip-flop whose clock
 arrives later than the mean then needs a path longer than that lateness plus
 its hold and the 8 ps uncertainty, and the flow's hold repair adds the
@@ -1869,11 +1885,10 @@ are tried one flavour faster from its leaf up to its tap, and a move stays
 when the pin comes earlier and setup at SS keeps its margin. It comes before
 the hold repair, which restores the hold margin it may take, and the launch
 moves after it may not take the insertion past the larger of the limit and
-its figure at their start. Every hold judgement of the ECO leaves out the
-scan enable pins: the flow's constraints leave ``scan_en`` free so that its
-tree gets hold repair, but sign-off holds it constant in both modes and
-never times its paths. The hold pass also moves a failing path's capturing
-flip-flop, whose scan input's hold time differs between flavours.
+its figure at their start. The ECO judges hold as sign-off does, without
+the extra hold that the flow gives ``scan_en`` before routing. The hold pass
+also moves a failing path's capturing flip-flop, whose scan input's hold
+time differs between flavours.
 
 Each macro's clock pin has a leaf of its own, a ``BUFx12f`` next to the pin,
 fed from the second level of its gate like the registers' leaves. The stream
