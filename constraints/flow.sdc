@@ -2,9 +2,13 @@
 
 source constraints/func.sdc
 
-# Scan inputs and outputs are timed at 10 ns in the shift mode; at the
+# The flow leaves the scan enable free, so that placement and timing repair
+# see the scan inputs of the flops and fix their hold for the shift mode
+unset_case_analysis [get_ports scan_en]
+
+# Scan ports and the enable are timed at 10 ns in the shift mode; at the
 # functional clock the flow only needs their hold
-set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -from [get_ports {scan_en scan_in*}]
 set_false_path -setup -to [get_ports scan_out*]
 
 # Hold of scan_en into the scan enables before routing, 10 ps beyond
@@ -12,8 +16,4 @@ set_false_path -setup -to [get_ports scan_out*]
 # only swaps thresholds, which cannot slow the scan_en tree's buffers further.
 if {![info exists ::routed_repair]} {
   set_input_delay {*}$core -min -10 -add_delay [get_ports scan_en]
-  foreach lane {0 1 2 3} {
-    set_input_delay {*}[at_mean_arrival rx_fclk$lane] -min -10 -add_delay [get_ports scan_en]
-  }
-  set_input_delay {*}[at_mean_arrival reg_clk] -min -10 -add_delay [get_ports scan_en]
 }

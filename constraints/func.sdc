@@ -12,6 +12,9 @@ set_clock_uncertainty -setup 27 [get_clocks {core_clk reg_clk}]
 set_clock_uncertainty -setup 41 [get_clocks rx_fclk*]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Scan shift is off in function
+set_case_analysis 0 [get_ports scan_en]
+
 # Drivers and loads. The hand-off timing model is written without the
 # drivers, because it would count them into every arc.
 if {![info exists ::timing_model_view]} {
@@ -74,25 +77,6 @@ set_input_delay {*}$register -max $half [get_ports {scan_in[12]}]
 set_input_delay {*}$register -min 0 [get_ports {scan_in[12]}]
 set_output_delay {*}$register -max $half [get_ports {scan_out[12]}]
 set_output_delay {*}$register -min 0 [get_ports {scan_out[12]}]
-
-# scan_en is free in function, because capture drops it to 0 ahead of the
-# capture pulses. It reaches the scan enables of every domain, and each
-# domain times it against its own clock, at half that clock's period.
-foreach lane {0 1 2 3} {
-  set half [expr {0.5 * [get_property [get_clocks rx_fclk$lane] period]}]
-  set lane_clock [at_mean_arrival rx_fclk$lane]
-  set_input_delay {*}$lane_clock -max $half -add_delay [get_ports scan_en]
-  set_input_delay {*}$lane_clock -min 0 -add_delay [get_ports scan_en]
-}
-set half [expr {0.5 * [get_property [get_clocks reg_clk] period]}]
-set_input_delay {*}$register -max $half -add_delay [get_ports scan_en]
-set_input_delay {*}$register -min 0 -add_delay [get_ports scan_en]
-set scan_clocks {core_clk rx_fclk0 rx_fclk1 rx_fclk2 rx_fclk3 reg_clk}
-foreach clock $scan_clocks {
-  set others [get_clocks [lsearch -all -inline -not -exact $scan_clocks $clock]]
-  # One domain's scan_en budget does not apply to another domain's scan enables
-  set_false_path -from [get_clocks $clock] -through [get_ports scan_en] -to $others
-}
 
 # Crossings and asynchronous inputs
 

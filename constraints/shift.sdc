@@ -12,9 +12,6 @@ set_clock_uncertainty -setup 27 [get_clocks {core_clk reg_clk}]
 set_clock_uncertainty -setup 41 [get_clocks rx_fclk*]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Scan shift mode holds the scan enable
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads. The hand-off timing model is written without the
 # drivers, because it would count them into every arc.
 if {![info exists ::timing_model_view]} {
@@ -53,6 +50,10 @@ foreach lane {0 1 2 3} {
   set_input_delay -clock rx_fclk$lane -clock_fall -max 817.25 -add_delay $data
   set_input_delay -clock rx_fclk$lane -clock_fall -min 200 -add_delay $data
 }
+
+# scan_en is free in shift. The tester moves it only while the clocks run at
+# the shift period, and capture takes its pulses after it has settled, so it
+# is timed here, against core_clk, into the scan enables of every domain.
 
 # Scan ports, half a period of the chain clock: chains 0 to 7 on core_clk,
 # 8 to 11 on the lanes (launched on the falling edge) and 12 on reg_clk
