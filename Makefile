@@ -120,7 +120,7 @@ feed-points: $(RESULTS)/2_2_pdn.odb
 
 # Placement
 $(STAMPS)/place: FORCE $(RESULTS)/2_2_pdn.odb
-	$(call stamp,flow/place.tcl flow/lib.tcl $(FLOW_SDC) $(SDC) $(STAMPS)/pdn,PLACE_DENSITY DONT_USE)
+	$(call stamp,flow/place.tcl flow/scan_enable_tree.tcl flow/lib.tcl $(FLOW_SDC) $(SDC) $(STAMPS)/pdn,PLACE_DENSITY DONT_USE)
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place
 	$(call run,3_place,$(OPENROAD) flow/place.tcl)

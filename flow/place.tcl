@@ -39,6 +39,12 @@ foreach pair $synchronizers {
 }
 puts "place: [llength $synchronizers] synchronizers kept together"
 
+# scan_en gets its own tree before the repair, which would chain it
+source flow/scan_enable_tree.tcl
+step scan_enable_tree {
+  build_scan_enable_tree
+}
+
 step repair_design {
   estimate_parasitics -placement
   repair_design
