@@ -240,23 +240,21 @@ hold the insertion. Every minimum delay outside the lanes is 0.
      - func
      - ``reg_clk``
      - 4.5 ns
-   * - ``scan_en``, ``scan_in``, ``scan_out`` of chains 0 to 7
+   * - ``scan_in``, ``scan_out`` of chains 0 to 7
      - func
      - ``core_clk``
      - 444.4 ps
-   * - ``scan_in`` (from the falling edge), ``scan_out`` of chains 8 to 11,
-       and ``scan_en`` into each lane
+   * - ``scan_in`` (from the falling edge), ``scan_out`` of chains 8 to 11
      - func
      - ``rx_fclk0`` to ``rx_fclk3``
      - 1017.3 ps
-   * - ``scan_in``, ``scan_out`` of chain 12, and ``scan_en`` into the
-       register port's flops
+   * - ``scan_in``, ``scan_out`` of chain 12
      - func
      - ``reg_clk``
      - 5 ns
    * - every port except the lane data
      - shift
-     - its own clock at 100 MHz
+     - its own clock at 100 MHz (``core_clk`` for ``scan_en``)
      - 5 ns
 
 ``core_rst_n`` and ``reg_rst_n`` are asynchronous and only need their minimum
@@ -437,10 +435,12 @@ To shift, the tester holds ``scan_en`` at 1 and runs every clock at 100 MHz.
 The clock gates take ``scan_en`` as their test enable, so every flop sees its
 clock. ``scan_in`` changes after the falling edge of its chain's clock and
 ``scan_out`` is sampled there, inside the 5 ns budget of every scan port.
-Capture drops ``scan_en`` to 0 for the capture pulses, which are timed as in
-function, and the function times ``scan_en`` into every domain against that
-domain's clock (Port budgets). Both resets stay high through the shift, as in
-the project's shift simulation, and ``scan_en`` is held at 0 in function.
+Capture drops ``scan_en`` to 0 at the shift period, and the capture pulses
+that follow are timed as in function. ``scan_en`` is therefore timed in shift,
+against ``core_clk`` into the scan enables of every domain, and must not
+change in the cycle of a capture pulse. Both resets stay high through the
+shift, as in the project's shift simulation, and ``scan_en`` is held at 0 in
+function.
 
 RTL testbench
 -------------
@@ -854,14 +854,14 @@ them into ``build/flow/views``. The chip times the block in both of its
 modes. The function is timed at 1.125 GHz as the normal case. Shift is timed
 too, because the chip's scan chains pass through the block's 13 ``scan_in``
 and ``scan_out`` pairs, and the chip times its own shift mode with
-``scan_en`` held at 1 and every clock at 100 MHz. Its hold across the
+every clock at 100 MHz. Its hold across the
 block's edge (from a ``scan_out`` to the next block's scan input, and into
 each ``scan_in``) is checked there, with the shift models and the shift
 SDC. In release 1.3's views, which held ``scan_en`` in both modes, the shift
 models came out within 0.1 ps of the function's on every arc but those of the
 resets, which are single-cycle arcs and take the shift period (compared table
-by table once, not by the read-back). The function's models now also carry
-the arcs of ``scan_en``, which shift holds at 1. The shift models are delivered under their own names all the same, so that
+by table once, not by the read-back). The shift models now also carry the
+arcs of ``scan_en``, which function holds at 0. The shift models are delivered under their own names all the same, so that
 the chip's shift mode binds a library written from its own constraints.
 
 =====================  ======================================  ==========  ===========
@@ -988,9 +988,9 @@ A few ports have their own arcs:
   every clock whose registers it reaches, with the value that gives the
   block's slack within one cycle of that clock, and no hold arc. In shift the
   same paths give values larger by the longer period.
-* ``scan_en`` has setup and hold arcs in function to every clock whose
-  flops and clock gates it reaches, and is held at 1 by case analysis in
-  shift, where it has no arc.
+* ``scan_en`` is held at 0 by case analysis in function, where it has no
+  arc. In shift it has setup and hold arcs to every clock whose flops and
+  clock gates it reaches.
 * The lane pins ``rx_dataN`` and ``rx_strobeN`` have setup and hold arcs on
   both edges of ``rx_fclkN``.
 

@@ -1473,15 +1473,19 @@ trees, each chain is ordered again leaf by leaf, from the latest clock
 arrival to the earliest, so that a shift path seldom captures on a later
 clock than the one it was launched on and needs few hold buffers.
 
-``scan_en`` is timed in function, because capture drops it to 0 ahead of the
-capture pulses. It reaches the scan enable of every scan flip-flop and clock
-gate, and each domain times it against its own clock at half that clock's
-period: 444.4 ps against ``core_clk``, 1017.25 ps against each lane clock and
-5 ns against ``reg_clk``, each with a minimum of 0. False paths only keep one
-domain's budget from applying to another domain's pins. The flow builds its
-tree for that setup, and before routing it repairs the tree's hold with 10 ps
-more than sign-off asks, because the routed repair only swaps thresholds and
-cannot slow the tree's buffers. Shift holds ``scan_en`` at 1.
+``scan_en`` is held at 0 in function and timed in shift. The tester moves it
+only while the clocks run at the shift period, and capture takes its pulses
+after it has settled, so its budget is half the shift period against
+``core_clk``, with a minimum of 0, into the scan enables of every domain.
+It reaches about 14,800 scan enable pins, which the placer's repair would
+chain through some 50 buffers along the rows (6 ns). The placement stage
+therefore builds its tree by location: a leaf buffer for each 12 x 12 um bin
+of pins, two levels above them and the port buffer on top
+(``flow/scan_enable_tree.tcl``). Before routing the flow repairs the tree's
+hold with 10 ps more than sign-off asks, because the routed repair only
+swaps thresholds and cannot slow its buffers. A budget of half the
+functional period (444.4 ps) could not be met from the east edge: on a
+placed design the tree took 725 ps at SS to the far end of the strip.
 
 Every minimum delay outside the lanes is 0. An input flip-flop whose clock
 arrives later than the mean then needs a path longer than that lateness plus
