@@ -64,6 +64,8 @@ proc build_scan_enable_tree {} {
   if {$input_buffer eq "" || [llength [$port_net getITerms]] != 1} {
     error "scan_en tree: the port net must drive exactly one port buffer"
   }
+  # Buffers that the timing-driven placement put on the net come out first
+  rsz::unbuffer_net_cmd [get_nets -of_objects [get_pins [$input_buffer getName]/Y]]
   set tree_net [[$input_buffer findITerm Y] getNet]
 
   set items {}
@@ -74,6 +76,9 @@ proc build_scan_enable_tree {} {
     }
   }
   set loads [llength $items]
+  if {$loads < 10000} {
+    error "scan_en tree: only $loads scan enable pins on the port buffer"
+  }
 
   # Leaves of about 40 pins in 12 x 12 um, then 8 leaves, then 8 of those
   set leaves [scan_enable_level $block $tree_net [scan_enable_cluster $items 12.0 12.0 40] BUFx6f_ASAP7_75t_L 1]
