@@ -558,9 +558,19 @@ them equal (signal correspondence, then ``pdr``, then ``dprove``). For the
 filterbank a lemma is proved first: both copies keep the same history
 whenever a sample is in stage 3, which is the only time the history is
 loaded, so the mutant can then take that signal from the original.
-``lane_drain`` is a property of the original design alone. Each of its steps
-is a core cycle, and the lane's flops move at most every second step, which
-491.52 MHz against 1.125 GHz allows.
+``lane_drain`` is a property of the original design alone, and
+``lane_drain_0``, ``lane_drain_1`` and ``lane_drain_3`` state it for the
+other lanes with the same harness. Only ``lane_drain`` has a check. An entry
+counts as written in the logic reset when its clock gate is enabled while the
+reset is high. Each step is a core cycle, and the lane's flops move at most
+every second step, which 491.52 MHz against 1.125 GHz allows. With two
+proofs side by side, lane 2 holds in 13 minutes and lane 3 in 25, while
+``dprove`` reaches no verdict for lane 1 in 28 minutes. ``lane_drain_0``
+fails 23 cycles into the run and is a listed miss. The scheduler's sample
+registers load lane 0's head word in every cycle of a core reset, and the
+word that lane 0 writes at the lane edge where its logic reset rises can be
+that head, because ``locked`` is still set until that edge clears it. Both
+of these proofs fail the target.
 
 The correlator's proof compares D and -D only in the cycle of ``d_valid``
 and the next one, in which the CORDIC reads them, and only when

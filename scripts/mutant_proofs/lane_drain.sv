@@ -1,5 +1,7 @@
-// Lane 2 and the core's lane side: no FIFO entry written in a lane logic reset is used
-module lane_drain (
+// One lane and the core's lane side: no FIFO entry written in a lane logic reset is used
+module lane_drain #(
+  parameter int LANE = 2
+) (
   input  logic        clk,
   input  logic        lane_clock,
   input  logic        lane_tick,
@@ -22,7 +24,7 @@ module lane_drain (
   // 491.52 MHz against 1.125 GHz, so two lane edges are at least two core
   // cycles apart, and a lane clock may stop at any time.
 
-  // lane 2 and the core's lane control and input scheduler, as in the top level
+  // the lane and the core's lane control and input scheduler, as in the top level
   logic        core_rst;
   logic [3:0]  reset_req;
   logic        reset_ack;
@@ -45,6 +47,11 @@ module lane_drain (
   logic        running;
   logic        searching;
   logic        lockstep_event;
+  logic [3:0]  toggle_all;
+  logic [3:0]  ack_all;
+  logic [3:0]  locked_all;
+  logic [1055:0] data_all;
+  logic [15:0] wptr_gray_all;
 
   reset_sync u_core_reset (
     .clk      (clk),
@@ -52,28 +59,42 @@ module lane_drain (
     .rst      (core_rst)
   );
 
-  lane_rx u_lane2 (
+  lane_rx u_lane (
     .rx_fclk        (lane_clock),
     .rx_data        (rx_data),
     .rx_strobe      (rx_strobe),
     .core_rst_n     (core_rst_n),
     .scan_en        (1'b0),
-    .reset_req      (reset_req[2]),
+    .reset_req      (reset_req[LANE]),
     .reset_ack      (reset_ack),
     .word_toggle    (word_toggle),
     .locked         (locked),
     .fifo_data      (fifo_data),
     .fifo_wptr_gray (fifo_wptr_gray),
-    .fifo_rptr_gray (fifo_rptr_gray[11:8])
+    .fifo_rptr_gray (fifo_rptr_gray[4*LANE +: 4])
   );
+
+  // the other three lanes are free inputs
+  always_comb begin
+    toggle_all = other_toggle;
+    ack_all = other_ack;
+    locked_all = other_locked;
+    data_all = other_data;
+    wptr_gray_all = other_wptr_gray;
+    toggle_all[LANE] = word_toggle;
+    ack_all[LANE] = reset_ack;
+    locked_all[LANE] = locked;
+    data_all[264*LANE +: 264] = fifo_data;
+    wptr_gray_all[4*LANE +: 4] = fifo_wptr_gray;
+  end
 
   lane_control u_lane_control (
     .clk              (clk),
     .rst              (core_rst),
     .scan_en          (1'b0),
-    .word_toggle      ({other_toggle[3], word_toggle, other_toggle[1:0]}),
-    .reset_ack        ({other_ack[3], reset_ack, other_ack[1:0]}),
-    .locked           ({other_locked[3], locked, other_locked[1:0]}),
+    .word_toggle      (toggle_all),
+    .reset_ack        (ack_all),
+    .locked           (locked_all),
     .lane_reset       (lane_reset),
     .reset_req        (reset_req),
     .lane_alive       (lane_alive),
@@ -86,8 +107,8 @@ module lane_drain (
     .clk            (clk),
     .rst            (core_rst),
     .scan_en        (1'b0),
-    .fifo_data      ({other_data[1055:792], fifo_data, other_data[527:0]}),
-    .fifo_wptr_gray ({other_wptr_gray[15:12], fifo_wptr_gray, other_wptr_gray[7:0]}),
+    .fifo_data      (data_all),
+    .fifo_wptr_gray (wptr_gray_all),
     .fifo_rptr_gray (fifo_rptr_gray),
     .run            (run),
     .lane_enable    (lane_enable),
@@ -124,16 +145,21 @@ module lane_drain (
   assign environment_ok = (ready || !core_rst_n) && !(core_rst_n && held != '0 && held < 6'(RESET_CYCLES))
                           && !(lane_tick && ticked);
 
-  // FIFO entries of lane 2 written in its logic reset and not written since
+  // FIFO entries of the lane written in its logic reset and not written since
+  // An entry counts as written whenever its clock gate is enabled, so the
+  // marks follow the RTL's own gate enable and not a copy of its terms.
+  logic [7:0] entry_write;
   logic [7:0] stale = '0;
+
+  for (genvar e = 0; e < 8; e++) begin : g_entry
+    assign entry_write[e] = u_lane.g_entry[e].u_gate.enable;
+  end
 
   always_ff @(posedge clk) begin
     if (lane_tick) begin
       for (int e = 0; e < 8; e++) begin
-        if (u_lane2.logic_rst) begin
-          stale[e] <= 1'b1;
-        end else if (u_lane2.write_enable && u_lane2.write_pointer[2:0] == 3'(e)) begin
-          stale[e] <= 1'b0;
+        if (entry_write[e]) begin
+          stale[e] <= u_lane.logic_rst;
         end
       end
     end
@@ -142,14 +168,14 @@ module lane_drain (
   // The scheduler uses a lane's head word in two places: the sample
   // registers, which also load in every cycle of core reset, and a head
   // strobe taken with its valid bit outside idle and reset. Neither may meet
-  // a stale entry of lane 2.
+  // a stale entry of the lane.
   logic [2:0] head;
   logic       read;
   logic       strobe_taken;
 
-  assign head = u_input_sched.read_pointer[2][2:0];
-  assign read = (u_input_sched.read_now || core_rst) && u_input_sched.read_lane == 2'd2;
-  assign strobe_taken = slot_even && u_input_sched.nonempty[2] && u_input_sched.state != 2'd0;
+  assign head = u_input_sched.read_pointer[LANE][2:0];
+  assign read = (u_input_sched.read_now || core_rst) && u_input_sched.read_lane == 2'(LANE);
+  assign strobe_taken = slot_even && u_input_sched.nonempty[LANE] && u_input_sched.state != 2'd0;
   assign proof_bad = kept && environment_ok && ready && (read || (!core_rst && strobe_taken)) && stale[head];
 
 endmodule

@@ -1157,19 +1157,34 @@ def transform(path, output, part, change, unit):
 
 # properties of the original design alone
 
-PROPERTIES = {
-    # No FIFO entry that lane 2 wrote in its logic reset reaches the scheduler's
-    # sample or head strobe registers, so the lane survivor's stale entries are never used.
-    "lane_drain": {
+def lane_drain(lane, check=None):
+    """No FIFO entry that the lane wrote in its logic reset reaches the scheduler's sample or head strobe registers."""
+    spec = {
         "files": ["ulfe_pkg.sv", "clock_gate.sv", "sync_cell.sv", "reset_sync.sv", "lane_rx.sv", "lane_control.sv",
                   "input_sched.sv", "lane_drain.sv"],
         "top": "lane_drain",
+        "parameters": {"LANE": lane},
         "domains": {"lane_clock": "lane_tick"},
         # dprove's retiming and induction ahead of its PDR take a third of the time that PDR alone does
         "engine": "dprove",
+    }
+    if check:
+        spec["check"] = check
+    return spec
+
+
+PROPERTIES = {
+    # lane 2, which holds the lane_rx survivor
+    "lane_drain": lane_drain(2, check=(
         # the scheduler no longer drains in idle, which must break the property
-        "check": ("input_sched.sv", "IDLE:    drain[lane] = nonempty[lane];", "IDLE:    drain[lane] = 1'b0;"),
-    },
+        "input_sched.sv", "IDLE:    drain[lane] = nonempty[lane];", "IDLE:    drain[lane] = 1'b0;")),
+    # The other lanes have no check of their own, because the harness and the
+    # check's edit are the same for every lane and each check takes minutes.
+    # Lane 0 fails. The sample registers load its head in every core reset cycle,
+    # and the lane can write that entry at the edge where its logic reset rises.
+    "lane_drain_0": lane_drain(0),
+    "lane_drain_1": lane_drain(1),
+    "lane_drain_3": lane_drain(3),
     # Out of reset the NCO's out_user changes only with a sample, which the correlator's rules take as given.
     "nco_hold": {
         "files": ["ulfe_pkg.sv", "clock_gate.sv", "sram_256x32.sv", "nco.sv", "nco_hold.sv"],
@@ -1207,9 +1222,10 @@ def prove_property(name, checked, work, timeout):
         (work / file).write_text(text.replace(old, new))
         paths = [work / file if path.name == file else path for path in paths]
     files = " ".join(str(path) for path in paths)
+    parameters = "".join(f" -G {key}={value}" for key, value in spec.get("parameters", {}).items())
     yosys(work, "netlist_run", [
         f"read_verilog -lib {work / 'boxes.v'}",
-        f"read_slang --top {spec['top']} --single-unit --compat vcs --ignore-timing {files}",
+        f"read_slang --top {spec['top']}{parameters} --single-unit --compat vcs --ignore-timing {files}",
         "chformal -remove",
         "delete t:$print t:$scopeinfo",
         f"hierarchy -top {spec['top']}",
@@ -1391,7 +1407,8 @@ def attempt(run, names, work, timeout):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("proofs", nargs="*", help="UNIT or UNIT.MUTANT; all by default")
+    parser.add_argument("proofs", nargs="*",
+                        help="UNIT, UNIT.MUTANT, PROPERTY, PROPERTY.proof or PROPERTY.check; all by default")
     parser.add_argument("--work", type=Path, default=REPO / "build" / "mutant_proofs")
     parser.add_argument("--timeout", type=int, default=2400, help="seconds for each part of a proof")
     parser.add_argument("--jobs", type=int, default=1, help="proofs run side by side, each on one core")
@@ -1402,8 +1419,9 @@ def main():
 
     proofs = [(prove, (unit_name, mutant_name)) for unit_name, unit in UNITS.items() for mutant_name in unit["mutants"]
               if wanted(unit_name, mutant_name)]
-    proofs += [(prove_property, (name, checked)) for name in PROPERTIES for checked in (False, True)
-               if wanted(name, "check" if checked else "")]
+    proofs += [(prove_property, (name, checked)) for name, spec in PROPERTIES.items()
+               for checked in ((False, True) if "check" in spec else (False,))
+               if wanted(name, "check" if checked else "proof")]
     if not proofs:
         parser.error("no such proof")
     args.work.mkdir(parents=True, exist_ok=True)
