@@ -94,9 +94,9 @@
       "+test=wide_angle",
       "+test=lane_clock +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reg_reset",
-      "+test=backpressure",
+      "+test=backpressure,loss_lock",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=realign +verilator+seed+2",
+      "+test=realign,lane_reset_run +verilator+seed+2",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+11"
     ]
   },

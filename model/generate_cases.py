@@ -37,7 +37,7 @@ class UserPlan:
     """What one user sends and how its registers are set."""
 
     def __init__(self, amplitude, beta=0.0, pilots=None, loop=None, mu=None,
-                 ratio=None, phase=None, step=None, offset=0.0):
+                 ratio=None, phase=None, step=None, offset=0.0, freq=None):
         self.amplitude = amplitude
         self.beta = beta
         self.offset = offset
@@ -46,6 +46,7 @@ class UserPlan:
         self.mu = mu
         self.ratio = ratio
         self.phase = phase
+        self.freq = freq
         self.step = step
         self.scale = 0
         self.carrier = None
@@ -199,6 +200,8 @@ def user_writes(user, plan):
                    (user_address(user, model.USER_LOOP_KI), ki),
                    (user_address(user, model.USER_SCALE), plan.scale),
                    (user_address(user, model.USER_LOCK_LIMIT), lock_limit)]
+    if plan.freq is not None:
+        writes.append((user_address(user, model.USER_FREQ), plan.freq & 0xFFFFFFFF))
     if plan.mu is not None:
         writes.append((user_address(user, model.USER_MU), plan.mu))
     if plan.ratio is not None:
@@ -335,6 +338,18 @@ def case_plain(rng, package, taps):
     return plans, frame, rounds, writes, peak, 1, []
 
 
+def case_midpoint(rng, package, taps):
+    # As plain, but the newest input sample of a block and the newest block of
+    # an instant both weigh in every beat. Tap 0 of the prototype, which takes
+    # the branch 3 sample of the newest block, is raised to one half, and every
+    # user interpolates halfway between samples.
+    plans = [UserPlan(a, mu=model.ONE // 2) for a in (0.07, 0.06, 0.08, 0.05)]
+    frame, peak = stimulus(plans, 1, rng, 20, taps, periodic=True)
+    rounds = frame * PLAIN_FRAMES
+    writes = [(model.ADDR_COEF, 0x4000)] + configure(plans, rounds, package)
+    return plans, frame, rounds, writes, peak, 1, []
+
+
 def case_workload(rng, package, taps):
     pilots = [(24, 32, 128), (44, 32, 64), (64, 32, 128), (84, 32, 64)]
     betas = (4e-6, -6e-6, 8e-6, -3e-6)
@@ -423,6 +438,25 @@ def case_wide_angle(rng, package, taps):
     return plans, rounds, rounds, writes, peak, frames, [wide_angles]
 
 
+def case_loss_lock(rng, package, taps):
+    # User 0 closes its loop with both gains at zero, so every window keeps
+    # f = FREQ and r = 1 - S f = 1.5, and LOCK_LIMIT 0xFFFF locks it at its
+    # second window. At r = 1.5 its instants alternate between a carry of 1
+    # and 2. Users 1 to 3 step by two samples, so they use up their input
+    # ahead of user 0. The instants of a frame are not a whole number at
+    # r = 1.5, so the window check does not apply.
+    plans = [UserPlan(a) for a in (0.07, 0.06, 0.08, 0.05)]
+    plans[0] = UserPlan(0.07, pilots=(20, 1, 33), loop=(0, 0, 0xFFFF), ratio=0x60000000,
+                        freq=-(1 << 31))
+    plans[0].scale = 1 << 22
+    for plan in plans[1:]:
+        plan.ratio, plan.mu = 0x7FFFFFFF, model.MU_MASK
+    frame, peak = stimulus(plans, 1, rng, 20, taps, periodic=True)
+    rounds = frame * PLAIN_FRAMES
+    writes = configure(plans, rounds, package)
+    return plans, frame, rounds, writes, peak, None, []
+
+
 CASES = {
     "plain": (case_plain, 11),
     "workload": (case_workload, 12),
@@ -430,6 +464,8 @@ CASES = {
     "pilot_step": (case_pilot_step, 14),
     "carry2": (case_carry2, 15),
     "wide_angle": (case_wide_angle, 16),
+    "loss_lock": (case_loss_lock, 17),
+    "midpoint": (case_midpoint, 18),
 }
 
 
@@ -458,7 +494,7 @@ def generate(name, out, package):
     beats = [len(b) for b in result.beats]
     print(f"{name}: {len(sent)} rounds, {len(writes)} register writes, beats {beats}, "
           f"input peak {peak}, filterbank saturation {result.filterbank_saturated}")
-    ok = check_windows(result, plans, frames)
+    ok = frames is None or check_windows(result, plans, frames)
     for check in checks:
         ok &= check(result, plans)
     if not ok:

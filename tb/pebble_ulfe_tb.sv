@@ -61,11 +61,18 @@ module pebble_ulfe_tb;
   logic reg_rst_n = 1'b0;
   realtime reg_rise = 0.0;
 
+  localparam real CORE_FIRST_EDGE = 0.3;
+  localparam real REG_FIRST_EDGE = 2.7;
+
   // core_clk stops low while core_held is set
   bit core_held = 1'b0;
 
+  // Both clocks stop low while clocks_stopped is set, and start again with the phase they have at
+  // time zero
+  bit clocks_stopped = 1'b0;
+
   initial begin
-    realtime next_edge = 0.3;
+    realtime next_edge = CORE_FIRST_EDGE;
 
     void'($value$plusargs("period_ns=%f", core_period));
     forever begin
@@ -75,15 +82,23 @@ module pebble_ulfe_tb;
         wait (!core_held);
         next_edge = $realtime + core_period / 2;
       end
+      if (!core_clk && clocks_stopped) begin
+        wait (!clocks_stopped);
+        next_edge = $realtime + CORE_FIRST_EDGE;
+      end
     end
   end
 
   initial begin
-    realtime next_edge = 2.7;
+    realtime next_edge = REG_FIRST_EDGE;
 
     forever begin
       #(next_edge - $realtime) reg_clk = ~reg_clk;
       next_edge += REG_PERIOD / 2;
+      if (!reg_clk && clocks_stopped) begin
+        wait (!clocks_stopped);
+        next_edge = $realtime + REG_FIRST_EDGE;
+      end
     end
   end
 
@@ -165,6 +180,9 @@ module pebble_ulfe_tb;
     .tready  (m_axis_tready)
   );
 
+  // Start of the test in progress. A run can hold several tests in turn.
+  realtime test_start = 0.0;
+
   // case data
   string cases = "tests/cases";
   logic [31:0] counts [0:5];
@@ -223,8 +241,11 @@ module pebble_ulfe_tb;
   endtask
 
   // lanes
-  real lane_phase [4] = '{0.11, 0.62, 1.19, 1.73};
-  int lane_offset [4] = '{0, 3, 5, 6};
+  localparam real LANE_PHASE [4] = '{0.11, 0.62, 1.19, 1.73};
+  localparam int LANE_OFFSET [4] = '{0, 3, 5, 6};
+
+  real lane_phase [4] = LANE_PHASE;
+  int lane_offset [4] = LANE_OFFSET;
 
   function automatic void start_lanes(logic [3:0] which);
     for (int lane = 0; lane < 4; lane++) begin
@@ -800,7 +821,7 @@ module pebble_ulfe_tb;
     // every user comes through its gap and runs on
     while (!(sink.gaps[0] && sink.gaps[1] && sink.gaps[2] && sink.gaps[3])) begin
       #(200.0);
-      if ($realtime > 100000.0) tb_report::fatal($sformatf("no loss beat after the drops:%s", progress()));
+      if ($realtime - test_start > 100000.0) tb_report::fatal($sformatf("no loss beat after the drops:%s", progress()));
     end
     wait_beats(64, 20.0);
     for (int user = 0; user < 4; user++) begin
@@ -931,23 +952,286 @@ module pebble_ulfe_tb;
     end
   endtask
 
-  // run selection
-  initial begin
-    string test = "workload";
-    real watchdog_us = 400.0;
+  // beats of user 0 as taken, with their core cycle
+  localparam logic [7:0] TUSER_FRAME = 8'h04;
+  localparam logic [7:0] TUSER_LOCK = 8'h10;
+  localparam logic [7:0] TUSER_LOSS = 8'h40;
+  localparam logic [7:0] TUSER_UPDATE = 8'h80;
 
-    $timeformat(-9, 3, " ns", 0);
-    void'($value$plusargs("test=%s", test));
-    void'($value$plusargs("cases=%s", cases));
-    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+  int core_cycle = 0;
+  int user0_cycle [$];
+  logic [7:0] user0_flags [$];
 
-    fork
-      begin
-        #(watchdog_us * 1000.0);
-        tb_report::fatal($sformatf("watchdog: run %s still going after %.0f us", test, watchdog_us));
+  always @(posedge core_clk) begin
+    core_cycle++;
+    if (core_rst_n && m_axis_tvalid && m_axis_tready && m_axis_tuser[1:0] == 2'd0) begin
+      user0_cycle.push_back(core_cycle);
+      user0_flags.push_back(m_axis_tuser);
+    end
+  end
+
+  // Frames on all four lanes, with one lane about a word behind or ahead of the others
+  task automatic stagger_frames(int lane, bit ahead);
+    logic [3:0] single = 4'b1 << lane;
+    logic [3:0] first = ahead ? single : 4'hF & ~single;
+    int reference = ahead ? lane : (lane + 1) % 4;
+    int begun = lanes.frames_begun[reference];
+
+    lanes.begin_frames(first, 0);
+    wait (lanes.frames_begun[reference] != begun);
+    #(0.5 * lanes.word_period(lane));
+    lanes.begin_frames(4'hF & ~first, 0);
+  endtask
+
+  // The first register clock edge at least margin_ns ahead that falls at the given time into a
+  // four-word block of the lane, within the tolerance
+  function automatic realtime edge_in_block(int lane, real place_ns, real tolerance_ns, real margin_ns);
+    real block = 4.0 * lanes.word_period(lane);
+    realtime rise = next_reg_rise(margin_ns);
+    real since;
+    real distance;
+
+    for (int n = 0; n < 1000; n++) begin
+      since = rise - lanes.frame_time[lane];
+      distance = since - block * $floor(since / block) - place_ns;
+      distance -= block * $floor(distance / block + 0.5);
+      if (distance <= tolerance_ns && distance >= -tolerance_ns) return rise;
+      rise += REG_PERIOD;
+    end
+    tb_report::fatal($sformatf("no register clock edge within %.3f ns of %.3f ns into a block of lane %0d", tolerance_ns,
+                               place_ns, lane));
+    return rise;
+  endfunction
+
+  function automatic string side_name(bit ahead);
+    if (ahead) return "ahead";
+    return "behind";
+  endfunction
+
+  // The beat of user 0 with loss that follows the given one
+  function automatic int next_loss_beat(int after);
+    for (int beat = after + 1; beat < user0_flags.size(); beat++) begin
+      if (user0_flags[beat] & TUSER_LOSS) return beat;
+    end
+    return -1;
+  endfunction
+
+  // A lane reset in run from the register clock edge at the given place in a four-word block of the
+  // lane, and the restart after it. Blocks returns the beats of user 0 before the restart, one per
+  // block, less the blocks that the lane had begun at that edge. It steps up by one where the reset
+  // lands just after the round that completes a block has started.
+  task automatic reset_in_run(int lane, bit ahead, real place, real tolerance, inout int last_loss,
+                              output int blocks);
+    real block = 4.0 * lanes.word_period(lane);
+    realtime rise = edge_in_block(lane, place, tolerance, 20.0);
+    int begun = int'($floor((rise - lanes.frame_time[lane]) / block));
+    int errors_before = tb_report::errors;
+    int loss;
+
+    #(rise - 1.0 - $realtime);
+    sink.allow_restart(4'hF);
+    host.write_register(REG_CONTROL, control | (32'h100 << lane));
+    lanes.send_training(4'b1 << lane);
+    host.write_register(REG_CONTROL, control);
+    wait_locked();
+    stagger_frames(lane, ahead);
+    wait_restarted(2, 30.0);
+
+    loss = next_loss_beat(last_loss);
+    if (loss < 0) tb_report::fatal($sformatf("lane %0d: no beat of user 0 with loss after the reset", lane));
+    blocks = loss - last_loss - begun;
+    last_loss = loss;
+    if (tb_report::errors != errors_before) begin
+      tb_report::note($sformatf("lane %0d %s: a reset %.2f ns into a block broke the stream", lane, side_name(ahead),
+                                place));
+    end
+  endtask
+
+  // Lane resets in run, with the reset lane a word behind the others and then a word ahead. The
+  // round in progress must complete with the words that were sent, and the case makes the newest
+  // sample of the last block weigh in the beats before the restart. Lane 3 is read last in a round,
+  // when its reset has had the longest to act, so its sweep closes in on the step of blocks and
+  // crosses it in fine steps. These reach further past the step, because the core cycle in which a
+  // register write lands varies by one or two for the same register clock edge.
+  task automatic test_lane_reset_run();
+    int coarse = 12;
+    int side = 4;
+    int fine = 32;
+    real early = 1.5;
+    real late = 5.0;
+    real block;
+    real step_ns;
+    real low;
+    real width;
+    int blocks [];
+    int last_loss;
+    int step_at;
+    int count = 0;
+
+    void'($value$plusargs("coarse=%d", coarse));
+    void'($value$plusargs("side=%d", side));
+    void'($value$plusargs("fine=%d", fine));
+    sink.ready_always();
+    prepare("midpoint", 1'b1);
+    stagger_frames(3, 1'b0);
+    wait_restarted(16, 30.0);
+    last_loss = next_loss_beat(-1);
+
+    for (int ahead = 0; ahead < 2; ahead++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        block = 4.0 * lanes.word_period(lane);
+        blocks = new[lane == 3 ? coarse : side];
+        step_ns = block / blocks.size();
+
+        // coarse sweep
+        for (int step = 0; step < blocks.size(); step++) begin
+          reset_in_run(lane, ahead[0], (step + 0.5) * step_ns, 0.5 * step_ns, last_loss, blocks[step]);
+          count++;
+        end
+        if (lane == 3) begin
+          step_at = 0;
+          for (int step = 1; step < blocks.size(); step++) begin
+            if (blocks[step] != blocks[step - 1]) step_at = step;
+          end
+          tb_report::note($sformatf("lane 3 %s: blocks before the restart step up %.2f ns into a block (%p)",
+                                    side_name(ahead[0]), step_at * step_ns, blocks));
+
+          // fine sweep across the step
+          low = (step_at - 0.5) * step_ns - early;
+          width = step_ns + early + late;
+          for (int step = 0; step < fine; step++) begin
+            int unused;
+
+            reset_in_run(lane, ahead[0], low + (step + 0.5) * width / fine, 0.5 * width / fine, last_loss, unused);
+            count++;
+          end
+        end
       end
-    join_none
+    end
+    tb_report::note($sformatf("%0d lane resets in run", count));
+  endtask
 
+  // A beat of user 0 with lock, from the given beat on
+  task automatic wait_user0_lock(int from, real limit_us);
+    realtime deadline = $realtime + limit_us * 1000.0;
+    bit locked = 1'b0;
+
+    while (!locked) begin
+      for (int beat = from; beat < user0_flags.size(); beat++) begin
+        if (user0_flags[beat] & TUSER_LOCK) locked = 1'b1;
+      end
+      if (!locked) #(100.0);
+      if ($realtime > deadline) tb_report::fatal($sformatf("user 0 not locked within %.1f us", limit_us));
+    end
+  endtask
+
+  // User 0 is locked, with windows of one instant every 33 and a ratio of 1.5, so its carry
+  // alternates between 1 and 2. CONTROL.run is cleared and set while the stream stalls, and cleared
+  // again a few instants after the restart. Users 1 to 3 step by two samples and run dry first, so
+  // the next instant of user 0 starts 8 or 16 cycles after its instant with loss. The beat with loss
+  // shows the lock its instant started with, and later beats must show lock clear until an update.
+  task automatic test_loss_lock();
+    int followed [3] = '{0, 0, 0};
+    int mark;
+    int loss_beat;
+    int spacing;
+    int carry;
+    int size;
+    int restart_mark = 0;
+
+    sink.ready_always();
+    bring_up("loss_lock", 1'b1);
+    for (int attempt = 0; attempt < 6 && !(followed[1] && followed[2]); attempt++) begin
+      wait_user0_lock(restart_mark, 20.0);
+      wait_beats(8, 5.0);
+      for (int user = 0; user < 4; user++) sink.end_at_loss[user] = 1'b1;
+
+      // Backlog, restart and a few instants after it. Each attempt stalls one input instant longer,
+      // which moves the carry of the instant with loss.
+      mark = user0_flags.size();
+      sink.hold_ready_low();
+      #(2000.0 + attempt * 4.0 * lanes.word_period(0));
+      host.write_register(REG_CONTROL, control & ~RUN);
+      #(200.0);
+      host.write_register(REG_CONTROL, control);
+      lanes.begin_frames(4'hF, 0);
+      #(300.0);
+      host.write_register(REG_CONTROL, control & ~RUN);
+      sink.ready_always();
+      do begin
+        size = user0_flags.size();
+        #(500.0);
+      end while (user0_flags.size() != size);
+
+      // lock of the beats from the one with loss
+      loss_beat = -1;
+      for (int beat = mark; beat < user0_flags.size() && loss_beat < 0; beat++) begin
+        if (user0_flags[beat] & TUSER_LOSS) loss_beat = beat;
+      end
+      if (loss_beat < 0 || loss_beat + 1 >= user0_flags.size()) begin
+        tb_report::fatal($sformatf("attempt %0d: no beat of user 0 with loss and one after it", attempt));
+      end
+      if ((user0_flags[loss_beat] & (TUSER_FRAME | TUSER_LOCK)) != (TUSER_FRAME | TUSER_LOCK)) begin
+        tb_report::error($sformatf("attempt %0d: the beat of user 0 with loss has tuser %02h, without frame or lock",
+                                   attempt, user0_flags[loss_beat]));
+      end
+      for (int beat = loss_beat + 1; beat < user0_flags.size(); beat++) begin
+        if (user0_flags[beat] & TUSER_UPDATE) break;
+        if (user0_flags[beat] & TUSER_LOCK) begin
+          tb_report::error($sformatf("attempt %0d: beat %0d of user 0 after the one with loss has tuser %02h, with lock",
+                                     attempt, beat - loss_beat, user0_flags[beat]));
+        end
+      end
+
+
+      // instants back to back
+      spacing = user0_cycle[loss_beat + 1] - user0_cycle[loss_beat];
+      carry = spacing <= 8 ? 1 : spacing <= 16 ? 2 : 0;
+      followed[carry]++;
+      tb_report::note($sformatf("attempt %0d: the next beat of user 0 follows the one with loss by %0d cycles, %0d beats in all",
+                                attempt, spacing, user0_flags.size() - loss_beat));
+
+      restart_mark = user0_flags.size();
+      host.write_register(REG_CONTROL, control);
+      lanes.begin_frames(4'hF, 0);
+    end
+    for (int carry_value = 1; carry_value <= 2; carry_value++) begin
+      if (!followed[carry_value]) begin
+        tb_report::error($sformatf("no instant of user 0 with loss had its next instant %0d cycles later", 8 * carry_value));
+      end
+    end
+  endtask
+
+  // Between the tests of a run, both resets are asserted and every clock stops, and every bench
+  // part returns to its state at time zero. The clocks then start as they do at time zero, so the
+  // next test sees the same clock phases as in a run of its own. The core and register clocks run
+  // on in reset for 100 ns first, to let the design settle into reset.
+  task automatic reset_bench();
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    core_held = 1'b0;
+    for (int lane = 0; lane < 4; lane++) lanes.stop_clock(lane);
+    #(100.0);
+    clocks_stopped = 1'b1;
+    #(2.0 * REG_PERIOD);
+
+    lanes.clear();
+    host.clear();
+    sink.clear();
+    for (int i = 0; i < 6; i++) counts[i] = '0;
+    for (int i = 0; i < MOST_SETTINGS; i++) settings[i] = '0;
+    setting_count = 0;
+    control = '0;
+    lane_phase = LANE_PHASE;
+    lane_offset = LANE_OFFSET;
+    core_cycle = 0;
+    user0_cycle.delete();
+    user0_flags.delete();
+    reg_rise = $realtime;
+    clocks_stopped = 1'b0;
+  endtask
+
+  task automatic run_test(string test);
     case (test)
       "workload": test_workload();
       "doppler", "pilot_step", "carry2", "wide_angle": test_case(test);
@@ -957,11 +1241,67 @@ module pebble_ulfe_tb;
       "backpressure": test_backpressure();
       "resets": test_resets();
       "realign": test_realign();
+      "lane_reset_run": test_lane_reset_run();
+      "loss_lock": test_loss_lock();
       default: tb_report::fatal({"unknown test ", test});
     endcase
-    tb_report::note($sformatf("beats checked per user: %0d %0d %0d %0d, restarts %0d %0d %0d %0d", sink.taken[0],
-                              sink.taken[1], sink.taken[2], sink.taken[3], sink.restarts[0], sink.restarts[1],
-                              sink.restarts[2], sink.restarts[3]));
+  endtask
+
+  // Each test has the whole watchdog time. A watchdog left from an earlier test does nothing.
+  int test_number = 0;
+
+  task automatic start_watchdog(string test, real limit_us);
+    int number;
+
+    test_number++;
+    number = test_number;
+    fork
+      begin
+        #(limit_us * 1000.0);
+        if (test_number == number) begin
+          tb_report::fatal($sformatf("watchdog: run %s still going after %.0f us", test, limit_us));
+        end
+      end
+    join_none
+  endtask
+
+  // run selection, one test or several separated by commas
+  initial begin
+    string list = "workload";
+    string tests [$];
+    int first = 0;
+    int errors_before;
+    real watchdog_us = 400.0;
+
+    $timeformat(-9, 3, " ns", 0);
+    void'($value$plusargs("test=%s", list));
+    void'($value$plusargs("cases=%s", cases));
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        tests.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+
+    foreach (tests[index]) begin
+      if (index > 0) reset_bench();
+      if (tests.size() > 1) begin
+        tb_report::test_name = tests[index];
+        tb_report::note($sformatf("test %s starts", tests[index]));
+      end
+      test_start = $realtime;
+      errors_before = tb_report::errors;
+      start_watchdog(tests[index], watchdog_us);
+
+      run_test(tests[index]);
+      tb_report::note($sformatf("beats checked per user: %0d %0d %0d %0d, restarts %0d %0d %0d %0d", sink.taken[0],
+                                sink.taken[1], sink.taken[2], sink.taken[3], sink.restarts[0], sink.restarts[1],
+                                sink.restarts[2], sink.restarts[3]));
+      if (tests.size() > 1) begin
+        tb_report::note($sformatf("test %s ends with %0d errors", tests[index], tb_report::errors - errors_before));
+      end
+    end
     tb_report::finish();
   end
 

@@ -15,8 +15,10 @@ module tb_lanes (
   int round_count = 0;
   bit repeat_frames = 0;
 
+  localparam real CLOCK_PERIOD = 2.034505;
+
   // settings
-  real period [4] = '{default: 2.034505};
+  real period [4] = '{default: CLOCK_PERIOD};
   real phase [4] = '{default: 0.0};
   bit running [4] = '{default: 1'b0};
   int offset [4] = '{default: 0};
@@ -128,6 +130,33 @@ module tb_lanes (
       drive(3);
     join_none
   end
+
+  // Back to the state at time zero, for the next test of a run. The clocks must have been stopped
+  // a full cycle before, so that no drive loop is still in a cycle.
+  function automatic void clear();
+    for (int entry = 0; entry < 4 * MOST_ROUNDS; entry++) rounds[entry] = '0;
+    round_count = 0;
+    repeat_frames = 1'b0;
+    period = '{default: CLOCK_PERIOD};
+    phase = '{default: 0.0};
+    running = '{default: 1'b0};
+    offset = '{default: 0};
+    content = '{default: QUIET};
+    lead_in = '{default: -1};
+    round = '{default: 0};
+    word = '{default: '0};
+    nibble = '{default: 0};
+    resync = '{default: 1'b0};
+    frames_begun = '{default: 0};
+    frame_time = '{default: 0.0};
+    window_first = -1;
+    window_last = -1;
+    window_start = '{default: 0.0};
+    window_end = '{default: 0.0};
+    clock = '0;
+    data = '0;
+    strobe = '0;
+  endfunction
 
   // controls
   function automatic real word_period(int lane);

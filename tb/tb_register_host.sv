@@ -147,4 +147,19 @@ module tb_register_host (
     acknowledge_seen = acknowledge;
   end
 
+  // Back to the state at time zero, between the tests of a run, with no transfer in progress
+  function automatic void clear();
+    request = 1'b0;
+    write = 1'b0;
+    address = '0;
+    write_data = '0;
+    last_edge = -1.0;
+    last_cycles = 0;
+    transfers = 0;
+    request_seen = 1'b0;
+    acknowledge_seen = 1'b0;
+    reset_cycles = 0;
+    since_reset = 1000;
+  endfunction
+
 endmodule

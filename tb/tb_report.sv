@@ -4,6 +4,9 @@ package tb_report;
   int errors = 0;
   string first_error = "";
 
+  // Set in a run of several tests, so that each error names its test
+  string test_name = "";
+
   localparam int SHOWN = 12;
 
   function automatic void finish();
@@ -16,6 +19,7 @@ package tb_report;
   endfunction
 
   function automatic void error(string text);
+    if (test_name != "") text = {test_name, ": ", text};
     errors++;
     if (errors == 1) first_error = text;
     if (errors <= SHOWN) $display("ERROR at %t: %s", $realtime, text);

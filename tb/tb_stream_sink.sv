@@ -48,6 +48,11 @@ module tb_stream_sink (
   int gap_skip [4] = '{default: -1};
   int zero_beats [4] = '{default: 0};
 
+  // Comparison of a user ends at its next beat with loss, for a stream that the model cannot
+  // follow past that point. Its beats are still counted.
+  bit end_at_loss [4] = '{default: 1'b0};
+  bit ended [4] = '{default: 1'b0};
+
   task automatic load(string folder, int count0, int count1, int count2, int count3);
     int counts [4] = '{count0, count1, count2, count3};
 
@@ -101,6 +106,8 @@ module tb_stream_sink (
     bit loss = seen[LOSS];
 
     taken[user]++;
+    if (end_at_loss[user] && loss) ended[user] = 1'b1;
+    if (ended[user]) return;
     if (next[user] >= expected_count[user] && surplus_allowed) begin
       surplus[user]++;
       return;
@@ -217,5 +224,35 @@ module tb_stream_sink (
 
     tready <= ready_next();
   end
+
+  // Back to the state at time zero, between the tests of a run
+  function automatic void clear();
+    for (int entry = 0; entry < 4 * MOST_BEATS; entry++) expected[entry] = '0;
+    expected_count = '{default: 0};
+    surplus_allowed = 1'b0;
+    ready_mode = ALWAYS;
+    ready_low_percent = 0;
+    low_left = 0;
+    next = '{default: 0};
+    since_restart = '{default: 0};
+    since_gap = '{default: 0};
+    restarts = '{default: 0};
+    gaps = '{default: 0};
+    surplus = '{default: 0};
+    restart_time = '{default: 0.0};
+    taken = '{default: 0};
+    complete = 1'b0;
+    restart_due = '{default: 1'b0};
+    restart_allowed = '{default: 1'b0};
+    gap_allowed = '{default: 1'b0};
+    gap_skip = '{default: -1};
+    zero_beats = '{default: 0};
+    end_at_loss = '{default: 1'b0};
+    ended = '{default: 1'b0};
+    held = 1'b0;
+    held_beat = '0;
+    reset_cycles = 0;
+    reset_between = 1'b0;
+  endfunction
 
 endmodule
