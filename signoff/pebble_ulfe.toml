@@ -37,14 +37,14 @@ reason = "Gray-coded lane FIFO pointers and single levels (lock, word toggle, la
 
 [[crossing]]
 scheme = "reset"
-modes = ["func"]
+modes = ["func", "shift"]
 from = ["reg_rst_n"]
 to = ["u_reg_bridge.u_reg_reset.stage"]
 reason = "the register port reset is asserted asynchronously and released through its own reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
-modes = ["func"]
+modes = ["func", "shift"]
 from = ["core_rst_n"]
 to = ["u_core_reset.stage", "u_lane*.u_start_reset.stage", "u_reg_bridge.u_core_reset_seen.stage"]
 reason = "the core reset reaches the core, each lane and the register side through a reset synchronizer in each domain"
