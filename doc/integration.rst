@@ -448,8 +448,11 @@ RTL testbench
 The self-checking testbench drives the four lanes from the cases in
 ``tests/cases``, which the model's case generator writes, and compares every
 beat bit for bit with the model's stream. It has twelve runs, which take about
-11 s of simulation together against the limit of 40 s. Each run stops with a
-failure when its watchdog (400 us of simulated time) expires.
+19 s of simulation together against the limit of 40 s. A run may hold several
+tests in turn (``+test=realign,lane_reset_run``), with the DUT reset and the
+testbench back at its start-of-run state between them, and an error names its
+test. Each test stops with a failure when its watchdog (400 us of simulated
+time) expires.
 
 =================================  ==============================================================
 run                                covers
@@ -470,8 +473,16 @@ run                                covers
 ``reg_reset``                      a core reset at every core cycle of a register read and write
 ``backpressure``                   a drain of the user buffers with the input stopped, and 10 us of
                                    ``m_axis_tready`` low with drops
+then ``loss_lock``                 a locked user whose instant with ``loss``, after a restart in a
+                                   stall, is followed 8 and 16 cycles later by instants that must
+                                   show ``lock`` clear until the next update (case ``loss_lock``)
 ``resets`` (seeds 3 and 11)        each reset alone and together in traffic, at random moments
 ``realign`` (seed 2)               lane resets in traffic and the restart at a common frame strobe
+then ``lane_reset_run``            112 lane resets in run, the reset lane a word behind and a word
+                                   ahead, and for lane 3 fine steps where the reset lands on the
+                                   round that completes a block; every beat before each restart is
+                                   compared (case ``midpoint``, with ``COEF0`` 0x4000 and ``mu`` of
+                                   one half, so that the newest block's branch 3 shows in a beat)
 =================================  ==============================================================
 
 Two checks need conditions that normal traffic never reaches. A lane FIFO
