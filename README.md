@@ -25,7 +25,14 @@ something.
 
 ## Status
 
-Release 1.3 (07da07b) is the block's signed-off state: `make signoff
+Since release 1.3 the RTL, the constraints and the flow have changed: a lane
+reset in run no longer rewrites the lane FIFO entries, an instant after a
+loss starts without lock, `scan_en` is timed in shift into every scan
+enable, and the placement builds its tree. No sign-off run of these changes
+has finished at this commit, so the block as it stands here is not signed
+off, and the figures below are release 1.3's.
+
+Release 1.3 (07da07b) is the block's last signed-off state: `make signoff
 SIGNOFF_ARGS=--release` on a clean clone gave **SIGNOFF PASS** with
 `--release`, and every own check and the views read-back passed
 ([Release 1.3](runs/release_1_3.rst)). The figures below come from that
@@ -55,7 +62,13 @@ Open, and not judged by the sign-off command:
   limit it (release record, section The insertion at SS).
 - `make gating-proofs` proves the correlator, the resampler and the user
   buffers equal to release 1.2's RTL after reset, but its tracker proof is
-  undecided, so that target fails.
+  undecided, so that target fails. The resampler and the tracker now differ
+  from release 1.2's by design (lock after a loss), and the target has not
+  been run on them.
+- `make mutant-proofs` fails: `lane_drain` now runs for every lane, and
+  lane 0 fails (the scheduler's sample registers load lane 0's head word
+  in every cycle of a core reset, and lane 0 can write that entry as its
+  logic reset rises) while lane 1 has no verdict in 28 minutes.
 - CI takes 23 to 29 minutes against its aim of 20, because timing-driven
   global placement alone takes about 19 minutes and no check of the placed
   design can start before it ends (run table, section CI).
