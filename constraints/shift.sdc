@@ -79,6 +79,14 @@ set_input_delay {*}$register -min 0 [get_ports {scan_in[12]}]
 set_output_delay {*}$register -max $half [get_ports {scan_out[12]}]
 set_output_delay {*}$register -min 0 [get_ports {scan_out[12]}]
 
+# The tester moves scan_en a whole shift period ahead of the next capture
+# pulse, so the lanes' falling-edge capture flops take it at the falling edge
+# after the next, and not half a period after it may change
+set falling_enables [get_pins u_lane*.capture_fall*/SE]
+set_multicycle_path -setup 2 -from [get_ports scan_en] -to $falling_enables
+# Their hold stays at the falling edge before the change
+set_multicycle_path -hold 1 -from [get_ports scan_en] -to $falling_enables
+
 # Crossings and asynchronous inputs
 
 # The raw resets only feed reset synchronizers, which sample them like data.
@@ -112,9 +120,11 @@ foreach register [get_cells {*stage[0]}] {
 set clock_names [lmap clock [all_clocks] {get_name $clock}]
 dict for {clock registers} $first_stages {
   set others [get_clocks [lsearch -all -inline -not -exact $clock_names $clock]]
+  # Only the D pins cross: scan_en reaches the scan enables as a timed input
+  set data_pins [get_pins [lmap register $registers {string cat [get_full_name $register] /D}]]
   # A first stage takes one level from another domain, and only its settling time matters
-  set_max_delay 888.9 -ignore_clock_latency -from $others -to $registers
-  set_false_path -hold -from $others -to $registers
+  set_max_delay 888.9 -ignore_clock_latency -from $others -to $data_pins
+  set_false_path -hold -from $others -to $data_pins
 }
 
 # The lane FIFO entries are read by core_clk only behind the synchronized
