@@ -435,10 +435,13 @@ To shift, the tester holds ``scan_en`` at 1 and runs every clock at 100 MHz.
 The clock gates take ``scan_en`` as their test enable, so every flop sees its
 clock. ``scan_in`` changes after the falling edge of its chain's clock and
 ``scan_out`` is sampled there, inside the 5 ns budget of every scan port.
-Capture drops ``scan_en`` to 0 at the shift period, and the capture pulses
-that follow are timed as in function. ``scan_en`` is therefore timed in shift,
-against ``core_clk`` into the scan enables of every domain, and must not
-change in the cycle of a capture pulse. Both resets stay high through the
+Capture drops ``scan_en`` to 0 at the shift period, a whole shift period
+ahead of the first capture pulse, and the capture pulses are timed as in
+function. ``scan_en`` is therefore timed in shift, against ``core_clk`` into
+the scan enables of every domain. The lanes' falling-edge capture flops take
+it at the falling edge after the next (a multicycle of 2 in the shift
+constraints), because half a period after it may change is too early for
+them. Both resets stay high through the
 shift, as in the project's shift simulation, and ``scan_en`` is held at 0 in
 function.
 

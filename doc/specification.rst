@@ -1477,6 +1477,10 @@ clock than the one it was launched on and needs few hold buffers.
 only while the clocks run at the shift period, and capture takes its pulses
 after it has settled, so its budget is half the shift period against
 ``core_clk``, with a minimum of 0, into the scan enables of every domain.
+The tester moves it a whole shift period ahead of the next capture pulse, so
+the lanes' falling-edge capture flops take it at the falling edge after the
+next, and the first-stage bound of the synchronizers covers their D pins
+only.
 It reaches about 14,800 scan enable pins, which the placer's repair would
 chain through some 50 buffers along the rows (6 ns). The placement stage
 therefore builds its tree by location: a leaf buffer for each 12 x 12 um bin
