@@ -54,7 +54,7 @@ block along its layer.
 
 .. table pins, written by scripts/doc_tables.tcl
 
-The table comes from the LEF abstract of the release 1.3 run at 07da07b
+The table comes from the LEF abstract of the release 1.4 run at 5516c84
 (``make doc-tables``). Its 277 signal pins are each a single rectangle, 0.024
 um wide and 0.384 um long, and the span gives the first and last pin centre of
 an edge from the block's west or south edge.
@@ -143,23 +143,23 @@ against the chip, because each lane's data travel with its own clock.
 
 .. table clock insertion, written by scripts/doc_tables.tcl
 
-The figures come from the release 1.3 run at 07da07b (``make clock-report``
+The figures come from the release 1.4 run at 5516c84 (``make clock-report``
 and ``make lane-offsets``), in ps.
 
 ============  ==========  ===========  =========  ===========  =========  ===========  =========
 clock         clock pins  SS earliest  SS latest  TT earliest  TT latest  FF earliest  FF latest
 ============  ==========  ===========  =========  ===========  =========  ===========  =========
-``core_clk``  13,124      251.4        346.8      204.2        276.7      180.3        240.8
-``reg_clk``   95          50.2         64.0       37.5         48.3       31.0         40.5
-``rx_fclk0``  370         26.9         118.0      19.8         89.4       16.2         74.6
-``rx_fclk1``  370         29.6         121.8      21.7         92.3       17.7         77.7
-``rx_fclk2``  370         26.8         119.5      19.5         90.8       15.8         76.1
-``rx_fclk3``  370         38.1         131.4      28.6         99.7       24.3         83.8
+``core_clk``  13,128      242.6        356.2      196.2        284.1      172.1        249.1
+``reg_clk``   95          49.9         64.9       37.5         48.8       31.1         40.6
+``rx_fclk0``  370         27.3         117.5      20.1         89.3       16.4         74.8
+``rx_fclk1``  370         30.5         123.8      22.1         93.6       17.8         78.2
+``rx_fclk2``  370         26.9         120.5      19.6         91.5       16.0         76.7
+``rx_fclk3``  370         37.1         131.3      28.0         100.7      23.9         86.2
 ============  ==========  ===========  =========  ===========  =========  ===========  =========
 
 Without the derates, as the specification's limits are judged, ``core_clk``
-reaches 330.2 ps at SS with a skew of 52.1 ps (263.5 and 38.4 ps at TT, 229.4
-and 31.1 ps at FF).
+reaches 339.3 ps at SS with a skew of 71.6 ps (270.6 and 55.0 ps at TT, 237.3
+and 48.5 ps at FF).
 
 .. end of table clock insertion
 
@@ -178,24 +178,24 @@ capture flops.
 
 .. table lane offsets, written by scripts/doc_tables.tcl
 
-The figures come from the release 1.3 run at 07da07b (``make lane-offsets``).
+The figures come from the release 1.4 run at 5516c84 (``make lane-offsets``).
 Every lane meets its limits at every corner.
 
 ======  ====  ==============  ===============  =========  =================  ====================
 corner  lane  insertion (ps)  at capture (ps)  skew (ps)  worst offset (ps)  worst bit
 ======  ====  ==============  ===============  =========  =================  ====================
-SS      0     118.0           35.2             1.9        -14.4              ``rx_data0[1]`` fall
-SS      1     121.8           37.8             1.4        -17.2              ``rx_data1[1]`` fall
-SS      2     119.5           36.1             3.0        -14.3              ``rx_data2[3]`` fall
-SS      3     131.4           48.5             2.6        +12.7              ``rx_data3[2]`` rise
-TT      0     89.4            25.8             1.8        -10.8              ``rx_data0[1]`` fall
-TT      1     92.3            27.6             1.5        -12.9              ``rx_data1[1]`` fall
-TT      2     90.8            26.5             3.0        -10.9              ``rx_data2[3]`` fall
-TT      3     99.7            37.2             3.1        -8.9               ``rx_data3[0]`` fall
-FF      0     74.6            20.7             1.3        -9.1               ``rx_data0[1]`` fall
-FF      1     77.7            21.9             0.9        -10.7              ``rx_data1[1]`` fall
-FF      2     76.1            21.3             2.5        -9.3               ``rx_data2[3]`` fall
-FF      3     83.8            31.4             2.7        -9.3               ``rx_data3[0]`` fall
+SS      0     117.5           36.9             3.3        -13.9              ``rx_data0[0]`` fall
+SS      1     123.8           40.1             3.1        -17.9              ``rx_data1[1]`` fall
+SS      2     120.5           34.7             1.5        -14.1              ``rx_data2[2]`` fall
+SS      3     131.3           47.0             2.1        -10.8              ``rx_data3[0]`` fall
+TT      0     89.3            27.3             3.0        -10.9              ``rx_data0[0]`` fall
+TT      1     93.6            29.5             3.2        -13.1              ``rx_data1[1]`` fall
+TT      2     91.5            25.2             1.3        -10.4              ``rx_data2[3]`` fall
+TT      3     100.7           36.0             2.5        -10.6              ``rx_data3[0]`` fall
+FF      0     74.8            22.1             2.5        -9.5               ``rx_data0[0]`` fall
+FF      1     78.2            23.6             2.6        -10.6              ``rx_data1[1]`` fall
+FF      2     76.7            19.9             0.8        -8.6               ``rx_data2[3]`` fall
+FF      3     86.2            30.4             2.0        -11.0              ``rx_data3[0]`` fall
 ======  ====  ==============  ===============  =========  =================  ====================
 
 .. end of table lane offsets
@@ -364,41 +364,41 @@ chip budget must leave room for both.
      - 31.4 mW (17 x 1.2 mW, 4 x 2.0 mW and 3.0 mW)
      - requirements
    * - block total at the bench's ``workload`` activity, TT
-     - 84.19 mW: the instance total of 52.79 mW and the macros' stated
+     - 84.21 mW: the instance total of 52.81 mW and the macros' stated
        31.40 mW
-     - sign-off ``power``, release 1.3 run, 07da07b
+     - sign-off ``power``, release 1.4 run, 5516c84
    * - instance total: every cell and macro by its Liberty view, by kind
        (internal, switching, leakage)
-     - 52.79 mW (42.73, 6.97 and 3.09 mW): 35.69 mW in the 22 macros'
-       Liberty views and 17.10 mW in the standard cells
-     - sign-off ``power`` (``instances.tsv``), release 1.3 run, 07da07b
+     - 52.81 mW (42.76, 6.96 and 3.09 mW): 35.69 mW in the 22 macros'
+       Liberty views and 17.11 mW in the standard cells
+     - sign-off ``power`` (``instances.tsv``), release 1.4 run, 5516c84
    * - macros as sign-off counts them
      - 67.09 mW: 35.69 mW by their Liberty views and 31.40 mW stated
-     - sign-off ``power``, release 1.3 run, 07da07b
+     - sign-off ``power``, release 1.4 run, 5516c84
    * - standard cells by kind (internal, switching, leakage) and by group
-     - 17.10 mW (9.99, 6.86 and 0.25 mW): clock network 3.93 mW, flops
-       5.88 mW, combinational logic 7.29 mW (of it 2.03 mW in the flow's
+     - 17.11 mW (10.01, 6.85 and 0.25 mW): clock network 3.92 mW, flops
+       5.88 mW, combinational logic 7.31 mW (of it 2.06 mW in the flow's
        repair buffers)
-     - sign-off ``power``, release 1.3 run, 07da07b; ``make power-report``
+     - sign-off ``power``, release 1.4 run, 5516c84; ``make power-report``
        (``runs/power.rst``)
    * - static IR drop, macros only, floorplan grid
      - VDD 2.6 mV (0.37%), VSS 6.0 mV (0.86%)
      - ``make ir``, 56dddb4
    * - static IR drop, routed block with the workload
-     - VDD 7.33 mV (1.05%), VSS 9.25 mV (1.32%)
-     - sign-off ``ir``, release 1.3 run, 07da07b
+     - VDD 6.38 mV (0.91%), VSS 9.25 mV (1.32%)
+     - sign-off ``ir``, release 1.4 run, 5516c84
 
 Sign-off's ``power_mw`` is the instance total plus the stated macro power,
 which it adds to the macros on top of their Liberty views; its internal,
 switching and leakage figures are those of the instance total, macros
 included, and its clock, sequential and combinational figures those of the
-standard cells alone. Unrounded, the release 1.3 run's standard cells,
-macros by Liberty and stated macro power add up as 17.0952 + 35.6904 +
-31.4000 = 84.1856 mW. Where the standard cells' power goes by unit is in
+standard cells alone. Unrounded, the release 1.4 run's standard cells,
+macros by Liberty and stated macro power add up as 17.1123 + 35.6948 +
+31.4000 = 84.2071 mW. Where the standard cells' power goes by unit is in
 ``runs/power.rst``.
 
-The power run annotates every pin (100% of 391,983 in the release 1.3 run;
-397,657 in the release 1.2 run) from the workload run,
+The power run annotates every pin (100% of 392,890 in the release 1.4 run;
+391,983 in the release 1.3 run) from the workload run,
 which has no cell delays, so glitch power is left out. The kit's fakeram
 models carry no power of their own, so the macro figures rest on their
 Liberty views and the requirements' stated power, and the totals and the
@@ -414,19 +414,19 @@ chain inverted once for every flop it passed.
 
 .. table scan chains, written by scripts/doc_tables.tcl
 
-The lengths come from the scan chain file of the release 1.3 run at 07da07b
-(``scan_chains.txt``, 14,677 flops).
+The lengths come from the scan chain file of the release 1.4 run at 5516c84
+(``scan_chains.txt``, 14,681 flops).
 
 =======  ============================  =====  =================
 chains   clock                         flops  ``scan_in`` taken
 =======  ============================  =====  =================
-0 to 6   ``core_clk``                  1,638  rising edge
-7        ``core_clk``                  1,636  rising edge
+0 to 6   ``core_clk``                  1,639  rising edge
+7        ``core_clk``                  1,633  rising edge
 8 to 11  ``rx_fclk0`` to ``rx_fclk3``  370    falling edge
 12       ``reg_clk``                   95     rising edge
 =======  ============================  =====  =================
 
-A load takes 1,638 shifts, 16.4 us at 100 MHz, set by the longest chain, and
+A load takes 1,639 shifts, 16.4 us at 100 MHz, set by the longest chain, and
 the shorter chains take leading filler bits.
 
 .. end of table scan chains
@@ -1134,9 +1134,8 @@ each release in its release record.
    * - deliverable
      - status
    * - GDS, LEF, Liberty, SPEF, netlist
-     - built by ``make views`` from the routed database of the release 1.3
-       run (07da07b) and read back by ``make views-check``; that layout is
-       signed off (SIGNOFF PASS)
+     - built by ``make views`` from the routed database of the release 1.4
+       run (5516c84) and read back by ``make views-check``
    * - SDC for ``func`` and ``shift``
      - ``pebble_ulfe_func.sdc`` and ``pebble_ulfe_shift.sdc``, written out
        from ``constraints/func.sdc`` and ``constraints/shift.sdc``
@@ -1147,7 +1146,7 @@ each release in its release record.
    * - MTBF calculation
      - derived in the specification, and ``scripts/mtbf.tcl`` repeats it with
        each synchronizer's resolution time from the layout's timing at SS
-       (3.5e6 years on the routed database of the release 1.3 run, against
+       (3.6e6 years on the routed database of the release 1.4 run, against
        over 1,000)
 
 Open items

@@ -1279,7 +1279,7 @@ other on one clock leaf. The lane and ``reg_clk`` domains keep far more than
 
 .. table synchronizer failure rates, written by scripts/doc_tables.tcl
 
-The figures come from the release 1.3 run at 07da07b (``make mtbf``, which
+The figures come from the release 1.4 run at 5516c84 (``make mtbf``, which
 writes ``reports/mtbf.txt``). The input rate is that of the whole
 synchronizer, ``t - k`` is that of its worst bit, and the failure rate is the
 sum over its bits.
@@ -1287,58 +1287,58 @@ sum over its bits.
 ======================================  ============  =========  ===========  ====  ==========  ==========
 synchronizer                            into          f_c (MHz)  input (M/s)  bits  t - k (ps)  rate (1/s)
 ======================================  ============  =========  ===========  ====  ==========  ==========
-lane 0 FIFO write pointer               ``core_clk``  1125       122.88       4     737.4       1.08e-15
-lane 1 FIFO write pointer               ``core_clk``  1125       122.88       4     737.0       1.1e-15
-lane 2 FIFO write pointer               ``core_clk``  1125       122.88       4     736.4       1.1e-15
-lane 3 FIFO write pointer               ``core_clk``  1125       122.88       4     737.4       1.14e-15
-lane 0 ``word_toggle``                  ``core_clk``  1125       122.88       1     749.7       5.45e-16
-lane 1 ``word_toggle``                  ``core_clk``  1125       122.88       1     749.5       5.52e-16
-lane 2 ``word_toggle``                  ``core_clk``  1125       122.88       1     753.2       4.31e-16
-lane 3 ``word_toggle``                  ``core_clk``  1125       122.88       1     753.4       4.26e-16
-lane 0 ``lane_locked``                  ``core_clk``  1125       13.70        1     742.6       9.71e-17
-lane 1 ``lane_locked``                  ``core_clk``  1125       13.70        1     739.9       1.16e-16
-lane 2 ``lane_locked``                  ``core_clk``  1125       13.70        1     741.0       1.09e-16
-lane 3 ``lane_locked``                  ``core_clk``  1125       13.70        1     741.1       1.08e-16
-lane 0 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     740.7       4.03e-16
-lane 1 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     738.6       4.63e-16
-lane 2 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     741.5       3.82e-16
-lane 3 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     740.7       4.03e-16
-register request                        ``core_clk``  1125       50.00        1     739.1       4.48e-16
-``core_rst_n`` to the core              ``core_clk``  1125       50.00        1     747.7       2.54e-16
-lane 0 FIFO read pointer                ``rx_fclk0``  491.52     122.88       4     1881.3      3.4e-49
-lane 1 FIFO read pointer                ``rx_fclk1``  491.52     122.88       4     1883.3      3.36e-49
-lane 2 FIFO read pointer                ``rx_fclk2``  491.52     122.88       4     1882.2      3.29e-49
-lane 3 FIFO read pointer                ``rx_fclk3``  491.52     122.88       4     1881.7      3.62e-49
-lane 0 ``lane_reset_req``               ``rx_fclk0``  491.52     50.00        1     1886.4      1.19e-49
-lane 1 ``lane_reset_req``               ``rx_fclk1``  491.52     50.00        1     1882.1      1.58e-49
-lane 2 ``lane_reset_req``               ``rx_fclk2``  491.52     50.00        1     1885.3      1.27e-49
-lane 3 ``lane_reset_req``               ``rx_fclk3``  491.52     50.00        1     1884.6      1.34e-49
-lane 0 start reset                      ``rx_fclk0``  491.52     50.00        1     1885.2      1.29e-49
-lane 1 start reset                      ``rx_fclk1``  491.52     50.00        1     1884.6      1.34e-49
-lane 2 start reset                      ``rx_fclk2``  491.52     50.00        1     1884.1      1.39e-49
-lane 3 start reset                      ``rx_fclk3``  491.52     50.00        1     1883.9      1.4e-49
-register acknowledge                    ``reg_clk``   100        50.00        1     9852.9      5.35e-281
-``reg_irq``                             ``reg_clk``   100        50.00        1     9832.2      2.13e-280
-``reg_rst_n``                           ``reg_clk``   100        50.00        1     9863.2      2.71e-281
-``core_rst_n`` to the ``reg_clk`` side  ``reg_clk``   100        50.00        1     9861.8      2.95e-281
+lane 0 FIFO write pointer               ``core_clk``  1125       122.88       4     741.7       8.88e-16
+lane 1 FIFO write pointer               ``core_clk``  1125       122.88       4     738.8       1.06e-15
+lane 2 FIFO write pointer               ``core_clk``  1125       122.88       4     737.4       1.1e-15
+lane 3 FIFO write pointer               ``core_clk``  1125       122.88       4     738.0       1.12e-15
+lane 0 ``word_toggle``                  ``core_clk``  1125       122.88       1     753.1       4.33e-16
+lane 1 ``word_toggle``                  ``core_clk``  1125       122.88       1     753.2       4.31e-16
+lane 2 ``word_toggle``                  ``core_clk``  1125       122.88       1     749.2       5.63e-16
+lane 3 ``word_toggle``                  ``core_clk``  1125       122.88       1     751.3       4.9e-16
+lane 0 ``lane_locked``                  ``core_clk``  1125       13.70        1     745.0       8.27e-17
+lane 1 ``lane_locked``                  ``core_clk``  1125       13.70        1     741.0       1.08e-16
+lane 2 ``lane_locked``                  ``core_clk``  1125       13.70        1     739.6       1.19e-16
+lane 3 ``lane_locked``                  ``core_clk``  1125       13.70        1     740.5       1.12e-16
+lane 0 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     745.1       3.02e-16
+lane 1 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     739.6       4.35e-16
+lane 2 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     737.2       5.11e-16
+lane 3 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     739.7       4.31e-16
+register request                        ``core_clk``  1125       50.00        1     738.5       4.69e-16
+``core_rst_n`` to the core              ``core_clk``  1125       50.00        1     748.4       2.42e-16
+lane 0 FIFO read pointer                ``rx_fclk0``  491.52     122.88       4     1883.6      3.31e-49
+lane 1 FIFO read pointer                ``rx_fclk1``  491.52     122.88       4     1882.1      3.48e-49
+lane 2 FIFO read pointer                ``rx_fclk2``  491.52     122.88       4     1883.1      3.36e-49
+lane 3 FIFO read pointer                ``rx_fclk3``  491.52     122.88       4     1882.3      3.62e-49
+lane 0 ``lane_reset_req``               ``rx_fclk0``  491.52     50.00        1     1884.1      1.39e-49
+lane 1 ``lane_reset_req``               ``rx_fclk1``  491.52     50.00        1     1884.3      1.36e-49
+lane 2 ``lane_reset_req``               ``rx_fclk2``  491.52     50.00        1     1883.3      1.46e-49
+lane 3 ``lane_reset_req``               ``rx_fclk3``  491.52     50.00        1     1882.6      1.53e-49
+lane 0 start reset                      ``rx_fclk0``  491.52     50.00        1     1885.4      1.27e-49
+lane 1 start reset                      ``rx_fclk1``  491.52     50.00        1     1883.7      1.43e-49
+lane 2 start reset                      ``rx_fclk2``  491.52     50.00        1     1884.3      1.36e-49
+lane 3 start reset                      ``rx_fclk3``  491.52     50.00        1     1883.4      1.45e-49
+register acknowledge                    ``reg_clk``   100        50.00        1     9852.0      5.69e-281
+``reg_irq``                             ``reg_clk``   100        50.00        1     9830.4      2.41e-280
+``reg_rst_n``                           ``reg_clk``   100        50.00        1     9863.0      2.74e-281
+``core_rst_n`` to the ``reg_clk`` side  ``reg_clk``   100        50.00        1     9864.5      2.48e-281
 ======================================  ============  =========  ===========  ====  ==========  ==========
 
-The 58 bits in 34 synchronizers fail 9.16e-15 times per second together, an
-MTBF of 3.46e6 years, which meets the specification's 1,000 years.
+The 58 bits in 34 synchronizers fail 8.9e-15 times per second together, an
+MTBF of 3.56e6 years, which meets the specification's 1,000 years.
 
 For example, the worst bit is
-``u_lane_control.g_lane[1].u_toggle_sync.stage[0]``, the first stage of the
-lane 1 ``word_toggle`` synchronizer. It sees 122.88 M changes per second,
-samples them on ``core_clk`` at 1125 MHz and keeps ``t - k = 749.5 ps``. Its
+``u_lane_control.g_lane[2].u_toggle_sync.stage[0]``, the first stage of the
+lane 2 ``word_toggle`` synchronizer. It sees 122.88 M changes per second,
+samples them on ``core_clk`` at 1125 MHz and keeps ``t - k = 749.2 ps``. Its
 rate is
 
 .. code-block:: text
 
-    1.125e9 /s x 1.2288e8 /s x 20e-12 s x exp(-749.5 / 15)
-      = 2.76e6 /s x 1.99e-22
-      = 5.52e-16 /s
+    1.125e9 /s x 1.2288e8 /s x 20e-12 s x exp(-749.2 / 15)
+      = 2.76e6 /s x 2.03e-22
+      = 5.63e-16 /s
 
-which alone gives an MTBF of 5.74e7 years.
+which alone gives an MTBF of 5.63e7 years.
 
 .. end of table synchronizer failure rates
 
@@ -1524,33 +1524,33 @@ buffers, repair buffers and port buffers.
 
 .. table cells by unit, written by scripts/doc_tables.tcl
 
-The counts come from the release 1.3 run at 07da07b (``make unit-cells``).
+The counts come from the release 1.4 run at 5516c84 (``make unit-cells``).
 
 ====================  =========  =======  ======
 unit                  synthesis  routed   change
 ====================  =========  =======  ======
-``u_tracker``         56,643     52,626   -4,017
-``u_farrow``          17,089     16,275   -814
-``u_pfb``             12,707     11,996   -711
+``u_tracker``         56,640     52,656   -3,984
+``u_farrow``          17,043     16,241   -802
+``u_pfb``             12,795     12,081   -714
 ``u_nco``             5,437      5,141    -296
-``u_ubuf``            3,234      2,943    -291
-``u_input_sched``     1,966      1,750    -216
+``u_ubuf``            3,264      2,966    -298
+``u_input_sched``     1,962      1,745    -217
 ``u_axis_out``        1,960      1,829    -131
-``u_lane0``           1,092      1,054    -38
-``u_lane1``           1,059      1,031    -28
-``u_lane2``           1,059      1,031    -28
-``u_lane3``           1,059      1,031    -28
+``u_lane0``           1,075      1,044    -31
+``u_lane1``           1,057      1,031    -26
+``u_lane2``           1,057      1,031    -26
+``u_lane3``           1,057      1,031    -26
 ``u_csr``             592        551      -41
 ``u_reg_bridge``      517        483      -34
 ``u_lane_control``    194        188      -6
 top level             51         50       -1
-cells from synthesis  104,659    97,979   -6,680
-clock tree                       1,770
-hold buffers                     1,381
-repair buffers                   7,389
+cells from synthesis  104,701    98,068   -6,633
+clock tree                       1,812
+hold buffers                     1,383
+repair buffers                   7,594
 port buffers                     245
 tie cells                        106
-standard cells        104,659    108,870
+standard cells        104,701    109,208
 macros                22         22
 ====================  =========  =======  ======
 
@@ -1887,7 +1887,7 @@ launching flip-flop by one flavour, under the same conditions. The ECO's
 report ``5_3_eco_trunk.txt`` gives every tap's arrival before and after.
 
 The same stage holds the insertion at SS under ``ECO_INSERTION_LIMIT``
-(328 ps, for the 330 ps that release 1.3 keeps): while the latest register
+(328 ps): while the latest register
 clock pin, without the derates, lies over it, the clock cells above that pin
 are tried one flavour faster from its leaf up to its tap, and a move stays
 when the pin comes earlier and setup at SS keeps its margin. It comes before
