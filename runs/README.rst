@@ -106,6 +106,14 @@ release 1.3, clean clone       07da07b   global route    -14.0     -137.8       
 release 1.3, clean clone       07da07b   detailed route  -50.8     -1,841.5     -0.6    --        0                   `release_1_3.rst <release_1_3.rst>`_
 release 1.3, clean clone       07da07b   eco             7.3       0            6.0     --        --                  `release_1_3.rst <release_1_3.rst>`_
 release 1.3, --release         07da07b   make signoff    7.26      0            6.04    --        0       15,611      `release_1_3.rst <release_1_3.rst>`_
+scan_en timed per domain       69afee1   early                                                                        `release_1_4.rst <release_1_4.rst>`_
+scan_en against core_clk       69afee1   placement       -373.0                 --      --        --                  `release_1_4.rst <release_1_4.rst>`_
+scan_en in shift               69afee1   early                                                                        `release_1_4.rst <release_1_4.rst>`_
+release 1.4, clean clone       90d43f1   placement       -1.4      -1.4         --      --        --      15,225      `release_1_4.rst <release_1_4.rst>`_
+release 1.4, clean clone       90d43f1   clock trees     -5.6      -49.2        9.9     --        --                  `release_1_4.rst <release_1_4.rst>`_
+release 1.4, clean clone       90d43f1   global route    -2.6      -14.0        2.9     0         --                  `release_1_4.rst <release_1_4.rst>`_
+release 1.4, clean clone       90d43f1   detailed route  -31.0     -1,792.4     -5.2    --        0                   `release_1_4.rst <release_1_4.rst>`_
+release 1.4, clean clone       90d43f1   eco             8.2       0            1.4     --        --                  `release_1_4.rst <release_1_4.rst>`_
 =============================  ========  ==============  ========  ===========  ======  ========  ======  ==========  ============================================
 
 Setup figures are at the slow corner and hold at the fast corner. Hold,
@@ -117,12 +125,19 @@ threads was stopped in its first iteration. The detailed route row of the
 third full pass gives the flow's own extraction of the routed database and the
 router's final violations.
 
+The three ``scan_en`` rows judge forms of its constraints on a placed design
+of 69afee1's RTL with c8d6840's flow, by ``signoff run --early`` (the first
+failed ``constrained``, the third passed). The placement row among them gives
+``scan_en``'s own worst setup at SS against ``core_clk``, with the tree by
+location and ideal clocks, and not the design's.
+
 The sign-off row gives the worst setup of function at SS and hold at FF from
 ``signoff run`` with its own extraction (output paths to the scan ports aside,
 at -238.4 ps), the router's violations, and the cell area without fill.
 ``runs/signoff.csv`` held the seventh pass's main figures, written by
 ``signoff run --record``, then release 1.2's and candidate A's, and now
-held candidate B's (bee6df9), and now holds release 1.3's (07da07b).
+held candidate B's (bee6df9), then release 1.3's (07da07b), and now holds
+release 1.4's build (5516c84).
 
 The wire model row times the routed netlist of 56dddb4 with the placement
 wire model of 2fc3e9b (the extraction reads -88.2, -5,974 and -8.9). The
@@ -302,7 +317,12 @@ stages. The run of 58afe07 (release 1.3 and its record; CI's part of
 the flow is that of f8f65cf) passed all six parts in 1,724 s with the
 machine otherwise idle, 289 s more than the same checks took in the run of
 f8f65cf, so CI's time on this machine varies by that much from run to run,
-and release 1.3's CI is not shown to be faster than release 1.2's.
+and release 1.3's CI is not shown to be faster than release 1.2's. The run
+of 52cfeaf (release 1.4's RTL, bench, constraints and flow up to placement,
+with the ``scan_en`` tree) passed all six parts in 1,593 s, at 4 flow
+threads and 3 for the RTL checks, beside release 1.4's flow at 8 threads;
+coverage reached 98.4% of lines and 96.7% of branches and the mutants 93%
+(28 of 30) and 95% of control.
 
 Both clean clones passed. Timing-driven global placement alone takes about
 19 minutes (1,096 s in the seventh pass), and no part of CI can start its

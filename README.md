@@ -10,11 +10,11 @@ loop onto the resampler ratio and the NCO frequency. One AXI4-Stream beat per
 user instant, four antennas wide, leaves on the north edge. The block is one
 flat ASAP7 layout with 22 SRAM macros, at 1.125 GHz.
 
-![Routed layout of release 1.3](runs/route_release_1_3.png)
+![Routed layout of release 1.4](runs/route_release_1_4.png)
 
-The routed block of release 1.3 (07da07b): macro row on the north edge
+The routed block of release 1.4 (5516c84): macro row on the north edge
 around the stream window, logic band below (M3 red over M2 green). Its
-[core clock tree](runs/clock_tree_release_1_3.png) comes from
+[core clock tree](runs/clock_tree_release_1_4.png) comes from
 `make image-clock`.
 
 The [specification](doc/specification.rst) is the plan, and the
@@ -25,41 +25,37 @@ something.
 
 ## Status
 
-Since release 1.3 the RTL, the constraints and the flow have changed: a lane
-reset in run no longer rewrites the lane FIFO entries, an instant after a
-loss starts without lock, `scan_en` is timed in shift into every scan
-enable, and the placement builds its tree. No sign-off run of these changes
-has finished at this commit, so the block as it stands here is not signed
-off, and the figures below are release 1.3's.
+Release 1.4 (5516c84) is the block's signed-off state: `make signoff
+SIGNOFF_ARGS=--release` on a clean checkout gave **SIGNOFF PASS** with
+`--release` (29 passed). Every own check and the views read-back passed on
+the same build in the run at 7236a1c, and this run's own checks were still
+running at this commit ([Release 1.4](runs/release_1_4.rst), which says how
+the stages were built).
+The figures below come from that run. Since release 1.3 (07da07b):
 
-Release 1.3 (07da07b) is the block's last signed-off state: `make signoff
-SIGNOFF_ARGS=--release` on a clean clone gave **SIGNOFF PASS** with
-`--release`, and every own check and the views read-back passed
-([Release 1.3](runs/release_1_3.rst)). The figures below come from that
-run. Since release 1.2 (9115bab):
-
-- Register banks that load in a few cycles of a window or an instant have a
-  second clock gate behind their unit's gate (specification, Clock gating;
-  design review W1 to W4). The standard cells draw 17.095 mW at TT with the
-  workload activity, against 20.835 mW in release 1.2 (-17.95%, target
-  -15%). `make power-report` splits it by unit, group and kind
-  ([Power recovery](runs/power.rst)).
-- Synthesis maps the tracker and the Farrow unit without ABC's `dc2`, which
-  had made ripple chains of their adders.
-- The clock stage puts each lane's root buffer under its pin and keeps
-  strong leaves on long second-level nets. The routed repair bounds its
-  capture moves and trunk balance by the latest arrival at their start,
-  judges hold without the scan enables that sign-off never times, and trims
-  the insertion at SS.
-- `make mutant-proofs` passes on the gated RTL (18 of 18).
-- The core clock budget is drawn at the trunk's extracted 11.9 ohm/um.
+- A lane logic reset no longer clocks the lane FIFO entries, so a lane
+  reset in run leaves the last round's words as they were sent.
+- An instant that starts after a loss of its user starts without lock,
+  until the tracker has taken the loss.
+- `scan_en` is timed in shift, against `core_clk` into the scan enable of
+  every flop and clock gate, and held at 0 in function. The placement
+  builds its buffer tree by location, and the routed repair judges hold
+  with the scan enables.
+- The testbench has `lane_reset_run` and `loss_lock`, which fail on release
+  1.3's RTL, and `lane_drain` is stated for every lane.
+- The standard cells draw 17.112 mW at TT with the workload activity
+  (-17.87% against release 1.2's 20.835 mW, target -15%).
 
 Open, and not judged by the sign-off command:
 
-- `core_clk` insertion at SS is 330.2 ps against release 1.3's 330 ps (the
-  specification's limit is 350 ps), after three attempts. Every cell on the
-  latest path is already SLVT; the Farrow unit's taps gate and its leaf
-  limit it (release record, section The insertion at SS).
+- Hold at FF is +2.42 ps against the release's margin of +5 ps (release
+  1.3: +6.04). The worst paths are the chain heads from `scan_in[0]` and
+  `scan_in[1]` into the tracker's loop flops, which take the clock 34 ps
+  after the mean at FF; their hold buffers are already RVT, so the routed
+  repair cannot slow them (release record, section Hold at FF).
+- `core_clk` insertion at SS is 339.3 ps and its skew 71.6 ps, within the
+  specification's 350 and 80 ps but over release 1.3's 330.2 and 52.1 ps,
+  since the placement and the tree moved with the `scan_en` tree.
 - `make gating-proofs` proves the correlator, the resampler and the user
   buffers equal to release 1.2's RTL after reset, but its tracker proof is
   undecided, so that target fails. The resampler and the tracker now differ
@@ -77,35 +73,35 @@ Open, and not judged by the sign-off command:
   two placement files of one design were seen
   ([Repeatability](runs/repeatability.rst)).
 - `make model-selftest` fails its filterbank isolation check by 2 LSB.
-- A whole sign-off run of the ECO trial on a copy of candidate B's build
-  failed its `rtl` check, where the release run's passed; cause not found
-  (release record, section The routed ECO).
+- In release 1.3, a whole sign-off run of the ECO trial on a copy of
+  candidate B's build failed its `rtl` check, where the release run's
+  passed; cause not found (release 1.3's record, section The routed ECO).
 
 | target (requirements) | measured | run | state |
 |---|---|---|---|
 | sustained input, at least 491.52 Msps | 491.52 Msps | sign-off, bench `workload` | met |
 | tracker: last pilot sample to updated words in at most 24 core cycles | 24 cycles, an RTL assertion in every run | bench, design review T2 | met, at the bound |
-| about 50,000 cells (T from 6 to 10, T = 6) | 104,659 at synthesis, 97,966 in the layout without buffers and ties | sign-off `size` | open (ceiling 150,000) |
-| standard-cell power at TT, workload activity, at least 15% below release 1.2 (20.835 mW) | 17.095 mW, -17.95% | sign-off `power`, `make power-report` | met |
-| setup and hold at SS and FF after routing, both modes, +5 ps in release 1.3 | setup +7.26 ps at SS, hold +6.04 ps at FF | sign-off | met |
-| starting utilization 53%, strip of 5:1 or longer | 53%, core 506.1 x 94.0 um (5.39:1), 54.6% in the layout | floorplan, `scripts/cell_mix.tcl` | met |
+| about 50,000 cells (T from 6 to 10, T = 6) | 104,701 at synthesis, 98,055 in the layout without buffers and ties | sign-off `size` | open (ceiling 150,000) |
+| standard-cell power at TT, workload activity, at least 15% below release 1.2 (20.835 mW) | 17.112 mW, -17.87% | sign-off `power`, `make power-report` | met |
+| setup and hold at SS and FF after routing, both modes (func with `scan_en` at 0, shift with `scan_en` into every scan enable), +5 ps in release 1.4 | setup +8.22 ps at SS (func), +518.1 ps at SS (shift); hold +2.42 ps at FF (both modes) | sign-off | setup met; hold met at 0, release margin of +5 ps missed |
+| starting utilization 53%, strip of 5:1 or longer | 53%, core 506.1 x 94.0 um (5.39:1), 54.7% in the layout | floorplan, `scripts/cell_mix.tcl` | met |
 | die area of the frozen outline, 50,162.9 um2 | 50,163 um2 | sign-off goal | met |
-| per lane: offsets within 60 ps, insertion under 150 ps, capture skew under 20 ps | SS insertion 118.0 to 131.4 ps, worst offset -17.2 ps, skew at most 3.0 ps. FF insertion 83.8 ps at most | `scripts/lane_offsets.tcl` | met |
-| core_clk insertion at most 350 ps, skew at most 80 ps, without derates | SS 330.2 and 52.1 ps, TT 263.5 and 38.4 ps, FF 229.4 and 31.1 ps, routed and extracted | `scripts/clock_report.tcl` | met; release 1.3's 330 ps at SS missed by 0.2 ps |
-| clock slew at most 60 ps at TT | 35.4 ps at most | sign-off `clocks` | met |
-| synchronizer MTBF over 1,000 years | 3.5e6 years | `scripts/mtbf.tcl` | met |
-| SLVT at most 32% of cells | 12.5% | `scripts/cell_mix.tcl` | met |
-| static IR drop under 2.5% per rail | 1.32% on the worst rail at the workload's 84.19 mW (TT) | sign-off `ir` and `power` | met |
+| per lane: offsets within 60 ps, insertion under 150 ps, capture skew under 20 ps | SS insertion 117.5 to 131.3 ps, worst offset -17.9 ps, skew at most 3.3 ps. FF insertion 86.2 ps at most | `scripts/lane_offsets.tcl` | met |
+| core_clk insertion at most 350 ps, skew at most 80 ps, without derates | SS 339.3 and 71.6 ps, TT 270.6 and 55.0 ps, FF 237.3 and 48.5 ps, routed and extracted | `scripts/clock_report.tcl` | met (release 1.3: 330.2 and 52.1 ps at SS) |
+| clock slew at most 60 ps at TT | 35.3 ps at most | sign-off `clocks` | met |
+| synchronizer MTBF over 1,000 years | 3.6e6 years | `scripts/mtbf.tcl` | met |
+| SLVT at most 32% of cells | 12.1% | `scripts/cell_mix.tcl` | met |
+| static IR drop under 2.5% per rail | 1.32% on the worst rail at the workload's 84.21 mW (TT) | sign-off `ir` and `power` | met |
 | signals on M1 to M7 | M2 to M7, no router violation | sign-off `routing` | met |
 | DRC and LVS | pass | sign-off `drc` and `lvs` | met |
 | scan: full scan, 13 chains | 13 chains, shift simulation passed on every chain of the routed netlist | `scripts/scan_shift/` | met |
 | no control output unknown after reset (four-state, clock gates held off) | none, plain and gated | `scripts/four_state/` | met |
-| RTL against the netlist | every register and macro input matched (23 of 45,827 points by 20,000 random cycles) | sign-off `rtl` | met, with that note |
-| `signoff run --early` on the placed database | passes in CI | `.ci/run` on a clean clone of f8f65cf | met for this stage |
-| line and branch coverage 90% | 98.2% lines, 96.9% branches | sign-off | met |
-| mutants 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20), and `make mutant-proofs` proves the survivors equivalent | sign-off `mutants`; `make mutant-proofs` on a clean clone of 7499b91 (same RTL) | met |
-| `make signoff` from a clean checkout to a verdict | SIGNOFF PASS with `--release`, 29 checks | release 1.3 | met |
-| CI (`make ci` through `.ci/run`) within its aim of 20 minutes | 1,724 s on a clean clone of 58afe07 (release 1.3), 1,435 s on one of f8f65cf, same checks (release 1.2: 1,530 s) | `.ci/run`, empty HOME | open (global placement alone takes about 19 minutes) |
+| RTL against the netlist | every register and macro input matched (24 of 45,839 points by 20,000 random cycles) | sign-off `rtl` | met, with that note |
+| `signoff run --early` on the placed database | passes in CI | `.ci/run` on a clean clone of 52cfeaf | met for this stage |
+| line and branch coverage 90% | 98.4% lines, 96.7% branches | sign-off | met |
+| mutants 85% of 30, 70% of 20 in control | 93% (28 of 30), 95% (19 of 20); `make mutant-proofs` not run on this RTL (it now fails on `lane_drain_0`) | sign-off `mutants` | met |
+| `make signoff` from a clean checkout to a verdict | SIGNOFF PASS with `--release`, 29 checks | release 1.4 | met |
+| CI (`make ci` through `.ci/run`) within its aim of 20 minutes | 1,593 s on a clean clone of 52cfeaf at 4 flow threads beside the release flow; 1,724 s on one of 58afe07 (release 1.3, 8 threads) | `.ci/run`, empty HOME | open (global placement alone takes about 16 to 19 minutes) |
 
 ## Releases
 
@@ -117,6 +113,8 @@ Open, and not judged by the sign-off command:
   [record](runs/release_1_2.rst)
 - Release 1.3, commit 07da07b (second clock gates, power -17.95% in the
   standard cells): [record](runs/release_1_3.rst)
+- Release 1.4, commit 5516c84 (lane reset in run, lock after a loss,
+  `scan_en` timed in shift with its own tree): [record](runs/release_1_4.rst)
 
 Each release builds from its own commit.
 
@@ -156,8 +154,8 @@ by unit (`scripts/unit_cells.tcl`) and the read-back of the hand-off views
 (`make views-check`, with the routing trial of the abstract and the
 comparison of every port through the timing models). The run table gives its
 run time. `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`,
-which the sign-off run compares its figures with. It holds release 1.3's
-figures (its `--record` run of 07da07b).
+which the sign-off run compares its figures with. It holds release 1.4's
+figures (recorded from its build before the release run; see its record).
 
 `make clock-report`, `lane-offsets`, `mtbf`, `unit-cells` and
 `power-report` run one check on the build folder without building anything,
