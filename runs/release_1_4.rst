@@ -269,6 +269,9 @@ Open in the release
 - Hold at FF is +2.42 ps against the release's +5 ps (section Hold at FF).
 - ``core_clk`` insertion and skew at SS grew to 339.3 and 71.6 ps (section
   The core clock).
+- The multicycle of 2 from ``scan_en`` into the lanes' falling-edge capture
+  flops rests on the test protocol alone, with neither a proof nor a
+  testbench assertion; ``signoff run --early`` lists it as needing one.
 - ``make mutant-proofs`` fails: ``lane_drain_0`` fails during a core reset
   and ``lane_drain_1`` has no verdict in 28 minutes (section The faults).
 - ``make gating-proofs`` compares the resampler and the tracker with release

@@ -56,6 +56,11 @@ Open, and not judged by the sign-off command:
 - `core_clk` insertion at SS is 339.3 ps and its skew 71.6 ps, within the
   specification's 350 and 80 ps but over release 1.3's 330.2 and 52.1 ps,
   since the placement and the tree moved with the `scan_en` tree.
+- The shift constraints' multicycle of 2 from `scan_en` into the lanes'
+  falling-edge capture flops rests on the test protocol of the integration
+  notes (`scan_en` moves a whole shift period ahead of the next capture
+  pulse). It has neither a proof nor a testbench assertion; the early
+  sign-off run lists it as needing one.
 - `make gating-proofs` proves the correlator, the resampler and the user
   buffers equal to release 1.2's RTL after reset, but its tracker proof is
   undecided, so that target fails. The resampler and the tracker now differ
