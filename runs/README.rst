@@ -336,6 +336,8 @@ At 8 threads ``make signoff`` from an empty build folder took 8,704 s in the
 seventh pass, 10,307 s in the release 1.2 run, which shared the machine
 with another run, and 12,264 s in the release 1.3 run, which shared it with
 a four-thread trial and a recording run. Detailed routing takes 30 to 40 minutes of it at 21 GB.
+Release 1.4's flow took 6,366 s to the views from an empty folder, and its
+``make signoff SIGNOFF_ARGS=--release``, with every stage current, 3,816 s.
 
 Each content stamp lists the previous stage's stamp by its path, so a target
 that depends on the stage chain, such as ``make image-routed`` or ``make

@@ -156,8 +156,15 @@ from 17:06: views of shift were current, and sign-off ended at 17:45::
 ``report.json`` gives the verdict PASS with ``release`` true and no check
 left unrun; ``record`` passed its 17 figures against the record of this
 build, and ``slack`` passed all 36 items (shift setup +518.1 ps at SS).
-This run's own checks and views read-back were still running when this record
-was first written.
+Every own check of the run passed: the clock report and the lane check at
+SS, TT and FF, the MTBF (3.56e6 years), the cell mix (12.1% SLVT), the scan
+shift simulation of all 13 chains on the routed netlist and the four-state
+reset simulation. So did the views read-back (787 s), whose routing trial
+routed the abstract's pins and joined its supply pins, and whose timing
+models of both modes were not optimistic on any port; the shift models now
+also time ``scan_en``, which the read-back reports as timed in the model
+alone for its crossings into the lane clocks. ``make signoff`` ended with
+status 0 at 18:10 (3,816 s).
 
 Figures
 -------

@@ -27,10 +27,8 @@ something.
 
 Release 1.4 (5516c84) is the block's signed-off state: `make signoff
 SIGNOFF_ARGS=--release` on a clean checkout gave **SIGNOFF PASS** with
-`--release` (29 passed). Every own check and the views read-back passed on
-the same build in the run at 7236a1c, and this run's own checks were still
-running at this commit ([Release 1.4](runs/release_1_4.rst), which says how
-the stages were built).
+`--release` (29 passed), and every own check and the views read-back passed
+([Release 1.4](runs/release_1_4.rst), which says how the stages were built).
 The figures below come from that run. Since release 1.3 (07da07b):
 
 - A lane logic reset no longer clocks the lane FIFO entries, so a lane
