@@ -224,19 +224,35 @@ step repair_after_global_route {
 # and 15 ps more. Routing moved the sine macro's clock 10.7 ps later against
 # its data flops than this stage estimated (third full pass), and the 50 ps
 # hold of the macros leaves the paths no other slack.
-# The registers behind the core clock's data and scan inputs get the same.
-# Their budgets count from the tree's mean arrival, and after routing the
-# scan chain heads and the stream's ready flops read up to 10.5 ps less hold
-# than this stage estimated (fifth full pass).
+# The registers behind the stream's ready input get the same. Their budget
+# counts from the tree's mean arrival, and after routing the stream's ready
+# flops read up to 10.5 ps less hold than this stage estimated (fifth full
+# pass).
+# The scan chain heads behind scan_in[0] to scan_in[7] get 38 ps, 30 ps
+# beyond sign-off's. In release 1.4 this stage repaired them to 23 ps and
+# 5 ps of margin, and sign-off read 2.4 ps of hold at FF on four of them
+# (scan_in[0], [1], [2] and [7] into u_tracker.u_loop, clocked 34 ps after
+# the mean arrival): routing took about 18 ps, and the routed repair only
+# swaps thresholds, which cannot slow their buffers further. Their setup is
+# timed at the 5 ns of the shift budget, so the delay costs nothing.
+proc input_registers {ports} {
+  set registers {}
+  foreach path_end [find_timing_paths -from $ports -path_delay min -group_path_count 10000 -endpoint_path_count 1] {
+    lappend registers [get_cells -of_objects [[$path_end path] pin]]
+  }
+  return $registers
+}
+
 proc hold_uncertainty {} {
   set macro_clocks [get_pins -of_objects [get_cells -filter "ref_name=~fakeram*" *] -filter "name==clk"]
   set_clock_uncertainty -hold 23 $macro_clocks
-  set core_inputs [get_ports {m_axis_tready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-  set input_registers {}
-  foreach path_end [find_timing_paths -from $core_inputs -path_delay min -group_path_count 10000 -endpoint_path_count 1] {
-    lappend input_registers [get_cells -of_objects [[$path_end path] pin]]
+  set ready_registers [input_registers [get_ports m_axis_tready]]
+  set_clock_uncertainty -hold 23 [get_pins -of_objects $ready_registers -filter "name==CLK"]
+  set chain_heads [input_registers [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]]
+  if {[llength $chain_heads] != 8} {
+    error "hold uncertainty: [llength $chain_heads] scan chain heads behind scan_in\[0\] to scan_in\[7\], 8 expected"
   }
-  set_clock_uncertainty -hold 23 [get_pins -of_objects $input_registers -filter "name==CLK"]
+  set_clock_uncertainty -hold 38 [get_pins -of_objects $chain_heads -filter "name==CLK"]
 }
 hold_uncertainty
 
