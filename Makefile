@@ -40,7 +40,7 @@ OPENROAD_CHECK := openroad -threads $(CHECK_THREADS) -exit -no_init
 OPENROAD_VIEW := openroad -threads $(VIEW_THREADS) -exit -no_init
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
-.PHONY: setup synth synth-timing floorplan pdn place scan cts grt route eco finish views views-check views-check-selftest own-checks signoff ir feed-points image image-routed image-clock \
+.PHONY: setup synth synth-timing floorplan pdn place scan cts grt route eco finish views views-check views-check-selftest own-checks scan-shift-selftest signoff ir feed-points image image-routed image-clock \
   clock-report clock-segments lane-offsets lane-offsets-selftest mtbf unit-cells power-report doc-tables ci ci-flow audit audit-func audit-shift early check-floorplan selftest rtl-checks mutant-proofs gating-proofs model-selftest stage-again clean-flow FORCE
 
 # Content stamps. A stage's stamp holds the hashes of its scripts, its
@@ -313,9 +313,22 @@ own-checks: $(RESULTS)/6_final_slow.spef $(RESULTS)/6_final_typical.spef $(RESUL
 	  && echo "unit_cells: $(REPORTS)/unit_cells.txt" || { echo "unit_cells: FAIL, $(LOGS)/unit_cells.log"; status=1; }; \
 	python3 scripts/scan_shift/run.py $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt --work $(FLOW_DIR)/scan_shift > $(LOGS)/scan_shift.log 2>&1 \
 	  && echo "scan_shift: pass" || { echo "scan_shift: FAIL, $(LOGS)/scan_shift.log"; status=1; }; \
+	$(MAKE) --no-print-directory scan-shift-selftest || status=1; \
 	python3 scripts/four_state/run.py $(RESULTS)/6_final.v --work $(FLOW_DIR)/four_state > $(LOGS)/four_state.log 2>&1 \
 	  && echo "four_state: pass" || { echo "four_state: FAIL, $(LOGS)/four_state.log"; status=1; }; \
 	exit $$status
+
+# The scan shift run's protocol assertions must reject a scan_en move while
+# the clocks pulse: the lanes' falling edges then come half a period after it
+scan-shift-selftest:
+	@mkdir -p $(LOGS)
+	@! python3 scripts/scan_shift/run.py $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt --bad-protocol \
+	  --work $(FLOW_DIR)/scan_shift_selftest > $(LOGS)/scan_shift_selftest.log 2>&1 \
+	  || { echo "scan_shift_selftest: FAIL, the bad protocol passed ($(LOGS)/scan_shift_selftest.log)"; exit 1; }
+	@grep -q 'scan_shift: protocol: lane clock falls within a period after scan_en' $(LOGS)/scan_shift_selftest.log \
+	  && grep -q 'scan_shift: protocol: 2 errors' $(LOGS)/scan_shift_selftest.log \
+	  || { echo "scan_shift_selftest: FAIL, not rejected by the protocol assertions ($(LOGS)/scan_shift_selftest.log)"; exit 1; }
+	@echo "scan_shift_selftest: the protocol assertions reject scan_en moved while the clocks pulse"
 
 # The project's own checks one at a time, on the database that the build
 # folder holds. These targets build nothing, so that they can run on a copy of

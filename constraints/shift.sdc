@@ -79,9 +79,11 @@ set_input_delay {*}$register -min 0 [get_ports {scan_in[12]}]
 set_output_delay {*}$register -max $half [get_ports {scan_out[12]}]
 set_output_delay {*}$register -min 0 [get_ports {scan_out[12]}]
 
-# The tester moves scan_en a whole shift period ahead of the next capture
-# pulse, so the lanes' falling-edge capture flops take it at the falling edge
-# after the next, and not half a period after it may change
+# The tester moves scan_en only in a shift period in which no clock pulses,
+# so the lanes' falling-edge capture flops take it at the falling edge after
+# the next, and not half a period after it may change. The scan shift
+# simulation asserts this protocol (no lane clock falls within a period after
+# scan_en moves) and its self-test sees the assertion fail.
 set falling_enables [get_pins u_lane*.capture_fall*/SE]
 set_multicycle_path -setup 2 -from [get_ports scan_en] -to $falling_enables
 # Their hold stays at the falling edge before the change

@@ -435,15 +435,16 @@ To shift, the tester holds ``scan_en`` at 1 and runs every clock at 100 MHz.
 The clock gates take ``scan_en`` as their test enable, so every flop sees its
 clock. ``scan_in`` changes after the falling edge of its chain's clock and
 ``scan_out`` is sampled there, inside the 5 ns budget of every scan port.
-Capture drops ``scan_en`` to 0 at the shift period, a whole shift period
-ahead of the first capture pulse, and the capture pulses are timed as in
-function. ``scan_en`` is therefore timed in shift, against ``core_clk`` into
-the scan enables of every domain. The lanes' falling-edge capture flops take
-it at the falling edge after the next (a multicycle of 2 in the shift
-constraints), because half a period after it may change is too early for
-them. Both resets stay high through the
-shift, as in the project's shift simulation, and ``scan_en`` is held at 0 in
-function.
+The tester moves ``scan_en``, to 0 for capture and back to 1 for the next
+load, only in a shift period in which no clock pulses, inside the first half
+of that period; the capture pulses are timed as in function. ``scan_en`` is
+therefore timed in shift, against ``core_clk`` into the scan enables of
+every domain. The lanes' falling-edge capture flops take it at the falling
+edge after the next (a multicycle of 2 in the shift constraints), because
+half a period after it may change is too early for them; that is why no
+clock may pulse in the period in which it moves. Both resets stay high
+through the shift, as in the project's shift simulation, and ``scan_en`` is
+held at 0 in function.
 
 RTL testbench
 -------------
@@ -840,14 +841,24 @@ fails like any other, with a non-zero exit.
 
 The scan shift run (``scripts/scan_shift/run.py``) first traces every
 ``scan_out`` back to its ``scan_in`` through buffers and scan flops, and the
-order must match the chain file flop by flop. It then holds ``scan_en`` at 1,
-runs every clock at the shift period and shifts a pseudo-random pattern into
-all chains at once, each on its own clock. ``scan_in`` changes 1 ns after
-the falling edge and ``scan_out`` is sampled at the same point, so a bit
-leaves a chain after as many shifts as the chain has flops, inverted once per
-flop. The pattern is 256 bits longer than the longest chain and every bit
-that leaves a chain is compared. The run prints the length, the bits checked
-and the errors of each chain. It takes 6 to 9 minutes on one core.
+order must match the chain file flop by flop. It then enters shift by the
+test protocol above (one capture pulse with ``scan_en`` at 0, a period
+without pulses in which ``scan_en`` rises 2.5 ns after its start), holds
+``scan_en`` at 1, runs every clock at the shift period and shifts a
+pseudo-random pattern into all chains at once, each on its own clock, and
+leaves shift the same way. Assertions check the protocol that the shift
+constraints rest on: no clock rises within half a period after ``scan_en``
+moves, no lane clock falls within a whole period after it (the multicycle
+into the falling-edge capture flops) and every lane clock fell at least half
+a period before it; ``scan_en`` must move twice.
+``make scan-shift-selftest``, part of the own checks, moves ``scan_en``
+while the clocks keep pulsing and must see the second assertion fail.
+``scan_in`` changes 1 ns after the falling edge and ``scan_out`` is sampled
+at the same point, so a bit leaves a chain after as many shifts as the chain
+has flops, inverted once per flop. The pattern is 256 bits longer than the
+longest chain and every bit that leaves a chain is compared. The run prints
+the length, the bits checked and the errors of each chain. It takes 6 to 9
+minutes on one core.
 
 The four-state run (``scripts/four_state/run.py``) starts with every flop
 and SRAM word at X, holds ``scan_en`` at 0 and runs the clocks at their

@@ -24,6 +24,9 @@ def main():
     parser.add_argument("--work", default="build/scan_shift")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds, for each tool")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--bad-protocol", action="store_true",
+                        help="self-test: move scan_en while the clocks pulse and shift no pattern, "
+                             "which the protocol assertions must reject")
     args = parser.parse_args()
 
     start = time.time()
@@ -77,18 +80,39 @@ def check(args):
               os.path.join(HERE, "scan_shift_tb.sv"), timescale, args.netlist] + models,
              os.path.join(args.work, "compile.log"), args.timeout)
     log = os.path.join(args.work, "simulate.log")
-    nets.run(["vvp", "-n", image, f"+seed={args.seed}"], log, args.timeout)
+    plusargs = [f"+seed={args.seed}"]
+    if args.bad_protocol:
+        plusargs += ["+scan_en_protocol=bad", "+protocol_only"]
+    nets.run(["vvp", "-n", image] + plusargs, log, args.timeout)
 
     # Results
     results = {}
+    protocol = None
     with open(log) as handle:
         for line in handle:
             match = re.match(r"scan_shift: chain (\d+) length (\d+) checked (\d+) errors (\d+)", line)
+            protocol_match = re.match(r"scan_shift: protocol moves (\d+) errors (\d+)", line)
             if match:
                 chain, _, checked, errors = map(int, match.groups())
                 results[chain] = (checked, errors)
-            elif line.startswith("scan_shift: chain"):
+            elif protocol_match:
+                protocol = tuple(map(int, protocol_match.groups()))
+            elif line.startswith("scan_shift: chain") or line.startswith("scan_shift: protocol:"):
                 print(line.rstrip())
+    # The protocol assertions: scan_en moves into and out of shift once each
+    if protocol is None:
+        problems.append("protocol: no result from the simulation")
+    else:
+        moves, protocol_errors = protocol
+        print(f"scan_shift: scan_en moved {moves} times, {protocol_errors} protocol errors")
+        if moves != 2:
+            problems.append(f"protocol: scan_en moved {moves} times, expected 2")
+        if protocol_errors:
+            problems.append(f"protocol: {protocol_errors} errors")
+    if args.bad_protocol:
+        for problem in problems:
+            print(f"scan_shift: {problem}")
+        return not problems
     print(f"{'chain':>5}  {'clock':<9} {'file':>5} {'netlist':>7} {'checked':>7} {'errors':>6}")
     for chain in range(CHAINS):
         checked, errors = results.get(chain, (0, None))
