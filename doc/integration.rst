@@ -575,17 +575,42 @@ whenever a sample is in stage 3, which is the only time the history is
 loaded, so the mutant can then take that signal from the original.
 ``lane_drain`` is a property of the original design alone, and
 ``lane_drain_0``, ``lane_drain_1`` and ``lane_drain_3`` state it for the
-other lanes with the same harness. Only ``lane_drain`` has a check. An entry
-counts as written in the logic reset when its clock gate is enabled while the
-reset is high. Each step is a core cycle, and the lane's flops move at most
-every second step, which 491.52 MHz against 1.125 GHz allows. With two
-proofs side by side, lane 2 holds in 13 minutes and lane 3 in 25, while
-``dprove`` reaches no verdict for lane 1 in 28 minutes. ``lane_drain_0``
-fails 23 cycles into the run and is a listed miss. The scheduler's sample
-registers load lane 0's head word in every cycle of a core reset, and the
-word that lane 0 writes at the lane edge where its logic reset rises can be
-that head, because ``locked`` is still set until that edge clears it. Both
-of these proofs fail the target.
+other lanes with the same harness. An entry counts as written in the logic
+reset when its clock gate is enabled while the reset is high. Each step is a
+core cycle, and the lane's flops move at most every second step, which
+491.52 MHz against 1.125 GHz allows. ``lane_drain`` and ``lane_drain_1``
+have a check (the scheduler no longer drains in idle), and so does
+``lane_drain_0_after_reset``.
+
+=============================  ======================================  ==========================
+proof                          method                                  result, three side by side
+=============================  ======================================  ==========================
+``lane_drain`` (lane 2)        ``dprove`` on the whole design          holds, 527 s
+``lane_drain_3``               the same                                holds, 1,009 s
+``lane_drain_1``               lemma, then the lane's lock search      holds, 223 s
+                               left free
+``lane_drain_0``               ``dprove`` on the whole design          fails in cycle 23
+``lane_drain_0_after_reset``   the same, loads in core reset left out  holds, 1,284 s
+=============================  ======================================  ==========================
+
+On the whole design ``dprove`` reaches no verdict for lane 1 (16 minutes),
+nor do ``pdr`` and a BMC of 63 frames. Its proof has two parts. A lemma on
+the whole design shows that a lane does not lock within 16 lane edges of its
+logic reset (a lock takes at least 29). The property is then proved with
+that lemma as a rule and with the lane's lock search, word, strobes and full
+flag as free inputs, which can do anything that the logic could.
+
+``lane_drain_0`` fails and is a listed miss, so the target fails. The
+scheduler's sample registers load lane 0's head word in every cycle of a core
+reset, and the word that lane 0 writes at the lane edge where its logic reset
+rises can be that head, because ``locked`` is still set until that edge
+clears it. The word is not used: the core reset clears ``sample_valid`` and
+the filterbank's ``stage_valid``, the filterbank takes a sample only with
+``sample_valid``, and the first sample accepted after the reset replaces its
+input registers before they reach the taps. ``lane_drain_0_after_reset``
+proves the scheduler's part of that (no stale entry of lane 0 in a sample
+load outside core reset or in a head strobe); the filterbank's part rests on
+reading its RTL and has no proof.
 
 The correlator's proof compares D and -D only in the cycle of ``d_valid``
 and the next one, in which the CORDIC reads them, and only when

@@ -1,6 +1,8 @@
 // One lane and the core's lane side: no FIFO entry written in a lane logic reset is used
 module lane_drain #(
-  parameter int LANE = 2
+  parameter int LANE = 2,
+  parameter bit RESET_LOADS = 1'b1,
+  parameter int LOCK_LEMMA = 0
 ) (
   input  logic        clk,
   input  logic        lane_clock,
@@ -125,6 +127,29 @@ module lane_drain #(
     .lockstep_event (lockstep_event)
   );
 
+  // Lock delay lemma
+  // A lock takes eight matching words at one phase once the logic reset has
+  // fallen, 29 lane edges at the least. LOCK_LEMMA 1 proves that no lock
+  // comes within SETTLE_TICKS edges, and LOCK_LEMMA 2 takes that as a rule,
+  // so that the proof can leave the lane's lock search free.
+  localparam int SETTLE_TICKS = 16;
+
+  logic [4:0] since_release = 5'(SETTLE_TICKS);
+  logic       early_lock;
+
+  always_ff @(posedge clk) begin
+    if (lane_tick) begin
+      if (u_lane.logic_rst) begin
+        since_release <= '0;
+      end else if (since_release != 5'(SETTLE_TICKS)) begin
+        since_release <= since_release + 5'd1;
+      end
+    end
+  end
+
+  assign early_lock = lane_tick && !u_lane.logic_rst && !u_lane.locked && (|u_lane.lock_found)
+                      && since_release != 5'(SETTLE_TICKS);
+
   // Environment: a core reset of at least 21 ns (23 core cycles) first, and
   // every later one as long; lane edges at least two core cycles apart.
   localparam int RESET_CYCLES = 23;
@@ -143,7 +168,7 @@ module lane_drain #(
   end
 
   assign environment_ok = (ready || !core_rst_n) && !(core_rst_n && held != '0 && held < 6'(RESET_CYCLES))
-                          && !(lane_tick && ticked);
+                          && !(lane_tick && ticked) && !(LOCK_LEMMA == 2 && early_lock);
 
   // FIFO entries of the lane written in its logic reset and not written since
   // An entry counts as written whenever its clock gate is enabled, so the
@@ -168,14 +193,18 @@ module lane_drain #(
   // The scheduler uses a lane's head word in two places: the sample
   // registers, which also load in every cycle of core reset, and a head
   // strobe taken with its valid bit outside idle and reset. Neither may meet
-  // a stale entry of the lane.
+  // a stale entry of the lane. With RESET_LOADS off, the loads in core reset
+  // do not count, because the reset clears sample_valid and the filterbank
+  // takes a sample only with it.
   logic [2:0] head;
   logic       read;
   logic       strobe_taken;
+  logic       used;
 
   assign head = u_input_sched.read_pointer[LANE][2:0];
   assign read = (u_input_sched.read_now || core_rst) && u_input_sched.read_lane == 2'(LANE);
   assign strobe_taken = slot_even && u_input_sched.nonempty[LANE] && u_input_sched.state != 2'd0;
-  assign proof_bad = kept && environment_ok && ready && (read || (!core_rst && strobe_taken)) && stale[head];
+  assign used = (read && (RESET_LOADS || !core_rst)) || (!core_rst && strobe_taken);
+  assign proof_bad = kept && environment_ok && ((LOCK_LEMMA == 1) ? early_lock : ready && used && stale[head]);
 
 endmodule

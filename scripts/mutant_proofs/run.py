@@ -670,6 +670,25 @@ def free_macros(netlist):
             del netlist.cells[name]
 
 
+def free_nets(netlist, signals):
+    """Every reader of each signal takes a free input in its place.
+
+    The free input can take every value that the logic behind the signal
+    gives, so a property that holds with it holds on the design.
+    """
+    for signal in signals:
+        if signal not in netlist.nets:
+            raise SystemExit(f"no signal {signal} to free")
+        free = netlist.input(f"proof_free_{netlist.count}", len(netlist.net(signal)))
+        netlist.count += 1
+        replace = dict(zip(netlist.net(signal), free))
+        for cell in netlist.cells.values():
+            directions = cell.get("port_directions") or {}
+            for port, bits in cell["connections"].items():
+                if directions.get(port, "output" if port in ("Y", "Q") else "input") == "input":
+                    cell["connections"][port] = [replace.get(bit, bit) for bit in bits]
+
+
 def flop_pairs(netlist):
     flops = {"u_orig": {}, "u_mutant": {}}
     for name, cell in netlist.cells.items():
@@ -1157,33 +1176,60 @@ def transform(path, output, part, change, unit):
 
 # properties of the original design alone
 
-def lane_drain(lane, check=None):
-    """No FIFO entry that the lane wrote in its logic reset reaches the scheduler's sample or head strobe registers."""
+LANE_DRAIN_FREE = ["u_lane.lock_found", "u_lane.word", "u_lane.word_strobes", "u_lane.full"]
+
+
+def lane_drain(lane, check=None, reset_loads=True, lock_lemma=False):
+    """No FIFO entry that the lane wrote in its logic reset reaches the scheduler's sample or head strobe registers.
+
+    With reset_loads off, the sample registers' loads in core reset do not
+    count. With lock_lemma set, the part "lemma" first proves on the whole
+    design that the lane does not lock within SETTLE_TICKS lane edges of its
+    logic reset. The part "run" takes that as a rule and leaves free the
+    lane's lock search, word, strobes and full flag, which can then do
+    anything that the logic could.
+    """
+    parameters = {"LANE": lane}
+    if not reset_loads:
+        parameters["RESET_LOADS"] = 0
     spec = {
         "files": ["ulfe_pkg.sv", "clock_gate.sv", "sync_cell.sv", "reset_sync.sv", "lane_rx.sv", "lane_control.sv",
                   "input_sched.sv", "lane_drain.sv"],
         "top": "lane_drain",
-        "parameters": {"LANE": lane},
+        "parameters": parameters,
         "domains": {"lane_clock": "lane_tick"},
         # dprove's retiming and induction ahead of its PDR take a third of the time that PDR alone does
         "engine": "dprove",
     }
+    if lock_lemma:
+        spec["parameters"] = dict(parameters, LOCK_LEMMA=2)
+        spec["lemma"] = dict(parameters, LOCK_LEMMA=1)
+        spec["free"] = LANE_DRAIN_FREE
     if check:
         spec["check"] = check
     return spec
 
 
+# the scheduler no longer drains in idle, which must break lane_drain
+IDLE_DRAIN_CHECK = ("input_sched.sv", "IDLE:    drain[lane] = nonempty[lane];", "IDLE:    drain[lane] = 1'b0;")
+
 PROPERTIES = {
     # lane 2, which holds the lane_rx survivor
-    "lane_drain": lane_drain(2, check=(
-        # the scheduler no longer drains in idle, which must break the property
-        "input_sched.sv", "IDLE:    drain[lane] = nonempty[lane];", "IDLE:    drain[lane] = 1'b0;")),
-    # The other lanes have no check of their own, because the harness and the
-    # check's edit are the same for every lane and each check takes minutes.
-    # Lane 0 fails. The sample registers load its head in every core reset cycle,
-    # and the lane can write that entry at the edge where its logic reset rises.
+    "lane_drain": lane_drain(2, check=IDLE_DRAIN_CHECK),
+    # lane_drain_0 and lane_drain_3 have no check of their own, because the
+    # harness and the check's edit are the same as for lane 2 and each check
+    # takes minutes. Lane 0 fails. The sample registers load its head in every
+    # core reset cycle, and the lane can write that entry at the edge where its
+    # logic reset rises.
     "lane_drain_0": lane_drain(0),
-    "lane_drain_1": lane_drain(1),
+    # Lane 0 with only the sample loads that set sample_valid. A load in core
+    # reset leaves sample_valid and the filterbank's stage_valid clear, and the
+    # first sample accepted after the reset replaces the filterbank's input
+    # registers, so the word that lane_drain_0 finds is never used.
+    "lane_drain_0_after_reset": lane_drain(0, check=IDLE_DRAIN_CHECK, reset_loads=False),
+    # dprove reaches no verdict for lane 1 on the whole design, so lane 1 runs
+    # with the lock delay lemma and has its own check.
+    "lane_drain_1": lane_drain(1, check=IDLE_DRAIN_CHECK, lock_lemma=True),
     "lane_drain_3": lane_drain(3),
     # Out of reset the NCO's out_user changes only with a sample, which the correlator's rules take as given.
     "nco_hold": {
@@ -1207,11 +1253,14 @@ PROPERTIES = {
 
 
 def prove_property(name, checked, work, timeout):
-    """The property on the design, or with checked set, on the design with the check's edit, where it must fail."""
+    """The property on the design, or with checked set, on the design with the check's edit, where it must fail.
+
+    A property with a lemma proves the lemma first, on the same files, and
+    must hold there in both cases.
+    """
     spec = PROPERTIES[name]
     work = work / (f"{name}.check" if checked else name)
     work.mkdir(parents=True, exist_ok=True)
-    (work / "abc_run.log").write_text("")
     write_boxes(work)
     paths = [source(file) for file in spec["files"]]
     if checked:
@@ -1221,11 +1270,44 @@ def prove_property(name, checked, work, timeout):
             raise SystemExit(f"{file}: the text to edit is not there exactly once")
         (work / file).write_text(text.replace(old, new))
         paths = [work / file if path.name == file else path for path in paths]
+    parts = ([("lemma", spec["lemma"], [])] if spec.get("lemma") else []) \
+        + [("run", spec.get("parameters", {}), spec.get("free", []))]
+    for part, _, _ in parts:
+        (work / f"abc_{part}.log").write_text("")
+
+    seconds = 0.0
+    verdicts = []
+    for part, parameters, free in parts:
+        build_property(spec, part, work, paths, parameters, free)
+        start = time.monotonic()
+        if part == "run" and checked and spec.get("check_frames"):
+            outcome, detail = judge_bmc(work, part, timeout, spec["check_frames"])
+        else:
+            outcome, detail = judge_run(work, part, timeout, spec.get("engine", "pdr"))
+        seconds += time.monotonic() - start
+        verdicts.append((part, outcome, detail))
+        if part != "run" and outcome != "equal":
+            break
+    # a lemma that does not hold leaves the property undecided
+    part, outcome, _ = verdicts[-1]
+    if part != "run":
+        outcome = "lemma"
+    wanted = "differ" if checked else "equal"
+    result = "pass" if outcome == wanted else "FAIL"
+    details = "; ".join(f"{part}: {detail}" if len(parts) > 1 else detail for part, _, detail in verdicts)
+    stated = {"equal": "holds", "differ": "fails", "undecided": "undecided", "lemma": "undecided, lemma not proved"}
+    print(f"{name}{'.check' if checked else ''}: property {stated[outcome]} ({details}), "
+          f"{'fails' if checked else 'holds'} wanted, {seconds:.0f} s: {result}", flush=True)
+    return result == "pass"
+
+
+def build_property(spec, part, work, paths, parameters, free):
+    """The AIGER file of one part of a property."""
     files = " ".join(str(path) for path in paths)
-    parameters = "".join(f" -G {key}={value}" for key, value in spec.get("parameters", {}).items())
-    yosys(work, "netlist_run", [
+    settings = "".join(f" -G {key}={value}" for key, value in parameters.items())
+    yosys(work, f"netlist_{part}", [
         f"read_verilog -lib {work / 'boxes.v'}",
-        f"read_slang --top {spec['top']}{parameters} --single-unit --compat vcs --ignore-timing {files}",
+        f"read_slang --top {spec['top']}{settings} --single-unit --compat vcs --ignore-timing {files}",
         "chformal -remove",
         "delete t:$print t:$scopeinfo",
         f"hierarchy -top {spec['top']}",
@@ -1234,16 +1316,17 @@ def prove_property(name, checked, work, timeout):
         "memory -nomap",
         "memory_map",
         "opt_clean",
-        f"write_json {work / 'netlist_run.json'}",
+        f"write_json {work / f'netlist_{part}.json'}",
     ])
-    design = json.loads((work / "netlist_run.json").read_text())
+    design = json.loads((work / f"netlist_{part}.json").read_text())
     netlist = Netlist(design["modules"][spec["top"]])
+    free_nets(netlist, free)
     gates_to_enables(netlist, spec.get("domains"))
     free_macros(netlist)
     netlist.module.pop("falling", None)
-    (work / "miter_run.json").write_text(json.dumps(design))
-    yosys(work, "aiger_run", [
-        f"read_json {work / 'miter_run.json'}",
+    (work / f"miter_{part}.json").write_text(json.dumps(design))
+    yosys(work, f"aiger_{part}", [
+        f"read_json {work / f'miter_{part}.json'}",
         f"hierarchy -top {spec['top']}",
         "techmap",
         "opt -fast -nodffe -nosdff",
@@ -1251,19 +1334,8 @@ def prove_property(name, checked, work, timeout):
         "setundef -undriven -zero",
         "aigmap",
         "opt_clean",
-        f"write_aiger -zinit {work / 'miter_run.aig'}",
+        f"write_aiger -zinit {work / f'miter_{part}.aig'}",
     ])
-    start = time.monotonic()
-    if checked and spec.get("check_frames"):
-        outcome, detail = judge_bmc(work, "run", timeout, spec["check_frames"])
-    else:
-        outcome, detail = judge_run(work, "run", timeout, spec.get("engine", "pdr"))
-    wanted = "differ" if checked else "equal"
-    result = "pass" if outcome == wanted else "FAIL"
-    print(f"{name}{'.check' if checked else ''}: property "
-          f"{'holds' if outcome == 'equal' else 'fails' if outcome == 'differ' else 'undecided'} ({detail}), "
-          f"{'fails' if checked else 'holds'} wanted, {time.monotonic() - start:.0f} s: {result}", flush=True)
-    return result == "pass"
 
 
 # one proof
