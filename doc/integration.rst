@@ -54,7 +54,7 @@ block along its layer.
 
 .. table pins, written by scripts/doc_tables.tcl
 
-The table comes from the LEF abstract of the release 1.4 run at 5516c84
+The table comes from the LEF abstract of the release 1.5 run at 7cc93ee
 (``make doc-tables``). Its 277 signal pins are each a single rectangle, 0.024
 um wide and 0.384 um long, and the span gives the first and last pin centre of
 an edge from the block's west or south edge.
@@ -143,23 +143,23 @@ against the chip, because each lane's data travel with its own clock.
 
 .. table clock insertion, written by scripts/doc_tables.tcl
 
-The figures come from the release 1.4 run at 5516c84 (``make clock-report``
+The figures come from the release 1.5 run at 7cc93ee (``make clock-report``
 and ``make lane-offsets``), in ps.
 
 ============  ==========  ===========  =========  ===========  =========  ===========  =========
 clock         clock pins  SS earliest  SS latest  TT earliest  TT latest  FF earliest  FF latest
 ============  ==========  ===========  =========  ===========  =========  ===========  =========
-``core_clk``  13,128      242.6        356.2      196.2        284.1      172.1        249.1
+``core_clk``  13,128      242.6        360.7      196.4        284.8      172.4        248.0
 ``reg_clk``   95          49.9         64.9       37.5         48.8       31.1         40.6
-``rx_fclk0``  370         27.3         117.5      20.1         89.3       16.4         74.8
-``rx_fclk1``  370         30.5         123.8      22.1         93.6       17.8         78.2
-``rx_fclk2``  370         26.9         120.5      19.6         91.5       16.0         76.7
-``rx_fclk3``  370         37.1         131.3      28.0         100.7      23.9         86.2
+``rx_fclk0``  370         27.3         118.4      20.1         90.2       16.4         75.7
+``rx_fclk1``  370         30.6         124.0      22.1         93.7       17.8         78.1
+``rx_fclk2``  370         26.9         120.6      19.6         91.6       16.0         76.9
+``rx_fclk3``  370         37.3         131.3      28.1         100.8      24.0         86.2
 ============  ==========  ===========  =========  ===========  =========  ===========  =========
 
 Without the derates, as the specification's limits are judged, ``core_clk``
-reaches 339.3 ps at SS with a skew of 71.6 ps (270.6 and 55.0 ps at TT, 237.3
-and 48.5 ps at FF).
+reaches 343.5 ps at SS with a skew of 75.6 ps (271.2 and 55.3 ps at TT, 236.2
+and 47.0 ps at FF).
 
 .. end of table clock insertion
 
@@ -178,24 +178,24 @@ capture flops.
 
 .. table lane offsets, written by scripts/doc_tables.tcl
 
-The figures come from the release 1.4 run at 5516c84 (``make lane-offsets``).
+The figures come from the release 1.5 run at 7cc93ee (``make lane-offsets``).
 Every lane meets its limits at every corner.
 
 ======  ====  ==============  ===============  =========  =================  ====================
 corner  lane  insertion (ps)  at capture (ps)  skew (ps)  worst offset (ps)  worst bit
 ======  ====  ==============  ===============  =========  =================  ====================
-SS      0     117.5           36.9             3.3        -13.9              ``rx_data0[0]`` fall
-SS      1     123.8           40.1             3.1        -17.9              ``rx_data1[1]`` fall
-SS      2     120.5           34.7             1.5        -14.1              ``rx_data2[2]`` fall
-SS      3     131.3           47.0             2.1        -10.8              ``rx_data3[0]`` fall
-TT      0     89.3            27.3             3.0        -10.9              ``rx_data0[0]`` fall
-TT      1     93.6            29.5             3.2        -13.1              ``rx_data1[1]`` fall
-TT      2     91.5            25.2             1.3        -10.4              ``rx_data2[3]`` fall
-TT      3     100.7           36.0             2.5        -10.6              ``rx_data3[0]`` fall
-FF      0     74.8            22.1             2.5        -9.5               ``rx_data0[0]`` fall
-FF      1     78.2            23.6             2.6        -10.6              ``rx_data1[1]`` fall
-FF      2     76.7            19.9             0.8        -8.6               ``rx_data2[3]`` fall
-FF      3     86.2            30.4             2.0        -11.0              ``rx_data3[0]`` fall
+SS      0     118.4           36.9             3.3        -13.9              ``rx_data0[0]`` fall
+SS      1     124.0           40.2             3.0        -18.0              ``rx_data1[1]`` fall
+SS      2     120.6           34.7             1.5        -14.1              ``rx_data2[2]`` fall
+SS      3     131.3           47.2             2.1        -10.9              ``rx_data3[0]`` fall
+TT      0     90.2            27.3             3.0        -10.9              ``rx_data0[0]`` fall
+TT      1     93.7            29.5             3.2        -13.1              ``rx_data1[1]`` fall
+TT      2     91.6            25.1             1.3        -10.4              ``rx_data2[3]`` fall
+TT      3     100.8           36.2             2.5        -10.8              ``rx_data3[0]`` fall
+FF      0     75.7            22.1             2.5        -9.5               ``rx_data0[0]`` fall
+FF      1     78.1            23.6             2.6        -10.6              ``rx_data1[1]`` fall
+FF      2     76.9            19.9             0.8        -8.6               ``rx_data2[3]`` fall
+FF      3     86.2            30.6             2.0        -11.1              ``rx_data3[0]`` fall
 ======  ====  ==============  ===============  =========  =================  ====================
 
 .. end of table lane offsets
@@ -364,42 +364,42 @@ chip budget must leave room for both.
      - 31.4 mW (17 x 1.2 mW, 4 x 2.0 mW and 3.0 mW)
      - requirements
    * - block total at the bench's ``workload`` activity, TT
-     - 84.21 mW: the instance total of 52.81 mW and the macros' stated
+     - 84.22 mW: the instance total of 52.82 mW and the macros' stated
        31.40 mW
-     - sign-off ``power``, release 1.4 run, 5516c84
+     - sign-off ``power``, release 1.5 run, 7cc93ee
    * - instance total: every cell and macro by its Liberty view, by kind
        (internal, switching, leakage)
-     - 52.81 mW (42.76, 6.96 and 3.09 mW): 35.69 mW in the 22 macros'
-       Liberty views and 17.11 mW in the standard cells
-     - sign-off ``power`` (``instances.tsv``), release 1.4 run, 5516c84
+     - 52.82 mW (42.77, 6.96 and 3.09 mW): 35.69 mW in the 22 macros'
+       Liberty views and 17.13 mW in the standard cells
+     - sign-off ``power`` (``instances.tsv``), release 1.5 run, 7cc93ee
    * - macros as sign-off counts them
      - 67.09 mW: 35.69 mW by their Liberty views and 31.40 mW stated
-     - sign-off ``power``, release 1.4 run, 5516c84
+     - sign-off ``power``, release 1.5 run, 7cc93ee
    * - standard cells by kind (internal, switching, leakage) and by group
-     - 17.11 mW (10.01, 6.85 and 0.25 mW): clock network 3.92 mW, flops
+     - 17.13 mW (10.03, 6.85 and 0.25 mW): clock network 3.94 mW, flops
        5.88 mW, combinational logic 7.31 mW (of it 2.06 mW in the flow's
        repair buffers)
-     - sign-off ``power``, release 1.4 run, 5516c84; ``make power-report``
+     - sign-off ``power``, release 1.5 run, 7cc93ee; ``make power-report``
        (``runs/power.rst``)
    * - static IR drop, macros only, floorplan grid
      - VDD 2.6 mV (0.37%), VSS 6.0 mV (0.86%)
      - ``make ir``, 56dddb4
    * - static IR drop, routed block with the workload
-     - VDD 6.38 mV (0.91%), VSS 9.25 mV (1.32%)
-     - sign-off ``ir``, release 1.4 run, 5516c84
+     - VDD 6.63 mV (0.95%), VSS 9.25 mV (1.32%)
+     - sign-off ``ir``, release 1.5 run, 7cc93ee
 
 Sign-off's ``power_mw`` is the instance total plus the stated macro power,
 which it adds to the macros on top of their Liberty views; its internal,
 switching and leakage figures are those of the instance total, macros
 included, and its clock, sequential and combinational figures those of the
-standard cells alone. Unrounded, the release 1.4 run's standard cells,
-macros by Liberty and stated macro power add up as 17.1123 + 35.6948 +
-31.4000 = 84.2071 mW. Where the standard cells' power goes by unit is in
+standard cells alone. Unrounded, the release 1.5 run's standard cells,
+macros by Liberty and stated macro power add up as 17.1279 + 35.6948 +
+31.4000 = 84.2227 mW. Where the standard cells' power goes by unit is in
 ``runs/power.rst``.
 
-The power run annotates every pin (100% of 392,890 in the release 1.4 run;
-391,983 in the release 1.3 run) from the workload run,
-which has no cell delays, so glitch power is left out. The kit's fakeram
+The power run annotates every pin (100% of 392,914 in the release 1.5 run)
+from the workload run, which has no cell delays, so glitch power is left
+out. The kit's fakeram
 models carry no power of their own, so the macro figures rest on their
 Liberty views and the requirements' stated power, and the totals and the
 drop are estimates.
@@ -414,7 +414,7 @@ chain inverted once for every flop it passed.
 
 .. table scan chains, written by scripts/doc_tables.tcl
 
-The lengths come from the scan chain file of the release 1.4 run at 5516c84
+The lengths come from the scan chain file of the release 1.5 run at 7cc93ee
 (``scan_chains.txt``, 14,681 flops).
 
 =======  ============================  =====  =================
@@ -1170,8 +1170,8 @@ each release in its release record.
    * - deliverable
      - status
    * - GDS, LEF, Liberty, SPEF, netlist
-     - built by ``make views`` from the routed database of the release 1.4
-       run (5516c84) and read back by ``make views-check``
+     - built by ``make views`` from the routed database of the release 1.5
+       run (7cc93ee) and read back by ``make views-check``
    * - SDC for ``func`` and ``shift``
      - ``pebble_ulfe_func.sdc`` and ``pebble_ulfe_shift.sdc``, written out
        from ``constraints/func.sdc`` and ``constraints/shift.sdc``
@@ -1182,7 +1182,7 @@ each release in its release record.
    * - MTBF calculation
      - derived in the specification, and ``scripts/mtbf.tcl`` repeats it with
        each synchronizer's resolution time from the layout's timing at SS
-       (3.6e6 years on the routed database of the release 1.4 run, against
+       (3.6e6 years on the routed database of the release 1.5 run, against
        over 1,000)
 
 Open items
@@ -1198,10 +1198,13 @@ sees.
    * - item
      - state
    * - core clock insertion
-     - 330.2 ps at SS without derates against the limit of 350 ps, of which
-       the straight trunk takes 191.5 ps, 1.5 ps over the specification's
-       share of 190 ps, which is drawn at the resistance that the extraction gives
-       the wide M6 (that of the minimum width). The insertion table above
+     - 343.5 ps at SS without derates against the limit of 350 ps (release
+       1.5 run). The straight trunk takes 192.4 ps of it, 2.4 ps over the
+       specification's share of 190 ps, which is drawn at the resistance
+       that the extraction gives the wide M6 (that of the minimum width).
+       The second clock gate on the latest path, a correlator entry's gate
+       with a 30.7 fF load, takes 48.7 ps against its share of 30 ps
+       (``make clock-segments``). The insertion table above
        gives the block's figures with the constraints' driver, and the
        models' tree paths give them from the pin, which is what the chip's
        clock balancing should take.

@@ -1279,7 +1279,7 @@ other on one clock leaf. The lane and ``reg_clk`` domains keep far more than
 
 .. table synchronizer failure rates, written by scripts/doc_tables.tcl
 
-The figures come from the release 1.4 run at 5516c84 (``make mtbf``, which
+The figures come from the release 1.5 run at 7cc93ee (``make mtbf``, which
 writes ``reports/mtbf.txt``). The input rate is that of the whole
 synchronizer, ``t - k`` is that of its worst bit, and the failure rate is the
 sum over its bits.
@@ -1287,35 +1287,35 @@ sum over its bits.
 ======================================  ============  =========  ===========  ====  ==========  ==========
 synchronizer                            into          f_c (MHz)  input (M/s)  bits  t - k (ps)  rate (1/s)
 ======================================  ============  =========  ===========  ====  ==========  ==========
-lane 0 FIFO write pointer               ``core_clk``  1125       122.88       4     741.7       8.88e-16
-lane 1 FIFO write pointer               ``core_clk``  1125       122.88       4     738.8       1.06e-15
-lane 2 FIFO write pointer               ``core_clk``  1125       122.88       4     737.4       1.1e-15
+lane 0 FIFO write pointer               ``core_clk``  1125       122.88       4     741.7       8.85e-16
+lane 1 FIFO write pointer               ``core_clk``  1125       122.88       4     738.7       1.06e-15
+lane 2 FIFO write pointer               ``core_clk``  1125       122.88       4     736.6       1.11e-15
 lane 3 FIFO write pointer               ``core_clk``  1125       122.88       4     738.0       1.12e-15
 lane 0 ``word_toggle``                  ``core_clk``  1125       122.88       1     753.1       4.33e-16
 lane 1 ``word_toggle``                  ``core_clk``  1125       122.88       1     753.2       4.31e-16
-lane 2 ``word_toggle``                  ``core_clk``  1125       122.88       1     749.2       5.63e-16
-lane 3 ``word_toggle``                  ``core_clk``  1125       122.88       1     751.3       4.9e-16
-lane 0 ``lane_locked``                  ``core_clk``  1125       13.70        1     745.0       8.27e-17
-lane 1 ``lane_locked``                  ``core_clk``  1125       13.70        1     741.0       1.08e-16
-lane 2 ``lane_locked``                  ``core_clk``  1125       13.70        1     739.6       1.19e-16
-lane 3 ``lane_locked``                  ``core_clk``  1125       13.70        1     740.5       1.12e-16
-lane 0 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     745.1       3.02e-16
-lane 1 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     739.6       4.35e-16
-lane 2 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     737.2       5.11e-16
-lane 3 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     739.7       4.31e-16
-register request                        ``core_clk``  1125       50.00        1     738.5       4.69e-16
-``core_rst_n`` to the core              ``core_clk``  1125       50.00        1     748.4       2.42e-16
-lane 0 FIFO read pointer                ``rx_fclk0``  491.52     122.88       4     1883.6      3.31e-49
-lane 1 FIFO read pointer                ``rx_fclk1``  491.52     122.88       4     1882.1      3.48e-49
-lane 2 FIFO read pointer                ``rx_fclk2``  491.52     122.88       4     1883.1      3.36e-49
-lane 3 FIFO read pointer                ``rx_fclk3``  491.52     122.88       4     1882.3      3.62e-49
+lane 2 ``word_toggle``                  ``core_clk``  1125       122.88       1     749.3       5.59e-16
+lane 3 ``word_toggle``                  ``core_clk``  1125       122.88       1     752.0       4.66e-16
+lane 0 ``lane_locked``                  ``core_clk``  1125       13.70        1     744.8       8.43e-17
+lane 1 ``lane_locked``                  ``core_clk``  1125       13.70        1     741.1       1.08e-16
+lane 2 ``lane_locked``                  ``core_clk``  1125       13.70        1     739.9       1.17e-16
+lane 3 ``lane_locked``                  ``core_clk``  1125       13.70        1     740.4       1.13e-16
+lane 0 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     745.1       3.01e-16
+lane 1 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     739.5       4.36e-16
+lane 2 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     738.3       4.72e-16
+lane 3 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     739.7       4.33e-16
+register request                        ``core_clk``  1125       50.00        1     738.5       4.68e-16
+``core_rst_n`` to the core              ``core_clk``  1125       50.00        1     748.3       2.43e-16
+lane 0 FIFO read pointer                ``rx_fclk0``  491.52     122.88       4     1884.1      3.27e-49
+lane 1 FIFO read pointer                ``rx_fclk1``  491.52     122.88       4     1882.9      3.44e-49
+lane 2 FIFO read pointer                ``rx_fclk2``  491.52     122.88       4     1883.1      3.35e-49
+lane 3 FIFO read pointer                ``rx_fclk3``  491.52     122.88       4     1880.9      3.67e-49
 lane 0 ``lane_reset_req``               ``rx_fclk0``  491.52     50.00        1     1884.1      1.39e-49
-lane 1 ``lane_reset_req``               ``rx_fclk1``  491.52     50.00        1     1884.3      1.36e-49
-lane 2 ``lane_reset_req``               ``rx_fclk2``  491.52     50.00        1     1883.3      1.46e-49
+lane 1 ``lane_reset_req``               ``rx_fclk1``  491.52     50.00        1     1884.4      1.36e-49
+lane 2 ``lane_reset_req``               ``rx_fclk2``  491.52     50.00        1     1883.4      1.45e-49
 lane 3 ``lane_reset_req``               ``rx_fclk3``  491.52     50.00        1     1882.6      1.53e-49
 lane 0 start reset                      ``rx_fclk0``  491.52     50.00        1     1885.4      1.27e-49
 lane 1 start reset                      ``rx_fclk1``  491.52     50.00        1     1883.7      1.43e-49
-lane 2 start reset                      ``rx_fclk2``  491.52     50.00        1     1884.3      1.36e-49
+lane 2 start reset                      ``rx_fclk2``  491.52     50.00        1     1884.4      1.35e-49
 lane 3 start reset                      ``rx_fclk3``  491.52     50.00        1     1883.4      1.45e-49
 register acknowledge                    ``reg_clk``   100        50.00        1     9852.0      5.69e-281
 ``reg_irq``                             ``reg_clk``   100        50.00        1     9830.4      2.41e-280
@@ -1323,22 +1323,22 @@ register acknowledge                    ``reg_clk``   100        50.00        1 
 ``core_rst_n`` to the ``reg_clk`` side  ``reg_clk``   100        50.00        1     9864.5      2.48e-281
 ======================================  ============  =========  ===========  ====  ==========  ==========
 
-The 58 bits in 34 synchronizers fail 8.9e-15 times per second together, an
-MTBF of 3.56e6 years, which meets the specification's 1,000 years.
+The 58 bits in 34 synchronizers fail 8.84e-15 times per second together, an
+MTBF of 3.58e6 years, which meets the specification's 1,000 years.
 
 For example, the worst bit is
 ``u_lane_control.g_lane[2].u_toggle_sync.stage[0]``, the first stage of the
 lane 2 ``word_toggle`` synchronizer. It sees 122.88 M changes per second,
-samples them on ``core_clk`` at 1125 MHz and keeps ``t - k = 749.2 ps``. Its
+samples them on ``core_clk`` at 1125 MHz and keeps ``t - k = 749.3 ps``. Its
 rate is
 
 .. code-block:: text
 
-    1.125e9 /s x 1.2288e8 /s x 20e-12 s x exp(-749.2 / 15)
-      = 2.76e6 /s x 2.03e-22
-      = 5.63e-16 /s
+    1.125e9 /s x 1.2288e8 /s x 20e-12 s x exp(-749.3 / 15)
+      = 2.76e6 /s x 2.02e-22
+      = 5.59e-16 /s
 
-which alone gives an MTBF of 5.63e7 years.
+which alone gives an MTBF of 5.67e7 years.
 
 .. end of table synchronizer failure rates
 
@@ -1474,13 +1474,12 @@ arrival to the earliest, so that a shift path seldom captures on a later
 clock than the one it was launched on and needs few hold buffers.
 
 ``scan_en`` is held at 0 in function and timed in shift. The tester moves it
-only while the clocks run at the shift period, and capture takes its pulses
-after it has settled, so its budget is half the shift period against
-``core_clk``, with a minimum of 0, into the scan enables of every domain.
-The tester moves it a whole shift period ahead of the next capture pulse, so
-the lanes' falling-edge capture flops take it at the falling edge after the
-next, and the first-stage bound of the synchronizers covers their D pins
-only.
+only in a shift period in which no clock pulses, inside the first half of
+that period, so its budget is half the shift period against ``core_clk``,
+with a minimum of 0, into the scan enables of every domain. The lanes'
+falling-edge capture flops then take it at the falling edge after the next
+(a multicycle of 2, which the scan shift simulation asserts), and the
+first-stage bound of the synchronizers covers their D pins only.
 It reaches about 14,800 scan enable pins, which the placer's repair would
 chain through some 50 buffers along the rows (6 ns). The placement stage
 therefore builds its tree by location: a leaf buffer for each 12 x 12 um bin
@@ -1494,7 +1493,10 @@ placed design the tree took 725 ps at SS to the far end of the strip.
 Every minimum delay outside the lanes is 0. An input flip-flop whose clock
 arrives later than the mean then needs a path longer than that lateness plus
 its hold and the 8 ps uncertainty, and the flow's hold repair adds the
-buffers.
+buffers. Routing takes up to about 18 ps from the scan chain heads behind
+``scan_in[0]`` to ``scan_in[7]``, which lie in the tracker's loop and take
+the clock about 34 ps after the mean at FF, so global routing repairs them
+with 30 ps of hold beyond sign-off's.
 
 Floorplan and clocking
 ======================
@@ -1524,7 +1526,7 @@ buffers, repair buffers and port buffers.
 
 .. table cells by unit, written by scripts/doc_tables.tcl
 
-The counts come from the release 1.4 run at 5516c84 (``make unit-cells``).
+The counts come from the release 1.5 run at 7cc93ee (``make unit-cells``).
 
 ====================  =========  =======  ======
 unit                  synthesis  routed   change
@@ -1546,11 +1548,11 @@ unit                  synthesis  routed   change
 top level             51         50       -1
 cells from synthesis  104,701    98,068   -6,633
 clock tree                       1,812
-hold buffers                     1,383
+hold buffers                     1,395
 repair buffers                   7,594
 port buffers                     245
 tie cells                        106
-standard cells        104,701    109,208
+standard cells        104,701    109,220
 macros                22         22
 ====================  =========  =======  ======
 
@@ -1890,7 +1892,8 @@ The same stage holds the insertion at SS under ``ECO_INSERTION_LIMIT``
 (328 ps): while the latest register
 clock pin, without the derates, lies over it, the clock cells above that pin
 are tried one flavour faster from its leaf up to its tap, and a move stays
-when the pin comes earlier and setup at SS keeps its margin. It comes before
+when the pin comes earlier, setup at SS keeps its margin and hold at FF
+stays at 0 ps or more or gets no worse. It comes before
 the hold repair, which restores the hold margin it may take, and the launch
 moves after it may not take the insertion past the larger of the limit and
 its figure at their start. The ECO judges hold as sign-off does, without

@@ -114,6 +114,11 @@ release 1.4, clean clone       90d43f1   clock trees     -5.6      -49.2        
 release 1.4, clean clone       90d43f1   global route    -2.6      -14.0        2.9     0         --                  `release_1_4.rst <release_1_4.rst>`_
 release 1.4, clean clone       90d43f1   detailed route  -31.0     -1,792.4     -5.2    --        0                   `release_1_4.rst <release_1_4.rst>`_
 release 1.4, clean clone       90d43f1   eco             8.2       0            1.4     --        --                  `release_1_4.rst <release_1_4.rst>`_
+release 1.4, --release         5516c84   make signoff    8.22      0            2.42    --        0       15,689      `release_1_4.rst <release_1_4.rst>`_
+release 1.5, on 1.4's trees    9a2ebbc   global route    -2.6      -14.0        2.9     0         --                  `release_1_5.rst <release_1_5.rst>`_
+release 1.5, on 1.4's trees    9a2ebbc   detailed route  -34.5     -1,872.5     -1.5    --        0                   `release_1_5.rst <release_1_5.rst>`_
+release 1.5, on 1.4's trees    9a2ebbc   eco             6.5       0            6.1     --        --                  `release_1_5.rst <release_1_5.rst>`_
+release 1.5, --release         7cc93ee   make signoff    6.55      0            6.12    --        0       15,690      `release_1_5.rst <release_1_5.rst>`_
 =============================  ========  ==============  ========  ===========  ======  ========  ======  ==========  ============================================
 
 Setup figures are at the slow corner and hold at the fast corner. Hold,
@@ -136,8 +141,8 @@ The sign-off row gives the worst setup of function at SS and hold at FF from
 at -238.4 ps), the router's violations, and the cell area without fill.
 ``runs/signoff.csv`` held the seventh pass's main figures, written by
 ``signoff run --record``, then release 1.2's and candidate A's, and now
-held candidate B's (bee6df9), then release 1.3's (07da07b), and now holds
-release 1.4's build (5516c84).
+held candidate B's (bee6df9), then release 1.3's (07da07b), then release
+1.4's build (5516c84), and now holds release 1.5's build (7cc93ee).
 
 The wire model row times the routed netlist of 56dddb4 with the placement
 wire model of 2fc3e9b (the extraction reads -88.2, -5,974 and -8.9). The
@@ -292,6 +297,7 @@ CI now takes 23 to 29 minutes against its aim of 20. Later runs took:
 run                                                    time
 =====================================================  ========
 last landed run of fc9d612                             1,446 s
+last landed run of cf6fe15                             1,073 s
 last landed run of 7fcf9df                             1,530 s
 ``.ci/run`` on a clean clone of 6895b0a                1,581 s
 ``.ci/run`` on a clean clone of f1add17, empty HOME    1,530 s
@@ -338,6 +344,10 @@ with another run, and 12,264 s in the release 1.3 run, which shared it with
 a four-thread trial and a recording run. Detailed routing takes 30 to 40 minutes of it at 21 GB.
 Release 1.4's flow took 6,366 s to the views from an empty folder, and its
 ``make signoff SIGNOFF_ARGS=--release``, with every stage current, 3,816 s.
+Release 1.5 rebuilt global routing and every later stage on release 1.4's
+clock trees in 3,797 s to the views (detailed routing 1,574 s), and its
+``make signoff SIGNOFF_ARGS=--release``, with every stage current, took
+3,726 s.
 
 Each content stamp lists the previous stage's stamp by its path, so a target
 that depends on the stage chain, such as ``make image-routed`` or ``make

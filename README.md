@@ -10,11 +10,11 @@ loop onto the resampler ratio and the NCO frequency. One AXI4-Stream beat per
 user instant, four antennas wide, leaves on the north edge. The block is one
 flat ASAP7 layout with 22 SRAM macros, at 1.125 GHz.
 
-![Routed layout of release 1.4](runs/route_release_1_4.png)
+![Routed layout of release 1.5](runs/route_release_1_5.png)
 
-The routed block of release 1.4 (5516c84): macro row on the north edge
+The routed block of release 1.5 (7cc93ee): macro row on the north edge
 around the stream window, logic band below (M3 red over M2 green). Its
-[core clock tree](runs/clock_tree_release_1_4.png) comes from
+[core clock tree](runs/clock_tree_release_1_5.png) comes from
 `make image-clock`.
 
 The [specification](doc/specification.rst) is the plan, and the
@@ -25,52 +25,55 @@ something.
 
 ## Status
 
-Release 1.4 (5516c84) is the block's signed-off state: `make signoff
+Release 1.5 (7cc93ee) is the block's signed-off state: `make signoff
 SIGNOFF_ARGS=--release` on a clean checkout gave **SIGNOFF PASS** with
 `--release` (29 passed), and every own check and the views read-back passed
-([Release 1.4](runs/release_1_4.rst), which says how the stages were built).
-The figures below come from that run. Since release 1.3 (07da07b):
+([Release 1.5](runs/release_1_5.rst), which says how the stages were built).
+The figures below come from that run. It has release 1.4's RTL, placement
+and clock trees. Since release 1.4 (5516c84):
 
-- A lane logic reset no longer clocks the lane FIFO entries, so a lane
-  reset in run leaves the last round's words as they were sent.
-- An instant that starts after a loss of its user starts without lock,
-  until the tracker has taken the loss.
-- `scan_en` is timed in shift, against `core_clk` into the scan enable of
-  every flop and clock gate, and held at 0 in function. The placement
-  builds its buffer tree by location, and the routed repair judges hold
-  with the scan enables.
-- The testbench has `lane_reset_run` and `loss_lock`, which fail on release
-  1.3's RTL, and `lane_drain` is stated for every lane.
-- The standard cells draw 17.112 mW at TT with the workload activity
-  (-17.87% against release 1.2's 20.835 mW, target -15%).
+- Global routing repairs the scan chain heads behind `scan_in[0]` to
+  `scan_in[7]` with 30 ps of hold beyond sign-off's, since routing took
+  about 18 ps from them in release 1.4. Hold at FF is +6.12 ps, over the
+  release's margin of +5 ps (release 1.4: +2.42).
+- The scan shift simulation enters and leaves shift by the test protocol
+  and asserts its conditions, among them the shift constraints' multicycle
+  of 2 from `scan_en` into the lanes' falling-edge capture flops.
+  `make scan-shift-selftest` (in the own checks) must see that assertion
+  fail when `scan_en` moves while the clocks pulse.
+- `lane_drain_1` is proved with a lemma on the lane's lock delay, and
+  `lane_drain_0_after_reset` proves that no stale entry of lane 0 is
+  loaded outside core reset.
+
+Since release 1.3 (07da07b), in release 1.4: a lane logic reset no longer
+clocks the lane FIFO entries; an instant that starts after a loss of its
+user starts without lock; `scan_en` is timed in shift against `core_clk`
+into every scan enable, with a buffer tree built by location, and held at
+0 in function; the testbench has `lane_reset_run` and `loss_lock`.
 
 Open, and not judged by the sign-off command:
 
-- Hold at FF is +2.42 ps against the release's margin of +5 ps (release
-  1.3: +6.04). The worst paths are the chain heads from `scan_in[0]` and
-  `scan_in[1]` into the tracker's loop flops, which take the clock 34 ps
-  after the mean at FF; their hold buffers are already RVT, so the routed
-  repair cannot slow them (release record, section Hold at FF).
-- `core_clk` insertion at SS is 339.3 ps and its skew 71.6 ps, within the
-  specification's 350 and 80 ps but over release 1.3's 330.2 and 52.1 ps,
-  since the placement and the tree moved with the `scan_en` tree.
-- The shift constraints' multicycle of 2 from `scan_en` into the lanes'
-  falling-edge capture flops rests on the test protocol of the integration
-  notes (`scan_en` moves a whole shift period ahead of the next capture
-  pulse). It has neither a proof nor a testbench assertion; the early
-  sign-off run lists it as needing one.
+- `core_clk` insertion at SS is 343.5 ps and its skew 75.6 ps, within the
+  specification's 350 and 80 ps but over release 1.3's 330.2 and 52.1 ps.
+  The latest path runs through a correlator entry's second clock gate
+  (48.7 ps against its share of 30 ps), and the routed repair's insertion
+  trim made no move, since its first move cost hold before the hold pass
+  ([release record](runs/release_1_5.rst), section The core clock).
+- `make mutant-proofs` fails on `lane_drain_0`: the scheduler's sample
+  registers load lane 0's head word in every cycle of a core reset, and
+  lane 0 can write that entry as its logic reset rises. The word is not
+  used (the reset clears `sample_valid`); `lane_drain_0_after_reset` proves
+  the scheduler's part of that, and the filterbank's part rests on reading
+  its RTL.
 - `make gating-proofs` proves the correlator, the resampler and the user
   buffers equal to release 1.2's RTL after reset, but its tracker proof is
-  undecided, so that target fails. The resampler and the tracker now differ
-  from release 1.2's by design (lock after a loss), and the target has not
-  been run on them.
-- `make mutant-proofs` fails: `lane_drain` now runs for every lane, and
-  lane 0 fails (the scheduler's sample registers load lane 0's head word
-  in every cycle of a core reset, and lane 0 can write that entry as its
-  logic reset rises) while lane 1 has no verdict in 28 minutes.
-- CI takes 23 to 29 minutes against its aim of 20, because timing-driven
-  global placement alone takes about 19 minutes and no check of the placed
-  design can start before it ends (run table, section CI).
+  undecided, so that target fails. The resampler and the tracker differ
+  from release 1.2's by design since release 1.4 (lock after a loss), and
+  the target has not been run on them.
+- CI has taken 18 to 29 minutes against its aim of 20, because
+  timing-driven global placement alone takes about 16 to 19 minutes and no
+  check of the placed design can start before it ends (run table, section
+  CI).
 - About 50,000 cells: see the specification's Planned size.
 - The flow does not repeat exactly from run to run at global routing, and
   two placement files of one design were seen
@@ -85,26 +88,26 @@ Open, and not judged by the sign-off command:
 | sustained input, at least 491.52 Msps | 491.52 Msps | sign-off, bench `workload` | met |
 | tracker: last pilot sample to updated words in at most 24 core cycles | 24 cycles, an RTL assertion in every run | bench, design review T2 | met, at the bound |
 | about 50,000 cells (T from 6 to 10, T = 6) | 104,701 at synthesis, 98,055 in the layout without buffers and ties | sign-off `size` | open (ceiling 150,000) |
-| standard-cell power at TT, workload activity, at least 15% below release 1.2 (20.835 mW) | 17.112 mW, -17.87% | sign-off `power`, `make power-report` | met |
-| setup and hold at SS and FF after routing, both modes (func with `scan_en` at 0, shift with `scan_en` into every scan enable), +5 ps in release 1.4 | setup +8.22 ps at SS (func), +518.1 ps at SS (shift); hold +2.42 ps at FF (both modes) | sign-off | setup met; hold met at 0, release margin of +5 ps missed |
+| standard-cell power at TT, workload activity, at least 15% below release 1.2 (20.835 mW) | 17.128 mW, -17.79% | sign-off `power`, `make power-report` | met |
+| setup and hold at SS and FF after routing, both modes (func with `scan_en` at 0; shift with `scan_en` into every scan enable, its multicycle into the lanes' falling-edge capture flops asserted by the scan shift simulation), +5 ps in a release | setup +6.55 ps at SS (func), +518.7 ps at SS (shift); hold +6.12 ps at FF (both modes) | sign-off | met, with the release margin |
 | starting utilization 53%, strip of 5:1 or longer | 53%, core 506.1 x 94.0 um (5.39:1), 54.7% in the layout | floorplan, `scripts/cell_mix.tcl` | met |
 | die area of the frozen outline, 50,162.9 um2 | 50,163 um2 | sign-off goal | met |
-| per lane: offsets within 60 ps, insertion under 150 ps, capture skew under 20 ps | SS insertion 117.5 to 131.3 ps, worst offset -17.9 ps, skew at most 3.3 ps. FF insertion 86.2 ps at most | `scripts/lane_offsets.tcl` | met |
-| core_clk insertion at most 350 ps, skew at most 80 ps, without derates | SS 339.3 and 71.6 ps, TT 270.6 and 55.0 ps, FF 237.3 and 48.5 ps, routed and extracted | `scripts/clock_report.tcl` | met (release 1.3: 330.2 and 52.1 ps at SS) |
-| clock slew at most 60 ps at TT | 35.3 ps at most | sign-off `clocks` | met |
+| per lane: offsets within 60 ps, insertion under 150 ps, capture skew under 20 ps | SS insertion 118.4 to 131.3 ps, worst offset -18.0 ps, skew at most 3.3 ps. FF insertion 86.2 ps at most | `scripts/lane_offsets.tcl` | met |
+| core_clk insertion at most 350 ps, skew at most 80 ps, without derates | SS 343.5 and 75.6 ps, TT 271.2 and 55.3 ps, FF 236.2 and 47.0 ps, routed and extracted | `scripts/clock_report.tcl` | met (release 1.3: 330.2 and 52.1 ps at SS) |
+| clock slew at most 60 ps at TT | 34.9 ps at most | sign-off `clocks` | met |
 | synchronizer MTBF over 1,000 years | 3.6e6 years | `scripts/mtbf.tcl` | met |
 | SLVT at most 32% of cells | 12.1% | `scripts/cell_mix.tcl` | met |
-| static IR drop under 2.5% per rail | 1.32% on the worst rail at the workload's 84.21 mW (TT) | sign-off `ir` and `power` | met |
+| static IR drop under 2.5% per rail | 1.32% on the worst rail at the workload's 84.22 mW (TT) | sign-off `ir` and `power` | met |
 | signals on M1 to M7 | M2 to M7, no router violation | sign-off `routing` | met |
 | DRC and LVS | pass | sign-off `drc` and `lvs` | met |
-| scan: full scan, 13 chains | 13 chains, shift simulation passed on every chain of the routed netlist | `scripts/scan_shift/` | met |
+| scan: full scan, 13 chains | 13 chains, shift simulation passed on every chain of the routed netlist, entered and left by the test protocol with its assertions (self-test fails as it must) | `scripts/scan_shift/` | met |
 | no control output unknown after reset (four-state, clock gates held off) | none, plain and gated | `scripts/four_state/` | met |
 | RTL against the netlist | every register and macro input matched (24 of 45,839 points by 20,000 random cycles) | sign-off `rtl` | met, with that note |
 | `signoff run --early` on the placed database | passes in CI | `.ci/run` on a clean clone of 52cfeaf | met for this stage |
 | line and branch coverage 90% | 98.4% lines, 96.7% branches | sign-off | met |
-| mutants 85% of 30, 70% of 20 in control | 93% (28 of 30), 95% (19 of 20); `make mutant-proofs` not run on this RTL (it now fails on `lane_drain_0`) | sign-off `mutants` | met |
-| `make signoff` from a clean checkout to a verdict | SIGNOFF PASS with `--release`, 29 checks | release 1.4 | met |
-| CI (`make ci` through `.ci/run`) within its aim of 20 minutes | 1,593 s on a clean clone of 52cfeaf at 4 flow threads beside the release flow; 1,724 s on one of 58afe07 (release 1.3, 8 threads) | `.ci/run`, empty HOME | open (global placement alone takes about 16 to 19 minutes) |
+| mutants 85% of 30, 70% of 20 in control | 93% (28 of 30), 95% (19 of 20); `make mutant-proofs` fails on `lane_drain_0` (run on this RTL: the lane proofs, `nco_hold` and `farrow_wait` with their checks, 11 of 12 passed; the others not) | sign-off `mutants` | met |
+| `make signoff` from a clean checkout to a verdict | SIGNOFF PASS with `--release`, 29 checks | release 1.5 | met |
+| CI (`make ci` through `.ci/run`) within its aim of 20 minutes | 1,073 s in the landed run of cf6fe15 (release 1.4's record); 1,593 s on a clean clone of 52cfeaf at 4 flow threads beside the release flow | `.ci/run`, empty HOME | met in the last landed run, without margin; open over the runs (global placement alone takes about 16 to 19 minutes) |
 
 ## Releases
 
@@ -118,6 +121,8 @@ Open, and not judged by the sign-off command:
   standard cells): [record](runs/release_1_3.rst)
 - Release 1.4, commit 5516c84 (lane reset in run, lock after a loss,
   `scan_en` timed in shift with its own tree): [record](runs/release_1_4.rst)
+- Release 1.5, commit 7cc93ee (hold of the scan chain heads, `scan_en`
+  protocol asserted in the scan shift run): [record](runs/release_1_5.rst)
 
 Each release builds from its own commit.
 
@@ -157,7 +162,7 @@ by unit (`scripts/unit_cells.tcl`) and the read-back of the hand-off views
 (`make views-check`, with the routing trial of the abstract and the
 comparison of every port through the timing models). The run table gives its
 run time. `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`,
-which the sign-off run compares its figures with. It holds release 1.4's
+which the sign-off run compares its figures with. It holds release 1.5's
 figures (recorded from its build before the release run; see its record).
 
 `make clock-report`, `lane-offsets`, `mtbf`, `unit-cells` and
