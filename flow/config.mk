@@ -55,7 +55,7 @@ ECO_SETUP_MARGIN ?= 6.5
 # 5.2 ps, at 6 ps it left 5.9 ps (sign-off wants at least 5).
 ECO_HOLD_MARGIN ?= 6
 # The latest core_clk register clock pin at SS without the derates, in ps,
-# that the routed ECO speeds clock cells towards (the release wants at most
-# 330; the ECO's parasitics and the sign-off views gave the same 330.1 ps
-# on candidate B)
+# that the routed ECO speeds clock cells towards, well inside the
+# specification's 350 (the ECO's parasitics and the sign-off views gave the
+# same 330.1 ps on candidate B of release 1.3)
 ECO_INSERTION_LIMIT ?= 328
