@@ -291,7 +291,7 @@ the run is now synthesis, placement and the early run. In the 86af4f4 run
 the first timing-driven pass of global placement spent 14 minutes
 rebuffering 99,285 pins.
 
-CI now takes 23 to 29 minutes against its aim of 20. Later runs took:
+CI has taken 18 to 29 minutes against its aim of 20. Later runs took:
 
 =====================================================  ========
 run                                                    time
@@ -305,6 +305,7 @@ last landed run of 7fcf9df                             1,530 s
 ``.ci/run`` on a clean clone of b6dc3d8, empty HOME    1,424 s
 ``.ci/run`` on a clean clone of f8f65cf, empty HOME    1,435 s
 ``.ci/run`` on a clean clone of 58afe07, empty HOME    1,724 s
+``.ci/run`` on a clean clone of 75e33d4, empty HOME    1,109 s
 =====================================================  ========
 
 The run of e4b2c8b, with the second gates and a three-part add that was
@@ -328,7 +329,8 @@ of 52cfeaf (release 1.4's RTL, bench, constraints and flow up to placement,
 with the ``scan_en`` tree) passed all six parts in 1,593 s, at 4 flow
 threads and 3 for the RTL checks, beside release 1.4's flow at 8 threads;
 coverage reached 98.4% of lines and 96.7% of branches and the mutants 93%
-(28 of 30) and 95% of control.
+(28 of 30) and 95% of control. The run of 75e33d4 (release 1.5 and its record) passed all six parts in
+1,109 s with the machine otherwise idle.
 
 Both clean clones passed. Timing-driven global placement alone takes about
 19 minutes (1,096 s in the seventh pass), and no part of CI can start its
