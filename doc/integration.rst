@@ -474,7 +474,13 @@ run                                covers
                                    both sides of pi, with the loop closed
 ``lane_clock`` (seed 5)            lane clocks that start late, stop in traffic and stay stopped
                                    through a core reset, a long lane reset, and a lane FIFO overrun
-``reg_reset``                      a core reset at every core cycle of a register read and write
+``reg_reset``                      reset values, the read-back of register fields, and a core
+                                   reset at every core cycle of a register read and write
+then ``ratio_clamp``               ``PILOT_CONTROL`` with the loop open (window beats, no update,
+                                   ``RATIO`` unchanged) and closed, with ``Kp = Ki = 0`` so that
+                                   ``RATIO`` must read exactly its clamp: one step outside and
+                                   inside each bound, then far outside both (case ``loss_lock``,
+                                   beats not compared)
 ``backpressure``                   a drain of the user buffers with the input stopped, and 10 us of
                                    ``m_axis_tready`` low with drops
 then ``loss_lock``                 a locked user whose instant with ``loss``, after a restart in a

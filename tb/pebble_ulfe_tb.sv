@@ -653,6 +653,8 @@ module pebble_ulfe_tb;
       host.check_register(REG_IRQ_ENABLE, pattern[i] & 32'h3FF);
       host.write_register(REG_COEF + 16'h1C, pattern[i]);
       host.check_register(REG_COEF + 16'h1C, pattern[i] & 32'hFFFF);
+      host.write_register(user_register(i + 1, PILOT_CONTROL), pattern[i]);
+      host.check_register(user_register(i + 1, PILOT_CONTROL), pattern[i] & 32'h3);
       host.write_register(user_register(i, PILOT_OFFSET), pattern[i]);
       host.check_register(user_register(i, PILOT_OFFSET), pattern[i] & 32'hFFFF);
       host.write_register(user_register(i + 1, SCALE), pattern[i]);
@@ -954,6 +956,7 @@ module pebble_ulfe_tb;
 
   // beats of user 0 as taken, with their core cycle
   localparam logic [7:0] TUSER_FRAME = 8'h04;
+  localparam logic [7:0] TUSER_PILOT = 8'h08;
   localparam logic [7:0] TUSER_LOCK = 8'h10;
   localparam logic [7:0] TUSER_LOSS = 8'h40;
   localparam logic [7:0] TUSER_UPDATE = 8'h80;
@@ -962,11 +965,19 @@ module pebble_ulfe_tb;
   int user0_cycle [$];
   logic [7:0] user0_flags [$];
 
+  // beats of each user with the pilot and the update flag
+  int pilot_beats [4] = '{default: 0};
+  int update_beats [4] = '{default: 0};
+
   always @(posedge core_clk) begin
     core_cycle++;
     if (core_rst_n && m_axis_tvalid && m_axis_tready && m_axis_tuser[1:0] == 2'd0) begin
       user0_cycle.push_back(core_cycle);
       user0_flags.push_back(m_axis_tuser);
+    end
+    if (core_rst_n && m_axis_tvalid && m_axis_tready) begin
+      if (m_axis_tuser & TUSER_PILOT) pilot_beats[m_axis_tuser[1:0]]++;
+      if (m_axis_tuser & TUSER_UPDATE) update_beats[m_axis_tuser[1:0]]++;
     end
   end
 
@@ -1202,6 +1213,94 @@ module pebble_ulfe_tb;
     end
   endtask
 
+  // PILOT_CONTROL's two fields and the clamp of the loop's ratio, after the specification's
+  // sections User registers and Loop filter and ratio. Every user gets the windows of user 0 of
+  // the loss_lock case (one instant every 33) and Kp = Ki = 0, so a window's update leaves I and
+  // f at I, and sets r to clamp(2^30 - ((S * I) >>> 24), 2^29, 3 * 2^29) whatever its angle. A
+  // FREQ write sets I. The beats are not compared, since the ratios differ from the case's.
+  //
+  // With the loop open (enable alone), each user must see beats in its windows and no update.
+  // Then, with the loop closed, RATIO must take exactly the value that the clamp gives: in the
+  // first round one step outside and one step inside each bound, in the second far outside
+  // both bounds and inside them with the rounding of S * I down.
+  localparam int CLAMP_ROUNDS = 2;
+  localparam logic [31:0] CLAMP_START = 32'h4000_0000;
+  localparam logic [31:0] CLAMP_SCALE [CLAMP_ROUNDS] = '{32'h0080_0000, 32'h00FF_FFFF};
+  localparam logic [31:0] CLAMP_I [CLAMP_ROUNDS][4] = '{
+    '{32'h4000_0002, 32'h3FFF_FFFE, 32'hBFFF_FFFE, 32'hC000_0002},
+    '{32'h7FFF_FFFF, 32'h0010_0000, 32'h8000_0000, 32'hFFF0_0000}
+  };
+  localparam logic [31:0] CLAMP_R [CLAMP_ROUNDS][4] = '{
+    '{32'h2000_0000, 32'h2000_0001, 32'h6000_0000, 32'h5FFF_FFFF},
+    '{32'h2000_0000, 32'h3FF0_0001, 32'h6000_0000, 32'h4010_0000}
+  };
+
+  task automatic set_pilot_control(logic [31:0] value);
+    for (int user = 0; user < 4; user++) host.write_register(user_register(user, PILOT_CONTROL), value);
+  endtask
+
+  task automatic test_ratio_clamp();
+    logic [31:0] ratio;
+    int pilots [4];
+    int updates [4];
+
+    sink.ready_always();
+    prepare("loss_lock", 1'b1);
+    for (int user = 0; user < 4; user++) begin
+      sink.ended[user] = 1'b1;
+      host.write_register(user_register(user, PILOT_OFFSET), 32'h14);
+      host.write_register(user_register(user, PILOT_LENGTH), 32'h1);
+      host.write_register(user_register(user, PILOT_PERIOD), 32'h21);
+      host.write_register(user_register(user, LOOP_KP), 0);
+      host.write_register(user_register(user, LOOP_KI), 0);
+    end
+
+    for (int round = 0; round < CLAMP_ROUNDS; round++) begin
+      // loop open while the settings change
+      set_pilot_control(32'h1);
+      for (int user = 0; user < 4; user++) begin
+        host.write_register(user_register(user, SCALE), CLAMP_SCALE[round]);
+        host.write_register(user_register(user, FREQ), CLAMP_I[round][user]);
+        host.write_register(user_register(user, RATIO), CLAMP_START);
+      end
+      if (round == 0) lanes.begin_frames(4'hF, 0);
+      pilots = pilot_beats;
+      updates = update_beats;
+      #(4000.0);
+      for (int user = 0; user < 4; user++) begin
+        if (pilot_beats[user] - pilots[user] < 2) begin
+          tb_report::error($sformatf("round %0d: user %0d has %0d beats in pilot windows in 4 us with PILOT_CONTROL 1",
+                                     round, user, pilot_beats[user] - pilots[user]));
+        end
+        if (update_beats[user] != updates[user]) begin
+          tb_report::error($sformatf("round %0d: user %0d has %0d beats with update while its loop is open", round,
+                                     user, update_beats[user] - updates[user]));
+        end
+        host.check_register(user_register(user, RATIO), CLAMP_START);
+      end
+
+      // loop closed: the first update sets the ratio, and later ones repeat it
+      set_pilot_control(32'h3);
+      for (int user = 0; user < 4; user++) begin
+        host.poll_register(user_register(user, RATIO), '1, CLAMP_R[round][user], 10000.0, ratio);
+        host.check_register(user_register(user, FREQ), CLAMP_I[round][user]);
+        host.check_register(user_register(user, INTEGRATOR), CLAMP_I[round][user]);
+      end
+      #(2000.0);
+      for (int user = 0; user < 4; user++) begin
+        host.read_register(user_register(user, RATIO), ratio);
+        if (ratio !== CLAMP_R[round][user]) begin
+          tb_report::error($sformatf("round %0d: user %0d with S 0x%06h and I 0x%08h has RATIO 0x%08h, expected 0x%08h",
+                                     round, user, CLAMP_SCALE[round], CLAMP_I[round][user], ratio,
+                                     CLAMP_R[round][user]));
+        end
+        tb_report::note($sformatf("round %0d: user %0d with S 0x%06h and I 0x%08h reads RATIO 0x%08h after %0d beats with update",
+                                  round, user, CLAMP_SCALE[round], CLAMP_I[round][user], ratio,
+                                  update_beats[user] - updates[user]));
+      end
+    end
+  endtask
+
   // Between the tests of a run, both resets are asserted and every clock stops, and every bench
   // part returns to its state at time zero. The clocks then start as they do at time zero, so the
   // next test sees the same clock phases as in a run of its own. The core and register clocks run
@@ -1227,6 +1326,8 @@ module pebble_ulfe_tb;
     core_cycle = 0;
     user0_cycle.delete();
     user0_flags.delete();
+    pilot_beats = '{default: 0};
+    update_beats = '{default: 0};
     reg_rise = $realtime;
     clocks_stopped = 1'b0;
   endtask
@@ -1243,6 +1344,7 @@ module pebble_ulfe_tb;
       "realign": test_realign();
       "lane_reset_run": test_lane_reset_run();
       "loss_lock": test_loss_lock();
+      "ratio_clamp": test_ratio_clamp();
       default: tb_report::fatal({"unknown test ", test});
     endcase
   endtask
