@@ -451,8 +451,9 @@ RTL testbench
 
 The self-checking testbench drives the four lanes from the cases in
 ``tests/cases``, which the model's case generator writes, and compares every
-beat bit for bit with the model's stream. It has twelve runs, which take about
-19 s of simulation together against the limit of 40 s. A run may hold several
+beat bit for bit with the model's stream. It has twelve runs, which took
+20.3 s of simulation together in ``make rtl-checks`` at d7b2867, against the
+limit of 40 s. A run may hold several
 tests in turn (``+test=realign,lane_reset_run``), with the DUT reset and the
 testbench back at its start-of-run state between them, and an error names its
 test. Each test stops with a failure when its watchdog (400 us of simulated

@@ -51,6 +51,14 @@ user starts without lock; `scan_en` is timed in shift against `core_clk`
 into every scan enable, with a buffer tree built by location, and held at
 0 in function; the testbench has `lane_reset_run` and `loss_lock`.
 
+After release 1.5, the testbench alone changed (no RTL, constraint or flow
+change, so the release's layout and figures stand): `reg_reset` reads back
+`PILOT_CONTROL`, and the new test `ratio_clamp` checks the pilot windows
+with the loop open and closed and `RATIO` at exactly its clamp on both
+sides of each bound. `make rtl-checks` at d7b2867 passed with it: bench
+20 of 20 runs (20.3 s of simulation), coverage, and mutants 28 of 30 and
+19 of 20, the release's figures.
+
 Open, and not judged by the sign-off command:
 
 - `core_clk` insertion at SS is 343.5 ps and its skew 75.6 ps, within the
