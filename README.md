@@ -87,6 +87,11 @@ Open, and not judged by the sign-off command:
   two placement files of one design were seen
   ([Repeatability](runs/repeatability.rst)).
 - `make model-selftest` fails its filterbank isolation check by 2 LSB.
+- The loop's saturation of `f` and `I` (sat32) is not driven by any test:
+  with the upper bound of `f` changed from 0x7FFFFFFF to 0x7FFFFFFE in
+  `tracker_loop`, the 10 runs that a hand probe at d7b2867 reached all
+  passed (its last two runs were not reached). `ratio_clamp` holds `Kp` and
+  `Ki` at zero, so it never saturates them.
 - In release 1.3, a whole sign-off run of the ECO trial on a copy of
   candidate B's build failed its `rtl` check, where the release run's
   passed; cause not found (release 1.3's record, section The routed ECO).
