@@ -853,8 +853,9 @@ for that word and the update still sets the others. The loop reads ``I`` for
 the new ``I`` and ``f`` one cycle before the update, so a ``FREQ`` write in
 that cycle is treated as if it came with the update: it keeps its ``I`` and
 ``f``, and the update still sets ``r``. ``Rbase`` and ``SK`` are formed from
-``I``, ``S``, ``Kp`` and ``Ki`` about ten cycles before the update, so loop
-registers are written while the user's windows are disabled.
+``I``, ``S``, ``Kp`` and ``Ki`` about ten cycles before the update, so
+``LOOP_KP``, ``LOOP_KI`` and ``SCALE`` are written while the user's windows
+are disabled.
 The tracker takes ``frame`` and ``loss`` from the antenna 0 sample of an
 instant; the resampler repeats them on all four samples.
 
