@@ -93,7 +93,7 @@
       "+test=carry2",
       "+test=wide_angle",
       "+test=lane_clock +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=reg_reset,ratio_clamp",
+      "+test=reg_reset,ratio_clamp,freq_write_update",
       "+test=backpressure,loss_lock",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+3",
       "+test=realign,lane_reset_run +verilator+seed+2",

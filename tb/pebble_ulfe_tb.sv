@@ -969,6 +969,11 @@ module pebble_ulfe_tb;
   int pilot_beats [4] = '{default: 0};
   int update_beats [4] = '{default: 0};
 
+  // each user's beats, the time of its latest beat, and the number of its latest pilot beat
+  int beat_count [4] = '{default: 0};
+  realtime beat_time [4] = '{default: 0.0};
+  int pilot_number [4] = '{default: 0};
+
   always @(posedge core_clk) begin
     core_cycle++;
     if (core_rst_n && m_axis_tvalid && m_axis_tready && m_axis_tuser[1:0] == 2'd0) begin
@@ -976,7 +981,12 @@ module pebble_ulfe_tb;
       user0_flags.push_back(m_axis_tuser);
     end
     if (core_rst_n && m_axis_tvalid && m_axis_tready) begin
-      if (m_axis_tuser & TUSER_PILOT) pilot_beats[m_axis_tuser[1:0]]++;
+      beat_count[m_axis_tuser[1:0]]++;
+      beat_time[m_axis_tuser[1:0]] = $realtime;
+      if (m_axis_tuser & TUSER_PILOT) begin
+        pilot_beats[m_axis_tuser[1:0]]++;
+        pilot_number[m_axis_tuser[1:0]] = beat_count[m_axis_tuser[1:0]];
+      end
       if (m_axis_tuser & TUSER_UPDATE) update_beats[m_axis_tuser[1:0]]++;
     end
   end
@@ -1301,6 +1311,219 @@ module pebble_ulfe_tb;
     end
   endtask
 
+  // FREQ writes that meet window updates, after the specification's section Register writes and
+  // updates. Users 0 and 2 have windows of one instant every 33, half a period apart, and Kp = Ki =
+  // 0, so an update leaves I at I and sets r from I alone. Each user's FREQ takes two values in
+  // turn, which differ in both halves, so an r formed from the halves of both matches neither.
+  // After the update RATIO must hold the r of the I before the write or of the written I, and
+  // FREQ and INTEGRATOR must read the written value.
+  //
+  // Each write is aimed from the user's beat three instants before the window. Every user steps
+  // by the same ratio, so the instants keep their places in the input blocks and the window
+  // mostly follows that beat by a fixed time. The first writes search for the landing time at
+  // which RATIO turns from the written I to the earlier one, where the loop reads I, and every
+  // later outcome refines it. A window then takes the register clock edge that lands in the least
+  // used core cycle of the span around that time. The quotas favour the read of I, because a
+  // given cycle is in reach in only about one window in eleven.
+  localparam int MEET_USERS [2] = '{0, 2};
+  localparam logic [31:0] MEET_OFFSETS [2] = '{32'h14, 32'h24};
+  localparam int MEET_PERIOD = 33;
+  localparam int MEET_LEAD = 3;
+  localparam logic [23:0] MEET_SCALE = 24'hFF_FFFF;
+  localparam logic [31:0] MEET_FREQ [2] = '{32'hFE92_DCCB, 32'hFE91_23D4};
+  localparam int MEET_SEARCHES = 8;
+  localparam int MEET_WINDOWS = 160;
+  localparam int MEET_SPAN = 64;
+
+  // r that an update with Kp = Ki = 0 sets
+  function automatic logic [31:0] update_ratio(logic [23:0] scale, logic [31:0] integrator);
+    longint base = 64'sd1073741824 - ((longint'(scale) * longint'($signed(integrator))) >>> 24);
+
+    if (base < 64'sd536870912) return 32'h2000_0000;
+    if (base > 64'sd1610612736) return 32'h6000_0000;
+    return 32'(base);
+  endfunction
+
+  task automatic wait_pilot_beat(int user, int seen, real limit_ns);
+    realtime deadline = $realtime + limit_ns;
+
+    while (pilot_beats[user] == seen) begin
+      @(posedge core_clk);
+      if ($realtime > deadline) begin
+        tb_report::fatal($sformatf("no beat of user %0d in a pilot window within %.0f ns", user, limit_ns));
+      end
+    end
+  endtask
+
+  task automatic wait_beat_count(int user, int count, real limit_ns);
+    realtime deadline = $realtime + limit_ns;
+
+    while (beat_count[user] < count) begin
+      @(posedge core_clk);
+      if ($realtime > deadline) tb_report::fatal($sformatf("user %0d short of %0d beats within %.0f ns", user, count, limit_ns));
+    end
+  endtask
+
+  // The aim that best splits the writes whose update took the written I from the others
+  function automatic real split_aims(real aims [$], bit taken [$]);
+    real split = aims[0];
+    real below = -1.0e9;
+    int fewest = aims.size() + 1;
+    int wrong;
+
+    foreach (aims[i]) begin
+      wrong = 0;
+      foreach (aims[j]) begin
+        if ((aims[j] < aims[i]) != taken[j]) wrong++;
+      end
+      if (wrong < fewest) begin
+        fewest = wrong;
+        split = aims[i];
+      end
+    end
+    foreach (aims[j]) begin
+      if (aims[j] < split && aims[j] > below) below = aims[j];
+    end
+    return below > -1.0e9 ? (below + split) / 2 : split;
+  endfunction
+
+  task automatic test_freq_write_update();
+    logic [31:0] ratio_of [2];
+    logic [31:0] ratio;
+    int current [2] = '{0, 0};
+    int quota [MEET_SPAN];
+    int landed [MEET_SPAN] = '{default: 0};
+    realtime aims [$];
+    bit taken [$];
+    realtime first;
+    realtime split;
+    realtime step;
+    realtime reference;
+    realtime launch;
+    int start_delay;
+    int window;
+    int writes = 0;
+    int uncovered = MEET_SPAN;
+    int user;
+    int seen;
+    int updates;
+    int target;
+    int chosen;
+    int written_taken = 0;
+    int earlier_kept = 0;
+
+    foreach (quota[k]) quota[k] = k == MEET_SPAN / 2 ? 10 : k == MEET_SPAN / 2 - 1 || k == MEET_SPAN / 2 + 1 ? 4 : 1;
+    for (int k = 0; k < 2; k++) ratio_of[k] = update_ratio(MEET_SCALE, MEET_FREQ[k]);
+
+    sink.ready_always();
+    prepare("loss_lock", 1'b1);
+    for (int other = 0; other < 4; other++) sink.ended[other] = 1'b1;
+    set_pilot_control(32'h0);
+    for (int other = 0; other < 4; other++) begin
+      host.write_register(user_register(other, RATIO), ratio_of[0]);
+      host.write_register(user_register(other, MU), 0);
+    end
+    for (int slot = 0; slot < 2; slot++) begin
+      user = MEET_USERS[slot];
+      host.write_register(user_register(user, PILOT_OFFSET), MEET_OFFSETS[slot]);
+      host.write_register(user_register(user, PILOT_LENGTH), 32'h1);
+      host.write_register(user_register(user, PILOT_PERIOD), 32'(MEET_PERIOD));
+      host.write_register(user_register(user, LOOP_KP), 0);
+      host.write_register(user_register(user, LOOP_KI), 0);
+      host.write_register(user_register(user, SCALE), 32'(MEET_SCALE));
+      host.write_register(user_register(user, FREQ), MEET_FREQ[0]);
+      host.write_register(user_register(user, PILOT_CONTROL), 32'h3);
+    end
+    start_delay = $urandom_range(999);
+    #(start_delay * 1.0);
+    lanes.begin_frames(4'hF, 0);
+
+    // first guess of the aim from the instant spacing
+    wait_beat_count(MEET_USERS[0], 1, 5000.0);
+    first = beat_time[MEET_USERS[0]];
+    wait_beat_count(MEET_USERS[0], 17, 5000.0);
+    split = MEET_LEAD * (beat_time[MEET_USERS[0]] - first) / 16;
+    step = split / 2;
+
+    for (window = 0; window < 2 * MEET_WINDOWS && (window < MEET_WINDOWS || uncovered > 0); window++) begin
+      int slot = window % 2;
+      logic [31:0] earlier = MEET_FREQ[current[slot]];
+      logic [31:0] written = MEET_FREQ[1 - current[slot]];
+
+      // the beat MEET_LEAD instants ahead of the next window, unless a frame start moves the window
+      user = MEET_USERS[slot];
+      seen = pilot_beats[user];
+      target = pilot_number[user] + MEET_PERIOD - MEET_LEAD;
+      if (seen == 0 || beat_count[user] >= target) begin
+        wait_pilot_beat(user, seen, 5000.0);
+        continue;
+      end
+      while (beat_count[user] < target && pilot_beats[user] == seen) @(posedge core_clk);
+      if (pilot_beats[user] != seen) continue;
+      reference = beat_time[user];
+
+      // register clock edge
+      launch = next_reg_rise(1.5);
+      chosen = -1;
+      if (writes < MEET_SEARCHES) begin
+        while (launch + REG_PERIOD / 2 < reference + split) launch += REG_PERIOD;
+      end else begin
+        realtime candidate = launch;
+        real least = 1.0e9;
+
+        for (int j = 0; j < 16; j++) begin
+          int bin = int'($floor((candidate - reference - split) / core_period)) + MEET_SPAN / 2;
+
+          if (bin >= 0 && bin < MEET_SPAN && real'(landed[bin]) / quota[bin] < least) begin
+            least = real'(landed[bin]) / quota[bin];
+            chosen = bin;
+            launch = candidate;
+          end
+          candidate += REG_PERIOD;
+        end
+        if (chosen < 0) continue;
+      end
+      #(launch - 1.0 - $realtime);
+      updates = update_beats[user];
+      host.write_register(user_register(user, FREQ), written);
+      current[slot] = 1 - current[slot];
+      writes++;
+
+      // RATIO after the beat that follows the window's, which shows whether the window updated
+      wait_pilot_beat(user, seen, 5000.0);
+      wait_beat_count(user, pilot_number[user] + 1, 5000.0);
+      host.read_register(user_register(user, RATIO), ratio);
+      host.check_register(user_register(user, FREQ), written);
+      host.check_register(user_register(user, INTEGRATOR), written);
+      if (ratio !== ratio_of[0] && ratio !== ratio_of[1]) begin
+        tb_report::error($sformatf("user %0d: FREQ 0x%08h written over 0x%08h near an update leaves RATIO 0x%08h, expected 0x%08h or 0x%08h",
+                                   user, written, earlier, ratio, ratio_of[1 - current[slot]], ratio_of[current[slot]]));
+      end
+
+      // where the loop reads I
+      if (update_beats[user] == updates) continue;
+      aims.push_back(launch - reference);
+      taken.push_back(ratio === ratio_of[current[slot]]);
+      if (ratio === ratio_of[current[slot]]) written_taken++;
+      if (ratio === ratio_of[1 - current[slot]]) earlier_kept++;
+      if (writes <= MEET_SEARCHES) begin
+        split += ratio === ratio_of[current[slot]] ? step : -step;
+        step = step > 2.0 * core_period ? step / 2 : core_period;
+      end else begin
+        landed[chosen]++;
+        if (landed[chosen] == 1) uncovered--;
+        split = split_aims(aims, taken);
+      end
+    end
+
+    tb_report::note($sformatf("%0d FREQ writes in %0d windows after a start delay of %0d ns, the loop reading I %.2f ns after the reference beat",
+                              writes, window, start_delay, split));
+    tb_report::note($sformatf("updates took the written I after %0d writes and kept the earlier one after %0d; %0d writes aimed at the read of I",
+                              written_taken, earlier_kept, landed[MEET_SPAN / 2]));
+    if (uncovered > 0) tb_report::error($sformatf("%0d of the %0d core cycles around the read of I had no write", uncovered, MEET_SPAN));
+    if (written_taken == 0 || earlier_kept == 0) tb_report::error("the FREQ writes never straddled the loop's read of I");
+  endtask
+
   // Between the tests of a run, both resets are asserted and every clock stops, and every bench
   // part returns to its state at time zero. The clocks then start as they do at time zero, so the
   // next test sees the same clock phases as in a run of its own. The core and register clocks run
@@ -1328,6 +1551,9 @@ module pebble_ulfe_tb;
     user0_flags.delete();
     pilot_beats = '{default: 0};
     update_beats = '{default: 0};
+    beat_count = '{default: 0};
+    beat_time = '{default: 0.0};
+    pilot_number = '{default: 0};
     reg_rise = $realtime;
     clocks_stopped = 1'b0;
   endtask
@@ -1345,6 +1571,7 @@ module pebble_ulfe_tb;
       "lane_reset_run": test_lane_reset_run();
       "loss_lock": test_loss_lock();
       "ratio_clamp": test_ratio_clamp();
+      "freq_write_update": test_freq_write_update();
       default: tb_report::fatal({"unknown test ", test});
     endcase
   endtask
