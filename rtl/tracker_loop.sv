@@ -70,13 +70,23 @@ module tracker_loop (
     end
   end
 
+  // S and both halves of I are read in the one cycle of step[1], so a FREQ
+  // write between the two multiplier loads cannot mix two values of I; the
+  // upper half waits here for the first multiplier
   logic        [23:0] scale;
   logic        [15:0] integrator_low;
   logic        [15:0] integrator_high;
+  logic        [15:0] integrator_high_held;
 
   assign scale = user_scale[24*user[1] +: 24];
   assign integrator_low = user_integrator[32*user[1] +: 16];
-  assign integrator_high = user_integrator[32*user[2]+16 +: 16];
+  assign integrator_high = user_integrator[32*user[1]+16 +: 16];
+
+  always_ff @(posedge clk) begin
+    if (step[1]) begin
+      integrator_high_held <= integrator_high;
+    end
+  end
 
   // multiplier operands, the second operand as radix-4 Booth digits
   typedef struct packed {
@@ -111,7 +121,7 @@ module tracker_loop (
       operand_a2 <= 25'(scale);
       operand_b2 <= encode(18'(integrator_low));
     end else if (step[2]) begin
-      operand_b1 <= encode(18'($signed(integrator_high)));
+      operand_b1 <= encode(18'($signed(integrator_high_held)));
     end else if (angle_partial_valid) begin
       operand_a1 <= 25'(sk[23:0]);
       operand_b1 <= encode(18'(angle_partial));
