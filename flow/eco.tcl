@@ -526,10 +526,16 @@ step repair_setup_capture {
 # the ECO at 330.1 ps (u_tracker.u_correlator.accumulator_re[162], below
 # core_clk_tap_6_0 of flavour L, its leaf and both gates above of flavour
 # SL), over the release's 330 ps. The clock cells above the latest pin, from
-# its leaf up to its tap, are tried one flavour faster, the lowest first; a
-# move stays when the latest pin comes earlier, the worst setup at SS keeps
-# its margin or gets no worse, and the worst hold at FF stays at 0 ps or
-# more or gets no worse: the hold repair that follows restores its margin.
+# its leaf up to its tap and then the trunk buffers above the tap, are tried
+# one flavour faster, the lowest first. A move stays when the latest pin
+# comes earlier, the worst setup at SS keeps its margin or gets no worse,
+# and the worst hold at FF stays at 0 ps or more or gets no worse: the hold
+# repair that follows restores its margin.
+# The trunk is needed where the branch below the tap is SLVT already, as at
+# 350.8 ps in release 1.6's first routed build. A trunk buffer moves a whole
+# bin, and the paths into it lose setup (core_clk_trunk_13 to SLVT took the
+# insertion to 346.0 ps and the worst setup from 8.3 to 4.4 ps), so its move
+# may leave setup at 0 ps or more, and a setup repair follows the trim.
 # In candidate B, core_clk_tap_6_0 moved to SL took the insertion to
 # 329.5 ps and a shift path launched below it to 3.7 ps of hold
 # (u_tracker.u_correlator.accumulator_im[19]/SI). The launch moves that
@@ -609,13 +615,41 @@ proc clock_cells_above {pin_name} {
   return $cells
 }
 
+# Trunk buffers above a tap, from the tap's driver up to the port
+proc trunk_above {tap} {
+  set cells {}
+  set input [$tap findITerm A]
+  while {1} {
+    set net [$input getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      break
+    }
+    set cell [$driver getInst]
+    if {![string match core_clk_trunk_* [$cell getName]]} {
+      break
+    }
+    lappend cells $cell
+    set input [$cell findITerm A]
+  }
+  return $cells
+}
+
 step trim_insertion {
   lassign [latest_register] latest pin
   puts [format "eco: core_clk insertion at SS %.1f ps at %s, limit %.1f ps" $latest $pin $insertion_limit]
   set trims 0
   while {$latest > $insertion_limit && $trims < 20} {
     set moved 0
-    foreach cell [clock_cells_above $pin] {
+    set cells [clock_cells_above $pin]
+    set tap [lindex $cells end]
+    if {$tap ne "" && [string match core_clk_tap_* [$tap getName]]} {
+      lappend cells {*}[trunk_above $tap]
+    }
+    foreach cell $cells {
       set master [$cell getMaster]
       set vt [vt_of $master]
       set index [expr {[lsearch -exact $vt_order $vt] + 1}]
@@ -634,8 +668,9 @@ step trim_insertion {
       set setup_after [worst_slack -max -corner slow]
       set figures [format "insertion %.1f to %.1f ps, hold %.1f to %.1f ps, setup %.1f to %.1f ps" \
         $latest $latest_after $hold_before $hold_after $setup_before $setup_after]
+      set setup_floor [expr {[string match core_clk_trunk_* [$cell getName]] ? 0.0 : $setup_margin}]
       if {$latest_after >= $latest || ($hold_after < 0.0 && $hold_after < $hold_before)
-          || ($setup_after < $setup_margin && $setup_after < $setup_before)} {
+          || ($setup_after < $setup_floor && $setup_after < $setup_before)} {
         $cell swapMaster $master
         puts "eco: insertion [$cell getName] kept $vt, $figures"
         continue
@@ -653,6 +688,16 @@ step trim_insertion {
     }
   }
   puts [format "eco: core_clk insertion at SS %.1f ps at %s after %d moves" $latest $pin $trims]
+}
+
+step repair_setup_after_trim {
+  for {set pass 1} {$pass <= 10 && [worst_slack -max -corner slow] < $setup_margin} {incr pass} {
+    lassign [swap_pass max slow $setup_margin min $hold_margin 1] ends moves
+    puts [format "eco: setup pass %d after the trim, %d endpoints under margin, %d swaps, worst %.1f ps" $pass $ends $moves [worst_slack -max -corner slow]]
+    if {$moves == 0} {
+      break
+    }
+  }
 }
 
 step repair_hold {
