@@ -228,6 +228,12 @@ step repair_after_global_route {
 # counts from the tree's mean arrival, and after routing the stream's ready
 # flops read up to 10.5 ps less hold than this stage estimated (fifth full
 # pass).
+# Those of them with more than 100 ps of setup from the port get 38 ps, so
+# that the repair delays their own branch. m_axis_tready also drives the skid
+# buffer's enables, the block's latest port paths, and a delay where the two
+# share cells costs those paths setup. In release 1.6's first routed build the
+# short path into u_axis_out.m_axis_tvalid kept 2.3 ps of hold at FF behind a
+# hold buffer at the port, with the skid enables at 6.3 ps of setup at SS.
 # The scan chain heads behind scan_in[0] to scan_in[7] get 38 ps, 30 ps
 # beyond sign-off's. In release 1.4 this stage repaired them to 23 ps and
 # 5 ps of margin, and sign-off read 2.4 ps of hold at FF on four of them
@@ -248,6 +254,18 @@ proc hold_uncertainty {} {
   set_clock_uncertainty -hold 23 $macro_clocks
   set ready_registers [input_registers [get_ports m_axis_tready]]
   set_clock_uncertainty -hold 23 [get_pins -of_objects $ready_registers -filter "name==CLK"]
+  set short_ready {}
+  foreach register $ready_registers {
+    set path_end [lindex [find_timing_paths -from [get_ports m_axis_tready] -to $register -path_delay max] 0]
+    if {$path_end ne "" && [get_property $path_end slack] > 100.0} {
+      lappend short_ready $register
+    }
+  }
+  if {![llength $short_ready]} {
+    error "hold uncertainty: no register behind m_axis_tready with 100 ps of setup from it"
+  }
+  set_clock_uncertainty -hold 38 [get_pins -of_objects $short_ready -filter "name==CLK"]
+  puts "hold uncertainty: [llength $short_ready] of [llength $ready_registers] registers behind m_axis_tready at 38 ps"
   set chain_heads [input_registers [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]]
   if {[llength $chain_heads] != 8} {
     error "hold uncertainty: [llength $chain_heads] scan chain heads behind scan_in\[0\] to scan_in\[7\], 8 expected"
