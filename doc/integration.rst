@@ -54,10 +54,10 @@ block along its layer.
 
 .. table pins, written by scripts/doc_tables.tcl
 
-The table comes from the LEF abstract of the release 1.5 run at 7cc93ee
-(``make doc-tables``). Its 277 signal pins are each a single rectangle, 0.024
-um wide and 0.384 um long, and the span gives the first and last pin centre of
-an edge from the block's west or south edge.
+The table comes from the LEF abstract of the build A run of release 1.6 at
+ebbf08a (``make doc-tables``). Its 277 signal pins are each a single
+rectangle, 0.024 um wide and 0.384 um long, and the span gives the first and
+last pin centre of an edge from the block's west or south edge.
 
 .. list-table::
    :header-rows: 1
@@ -143,23 +143,23 @@ against the chip, because each lane's data travel with its own clock.
 
 .. table clock insertion, written by scripts/doc_tables.tcl
 
-The figures come from the release 1.5 run at 7cc93ee (``make clock-report``
-and ``make lane-offsets``), in ps.
+The figures come from the build A run of release 1.6 at ebbf08a (``make
+clock-report`` and ``make lane-offsets``), in ps.
 
 ============  ==========  ===========  =========  ===========  =========  ===========  =========
 clock         clock pins  SS earliest  SS latest  TT earliest  TT latest  FF earliest  FF latest
 ============  ==========  ===========  =========  ===========  =========  ===========  =========
-``core_clk``  13,128      242.6        360.7      196.4        284.8      172.4        248.0
-``reg_clk``   95          49.9         64.9       37.5         48.8       31.1         40.6
-``rx_fclk0``  370         27.3         118.4      20.1         90.2       16.4         75.7
-``rx_fclk1``  370         30.6         124.0      22.1         93.7       17.8         78.1
-``rx_fclk2``  370         26.9         120.6      19.6         91.6       16.0         76.9
-``rx_fclk3``  370         37.3         131.3      28.1         100.8      24.0         86.2
+``core_clk``  13,144      244.9        363.3      199.0        290.5      175.5        253.8
+``reg_clk``   95          50.9         63.9       38.3         47.8       31.7         39.8
+``rx_fclk0``  370         27.8         120.6      20.4         91.7       16.7         76.8
+``rx_fclk1``  370         27.8         121.4      20.5         92.1       16.7         77.1
+``rx_fclk2``  370         28.2         119.4      20.6         90.5       16.9         75.7
+``rx_fclk3``  370         36.8         133.8      27.3         101.6      22.9         85.4
 ============  ==========  ===========  =========  ===========  =========  ===========  =========
 
 Without the derates, as the specification's limits are judged, ``core_clk``
-reaches 343.5 ps at SS with a skew of 75.6 ps (271.2 and 55.3 ps at TT, 236.2
-and 47.0 ps at FF).
+reaches 346.0 ps at SS with a skew of 75.2 ps (276.7 and 57.3 ps at TT, 241.7
+and 48.7 ps at FF).
 
 .. end of table clock insertion
 
@@ -178,24 +178,24 @@ capture flops.
 
 .. table lane offsets, written by scripts/doc_tables.tcl
 
-The figures come from the release 1.5 run at 7cc93ee (``make lane-offsets``).
-Every lane meets its limits at every corner.
+The figures come from the build A run of release 1.6 at ebbf08a (``make
+lane-offsets``). Every lane meets its limits at every corner.
 
 ======  ====  ==============  ===============  =========  =================  ====================
 corner  lane  insertion (ps)  at capture (ps)  skew (ps)  worst offset (ps)  worst bit
 ======  ====  ==============  ===============  =========  =================  ====================
-SS      0     118.4           36.9             3.3        -13.9              ``rx_data0[0]`` fall
-SS      1     124.0           40.2             3.0        -18.0              ``rx_data1[1]`` fall
-SS      2     120.6           34.7             1.5        -14.1              ``rx_data2[2]`` fall
-SS      3     131.3           47.2             2.1        -10.9              ``rx_data3[0]`` fall
-TT      0     90.2            27.3             3.0        -10.9              ``rx_data0[0]`` fall
-TT      1     93.7            29.5             3.2        -13.1              ``rx_data1[1]`` fall
-TT      2     91.6            25.1             1.3        -10.4              ``rx_data2[3]`` fall
-TT      3     100.8           36.2             2.5        -10.8              ``rx_data3[0]`` fall
-FF      0     75.7            22.1             2.5        -9.5               ``rx_data0[0]`` fall
-FF      1     78.1            23.6             2.6        -10.6              ``rx_data1[1]`` fall
-FF      2     76.9            19.9             0.8        -8.6               ``rx_data2[3]`` fall
-FF      3     86.2            30.6             2.0        -11.1              ``rx_data3[0]`` fall
+SS      0     120.6           36.4             2.1        -13.9              ``rx_data0[1]`` fall
+SS      1     121.4           35.8             1.5        -14.6              ``rx_data1[1]`` fall
+SS      2     119.4           36.7             2.0        -16.6              ``rx_data2[0]`` fall
+SS      3     133.8           48.8             4.6        +12.7              ``rx_data3[1]`` fall
+TT      0     91.7            26.8             2.1        -10.8              ``rx_data0[1]`` fall
+TT      1     92.1            26.2             1.4        -10.9              ``rx_data1[0]`` fall
+TT      2     90.5            26.9             2.0        -12.6              ``rx_data2[0]`` fall
+TT      3     101.6           37.6             5.2        -11.2              ``rx_data3[3]`` fall
+FF      0     76.8            21.4             1.5        -9.2               ``rx_data0[1]`` fall
+FF      1     77.1            20.9             0.9        -9.2               ``rx_data1[0]`` fall
+FF      2     75.7            21.5             1.4        -10.5              ``rx_data2[0]`` fall
+FF      3     85.4            32.0             4.9        -11.9              ``rx_data3[3]`` fall
 ======  ====  ==============  ===============  =========  =================  ====================
 
 .. end of table lane offsets
@@ -414,19 +414,19 @@ chain inverted once for every flop it passed.
 
 .. table scan chains, written by scripts/doc_tables.tcl
 
-The lengths come from the scan chain file of the release 1.5 run at 7cc93ee
-(``scan_chains.txt``, 14,681 flops).
+The lengths come from the scan chain file of the build A run of release 1.6 at
+ebbf08a (``scan_chains.txt``, 14,697 flops).
 
 =======  ============================  =====  =================
 chains   clock                         flops  ``scan_in`` taken
 =======  ============================  =====  =================
-0 to 6   ``core_clk``                  1,639  rising edge
-7        ``core_clk``                  1,633  rising edge
+0 to 6   ``core_clk``                  1,641  rising edge
+7        ``core_clk``                  1,635  rising edge
 8 to 11  ``rx_fclk0`` to ``rx_fclk3``  370    falling edge
 12       ``reg_clk``                   95     rising edge
 =======  ============================  =====  =================
 
-A load takes 1,639 shifts, 16.4 us at 100 MHz, set by the longest chain, and
+A load takes 1,641 shifts, 16.4 us at 100 MHz, set by the longest chain, and
 the shorter chains take leading filler bits.
 
 .. end of table scan chains
@@ -452,8 +452,8 @@ RTL testbench
 The self-checking testbench drives the four lanes from the cases in
 ``tests/cases``, which the model's case generator writes, and compares every
 beat bit for bit with the model's stream. It has twelve runs, which took
-20.3 s of simulation together in ``make rtl-checks`` at d7b2867, against the
-limit of 40 s. A run may hold several
+15.3 s of simulation together in the sign-off run of build A at ebbf08a,
+against the limit of 40 s. A run may hold several
 tests in turn (``+test=realign,lane_reset_run``), with the DUT reset and the
 testbench back at its start-of-run state between them, and an error names its
 test. Each test stops with a failure when its watchdog (400 us of simulated
@@ -482,6 +482,12 @@ then ``ratio_clamp``               ``PILOT_CONTROL`` with the loop open (window 
                                    ``RATIO`` must read exactly its clamp: one step outside and
                                    inside each bound, then far outside both (case ``loss_lock``,
                                    beats not compared)
+then ``freq_write_update``         ``FREQ`` writes of users 0 and 2, with ``Kp = Ki = 0`` and
+                                   ``S = 0xFFFFFF``, aimed at every core cycle of a span of 64
+                                   around their window updates. ``RATIO`` must be ``r`` of the
+                                   ``I`` before the write or of the written ``I``, and ``FREQ``
+                                   and ``INTEGRATOR`` the written value (case ``loss_lock``, beats
+                                   not compared)
 ``backpressure``                   a drain of the user buffers with the input stopped, and 10 us of
                                    ``m_axis_tready`` low with drops
 then ``loss_lock``                 a locked user whose instant with ``loss``, after a restart in a

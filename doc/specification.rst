@@ -1280,66 +1280,66 @@ other on one clock leaf. The lane and ``reg_clk`` domains keep far more than
 
 .. table synchronizer failure rates, written by scripts/doc_tables.tcl
 
-The figures come from the release 1.5 run at 7cc93ee (``make mtbf``, which
-writes ``reports/mtbf.txt``). The input rate is that of the whole
-synchronizer, ``t - k`` is that of its worst bit, and the failure rate is the
-sum over its bits.
+The figures come from the build A run of release 1.6 at ebbf08a (``make
+mtbf``, which writes ``reports/mtbf.txt``). The input rate is that of the
+whole synchronizer, ``t - k`` is that of its worst bit, and the failure rate
+is the sum over its bits.
 
 ======================================  ============  =========  ===========  ====  ==========  ==========
 synchronizer                            into          f_c (MHz)  input (M/s)  bits  t - k (ps)  rate (1/s)
 ======================================  ============  =========  ===========  ====  ==========  ==========
-lane 0 FIFO write pointer               ``core_clk``  1125       122.88       4     741.7       8.85e-16
-lane 1 FIFO write pointer               ``core_clk``  1125       122.88       4     738.7       1.06e-15
-lane 2 FIFO write pointer               ``core_clk``  1125       122.88       4     736.6       1.11e-15
-lane 3 FIFO write pointer               ``core_clk``  1125       122.88       4     738.0       1.12e-15
-lane 0 ``word_toggle``                  ``core_clk``  1125       122.88       1     753.1       4.33e-16
-lane 1 ``word_toggle``                  ``core_clk``  1125       122.88       1     753.2       4.31e-16
-lane 2 ``word_toggle``                  ``core_clk``  1125       122.88       1     749.3       5.59e-16
-lane 3 ``word_toggle``                  ``core_clk``  1125       122.88       1     752.0       4.66e-16
-lane 0 ``lane_locked``                  ``core_clk``  1125       13.70        1     744.8       8.43e-17
-lane 1 ``lane_locked``                  ``core_clk``  1125       13.70        1     741.1       1.08e-16
-lane 2 ``lane_locked``                  ``core_clk``  1125       13.70        1     739.9       1.17e-16
-lane 3 ``lane_locked``                  ``core_clk``  1125       13.70        1     740.4       1.13e-16
-lane 0 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     745.1       3.01e-16
-lane 1 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     739.5       4.36e-16
-lane 2 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     738.3       4.72e-16
-lane 3 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     739.7       4.33e-16
-register request                        ``core_clk``  1125       50.00        1     738.5       4.68e-16
-``core_rst_n`` to the core              ``core_clk``  1125       50.00        1     748.3       2.43e-16
-lane 0 FIFO read pointer                ``rx_fclk0``  491.52     122.88       4     1884.1      3.27e-49
-lane 1 FIFO read pointer                ``rx_fclk1``  491.52     122.88       4     1882.9      3.44e-49
-lane 2 FIFO read pointer                ``rx_fclk2``  491.52     122.88       4     1883.1      3.35e-49
-lane 3 FIFO read pointer                ``rx_fclk3``  491.52     122.88       4     1880.9      3.67e-49
-lane 0 ``lane_reset_req``               ``rx_fclk0``  491.52     50.00        1     1884.1      1.39e-49
-lane 1 ``lane_reset_req``               ``rx_fclk1``  491.52     50.00        1     1884.4      1.36e-49
-lane 2 ``lane_reset_req``               ``rx_fclk2``  491.52     50.00        1     1883.4      1.45e-49
-lane 3 ``lane_reset_req``               ``rx_fclk3``  491.52     50.00        1     1882.6      1.53e-49
-lane 0 start reset                      ``rx_fclk0``  491.52     50.00        1     1885.4      1.27e-49
-lane 1 start reset                      ``rx_fclk1``  491.52     50.00        1     1883.7      1.43e-49
-lane 2 start reset                      ``rx_fclk2``  491.52     50.00        1     1884.4      1.35e-49
-lane 3 start reset                      ``rx_fclk3``  491.52     50.00        1     1883.4      1.45e-49
-register acknowledge                    ``reg_clk``   100        50.00        1     9852.0      5.69e-281
-``reg_irq``                             ``reg_clk``   100        50.00        1     9830.4      2.41e-280
-``reg_rst_n``                           ``reg_clk``   100        50.00        1     9863.0      2.74e-281
-``core_rst_n`` to the ``reg_clk`` side  ``reg_clk``   100        50.00        1     9864.5      2.48e-281
+lane 0 FIFO write pointer               ``core_clk``  1125       122.88       4     741.4       9.19e-16
+lane 1 FIFO write pointer               ``core_clk``  1125       122.88       4     739.9       1e-15
+lane 2 FIFO write pointer               ``core_clk``  1125       122.88       4     737.7       1.03e-15
+lane 3 FIFO write pointer               ``core_clk``  1125       122.88       4     736.6       1.16e-15
+lane 0 ``word_toggle``                  ``core_clk``  1125       122.88       1     753.9       4.11e-16
+lane 1 ``word_toggle``                  ``core_clk``  1125       122.88       1     750.0       5.34e-16
+lane 2 ``word_toggle``                  ``core_clk``  1125       122.88       1     752.7       4.46e-16
+lane 3 ``word_toggle``                  ``core_clk``  1125       122.88       1     749.1       5.66e-16
+lane 0 ``lane_locked``                  ``core_clk``  1125       13.70        1     745.2       8.17e-17
+lane 1 ``lane_locked``                  ``core_clk``  1125       13.70        1     736.4       1.47e-16
+lane 2 ``lane_locked``                  ``core_clk``  1125       13.70        1     741.7       1.03e-16
+lane 3 ``lane_locked``                  ``core_clk``  1125       13.70        1     740.0       1.16e-16
+lane 0 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     745.0       3.02e-16
+lane 1 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     738.9       4.55e-16
+lane 2 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     741.0       3.95e-16
+lane 3 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     738.4       4.7e-16
+register request                        ``core_clk``  1125       50.00        1     740.8       4e-16
+``core_rst_n`` to the core              ``core_clk``  1125       50.00        1     749.2       2.28e-16
+lane 0 FIFO read pointer                ``rx_fclk0``  491.52     122.88       4     1881.0      3.84e-49
+lane 1 FIFO read pointer                ``rx_fclk1``  491.52     122.88       4     1876.0      4.27e-49
+lane 2 FIFO read pointer                ``rx_fclk2``  491.52     122.88       4     1884.8      3.1e-49
+lane 3 FIFO read pointer                ``rx_fclk3``  491.52     122.88       4     1873.4      4.23e-49
+lane 0 ``lane_reset_req``               ``rx_fclk0``  491.52     50.00        1     1880.2      1.79e-49
+lane 1 ``lane_reset_req``               ``rx_fclk1``  491.52     50.00        1     1885.3      1.28e-49
+lane 2 ``lane_reset_req``               ``rx_fclk2``  491.52     50.00        1     1886.1      1.21e-49
+lane 3 ``lane_reset_req``               ``rx_fclk3``  491.52     50.00        1     1884.3      1.36e-49
+lane 0 start reset                      ``rx_fclk0``  491.52     50.00        1     1883.0      1.49e-49
+lane 1 start reset                      ``rx_fclk1``  491.52     50.00        1     1883.1      1.48e-49
+lane 2 start reset                      ``rx_fclk2``  491.52     50.00        1     1848.0      1.53e-48
+lane 3 start reset                      ``rx_fclk3``  491.52     50.00        1     1884.3      1.37e-49
+register acknowledge                    ``reg_clk``   100        50.00        1     9851.1      6.03e-281
+``reg_irq``                             ``reg_clk``   100        50.00        1     9830.1      2.45e-280
+``reg_rst_n``                           ``reg_clk``   100        50.00        1     9862.8      2.77e-281
+``core_rst_n`` to the ``reg_clk`` side  ``reg_clk``   100        50.00        1     9864.7      2.44e-281
 ======================================  ============  =========  ===========  ====  ==========  ==========
 
-The 58 bits in 34 synchronizers fail 8.84e-15 times per second together, an
-MTBF of 3.58e6 years, which meets the specification's 1,000 years.
+The 58 bits in 34 synchronizers fail 8.77e-15 times per second together, an
+MTBF of 3.61e6 years, which meets the specification's 1,000 years.
 
 For example, the worst bit is
-``u_lane_control.g_lane[2].u_toggle_sync.stage[0]``, the first stage of the
-lane 2 ``word_toggle`` synchronizer. It sees 122.88 M changes per second,
-samples them on ``core_clk`` at 1125 MHz and keeps ``t - k = 749.3 ps``. Its
+``u_lane_control.g_lane[3].u_toggle_sync.stage[0]``, the first stage of the
+lane 3 ``word_toggle`` synchronizer. It sees 122.88 M changes per second,
+samples them on ``core_clk`` at 1125 MHz and keeps ``t - k = 749.1 ps``. Its
 rate is
 
 .. code-block:: text
 
-    1.125e9 /s x 1.2288e8 /s x 20e-12 s x exp(-749.3 / 15)
-      = 2.76e6 /s x 2.02e-22
-      = 5.59e-16 /s
+    1.125e9 /s x 1.2288e8 /s x 20e-12 s x exp(-749.1 / 15)
+      = 2.76e6 /s x 2.05e-22
+      = 5.66e-16 /s
 
-which alone gives an MTBF of 5.67e7 years.
+which alone gives an MTBF of 5.6e7 years.
 
 .. end of table synchronizer failure rates
 
@@ -1527,16 +1527,17 @@ buffers, repair buffers and port buffers.
 
 .. table cells by unit, written by scripts/doc_tables.tcl
 
-The counts come from the release 1.5 run at 7cc93ee (``make unit-cells``).
+The counts come from the build A run of release 1.6 at ebbf08a (``make
+unit-cells``).
 
 ====================  =========  =======  ======
 unit                  synthesis  routed   change
 ====================  =========  =======  ======
-``u_tracker``         56,640     52,656   -3,984
+``u_tracker``         56,558     52,558   -4,000
 ``u_farrow``          17,043     16,241   -802
 ``u_pfb``             12,795     12,081   -714
 ``u_nco``             5,437      5,141    -296
-``u_ubuf``            3,264      2,966    -298
+``u_ubuf``            3,257      2,956    -301
 ``u_input_sched``     1,962      1,745    -217
 ``u_axis_out``        1,960      1,829    -131
 ``u_lane0``           1,075      1,044    -31
@@ -1547,13 +1548,13 @@ unit                  synthesis  routed   change
 ``u_reg_bridge``      517        483      -34
 ``u_lane_control``    194        188      -6
 top level             51         50       -1
-cells from synthesis  104,701    98,068   -6,633
-clock tree                       1,812
-hold buffers                     1,395
-repair buffers                   7,594
+cells from synthesis  104,612    97,960   -6,652
+clock tree                       1,719
+hold buffers                     1,332
+repair buffers                   7,631
 port buffers                     245
 tie cells                        106
-standard cells        104,701    109,220
+standard cells        104,612    108,993
 macros                22         22
 ====================  =========  =======  ======
 

@@ -119,6 +119,16 @@ release 1.5, on 1.4's trees    9a2ebbc   global route    -2.6      -14.0        
 release 1.5, on 1.4's trees    9a2ebbc   detailed route  -34.5     -1,872.5     -1.5    --        0                   `release_1_5.rst <release_1_5.rst>`_
 release 1.5, on 1.4's trees    9a2ebbc   eco             6.5       0            6.1     --        --                  `release_1_5.rst <release_1_5.rst>`_
 release 1.5, --release         7cc93ee   make signoff    6.55      0            6.12    --        0       15,690      `release_1_5.rst <release_1_5.rst>`_
+1.6 first build               52808e2   placement       -1.0      -1.0         --      --        --      15,214      `build_1_6.rst <build_1_6.rst>`_
+1.6 first build               52808e2   clock trees     -8.6      -135.4       10.0    --        --                  `build_1_6.rst <build_1_6.rst>`_
+1.6 first build               52808e2   global route    -6.2      -206.5       0.7     0         --                  `build_1_6.rst <build_1_6.rst>`_
+1.6 first build               52808e2   detailed route  -34.4     -130.9       -2.3    --        0                   `build_1_6.rst <build_1_6.rst>`_
+1.6 first build               52808e2   eco             7.4       0            3.1     --        --                  `build_1_6.rst <build_1_6.rst>`_
+1.6 first build, timing       52808e2   signoff run     6.25      0            2.34    --        --                  `build_1_6.rst <build_1_6.rst>`_
+1.6 build A, trunk trim       ebbf08a   eco             7.6       0            3.1     --        --                  `build_1_6.rst <build_1_6.rst>`_
+1.6 build A, --record         ebbf08a   make signoff    6.95      0            2.39    --        0       15,667      `build_1_6.rst <build_1_6.rst>`_
+1.6 build B, ready hold       713c28e   detailed route  -37.1     -129.0       -2.2    --        0                   `build_1_6.rst <build_1_6.rst>`_
+1.6 build B, ready hold       713c28e   eco             8.6       0            6.0     --        --                  `build_1_6.rst <build_1_6.rst>`_
 =============================  ========  ==============  ========  ===========  ======  ========  ======  ==========  ============================================
 
 Setup figures are at the slow corner and hold at the fast corner. Hold,
@@ -142,7 +152,8 @@ at -238.4 ps), the router's violations, and the cell area without fill.
 ``runs/signoff.csv`` held the seventh pass's main figures, written by
 ``signoff run --record``, then release 1.2's and candidate A's, and now
 held candidate B's (bee6df9), then release 1.3's (07da07b), then release
-1.4's build (5516c84), and now holds release 1.5's build (7cc93ee).
+1.4's build (5516c84), then release 1.5's build (7cc93ee), and now holds
+build A of release 1.6 (ebbf08a).
 
 The wire model row times the routed netlist of 56dddb4 with the placement
 wire model of 2fc3e9b (the extraction reads -88.2, -5,974 and -8.9). The

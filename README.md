@@ -10,12 +10,12 @@ loop onto the resampler ratio and the NCO frequency. One AXI4-Stream beat per
 user instant, four antennas wide, leaves on the north edge. The block is one
 flat ASAP7 layout with 22 SRAM macros, at 1.125 GHz.
 
-![Routed layout of release 1.5](runs/route_release_1_5.png)
+![Routed layout of build A of release 1.6](runs/route_build_1_6.png)
 
-The routed block of release 1.5 (7cc93ee): macro row on the north edge
-around the stream window, logic band below (M3 red over M2 green). Its
-[core clock tree](runs/clock_tree_release_1_5.png) comes from
-`make image-clock`.
+The routed block of build A (ebbf08a): macro row on the north edge around
+the stream window, logic band below (M3 red over M2 green). Release 1.5's
+[core clock tree](runs/clock_tree_release_1_5.png) shows the tree's
+structure (`make image-clock`).
 
 The [specification](doc/specification.rst) is the plan, and the
 [interface](doc/interface.rst), [design review](doc/design_review.rst) and
@@ -25,48 +25,56 @@ something.
 
 ## Status
 
-Release 1.5 (7cc93ee) is the block's signed-off state: `make signoff
-SIGNOFF_ARGS=--release` on a clean checkout gave **SIGNOFF PASS** with
-`--release` (29 passed), and every own check and the views read-back passed
-([Release 1.5](runs/release_1_5.rst), which says how the stages were built).
-The figures below come from that run. It has release 1.4's RTL, placement
-and clock trees. Since release 1.4 (5516c84):
+Release 1.5 (7cc93ee) was the last release. Its RTL has a fault that the
+testbench now catches, so it no longer stands for the block. The tracker's
+loop took the two halves of `I` for `S * I` in two cycles, and a `FREQ`
+write landing between them gave a window's update an `r` from a value that
+`I` never held. The loop now takes both halves in one cycle (52808e2), and
+the new test `freq_write_update` fails on the old loop and passes on the
+new. The specification now names `LOOP_KP`, `LOOP_KI` and `SCALE` as the
+registers that are written while the user's windows are disabled, since
+`FREQ` may be written while they run.
 
-- Global routing repairs the scan chain heads behind `scan_in[0]` to
-  `scan_in[7]` with 30 ps of hold beyond sign-off's, since routing took
-  about 18 ps from them in release 1.4. Hold at FF is +6.12 ps, over the
-  release's margin of +5 ps (release 1.4: +2.42).
-- The scan shift simulation enters and leaves shift by the test protocol
-  and asserts its conditions, among them the shift constraints' multicycle
-  of 2 from `scan_en` into the lanes' falling-edge capture flops.
-  `make scan-shift-selftest` (in the own checks) must see that assertion
-  fail when `scan_en` moves while the clocks pulse.
-- `lane_drain_1` is proved with a lemma on the lane's lock delay, and
-  `lane_drain_0_after_reset` proves that no stale entry of lane 0 is
-  loaded outside core reset.
+The RTL change needs a new layout, which was built from an empty folder
+([record](runs/build_1_6.rst)). Build A (ebbf08a) is signed off: `make
+signoff SIGNOFF_ARGS=--record` gave **SIGNOFF PASS** (28 passed), and every
+own check and the views read-back passed. Its hold at FF is +2.39 ps, under
+the release's margin of +5 ps, so it is no release. Build B (713c28e)
+rebuilt global routing and the later stages with its own hold repair of the
+short paths behind `m_axis_tready`; its sign-off run had not ended when this
+was written.
+No `--release` run was made. The figures below come from build A at
+ebbf08a. Since release 1.5, besides the loop:
 
-Since release 1.3 (07da07b), in release 1.4: a lane logic reset no longer
-clocks the lane FIFO entries; an instant that starts after a loss of its
-user starts without lock; `scan_en` is timed in shift against `core_clk`
-into every scan enable, with a buffer tree built by location, and held at
-0 in function; the testbench has `lane_reset_run` and `loss_lock`.
-
-After release 1.5, the testbench alone changed (no RTL, constraint or flow
-change, so the release's layout and figures stand): `reg_reset` reads back
-`PILOT_CONTROL`, and the new test `ratio_clamp` checks the pilot windows
-with the loop open and closed and `RATIO` at exactly its clamp on both
-sides of each bound. `make rtl-checks` at d7b2867 passed with it: bench
-20 of 20 runs (20.3 s of simulation), coverage, and mutants 28 of 30 and
-19 of 20, the release's figures.
+- The routed repair also speeds the trunk buffers above the latest pin's tap
+  when the branch below is SLVT already. Build A's insertion at SS went from
+  350.8 to 346.0 ps this way.
+- Global routing gives the registers behind `m_axis_tready` with more than
+  100 ps of setup from it 38 ps of hold uncertainty (713c28e), so that the
+  short path into `m_axis_tvalid` gets a hold buffer of its own.
 
 Open, and not judged by the sign-off command:
 
-- `core_clk` insertion at SS is 343.5 ps and its skew 75.6 ps, within the
-  specification's 350 and 80 ps but over release 1.3's 330.2 and 52.1 ps.
-  The latest path runs through a correlator entry's second clock gate
-  (48.7 ps against its share of 30 ps), and the routed repair's insertion
-  trim made no move, since its first move cost hold before the hold pass
-  ([release record](runs/release_1_5.rst), section The core clock).
+- Hold at FF in build A is +2.39 ps, from `m_axis_tready` into
+  `u_axis_out.m_axis_tvalid`, under the release's margin of +5 ps. The port
+  also drives the skid buffer's enables, the block's worst setup paths, and
+  the routed repair cannot slow the cells that the two share without costing
+  them setup. The routed repair's own two-corner session read this path at
+  3.1 ps, because its port budgets count from another register than
+  sign-off's one corner (run record, section First build).
+- `core_clk` insertion at SS is 346.0 ps and its skew 75.2 ps in build A,
+  within the specification's 350 and 80 ps, over release 1.3's 330.2 and
+  52.1 ps. The latest pins lie below a correlator entry's second clock gate
+  that drives six leaves over 53 by 32 um.
+- Global routing inserted 487 hold buffers in build A and 615 in build B,
+  against 63 in release 1.5. The cause was not traced.
+- `freq_write_update` aims its writes at every core cycle around the loop's
+  read of `I`, but a given cycle is in reach in about one window in eleven,
+  and the writes actually landed on 56 to 64 of the 64 cycles in probe
+  runs. The test checks that every aimed cycle got a write, not every
+  landed one. A probe counted 3 to 8 writes per run in the cycle between the
+  old loop's two reads of `I` (seeds 1 to 20). The seed moves only the start
+  delay, and sign-off runs seed 1.
 - `make mutant-proofs` fails on `lane_drain_0`: the scheduler's sample
   registers load lane 0's head word in every cycle of a core reset, and
   lane 0 can write that entry as its logic reset rises. The word is not
@@ -100,26 +108,26 @@ Open, and not judged by the sign-off command:
 |---|---|---|---|
 | sustained input, at least 491.52 Msps | 491.52 Msps | sign-off, bench `workload` | met |
 | tracker: last pilot sample to updated words in at most 24 core cycles | 24 cycles, an RTL assertion in every run | bench, design review T2 | met, at the bound |
-| about 50,000 cells (T from 6 to 10, T = 6) | 104,701 at synthesis, 98,055 in the layout without buffers and ties | sign-off `size` | open (ceiling 150,000) |
-| standard-cell power at TT, workload activity, at least 15% below release 1.2 (20.835 mW) | 17.128 mW, -17.79% | sign-off `power`, `make power-report` | met |
-| setup and hold at SS and FF after routing, both modes (func with `scan_en` at 0; shift with `scan_en` into every scan enable, its multicycle into the lanes' falling-edge capture flops asserted by the scan shift simulation), +5 ps in a release | setup +6.55 ps at SS (func), +518.7 ps at SS (shift); hold +6.12 ps at FF (both modes) | sign-off | met, with the release margin |
-| starting utilization 53%, strip of 5:1 or longer | 53%, core 506.1 x 94.0 um (5.39:1), 54.7% in the layout | floorplan, `scripts/cell_mix.tcl` | met |
+| about 50,000 cells (T from 6 to 10, T = 6) | 104,612 at synthesis, 97,947 in the layout without buffers and ties | sign-off `size`, build A (ebbf08a) | open (ceiling 150,000) |
+| standard-cell power at TT, workload activity, at least 15% below release 1.2 (20.835 mW) | 17.050 mW, -18.17% | sign-off `power`, build A (ebbf08a) | met |
+| setup and hold at SS and FF after routing, both modes (func with `scan_en` at 0; shift with `scan_en` into every scan enable, its multicycle into the lanes' falling-edge capture flops asserted by the scan shift simulation), +5 ps in a release | setup +6.95 ps at SS (func), +522.4 ps at SS (shift); hold +2.39 ps at FF (both modes) | sign-off, build A (ebbf08a) | met; the release margin is not (hold) |
+| starting utilization 53%, strip of 5:1 or longer | 53%, core 506.1 x 94.0 um (5.39:1), 54.7% in the layout | floorplan, `scripts/cell_mix.tcl`, build A (ebbf08a) | met |
 | die area of the frozen outline, 50,162.9 um2 | 50,163 um2 | sign-off goal | met |
-| per lane: offsets within 60 ps, insertion under 150 ps, capture skew under 20 ps | SS insertion 118.4 to 131.3 ps, worst offset -18.0 ps, skew at most 3.3 ps. FF insertion 86.2 ps at most | `scripts/lane_offsets.tcl` | met |
-| core_clk insertion at most 350 ps, skew at most 80 ps, without derates | SS 343.5 and 75.6 ps, TT 271.2 and 55.3 ps, FF 236.2 and 47.0 ps, routed and extracted | `scripts/clock_report.tcl` | met (release 1.3: 330.2 and 52.1 ps at SS) |
-| clock slew at most 60 ps at TT | 34.9 ps at most | sign-off `clocks` | met |
-| synchronizer MTBF over 1,000 years | 3.6e6 years | `scripts/mtbf.tcl` | met |
-| SLVT at most 32% of cells | 12.1% | `scripts/cell_mix.tcl` | met |
-| static IR drop under 2.5% per rail | 1.32% on the worst rail at the workload's 84.22 mW (TT) | sign-off `ir` and `power` | met |
-| signals on M1 to M7 | M2 to M7, no router violation | sign-off `routing` | met |
-| DRC and LVS | pass | sign-off `drc` and `lvs` | met |
-| scan: full scan, 13 chains | 13 chains, shift simulation passed on every chain of the routed netlist, entered and left by the test protocol with its assertions (self-test fails as it must) | `scripts/scan_shift/` | met |
-| no control output unknown after reset (four-state, clock gates held off) | none, plain and gated | `scripts/four_state/` | met |
-| RTL against the netlist | every register and macro input matched (24 of 45,839 points by 20,000 random cycles) | sign-off `rtl` | met, with that note |
+| per lane: offsets within 60 ps, insertion under 150 ps, capture skew under 20 ps | SS insertion 119.4 to 133.8 ps, worst offset -16.6 ps, skew at most 4.6 ps. FF insertion 85.4 ps at most | `scripts/lane_offsets.tcl`, build A (ebbf08a) | met |
+| core_clk insertion at most 350 ps, skew at most 80 ps, without derates | SS 346.0 and 75.2 ps, TT 276.7 and 57.3 ps, FF 241.7 and 48.7 ps, routed and extracted | `scripts/clock_report.tcl`, build A (ebbf08a) | met (release 1.3: 330.2 and 52.1 ps at SS) |
+| clock slew at most 60 ps at TT | 37.7 ps at most | sign-off `clocks`, build A (ebbf08a) | met |
+| synchronizer MTBF over 1,000 years | 3.6e6 years | `scripts/mtbf.tcl`, build A (ebbf08a) | met |
+| SLVT at most 32% of cells | 12.3% | `scripts/cell_mix.tcl`, build A (ebbf08a) | met |
+| static IR drop under 2.5% per rail | 1.32% on the worst rail at the workload's 84.14 mW (TT) | sign-off `ir` and `power`, build A (ebbf08a) | met |
+| signals on M1 to M7 | M2 to M7, no router violation | sign-off `routing`, build A (ebbf08a) | met |
+| DRC and LVS | pass | sign-off `drc` and `lvs`, build A (ebbf08a) | met |
+| scan: full scan, 13 chains | 13 chains, shift simulation passed on every chain of the routed netlist, entered and left by the test protocol with its assertions (self-test fails as it must) | `scripts/scan_shift/`, build A (ebbf08a) | met |
+| no control output unknown after reset (four-state, clock gates held off) | none, plain and gated | `scripts/four_state/`, build A (ebbf08a) | met |
+| RTL against the netlist | every register and macro input matched (24 of 45,887 points by 20,000 random cycles) | sign-off `rtl`, build A (ebbf08a) | met, with that note |
 | `signoff run --early` on the placed database | passes in CI | `.ci/run` on a clean clone of 52cfeaf | met for this stage |
-| line and branch coverage 90% | 98.4% lines, 96.7% branches | sign-off | met |
-| mutants 85% of 30, 70% of 20 in control | 93% (28 of 30), 95% (19 of 20); `make mutant-proofs` fails on `lane_drain_0` (run on this RTL: the lane proofs, `nco_hold` and `farrow_wait` with their checks, 11 of 12 passed; the others not) | sign-off `mutants` | met |
-| `make signoff` from a clean checkout to a verdict | SIGNOFF PASS with `--release`, 29 checks | release 1.5 | met |
+| line and branch coverage 90% | 98.4% lines, 96.9% branches | sign-off, build A (ebbf08a) | met |
+| mutants 85% of 30, 70% of 20 in control | 93% (28 of 30), 95% (19 of 20); `make mutant-proofs` fails on `lane_drain_0` (run at release 1.5's RTL, whose units other than the tracker's loop are unchanged: the lane proofs, `nco_hold` and `farrow_wait` with their checks, 11 of 12 passed; the others not) | sign-off `mutants`, build A (ebbf08a) | met |
+| `make signoff` from a clean checkout to a verdict | SIGNOFF PASS with `--record` (28 checks, `record` not applicable) on a build from an empty folder; no `--release` run | build A (ebbf08a) | met without the release bars |
 | CI (`make ci` through `.ci/run`) within its aim of 20 minutes | 1,109 s on a clean clone of 75e33d4 (release 1.5's record), the machine otherwise idle; 1,073 s in the landed run of cf6fe15 | `.ci/run`, empty HOME | met in the last two runs, by 91 s at least; earlier runs took up to 29 minutes (global placement alone takes about 16 to 19 minutes) |
 
 ## Releases
@@ -136,6 +144,9 @@ Open, and not judged by the sign-off command:
   `scan_en` timed in shift with its own tree): [record](runs/release_1_4.rst)
 - Release 1.5, commit 7cc93ee (hold of the scan chain heads, `scan_en`
   protocol asserted in the scan shift run): [record](runs/release_1_5.rst)
+- Release 1.6 candidate, builds A (ebbf08a) and B (713c28e), the loop's
+  one read of `I`, laid out again: [record](runs/build_1_6.rst). No
+  release run yet.
 
 Each release builds from its own commit.
 
@@ -175,8 +186,8 @@ by unit (`scripts/unit_cells.tcl`) and the read-back of the hand-off views
 (`make views-check`, with the routing trial of the abstract and the
 comparison of every port through the timing models). The run table gives its
 run time. `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`,
-which the sign-off run compares its figures with. It holds release 1.5's
-figures (recorded from its build before the release run; see its record).
+which the sign-off run compares its figures with. It holds build A's
+figures (ebbf08a), from its recording run.
 
 `make clock-report`, `lane-offsets`, `mtbf`, `unit-cells` and
 `power-report` run one check on the build folder without building anything,
