@@ -54,8 +54,8 @@ block along its layer.
 
 .. table pins, written by scripts/doc_tables.tcl
 
-The table comes from the LEF abstract of the build A run of release 1.6 at
-ebbf08a (``make doc-tables``). Its 277 signal pins are each a single
+The table comes from the LEF abstract of the build B run of release 1.6 at
+713c28e (``make doc-tables``). Its 277 signal pins are each a single
 rectangle, 0.024 um wide and 0.384 um long, and the span gives the first and
 last pin centre of an edge from the block's west or south edge.
 
@@ -143,23 +143,23 @@ against the chip, because each lane's data travel with its own clock.
 
 .. table clock insertion, written by scripts/doc_tables.tcl
 
-The figures come from the build A run of release 1.6 at ebbf08a (``make
+The figures come from the build B run of release 1.6 at 713c28e (``make
 clock-report`` and ``make lane-offsets``), in ps.
 
 ============  ==========  ===========  =========  ===========  =========  ===========  =========
 clock         clock pins  SS earliest  SS latest  TT earliest  TT latest  FF earliest  FF latest
 ============  ==========  ===========  =========  ===========  =========  ===========  =========
-``core_clk``  13,144      244.9        363.3      199.0        290.5      175.5        253.8
-``reg_clk``   95          50.9         63.9       38.3         47.8       31.7         39.8
-``rx_fclk0``  370         27.8         120.6      20.4         91.7       16.7         76.8
-``rx_fclk1``  370         27.8         121.4      20.5         92.1       16.7         77.1
-``rx_fclk2``  370         28.2         119.4      20.6         90.5       16.9         75.7
-``rx_fclk3``  370         36.8         133.8      27.3         101.6      22.9         85.4
+``core_clk``  13,144      244.9        363.5      199.0        290.8      175.4        254.0
+``reg_clk``   95          50.9         64.0       38.2         47.9       31.7         39.8
+``rx_fclk0``  370         27.8         120.3      20.4         91.4       16.7         76.6
+``rx_fclk1``  370         27.7         121.0      20.2         92.0       16.5         77.1
+``rx_fclk2``  370         28.1         119.6      20.6         90.7       16.8         75.9
+``rx_fclk3``  370         37.1         133.6      27.5         101.4      23.1         85.3
 ============  ==========  ===========  =========  ===========  =========  ===========  =========
 
 Without the derates, as the specification's limits are judged, ``core_clk``
-reaches 346.0 ps at SS with a skew of 75.2 ps (276.7 and 57.3 ps at TT, 241.7
-and 48.7 ps at FF).
+reaches 346.2 ps at SS with a skew of 75.5 ps (276.9 and 57.6 ps at TT, 241.9
+and 49.0 ps at FF).
 
 .. end of table clock insertion
 
@@ -178,24 +178,24 @@ capture flops.
 
 .. table lane offsets, written by scripts/doc_tables.tcl
 
-The figures come from the build A run of release 1.6 at ebbf08a (``make
+The figures come from the build B run of release 1.6 at 713c28e (``make
 lane-offsets``). Every lane meets its limits at every corner.
 
 ======  ====  ==============  ===============  =========  =================  ====================
 corner  lane  insertion (ps)  at capture (ps)  skew (ps)  worst offset (ps)  worst bit
 ======  ====  ==============  ===============  =========  =================  ====================
-SS      0     120.6           36.4             2.1        -13.9              ``rx_data0[1]`` fall
-SS      1     121.4           35.8             1.5        -14.6              ``rx_data1[1]`` fall
-SS      2     119.4           36.7             2.0        -16.6              ``rx_data2[0]`` fall
-SS      3     133.8           48.8             4.6        +12.7              ``rx_data3[1]`` fall
-TT      0     91.7            26.8             2.1        -10.8              ``rx_data0[1]`` fall
-TT      1     92.1            26.2             1.4        -10.9              ``rx_data1[0]`` fall
-TT      2     90.5            26.9             2.0        -12.6              ``rx_data2[0]`` fall
-TT      3     101.6           37.6             5.2        -11.2              ``rx_data3[3]`` fall
-FF      0     76.8            21.4             1.5        -9.2               ``rx_data0[1]`` fall
-FF      1     77.1            20.9             0.9        -9.2               ``rx_data1[0]`` fall
-FF      2     75.7            21.5             1.4        -10.5              ``rx_data2[0]`` fall
-FF      3     85.4            32.0             4.9        -11.9              ``rx_data3[3]`` fall
+SS      0     120.3           36.4             2.1        -13.9              ``rx_data0[1]`` fall
+SS      1     121.0           35.7             1.7        -14.3              ``rx_data1[1]`` fall
+SS      2     119.6           36.6             2.1        -16.6              ``rx_data2[0]`` fall
+SS      3     133.6           49.4             4.8        +12.1              ``rx_data3[1]`` fall
+TT      0     91.4            26.8             2.1        -10.8              ``rx_data0[1]`` fall
+TT      1     92.0            26.0             1.6        -10.5              ``rx_data1[1]`` fall
+TT      2     90.7            26.9             2.0        -12.6              ``rx_data2[0]`` fall
+TT      3     101.4           38.2             5.4        -11.7              ``rx_data3[3]`` fall
+FF      0     76.6            21.4             1.5        -9.2               ``rx_data0[1]`` fall
+FF      1     77.1            20.6             1.0        -8.6               ``rx_data1[2]`` fall
+FF      2     75.9            21.5             1.5        -10.5              ``rx_data2[0]`` fall
+FF      3     85.3            32.5             5.1        -12.4              ``rx_data3[3]`` fall
 ======  ====  ==============  ===============  =========  =================  ====================
 
 .. end of table lane offsets
@@ -414,8 +414,8 @@ chain inverted once for every flop it passed.
 
 .. table scan chains, written by scripts/doc_tables.tcl
 
-The lengths come from the scan chain file of the build A run of release 1.6 at
-ebbf08a (``scan_chains.txt``, 14,697 flops).
+The lengths come from the scan chain file of the build B run of release 1.6 at
+713c28e (``scan_chains.txt``, 14,697 flops).
 
 =======  ============================  =====  =================
 chains   clock                         flops  ``scan_in`` taken
@@ -452,7 +452,7 @@ RTL testbench
 The self-checking testbench drives the four lanes from the cases in
 ``tests/cases``, which the model's case generator writes, and compares every
 beat bit for bit with the model's stream. It has twelve runs, which took
-15.3 s of simulation together in the sign-off run of build A at ebbf08a,
+17.7 s of simulation together in the sign-off run of build B at 713c28e,
 against the limit of 40 s. A run may hold several
 tests in turn (``+test=realign,lane_reset_run``), with the DUT reset and the
 testbench back at its start-of-run state between them, and an error names its

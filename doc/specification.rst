@@ -1280,7 +1280,7 @@ other on one clock leaf. The lane and ``reg_clk`` domains keep far more than
 
 .. table synchronizer failure rates, written by scripts/doc_tables.tcl
 
-The figures come from the build A run of release 1.6 at ebbf08a (``make
+The figures come from the build B run of release 1.6 at 713c28e (``make
 mtbf``, which writes ``reports/mtbf.txt``). The input rate is that of the
 whole synchronizer, ``t - k`` is that of its worst bit, and the failure rate
 is the sum over its bits.
@@ -1288,43 +1288,43 @@ is the sum over its bits.
 ======================================  ============  =========  ===========  ====  ==========  ==========
 synchronizer                            into          f_c (MHz)  input (M/s)  bits  t - k (ps)  rate (1/s)
 ======================================  ============  =========  ===========  ====  ==========  ==========
-lane 0 FIFO write pointer               ``core_clk``  1125       122.88       4     741.4       9.19e-16
-lane 1 FIFO write pointer               ``core_clk``  1125       122.88       4     739.9       1e-15
-lane 2 FIFO write pointer               ``core_clk``  1125       122.88       4     737.7       1.03e-15
-lane 3 FIFO write pointer               ``core_clk``  1125       122.88       4     736.6       1.16e-15
+lane 0 FIFO write pointer               ``core_clk``  1125       122.88       4     741.3       9.15e-16
+lane 1 FIFO write pointer               ``core_clk``  1125       122.88       4     739.9       1.01e-15
+lane 2 FIFO write pointer               ``core_clk``  1125       122.88       4     737.8       1.03e-15
+lane 3 FIFO write pointer               ``core_clk``  1125       122.88       4     736.7       1.17e-15
 lane 0 ``word_toggle``                  ``core_clk``  1125       122.88       1     753.9       4.11e-16
 lane 1 ``word_toggle``                  ``core_clk``  1125       122.88       1     750.0       5.34e-16
-lane 2 ``word_toggle``                  ``core_clk``  1125       122.88       1     752.7       4.46e-16
-lane 3 ``word_toggle``                  ``core_clk``  1125       122.88       1     749.1       5.66e-16
-lane 0 ``lane_locked``                  ``core_clk``  1125       13.70        1     745.2       8.17e-17
+lane 2 ``word_toggle``                  ``core_clk``  1125       122.88       1     752.7       4.45e-16
+lane 3 ``word_toggle``                  ``core_clk``  1125       122.88       1     749.1       5.68e-16
+lane 0 ``lane_locked``                  ``core_clk``  1125       13.70        1     744.6       8.55e-17
 lane 1 ``lane_locked``                  ``core_clk``  1125       13.70        1     736.4       1.47e-16
 lane 2 ``lane_locked``                  ``core_clk``  1125       13.70        1     741.7       1.03e-16
-lane 3 ``lane_locked``                  ``core_clk``  1125       13.70        1     740.0       1.16e-16
-lane 0 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     745.0       3.02e-16
-lane 1 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     738.9       4.55e-16
-lane 2 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     741.0       3.95e-16
-lane 3 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     738.4       4.7e-16
-register request                        ``core_clk``  1125       50.00        1     740.8       4e-16
-``core_rst_n`` to the core              ``core_clk``  1125       50.00        1     749.2       2.28e-16
-lane 0 FIFO read pointer                ``rx_fclk0``  491.52     122.88       4     1881.0      3.84e-49
-lane 1 FIFO read pointer                ``rx_fclk1``  491.52     122.88       4     1876.0      4.27e-49
-lane 2 FIFO read pointer                ``rx_fclk2``  491.52     122.88       4     1884.8      3.1e-49
-lane 3 FIFO read pointer                ``rx_fclk3``  491.52     122.88       4     1873.4      4.23e-49
-lane 0 ``lane_reset_req``               ``rx_fclk0``  491.52     50.00        1     1880.2      1.79e-49
-lane 1 ``lane_reset_req``               ``rx_fclk1``  491.52     50.00        1     1885.3      1.28e-49
-lane 2 ``lane_reset_req``               ``rx_fclk2``  491.52     50.00        1     1886.1      1.21e-49
-lane 3 ``lane_reset_req``               ``rx_fclk3``  491.52     50.00        1     1884.3      1.36e-49
-lane 0 start reset                      ``rx_fclk0``  491.52     50.00        1     1883.0      1.49e-49
-lane 1 start reset                      ``rx_fclk1``  491.52     50.00        1     1883.1      1.48e-49
-lane 2 start reset                      ``rx_fclk2``  491.52     50.00        1     1848.0      1.53e-48
+lane 3 ``lane_locked``                  ``core_clk``  1125       13.70        1     739.6       1.19e-16
+lane 0 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     745.0       3.03e-16
+lane 1 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     738.9       4.54e-16
+lane 2 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     740.9       3.97e-16
+lane 3 ``lane_reset_ack``               ``core_clk``  1125       50.00        1     738.8       4.57e-16
+register request                        ``core_clk``  1125       50.00        1     740.6       4.06e-16
+``core_rst_n`` to the core              ``core_clk``  1125       50.00        1     749.6       2.23e-16
+lane 0 FIFO read pointer                ``rx_fclk0``  491.52     122.88       4     1881.0      3.87e-49
+lane 1 FIFO read pointer                ``rx_fclk1``  491.52     122.88       4     1875.9      4.25e-49
+lane 2 FIFO read pointer                ``rx_fclk2``  491.52     122.88       4     1885.0      3.07e-49
+lane 3 FIFO read pointer                ``rx_fclk3``  491.52     122.88       4     1873.3      4.24e-49
+lane 0 ``lane_reset_req``               ``rx_fclk0``  491.52     50.00        1     1879.1      1.94e-49
+lane 1 ``lane_reset_req``               ``rx_fclk1``  491.52     50.00        1     1885.4      1.27e-49
+lane 2 ``lane_reset_req``               ``rx_fclk2``  491.52     50.00        1     1886.0      1.22e-49
+lane 3 ``lane_reset_req``               ``rx_fclk3``  491.52     50.00        1     1884.2      1.37e-49
+lane 0 start reset                      ``rx_fclk0``  491.52     50.00        1     1883.2      1.47e-49
+lane 1 start reset                      ``rx_fclk1``  491.52     50.00        1     1882.0      1.59e-49
+lane 2 start reset                      ``rx_fclk2``  491.52     50.00        1     1848.1      1.53e-48
 lane 3 start reset                      ``rx_fclk3``  491.52     50.00        1     1884.3      1.37e-49
-register acknowledge                    ``reg_clk``   100        50.00        1     9851.1      6.03e-281
-``reg_irq``                             ``reg_clk``   100        50.00        1     9830.1      2.45e-280
-``reg_rst_n``                           ``reg_clk``   100        50.00        1     9862.8      2.77e-281
+register acknowledge                    ``reg_clk``   100        50.00        1     9851.0      6.08e-281
+``reg_irq``                             ``reg_clk``   100        50.00        1     9828.7      2.69e-280
+``reg_rst_n``                           ``reg_clk``   100        50.00        1     9863.4      2.67e-281
 ``core_rst_n`` to the ``reg_clk`` side  ``reg_clk``   100        50.00        1     9864.7      2.44e-281
 ======================================  ============  =========  ===========  ====  ==========  ==========
 
-The 58 bits in 34 synchronizers fail 8.77e-15 times per second together, an
+The 58 bits in 34 synchronizers fail 8.78e-15 times per second together, an
 MTBF of 3.61e6 years, which meets the specification's 1,000 years.
 
 For example, the worst bit is
@@ -1337,9 +1337,9 @@ rate is
 
     1.125e9 /s x 1.2288e8 /s x 20e-12 s x exp(-749.1 / 15)
       = 2.76e6 /s x 2.05e-22
-      = 5.66e-16 /s
+      = 5.68e-16 /s
 
-which alone gives an MTBF of 5.6e7 years.
+which alone gives an MTBF of 5.58e7 years.
 
 .. end of table synchronizer failure rates
 
@@ -1527,7 +1527,7 @@ buffers, repair buffers and port buffers.
 
 .. table cells by unit, written by scripts/doc_tables.tcl
 
-The counts come from the build A run of release 1.6 at ebbf08a (``make
+The counts come from the build B run of release 1.6 at 713c28e (``make
 unit-cells``).
 
 ====================  =========  =======  ======
@@ -1550,11 +1550,11 @@ unit                  synthesis  routed   change
 top level             51         50       -1
 cells from synthesis  104,612    97,960   -6,652
 clock tree                       1,719
-hold buffers                     1,332
+hold buffers                     1,461
 repair buffers                   7,631
 port buffers                     245
 tie cells                        106
-standard cells        104,612    108,993
+standard cells        104,612    109,122
 macros                22         22
 ====================  =========  =======  ======
 

@@ -129,6 +129,7 @@ release 1.5, --release         7cc93ee   make signoff    6.55      0            
 1.6 build A, --record         ebbf08a   make signoff    6.95      0            2.39    --        0       15,667      `build_1_6.rst <build_1_6.rst>`_
 1.6 build B, ready hold       713c28e   detailed route  -37.1     -129.0       -2.2    --        0                   `build_1_6.rst <build_1_6.rst>`_
 1.6 build B, ready hold       713c28e   eco             8.6       0            6.0     --        --                  `build_1_6.rst <build_1_6.rst>`_
+1.6 build B, --record         713c28e   make signoff    8.59      0            6.05    --        0       15,676      `build_1_6.rst <build_1_6.rst>`_
 =============================  ========  ==============  ========  ===========  ======  ========  ======  ==========  ============================================
 
 Setup figures are at the slow corner and hold at the fast corner. Hold,
@@ -153,7 +154,7 @@ at -238.4 ps), the router's violations, and the cell area without fill.
 ``signoff run --record``, then release 1.2's and candidate A's, and now
 held candidate B's (bee6df9), then release 1.3's (07da07b), then release
 1.4's build (5516c84), then release 1.5's build (7cc93ee), and now holds
-build A of release 1.6 (ebbf08a).
+build B of release 1.6 (713c28e).
 
 The wire model row times the routed netlist of 56dddb4 with the placement
 wire model of 2fc3e9b (the extraction reads -88.2, -5,974 and -8.9). The

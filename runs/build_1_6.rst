@@ -30,8 +30,9 @@ buffers (63 in release 1.5). The routed repair left two misses:
   routing had put one hold buffer at the port for both. Slowing the shared
   input buffer or NOR gate in a single-corner trial cost the skid enables
   9 to 16 ps of setup, and the capture flop's threshold made hold worse.
-  The repair's own two-corner session read this path better than sign-off,
-  because its port budgets count from a different reference register.
+  The repair's own two-corner session read a worst hold of 3.1 ps. Its port
+  budgets are likely to count from another reference register than
+  sign-off's one corner (from the constraint helper's code, not measured).
 
 ::
 
@@ -58,25 +59,35 @@ SIGNOFF_ARGS=--record`` on it gave::
 
     SIGNOFF PASS pebble_ulfe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+Every own check and the views read-back (1,093 s) passed with it.
+
 Build B rebuilt global routing and the later stages with 713c28e, from
-build A's clock trees.
+build A's clock trees, and ``make signoff SIGNOFF_ARGS=--record`` on it
+gave::
 
-Its sign-off run had not ended when this record was written; its column gives
-the routed repair's own figures where there are any.
+    SIGNOFF PASS pebble_ulfe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-===================================  ==============  ==============  =================  ==============
-figure                               release 1.5     build A         build B            target
-===================================  ==============  ==============  =================  ==============
-setup slack, SS                      +6.55 ps        +6.95 ps        +8.6 ps (repair)   at least +5
-hold slack, FF                       +6.12 ps        +2.39 ps        +6.0 ps (repair)   at least +5
-standard cells, TT workload          17.128 mW       17.050 mW       --                 at most 17.710
-block power, TT workload             84.223 mW       84.139 mW       --
-``core_clk`` insertion and skew, SS  343.5, 75.6 ps  346.0, 75.2 ps  346.3 ps (repair)  350, 80 ps
-IR drop, worst rail                  1.32%           1.32%           --                 under 2.5%
-cell area                            15,690 um2      15,667 um2      --
-wire length                          818,724 um      806,468 um      --
+Its worst hold at FF, +6.05 ps, and its worst setup at SS, +8.59 ps, are
+within the release's margins. Global routing put a BUFx2 RVT hold buffer at
+``m_axis_tvalid``'s D pin. The standard cells draw 17.050 mW at TT with the
+workload activity, 18.17% under release 1.2's 20.835 mW.
+The own checks and the views read-back were still running on build B when
+this record was written; those that had ended (clock report and lane check
+at SS, TT and FF, MTBF, cell mix) passed.
+
+===================================  ==============  ==============  ==============  ==============
+figure                               release 1.5     build A         build B         target
+===================================  ==============  ==============  ==============  ==============
+setup slack, SS                      +6.55 ps        +6.95 ps        +8.59 ps        at least +5
+hold slack, FF                       +6.12 ps        +2.39 ps        +6.05 ps        at least +5
+standard cells, TT workload          17.128 mW       17.050 mW       17.050 mW       at most 17.710
+block power, TT workload             84.223 mW       84.139 mW       84.138 mW
+``core_clk`` insertion and skew, SS  343.5, 75.6 ps  346.0, 75.2 ps  346.2, 75.5 ps  350, 80 ps
+IR drop, worst rail                  1.32%           1.32%           1.32%           under 2.5%
+cell area                            15,690 um2      15,667 um2      15,676 um2
+wire length                          818,724 um      806,468 um      806,526 um
 cells at synthesis                   104,701         104,612         104,612
-===================================  ==============  ==============  =================  ==============
+===================================  ==============  ==============  ==============  ==============
 
 The stages' own figures (setup WNS and TNS at SS, hold WNS at FF, in ps):
 
@@ -100,18 +111,19 @@ Pictures
 
 .. image:: route_build_1_6.png
 
-The routed block of build A (``make image-routed``), reduced with
+The routed block of build B (``make image-routed``), and its core clock
+tree, ``clock_tree_build_1_6.png`` (``make image-clock``), both reduced with
 ImageMagick.
 
 Open
 ----
 
-- No ``--release`` run was made on either build in this session.
-- The routed repair judges port paths with a two-corner session, whose port
-  budgets count from another register than sign-off's one corner (3.1 ps
-  read there against sign-off's 2.34 ps on build A).
+- No ``--release`` run was made on either build.
+- The routed repair's two-corner session and sign-off disagree on port
+  hold (3.1 ps against 2.34 ps on build A); the cause given above is not
+  measured.
 - Global routing now inserts hundreds of hold buffers (487 and 615, against
   63 in release 1.5). The cause was not traced.
 - The integration notes' power table and hand-off view rows still give
   release 1.5's run. The tables that ``make doc-tables`` writes give build
-  A's.
+  B's.
