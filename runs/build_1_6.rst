@@ -71,9 +71,10 @@ Its worst hold at FF, +6.05 ps, and its worst setup at SS, +8.59 ps, are
 within the release's margins. Global routing put a BUFx2 RVT hold buffer at
 ``m_axis_tvalid``'s D pin. The standard cells draw 17.050 mW at TT with the
 workload activity, 18.17% under release 1.2's 20.835 mW.
-The own checks and the views read-back were still running on build B when
-this record was written; those that had ended (clock report and lane check
-at SS, TT and FF, MTBF, cell mix) passed.
+Every own check passed with it (clock report and lane check at SS, TT and
+FF, MTBF, cell mix, the scan shift run of all 13 chains and its self-test,
+the four-state run). The views read-back was still running when this record
+was written.
 
 ===================================  ==============  ==============  ==============  ==============
 figure                               release 1.5     build A         build B         target
