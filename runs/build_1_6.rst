@@ -73,8 +73,7 @@ within the release's margins. Global routing put a BUFx2 RVT hold buffer at
 workload activity, 18.17% under release 1.2's 20.835 mW.
 Every own check passed with it (clock report and lane check at SS, TT and
 FF, MTBF, cell mix, the scan shift run of all 13 chains and its self-test,
-the four-state run). The views read-back was still running when this record
-was written.
+the four-state run). The views read-back passed in 862 s.
 
 ===================================  ==============  ==============  ==============  ==============
 figure                               release 1.5     build A         build B         target

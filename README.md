@@ -38,7 +38,7 @@ registers that are written while the user's windows are disabled, since
 The RTL change needs a new layout, which was built from an empty folder
 ([record](runs/build_1_6.rst)). Build B (713c28e) is the block's signed-off
 state: `make signoff SIGNOFF_ARGS=--record` gave **SIGNOFF PASS** (28
-passed), and every own check passed. The views read-back was still running when this was written. Its setup at SS is
+passed), and every own check passed. So did the views read-back (862 s). Its setup at SS is
 +8.59 ps and its hold at FF +6.05 ps, within the release's margins of +5 ps, but no
 `--release` run was made. Build A (ebbf08a), without B's change to global
 routing, also passed sign-off, with +2.39 ps of hold at FF. The figures
